@@ -1,0 +1,21 @@
+// Two-stage synchronizer for one level signal.
+module sync_bit (
+  input  logic clk,
+  input  logic reset,        // synchronous, active high, of the receiving domain
+  input  logic async_in,
+  output logic sync_out
+);
+
+  logic first_stage;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      first_stage <= 1'b0;
+      sync_out <= 1'b0;
+    end else begin
+      first_stage <= async_in;
+      sync_out <= first_stage;
+    end
+  end
+
+endmodule
