@@ -1,0 +1,155 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the requirements, once for ordinary
+operation, once for limits, errors and mode changes, and once for budgets. A second reading of the plan
+added cases S1 to S4. Each row gives the failing case, its severity, the fix that the design now carries and
+the test or run that covers it. "Bench" names a run of the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 28 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Every column started in bank 0, so word r of every 64-bit column sat in bank r mod 4. With one word
+       register a column and three cycles from address to data, an int64 column gave one row in three
+       cycles (the workload about 86%, four int64 columns about 57%).
+     - serious
+     - Column c starts in bank c mod 4, and each fixed-width column has a read-ahead queue of four words
+       filled by credit.
+     - bench workload figure; bench narrow run with four int64 binary columns at 95% of the byte bound
+   * - R2
+     - A 30-row packet closing behind a full 8 KB packet that is still draining waits about 170 cycles for
+       its header, against the 7-cycle bound. A packet left open at a batch end waits for the next batch.
+     - serious
+     - The packer holds a packet's last segment until the draining buffer is within a few beats of its end,
+       and a packet closes at a batch end when the next batch's first row has not arrived.
+     - assertion of the bound in the packet unit, active in every run; bench small-packet run after full
+       packets
+   * - R3
+     - A binary timestamp was only byte-swapped, so 2024-01-01 read as 2053-12-31, because the protocol
+       counts from 2000-01-01. A binary int8 went out as 1 byte, which no protocol integer type decodes.
+     - serious
+     - The lane subtracts 946,684,800,000,000 us, and int8 and int16 go out as 2 bytes.
+     - bench fixed-value run (2000 epoch, 2024-01-01, a negative time, NULL, int8 -128 and 127)
+   * - R4
+     - With one row header a cycle, one int64 column (19-byte rows) reaches 59% of the byte rate and three
+       int16 columns 78%.
+     - serious
+     - A row's header travels with the lane that carries its first field, so up to LANES rows start in one
+       cycle.
+     - bench narrow run (one int64 column, three int16 columns) asserting 95% of the bound
+   * - R5
+     - The commit breaks on a one-sided reset or a late write: hresetn alone cleared the request toggle, a
+       core reset left the core on defaults, and the core captured live registers, so an illegal set or a
+       torn packet size could pass.
+     - serious
+     - A commit checks the set and copies it into a commit register that alone crosses, held until the
+       acknowledge. Level handshakes recover from either reset, and after a core reset the core asks for
+       the commit register again.
+     - bench reset runs (each reset alone in every cycle of a commit handshake), bench register run
+   * - R6
+     - A clock gate held closed through a synchronous reset leaves a stale string chunk in lane stage 2,
+       which reaches the packer after the release, and leaves valid bits unknown at power-up.
+     - serious
+     - Every gate's enable is forced on while its domain is in reset, or the valid and control flops stay
+       ungated.
+     - bench core reset while the lanes hold data; four-state simulation after reset
+   * - R7
+     - A two-stage synchronizer on hresetn released the slave two cycles late, so an address phase in those
+       cycles was ignored but answered OKAY.
+     - serious
+     - hresetn is the AHB bus reset, released in step with hclk, and the hclk domain takes it directly as
+       its synchronous reset.
+     - bench write and read-back in the first hclk cycle after hresetn rises
+   * - R8
+     - A dropped last batch never ended its result set: the open packet never closed and the next query ran
+       on the old configuration.
+     - serious
+     - The end-of-result-set flag acts once the descriptor has been read, even when the rows are dropped,
+       and a descriptor-only batch of 0 rows ends a result set.
+     - bench error run (oversize last batch, early tlast on a last batch, 0-row end batch)
+   * - R9
+     - The ECO's rule of replacing each banned cell by a larger one of the same function has no target for
+       16 xp33 functions, and the stock list bars every xp cell already.
+     - serious
+     - The base keeps the stock list, and the ECO decomposes every banned instance into cells that neither
+       list bars.
+     - ECO sign-off run and its banned-instance count (not built yet)
+   * - R10
+     - A 12 um ingest strip leaves rows beside the staging macros without taps.
+     - serious
+     - The ingest strip is at least 16 um wide and every macro channel at least 15 um.
+     - CI's early run on the placed design; floorplan check script
+   * - R11
+     - The 19 staging macros draw 35 mW over about 9,950 um2, which scales to 3.1% to 5.9% of drop against
+       the 3% limit.
+     - serious
+     - The two staging pairs are set apart, and the drop is measured on the floorplan with each bump as its
+       16 um pad footprint before the outline is frozen.
+     - floorplan drop analysis; sign-off power and ir checks
+   * - R12
+     - The reserved M7 tracks leave 0.160 um gaps, so no M7 strap can join M8 to M6.
+     - serious
+     - Each M8 strap lies over an M6 strap of its net, joined by minimum-width M7 wires on fixed unreserved
+       tracks, with the V6/V7 cut count sized against the current.
+     - first grid build with sign-off's grid, ir and drc checks; floorplan check of the reserved tracks
+   * - R13
+     - core_rst_n falls between edges while a beat is being handed over. The ready flop has a synchronous
+       reset, so the beat completes at the next edge and is lost. ``row_tvalid`` behaves the same way.
+     - moderate
+     - ``arrow_tready`` and ``row_tvalid`` are cleared after their flops by the asynchronously asserted
+       reset. A frame cut by a core reset is abandoned, and the NIC resets the TCP receiver with core_rst_n.
+     - bench assertion that no handshake completes while core_rst_n is low, with resets between edges
+   * - R14
+     - 128 workload rows need 4,352 fixed-width bytes against 4,096, and two string columns of 129 offsets
+       need 66 words of 64.
+     - moderate
+     - Only end offsets are stored, the workload uses 64 to 112 rows, and the interface document gives the
+       capacity rule.
+     - bench error run at the largest batch that fits and one beat over
+   * - R15
+     - A buffer that frees only when its drain ends gives 2B beats in 2B + d cycles: 93% at 1 KB and about
+       60% at 256 bytes.
+     - moderate
+     - A fill may start while its buffer still drains, behind the read pointer, so no cycle is lost between
+       frames when the next packet has closed (see S4).
+     - bench small-packet run
+   * - R16
+     - The plan's estimate makes three lanes nearest 48,000 cells, but the workload needs 8.65 slots a row,
+       so three lanes give a figure of 94.
+     - moderate
+     - The workload's integers are uniform over their full range, and the lane count chosen at the first
+       synthesis is checked against the throughput figure.
+     - sizing record in runs/; workload figure at the chosen LANES
+   * - S1
+     - A commit made during query 1 is not taken while the core is busy. Query 2's first batch is parsed
+       with query 1's types, and with back-to-back queries the new set is never taken.
+     - serious
+     - Each batch carries the configuration it was parsed with. The core takes a commit at the boundary
+       between result sets, and ingest does not take the next result set's descriptor while a commit is
+       under way. Software waits for COMMIT_BUSY to fall before the next query starts.
+     - bench register run: back-to-back queries with a commit between them
+   * - S2
+     - A NULL string that owns bytes in the Arrow buffer shifts every later string of its column if the
+       byte queue advances by the length sent.
+     - serious
+     - Each string is read from its own start offset, so a NULL's bytes are skipped.
+     - bench random runs with NULL strings that own bytes
+   * - S3
+     - A core reset alone leaves the query engine in mid-batch, so a data beat is parsed as a descriptor.
+     - moderate
+     - The integration notes require the NIC to reset the query engine's sender with core_rst_n, and the
+       first beat after a core reset is a descriptor.
+     - bench reset runs, whose engine restarts with a descriptor
+   * - S4
+     - With a buffer freed only at the end of its drain, 256-byte packets leave at about 70% of the egress
+       rate, below the requirement.
+     - serious
+     - As R15: the next fill follows the draining buffer's reads.
+     - bench small-packet run, which reports the egress rate

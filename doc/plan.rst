@@ -1,0 +1,161 @@
+Row encoder plan
+================
+
+The row encoder turns Arrow record batches from the query engine into PostgreSQL DataRow messages, packs the
+rows into packets of up to 8 KB and streams them to the TCP offload engine. One block serves one 200G port,
+and the NIC places it twice. It is built flat in ASAP7 at 1.0625 GHz (941 ps) on ``core_clk``, with an
+AHB-Lite register slave on the 400 MHz ``hclk``. What the ports and registers do is specified in the interface
+document. The units and their streams are in the units document.
+
+Sizes and rates
+---------------
+
+* Egress: 32 bytes a cycle is 34.0 GB/s, or 272 Gb/s at 1.0625 GHz, so the block runs ahead of its 200G port.
+* Ingress: a staging half is written 256 bits a cycle, so a 512-bit beat takes two cycles. The workload row
+  carries about 62 Arrow bytes (34 fixed-width, 20 of string bytes on average, 8 of offsets) against about 96
+  bytes on the wire, so ingest runs about 1.5 times ahead of egress on it.
+* Formatter lanes: one field a lane a cycle. The workload row needs 8.65 lane slots (8 fields plus the
+  further chunks of the 0 to 32 byte string) and about 96 wire bytes with 10% NULLs. With four lanes the
+  lanes need 2.16 cycles a row against 3.0 cycles for the egress, so the egress binds with a margin of about
+  28%. With three lanes the lanes need 2.88 cycles a row, a margin of 4%.
+* String bytes: at most one new string starts a cycle. The workload needs 2.65 string slots a row against
+  3.0 cycles, a margin of about 12%. Rows of several short strings run at about one string field a cycle,
+  below four fields a cycle; this is a known limit of the design.
+* Staging: a half holds 4 KB of fixed-width values, 4 KB of string bytes and 256 string end offsets. 112
+  workload rows take 481 of 512 fixed-width words and 56 of 64 offset words.
+* Packet buffers: 256 words of 32 bytes a buffer, two buffers.
+
+Sizing parameter
+----------------
+
+``LANES`` sets the number of formatter lanes (3 to 5). It is chosen at the first synthesis as the count that
+brings the block nearest 48,000 cells, and then checked against the workload's throughput figure. The
+sizing record in ``runs/`` gives the counts.
+
+Clocks and resets
+-----------------
+
+* ``core_clk`` runs every unit but the register slave. Setup is checked at SS (0.63 V, 100 C) and hold at FF.
+  Uncertainty is 28 ps for setup and 8 ps for hold, with 5% on-chip variation on cells and nets and 10% on
+  the SRAMs, whose views are typical only.
+* ``hclk`` (2.5 ns) runs ``ahb_regs`` and the hclk side of the two handshakes. It is asynchronous to
+  ``core_clk``. Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` of 941 ps with
+  ``set_false_path -hold``.
+* ``core_rst_n`` enters a reset synchronizer that asserts at once, releases on ``core_clk`` and is bypassed
+  by ``test_mode``. Functional flops take the synchronized reset synchronously, because ASAP7 has no scan
+  flop with an asynchronous reset. ``arrow_tready`` and ``row_tvalid`` are cleared after their flops by the
+  asynchronously asserted reset.
+* ``hresetn`` is the AHB bus reset, released in step with ``hclk``, and the hclk domain takes it directly as
+  a synchronous reset.
+* Clock gates (ICG cells behind ``clock_gate``, opened by ``test_mode``) cover the lane pipelines, the packer
+  window, the row queue, the staging read registers and the register file. Every gate's enable is forced
+  while its domain is in reset.
+
+Configuration crossing
+~~~~~~~~~~~~~~~~~~~~~~
+
+A commit checks the live registers on hclk and copies a legal set into the commit register, which alone
+crosses. It is held until a four-phase level handshake completes. The core applies it to its shadow
+registers at the boundary between result sets, and each batch record keeps the set it was parsed with, so
+rows in flight keep their formats. Status and counters return by a second level handshake. Level handshakes
+recover from a reset of either side without losing or inventing a transfer, because each side waits for the
+other's level to fall before it starts again.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - edge
+     - clock
+     - budget in and out (func)
+     - load
+   * - Arrow ingress
+     - west
+     - core_clk
+     - 380 ps
+     - 4 fF
+   * - row egress
+     - east
+     - core_clk
+     - 500 ps
+     - 10 fF
+   * - AHB-Lite
+     - south
+     - hclk
+     - 1.25 ns
+     - 5 fF
+   * - other ports
+     - south
+     -
+     - 470 ps
+     - 5 fF
+
+Every port is driven by ``BUFx4_ASAP7_75t_L``. In shift mode both clocks run at 100 MHz from their ports
+and every port has 3.0 ns. Port delays count from the mean clock arrival at the registers, so the port
+registers must lie within 30 ps of it.
+
+DFT
+---
+
+Full scan with 16 chains. Chains do not mix clock domains, and hclk flops have their own chain. The scan
+ports stand in the RTL with the outputs tied low. Flops are swapped for SDFH cells after the floorplan and
+stitched by location after the first global placement. The SDFH cells have only QN, so chains invert.
+
+Floorplan
+---------
+
+At the starting utilization of 48% the core follows from the synthesized area of the cells and the 23
+macros (10,815 um2 of macros). The outline is a rectangle, 3:2 and taller than wide, and is fixed at RTL
+freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - size (um)
+     - count
+     - use
+   * - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 16
+     - fixed-width banks (8) and string banks (8)
+   * - ``fakeregfile_64x64``
+     - 8.36 x 28.0
+     - 3
+     - validity (1) and offsets (2)
+   * - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 4
+     - packet buffers
+
+Every macro has its pins on one vertical edge on M4, so macros are placed R0 or MY with the pin edge facing
+the logic that uses it. Rows shorter than 14 um beside a macro get no taps, so every channel between facing
+macros is at least 15 um and the ingest strip at least 16 um.
+
+* West: the Arrow pins, the ingest strip, and the two staging pairs. Each pair is a column of the four
+  fixed-width banks with the validity or an offset memory (162.4 um) and a column of the four string banks
+  with an offset memory, facing a shared channel that holds the half's wrappers and read registers. The pairs
+  are set apart, because the 19 staging macros draw 35 mW.
+* Centre: field fetch, the length stage, dispatch and the lanes east of the staging pairs, and the packer at
+  mid-height next to packet assembly, kept compact because its 512-bit fan-out is the densest wiring.
+* East: packet buffer A in the north-east and B in the south-east, each a facing pair of 256x128 macros
+  around a channel. The ``row_`` pins take the middle 60 um of the east edge.
+* South: the register slave and crossings at the centre of the south edge, next to the clock, reset and
+  test pins.
+
+Signal routing uses M1 to M7. Every third M7 track is reserved for the NIC's packet bus by obstructions in
+the floorplan, kept free in the abstract LEF and never used by the grid.
+
+Power
+-----
+
+A mesh on M8 and M9 covers the block, with straps on M5 and M6, rails on M1 and M2, and an M5 grid over the
+SRAMs down to their M4 supply pins. M6 and M8 both run horizontally, and the reserved tracks leave no room
+for a wide M7 strap, so each M8 strap lies over an M6 strap of its net and the two are joined by
+minimum-width M7 wires on a fixed set of unreserved tracks. Sign-off feeds each rail at the NIC's bump
+sites, a 50 um grid for each rail with VDD and VSS interleaved, each bump taken as its 16 um pad footprint
+on the M9 straps. SRAM power for the drop is 3 mW for each 256x128, 2 mW for each 128x64 and 1 mW for each
+64x64, and the limit is 3% of the supply for each rail.
