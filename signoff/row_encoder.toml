@@ -27,6 +27,7 @@ model = ["tb/macros/fakeregfile_64x64.v"]
 
 [[macro]]
 name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.v"]
 
 # SCAN
 [[inserted]]
