@@ -34,7 +34,19 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload +seed=1"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=5",
+      "+test=narrow +seed=1",
+      "+test=values +seed=1",
+      "+test=errors +seed=1",
+      "+test=registers +seed=1",
+      "+test=core_reset +seed=1 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=hclk_reset +seed=2 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=small +seed=1"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/row_encoder_model.sv",

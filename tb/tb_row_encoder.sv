@@ -1,0 +1,1841 @@
+module tb_row_encoder;
+  import row_encoder_model::*;
+
+  // REGISTER MAP
+  localparam logic [11:0] ADDR_INFO = 12'h000;
+  localparam logic [11:0] ADDR_CONTROL = 12'h004;
+  localparam logic [11:0] ADDR_STATUS = 12'h008;
+  localparam logic [11:0] ADDR_ERRORS = 12'h00C;
+  localparam logic [11:0] ADDR_COLUMNS = 12'h010;
+  localparam logic [11:0] ADDR_PACKET_SIZE = 12'h014;
+  localparam logic [11:0] ADDR_COLUMN_0 = 12'h040;
+  localparam logic [11:0] ADDR_ROWS_SENT = 12'h080;
+  localparam logic [11:0] ADDR_PACKETS_SENT = 12'h084;
+  localparam logic [11:0] ADDR_BATCHES_DROPPED = 12'h088;
+
+  localparam int STATUS_BUSY = 1;
+  localparam int STATUS_QUEUED = 2;
+  localparam int STATUS_REFUSED = 4;
+
+  // DUT PORTS
+  logic core_clk = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic hclk = 1'b0;
+  logic hresetn = 1'b0;
+
+  logic         arrow_tvalid = 1'b0;
+  logic         arrow_tready;
+  logic [511:0] arrow_tdata = '0;
+  logic [63:0]  arrow_tkeep = '1;
+  logic         arrow_tlast = 1'b0;
+
+  logic         row_tvalid;
+  logic         row_tready = 1'b0;
+  logic [255:0] row_tdata;
+  logic [31:0]  row_tkeep;
+  logic         row_tlast;
+
+  logic         ahb_hsel = 1'b0;
+  logic [11:0]  ahb_haddr = '0;
+  logic [1:0]   ahb_htrans = 2'b00;
+  logic         ahb_hwrite = 1'b0;
+  logic [2:0]   ahb_hsize = 3'd2;
+  logic [2:0]   ahb_hburst = '0;
+  logic [3:0]   ahb_hprot = '0;
+  logic [31:0]  ahb_hwdata = '0;
+  logic         ahb_hready;
+  logic         ahb_hreadyout;
+  logic [31:0]  ahb_hrdata;
+  logic         ahb_hresp;
+  logic         other_slave_ready = 1'b1;   // wait state of another slave on the bus
+
+  logic         test_mode = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [15:0]  scan_in = '0;
+  logic [15:0]  scan_out;
+
+  assign ahb_hready = ahb_hreadyout & other_slave_ready;
+
+  row_encoder dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .arrow_tvalid  (arrow_tvalid),
+    .arrow_tready  (arrow_tready),
+    .arrow_tdata   (arrow_tdata),
+    .arrow_tkeep   (arrow_tkeep),
+    .arrow_tlast   (arrow_tlast),
+    .row_tvalid    (row_tvalid),
+    .row_tready    (row_tready),
+    .row_tdata     (row_tdata),
+    .row_tkeep     (row_tkeep),
+    .row_tlast     (row_tlast),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hburst    (ahb_hburst),
+    .ahb_hprot     (ahb_hprot),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hresp     (ahb_hresp),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // TRAFFIC
+  class traffic;
+    random_source rng;
+    int null_percent;
+    int validity_percent;
+    int owned_null_percent;
+    bit spread_values;
+    int string_shortest[MAX_COLUMNS];
+    int string_longest[MAX_COLUMNS];
+
+    function new(random_source source);
+      rng = source;
+      quiet();
+    endfunction
+
+    function void quiet();
+      null_percent = 0;
+      validity_percent = 0;
+      owned_null_percent = 0;
+      spread_values = 1'b0;
+      for (int c = 0; c < MAX_COLUMNS; c++) begin
+        string_shortest[c] = 0;
+        string_longest[c] = 16;
+      end
+    endfunction
+
+    function byte_queue_t random_bytes(int count);
+      byte_queue_t bytes;
+      for (int i = 0; i < count; i++) begin
+        bytes.push_back(rng.chance(80) ? byte'(rng.range(32, 126)) : byte'(rng.next64()));
+      end
+      return bytes;
+    endfunction
+
+    function longint unsigned random_value(int kind);
+      int width = value_width(kind);
+      longint unsigned value;
+      if (spread_values && kind <= KIND_INT64) value = longint'(rng.spread_value(8 * width));
+      else value = rng.next64();
+      if (width < 8) value &= (64'h1 << (8 * width)) - 1;
+      return value;
+    endfunction
+
+    // The largest row count up to rows_wanted that fits a staging half is kept.
+    function batch make_batch(column_set settings, int rows_wanted, bit end_of_set);
+      batch b = new(settings, MAX_ROWS, end_of_set);
+      int lengths[MAX_COLUMNS];
+      int rows;
+      for (int c = 0; c < settings.columns; c++) begin
+        b.has_validity[c] = rng.chance(validity_percent);
+        for (int r = 0; r < MAX_ROWS; r++) begin
+          b.valid[c][r] = !(b.has_validity[c] && rng.chance(null_percent));
+          if (settings.kind[c] == KIND_STRING) begin
+            int length = rng.range(string_shortest[c], string_longest[c]);
+            if (!b.valid[c][r] && !rng.chance(owned_null_percent)) length = 0;
+            b.set_string(c, r, random_bytes(length));
+          end else begin
+            b.value[c][r] = random_value(settings.kind[c]);
+          end
+        end
+      end
+      rows = rows_wanted;
+      forever begin
+        for (int c = 0; c < MAX_COLUMNS; c++) lengths[c] = (c < settings.columns) ? b.offset[c][rows] : 0;
+        if (rows == 0 || batch_fits(settings, rows, lengths)) break;
+        rows--;
+      end
+      b.rows = rows;
+      for (int c = 0; c < settings.columns; c++) begin
+        while (b.text[c].size() > b.offset[c][rows]) void'(b.text[c].pop_back());
+      end
+      b.seal();
+      return b;
+    endfunction
+
+    function batch empty_batch(column_set settings, bit end_of_set);
+      batch b = new(settings, 0, end_of_set);
+      b.seal();
+      return b;
+    endfunction
+
+    // every string the given length, no NULLs, whether it fits or not
+    function batch uniform_batch(column_set settings, int rows, int string_length);
+      batch b = new(settings, rows, 1'b0);
+      for (int c = 0; c < settings.columns; c++) begin
+        for (int r = 0; r < rows; r++) begin
+          if (settings.kind[c] == KIND_STRING) b.set_string(c, r, random_bytes(string_length));
+          else b.value[c][r] = random_value(settings.kind[c]);
+        end
+      end
+      b.seal();
+      return b;
+    endfunction
+
+    function column_set random_set();
+      column_set settings = new();
+      int pick = rng.below(10);
+      settings.columns = (pick < 3) ? rng.range(1, 2) : rng.range(1, MAX_COLUMNS);
+      pick = rng.below(10);
+      if (pick < 2) settings.packet_size = 256;
+      else if (pick < 3) settings.packet_size = 8192;
+      else if (pick < 6) settings.packet_size = rng.range(256, 1024);
+      else settings.packet_size = rng.range(256, 8192);
+      for (int c = 0; c < MAX_COLUMNS; c++) begin
+        settings.kind[c] = rng.below(8);
+        settings.binary[c] = text_allowed(settings.kind[c]) ? rng.chance(50) : 1'b1;
+      end
+      return settings;
+    endfunction
+
+    function void random_strings();
+      for (int c = 0; c < MAX_COLUMNS; c++) begin
+        int pick = rng.below(10);
+        string_shortest[c] = 0;
+        if (pick < 3) string_longest[c] = 8;
+        else if (pick < 6) string_longest[c] = 32;
+        else if (pick < 8) string_longest[c] = 100;
+        else string_longest[c] = 320;
+        if (rng.chance(10)) string_shortest[c] = string_longest[c];
+      end
+    endfunction
+
+    // a valid set that changes with variant
+    function column_set sample_set(int variant);
+      column_set settings = new();
+      settings.columns = 3 + variant % 3;
+      settings.packet_size = 512 + 700 * variant;
+      for (int c = 0; c < settings.columns; c++) begin
+        settings.kind[c] = (c + variant) % 8;
+        settings.binary[c] = text_allowed(settings.kind[c]) ? ((c + variant) % 2 == 1) : 1'b1;
+      end
+      return settings;
+    endfunction
+
+    // Two sets with the same column count and Arrow widths, told apart by every field.
+    function column_set probe_set(bit second);
+      column_set settings = new();
+      settings.columns = 3;
+      settings.packet_size = second ? 256 : 8192;
+      settings.kind[0] = KIND_INT32;
+      settings.binary[0] = second;
+      settings.kind[1] = KIND_INT16;
+      settings.binary[1] = !second;
+      settings.kind[2] = KIND_STRING;
+      settings.binary[2] = second;
+      return settings;
+    endfunction
+
+    function batch probe_batch(column_set settings);
+      batch b = new(settings, 4, 1'b1);
+      for (int r = 0; r < 4; r++) begin
+        b.value[0][r] = 32'(-123456 * (r + 1));
+        b.value[1][r] = 16'(1000 + r);
+        b.set_string(2, r, random_bytes(100));
+      end
+      b.seal();
+      return b;
+    endfunction
+  endclass
+
+  // RUN STATE
+  string test_name = "workload";
+  int seed = 1;
+  real core_period_ns = 0.941;
+  longint core_cycle = 0;
+  int failures = 0;
+  int lanes = 0;
+  bit clocks_running = 1'b0;
+  bit verbose = 1'b0;
+  bit core_reset_seen = 1'b0;
+
+  traffic gen;
+  random_source ingress_rng;
+  random_source egress_rng;
+  random_source bus_rng;
+
+  int gap_percent = 0;
+  int gap_longest = 1;
+  int stall_percent = 0;
+  int stall_longest = 1;
+
+  scoreboard boards[$];
+  column_set committed;                     // commit register as software last set it
+  column_set probe_other;                   // second candidate set of a probe
+
+  function automatic scoreboard main_board();
+    return boards[0];
+  endfunction
+
+  function automatic void fail(string text);
+    failures++;
+    if (failures <= 60) $display("ERROR %s cycle %0d (%0t): %s", test_name, core_cycle, $realtime, text);
+  endfunction
+
+  function automatic int fault_count();
+    int count = failures;
+    foreach (boards[i]) count += boards[i].faults_seen;
+    return count;
+  endfunction
+
+  task automatic abort(string text);
+    failures++;
+    $display("ERROR %s cycle %0d (%0t): %s", test_name, core_cycle, $realtime, text);
+    $display("BENCH FAIL %s: %0d faults, stopped early", test_name, fault_count());
+    $finish;
+  endtask
+
+  // CLOCKS
+  // Edges are placed from the ideal time in picoseconds so that rounding never builds up.
+  initial begin : core_clock
+    longint half_index;
+    longint now_ps;
+    longint next_ps;
+    half_index = 0;
+    now_ps = 0;
+    wait (clocks_running);
+    forever begin
+      half_index++;
+      next_ps = 300 + longint'(real'(half_index) * core_period_ns * 500.0);
+      #((next_ps - now_ps) * 1ps);
+      now_ps = next_ps;
+      core_clk = ~core_clk;
+      if (core_clk) core_cycle++;
+    end
+  end
+
+  // hclk starts out of phase and gains 1 ps every 16 cycles, so its phase to core_clk drifts.
+  initial begin : bus_clock
+    int cycle;
+    cycle = 0;
+    wait (clocks_running);
+    #(730ps);
+    forever begin
+      hclk = 1'b1;
+      #(1250ps);
+      hclk = 1'b0;
+      cycle++;
+      if (cycle % 16 == 0) #(1251ps);
+      else #(1250ps);
+    end
+  end
+
+  // INGRESS SOURCE
+  // Stimulus changes a little after each rising edge, never on it, and outputs are sampled
+  // on the edge.
+  localparam realtime DRIVE_DELAY = 50ps;
+
+  beat_t ingress[$];
+  int flush_generation = 0;
+  longint beats_pushed = 0;
+  longint beats_taken = 0;
+  longint set_first_beat = 0;               // first beat of the newest result set
+  bit set_open = 1'b0;
+  int gap_left = 0;
+
+  initial begin : ingress_source
+    bit gap;
+    bit taken;
+    bit holding;
+    bit descriptor_next;
+    int generation;
+    descriptor_next = 1'b1;
+    wait (clocks_running);
+    forever begin
+      @(posedge core_clk);
+      taken = core_rst_n && arrow_tvalid && arrow_tready;
+      holding = core_rst_n && arrow_tvalid && !arrow_tready;
+      generation = flush_generation;
+      if (taken && descriptor_next && verbose) begin
+        $display("descriptor taken at cycle %0d: %0d rows, end of set %0b, %0d columns", core_cycle,
+                 arrow_tdata[7:0], arrow_tdata[8], arrow_tdata[20:16]);
+      end
+      if (taken) descriptor_next = arrow_tlast;
+      if (!core_rst_n) descriptor_next = 1'b1;
+      #(DRIVE_DELAY);
+      if (taken && generation == flush_generation && ingress.size() > 0) begin
+        void'(ingress.pop_front());
+        beats_taken++;
+      end
+
+      // a beat that waits for arrow_tready holds
+      if (!holding || generation != flush_generation) begin
+        gap = 1'b0;
+        if (gap_left > 0) begin
+          gap_left--;
+          gap = 1'b1;
+        end else if (gap_percent > 0 && ingress_rng.chance(gap_percent)) begin
+          gap_left = ingress_rng.range(0, gap_longest - 1);
+          gap = 1'b1;
+        end
+        if (ingress.size() > 0 && !gap) begin
+          arrow_tvalid = 1'b1;
+          arrow_tdata = ingress[0].data;
+          arrow_tlast = ingress[0].last;
+        end else begin
+          arrow_tvalid = 1'b0;
+          arrow_tdata = {8{ingress_rng.next64()}};
+          arrow_tlast = ingress_rng.chance(50);
+        end
+        arrow_tkeep = ingress_rng.chance(90) ? '1 : 64'(ingress_rng.next64());
+      end
+    end
+  end
+
+  // EGRESS SINK
+  int stall_left = 0;
+
+  initial begin : egress_sink
+    wait (clocks_running);
+    forever begin
+      @(posedge core_clk);
+      #(DRIVE_DELAY);
+      if (stall_left > 0) begin
+        stall_left--;
+        row_tready = 1'b0;
+      end else if (stall_percent > 0 && egress_rng.chance(stall_percent)) begin
+        stall_left = egress_rng.range(0, stall_longest - 1);
+        row_tready = 1'b0;
+      end else begin
+        row_tready = 1'b1;
+      end
+    end
+  end
+
+  // EGRESS MONITOR
+  byte_queue_t frame;
+  longint frame_cycles[$];
+  longint last_beat_cycle = 0;
+  bit egress_held = 1'b0;
+  logic [255:0] held_data;
+  logic [31:0] held_keep;
+  logic held_last;
+
+  function automatic int keep_length(logic [31:0] keep);
+    int count = 0;
+    while (count < 32 && keep[count]) count++;
+    for (int i = count; i < 32; i++) begin
+      if (keep[i]) return -1;
+    end
+    return count;
+  endfunction
+
+  initial begin : egress_monitor
+    int length;
+    wait (clocks_running);
+    forever begin
+      @(posedge core_clk);
+      if (!core_rst_n) begin
+        frame.delete();
+        frame_cycles.delete();
+        egress_held = 1'b0;
+      end else begin
+        // a stalled beat holds
+        if (egress_held) begin
+          if (!row_tvalid) fail("row_tvalid fell before its beat was taken");
+          else if (row_tdata != held_data || row_tkeep != held_keep || row_tlast != held_last) begin
+            fail("row_tdata, row_tkeep or row_tlast changed while the beat was stalled");
+          end
+        end
+        egress_held = row_tvalid && !row_tready;
+        held_data = row_tdata;
+        held_keep = row_tkeep;
+        held_last = row_tlast;
+
+        if (row_tvalid && row_tready) begin
+          length = keep_length(row_tkeep);
+          last_beat_cycle = core_cycle;
+          if (!row_tlast && row_tkeep != '1) begin
+            fail($sformatf("row_tkeep %08h on a beat that is not the last of its packet", row_tkeep));
+          end
+          if (row_tlast && length <= 0) fail($sformatf("row_tkeep %08h on the last beat of a packet", row_tkeep));
+          if (length < 0) length = 32;
+          for (int i = 0; i < length; i++) frame.push_back(row_tdata[8 * i +: 8]);
+          frame_cycles.push_back(core_cycle);
+          foreach (boards[b]) boards[b].count_beat(core_cycle, length);
+          if (row_tlast) begin
+            foreach (boards[b]) boards[b].check_packet(frame, frame_cycles);
+            frame.delete();
+            frame_cycles.delete();
+          end
+        end
+      end
+    end
+  end
+
+  // RESET CHECKS
+  // No transfer may complete while core_rst_n is low, and both ready and valid drop as it falls.
+  initial begin : reset_watch
+    wait (clocks_running);
+    forever begin
+      @(posedge core_clk or negedge core_clk);
+      if (!core_rst_n && core_reset_seen) begin
+        if (arrow_tready) fail("arrow_tready is 1 while core_rst_n is low");
+        if (row_tvalid) fail("row_tvalid is 1 while core_rst_n is low");
+        if (core_clk && arrow_tvalid && arrow_tready) fail("ingress beat taken while core_rst_n is low");
+        if (core_clk && row_tvalid && row_tready) fail("egress beat sent while core_rst_n is low");
+      end
+    end
+  end
+
+  always @(negedge core_rst_n) begin
+    core_reset_seen = 1'b1;
+    #(1ps);
+    if (!core_rst_n && arrow_tready) fail("arrow_tready did not fall with core_rst_n");
+    if (!core_rst_n && row_tvalid) fail("row_tvalid did not fall with core_rst_n");
+  end
+
+  bit hclk_reset_previous = 1'b0;
+
+  initial begin : bus_reset_watch
+    wait (clocks_running);
+    forever begin
+      @(posedge hclk);
+      if (!hresetn && hclk_reset_previous && (!ahb_hreadyout || ahb_hresp)) begin
+        fail("ahb_hreadyout must be 1 with OKAY while hresetn is low");
+      end
+      hclk_reset_previous = !hresetn;
+    end
+  end
+
+  // Register accesses queue here and one process runs them, each from a fresh hclk edge.
+  typedef struct {
+    logic [11:0] address;
+    bit write;
+    logic [31:0] data;
+    int size;
+  } bus_request_t;
+
+  bus_request_t bus_requests[$];
+  int bus_issued = 0;
+  int bus_served = 0;
+  logic [31:0] bus_read_data;
+  bit bus_error;
+
+  // SEQUENCES
+  // Kept in a class so that the simulator builds each task once rather than at every call.
+  class test_library;
+
+    // AHB MASTER
+    // Every task starts DRIVE_DELAY after a rising hclk edge and returns at the same point
+    // of a later cycle.
+    task hclk_step();
+      @(posedge hclk);
+      #(DRIVE_DELAY);
+    endtask
+
+    task bus_idle();
+      if (bus_rng.chance(50)) begin
+        ahb_hsel = 1'b1;
+        ahb_htrans = 2'b00;
+      end else begin
+        ahb_hsel = 1'b0;
+        ahb_htrans = bus_rng.chance(50) ? 2'b10 : 2'b00;
+      end
+      ahb_haddr = 12'(bus_rng.next64());
+      ahb_hwrite = bus_rng.chance(50);
+      ahb_hsize = 3'(bus_rng.below(8));
+    endtask
+
+    task bus_address(logic [11:0] address, bit write, int size);
+      ahb_hsel = 1'b1;
+      ahb_haddr = address;
+      ahb_htrans = 2'b10;
+      ahb_hwrite = write;
+      ahb_hsize = 3'(size);
+      ahb_hburst = 3'(bus_rng.below(8));
+      ahb_hprot = 4'(bus_rng.below(16));
+    endtask
+
+    // the rest of the data phase, then the answer
+    task bus_response(output logic [31:0] read_data, output bit error);
+      @(posedge hclk);
+      if (ahb_hreadyout) begin
+        error = ahb_hresp;
+        read_data = ahb_hrdata;
+        if (ahb_hresp) fail("ERROR response without its first, waited cycle");
+      end else begin
+        if (!ahb_hresp) fail("wait state on an OKAY response");
+        @(posedge hclk);
+        if (!ahb_hreadyout || !ahb_hresp) fail("ERROR response not held for its second cycle");
+        error = 1'b1;
+        read_data = '0;
+      end
+      #(DRIVE_DELAY);
+    endtask
+
+    task bus_transfer(logic [11:0] address, bit write, logic [31:0] data, int size,
+                      output logic [31:0] read_data, output bit error);
+      bus_address(address, write, size);
+      hclk_step();
+      bus_idle();
+      ahb_hwdata = write ? data : 32'(bus_rng.next64());
+      bus_response(read_data, error);
+    endtask
+
+    task bus_call(logic [11:0] address, bit write, logic [31:0] data, int size,
+                            output logic [31:0] read_data, output bit error);
+      bus_request_t request;
+      int ticket;
+      request.address = address;
+      request.write = write;
+      request.data = data;
+      request.size = size;
+      bus_requests.push_back(request);
+      bus_issued++;
+      ticket = bus_issued;
+      wait (bus_served >= ticket);
+      read_data = bus_read_data;
+      error = bus_error;
+    endtask
+
+    task reg_write(logic [11:0] address, logic [31:0] data);
+      logic [31:0] unused;
+      bit error;
+      bus_call(address, 1'b1, data, 2, unused, error);
+      if (error) fail($sformatf("write of %08h to %03h got an ERROR response", data, address));
+    endtask
+
+    task reg_read(logic [11:0] address, output logic [31:0] data);
+      bit error;
+      bus_call(address, 1'b0, 32'h0, 2, data, error);
+      if (error) fail($sformatf("read of %03h got an ERROR response", address));
+    endtask
+
+    task reg_expect(logic [11:0] address, logic [31:0] expected, string what);
+      logic [31:0] data;
+      reg_read(address, data);
+      if (data !== expected) fail($sformatf("%s: %03h reads %08h, expected %08h", what, address, data, expected));
+    endtask
+
+    // polls until (register & mask) == value, within timeout_ns
+    task reg_poll(logic [11:0] address, logic [31:0] mask, logic [31:0] value, real timeout_ns,
+                            string what, output logic [31:0] data);
+      realtime start = $realtime;
+      forever begin
+        reg_read(address, data);
+        if ((data & mask) == value) return;
+        if ($realtime - start > timeout_ns * 1ns) begin
+          fail($sformatf("%s: %03h reads %08h, waiting for %08h under mask %08h", what, address, data, value, mask));
+          return;
+        end
+      end
+    endtask
+
+    // CONFIGURATION
+    task write_set(column_set settings);
+      reg_write(ADDR_COLUMNS, 32'(settings.columns));
+      reg_write(ADDR_PACKET_SIZE, 32'(settings.packet_size));
+      for (int c = 0; c < settings.columns && c < MAX_COLUMNS; c++) begin
+        reg_write(ADDR_COLUMN_0 + 12'(4 * c), 32'(settings.column_word(c)));
+      end
+    endtask
+
+    task wait_commit(bit refused, string what);
+      logic [31:0] status;
+      reg_poll(ADDR_STATUS, STATUS_BUSY | STATUS_QUEUED, 0, 60000.0, {what, ", commit to end"}, status);
+      if (((status & STATUS_REFUSED) != 0) != refused) begin
+        fail($sformatf("%s: STATUS %08h, COMMIT_REFUSED expected %0d", what, status, refused));
+      end
+    endtask
+
+    // The newest result set must have started, or the core would take the commit before it.
+    task commit_set(column_set settings);
+      write_set(settings);
+      wait (beats_taken > set_first_beat || beats_taken == beats_pushed);
+      if (verbose) $display("commit at cycle %0d: %s", core_cycle, settings.describe());
+      reg_write(ADDR_CONTROL, 32'h1);
+      wait_commit(!settings.acceptable(), settings.describe());
+      if (verbose) $display("commit ended by cycle %0d", core_cycle);
+      if (settings.acceptable()) committed = settings.copy();
+    endtask
+
+    // RESETS
+    task flush_core_side();
+      if (verbose) begin
+        $display("core reset at cycle %0d: %0d rows in flight, %0d bytes of a frame cut, %0d beats not sent",
+                 core_cycle, rows_pending(), frame.size(), ingress.size());
+      end
+      flush_generation++;
+      ingress.delete();
+      beats_taken = beats_pushed;
+      set_first_beat = beats_pushed;
+      set_open = 1'b0;
+      gap_left = 0;
+      frame.delete();
+      frame_cycles.delete();
+      foreach (boards[i]) boards[i].core_reset();
+    endtask
+
+    // Asserts core_rst_n now, between edges, and releases it on a rising core_clk edge.
+    task core_reset_pulse(int cycles);
+      // step off a clock edge that the caller may be sitting on
+      #(13ps);
+      core_rst_n = 1'b0;
+      flush_core_side();
+      repeat (cycles) @(posedge core_clk);
+      #(DRIVE_DELAY);
+      core_rst_n = 1'b1;
+    endtask
+
+    // hresetn falls in the current hclk cycle and stays low over the given edges. The caller
+    // may start a transfer as it returns, in the first cycle after the release.
+    task bus_reset_pulse(int cycles);
+      hresetn = 1'b0;
+      bus_idle();
+      repeat (cycles) hclk_step();
+      hresetn = 1'b1;
+    endtask
+
+    // Both resets at their minimum lengths, with a register read in the first hclk cycle after
+    // hresetn rises. The caller may have a descriptor waiting on the ingress.
+    task power_up();
+      logic [31:0] info;
+      bit error;
+      committed = new();
+      #(100ps);
+      core_rst_n = 1'b0;
+      hresetn = 1'b0;
+      repeat (4) hclk_step();
+      hresetn = 1'b1;
+      fork
+        begin
+          @(posedge core_clk);
+          #(DRIVE_DELAY);
+          core_rst_n = 1'b1;
+        end
+        begin
+          bus_transfer(ADDR_INFO, 1'b0, 32'h0, 2, info, error);
+          if (error) fail("INFO read in the first cycle after hresetn rose got ERROR");
+          lanes = int'(info[15:8]);
+          if (info[31:16] != 16'h0001 || info[7:0] != 8'h00 || lanes == 0) begin
+            fail($sformatf("INFO reads %08h right after reset", info));
+          end
+        end
+      join
+    endtask
+
+    // BATCHES
+    // Queues a batch on the ingress and hands it to the model. A probe's second board
+    // decodes the same batch with probe_other.
+    task send_batch(batch b);
+      int queued = ingress.size();
+      if (!set_open) set_first_beat = beats_pushed;
+      b.append_beats(ingress);
+      beats_pushed += ingress.size() - queued;
+      set_open = !b.end_of_set;
+      foreach (boards[i]) boards[i].add_batch(b, (i == 1 && probe_other != null) ? probe_other : b.settings);
+    endtask
+
+    task send_set(column_set settings, int batches, int rows_low, int rows_high);
+      for (int i = 0; i < batches; i++) begin
+        send_batch(gen.make_batch(settings, gen.rng.range(rows_low, rows_high), i == batches - 1));
+      end
+    endtask
+
+    function int rows_pending();
+      int count = 0;
+      foreach (boards[i]) count += boards[i].pending.size();
+      return count;
+    endfunction
+
+    task wait_idle(string what, longint timeout_cycles = 60000);
+      longint start = core_cycle;
+      forever begin
+        @(posedge core_clk);
+        if (ingress.size() == 0 && rows_pending() == 0 && frame.size() == 0) break;
+        if (core_cycle - start > timeout_cycles) begin
+          string text;
+          logic [31:0] status;
+          logic [31:0] errors;
+          logic [31:0] rows_sent;
+          text = $sformatf("%s: no progress after %0d cycles, %0d ingress beats and %0d rows outstanding",
+                           what, timeout_cycles, ingress.size(), rows_pending());
+          if (main_board().pending.size() > 0) begin
+            text = {text, $sformatf(", next row is batch %0d row %0d", main_board().pending[0].batch_index,
+                                    main_board().pending[0].row_index)};
+          end
+          reg_read(ADDR_STATUS, status);
+          reg_read(ADDR_ERRORS, errors);
+          reg_read(ADDR_ROWS_SENT, rows_sent);
+          abort({text, $sformatf(", arrow_tready %0b row_tvalid %0b, STATUS %0h, ERRORS %0h, ROWS_SENT %0d",
+                                 arrow_tready, row_tvalid, status, errors, rows_sent)});
+        end
+      end
+      repeat (8) @(posedge core_clk);
+    endtask
+
+    // waits until the egress has been quiet for the given cycles after the ingress drained
+    task wait_quiet(int cycles, string what);
+      longint start = core_cycle;
+      longint busy_cycle = core_cycle;
+      forever begin
+        @(posedge core_clk);
+        if (ingress.size() != 0 || arrow_tvalid || frame.size() != 0 || last_beat_cycle >= core_cycle - 1) begin
+          busy_cycle = core_cycle;
+        end
+        if (core_cycle - busy_cycle > cycles) break;
+        if (core_cycle - start > 60000) abort({what, ": ingress or egress never went quiet"});
+      end
+    endtask
+
+    task check_counters(string what);
+      logic [31:0] data;
+      scoreboard board = main_board();
+      reg_poll(ADDR_ROWS_SENT, '1, 32'(board.rows_out), 20000.0, {what, ", ROWS_SENT"}, data);
+      reg_poll(ADDR_PACKETS_SENT, '1, 32'(board.packets_out), 20000.0, {what, ", PACKETS_SENT"}, data);
+      reg_poll(ADDR_BATCHES_DROPPED, '1, 32'(board.batches_dropped), 20000.0, {what, ", BATCHES_DROPPED"}, data);
+    endtask
+
+    task finish_run();
+      logic [31:0] data;
+      repeat (300) @(posedge core_clk);
+      if (frame.size() != 0) fail($sformatf("a packet was left unfinished with %0d bytes", frame.size()));
+      if (rows_pending() != 0) fail($sformatf("%0d rows never came out", rows_pending()));
+      check_counters("end of run");
+      reg_read(ADDR_ERRORS, data);
+      if (data != 0) fail($sformatf("ERRORS reads %08h at the end of the run", data));
+      if (fault_count() == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL %s: %0d faults", test_name, fault_count());
+      end
+      $finish;
+    endtask
+
+    // traffic profiles
+    task quiet_traffic();
+      gap_percent = 0;
+      stall_percent = 0;
+      gen.quiet();
+    endtask
+
+    function column_set make_set(int columns, int packet_size);
+      column_set settings = new();
+      settings.columns = columns;
+      settings.packet_size = packet_size;
+      return settings;
+    endfunction
+
+    function void set_column(column_set settings, int c, int kind, bit binary);
+      settings.kind[c] = kind;
+      settings.binary[c] = binary;
+    endfunction
+
+    function column_set workload_set();
+      column_set settings = make_set(8, 8192);
+      set_column(settings, 0, KIND_INT32, 1'b0);
+      set_column(settings, 1, KIND_INT32, 1'b1);
+      set_column(settings, 2, KIND_INT16, 1'b0);
+      set_column(settings, 3, KIND_INT64, 1'b1);
+      set_column(settings, 4, KIND_FLOAT64, 1'b1);
+      set_column(settings, 5, KIND_TIMESTAMP, 1'b1);
+      set_column(settings, 6, KIND_STRING, 1'b0);
+      set_column(settings, 7, KIND_STRING, 1'b1);
+      return settings;
+    endfunction
+
+    // RUN: WORKLOAD
+    task run_workload();
+      column_set settings = workload_set();
+      longint wire_bytes = 0;
+      int percent;
+      power_up();
+      quiet_traffic();
+      gen.null_percent = 10;
+      gen.validity_percent = 100;
+      gen.string_longest[6] = 32;
+      gen.string_longest[7] = 8;
+      commit_set(settings);
+
+      // at least six full packets
+      while (wire_bytes < 6 * 8192) begin
+        batch b = gen.make_batch(settings, gen.rng.range(64, 112), 1'b0);
+        for (int r = 0; r < b.rows; r++) wire_bytes += b.row_bytes(r, settings).size();
+        if (wire_bytes >= 6 * 8192) b.end_of_set = 1'b1;
+        send_batch(b);
+      end
+      main_board().clear_window();
+      wait_idle("workload");
+
+      percent = main_board().window_percent(lanes);
+      $display("workload: %0d rows, %0d packets, %0d bytes, %0d fields in %0d cycles with %0d lanes",
+               main_board().rows_out, main_board().window_packets, main_board().window_bytes,
+               main_board().window_fields, main_board().window_cycles(), lanes);
+      $display("FIGURE throughput_pct %0d", percent);
+      if (percent < 95) fail($sformatf("throughput %0d%% is under the goal of 95%%", percent));
+      finish_run();
+    endtask
+
+    // RUN: RANDOM MIXES
+    task run_random();
+      int sets = 6;
+      power_up();
+      quiet_traffic();
+      for (int s = 0; s < sets; s++) begin
+        column_set settings = gen.random_set();
+        int batches = gen.rng.range(1, 4);
+        if (s == 0 || gen.rng.chance(80)) commit_set(settings);
+        else settings = committed;
+        gap_percent = gen.rng.chance(30) ? 0 : gen.rng.range(5, 60);
+        gap_longest = gen.rng.range(1, 12);
+        stall_percent = gen.rng.chance(30) ? 0 : gen.rng.range(5, 60);
+        stall_longest = gen.rng.range(1, 20);
+        gen.null_percent = gen.rng.range(0, 50);
+        gen.validity_percent = gen.rng.range(30, 100);
+        gen.owned_null_percent = gen.rng.range(0, 100);
+        gen.spread_values = gen.rng.chance(70);
+        gen.random_strings();
+        $display("random set %0d: %s, %0d batches, gaps %0d%%, stalls %0d%%", s, settings.describe(), batches,
+                 gap_percent, stall_percent);
+        for (int i = 0; i < batches; i++) begin
+          int pick = gen.rng.below(20);
+          int rows;
+          bit last = (i == batches - 1);
+          if (pick == 0) rows = 0;
+          else if (pick < 5) rows = gen.rng.range(1, 8);
+          else if (pick < 10) rows = MAX_ROWS;
+          else rows = gen.rng.range(1, MAX_ROWS);
+          if (last && gen.rng.chance(20)) begin
+            send_batch(gen.make_batch(settings, rows, 1'b0));
+            send_batch(gen.empty_batch(settings, 1'b1));
+          end else begin
+            send_batch(gen.make_batch(settings, rows, last));
+          end
+        end
+        if (gen.rng.chance(50)) wait_idle($sformatf("random set %0d", s));
+      end
+      wait_idle("random");
+      finish_run();
+    endtask
+
+    // RUN: NARROW ROWS
+    task narrow_case(column_set settings, string name);
+      int rows = fixed_row_limit(settings);
+      int percent;
+      commit_set(settings);
+      for (int i = 0; i < 16; i++) send_batch(gen.make_batch(settings, rows, i == 15));
+      main_board().clear_window();
+      wait_idle(name);
+      percent = main_board().window_percent(lanes);
+      $display("narrow rows, %s: %0d rows a batch, %0d bytes in %0d cycles, %0d%% of the bound",
+               name, rows, main_board().window_bytes, main_board().window_cycles(), percent);
+      if (percent < 95) fail($sformatf("%s reach %0d%% of the bound, under 95%%", name, percent));
+    endtask
+
+    task run_narrow();
+      column_set settings;
+      power_up();
+      quiet_traffic();
+      settings = make_set(1, 8192);
+      set_column(settings, 0, KIND_INT64, 1'b1);
+      narrow_case(settings, "one int64 column");
+      settings = make_set(3, 8192);
+      for (int c = 0; c < 3; c++) set_column(settings, c, KIND_INT16, 1'b1);
+      narrow_case(settings, "three int16 binary columns");
+      settings = make_set(4, 8192);
+      for (int c = 0; c < 4; c++) set_column(settings, c, KIND_INT64, 1'b1);
+      narrow_case(settings, "four int64 binary columns");
+      finish_run();
+    endtask
+
+    // RUN: FIXED VALUES
+    function void model_selftest();
+      column_set settings = make_set(5, 8192);
+      batch b;
+      byte_queue_t row;
+      byte_queue_t expected;
+      set_column(settings, 0, KIND_TIMESTAMP, 1'b1);
+      set_column(settings, 1, KIND_TIMESTAMP, 1'b1);
+      set_column(settings, 2, KIND_INT32, 1'b0);
+      set_column(settings, 3, KIND_INT8, 1'b1);
+      set_column(settings, 4, KIND_INT32, 1'b0);
+      b = new(settings, 1, 1'b1);
+      b.value[0][0] = 64'd946684800000000;
+      b.value[1][0] = 64'd1704067200000000;
+      b.value[2][0] = 64'h8000_0000;
+      b.value[3][0] = 64'h80;
+      b.value[4][0] = 0;
+      row = b.row_bytes(0, settings);
+      expected = '{8'h44, 8'h00, 8'h00, 8'h00, 8'h38, 8'h00, 8'h05,
+                   8'h00, 8'h00, 8'h00, 8'h08, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00,
+                   8'h00, 8'h00, 8'h00, 8'h08, 8'h00, 8'h02, 8'hB0, 8'hD5, 8'hD4, 8'hE9, 8'h40, 8'h00,
+                   8'h00, 8'h00, 8'h00, 8'h0B, 8'h2D, 8'h32, 8'h31, 8'h34, 8'h37, 8'h34, 8'h38, 8'h33,
+                   8'h36, 8'h34, 8'h38,
+                   8'h00, 8'h00, 8'h00, 8'h02, 8'hFF, 8'h80,
+                   8'h00, 8'h00, 8'h00, 8'h01, 8'h30};
+      if (row != expected) fail("the model's own encoding of the reference values is wrong");
+    endfunction
+
+    task send_values(column_set settings, longint unsigned values[$], int null_row);
+      int rows = (values.size() > MAX_ROWS) ? MAX_ROWS : values.size();
+      batch b = new(settings, rows, 1'b1);
+      for (int c = 0; c < settings.columns; c++) begin
+        b.has_validity[c] = (null_row >= 0);
+        for (int r = 0; r < rows; r++) begin
+          b.value[c][r] = values[(r + c) % values.size()];
+          b.valid[c][r] = (r != null_row);
+        end
+      end
+      b.seal();
+      send_batch(b);
+    endtask
+
+    task run_values();
+      column_set settings;
+      longint unsigned values[$];
+      power_up();
+      quiet_traffic();
+      model_selftest();
+
+      // timestamps, int64 and floats
+      settings = make_set(4, 8192);
+      set_column(settings, 0, KIND_TIMESTAMP, 1'b1);
+      set_column(settings, 1, KIND_INT64, 1'b1);
+      set_column(settings, 2, KIND_FLOAT64, 1'b1);
+      set_column(settings, 3, KIND_FLOAT32, 1'b1);
+      commit_set(settings);
+      values = '{64'd946684800000000, 64'd1704067200000000, 64'hFFFF_FFFF_FFFF_FFFF, 64'hFFFF_FFFF_FFFF_0000, 64'd0,
+                 64'h8000_0000_0000_0000, 64'h7FFF_FFFF_FFFF_FFFF, 64'd946684799999999, 64'd946684800000001,
+                 64'h7FF0_0000_0000_0000, 64'hFFF0_0000_0000_0000, 64'h7FF8_0000_0000_0000, 64'h7FF0_0000_0000_0001,
+                 64'h0000_0000_0000_0001, 64'h7FEF_FFFF_FFFF_FFFF, 64'h0000_0000_7F80_0000, 64'h0000_0000_FF80_0000,
+                 64'h0000_0000_7FC0_0000, 64'h0000_0000_8000_0000, 64'h0000_0000_0000_0001, 64'h3FF0_0000_0000_0000};
+      send_values(settings, values, 3);
+      wait_idle("timestamps and floats");
+
+      // integers in both formats
+      settings = make_set(6, 8192);
+      set_column(settings, 0, KIND_INT8, 1'b0);
+      set_column(settings, 1, KIND_INT8, 1'b1);
+      set_column(settings, 2, KIND_INT16, 1'b0);
+      set_column(settings, 3, KIND_INT16, 1'b1);
+      set_column(settings, 4, KIND_INT32, 1'b0);
+      set_column(settings, 5, KIND_INT32, 1'b1);
+      commit_set(settings);
+      values.delete();
+      begin
+        longint power = 1;
+        for (int k = 0; k <= 10; k++) begin
+          values.push_back(64'(power));
+          values.push_back(64'(power - 1));
+          values.push_back(64'(-power));
+          values.push_back(64'(1 - power));
+          power *= 10;
+        end
+      end
+      values.push_back(64'h80);
+      values.push_back(64'h7F);
+      values.push_back(64'hFF);
+      values.push_back(64'h8000);
+      values.push_back(64'h7FFF);
+      values.push_back(64'hFFFF);
+      values.push_back(64'h8000_0000);
+      values.push_back(64'h7FFF_FFFF);
+      values.push_back(64'hFFFF_FFFF);
+      values.push_back(64'h0);
+      begin
+        batch b = new(settings, values.size(), 1'b0);
+        for (int c = 0; c < settings.columns; c++) begin
+          int width = value_width(settings.kind[c]);
+          b.has_validity[c] = 1'b1;
+          for (int r = 0; r < values.size(); r++) begin
+            b.value[c][r] = values[r] & ((64'h1 << (8 * width)) - 1);
+            b.valid[c][r] = (r != 7);
+          end
+        end
+        b.seal();
+        send_batch(b);
+        send_batch(gen.empty_batch(settings, 1'b1));
+      end
+      wait_idle("integers");
+
+      // strings at the slot edges, in both formats and packet sizes
+      for (int pass = 0; pass < 2; pass++) begin
+        int lengths[$] = '{0, 1, 11, 12, 13, 15, 16, 17, 27, 28, 29, 31, 32, 33, 44, 45, 60, 61, 100, 255, 300};
+        batch b;
+        settings = make_set(3, pass == 0 ? 8192 : 256);
+        set_column(settings, 0, KIND_STRING, 1'b0);
+        set_column(settings, 1, KIND_STRING, 1'b1);
+        set_column(settings, 2, KIND_INT8, 1'b1);
+        commit_set(settings);
+        b = new(settings, lengths.size() + 2, 1'b0);
+        for (int c = 0; c < 2; c++) begin
+          b.has_validity[c] = 1'b1;
+          for (int r = 0; r < b.rows; r++) begin
+            int length = lengths[(r + 7 * c) % lengths.size()];
+            b.valid[c][r] = (r < lengths.size());
+            if (r == lengths.size() + 1) length = 20;
+            b.set_string(c, r, gen.random_bytes(length));
+          end
+        end
+        for (int r = 0; r < b.rows; r++) b.value[2][r] = 64'(r);
+        b.seal();
+        send_batch(b);
+
+        // the longest string, one a batch
+        for (int c = 0; c < 2; c++) begin
+          b = new(settings, 1, c == 1);
+          b.set_string(c, 0, gen.random_bytes(MAX_STRING));
+          b.set_string(1 - c, 0, gen.random_bytes(0));
+          b.value[2][0] = 64'h80;
+          b.seal();
+          send_batch(b);
+        end
+        wait_idle("strings");
+      end
+      finish_run();
+    endtask
+
+    // RUN: ERRORS
+    task expect_fault(int bits, string what);
+      logic [31:0] data;
+      reg_poll(ADDR_ERRORS, '1, 32'(bits), 20000.0, what, data);
+      reg_write(ADDR_ERRORS, 32'(bits));
+      reg_expect(ADDR_ERRORS, 32'h0, {what, ", after the clear"});
+      reg_poll(ADDR_BATCHES_DROPPED, '1, 32'(main_board().batches_dropped), 20000.0, {what, ", BATCHES_DROPPED"}, data);
+    endtask
+
+    // sends a good batch, the faulty one and another good batch
+    task fault_case(column_set settings, batch faulty, string what);
+      int bits = faulty.faults();
+      if (bits == 0) fail({"a fault case without a fault: ", what});
+      send_batch(gen.make_batch(settings, gen.rng.range(1, 40), 1'b0));
+      send_batch(faulty);
+      send_batch(gen.make_batch(settings, gen.rng.range(1, 40), faulty.end_of_set));
+      if (!faulty.end_of_set) send_batch(gen.make_batch(settings, gen.rng.range(1, 20), 1'b1));
+      wait_idle(what);
+      expect_fault(bits, what);
+    endtask
+
+    // the result set must end at a faulty last batch: the commit after it completes
+    task fault_ends_set(column_set settings, batch faulty, string what);
+      int bits = faulty.faults();
+      send_batch(gen.make_batch(settings, gen.rng.range(20, 60), 1'b0));
+      send_batch(faulty);
+      wait_idle(what);
+      expect_fault(bits, what);
+      commit_set(settings);
+    endtask
+
+    task run_errors();
+      column_set settings;
+      column_set wide;
+      batch b;
+      int rows;
+      power_up();
+      quiet_traffic();
+      gen.null_percent = 20;
+      gen.validity_percent = 70;
+      gen.owned_null_percent = 50;
+      gen.spread_values = 1'b1;
+      settings = make_set(4, 2048);
+      set_column(settings, 0, KIND_INT32, 1'b0);
+      set_column(settings, 1, KIND_INT64, 1'b1);
+      set_column(settings, 2, KIND_STRING, 1'b0);
+      set_column(settings, 3, KIND_INT16, 1'b1);
+      gen.string_shortest[2] = 1;
+      gen.string_longest[2] = 24;
+      commit_set(settings);
+
+      // descriptor faults
+      b = gen.make_batch(settings, 30, 1'b0);
+      b.rows_field = 129;
+      fault_case(settings, b, "row count 129");
+      b = gen.make_batch(settings, 30, 1'b0);
+      b.rows_field = 255;
+      fault_case(settings, b, "row count 255");
+      b = gen.make_batch(settings, 30, 1'b0);
+      b.columns_field = 5;
+      fault_case(settings, b, "column count over the configuration");
+      b = gen.make_batch(settings, 30, 1'b0);
+      b.columns_field = 3;
+      fault_case(settings, b, "column count under the configuration");
+      b = gen.make_batch(settings, 30, 1'b0);
+      b.length_field[1] += 8;
+      fault_case(settings, b, "int64 length one value long");
+      b = gen.make_batch(settings, 30, 1'b0);
+      b.length_field[3] -= 1;
+      fault_case(settings, b, "int16 length one byte short");
+
+      // framing
+      b = gen.make_batch(settings, 30, 1'b0);
+      b.early_last_beat = 0;
+      fault_case(settings, b, "arrow_tlast on the descriptor");
+      b = gen.make_batch(settings, 60, 1'b0);
+      b.early_last_beat = 4;
+      fault_case(settings, b, "arrow_tlast in the middle");
+      b = gen.make_batch(settings, 60, 1'b0);
+      b.early_last_beat = b.announced_beats() - 2;
+      fault_case(settings, b, "arrow_tlast one beat early");
+      b = gen.make_batch(settings, 30, 1'b0);
+      b.beats_after_missing_last = 1;
+      fault_case(settings, b, "arrow_tlast missing, one beat after");
+      b = gen.make_batch(settings, 30, 1'b0);
+      b.beats_after_missing_last = 5;
+      fault_case(settings, b, "arrow_tlast missing, five beats after");
+
+      // offsets
+      b = gen.make_batch(settings, 30, 1'b0);
+      for (int r = 0; r <= b.rows; r++) b.offset[2][r] += 4;
+      b.text[2].push_front(8'h00);
+      b.text[2].push_front(8'h00);
+      b.text[2].push_front(8'h00);
+      b.text[2].push_front(8'h00);
+      b.length_field[2] += 4;
+      fault_case(settings, b, "first offset 4");
+      b = gen.make_batch(settings, 30, 1'b0);
+      b.offset[2][10] = b.offset[2][11] + 1;
+      fault_case(settings, b, "offset under the one before");
+      b = gen.make_batch(settings, 30, 1'b0);
+      b.length_field[2] += 64;
+      fault_case(settings, b, "last offset under the descriptor length");
+      b = gen.make_batch(settings, 30, 1'b0);
+      b.length_field[2] -= 1;
+      fault_case(settings, b, "last offset over the descriptor length");
+
+      // capacity: fixed-width words
+      wide = make_set(4, 8192);
+      for (int c = 0; c < 4; c++) set_column(wide, c, KIND_INT64, 1'b1);
+      commit_set(wide);
+      rows = fixed_row_limit(wide);
+      send_batch(gen.uniform_batch(wide, rows, 0));
+      b = gen.uniform_batch(wide, rows + 1, 0);
+      fault_case(wide, b, $sformatf("%0d rows of four int64 columns", rows + 1));
+
+      // capacity: string bytes
+      wide = make_set(3, 8192);
+      set_column(wide, 0, KIND_STRING, 1'b0);
+      set_column(wide, 1, KIND_INT8, 1'b0);
+      set_column(wide, 2, KIND_STRING, 1'b1);
+      commit_set(wide);
+      send_batch(gen.uniform_batch(wide, MAX_ROWS, 16));
+      b = new(wide, MAX_ROWS, 1'b0);
+      for (int r = 0; r < MAX_ROWS; r++) begin
+        b.set_string(0, r, gen.random_bytes(16));
+        b.set_string(2, r, gen.random_bytes(r == MAX_ROWS - 1 ? 17 : 16));
+      end
+      b.seal();
+      fault_case(wide, b, "4097 string bytes");
+
+      // capacity: offset words
+      wide = make_set(5, 8192);
+      for (int c = 0; c < 5; c++) set_column(wide, c, KIND_STRING, c % 2 == 1);
+      commit_set(wide);
+      send_batch(gen.uniform_batch(wide, 48, 5));
+      b = gen.uniform_batch(wide, 49, 5);
+      fault_case(wide, b, "49 rows of five string columns");
+
+      // faulty batches that end their result set
+      commit_set(settings);
+      b = gen.uniform_batch(settings, 60, 70);
+      b.end_of_set = 1'b1;
+      fault_ends_set(settings, b, "oversize last batch");
+      b = gen.make_batch(settings, 60, 1'b1);
+      b.early_last_beat = 3;
+      fault_ends_set(settings, b, "early arrow_tlast on a last batch");
+      send_batch(gen.make_batch(settings, gen.rng.range(20, 60), 1'b0));
+      send_batch(gen.empty_batch(settings, 1'b1));
+      wait_idle("empty last batch");
+      commit_set(settings);
+      finish_run();
+    endtask
+
+    // RUN: REGISTERS AND COMMITS
+    task check_reset_values(string what);
+      reg_expect(ADDR_INFO, {16'h0001, 8'(lanes), 8'h00}, what);
+      reg_expect(ADDR_CONTROL, 32'h0, what);
+      reg_expect(ADDR_STATUS, 32'h0, what);
+      reg_expect(ADDR_ERRORS, 32'h0, what);
+      reg_expect(ADDR_COLUMNS, 32'h1, what);
+      reg_expect(ADDR_PACKET_SIZE, 32'd8192, what);
+      for (int c = 0; c < MAX_COLUMNS; c++) reg_expect(ADDR_COLUMN_0 + 12'(4 * c), 32'h2, what);
+    endtask
+
+    task expect_error(logic [11:0] address, bit write, int size, string what);
+      logic [31:0] data;
+      bit error;
+      bus_call(address, write, 32'hFFFF_FFFF, size, data, error);
+      if (!error) fail($sformatf("%s: %s of %03h with size %0d got OKAY", what, write ? "write" : "read", address, size));
+    endtask
+
+    task expect_refused(column_set settings, string what);
+      logic [31:0] data;
+      write_set(settings);
+      reg_write(ADDR_CONTROL, 32'h1);
+      reg_read(ADDR_STATUS, data);
+      if (data != STATUS_REFUSED) fail($sformatf("%s: STATUS %08h after the commit, expected refused", what, data));
+    endtask
+
+    // starts a result set that stays open: one batch without end_of_set
+    task open_set(column_set settings);
+      send_batch(gen.make_batch(settings, gen.rng.range(10, 40), 1'b0));
+      repeat (200) @(posedge core_clk);
+    endtask
+
+    task close_set(column_set settings);
+      send_batch(gen.make_batch(settings, gen.rng.range(10, 40), 1'b1));
+    endtask
+
+    task run_registers();
+      logic [31:0] data;
+      logic [31:0] status;
+      bit error;
+      column_set settings;
+      column_set running;
+      column_set pending_set;
+      power_up();
+      quiet_traffic();
+      gen.null_percent = 10;
+      gen.validity_percent = 50;
+      gen.spread_values = 1'b1;
+
+      // reset values
+      check_reset_values("after power-up");
+      reg_expect(ADDR_ROWS_SENT, 32'h0, "after power-up");
+      reg_expect(ADDR_PACKETS_SENT, 32'h0, "after power-up");
+      reg_expect(ADDR_BATCHES_DROPPED, 32'h0, "after power-up");
+
+      // read and write
+      reg_write(ADDR_COLUMNS, 32'hFFFF_FFFF);
+      reg_expect(ADDR_COLUMNS, 32'h1F, "COLUMNS all ones");
+      reg_write(ADDR_PACKET_SIZE, 32'hFFFF_FFFF);
+      reg_expect(ADDR_PACKET_SIZE, 32'h3FFF, "PACKET_SIZE all ones");
+      for (int c = 0; c < MAX_COLUMNS; c++) begin
+        reg_write(ADDR_COLUMN_0 + 12'(4 * c), 32'hFFFF_FFFF);
+        reg_expect(ADDR_COLUMN_0 + 12'(4 * c), 32'h107, "COLUMN all ones");
+        reg_write(ADDR_COLUMN_0 + 12'(4 * c), 32'(c % 8) | ((c % 3 == 0) ? 32'h100 : 0));
+      end
+      for (int c = 0; c < MAX_COLUMNS; c++) begin
+        reg_expect(ADDR_COLUMN_0 + 12'(4 * c), 32'(c % 8) | ((c % 3 == 0) ? 32'h100 : 0), "COLUMN pattern");
+      end
+      reg_write(ADDR_COLUMNS, 32'h0);
+      reg_expect(ADDR_COLUMNS, 32'h0, "COLUMNS zero");
+      reg_write(ADDR_PACKET_SIZE, 32'h0);
+      reg_expect(ADDR_PACKET_SIZE, 32'h0, "PACKET_SIZE zero");
+      reg_write(ADDR_INFO, 32'hFFFF_FFFF);
+      reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
+      reg_write(ADDR_ERRORS, 32'hFFFF_FFFF);
+      reg_write(ADDR_CONTROL, 32'hFFFF_FFFE);
+      reg_write(ADDR_ROWS_SENT, 32'hFFFF_FFFF);
+      reg_write(ADDR_PACKETS_SENT, 32'hFFFF_FFFF);
+      reg_write(ADDR_BATCHES_DROPPED, 32'hFFFF_FFFF);
+      reg_expect(ADDR_INFO, {16'h0001, 8'(lanes), 8'h00}, "INFO after a write");
+      reg_expect(ADDR_STATUS, 32'h0, "STATUS after writes");
+      reg_expect(ADDR_ERRORS, 32'h0, "ERRORS after a write");
+      reg_expect(ADDR_CONTROL, 32'h0, "CONTROL");
+      reg_expect(ADDR_ROWS_SENT, 32'h0, "ROWS_SENT after a write");
+      reg_expect(ADDR_PACKETS_SENT, 32'h0, "PACKETS_SENT after a write");
+      reg_expect(ADDR_BATCHES_DROPPED, 32'h0, "BATCHES_DROPPED after a write");
+
+      // ERROR responses change nothing
+      reg_write(ADDR_COLUMNS, 32'h3);
+      reg_write(ADDR_PACKET_SIZE, 32'd1000);
+      begin
+        logic [11:0] unlisted[$] = '{12'h018, 12'h01C, 12'h020, 12'h03C, 12'h024, 12'h08C, 12'h090, 12'h0C0,
+                                     12'h100, 12'h440, 12'h810, 12'hFFC};
+        logic [11:0] listed[$] = '{ADDR_INFO, ADDR_CONTROL, ADDR_STATUS, ADDR_ERRORS, ADDR_COLUMNS,
+                                   ADDR_PACKET_SIZE, ADDR_COLUMN_0, 12'h07C, ADDR_ROWS_SENT, ADDR_BATCHES_DROPPED};
+        foreach (unlisted[i]) begin
+          expect_error(unlisted[i], 1'b0, 2, "unlisted address");
+          expect_error(unlisted[i], 1'b1, 2, "unlisted address");
+        end
+        foreach (listed[i]) begin
+          expect_error(listed[i], 1'b0, i % 2, "size other than 32 bits");
+          expect_error(listed[i], 1'b1, (i % 3 == 0) ? 3 : i % 2, "size other than 32 bits");
+        end
+        expect_error(ADDR_CONTROL, 1'b1, 1, "commit by halfword");
+      end
+      reg_expect(ADDR_COLUMNS, 32'h3, "COLUMNS after ERROR writes");
+      reg_expect(ADDR_PACKET_SIZE, 32'd1000, "PACKET_SIZE after ERROR writes");
+      reg_expect(ADDR_COLUMN_0, 32'h100, "COLUMN_0 after ERROR writes");
+      reg_expect(ADDR_COLUMN_0 + 12'h3C, 32'h107, "COLUMN_15 after ERROR writes");
+      reg_expect(ADDR_STATUS, 32'h0, "STATUS after ERROR writes");
+
+      // an ERROR then a transfer straight after its second cycle
+      begin
+        hclk_step();
+        bus_transfer(12'h018, 1'b1, 32'h0, 2, data, error);
+        bus_transfer(ADDR_PACKET_SIZE, 1'b0, 32'h0, 2, data, error);
+        if (error || data != 32'd1000) fail($sformatf("read straight after an ERROR: %08h, error %0b", data, error));
+      end
+
+      // write then read of the same register, pipelined
+      begin
+        hclk_step();
+        bus_address(ADDR_COLUMNS, 1'b1, 2);
+        hclk_step();
+        bus_address(ADDR_COLUMNS, 1'b0, 2);
+        ahb_hwdata = 32'h0000_0009;
+        @(posedge hclk);
+        if (!ahb_hreadyout || ahb_hresp) fail("pipelined write did not complete with OKAY");
+        #(DRIVE_DELAY);
+        bus_idle();
+        ahb_hwdata = 32'(bus_rng.next64());
+        bus_response(data, error);
+        if (error || data != 32'h9) fail($sformatf("read after a pipelined write returns %08h", data));
+      end
+
+      // refused commits leave everything as it was
+      settings = make_set(2, 4096);
+      set_column(settings, 0, KIND_INT32, 1'b1);
+      set_column(settings, 1, KIND_STRING, 1'b0);
+      commit_set(settings);
+      for (int k = 0; k < 11; k++) begin
+        column_set bad = settings.copy();
+        case (k)
+          0: bad.columns = 0;
+          1: bad.columns = 17;
+          2: bad.columns = 31;
+          3: bad.packet_size = 255;
+          4: bad.packet_size = 8193;
+          5: bad.packet_size = 16383;
+          6: bad.packet_size = 0;
+          7: set_column(bad, 1, KIND_INT64, 1'b0);
+          8: set_column(bad, 0, KIND_FLOAT32, 1'b0);
+          9: set_column(bad, 1, KIND_FLOAT64, 1'b0);
+          default: set_column(bad, 0, KIND_TIMESTAMP, 1'b0);
+        endcase
+        expect_refused(bad, $sformatf("refused case %0d, %s", k, bad.describe()));
+      end
+      send_set(committed, 2, 5, 40);
+      wait_idle("after refused commits");
+      reg_write(ADDR_COLUMN_0 + 12'h8, 32'h3);
+      settings.packet_size = 256;
+      commit_set(settings);
+      reg_expect(ADDR_STATUS, 32'h0, "accepted commit clears COMMIT_REFUSED");
+      send_set(committed, 2, 5, 40);
+      wait_idle("256-byte packets");
+      settings = make_set(16, 8192);
+      for (int c = 0; c < 16; c++) set_column(settings, c, c % 8, text_allowed(c % 8) ? c % 2 : 1'b1);
+      commit_set(settings);
+      send_set(committed, 2, 5, 40);
+      wait_idle("16 columns");
+
+      // a commit while a result set runs, and register writes during it
+      running = gen.sample_set(0);
+      commit_set(running);
+      open_set(running);
+      settings = gen.sample_set(1);
+      write_set(settings);
+      reg_write(ADDR_CONTROL, 32'h1);
+      repeat (40) begin
+        reg_read(ADDR_STATUS, status);
+        if (status != STATUS_BUSY) fail($sformatf("STATUS %08h during a commit while a result set runs", status));
+      end
+      write_set(gen.sample_set(2));
+
+      // The next query follows at once. The commit has long been under way, so the core must
+      // hold the new descriptor until the commit has reached it.
+      close_set(running);
+      send_set(settings, 2, 5, 60);
+      wait_commit(1'b0, "commit at the end of a result set");
+      committed = settings.copy();
+      wait_idle("result set after a commit during the one before");
+      reg_expect(ADDR_COLUMNS, 32'(gen.sample_set(2).columns), "COLUMNS written during a commit");
+      reg_expect(ADDR_PACKET_SIZE, 32'(gen.sample_set(2).packet_size), "PACKET_SIZE written during a commit");
+
+      // a queued commit takes the registers as they are when it starts
+      running = committed;
+      open_set(running);
+      write_set(gen.sample_set(3));
+      reg_write(ADDR_CONTROL, 32'h1);
+      write_set(gen.sample_set(4));
+      reg_write(ADDR_CONTROL, 32'h1);
+      reg_expect(ADDR_STATUS, STATUS_BUSY | STATUS_QUEUED, "queued commit");
+      pending_set = gen.sample_set(5);
+      write_set(pending_set);
+      reg_write(ADDR_CONTROL, 32'h1);
+      reg_expect(ADDR_STATUS, STATUS_BUSY | STATUS_QUEUED, "commit while one is queued");
+      close_set(running);
+      wait_commit(1'b0, "queued commit");
+      committed = pending_set.copy();
+      send_set(committed, 2, 5, 60);
+      wait_idle("result set after a queued commit");
+
+      // a queued commit that is refused leaves the one before
+      running = committed;
+      open_set(running);
+      settings = gen.sample_set(6);
+      write_set(settings);
+      reg_write(ADDR_CONTROL, 32'h1);
+      reg_write(ADDR_PACKET_SIZE, 32'd100);
+      reg_write(ADDR_CONTROL, 32'h1);
+      close_set(running);
+      wait_commit(1'b1, "refused queued commit");
+      committed = settings.copy();
+      send_set(committed, 2, 5, 60);
+      wait_idle("result set after a refused queued commit");
+
+      // one commit while another slave stretches the address phase
+      running = committed;
+      settings = gen.sample_set(7);
+      write_set(settings);
+      open_set(running);
+      begin
+        hclk_step();
+        ahb_hsel = 1'b0;
+        ahb_htrans = 2'b10;
+        hclk_step();
+        bus_address(ADDR_CONTROL, 1'b1, 2);
+        other_slave_ready = 1'b0;
+        hclk_step();
+        other_slave_ready = 1'b1;
+        hclk_step();
+        bus_idle();
+        ahb_hwdata = 32'h1;
+        bus_response(data, error);
+        if (error) fail("commit after a stretched address phase got ERROR");
+      end
+      reg_expect(ADDR_STATUS, STATUS_BUSY, "commit held over a wait state of another slave");
+      close_set(running);
+      wait_commit(1'b0, "commit after a stretched address phase");
+      committed = settings.copy();
+
+      // back-to-back queries with a commit between them
+      for (int q = 0; q < 3; q++) begin
+        send_set(committed, 2, 20, 100);
+        commit_set(gen.sample_set(8 + q));
+      end
+      send_set(committed, 2, 20, 100);
+      wait_idle("back-to-back queries");
+
+      // a write and read-back in the first cycle after hresetn rises
+      hclk_step();
+      bus_reset_pulse(2);
+      bus_transfer(ADDR_COLUMNS, 1'b1, 32'h7, 2, data, error);
+      if (error) fail("write in the first cycle after hresetn got ERROR");
+      bus_transfer(ADDR_COLUMNS, 1'b0, 32'h0, 2, data, error);
+      if (error || data != 32'h7) fail($sformatf("read-back after hresetn returns %08h", data));
+      reg_write(ADDR_COLUMNS, 32'h1);
+      check_reset_values("after hresetn");
+      send_set(committed, 2, 5, 60);
+      wait_idle("after hresetn");
+      finish_run();
+    endtask
+
+    // RUN: RESETS
+    // Sends a probe batch and finds which of the two sets the core applied (0 or 1). Output
+    // that fits neither is a failure.
+    task probe_core(column_set first, column_set second, string what, output int which);
+      scoreboard main = main_board();
+      scoreboard candidates[2];
+      for (int i = 0; i < 2; i++) begin
+        candidates[i] = new($sformatf("%s candidate %0d", what, i));
+        candidates[i].quiet = 1'b1;
+        candidates[i].next_sequence = main.next_sequence;
+        candidates[i].rows_out = main.rows_out;
+        candidates[i].packets_out = main.packets_out;
+        candidates[i].batches_dropped = main.batches_dropped;
+        candidates[i].set_index = main.set_index;
+      end
+      boards.delete();
+      boards.push_back(candidates[0]);
+      boards.push_back(candidates[1]);
+      probe_other = second;
+      send_batch(gen.probe_batch(first));
+      probe_other = null;
+      wait_quiet(400, what);
+      which = -1;
+      for (int i = 1; i >= 0; i--) begin
+        if (candidates[i].faults_seen == 0 && candidates[i].pending.size() == 0) which = i;
+      end
+      boards.delete();
+      if (verbose) $display("%s: the core runs on set %0d", what, which);
+      if (which < 0) begin
+        fail($sformatf("%s: the output fits neither set. First: %s. Second: %s", what, candidates[0].first_fault,
+                       candidates[1].first_fault));
+        which = 0;
+      end
+      candidates[which].quiet = 1'b0;
+      candidates[which].name = main.name;
+      candidates[which].faults_seen = main.faults_seen;
+      candidates[which].first_fault = main.first_fault;
+      boards.push_back(candidates[which]);
+    endtask
+
+    task run_core_reset();
+      column_set settings;
+      column_set sets[2];
+      logic [31:0] data;
+      int which;
+      // a descriptor waits through the power-up reset
+      quiet_traffic();
+      committed = new();
+      send_batch(gen.make_batch(committed, 20, 1'b1));
+      power_up();
+      wait_idle("first descriptor after power-up");
+      gen.null_percent = 15;
+      gen.validity_percent = 60;
+      gen.owned_null_percent = 50;
+      gen.spread_values = 1'b1;
+      for (int c = 0; c < MAX_COLUMNS; c++) gen.string_longest[c] = 60;
+
+      settings = make_set(5, 1024);
+      set_column(settings, 0, KIND_INT32, 1'b0);
+      set_column(settings, 1, KIND_STRING, 1'b1);
+      set_column(settings, 2, KIND_INT64, 1'b1);
+      set_column(settings, 3, KIND_INT8, 1'b0);
+      set_column(settings, 4, KIND_TIMESTAMP, 1'b1);
+      commit_set(settings);
+
+      // core reset in mid-traffic, at many depths into the pipeline
+      for (int k = 0; k < 10; k++) begin
+        stall_percent = (k % 3 == 0) ? 0 : 40;
+        stall_longest = 6;
+        send_set(committed, 4, 60, MAX_ROWS);
+        repeat (30 + 97 * k) @(posedge core_clk);
+        #((0.1 + 0.08 * k) * core_period_ns * 1ns);
+        core_reset_pulse(4 + k % 3);
+        if (k % 2 == 0) begin
+          send_set(committed, 2, 10, 60);
+        end else begin
+          reg_poll(ADDR_ROWS_SENT, '1, 0, 2000.0, "ROWS_SENT after a core reset", data);
+          reg_poll(ADDR_PACKETS_SENT, '1, 0, 2000.0, "PACKETS_SENT after a core reset", data);
+          send_set(committed, 2, 10, 60);
+        end
+        wait_idle($sformatf("core reset %0d", k));
+      end
+      stall_percent = 0;
+      check_counters("after core resets");
+
+      // core reset stepped across a commit handshake: the core must end on the new set
+      sets[0] = gen.probe_set(1'b0);
+      sets[1] = gen.probe_set(1'b1);
+      commit_set(sets[0]);
+      for (int k = 0; k < 44; k++) begin
+        column_set target = sets[(k + 1) % 2];
+        write_set(target);
+        fork
+          reg_write(ADDR_CONTROL, 32'h1);
+          begin
+            @(posedge hclk);
+            repeat (k) @(posedge core_clk);
+            #((0.15 + 0.7 * ((k * 7) % 10) / 10.0) * core_period_ns * 1ns);
+            core_reset_pulse(4);
+          end
+        join
+        wait_commit(1'b0, $sformatf("core reset %0d cycles into a commit", k));
+        committed = target.copy();
+        probe_core(target, sets[k % 2], $sformatf("core reset %0d cycles into a commit", k), which);
+        if (which != 0) fail($sformatf("core reset %0d cycles into a commit left the core on the old set", k));
+      end
+
+      // both resets together restore the defaults
+      send_set(committed, 3, 40, 100);
+      repeat (150) @(posedge core_clk);
+      #(0.4 * core_period_ns * 1ns);
+      fork
+        core_reset_pulse(16);
+        begin
+          hclk_step();
+          bus_reset_pulse(4);
+        end
+      join
+      committed = new();
+      check_reset_values("after both resets");
+      send_set(committed, 2, 20, 80);
+      wait_idle("defaults after both resets");
+      finish_run();
+    endtask
+
+    task run_hclk_reset();
+      column_set settings;
+      column_set sets[2];
+      logic [31:0] data;
+      bit error;
+      int which;
+      int core_on;
+      quiet_traffic();
+      committed = new();
+      send_batch(gen.make_batch(committed, 20, 1'b1));
+      power_up();
+      wait_idle("first descriptor after power-up");
+      gen.null_percent = 15;
+      gen.validity_percent = 60;
+      gen.spread_values = 1'b1;
+      for (int c = 0; c < MAX_COLUMNS; c++) gen.string_longest[c] = 40;
+
+      settings = make_set(4, 2000);
+      set_column(settings, 0, KIND_INT16, 1'b0);
+      set_column(settings, 1, KIND_STRING, 1'b0);
+      set_column(settings, 2, KIND_FLOAT64, 1'b1);
+      set_column(settings, 3, KIND_INT32, 1'b1);
+      commit_set(settings);
+
+      // hclk reset in mid-traffic: the core goes on with its set
+      for (int k = 0; k < 4; k++) begin
+        stall_percent = (k % 2) ? 30 : 0;
+        stall_longest = 5;
+        send_set(committed, 4, 40, 100);
+        repeat (50 + 150 * k) @(posedge core_clk);
+        hclk_step();
+        bus_reset_pulse(2 + k % 2);
+        bus_transfer(ADDR_STATUS, 1'b0, 32'h0, 2, data, error);
+        if (error || data != 0) fail($sformatf("STATUS read in the first cycle after hresetn: %08h", data));
+        wait_idle($sformatf("hclk reset %0d", k));
+        check_reset_values($sformatf("after hclk reset %0d", k));
+        check_counters($sformatf("after hclk reset %0d", k));
+      end
+      stall_percent = 0;
+
+      // a core reset after an hclk reset still finds the committed set
+      core_reset_pulse(5);
+      send_set(committed, 2, 20, 80);
+      wait_idle("core reset after an hclk reset");
+
+      // hclk reset stepped across a commit handshake: old or new set, never a mixture
+      sets[0] = gen.probe_set(1'b0);
+      sets[1] = gen.probe_set(1'b1);
+      commit_set(sets[0]);
+      core_on = 0;
+      for (int k = 0; k < 24; k++) begin
+        column_set target = sets[1 - core_on];
+        write_set(target);
+        reg_write(ADDR_CONTROL, 32'h1);
+        repeat (k) hclk_step();
+        bus_reset_pulse(2);
+        reg_expect(ADDR_STATUS, 32'h0, $sformatf("STATUS after hclk reset %0d cycles into a commit", k));
+        probe_core(sets[core_on], sets[1 - core_on], $sformatf("hclk reset %0d cycles into a commit", k), which);
+        if (which == 1) core_on = 1 - core_on;
+        committed = sets[core_on].copy();
+      end
+
+      // a queued commit ends with the hclk reset
+      open_set(committed);
+      write_set(sets[1 - core_on]);
+      reg_write(ADDR_CONTROL, 32'h1);
+      reg_write(ADDR_CONTROL, 32'h1);
+      reg_expect(ADDR_STATUS, STATUS_BUSY | STATUS_QUEUED, "queued commit before an hclk reset");
+      hclk_step();
+      bus_reset_pulse(2);
+      reg_expect(ADDR_STATUS, 32'h0, "queued commit after an hclk reset");
+      close_set(committed);
+      wait_idle("result set around an hclk reset");
+      commit_set(sets[0]);
+      probe_core(sets[0], sets[1], "commit after an hclk reset", which);
+      if (which != 0) fail("the commit after an hclk reset did not take effect");
+
+      // both resets at once
+      send_set(committed, 3, 40, 100);
+      repeat (120) @(posedge core_clk);
+      fork
+        core_reset_pulse(20);
+        begin
+          hclk_step();
+          hclk_step();
+          bus_reset_pulse(4);
+        end
+      join
+      committed = new();
+      send_set(committed, 2, 20, 80);
+      wait_idle("defaults after both resets");
+      finish_run();
+    endtask
+
+    // RUN: SMALL PACKETS
+    task run_small();
+      column_set settings;
+      longint beats;
+      longint cycles;
+      power_up();
+      quiet_traffic();
+      settings = make_set(6, 8192);
+      set_column(settings, 0, KIND_INT64, 1'b1);
+      set_column(settings, 1, KIND_FLOAT64, 1'b1);
+      set_column(settings, 2, KIND_TIMESTAMP, 1'b1);
+      set_column(settings, 3, KIND_INT32, 1'b1);
+      set_column(settings, 4, KIND_INT16, 1'b1);
+      set_column(settings, 5, KIND_STRING, 1'b0);
+      gen.string_shortest[5] = 30;
+      gen.string_longest[5] = 40;
+      commit_set(settings);
+      send_set(committed, 5, 80, 100);
+      wait_idle("full packets");
+
+      settings.packet_size = 256;
+      commit_set(settings);
+      main_board().clear_window();
+      send_set(committed, 5, 80, 100);
+      wait_idle("small packets");
+      beats = main_board().window_beats;
+      cycles = main_board().window_cycles();
+      $display("small packets: %0d packets, %0d beats in %0d cycles, egress rate %0d.%02d beats a cycle",
+               main_board().window_packets, beats, cycles, (100 * beats / cycles) / 100, (100 * beats / cycles) % 100);
+      finish_run();
+    endtask
+  endclass
+
+  test_library tests;
+
+  initial begin : bus_master
+    bus_request_t request;
+    wait (clocks_running);
+    forever begin
+      @(posedge hclk);
+      #(DRIVE_DELAY);
+      if (bus_requests.size() > 0) begin
+        request = bus_requests.pop_front();
+        tests.bus_transfer(request.address, request.write, request.data, request.size, bus_read_data, bus_error);
+        bus_served++;
+      end
+    end
+  end
+
+
+  // MAIN
+  initial begin : main
+    int watchdog_us;
+    scoreboard board;
+    random_source data_source;
+    watchdog_us = 150;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    void'($value$plusargs("watchdog_us=%d", watchdog_us));
+    $timeformat(-9, 3, " ns", 0);
+    data_source = new(64'(seed) * 4 + 1);
+    gen = new(data_source);
+    ingress_rng = new(64'(seed) * 4 + 2);
+    egress_rng = new(64'(seed) * 4 + 3);
+    bus_rng = new(64'(seed) * 4 + 4);
+    tests = new();
+    board = new(test_name);
+    verbose = $test$plusargs("verbose");
+    board.verbose = verbose;
+    boards.push_back(board);
+    committed = new();
+    probe_other = null;
+    $display("test %s, seed %0d, core_clk %0.3f ns", test_name, seed, core_period_ns);
+    clocks_running = 1'b1;
+    fork
+      begin
+        #(watchdog_us * 1us);
+        abort($sformatf("watchdog: the run passed %0d us", watchdog_us));
+      end
+    join_none
+    case (test_name)
+      "workload": tests.run_workload();
+      "random": tests.run_random();
+      "narrow": tests.run_narrow();
+      "values": tests.run_values();
+      "errors": tests.run_errors();
+      "registers": tests.run_registers();
+      "core_reset": tests.run_core_reset();
+      "hclk_reset": tests.run_hclk_reset();
+      "small": tests.run_small();
+      default: abort({"unknown test ", test_name});
+    endcase
+  end
+
+endmodule
