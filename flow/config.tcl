@@ -1,0 +1,113 @@
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# PATHS
+set design row_encoder
+set flow_dir [file dirname [file normalize [info script]]]
+set project_dir [file dirname $flow_dir]
+set platform_dir [setting PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
+set build_dir [file normalize [setting BUILD_DIR $project_dir/build]]
+set netlist [file normalize [setting NETLIST $build_dir/synth/$design.v]]
+set sdc_files [setting SDC_FILES [list $project_dir/constraints/func.sdc]]
+set thread_count [setting THREADS 6]
+
+# LIBRARIES
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach flavor {L R SL} {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+set macro_cells {fakeregfile_128x64 fakeregfile_64x64 fakeram_256x128}
+set macro_lefs {}
+set macro_libs {}
+foreach cell $macro_cells {
+  lappend macro_lefs $platform_dir/lef/$cell.lef
+  lappend macro_libs $platform_dir/lib/NLDM/$cell.lib
+}
+
+# The slow corner comes first and the macros last, because the first library read sets the time unit.
+set slow_libs {}
+foreach flavor {LVT RVT SLVT} {
+  foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz
+                 SEQ_%s_SS_nldm_220123.lib SIMPLE_%s_SS_nldm_211120.lib.gz} {
+    lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $flavor]
+  }
+}
+set slow_libs [concat $slow_libs $macro_libs]
+set typical_libs [string map {_SS_ _TT_} $slow_libs]
+
+# FLOORPLAN
+set core_utilization 0.48
+set aspect_ratio 1.5                  ;# height over width
+set core_margin 1.08                  ;# 20 sites and 4 rows between core and die
+set frozen_die_area {}                ;# {x0 y0 x1 y1} once the outline is frozen
+set site_width 0.054
+set row_height 0.270
+set macro_grid_y 0.048                ;# M4 track pitch, so macro pins land on tracks
+set ingest_strip 16.2
+set macro_channel 15.12
+set pair_gap_min 15.12
+set macro_halo 0.5
+set staging_column_height 162.4
+set packet_pattern {u_packet*}
+set row_min_width 10.0
+set keepout_limits {ingest 16.0 channel 15.0 row 14.0}
+set utilization_limit 0.60            ;# placed cells, taps and macros over the core
+
+# ROUTING LAYERS
+set signal_layers M2-M7               ;# M1 holds cell pins only
+set clock_layers M4-M7
+set reserved_layer M7
+set reserved_track_step 3             ;# every third M7 track belongs to the packet bus above
+
+# PINS
+set side_layers {M4 M6}               ;# west and east edges, alternated
+set south_layer M5
+set egress_span 60.0
+set south_pin_pitch 0.384             ;# eight M5 tracks
+set pin_length 0.4
+
+# POWER GRID
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 5.4
+set m5_macro_pitch 1.08
+set strap_offset 2.0                  ;# centre of the first M6, M8 and M9 strap from the core edge
+set m6_width 0.288
+set m6_pitch 5.4
+set m7_pitch 5.376                    ;# 84 M7 tracks, a multiple of the reservation step
+set m8_width 1.6
+set m9_width 1.6
+set m9_pitch 5.4
+set v6_cut_pitch 0.08
+set v7_cut_pitch 0.08
+set v8_cut_pitch 0.114
+
+# SCAN
+set scan_chains {core_clk 15 hclk 1}  ;# chains in port order, by clock
+set scan_exclude {u_reset_sync.*}
+set scan_first_stage {*first_stage*}
+set scan_leaf_fanout 24
+set scan_buffer BUFx4_ASAP7_75t_L
+
+# PLACEMENT
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+set place_density 0.62
+
+# DROP ANALYSIS
+set supply_volts 0.70
+set drop_limit_pct 3.0
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+set bump_pitch 50.0
+set bump_pad 16.0
+set macro_power_mw {fakeram_256x128 3.0 fakeregfile_128x64 2.0 fakeregfile_64x64 1.0}
+set logic_power_mw [setting LOGIC_POWER_MW ""]  ;# empty: estimated from the placed netlist
+set input_activity 0.1
+set clock_tree_share 0.3              ;# clock tree still to come, as a share of the placed logic

@@ -1,0 +1,76 @@
+source [file join [file dirname [info script]] config.tcl]
+source $flow_dir/scan.tcl
+set_thread_count $thread_count
+
+# READ FLOORPLAN
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+read_db $build_dir/floorplan/$design.odb
+foreach sdc $sdc_files {
+  read_sdc $sdc
+}
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density
+
+# SCAN CHAINS
+stitch_scan_chains
+global_placement -incremental -density $place_density
+
+# DESIGN REPAIR
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+
+# PLACED TIMING
+file mkdir $build_dir/place
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# WORST SLACK BY UNIT
+# An endpoint belongs to the unit named by the first level of its instance name.
+set worst [dict create]
+foreach pin [concat [all_registers -data_pins] [all_outputs]] {
+  set slack [get_property $pin slack_max]
+  if {![string is double -strict $slack] || $slack > 1e29} {
+    continue
+  }
+  set unit ports
+  if {![get_property $pin is_port]} {
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    set unit [expr {[regexp {^([^./]+)[./]} $cell -> prefix] ? $prefix : "top"}]
+  }
+  if {![dict exists $worst $unit] || $slack < [lindex [dict get $worst $unit] 0]} {
+    dict set worst $unit [list $slack [get_full_name $pin]]
+  }
+}
+set table [open $build_dir/place/unit_slack.rpt w]
+foreach {unit entry} [lsort -stride 2 -index {1 0} -real $worst] {
+  set line [format "%-16s %9.1f  %s" $unit {*}$entry]
+  puts $line
+  puts $table $line
+}
+close $table
+report_checks -path_delay max -digits 1 -fields {slew cap fanout}
+
+# SAVE
+global_connect
+write_db $build_dir/place/$design.odb
+write_def $build_dir/place/$design.def
+write_verilog $build_dir/place/$design.v
+
+# PICTURE
+exec env QT_QPA_PLATFORM=offscreen BUILD_DIR=$build_dir STAGE=place openroad -exit $flow_dir/picture.tcl \
+  >@ stdout 2>@ stderr

@@ -1,0 +1,409 @@
+set project_dir [file dirname [file dirname [file normalize [info script]]]]
+source $project_dir/flow/config.tcl
+source $project_dir/flow/scan.tcl
+
+set layout [setting CHECK_DEF $build_dir/place/$design.def]
+if {![file exists $layout]} {
+  puts "FAIL layout: $layout is missing"
+  exit 1
+}
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_def $layout
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDefUnits]
+set failures 0
+
+proc microns {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+proc bounds {object} {
+  set box [$object getBBox]
+  return [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+
+proc verdict {name passed detail} {
+  if {$passed} {
+    puts "PASS $name: $detail"
+  } else {
+    puts "FAIL $name: $detail"
+    incr ::failures
+  }
+}
+
+set die [$block getDieArea]
+lassign [list [microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]]] die_x0 die_y0 die_x1 die_y1
+set core [$block getCoreArea]
+lassign [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]] core_x0 core_y0 core_x1 core_y1
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+
+# OUTLINE AND UTILIZATION
+set ratio [expr {$core_height / $core_width}]
+verdict aspect [expr {abs($ratio - $aspect_ratio) < 0.01}] [format "core %.3f x %.3f um, height over width %.3f" \
+  $core_width $core_height $ratio]
+if {[llength $frozen_die_area] == 4} {
+  set same 1
+  foreach placed [list $die_x0 $die_y0 $die_x1 $die_y1] frozen $frozen_die_area {
+    set same [expr {$same && abs($placed - $frozen) < 0.001}]
+  }
+  verdict outline $same "die [list $die_x0 $die_y0 $die_x1 $die_y1], frozen $frozen_die_area"
+}
+
+set used 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master getType] in {CORE_SPACER}} {
+    continue
+  }
+  set used [expr {$used + $area}]
+}
+set utilization [expr {$used / ($core_width * $core_height)}]
+verdict utilization [expr {$utilization >= $core_utilization - 0.005 && $utilization <= $utilization_limit}] \
+  [format "%.1f%% of the core (cells, taps and macros), between %.1f%% and %.1f%%" [expr {100 * $utilization}] \
+  [expr {100 * $core_utilization}] [expr {100 * $utilization_limit}]]
+
+# MACROS
+set wrong {}
+foreach inst $macros {
+  if {[$inst getOrient] ni {R0 MY} || [$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    lappend wrong "[$inst getName] [$inst getOrient] [$inst getPlacementStatus]"
+  }
+}
+verdict macro_orientation [expr {[llength $wrong] == 0}] \
+  [expr {[llength $wrong] ? [join $wrong ", "] : "[llength $macros] macros, all R0 or MY and fixed"}]
+
+# The pin edge of a macro is its west edge in R0 and its east edge in MY. It must face a channel, or the
+# ingest strip at the core's west edge.
+proc clearance {inst side} {
+  lassign [bounds $inst] x0 y0 x1 y1
+  set gap [expr {$side eq "west" ? $x0 - $::core_x0 : $::core_x1 - $x1}]
+  foreach other $::macros {
+    if {$other eq $inst} {
+      continue
+    }
+    lassign [bounds $other] ox0 oy0 ox1 oy1
+    if {$oy1 <= $y0 || $oy0 >= $y1} {
+      continue
+    }
+    if {$side eq "west" && $ox1 <= $x0} {
+      set gap [expr {min($gap, $x0 - $ox1)}]
+    } elseif {$side eq "east" && $ox0 >= $x1} {
+      set gap [expr {min($gap, $ox0 - $x1)}]
+    }
+  }
+  return $gap
+}
+
+set narrow {}
+set least 1e9
+foreach inst $macros {
+  set side [expr {[$inst getOrient] eq "R0" ? "west" : "east"}]
+  set gap [clearance $inst $side]
+  set least [expr {min($least, $gap)}]
+  if {$gap < [dict get $keepout_limits channel] - 0.001} {
+    lappend narrow [format "%s %.2f um" [$inst getName] $gap]
+  }
+}
+verdict pin_channels [expr {[llength $narrow] == 0}] [expr {[llength $narrow] ? [join $narrow ", "] :
+  [format "every pin edge faces at least %.2f um" $least]}]
+
+set west_macro [lindex [lsort -real -index 1 [lmap inst $macros {list $inst [lindex [bounds $inst] 0]}]] 0]
+set strip [expr {[lindex $west_macro 1] - $core_x0}]
+verdict ingest_strip [expr {$strip >= [dict get $keepout_limits ingest] - 0.001}] \
+  [format "%.2f um from the core edge to %s" $strip [[lindex $west_macro 0] getName]]
+
+set halo_hits 0
+foreach row [$block getRows] {
+  lassign [bounds $row] rx0 ry0 rx1 ry1
+  foreach inst $macros {
+    lassign [bounds $inst] x0 y0 x1 y1
+    if {$rx0 < $x1 + $macro_halo - 0.001 && $rx1 > $x0 - $macro_halo + 0.001 &&
+        $ry0 < $y1 + $macro_halo - 0.001 && $ry1 > $y0 - $macro_halo + 0.001} {
+      incr halo_hits
+    }
+  }
+}
+verdict macro_halos [expr {$halo_hits == 0}] "$halo_hits rows within $macro_halo um of a macro"
+
+set short_rows 0
+foreach row [$block getRows] {
+  lassign [bounds $row] rx0 ry0 rx1 ry1
+  if {$rx1 - $rx0 < [dict get $keepout_limits row] - 0.001} {
+    incr short_rows
+  }
+}
+verdict row_width [expr {$short_rows == 0}] \
+  "$short_rows of [llength [$block getRows]] rows narrower than [dict get $keepout_limits row] um"
+
+# PIN SIDES
+set middle_y [expr {($die_y0 + $die_y1) / 2}]
+set misplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  set pins [$bterm getBPins]
+  if {[llength $pins] != 1} {
+    lappend misplaced "$name has [llength $pins] pins"
+    continue
+  }
+  set box [lindex [[lindex $pins 0] getBoxes] 0]
+  set layer [[$box getTechLayer] getName]
+  lassign [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]] x0 y0 x1 y1
+  set edge inside
+  if {abs($x0 - $die_x0) < 0.001} {
+    set edge west
+  } elseif {abs($x1 - $die_x1) < 0.001} {
+    set edge east
+  } elseif {abs($y0 - $die_y0) < 0.001} {
+    set edge south
+  } elseif {abs($y1 - $die_y1) < 0.001} {
+    set edge north
+  }
+  if {[string match arrow_* $name]} {
+    set ok [expr {$edge eq "west" && $layer in $side_layers}]
+  } elseif {[string match row_* $name]} {
+    set y [expr {($y0 + $y1) / 2}]
+    set ok [expr {$edge eq "east" && $layer in $side_layers && abs($y - $middle_y) <= $egress_span / 2}]
+  } else {
+    set ok [expr {$edge eq "south" && $layer eq $south_layer}]
+  }
+  if {!$ok} {
+    lappend misplaced "$name on $edge edge, $layer"
+  }
+}
+verdict pin_sides [expr {[llength $misplaced] == 0}] [expr {[llength $misplaced] ?
+  [join [lrange $misplaced 0 9] ", "] : "[llength [$block getBTerms]] pins on their edges and layers"}]
+
+# RESERVED M7 TRACKS
+set reserved [$tech findLayer $reserved_layer]
+set half_width [expr {[$reserved getWidth] / 2}]
+set track_grid [$block findTrackGrid $reserved]
+set blocked [dict create]
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box getTechLayer] eq $reserved && [$box yMin] <= [$die yMin] && [$box yMax] >= [$die yMax]} {
+    dict set blocked [expr {([$box xMin] + [$box xMax]) / 2}] 1
+  }
+}
+set expected 0
+set missing 0
+set reserved_x {}
+set index 0
+foreach track_x [$track_grid getGridX] {
+  if {$index % $reserved_track_step == 0} {
+    incr expected
+    lappend reserved_x $track_x
+    if {![dict exists $blocked $track_x]} {
+      incr missing
+    }
+  }
+  incr index
+}
+verdict reserved_tracks [expr {$missing == 0 && $expected > 0}] \
+  "$expected of $index $reserved_layer tracks reserved, $missing without a full-height obstruction"
+
+set intruders 0
+set m7_wires 0
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set layer [$box getTechLayer]
+      if {[$box isVia] || $layer ne $reserved} {
+        continue
+      }
+      incr m7_wires
+      foreach track_x $reserved_x {
+        if {[$box xMin] < $track_x + $half_width && [$box xMax] > $track_x - $half_width} {
+          incr intruders
+        }
+      }
+    }
+  }
+}
+verdict grid_off_reserved [expr {$intruders == 0 && $m7_wires > 0}] \
+  "$m7_wires supply wires on $reserved_layer, $intruders on a reserved track"
+
+# M8 OVER M6
+set unsupported 0
+set m8_count 0
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set lower {}
+  set upper {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        continue
+      }
+      switch [[$box getTechLayer] getName] {
+        M6 {lappend lower [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]}
+        M8 {lappend upper [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]}
+      }
+    }
+  }
+  foreach strap $upper {
+    lassign $strap x0 y0 x1 y1
+    incr m8_count
+    set found 0
+    foreach under $lower {
+      lassign $under ux0 uy0 ux1 uy1
+      if {$uy0 + $uy1 == $y0 + $y1 && $ux0 < $x1 && $ux1 > $x0} {
+        set found 1
+        break
+      }
+    }
+    if {!$found} {
+      incr unsupported
+    }
+  }
+}
+verdict m8_over_m6 [expr {$unsupported == 0 && $m8_count > 0}] "$m8_count M8 straps, $unsupported without an M6 strap of their net below"
+
+# ROUTING LAYERS
+set top_signal [lindex [split $signal_layers -] 1]
+set top_clock [lindex [split $clock_layers -] 1]
+set source [open $layout]
+set text [read $source]
+close $source
+set nets_start [string first "\nNETS " $text]
+set nets_end [string first "\nEND NETS" $text]
+set high_wires "no NETS section, so"
+if {$nets_start >= 0 && $nets_end > $nets_start} {
+  set upper {}
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > [$reserved getRoutingLevel]} {
+      lappend upper [$layer getName]
+    }
+  }
+  set high_wires [regexp -all "(?:ROUTED|NEW) (?:[join $upper |]) " [string range $text $nets_start $nets_end]]
+}
+verdict routing_layers [expr {$top_signal eq $reserved_layer && $top_clock eq $reserved_layer && $high_wires eq "0"}] \
+  "signal $signal_layers, clock $clock_layers, $high_wires signal wires above $reserved_layer"
+
+# SCAN CHAINS
+set unswapped {}
+set scan_flops [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master]} {
+    dict set scan_flops [$inst getName] 0
+  } elseif {[string match DFFHQN* $master]} {
+    set excluded 0
+    foreach pattern $scan_exclude {
+      set excluded [expr {$excluded || [string match $pattern [$inst getName]]}]
+    }
+    if {!$excluded} {
+      lappend unswapped [$inst getName]
+    }
+  }
+}
+verdict scan_swap [expr {[llength $unswapped] == 0 && [dict size $scan_flops] > 0}] \
+  "[dict size $scan_flops] scan flops, [llength $unswapped] plain DFFHQN flops left"
+
+# Repair may put buffers into a chain, so the next stage is looked for behind buffers too.
+proc scan_successors {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend found [$bterm getName]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend found $inst
+      } elseif {[string match BUF* [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set chain_faults {}
+set chain_index 0
+dict for {root share} $scan_chains {
+  for {set slice 0} {$slice < $share} {incr slice} {
+    set scan_in [$block findBTerm "scan_in\[$chain_index\]"]
+    set scan_out [$block findBTerm "scan_out\[$chain_index\]"]
+    set net [$scan_in getNet]
+    set length 0
+    set last ""
+    set ended 0
+    while {$net ne "NULL" && $length <= [dict size $scan_flops]} {
+      set next [scan_successors $net]
+      if {[llength $next] != 1} {
+        lappend chain_faults "chain $chain_index forks or stops after $length flops"
+        break
+      }
+      if {[lindex $next 0] eq [$scan_out getName]} {
+        set ended 1
+        break
+      }
+      set flop [lindex $next 0]
+      if {[string match scan_* $flop]} {
+        lappend chain_faults "chain $chain_index reaches $flop"
+        break
+      }
+      set flop_root [clock_root [$flop findITerm CLK]]
+      if {$flop_root ne $root} {
+        lappend chain_faults "chain $chain_index: [$flop getName] on $flop_root, not $root"
+      }
+      if {[clock_root [$flop findITerm SE]] ne "scan_en"} {
+        lappend chain_faults "chain $chain_index: [$flop getName] SE not driven from scan_en"
+      }
+      dict incr scan_flops [$flop getName]
+      set last [$flop getName]
+      incr length
+      set net [[$flop findITerm QN] getNet]
+    }
+    if {!$ended} {
+      lappend chain_faults "chain $chain_index does not reach [$scan_out getName]"
+    } elseif {[string match $scan_first_stage $last]} {
+      lappend chain_faults "chain $chain_index ends on synchronizer stage $last"
+    }
+    puts [format "  chain %2d: %-8s %5d flops" $chain_index $root $length]
+    incr chain_index
+  }
+}
+set unchained 0
+set repeated 0
+dict for {name count} $scan_flops {
+  if {$count == 0} {
+    incr unchained
+  } elseif {$count > 1} {
+    incr repeated
+  }
+}
+set ports [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in*}]]
+verdict scan_chains [expr {[llength $chain_faults] == 0 && $unchained == 0 && $repeated == 0 && $chain_index == $ports}] \
+  [expr {[llength $chain_faults] ? [join [lrange $chain_faults 0 5] "; "] :
+  "$chain_index chains for $ports scan ports, one clock each, $unchained scan flops outside them, $repeated in two"}]
+
+if {$failures} {
+  puts "$failures checks failed"
+  exit 1
+}
+puts "all checks passed"
