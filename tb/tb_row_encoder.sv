@@ -509,95 +509,276 @@ module tb_row_encoder;
     end
   end
 
-  // Register accesses queue here and one process runs them, each from a fresh hclk edge.
+  // BUS MASTER
+  // Only module-level processes write the DUT's inputs. Verilator does not see a write made
+  // inside a class method when it schedules combinational logic, so such a write reaches
+  // logic that also reads a flop only at that flop's next clock edge.
+  typedef enum {
+    BUS_TRANSFER,
+    BUS_STEP,
+    BUS_RESET,
+    BUS_PIPELINED,
+    BUS_STRETCHED
+  } bus_action_t;
+
   typedef struct {
+    bus_action_t action;
+    bit chained;                            // runs straight after the request before it
     logic [11:0] address;
     bit write;
     logic [31:0] data;
-    int size;
+    int size;                               // ahb_hsize, or hclk edges of a reset
+    realtime queued_at;
   } bus_request_t;
 
+  typedef struct {
+    logic [31:0] data;
+    bit error;
+  } bus_answer_t;
+
   bus_request_t bus_requests[$];
+  bus_answer_t bus_answers[int];
   int bus_issued = 0;
   int bus_served = 0;
-  logic [31:0] bus_read_data;
-  bit bus_error;
+
+  // Every task starts DRIVE_DELAY after a rising hclk edge and returns at the same point of
+  // a later cycle.
+  task automatic hclk_step();
+    @(posedge hclk);
+    #(DRIVE_DELAY);
+  endtask
+
+  task automatic bus_idle();
+    if (bus_rng.chance(50)) begin
+      ahb_hsel = 1'b1;
+      ahb_htrans = 2'b00;
+    end else begin
+      ahb_hsel = 1'b0;
+      ahb_htrans = bus_rng.chance(50) ? 2'b10 : 2'b00;
+    end
+    ahb_haddr = 12'(bus_rng.next64());
+    ahb_hwrite = bus_rng.chance(50);
+    ahb_hsize = 3'(bus_rng.below(8));
+  endtask
+
+  task automatic bus_address(logic [11:0] address, bit write, int size);
+    ahb_hsel = 1'b1;
+    ahb_haddr = address;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = write;
+    ahb_hsize = 3'(size);
+    ahb_hburst = 3'(bus_rng.below(8));
+    ahb_hprot = 4'(bus_rng.below(16));
+  endtask
+
+  // the rest of the data phase, then the answer
+  task automatic bus_response(output logic [31:0] read_data, output bit error);
+    @(posedge hclk);
+    if (ahb_hreadyout) begin
+      error = ahb_hresp;
+      read_data = ahb_hrdata;
+      if (ahb_hresp) fail("ERROR response without its first, waited cycle");
+    end else begin
+      if (!ahb_hresp) fail("wait state on an OKAY response");
+      @(posedge hclk);
+      if (!ahb_hreadyout || !ahb_hresp) fail("ERROR response not held for its second cycle");
+      error = 1'b1;
+      read_data = '0;
+    end
+    #(DRIVE_DELAY);
+  endtask
+
+  task automatic bus_transfer(logic [11:0] address, bit write, logic [31:0] data, int size,
+                              output logic [31:0] read_data, output bit error);
+    bus_address(address, write, size);
+    hclk_step();
+    bus_idle();
+    ahb_hwdata = write ? data : 32'(bus_rng.next64());
+    bus_response(read_data, error);
+  endtask
+
+  // hresetn falls in the current hclk cycle and stays low over the given edges. A chained
+  // request starts in the first cycle after the release.
+  task automatic bus_reset_pulse(int cycles);
+    hresetn = 1'b0;
+    bus_idle();
+    repeat (cycles) hclk_step();
+    hresetn = 1'b1;
+  endtask
+
+  // a write whose data phase overlaps the address phase of a read of the same register
+  task automatic pipelined_write_read(logic [11:0] address, logic [31:0] data,
+                                      output logic [31:0] read_data, output bit error);
+    bus_address(address, 1'b1, 2);
+    hclk_step();
+    bus_address(address, 1'b0, 2);
+    ahb_hwdata = data;
+    @(posedge hclk);
+    if (!ahb_hreadyout || ahb_hresp) fail("pipelined write did not complete with OKAY");
+    #(DRIVE_DELAY);
+    bus_idle();
+    ahb_hwdata = 32'(bus_rng.next64());
+    bus_response(read_data, error);
+  endtask
+
+  // A transfer to another slave, then a write whose address phase that slave stretches by
+  // one wait state.
+  task automatic stretched_write(logic [11:0] address, logic [31:0] data,
+                                 output logic [31:0] read_data, output bit error);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b10;
+    hclk_step();
+    bus_address(address, 1'b1, 2);
+    other_slave_ready = 1'b0;
+    hclk_step();
+    other_slave_ready = 1'b1;
+    hclk_step();
+    bus_idle();
+    ahb_hwdata = data;
+    bus_response(read_data, error);
+  endtask
+
+  logic [31:0] power_up_info;               // INFO as read right after power-up
+  bit power_up_error;
+  bit powered_up = 1'b0;
+
+  // Both resets come up at their minimum lengths, with a register read in the first hclk
+  // cycle after hresetn rises. Queued requests then run from the next hclk edge, and a
+  // chained one straight after the request before it.
+  initial begin : bus_master
+    bus_request_t request;
+    logic [31:0] read_data;
+    bit error;
+    wait (clocks_running);
+
+    // power-up
+    #(100ps);
+    core_rst_n = 1'b0;
+    hresetn = 1'b0;
+    repeat (4) hclk_step();
+    hresetn = 1'b1;
+    fork
+      begin
+        @(posedge core_clk);
+        #(DRIVE_DELAY);
+        core_rst_n = 1'b1;
+      end
+      bus_transfer(ADDR_INFO, 1'b0, 32'h0, 2, power_up_info, power_up_error);
+    join
+    powered_up = 1'b1;
+
+    // queued requests
+    forever begin
+      @(posedge hclk);
+      #(DRIVE_DELAY);
+      // Take only requests queued before this time step, so that it does not matter which of
+      // this process and the queuing one the simulator runs first.
+      while (bus_requests.size() > 0 && bus_requests[0].queued_at < $realtime) begin
+        request = bus_requests.pop_front();
+        read_data = '0;
+        error = 1'b0;
+        case (request.action)
+          BUS_TRANSFER: bus_transfer(request.address, request.write, request.data, request.size, read_data, error);
+          BUS_STEP: hclk_step();
+          BUS_RESET: bus_reset_pulse(request.size);
+          BUS_PIPELINED: pipelined_write_read(request.address, request.data, read_data, error);
+          BUS_STRETCHED: stretched_write(request.address, request.data, read_data, error);
+        endcase
+        bus_answers[bus_served + 1] = '{data: read_data, error: error};
+        bus_served++;
+        if (bus_requests.size() == 0 || !bus_requests[0].chained) break;
+      end
+    end
+  end
+
+  // CORE RESET DRIVER
+  int core_reset_cycles = 4;
+  int core_resets_asked = 0;
+  int core_resets_begun = 0;
+  int core_resets_ended = 0;
+
+  // Asserts core_rst_n as asked, between edges, and releases it on a rising core_clk edge.
+  initial begin : core_reset_driver
+    forever begin
+      wait (core_resets_asked > core_resets_begun);
+      // step off a clock edge that the caller may be sitting on
+      #(13ps);
+      core_rst_n = 1'b0;
+      core_resets_begun++;
+      repeat (core_reset_cycles) @(posedge core_clk);
+      #(DRIVE_DELAY);
+      core_rst_n = 1'b1;
+      core_resets_ended++;
+    end
+  end
 
   // SEQUENCES
-  // Kept in a class so that the simulator builds each task once rather than at every call.
+  // Kept in a class so that Verilator builds each task once, where it would inline a module
+  // task at every call. The tasks here queue bus requests and core resets for the processes
+  // above and never write a DUT input themselves.
   class test_library;
 
-    // AHB MASTER
-    // Every task starts DRIVE_DELAY after a rising hclk edge and returns at the same point
-    // of a later cycle.
-    task hclk_step();
-      @(posedge hclk);
-      #(DRIVE_DELAY);
-    endtask
-
-    task bus_idle();
-      if (bus_rng.chance(50)) begin
-        ahb_hsel = 1'b1;
-        ahb_htrans = 2'b00;
-      end else begin
-        ahb_hsel = 1'b0;
-        ahb_htrans = bus_rng.chance(50) ? 2'b10 : 2'b00;
-      end
-      ahb_haddr = 12'(bus_rng.next64());
-      ahb_hwrite = bus_rng.chance(50);
-      ahb_hsize = 3'(bus_rng.below(8));
-    endtask
-
-    task bus_address(logic [11:0] address, bit write, int size);
-      ahb_hsel = 1'b1;
-      ahb_haddr = address;
-      ahb_htrans = 2'b10;
-      ahb_hwrite = write;
-      ahb_hsize = 3'(size);
-      ahb_hburst = 3'(bus_rng.below(8));
-      ahb_hprot = 4'(bus_rng.below(16));
-    endtask
-
-    // the rest of the data phase, then the answer
-    task bus_response(output logic [31:0] read_data, output bit error);
-      @(posedge hclk);
-      if (ahb_hreadyout) begin
-        error = ahb_hresp;
-        read_data = ahb_hrdata;
-        if (ahb_hresp) fail("ERROR response without its first, waited cycle");
-      end else begin
-        if (!ahb_hresp) fail("wait state on an OKAY response");
-        @(posedge hclk);
-        if (!ahb_hreadyout || !ahb_hresp) fail("ERROR response not held for its second cycle");
-        error = 1'b1;
-        read_data = '0;
-      end
-      #(DRIVE_DELAY);
-    endtask
-
-    task bus_transfer(logic [11:0] address, bit write, logic [31:0] data, int size,
-                      output logic [31:0] read_data, output bit error);
-      bus_address(address, write, size);
-      hclk_step();
-      bus_idle();
-      ahb_hwdata = write ? data : 32'(bus_rng.next64());
-      bus_response(read_data, error);
-    endtask
-
-    task bus_call(logic [11:0] address, bit write, logic [31:0] data, int size,
-                            output logic [31:0] read_data, output bit error);
+    // REGISTER ACCESS
+    function bus_request_t bus_request(bus_action_t action, logic [11:0] address, bit write, logic [31:0] data,
+                                       int size);
       bus_request_t request;
-      int ticket;
+      request.action = action;
+      request.chained = 1'b0;
       request.address = address;
       request.write = write;
       request.data = data;
       request.size = size;
-      bus_requests.push_back(request);
-      bus_issued++;
-      ticket = bus_issued;
-      wait (bus_served >= ticket);
-      read_data = bus_read_data;
-      error = bus_error;
+      request.queued_at = 0;
+      return request;
+    endfunction
+
+    function bus_request_t transfer_request(logic [11:0] address, bit write, logic [31:0] data, int size);
+      return bus_request(BUS_TRANSFER, address, write, data, size);
+    endfunction
+
+    function bus_request_t reset_request(int cycles);
+      return bus_request(BUS_RESET, '0, 1'b0, '0, cycles);
+    endfunction
+
+    function bus_request_t step_request();
+      return bus_request(BUS_STEP, '0, 1'b0, '0, 2);
+    endfunction
+
+    // Queues requests that run back to back and waits for the last of them.
+    task bus_run(bus_request_t requests[$], output bus_answer_t answers[$]);
+      int first = bus_issued + 1;
+      int last;
+      foreach (requests[i]) begin
+        bus_request_t request = requests[i];
+        request.chained = (i > 0);
+        request.queued_at = $realtime;
+        bus_requests.push_back(request);
+      end
+      bus_issued += requests.size();
+      last = bus_issued;
+      wait (bus_served >= last);
+      answers.delete();
+      for (int ticket = first; ticket < first + requests.size(); ticket++) begin
+        answers.push_back(bus_answers[ticket]);
+        bus_answers.delete(ticket);
+      end
+    endtask
+
+    // one request on its own
+    task bus_single(bus_request_t request, output bus_answer_t answer);
+      bus_request_t requests[$];
+      bus_answer_t answers[$];
+      requests.push_back(request);
+      bus_run(requests, answers);
+      answer = answers[0];
+    endtask
+
+    task bus_call(logic [11:0] address, bit write, logic [31:0] data, int size,
+                  output logic [31:0] read_data, output bit error);
+      bus_answer_t answer;
+      bus_single(transfer_request(address, write, data, size), answer);
+      read_data = answer.data;
+      error = answer.error;
     endtask
 
     task reg_write(logic [11:0] address, logic [31:0] data);
@@ -678,52 +859,32 @@ module tb_row_encoder;
       foreach (boards[i]) boards[i].core_reset();
     endtask
 
-    // Asserts core_rst_n now, between edges, and releases it on a rising core_clk edge.
+    // Asks for a core reset and clears the bench's core side once core_rst_n has fallen.
     task core_reset_pulse(int cycles);
-      // step off a clock edge that the caller may be sitting on
-      #(13ps);
-      core_rst_n = 1'b0;
+      int ticket;
+      core_reset_cycles = cycles;
+      core_resets_asked++;
+      ticket = core_resets_asked;
+      wait (core_resets_begun >= ticket);
       flush_core_side();
-      repeat (cycles) @(posedge core_clk);
-      #(DRIVE_DELAY);
-      core_rst_n = 1'b1;
+      wait (core_resets_ended >= ticket);
     endtask
 
-    // hresetn falls in the current hclk cycle and stays low over the given edges. The caller
-    // may start a transfer as it returns, in the first cycle after the release.
-    task bus_reset_pulse(int cycles);
-      hresetn = 1'b0;
-      bus_idle();
-      repeat (cycles) hclk_step();
-      hresetn = 1'b1;
+    // hresetn falls in the first hclk cycle that the bus master has free
+    task bus_reset(int cycles);
+      bus_answer_t answer;
+      bus_single(reset_request(cycles), answer);
     endtask
 
-    // Both resets at their minimum lengths, with a register read in the first hclk cycle after
-    // hresetn rises. The caller may have a descriptor waiting on the ingress.
+    // The caller may have a descriptor waiting on the ingress.
     task power_up();
-      logic [31:0] info;
-      bit error;
       committed = new();
-      #(100ps);
-      core_rst_n = 1'b0;
-      hresetn = 1'b0;
-      repeat (4) hclk_step();
-      hresetn = 1'b1;
-      fork
-        begin
-          @(posedge core_clk);
-          #(DRIVE_DELAY);
-          core_rst_n = 1'b1;
-        end
-        begin
-          bus_transfer(ADDR_INFO, 1'b0, 32'h0, 2, info, error);
-          if (error) fail("INFO read in the first cycle after hresetn rose got ERROR");
-          lanes = int'(info[15:8]);
-          if (info[31:16] != 16'h0001 || info[7:0] != 8'h00 || lanes == 0) begin
-            fail($sformatf("INFO reads %08h right after reset", info));
-          end
-        end
-      join
+      wait (powered_up);
+      if (power_up_error) fail("INFO read in the first cycle after hresetn rose got ERROR");
+      lanes = int'(power_up_info[15:8]);
+      if (power_up_info[31:16] != 16'h0001 || power_up_info[7:0] != 8'h00 || lanes == 0) begin
+        fail($sformatf("INFO reads %08h right after reset", power_up_info));
+      end
     endtask
 
     // BATCHES
@@ -1290,7 +1451,9 @@ module tb_row_encoder;
     task run_registers();
       logic [31:0] data;
       logic [31:0] status;
-      bit error;
+      bus_request_t requests[$];
+      bus_answer_t answers[$];
+      bus_answer_t answer;
       column_set settings;
       column_set running;
       column_set pending_set;
@@ -1363,28 +1526,17 @@ module tb_row_encoder;
       reg_expect(ADDR_STATUS, 32'h0, "STATUS after ERROR writes");
 
       // an ERROR then a transfer straight after its second cycle
-      begin
-        hclk_step();
-        bus_transfer(12'h018, 1'b1, 32'h0, 2, data, error);
-        bus_transfer(ADDR_PACKET_SIZE, 1'b0, 32'h0, 2, data, error);
-        if (error || data != 32'd1000) fail($sformatf("read straight after an ERROR: %08h, error %0b", data, error));
+      requests.delete();
+      requests.push_back(transfer_request(12'h018, 1'b1, 32'h0, 2));
+      requests.push_back(transfer_request(ADDR_PACKET_SIZE, 1'b0, 32'h0, 2));
+      bus_run(requests, answers);
+      if (answers[1].error || answers[1].data != 32'd1000) begin
+        fail($sformatf("read straight after an ERROR: %08h, error %0b", answers[1].data, answers[1].error));
       end
 
       // write then read of the same register, pipelined
-      begin
-        hclk_step();
-        bus_address(ADDR_COLUMNS, 1'b1, 2);
-        hclk_step();
-        bus_address(ADDR_COLUMNS, 1'b0, 2);
-        ahb_hwdata = 32'h0000_0009;
-        @(posedge hclk);
-        if (!ahb_hreadyout || ahb_hresp) fail("pipelined write did not complete with OKAY");
-        #(DRIVE_DELAY);
-        bus_idle();
-        ahb_hwdata = 32'(bus_rng.next64());
-        bus_response(data, error);
-        if (error || data != 32'h9) fail($sformatf("read after a pipelined write returns %08h", data));
-      end
+      bus_single(bus_request(BUS_PIPELINED, ADDR_COLUMNS, 1'b1, 32'h0000_0009, 2), answer);
+      if (answer.error || answer.data != 32'h9) fail($sformatf("read after a pipelined write returns %08h", answer.data));
 
       // refused commits leave everything as it was
       settings = make_set(2, 4096);
@@ -1482,21 +1634,8 @@ module tb_row_encoder;
       settings = gen.sample_set(7);
       write_set(settings);
       open_set(running);
-      begin
-        hclk_step();
-        ahb_hsel = 1'b0;
-        ahb_htrans = 2'b10;
-        hclk_step();
-        bus_address(ADDR_CONTROL, 1'b1, 2);
-        other_slave_ready = 1'b0;
-        hclk_step();
-        other_slave_ready = 1'b1;
-        hclk_step();
-        bus_idle();
-        ahb_hwdata = 32'h1;
-        bus_response(data, error);
-        if (error) fail("commit after a stretched address phase got ERROR");
-      end
+      bus_single(bus_request(BUS_STRETCHED, ADDR_CONTROL, 1'b1, 32'h1, 2), answer);
+      if (answer.error) fail("commit after a stretched address phase got ERROR");
       reg_expect(ADDR_STATUS, STATUS_BUSY, "commit held over a wait state of another slave");
       close_set(running);
       wait_commit(1'b0, "commit after a stretched address phase");
@@ -1511,12 +1650,13 @@ module tb_row_encoder;
       wait_idle("back-to-back queries");
 
       // a write and read-back in the first cycle after hresetn rises
-      hclk_step();
-      bus_reset_pulse(2);
-      bus_transfer(ADDR_COLUMNS, 1'b1, 32'h7, 2, data, error);
-      if (error) fail("write in the first cycle after hresetn got ERROR");
-      bus_transfer(ADDR_COLUMNS, 1'b0, 32'h0, 2, data, error);
-      if (error || data != 32'h7) fail($sformatf("read-back after hresetn returns %08h", data));
+      requests.delete();
+      requests.push_back(reset_request(2));
+      requests.push_back(transfer_request(ADDR_COLUMNS, 1'b1, 32'h7, 2));
+      requests.push_back(transfer_request(ADDR_COLUMNS, 1'b0, 32'h0, 2));
+      bus_run(requests, answers);
+      if (answers[1].error) fail("write in the first cycle after hresetn got ERROR");
+      if (answers[2].error || answers[2].data != 32'h7) fail($sformatf("read-back after hresetn returns %08h", answers[2].data));
       reg_write(ADDR_COLUMNS, 32'h1);
       check_reset_values("after hresetn");
       send_set(committed, 2, 5, 60);
@@ -1637,10 +1777,7 @@ module tb_row_encoder;
       #(0.4 * core_period_ns * 1ns);
       fork
         core_reset_pulse(16);
-        begin
-          hclk_step();
-          bus_reset_pulse(4);
-        end
+        bus_reset(4);
       join
       committed = new();
       check_reset_values("after both resets");
@@ -1652,8 +1789,8 @@ module tb_row_encoder;
     task run_hclk_reset();
       column_set settings;
       column_set sets[2];
-      logic [31:0] data;
-      bit error;
+      bus_request_t requests[$];
+      bus_answer_t answers[$];
       int which;
       int core_on;
       quiet_traffic();
@@ -1679,10 +1816,13 @@ module tb_row_encoder;
         stall_longest = 5;
         send_set(committed, 4, 40, 100);
         repeat (50 + 150 * k) @(posedge core_clk);
-        hclk_step();
-        bus_reset_pulse(2 + k % 2);
-        bus_transfer(ADDR_STATUS, 1'b0, 32'h0, 2, data, error);
-        if (error || data != 0) fail($sformatf("STATUS read in the first cycle after hresetn: %08h", data));
+        requests.delete();
+        requests.push_back(reset_request(2 + k % 2));
+        requests.push_back(transfer_request(ADDR_STATUS, 1'b0, 32'h0, 2));
+        bus_run(requests, answers);
+        if (answers[1].error || answers[1].data != 0) begin
+          fail($sformatf("STATUS read in the first cycle after hresetn: %08h", answers[1].data));
+        end
         wait_idle($sformatf("hclk reset %0d", k));
         check_reset_values($sformatf("after hclk reset %0d", k));
         check_counters($sformatf("after hclk reset %0d", k));
@@ -1702,9 +1842,12 @@ module tb_row_encoder;
       for (int k = 0; k < 24; k++) begin
         column_set target = sets[1 - core_on];
         write_set(target);
-        reg_write(ADDR_CONTROL, 32'h1);
-        repeat (k) hclk_step();
-        bus_reset_pulse(2);
+        requests.delete();
+        requests.push_back(transfer_request(ADDR_CONTROL, 1'b1, 32'h1, 2));
+        repeat (k) requests.push_back(step_request());
+        requests.push_back(reset_request(2));
+        bus_run(requests, answers);
+        if (answers[0].error) fail("write of 00000001 to 004 got an ERROR response");
         reg_expect(ADDR_STATUS, 32'h0, $sformatf("STATUS after hclk reset %0d cycles into a commit", k));
         probe_core(sets[core_on], sets[1 - core_on], $sformatf("hclk reset %0d cycles into a commit", k), which);
         if (which == 1) core_on = 1 - core_on;
@@ -1717,8 +1860,7 @@ module tb_row_encoder;
       reg_write(ADDR_CONTROL, 32'h1);
       reg_write(ADDR_CONTROL, 32'h1);
       reg_expect(ADDR_STATUS, STATUS_BUSY | STATUS_QUEUED, "queued commit before an hclk reset");
-      hclk_step();
-      bus_reset_pulse(2);
+      bus_reset(2);
       reg_expect(ADDR_STATUS, 32'h0, "queued commit after an hclk reset");
       close_set(committed);
       wait_idle("result set around an hclk reset");
@@ -1729,13 +1871,12 @@ module tb_row_encoder;
       // both resets at once
       send_set(committed, 3, 40, 100);
       repeat (120) @(posedge core_clk);
+      requests.delete();
+      requests.push_back(step_request());
+      requests.push_back(reset_request(4));
       fork
         core_reset_pulse(20);
-        begin
-          hclk_step();
-          hclk_step();
-          bus_reset_pulse(4);
-        end
+        bus_run(requests, answers);
       join
       committed = new();
       send_set(committed, 2, 20, 80);
@@ -1777,21 +1918,6 @@ module tb_row_encoder;
   endclass
 
   test_library tests;
-
-  initial begin : bus_master
-    bus_request_t request;
-    wait (clocks_running);
-    forever begin
-      @(posedge hclk);
-      #(DRIVE_DELAY);
-      if (bus_requests.size() > 0) begin
-        request = bus_requests.pop_front();
-        tests.bus_transfer(request.address, request.write, request.data, request.size, bus_read_data, bus_error);
-        bus_served++;
-      end
-    end
-  end
-
 
   // MAIN
   initial begin : main
