@@ -16,19 +16,24 @@ module length
 );
 
   // SIZES
-  // The queue holds a whole row while the one before waits for its close decision, plus the
-  // groups that arrive during the three cycles that decision takes.
-  localparam int DEPTH = 8 * LANES > 2 * COLUMNS ? 8 * LANES : 2 * COLUMNS;
-  localparam int BANK_DEPTH = DEPTH / LANES;
+  // Entry n and row record n lie in bank n mod BANKS. BANKS is LANES rounded up to a power of two,
+  // so pointers wrap freely for any LANES. The queue holds a whole row and the last field of the
+  // row before, which waits for its close decision, plus the groups that arrive meanwhile.
   localparam int LANE_BITS = $clog2(LANES);
+  localparam int BANKS = 1 << LANE_BITS;
+  localparam int NEEDED = COLUMNS + 1 + 3 * LANES;
+  localparam int BANK_DEPTH = 1 << $clog2((NEEDED + BANKS - 1) / BANKS);
+  localparam int DEPTH = BANKS * BANK_DEPTH;
   localparam int ADDRESS_BITS = $clog2(BANK_DEPTH);
   localparam int POINTER_BITS = $clog2(DEPTH) + 1;
-  localparam int ROWS = 4 * LANES > 16 ? 4 * LANES : 16;     // row records
-  localparam int ROW_BANK_DEPTH = ROWS / LANES;
+  localparam int ROW_BANK_DEPTH = 1 << $clog2(((4 * LANES > 16 ? 4 * LANES : 16) + BANKS - 1) / BANKS);
+  localparam int ROWS = BANKS * ROW_BANK_DEPTH;             // row records
   localparam int ROW_ADDRESS_BITS = $clog2(ROW_BANK_DEPTH);
   localparam int ROW_BITS = $clog2(ROWS) + 1;
   localparam int COUNT_BITS = $clog2(LANES + 1);
   localparam int SUM_BITS = 16;                             // byte sums, compared as signed
+  localparam int GRACE = 64;                                // cycles a batch's last row waits for the next batch
+  localparam int GRACE_BITS = $clog2(GRACE);
 
   localparam logic [8:0][31:0] POWERS = {
     32'd1000000000, 32'd100000000, 32'd10000000, 32'd1000000, 32'd100000,
@@ -141,17 +146,16 @@ module length
   end
 
   // QUEUE WRITE
-  // Fields go to consecutive entries from the tail, entry n in bank n mod LANES, so each bank
-  // takes at most one field a cycle.
+  // Fields go to consecutive entries from the tail, so each bank takes at most one field a cycle.
   logic [POINTER_BITS-1:0] tail;
   logic [POINTER_BITS-1:0] head;
-  logic [LANES-1:0][LANE_BITS-1:0] write_offset;
-  logic [LANES-1:0] bank_write;
-  logic [LANES-1:0][ADDRESS_BITS-1:0] write_address;
-  entry_t [LANES-1:0] bank_data;
+  logic [BANKS-1:0][LANE_BITS-1:0] write_offset;
+  logic [BANKS-1:0] bank_write;
+  logic [BANKS-1:0][ADDRESS_BITS-1:0] write_address;
+  entry_t [BANKS-1:0] bank_data;
 
   always_comb begin
-    for (int b = 0; b < LANES; b++) begin
+    for (int b = 0; b < BANKS; b++) begin
       logic [POINTER_BITS-1:0] position;
       write_offset[b] = LANE_BITS'(b) - tail[LANE_BITS-1:0];
       position = tail + POINTER_BITS'(write_offset[b]);
@@ -166,9 +170,9 @@ module length
     end
   end
 
-  entry_t stored [LANES][BANK_DEPTH];
+  entry_t stored [BANKS][BANK_DEPTH];
 
-  for (genvar b = 0; b < LANES; b++) begin : g_bank
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
     for (genvar a = 0; a < BANK_DEPTH; a++) begin : g_entry
       logic entry_clk;
       entry_t entry;
@@ -189,13 +193,13 @@ module length
   end
 
   // QUEUE READ
-  logic [LANES-1:0][LANE_BITS-1:0] read_offset;
-  logic [LANES-1:0][ADDRESS_BITS-1:0] read_address;
-  entry_t [LANES-1:0] bank_read;
+  logic [BANKS-1:0][LANE_BITS-1:0] read_offset;
+  logic [BANKS-1:0][ADDRESS_BITS-1:0] read_address;
+  entry_t [BANKS-1:0] bank_read;
   entry_t [LANES-1:0] head_entry;                           // entry head + i, for lane i
 
   always_comb begin
-    for (int b = 0; b < LANES; b++) begin
+    for (int b = 0; b < BANKS; b++) begin
       logic [POINTER_BITS-1:0] position;
       read_offset[b] = LANE_BITS'(b) - head[LANE_BITS-1:0];
       position = head + POINTER_BITS'(read_offset[b]);
@@ -389,13 +393,12 @@ module length
   end
 
   // ROW RECORDS
-  // Records are banked like the queue, row n in bank n mod LANES.
-  logic [LANES-1:0] record_write;
-  logic [LANES-1:0][ROW_ADDRESS_BITS-1:0] record_write_address;
-  row_record_t [LANES-1:0] record_data;
+  logic [BANKS-1:0] record_write;
+  logic [BANKS-1:0][ROW_ADDRESS_BITS-1:0] record_write_address;
+  row_record_t [BANKS-1:0] record_data;
 
   always_comb begin
-    for (int b = 0; b < LANES; b++) begin
+    for (int b = 0; b < BANKS; b++) begin
       logic [LANE_BITS-1:0] offset;
       logic [ROW_BITS-1:0] number;
       offset = LANE_BITS'(b) - complete_rows[LANE_BITS-1:0];
@@ -411,9 +414,9 @@ module length
     end
   end
 
-  row_record_t records [LANES][ROW_BANK_DEPTH];
+  row_record_t records [BANKS][ROW_BANK_DEPTH];
 
-  for (genvar b = 0; b < LANES; b++) begin : g_record_bank
+  for (genvar b = 0; b < BANKS; b++) begin : g_record_bank
     for (genvar a = 0; a < ROW_BANK_DEPTH; a++) begin : g_record
       logic record_clk;
       row_record_t record;
@@ -462,9 +465,22 @@ module length
 
   assign occupancy = tail - head;
 
-  // A batch's last row goes out with a close when nothing has followed it by the time it
-  // reaches the head of the queue.
-  assign force_close = pending && pending_batch_last && occupancy == POINTER_BITS'(1);
+  // A batch's last row closes its packet when it has waited alone at the head for GRACE cycles.
+  // The wait covers the usual gap while the next batch is fetched, since a packet closed early
+  // there can leave both packet buffers waiting on the egress.
+  logic alone;
+  logic [GRACE_BITS-1:0] waited;
+
+  assign alone = pending && pending_batch_last && occupancy == POINTER_BITS'(1);
+  assign force_close = alone && waited == GRACE_BITS'(GRACE - 1);
+
+  always_ff @(posedge clk) begin
+    if (reset || !alone) begin
+      waited <= '0;
+    end else begin
+      waited <= waited + 1'b1;
+    end
+  end
 
   always_comb begin
     logic is_empty;
@@ -648,13 +664,13 @@ module length
   end
 
   // ROW RECORD READ
-  logic [LANES-1:0][LANE_BITS-1:0] record_offset;
-  row_record_t [LANES-1:0] record_read;
+  logic [BANKS-1:0][LANE_BITS-1:0] record_offset;
+  row_record_t [BANKS-1:0] record_read;
   row_record_t [LANES-1:0] lane_record_read;
   logic [LANES-1:0] lane_close;
 
   always_comb begin
-    for (int b = 0; b < LANES; b++) begin
+    for (int b = 0; b < BANKS; b++) begin
       logic [ROW_BITS-1:0] number;
       record_offset[b] = LANE_BITS'(b) - out_row[LANE_BITS-1:0];
       number = out_row + ROW_BITS'(record_offset[b]);
