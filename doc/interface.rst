@@ -287,8 +287,9 @@ closes:
 
 * before a row that would take it past the packet size;
 * after the last row of a batch that ends its result set (a packet never holds rows of two result sets);
-* after the last row of a batch when the first row of the next batch has not yet reached the length stage.
-  Whether this happens depends on timing. It can only end a packet early, never make one too large.
+* after the last row of a batch when the first row of the next batch has not reached the length stage
+  within 64 cycles. Whether this happens depends on timing. It can only end a packet early, never make one
+  too large.
 
 A result set with no rows sends no packet.
 

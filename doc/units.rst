@@ -86,7 +86,7 @@ Streams
 * length to dispatch: whole rows, one or more ``field_t`` records a cycle, each row marked with its row length
   and column count on the first field and its packet close on the last. The length stage holds a row until it
   knows whether the next row fits the open packet, or until the row is the last of its batch and the next
-  batch's first row is not yet there.
+  batch's first row has not arrived within 64 cycles.
 * dispatch to lanes: ``LANES`` ``slot_t`` records a cycle, slot i to lane i, packed from lane 0 upward. All
   lanes advance together.
 * lanes to packer: ``LANES`` ``segment_t`` records a cycle, all lanes with the same latency. The packer takes
