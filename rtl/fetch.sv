@@ -1,0 +1,865 @@
+// Field fetch: reads each full staging half in row order and sends LANES field records a cycle.
+module fetch
+  import row_encoder_pkg::*;
+#(
+  parameter int LANES = 4
+) (
+  input  logic                    clk,
+  input  logic                    reset,
+  input  logic                    test_mode,
+
+  // BATCHES
+  input  batch_t [1:0]            batch,
+  input  logic [1:0]              half_full,
+  output logic [1:0]              fetch_release,
+
+  // STAGING READS
+  output logic                    read_half,
+  output logic [3:0]              fixed_read_enable,
+  output logic [3:0][6:0]         fixed_read_address,
+  input  logic [3:0][63:0]        fixed_read_data,
+  output logic                    offset_read_enable,
+  output logic [5:0]              offset_read_address,
+  input  logic [63:0]             offset_read_data,
+  output logic                    validity_read_enable,
+  output logic [5:0]              validity_read_address,
+  input  logic [63:0]             validity_read_data,
+
+  // FIELDS
+  output field_t [LANES-1:0]      field,
+  output logic [LANES-1:0]        field_valid,
+  input  logic                    field_ready
+);
+
+  localparam int DEPTH = (LANES <= 4) ? 4 : 8;                      // entries of each word queue
+  localparam int POINTER_BITS = $clog2(DEPTH);
+  localparam int COUNT_BITS = POINTER_BITS + 1;
+  localparam int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1;
+  localparam int CARRY = LANES * ((COLUMNS + LANES - 1) / LANES);   // fields held for the next row
+
+  typedef struct packed {
+    logic        present;                 // inside the batch
+    logic [7:0]  row;
+    logic [3:0]  column;
+    logic        text;                    // string column
+    logic [1:0]  width;                   // log2 of the value width in bytes
+    logic        fresh;                   // first row that needs this word
+    logic [1:0]  bank;
+  } lane_t;
+
+  // POSITIONS
+  function automatic logic [11:0] advance(input logic [7:0] row, input logic [3:0] column, input int step,
+                                          input logic [4:0] columns);
+    logic [7:0] total;
+    logic [7:0] row_out;
+    logic [3:0] column_out;
+    total = 8'(column) + 8'(step);
+    row_out = row;
+    column_out = column;
+    for (int k = 0; k <= LANES; k++) begin
+      logic [7:0] candidate;
+      candidate = total - 8'(k) * 8'(columns);
+      if (!candidate[7] && (candidate < 8'(columns))) begin
+        row_out = row + 8'(k);
+        column_out = candidate[3:0];
+      end
+    end
+    return {row_out, column_out};
+  endfunction
+
+  // Each fixed column starts in the bank of its own index, so the bank follows from the column alone.
+  function automatic lane_t describe(input logic [11:0] position, input batch_t record);
+    lane_t lane;
+    logic [2:0] kind;
+    logic [9:0] scaled;
+    lane.row = position[11:4];
+    lane.column = position[3:0];
+    kind = record.settings.column[lane.column].kind;
+    lane.present = (lane.row < record.rows);
+    lane.text = (kind == TYPE_STRING);
+    case (kind)
+      TYPE_INT8: lane.width = 2'd0;
+      TYPE_INT16: lane.width = 2'd1;
+      TYPE_INT32, TYPE_FLOAT32: lane.width = 2'd2;
+      default: lane.width = 2'd3;
+    endcase
+    scaled = 10'(lane.row) << lane.width;
+    lane.bank = lane.column[1:0] + scaled[4:3];
+    lane.fresh = lane.text ? (lane.row[1:0] == 2'd0) : (scaled[2:0] == 3'd0);
+    return lane;
+  endfunction
+
+  function automatic logic [6:0] fixed_address(input lane_t lane, input batch_t record);
+    logic [9:0] word;
+    word = record.fixed_base[lane.column] + ((10'(lane.row) << lane.width) >> 3);
+    return word[8:2];
+  endfunction
+
+  function automatic logic [5:0] offset_address(input lane_t lane, input batch_t record);
+    return record.offset_base[lane.column] + 6'(lane.row >> 2);
+  endfunction
+
+  function automatic logic marker_batch(input batch_t record);
+    return record.dropped | (record.rows == 8'd0);
+  endfunction
+
+  // HALF HAND-OVER
+  // A full half is accepted at once and each walker gets a ticket for it, so the prefetcher can start on
+  // the next batch while the request walker is still held by queue credits. A half stays taken until its
+  // release, which comes after all three have moved past it.
+  logic       accept;
+  logic       accept_half;
+  logic [1:0] taken;
+  logic [1:0] request_ticket;
+  logic [1:0] output_ticket;
+  logic [1:0] validity_ticket;
+  logic [1:0] ticket_validity;
+  logic       rw_take;
+  logic       ow_move;
+  logic       vp_take;
+  logic       rw_next;
+  logic       ow_next;
+  logic       vp_next;
+  logic       release_now;
+  logic       release_half;
+
+  assign accept = half_full[accept_half] & ~taken[accept_half];
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      ticket_validity[accept_half] <= ~marker_batch(batch[accept_half]) & (|batch[accept_half].has_validity);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      accept_half <= 1'b0;
+      taken <= '0;
+      request_ticket <= '0;
+      output_ticket <= '0;
+      validity_ticket <= '0;
+      fetch_release <= '0;
+    end else begin
+      if (rw_take) begin
+        request_ticket[rw_next] <= 1'b0;
+      end
+      if (ow_move) begin
+        output_ticket[ow_next] <= 1'b0;
+      end
+      if (vp_take) begin
+        validity_ticket[vp_next] <= 1'b0;
+      end
+      fetch_release <= '0;
+      if (release_now) begin
+        fetch_release[release_half] <= 1'b1;
+      end
+      for (int h = 0; h < 2; h++) begin
+        if (fetch_release[h]) begin
+          taken[h] <= 1'b0;
+        end
+      end
+      if (accept) begin
+        accept_half <= ~accept_half;
+        taken[accept_half] <= 1'b1;
+        request_ticket[accept_half] <= 1'b1;
+        output_ticket[accept_half] <= 1'b1;
+        validity_ticket[accept_half] <= 1'b1;
+      end
+    end
+  end
+
+  // QUEUE COUNTS
+  logic [3:0][COUNT_BITS-1:0]  bank_reserved;
+  logic [3:0][COUNT_BITS-1:0]  bank_arrived;
+  logic [COUNT_BITS-1:0]       offset_reserved;
+  logic [COUNT_BITS-1:0]       offset_arrived;
+  logic [3:0]                  bank_issue;
+  logic                        offset_issue;
+  logic [3:0]                  bank_return;
+  logic                        offset_return;
+  logic [3:0][COUNT_BITS-1:0]  bank_pop;
+  logic [COUNT_BITS-1:0]       offset_pop;
+
+  // REQUEST WALKER
+  // Reads go out in field order for each queue. A group is cut before the first field whose queue is
+  // already read in this cycle or has no free entry.
+  logic                   rw_active;
+  logic                   rw_half;
+  logic [7:0]             rw_row;
+  logic [3:0]             rw_column;
+  batch_t                 rw_batch;
+  logic [LANES:0][11:0]   rw_position;
+  lane_t [LANES-1:0]      rw_lane;
+  logic [LANE_BITS:0]     rw_count;
+  logic                   rw_done;
+  logic [3:0][6:0]        rw_fixed_address;
+  logic [5:0]             rw_offset_address;
+
+  assign rw_batch = batch[rw_half];
+
+  always_comb begin
+    for (int i = 0; i <= LANES; i++) begin
+      rw_position[i] = advance(rw_row, rw_column, i, rw_batch.settings.columns);
+    end
+    for (int i = 0; i < LANES; i++) begin
+      rw_lane[i] = describe(rw_position[i], rw_batch);
+    end
+  end
+
+  always_comb begin
+    logic blocked;
+    blocked = ~rw_active;
+    rw_count = '0;
+    bank_issue = '0;
+    offset_issue = 1'b0;
+    rw_fixed_address = fixed_read_address;
+    rw_offset_address = offset_read_address;
+    for (int i = 0; i < LANES; i++) begin
+      logic need_bank;
+      logic need_offset;
+      need_bank = ~rw_lane[i].text & rw_lane[i].fresh;
+      need_offset = rw_lane[i].text & rw_lane[i].fresh;
+      if (~rw_lane[i].present) begin
+        blocked = 1'b1;
+      end
+      if (need_bank & (bank_issue[rw_lane[i].bank] | (bank_reserved[rw_lane[i].bank] == COUNT_BITS'(DEPTH)))) begin
+        blocked = 1'b1;
+      end
+      if (need_offset & (offset_issue | (offset_reserved == COUNT_BITS'(DEPTH)))) begin
+        blocked = 1'b1;
+      end
+      if (!blocked) begin
+        rw_count = rw_count + 1'b1;
+        if (need_bank) begin
+          bank_issue[rw_lane[i].bank] = 1'b1;
+          rw_fixed_address[rw_lane[i].bank] = fixed_address(rw_lane[i], rw_batch);
+        end
+        if (need_offset) begin
+          offset_issue = 1'b1;
+          rw_offset_address = offset_address(rw_lane[i], rw_batch);
+        end
+      end
+    end
+    rw_done = rw_active & (rw_position[rw_count][11:4] >= rw_batch.rows);
+  end
+
+  assign rw_take = request_ticket[rw_next] & (~rw_active | rw_done);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rw_active <= 1'b0;
+      rw_next <= 1'b0;
+      rw_half <= 1'b0;
+    end else if (rw_take) begin
+      rw_next <= ~rw_next;
+      rw_half <= rw_next;
+      rw_active <= ~marker_batch(batch[rw_next]);
+    end else if (rw_done) begin
+      rw_active <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rw_take) begin
+      rw_row <= '0;
+      rw_column <= '0;
+    end else if (rw_active) begin
+      rw_row <= rw_position[rw_count][11:4];
+      rw_column <= rw_position[rw_count][3:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fixed_read_enable <= '0;
+      offset_read_enable <= 1'b0;
+    end else begin
+      fixed_read_enable <= bank_issue;
+      offset_read_enable <= offset_issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_half <= rw_half;
+    fixed_read_address <= rw_fixed_address;
+    offset_read_address <= rw_offset_address;
+  end
+
+  // READ RETURN
+  logic [1:0][3:0] bank_flight;
+  logic [1:0]      offset_flight;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      bank_flight <= '0;
+      offset_flight <= '0;
+    end else begin
+      bank_flight[0] <= fixed_read_enable;
+      bank_flight[1] <= bank_flight[0];
+      offset_flight[0] <= offset_read_enable;
+      offset_flight[1] <= offset_flight[0];
+    end
+  end
+
+  assign bank_return = bank_flight[1];
+  assign offset_return = offset_flight[1];
+
+  // WORD QUEUES
+  logic [3:0][DEPTH-1:0][63:0]      bank_entry;
+  logic [3:0][POINTER_BITS-1:0]     bank_write_pointer;
+  logic [3:0][POINTER_BITS-1:0]     bank_read_pointer;
+  logic [DEPTH-1:0][63:0]           offset_entry;
+  logic [POINTER_BITS-1:0]          offset_write_pointer;
+  logic [POINTER_BITS-1:0]          offset_read_pointer;
+
+  for (genvar b = 0; b < 4; b++) begin : g_bank
+    for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+      logic        entry_clk;
+      logic [63:0] entry;
+
+      clock_gate u_entry_gate (
+        .clk       (clk),
+        .enable    ((bank_return[b] & (bank_write_pointer[b] == e)) | reset),
+        .test_mode (test_mode),
+        .gated_clk (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry <= fixed_read_data[b];
+      end
+
+      assign bank_entry[b][e] = entry;
+    end
+  end
+
+  for (genvar e = 0; e < DEPTH; e++) begin : g_offset_entry
+    logic        entry_clk;
+    logic [63:0] entry;
+
+    clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    ((offset_return & (offset_write_pointer == e)) | reset),
+      .test_mode (test_mode),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= offset_read_data;
+    end
+
+    assign offset_entry[e] = entry;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      bank_reserved <= '0;
+      bank_arrived <= '0;
+      bank_write_pointer <= '0;
+      bank_read_pointer <= '0;
+      offset_reserved <= '0;
+      offset_arrived <= '0;
+      offset_write_pointer <= '0;
+      offset_read_pointer <= '0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        bank_reserved[b] <= bank_reserved[b] + COUNT_BITS'(bank_issue[b]) - bank_pop[b];
+        bank_arrived[b] <= bank_arrived[b] + COUNT_BITS'(bank_return[b]) - bank_pop[b];
+        bank_write_pointer[b] <= bank_write_pointer[b] + POINTER_BITS'(bank_return[b]);
+        bank_read_pointer[b] <= bank_read_pointer[b] + POINTER_BITS'(bank_pop[b]);
+      end
+      offset_reserved <= offset_reserved + COUNT_BITS'(offset_issue) - offset_pop;
+      offset_arrived <= offset_arrived + COUNT_BITS'(offset_return) - offset_pop;
+      offset_write_pointer <= offset_write_pointer + POINTER_BITS'(offset_return);
+      offset_read_pointer <= offset_read_pointer + POINTER_BITS'(offset_pop);
+    end
+  end
+
+  // OUTPUT WALKER
+  // Groups are always whole, except the last of a batch, so the field one row back of lane i is a fixed
+  // distance behind it in the carry register.
+  logic                             ow_active;
+  logic                             ow_half;
+  logic [7:0]                       ow_row;
+  logic [3:0]                       ow_column;
+  batch_t                           ow_batch;
+  logic [LANES:0][11:0]             ow_position;
+  lane_t [LANES-1:0]                ow_lane;
+  logic                             ow_done;
+  logic [LANES-1:0][POINTER_BITS-1:0] ow_place;
+  logic [3:0][COUNT_BITS-1:0]       ow_bank_pops;
+  logic [COUNT_BITS-1:0]            ow_offset_pops;
+  logic                             ow_ready_next;
+  logic                             ow_next_marker;
+  logic                             a1_free;
+  logic                             a1_load;
+  logic                             a1_load_marker;
+
+  assign ow_batch = batch[ow_half];
+
+  always_comb begin
+    for (int i = 0; i <= LANES; i++) begin
+      ow_position[i] = advance(ow_row, ow_column, i, ow_batch.settings.columns);
+    end
+    for (int i = 0; i < LANES; i++) begin
+      ow_lane[i] = describe(ow_position[i], ow_batch);
+    end
+  end
+
+  always_comb begin
+    ow_bank_pops = '0;
+    ow_offset_pops = '0;
+    ow_place = '0;
+    for (int i = 0; i < LANES; i++) begin
+      if (ow_lane[i].present & ow_lane[i].fresh) begin
+        if (ow_lane[i].text) begin
+          ow_place[i] = POINTER_BITS'(ow_offset_pops);
+          ow_offset_pops = ow_offset_pops + 1'b1;
+        end else begin
+          ow_place[i] = POINTER_BITS'(ow_bank_pops[ow_lane[i].bank]);
+          ow_bank_pops[ow_lane[i].bank] = ow_bank_pops[ow_lane[i].bank] + 1'b1;
+        end
+      end
+    end
+    ow_done = ow_active & (ow_position[LANES][11:4] >= ow_batch.rows);
+  end
+
+  assign ow_ready_next = output_ticket[ow_next];
+  assign ow_next_marker = marker_batch(batch[ow_next]);
+  assign a1_load = ow_active & a1_free;
+  assign a1_load_marker = ~ow_active & ow_ready_next & ow_next_marker & a1_free;
+  assign ow_move = ow_active ? (a1_load & ow_done & ow_ready_next & ~ow_next_marker)
+                             : (ow_ready_next & (~ow_next_marker | a1_free));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ow_active <= 1'b0;
+      ow_next <= 1'b0;
+      ow_half <= 1'b0;
+    end else begin
+      if (ow_move) begin
+        ow_half <= ow_next;
+        ow_next <= ~ow_next;
+        ow_active <= ~ow_next_marker;
+      end else if (a1_load & ow_done) begin
+        ow_active <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ow_move) begin
+      ow_row <= '0;
+      ow_column <= '0;
+    end else if (a1_load) begin
+      ow_row <= ow_position[LANES][11:4];
+      ow_column <= ow_position[LANES][3:0];
+    end
+  end
+
+  // GROUP REGISTER
+  logic                                 a1_valid;
+  logic                                 a1_marker;
+  logic                                 a1_half;
+  logic [LANES-1:0]                     a1_lane;
+  lane_t [LANES-1:0]                    a1_field;
+  logic [LANES-1:0][POINTER_BITS-1:0]   a1_place;
+  logic [LANES-1:0]                     a1_row_first;
+  logic [LANES-1:0]                     a1_row_last;
+  logic [LANES-1:0]                     a1_batch_last;
+  logic [3:0][COUNT_BITS-1:0]           a1_bank_pops;
+  logic [COUNT_BITS-1:0]                a1_offset_pops;
+  logic                                 a1_validity;
+  logic [2:0]                           a1_slice_first;
+  logic [2:0]                           a1_slice_last;
+  logic                                 a1_clk;
+  logic                                 fire;
+
+  assign a1_free = ~a1_valid | fire;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      a1_valid <= 1'b0;
+      a1_lane <= '0;
+      a1_bank_pops <= '0;
+      a1_offset_pops <= '0;
+    end else if (a1_load | a1_load_marker) begin
+      a1_valid <= 1'b1;
+      for (int i = 0; i < LANES; i++) begin
+        a1_lane[i] <= a1_load_marker ? (i == 0) : ow_lane[i].present;
+      end
+      a1_bank_pops <= a1_load_marker ? '0 : ow_bank_pops;
+      a1_offset_pops <= a1_load_marker ? '0 : ow_offset_pops;
+    end else if (fire) begin
+      a1_valid <= 1'b0;
+      a1_lane <= '0;
+      a1_bank_pops <= '0;
+      a1_offset_pops <= '0;
+    end
+  end
+
+  clock_gate u_group_gate (
+    .clk       (clk),
+    .enable    (a1_load | a1_load_marker | reset),
+    .test_mode (test_mode),
+    .gated_clk (a1_clk)
+  );
+
+  always_ff @(posedge a1_clk) begin
+    a1_marker <= a1_load_marker;
+    a1_half <= a1_load_marker ? ow_next : ow_half;
+    a1_field <= ow_lane;
+    a1_place <= ow_place;
+    a1_validity <= ~a1_load_marker & (|ow_batch.has_validity);
+    a1_slice_first <= ow_lane[0].row[6:4];
+    a1_slice_last <= ow_lane[0].row[6:4];
+    for (int i = 0; i < LANES; i++) begin
+      if (ow_lane[i].present) begin
+        a1_slice_last <= ow_lane[i].row[6:4];
+      end
+      a1_row_first[i] <= (ow_lane[i].column == 4'd0);
+      a1_row_last[i] <= ({1'b0, ow_lane[i].column} == ow_batch.settings.columns - 5'd1);
+      a1_batch_last[i] <= ({1'b0, ow_lane[i].column} == ow_batch.settings.columns - 5'd1) & (ow_lane[i].row == ow_batch.rows - 8'd1);
+    end
+  end
+
+  // VALIDITY PREFETCH
+  // Two slots of 16 rows a column. A slot is refilled once every group still in flight is past its rows.
+  logic                     vp_active;
+  logic                     vp_half;
+  logic [2:0]               vp_slice;
+  logic [2:0]               vp_last_slice;
+  logic                     vp_slot;
+  logic                     vp_open;
+  logic [15:0]              vp_pending;
+  logic [3:0]               vp_column;
+  logic                     vp_issue;
+  logic                     vp_issue_last;
+  logic                     vp_start_batch;
+  logic                     vp_skip_batch;
+  logic                     vp_start_job;
+  logic [1:0]               slot_busy;
+  logic [1:0]               slot_loaded;
+  logic [1:0]               slot_half;
+  logic [1:0][2:0]          slot_slice;
+  logic [1:0]               batch_slot;
+  logic [2:0]               return_valid;
+  logic [2:0]               return_last;
+  logic [2:0][3:0]          return_column;
+  logic [2:0]               return_slot;
+  logic [2:0][1:0]          return_part;
+  logic [15:0][1:0][15:0]   window;
+  logic [1:0]               slot_retire;
+
+  always_comb begin
+    vp_column = '0;
+    for (int c = COLUMNS - 1; c >= 0; c--) begin
+      if (vp_pending[c]) begin
+        vp_column = 4'(c);
+      end
+    end
+  end
+
+  assign vp_take = ~vp_active & validity_ticket[vp_next];
+  assign vp_skip_batch = vp_take & ~ticket_validity[vp_next];
+  assign vp_start_batch = vp_take & ticket_validity[vp_next];
+  assign vp_start_job = vp_active & ~vp_open & ~slot_busy[vp_slot];
+  assign vp_issue = vp_open & (|vp_pending);
+  assign vp_issue_last = vp_issue & ((vp_pending & ~(16'd1 << vp_column)) == 16'd0);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      vp_active <= 1'b0;
+      vp_next <= 1'b0;
+      vp_slot <= 1'b0;
+      vp_open <= 1'b0;
+      slot_busy <= '0;
+      slot_loaded <= '0;
+    end else begin
+      if (vp_skip_batch) begin
+        vp_next <= ~vp_next;
+      end
+      if (vp_start_batch) begin
+        vp_active <= 1'b1;
+        vp_half <= vp_next;
+        vp_next <= ~vp_next;
+        vp_slice <= '0;
+        vp_last_slice <= 3'((batch[vp_next].rows - 8'd1) >> 4);
+        batch_slot[vp_next] <= vp_slot;
+      end
+      if (vp_start_job) begin
+        vp_open <= 1'b1;
+        vp_pending <= batch[vp_half].has_validity;
+        slot_loaded[vp_slot] <= 1'b0;
+        slot_half[vp_slot] <= vp_half;
+        slot_slice[vp_slot] <= vp_slice;
+      end
+      if (vp_issue) begin
+        vp_pending[vp_column] <= 1'b0;
+      end
+      if (vp_issue_last) begin
+        vp_open <= 1'b0;
+        vp_slot <= ~vp_slot;
+        vp_slice <= vp_slice + 3'd1;
+        if (vp_slice == vp_last_slice) begin
+          vp_active <= 1'b0;
+        end
+      end
+      if (return_valid[2] & return_last[2]) begin
+        slot_loaded[return_slot[2]] <= 1'b1;
+      end
+      for (int k = 0; k < 2; k++) begin
+        if (slot_retire[k]) begin
+          slot_busy[k] <= 1'b0;
+        end
+      end
+      if (vp_start_job) begin
+        slot_busy[vp_slot] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      validity_read_enable <= 1'b0;
+      return_valid <= '0;
+    end else begin
+      validity_read_enable <= vp_issue;
+      return_valid <= {return_valid[1:0], vp_issue};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    validity_read_address <= {vp_half, vp_column, vp_slice[2]};
+    return_last <= {return_last[1:0], vp_issue_last};
+    return_column <= {return_column[1:0], vp_column};
+    return_slot <= {return_slot[1:0], vp_slot};
+    return_part <= {return_part[1:0], vp_slice[1:0]};
+  end
+
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_window
+    for (genvar k = 0; k < 2; k++) begin : g_slot
+      logic slot_clk;
+
+      clock_gate u_slot_gate (
+        .clk       (clk),
+        .enable    ((return_valid[2] & (return_column[2] == c) & (return_slot[2] == k)) | reset),
+        .test_mode (test_mode),
+        .gated_clk (slot_clk)
+      );
+
+      logic [15:0] bits;
+
+      always_ff @(posedge slot_clk) begin
+        bits <= validity_read_data[16 * return_part[2] +: 16];
+      end
+
+      assign window[c][k] = bits;
+    end
+  end
+
+  // ASSEMBLY
+  batch_t                   a1_batch;
+  logic [4:0]               a1_columns;
+  logic                     output_free;
+  logic                     words_ready;
+  logic                     validity_ready;
+  logic [LANES-1:0][63:0]   lane_word;
+  logic [LANES-1:0][63:0]   lane_previous;
+  field_t [LANES-1:0]       assembled;
+  logic [CARRY-1:0][63:0]   carry;
+  logic                     group_last;
+
+  assign a1_batch = batch[a1_half];
+  assign a1_columns = a1_batch.settings.columns;
+  assign output_free = ~(|field_valid) | field_ready;
+
+  always_comb begin
+    words_ready = 1'b1;
+    for (int b = 0; b < 4; b++) begin
+      if (bank_arrived[b] < a1_bank_pops[b]) begin
+        words_ready = 1'b0;
+      end
+    end
+    if (offset_arrived < a1_offset_pops) begin
+      words_ready = 1'b0;
+    end
+  end
+
+  always_comb begin
+    logic first_slot;
+    logic last_slot;
+    first_slot = batch_slot[a1_half] ^ a1_slice_first[0];
+    last_slot = batch_slot[a1_half] ^ a1_slice_last[0];
+    validity_ready = ~a1_validity
+                   | (slot_busy[first_slot] & slot_loaded[first_slot] & (slot_half[first_slot] == a1_half)
+                      & (slot_slice[first_slot] == a1_slice_first)
+                      & slot_busy[last_slot] & slot_loaded[last_slot] & (slot_half[last_slot] == a1_half)
+                      & (slot_slice[last_slot] == a1_slice_last));
+  end
+
+  assign fire = a1_valid & output_free & words_ready & validity_ready;
+  assign bank_pop = fire ? a1_bank_pops : '0;
+  assign offset_pop = fire ? a1_offset_pops : '0;
+
+  // In rows narrower than the group the previous row of a column sits in an earlier lane of the same group.
+  for (genvar i = 0; i < LANES; i++) begin : g_lane_word
+    logic [63:0] fresh_word;
+    logic [63:0] previous;
+
+    always_comb begin
+      if (a1_field[i].text) begin
+        fresh_word = offset_entry[POINTER_BITS'(offset_read_pointer + a1_place[i])];
+      end else begin
+        fresh_word = bank_entry[a1_field[i].bank][POINTER_BITS'(bank_read_pointer[a1_field[i].bank] + a1_place[i])];
+      end
+      previous = carry[5'(CARRY + i) - a1_columns];
+      for (int j = 0; j < i; j++) begin
+        if (a1_columns == 5'(i - j)) begin
+          previous = lane_word[j];
+        end
+      end
+    end
+
+    assign lane_previous[i] = previous;
+    assign lane_word[i] = a1_field[i].fresh ? fresh_word : previous;
+  end
+
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      logic [63:0] value;
+      logic [7:0][7:0] word_bytes;
+      logic [3:0][15:0] word_halves;
+      logic [3:0][15:0] ends;
+      logic [3:0][15:0] ends_before;
+      logic [12:0] start;
+      logic [12:0] finish;
+      logic [1:0] entry;
+      logic slot;
+
+      word_bytes = lane_word[i];
+      word_halves = lane_word[i];
+      case (a1_field[i].width)
+        2'd0: value = {56'd0, word_bytes[a1_field[i].row[2:0]]};
+        2'd1: value = {48'd0, word_halves[a1_field[i].row[1:0]]};
+        2'd2: value = {32'd0, a1_field[i].row[0] ? lane_word[i][63:32] : lane_word[i][31:0]};
+        default: value = lane_word[i];
+      endcase
+
+      ends = lane_word[i];
+      ends_before = lane_previous[i];
+      entry = a1_field[i].row[1:0];
+      finish = ends[entry][12:0];
+      if (a1_field[i].row == 8'd0) begin
+        start = a1_batch.string_base[a1_field[i].column];
+      end else if (entry == 2'd0) begin
+        start = ends_before[3][12:0];
+      end else begin
+        start = ends[2'(entry - 2'd1)][12:0];
+      end
+
+      slot = batch_slot[a1_half] ^ a1_field[i].row[4];
+
+      assembled[i] = '0;
+      assembled[i].half = a1_half;
+      assembled[i].columns = a1_columns;
+      assembled[i].packet_size = a1_batch.settings.packet_size;
+      if (a1_marker) begin
+        assembled[i].marker = 1'b1;
+        assembled[i].batch_last = 1'b1;
+        assembled[i].end_of_set = a1_batch.end_of_set;
+      end else begin
+        assembled[i].row_first = a1_row_first[i];
+        assembled[i].row_last = a1_row_last[i];
+        assembled[i].batch_last = a1_batch_last[i];
+        assembled[i].end_of_set = a1_batch_last[i] & a1_batch.end_of_set;
+        assembled[i].null_value = a1_batch.has_validity[a1_field[i].column] & ~window[a1_field[i].column][slot][a1_field[i].row[3:0]];
+        assembled[i].format = a1_batch.settings.column[a1_field[i].column];
+        if (a1_field[i].text) begin
+          assembled[i].value = {35'd0, start, 3'd0, 13'(finish - start)};
+        end else begin
+          assembled[i].value = value;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    group_last = a1_marker;
+    for (int i = 0; i < LANES; i++) begin
+      if (a1_lane[i] & a1_batch_last[i]) begin
+        group_last = 1'b1;
+      end
+    end
+  end
+
+  assign release_now = fire & group_last;
+  assign release_half = a1_half;
+
+  // Slots whose rows every later group has passed are free for the prefetcher.
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      slot_retire[k] = fire & ~a1_marker & (slot_half[k] == a1_half)
+                     & (group_last | (slot_slice[k] < a1_slice_first));
+    end
+  end
+
+  // CARRY
+  logic carry_clk;
+
+  clock_gate u_carry_gate (
+    .clk       (clk),
+    .enable    (fire | reset),
+    .test_mode (test_mode),
+    .gated_clk (carry_clk)
+  );
+
+  always_ff @(posedge carry_clk) begin
+    for (int p = 0; p < CARRY - LANES; p++) begin
+      carry[p] <= carry[p + LANES];
+    end
+    for (int i = 0; i < LANES; i++) begin
+      carry[CARRY - LANES + i] <= lane_word[i];
+    end
+  end
+
+  // OUTPUT
+  logic output_clk;
+
+  clock_gate u_output_gate (
+    .clk       (clk),
+    .enable    (fire | reset),
+    .test_mode (test_mode),
+    .gated_clk (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    field <= assembled;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      field_valid <= '0;
+    end else if (fire) begin
+      field_valid <= a1_lane;
+    end else if (field_ready) begin
+      field_valid <= '0;
+    end
+  end
+
+  // INVARIANTS
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      for (int b = 0; b < 4; b++) begin
+        assert (bank_reserved[b] <= COUNT_BITS'(DEPTH)) else $error("fetch: bank %0d queue overrun", b);
+      end
+      assert (offset_reserved <= COUNT_BITS'(DEPTH)) else $error("fetch: offset queue overrun");
+      assert (!(accept & taken[accept_half])) else $error("fetch: accepted a half that is taken");
+      assert (!(a1_load & a1_load_marker)) else $error("fetch: two groups loaded at once");
+      for (int i = 0; i < LANES; i++) begin
+        assert (!(rw_active & rw_lane[i].present & ~rw_lane[i].text & (rw_batch.fixed_base[rw_lane[i].column][1:0] != rw_lane[i].column[1:0])))
+          else $error("fetch: column %0d does not start in its own bank", rw_lane[i].column);
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,819 @@
+// Ingress skid buffer, descriptor checks and staging writes for Arrow record batches.
+module ingest
+  import row_encoder_pkg::*;
+(
+  input  logic              clk,
+  input  logic              reset,
+  input  logic              run_n,
+  input  logic              test_mode,
+
+  // ARROW INGRESS
+  input  logic              arrow_tvalid,
+  output logic              arrow_tready,
+  input  logic [511:0]      arrow_tdata,
+  input  logic              arrow_tlast,
+
+  // CONFIGURATION
+  input  config_t           settings,
+  input  logic              settings_valid,
+  input  logic              commit_waiting,
+  output logic              set_boundary,
+
+  // STATUS
+  output logic [3:0]        error_event,
+  output logic              batch_dropped,
+
+  // STAGING WRITES
+  output logic              write_half,
+  output logic [3:0]        fixed_write_enable,
+  output logic [3:0]        string_write_enable,
+  output logic [3:0][6:0]   bank_write_address,
+  output logic [3:0][63:0]  bank_write_data,        // bank 0 lane also carries offset and validity words
+  output logic              offset_write_enable,
+  output logic [5:0]        offset_write_address,
+  output logic              validity_write_enable,
+  output logic [5:0]        validity_write_address,
+
+  // HALF OWNERSHIP
+  input  logic [1:0]        half_free,
+  output logic [1:0]        fill_start,
+  output logic [1:0]        fill_done,
+  output logic              fill_marker,            // with fill_done: fetch sends a marker and reads nothing
+
+  // BATCH RECORDS
+  output batch_t [1:0]      batch
+);
+
+  typedef enum logic [2:0] {
+    STATE_IDLE,
+    STATE_CHECK,
+    STATE_DECIDE,
+    STATE_WALK,
+    STATE_DRAIN
+  } state_t;
+
+  typedef enum logic [1:0] {
+    PART_VALIDITY,
+    PART_VALUES,
+    PART_OFFSETS,
+    PART_BYTES
+  } part_t;
+
+  localparam int ERROR_DESCRIPTOR = 0;
+  localparam int ERROR_CAPACITY = 1;
+  localparam int ERROR_FRAMING = 2;
+  localparam int ERROR_OFFSETS = 3;
+
+  // SKID BUFFER
+  logic         ready_flop;
+  logic         head_valid;
+  logic [511:0] head_data;
+  logic         head_last;
+  logic         skid_valid;
+  logic [511:0] skid_data;
+  logic         skid_last;
+  logic         push;
+  logic         pop;
+  logic         head_free;
+  logic         head_load;
+  logic         skid_load;
+  logic         head_valid_next;
+  logic         skid_valid_next;
+  logic         hold;
+  logic         head_clk;
+  logic         skid_clk;
+
+  assign arrow_tready = ready_flop & run_n;
+  assign push = arrow_tvalid & arrow_tready;
+  assign head_free = ~head_valid | pop;
+  assign head_load = head_free & (skid_valid | push);
+  assign skid_load = push & (skid_valid | ~head_free);
+  assign head_valid_next = head_free ? (skid_valid | push) : 1'b1;
+  assign skid_valid_next = skid_load | (skid_valid & ~head_free);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      ready_flop <= 1'b0;
+    end else begin
+      head_valid <= head_valid_next;
+      skid_valid <= skid_valid_next;
+      ready_flop <= ~skid_valid_next & ~hold;
+    end
+  end
+
+  clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (head_load | reset),
+    .test_mode (test_mode),
+    .gated_clk (head_clk)
+  );
+
+  clock_gate u_skid_gate (
+    .clk       (clk),
+    .enable    (skid_load | reset),
+    .test_mode (test_mode),
+    .gated_clk (skid_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_data <= skid_valid ? skid_data : arrow_tdata;
+    head_last <= skid_valid ? skid_last : arrow_tlast;
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= arrow_tdata;
+    skid_last <= arrow_tlast;
+  end
+
+  // CONTROL STATE
+  state_t             state;
+  state_t             state_next;
+  logic               fill_half;
+  logic               take;
+  logic               finish;
+  logic               finish_dropped;
+  logic               blocked;
+
+  // DESCRIPTOR FIELDS
+  logic [7:0]         descriptor_rows;
+  logic [4:0]         descriptor_columns;
+  logic [15:0]        descriptor_validity;
+  logic [15:0][15:0]  descriptor_length;
+
+  assign descriptor_rows = head_data[7:0];
+  assign descriptor_columns = head_data[20:16];
+  assign descriptor_validity = head_data[47:32];
+
+  always_comb begin
+    for (int c = 0; c < COLUMNS; c++) begin
+      descriptor_length[c] = head_data[64 + 16 * c +: 16];
+    end
+  end
+
+  assign blocked = ~half_free[fill_half] | (set_boundary & (~settings_valid | commit_waiting));
+  assign take = (state == STATE_IDLE) & head_valid & ~blocked;
+  assign hold = (state == STATE_IDLE) & blocked;
+
+  // DESCRIPTOR SIZES
+  logic [15:0]        column_fixed;
+  logic [15:0]        column_string;
+  logic [15:0][7:0]   fixed_words;
+  logic [15:0][1:0]   fixed_end;
+  logic [15:0][1:0]   fixed_pad;
+  logic [15:0]        length_wrong;
+  logic [15:0]        string_long;
+  logic [8:0]         rows_eighths;
+  logic [8:0]         rows_quarters;
+  logic [8:0]         rows_halves;
+  logic               descriptor_wrong;
+  logic [4:0]         string_columns;
+
+  assign rows_eighths = ({1'b0, descriptor_rows} + 9'd7) >> 3;
+  assign rows_quarters = ({1'b0, descriptor_rows} + 9'd3) >> 2;
+  assign rows_halves = ({1'b0, descriptor_rows} + 9'd1) >> 1;
+
+  always_comb begin
+    string_columns = '0;
+    for (int c = 0; c < COLUMNS; c++) begin
+      logic active;
+      logic [3:0] width;
+      logic [15:0] expected;
+      active = 5'(c) < settings.columns;
+      width = value_width(settings.column[c].kind);
+      column_string[c] = active & (settings.column[c].kind == TYPE_STRING);
+      column_fixed[c] = active & (settings.column[c].kind != TYPE_STRING);
+      case (width)
+        4'd1: expected = 16'(descriptor_rows);
+        4'd2: expected = {7'd0, descriptor_rows, 1'b0};
+        4'd4: expected = {6'd0, descriptor_rows, 2'b00};
+        default: expected = {5'd0, descriptor_rows, 3'b000};
+      endcase
+      length_wrong[c] = column_fixed[c] & (descriptor_length[c] != expected);
+      string_long[c] = column_string[c] & (descriptor_length[c] > 16'd4096);
+      case (width)
+        4'd1: fixed_words[c] = rows_eighths[7:0];
+        4'd2: fixed_words[c] = rows_quarters[7:0];
+        4'd4: fixed_words[c] = rows_halves[7:0];
+        default: fixed_words[c] = descriptor_rows;
+      endcase
+      fixed_end[c] = 2'(c) + fixed_words[c][1:0];
+      string_columns = string_columns + 5'(column_string[c]);
+    end
+  end
+
+  assign descriptor_wrong = (descriptor_rows > 8'd128) | (descriptor_columns != settings.columns) | (|length_wrong);
+
+  // Each fixed column pads up to its own bank, which depends on where the previous fixed column ended.
+  logic [4:0][15:0]       scan_valid;
+  logic [4:0][15:0][1:0]  scan_value;
+
+  assign scan_valid[0] = column_fixed;
+  assign scan_value[0] = fixed_end;
+
+  for (genvar level = 0; level < 4; level++) begin : g_scan
+    for (genvar c = 0; c < COLUMNS; c++) begin : g_column
+      if (c >= (1 << level)) begin : g_combine
+        assign scan_valid[level + 1][c] = scan_valid[level][c] | scan_valid[level][c - (1 << level)];
+        assign scan_value[level + 1][c] = scan_valid[level][c] ? scan_value[level][c] : scan_value[level][c - (1 << level)];
+      end else begin : g_copy
+        assign scan_valid[level + 1][c] = scan_valid[level][c];
+        assign scan_value[level + 1][c] = scan_value[level][c];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < COLUMNS; c++) begin
+      logic [1:0] cursor;
+      if (c == 0) begin
+        cursor = 2'd0;
+      end else begin
+        cursor = scan_valid[4][c - 1] ? scan_value[4][c - 1] : 2'd0;
+      end
+      fixed_pad[c] = column_fixed[c] ? 2'(c) - cursor : 2'd0;
+    end
+  end
+
+  // DESCRIPTOR REGISTERS
+  logic [7:0]         rows;
+  logic               descriptor_last;
+  logic               descriptor_fault;
+  logic               capacity_fault;
+  logic               offsets_fault;
+  logic [15:0]        fixed_mask;
+  logic [15:0]        string_mask;
+  logic [15:0][12:0]  column_size;          // fixed: words, string: bytes
+  logic [15:0][1:0]   column_pad;
+  logic               string_over;
+  logic [4:0]         string_count;
+  logic               descriptor_clk;
+
+  clock_gate u_descriptor_gate (
+    .clk       (clk),
+    .enable    (take | reset),
+    .test_mode (test_mode),
+    .gated_clk (descriptor_clk)
+  );
+
+  always_ff @(posedge descriptor_clk) begin
+    rows <= descriptor_rows;
+    descriptor_last <= head_last;
+    descriptor_fault <= descriptor_wrong;
+    fixed_mask <= column_fixed;
+    string_mask <= column_string;
+    string_over <= |string_long;
+    string_count <= string_columns;
+    for (int c = 0; c < COLUMNS; c++) begin
+      column_size[c] <= column_string[c] ? descriptor_length[c][12:0] : 13'(fixed_words[c]);
+      column_pad[c] <= fixed_pad[c];
+    end
+  end
+
+  // CAPACITY
+  // The totals take a cycle of their own (STATE_CHECK), so a descriptor holds the next beat for two cycles.
+  logic [12:0]        fixed_total;
+  logic [13:0]        string_total;
+  logic [10:0]        offset_total;
+  logic [6:0]         offset_words;
+
+  assign offset_words = 7'((9'(rows) + 9'd3) >> 2);
+
+  always_comb begin
+    fixed_total = '0;
+    string_total = '0;
+    for (int c = 0; c < COLUMNS; c++) begin
+      if (fixed_mask[c]) begin
+        fixed_total = fixed_total + 13'(column_size[c]) + 13'(column_pad[c]);
+      end
+      if (string_mask[c]) begin
+        string_total = string_total + 14'(column_size[c][12:3]) + 14'(|column_size[c][2:0]);
+      end
+    end
+    offset_total = 11'(string_count) * 11'(offset_words);
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == STATE_CHECK) begin
+      capacity_fault <= (fixed_total > 13'd512) | (string_total > 14'd512) | string_over | (offset_total > 11'd64);
+    end
+  end
+
+  // WALK STATE
+  part_t              part;
+  logic [3:0]         column;
+  logic [2:0]         phase;
+  logic [9:0]         pointer;              // word index in the fixed or string space
+  logic [9:0]         words_left;
+  logic [9:0]         fixed_cursor;
+  logic [9:0]         string_cursor;
+  logic [6:0]         offset_cursor;
+  logic [3:0]         offset_beat;
+  logic [5:0]         offset_base;
+  logic [12:0]        string_byte_base;
+  logic [12:0]        string_length;
+  logic [15:0]        last_offset;
+  logic [2:0][16:0]   offset_carry;         // positions 13 to 15 of the previous beat, bit 16 flags upper bits
+
+  // COLUMN ENTRY
+  logic               enter;
+  logic [3:0]         enter_column;
+  config_t            batch_settings;
+  logic [2:0]         enter_kind;
+  logic [12:0]        enter_size;
+  logic [9:0]         enter_fixed_base;
+  logic [9:0]         enter_string_words;
+  logic               enter_validity;
+  logic [15:0]        batch_validity;
+
+  assign batch_settings = batch[fill_half].settings;
+  assign batch_validity = batch[fill_half].has_validity;
+  // The next column is looked up one column ahead, which keeps the column tables off the entry path.
+  logic [2:0]         next_kind;
+  logic [12:0]        next_size;
+  logic               next_validity;
+  logic [3:0]         ahead_column;
+
+  assign ahead_column = enter_column + 4'd1;
+
+  always_ff @(posedge clk) begin
+    if (enter) begin
+      next_kind <= batch_settings.column[ahead_column].kind;
+      next_size <= column_size[ahead_column];
+      next_validity <= batch_validity[ahead_column];
+    end
+  end
+
+  assign enter_kind = (state == STATE_DECIDE) ? batch_settings.column[0].kind : next_kind;
+  assign enter_size = (state == STATE_DECIDE) ? column_size[0] : next_size;
+  assign enter_validity = (state == STATE_DECIDE) ? batch_validity[0] : next_validity;
+  assign enter_fixed_base = fixed_cursor + 10'(2'(enter_column[1:0] - fixed_cursor[1:0]));
+  assign enter_string_words = 10'((14'(enter_size) + 14'd7) >> 3);
+
+  // BEAT FIELDS
+  logic [3:0][63:0]   phase_words;
+  logic [15:0][15:0]  offset_value;
+  logic [15:0]        offset_high;
+  logic               last_column;
+  logic               is_last_beat;
+  logic               beat_start;
+  logic               framing_early;
+  logic               framing_missing;
+  logic [3:0]         offset_last_beat;
+  logic [5:0]         offset_word_count;
+  logic [2:0]         offset_phase_first;
+  logic [2:0]         offset_phase_last;
+  logic [2:0]         offset_phase;
+  logic [5:0]         offset_word;
+  logic               phase_last;
+  logic               part_done;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      phase_words[i] = head_data[256 * phase[0] + 64 * i +: 64];
+    end
+    for (int p = 0; p < 16; p++) begin
+      offset_value[p] = head_data[32 * p +: 16];
+      offset_high[p] = |head_data[32 * p + 16 +: 16];
+    end
+  end
+
+  // An offsets beat completes up to five words of end offsets, and the offset memory takes one word a
+  // cycle, so such a beat holds the head for one cycle a word instead of two cycles.
+  assign offset_last_beat = rows[7:4];
+  assign offset_word_count = offset_words[5:0];
+  assign offset_phase_first = (offset_beat == 4'd0) ? 3'd1 : 3'd0;
+  assign offset_phase_last = (offset_beat == offset_last_beat) ? 3'(offset_word_count - {offset_last_beat, 2'b00}) : 3'd3;
+  assign offset_phase = phase + offset_phase_first;
+  assign offset_word = {offset_beat, 2'b00} + 6'(offset_phase) - 6'd1;
+
+  assign last_column = ({1'b0, column} == batch_settings.columns - 5'd1);
+  assign beat_start = (phase == 3'd0);
+
+  always_comb begin
+    case (part)
+      PART_VALUES: is_last_beat = last_column & (words_left <= 10'd8);
+      PART_OFFSETS: is_last_beat = last_column & (offset_beat == offset_last_beat) & (string_length == 13'd0);
+      PART_BYTES: is_last_beat = last_column & (words_left <= 10'd8);
+      default: is_last_beat = 1'b0;
+    endcase
+  end
+
+  assign framing_early = (state == STATE_WALK) & head_valid & beat_start & head_last & ~is_last_beat;
+  assign framing_missing = (state == STATE_WALK) & head_valid & beat_start & ~head_last & is_last_beat;
+
+  always_comb begin
+    case (part)
+      PART_VALIDITY: begin
+        phase_last = (phase == 3'd1) | (rows <= 8'd64);
+        part_done = phase_last;
+      end
+      PART_OFFSETS: begin
+        phase_last = (offset_phase == offset_phase_last);
+        part_done = phase_last & (offset_beat == offset_last_beat);
+      end
+      default: begin
+        phase_last = (phase == 3'd1) | (words_left <= 10'd4);
+        part_done = (words_left <= 10'd4);
+      end
+    endcase
+  end
+
+  // OFFSET CONVERSION AND CHECKS
+  logic [3:0][15:0]   check_value;
+  logic [3:0]         check_high;
+  logic [3:0][15:0]   check_previous;
+  logic [3:0]         check_present;
+  logic [3:0]         check_final;
+  logic [3:0][15:0]   end_offset;
+  logic               offsets_wrong;
+  logic [7:0]         index_base;
+
+  assign index_base = {offset_beat, 4'b0000};
+
+  always_comb begin
+    for (int t = 0; t < 4; t++) begin
+      case (offset_phase)
+        3'd0: begin
+          if (t < 3) begin
+            check_value[t] = offset_carry[t][15:0];
+            check_high[t] = offset_carry[t][16];
+          end else begin
+            check_value[t] = offset_value[0];
+            check_high[t] = offset_high[0];
+          end
+        end
+        3'd1: begin
+          check_value[t] = offset_value[1 + t];
+          check_high[t] = offset_high[1 + t];
+        end
+        3'd2: begin
+          check_value[t] = offset_value[5 + t];
+          check_high[t] = offset_high[5 + t];
+        end
+        3'd3: begin
+          check_value[t] = offset_value[9 + t];
+          check_high[t] = offset_high[9 + t];
+        end
+        default: begin
+          check_value[t] = offset_value[(13 + t) % 16];
+          check_high[t] = offset_high[(13 + t) % 16];
+        end
+      endcase
+    end
+
+    check_previous[0] = ((offset_beat == 4'd0) & (offset_phase == 3'd1)) ? offset_value[0] : last_offset;
+    for (int t = 1; t < 4; t++) begin
+      check_previous[t] = check_value[t - 1];
+    end
+
+    offsets_wrong = 1'b0;
+    for (int t = 0; t < 4; t++) begin
+      logic [8:0] index;
+      index = 9'(index_base) + 9'({offset_phase, 2'b00}) + 9'(t) - 9'd3;
+      check_present[t] = (index <= 9'(rows));
+      check_final[t] = (index == 9'(rows));
+      end_offset[t] = 16'(string_byte_base) + check_value[t];
+      if (check_present[t] & (check_high[t] | (check_value[t] < check_previous[t]))) begin
+        offsets_wrong = 1'b1;
+      end
+      if (check_final[t] & (check_value[t] != 16'(string_length))) begin
+        offsets_wrong = 1'b1;
+      end
+    end
+    if ((offset_beat == 4'd0) & (offset_phase == 3'd1) & (offset_high[0] | (offset_value[0] != 16'd0))) begin
+      offsets_wrong = 1'b1;
+    end
+  end
+
+  // WRITE BUS
+  logic               walk_write;
+  logic               write_half_next;
+  logic [3:0]         fixed_enable_next;
+  logic [3:0]         string_enable_next;
+  logic [3:0][6:0]    bank_address_next;
+  logic [3:0][63:0]   bank_data_next;
+  logic               offset_enable_next;
+  logic [5:0]         offset_address_next;
+  logic               validity_enable_next;
+  logic [5:0]         validity_address_next;
+  logic [2:0]         phase_count;
+
+  assign walk_write = (state == STATE_WALK) & head_valid & ~framing_early & ~framing_missing;
+  assign phase_count = (words_left >= 10'd4) ? 3'd4 : 3'(words_left);
+
+  always_comb begin
+    write_half_next = fill_half;
+    fixed_enable_next = '0;
+    string_enable_next = '0;
+    offset_enable_next = 1'b0;
+    validity_enable_next = 1'b0;
+    offset_address_next = offset_base + offset_word;
+    validity_address_next = {fill_half, column, phase[0]};
+    for (int b = 0; b < 4; b++) begin
+      logic [1:0] slot;
+      slot = 2'(b) - pointer[1:0];
+      bank_data_next[b] = phase_words[slot];
+      bank_address_next[b] = 7'((pointer >> 2) + 10'(b < int'(pointer[1:0])));
+      if (walk_write & (3'(slot) < phase_count)) begin
+        fixed_enable_next[b] = (part == PART_VALUES);
+        string_enable_next[b] = (part == PART_BYTES);
+      end
+    end
+    if (part == PART_VALIDITY) begin
+      bank_data_next[0] = head_data[64 * phase[0] +: 64];
+      validity_enable_next = walk_write;
+    end
+    if (part == PART_OFFSETS) begin
+      bank_data_next[0] = end_offset;
+      offset_enable_next = walk_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fixed_write_enable <= '0;
+      string_write_enable <= '0;
+      offset_write_enable <= 1'b0;
+      validity_write_enable <= 1'b0;
+    end else begin
+      fixed_write_enable <= fixed_enable_next;
+      string_write_enable <= string_enable_next;
+      offset_write_enable <= offset_enable_next;
+      validity_write_enable <= validity_enable_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_half <= write_half_next;
+    bank_write_address <= bank_address_next;
+    bank_write_data <= bank_data_next;
+    offset_write_address <= offset_address_next;
+    validity_write_address <= validity_address_next;
+  end
+
+  // SEQUENCING
+  logic               walk_step;
+  logic               walk_end;
+  logic               offsets_fault_now;
+
+  assign walk_step = walk_write;
+  assign walk_end = walk_step & part_done & ((part == PART_VALUES) | (part == PART_BYTES) | ((part == PART_OFFSETS) & (string_length == 13'd0))) & last_column;
+  assign offsets_fault_now = walk_step & (part == PART_OFFSETS) & offsets_wrong;
+
+  always_comb begin
+    pop = 1'b0;
+    state_next = state;
+    finish = 1'b0;
+    finish_dropped = 1'b0;
+    enter = 1'b0;
+    enter_column = column + 4'd1;
+    case (state)
+      STATE_IDLE: begin
+        if (take) begin
+          pop = 1'b1;
+          state_next = STATE_CHECK;
+        end
+      end
+      STATE_CHECK: begin
+        state_next = STATE_DECIDE;
+      end
+      STATE_DECIDE: begin
+        enter_column = 4'd0;
+        if (descriptor_fault | capacity_fault | (rows == 8'd0) | descriptor_last) begin
+          finish = 1'b1;
+          finish_dropped = descriptor_fault | capacity_fault | ((rows == 8'd0) != descriptor_last);
+          state_next = descriptor_last ? STATE_IDLE : STATE_DRAIN;
+        end else begin
+          enter = 1'b1;
+          state_next = STATE_WALK;
+        end
+      end
+      STATE_WALK: begin
+        if (framing_early | framing_missing) begin
+          pop = 1'b1;
+          finish = 1'b1;
+          finish_dropped = 1'b1;
+          state_next = framing_early ? STATE_IDLE : STATE_DRAIN;
+        end else if (walk_step) begin
+          pop = phase_last;
+          if (walk_end) begin
+            finish = 1'b1;
+            finish_dropped = offsets_fault | offsets_fault_now;
+            state_next = STATE_IDLE;
+          end else if (part_done & ((part == PART_VALUES) | (part == PART_BYTES) | ((part == PART_OFFSETS) & (string_length == 13'd0)))) begin
+            enter = 1'b1;
+          end
+        end
+      end
+      STATE_DRAIN: begin
+        if (head_valid) begin
+          pop = 1'b1;
+          if (head_last) begin
+            state_next = STATE_IDLE;
+          end
+        end
+      end
+      default: begin
+        state_next = STATE_IDLE;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      state <= STATE_IDLE;
+      fill_half <= 1'b0;
+      set_boundary <= 1'b1;
+      offsets_fault <= 1'b0;
+      error_event <= '0;
+      batch_dropped <= 1'b0;
+      fill_start <= '0;
+      fill_done <= '0;
+      fill_marker <= 1'b0;
+    end else begin
+      state <= state_next;
+      error_event <= '0;
+      batch_dropped <= 1'b0;
+      fill_start <= '0;
+      fill_done <= '0;
+      fill_marker <= 1'b0;
+      if (take) begin
+        set_boundary <= head_data[8];
+        offsets_fault <= 1'b0;
+        fill_start[fill_half] <= 1'b1;
+      end
+      if (state == STATE_DECIDE) begin
+        error_event[ERROR_DESCRIPTOR] <= descriptor_fault;
+        error_event[ERROR_CAPACITY] <= ~descriptor_fault & capacity_fault;
+        error_event[ERROR_FRAMING] <= ~descriptor_fault & ~capacity_fault & ((rows == 8'd0) != descriptor_last);
+      end
+      if (framing_early | framing_missing) begin
+        error_event[ERROR_FRAMING] <= 1'b1;
+      end
+      if (offsets_fault_now & ~offsets_fault) begin
+        error_event[ERROR_OFFSETS] <= 1'b1;
+      end
+      if (offsets_fault_now) begin
+        offsets_fault <= 1'b1;
+      end
+      if (finish) begin
+        fill_done[fill_half] <= 1'b1;
+        fill_marker <= finish_dropped | (rows == 8'd0);
+        batch_dropped <= finish_dropped;
+        fill_half <= ~fill_half;
+      end
+    end
+  end
+
+  // WALK REGISTERS
+  always_ff @(posedge clk) begin
+    if (take) begin
+      fixed_cursor <= '0;
+      string_cursor <= '0;
+      offset_cursor <= '0;
+    end
+
+    if (enter) begin
+      column <= enter_column;
+      phase <= 3'd0;
+      if (enter_validity) begin
+        part <= PART_VALIDITY;
+      end else if (enter_kind == TYPE_STRING) begin
+        part <= PART_OFFSETS;
+      end else begin
+        part <= PART_VALUES;
+      end
+      offset_beat <= '0;
+      if (enter_kind == TYPE_STRING) begin
+        pointer <= string_cursor;
+        words_left <= enter_string_words;
+        string_cursor <= string_cursor + enter_string_words;
+        offset_base <= offset_cursor[5:0];
+        offset_cursor <= offset_cursor + offset_words;
+        string_byte_base <= {string_cursor, 3'b000};
+        string_length <= enter_size;
+      end else begin
+        pointer <= enter_fixed_base;
+        words_left <= 10'(enter_size);
+        fixed_cursor <= enter_fixed_base + 10'(enter_size);
+        string_length <= '0;
+      end
+    end else if (walk_step) begin
+      if (phase_last) begin
+        phase <= 3'd0;
+      end else begin
+        phase <= phase + 3'd1;
+      end
+
+      case (part)
+        PART_VALIDITY: begin
+          if (part_done) begin
+            part <= (batch_settings.column[column].kind == TYPE_STRING) ? PART_OFFSETS : PART_VALUES;
+          end
+        end
+        PART_OFFSETS: begin
+          last_offset <= check_value[3];
+          if (phase_last) begin
+            offset_beat <= offset_beat + 4'd1;
+            for (int t = 0; t < 3; t++) begin
+              offset_carry[t] <= {offset_high[13 + t], offset_value[13 + t]};
+            end
+          end
+          if (part_done) begin
+            part <= PART_BYTES;
+          end
+        end
+        default: begin
+          pointer <= pointer + 10'd4;
+          words_left <= words_left - 10'(phase_count);
+        end
+      endcase
+    end
+  end
+
+  // RECORDS
+  logic [1:0][7:0]              record_rows;
+  logic [1:0]                   record_end;
+  logic [1:0]                   record_dropped;
+  config_t [1:0]                record_settings;
+  logic [1:0][15:0]             record_validity;
+  logic [1:0][15:0][9:0]        record_fixed_base;
+  logic [1:0][15:0][12:0]       record_string_base;
+  logic [1:0][15:0][5:0]        record_offset_base;
+  logic [15:0]                  active_columns;
+
+  always_comb begin
+    for (int c = 0; c < COLUMNS; c++) begin
+      active_columns[c] = 5'(c) < settings.columns;
+    end
+  end
+
+  for (genvar h = 0; h < 2; h++) begin : g_record
+    logic header_clk;
+
+    clock_gate u_header_gate (
+      .clk       (clk),
+      .enable    ((take & (fill_half == h)) | reset),
+      .test_mode (test_mode),
+      .gated_clk (header_clk)
+    );
+
+    always_ff @(posedge header_clk) begin
+      record_rows[h] <= descriptor_rows;
+      record_end[h] <= head_data[8];
+      record_settings[h] <= settings;
+      record_validity[h] <= descriptor_validity & active_columns;
+    end
+
+    always_ff @(posedge clk) begin
+      if (finish & (fill_half == h)) begin
+        record_dropped[h] <= finish_dropped;
+      end
+    end
+
+    for (genvar c = 0; c < COLUMNS; c++) begin : g_column
+      logic base_clk;
+
+      clock_gate u_base_gate (
+        .clk       (clk),
+        .enable    ((enter & (enter_column == c) & (fill_half == h)) | reset),
+        .test_mode (test_mode),
+        .gated_clk (base_clk)
+      );
+
+      logic [9:0]  fixed_base;
+      logic [12:0] string_base;
+      logic [5:0]  offset_base;
+
+      always_ff @(posedge base_clk) begin
+        fixed_base <= enter_fixed_base;
+        string_base <= {string_cursor, 3'b000};
+        offset_base <= offset_cursor[5:0];
+      end
+
+      assign record_fixed_base[h][c] = fixed_base;
+      assign record_string_base[h][c] = string_base;
+      assign record_offset_base[h][c] = offset_base;
+    end
+
+    assign batch[h].rows = record_rows[h];
+    assign batch[h].end_of_set = record_end[h];
+    assign batch[h].dropped = record_dropped[h];
+    assign batch[h].settings = record_settings[h];
+    assign batch[h].has_validity = record_validity[h];
+    assign batch[h].fixed_base = record_fixed_base[h];
+    assign batch[h].string_base = record_string_base[h];
+    assign batch[h].offset_base = record_offset_base[h];
+  end
+
+  // INVARIANTS
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(push & skid_valid & ~head_free)) else $error("ingest skid buffer overflow");
+      assert (!(fill_start[0] & fill_start[1])) else $error("ingest started two halves");
+    end
+  end
+
+endmodule
