@@ -248,9 +248,12 @@ When the descriptor itself is faulty, the beats up to ``arrow_tlast`` are droppe
 Rate
 ~~~~
 
-A descriptor beat takes one cycle and every other beat two, because a staging half is written 256 bits a
-cycle. ``arrow_tready`` stays low while both staging halves are full, and at the start of a result set until
-a configuration commit that is under way has reached the core (below).
+A descriptor beat takes three cycles, a beat of offsets one cycle for each word of end offsets it completes
+(one to five), and every other beat two cycles, or one when it carries at most four words of its buffer,
+because a staging half is written 256 bits a cycle. A skid buffer of two beats sits in front of ingest, so
+``arrow_tready`` falls one beat after the core stops taking beats. ``arrow_tready`` stays low while both
+staging halves are full, and at the start of a result set while a commit waits at the core for the boundary
+between result sets (below).
 
 Egress format
 -------------
