@@ -46,7 +46,10 @@ module row_encoder
 );
 
   // CORE RESET
+  // The ports get a synchronizer of their own, so that the path from its flop to arrow_tready and
+  // row_tvalid does not carry the fanout of the core's reset.
   logic run_n;
+  logic port_run_n;
   logic reset;
 
   reset_sync u_reset_sync (
@@ -54,6 +57,13 @@ module row_encoder
     .reset_n   (core_rst_n),
     .test_mode (test_mode),
     .run_n     (run_n)
+  );
+
+  reset_sync u_port_reset_sync (
+    .clk       (core_clk),
+    .reset_n   (core_rst_n),
+    .test_mode (test_mode),
+    .run_n     (port_run_n)
   );
 
   assign reset = ~run_n;
@@ -157,7 +167,7 @@ module row_encoder
   ingest u_ingest (
     .clk                    (core_clk),
     .reset                  (reset),
-    .run_n                  (run_n),
+    .run_n                  (port_run_n),
     .test_mode              (test_mode),
     .arrow_tvalid           (arrow_tvalid),
     .arrow_tready           (arrow_tready),
@@ -353,7 +363,7 @@ module row_encoder
   packet u_packet (
     .clk              (core_clk),
     .reset            (reset),
-    .run_n            (run_n),
+    .run_n            (port_run_n),
     .test_mode        (test_mode),
     .word_valid       (word_valid),
     .word_data        (word_data),
