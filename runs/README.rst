@@ -1,0 +1,50 @@
+Runs
+====
+
+One row for each run that decided something. Figures are at SS with 5% OCV and 28 ps of setup
+uncertainty, with ideal clocks before the clock tree. Area is the standard-cell area without taps or fill.
+Each run has a record in this folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - sizing, LANES 3 / 4 / 5
+     - 031bea6 and uncommitted front units
+     - synthesis
+     - -337 / -398 / -551 (estimate)
+     -
+     -
+     -
+     -
+     - 71,680 / 85,069 / 98,358 cells
+     - sizing.rst
+   * - first placement, LANES 4
+     - 031bea6 and uncommitted front units
+     - global placement
+     - -447.7
+     - -132.0
+     - not run
+     - not run
+     - not run
+     - 12,675
+     - first_placement.rst
+   * - workload throughput
+     - d5da5bf, then 924cbe5
+     - RTL simulation
+     -
+     -
+     -
+     -
+     -
+     -
+     - workload_throughput.rst
