@@ -1,0 +1,21 @@
+# SYNTHESIS
+# gatesyn gives the same netlist at any thread count, so the count only sets the share of the machine.
+SYNTH_THREADS ?= 4
+SYNTH_RUN = gatesyn tools/synth.tcl
+SYNTH_VERSION = gatesyn --version
+
+# LAYOUT
+PNR_THREADS ?= 4
+PNR_RUN = laypnr -no_init -no_splash -threads $(PNR_THREADS) -exit
+PNR_VERSION = laypnr --version
+
+# SIMULATION
+SIM_RUN = poppy sim
+SIM_VERSION = poppy --version
+
+# EQUIVALENCE
+EQUIV_THREADS ?= 4
+EQUIV_RUN = EQUIV_THREADS=$(EQUIV_THREADS) tools/equiv.sh
+EQUIV_VERSION = eqcheck --version
+
+TOOL_VERSIONS = $(SYNTH_VERSION); $(PNR_VERSION); $(SIM_VERSION); $(EQUIV_VERSION)
