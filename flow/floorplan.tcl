@@ -97,7 +97,7 @@ proc one_macro {pattern} {
 # (u_fixed_1_2), whichever the netlist has.
 proc staging_half {inst kind} {
   set name [$inst getName]
-  if {[regexp {g_half\\?\[(\d)\\?\]} $name -> half] || [regexp "u_${kind}_(\\d)_" $name -> half]} {
+  if {[regexp {g_half\\?\[(\d)\\?\]} $name -> half] || [regexp "u_${kind}_(\\d)(?:_|\\.|/|\\\\|$)" $name -> half]} {
     return $half
   }
   return ""

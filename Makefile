@@ -1,0 +1,136 @@
+include tools/tools.mk
+
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+
+TOP := row_encoder
+BUILD := build
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+PYTHON ?= python3
+LANES ?=
+
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export DESIGN_TOP := $(TOP)
+export RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+CONSTRAINTS := constraints/ports.sdc constraints/func.sdc constraints/shift.sdc
+LAYOUT_SCRIPTS := $(sort $(wildcard flow/*.tcl))
+
+.PHONY: all synth floorplan place floorplan-check picture equiv early bench ci signoff versions clean FORCE
+
+all: place
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the content of its inputs, its settings or the tool version changes, so a
+# stage reruns on edits and not on touched files.
+define stamp
+	@mkdir -p $(@D)
+	@{ printf '%s\n' $(2); sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# SYNTHESIS
+SYNTH_DIR := $(BUILD)/synth
+NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call stamp,design.json $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk,LANES=$(LANES) "$$($(SYNTH_VERSION))")
+
+$(NETLIST): $(SYNTH_DIR)/inputs.sha256
+	@echo "synthesis: $(SYNTH_DIR)/synth.log"
+	@start=$$(date +%s); \
+	SYNTH_DIR=$(SYNTH_DIR) SYNTH_SDC=constraints/func.sdc SYNTH_THREADS=$(SYNTH_THREADS) LANES=$(LANES) \
+	$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }; \
+	echo "synthesis took $$(( $$(date +%s) - start )) s"
+	@cat $(SYNTH_DIR)/cell_counts.rpt
+
+synth: $(NETLIST)
+
+# FLOORPLAN
+FLOORPLAN_DIR := $(BUILD)/floorplan
+FLOORPLAN_DB := $(FLOORPLAN_DIR)/$(TOP).odb
+LAYOUT_ENV = BUILD_DIR=$(abspath $(BUILD)) NETLIST=$(abspath $(NETLIST)) THREADS=$(PNR_THREADS) \
+	SDC_FILES=$(abspath constraints/func.sdc)
+
+$(FLOORPLAN_DIR)/inputs.sha256: $(NETLIST) FORCE
+	$(call stamp,$(NETLIST) $(CONSTRAINTS) $(LAYOUT_SCRIPTS) tools/tools.mk,"$$($(PNR_VERSION))")
+
+$(FLOORPLAN_DB): $(FLOORPLAN_DIR)/inputs.sha256
+	@echo "floorplan: $(FLOORPLAN_DIR)/floorplan.log"
+	@$(LAYOUT_ENV) $(PNR_RUN) flow/floorplan.tcl > $(FLOORPLAN_DIR)/floorplan.log 2>&1 \
+		|| { tail -20 $(FLOORPLAN_DIR)/floorplan.log; exit 1; }
+
+floorplan: $(FLOORPLAN_DB)
+
+# PLACEMENT
+PLACE_DIR := $(BUILD)/place
+PLACED_DEF := $(PLACE_DIR)/$(TOP).def
+PLACED_NETLIST := $(PLACE_DIR)/$(TOP).v
+
+$(PLACE_DIR)/inputs.sha256: $(FLOORPLAN_DB) FORCE
+	$(call stamp,$(FLOORPLAN_DB) $(CONSTRAINTS) $(LAYOUT_SCRIPTS) tools/tools.mk,"$$($(PNR_VERSION))")
+
+$(PLACED_DEF): $(PLACE_DIR)/inputs.sha256
+	@echo "placement: $(PLACE_DIR)/place.log"
+	@$(LAYOUT_ENV) $(PNR_RUN) flow/place.tcl > $(PLACE_DIR)/place.log 2>&1 \
+		|| { tail -20 $(PLACE_DIR)/place.log; exit 1; }
+
+$(PLACED_NETLIST): $(PLACED_DEF)
+
+place: $(PLACED_DEF)
+
+# Utilization, keep-outs, pin sides, macro orientation, chains and routing layers of the placed design.
+floorplan-check: $(PLACED_DEF)
+	@echo "floorplan check: $(PLACE_DIR)/check_floorplan.log"
+	@$(LAYOUT_ENV) CHECK_DEF=$(abspath $(PLACED_DEF)) $(PNR_RUN) scripts/check_floorplan.tcl \
+		> $(PLACE_DIR)/check_floorplan.log 2>&1 || { grep FAIL $(PLACE_DIR)/check_floorplan.log; exit 1; }
+
+# The README's layout picture, drawn by placement and shrunk to a small size.
+picture: $(PLACED_DEF)
+	convert $(PLACE_DIR)/$(TOP).png -resize 320x -colors 32 doc/layout.png
+
+# EQUIVALENCE
+EQUIV_DIR := $(BUILD)/equiv
+
+$(EQUIV_DIR)/inputs.sha256: $(PLACED_NETLIST) FORCE
+	$(call stamp,$(PLACED_NETLIST) design.json $(RTL_FILES) tools/equiv.sh scripts/netlist_without_port.py tools/tools.mk,LANES=$(LANES) "$$($(EQUIV_VERSION))")
+
+$(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha256
+	@echo "equivalence of $(PLACED_NETLIST) and the RTL: $(EQUIV_DIR)/equiv.log"
+	@LANES=$(LANES) $(EQUIV_RUN) $(PLACED_NETLIST) $(EQUIV_DIR) $(SYNTH_DIR)/stages > $(EQUIV_DIR)/equiv.log 2>&1 \
+		|| { tail -20 $(EQUIV_DIR)/equiv.log; exit 1; }
+	@tail -1 $(EQUIV_DIR)/equiv.log
+
+equiv: $(EQUIV_DIR)/passed
+
+# SIGN-OFF CHECKS
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/early
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/bench
+
+# CI
+ci:
+	$(MAKE) versions
+	$(MAKE) bench
+	$(MAKE) synth
+	$(MAKE) floorplan
+	$(MAKE) place
+	$(MAKE) floorplan-check
+	$(MAKE) early
+	$(MAKE) equiv
+
+# The layout stages after placement are not written yet, so this runs the flow as far as it goes and then
+# the whole sign-off, which reports the missing stages as failures.
+signoff: place
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff
+
+versions:
+	@$(TOOL_VERSIONS)
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(EQUIV_DIR) $(BUILD)/early $(BUILD)/bench $(BUILD)/signoff
+
+FORCE:
