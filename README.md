@@ -1,0 +1,53 @@
+# Row encoder
+
+The row encoder is a block of a database-proxy SmartNIC. It takes Arrow record batches from the query
+engine on a 512-bit AXI4-Stream, encodes every row as a PostgreSQL DataRow message, packs whole rows into
+packets of up to 8 KB and streams them to the TCP offload engine on a 256-bit AXI4-Stream. Software sets the
+column types, format codes and packet size for each query over an AHB-Lite slave. The block is built flat
+in ASAP7 at 1.0625 GHz (941 ps) with 23 SRAM macros, and the NIC places it twice, once for each 200G port.
+
+<img src="doc/layout.png" width="240" alt="placed layout: staging SRAM columns on the west, packet buffers on the east">
+
+**Status: not signed off.** The design is placed but not yet routed, and setup at the slow corner is not
+met. The open items are listed in `signoff/pending` and the runs in `runs/`.
+
+## Targets
+
+| target | limit | measured | run |
+|---|---|---|---|
+| setup, every mode and corner | slack >= 0 | -447.7 ps at SS after global placement (func) | `runs/first_placement.rst` |
+| hold, every mode and corner | slack >= 0 | not run (no clock tree yet) | |
+| workload throughput | >= 95 | 95 (seed 1) | `runs/workload_throughput.rst` |
+| SLVT share | <= 32% of cells | 9.5% at synthesis (LANES = 4) | `runs/sizing.rst` |
+| starting utilization | 48% | outline from 48% of the synthesized area; 53% placed | `runs/first_placement.rst` |
+| static IR drop | <= 3% per rail | 1.34% VDD, 1.91% VSS (floorplan estimate) | `runs/floorplan_drop.rst` |
+| packer occupancy update | one cycle | asserted in every simulation | testbench |
+| last segment to patched header | <= 7 cycles | asserted in every simulation | testbench |
+| banned instances after the ECO | 0 | ECO not built | |
+| size | about 48,000 cells | 85,069 cells at LANES = 4 | `runs/sizing.rst` |
+
+## Building
+
+`make ci` is the test command. It runs the testbench through the sign-off command, then synthesis, the
+floorplan, placement, the floorplan check, the early sign-off run on the placed design and the equivalence
+proof of the placed netlist against the RTL. `make signoff` runs the flow as far as it is written and then
+the whole sign-off. Build results go to `build/`, which can be a link to a cache folder.
+
+The project needs the installed `signoff` command, which is the sign-off of record: only its
+SIGNOFF PASS counts as signed off. The synthesis, layout, simulation and equivalence tools, their versions and
+which step each runs are described in [tools/README.rst](tools/README.rst). OpenROAD draws the layout
+picture, and ImageMagick shrinks it (`make picture`).
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `model/`, `tb/` | reference model, top-level testbench, SRAM models |
+| `constraints/` | SDC for the functional and scan shift modes |
+| `flow/` | floorplan, pins, power grid, scan and placement scripts |
+| `scripts/` | power sources for sign-off, floorplan check, netlist helpers |
+| `signoff/` | sign-off configuration, locked limits, pending items |
+| `doc/` | plan, interface, units, integration notes, design review |
+| `runs/` | table of runs and a record of each |
+| `tools/` | everything that names a particular tool |
