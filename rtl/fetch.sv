@@ -36,6 +36,7 @@ module fetch
   localparam int COUNT_BITS = POINTER_BITS + 1;
   localparam int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1;
   localparam int CARRY = LANES * ((COLUMNS + LANES - 1) / LANES);   // fields held for the next row
+  localparam int BACK_BITS = $clog2(CARRY + LANES);
 
   typedef struct packed {
     logic        present;                 // inside the batch
@@ -46,6 +47,30 @@ module fetch
     logic        fresh;                   // first row that needs this word
     logic [1:0]  bank;
   } lane_t;
+
+  // Column facts of a batch, copied by each walker when it moves to the batch's half.
+  typedef struct packed {
+    logic [7:0]        rows;
+    logic [4:0]        columns;
+    logic [15:0]       text;                // string column
+    logic [15:0][1:0]  width;               // log2 of the value width in bytes
+  } shape_t;
+
+  function automatic shape_t shape_of(input batch_t record);
+    shape_t shape;
+    shape.rows = record.rows;
+    shape.columns = record.settings.columns;
+    for (int c = 0; c < COLUMNS; c++) begin
+      shape.text[c] = (record.settings.column[c].kind == TYPE_STRING);
+      case (record.settings.column[c].kind)
+        TYPE_INT8: shape.width[c] = 2'd0;
+        TYPE_INT16: shape.width[c] = 2'd1;
+        TYPE_INT32, TYPE_FLOAT32: shape.width[c] = 2'd2;
+        default: shape.width[c] = 2'd3;
+      endcase
+    end
+    return shape;
+  endfunction
 
   // POSITIONS
   function automatic logic [11:0] advance(input logic [7:0] row, input logic [3:0] column, input int step,
@@ -68,35 +93,28 @@ module fetch
   endfunction
 
   // Each fixed column starts in the bank of its own index, so the bank follows from the column alone.
-  function automatic lane_t describe(input logic [11:0] position, input batch_t record);
+  function automatic lane_t describe(input logic [11:0] position, input shape_t shape);
     lane_t lane;
-    logic [2:0] kind;
     logic [9:0] scaled;
     lane.row = position[11:4];
     lane.column = position[3:0];
-    kind = record.settings.column[lane.column].kind;
-    lane.present = (lane.row < record.rows);
-    lane.text = (kind == TYPE_STRING);
-    case (kind)
-      TYPE_INT8: lane.width = 2'd0;
-      TYPE_INT16: lane.width = 2'd1;
-      TYPE_INT32, TYPE_FLOAT32: lane.width = 2'd2;
-      default: lane.width = 2'd3;
-    endcase
+    lane.present = (lane.row < shape.rows);
+    lane.text = shape.text[lane.column];
+    lane.width = shape.width[lane.column];
     scaled = 10'(lane.row) << lane.width;
     lane.bank = lane.column[1:0] + scaled[4:3];
     lane.fresh = lane.text ? (lane.row[1:0] == 2'd0) : (scaled[2:0] == 3'd0);
     return lane;
   endfunction
 
-  function automatic logic [6:0] fixed_address(input lane_t lane, input batch_t record);
+  function automatic logic [6:0] fixed_address(input lane_t lane, input logic [9:0] base);
     logic [9:0] word;
-    word = record.fixed_base[lane.column] + ((10'(lane.row) << lane.width) >> 3);
+    word = base + ((10'(lane.row) << lane.width) >> 3);
     return word[8:2];
   endfunction
 
-  function automatic logic [5:0] offset_address(input lane_t lane, input batch_t record);
-    return record.offset_base[lane.column] + 6'(lane.row >> 2);
+  function automatic logic [5:0] offset_address(input lane_t lane, input logic [5:0] base);
+    return base + 6'(lane.row >> 2);
   endfunction
 
   function automatic logic marker_batch(input batch_t record);
@@ -182,65 +200,91 @@ module fetch
 
   // REQUEST WALKER
   // Reads go out in field order for each queue. A group is cut before the first field whose queue is
-  // already read in this cycle or has no free entry.
+  // already read in this cycle or has no free entry. The positions of the group's fields and the one after
+  // it are kept in registers, and the next group picks its own from them and the LANES fields beyond.
   logic                   rw_active;
   logic                   rw_half;
-  logic [7:0]             rw_row;
-  logic [3:0]             rw_column;
-  batch_t                 rw_batch;
+  logic [COLUMNS-1:0]     rw_column_half;       // copies of rw_half, one for each column's bases
+  logic [COLUMNS-1:0][9:0] rw_fixed_base;
+  logic [COLUMNS-1:0][5:0] rw_offset_base;
+  shape_t                 rw_shape;
   logic [LANES:0][11:0]   rw_position;
+  logic [2*LANES:0][11:0] rw_reach;
+  logic [LANES:0][11:0]   rw_first;
   lane_t [LANES-1:0]      rw_lane;
   logic [LANE_BITS:0]     rw_count;
   logic                   rw_done;
   logic [3:0][6:0]        rw_fixed_address;
   logic [5:0]             rw_offset_address;
 
-  assign rw_batch = batch[rw_half];
-
   always_comb begin
+    for (int c = 0; c < COLUMNS; c++) begin
+      rw_fixed_base[c] = batch[rw_column_half[c]].fixed_base[c];
+      rw_offset_base[c] = batch[rw_column_half[c]].offset_base[c];
+    end
     for (int i = 0; i <= LANES; i++) begin
-      rw_position[i] = advance(rw_row, rw_column, i, rw_batch.settings.columns);
+      rw_reach[i] = rw_position[i];
+      rw_first[i] = advance(8'd0, 4'd0, i, batch[rw_next].settings.columns);
+    end
+    for (int m = 1; m <= LANES; m++) begin
+      rw_reach[LANES + m] = advance(rw_position[LANES][11:4], rw_position[LANES][3:0], m, rw_shape.columns);
     end
     for (int i = 0; i < LANES; i++) begin
-      rw_lane[i] = describe(rw_position[i], rw_batch);
+      rw_lane[i] = describe(rw_position[i], rw_shape);
     end
   end
 
+  // A lane that meets a conflict stops every lane after it, so each conflict is found against all earlier
+  // lanes at once, whether they issue or not, and no lane waits on the decisions before it.
   always_comb begin
-    logic blocked;
-    blocked = ~rw_active;
+    logic [LANES-1:0] need_bank;
+    logic [LANES-1:0] need_offset;
+    logic [LANES-1:0] conflict;
+    logic [LANES-1:0] go;
+    logic             stopped;
+    for (int i = 0; i < LANES; i++) begin
+      need_bank[i] = ~rw_lane[i].text & rw_lane[i].fresh;
+      need_offset[i] = rw_lane[i].text & rw_lane[i].fresh;
+      conflict[i] = (need_bank[i] & (bank_reserved[rw_lane[i].bank] == COUNT_BITS'(DEPTH)))
+                  | (need_offset[i] & (offset_reserved == COUNT_BITS'(DEPTH)));
+      for (int j = 0; j < i; j++) begin
+        if ((need_bank[i] & need_bank[j] & (rw_lane[i].bank == rw_lane[j].bank)) | (need_offset[i] & need_offset[j])) begin
+          conflict[i] = 1'b1;
+        end
+      end
+    end
+
+    stopped = ~rw_active;
     rw_count = '0;
+    for (int i = 0; i < LANES; i++) begin
+      stopped = stopped | ~rw_lane[i].present | conflict[i];
+      go[i] = ~stopped;
+      rw_count = rw_count + (LANE_BITS + 1)'(go[i]);
+    end
+
     bank_issue = '0;
     offset_issue = 1'b0;
     rw_fixed_address = fixed_read_address;
     rw_offset_address = offset_read_address;
     for (int i = 0; i < LANES; i++) begin
-      logic need_bank;
-      logic need_offset;
-      need_bank = ~rw_lane[i].text & rw_lane[i].fresh;
-      need_offset = rw_lane[i].text & rw_lane[i].fresh;
-      if (~rw_lane[i].present) begin
-        blocked = 1'b1;
+      if (go[i] & need_bank[i]) begin
+        bank_issue[rw_lane[i].bank] = 1'b1;
+        rw_fixed_address[rw_lane[i].bank] = fixed_address(rw_lane[i], rw_fixed_base[rw_lane[i].column]);
       end
-      if (need_bank & (bank_issue[rw_lane[i].bank] | (bank_reserved[rw_lane[i].bank] == COUNT_BITS'(DEPTH)))) begin
-        blocked = 1'b1;
-      end
-      if (need_offset & (offset_issue | (offset_reserved == COUNT_BITS'(DEPTH)))) begin
-        blocked = 1'b1;
-      end
-      if (!blocked) begin
-        rw_count = rw_count + 1'b1;
-        if (need_bank) begin
-          bank_issue[rw_lane[i].bank] = 1'b1;
-          rw_fixed_address[rw_lane[i].bank] = fixed_address(rw_lane[i], rw_batch);
-        end
-        if (need_offset) begin
-          offset_issue = 1'b1;
-          rw_offset_address = offset_address(rw_lane[i], rw_batch);
-        end
+      if (go[i] & need_offset[i]) begin
+        offset_issue = 1'b1;
+        rw_offset_address = offset_address(rw_lane[i], rw_offset_base[rw_lane[i].column]);
       end
     end
-    rw_done = rw_active & (rw_position[rw_count][11:4] >= rw_batch.rows);
+
+    // Lanes are present as a prefix, so the batch is done when every present lane goes and the lane after
+    // the group is past the end.
+    rw_done = rw_active & (rw_position[LANES][11:4] >= rw_shape.rows);
+    for (int i = 0; i < LANES; i++) begin
+      if (rw_lane[i].present & conflict[i]) begin
+        rw_done = 1'b0;
+      end
+    end
   end
 
   assign rw_take = request_ticket[rw_next] & (~rw_active | rw_done);
@@ -250,9 +294,11 @@ module fetch
       rw_active <= 1'b0;
       rw_next <= 1'b0;
       rw_half <= 1'b0;
+      rw_column_half <= '0;
     end else if (rw_take) begin
       rw_next <= ~rw_next;
       rw_half <= rw_next;
+      rw_column_half <= {COLUMNS{rw_next}};
       rw_active <= ~marker_batch(batch[rw_next]);
     end else if (rw_done) begin
       rw_active <= 1'b0;
@@ -261,11 +307,12 @@ module fetch
 
   always_ff @(posedge clk) begin
     if (rw_take) begin
-      rw_row <= '0;
-      rw_column <= '0;
+      rw_shape <= shape_of(batch[rw_next]);
+      rw_position <= rw_first;
     end else if (rw_active) begin
-      rw_row <= rw_position[rw_count][11:4];
-      rw_column <= rw_position[rw_count][3:0];
+      for (int i = 0; i <= LANES; i++) begin
+        rw_position[i] <= rw_reach[int'(rw_count) + i];
+      end
     end
   end
 
@@ -307,10 +354,8 @@ module fetch
   // WORD QUEUES
   logic [3:0][DEPTH-1:0][63:0]      bank_entry;
   logic [3:0][POINTER_BITS-1:0]     bank_write_pointer;
-  logic [3:0][POINTER_BITS-1:0]     bank_read_pointer;
   logic [DEPTH-1:0][63:0]           offset_entry;
   logic [POINTER_BITS-1:0]          offset_write_pointer;
-  logic [POINTER_BITS-1:0]          offset_read_pointer;
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
     for (genvar e = 0; e < DEPTH; e++) begin : g_entry
@@ -355,37 +400,38 @@ module fetch
       bank_reserved <= '0;
       bank_arrived <= '0;
       bank_write_pointer <= '0;
-      bank_read_pointer <= '0;
       offset_reserved <= '0;
       offset_arrived <= '0;
       offset_write_pointer <= '0;
-      offset_read_pointer <= '0;
     end else begin
       for (int b = 0; b < 4; b++) begin
         bank_reserved[b] <= bank_reserved[b] + COUNT_BITS'(bank_issue[b]) - bank_pop[b];
         bank_arrived[b] <= bank_arrived[b] + COUNT_BITS'(bank_return[b]) - bank_pop[b];
         bank_write_pointer[b] <= bank_write_pointer[b] + POINTER_BITS'(bank_return[b]);
-        bank_read_pointer[b] <= bank_read_pointer[b] + POINTER_BITS'(bank_pop[b]);
       end
       offset_reserved <= offset_reserved + COUNT_BITS'(offset_issue) - offset_pop;
       offset_arrived <= offset_arrived + COUNT_BITS'(offset_return) - offset_pop;
       offset_write_pointer <= offset_write_pointer + POINTER_BITS'(offset_return);
-      offset_read_pointer <= offset_read_pointer + POINTER_BITS'(offset_pop);
     end
   end
 
   // OUTPUT WALKER
   // Groups are always whole, except the last of a batch, so the field one row back of lane i is a fixed
-  // distance behind it in the carry register.
+  // distance behind it in the carry register. For the same reason each lane keeps its own position and
+  // moves on by LANES fields, which keeps the position arithmetic off the path to the group register.
   logic                             ow_active;
   logic                             ow_half;
-  logic [7:0]                       ow_row;
-  logic [3:0]                       ow_column;
-  batch_t                           ow_batch;
-  logic [LANES:0][11:0]             ow_position;
+  shape_t                           ow_shape;
+  logic                             ow_validity;          // the batch has a validity bitmap
+  logic [LANES-1:0][11:0]           ow_position;
+  logic [LANES-1:0][11:0]           ow_advanced;
+  logic [LANES-1:0][11:0]           ow_first;
   lane_t [LANES-1:0]                ow_lane;
   logic                             ow_done;
   logic [LANES-1:0][POINTER_BITS-1:0] ow_place;
+  logic [LANES-1:0][POINTER_BITS-1:0] ow_slot;
+  logic [3:0][POINTER_BITS-1:0]     ow_bank_pointer;
+  logic [POINTER_BITS-1:0]          ow_offset_pointer;
   logic [3:0][COUNT_BITS-1:0]       ow_bank_pops;
   logic [COUNT_BITS-1:0]            ow_offset_pops;
   logic                             ow_ready_next;
@@ -394,33 +440,61 @@ module fetch
   logic                             a1_load;
   logic                             a1_load_marker;
 
-  assign ow_batch = batch[ow_half];
-
   always_comb begin
-    for (int i = 0; i <= LANES; i++) begin
-      ow_position[i] = advance(ow_row, ow_column, i, ow_batch.settings.columns);
-    end
     for (int i = 0; i < LANES; i++) begin
-      ow_lane[i] = describe(ow_position[i], ow_batch);
+      ow_advanced[i] = advance(ow_position[i][11:4], ow_position[i][3:0], LANES, ow_shape.columns);
+      ow_first[i] = advance(8'd0, 4'd0, i, batch[ow_next].settings.columns);
+      ow_lane[i] = describe(ow_position[i], ow_shape);
     end
   end
 
+  // Each lane counts the earlier lanes that pop its own queue, all lanes side by side.
   always_comb begin
-    ow_bank_pops = '0;
-    ow_offset_pops = '0;
+    logic [LANES-1:0] pops;
+    for (int i = 0; i < LANES; i++) begin
+      pops[i] = ow_lane[i].present & ow_lane[i].fresh;
+    end
+
     ow_place = '0;
     for (int i = 0; i < LANES; i++) begin
-      if (ow_lane[i].present & ow_lane[i].fresh) begin
-        if (ow_lane[i].text) begin
-          ow_place[i] = POINTER_BITS'(ow_offset_pops);
-          ow_offset_pops = ow_offset_pops + 1'b1;
-        end else begin
-          ow_place[i] = POINTER_BITS'(ow_bank_pops[ow_lane[i].bank]);
-          ow_bank_pops[ow_lane[i].bank] = ow_bank_pops[ow_lane[i].bank] + 1'b1;
+      for (int j = 0; j < i; j++) begin
+        if (pops[j] & (ow_lane[j].text == ow_lane[i].text) & (ow_lane[i].text | (ow_lane[j].bank == ow_lane[i].bank))) begin
+          ow_place[i] = ow_place[i] + 1'b1;
         end
       end
     end
-    ow_done = ow_active & (ow_position[LANES][11:4] >= ow_batch.rows);
+
+    ow_bank_pops = '0;
+    ow_offset_pops = '0;
+    for (int i = 0; i < LANES; i++) begin
+      if (pops[i] & ow_lane[i].text) begin
+        ow_offset_pops = ow_offset_pops + 1'b1;
+      end
+      for (int b = 0; b < 4; b++) begin
+        if (pops[i] & ~ow_lane[i].text & (ow_lane[i].bank == 2'(b))) begin
+          ow_bank_pops[b] = ow_bank_pops[b] + 1'b1;
+        end
+      end
+    end
+    ow_done = ow_active & (ow_advanced[0][11:4] >= ow_shape.rows);
+
+    for (int i = 0; i < LANES; i++) begin
+      ow_slot[i] = (ow_lane[i].text ? ow_offset_pointer : ow_bank_pointer[ow_lane[i].bank]) + ow_place[i];
+    end
+  end
+
+  // Queue entries are counted off when a group is loaded, not when it fires. Groups fire in the order they
+  // are loaded, so each lane's entry is known a cycle early.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ow_bank_pointer <= '0;
+      ow_offset_pointer <= '0;
+    end else if (a1_load) begin
+      for (int b = 0; b < 4; b++) begin
+        ow_bank_pointer[b] <= ow_bank_pointer[b] + POINTER_BITS'(ow_bank_pops[b]);
+      end
+      ow_offset_pointer <= ow_offset_pointer + POINTER_BITS'(ow_offset_pops);
+    end
   end
 
   assign ow_ready_next = output_ticket[ow_next];
@@ -448,11 +522,11 @@ module fetch
 
   always_ff @(posedge clk) begin
     if (ow_move) begin
-      ow_row <= '0;
-      ow_column <= '0;
+      ow_shape <= shape_of(batch[ow_next]);
+      ow_validity <= |batch[ow_next].has_validity;
+      ow_position <= ow_first;
     end else if (a1_load) begin
-      ow_row <= ow_position[LANES][11:4];
-      ow_column <= ow_position[LANES][3:0];
+      ow_position <= ow_advanced;
     end
   end
 
@@ -460,12 +534,15 @@ module fetch
   logic                                 a1_valid;
   logic                                 a1_marker;
   logic                                 a1_half;
+  logic [COLUMNS-1:0]                   a1_column_half;       // copies of a1_half, one for each column's lookups
   logic [LANES-1:0]                     a1_lane;
   lane_t [LANES-1:0]                    a1_field;
-  logic [LANES-1:0][POINTER_BITS-1:0]   a1_place;
+  logic [LANES-1:0][POINTER_BITS-1:0]   a1_slot;              // queue entry of a fresh word
   logic [LANES-1:0]                     a1_row_first;
   logic [LANES-1:0]                     a1_row_last;
   logic [LANES-1:0]                     a1_batch_last;
+  logic [4:0]                           a1_columns;
+  logic [LANES-1:0][BACK_BITS-1:0]      a1_back;              // carry entry, or CARRY + lane, one row back
   logic [3:0][COUNT_BITS-1:0]           a1_bank_pops;
   logic [COUNT_BITS-1:0]                a1_offset_pops;
   logic                                 a1_validity;
@@ -507,18 +584,21 @@ module fetch
   always_ff @(posedge a1_clk) begin
     a1_marker <= a1_load_marker;
     a1_half <= a1_load_marker ? ow_next : ow_half;
+    a1_column_half <= {COLUMNS{a1_load_marker ? ow_next : ow_half}};
+    a1_columns <= a1_load_marker ? batch[ow_next].settings.columns : ow_shape.columns;
     a1_field <= ow_lane;
-    a1_place <= ow_place;
-    a1_validity <= ~a1_load_marker & (|ow_batch.has_validity);
+    a1_slot <= ow_slot;
+    a1_validity <= ~a1_load_marker & ow_validity;
     a1_slice_first <= ow_lane[0].row[6:4];
     a1_slice_last <= ow_lane[0].row[6:4];
     for (int i = 0; i < LANES; i++) begin
       if (ow_lane[i].present) begin
         a1_slice_last <= ow_lane[i].row[6:4];
       end
+      a1_back[i] <= BACK_BITS'(CARRY + i) - BACK_BITS'(ow_shape.columns);
       a1_row_first[i] <= (ow_lane[i].column == 4'd0);
-      a1_row_last[i] <= ({1'b0, ow_lane[i].column} == ow_batch.settings.columns - 5'd1);
-      a1_batch_last[i] <= ({1'b0, ow_lane[i].column} == ow_batch.settings.columns - 5'd1) & (ow_lane[i].row == ow_batch.rows - 8'd1);
+      a1_row_last[i] <= ({1'b0, ow_lane[i].column} == ow_shape.columns - 5'd1);
+      a1_batch_last[i] <= ({1'b0, ow_lane[i].column} == ow_shape.columns - 5'd1) & (ow_lane[i].row == ow_shape.rows - 8'd1);
     end
   end
 
@@ -659,7 +739,9 @@ module fetch
 
   // ASSEMBLY
   batch_t                   a1_batch;
-  logic [4:0]               a1_columns;
+  logic [COLUMNS-1:0][12:0] a1_string_base;
+  logic [COLUMNS-1:0]       a1_has_validity;
+  column_format_t [COLUMNS-1:0] a1_format;
   logic                     output_free;
   logic                     words_ready;
   logic                     validity_ready;
@@ -670,7 +752,15 @@ module fetch
   logic                     group_last;
 
   assign a1_batch = batch[a1_half];
-  assign a1_columns = a1_batch.settings.columns;
+
+  always_comb begin
+    for (int c = 0; c < COLUMNS; c++) begin
+      a1_string_base[c] = batch[a1_column_half[c]].string_base[c];
+      a1_has_validity[c] = batch[a1_column_half[c]].has_validity[c];
+      a1_format[c] = batch[a1_column_half[c]].settings.column[c];
+    end
+  end
+
   assign output_free = ~(|field_valid) | field_ready;
 
   always_comb begin
@@ -708,13 +798,13 @@ module fetch
 
     always_comb begin
       if (a1_field[i].text) begin
-        fresh_word = offset_entry[POINTER_BITS'(offset_read_pointer + a1_place[i])];
+        fresh_word = offset_entry[a1_slot[i]];
       end else begin
-        fresh_word = bank_entry[a1_field[i].bank][POINTER_BITS'(bank_read_pointer[a1_field[i].bank] + a1_place[i])];
+        fresh_word = bank_entry[a1_field[i].bank][a1_slot[i]];
       end
-      previous = carry[5'(CARRY + i) - a1_columns];
+      previous = carry[a1_back[i]];
       for (int j = 0; j < i; j++) begin
-        if (a1_columns == 5'(i - j)) begin
+        if (a1_back[i] == BACK_BITS'(CARRY + j)) begin
           previous = lane_word[j];
         end
       end
@@ -734,7 +824,7 @@ module fetch
       logic [12:0] start;
       logic [12:0] finish;
       logic [1:0] entry;
-      logic slot;
+      logic [1:0] valid_bits;
 
       word_bytes = lane_word[i];
       word_halves = lane_word[i];
@@ -750,14 +840,17 @@ module fetch
       entry = a1_field[i].row[1:0];
       finish = ends[entry][12:0];
       if (a1_field[i].row == 8'd0) begin
-        start = a1_batch.string_base[a1_field[i].column];
+        start = a1_string_base[a1_field[i].column];
       end else if (entry == 2'd0) begin
         start = ends_before[3][12:0];
       end else begin
         start = ends[2'(entry - 2'd1)][12:0];
       end
 
-      slot = batch_slot[a1_half] ^ a1_field[i].row[4];
+      // The slot is chosen last, so that the half's slot flag drives two bits and not the whole window.
+      for (int k = 0; k < 2; k++) begin
+        valid_bits[k] = window[a1_field[i].column][k][a1_field[i].row[3:0]];
+      end
 
       assembled[i] = '0;
       assembled[i].half = a1_half;
@@ -772,8 +865,8 @@ module fetch
         assembled[i].row_last = a1_row_last[i];
         assembled[i].batch_last = a1_batch_last[i];
         assembled[i].end_of_set = a1_batch_last[i] & a1_batch.end_of_set;
-        assembled[i].null_value = a1_batch.has_validity[a1_field[i].column] & ~window[a1_field[i].column][slot][a1_field[i].row[3:0]];
-        assembled[i].format = a1_batch.settings.column[a1_field[i].column];
+        assembled[i].null_value = a1_has_validity[a1_field[i].column] & ~valid_bits[batch_slot[a1_half] ^ a1_field[i].row[4]];
+        assembled[i].format = a1_format[a1_field[i].column];
         if (a1_field[i].text) begin
           assembled[i].value = {35'd0, start, 3'd0, 13'(finish - start)};
         end else begin
@@ -856,7 +949,7 @@ module fetch
       assert (!(accept & taken[accept_half])) else $error("fetch: accepted a half that is taken");
       assert (!(a1_load & a1_load_marker)) else $error("fetch: two groups loaded at once");
       for (int i = 0; i < LANES; i++) begin
-        assert (!(rw_active & rw_lane[i].present & ~rw_lane[i].text & (rw_batch.fixed_base[rw_lane[i].column][1:0] != rw_lane[i].column[1:0])))
+        assert (!(rw_active & rw_lane[i].present & ~rw_lane[i].text & (batch[rw_half].fixed_base[rw_lane[i].column][1:0] != rw_lane[i].column[1:0])))
           else $error("fetch: column %0d does not start in its own bank", rw_lane[i].column);
       end
     end

@@ -68,6 +68,7 @@ module ingest
   logic         ready_flop;
   logic         head_valid;
   logic [511:0] head_data;
+  logic [7:0]   head_rows;              // copy of the row count for the descriptor checks
   logic         head_last;
   logic         skid_valid;
   logic [511:0] skid_data;
@@ -82,6 +83,8 @@ module ingest
   logic         hold;
   logic         head_clk;
   logic         skid_clk;
+  logic         port_wait;
+  logic         take;
 
   assign arrow_tready = ready_flop & run_n;
   assign push = arrow_tvalid & arrow_tready;
@@ -99,7 +102,7 @@ module ingest
     end else begin
       head_valid <= head_valid_next;
       skid_valid <= skid_valid_next;
-      ready_flop <= ~skid_valid_next & ~hold;
+      ready_flop <= ~skid_valid_next & ~hold & ~port_wait;
     end
   end
 
@@ -119,6 +122,7 @@ module ingest
 
   always_ff @(posedge head_clk) begin
     head_data <= skid_valid ? skid_data : arrow_tdata;
+    head_rows <= skid_valid ? skid_data[7:0] : arrow_tdata[7:0];
     head_last <= skid_valid ? skid_last : arrow_tlast;
   end
 
@@ -127,11 +131,39 @@ module ingest
     skid_last <= arrow_tlast;
   end
 
+  // RESULT-SET BOUNDARY
+  // A commit is taken only while the port stands between result sets, so the descriptor that starts the
+  // next set is held at the port, not in the skid buffer, until a waiting commit has been applied.
+  logic       port_descriptor;        // the next beat accepted is a descriptor
+  logic       port_set_end;           // the last descriptor accepted ended its result set
+  logic [1:0] descriptors_held;       // accepted and not yet parsed
+  logic       port_descriptor_next;
+  logic       port_set_end_next;
+  logic [1:0] descriptors_held_next;
+
+  assign port_descriptor_next = push ? arrow_tlast : port_descriptor;
+  assign port_set_end_next = (push & port_descriptor) ? arrow_tdata[8] : port_set_end;
+  assign descriptors_held_next = descriptors_held + 2'(push & port_descriptor) - 2'(take);
+  assign port_wait = port_descriptor_next & port_set_end_next & (commit_waiting | ~settings_valid);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      port_descriptor <= 1'b1;
+      port_set_end <= 1'b1;
+      descriptors_held <= '0;
+      set_boundary <= 1'b1;
+    end else begin
+      port_descriptor <= port_descriptor_next;
+      port_set_end <= port_set_end_next;
+      descriptors_held <= descriptors_held_next;
+      set_boundary <= port_set_end_next & (descriptors_held_next == 2'd0);
+    end
+  end
+
   // CONTROL STATE
   state_t             state;
   state_t             state_next;
   logic               fill_half;
-  logic               take;
   logic               finish;
   logic               finish_dropped;
   logic               blocked;
@@ -142,7 +174,7 @@ module ingest
   logic [15:0]        descriptor_validity;
   logic [15:0][15:0]  descriptor_length;
 
-  assign descriptor_rows = head_data[7:0];
+  assign descriptor_rows = head_rows;
   assign descriptor_columns = head_data[20:16];
   assign descriptor_validity = head_data[47:32];
 
@@ -152,7 +184,7 @@ module ingest
     end
   end
 
-  assign blocked = ~half_free[fill_half] | (set_boundary & (~settings_valid | commit_waiting));
+  assign blocked = ~half_free[fill_half];
   assign take = (state == STATE_IDLE) & head_valid & ~blocked;
   assign hold = (state == STATE_IDLE) & blocked;
 
@@ -168,22 +200,22 @@ module ingest
   logic [8:0]         rows_quarters;
   logic [8:0]         rows_halves;
   logic               descriptor_wrong;
-  logic [4:0]         string_columns;
+  logic [15:0]        column_kind_fixed;
+  logic [15:0]        active_columns;
 
   assign rows_eighths = ({1'b0, descriptor_rows} + 9'd7) >> 3;
   assign rows_quarters = ({1'b0, descriptor_rows} + 9'd3) >> 2;
   assign rows_halves = ({1'b0, descriptor_rows} + 9'd1) >> 1;
 
   always_comb begin
-    string_columns = '0;
     for (int c = 0; c < COLUMNS; c++) begin
-      logic active;
       logic [3:0] width;
       logic [15:0] expected;
-      active = 5'(c) < settings.columns;
+      active_columns[c] = 5'(c) < settings.columns;
       width = value_width(settings.column[c].kind);
-      column_string[c] = active & (settings.column[c].kind == TYPE_STRING);
-      column_fixed[c] = active & (settings.column[c].kind != TYPE_STRING);
+      column_string[c] = active_columns[c] & (settings.column[c].kind == TYPE_STRING);
+      column_kind_fixed[c] = (settings.column[c].kind != TYPE_STRING);
+      column_fixed[c] = active_columns[c] & column_kind_fixed[c];
       case (width)
         4'd1: expected = 16'(descriptor_rows);
         4'd2: expected = {7'd0, descriptor_rows, 1'b0};
@@ -199,17 +231,17 @@ module ingest
         default: fixed_words[c] = descriptor_rows;
       endcase
       fixed_end[c] = 2'(c) + fixed_words[c][1:0];
-      string_columns = string_columns + 5'(column_string[c]);
     end
   end
 
   assign descriptor_wrong = (descriptor_rows > 8'd128) | (descriptor_columns != settings.columns) | (|length_wrong);
 
   // Each fixed column pads up to its own bank, which depends on where the previous fixed column ended.
+  // The active columns come first, so the scan can skip the column count.
   logic [4:0][15:0]       scan_valid;
   logic [4:0][15:0][1:0]  scan_value;
 
-  assign scan_valid[0] = column_fixed;
+  assign scan_valid[0] = column_kind_fixed;
   assign scan_value[0] = fixed_end;
 
   for (genvar level = 0; level < 4; level++) begin : g_scan
@@ -244,10 +276,11 @@ module ingest
   logic               offsets_fault;
   logic [15:0]        fixed_mask;
   logic [15:0]        string_mask;
+  logic [15:0]        validity_mask;
+  logic [3:0]         last_index;
   logic [15:0][12:0]  column_size;          // fixed: words, string: bytes
   logic [15:0][1:0]   column_pad;
   logic               string_over;
-  logic [4:0]         string_count;
   logic               descriptor_clk;
 
   clock_gate u_descriptor_gate (
@@ -263,8 +296,9 @@ module ingest
     descriptor_fault <= descriptor_wrong;
     fixed_mask <= column_fixed;
     string_mask <= column_string;
+    validity_mask <= descriptor_validity & active_columns;
+    last_index <= 4'(settings.columns - 5'd1);
     string_over <= |string_long;
-    string_count <= string_columns;
     for (int c = 0; c < COLUMNS; c++) begin
       column_size[c] <= column_string[c] ? descriptor_length[c][12:0] : 13'(fixed_words[c]);
       column_pad[c] <= fixed_pad[c];
@@ -273,36 +307,38 @@ module ingest
 
   // CAPACITY
   // The totals take a cycle of their own (STATE_CHECK), so a descriptor holds the next beat for two cycles.
-  logic [12:0]        fixed_total;
+  logic [11:0]        fixed_total;
   logic [13:0]        string_total;
   logic [10:0]        offset_total;
   logic [6:0]         offset_words;
+  logic [4:0]         string_count;
 
   assign offset_words = 7'((9'(rows) + 9'd3) >> 2);
 
+  // Every column is masked first and then summed, so the sums are built as trees and not as chains.
   always_comb begin
     fixed_total = '0;
     string_total = '0;
+    string_count = '0;
     for (int c = 0; c < COLUMNS; c++) begin
-      if (fixed_mask[c]) begin
-        fixed_total = fixed_total + 13'(column_size[c]) + 13'(column_pad[c]);
-      end
-      if (string_mask[c]) begin
-        string_total = string_total + 14'(column_size[c][12:3]) + 14'(|column_size[c][2:0]);
-      end
+      fixed_total = fixed_total + 12'(column_size[c][7:0] & {8{fixed_mask[c]}}) + 12'(column_pad[c]);
+      string_total = string_total + 14'(column_size[c][12:3] & {10{string_mask[c]}}) + 14'((|column_size[c][2:0]) & string_mask[c]);
+      string_count = string_count + 5'(string_mask[c]);
     end
     offset_total = 11'(string_count) * 11'(offset_words);
   end
 
   always_ff @(posedge clk) begin
     if (state == STATE_CHECK) begin
-      capacity_fault <= (fixed_total > 13'd512) | (string_total > 14'd512) | string_over | (offset_total > 11'd64);
+      capacity_fault <= (fixed_total > 12'd512) | (string_total > 14'd512) | string_over | (offset_total > 11'd64);
     end
   end
 
   // WALK STATE
   part_t              part;
   logic [3:0]         column;
+  logic               column_text;          // string column
+  logic               entered;              // the column was entered in the cycle before
   logic [2:0]         phase;
   logic [9:0]         pointer;              // word index in the fixed or string space
   logic [9:0]         words_left;
@@ -317,39 +353,47 @@ module ingest
   logic [2:0][16:0]   offset_carry;         // positions 13 to 15 of the previous beat, bit 16 flags upper bits
 
   // COLUMN ENTRY
+  // The next column is looked up one column ahead, and column 0 when the descriptor is taken, so the
+  // column tables and the descriptor checks stay off the entry path.
   logic               enter;
   logic [3:0]         enter_column;
-  config_t            batch_settings;
-  logic [2:0]         enter_kind;
-  logic [12:0]        enter_size;
-  logic [9:0]         enter_fixed_base;
-  logic [9:0]         enter_string_words;
-  logic               enter_validity;
-  logic [15:0]        batch_validity;
-
-  assign batch_settings = batch[fill_half].settings;
-  assign batch_validity = batch[fill_half].has_validity;
-  // The next column is looked up one column ahead, which keeps the column tables off the entry path.
-  logic [2:0]         next_kind;
-  logic [12:0]        next_size;
-  logic               next_validity;
   logic [3:0]         ahead_column;
+  logic [9:0]         enter_fixed_base;
+  logic               next_string;
+  logic               next_validity;
+  logic [9:0]         next_words;           // words in the column's own space
+  logic [12:0]        next_bytes;           // string bytes, 0 for a fixed column
+  logic [1:0]         next_pad;
+  logic [9:0]         next_span;            // pad and words of a fixed column
+  logic [12:0]        ahead_size;
+  logic               ahead_string;
+  logic [1:0]         ahead_pad;
 
-  assign ahead_column = enter_column + 4'd1;
+  assign enter_column = column + 4'd1;
+  assign ahead_column = column + 4'd2;
+  assign ahead_size = column_size[ahead_column];
+  assign ahead_string = string_mask[ahead_column];
+  assign ahead_pad = column_pad[ahead_column];
 
   always_ff @(posedge clk) begin
-    if (enter) begin
-      next_kind <= batch_settings.column[ahead_column].kind;
-      next_size <= column_size[ahead_column];
-      next_validity <= batch_validity[ahead_column];
+    if (take) begin
+      next_string <= column_string[0];
+      next_validity <= descriptor_validity[0] & active_columns[0];
+      next_words <= column_string[0] ? 10'((14'(descriptor_length[0][12:0]) + 14'd7) >> 3) : 10'(fixed_words[0]);
+      next_bytes <= column_string[0] ? descriptor_length[0][12:0] : 13'd0;
+      next_pad <= 2'd0;
+      next_span <= 10'(fixed_words[0]);
+    end else if (enter) begin
+      next_string <= ahead_string;
+      next_validity <= validity_mask[ahead_column];
+      next_words <= ahead_string ? 10'((14'(ahead_size) + 14'd7) >> 3) : ahead_size[9:0];
+      next_bytes <= ahead_string ? ahead_size : 13'd0;
+      next_pad <= ahead_pad;
+      next_span <= 10'(ahead_size[7:0]) + 10'(ahead_pad);
     end
   end
 
-  assign enter_kind = (state == STATE_DECIDE) ? batch_settings.column[0].kind : next_kind;
-  assign enter_size = (state == STATE_DECIDE) ? column_size[0] : next_size;
-  assign enter_validity = (state == STATE_DECIDE) ? batch_validity[0] : next_validity;
-  assign enter_fixed_base = fixed_cursor + 10'(2'(enter_column[1:0] - fixed_cursor[1:0]));
-  assign enter_string_words = 10'((14'(enter_size) + 14'd7) >> 3);
+  assign enter_fixed_base = fixed_cursor + 10'(next_pad);
 
   // BEAT FIELDS
   logic [3:0][63:0]   phase_words;
@@ -362,9 +406,8 @@ module ingest
   logic               framing_missing;
   logic [3:0]         offset_last_beat;
   logic [5:0]         offset_word_count;
-  logic [2:0]         offset_phase_first;
   logic [2:0]         offset_phase_last;
-  logic [2:0]         offset_phase;
+  logic [2:0]         offset_phase;         // phase, and one more on the first beat of offsets
   logic [5:0]         offset_word;
   logic               phase_last;
   logic               part_done;
@@ -383,12 +426,10 @@ module ingest
   // cycle, so such a beat holds the head for one cycle a word instead of two cycles.
   assign offset_last_beat = rows[7:4];
   assign offset_word_count = offset_words[5:0];
-  assign offset_phase_first = (offset_beat == 4'd0) ? 3'd1 : 3'd0;
   assign offset_phase_last = (offset_beat == offset_last_beat) ? 3'(offset_word_count - {offset_last_beat, 2'b00}) : 3'd3;
-  assign offset_phase = phase + offset_phase_first;
   assign offset_word = {offset_beat, 2'b00} + 6'(offset_phase) - 6'd1;
 
-  assign last_column = ({1'b0, column} == batch_settings.columns - 5'd1);
+  assign last_column = (column == last_index);
   assign beat_start = (phase == 3'd0);
 
   always_comb begin
@@ -568,7 +609,6 @@ module ingest
     finish = 1'b0;
     finish_dropped = 1'b0;
     enter = 1'b0;
-    enter_column = column + 4'd1;
     case (state)
       STATE_IDLE: begin
         if (take) begin
@@ -580,7 +620,6 @@ module ingest
         state_next = STATE_DECIDE;
       end
       STATE_DECIDE: begin
-        enter_column = 4'd0;
         if (descriptor_fault | capacity_fault | (rows == 8'd0) | descriptor_last) begin
           finish = 1'b1;
           finish_dropped = descriptor_fault | capacity_fault | ((rows == 8'd0) != descriptor_last);
@@ -624,8 +663,8 @@ module ingest
   always_ff @(posedge clk) begin
     if (reset) begin
       state <= STATE_IDLE;
+      entered <= 1'b0;
       fill_half <= 1'b0;
-      set_boundary <= 1'b1;
       offsets_fault <= 1'b0;
       error_event <= '0;
       batch_dropped <= 1'b0;
@@ -634,13 +673,13 @@ module ingest
       fill_marker <= 1'b0;
     end else begin
       state <= state_next;
+      entered <= enter;
       error_event <= '0;
       batch_dropped <= 1'b0;
       fill_start <= '0;
       fill_done <= '0;
       fill_marker <= 1'b0;
       if (take) begin
-        set_boundary <= head_data[8];
         offsets_fault <= 1'b0;
         fill_start[fill_half] <= 1'b1;
       end
@@ -669,7 +708,9 @@ module ingest
 
   // WALK REGISTERS
   always_ff @(posedge clk) begin
+    // Column 15 stands before column 0, so the entry to column 0 is the same step as to any other.
     if (take) begin
+      column <= 4'd15;
       fixed_cursor <= '0;
       string_cursor <= '0;
       offset_cursor <= '0;
@@ -677,40 +718,44 @@ module ingest
 
     if (enter) begin
       column <= enter_column;
+      column_text <= next_string;
       phase <= 3'd0;
-      if (enter_validity) begin
+      offset_phase <= 3'd1;
+      if (next_validity) begin
         part <= PART_VALIDITY;
-      end else if (enter_kind == TYPE_STRING) begin
+      end else if (next_string) begin
         part <= PART_OFFSETS;
       end else begin
         part <= PART_VALUES;
       end
       offset_beat <= '0;
-      if (enter_kind == TYPE_STRING) begin
+      words_left <= next_words;
+      string_length <= next_bytes;
+      offset_base <= offset_cursor[5:0];
+      string_byte_base <= {string_cursor, 3'b000};
+      if (next_string) begin
         pointer <= string_cursor;
-        words_left <= enter_string_words;
-        string_cursor <= string_cursor + enter_string_words;
-        offset_base <= offset_cursor[5:0];
+        string_cursor <= string_cursor + next_words;
         offset_cursor <= offset_cursor + offset_words;
-        string_byte_base <= {string_cursor, 3'b000};
-        string_length <= enter_size;
       end else begin
         pointer <= enter_fixed_base;
-        words_left <= 10'(enter_size);
-        fixed_cursor <= enter_fixed_base + 10'(enter_size);
-        string_length <= '0;
+        fixed_cursor <= fixed_cursor + next_span;
       end
     end else if (walk_step) begin
+      // The offset phase is kept beside the phase, so the offset selects start from a register. Only its
+      // value in the offsets part counts.
       if (phase_last) begin
         phase <= 3'd0;
+        offset_phase <= (part == PART_OFFSETS) ? 3'd0 : 3'd1;
       end else begin
         phase <= phase + 3'd1;
+        offset_phase <= offset_phase + 3'd1;
       end
 
       case (part)
         PART_VALIDITY: begin
           if (part_done) begin
-            part <= (batch_settings.column[column].kind == TYPE_STRING) ? PART_OFFSETS : PART_VALUES;
+            part <= column_text ? PART_OFFSETS : PART_VALUES;
           end
         end
         PART_OFFSETS: begin
@@ -742,14 +787,6 @@ module ingest
   logic [1:0][15:0][9:0]        record_fixed_base;
   logic [1:0][15:0][12:0]       record_string_base;
   logic [1:0][15:0][5:0]        record_offset_base;
-  logic [15:0]                  active_columns;
-
-  always_comb begin
-    for (int c = 0; c < COLUMNS; c++) begin
-      active_columns[c] = 5'(c) < settings.columns;
-    end
-  end
-
   for (genvar h = 0; h < 2; h++) begin : g_record
     logic header_clk;
 
@@ -773,29 +810,31 @@ module ingest
       end
     end
 
+    // The bases are copied from the walk registers in the cycle after the entry, when they still hold the
+    // column's start, so the entry sums do not drive all 32 base registers.
     for (genvar c = 0; c < COLUMNS; c++) begin : g_column
       logic base_clk;
 
       clock_gate u_base_gate (
         .clk       (clk),
-        .enable    ((enter & (enter_column == c) & (fill_half == h)) | reset),
+        .enable    ((entered & (column == c) & (fill_half == h)) | reset),
         .test_mode (test_mode),
         .gated_clk (base_clk)
       );
 
-      logic [9:0]  fixed_base;
-      logic [12:0] string_base;
-      logic [5:0]  offset_base;
+      logic [9:0]  column_fixed_base;
+      logic [12:0] column_string_base;
+      logic [5:0]  column_offset_base;
 
       always_ff @(posedge base_clk) begin
-        fixed_base <= enter_fixed_base;
-        string_base <= {string_cursor, 3'b000};
-        offset_base <= offset_cursor[5:0];
+        column_fixed_base <= pointer;
+        column_string_base <= string_byte_base;
+        column_offset_base <= offset_base;
       end
 
-      assign record_fixed_base[h][c] = fixed_base;
-      assign record_string_base[h][c] = string_base;
-      assign record_offset_base[h][c] = offset_base;
+      assign record_fixed_base[h][c] = column_fixed_base;
+      assign record_string_base[h][c] = column_string_base;
+      assign record_offset_base[h][c] = column_offset_base;
     end
 
     assign batch[h].rows = record_rows[h];
@@ -813,6 +852,10 @@ module ingest
     if (!reset) begin
       assert (!(push & skid_valid & ~head_free)) else $error("ingest skid buffer overflow");
       assert (!(fill_start[0] & fill_start[1])) else $error("ingest started two halves");
+      assert ((state != STATE_WALK) | (part != PART_OFFSETS) | (offset_phase == phase + 3'(offset_beat == 4'd0)))
+        else $error("ingest offset phase out of step");
+      assert (descriptors_held <= 2'd2) else $error("ingest holds more descriptors than the buffer");
+      assert (!take | (descriptors_held != 2'd0)) else $error("ingest parsed a beat the port did not take as a descriptor");
     end
   end
 
