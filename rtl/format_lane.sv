@@ -44,16 +44,22 @@ module format_lane
   localparam int SECOND_WIDTH = decimal_width(FIRST_BITS + SECOND_BITS);
   localparam int DIGITS = (decimal_width(MAGNITUDE_BITS) + 3) / 4;
 
-  // Double and add the next bit, in BCD. A digit of 5 or more carries into the digit above,
-  // and what it keeps is its value modulo 5, shifted up by one place.
+  // Double and add the next bit, in BCD. A digit of 5 or more carries into the digit above and keeps
+  // its value modulo 5, shifted up by one place. A digit never exceeds 9, so the equations leave 10
+  // to 15 free, which gives smaller and faster steps than a full compare and subtract.
   function automatic logic [4*DIGITS-1:0] decimal_shift(input logic [4*DIGITS-1:0] digits, input logic next_bit);
     logic [4*DIGITS-1:0] result;
     logic carry;
     carry = next_bit;
     for (int i = 0; i < DIGITS; i++) begin
+      logic [3:0] digit;
+      digit = digits[4*i +: 4];
       result[4*i] = carry;
-      result[4*i+1 +: 3] = digits[4*i +: 4] >= 4'd5 ? 3'(digits[4*i +: 4] - 4'd5) : digits[4*i +: 3];
-      carry = digits[4*i +: 4] >= 4'd5;
+      result[4*i+1] = (!digit[3] && !digit[2] && digit[0]) || (digit[2] && digit[1] && !digit[0])
+                   || (digit[3] && !digit[0]);
+      result[4*i+2] = (!digit[2] && digit[1]) || (digit[1] && digit[0]) || (digit[3] && !digit[0]);
+      result[4*i+3] = (digit[3] && digit[0]) || (digit[2] && !digit[1] && !digit[0]);
+      carry = digit[3] || (digit[2] && (digit[1] || digit[0]));
     end
     return result;
   endfunction
@@ -407,6 +413,16 @@ module format_lane
   };
 
   // CHECKS
+  // The conversion steps rely on every digit between the stages being 0 to 9.
+  function automatic logic decimal_digits(input logic [4*DIGITS-1:0] value);
+    decimal_digits = 1'b1;
+    for (int i = 0; i < DIGITS; i++) begin
+      if (value[4*i +: 4] > 4'd9) begin
+        decimal_digits = 1'b0;
+      end
+    end
+  endfunction
+
   // The text length from the length stage must equal the digit count with the sign: no digit
   // above it, and no leading zero.
   logic [3:0] digit_count;
@@ -440,7 +456,11 @@ module format_lane
         text_length_fits: assert (slot.value_length >= 13'd1 && slot.value_length <= 13'(TEXT_BYTES));
       end
     end
+    if (!reset && advance && first_valid && first_text) begin
+      first_decimal: assert (decimal_digits({{(4*DIGITS-FIRST_WIDTH){1'b0}}, first_digits}));
+    end
     if (!reset && advance && second_valid && second_text) begin
+      second_decimal: assert (decimal_digits({{(4*DIGITS-SECOND_WIDTH){1'b0}}, second_digits}));
       text_length_matches: assert (digits_match);
     end
   end

@@ -30,7 +30,7 @@ module packet (
 
   // A packet's last segment may enter the packer while the beats ahead of its header need at most
   // this many cycles to be shown. It keeps the header bound of 7.
-  localparam logic [8:0] CLOSE_LEAD = 9'd7;
+  localparam logic [7:0] CLOSE_LEAD = 8'd7;
 
   // FILL
   logic fill_buffer;
@@ -70,6 +70,7 @@ module packet (
   // two-cycle read latency and the three queue entries.
   logic drain_buffer;
   logic [7:0] drain_beat;
+  logic [7:0] drain_left;                 // beats of the draining packet after drain_beat
   logic [2:0] in_flight;
   logic issue;
   logic issue_read;
@@ -93,7 +94,7 @@ module packet (
   assign in_flight = 3'(middle_valid) + 3'(read_valid) + 3'(queue_count);
   assign issue = closed[drain_buffer] & (in_flight < 3'd4);
   assign issue_read = issue & (drain_beat != 8'd0);
-  assign issue_last = issue & (drain_beat == last_word[drain_buffer]);
+  assign issue_last = issue & (drain_left == 8'd0);
 
   // BUFFER RAMS
   // Buffer b is two macros side by side. A buffer is written only while it holds no closed packet,
@@ -220,11 +221,21 @@ module packet (
     );
   end
 
+  // Entry 0 holds its beat inverted, so that the inverting output of each flop drives its port with
+  // no gate in between.
+  logic [255:0] egress_data_n;
+  logic [31:0] egress_keep_n;
+  logic egress_last_n;
+
   always_ff @(posedge entry_clk[0]) begin
-    row_tdata <= shift[0] ? skid_data[0] : read_data;
-    row_tkeep <= shift[0] ? skid_keep : read_keep;
-    row_tlast <= shift[0] ? skid_last[0] : read_last;
+    egress_data_n <= ~(shift[0] ? skid_data[0] : read_data);
+    egress_keep_n <= ~(shift[0] ? skid_keep : read_keep);
+    egress_last_n <= ~(shift[0] ? skid_last[0] : read_last);
   end
+
+  assign row_tdata = ~egress_data_n;
+  assign row_tkeep = ~egress_keep_n;
+  assign row_tlast = ~egress_last_n;
 
   always_ff @(posedge entry_clk[1]) begin
     skid_data[0] <= shift[1] ? skid_data[1] : read_data;
@@ -245,6 +256,7 @@ module packet (
   logic [1:0] header_busy_next;
   logic drain_buffer_next;
   logic [7:0] drain_beat_next;
+  logic [7:0] drain_left_next;
   logic [1:0] queue_count_next;
   logic close_allow_next;
 
@@ -253,6 +265,20 @@ module packet (
   assign drain_buffer_next = drain_buffer ^ issue_last;
   assign drain_beat_next = issue_last ? 8'd0 : (issue ? drain_beat + 8'd1 : drain_beat);
   assign queue_count_next = queue_count - 2'(pop) + 2'(push);
+
+  // The count restarts at the last word of the packet that is drained next: one closing now into
+  // the buffer that the drain turns to, or one already closed in the other buffer.
+  always_comb begin
+    if (close && fill_buffer == drain_buffer_next) begin
+      drain_left_next = fill_word;
+    end else if (issue_last) begin
+      drain_left_next = last_word[~drain_buffer];
+    end else if (issue) begin
+      drain_left_next = drain_left - 8'd1;
+    end else begin
+      drain_left_next = drain_left;
+    end
+  end
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
@@ -266,25 +292,19 @@ module packet (
   // CLOSE ALLOW
   // The time until the beats ahead are out counts each stage's lag and never rises between closes,
   // so taking it from this cycle's state only makes close_allow a cycle late. A close clears it
-  // for a cycle, until the new packet shows in the state.
+  // for a cycle, until the new packet shows in the state. A closed packet ahead is the one being
+  // drained: its beats still to issue take a cycle each after the three of the read path, or after
+  // the beats in the read stages and the queue while that is not empty.
   always_comb begin
-    logic other;
-    logic [8:0] left;
-    logic [8:0] through_queue;
-    logic [8:0] through_read;
-    logic [8:0] through_issue;
-    other = ~fill_buffer;
-    left = closed[other] ? 9'(last_word[other] - drain_beat) + 9'd1 : 9'd0;
-    through_queue = (queue_count != 2'd0)
-                  ? 9'(queue_count) + 9'(read_valid) + 9'(middle_valid) + left : 9'd0;
-    through_read = read_valid ? 9'd2 + 9'(middle_valid) + left : 9'd0;
-    through_issue = (middle_valid | closed[other]) ? 9'd3 + left : 9'd0;
+    logic [7:0] ahead;
+    logic drain_near;
+    ahead = 8'(queue_count) + 8'(read_valid) + 8'(middle_valid);
+    drain_near = drain_left <= CLOSE_LEAD - 8'd4
+               && (queue_count == 2'd0 || drain_left <= CLOSE_LEAD - 8'd1 - ahead);
     close_allow_next = ~close
                      & ~closed[fill_buffer]
                      & ~(fill_first & header_busy[fill_buffer])
-                     & (through_queue <= CLOSE_LEAD)
-                     & (through_read <= CLOSE_LEAD)
-                     & (through_issue <= CLOSE_LEAD);
+                     & (~closed[~fill_buffer] | drain_near);
   end
 
   // CONTROL REGISTERS
@@ -297,6 +317,7 @@ module packet (
       sequence_number <= '0;
       drain_buffer <= 1'b0;
       drain_beat <= '0;
+      drain_left <= '0;
       middle_valid <= 1'b0;
       read_valid <= 1'b0;
       queue_count <= '0;
@@ -313,6 +334,7 @@ module packet (
       end
       drain_buffer <= drain_buffer_next;
       drain_beat <= drain_beat_next;
+      drain_left <= drain_left_next;
       middle_valid <= issue;
       read_valid <= middle_valid | (read_valid & ~push);
       queue_count <= queue_count_next;
@@ -350,6 +372,12 @@ module packet (
 
   allow_steady: assert property (@(posedge clk) disable iff (reset)
     $past(reset) || !$past(close_allow) || close_allow || $past(close));
+
+  drain_order: assert property (@(posedge clk) disable iff (reset)
+    !(closed[~fill_buffer] && !closed[fill_buffer]) || drain_buffer != fill_buffer);
+
+  drain_count: assert property (@(posedge clk) disable iff (reset)
+    !closed[drain_buffer] || drain_left == last_word[drain_buffer] - drain_beat);
 
   fill_range: assert property (@(posedge clk) disable iff (reset)
     !(word_valid && !word_last) || fill_word != 8'd255);

@@ -29,6 +29,7 @@ module status_sync (
   logic [31:0] row_count;
   logic [31:0] packet_count;
   logic [31:0] dropped_count;
+  logic [2:0]  carry;                     // low half of row, packet and drop count wrapped last cycle
   logic [3:0]  pending_flags;
   snapshot_t   snapshot;
   logic        request;
@@ -60,25 +61,54 @@ module status_sync (
   assign both_in_reset = reset & ~host_running;
 
   // COUNTERS
+  // Each count is two 16-bit halves, and a wrap of the low half reaches the high half one cycle
+  // later, so that no carry runs through 32 bits in one cycle. No snapshot is loaded while a carry
+  // is still on its way.
+  logic [16:0] row_low;
+  logic [16:0] packet_low;
+  logic [16:0] dropped_low;
+
+  assign row_low = {1'b0, row_count[15:0]} + {1'b0, packet_rows};
+  assign packet_low = {1'b0, packet_count[15:0]} + 17'd1;
+  assign dropped_low = {1'b0, dropped_count[15:0]} + 17'd1;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       row_count <= 32'd0;
       packet_count <= 32'd0;
       dropped_count <= 32'd0;
+      carry <= 3'd0;
     end else begin
+      carry <= {packet_closed & row_low[16], packet_closed & packet_low[16], batch_dropped & dropped_low[16]};
       if (packet_closed) begin
-        row_count <= row_count + 32'(packet_rows);
-        packet_count <= packet_count + 32'd1;
+        row_count[15:0] <= row_low[15:0];
+        packet_count[15:0] <= packet_low[15:0];
       end
-      if (batch_dropped)
-        dropped_count <= dropped_count + 32'd1;
+      if (batch_dropped) begin
+        dropped_count[15:0] <= dropped_low[15:0];
+      end
+      if (carry[2]) begin
+        row_count[31:16] <= row_count[31:16] + 16'd1;
+      end
+      if (carry[1]) begin
+        packet_count[31:16] <= packet_count[31:16] + 16'd1;
+      end
+      if (carry[0]) begin
+        dropped_count[31:16] <= dropped_count[31:16] + 16'd1;
+      end
     end
   end
+
+  // A low half that has just wrapped holds less than one increment: 0 for the packet and drop
+  // counts, under 1024 for the row count.
+  row_carry_low: assert property (@(posedge clk) disable iff (reset) !carry[2] || row_count[15:10] == 6'd0);
+  packet_carry_low: assert property (@(posedge clk) disable iff (reset) !carry[1] || packet_count[15:0] == 16'd0);
+  dropped_carry_low: assert property (@(posedge clk) disable iff (reset) !carry[0] || dropped_count[15:0] == 16'd0);
 
   // CORE HANDSHAKE
   // Pending flags move into the snapshot when it is loaded. The request only falls after the
   // acknowledge, so every loaded snapshot reaches hclk.
-  assign load = ~request & ~acknowledge_seen & (holdoff == 4'd0);
+  assign load = ~request & ~acknowledge_seen & (holdoff == 4'd0) & ~|carry;
 
   // Only a reset of both sides drops the request without an acknowledge. The next snapshot then
   // waits 10 cycles (9.4 ns), longer than hclk can still see the old request (three edges, 7.5 ns).
