@@ -25,8 +25,6 @@ module dispatch
   localparam int DEPTH = ROWS * LANES;
   localparam int LANE_BITS = $clog2(LANES);
   localparam int ROW_BITS = $clog2(ROWS);
-  localparam int COUNT_BITS = $clog2(LANES + 1);
-  localparam int INDEX_BITS = $clog2(DEPTH);
   localparam int READS = 3;                                 // string reads requested and not yet used
 
   typedef struct packed {
@@ -39,13 +37,29 @@ module dispatch
     logic batch_last;
     logic packet_end;
     logic has_bytes;                                        // a string with at least one byte
+    logic long_string;                                      // and more bytes than its first slot takes
+    logic more_reads;                                       // and bytes past its first read
     logic [3:0] fixed_length;
     logic [12:0] row_length;
     logic [4:0] columns;
   } entry_t;
 
+  // Reads are aligned to a string's start less four bytes, so that every further chunk starts at
+  // the same byte of a read, (start + 4) mod 8.
+  function automatic logic [2:0] read_offset_of(input logic [63:0] value);
+    return {!value[18], value[17:16]};
+  endfunction
+
+  function automatic logic [8:0] first_word(input logic [63:0] value);
+    return value[27:19] - 9'(!value[18]);
+  endfunction
+
+  // The flags of a string are found at the port, so that no length is compared in the item
+  // decision.
   function automatic entry_t entry_of(input sized_field_t sized_field);
     entry_t entry;
+    logic [12:0] length;
+    length = sized_field.field.value[12:0];
     entry.value = sized_field.field.value;
     entry.null_value = sized_field.field.null_value;
     entry.format = sized_field.field.format;
@@ -55,7 +69,10 @@ module dispatch
     entry.batch_last = sized_field.field.batch_last;
     entry.packet_end = sized_field.field.row_last && sized_field.packet_end;
     entry.has_bytes = sized_field.field.format.kind == TYPE_STRING && !sized_field.field.null_value
-                      && sized_field.field.value[12:0] != '0;
+                      && length != '0;
+    entry.long_string = entry.has_bytes && length > 13'(STRING_FIRST_BYTES);
+    entry.more_reads = entry.has_bytes
+                       && 14'(length) + 14'(read_offset_of(sized_field.field.value)) > 14'd28;
     entry.fixed_length = sized_field.value_length[3:0];
     entry.row_length = sized_field.row_length[12:0];
     entry.columns = sized_field.field.columns;
@@ -73,47 +90,20 @@ module dispatch
     return LANE_BITS'(sum >= LANES ? sum - LANES : sum);
   endfunction
 
-  // Entry k places after lane in a window, selected by compare so no index passes the end
-  function automatic entry_t place(input entry_t [LANES-1:0] entries, input logic [LANE_BITS-1:0] lane,
-                                   input int k);
-    entry_t result;
-    result = entries[0];
-    for (int i = 1; i < LANES; i++) begin
-      if (rotate(lane, k) == LANE_BITS'(i)) begin
-        result = entries[i];
-      end
-    end
-    return result;
-  endfunction
-
-  // Reads are aligned to a string's start less four bytes, so that every further chunk starts at
-  // the same byte of a read, (start + 4) mod 8.
-  function automatic logic [2:0] read_offset_of(input logic [63:0] value);
-    return {!value[18], value[17:16]};
-  endfunction
-
-  function automatic logic [8:0] first_word(input logic [63:0] value);
-    return value[27:19] - 9'(!value[18]);
-  endfunction
-
   // FIELD QUEUE
   // Each group taken fills one row, field i in lane i. The head runs on into the next row only from
   // a full row, so the window from the head has no gap.
   entry_t [LANES-1:0] port_entry;
-  logic [COUNT_BITS-1:0] port_count;
   logic take;
   logic [ROW_BITS-1:0] head_row;
   logic [LANE_BITS-1:0] head_lane;
   logic [ROW_BITS-1:0] tail_row;
   logic [ROW_BITS:0] rows_used;
-  logic [ROWS-1:0][COUNT_BITS-1:0] row_count;
-  logic [COUNT_BITS-1:0] fields;                            // fields built this cycle
+  logic [ROWS-1:0][LANES-1:0] filled;                       // lanes of each row that hold a field
 
   always_comb begin
-    port_count = '0;
     for (int i = 0; i < LANES; i++) begin
       port_entry[i] = entry_of(sized[i]);
-      port_count = port_count + COUNT_BITS'(sized_valid[i]);
     end
   end
 
@@ -159,123 +149,174 @@ module dispatch
     end
   end
 
-  // HEAD WINDOW
-  // Window place m is lane (head_lane + m) mod LANES, valid below view_count.
-  logic [ROW_BITS-1:0] second_row;
-  logic [COUNT_BITS-1:0] view_count;
-  logic [COUNT_BITS-1:0] first_part;                        // window places in the head row
-  logic [COUNT_BITS-1:0] second_part;                       // and in the row after it
-  entry_t [LANES-1:0] lane_head;
-  logic [LANES-1:0] view_bytes;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      filled <= '0;
+    end else if (take) begin
+      filled[tail_row] <= sized_valid;
+    end
+  end
 
-  assign second_row = next_row(head_row);
+  // HEAD WINDOW
+  // Window place m is lane (head_lane + m) mod LANES, from the head row for lanes at or above
+  // head_lane and from the row after it below. The head pointer is kept decoded in registers, with
+  // a copy of the lane select for each place and of the row select for each lane, so that the
+  // window is two levels of AND-OR from registers and no select drives more than one entry.
+  logic [LANES-1:0][LANES-1:0] place_lane;                  // place m reads lane i
+  logic [LANES-1:0][ROWS-1:0] lane_row;                     // lane i reads row r
+  logic [LANES-1:0] lane_early;                             // lane i is below head_lane
+  logic [LANES-1:0] place_wraps;                            // place m lies in the row after the head row
+  logic [ROWS-1:0] head_row_hot;
+  logic [DEPTH-1:0] behind;                                 // entry index below the head
+  logic head_used;                                          // rows_used != 0
+  logic second_used;                                        // rows_used >= 2
+  entry_t [LANES-1:0] lane_head;
+  entry_t [LANES-1:0] view;
+  logic [LANES-1:0] lane_valid;
+  logic [LANES-1:0] view_valid;
+  logic [ROWS-1:0] second_row_hot;
+  logic head_full;
+  logic second_whole;                                       // the window holds all of the second row
 
   always_comb begin
-    for (int i = 0; i < LANES; i++) begin
-      lane_head[i] = stored[i][i >= int'(head_lane) ? head_row : second_row];
+    logic [LANES-1:0] second_filled;
+    for (int r = 0; r < ROWS; r++) begin
+      second_row_hot[r] = head_row_hot[r == 0 ? ROWS - 1 : r - 1];
     end
-    for (int m = 0; m < LANES; m++) begin
-      view_bytes[m] = place(lane_head, head_lane, m).has_bytes;
+    head_full = 1'b0;
+    second_filled = '0;
+    for (int r = 0; r < ROWS; r++) begin
+      head_full = head_full || head_row_hot[r] && filled[r][LANES-1];
+      second_filled = second_filled | (second_row_hot[r] ? filled[r] : '0);
+    end
+    second_whole = second_used && head_full && lane_early[0] && (second_filled & ~lane_early) == '0;
+
+    for (int i = 0; i < LANES; i++) begin
+      logic lane_filled;
+      lane_head[i] = '0;
+      lane_filled = 1'b0;
+      for (int r = 0; r < ROWS; r++) begin
+        lane_head[i] = lane_head[i] | (stored[i][r] & {$bits(entry_t){lane_row[i][r]}});
+        lane_filled = lane_filled || lane_row[i][r] && filled[r][i];
+      end
+      lane_valid[i] = lane_filled && (lane_early[i] ? second_used && head_full : head_used);
     end
 
-    first_part = rows_used == '0 ? '0 : row_count[head_row] - COUNT_BITS'(head_lane);
-    second_part = rows_used < (ROW_BITS+1)'(2) || row_count[head_row] != COUNT_BITS'(LANES) ? '0
-                : row_count[second_row] < COUNT_BITS'(head_lane) ? row_count[second_row] : COUNT_BITS'(head_lane);
-    view_count = first_part + second_part;
+    for (int m = 0; m < LANES; m++) begin
+      view[m] = '0;
+      view_valid[m] = 1'b0;
+      for (int i = 0; i < LANES; i++) begin
+        view[m] = view[m] | (lane_head[i] & {$bits(entry_t){place_lane[m][i]}});
+        view_valid[m] = view_valid[m] || place_lane[m][i] && lane_valid[i];
+      end
+    end
   end
 
   // READ REQUESTS
   // A string takes one read for its first slot and the 16 - offset bytes after it, and one more for
   // every further 32 bytes. Reads go out in stream order and are used in that order. A string at
   // the port is read before its group is taken, which gains a cycle of lead.
-  logic [INDEX_BITS-1:0] head_index;
-  logic [INDEX_BITS-1:0] oldest;
-  logic found;
+  logic [DEPTH-1:0] oldest;                                 // one-hot: the next string to read in the queue
   logic found_queue;
-  logic [LANE_BITS-1:0] port_lane;
+  logic [LANES-1:0] port_pick;                              // one-hot: the next string to read at the port
   logic [LANES-1:0] port_done;                              // port fields whose first read went out
   logic [LANES-1:0] port_issue;
-  entry_t candidate;
-
-  assign head_index = INDEX_BITS'(int'(head_row) * LANES + int'(head_lane));
+  entry_t queued;
 
   always_comb begin
-    logic found_late;
-    logic [INDEX_BITS-1:0] first_any;
-    logic [INDEX_BITS-1:0] first_late;
-    found_queue = 1'b0;
-    found_late = 1'b0;
-    first_any = '0;
-    first_late = '0;
-    for (int k = DEPTH - 1; k >= 0; k--) begin
-      if (unread[k]) begin
-        found_queue = 1'b1;
-        first_any = INDEX_BITS'(k);
-        if (INDEX_BITS'(k) >= head_index) begin
-          found_late = 1'b1;
-          first_late = INDEX_BITS'(k);
-        end
-      end
-    end
-    oldest = found_late ? first_late : first_any;
+    logic [DEPTH-1:0] late;
+    logic [DEPTH-1:0] first_late;
+    logic [DEPTH-1:0] first_any;
+    logic [LANES-1:0] port_wants;
+    logic seen_late;
+    logic seen_any;
 
-    found = found_queue;
-    port_lane = '0;
-    for (int p = LANES - 1; p >= 0; p--) begin
-      if (sized_valid[p] && port_entry[p].has_bytes && !port_done[p]) begin
-        found = 1'b1;
-        port_lane = LANE_BITS'(p);
-      end
+    late = unread & ~behind;
+    seen_late = 1'b0;
+    seen_any = 1'b0;
+    for (int k = 0; k < DEPTH; k++) begin
+      first_late[k] = late[k] && !seen_late;
+      first_any[k] = unread[k] && !seen_any;
+      seen_late = seen_late || late[k];
+      seen_any = seen_any || unread[k];
     end
-    candidate = port_entry[0];
-    for (int p = 1; p < LANES; p++) begin
-      if (port_lane == LANE_BITS'(p)) begin
-        candidate = port_entry[p];
-      end
+    found_queue = seen_any;
+    oldest = seen_late ? first_late : first_any;
+
+    for (int p = 0; p < LANES; p++) begin
+      port_wants[p] = sized_valid[p] && port_entry[p].has_bytes && !port_done[p];
     end
+    for (int p = 0; p < LANES; p++) begin
+      port_pick[p] = port_wants[p] && (port_wants & LANES'((1 << p) - 1)) == '0;
+    end
+
+    queued = '0;
+    for (int k = 0; k < DEPTH; k++) begin
+      queued = queued | (linear[k] & {$bits(entry_t){oldest[k]}});
+    end
+  end
+
+  // First read of the next string
+  logic [0:0] first_half;
+  logic [8:0] first_read_word;
+  logic [2:0] first_offset_of;
+  logic [12:0] first_length;
+  logic first_more;
+
+  always_comb begin
     if (found_queue) begin
-      candidate = linear[0];
-      for (int k = 1; k < DEPTH; k++) begin
-        if (oldest == INDEX_BITS'(k)) begin
-          candidate = linear[k];
-        end
+      first_half = queued.half;
+      first_read_word = first_word(queued.value);
+      first_offset_of = read_offset_of(queued.value);
+      first_length = queued.value[12:0];
+      first_more = queued.more_reads;
+    end else begin
+      first_half = '0;
+      first_read_word = '0;
+      first_offset_of = '0;
+      first_length = '0;
+      first_more = 1'b0;
+      for (int p = 0; p < LANES; p++) begin
+        first_half = first_half | (port_entry[p].half & port_pick[p]);
+        first_read_word = first_read_word | (first_word(port_entry[p].value) & {9{port_pick[p]}});
+        first_offset_of = first_offset_of | (read_offset_of(port_entry[p].value) & {3{port_pick[p]}});
+        first_length = first_length | (port_entry[p].value[12:0] & {13{port_pick[p]}});
+        first_more = first_more || port_entry[p].more_reads && port_pick[p];
       end
     end
   end
 
   logic more;                                               // further reads remain for the last string
-  logic [12:0] rest;                                        // its bytes past the reads requested
-  logic [8:0] next_word;
+  logic [12:0] rest;                                        // its length less 32 for each further read
   logic [2:0] more_offset;
   logic [1:0] outstanding;                                  // reads requested and not yet used
   logic [0:0] outstanding_half;
   logic [0:0] request_half;
   logic [8:0] request_word;
   logic [2:0] request_offset;
-  logic [13:0] first_rest;
   logic issue;
   logic [1:0] used;                                         // reads used by the builder this cycle
+  logic [8:0] read_word;
 
-  assign request_half = more ? outstanding_half : candidate.half;
-  assign request_word = more ? next_word : first_word(candidate.value);
-  assign request_offset = more ? more_offset : read_offset_of(candidate.value);
-  assign first_rest = 14'(candidate.value[12:0]) + 14'(request_offset) - 14'd28;
+  // A further read is four words on from the last one.
+  assign request_half = more ? outstanding_half : first_half;
+  assign request_word = more ? read_word + 9'd4 : first_read_word;
+  assign request_offset = more ? more_offset : first_offset_of;
 
   // Landed reads sit in the staging channel of their half, so a read of the other half waits until
-  // every read of this one is used.
-  assign issue = (more || found)
-                 && (outstanding != 2'(READS) || used != '0)
-                 && !(outstanding != '0 && outstanding_half != request_half);
-
+  // every read of this one is used. The half is checked on each port lane before the pick, since
+  // the port arrives late.
   always_comb begin
-    unread_clear = '0;
-    port_issue = '0;
-    if (issue && !more && found_queue) begin
-      unread_clear[oldest] = 1'b1;
+    logic free;
+    logic queue_issue;
+    free = outstanding != 2'(READS) || used != '0;
+    queue_issue = !more && found_queue && free && !(outstanding != '0 && outstanding_half != queued.half);
+    for (int p = 0; p < LANES; p++) begin
+      port_issue[p] = !more && !found_queue && free && port_pick[p]
+                      && !(outstanding != '0 && outstanding_half != port_entry[p].half);
     end
-    if (issue && !more && !found_queue) begin
-      port_issue[port_lane] = 1'b1;
-    end
+    issue = more && free || queue_issue || port_issue != '0;
+    unread_clear = queue_issue ? oldest : '0;
     for (int p = 0; p < LANES; p++) begin
       port_unread[p] = port_entry[p].has_bytes && !port_done[p] && !port_issue[p];
     end
@@ -288,8 +329,6 @@ module dispatch
       port_done <= port_done | port_issue;
     end
   end
-
-  logic [8:0] read_word;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -309,20 +348,19 @@ module dispatch
   assign string_read_word[0] = read_word;
   assign string_read_word[1] = read_word;
 
+  // A first read covers 28 - offset bytes of its string and each further read 32 more.
   always_ff @(posedge clk) begin
     if (reset) begin
       more <= 1'b0;
       rest <= '0;
-      next_word <= '0;
       more_offset <= '0;
     end else if (issue) begin
-      next_word <= request_word + 9'd4;
       if (more) begin
-        more <= rest > 13'd32;
+        more <= 14'(rest) + 14'(more_offset) > 14'd60;
         rest <= rest - 13'd32;
       end else begin
-        more <= !first_rest[13] && first_rest != '0;
-        rest <= first_rest[12:0];
+        more <= first_more;
+        rest <= first_length;
         more_offset <= request_offset;
       end
     end
@@ -428,6 +466,9 @@ module dispatch
   // Its next byte is at the offset in previous.
   logic open;
   logic [12:0] open_rest;                                   // bytes not yet sent
+  logic open_tail;                                          // the rest is in previous
+  logic open_long;                                          // over 16 bytes rest
+  logic open_short;                                         // at most 32 bytes rest
   logic [2:0] open_offset;
   logic [0:0] open_half;
   column_format_t open_format;
@@ -439,80 +480,107 @@ module dispatch
   // ITEM
   // A cycle carries the open string's chunks in lanes 0 and 1, then fields with one starting string
   // at most. When the chunks use a read, the starting string's read must be the one in the channel.
-  // A starting string whose rest lies in its first read sends that chunk in the next lane.
-  logic open_tail;                                          // the open string's rest is in previous
+  // A starting string whose rest lies in its first read sends that chunk in the next lane. The
+  // decision is made on masks over the window places: taken[m] is set for each place that leaves
+  // this cycle, so it is a prefix of the valid places.
   logic open_reads;
   logic open_done;
   logic [1:0] chunks;                                       // chunks of the open string
-  logic [COUNT_BITS-1:0] room;
-  logic [COUNT_BITS-1:0] reach;
-  logic [COUNT_BITS-1:0] first_string;
-  logic [COUNT_BITS-1:0] second_string;
-  logic starts;                                             // the string at first_string starts here
+  logic [LANES-1:0] in_room;                                // place m fits behind the chunks
+  logic [LANES-1:0] string_at;                              // valid place with string bytes
+  logic [LANES-1:0] string_before;                          // a string at a place below m
+  logic [LANES-1:0] string_upto;                            // a string at a place up to m
+  logic [LANES-1:0] first_string;                           // one-hot place of the first string
+  logic starts;                                             // the first string starts here
   logic start_chunk;                                        // and sends its chunk right after it
-  entry_t starting;
-  logic [12:0] starting_rest;
   logic starting_long;
+  logic [LANES-1:0] taken;
+  logic [LANES:0] fields_hot;                               // one-hot count of places taken
+  entry_t starting;
   logic [2:0] first_offset;
   logic build;
 
-  assign open_tail = open_rest <= 13'd16 - 13'(open_offset);
   assign open_reads = open && !open_tail;
   assign first_offset = read_offsets[offset_read + 2'(open_reads)];
 
   always_comb begin
-    logic [COUNT_BITS-1:0] after;
+    logic [LANES-1:0] string_twice;                         // two strings at places up to m
+    logic [LANES-1:0] after;
+    logic seen_one;
+    logic seen_two;
+    logic ready_read;
+    logic reach_string;
+    logic chunk_fits;
+
     if (!open) begin
       chunks = 2'd0;
     end else if (open_tail) begin
       chunks = 2'd1;
     end else if (available != '0) begin
-      chunks = open_rest > 13'd16 ? 2'd2 : 2'd1;
+      chunks = open_long ? 2'd2 : 2'd1;
     end else begin
       chunks = 2'd0;
     end
-    open_done = !open || open_tail || (available != '0 && open_rest <= 13'd32);
+    open_done = !open || open_tail || (available != '0 && open_short);
+    ready_read = open_reads ? held == 2'd1 && available >= 3'd2 : available != '0;
 
-    room = COUNT_BITS'(LANES) - COUNT_BITS'(chunks);
-    reach = room < view_count ? room : view_count;
+    seen_one = 1'b0;
+    seen_two = 1'b0;
+    for (int m = 0; m < LANES; m++) begin
+      in_room[m] = m + int'(chunks) < LANES;
+      string_at[m] = view_valid[m] && view[m].has_bytes;
+      string_before[m] = seen_one;
+      first_string[m] = string_at[m] && !seen_one;
+      seen_two = seen_two || seen_one && string_at[m];
+      seen_one = seen_one || string_at[m];
+      string_upto[m] = seen_one;
+      string_twice[m] = seen_two;
+    end
 
-    first_string = COUNT_BITS'(LANES);
-    second_string = COUNT_BITS'(LANES);
-    for (int m = LANES - 1; m >= 0; m--) begin
-      if (view_bytes[m] && COUNT_BITS'(m) < view_count) begin
-        second_string = first_string;
-        first_string = COUNT_BITS'(m);
+    reach_string = 1'b0;
+    starting_long = 1'b0;
+    chunk_fits = 1'b0;
+    for (int m = 0; m < LANES; m++) begin
+      reach_string = reach_string || first_string[m] && in_room[m];
+      starting_long = starting_long || first_string[m] && view[m].long_string;
+      if (m < LANES - 1) begin
+        chunk_fits = chunk_fits || first_string[m] && view[m].long_string && !view[m].more_reads;
       end
     end
-    starting = place(lane_head, head_lane, 0);
-    for (int m = 1; m < LANES; m++) begin
-      if (first_string == COUNT_BITS'(m)) begin
-        starting = place(lane_head, head_lane, m);
+    starts = open_done && reach_string && ready_read;
+    start_chunk = starts && chunks == '0 && chunk_fits;
+
+    // A string that stays open is the last place taken. Otherwise the places run up to the
+    // second string when the first one starts, or up to the first string, and never past the room.
+    for (int m = 0; m < LANES; m++) begin
+      after[m] = view_valid[m] && (start_chunk ? m < LANES - 1 : in_room[m]);
+      if (!open_done) begin
+        taken[m] = 1'b0;
+      end else if (starts && starting_long && !start_chunk) begin
+        taken[m] = !string_before[m];
+      end else if (starts) begin
+        taken[m] = !string_twice[m] && after[m];
+      end else begin
+        taken[m] = !string_upto[m] && view_valid[m] && in_room[m];
       end
     end
-    starting_rest = starting.value[12:0] - 13'(STRING_FIRST_BYTES);
-    starting_long = starting.value[12:0] > 13'(STRING_FIRST_BYTES);
 
-    starts = open_done && first_string < reach
-             && (open_reads ? held == 2'd1 && available >= 3'd2 : available != '0);
-    start_chunk = starts && chunks == '0 && starting_long && first_string + 1'b1 < room
-                  && starting_rest <= 13'd16 - 13'(first_offset);
+    fields_hot[0] = !taken[0];
+    for (int f = 1; f < LANES; f++) begin
+      fields_hot[f] = taken[f-1] && !taken[f];
+    end
+    fields_hot[LANES] = taken[LANES-1];
 
-    // Fields behind the starting string and its chunk
-    after = room - COUNT_BITS'(start_chunk) < view_count ? room - COUNT_BITS'(start_chunk) : view_count;
-    if (!open_done) begin
-      fields = '0;
-    end else if (starts && starting_long && !start_chunk) begin
-      fields = first_string + 1'b1;
-    end else if (starts) begin
-      fields = second_string < after ? second_string : after;
-    end else begin
-      fields = first_string < reach ? first_string : reach;
+    starting = '0;
+    for (int m = 0; m < LANES; m++) begin
+      starting = starting | (view[m] & {$bits(entry_t){first_string[m]}});
     end
   end
 
-  assign build = advance && (chunks != '0 || fields != '0);
-  assign used = build ? 2'(open_reads) + 2'(starts) : 2'd0;
+  // A cycle that uses a read always builds a chunk or a field, so the use is counted on advance
+  // instead of on build, which comes later.
+  assign build = advance && (chunks != '0 || taken[0]);
+  assign used = advance ? 2'(open_reads && available != '0) + 2'(starts) : 2'd0;
 
   // BYTE WINDOW
   // Without an open string the window serves the chunk of a starting string, from the upper half
@@ -536,64 +604,130 @@ module dispatch
   end
 
   // BUILD
+  // Every slot that a lane can take is formed ahead of the decision: the field at each place, the
+  // chunk of a string starting at the place before the lane, and the open string's chunks. The
+  // late masks then pick one of them, or none, for each lane.
+  slot_t [LANES-1:0] field_slot;
+  slot_t [LANES-1:0] field_back;                            // field of the place before lane j
+  slot_t [LANES-1:0] chunk_back;                            // chunk of a string at the place before lane j
+  slot_t [1:0] open_slot;
+  slot_t [LANES-1:0] field_after;                           // field of the place after the open chunks
   slot_t [LANES-1:0] built;
 
   always_comb begin
-    for (int j = 0; j < LANES; j++) begin
+    field_back = '0;
+    chunk_back = '0;
+    for (int m = 0; m < LANES; m++) begin
       entry_t entry;
       logic [12:0] length;
-      int index;
-      logic chunk_here;
-      chunk_here = start_chunk && COUNT_BITS'(j) == first_string + 1'b1;
-      index = j - int'(chunks) - int'(start_chunk && COUNT_BITS'(j) > first_string + 1'b1);
-      entry = place(lane_head, head_lane, index < 0 ? 0 : index);
+      entry = view[m];
       length = entry.value[12:0];
-      built[j] = '0;
-      if (j < int'(chunks)) begin
-        built[j].valid = 1'b1;
-        built[j].chunk = 1'b1;
-        built[j].half = open_half;
-        built[j].format = open_format;
-        built[j].byte_count = open_rest > 13'(16 * j + 16) ? 5'd16 : 5'(open_rest - 13'(16 * j));
-        built[j].data = shifted[16 * (j % 2) +: 16];
-        if (open_done && j == int'(chunks) - 1) begin
-          built[j].row_last = open_row_last;
-          built[j].packet_end = open_packet_end;
-          built[j].batch_last = open_batch_last;
-        end
-      end else if (chunk_here) begin
-        built[j].valid = 1'b1;
-        built[j].chunk = 1'b1;
-        built[j].half = starting.half;
-        built[j].format = starting.format;
-        built[j].byte_count = 5'(starting_rest);
-        built[j].data = shifted[15:0];
-        built[j].row_last = starting.row_last;
-        built[j].packet_end = starting.packet_end;
-        built[j].batch_last = starting.batch_last;
-      end else if (j < int'(chunks) + int'(fields) + int'(start_chunk)) begin
-        built[j].valid = 1'b1;
-        built[j].row_first = entry.row_first;
-        built[j].row_length = {19'd0, entry.row_length};
-        built[j].columns = entry.columns;
-        built[j].half = entry.half;
-        built[j].null_value = entry.null_value;
-        built[j].format = entry.format;
-        if (entry.has_bytes) begin
-          built[j].byte_count = length > 13'(STRING_FIRST_BYTES) ? 5'(STRING_FIRST_BYTES) : 5'(length);
-          built[j].value_length = length;
-          built[j].data = {32'd0, first_bytes};
-        end else begin
-          built[j].value_length = entry.null_value ? 13'd0
-                                : entry.format.kind == TYPE_STRING ? length : {9'd0, entry.fixed_length};
-          built[j].data = {64'd0, entry.value};
-        end
-        if (!entry.has_bytes || length <= 13'(STRING_FIRST_BYTES)) begin
-          built[j].row_last = entry.row_last;
-          built[j].packet_end = entry.packet_end;
-          built[j].batch_last = entry.batch_last;
+      field_slot[m] = '0;
+      field_slot[m].valid = 1'b1;
+      field_slot[m].row_first = entry.row_first;
+      field_slot[m].row_length = {19'd0, entry.row_length};
+      field_slot[m].columns = entry.columns;
+      field_slot[m].half = entry.half;
+      field_slot[m].null_value = entry.null_value;
+      field_slot[m].format = entry.format;
+      if (entry.has_bytes) begin
+        field_slot[m].byte_count = entry.long_string ? 5'(STRING_FIRST_BYTES) : 5'(length);
+        field_slot[m].value_length = length;
+        field_slot[m].data = {32'd0, first_bytes};
+      end else begin
+        field_slot[m].value_length = entry.null_value ? 13'd0
+                                   : entry.format.kind == TYPE_STRING ? length : {9'd0, entry.fixed_length};
+        field_slot[m].data = {64'd0, entry.value};
+      end
+      if (!entry.long_string) begin
+        field_slot[m].row_last = entry.row_last;
+        field_slot[m].packet_end = entry.packet_end;
+        field_slot[m].batch_last = entry.batch_last;
+      end
+
+      if (m + 1 < LANES) begin
+        field_back[m + 1] = field_slot[m];
+        chunk_back[m + 1].valid = 1'b1;
+        chunk_back[m + 1].chunk = 1'b1;
+        chunk_back[m + 1].half = entry.half;
+        chunk_back[m + 1].format = entry.format;
+        chunk_back[m + 1].byte_count = 5'(length - 13'(STRING_FIRST_BYTES));
+        chunk_back[m + 1].data = shifted[15:0];
+        chunk_back[m + 1].row_last = entry.row_last;
+        chunk_back[m + 1].packet_end = entry.packet_end;
+        chunk_back[m + 1].batch_last = entry.batch_last;
+      end
+    end
+
+    for (int j = 0; j < 2; j++) begin
+      open_slot[j] = '0;
+      open_slot[j].valid = 1'b1;
+      open_slot[j].chunk = 1'b1;
+      open_slot[j].half = open_half;
+      open_slot[j].format = open_format;
+      open_slot[j].byte_count = (j == 0 ? open_long : !open_short) ? 5'd16 : 5'(open_rest - 13'(16 * j));
+      open_slot[j].data = shifted[16 * j +: 16];
+      if (open_done && j == int'(chunks) - 1) begin
+        open_slot[j].row_last = open_row_last;
+        open_slot[j].packet_end = open_packet_end;
+        open_slot[j].batch_last = open_batch_last;
+      end
+    end
+
+    field_after = '0;
+    for (int j = 0; j < LANES; j++) begin
+      for (int c = 0; c <= 2 && c <= j; c++) begin
+        if (int'(chunks) == c) begin
+          field_after[j] = field_slot[j - c];
         end
       end
+    end
+  end
+
+  // Lane j takes an open chunk below the chunk count, the starting string's chunk right after the
+  // string, the field one place back behind that chunk, and otherwise the field after the chunks.
+  always_comb begin
+    logic [LANES-1:0] first_back;
+    logic [LANES-1:0] before_back;
+    logic [LANES-1:0] upto_back;
+    logic [LANES-1:0] taken_back;
+    logic [LANES-1:0] taken_after;
+    first_back = first_string << 1;
+    before_back = string_before << 1;
+    upto_back = string_upto << 1;
+    taken_back = taken << 1;
+    taken_after = taken << chunks;
+    for (int j = 0; j < LANES; j++) begin
+      logic take_open;
+      logic take_chunk;
+      logic take_back;
+      logic take_field;
+      take_open = j < int'(chunks);
+      take_chunk = start_chunk && first_back[j];
+      take_back = start_chunk && before_back[j] && taken_back[j];
+      take_field = !(start_chunk && upto_back[j]) && taken_after[j];
+      built[j] = (take_open ? open_slot[j % 2] : '0)
+               | (take_chunk ? chunk_back[j] : '0)
+               | (take_back ? field_back[j] : '0)
+               | (take_field ? field_after[j] : '0);
+    end
+  end
+
+  // The compares of the rest are made a cycle ahead and kept in flags. A string that opens has
+  // its rest in its first read exactly when it needs no further read.
+  logic [LANES-1:0] view_over_28;
+  logic [LANES-1:0] view_over_44;
+  logic starting_over_28;
+  logic starting_over_44;
+
+  always_comb begin
+    starting_over_28 = 1'b0;
+    starting_over_44 = 1'b0;
+    for (int m = 0; m < LANES; m++) begin
+      view_over_28[m] = view[m].value[12:0] > 13'd28;
+      view_over_44[m] = view[m].value[12:0] > 13'd44;
+      starting_over_28 = starting_over_28 || first_string[m] && view_over_28[m];
+      starting_over_44 = starting_over_44 || first_string[m] && view_over_44[m];
     end
   end
 
@@ -601,14 +735,23 @@ module dispatch
     if (reset) begin
       open <= 1'b0;
       open_rest <= '0;
+      open_tail <= 1'b0;
+      open_long <= 1'b0;
+      open_short <= 1'b0;
     end else if (build) begin
       if (starts && starting_long && !start_chunk) begin
         open <= 1'b1;
-        open_rest <= starting_rest;
+        open_rest <= starting.value[12:0] - 13'(STRING_FIRST_BYTES);
+        open_tail <= !starting.more_reads;
+        open_long <= starting_over_28;
+        open_short <= !starting_over_44;
       end else if (open_done) begin
         open <= 1'b0;
       end else begin
         open_rest <= open_rest - 13'd32;
+        open_tail <= open_rest <= 13'd48 - 13'(open_offset);
+        open_long <= open_rest > 13'd48;
+        open_short <= open_rest <= 13'd64;
       end
     end
   end
@@ -638,23 +781,47 @@ module dispatch
   end
 
   // QUEUE POINTERS AND READY
-  // Ready promises a free row.
+  // Ready promises a free row. The head row is left when every valid place of it is taken, and
+  // the row after it as well when the window holds all of that row and every place is taken.
   logic leave_first;
   logic leave_second;
+  logic [ROW_BITS-1:0] next_head_row;
+  logic [LANE_BITS-1:0] next_head_lane;
   logic [ROW_BITS:0] rows_next;
 
   always_comb begin
-    leave_first = build && rows_used != '0 && fields >= first_part;
-    leave_second = build && second_part != '0 && second_part == row_count[second_row] && fields == view_count;
-    rows_next = rows_used + (ROW_BITS+1)'(take) - (ROW_BITS+1)'(leave_first) - (ROW_BITS+1)'(leave_second);
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      row_count <= '0;
-    end else if (take) begin
-      row_count[tail_row] <= port_count;
+    logic first_taken;
+    logic all_taken;
+    logic [LANE_BITS-1:0] moved_lane;
+    first_taken = 1'b1;
+    all_taken = 1'b1;
+    for (int m = 0; m < LANES; m++) begin
+      if (view_valid[m] && !taken[m]) begin
+        all_taken = 1'b0;
+        if (!place_wraps[m]) begin
+          first_taken = 1'b0;
+        end
+      end
     end
+    leave_first = build && head_used && first_taken;
+    leave_second = build && second_whole && all_taken;
+
+    moved_lane = '0;
+    for (int f = 0; f <= LANES; f++) begin
+      moved_lane = moved_lane | (fields_hot[f] ? rotate(head_lane, f) : '0);
+    end
+    next_head_row = head_row;
+    next_head_lane = head_lane;
+    if (leave_second) begin
+      next_head_row = next_row(next_row(head_row));
+      next_head_lane = '0;
+    end else if (leave_first) begin
+      next_head_row = next_row(head_row);
+      next_head_lane = head_full ? moved_lane : '0;
+    end else if (build) begin
+      next_head_lane = moved_lane;
+    end
+    rows_next = rows_used + (ROW_BITS+1)'(take) - (ROW_BITS+1)'(leave_first) - (ROW_BITS+1)'(leave_second);
   end
 
   always_ff @(posedge clk) begin
@@ -664,21 +831,53 @@ module dispatch
       tail_row <= '0;
       rows_used <= '0;
       sized_ready <= 1'b0;
+      head_used <= 1'b0;
+      second_used <= 1'b0;
     end else begin
       if (take) begin
         tail_row <= next_row(tail_row);
       end
-      if (leave_second) begin
-        head_row <= next_row(second_row);
-        head_lane <= '0;
-      end else if (leave_first) begin
-        head_row <= second_row;
-        head_lane <= LANE_BITS'(fields - first_part);
-      end else if (build) begin
-        head_lane <= LANE_BITS'(head_lane + fields);
-      end
+      head_row <= next_head_row;
+      head_lane <= next_head_lane;
       rows_used <= rows_next;
       sized_ready <= rows_next < (ROW_BITS+1)'(ROWS);
+      head_used <= rows_next != '0;
+      second_used <= rows_next >= (ROW_BITS+1)'(2);
+    end
+  end
+
+  // Pointer decodes
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_row_hot <= ROWS'(1);
+      for (int m = 0; m < LANES; m++) begin
+        place_lane[m] <= LANES'(1) << m;
+        place_wraps[m] <= 1'b0;
+      end
+      for (int i = 0; i < LANES; i++) begin
+        lane_row[i] <= ROWS'(1);
+      end
+      lane_early <= '0;
+      behind <= '0;
+    end else begin
+      for (int r = 0; r < ROWS; r++) begin
+        head_row_hot[r] <= next_head_row == ROW_BITS'(r);
+      end
+      for (int m = 0; m < LANES; m++) begin
+        for (int i = 0; i < LANES; i++) begin
+          place_lane[m][i] <= rotate(next_head_lane, m) == LANE_BITS'(i);
+        end
+        place_wraps[m] <= int'(next_head_lane) + m >= LANES;
+      end
+      for (int i = 0; i < LANES; i++) begin
+        lane_early[i] <= LANE_BITS'(i) < next_head_lane;
+        for (int r = 0; r < ROWS; r++) begin
+          lane_row[i][r] <= (LANE_BITS'(i) < next_head_lane ? next_row(next_head_row) : next_head_row) == ROW_BITS'(r);
+        end
+      end
+      for (int k = 0; k < DEPTH; k++) begin
+        behind[k] <= k < int'(next_head_row) * LANES + int'(next_head_lane);
+      end
     end
   end
 
@@ -777,26 +976,37 @@ module dispatch
   end
 
   // CHECKS
-  logic [INDEX_BITS-1:0] starting_index;
+  logic starting_unread;
 
   always_comb begin
-    logic [LANE_BITS-1:0] lane;
-    lane = head_lane;
-    for (int m = 1; m < LANES; m++) begin
-      if (first_string == COUNT_BITS'(m)) begin
-        lane = rotate(head_lane, m);
+    starting_unread = 1'b0;
+    for (int m = 0; m < LANES; m++) begin
+      for (int i = 0; i < LANES; i++) begin
+        for (int r = 0; r < ROWS; r++) begin
+          if (first_string[m] && place_lane[m][i] && lane_row[i][r] && unread[r * LANES + i]) begin
+            starting_unread = 1'b1;
+          end
+        end
       end
     end
-    starting_index = INDEX_BITS'((lane >= head_lane ? int'(head_row) : int'(second_row)) * LANES + int'(lane));
   end
 
   assert property (@(posedge clk) disable iff (reset) rows_used <= (ROW_BITS+1)'(ROWS));
   assert property (@(posedge clk) disable iff (reset) !take || rows_used < (ROW_BITS+1)'(ROWS));
+  assert property (@(posedge clk) disable iff (reset) rows_used != '0 || head_lane == '0);
   assert property (@(posedge clk) disable iff (reset) outstanding <= 2'(READS));
   assert property (@(posedge clk) disable iff (reset) held <= 2'd2 && landed <= held + 2'd1);
   assert property (@(posedge clk) disable iff (reset) 3'(used) <= available);
-  assert property (@(posedge clk) disable iff (reset) !build || fields <= view_count);
-  assert property (@(posedge clk) disable iff (reset) !(build && starts) || !unread[starting_index]);
+  assert property (@(posedge clk) disable iff (reset) used == (build ? 2'(open_reads) + 2'(starts) : 2'd0));
+  assert property (@(posedge clk) disable iff (reset)
+                   !open || open_tail == (open_rest <= 13'd16 - 13'(open_offset)) && open_long == (open_rest > 13'd16)
+                            && open_short == (open_rest <= 13'd32));
+  assert property (@(posedge clk) disable iff (reset) (taken & ~view_valid) == '0);
+  assert property (@(posedge clk) disable iff (reset) !(build && starts) || !starting_unread);
+  assert property (@(posedge clk) disable iff (reset)
+                   head_row_hot == ROWS'(1) << head_row && place_lane[0] == LANES'(1) << head_lane);
+  assert property (@(posedge clk) disable iff (reset)
+                   !(build && starts) || first_offset == read_offset_of(starting.value));
   assert property (@(posedge clk) disable iff (reset)
                    !take || sized_valid[0] && (sized_valid & (sized_valid + 1'b1)) == '0);
 

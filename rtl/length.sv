@@ -67,25 +67,40 @@ module length
     endcase
   endfunction
 
-  // Decimal text bytes of an int8, int16 or int32, sign included. A negative value is compared
-  // in one's complement, against each power of ten less one.
-  function automatic logic [3:0] text_width(input logic [2:0] kind, input logic [63:0] value);
-    logic [31:0] number;
-    logic [31:0] magnitude;
-    logic [3:0] width;
-    case (kind)
-      TYPE_INT8: number = {{24{value[7]}}, value[7:0]};
-      TYPE_INT16: number = {{16{value[15]}}, value[15:0]};
-      default: number = value[31:0];
-    endcase
-    magnitude = number[31] ? ~number : number;
-    width = number[31] ? 4'd2 : 4'd1;
+  // Decimal text bytes of a signed number of WIDTH bits, sign included. The number is compared
+  // as it stands, with 10^k when positive and with -10^k when negative, and the digit count is
+  // read from the top edge of the compares rather than summed.
+  function automatic logic [3:0] decimal_width(input logic [31:0] number, input int width);
+    logic negative;
+    logic [8:0] above;
+    logic [3:0] count;
+    longint limit;
+    negative = number[width-1];
     for (int k = 0; k < 9; k++) begin
-      if (magnitude >= POWERS[k] - 32'(number[31])) begin
-        width = width + 4'd1;
+      limit = longint'(POWERS[k]);
+      if (limit > (64'sd1 <<< (width - 1))) begin
+        above[k] = 1'b0;
+      end else if (negative) begin
+        above[k] = 33'(number) <= 33'((64'sd1 <<< width) - limit);
+      end else begin
+        above[k] = 33'(number) >= 33'(limit);
       end
     end
-    return width;
+    count[0] = above[0] && !above[1] || above[2] && !above[3] || above[4] && !above[5]
+               || above[6] && !above[7] || above[8];
+    count[1] = above[1] && !above[3] || above[5] && !above[7];
+    count[2] = above[3] && !above[7];
+    count[3] = above[7];
+    return count + (negative ? 4'd2 : 4'd1);
+  endfunction
+
+  // The three widths are found side by side and the type picks one at the end.
+  function automatic logic [3:0] text_width(input logic [2:0] kind, input logic [63:0] value);
+    case (kind)
+      TYPE_INT8: text_width = decimal_width({24'd0, value[7:0]}, 8);
+      TYPE_INT16: text_width = decimal_width({16'd0, value[15:0]}, 16);
+      default: text_width = decimal_width(value[31:0], 32);
+    endcase
   endfunction
 
   // INPUT GROUP
@@ -124,14 +139,11 @@ module length
       end
 
       if (field[i].null_value) begin
-        lane_weight[i] = 13'd4;
+        lane_weight[i] = field[i].row_first ? 13'd11 : 13'd4;
       end else if (field[i].format.kind == TYPE_STRING) begin
-        lane_weight[i] = field[i].value[12:0] + 13'd4;
+        lane_weight[i] = field[i].value[12:0] + (field[i].row_first ? 13'd11 : 13'd4);
       end else begin
-        lane_weight[i] = {9'd0, lane_fixed[i]} + 13'd4;
-      end
-      if (field[i].row_first) begin
-        lane_weight[i] = lane_weight[i] + 13'd7;
+        lane_weight[i] = {9'd0, lane_fixed[i]} + (field[i].row_first ? 13'd11 : 13'd4);
       end
 
       lane_entry[i].value = field[i].value;
@@ -193,33 +205,37 @@ module length
   end
 
   // QUEUE READ
-  logic [BANKS-1:0][LANE_BITS-1:0] read_offset;
-  logic [BANKS-1:0][ADDRESS_BITS-1:0] read_address;
+  // The head's read selects are kept decoded in registers, the address of each bank and the bank
+  // of each lane, so that the head entries are two levels of AND-OR from registers.
+  logic [BANKS-1:0][BANK_DEPTH-1:0] read_select;
+  logic [LANES-1:0][BANKS-1:0] lane_bank;
   entry_t [BANKS-1:0] bank_read;
   entry_t [LANES-1:0] head_entry;                           // entry head + i, for lane i
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      logic [POINTER_BITS-1:0] position;
-      read_offset[b] = LANE_BITS'(b) - head[LANE_BITS-1:0];
-      position = head + POINTER_BITS'(read_offset[b]);
-      read_address[b] = position[LANE_BITS +: ADDRESS_BITS];
-      bank_read[b] = stored[b][read_address[b]];
+      bank_read[b] = '0;
+      for (int a = 0; a < BANK_DEPTH; a++) begin
+        bank_read[b] = bank_read[b] | (stored[b][a] & {$bits(entry_t){read_select[b][a]}});
+      end
     end
     for (int i = 0; i < LANES; i++) begin
-      head_entry[i] = bank_read[LANE_BITS'(head[LANE_BITS-1:0] + LANE_BITS'(i))];
+      head_entry[i] = '0;
+      for (int b = 0; b < BANKS; b++) begin
+        head_entry[i] = head_entry[i] | (bank_read[b] & {$bits(entry_t){lane_bank[i][b]}});
+      end
     end
   end
 
   // SUM STAGE REGISTERS
   logic [LANES-1:0] sum_field;
   logic [LANES-1:0] sum_marker;
-  logic [LANES-1:0] sum_row_first;
   logic [LANES-1:0] sum_row_last;
   logic [LANES-1:0] sum_batch_last;
   logic [LANES-1:0] sum_end_of_set;
   logic [LANES-1:0][12:0] sum_weight;
-  logic [LANES-1:0][13:0] sum_size;
+  logic [LANES-1:0] sum_opened;                             // a row starts in the group up to lane i
+  logic [LANES-1:0][13:0] sum_size;                         // packet size of the last row start up to lane i
   logic [LANES-1:0][4:0] sum_columns;
 
   always_ff @(posedge clk) begin
@@ -234,89 +250,113 @@ module length
     end
   end
 
+  // The packet size and column count in force at each lane are picked within the group before
+  // the register, so that the sum stage only chooses between them and those of the open row.
+  logic [LANES-1:0] lane_opened;
+  logic [LANES-1:0][13:0] lane_size;
+  logic [LANES-1:0][4:0] lane_columns;
+
+  always_comb begin
+    logic opened;
+    logic [13:0] size_now;
+    logic [4:0] columns_now;
+    opened = 1'b0;
+    size_now = '0;
+    columns_now = '0;
+    for (int i = 0; i < LANES; i++) begin
+      if (taken[i] && field[i].row_first) begin
+        opened = 1'b1;
+        size_now = field[i].packet_size;
+        columns_now = field[i].columns;
+      end
+      lane_opened[i] = opened;
+      lane_size[i] = size_now;
+      lane_columns[i] = columns_now;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < LANES; i++) begin
-      sum_row_first[i] <= field[i].row_first;
       sum_row_last[i] <= field[i].row_last;
       sum_batch_last[i] <= field[i].batch_last;
       sum_end_of_set[i] <= field[i].end_of_set;
-      sum_weight[i] <= lane_weight[i];
-      sum_size[i] <= field[i].packet_size;
-      sum_columns[i] <= field[i].columns;
+      sum_weight[i] <= taken[i] ? lane_weight[i] : 13'd0;
+      sum_opened[i] <= lane_opened[i];
+      sum_size[i] <= lane_size[i];
+      sum_columns[i] <= lane_columns[i];
     end
   end
 
   // ROW SUMS
-  // start_bytes[s][e] counts the message bytes from row start s through lane e. Start 0 is the
-  // row open at the group start, whose earlier bytes are in open_bytes, and start s is the row
-  // after a row end on lane s - 1.
+  // Lane weights are zero where no field was taken. Each sum below is formed directly from the
+  // weights under a mask, with no select between adders, so that it is one multi-operand sum. A
+  // row start s is the open row for s = 0, whose earlier bytes are in open_bytes, and otherwise
+  // the row after a row end on lane s - 1.
+  function automatic logic [SUM_BITS-1:0] masked_sum(input logic [LANES-1:0][12:0] weight,
+                                                     input logic [LANES-1:0] mask);
+    logic [SUM_BITS-1:0] total;
+    total = '0;
+    for (int k = 0; k < LANES; k++) begin
+      total = total + (mask[k] ? SUM_BITS'(weight[k]) : SUM_BITS'(0));
+    end
+    return total;
+  endfunction
+
   logic [SUM_BITS-1:0] open_bytes;
   logic [13:0] open_size;
   logic [4:0] open_columns;
   logic [LANES-1:0] row_end;
   logic [LANES-1:0] end_forced;
   logic [LANES-1:0] end_marker;
-  logic [LANES-1:0][SUM_BITS-1:0] prefix;
+  logic [LANES-1:0] through_last;                           // lanes up to the last row end
   logic [LANES-1:0][13:0] size_at;
   logic [LANES-1:0][4:0] columns_at;
-  logic [LANES-1:0][SUM_BITS-1:0] start_bytes [LANES];
   logic [LANES-1:0][COUNT_BITS-1:0] row_rank;
-  logic [LANES-1:0][LANE_BITS-1:0] row_start;               // start index of the row ending on each lane
   logic [COUNT_BITS-1:0] row_count;
-  logic [LANE_BITS-1:0] last_end;
   logic [LANES-1:0][12:0] row_length;
+  logic [SUM_BITS-1:0] open_next;
   row_record_t [LANES-1:0] lane_record;
 
   always_comb begin
-    logic [SUM_BITS-1:0] running;
-    logic [13:0] size_now;
-    logic [4:0] columns_now;
-    logic [LANE_BITS-1:0] start_now;
+    logic seen_end;
 
-    running = '0;
-    size_now = open_size;
-    columns_now = open_columns;
-    start_now = '0;
     row_count = '0;
-    last_end = '0;
     for (int e = 0; e < LANES; e++) begin
-      running = running + (sum_field[e] ? SUM_BITS'(sum_weight[e]) : SUM_BITS'(0));
-      prefix[e] = running;
-      if (sum_field[e] && sum_row_first[e]) begin
-        size_now = sum_size[e];
-        columns_now = sum_columns[e];
-      end
-      size_at[e] = size_now;
-      columns_at[e] = columns_now;
+      size_at[e] = sum_opened[e] ? sum_size[e] : open_size;
+      columns_at[e] = sum_opened[e] ? sum_columns[e] : open_columns;
       row_end[e] = sum_field[e] && sum_row_last[e];
       end_forced[e] = row_end[e] && sum_batch_last[e] && sum_end_of_set[e];
       end_marker[e] = sum_marker[e] && sum_end_of_set[e];
       row_rank[e] = row_count;
-      row_start[e] = start_now;
-      if (row_end[e]) begin
-        row_count = row_count + 1'b1;
-        last_end = LANE_BITS'(e);
-        start_now = LANE_BITS'(e + 1);
-      end
+      row_count = row_count + COUNT_BITS'(row_end[e]);
     end
 
-    for (int s = 0; s < LANES; s++) begin
-      for (int e = 0; e < LANES; e++) begin
-        if (s == 0) begin
-          start_bytes[s][e] = open_bytes + prefix[e];
-        end else if (s <= e) begin
-          start_bytes[s][e] = prefix[e] - prefix[s - 1];
-        end else begin
-          start_bytes[s][e] = '0;
-        end
-      end
+    // Lane 0 counts as through the last end when no row ends, as a last end of 0 would.
+    seen_end = 1'b0;
+    for (int k = LANES - 1; k >= 0; k--) begin
+      seen_end = seen_end || row_end[k];
+      through_last[k] = seen_end || k == 0;
     end
 
+    // Row length of the row ending on lane e, less the type byte
     for (int e = 0; e < LANES; e++) begin
-      row_length[e] = start_bytes[row_start[e]][e][12:0] - 13'd1;
+      logic [LANES-1:0] mask;
+      logic in_row;
+      in_row = 1'b1;
+      mask = '0;
+      for (int k = e; k >= 0; k--) begin
+        if (k < e && row_end[k]) begin
+          in_row = 1'b0;
+        end
+        mask[k] = in_row;
+      end
+      row_length[e] = 13'((in_row ? open_bytes : SUM_BITS'(0)) + masked_sum(sum_weight, mask) - SUM_BITS'(1));
       lane_record[e].row_length = row_length[e];
       lane_record[e].columns = columns_at[e];
     end
+
+    open_next = (row_count == '0 ? open_bytes : SUM_BITS'(0))
+              + masked_sum(sum_weight, row_count == '0 ? {LANES{1'b1}} : ~through_last);
   end
 
   // OPEN ROW
@@ -326,11 +366,7 @@ module length
       open_size <= '0;
       open_columns <= '0;
     end else begin
-      if (row_count != '0) begin
-        open_bytes <= prefix[LANES-1] - prefix[last_end];
-      end else begin
-        open_bytes <= open_bytes + prefix[LANES-1];
-      end
+      open_bytes <= open_next;
       open_size <= size_at[LANES-1];
       open_columns <= columns_at[LANES-1];
     end
@@ -343,17 +379,39 @@ module length
   logic [LANES-1:0] over [LANES];
   logic [LANES-1:0][SUM_BITS-1:0] fresh;
   logic [LANES-1:0][SUM_BITS-1:0] room;
+  logic [SUM_BITS-1:0] last_bytes;
 
   always_comb begin
     for (int s = 0; s < LANES; s++) begin
       for (int e = 0; e < LANES; e++) begin
-        over[s][e] = $signed(start_bytes[s][e] + SUM_BITS'(PACKET_HEADER_BYTES)) > $signed(SUM_BITS'(size_at[e]));
+        logic [LANES-1:0] span;
+        for (int k = 0; k < LANES; k++) begin
+          span[k] = k >= s && k <= e;
+        end
+        if (s > e) begin
+          over[s][e] = 1'b0;
+        end else begin
+          over[s][e] = $signed((s == 0 ? open_bytes : SUM_BITS'(0)) + masked_sum(sum_weight, span)
+                               + SUM_BITS'(PACKET_HEADER_BYTES) - SUM_BITS'(size_at[e])) > 0;
+        end
       end
-      fresh[s] = start_bytes[s][last_end] + SUM_BITS'(PACKET_HEADER_BYTES);
+    end
+    for (int s = 0; s < LANES; s++) begin
+      logic [LANES-1:0] span;
+      for (int k = 0; k < LANES; k++) begin
+        span[k] = k >= s && through_last[k];
+      end
+      fresh[s] = (s == 0 ? open_bytes : SUM_BITS'(0)) + masked_sum(sum_weight, span)
+               + SUM_BITS'(PACKET_HEADER_BYTES);
     end
     for (int e = 0; e < LANES; e++) begin
-      room[e] = SUM_BITS'(size_at[e]) - start_bytes[0][e];
+      logic [LANES-1:0] span;
+      for (int k = 0; k < LANES; k++) begin
+        span[k] = k <= e;
+      end
+      room[e] = SUM_BITS'(size_at[e]) - open_bytes - masked_sum(sum_weight, span);
     end
+    last_bytes = open_bytes + masked_sum(sum_weight, through_last);
   end
 
   // CLOSE STAGE REGISTERS
@@ -388,7 +446,7 @@ module length
     close_over <= over;
     close_fresh <= fresh;
     close_room <= room;
-    close_last_bytes <= start_bytes[0][last_end];
+    close_last_bytes <= last_bytes;
     close_base <= complete_rows;
   end
 
@@ -469,9 +527,10 @@ module length
   // The wait covers the usual gap while the next batch is fetched, since a packet closed early
   // there can leave both packet buffers waiting on the egress.
   logic alone;
+  logic single;                                             // the queue holds one entry
   logic [GRACE_BITS-1:0] waited;
 
-  assign alone = pending && pending_batch_last && occupancy == POINTER_BITS'(1);
+  assign alone = pending && pending_batch_last && single;
   assign force_close = alone && waited == GRACE_BITS'(GRACE - 1);
 
   always_ff @(posedge clk) begin
@@ -775,6 +834,58 @@ module length
   assign next_accepted_rows = accepted_rows + ROW_BITS'(rows_taken);
   assign next_out_row = out_row + (out_load ? ROW_BITS'(release_rows) : ROW_BITS'(0));
 
+  // The checks on the next occupancy are made for every count of fields taken and released,
+  // each against a constant, and then picked by the counts, since the release is decided late.
+  logic [LANES:0] room_after;
+  logic [LANES:0] rows_room_after;
+  logic [LANES:0] single_after;
+  logic [ROW_BITS-1:0] rows_held;
+  logic [COUNT_BITS-1:0] release_now;
+  logic [COUNT_BITS-1:0] release_rows_now;
+
+  assign rows_held = accepted_rows - out_row;
+  assign release_now = out_load ? release_count : '0;
+  assign release_rows_now = out_load ? release_rows : '0;
+
+  always_comb begin
+    for (int r = 0; r <= LANES; r++) begin
+      room_after[r] = 1'b0;
+      single_after[r] = 1'b0;
+      rows_room_after[r] = 1'b0;
+      for (int w = 0; w <= LANES; w++) begin
+        if (write_count == COUNT_BITS'(w)) begin
+          room_after[r] = int'(occupancy) <= DEPTH - LANES - w + r;
+          single_after[r] = int'(occupancy) == 1 - w + r;
+        end
+        if (rows_taken == COUNT_BITS'(w)) begin
+          rows_room_after[r] = int'(rows_held) <= ROWS - LANES - w + r;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int b = 0; b < BANKS; b++) begin
+        read_select[b] <= BANK_DEPTH'(1);
+      end
+      for (int i = 0; i < LANES; i++) begin
+        lane_bank[i] <= BANKS'(1) << i;
+      end
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        logic [LANE_BITS-1:0] offset;
+        logic [POINTER_BITS-1:0] position;
+        offset = LANE_BITS'(b) - next_head[LANE_BITS-1:0];
+        position = next_head + POINTER_BITS'(offset);
+        read_select[b] <= BANK_DEPTH'(1) << position[LANE_BITS +: ADDRESS_BITS];
+      end
+      for (int i = 0; i < LANES; i++) begin
+        lane_bank[i] <= BANKS'(1) << LANE_BITS'(next_head[LANE_BITS-1:0] + LANE_BITS'(i));
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       tail <= '0;
@@ -782,18 +893,22 @@ module length
       accepted_rows <= '0;
       out_row <= '0;
       field_ready <= 1'b0;
+      single <= 1'b0;
     end else begin
       tail <= next_tail;
       head <= next_head;
       accepted_rows <= next_accepted_rows;
       out_row <= next_out_row;
-      field_ready <= next_tail - next_head <= POINTER_BITS'(DEPTH - LANES)
-                     && next_accepted_rows - next_out_row <= ROW_BITS'(ROWS - LANES);
+      field_ready <= room_after[release_now] && rows_room_after[release_rows_now];
+      single <= single_after[release_now];
     end
   end
 
   // CHECKS
   assert property (@(posedge clk) disable iff (reset) occupancy <= POINTER_BITS'(DEPTH));
+  assert property (@(posedge clk) disable iff (reset) single == (occupancy == POINTER_BITS'(1)));
+  assert property (@(posedge clk) disable iff (reset) POINTER_BITS'(release_now) <= occupancy);
+  assert property (@(posedge clk) disable iff (reset) ROW_BITS'(release_rows_now) <= rows_held);
   assert property (@(posedge clk) disable iff (reset) accepted_rows - out_row <= ROW_BITS'(ROWS));
   assert property (@(posedge clk) disable iff (reset) (close_set & close_clear) == '0);
   assert property (@(posedge clk) disable iff (reset) decided_rows - out_row <= complete_rows - out_row);
