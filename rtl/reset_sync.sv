@@ -1,5 +1,7 @@
-// Reset synchronizer: asserts at once, releases on the clock, bypassed in test mode.
-module reset_sync (
+// Reset synchronizer: asserts at once, releases on the clock, bypassed in test mode where asked.
+module reset_sync #(
+  parameter bit TEST_BYPASS = 1'b1
+) (
   input  logic clk,
   input  logic reset_n,      // asynchronous, active low
   input  logic test_mode,
@@ -21,6 +23,10 @@ module reset_sync (
     end
   end
 
-  assign run_n = test_mode ? reset_n : second_stage;
+  if (TEST_BYPASS) begin : g_bypass
+    assign run_n = test_mode ? reset_n : second_stage;
+  end else begin : g_direct
+    assign run_n = second_stage;
+  end
 
 endmodule

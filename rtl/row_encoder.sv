@@ -47,7 +47,8 @@ module row_encoder
 
   // CORE RESET
   // The ports get a synchronizer of their own, so that the path from its flop to arrow_tready and
-  // row_tvalid does not carry the fanout of the core's reset.
+  // row_tvalid carries neither the fanout of the core's reset nor the test-mode bypass. In shift mode
+  // core_rst_n is held high, so the port gates open two edges after it and need no bypass.
   logic run_n;
   logic port_run_n;
   logic reset;
@@ -59,7 +60,9 @@ module row_encoder
     .run_n     (run_n)
   );
 
-  reset_sync u_port_reset_sync (
+  reset_sync #(
+    .TEST_BYPASS (1'b0)
+  ) u_port_reset_sync (
     .clk       (core_clk),
     .reset_n   (core_rst_n),
     .test_mode (test_mode),
