@@ -117,9 +117,10 @@ the test or run that covers it. "Bench" names a run of the top-level testbench.
      - A buffer that frees only when its drain ends gives 2B beats in 2B + d cycles: 93% at 1 KB and about
        60% at 256 bytes.
      - moderate
-     - A fill may start while its buffer still drains, behind the read pointer, so no cycle is lost between
-       frames when the next packet has closed (see S4).
-     - bench small-packet run
+     - A buffer is freed as soon as the read of its last word is issued, and the first word of the packet
+       after next goes to its header register early, so no cycle is lost between frames when the next
+       packet has closed (see S4).
+     - bench small-packet run: 0.99 beats a cycle at 256-byte packets
    * - R16
      - The plan's estimate makes three lanes nearest 48,000 cells, but the workload needs 8.65 slots a row,
        so three lanes give a figure of 94.
@@ -151,5 +152,6 @@ the test or run that covers it. "Bench" names a run of the top-level testbench.
      - With a buffer freed only at the end of its drain, 256-byte packets leave at about 70% of the egress
        rate, below the requirement.
      - serious
-     - As R15: the next fill follows the draining buffer's reads.
-     - bench small-packet run, which reports the egress rate
+     - As R15. The byte rate at 256-byte packets stays below 32 a cycle only by the partial last beat of
+       each packet, because packets hold whole rows.
+     - bench small-packet run, which reports the egress rate (0.99 beats a cycle)
