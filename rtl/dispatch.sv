@@ -393,6 +393,25 @@ module dispatch
     end
   end
 
+  // The two oldest offsets are copied into registers from the ring as it will stand, because
+  // they drive the byte selects of the slot data.
+  logic [2:0] next_offset;                                  // offset of the oldest read not yet used
+  logic [2:0] later_offset;                                 // and of the read after it
+  logic [3:0][2:0] ring_next;
+  logic [1:0] read_next;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      ring_next[i] = issue && offset_write == 2'(i) ? request_offset : read_offsets[i];
+    end
+    read_next = reset ? 2'd0 : offset_read + used;
+  end
+
+  always_ff @(posedge clk) begin
+    next_offset <= ring_next[read_next];
+    later_offset <= ring_next[read_next + 2'd1];
+  end
+
   // READ DATA
   // A landed read not yet used is copied into one of two holds before the next read of the half
   // overwrites the staging channel.
@@ -421,7 +440,24 @@ module dispatch
     end
   end
 
-  assign channel = string_read_data[outstanding_half];
+  // The channel select is kept in four copies of outstanding_half, one for each quarter of the
+  // channel, so that no single flop drives all 256 selects. Synthesis must keep the copies apart.
+  logic [3:0] channel_half;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      channel_half <= '0;
+    end else if (issue) begin
+      channel_half <= {4{request_half}};
+    end
+  end
+
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      channel[64 * q +: 64] = string_read_data[channel_half[q]][64 * q +: 64];
+    end
+  end
+
   assign current = held != '0 ? hold[hold_read] : channel;
   assign available = 3'(landed) + 3'(read_landing);
   assign from_hold = held < used ? held : used;
@@ -500,8 +536,9 @@ module dispatch
   logic [2:0] first_offset;
   logic build;
 
+  // A string that starts behind an open one takes the read after the oldest.
   assign open_reads = open && !open_tail;
-  assign first_offset = read_offsets[offset_read + 2'(open_reads)];
+  assign first_offset = open_reads ? later_offset : next_offset;
 
   always_comb begin
     logic [LANES-1:0] string_twice;                         // two strings at places up to m
@@ -585,23 +622,32 @@ module dispatch
   // BYTE WINDOW
   // Without an open string the window serves the chunk of a starting string, from the upper half
   // of its first read. The choice is made on open rather than on the start, which is decided late.
-  // A first slot takes bytes 4 to 15 of its read from the read's offset.
+  // Without an open string no read is open either, so the shift takes the oldest offset directly.
+  // A first slot takes bytes 4 to 15 of its read from the read's offset. Both candidates for it
+  // are shifted before open_reads picks one, since open_reads drives the whole byte select.
   logic [39:0][7:0] window;
   logic [39:0][7:0] moved;
   logic [31:0][7:0] shifted;
-  logic [31:0][7:0] start_read;
+  logic [31:0][7:0] channel_bytes;
+  logic [31:0][7:0] current_bytes;
+  logic [11:0][7:0] behind_open_bytes;                      // first read after the open string's reads
+  logic [11:0][7:0] alone_bytes;                            // first read with no read open
   logic [11:0][7:0] first_bytes;
 
   assign window = {current[191:0], open ? previous : current[255:128]};
-  assign moved = window >> {open ? open_offset : first_offset, 3'd0};
+  assign moved = window >> {open ? open_offset : next_offset, 3'd0};
   assign shifted = moved[31:0];
-  assign start_read = open_reads ? channel : current;
+  assign channel_bytes = channel;
+  assign current_bytes = current;
 
   always_comb begin
     for (int k = 0; k < 12; k++) begin
-      first_bytes[k] = start_read[5'(k + 4) + 5'(first_offset)];
+      behind_open_bytes[k] = channel_bytes[5'(k + 4) + 5'(later_offset)];
+      alone_bytes[k] = current_bytes[5'(k + 4) + 5'(next_offset)];
     end
   end
+
+  assign first_bytes = open_reads ? behind_open_bytes : alone_bytes;
 
   // BUILD
   // Every slot that a lane can take is formed ahead of the decision: the field at each place, the
@@ -714,20 +760,26 @@ module dispatch
   end
 
   // The compares of the rest are made a cycle ahead and kept in flags. A string that opens has
-  // its rest in its first read exactly when it needs no further read.
+  // its rest in its first read exactly when it needs no further read. The rest after the first
+  // slot is formed at every place, ahead of the pick of the first string.
   logic [LANES-1:0] view_over_28;
   logic [LANES-1:0] view_over_44;
+  logic [LANES-1:0][12:0] view_rest;
   logic starting_over_28;
   logic starting_over_44;
+  logic [12:0] starting_rest;
 
   always_comb begin
     starting_over_28 = 1'b0;
     starting_over_44 = 1'b0;
+    starting_rest = '0;
     for (int m = 0; m < LANES; m++) begin
       view_over_28[m] = view[m].value[12:0] > 13'd28;
       view_over_44[m] = view[m].value[12:0] > 13'd44;
+      view_rest[m] = view[m].value[12:0] - 13'(STRING_FIRST_BYTES);
       starting_over_28 = starting_over_28 || first_string[m] && view_over_28[m];
       starting_over_44 = starting_over_44 || first_string[m] && view_over_44[m];
+      starting_rest = starting_rest | (view_rest[m] & {13{first_string[m]}});
     end
   end
 
@@ -741,7 +793,7 @@ module dispatch
     end else if (build) begin
       if (starts && starting_long && !start_chunk) begin
         open <= 1'b1;
-        open_rest <= starting.value[12:0] - 13'(STRING_FIRST_BYTES);
+        open_rest <= starting_rest;
         open_tail <= !starting.more_reads;
         open_long <= starting_over_28;
         open_short <= !starting_over_44;
@@ -995,6 +1047,10 @@ module dispatch
   assert property (@(posedge clk) disable iff (reset) !take || rows_used < (ROW_BITS+1)'(ROWS));
   assert property (@(posedge clk) disable iff (reset) rows_used != '0 || head_lane == '0);
   assert property (@(posedge clk) disable iff (reset) outstanding <= 2'(READS));
+  assert property (@(posedge clk) disable iff (reset) channel_half == {4{outstanding_half}});
+  assert property (@(posedge clk) disable iff (reset)
+                   (outstanding == '0 || next_offset == read_offsets[offset_read])
+                   && (outstanding < 2'd2 || later_offset == read_offsets[offset_read + 2'd1]));
   assert property (@(posedge clk) disable iff (reset) held <= 2'd2 && landed <= held + 2'd1);
   assert property (@(posedge clk) disable iff (reset) 3'(used) <= available);
   assert property (@(posedge clk) disable iff (reset) used == (build ? 2'(open_reads) + 2'(starts) : 2'd0));

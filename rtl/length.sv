@@ -112,6 +112,7 @@ module length
   logic [LANES-1:0][LANE_BITS-1:0] write_rank;
   logic [LANES-1:0][3:0] lane_fixed;
   logic [LANES-1:0][12:0] lane_weight;                      // field bytes of the message, row header included
+  logic [LANES-1:0] lane_through_last;
   entry_t [LANES-1:0] lane_entry;
 
   assign accept = field_ready && |field_valid;
@@ -228,48 +229,55 @@ module length
   end
 
   // SUM STAGE REGISTERS
-  logic [LANES-1:0] sum_field;
+  logic [LANES-1:0] sum_row_end;
+  logic [LANES-1:0] sum_through_last;                       // lanes up to the last row end
   logic [LANES-1:0] sum_marker;
-  logic [LANES-1:0] sum_row_last;
   logic [LANES-1:0] sum_batch_last;
   logic [LANES-1:0] sum_end_of_set;
   logic [LANES-1:0][12:0] sum_weight;
-  logic [LANES-1:0] sum_opened;                             // a row starts in the group up to lane i
-  logic [LANES-1:0][13:0] sum_size;                         // packet size of the last row start up to lane i
+  logic [LANES-1:0][13:0] sum_size;                         // packet size in force at lane i
   logic [LANES-1:0][4:0] sum_columns;
+
+  // Lane 0 counts as through the last end when no row ends, as a last end of 0 would.
+  always_comb begin
+    logic seen_end;
+    seen_end = 1'b0;
+    for (int k = LANES - 1; k >= 0; k--) begin
+      seen_end = seen_end || row_ends_taken[k];
+      lane_through_last[k] = seen_end || k == 0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      sum_field <= '0;
+      sum_row_end <= '0;
+      sum_through_last <= LANES'(1);
       sum_marker <= '0;
     end else begin
+      sum_row_end <= row_ends_taken;
+      sum_through_last <= lane_through_last;
       for (int i = 0; i < LANES; i++) begin
-        sum_field[i] <= taken[i];
         sum_marker[i] <= accept && field_valid[i] && field[i].marker;
       end
     end
   end
 
-  // The packet size and column count in force at each lane are picked within the group before
-  // the register, so that the sum stage only chooses between them and those of the open row.
-  logic [LANES-1:0] lane_opened;
+  // The packet size and column count in force at each lane are settled before the register, so
+  // that the sum compares take them straight from it. Lanes ahead of the group's first row start
+  // keep those of the open row, which are in the last lane of the group in the sum stage.
   logic [LANES-1:0][13:0] lane_size;
   logic [LANES-1:0][4:0] lane_columns;
 
   always_comb begin
-    logic opened;
     logic [13:0] size_now;
     logic [4:0] columns_now;
-    opened = 1'b0;
-    size_now = '0;
-    columns_now = '0;
+    size_now = sum_size[LANES-1];
+    columns_now = sum_columns[LANES-1];
     for (int i = 0; i < LANES; i++) begin
       if (taken[i] && field[i].row_first) begin
-        opened = 1'b1;
         size_now = field[i].packet_size;
         columns_now = field[i].columns;
       end
-      lane_opened[i] = opened;
       lane_size[i] = size_now;
       lane_columns[i] = columns_now;
     end
@@ -277,13 +285,19 @@ module length
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < LANES; i++) begin
-      sum_row_last[i] <= field[i].row_last;
       sum_batch_last[i] <= field[i].batch_last;
       sum_end_of_set[i] <= field[i].end_of_set;
       sum_weight[i] <= taken[i] ? lane_weight[i] : 13'd0;
-      sum_opened[i] <= lane_opened[i];
-      sum_size[i] <= lane_size[i];
-      sum_columns[i] <= lane_columns[i];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sum_size <= '0;
+      sum_columns <= '0;
+    end else begin
+      sum_size <= lane_size;
+      sum_columns <= lane_columns;
     end
   end
 
@@ -303,14 +317,9 @@ module length
   endfunction
 
   logic [SUM_BITS-1:0] open_bytes;
-  logic [13:0] open_size;
-  logic [4:0] open_columns;
   logic [LANES-1:0] row_end;
   logic [LANES-1:0] end_forced;
   logic [LANES-1:0] end_marker;
-  logic [LANES-1:0] through_last;                           // lanes up to the last row end
-  logic [LANES-1:0][13:0] size_at;
-  logic [LANES-1:0][4:0] columns_at;
   logic [LANES-1:0][COUNT_BITS-1:0] row_rank;
   logic [COUNT_BITS-1:0] row_count;
   logic [LANES-1:0][12:0] row_length;
@@ -318,24 +327,13 @@ module length
   row_record_t [LANES-1:0] lane_record;
 
   always_comb begin
-    logic seen_end;
-
     row_count = '0;
     for (int e = 0; e < LANES; e++) begin
-      size_at[e] = sum_opened[e] ? sum_size[e] : open_size;
-      columns_at[e] = sum_opened[e] ? sum_columns[e] : open_columns;
-      row_end[e] = sum_field[e] && sum_row_last[e];
+      row_end[e] = sum_row_end[e];
       end_forced[e] = row_end[e] && sum_batch_last[e] && sum_end_of_set[e];
       end_marker[e] = sum_marker[e] && sum_end_of_set[e];
       row_rank[e] = row_count;
       row_count = row_count + COUNT_BITS'(row_end[e]);
-    end
-
-    // Lane 0 counts as through the last end when no row ends, as a last end of 0 would.
-    seen_end = 1'b0;
-    for (int k = LANES - 1; k >= 0; k--) begin
-      seen_end = seen_end || row_end[k];
-      through_last[k] = seen_end || k == 0;
     end
 
     // Row length of the row ending on lane e, less the type byte
@@ -352,23 +350,19 @@ module length
       end
       row_length[e] = 13'((in_row ? open_bytes : SUM_BITS'(0)) + masked_sum(sum_weight, mask) - SUM_BITS'(1));
       lane_record[e].row_length = row_length[e];
-      lane_record[e].columns = columns_at[e];
+      lane_record[e].columns = sum_columns[e];
     end
 
     open_next = (row_count == '0 ? open_bytes : SUM_BITS'(0))
-              + masked_sum(sum_weight, row_count == '0 ? {LANES{1'b1}} : ~through_last);
+              + masked_sum(sum_weight, row_count == '0 ? {LANES{1'b1}} : ~sum_through_last);
   end
 
   // OPEN ROW
   always_ff @(posedge clk) begin
     if (reset) begin
       open_bytes <= '0;
-      open_size <= '0;
-      open_columns <= '0;
     end else begin
       open_bytes <= open_next;
-      open_size <= size_at[LANES-1];
-      open_columns <= columns_at[LANES-1];
     end
   end
 
@@ -392,14 +386,14 @@ module length
           over[s][e] = 1'b0;
         end else begin
           over[s][e] = $signed((s == 0 ? open_bytes : SUM_BITS'(0)) + masked_sum(sum_weight, span)
-                               + SUM_BITS'(PACKET_HEADER_BYTES) - SUM_BITS'(size_at[e])) > 0;
+                               + SUM_BITS'(PACKET_HEADER_BYTES) - SUM_BITS'(sum_size[e])) > 0;
         end
       end
     end
     for (int s = 0; s < LANES; s++) begin
       logic [LANES-1:0] span;
       for (int k = 0; k < LANES; k++) begin
-        span[k] = k >= s && through_last[k];
+        span[k] = k >= s && sum_through_last[k];
       end
       fresh[s] = (s == 0 ? open_bytes : SUM_BITS'(0)) + masked_sum(sum_weight, span)
                + SUM_BITS'(PACKET_HEADER_BYTES);
@@ -409,9 +403,9 @@ module length
       for (int k = 0; k < LANES; k++) begin
         span[k] = k <= e;
       end
-      room[e] = SUM_BITS'(size_at[e]) - open_bytes - masked_sum(sum_weight, span);
+      room[e] = SUM_BITS'(sum_size[e]) - open_bytes - masked_sum(sum_weight, span);
     end
-    last_bytes = open_bytes + masked_sum(sum_weight, through_last);
+    last_bytes = open_bytes + masked_sum(sum_weight, sum_through_last);
   end
 
   // CLOSE STAGE REGISTERS
