@@ -121,6 +121,45 @@ module fetch
     return record.dropped | (record.rows == 8'd0);
   endfunction
 
+  // Two lanes hold the same column when they are a whole number of rows apart.
+  function automatic logic same_column(input int distance, input logic [4:0] columns);
+    logic same;
+    same = 1'b0;
+    for (int q = 1; q <= LANES; q++) begin
+      if (8'(columns) * 8'(q) == 8'(distance)) begin
+        same = 1'b1;
+      end
+    end
+    return same;
+  endfunction
+
+  // Where a lane finds the field one row back, as a one-hot over the carry entries and then the lanes:
+  // the nearest earlier lane of its column that reads a fresh word, or else the carry entry one row
+  // back of the lowest lane of its column.
+  function automatic logic [CARRY+LANES-1:0] back_source(input int lane, input logic [LANES-1:0] fresh,
+                                                         input logic [4:0] columns);
+    logic [CARRY+LANES-1:0] source;
+    logic                   found;
+    source = '0;
+    found = 1'b0;
+    for (int k = LANES - 1; k >= 0; k--) begin
+      if ((k < lane) && same_column(lane - k, columns) && fresh[k] && !found) begin
+        source[CARRY + k] = 1'b1;
+        found = 1'b1;
+      end
+    end
+    for (int k = 0; k < LANES; k++) begin
+      if ((k <= lane) && ((k == lane) || same_column(lane - k, columns)) && (5'(k) < columns) && !found) begin
+        for (int p = 0; p < CARRY; p++) begin
+          if (BACK_BITS'(p) == BACK_BITS'(CARRY + k) - BACK_BITS'(columns)) begin
+            source[p] = 1'b1;
+          end
+        end
+      end
+    end
+    return source;
+  endfunction
+
   // HALF HAND-OVER
   // A full half is accepted at once and each walker gets a ticket for it, so the prefetcher can start on
   // the next batch while the request walker is still held by queue credits. A half stays taken until its
@@ -428,8 +467,7 @@ module fetch
   logic [LANES-1:0][11:0]           ow_first;
   lane_t [LANES-1:0]                ow_lane;
   logic                             ow_done;
-  logic [LANES-1:0][POINTER_BITS-1:0] ow_place;
-  logic [LANES-1:0][POINTER_BITS-1:0] ow_slot;
+  logic [LANES-1:0][5*DEPTH-1:0]    ow_pick;
   logic [3:0][POINTER_BITS-1:0]     ow_bank_pointer;
   logic [POINTER_BITS-1:0]          ow_offset_pointer;
   logic [3:0][COUNT_BITS-1:0]       ow_bank_pops;
@@ -448,18 +486,34 @@ module fetch
     end
   end
 
-  // Each lane counts the earlier lanes that pop its own queue, all lanes side by side.
+  // Each lane counts the earlier lanes that pop each queue, as a one-hot count, and turns the count of its
+  // own queue into a one-hot queue entry (bank b entry e at b * DEPTH + e, offset entry e at 4 * DEPTH + e).
   always_comb begin
     logic [LANES-1:0] pops;
     for (int i = 0; i < LANES; i++) begin
       pops[i] = ow_lane[i].present & ow_lane[i].fresh;
     end
 
-    ow_place = '0;
     for (int i = 0; i < LANES; i++) begin
-      for (int j = 0; j < i; j++) begin
-        if (pops[j] & (ow_lane[j].text == ow_lane[i].text) & (ow_lane[i].text | (ow_lane[j].bank == ow_lane[i].bank))) begin
-          ow_place[i] = ow_place[i] + 1'b1;
+      ow_pick[i] = '0;
+      for (int q = 0; q < 5; q++) begin
+        logic [LANES-1:0]        ahead;
+        logic                    mine;
+        logic [POINTER_BITS-1:0] pointer;
+        ahead = LANES'(1);
+        for (int j = 0; j < i; j++) begin
+          if (pops[j] & ((q == 4) ? ow_lane[j].text : (~ow_lane[j].text & (ow_lane[j].bank == 2'(q))))) begin
+            ahead = ahead << 1;
+          end
+        end
+        mine = (q == 4) ? ow_lane[i].text : (~ow_lane[i].text & (ow_lane[i].bank == 2'(q)));
+        pointer = (q == 4) ? ow_offset_pointer : ow_bank_pointer[q];
+        for (int n = 0; n < LANES; n++) begin
+          for (int e = 0; e < DEPTH; e++) begin
+            if (mine & ahead[n] & (POINTER_BITS'(pointer + POINTER_BITS'(n)) == POINTER_BITS'(e))) begin
+              ow_pick[i][q * DEPTH + e] = 1'b1;
+            end
+          end
         end
       end
     end
@@ -477,10 +531,6 @@ module fetch
       end
     end
     ow_done = ow_active & (ow_advanced[0][11:4] >= ow_shape.rows);
-
-    for (int i = 0; i < LANES; i++) begin
-      ow_slot[i] = (ow_lane[i].text ? ow_offset_pointer : ow_bank_pointer[ow_lane[i].bank]) + ow_place[i];
-    end
   end
 
   // Queue entries are counted off when a group is loaded, not when it fires. Groups fire in the order they
@@ -537,17 +587,17 @@ module fetch
   logic [COLUMNS-1:0]                   a1_column_half;       // copies of a1_half, one for each column's lookups
   logic [LANES-1:0]                     a1_lane;
   lane_t [LANES-1:0]                    a1_field;
-  logic [LANES-1:0][POINTER_BITS-1:0]   a1_slot;              // queue entry of a fresh word
+  logic [LANES-1:0][5*DEPTH-1:0]        a1_pick;              // queue entry of a fresh word, one-hot
   logic [LANES-1:0]                     a1_row_first;
   logic [LANES-1:0]                     a1_row_last;
   logic [LANES-1:0]                     a1_batch_last;
   logic [4:0]                           a1_columns;
-  logic [LANES-1:0][BACK_BITS-1:0]      a1_back;              // carry entry, or CARRY + lane, one row back
   logic [3:0][COUNT_BITS-1:0]           a1_bank_pops;
   logic [COUNT_BITS-1:0]                a1_offset_pops;
   logic                                 a1_validity;
   logic [2:0]                           a1_slice_first;
   logic [2:0]                           a1_slice_last;
+  logic [LANES-1:0][12:0]               a1_string_base;       // first byte of the lane's column
   logic                                 a1_clk;
   logic                                 fire;
 
@@ -587,7 +637,7 @@ module fetch
     a1_column_half <= {COLUMNS{a1_load_marker ? ow_next : ow_half}};
     a1_columns <= a1_load_marker ? batch[ow_next].settings.columns : ow_shape.columns;
     a1_field <= ow_lane;
-    a1_slot <= ow_slot;
+    a1_pick <= ow_pick;
     a1_validity <= ~a1_load_marker & ow_validity;
     a1_slice_first <= ow_lane[0].row[6:4];
     a1_slice_last <= ow_lane[0].row[6:4];
@@ -595,7 +645,7 @@ module fetch
       if (ow_lane[i].present) begin
         a1_slice_last <= ow_lane[i].row[6:4];
       end
-      a1_back[i] <= BACK_BITS'(CARRY + i) - BACK_BITS'(ow_shape.columns);
+      a1_string_base[i] <= batch[ow_half].string_base[ow_lane[i].column];
       a1_row_first[i] <= (ow_lane[i].column == 4'd0);
       a1_row_last[i] <= ({1'b0, ow_lane[i].column} == ow_shape.columns - 5'd1);
       a1_batch_last[i] <= ({1'b0, ow_lane[i].column} == ow_shape.columns - 5'd1) & (ow_lane[i].row == ow_shape.rows - 8'd1);
@@ -739,14 +789,16 @@ module fetch
 
   // ASSEMBLY
   batch_t                   a1_batch;
-  logic [COLUMNS-1:0][12:0] a1_string_base;
   logic [COLUMNS-1:0]       a1_has_validity;
   column_format_t [COLUMNS-1:0] a1_format;
   logic                     output_free;
   logic                     words_ready;
   logic                     validity_ready;
+  logic [LANES-1:0]         ow_fresh;
+  logic [LANES-1:0][63:0]   fresh_word;
   logic [LANES-1:0][63:0]   lane_word;
-  logic [LANES-1:0][63:0]   lane_previous;
+  logic [LANES-1:0][3:0][12:0] fresh_ends;      // end offsets of a lane's word from the offset queue
+  logic [LANES-1:0][3:0][12:0] previous_ends;   // end offsets of the word one row back
   field_t [LANES-1:0]       assembled;
   logic [CARRY-1:0][63:0]   carry;
   logic                     group_last;
@@ -755,7 +807,6 @@ module fetch
 
   always_comb begin
     for (int c = 0; c < COLUMNS; c++) begin
-      a1_string_base[c] = batch[a1_column_half[c]].string_base[c];
       a1_has_validity[c] = batch[a1_column_half[c]].has_validity[c];
       a1_format[c] = batch[a1_column_half[c]].settings.column[c];
     end
@@ -792,26 +843,63 @@ module fetch
   assign offset_pop = fire ? a1_offset_pops : '0;
 
   // In rows narrower than the group the previous row of a column sits in an earlier lane of the same group.
+  // The source of each lane is resolved when the group is loaded, so the word selects are flat AND-OR trees
+  // with registered one-hot selects. String fields take their end offsets from the offset queue alone, which
+  // keeps the bank selects off the length subtraction.
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      ow_fresh[i] = ow_lane[i].fresh;
+    end
+  end
+
   for (genvar i = 0; i < LANES; i++) begin : g_lane_word
-    logic [63:0] fresh_word;
-    logic [63:0] previous;
+    logic [CARRY+LANES-1:0] source_next;
+    logic [CARRY+i-1:0]     source;           // carry entry, or CARRY + earlier lane
+    logic [63:0]            own_word;
+    logic [63:0]            previous;
+    logic [3:0][12:0]       back_ends;
+    logic [3:0][12:0]       own_ends;
+
+    assign source_next = back_source(i, ow_fresh, ow_shape.columns);
+
+    always_ff @(posedge a1_clk) begin
+      source <= source_next[CARRY+i-1:0];
+    end
+
 
     always_comb begin
-      if (a1_field[i].text) begin
-        fresh_word = offset_entry[a1_slot[i]];
-      end else begin
-        fresh_word = bank_entry[a1_field[i].bank][a1_slot[i]];
+      previous = '0;
+      back_ends = '0;
+      for (int p = 0; p < CARRY; p++) begin
+        for (int e = 0; e < 4; e++) begin
+          back_ends[e] = back_ends[e] | (carry[p][16 * e +: 13] & {13{source[p]}});
+        end
+        previous = previous | (carry[p] & {64{source[p]}});
       end
-      previous = carry[a1_back[i]];
-      for (int j = 0; j < i; j++) begin
-        if (a1_back[i] == BACK_BITS'(CARRY + j)) begin
-          previous = lane_word[j];
+      for (int k = 0; k < i; k++) begin
+        back_ends = back_ends | (fresh_ends[k] & {52{source[CARRY + k]}});
+        previous = previous | (fresh_word[k] & {64{source[CARRY + k]}});
+      end
+    end
+
+    always_comb begin
+      own_word = '0;
+      own_ends = '0;
+      for (int q = 0; q < DEPTH; q++) begin
+        for (int b = 0; b < 4; b++) begin
+          own_word = own_word | (bank_entry[b][q] & {64{a1_pick[i][b * DEPTH + q]}});
+        end
+        own_word = own_word | (offset_entry[q] & {64{a1_pick[i][4 * DEPTH + q]}});
+        for (int e = 0; e < 4; e++) begin
+          own_ends[e] = own_ends[e] | (offset_entry[q][16 * e +: 13] & {13{a1_pick[i][4 * DEPTH + q]}});
         end
       end
     end
 
-    assign lane_previous[i] = previous;
-    assign lane_word[i] = a1_field[i].fresh ? fresh_word : previous;
+    assign fresh_word[i] = own_word;
+    assign fresh_ends[i] = own_ends;
+    assign previous_ends[i] = back_ends;
+    assign lane_word[i] = a1_field[i].fresh ? fresh_word[i] : previous;
   end
 
   always_comb begin
@@ -819,8 +907,6 @@ module fetch
       logic [63:0] value;
       logic [7:0][7:0] word_bytes;
       logic [3:0][15:0] word_halves;
-      logic [3:0][15:0] ends;
-      logic [3:0][15:0] ends_before;
       logic [12:0] start;
       logic [12:0] finish;
       logic [1:0] entry;
@@ -835,16 +921,15 @@ module fetch
         default: value = lane_word[i];
       endcase
 
-      ends = lane_word[i];
-      ends_before = lane_previous[i];
+      // A string field reads a fresh word exactly when it is the first of its word.
       entry = a1_field[i].row[1:0];
-      finish = ends[entry][12:0];
+      finish = (entry == 2'd0) ? fresh_ends[i][0] : previous_ends[i][entry];
       if (a1_field[i].row == 8'd0) begin
-        start = a1_string_base[a1_field[i].column];
+        start = a1_string_base[i];
       end else if (entry == 2'd0) begin
-        start = ends_before[3][12:0];
+        start = previous_ends[i][3];
       end else begin
-        start = ends[2'(entry - 2'd1)][12:0];
+        start = previous_ends[i][2'(entry - 2'd1)];
       end
 
       // The slot is chosen last, so that the half's slot flag drives two bits and not the whole window.

@@ -281,7 +281,16 @@ module ingest
   logic [15:0][12:0]  column_size;          // fixed: words, string: bytes
   logic [15:0][1:0]   column_pad;
   logic               string_over;
+  logic [4:0]         string_count;
+  logic [4:0]         string_count_next;
   logic               descriptor_clk;
+
+  always_comb begin
+    string_count_next = '0;
+    for (int c = 0; c < COLUMNS; c++) begin
+      string_count_next = string_count_next + 5'(column_string[c]);
+    end
+  end
 
   clock_gate u_descriptor_gate (
     .clk       (clk),
@@ -299,6 +308,7 @@ module ingest
     validity_mask <= descriptor_validity & active_columns;
     last_index <= 4'(settings.columns - 5'd1);
     string_over <= |string_long;
+    string_count <= string_count_next;
     for (int c = 0; c < COLUMNS; c++) begin
       column_size[c] <= column_string[c] ? descriptor_length[c][12:0] : 13'(fixed_words[c]);
       column_pad[c] <= fixed_pad[c];
@@ -311,7 +321,9 @@ module ingest
   logic [13:0]        string_total;
   logic [10:0]        offset_total;
   logic [6:0]         offset_words;
-  logic [4:0]         string_count;
+  logic               fixed_full;
+  logic               string_full;
+  logic               offsets_full;
 
   assign offset_words = 7'((9'(rows) + 9'd3) >> 2);
 
@@ -319,20 +331,23 @@ module ingest
   always_comb begin
     fixed_total = '0;
     string_total = '0;
-    string_count = '0;
     for (int c = 0; c < COLUMNS; c++) begin
       fixed_total = fixed_total + 12'(column_size[c][7:0] & {8{fixed_mask[c]}}) + 12'(column_pad[c]);
       string_total = string_total + 14'(column_size[c][12:3] & {10{string_mask[c]}}) + 14'((|column_size[c][2:0]) & string_mask[c]);
-      string_count = string_count + 5'(string_mask[c]);
     end
     offset_total = 11'(string_count) * 11'(offset_words);
   end
 
+  // The limit flags load in every cycle and are joined only in STATE_DECIDE, which keeps the enable and
+  // the final OR off the end of the adder trees. The descriptor registers hold still from the take until
+  // the decision, so the flags seen there are the ones of the check cycle.
   always_ff @(posedge clk) begin
-    if (state == STATE_CHECK) begin
-      capacity_fault <= (fixed_total > 12'd512) | (string_total > 14'd512) | string_over | (offset_total > 11'd64);
-    end
+    fixed_full <= (fixed_total > 12'd512);
+    string_full <= (string_total > 14'd512);
+    offsets_full <= (offset_total > 11'd64);
   end
+
+  assign capacity_fault = fixed_full | string_full | offsets_full | string_over;
 
   // WALK STATE
   part_t              part;
