@@ -14,7 +14,7 @@ module format_lane
   // Text integers are converted from the one's complement of the value, so an int32 needs only
   // 31 bits; the missing 1 of a negative value is added to the decimal digits in the last stage.
   localparam int MAGNITUDE_BITS = 31;
-  localparam int FIRST_BITS = 13;                                   // consumed in stage 1
+  localparam int FIRST_BITS = 12;                                   // consumed in stage 1
   localparam int SECOND_BITS = 12;                                  // consumed in stage 2
   localparam int FIRST_REST = MAGNITUDE_BITS - FIRST_BITS;
   localparam int SECOND_REST = FIRST_REST - SECOND_BITS;
@@ -95,8 +95,24 @@ module format_lane
     endcase
   end
 
-  assign negative = integer_value[31];
-  assign magnitude = integer_value[MAGNITUDE_BITS-1:0] ^ {MAGNITUDE_BITS{negative}};
+  // The magnitude is taken from the data bits of each width rather than from integer_value, so
+  // the sign-extended bits cancel at the source and the conversion starts earlier.
+  always_comb begin
+    case (slot.format.kind)
+      TYPE_INT8: begin
+        negative = slot.data[7];
+        magnitude = MAGNITUDE_BITS'(slot.data[6:0] ^ {7{slot.data[7]}});
+      end
+      TYPE_INT16: begin
+        negative = slot.data[15];
+        magnitude = MAGNITUDE_BITS'(slot.data[14:0] ^ {15{slot.data[15]}});
+      end
+      default: begin
+        negative = slot.data[31];
+        magnitude = slot.data[30:0] ^ {MAGNITUDE_BITS{slot.data[31]}};
+      end
+    endcase
+  end
 
   // FIRST CONVERSION STEPS
   logic [4*DIGITS-1:0] first_shifted;
@@ -268,6 +284,7 @@ module format_lane
   logic [LANE_BYTES-1:0][7:0] second_bytes;
   logic second_negative;
   logic [3:0] second_text_length;
+  logic [TEXT_BYTES-1:0] second_text_shift;                         // one-hot, 11 minus the text length
   logic [SECOND_WIDTH-1:0] second_digits;
   logic [SECOND_REST-1:0] second_rest;
   logic second_clk;
@@ -298,6 +315,7 @@ module format_lane
   always_ff @(posedge second_text_clk) begin
     second_negative <= first_negative;
     second_text_length <= first_text_length;
+    second_text_shift <= TEXT_BYTES'(1) << (4'(TEXT_BYTES) - first_text_length);
     second_digits <= second_shifted[SECOND_WIDTH-1:0];
     second_rest <= first_rest[SECOND_REST-1:0];
   end
@@ -314,14 +332,22 @@ module format_lane
     end
   end
 
+  // increment of a negative value
+  logic [DIGITS-1:0] nine;
+
   always_comb begin
-    increment = second_negative;
     for (int i = 0; i < DIGITS; i++) begin
+      nine[i] = last_shifted[4*i +: 4] == 4'd9;
+    end
+    for (int i = 0; i < DIGITS; i++) begin
+      increment = second_negative;
+      for (int k = 0; k < i; k++) begin
+        increment = increment & nine[k];
+      end
       digits[4*i +: 4] = last_shifted[4*i +: 4];
       if (increment) begin
-        digits[4*i +: 4] = last_shifted[4*i +: 4] == 4'd9 ? 4'd0 : last_shifted[4*i +: 4] + 4'd1;
+        digits[4*i +: 4] = nine[i] ? 4'd0 : last_shifted[4*i +: 4] + 4'd1;
       end
-      increment = increment && last_shifted[4*i +: 4] == 4'd9;
     end
   end
 
@@ -331,7 +357,6 @@ module format_lane
   // the place of the sign, which is replaced by the minus.
   logic [TEXT_BYTES-1:0][3:0] reversed;
   logic [TEXT_BYTES-1:0][3:0] aligned;
-  logic [3:0] text_shift;
   logic [TEXT_BYTES-1:0][7:0] text_bytes;
 
   always_comb begin
@@ -341,8 +366,14 @@ module format_lane
     end
   end
 
-  assign text_shift = 4'(TEXT_BYTES) - second_text_length;
-  assign aligned = reversed >> (4 * text_shift);
+  always_comb begin
+    aligned = '0;
+    for (int shift = 0; shift < TEXT_BYTES; shift++) begin
+      if (second_text_shift[shift]) begin
+        aligned = aligned | (reversed >> (4 * shift));
+      end
+    end
+  end
 
   always_comb begin
     for (int j = 0; j < TEXT_BYTES; j++) begin

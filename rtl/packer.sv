@@ -75,6 +75,8 @@ module packer
   logic [END_BITS-1:0] accepted;
   logic end_taken;
   logic [2:0] rows_taken;
+  logic [2:0][END_BITS-1:0] taken_by;
+  logic [END_BITS-1:0] taken_next;
 
   assign end_open = close_allow & ~closing;
 
@@ -96,6 +98,21 @@ module packer
   end
 
   assign take = take_by[flush ? 2 : (emit ? 1 : 0)];
+
+  // Taken bytes move to the end of the last segment placed, which needs no adder. It is found for
+  // each base ahead of the emission select to keep the ready inputs off a long path.
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      taken_by[k] = taken;
+      for (int i = 0; i < LANES; i++) begin
+        if (take_by[k][i]) begin
+          taken_by[k] = held_end[i];
+        end
+      end
+    end
+  end
+
+  assign taken_next = taken_by[flush ? 2 : (emit ? 1 : 0)];
 
   always_comb begin
     accepted = '0;
@@ -172,6 +189,7 @@ module packer
   logic [LANES-1:0] held_left;
   logic [LANES-1:0] after_end;            // held segments behind the first packet end
   logic [END_BITS-1:0] end_stop;          // group byte just past that end
+  logic [END_BITS-1:0] end_remaining;     // end_stop - taken
   logic any_taken;
   logic [1:0] base_kind;
   logic [2:0] advance_all;
@@ -201,10 +219,12 @@ module packer
     found = 1'b0;
     after_end = '0;
     end_stop = '0;
+    end_remaining = -taken;
     for (int i = 0; i < LANES; i++) begin
       after_end[i] = found & held_valid[i];
       if (!found && held_valid[i] && held_last[i]) begin
         end_stop = held_end[i];
+        end_remaining = remaining_end[i];
       end
       found = found | (held_valid[i] & held_last[i]);
     end
@@ -272,7 +292,7 @@ module packer
                       & (~held_has_end | (~held_end_inside & kind_allow & ~kind_closing));
 
       // run closed by a packet end
-      occupancy_end = kind_base + 7'(end_stop - taken);
+      occupancy_end = kind_base + 7'(end_remaining);
       advance_end[k] = ~|after_end
                      | (kind_ready & (occupancy_end <= 7'd32) & (SUM_BITS'(rest_end) <= SUM_BITS'(56))
                         & ~|(after_end & held_last));
@@ -314,7 +334,7 @@ module packer
     end else begin
       advance <= advance_next;
       held_valid <= advance ? lane_valid : held_left;
-      taken <= advance ? '0 : taken + accepted;
+      taken <= advance ? '0 : taken_next;
       occupancy <= occupancy_next;
       read_half <= read_half ^ emit;
       origin <= advance ? origin_start + 6'(held_total) : origin_start;
