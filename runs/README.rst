@@ -2,7 +2,7 @@ Runs
 ====
 
 One row for each run that decided something. Figures are at SS with 5% OCV and 28 ps of setup
-uncertainty, with ideal clocks before the clock tree. Area is the standard-cell area without taps or fill.
+uncertainty, with ideal clocks before the clock tree. Size is the cell count of the netlist, or the standard-cell area without taps or fill.
 Each run has a record in this folder.
 
 .. list-table::
@@ -16,7 +16,7 @@ Each run has a record in this folder.
      - hold
      - overflow
      - DRC
-     - area (um2)
+     - size
      - record
    * - sizing, LANES 3 / 4 / 5
      - 031bea6 and uncommitted front units
@@ -36,7 +36,7 @@ Each run has a record in this folder.
      - not run
      - not run
      - not run
-     - 12,675
+     - 12,675 um2
      - first_placement.rst
    * - workload throughput
      - d5da5bf, then 924cbe5
@@ -48,3 +48,13 @@ Each run has a record in this folder.
      -
      -
      - workload_throughput.rst
+   * - second timing round, LANES 4
+     - 74b2578
+     - global placement
+     - -37.5
+     - -0.26
+     - not run
+     - not run
+     - not run
+     - 88,017 cells
+     - placed_timing.rst

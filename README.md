@@ -8,23 +8,23 @@ in ASAP7 at 1.0625 GHz (941 ps) with 23 SRAM macros, and the NIC places it twice
 
 <img src="doc/layout.png" width="240" alt="placed layout: staging SRAM columns on the west, packet buffers on the east">
 
-**Status: not signed off.** The design is placed but not yet routed, and setup at the slow corner is not
-met. The open items are listed in `signoff/pending` and the runs in `runs/`.
+**Status: not signed off.** The design is placed but not yet routed, and setup at the slow corner is
+38 ps short after placement. The open items are listed in `signoff/pending` and the runs in `runs/`.
 
 ## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, every mode and corner | slack >= 0 | -447.7 ps at SS after global placement (func) | `runs/first_placement.rst` |
+| setup, every mode and corner | slack >= 0 | -37.5 ps at SS after global placement (func, ideal clocks, commit 74b2578) | `runs/placed_timing.rst` |
 | hold, every mode and corner | slack >= 0 | not run (no clock tree yet) | |
-| workload throughput | >= 95 | 95 (seed 1) | `runs/workload_throughput.rst` |
-| SLVT share | <= 32% of cells | 9.5% at synthesis (LANES = 4) | `runs/sizing.rst` |
+| workload throughput | >= 95 | 95 (seed 1; 93 to 96 over seeds 2 to 8) | `runs/workload_throughput.rst` |
+| SLVT share | <= 32% of cells | 10.7% at synthesis (commit 74b2578) | `runs/placed_timing.rst` |
 | starting utilization | 48% | outline from 48% of the synthesized area; 53% placed | `runs/first_placement.rst` |
 | static IR drop | <= 3% per rail | 1.34% VDD, 1.91% VSS (floorplan estimate) | `runs/floorplan_drop.rst` |
 | packer occupancy update | one cycle | asserted in every simulation | testbench |
 | last segment to patched header | <= 7 cycles | asserted in every simulation | testbench |
 | banned instances after the ECO | 0 | ECO not built | |
-| size | about 48,000 cells | 85,069 cells at LANES = 4 | `runs/sizing.rst` |
+| size | about 48,000 cells | 88,017 cells at LANES = 4 (commit 74b2578) | `runs/sizing.rst`, `runs/placed_timing.rst` |
 
 ## Building
 
