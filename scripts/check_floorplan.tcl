@@ -322,8 +322,10 @@ proc scan_successors {net} {
   set pending [list $net]
   while {[llength $pending]} {
     set pending [lassign $pending net]
+    # A flop's QN can also drive a functional output (the egress registers do), so only a scan
+    # output ends a chain.
     foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
         lappend found [$bterm getName]
       }
     }
