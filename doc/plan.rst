@@ -30,7 +30,11 @@ Sizing parameter
 
 ``LANES`` sets the number of formatter lanes (3 to 5). It is chosen at the first synthesis as the count that
 brings the block nearest 48,000 cells, and then checked against the workload's throughput figure. The
-sizing record in ``runs/`` gives the counts.
+first synthesis gave 71,680 cells at three lanes, 85,069 at four and 98,358 at five, so every count is far
+above the estimate, and each lane brings about 13,000 cells with its share of fetch, the length stage,
+dispatch and the packer. Three lanes give a workload figure of 91, under the goal of 95, so ``LANES`` is 4.
+After the timing work the block has 88,017 cells. The sizing and timing records in ``runs/`` give the
+counts.
 
 Clocks and resets
 -----------------
@@ -109,7 +113,8 @@ Floorplan
 
 At the starting utilization of 48% the core follows from the synthesized area of the cells and the 23
 macros (10,815 um2 of macros). The outline is a rectangle, 3:2 and taller than wide, and is fixed at RTL
-freeze.
+freeze. With the netlist at LANES = 4 the floorplan script makes a die of 185.06 x 276.48 um with a core of
+182.90 x 274.32 um, and the placed design fills 53% of the core. The outline is not frozen yet.
 
 .. list-table::
    :header-rows: 1
