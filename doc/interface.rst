@@ -391,8 +391,9 @@ The core takes a commit only between result sets: before the first descriptor af
 the descriptor of a batch that ends its result set. Each batch keeps the configuration that was in force when
 its descriptor was read, so rows already in the pipeline are not affected. Software must wait for
 ``COMMIT_BUSY`` to fall before it lets the query engine send the first beat of the result set that the commit
-is for. While a commit that has not yet reached the core is under way, the core does not accept the
-descriptor that starts the next result set.
+is for. While a commit waits at the core for the boundary between result sets, the core does not accept the
+descriptor that starts the next result set. A result set starts when the ingress accepts its first
+descriptor, and a commit that reaches the core in that same cycle applies to the new result set.
 
 Where requests meet:
 
