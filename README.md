@@ -30,8 +30,10 @@ in ASAP7 at 1.0625 GHz (941 ps) with 23 SRAM macros, and the NIC places it twice
 
 `make ci` is the test command. It runs the testbench through the sign-off command, then synthesis, the
 floorplan, placement, the floorplan check, the early sign-off run on the placed design and the equivalence
-proof of the placed netlist against the RTL. `make signoff` runs the flow as far as it is written and then
-the whole sign-off. Build results go to `build/`, which can be a link to a cache folder.
+proof of the placed netlist against the RTL. From a clean checkout of commit 34bd50f it took 11.5 minutes
+on this machine. The testbench run includes the mutant check; coverage joins CI at RTL freeze, which has not
+been declared yet. `make signoff` runs the flow as far as it is written and then the whole sign-off. Build
+results go to `build/`, which can be a link to a cache folder.
 
 The project needs the installed `signoff` command, which is the sign-off of record: only its
 SIGNOFF PASS counts as signed off. The synthesis, layout, simulation and equivalence tools, their versions and
