@@ -2,7 +2,7 @@ Mutants on the first passing testbench
 ======================================
 
 Once every run of the testbench passed, the sign-off mutant check joined CI (``make bench`` runs
-``--only lock,design,bench,mutants``). On commit 74b2578 it caught all 30 mutants drawn over every module and
+``--only lock,design,bench,mutants``). It caught all 30 mutants drawn over every module and
 19 of the 20 drawn in control logic, against bars of 26 and 14. The clean-checkout CI runs of commits
 c7c692b (excerpt below) and 34bd50f gave the same draw and verdicts, in 271 s and 252 s of the check's time.
 
