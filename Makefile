@@ -90,6 +90,69 @@ floorplan-check: $(PLACED_DEF)
 picture: $(PLACED_DEF)
 	convert $(PLACE_DIR)/$(TOP).png -resize 320x -colors 32 doc/layout.png
 
+.PHONY: cts route finish views
+
+# CLOCK TREE
+CTS_DIR := $(BUILD)/cts
+CTS_DB := $(CTS_DIR)/$(TOP).odb
+
+$(CTS_DIR)/inputs.sha256: $(PLACED_DEF) FORCE
+	$(call stamp,$(PLACE_DIR)/$(TOP).odb $(CONSTRAINTS) $(LAYOUT_SCRIPTS) tools/tools.mk,"$$($(PNR_VERSION))")
+
+$(CTS_DB): $(CTS_DIR)/inputs.sha256
+	@echo "clock tree and repair: $(CTS_DIR)/cts.log"
+	@$(LAYOUT_ENV) $(PNR_RUN) flow/cts.tcl > $(CTS_DIR)/cts.log 2>&1 \
+		|| { tail -20 $(CTS_DIR)/cts.log; exit 1; }
+	@cat $(CTS_DIR)/summary.rpt
+
+cts: $(CTS_DB)
+
+# ROUTING
+ROUTE_DIR := $(BUILD)/route
+ROUTE_DB := $(ROUTE_DIR)/$(TOP).odb
+
+$(ROUTE_DIR)/inputs.sha256: $(CTS_DB) FORCE
+	$(call stamp,$(CTS_DB) $(CONSTRAINTS) $(LAYOUT_SCRIPTS) flow/congestion.py tools/tools.mk,"$$($(PNR_VERSION))")
+
+$(ROUTE_DB): $(ROUTE_DIR)/inputs.sha256
+	@echo "routing: $(ROUTE_DIR)/route.log"
+	@$(LAYOUT_ENV) $(PNR_RUN) flow/route.tcl > $(ROUTE_DIR)/route.log 2>&1 \
+		|| { tail -20 $(ROUTE_DIR)/route.log; exit 1; }
+	@cat $(ROUTE_DIR)/summary.rpt
+
+route: $(ROUTE_DB)
+
+# FILL, FINAL LAYOUT AND GDS
+FINAL_DIR := $(BUILD)/final
+FINAL_DEF := $(FINAL_DIR)/$(TOP).def
+
+$(FINAL_DIR)/inputs.sha256: $(ROUTE_DB) FORCE
+	$(call stamp,$(ROUTE_DB) $(CONSTRAINTS) $(LAYOUT_SCRIPTS) flow/gds.py tools/tools.mk,"$$($(PNR_VERSION))")
+
+$(FINAL_DEF): $(FINAL_DIR)/inputs.sha256
+	@echo "fill, views and GDS: $(FINAL_DIR)/finish.log"
+	@$(LAYOUT_ENV) $(PNR_RUN) flow/finish.tcl > $(FINAL_DIR)/finish.log 2>&1 \
+		|| { tail -20 $(FINAL_DIR)/finish.log; exit 1; }
+	@cat $(FINAL_DIR)/summary.rpt
+
+finish: $(FINAL_DEF)
+
+# TIMING VIEWS
+# Each corner's Liberty comes from a session of its own.
+VIEWS_DIR := $(BUILD)/views
+VIEW_CORNERS := SS TT FF
+VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
+
+$(VIEWS_DIR)/inputs.sha256: $(FINAL_DEF) FORCE
+	$(call stamp,$(FINAL_DIR)/$(TOP).odb $(CONSTRAINTS) flow/config.tcl flow/views.tcl flow/reports.tcl tools/tools.mk,"$$($(PNR_VERSION))")
+
+$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/inputs.sha256
+	@echo "timing view at $*: $(VIEWS_DIR)/views_$*.log"
+	@$(LAYOUT_ENV) CORNER=$* $(PNR_RUN) flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 \
+		|| { tail -20 $(VIEWS_DIR)/views_$*.log; exit 1; }
+
+views: $(VIEW_LIBS)
+
 # EQUIVALENCE
 EQUIV_DIR := $(BUILD)/equiv
 
@@ -122,15 +185,14 @@ ci:
 	$(MAKE) early
 	$(MAKE) equiv
 
-# The layout stages after placement are not written yet, so this runs the flow as far as it goes and then
-# the whole sign-off, which reports the missing stages as failures.
-signoff: place
+# The whole flow to GDS and the views, then the whole sign-off.
+signoff: finish views
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff
 
 versions:
 	@$(TOOL_VERSIONS)
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(EQUIV_DIR) $(BUILD)/early $(BUILD)/bench $(BUILD)/signoff
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(VIEWS_DIR) $(EQUIV_DIR) $(BUILD)/early $(BUILD)/bench $(BUILD)/signoff
 
 FORCE:

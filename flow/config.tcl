@@ -111,3 +111,49 @@ set macro_power_mw {fakeram_256x128 3.0 fakeregfile_128x64 2.0 fakeregfile_64x64
 set logic_power_mw [setting LOGIC_POWER_MW ""]  ;# empty: estimated from the placed netlist
 set input_activity 0.1
 set clock_tree_share 0.3              ;# clock tree still to come, as a share of the placed logic
+
+# TIMING SCENES
+# Setup is repaired at SS in the functional mode and hold at FF in both modes. Shift setup is not
+# repaired, because its 10 ns clocks leave every register path far from the limit.
+set repair_scenes {func_slow func_fast shift_fast}
+set mode_sdc [setting MODE_SDC [dict create func $project_dir/constraints/func.sdc \
+  shift $project_dir/constraints/shift.sdc]]
+set fast_libs [string map {_SS_ _FF_} $slow_libs]
+set extraction_rules $platform_dir/rcx_patterns.rules
+
+# CLOCK TREE
+set clock_wire_layer M5               ;# estimate layer for clock nets before routing
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set clock_slew_limit 60               ;# ps at TT on every clock pin
+# Bounds on skew and slew of the tree are options of the tree builder of each tool, so they come with
+# the tool settings.
+set cts_arguments [setting CTS_ARGS ""]
+set clock_ndr half
+set sram_clock_pins {clk rclk wclk}
+set sram_clock_buffer BUFx8_ASAP7_75t_L
+set sram_search_radius 30.0           ;# um around the clock pins for the tree net that feeds the buffer
+set sram_clock_window 10              ;# ps from the mean register arrival at SS
+
+# POST-TREE REPAIR
+set hold_margin 10                    ;# ps kept at FF for the change from estimates to routed wires
+set setup_repair_passes [setting SETUP_REPAIR_PASSES 10]  ;# caps each repair while the clock is missed
+
+# ROUTING
+# M6 gets no adjustment: it is the only horizontal layer over the staging columns, whose obstructions
+# take M1 to M4, and its rows there already fill their tracks. M2 is left mostly to pin access.
+set layer_adjustments {M2 0.5 M3 0.25 M4 0.2 M5 0.2 M7 0.2}
+set adjusted_overflow_limit 10        ;# gcell edges over the adjusted capacity that detailed routing takes
+set route_calls 4
+
+# FILL AND VIEWS
+set fill_cells {}
+foreach flavor {L R SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
+set view_corners {SS TT FF}
+set gds_files {}
+foreach flavor {L R SL} {
+  lappend gds_files $platform_dir/gds/asap7sc7p5t_28_${flavor}_220121a.gds
+}
+set gds_allow_empty {fake.*}          ;# the SRAMs have no layout
