@@ -58,3 +58,13 @@ Each run has a record in this folder.
      - not run
      - 88,017 cells
      - placed_timing.rst
+   * - dry run after placement, LANES 4
+     - 3751f55 and uncommitted fetch and ingest edits
+     - routed, GDS, views
+     - -53.3
+     - -3.2
+     - +3.1 ps at FF
+     - 0 edges before repair, 4 after
+     - 0 router markers
+     - 85,980 cells
+     - route_dry_run.rst
