@@ -22,6 +22,9 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */
 set_case_analysis 1 [get_ports test_mode]
 # Shift holds scan_en high, so every scan flop loads from its chain.
 set_case_analysis 1 [get_ports scan_en]
+# Shift holds the bus reset released. Left free, hresetn would carry the 3 ns shift budget into the
+# 941 ps bound of its synchronizers into core_clk, which no layout can meet.
+set_case_analysis 1 [get_ports hresetn]
 
 source [file join [file dirname [info script]] ports.sdc]
 
