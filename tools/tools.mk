@@ -9,6 +9,9 @@ PNR_THREADS ?= 4
 PNR_RUN = laypnr -no_init -no_splash -threads $(PNR_THREADS) -exit
 PNR_VERSION = laypnr --version
 
+# Tree bounds: 30 ps of skew and 60 ps of slew at the register pins, the port window and clock slew limit.
+export CTS_ARGS = -max_skew 30 -max_slew 60
+
 # SIMULATION
 SIM_RUN = poppy sim
 SIM_VERSION = poppy --version
