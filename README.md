@@ -8,8 +8,19 @@ in ASAP7 at 1.0625 GHz (941 ps) with 23 SRAM macros, and the NIC places it twice
 
 <img src="doc/layout.png" width="240" alt="placed layout: staging SRAM columns on the west, packet buffers on the east">
 
-**Status: not signed off.** The design is placed but not yet routed, and setup at the slow corner is
-38 ps short after placement. The open items are listed in `signoff/pending` and the runs in `runs/`.
+**Status: not signed off.** The current design is placed, and setup at the slow corner is 38 ps short
+after placement. A dry run of the later stages took an older netlist to a routed layout and GDS with no
+router markers (`runs/route_dry_run.rst`); a later run on a newer netlist left 521 router markers along the
+pin edge of one staging column, which is not yet understood. The open items are listed in `signoff/pending` and the runs in `runs/`.
+
+Known limits of the design as it stands:
+
+* It has 88,017 cells at LANES = 4, against the hand-off's estimate of about 48,000. Three lanes, the count
+  nearest the estimate, give a workload figure of 91, so four lanes are used.
+* At most one new string starts in a cycle, so rows of several short strings run at about one string field a
+  cycle, below four fields a cycle.
+* The workload figure is 95 at the testbench's seed, with under one point of margin; other seeds give 93 to
+  96.
 
 ## Targets
 
@@ -32,7 +43,8 @@ in ASAP7 at 1.0625 GHz (941 ps) with 23 SRAM macros, and the NIC places it twice
 floorplan, placement, the floorplan check, the early sign-off run on the placed design and the equivalence
 proof of the placed netlist against the RTL. From a clean checkout of commit 34bd50f it took 11.5 minutes
 on this machine. The testbench run includes the mutant check; coverage joins CI at RTL freeze, which has not
-been declared yet. `make signoff` runs the flow as far as it is written and then the whole sign-off. Build
+been declared yet. `make signoff` runs the flow to GDS and the timing views (`make cts route finish views`) and then the
+whole sign-off; it has not been run yet. Build
 results go to `build/`, which can be a link to a cache folder.
 
 The project needs the installed `signoff` command, which is the sign-off of record: only its
