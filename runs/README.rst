@@ -68,3 +68,13 @@ Each run has a record in this folder.
      - 0 router markers
      - 85,980 cells
      - route_dry_run.rst
+   * - flow to routing on the current netlist
+     - 7c2691d
+     - detailed route, not clean
+     - +10.5 at global route
+     - 0.0
+     - +10.6 ps at FF (global route)
+     - 3 edges after repair
+     - 784 router markers
+     - 88,017 cells
+     - route_dry_run.rst

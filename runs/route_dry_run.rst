@@ -301,3 +301,24 @@ Not checked
 * Shift setup at SS is not part of the repair scenes, and was only read at TT.
 * The make targets use the committed shift constraints, and set no bounds on the tree until
   ``CTS_ARGS`` is given in the tool settings. Their views were not reached in the run above.
+
+Current netlist: timing met at global route, router markers at one column
+-------------------------------------------------------------------------
+
+The committed flow (``make finish``) on the netlist of commit 7c2691d met setup and hold at global route,
+but detailed routing stopped with markers that four calls did not reduce, so the finish stage had no clean
+layout to extract.
+
+::
+
+   after hold repair and legalization: setup WNS 25.8 ps, TNS 0.0 ns at SS, hold WNS 9.8 ps in func_fast
+   global route, repaired: setup WNS 10.5 ps, TNS 0.0 ns at SS, hold WNS 10.6 ps in func_fast
+   detailed route call 1: 52 s, 784 violations
+   detailed route call 4: 73 s, 784 violations
+
+Of the 784 markers, 603 lie at x = 126 um, on M4, along the pin edge of the string column of staging pair 1,
+which is placed R0 at x = 126.036 um. The other R0 column (string column of pair 0) and the MY columns were
+clean. Moving every column origin to a multiple of 0.432 um (a common multiple of the site width and the M5
+pitch) made it worse, with 3,196 markers at both R0 string columns (x = 41 and 127 um), so that change was
+not kept. The cause, most likely the access of the R0 columns' M4 pins from the M5 tracks, is not found
+yet, and the current netlist has no routed layout.
