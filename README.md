@@ -26,8 +26,8 @@ Known limits of the design as it stands:
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, every mode and corner | slack >= 0 | -37.5 ps at SS after global placement (func, ideal clocks, commit 74b2578) | `runs/placed_timing.rst` |
-| hold, every mode and corner | slack >= 0 | not run (no clock tree yet) | |
+| setup, every mode and corner | slack >= 0 | -37.5 ps at SS after global placement (ideal clocks, commit 74b2578); +10.5 ps at SS after the clock tree and global route (commit 7c2691d), not routed | `runs/placed_timing.rst`, `runs/route_dry_run.rst` |
+| hold, every mode and corner | slack >= 0 | +10.6 ps at FF after global route, func and shift (commit 7c2691d), not routed | `runs/route_dry_run.rst` |
 | workload throughput | >= 95 | 95 (seed 1; 93 to 96 over seeds 2 to 8) | `runs/workload_throughput.rst` |
 | SLVT share | <= 32% of cells | 10.7% at synthesis (commit 74b2578) | `runs/placed_timing.rst` |
 | starting utilization | 48% | outline from 48% of the synthesized area; 53% placed | `runs/first_placement.rst` |
