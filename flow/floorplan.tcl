@@ -164,6 +164,42 @@ foreach pair {0 1} {
   set x [snap [expr {$x + $regfile_width + $pair_gap}] $site_width floor]
 }
 
+# The staging macros' pins are M4 stubs 0.024 um long on the pin edge, and the SRAM's M4 supply strips
+# start 0.048 um inside it, so a pin is reached from an M5 track by a via whose M4 enclosure must stay
+# on the outer side of the pin. A column whose pin edge lay half an M5 pitch off the tracks left 600
+# router markers along it; columns whose pin edge lay on a track, or up to 6 nm outside one, routed
+# clean (runs/route_dry_run.rst). Each column moves by whole sites, nearest first, until an M5 track lies
+# on its pin edge or up to 6 nm outside it. Steps of one site shift the edge by 6 nm against the
+# 48 nm track pitch, so eight steps cover every offset.
+set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+set m5_first [lindex [$m5_grid getGridX] 0]
+set m5_pitch [expr {[lindex [$m5_grid getGridX] 1] - $m5_first}]
+set site_dbu [expr {round($site_width * $dbu)}]
+set pin_slack_dbu [expr {round(0.006 * $dbu)}]
+proc pin_edge_on_track {x orient width} {
+  foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5} {
+    set x_dbu [expr {round($x * $::dbu) + $step * $::site_dbu}]
+    if {$orient eq "R0"} {
+      # Pins on the west edge: a track at the edge or just west of it.
+      set outside [expr {($x_dbu - $::m5_first) % $::m5_pitch}]
+    } else {
+      # Mirrored, pins on the east edge: a track at the edge or just east of it.
+      set outside [expr {($::m5_first - ($x_dbu + round($width * $::dbu))) % $::m5_pitch}]
+    }
+    if {$outside <= $::pin_slack_dbu} {
+      return [expr {$x_dbu / double($::dbu)}]
+    }
+  }
+  error "no site near x = $x puts the $orient pin edge on an M5 track"
+}
+set aligned_x {}
+foreach x $column_x orient {MY R0 MY R0} {
+  set moved [pin_edge_on_track $x $orient $regfile_width]
+  puts [format "  %s column at %.3f um, pin edge aligned from %.3f" $orient $moved $x]
+  lappend aligned_x $moved
+}
+set column_x $aligned_x
+
 proc place_fixed {inst x y orient} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM
