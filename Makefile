@@ -17,7 +17,7 @@ export RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(
 CONSTRAINTS := constraints/ports.sdc constraints/func.sdc constraints/shift.sdc
 LAYOUT_SCRIPTS := $(sort $(wildcard flow/*.tcl))
 
-.PHONY: all synth floorplan place floorplan-check picture equiv early bench ci signoff versions clean FORCE
+.PHONY: all synth floorplan power-sources power-sources-check place floorplan-check picture equiv early bench ci signoff versions clean FORCE
 
 all: place
 
@@ -63,6 +63,20 @@ $(FLOORPLAN_DB): $(FLOORPLAN_DIR)/inputs.sha256
 
 floorplan: $(FLOORPLAN_DB)
 
+# BUMP MODEL
+# The drop analysis feeds each rail at its bumps. The committed table is written from the floorplan's
+# straps, and the sign-off target stops when the floorplan no longer gives the same table.
+POWER_SOURCES := signoff/$(TOP).power.toml
+
+power-sources: $(FLOORPLAN_DB)
+	$(PYTHON) scripts/power_sources.py $(FLOORPLAN_DIR)/$(TOP).def --toml $(POWER_SOURCES)
+
+power-sources-check: $(FLOORPLAN_DB)
+	@$(PYTHON) scripts/power_sources.py $(FLOORPLAN_DIR)/$(TOP).def --toml $(FLOORPLAN_DIR)/power_sources.toml
+	@cmp -s $(FLOORPLAN_DIR)/power_sources.toml $(POWER_SOURCES) \
+		|| { echo "$(POWER_SOURCES) does not match the floorplan: run make power-sources"; exit 1; }
+	@echo "bump model: $(POWER_SOURCES) matches the floorplan"
+
 # PLACEMENT
 PLACE_DIR := $(BUILD)/place
 PLACED_DEF := $(PLACE_DIR)/$(TOP).def
@@ -86,9 +100,11 @@ floorplan-check: $(PLACED_DEF)
 	@$(LAYOUT_ENV) CHECK_DEF=$(abspath $(PLACED_DEF)) $(PNR_RUN) scripts/check_floorplan.tcl \
 		> $(PLACE_DIR)/check_floorplan.log 2>&1 || { grep FAIL $(PLACE_DIR)/check_floorplan.log; exit 1; }
 
-# The README's layout picture, drawn by placement and shrunk to a small size.
-picture: $(PLACED_DEF)
-	convert $(PLACE_DIR)/$(TOP).png -resize 320x -colors 32 doc/layout.png
+# The README's layout picture, drawn from the final layout and shrunk to a small size.
+picture: $(FINAL_DEF)
+	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(abspath $(BUILD)) STAGE=final openroad -exit flow/picture.tcl \
+		> $(FINAL_DIR)/picture.log 2>&1 || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
+	convert $(FINAL_DIR)/$(TOP).png -resize 320x -colors 32 doc/layout.png
 
 .PHONY: cts route finish views
 

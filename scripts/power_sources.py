@@ -85,7 +85,8 @@ def main():
 
     die, straps = read_def(args.def_file)
     sites = bump_sites(die, args.pitch)
-    lines = ["[power]"]
+    lines = [f"# Written by scripts/power_sources.py from the floorplan DEF ({args.pitch:g} um bump pitch, "
+             f"{args.pad:g} um pads).", "[power]"]
     for net in NETS:
         points = []
         for site in sites[net]:

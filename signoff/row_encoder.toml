@@ -1,4 +1,4 @@
-include = "signoff/row_encoder.limits.toml"
+include = ["signoff/row_encoder.limits.toml", "signoff/row_encoder.power.toml"]
 design = "design.json"
 patience = 3
 
