@@ -428,7 +428,8 @@ Each reset has a minimum length:
        commit register
 
 While ``core_rst_n`` is low, ``arrow_tready`` and ``row_tvalid`` are 0 from the moment it falls, so no beat is
-transferred in the cycle where the reset arrives. While ``hresetn`` is low no AHB transfer is taken, and
+transferred in the cycle where the reset arrives. By the end of a core reset of the minimum length
+``row_tlast`` is 0 too, and it stays 0 until the egress presents a beat. While ``hresetn`` is low no AHB transfer is taken, and
 ``ahb_hreadyout`` is 1 with an OKAY response. An AHB transfer whose address phase is in the first hclk cycle
 after ``hresetn`` rises is taken normally.
 

@@ -222,7 +222,8 @@ module packet (
   end
 
   // Entry 0 holds its beat inverted, so that the inverting output of each flop drives its port with
-  // no gate in between.
+  // no gate in between. Its clock runs during reset and loads a last flag that nothing has written,
+  // so the flag is forced low there to keep row_tlast known from reset on.
   logic [255:0] egress_data_n;
   logic [31:0] egress_keep_n;
   logic egress_last_n;
@@ -230,7 +231,7 @@ module packet (
   always_ff @(posedge entry_clk[0]) begin
     egress_data_n <= ~(shift[0] ? skid_data[0] : read_data);
     egress_keep_n <= ~(shift[0] ? skid_keep : read_keep);
-    egress_last_n <= ~(shift[0] ? skid_last[0] : read_last);
+    egress_last_n <= ~(shift[0] ? skid_last[0] : read_last) | reset;
   end
 
   assign row_tdata = ~egress_data_n;
