@@ -15,6 +15,8 @@ export CTS_ARGS = -max_skew 30 -max_slew 60
 # SIMULATION
 SIM_RUN = poppy sim
 SIM_VERSION = poppy --version
+# Gate-level runs of the routed netlist: no cell timing, a wall-clock limit and a pinned thread count.
+GATESIM_RUN = tools/gatesim.sh
 
 # EQUIVALENCE
 EQUIV_THREADS ?= 4
