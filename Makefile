@@ -106,7 +106,7 @@ picture: $(FINAL_DEF)
 		> $(FINAL_DIR)/picture.log 2>&1 || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
 	convert $(FINAL_DIR)/$(TOP).png -resize 320x -colors 32 doc/layout.png
 
-.PHONY: cts route finish views
+.PHONY: cts route finish views scan-sim reset-sim gatesim-cases
 
 # CLOCK TREE
 CTS_DIR := $(BUILD)/cts
@@ -168,6 +168,36 @@ $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/inputs.sha256
 		|| { tail -20 $(VIEWS_DIR)/views_$*.log; exit 1; }
 
 views: $(VIEW_LIBS)
+
+# GATE-LEVEL SIMULATION
+# Scan shift and power-up reset of the routed netlist, without timing.
+GATESIM_DIR := $(BUILD)/gatesim
+FINAL_NETLIST := $(FINAL_DIR)/$(TOP).v
+GATESIM_MODELS := $(GATESIM_DIR)/cells.v $(wildcard tb/macros/*.v)
+
+$(GATESIM_DIR)/cells.v: tb/gate/cell_models.py
+	@mkdir -p $(@D)
+	@$(PYTHON) tb/gate/cell_models.py --out $@
+
+scan-sim: $(FINAL_DEF) $(GATESIM_DIR)/cells.v
+	@echo "scan chains: $(GATESIM_DIR)/scan_chains.log"
+	@$(PYTHON) scripts/scan_chains.py $(FINAL_NETLIST) --params $(GATESIM_DIR)/scan_chains.svh \
+		--json $(GATESIM_DIR)/scan_chains.json > $(GATESIM_DIR)/scan_chains.log 2>&1 \
+		|| { grep -E 'FAIL|Error' $(GATESIM_DIR)/scan_chains.log; exit 1; }
+	@echo "scan shift: $(GATESIM_DIR)/scan_shift.log"
+	@$(GATESIM_RUN) -I $(GATESIM_DIR) tb_scan_shift tb/gate/tb_scan_shift.sv $(FINAL_NETLIST) $(GATESIM_MODELS) \
+		> $(GATESIM_DIR)/scan_shift.log 2>&1 || { tail -20 $(GATESIM_DIR)/scan_shift.log; exit 1; }
+	@grep '^scan shift: PASS' $(GATESIM_DIR)/scan_shift.log
+
+reset-sim: $(FINAL_DEF) $(GATESIM_DIR)/cells.v
+	@echo "power-up reset: $(GATESIM_DIR)/reset.log"
+	@$(GATESIM_RUN) tb_reset tb/gate/tb_reset.sv $(FINAL_NETLIST) $(GATESIM_MODELS) \
+		> $(GATESIM_DIR)/reset.log 2>&1 || { tail -20 $(GATESIM_DIR)/reset.log; exit 1; }
+	@grep '^reset: PASS' $(GATESIM_DIR)/reset.log
+
+# Each check must fail on a netlist damaged on purpose.
+gatesim-cases: $(FINAL_DEF)
+	GATESIM_RUN="$(GATESIM_RUN)" tests/cases/gatesim/run.sh $(FINAL_NETLIST) $(GATESIM_DIR)/cases
 
 # EQUIVALENCE
 EQUIV_DIR := $(BUILD)/equiv
