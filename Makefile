@@ -17,7 +17,7 @@ export RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(
 CONSTRAINTS := constraints/ports.sdc constraints/func.sdc constraints/shift.sdc
 LAYOUT_SCRIPTS := $(sort $(wildcard flow/*.tcl))
 
-.PHONY: all synth floorplan power-sources power-sources-check place floorplan-check picture equiv early bench ci signoff versions clean FORCE
+.PHONY: all synth floorplan power-sources power-sources-check place floorplan-check picture equiv early bench ci signoff own-checks versions clean FORCE
 
 all: place
 
@@ -106,7 +106,7 @@ picture: $(FINAL_DEF)
 		> $(FINAL_DIR)/picture.log 2>&1 || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
 	convert $(FINAL_DIR)/$(TOP).png -resize 320x -colors 32 doc/layout.png
 
-.PHONY: cts route finish views scan-sim reset-sim gatesim-cases
+.PHONY: cts route finish views layout-check layout-check-cases scan-sim reset-sim gatesim-cases
 
 # CLOCK TREE
 CTS_DIR := $(BUILD)/cts
@@ -168,6 +168,16 @@ $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/inputs.sha256
 		|| { tail -20 $(VIEWS_DIR)/views_$*.log; exit 1; }
 
 views: $(VIEW_LIBS)
+
+# Floorplan, scan, SLVT share and reserved-track checks of the routed layout.
+layout-check: $(FINAL_DEF)
+	@echo "layout check: $(FINAL_DIR)/check_layout.log"
+	@$(LAYOUT_ENV) CHECK_DEF=$(abspath $(FINAL_DEF)) CHECK_STAGE=routed $(PNR_RUN) scripts/check_floorplan.tcl \
+		> $(FINAL_DIR)/check_layout.log 2>&1 || { grep FAIL $(FINAL_DIR)/check_layout.log; exit 1; }
+
+# Each verdict must fail on a copy of the final DEF damaged on purpose.
+layout-check-cases: $(FINAL_DEF)
+	$(LAYOUT_ENV) PNR_RUN="$(PNR_RUN)" tests/cases/layout_check/bad_inputs.py $(abspath $(FINAL_DEF)) $(BUILD)/layout_check_cases
 
 # GATE-LEVEL SIMULATION
 # Scan shift and power-up reset of the routed netlist, without timing.
@@ -231,14 +241,22 @@ ci:
 	$(MAKE) early
 	$(MAKE) equiv
 
-# The whole flow to GDS and the views, then the whole sign-off.
+# The whole flow to GDS and the views, then the whole sign-off and the project's own checks of what the
+# sign-off does not measure. Every check runs even when one before it fails.
+OWN_CHECKS := power-sources-check layout-check scan-sim reset-sim
+
 signoff: finish views
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	exit $$status
+
+own-checks: $(OWN_CHECKS)
 
 versions:
 	@$(TOOL_VERSIONS)
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(VIEWS_DIR) $(EQUIV_DIR) $(BUILD)/early $(BUILD)/bench $(BUILD)/signoff
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(VIEWS_DIR) $(EQUIV_DIR) $(GATESIM_DIR) $(BUILD)/early $(BUILD)/bench $(BUILD)/signoff $(BUILD)/layout_check_cases
 
 FORCE:

@@ -7,6 +7,11 @@ if {![file exists $layout]} {
   puts "FAIL layout: $layout is missing"
   exit 1
 }
+set stage [setting CHECK_STAGE placed]
+if {$stage ni {placed routed}} {
+  puts "FAIL layout: stage $stage is neither placed nor routed"
+  exit 1
+}
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
@@ -72,9 +77,60 @@ foreach inst [$block getInsts] {
   set used [expr {$used + $area}]
 }
 set utilization [expr {$used / ($core_width * $core_height)}]
-verdict utilization [expr {$utilization >= $core_utilization - 0.005 && $utilization <= $utilization_limit}] \
-  [format "%.1f%% of the core (cells, taps and macros), between %.1f%% and %.1f%%" [expr {100 * $utilization}] \
-  [expr {100 * $core_utilization}] [expr {100 * $utilization_limit}]]
+if {$stage eq "placed"} {
+  verdict utilization [expr {$utilization >= $core_utilization - 0.005 && $utilization <= $utilization_limit}] \
+    [format "%.1f%% of the core (cells, taps and macros), between %.1f%% and %.1f%%" [expr {100 * $utilization}] \
+    [expr {100 * $core_utilization}] [expr {100 * $utilization_limit}]]
+}
+
+# The start figure is the synthesized netlist's cells and macros over this core. The outline is sized
+# from it at the starting utilization, and rounding the core to whole sites and rows moves it by under
+# 0.1 points, so a figure more than 0.5 points off means the outline no longer fits the netlist.
+set netlist_area 0.0
+set netlist_cells 0
+set modules 0
+set unknown [dict create]
+if {[file exists $netlist]} {
+  set source [open $netlist]
+  while {[gets $source line] >= 0} {
+    if {[regexp {^\s*module\s} $line]} {
+      incr modules
+      continue
+    }
+    if {![regexp {^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(?:\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(} $line -> cell_name]} {
+      continue
+    }
+    set master [[ord::get_db] findMaster $cell_name]
+    if {$master eq "NULL"} {
+      dict incr unknown $cell_name
+      continue
+    }
+    incr netlist_cells
+    set netlist_area [expr {$netlist_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  close $source
+}
+set start [expr {$netlist_area / ($core_width * $core_height)}]
+if {![file exists $netlist]} {
+  set detail "netlist $netlist is missing"
+} elseif {$modules != 1 || [dict size $unknown] > 0} {
+  set detail "$modules modules and [dict size $unknown] unknown cell types ([lrange [dict keys $unknown] 0 4]) in $netlist"
+} else {
+  set detail [format "%.2f%% of the core from %d synthesized cells and macros (%.1f um2), target %.1f%%" \
+    [expr {100 * $start}] $netlist_cells $netlist_area [expr {100 * $core_utilization}]]
+}
+verdict start_utilization [expr {$modules == 1 && [dict size $unknown] == 0 && $netlist_cells > 0 &&
+  abs($start - $core_utilization) <= 0.005}] $detail
+
+# After routing the figure also holds the clock tree and the timing repair. It may fall at most 0.5 points
+# below the start, because the taps and the scan swap alone add about 3.6 points, and only a loss of cells
+# on a large scale takes that back. The ceiling stays the placed one, because the tree and the repair cells
+# take the room that the ceiling keeps at placement, and what remains is left for later ECOs.
+if {$stage eq "routed"} {
+  verdict final_utilization [expr {$utilization >= $start - 0.005 && $utilization <= $utilization_limit}] \
+    [format "%.1f%% of the core (cells but fill, taps and macros), start %.1f%%, at most %.1f%%" \
+    [expr {100 * $utilization}] [expr {100 * $start}] [expr {100 * $utilization_limit}]]
+}
 
 # MACROS
 set wrong {}
@@ -239,6 +295,63 @@ foreach net [$block getNets] {
 verdict grid_off_reserved [expr {$intruders == 0 && $m7_wires > 0}] \
   "$m7_wires supply wires on $reserved_layer, $intruders on a reserved track"
 
+# Regular wiring of every net, with the M7 enclosures of its vias and the router's patches. A shape lies
+# on a reserved track where its x span overlaps the track's obstruction strip.
+set reserved_x [lsort -integer $reserved_x]
+proc on_reserved_track {x0 x1} {
+  set index [expr {[lsearch -integer -sorted -bisect $::reserved_x [expr {$x0 - $::half_width}]] + 1}]
+  set track_x [lindex $::reserved_x $index]
+  return [expr {$track_x ne "" && $track_x < $x1 + $::half_width}]
+}
+
+set wired_nets 0
+set signal_shapes 0
+set signal_intruders {}
+set shape_iterator [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  incr wired_nets
+  $shape_iterator begin $wire
+  while {[$shape_iterator next $shape]} {
+    set spans {}
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      set via_x [lindex [$shape getViaXY] 0]
+      foreach box [$via getBoxes] {
+        if {[$box getTechLayer] eq $reserved} {
+          lappend spans [list [expr {$via_x + [$box xMin]}] [expr {$via_x + [$box xMax]}]]
+        }
+      }
+    } elseif {[$shape getTechLayer] eq $reserved} {
+      lappend spans [list [$shape xMin] [$shape xMax]]
+    }
+    foreach span $spans {
+      incr signal_shapes
+      if {[on_reserved_track {*}$span]} {
+        lappend signal_intruders [format "%s at x %.3f" [$net getName] [microns [lindex $span 0]]]
+      }
+    }
+  }
+}
+if {$stage eq "routed" && $wired_nets == 0} {
+  verdict signal_off_reserved 0 "no regular wiring in the routed layout"
+} elseif {$wired_nets > 0} {
+  set detail "$signal_shapes $reserved_layer shapes of $wired_nets routed nets, [llength $signal_intruders] on a reserved track"
+  if {[llength $signal_intruders]} {
+    append detail " ([join [lrange $signal_intruders 0 4] ", "])"
+  }
+  verdict signal_off_reserved [expr {$expected > 0 && [llength $signal_intruders] == 0}] $detail
+} else {
+  puts "  signal_off_reserved: no regular wiring before routing, judged on the routed layout"
+}
+
 # M8 OVER M6
 set unsupported 0
 set m8_count 0
@@ -296,6 +409,36 @@ if {$nets_start >= 0 && $nets_end > $nets_start} {
 verdict routing_layers [expr {$top_signal eq $reserved_layer && $top_clock eq $reserved_layer && $high_wires eq "0"}] \
   "signal $signal_layers, clock $clock_layers, $high_wires signal wires above $reserved_layer"
 
+# SLVT SHARE
+# Fill and decap cells (class CORE SPACER), taps (CORE WELLTAP), end caps and antenna diodes have no
+# logic function and are left out, as are the macros. Ties, buffers and the clock tree count.
+set slvt_limit 0.32
+set physical [dict create]
+set flavors [dict create]
+set logic_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set type [$master getType]
+  if {[$master isBlock]} {
+    continue
+  }
+  if {$type in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL} || [string match ENDCAP* $type]} {
+    dict incr physical $type
+    continue
+  }
+  incr logic_cells
+  if {![regexp {_(L|R|SL)$} [$master getName] -> flavor]} {
+    set flavor other
+  }
+  dict incr flavors $flavor
+}
+set slvt_cells [expr {[dict exists $flavors SL] ? [dict get $flavors SL] : 0}]
+set slvt_share [expr {$slvt_cells / double(max($logic_cells, 1))}]
+puts "  standard cells by threshold: [lsort -stride 2 $flavors], left out: [lsort -stride 2 $physical]"
+verdict slvt_share [expr {$logic_cells > 0 && $slvt_share <= $slvt_limit}] [format \
+  "%d of %d standard cells SLVT (%.1f%%), at most %.0f%%" $slvt_cells $logic_cells [expr {100 * $slvt_share}] \
+  [expr {100 * $slvt_limit}]]
+
 # SCAN CHAINS
 set unswapped {}
 set scan_flops [dict create]
@@ -316,27 +459,72 @@ foreach inst [$block getInsts] {
 verdict scan_swap [expr {[llength $unswapped] == 0 && [dict size $scan_flops] > 0}] \
   "[dict size $scan_flops] scan flops, [llength $unswapped] plain DFFHQN flops left"
 
-# Repair may put buffers into a chain, so the next stage is looked for behind buffers too.
+# Repair puts buffers and inverter pairs into the links, so the next stage is looked for behind every
+# cell with one input and one output whose Liberty function is a buffer or an inverter.
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+set repeaters [dict create]
+set unclassified {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    set inputs {}
+    set outputs {}
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      switch [$mterm getIoType] {
+        INPUT {lappend inputs [$mterm getName]}
+        default {lappend outputs [$mterm getName]}
+      }
+    }
+    if {[$master isBlock] || [llength $inputs] != 1 || [llength $outputs] != 1} {
+      continue
+    }
+    set cell [get_lib_cells -quiet */[$master getName]]
+    if {[llength $cell] == 1 && [get_property $cell is_inverter]} {
+      dict set repeaters [$master getName] [list [lindex $outputs 0] 1]
+    } elseif {[llength $cell] == 1 && [get_property $cell is_buffer]} {
+      dict set repeaters [$master getName] [list [lindex $outputs 0] 0]
+    } else {
+      lappend unclassified [$master getName]
+    }
+  }
+}
+set inverter_masters [llength [lsearch -all -index 1 [dict values $repeaters] 1]]
+puts "  [dict size $repeaters] buffer and inverter masters followed ($inverter_masters inverting),\
+  [llength $unclassified] other masters with one input and one output"
+
+# Returns each chain stage behind a net with the count of inverters on the way to it.
 proc scan_successors {net} {
   set found {}
-  set pending [list $net]
+  set pending [list [list $net 0]]
+  set seen [dict create]
   while {[llength $pending]} {
-    set pending [lassign $pending net]
+    set pending [lassign $pending entry]
+    lassign $entry net inverters
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
     # A flop's QN can also drive a functional output (the egress registers do), so only a scan
     # output ends a chain.
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
-        lappend found [$bterm getName]
+        lappend found [list [$bterm getName] $inverters]
       }
     }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
       if {[[$iterm getMTerm] getName] eq "SI"} {
-        lappend found $inst
-      } elseif {[string match BUF* [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
-        set output [[$inst findITerm Y] getNet]
-        if {$output ne "NULL"} {
-          lappend pending $output
+        lappend found [list $inst $inverters]
+      } elseif {[dict exists $::repeaters $master] && [$iterm isInputSignal]} {
+        lassign [dict get $::repeaters $master] output inverting
+        set output_net [[$inst findITerm $output] getNet]
+        if {$output_net ne "NULL"} {
+          lappend pending [list $output_net [expr {$inverters + $inverting}]]
         }
       }
     }
@@ -346,6 +534,10 @@ proc scan_successors {net} {
 
 set chain_faults {}
 set chain_index 0
+set links 0
+set inverting_links 0
+set odd_links {}
+set total_inverters 0
 dict for {root share} $scan_chains {
   for {set slice 0} {$slice < $share} {incr slice} {
     set scan_in [$block findBTerm "scan_in\[$chain_index\]"]
@@ -354,17 +546,27 @@ dict for {root share} $scan_chains {
     set length 0
     set last ""
     set ended 0
+    set chain_inverters 0
     while {$net ne "NULL" && $length <= [dict size $scan_flops]} {
       set next [scan_successors $net]
       if {[llength $next] != 1} {
         lappend chain_faults "chain $chain_index forks or stops after $length flops"
         break
       }
-      if {[lindex $next 0] eq [$scan_out getName]} {
+      lassign [lindex $next 0] flop inverters
+      incr links
+      incr chain_inverters $inverters
+      if {$inverters > 0} {
+        incr inverting_links
+      }
+      if {$inverters % 2} {
+        lappend odd_links "chain $chain_index link [expr {$length + 1}], $inverters before\
+          [expr {[string match scan_* $flop] ? $flop : [$flop getName]}]"
+      }
+      if {$flop eq [$scan_out getName]} {
         set ended 1
         break
       }
-      set flop [lindex $next 0]
       if {[string match scan_* $flop]} {
         lappend chain_faults "chain $chain_index reaches $flop"
         break
@@ -386,7 +588,8 @@ dict for {root share} $scan_chains {
     } elseif {[string match $scan_first_stage $last]} {
       lappend chain_faults "chain $chain_index ends on synchronizer stage $last"
     }
-    puts [format "  chain %2d: %-8s %5d flops" $chain_index $root $length]
+    puts [format "  chain %2d: %-8s %5d flops, %3d inverters" $chain_index $root $length $chain_inverters]
+    incr total_inverters $chain_inverters
     incr chain_index
   }
 }
@@ -403,6 +606,11 @@ set ports [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm ge
 verdict scan_chains [expr {[llength $chain_faults] == 0 && $unchained == 0 && $repeated == 0 && $chain_index == $ports}] \
   [expr {[llength $chain_faults] ? [join [lrange $chain_faults 0 5] "; "] :
   "$chain_index chains for $ports scan ports, one clock each, $unchained scan flops outside them, $repeated in two"}]
+
+# Every link is stitched from QN straight to SI and must keep that polarity, whatever repair put into it.
+verdict scan_polarity [expr {$links > 0 && [llength $odd_links] == 0}] [expr {[llength $odd_links] ?
+  "odd inverter count in [llength $odd_links] of $links links: [join [lrange $odd_links 0 4] "; "]" :
+  "$links links traced, $inverting_links through $total_inverters inverters, none with an odd count"}]
 
 if {$failures} {
   puts "$failures checks failed"
