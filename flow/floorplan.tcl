@@ -172,8 +172,8 @@ foreach pair {0 1} {
 # on its pin edge or up to 6 nm outside it. Steps of one site shift the edge by 6 nm against the
 # 48 nm track pitch, so eight steps cover every offset.
 set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
-set m5_first [lindex [$m5_grid getGridX] 0]
-set m5_pitch [expr {[lindex [$m5_grid getGridX] 1] - $m5_first}]
+set m5_track_first [lindex [$m5_grid getGridX] 0]
+set m5_track_pitch [expr {[lindex [$m5_grid getGridX] 1] - $m5_track_first}]
 set site_dbu [expr {round($site_width * $dbu)}]
 set pin_slack_dbu [expr {round(0.006 * $dbu)}]
 proc pin_edge_on_track {x orient width} {
@@ -181,10 +181,10 @@ proc pin_edge_on_track {x orient width} {
     set x_dbu [expr {round($x * $::dbu) + $step * $::site_dbu}]
     if {$orient eq "R0"} {
       # Pins on the west edge: a track at the edge or just west of it.
-      set outside [expr {($x_dbu - $::m5_first) % $::m5_pitch}]
+      set outside [expr {($x_dbu - $::m5_track_first) % $::m5_track_pitch}]
     } else {
       # Mirrored, pins on the east edge: a track at the edge or just east of it.
-      set outside [expr {($::m5_first - ($x_dbu + round($width * $::dbu))) % $::m5_pitch}]
+      set outside [expr {($::m5_track_first - ($x_dbu + round($width * $::dbu))) % $::m5_track_pitch}]
     }
     if {$outside <= $::pin_slack_dbu} {
       return [expr {$x_dbu / double($::dbu)}]
