@@ -25,6 +25,11 @@ global_placement -timing_driven -density $place_density
 stitch_scan_chains
 global_placement -incremental -density $place_density
 
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own next to its pin, so that the port's load and
+# drive stay those of one known cell. The scan ports exist only after stitching.
+buffer_ports -inputs -outputs
+
 # DESIGN REPAIR
 estimate_parasitics -placement
 repair_design

@@ -40,6 +40,7 @@ lappend summary [report_scenes "global route"]
 
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
+repair_design
 repair_timing -setup -max_passes $setup_repair_passes
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
