@@ -455,6 +455,12 @@ A reset of the hclk side alone:
 A reset of both restores the commit register to the defaults (one int32 column in text format, 8192-byte
 packets).
 
+The hclk side learns of a core reset through a synchronizer, up to 5 hclk cycles (12.5 ns) after
+``core_rst_n`` rises. An ``hresetn`` that falls within 12.5 ns after ``core_rst_n`` rises can therefore be
+taken as a reset of both, and the core then runs on either the last committed set or the defaults. Software
+that needs the committed set after such a pair of resets must commit again. From 12.5 ns on, the reset is a
+reset of the hclk side alone.
+
 Throughput
 ----------
 
