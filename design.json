@@ -45,7 +45,8 @@
       "+test=registers +seed=1",
       "+test=core_reset +seed=1 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=hclk_reset +seed=2 +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=small +seed=1"
+      "+test=small +seed=1",
+      "+test=reset_gap +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

@@ -259,6 +259,11 @@ module tb_row_encoder;
   bit clocks_running = 1'b0;
   bit verbose = 1'b0;
   bit core_reset_seen = 1'b0;
+  realtime core_reset_fall = 0;            // time at which core_rst_n last fell
+  realtime core_reset_rise = 0;
+  realtime bus_reset_fall = 0;
+  realtime bus_reset_rise = 0;
+  realtime hclk_rise = 0;                  // last rising hclk edge
 
   traffic gen;
   random_source ingress_rng;
@@ -323,6 +328,7 @@ module tb_row_encoder;
     #(730ps);
     forever begin
       hclk = 1'b1;
+      hclk_rise = $realtime;
       #(1250ps);
       hclk = 1'b0;
       cycle++;
@@ -476,11 +482,13 @@ module tb_row_encoder;
 
   // RESET CHECKS
   // No transfer may complete while core_rst_n is low, and both ready and valid drop as it falls.
+  // A clock edge in the very time step of the fall is left to the check on the fall itself,
+  // because the outputs may not have settled when this process runs.
   initial begin : reset_watch
     wait (clocks_running);
     forever begin
       @(posedge core_clk or negedge core_clk);
-      if (!core_rst_n && core_reset_seen) begin
+      if (!core_rst_n && core_reset_seen && $realtime != core_reset_fall) begin
         if (arrow_tready) fail("arrow_tready is 1 while core_rst_n is low");
         if (row_tvalid) fail("row_tvalid is 1 while core_rst_n is low");
         if (core_clk && arrow_tvalid && arrow_tready) fail("ingress beat taken while core_rst_n is low");
@@ -600,9 +608,11 @@ module tb_row_encoder;
   // hresetn falls in the current hclk cycle and stays low over the given edges. A chained
   // request starts in the first cycle after the release.
   task automatic bus_reset_pulse(int cycles);
+    bus_reset_fall = $realtime;
     hresetn = 1'b0;
     bus_idle();
     repeat (cycles) hclk_step();
+    bus_reset_rise = $realtime;
     hresetn = 1'b1;
   endtask
 
@@ -692,6 +702,7 @@ module tb_row_encoder;
   end
 
   // CORE RESET DRIVER
+  localparam realtime RESET_WINDOW = 12.5ns;  // hresetn this soon after core_rst_n rises may reset both
   int core_reset_cycles = 4;
   int core_resets_asked = 0;
   int core_resets_begun = 0;
@@ -703,10 +714,12 @@ module tb_row_encoder;
       wait (core_resets_asked > core_resets_begun);
       // step off a clock edge that the caller may be sitting on
       #(13ps);
+      core_reset_fall = $realtime;
       core_rst_n = 1'b0;
       core_resets_begun++;
       repeat (core_reset_cycles) @(posedge core_clk);
       #(DRIVE_DELAY);
+      core_reset_rise = $realtime;
       core_rst_n = 1'b1;
       core_resets_ended++;
     end
@@ -1097,6 +1110,7 @@ module tb_row_encoder;
 
     task run_narrow();
       column_set settings;
+      int batches;
       power_up();
       quiet_traffic();
       settings = make_set(1, 8192);
@@ -1108,6 +1122,16 @@ module tb_row_encoder;
       settings = make_set(4, 8192);
       for (int c = 0; c < 4; c++) set_column(settings, c, KIND_INT64, 1'b1);
       narrow_case(settings, "four int64 binary columns");
+
+      // row count past 16 bits
+      settings = make_set(1, 8192);
+      set_column(settings, 0, KIND_INT8, 1'b0);
+      commit_set(settings);
+      batches = (65536 + 4 * MAX_ROWS - int'(main_board().rows_out)) / MAX_ROWS;
+      for (int i = 0; i < batches; i++) send_batch(gen.make_batch(settings, MAX_ROWS, i == batches - 1));
+      wait_idle("row count past 16 bits", 100000);
+      $display("narrow rows: %0d rows, %0d packets sent in all", main_board().rows_out, main_board().packets_out);
+      check_counters("row count past 16 bits");
       finish_run();
     endtask
 
@@ -1308,6 +1332,12 @@ module tb_row_encoder;
       gen.string_shortest[2] = 1;
       gen.string_longest[2] = 24;
       commit_set(settings);
+
+      // Gaps on the ingress leave the drain after a faulty batch waiting for its next beat.
+      gap_percent = 25;
+      gap_longest = 4;
+      stall_percent = 20;
+      stall_longest = 8;
 
       // descriptor faults
       b = gen.make_batch(settings, 30, 1'b0);
@@ -1665,9 +1695,14 @@ module tb_row_encoder;
     endtask
 
     // RUN: RESETS
+    function string probe_outcome(scoreboard board);
+      if (board.first_fault != "") return board.first_fault;
+      return $sformatf("%0d of its rows not sent", board.pending.size());
+    endfunction
+
     // Sends a probe batch and finds which of the two sets the core applied (0 or 1). Output
     // that fits neither is a failure.
-    task probe_core(column_set first, column_set second, string what, output int which);
+    task probe_core(column_set first, column_set second, string what, output int which, input batch probe = null);
       scoreboard main = main_board();
       scoreboard candidates[2];
       for (int i = 0; i < 2; i++) begin
@@ -1683,7 +1718,7 @@ module tb_row_encoder;
       boards.push_back(candidates[0]);
       boards.push_back(candidates[1]);
       probe_other = second;
-      send_batch(gen.probe_batch(first));
+      send_batch(probe == null ? gen.probe_batch(first) : probe);
       probe_other = null;
       wait_quiet(400, what);
       which = -1;
@@ -1693,8 +1728,8 @@ module tb_row_encoder;
       boards.delete();
       if (verbose) $display("%s: the core runs on set %0d", what, which);
       if (which < 0) begin
-        fail($sformatf("%s: the output fits neither set. First: %s. Second: %s", what, candidates[0].first_fault,
-                       candidates[1].first_fault));
+        fail($sformatf("%s: the output fits neither set. First: %s. Second: %s", what, probe_outcome(candidates[0]),
+                       probe_outcome(candidates[1])));
         which = 0;
       end
       candidates[which].quiet = 1'b0;
@@ -1884,6 +1919,132 @@ module tb_row_encoder;
       finish_run();
     endtask
 
+    // RUN: RESETS CLOSE TOGETHER
+    // An hresetn that falls within RESET_WINDOW after core_rst_n rises may act as a reset of both,
+    // so the core may come back on the committed set or on the defaults. Every other pair is two
+    // separate resets, and the committed set must stay.
+    int pairs_kept = 0;
+    int pairs_restored = 0;
+    int pairs_neither = 0;
+
+    // one int32 column, in binary, so that the same batch also decodes under the defaults
+    function column_set gap_set(int packet_size);
+      column_set settings = make_set(1, packet_size);
+      set_column(settings, 0, KIND_INT32, 1'b1);
+      return settings;
+    endfunction
+
+    // The hclk side sends the defaults once more after a restore, and the core takes them at
+    // the next set boundary. The probe waits for that, or it could still see the committed set.
+    task check_pair(column_set settings, bit either, string what);
+      column_set defaults = new();
+      int faults_before = failures;
+      int which;
+      logic [31:0] errors;
+      repeat (40) @(posedge hclk);
+      probe_core(settings, defaults, what, which, gen.make_batch(settings, 100, 1'b1));
+
+      if (failures != faults_before) begin
+        if (either) pairs_neither++;
+        $display("%s: neither set", what);
+      end else if (which == 0) begin
+        if (either) pairs_kept++;
+        $display("%s: committed set", what);
+      end else begin
+        if (either) pairs_restored++;
+        else fail($sformatf("%s: the core runs on the defaults", what));
+        $display("%s: defaults", what);
+      end
+
+      reg_read(ADDR_ERRORS, errors);
+      if (errors != 0) begin
+        fail($sformatf("%s: ERRORS reads %0h after the probe", what, errors));
+        reg_write(ADDR_ERRORS, errors);
+      end
+    endtask
+
+    // Starts a core reset whose release comes gap to gap + 20 ps before a rising hclk edge, and
+    // lets hresetn fall on that edge. Both resets change DRIVE_DELAY after their clock edges.
+    task reset_pair(real gap_ns);
+      longint core_ps = longint'(core_period_ns * 1000.0);
+      longint hclk_ps = 2500;                 // one cycle in 16 is 1 ps longer
+      longint gap_ps = longint'(gap_ns * 1000.0);
+      longint release_ps;
+      longint edge_ps;
+      longint late_ps;
+      longint wait_ps;
+      longint measured_ps;
+      int waited = 0;
+
+      // core_rst_n rises after the fourth rising core_clk edge from here
+      do begin
+        @(posedge core_clk);
+        release_ps = longint'($realtime / 1ps) + 4 * core_ps;
+        late_ps = (hclk_ps - (release_ps + gap_ps - longint'(hclk_rise / 1ps)) % hclk_ps) % hclk_ps;
+        waited++;
+        if (waited > 600) abort($sformatf("no core_clk edge lines up with hclk for a %0.3f ns gap", gap_ns));
+      end while (late_ps > 20);
+      edge_ps = release_ps + gap_ps + late_ps;
+      core_reset_pulse(4);
+
+      // the bus master takes the request at the next hclk edge
+      wait_ps = edge_ps - hclk_ps / 2 - longint'($realtime / 1ps);
+      if (wait_ps > 0) #(wait_ps * 1ps);
+      bus_reset(2);
+      measured_ps = longint'((bus_reset_fall - core_reset_rise) / 1ps);
+      if (measured_ps < gap_ps || measured_ps > gap_ps + 30) begin
+        fail($sformatf("hresetn fell %0d ps after core_rst_n rose, %0d ps was wanted", measured_ps, gap_ps));
+      end
+    endtask
+
+    task run_reset_gap();
+      column_set sets[2];
+      real targets_ns[$] = '{11.5, 12.0, 12.2, 12.3, 12.4, 12.46, 12.5, 12.55, 12.6, 12.7, 12.8, 13.0, 13.5, 14.0, 15.0};
+      realtime gap;
+      int index = 0;
+      power_up();
+      quiet_traffic();
+      sets[0] = gap_set(256);
+      sets[1] = gap_set(1024);
+
+      // hresetn falls a few core cycles after core_rst_n rises
+      for (int k = 0; k < 12; k++) begin
+        commit_set(sets[index % 2]);
+        core_reset_pulse(4);
+        repeat (k) @(posedge core_clk);
+        bus_reset(2);
+        gap = bus_reset_fall - core_reset_rise;
+        check_pair(sets[index % 2], gap < RESET_WINDOW,
+                   $sformatf("hresetn falls %0.3f ns after core_rst_n rises", gap / 1ns));
+        index++;
+      end
+
+      // hresetn falls close to the end of the window
+      foreach (targets_ns[i]) begin
+        commit_set(sets[index % 2]);
+        reset_pair(targets_ns[i]);
+        gap = bus_reset_fall - core_reset_rise;
+        check_pair(sets[index % 2], gap < RESET_WINDOW,
+                   $sformatf("hresetn falls %0.3f ns after core_rst_n rises", gap / 1ns));
+        index++;
+      end
+
+      // core_rst_n falls a few core cycles after hresetn rises
+      for (int k = 0; k < 6; k++) begin
+        commit_set(sets[index % 2]);
+        bus_reset(2);
+        repeat (k) @(posedge core_clk);
+        core_reset_pulse(4);
+        check_pair(sets[index % 2], 1'b0,
+                   $sformatf("core_rst_n falls %0.3f ns after hresetn rises", (core_reset_fall - bus_reset_rise) / 1ns));
+        index++;
+      end
+
+      $display("pairs under %0.1f ns: %0d on the committed set, %0d on the defaults, %0d on neither",
+               RESET_WINDOW / 1ns, pairs_kept, pairs_restored, pairs_neither);
+      finish_run();
+    endtask
+
     // RUN: SMALL PACKETS
     task run_small();
       column_set settings;
@@ -1960,6 +2121,7 @@ module tb_row_encoder;
       "core_reset": tests.run_core_reset();
       "hclk_reset": tests.run_hclk_reset();
       "small": tests.run_small();
+      "reset_gap": tests.run_reset_gap();
       default: abort({"unknown test ", test_name});
     endcase
   end
