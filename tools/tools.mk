@@ -5,7 +5,9 @@ SYNTH_RUN = gatesyn tools/synth.tcl
 SYNTH_VERSION = gatesyn --version
 
 # LAYOUT
-PNR_THREADS ?= 4
+# The placer and router give the same layout only at the same thread count, so the count is pinned, and the
+# recorded runs use it.
+PNR_THREADS ?= 8
 PNR_RUN = laypnr -no_init -no_splash -threads $(PNR_THREADS) -exit
 PNR_VERSION = laypnr --version
 
