@@ -112,9 +112,27 @@ Floorplan
 ---------
 
 At the starting utilization of 48% the core follows from the synthesized area of the cells and the 23
-macros (10,815 um2 of macros). The outline is a rectangle, 3:2 and taller than wide, and is fixed at RTL
-freeze. With the netlist at LANES = 4 the floorplan script makes a die of 185.06 x 276.48 um with a core of
-182.90 x 274.32 um, and the placed design fills 53% of the core. The outline is not frozen yet.
+macros (13,289 um2 of cells and 10,815 um2 of macros at LANES = 4). The outline is a rectangle, 3:2 and
+taller than wide, and was fixed at RTL freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - width (um)
+     - height (um)
+     - area (um2)
+   * - die
+     - 185.112
+     - 276.480
+     - 51,180
+   * - core (1.08 um inside the die)
+     - 182.952
+     - 274.320
+     - 50,187
+
+The floorplan script now takes the die from ``frozen_die_area`` in ``flow/config.tcl`` and no longer sizes
+it from the netlist, and the layout check holds every later database to it.
 
 .. list-table::
    :header-rows: 1
