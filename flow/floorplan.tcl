@@ -168,17 +168,18 @@ foreach pair {0 1} {
 # start 0.048 um inside it, so a pin is reached from an M5 track by a via whose M4 enclosure must stay
 # on the outer side of the pin. A column whose pin edge lay half an M5 pitch off the tracks left 600
 # router markers along it; columns whose pin edge lay on a track, or up to 6 nm outside one, routed
-# clean (runs/route_dry_run.rst). Each column moves by whole sites, nearest first, until an M5 track lies
-# on its pin edge or up to 6 nm outside it. Steps of one site shift the edge by 6 nm against the
-# 48 nm track pitch, so eight steps cover every offset.
+# clean (runs/macro_pin_access.rst). Each column moves by whole sites toward its channel, which only
+# widens the channel, until an M5 track lies on its pin edge or up to 6 nm outside it. Steps of one site
+# shift the edge by 6 nm against the 48 nm track pitch, so seven steps cover every offset.
 set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
 set m5_track_first [lindex [$m5_grid getGridX] 0]
 set m5_track_pitch [expr {[lindex [$m5_grid getGridX] 1] - $m5_track_first}]
 set site_dbu [expr {round($site_width * $dbu)}]
 set pin_slack_dbu [expr {round(0.006 * $dbu)}]
 proc pin_edge_on_track {x orient width} {
-  foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5} {
-    set x_dbu [expr {round($x * $::dbu) + $step * $::site_dbu}]
+  set direction [expr {$orient eq "R0" ? 1 : -1}]
+  for {set step 0} {$step <= 7} {incr step} {
+    set x_dbu [expr {round($x * $::dbu) + $direction * $step * $::site_dbu}]
     if {$orient eq "R0"} {
       # Pins on the west edge: a track at the edge or just west of it.
       set outside [expr {($x_dbu - $::m5_track_first) % $::m5_track_pitch}]
