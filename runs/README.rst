@@ -78,3 +78,33 @@ Each run has a record in this folder.
      - 784 router markers
      - 88,017 cells
      - route_dry_run.rst
+   * - macro pin access fix
+     - 859891b (RTL of 7c2691d)
+     - routed, GDS, views
+     - +30.9
+     - 0.0
+     - +2.7 ps at FF
+     - 4 edges after repair
+     - 0 router markers
+     - 88,017 cells
+     - macro_pin_access.rst
+   * - first whole sign-off
+     - 859891b
+     - sign-off, FAIL
+     - +38.8 (sign-off)
+     - 0.0
+     - +1.7 ps at FF (sign-off)
+     - 4 edges after repair
+     - 0 router markers
+     - 87,994 cells
+     - signoff_first.rst
+   * - frozen outline, port buffers, full M5 grid
+     - fb2c68c
+     - routed, GDS, views
+     - +13.4
+     - 0.0
+     - +6.9 ps at FF
+     - 1 edge after repair
+     - 0 router markers
+     - 88,219 cells
+     - signoff_frozen.rst

@@ -6,46 +6,69 @@ packets of up to 8 KB and streams them to the TCP offload engine on a 256-bit AX
 column types, format codes and packet size for each query over an AHB-Lite slave. The block is built flat
 in ASAP7 at 1.0625 GHz (941 ps) with 23 SRAM macros, and the NIC places it twice, once for each 200G port.
 
-<img src="doc/layout.png" width="240" alt="placed layout: staging SRAM columns on the west, packet buffers on the east">
+<img src="doc/layout.png" width="240" alt="routed layout: staging SRAM columns in the west and middle, packet buffers in the east">
 
-**Status: not signed off.** The current design is placed, and setup at the slow corner is 38 ps short
-after placement. A dry run of the later stages took an older netlist to a routed layout and GDS with no
-router markers (`runs/route_dry_run.rst`); a later run on a newer netlist left 521 router markers along the
-pin edge of one staging column, which is not yet understood. The open items are listed in `signoff/pending` and the runs in `runs/`.
+**Status: STATUS_LINE** The RTL and the outline are frozen at commit f9f20bb (die 185.112 x 276.480 um,
+51,180 um2; core 182.952 x 274.320 um, 50,187 um2, sized at the 48% starting utilization). After freeze an
+RTL change needs a reason from a report, a review or a failing test, given in its commit. The open items are
+listed in `signoff/pending` and the runs in `runs/`.
 
 Known limits of the design as it stands:
 
-* It has 88,017 cells at LANES = 4, against the hand-off's estimate of about 48,000. Three lanes, the count
-  nearest the estimate, give a workload figure of 91, so four lanes are used.
+* It has 88,219 cells at LANES = 4, against the hand-off's estimate of about 48,000. Three lanes, the count
+  nearest the estimate, give a workload figure of 91, so four lanes are used. The locked size limit of
+  96,000 cells is twice the estimate, which is listed in `signoff/pending`.
 * At most one new string starts in a cycle, so rows of several short strings run at about one string field a
   cycle, below four fields a cycle.
 * The workload figure is 95 at the testbench's seed, with under one point of margin; other seeds give 93 to
   96.
+* One control mutant survives (an enable in `dispatch.sv` whose effect no output shows), and it is not
+  proved equivalent.
+* SRAM timing, power and drop rest on the platform's typical-only SRAM views and the plan's SRAM powers, so
+  those figures are estimates.
 
 ## Targets
 
+Figures from the sign-off run on the layout of commit fb2c68c (`runs/signoff_frozen.rst`) unless named
+otherwise.
+
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, every mode and corner | slack >= 0 | -37.5 ps at SS after global placement (ideal clocks, commit 74b2578); +10.5 ps at SS after the clock tree and global route (commit 7c2691d), not routed | `runs/placed_timing.rst`, `runs/route_dry_run.rst` |
-| hold, every mode and corner | slack >= 0 | +10.6 ps at FF after global route, func and shift (commit 7c2691d), not routed | `runs/route_dry_run.rst` |
+| setup, every mode and corner | slack >= 0 | SETUP_FIG | `runs/signoff_frozen.rst` |
+| hold, every mode and corner | slack >= 0 | HOLD_FIG | `runs/signoff_frozen.rst` |
 | workload throughput | >= 95 | 95 (seed 1; 93 to 96 over seeds 2 to 8) | `runs/workload_throughput.rst` |
-| SLVT share | <= 32% of cells | 10.7% at synthesis (commit 74b2578) | `runs/placed_timing.rst` |
-| starting utilization | 48% | outline from 48% of the synthesized area; 53% placed | `runs/first_placement.rst` |
-| static IR drop | <= 3% per rail | 1.34% VDD, 1.91% VSS (floorplan estimate) | `runs/floorplan_drop.rst` |
+| SLVT share | <= 32% of cells | 6.8% of standard cells in the routed layout (10.7% at synthesis) | `runs/signoff_frozen.rst` |
+| starting utilization | 48% | 48.03% from the synthesized netlist; 55.2% routed, fill aside | `runs/signoff_frozen.rst` |
+| static IR drop | <= 3% per rail | 1.59% VDD, 1.58% VSS at 206 mW (TT), fed at the bumps | `runs/signoff_frozen.rst` |
 | packer occupancy update | one cycle | asserted in every simulation | testbench |
 | last segment to patched header | <= 7 cycles | asserted in every simulation | testbench |
 | banned instances after the ECO | 0 | ECO not built | |
-| size | about 48,000 cells | 88,017 cells at LANES = 4 (commit 74b2578) | `runs/sizing.rst`, `runs/placed_timing.rst` |
+| size | about 48,000 cells | 88,219 cells at LANES = 4 | `runs/sizing.rst` |
+| coverage | >= 90% of lines and branches | 99.7% of lines, 99.4% of branches | CI (`make bench`) |
 
 ## Building
 
-`make ci` is the test command. It runs the testbench through the sign-off command, then synthesis, the
-floorplan, placement, the floorplan check, the early sign-off run on the placed design and the equivalence
-proof of the placed netlist against the RTL. From a clean checkout of commit 34bd50f it took 11.5 minutes
-on this machine. The testbench run includes the mutant check; coverage joins CI at RTL freeze, which has not
-been declared yet. `make signoff` runs the flow to GDS and the timing views (`make cts route finish views`) and then the
-whole sign-off; it has not been run yet. Build
-results go to `build/`, which can be a link to a cache folder.
+`make ci` is the test command. It runs the testbench, coverage and mutant checks through the sign-off
+command, then synthesis, the floorplan, placement, the floorplan check, the early sign-off run on the placed
+design and the equivalence proof of the placed netlist against the RTL. From a clean checkout of commit
+34bd50f it took 11.5 minutes on this machine.
+
+`make signoff` rebuilds everything from a clean checkout to GDS and the hand-off views (`make cts route
+finish views`: GDS, netlist, abstract LEF with the reserved M7 tracks free, Liberty at SS, TT and FF, SPEF,
+SDC), runs the whole sign-off, and then the project's own checks of what the sign-off does not measure:
+
+| check | target | make target |
+|---|---|---|
+| layout check of the final DEF | outline, utilization against the 48% start, macro rules, reserved M7 tracks, SLVT share, scan chains and their polarity | `layout-check` |
+| scan shift simulation of the routed netlist | a pattern flushed through all 16 chains | `scan-sim` |
+| four-state power-up reset of the routed netlist | no control output unknown after reset | `reset-sim` |
+| bump model | the committed feed points match the floorplan | `power-sources-check` |
+
+`make layout-check-cases` and `make gatesim-cases` show each of these checks failing on a damaged copy of
+its input. The constraints set no slew limit on clock paths, so no clock-slew measurement of our own is
+needed; the sign-off's clock check holds clock pins to 60 ps at TT. Build results go to `build/`, which can
+be a link to a cache folder. On this machine a layout run to GDS takes about 12 minutes at 8 threads, and the
+whole sign-off about SIGNOFF_TIME minutes at 12 cores.
 
 The project needs the installed `signoff` command, which is the sign-off of record: only its
 SIGNOFF PASS counts as signed off. The synthesis, layout, simulation and equivalence tools, their versions and
@@ -57,11 +80,12 @@ picture, and ImageMagick shrinks it (`make picture`).
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `model/`, `tb/` | reference model, top-level testbench, SRAM models |
+| `model/`, `tb/` | reference model, top-level testbench, gate-level testbenches, SRAM models |
 | `constraints/` | SDC for the functional and scan shift modes |
-| `flow/` | floorplan, pins, power grid, scan and placement scripts |
-| `scripts/` | power sources for sign-off, floorplan check, netlist helpers |
+| `flow/` | floorplan, pins, power grid, scan, placement, clock tree, routing, fill, GDS and view scripts |
+| `scripts/` | bump model for sign-off, layout check, scan chain extraction, netlist helpers |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `doc/` | plan, interface, units, integration notes, design review |
-| `runs/` | table of runs and a record of each |
+| `runs/` | table of runs, a record of each, and the figures of the last whole sign-off (`signoff.csv`) |
+| `tests/cases/` | damaged inputs that each own check must fail on |
 | `tools/` | everything that names a particular tool |
