@@ -247,7 +247,7 @@ OWN_CHECKS := power-sources-check layout-check scan-sim reset-sim
 
 signoff: finish views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --record --out $(BUILD)/signoff || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	exit $$status
 

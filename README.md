@@ -8,7 +8,7 @@ in ASAP7 at 1.0625 GHz (941 ps) with 23 SRAM macros, and the NIC places it twice
 
 <img src="doc/layout.png" width="240" alt="routed layout: staging SRAM columns in the west and middle, packet buffers in the east">
 
-**Status: STATUS_LINE** The RTL and the outline are frozen at commit f9f20bb (die 185.112 x 276.480 um,
+**Status: signed off on the installed kit.** The whole sign-off gave SIGNOFF PASS on the layout of commit fb2c68c (`runs/signoff_frozen.rst`), and the project's own checks passed on it. The kit update (ECO) is not built yet. The RTL and the outline are frozen at commit f9f20bb (die 185.112 x 276.480 um,
 51,180 um2; core 182.952 x 274.320 um, 50,187 um2, sized at the 48% starting utilization). After freeze an
 RTL change needs a reason from a report, a review or a failing test, given in its commit. The open items are
 listed in `signoff/pending` and the runs in `runs/`.
@@ -34,8 +34,8 @@ otherwise.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, every mode and corner | slack >= 0 | SETUP_FIG | `runs/signoff_frozen.rst` |
-| hold, every mode and corner | slack >= 0 | HOLD_FIG | `runs/signoff_frozen.rst` |
+| setup, every mode and corner | slack >= 0 | +18.8 ps (the bus reset's 941 ps bound into the core); +181.7 ps register to register at SS; shift +6.7 ns | `runs/signoff_frozen.rst` |
+| hold, every mode and corner | slack >= 0 | +4.2 ps at FF in func, +24.5 ps in shift | `runs/signoff_frozen.rst` |
 | workload throughput | >= 95 | 95 (seed 1; 93 to 96 over seeds 2 to 8) | `runs/workload_throughput.rst` |
 | SLVT share | <= 32% of cells | 6.8% of standard cells in the routed layout (10.7% at synthesis) | `runs/signoff_frozen.rst` |
 | starting utilization | 48% | 48.03% from the synthesized netlist; 55.2% routed, fill aside | `runs/signoff_frozen.rst` |
@@ -51,7 +51,7 @@ otherwise.
 `make ci` is the test command. It runs the testbench, coverage and mutant checks through the sign-off
 command, then synthesis, the floorplan, placement, the floorplan check, the early sign-off run on the placed
 design and the equivalence proof of the placed netlist against the RTL. From a clean checkout of commit
-34bd50f it took 11.5 minutes on this machine.
+3a169ca it took 9 minutes 42 seconds on this machine.
 
 `make signoff` rebuilds everything from a clean checkout to GDS and the hand-off views (`make cts route
 finish views`: GDS, netlist, abstract LEF with the reserved M7 tracks free, Liberty at SS, TT and FF, SPEF,
@@ -68,7 +68,7 @@ SDC), runs the whole sign-off, and then the project's own checks of what the sig
 its input. The constraints set no slew limit on clock paths, so no clock-slew measurement of our own is
 needed; the sign-off's clock check holds clock pins to 60 ps at TT. Build results go to `build/`, which can
 be a link to a cache folder. On this machine a layout run to GDS takes about 12 minutes at 8 threads, and the
-whole sign-off about SIGNOFF_TIME minutes at 12 cores.
+whole sign-off about 52 minutes on 12 cores.
 
 The project needs the installed `signoff` command, which is the sign-off of record: only its
 SIGNOFF PASS counts as signed off. The synthesis, layout, simulation and equivalence tools, their versions and
