@@ -7,6 +7,7 @@ what the NIC and its software must do around it.
 Placement
 ---------
 
+* The block is 185.112 um wide and 276.480 um tall (51,180 um2), an outline fixed at RTL freeze.
 * The Arrow pins lie on the west edge, where the query engine abuts, and the row pins on the middle 60 um of
   the east edge, toward the TCP engine across the spine. The AHB, clock, reset and test pins are on the south
   edge.
@@ -32,7 +33,8 @@ Software
 * Wait for ``COMMIT_BUSY`` to fall before the query engine sends the first beat of the query's result set.
   A commit made while a result set runs takes effect when that result set ends.
 * After a reset of the hclk side alone, commit again: a commit cut by the reset may or may not have reached
-  the core.
+  the core. Commit again too when ``hresetn`` falls within 12.5 ns after ``core_rst_n`` rises, since the
+  block may then take the pair as a reset of both and return to the defaults.
 * ``ERRORS`` bits are sticky and cleared by writing 1. ``BATCHES_DROPPED`` counts the batches whose rows were
   lost.
 
@@ -40,6 +42,16 @@ Scan
 ----
 
 In shift mode ``test_mode`` and ``scan_en`` are 1 and both clocks run at up to 100 MHz from their ports.
-There are 16 chains. The hclk flops form chains of their own. The scan flops have only an inverted output,
+There are 16 chains. Chains 0 to 14 hold the core_clk flops and chain 15 the hclk flops. The scan flops have only an inverted output,
 so every chain inverts between stages, and a pattern shifted through a chain of N flops comes out inverted N
 times.
+
+Views
+-----
+
+``make views`` writes the hand-off set of the routed block: the GDS and the netlist without fill
+(``build/final``), and the abstract LEF, one Liberty model for each of SS, TT and FF, the SPEF of each
+corner and the SDC of each mode (``build/views``). Each Liberty model comes from a session with that corner
+alone, from the functional constraints without their ``set_driving_cell`` lines, so the NIC's own drivers
+count. The models leave out the exceptions that name ``-through`` or ``-to`` points, so they can be tighter
+than the block. The SRAM paths rest on typical-only SRAM views.

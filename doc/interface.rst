@@ -102,8 +102,9 @@ Ports
 
 Both AXI4-Stream interfaces follow the usual rules: a beat is transferred in a cycle where valid and ready are
 both 1, and valid with its data holds until the transfer. ``arrow_tready`` and ``row_tvalid``, ``row_tdata``,
-``row_tkeep`` and ``row_tlast`` come straight from flip-flops. ``row_tready`` goes straight into a skid
-buffer.
+``row_tkeep`` and ``row_tlast`` come from flip-flops through one buffer each, with no logic on the way.
+``row_tready`` goes through one buffer into a skid buffer. Every other port has a buffer of its own at its
+pin as well.
 
 Column types and formats
 ------------------------
