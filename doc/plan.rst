@@ -33,7 +33,7 @@ brings the block nearest 48,000 cells, and then checked against the workload's t
 first synthesis gave 71,680 cells at three lanes, 85,069 at four and 98,358 at five, so every count is far
 above the estimate, and each lane brings about 13,000 cells with its share of fetch, the length stage,
 dispatch and the packer. Three lanes give a workload figure of 91, under the goal of 95, so ``LANES`` is 4.
-After the timing work the block has 88,017 cells. The sizing and timing records in ``runs/`` give the
+After the timing work the block has 88,219 cells. The sizing and timing records in ``runs/`` give the
 counts.
 
 Clocks and resets
@@ -156,7 +156,9 @@ it from the netlist, and the layout check holds every later database to it.
 
 Every macro has its pins on one vertical edge on M4, so macros are placed R0 or MY with the pin edge facing
 the logic that uses it. Rows shorter than 14 um beside a macro get no taps, so every channel between facing
-macros is at least 15 um and the ingest strip at least 16 um.
+macros is at least 15 um and the ingest strip at least 16 um. Each staging column is then moved by whole
+sites toward its channel until an M5 track lies on its pin edge or at most 6 nm outside it, because a pin
+edge half a track off left the router 600 markers along a column (``runs/macro_pin_access.rst``).
 
 * West: the Arrow pins, the ingest strip, and the two staging pairs. Each pair is a column of the four
   fixed-width banks with the validity or an offset memory (162.4 um) and a column of the four string banks
@@ -181,4 +183,16 @@ for a wide M7 strap, so each M8 strap lies over an M6 strap of its net and the t
 minimum-width M7 wires on a fixed set of unreserved tracks. Sign-off feeds each rail at the NIC's bump
 sites, a 50 um grid for each rail with VDD and VSS interleaved, each bump taken as its 16 um pad footprint
 on the M9 straps. SRAM power for the drop is 3 mW for each 256x128, 2 mW for each 128x64 and 1 mW for each
-64x64, and the limit is 3% of the supply for each rail.
+64x64, and the limit is 3% of the supply for each rail. On the signed-off layout the drop was 1.59% on VDD
+and 1.58% on VSS at 206 mW at TT (``runs/signoff_frozen.rst``).
+
+Clock tree
+----------
+
+The tree of each clock is built after placement with its skew bounded to 30 ps and its slew to 60 ps at the
+register pins, with clock wires estimated on M5. The SRAM clock pins are taken off ``core_clk`` before the
+tree is built, so that the tree builder does not give them a macro tree of their own, and each SRAM then gets
+a buffer hung on the branch of its nearest registers, moved up the tree where its arrival needs it. The
+constraints are read again once the tree exists, so the port budgets follow its mean arrival. On the
+signed-off layout the ``core_clk`` registers arrive 306 to 367 ps after the clock port at SS (mean 336 ps),
+and the hclk registers 152 to 163 ps.
