@@ -108,3 +108,13 @@ Each run has a record in this folder.
      - 0 router markers
      - 88,219 cells
      - signoff_frozen.rst
+   * - surviving mutant 93
+     - a0f2375
+     - proof on the dispatch unit and lanes
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutant_93.rst

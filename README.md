@@ -22,8 +22,9 @@ Known limits of the design as it stands:
   cycle, below four fields a cycle.
 * The workload figure is 95 at the testbench's seed, with under one point of margin; other seeds give 93 to
   96.
-* One control mutant survives (an enable in `dispatch.sv` whose effect no output shows), and it is not
-  proved equivalent.
+* One control mutant survives the sign-off's mutant check, whose own proof of it is undecided. It changes
+  only the format code of string chunks, which no output shows, and a proof on the dispatch unit and its
+  lanes finds no output difference (`runs/mutant_93.rst`).
 * SRAM timing, power and drop rest on the platform's typical-only SRAM views and the plan's SRAM powers, so
   those figures are estimates.
 
