@@ -99,6 +99,14 @@ of the run, +18.8 ps, is the 941 ps bound on ``hresetn`` into the core's synchro
 worst register-to-register path at SS has +181.7 ps. The worst hold slack is +4.2 ps at FF. The figures are
 in ``signoff.csv``.
 
+From a clean checkout
+---------------------
+
+``make signoff`` in a fresh clone of commit b7608dc, with an empty build folder, rebuilt everything from
+synthesis to GDS and the views, ran the whole sign-off and then the project's checks in 59 minutes 55 seconds.
+It gave the same figures and SIGNOFF PASS (27 passed, the lock not applicable in a clone without the locked
+copy), and every project check passed.
+
 Project checks
 --------------
 

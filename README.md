@@ -69,7 +69,8 @@ SDC), runs the whole sign-off, and then the project's own checks of what the sig
 its input. The constraints set no slew limit on clock paths, so no clock-slew measurement of our own is
 needed; the sign-off's clock check holds clock pins to 60 ps at TT. Build results go to `build/`, which can
 be a link to a cache folder. On this machine a layout run to GDS takes about 12 minutes at 8 threads, and the
-whole sign-off about 52 minutes on 12 cores.
+whole sign-off about 52 minutes on 12 cores. From a clean checkout of commit b7608dc, `make signoff` took
+60 minutes and ended with SIGNOFF PASS and every project check passing.
 
 The project needs the installed `signoff` command, which is the sign-off of record: only its
 SIGNOFF PASS counts as signed off. The synthesis, layout, simulation and equivalence tools, their versions and
