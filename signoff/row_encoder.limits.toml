@@ -94,3 +94,10 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_throughput_pct"
 min = 95
+
+# OUTLINE
+# Fixed at RTL freeze from the 48% starting utilization: die 185.112 x 276.480 um.
+[[goal]]
+figure = "die_area_um2"
+min = 51170
+max = 51190
