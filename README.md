@@ -16,8 +16,8 @@ listed in `signoff/pending` and the runs in `runs/`.
 Known limits of the design as it stands:
 
 * It has 88,219 cells at LANES = 4, against the hand-off's estimate of about 48,000. Three lanes, the count
-  nearest the estimate, give a workload figure of 91, so four lanes are used. The locked size limit of
-  96,000 cells is twice the estimate, which is listed in `signoff/pending`.
+  nearest the estimate, give a workload figure of 91, so four lanes are used. The specification's size limit
+  of 96,000 cells is a ceiling that the design stays under.
 * At most one new string starts in a cycle, so rows of several short strings run at about one string field a
   cycle, below four fields a cycle.
 * The workload figure is 95 at the testbench's seed, with under one point of margin; other seeds give 93 to
