@@ -106,7 +106,7 @@ picture: $(FINAL_DEF)
 		> $(FINAL_DIR)/picture.log 2>&1 || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
 	convert $(FINAL_DIR)/$(TOP).png -resize 320x -colors 32 doc/layout.png
 
-.PHONY: cts route finish views layout-check layout-check-cases scan-sim reset-sim gatesim-cases
+.PHONY: cts route repair finish views layout-check layout-check-cases scan-sim reset-sim gatesim-cases
 
 # CLOCK TREE
 CTS_DIR := $(BUILD)/cts
@@ -138,12 +138,28 @@ $(ROUTE_DB): $(ROUTE_DIR)/inputs.sha256
 
 route: $(ROUTE_DB)
 
+# REPAIR ON EXTRACTED WIRES
+# The last hold misses are mended on the routed database, with only the changed cells' nets routed again.
+REPAIR_DIR := $(BUILD)/repair
+REPAIR_DB := $(REPAIR_DIR)/$(TOP).odb
+
+$(REPAIR_DIR)/inputs.sha256: $(ROUTE_DB) FORCE
+	$(call stamp,$(ROUTE_DB) $(CONSTRAINTS) $(LAYOUT_SCRIPTS) tools/tools.mk,"$$($(PNR_VERSION))")
+
+$(REPAIR_DB): $(REPAIR_DIR)/inputs.sha256
+	@echo "repair on extracted wires: $(REPAIR_DIR)/repair.log"
+	@$(LAYOUT_ENV) $(PNR_RUN) flow/repair.tcl > $(REPAIR_DIR)/repair.log 2>&1 \
+		|| { tail -20 $(REPAIR_DIR)/repair.log; exit 1; }
+	@cat $(REPAIR_DIR)/summary.rpt
+
+repair: $(REPAIR_DB)
+
 # FILL, FINAL LAYOUT AND GDS
 FINAL_DIR := $(BUILD)/final
 FINAL_DEF := $(FINAL_DIR)/$(TOP).def
 
-$(FINAL_DIR)/inputs.sha256: $(ROUTE_DB) FORCE
-	$(call stamp,$(ROUTE_DB) $(CONSTRAINTS) $(LAYOUT_SCRIPTS) flow/gds.py tools/tools.mk,"$$($(PNR_VERSION))")
+$(FINAL_DIR)/inputs.sha256: $(REPAIR_DB) FORCE
+	$(call stamp,$(REPAIR_DB) $(CONSTRAINTS) $(LAYOUT_SCRIPTS) flow/gds.py tools/tools.mk,"$$($(PNR_VERSION))")
 
 $(FINAL_DEF): $(FINAL_DIR)/inputs.sha256
 	@echo "fill, views and GDS: $(FINAL_DIR)/finish.log"
@@ -257,6 +273,6 @@ versions:
 	@$(TOOL_VERSIONS)
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(VIEWS_DIR) $(EQUIV_DIR) $(GATESIM_DIR) $(BUILD)/early $(BUILD)/bench $(BUILD)/signoff $(BUILD)/layout_check_cases
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(REPAIR_DIR) $(FINAL_DIR) $(VIEWS_DIR) $(EQUIV_DIR) $(GATESIM_DIR) $(BUILD)/early $(BUILD)/bench $(BUILD)/signoff $(BUILD)/layout_check_cases
 
 FORCE:

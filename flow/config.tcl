@@ -137,6 +137,7 @@ set sram_clock_window 10              ;# ps from the mean register arrival at SS
 
 # POST-TREE REPAIR
 set hold_margin 10                    ;# ps kept at FF for the change from estimates to routed wires
+set routed_hold_margin 12             ;# ps kept at FF on extracted wires, for the top's flat timing
 set setup_repair_passes [setting SETUP_REPAIR_PASSES 10]  ;# caps each repair while the clock is missed
 
 # ROUTING

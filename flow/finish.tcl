@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] config.tcl]
 set_thread_count $thread_count
 
-set input_stage route
+set input_stage repair
 source $flow_dir/load.tcl
 set stage_dir $build_dir/final
 set views_dir $build_dir/views

@@ -1,0 +1,104 @@
+source [file join [file dirname [info script]] config.tcl]
+set_thread_count $thread_count
+
+set input_stage route
+source $flow_dir/load.tcl
+set stage_dir $build_dir/repair
+file mkdir $stage_dir
+set summary {}
+
+# ROUTED PARASITICS
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $stage_dir/$design.before.spef
+read_spef $stage_dir/$design.before.spef
+read_modes
+lappend summary [report_scenes "routed"]
+
+# REPAIR ON EXTRACTED WIRES
+# Hold read from estimates shifts by up to 12 ps once the wires are extracted, most of all at the
+# SRAM inputs, whose clock branches are tuned at SS. The last misses are mended here on the routed
+# database, and only the cells that repair adds or changes are placed and their nets routed again.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+global_route -start_incremental
+repair_timing -setup -max_passes $setup_repair_passes
+repair_timing -hold -hold_margin $routed_hold_margin
+
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+set touched {}
+set added 0
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    incr added
+  } elseif {[dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  } else {
+    incr changed
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+lappend summary "repair: $added cells added, $changed cells resized or moved, [dict size $touched] nets rerouted"
+global_route -end_incremental
+
+set started [clock seconds]
+set violations -1
+set calls 0
+while {$calls < $route_calls && $violations != 0} {
+  detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer [lindex [split $signal_layers -] 1] -or_seed $calls
+  incr calls
+  set violations [marker_count $stage_dir/drc.rpt]
+  lappend summary "detailed route call $calls: [expr {[clock seconds] - $started}] s, $violations violations"
+}
+if {$violations != 0} {
+  error "$violations routing markers remain after the repair, see $stage_dir/drc.rpt"
+}
+
+# SAVE
+global_connect
+write_db $stage_dir/$design.odb
+write_def $stage_dir/$design.def
+
+# REPAIRED TIMING
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $stage_dir/$design.spef
+read_spef $stage_dir/$design.spef
+read_modes
+lappend summary [report_scenes "routed, repaired"]
+foreach clock {core_clk hclk} {
+  lappend summary {*}[report_arrivals $clock $repair_scenes]
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+set report [open $stage_dir/summary.rpt w]
+puts $report [join $summary \n]
+close $report
+puts [join $summary \n]
