@@ -106,7 +106,7 @@ picture: $(FINAL_DEF)
 		> $(FINAL_DIR)/picture.log 2>&1 || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
 	convert $(FINAL_DIR)/$(TOP).png -resize 320x -colors 32 doc/layout.png
 
-.PHONY: cts route finish views layout-check layout-check-cases scan-sim reset-sim gatesim-cases
+.PHONY: cts route finish views layout-check layout-check-cases scan-sim reset-sim gatesim-cases clock-report clock-report-cases
 
 # CLOCK TREE
 CTS_DIR := $(BUILD)/cts
@@ -179,6 +179,32 @@ layout-check: $(FINAL_DEF)
 layout-check-cases: $(FINAL_DEF)
 	$(LAYOUT_ENV) PNR_RUN="$(PNR_RUN)" tests/cases/layout_check/bad_inputs.py $(abspath $(FINAL_DEF)) $(BUILD)/layout_check_cases
 
+# CLOCK TREE REPORT
+# Insertion delay and skew of each clock on the final layout, one corner a session. The limits bound the
+# spread of each clock's register arrivals, in ps, at every corner.
+CLOCK_REPORT_DIR := $(BUILD)/clock_report
+CLOCK_CORNERS := SS FF
+CLOCK_SKEW_LIMITS := core_clk 75 hclk 30
+CLOCK_ENV = $(LAYOUT_ENV) CLOCK_SKEW_LIMITS="$(CLOCK_SKEW_LIMITS)" CLOCK_REPORT_DIR=$(abspath $(CLOCK_REPORT_DIR))
+
+clock-report: $(FINAL_DEF)
+	@mkdir -p $(CLOCK_REPORT_DIR)
+	@status=0; \
+	for corner in $(CLOCK_CORNERS); do \
+		log=$(CLOCK_REPORT_DIR)/clock_report_$$corner.log; \
+		echo "clock report at $$corner: $$log"; \
+		$(CLOCK_ENV) CORNER=$$corner $(PNR_RUN) scripts/clock_report.tcl > $$log 2>&1 || status=1; \
+		grep -q '^clock report:' $$log || { tail -20 $$log; status=1; }; \
+		sed -n '/^clock  *pins/,/^clock report:/p' $$log | grep -v '^clock report:' || true; \
+		grep '^FAIL' $$log || true; \
+	done; \
+	exit $$status
+
+# Each verdict must fail on a damaged copy of the final layout or on inputs that can't be read.
+clock-report-cases: $(FINAL_DEF)
+	$(CLOCK_ENV) PNR_RUN="$(PNR_RUN)" tests/cases/clock_report/run.sh $(abspath $(FINAL_DIR)/$(TOP).odb) \
+		$(BUILD)/clock_report_cases
+
 # GATE-LEVEL SIMULATION
 # Scan shift and power-up reset of the routed netlist, without timing.
 GATESIM_DIR := $(BUILD)/gatesim
@@ -243,7 +269,7 @@ ci:
 
 # The whole flow to GDS and the views, then the whole sign-off and the project's own checks of what the
 # sign-off does not measure. Every check runs even when one before it fails.
-OWN_CHECKS := power-sources-check layout-check scan-sim reset-sim
+OWN_CHECKS := power-sources-check layout-check clock-report scan-sim reset-sim
 
 signoff: finish views
 	@status=0; \
@@ -257,6 +283,7 @@ versions:
 	@$(TOOL_VERSIONS)
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(VIEWS_DIR) $(EQUIV_DIR) $(GATESIM_DIR) $(BUILD)/early $(BUILD)/bench $(BUILD)/signoff $(BUILD)/layout_check_cases
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(VIEWS_DIR) $(EQUIV_DIR) $(GATESIM_DIR) $(BUILD)/early $(BUILD)/bench $(BUILD)/signoff $(BUILD)/layout_check_cases \
+		$(CLOCK_REPORT_DIR) $(BUILD)/clock_report_cases
 
 FORCE:
