@@ -17,7 +17,7 @@ export RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(
 CONSTRAINTS := constraints/ports.sdc constraints/func.sdc constraints/shift.sdc
 LAYOUT_SCRIPTS := $(sort $(wildcard flow/*.tcl))
 
-.PHONY: all synth floorplan power-sources power-sources-check place floorplan-check picture equiv early bench ci signoff own-checks versions clean FORCE
+.PHONY: all synth floorplan power-sources power-sources-check place floorplan-check picture picture-large equiv early bench ci signoff own-checks versions clean FORCE
 
 all: place
 
@@ -105,6 +105,17 @@ picture: $(FINAL_DEF)
 	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(abspath $(BUILD)) STAGE=final openroad -exit flow/picture.tcl \
 		> $(FINAL_DIR)/picture.log 2>&1 || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
 	convert $(FINAL_DIR)/$(TOP).png -resize 320x -colors 32 doc/layout.png
+
+# A larger picture with the placement density and the macros named. The GUI waits for input after a
+# failed command, so the session has a time limit.
+PICTURE_DIR := $(BUILD)/picture
+
+picture-large: $(FINAL_DEF)
+	@mkdir -p $(PICTURE_DIR)
+	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(abspath $(BUILD)) PICTURE=$(abspath $(PICTURE_DIR))/$(TOP)_large.png \
+		timeout 600 openroad -gui scripts/layout_picture.tcl > $(PICTURE_DIR)/picture.log 2>&1 \
+		|| { tail -20 $(PICTURE_DIR)/picture.log; exit 1; }
+	convert $(PICTURE_DIR)/$(TOP)_large.png -strip -colors 128 doc/layout_large.png
 
 .PHONY: cts route finish views layout-check layout-check-cases scan-sim reset-sim gatesim-cases clock-report clock-report-cases
 
@@ -284,6 +295,6 @@ versions:
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(VIEWS_DIR) $(EQUIV_DIR) $(GATESIM_DIR) $(BUILD)/early $(BUILD)/bench $(BUILD)/signoff $(BUILD)/layout_check_cases \
-		$(CLOCK_REPORT_DIR) $(BUILD)/clock_report_cases
+		$(CLOCK_REPORT_DIR) $(BUILD)/clock_report_cases $(PICTURE_DIR)
 
 FORCE:

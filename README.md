@@ -8,6 +8,8 @@ in ASAP7 at 1.0625 GHz (941 ps) with 23 SRAM macros, and the NIC places it twice
 
 <img src="doc/layout.png" width="240" alt="routed layout: staging SRAM columns in the west and middle, packet buffers in the east">
 
+A larger picture with the placement density and the SRAMs named is in [doc/layout_large.png](doc/layout_large.png).
+
 **Status: signed off on the installed kit.** The whole sign-off gave SIGNOFF PASS on the layout of commit fb2c68c (`runs/signoff_frozen.rst`), and the project's own checks passed on it. The kit update (ECO) is not built yet. The RTL and the outline are frozen at commit f9f20bb (die 185.112 x 276.480 um,
 51,180 um2; core 182.952 x 274.320 um, 50,187 um2, sized at the 48% starting utilization). After freeze an
 RTL change needs a reason from a report, a review or a failing test, given in its commit. The open items are
@@ -63,10 +65,11 @@ SDC), runs the whole sign-off, and then the project's own checks of what the sig
 | layout check of the final DEF | outline, utilization against the 48% start, macro rules, reserved M7 tracks, SLVT share, scan chains and their polarity | `layout-check` |
 | scan shift simulation of the routed netlist | a pattern flushed through all 16 chains | `scan-sim` |
 | four-state power-up reset of the routed netlist | no control output unknown after reset | `reset-sim` |
+| clock insertion delay and skew at SS and FF | register arrivals of each clock within the plan's skew limit, every clock pin reached | `clock-report` |
 | bump model | the committed feed points match the floorplan | `power-sources-check` |
 
-`make layout-check-cases` and `make gatesim-cases` show each of these checks failing on a damaged copy of
-its input. The constraints set no slew limit on clock paths, so no clock-slew measurement of our own is
+`make layout-check-cases`, `make gatesim-cases` and `make clock-report-cases` show each of these checks
+failing on a damaged copy of its input. The constraints set no slew limit on clock paths, so no clock-slew measurement of our own is
 needed; the sign-off's clock check holds clock pins to 60 ps at TT. Build results go to `build/`, which can
 be a link to a cache folder. On this machine a layout run to GDS takes about 12 minutes at 8 threads, and the
 whole sign-off about 52 minutes on 12 cores. From a clean checkout of commit b7608dc, `make signoff` took
@@ -75,7 +78,7 @@ whole sign-off about 52 minutes on 12 cores. From a clean checkout of commit b76
 The project needs the installed `signoff` command, which is the sign-off of record: only its
 SIGNOFF PASS counts as signed off. The synthesis, layout, simulation and equivalence tools, their versions and
 which step each runs are described in [tools/README.rst](tools/README.rst). OpenROAD draws the layout
-picture, and ImageMagick shrinks it (`make picture`).
+picture, and ImageMagick shrinks it (`make picture`, and `make picture-large` for the density map).
 
 ## Layout of the repository
 
@@ -85,7 +88,7 @@ picture, and ImageMagick shrinks it (`make picture`).
 | `model/`, `tb/` | reference model, top-level testbench, gate-level testbenches, SRAM models |
 | `constraints/` | SDC for the functional and scan shift modes |
 | `flow/` | floorplan, pins, power grid, scan, placement, clock tree, routing, fill, GDS and view scripts |
-| `scripts/` | bump model for sign-off, layout check, scan chain extraction, netlist helpers |
+| `scripts/` | bump model for sign-off, layout check, clock report, density picture, scan chain extraction, netlist helpers |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `doc/` | plan, interface, units, integration notes, design review |
 | `runs/` | table of runs, a record of each, and the figures of the last whole sign-off (`signoff.csv`) |
