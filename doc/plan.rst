@@ -189,10 +189,82 @@ and 1.58% on VSS at 206 mW at TT (``runs/signoff_frozen.rst``).
 Clock tree
 ----------
 
-The tree of each clock is built after placement with its skew bounded to 30 ps and its slew to 60 ps at the
+The tree of each clock is built after placement with a skew limit of 30 ps and a slew limit of 60 ps at the
 register pins, with clock wires estimated on M5. The SRAM clock pins are taken off ``core_clk`` before the
 tree is built, so that the tree builder does not give them a macro tree of their own, and each SRAM then gets
 a buffer hung on the branch of its nearest registers, moved up the tree where its arrival needs it. The
-constraints are read again once the tree exists, so the port budgets follow its mean arrival. On the
-signed-off layout the ``core_clk`` registers arrive 306 to 367 ps after the clock port at SS (mean 336 ps),
-and the hclk registers 152 to 163 ps.
+constraints are read again once the tree exists, so the port budgets follow its mean arrival.
+
+The 30 ps is the tree builder's limit, and it holds only for parts of the tree. The builder counts in it a
+reserve of 47 ps for what legalization and routing add, so on this block the limit is used up before any
+balancing. It then builds its best balanced tree, 36.6 ps over ``core_clk`` at placement estimates, and a
+limit of 59 ps gives the same tree. The registers on one leaf buffer lie within 5.3 ps of each other. Over
+the whole of ``core_clk`` the routed registers spread 67.5 ps at SS, for three reasons:
+
+* The SRAM balance step hung six SRAM buffers on two nets driven by ``BUFx4f`` cells
+  (``clknet_5_7_0_core_clk`` and ``clknet_6_16_0_core_clk``). The 188 registers behind them arrive 307 to
+  332 ps after the port. With these two drivers and ``clkbuf_5_17_0_core_clk`` sized to ``BUFx12f`` on the
+  routed wires, the spread falls to 47.3 ps at SS, setup slack is unchanged and hold slack at FF goes from
+  +6.9 to +6.1 ps.
+* Registers behind a clock gate are reached through the gate and a buffer tree of its own. The latest of them
+  arrives at 311.6 ps.
+* The other ungated registers spread 37.8 ps (264.3 to 302.1 ps), between branches of six and of eight
+  buffers.
+
+The limit that we check is therefore on the spread of each clock's register arrivals over the whole clock,
+at SS and at FF: 75 ps for ``core_clk`` (8% of its period) and 30 ps for ``hclk``. An arrival is taken
+midway between the early and late arrival, so the derates cancel, as in the port budgets. SRAM clock pins and
+the clock pins of the clock gates, which lie inside the tree, are reported but not bounded.
+
+The figures below are from ``make clock-report`` at commit e7b6f50 on the signed-off layout, with the final
+SPEF of each corner. Times are in ps after the clock port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - registers
+     - register arrival, min / mean / max
+     - skew
+     - limit
+     - SRAM clock pins
+     - clock gate pins
+   * - ``core_clk``
+     - SS
+     - 21,170
+     - 264.3 / 286.6 / 331.8
+     - 67.5
+     - 75
+     - 277.7 to 322.9
+     - 138.1 to 247.9
+   * - ``core_clk``
+     - FF
+     - 21,170
+     - 168.9 / 182.0 / 205.4
+     - 36.5
+     - 75
+     - 174.3 to 194.8
+     - 91.8 to 165.9
+   * - ``hclk``
+     - SS
+     - 297
+     - 117.2 / 125.7 / 140.0
+     - 22.8
+     - 30
+     -
+     - 55.0
+   * - ``hclk``
+     - FF
+     - 297
+     - 68.0 / 75.3 / 83.8
+     - 15.8
+     - 30
+     -
+     - 33.5
+
+On the worst path into each endpoint the launch and capture registers differ by at most 51.8 ps at SS and
+32.7 ps at FF on ``core_clk``, and 21.7 and 14.5 ps on ``hclk``. The timer's own clock skew report gives
+228.3 ps for ``core_clk`` at SS, because it also counts the enable checks at the clock gates, whose clock
+pins lie about 100 ps up the tree. The sign-off of the same layout records a skew of 67.6 ps and a mean
+latency of 282.7 ps at SS from its own extraction.

@@ -118,3 +118,13 @@ Each run has a record in this folder.
      -
      -
      - mutant_93.rst
+   * - clock skew of the signed-off layout
+     - e7b6f50 (layout of fb2c68c)
+     - clock report at SS and FF
+     - +13.4
+     - 0.0
+     - +6.9 ps at FF
+     -
+     -
+     - 21,170 core_clk registers
+     - clock_skew.rst
