@@ -17,15 +17,11 @@ were replaced.
 Cause
 -----
 
-Registers on one leaf buffer lie within 5.3 ps, so the spread lies between branches. The tree builder's log
-shows that the 30 ps limit did not shape the tree::
-
-   [INFO CTS-0911] The tree is balanced: 47 ps are kept back for what cells, legalizing and routing may add
-   ... which takes up the limit of 30 ps. A limit of about 59 ps leaves room.
-   [INFO CTS-0901]  Latency 269.0 - 305.6 ps, skew 36.6 ps, largest slew at a register 60.4 ps, wire 60492 um
-
-A second clock tree run with ``CTS_ARGS="-max_skew 59 -max_slew 60"`` at 3 threads, stopped after the tree,
-wrote a clock tree report identical to that of the signed-off run, byte for byte.
+Registers on one leaf buffer lie within 5.3 ps, so the spread lies between branches. The 30 ps limit did
+not shape the tree. The tree builder counts in it a reserve of 47 ps for legalization and routing, which uses
+the limit up, and its tree had 36.6 ps of skew at placement estimates (269.0 to 305.6 ps). A second clock
+tree run on the same placement with the limit at 59 ps, at 3 threads and stopped after the tree, wrote the
+same clock tree report, byte for byte. The log lines are in the tools notes (Tools, Clock tree limit).
 
 The latest registers all hang from two nets driven by ``BUFx4f`` cells, on which the SRAM balance step had
 hung six SRAM buffers:

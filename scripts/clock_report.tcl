@@ -93,7 +93,7 @@ foreach inst [$block getInsts] {
 }
 
 # REGISTER PAIRS
-# The worst setup path into each register gives one launch and capture pair with a path between them.
+# The worst setup path into each endpoint gives one launch and capture pair with a path between them.
 set pair_skews [dict create]
 foreach path [find_timing_paths -path_delay max -scenes $scene -group_path_count 1000000 -endpoint_path_count 1] {
   set launch [get_full_name [get_cells -of_objects [get_property $path startpoint]]]
