@@ -250,8 +250,12 @@ module tb_row_encoder;
   endclass
 
   // RUN STATE
+  string test_list = "workload";           // +test: one run, or several with commas between them
   string test_name = "workload";
+  int test_index = 0;
+  bit last_test = 1'b1;
   int seed = 1;
+  int throughput_goal = 95;
   real core_period_ns = 0.941;
   longint core_cycle = 0;
   int failures = 0;
@@ -980,12 +984,26 @@ module tb_row_encoder;
       check_counters("end of run");
       reg_read(ADDR_ERRORS, data);
       if (data != 0) fail($sformatf("ERRORS reads %08h at the end of the run", data));
-      if (fault_count() == 0) begin
-        $display("BENCH PASS");
-      end else begin
+      if (fault_count() != 0) begin
         $display("BENCH FAIL %s: %0d faults", test_name, fault_count());
+        $finish;
       end
-      $finish;
+      if (last_test) begin
+        $display("BENCH PASS");
+        $finish;
+      end
+    endtask
+
+    // Both resets together between the runs of a list, so that the next run starts on the defaults as after
+    // power-up.
+    task restart();
+      fork
+        core_reset_pulse(16);
+        bus_reset(4);
+      join
+      committed = new();
+      check_reset_values({"before ", test_name});
+      repeat (20) @(posedge core_clk);
     endtask
 
     // traffic profiles
@@ -1048,7 +1066,48 @@ module tb_row_encoder;
                main_board().rows_out, main_board().window_packets, main_board().window_bytes,
                main_board().window_fields, main_board().window_cycles(), lanes);
       $display("FIGURE throughput_pct %0d", percent);
-      if (percent < 95) fail($sformatf("throughput %0d%% is under the goal of 95%%", percent));
+      if (percent < throughput_goal) begin
+        fail($sformatf("throughput %0d%% is under the goal of %0d%%", percent, throughput_goal));
+      end
+      finish_run();
+    endtask
+
+    // RUN: STRING ROWS
+    // The figure is printed but not judged here, so a shortfall does not fail the run.
+    function column_set string_rows_set();
+      column_set settings = make_set(8, 8192);
+      for (int c = 0; c < 4; c++) set_column(settings, c, KIND_STRING, c % 2 == 1);
+      for (int c = 4; c < 8; c++) set_column(settings, c, KIND_INT32, 1'b1);
+      return settings;
+    endfunction
+
+    task run_string_rows();
+      column_set settings = string_rows_set();
+      longint wire_bytes = 0;
+      int percent;
+      power_up();
+      quiet_traffic();
+      gen.null_percent = 10;
+      gen.validity_percent = 100;
+      gen.owned_null_percent = 50;
+      for (int c = 0; c < 4; c++) gen.string_longest[c] = 8;
+      commit_set(settings);
+
+      // at least four full packets
+      while (wire_bytes < 4 * 8192) begin
+        batch b = gen.make_batch(settings, gen.rng.range(32, 64), 1'b0);
+        for (int r = 0; r < b.rows; r++) wire_bytes += b.row_bytes(r, settings).size();
+        if (wire_bytes >= 4 * 8192) b.end_of_set = 1'b1;
+        send_batch(b);
+      end
+      main_board().clear_window();
+      wait_idle("string rows");
+
+      percent = main_board().window_percent(lanes);
+      $display("string rows: %0d rows, %0d packets, %0d bytes, %0d fields in %0d cycles with %0d lanes",
+               main_board().rows_out, main_board().window_packets, main_board().window_bytes,
+               main_board().window_fields, main_board().window_cycles(), lanes);
+      $display("FIGURE string_rows_pct %0d", percent);
       finish_run();
     endtask
 
@@ -2080,50 +2139,86 @@ module tb_row_encoder;
 
   test_library tests;
 
-  // MAIN
-  initial begin : main
-    int watchdog_us;
-    scoreboard board;
-    random_source data_source;
-    watchdog_us = 150;
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("period_ns=%f", core_period_ns));
-    void'($value$plusargs("watchdog_us=%d", watchdog_us));
-    $timeformat(-9, 3, " ns", 0);
-    data_source = new(64'(seed) * 4 + 1);
+  function automatic void split_list(string text, ref string names[$]);
+    int start = 0;
+    names.delete();
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        if (i > start) names.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
+  // Each run of a list draws from generators seeded as if it ran alone.
+  function automatic void seed_sources();
+    random_source data_source = new(64'(seed) * 4 + 1);
     gen = new(data_source);
     ingress_rng = new(64'(seed) * 4 + 2);
     egress_rng = new(64'(seed) * 4 + 3);
     bus_rng = new(64'(seed) * 4 + 4);
+  endfunction
+
+  // MAIN
+  initial begin : main
+    int watchdog_us;
+    string names[$];
+    scoreboard board;
+    watchdog_us = 150;
+    void'($value$plusargs("test=%s", test_list));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    void'($value$plusargs("watchdog_us=%d", watchdog_us));
+    void'($value$plusargs("throughput_goal=%d", throughput_goal));
+    $timeformat(-9, 3, " ns", 0);
+    split_list(test_list, names);
+    if (names.size() == 0) names.push_back("workload");
+    test_name = names[0];
+    seed_sources();
     tests = new();
-    board = new(test_name);
+    board = new(test_list);
     verbose = $test$plusargs("verbose");
     board.verbose = verbose;
     boards.push_back(board);
     committed = new();
     probe_other = null;
-    $display("test %s, seed %0d, core_clk %0.3f ns", test_name, seed, core_period_ns);
+    $display("test %s, seed %0d, core_clk %0.3f ns", test_list, seed, core_period_ns);
     clocks_running = 1'b1;
-    fork
-      begin
-        #(watchdog_us * 1us);
-        abort($sformatf("watchdog: the run passed %0d us", watchdog_us));
+
+    foreach (names[i]) begin
+      test_index = i;
+      test_name = names[i];
+      last_test = (i == names.size() - 1);
+      if (i > 0) begin
+        $display("test %s", test_name);
+        tests.restart();
+        seed_sources();
       end
-    join_none
-    case (test_name)
-      "workload": tests.run_workload();
-      "random": tests.run_random();
-      "narrow": tests.run_narrow();
-      "values": tests.run_values();
-      "errors": tests.run_errors();
-      "registers": tests.run_registers();
-      "core_reset": tests.run_core_reset();
-      "hclk_reset": tests.run_hclk_reset();
-      "small": tests.run_small();
-      "reset_gap": tests.run_reset_gap();
-      default: abort({"unknown test ", test_name});
-    endcase
+
+      // a watchdog for each run of the list
+      fork
+        begin
+          automatic int index = i;
+          #(watchdog_us * 1us);
+          if (test_index == index) abort($sformatf("watchdog: the run passed %0d us", watchdog_us));
+        end
+      join_none
+
+      case (test_name)
+        "workload": tests.run_workload();
+        "string_rows": tests.run_string_rows();
+        "random": tests.run_random();
+        "narrow": tests.run_narrow();
+        "values": tests.run_values();
+        "errors": tests.run_errors();
+        "registers": tests.run_registers();
+        "core_reset": tests.run_core_reset();
+        "hclk_reset": tests.run_hclk_reset();
+        "small": tests.run_small();
+        "reset_gap": tests.run_reset_gap();
+        default: abort({"unknown test ", test_name});
+      endcase
+    end
   end
 
 endmodule
