@@ -19,6 +19,8 @@ SIM_RUN = poppy sim
 SIM_VERSION = poppy --version
 # Gate-level runs of the routed netlist: no cell timing, a wall-clock limit and a pinned thread count.
 GATESIM_RUN = tools/gatesim.sh
+# RTL runs of the top-level testbench: one thread each and a wall-clock limit.
+BENCH_RUN = tools/bench_sim.sh
 
 # EQUIVALENCE
 EQUIV_THREADS ?= 4
