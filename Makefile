@@ -106,7 +106,8 @@ picture: $(FINAL_DEF)
 		> $(FINAL_DIR)/picture.log 2>&1 || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
 	convert $(FINAL_DIR)/$(TOP).png -resize 320x -colors 32 doc/layout.png
 
-.PHONY: cts route finish views layout-check layout-check-cases scan-sim reset-sim gatesim-cases
+.PHONY: cts route finish views layout-check layout-check-cases scan-sim reset-sim gatesim-cases workload-seeds \
+	workload-seeds-cases
 
 # CLOCK TREE
 CTS_DIR := $(BUILD)/cts
@@ -209,6 +210,18 @@ reset-sim: $(FINAL_DEF) $(GATESIM_DIR)/cells.v
 gatesim-cases: $(FINAL_DEF)
 	GATESIM_RUN="$(GATESIM_RUN)" tests/cases/gatesim/run.sh $(FINAL_NETLIST) $(GATESIM_DIR)/cases
 
+# WORKLOAD SEEDS
+# The workload at seeds 1 to 8 on the RTL, each held to the goal of the sign-off bench's seed.
+SEEDS_DIR := $(BUILD)/workload_seeds
+
+workload-seeds: $(GATESIM_DIR)/cells.v
+	@rm -rf $(SEEDS_DIR)
+	@BENCH_RUN="$(BENCH_RUN)" $(PYTHON) scripts/workload_seeds.py --seeds 8 --jobs 6 --out $(SEEDS_DIR) $(GATESIM_MODELS)
+
+# The check must fail on each kind of bad run.
+workload-seeds-cases:
+	tests/cases/workload_seeds/run.sh $(BUILD)/workload_seeds_cases
+
 # EQUIVALENCE
 EQUIV_DIR := $(BUILD)/equiv
 
@@ -243,7 +256,7 @@ ci:
 
 # The whole flow to GDS and the views, then the whole sign-off and the project's own checks of what the
 # sign-off does not measure. Every check runs even when one before it fails.
-OWN_CHECKS := power-sources-check layout-check scan-sim reset-sim
+OWN_CHECKS := power-sources-check layout-check scan-sim reset-sim workload-seeds
 
 signoff: finish views
 	@status=0; \
@@ -257,6 +270,6 @@ versions:
 	@$(TOOL_VERSIONS)
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(VIEWS_DIR) $(EQUIV_DIR) $(GATESIM_DIR) $(BUILD)/early $(BUILD)/bench $(BUILD)/signoff $(BUILD)/layout_check_cases
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(VIEWS_DIR) $(EQUIV_DIR) $(GATESIM_DIR) $(BUILD)/early $(BUILD)/bench $(BUILD)/signoff $(BUILD)/layout_check_cases $(SEEDS_DIR) $(BUILD)/workload_seeds_cases
 
 FORCE:

@@ -19,9 +19,10 @@ Known limits of the design as it stands:
   nearest the estimate, give a workload figure of 91, so four lanes are used. The locked size limit of
   96,000 cells is twice the estimate, which is listed in `signoff/pending`.
 * At most one new string starts in a cycle, so rows of several short strings run at about one string field a
-  cycle, below four fields a cycle.
+  cycle, below four fields a cycle. The testbench's rows of four short strings reach 70 against the goal of 95
+  (`runs/string_throughput.rst`).
 * The workload figure is 95 at the testbench's seed, with under one point of margin; other seeds give 93 to
-  96.
+  96, so `make workload-seeds` fails on seeds 2, 3, 6 and 7.
 * One control mutant survives the sign-off's mutant check, whose own proof of it is undecided. It changes
   only the format code of string chunks, which no output shows, and a proof on the dispatch unit and its
   lanes finds no output difference (`runs/mutant_93.rst`).
@@ -38,6 +39,7 @@ otherwise.
 | setup, every mode and corner | slack >= 0 | +18.8 ps (the bus reset's 941 ps bound into the core); +181.7 ps register to register at SS; shift +6.7 ns | `runs/signoff_frozen.rst` |
 | hold, every mode and corner | slack >= 0 | +4.2 ps at FF in func, +24.5 ps in shift | `runs/signoff_frozen.rst` |
 | workload throughput | >= 95 | 95 (seed 1; 93 to 96 over seeds 2 to 8) | `runs/workload_throughput.rst` |
+| rows of four short strings | >= 95 | 70 (seed 1) | `runs/string_throughput.rst` |
 | SLVT share | <= 32% of cells | 6.8% of standard cells in the routed layout (10.7% at synthesis) | `runs/signoff_frozen.rst` |
 | starting utilization | 48% | 48.03% from the synthesized netlist; 55.2% routed, fill aside | `runs/signoff_frozen.rst` |
 | static IR drop | <= 3% per rail | 1.59% VDD, 1.58% VSS at 206 mW (TT), fed at the bumps | `runs/signoff_frozen.rst` |
@@ -64,9 +66,11 @@ SDC), runs the whole sign-off, and then the project's own checks of what the sig
 | scan shift simulation of the routed netlist | a pattern flushed through all 16 chains | `scan-sim` |
 | four-state power-up reset of the routed netlist | no control output unknown after reset | `reset-sim` |
 | bump model | the committed feed points match the floorplan | `power-sources-check` |
+| workload at seeds 1 to 8 on the RTL | every seed's throughput figure at least 95 | `workload-seeds` |
 
 `make layout-check-cases` and `make gatesim-cases` show each of these checks failing on a damaged copy of
-its input. The constraints set no slew limit on clock paths, so no clock-slew measurement of our own is
+its input, and `make workload-seeds-cases` shows the seed check failing on each kind of bad run of a stand-in
+simulator. The constraints set no slew limit on clock paths, so no clock-slew measurement of our own is
 needed; the sign-off's clock check holds clock pins to 60 ps at TT. Build results go to `build/`, which can
 be a link to a cache folder. On this machine a layout run to GDS takes about 12 minutes at 8 threads, and the
 whole sign-off about 52 minutes on 12 cores. From a clean checkout of commit b7608dc, `make signoff` took
