@@ -1,4 +1,5 @@
 name,figure,value
+row_encoder,bench_string_rows_pct,70
 row_encoder,bench_throughput_pct,95
 row_encoder,cell_area_um2,16625.4
 row_encoder,core_area_um2,50187.4
