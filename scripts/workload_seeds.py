@@ -27,7 +27,8 @@ def bench_sources(design, models):
     with open(design) as source:
         spec = json.load(source)
     bench = spec["bench"]
-    return bench["top"], spec["files"] + models + bench["files"]
+    # The cell models set a 10 ps precision, which would carry into the files after them, so they go last.
+    return bench["top"], spec["files"] + bench["files"] + models
 
 
 def run_seed(command, top, sources, seed, out):
