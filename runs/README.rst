@@ -119,7 +119,7 @@ Each run has a record in this folder.
      -
      - mutant_93.rst
    * - string rows and workload seeds
-     - 1e789e7 and 9c1373c (RTL of f0801c4)
+     - 1e789e7 and 62804e8 (RTL of f0801c4)
      - RTL simulation
      -
      -

@@ -23,7 +23,7 @@ to its last beat. The run prints the figure and passes at any value.
    figures: bench_throughput_pct=95 bench_string_rows_pct=70
 
 ``make workload-seeds`` runs the workload at seeds 1 to 8 in the four-state simulator, six at a time, and
-fails when a seed gives under 95. It failed at commit 9c1373c:
+fails when a seed gives under 95. It failed at commit 62804e8:
 
 ::
 
@@ -51,6 +51,14 @@ mutants drawn, the same 49 caught and the same survivor:
    all       100 % (at least 85), 30 of 30 caught (0 others proved equivalent)
    control   95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
    note: survivor 93 (control): rtl/dispatch.sv:812: 'build && starts' inverted ...
+
+The twelve runs also pass in the four-state simulator on the RTL, and on the synthesized and routed netlists
+left by a clean-checkout ``make signoff`` of the same RTL, given as BUILD below:
+
+::
+
+   signoff run signoff/row_encoder.toml --only gatesim -D build=BUILD -j 6 --out build/gatesim_tb
+   PASS  gatesim      24 of 24 items passed, 367 s
 
 .. list-table::
    :header-rows: 1
@@ -92,4 +100,4 @@ Not checked
 * The string rows figure is held by no sign-off goal. It is recorded in ``runs/signoff.csv`` as
   ``bench_string_rows_pct``, so the record check holds it to 2% of 70 until the fix is recorded, and the
   shortfall is listed as an open item.
-* Neither run was simulated on a netlist.
+* The workload at seeds 2 to 8 was not simulated on a netlist.
