@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Prints what a workload run prints. Seed 3 is spoiled as SEEDS_CASE asks.
 seed=0
 for word in "$@"; do
     case $word in
@@ -8,6 +7,7 @@ for word in "$@"; do
 done
 figure=96
 
+# seed 3 spoiled as SEEDS_CASE asks
 if [ "$seed" = 3 ]; then
     case ${SEEDS_CASE:-} in
         low) figure=94 ;;
