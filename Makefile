@@ -117,7 +117,8 @@ picture-large: $(FINAL_DEF)
 		|| { tail -20 $(PICTURE_DIR)/picture.log; exit 1; }
 	convert $(PICTURE_DIR)/$(TOP)_large.png -strip -colors 128 doc/layout_large.png
 
-.PHONY: cts route repair finish views layout-check layout-check-cases scan-sim reset-sim gatesim-cases clock-report clock-report-cases
+.PHONY: cts route repair finish views layout-check layout-check-cases scan-sim reset-sim gatesim-cases clock-report clock-report-cases \
+	workload-seeds workload-seeds-cases
 
 # CLOCK TREE
 CTS_DIR := $(BUILD)/cts
@@ -262,6 +263,18 @@ reset-sim: $(FINAL_DEF) $(GATESIM_DIR)/cells.v
 gatesim-cases: $(FINAL_DEF)
 	GATESIM_RUN="$(GATESIM_RUN)" tests/cases/gatesim/run.sh $(FINAL_NETLIST) $(GATESIM_DIR)/cases
 
+# WORKLOAD SEEDS
+# The workload at seeds 1 to 8 on the RTL, each held to the goal of the sign-off bench's seed.
+SEEDS_DIR := $(BUILD)/workload_seeds
+
+workload-seeds: $(GATESIM_DIR)/cells.v
+	@rm -rf $(SEEDS_DIR)
+	@BENCH_RUN="$(BENCH_RUN)" $(PYTHON) scripts/workload_seeds.py --seeds 8 --jobs 6 --out $(SEEDS_DIR) $(GATESIM_MODELS)
+
+# The check must fail on each kind of bad run.
+workload-seeds-cases:
+	tests/cases/workload_seeds/run.sh $(BUILD)/workload_seeds_cases
+
 # EQUIVALENCE
 EQUIV_DIR := $(BUILD)/equiv
 
@@ -296,7 +309,7 @@ ci:
 
 # The whole flow to GDS and the views, then the whole sign-off and the project's own checks of what the
 # sign-off does not measure. Every check runs even when one before it fails.
-OWN_CHECKS := power-sources-check layout-check clock-report scan-sim reset-sim
+OWN_CHECKS := power-sources-check layout-check clock-report scan-sim reset-sim workload-seeds
 
 signoff: finish views
 	@status=0; \
@@ -311,6 +324,7 @@ versions:
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(REPAIR_DIR) $(FINAL_DIR) $(VIEWS_DIR) $(EQUIV_DIR) $(GATESIM_DIR) $(BUILD)/early $(BUILD)/bench $(BUILD)/signoff $(BUILD)/layout_check_cases \
-		$(CLOCK_REPORT_DIR) $(BUILD)/clock_report_cases $(PICTURE_DIR)
+		$(CLOCK_REPORT_DIR) $(BUILD)/clock_report_cases $(PICTURE_DIR) \
+		$(SEEDS_DIR) $(BUILD)/workload_seeds_cases
 
 FORCE:

@@ -128,3 +128,13 @@ Each run has a record in this folder.
      -
      - 21,170 core_clk registers
      - clock_skew.rst
+   * - string rows and workload seeds
+     - 1e789e7 and 62804e8 (RTL of f0801c4)
+     - RTL simulation
+     -
+     -
+     -
+     -
+     -
+     -
+     - string_throughput.rst

@@ -11,6 +11,12 @@ synth = "$build/synth/row_encoder.v"
 def = "$build/final/row_encoder.def"
 gds = "$build/final/row_encoder.gds"
 
+# GOALS
+# Rows of four strings of 0 to 8 bytes, held to the throughput requirement like the workload.
+[[goal]]
+figure = "bench_string_rows_pct"
+min = 95
+
 # MODES
 [[mode]]
 name = "func"
