@@ -1,4 +1,4 @@
-.PHONY: kit-update kit-update-test
+.PHONY: kit-update kit-update-test eco-banned-check eco-checks-cases
 
 # KIT UPDATE
 # The updated platform links every file of the kit but the layer RC, the extraction rules and the cell lists.
@@ -23,3 +23,22 @@ kit-update: $(ECO_PLATFORM)/setRC.tcl
 # The check of the written platform must fail on copies with one layer left unscaled.
 kit-update-test:
 	$(PYTHON) tests/cases/kit_update/bad_platforms.py $(ECO_BUILD)/kit_update_cases
+
+# ECO CHECKS
+# The ECO's final netlist and DEF hold no instance of a banned cell.
+ECO_FINAL_DEF := $(ECO_BUILD)/final/$(TOP).def
+ECO_FINAL_NETLIST := $(ECO_BUILD)/final/$(TOP).v
+BASE_DEF := $(BUILD)/final/$(TOP).def
+BASE_NETLIST := $(BUILD)/final/$(TOP).v
+
+eco-banned-check: $(ECO_FINAL_DEF) $(ECO_PLATFORM)/banned_cells.txt
+	@$(PYTHON) eco/banned_check.py --banned $(ECO_PLATFORM)/banned_cells.txt --netlist $(ECO_FINAL_NETLIST) \
+		--def $(ECO_FINAL_DEF)
+
+# The check must fail on a copy of the base with banned masters. The copies stay in
+# $(ECO_BUILD)/check_cases/banned for the ECO's own replacement test.
+eco-checks-cases: $(ECO_PLATFORM)/banned_cells.txt
+	$(PYTHON) tests/cases/eco_banned/swapped_masters.py --banned $(ECO_PLATFORM)/banned_cells.txt \
+		--netlist $(BASE_NETLIST) --def $(BASE_DEF) $(ECO_BUILD)/check_cases/banned
+
+ECO_CHECKS := eco-banned-check
