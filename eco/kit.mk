@@ -1,4 +1,4 @@
-.PHONY: kit-update kit-update-test eco-banned-check eco-checks-cases
+.PHONY: kit-update kit-update-test eco-banned-check eco-frozen-check eco-checks-cases
 
 # KIT UPDATE
 # The updated platform links every file of the kit but the layer RC, the extraction rules and the cell lists.
@@ -25,7 +25,7 @@ kit-update-test:
 	$(PYTHON) tests/cases/kit_update/bad_platforms.py $(ECO_BUILD)/kit_update_cases
 
 # ECO CHECKS
-# The ECO's final netlist and DEF hold no instance of a banned cell.
+# Both compare the ECO's final layout with the frozen base, which is read as it stands and never rebuilt here.
 ECO_FINAL_DEF := $(ECO_BUILD)/final/$(TOP).def
 ECO_FINAL_NETLIST := $(ECO_BUILD)/final/$(TOP).v
 BASE_DEF := $(BUILD)/final/$(TOP).def
@@ -35,10 +35,14 @@ eco-banned-check: $(ECO_FINAL_DEF) $(ECO_PLATFORM)/banned_cells.txt
 	@$(PYTHON) eco/banned_check.py --banned $(ECO_PLATFORM)/banned_cells.txt --netlist $(ECO_FINAL_NETLIST) \
 		--def $(ECO_FINAL_DEF)
 
-# The check must fail on a copy of the base with banned masters. The copies stay in
+eco-frozen-check: $(ECO_FINAL_DEF)
+	@$(PYTHON) eco/frozen_check.py --base $(BASE_DEF) --eco $(ECO_FINAL_DEF) --lef-dir $(KIT_DIR)/lef
+
+# Each check must fail on a copy of the base damaged on purpose. The copies with banned masters stay in
 # $(ECO_BUILD)/check_cases/banned for the ECO's own replacement test.
 eco-checks-cases: $(ECO_PLATFORM)/banned_cells.txt
 	$(PYTHON) tests/cases/eco_banned/swapped_masters.py --banned $(ECO_PLATFORM)/banned_cells.txt \
 		--netlist $(BASE_NETLIST) --def $(BASE_DEF) $(ECO_BUILD)/check_cases/banned
+	$(PYTHON) tests/cases/eco_frozen/moved.py --def $(BASE_DEF) $(ECO_BUILD)/check_cases/frozen
 
-ECO_CHECKS := eco-banned-check
+ECO_CHECKS := eco-banned-check eco-frozen-check
