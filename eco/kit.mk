@@ -1,4 +1,5 @@
-.PHONY: kit-update kit-update-test eco-banned-check eco-frozen-check eco-checks-cases
+.PHONY: kit-update kit-update-test eco-banned-check eco-frozen-check eco-checks-cases eco-frozen-except \
+	eco-frozen-except-check
 
 # KIT UPDATE
 # The updated platform links every file of the kit but the layer RC, the extraction rules and the cell lists.
@@ -44,5 +45,22 @@ eco-checks-cases: $(ECO_PLATFORM)/banned_cells.txt
 	$(PYTHON) tests/cases/eco_banned/swapped_masters.py --banned $(ECO_PLATFORM)/banned_cells.txt \
 		--netlist $(BASE_NETLIST) --def $(BASE_DEF) $(ECO_BUILD)/check_cases/banned
 	$(PYTHON) tests/cases/eco_frozen/moved.py --def $(BASE_DEF) $(ECO_BUILD)/check_cases/frozen
+	PYTHON=$(PYTHON) tests/cases/eco_frozen/except_lists.sh $(BASE_DEF) $(ECO_BUILD)/check_cases/except
 
-ECO_CHECKS := eco-banned-check eco-frozen-check
+# SIGN-OFF EXCEPTIONS
+# Every cell that the ECO resizes, replaces, moves or removes needs an exception from the sign-off's frozen
+# placement. The list is written from the ECO's change log, and the check stops when the committed list
+# no longer matches it.
+ECO_CHANGES := $(ECO_BUILD)/final/changes.tsv
+FROZEN_EXCEPT := signoff/$(TOP)_eco.except.toml
+
+eco-frozen-except: $(ECO_FINAL_DEF)
+	$(PYTHON) eco/frozen_except.py $(ECO_CHANGES) --base-def $(BASE_DEF) --out $(FROZEN_EXCEPT)
+
+eco-frozen-except-check: $(ECO_FINAL_DEF)
+	@$(PYTHON) eco/frozen_except.py $(ECO_CHANGES) --base-def $(BASE_DEF) --out $(ECO_BUILD)/frozen_except.toml
+	@cmp -s $(ECO_BUILD)/frozen_except.toml $(FROZEN_EXCEPT) \
+		|| { echo "$(FROZEN_EXCEPT) does not match the ECO's change log: run make eco-frozen-except"; exit 1; }
+	@echo "frozen except: $(FROZEN_EXCEPT) matches the ECO's change log"
+
+ECO_CHECKS := eco-banned-check eco-frozen-check eco-frozen-except-check
