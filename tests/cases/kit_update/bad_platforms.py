@@ -8,6 +8,7 @@ from pathlib import Path
 
 PROJECT = Path(__file__).resolve().parents[3]
 UPDATE = PROJECT / "eco" / "kit_update.py"
+PROBE = PROJECT / "tests" / "cases" / "kit_update" / "extraction.sh"
 KIT = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
 
 
@@ -27,6 +28,22 @@ def run_update(work, name, arguments, expect_pass, text=""):
     faults = [line.strip() for line in output.splitlines() if line.startswith("  ") and not expect_pass]
     for line in faults[:3] + [line for line in output.splitlines() if line.startswith("kit update:")]:
         print(f"    {line}")
+    return passed
+
+
+# The extractor itself must see the scaled capacitance on a short wire of each layer.
+def run_probe(work, name, platform, expect_pass):
+    try:
+        result = subprocess.run([str(PROBE), str(platform), str(work / f"{name}_probe")], cwd=PROJECT,
+                                stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=600)
+        output, code = result.stdout, result.returncode
+    except subprocess.TimeoutExpired:
+        output, code = "time-out\n", None
+    verdict = "PASS" if expect_pass else "FAIL"
+    passed = code == (0 if expect_pass else 1) and f"extraction probe: {verdict}" in output
+    print(f"{'PASS' if passed else 'FAIL'} {name}_probe: exit {code}, expected {'a pass' if expect_pass else 'a failure'}")
+    for line in output.splitlines():
+        print(f"    {line.strip()}")
     return passed
 
 
@@ -85,7 +102,7 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
     good = work / "good"
 
-    results = [run_update(work, "good", [str(good)], True)]
+    results = [run_update(work, "good", [str(good)], True), run_probe(work, "good", good, True)]
 
     cases = [
         ("rules_m4_unscaled", lambda platform: unscaled_rules_metal(platform, 4), r"Metal 4 .*expected"),
@@ -99,6 +116,8 @@ def main():
         platform = damaged_copy(good, work, name)
         damage(platform)
         results.append(run_update(work, name, [str(platform), "--check"], False, text))
+        if name == "rules_m4_unscaled":
+            results.append(run_probe(work, name, platform, False))
         shutil.rmtree(platform)
 
     print(f"kit update cases: {sum(results)} of {len(results)} as expected")
