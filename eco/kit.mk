@@ -26,7 +26,7 @@ kit-update-test:
 	$(PYTHON) tests/cases/kit_update/bad_platforms.py $(ECO_BUILD)/kit_update_cases
 
 # ECO CHECKS
-# Both compare the ECO's final layout with the frozen base, which is read as it stands and never rebuilt here.
+# The checks read the ECO's final layout and the frozen base as they stand. The base is never rebuilt here.
 ECO_FINAL_DEF := $(ECO_BUILD)/final/$(TOP).def
 ECO_FINAL_NETLIST := $(ECO_BUILD)/final/$(TOP).v
 BASE_DEF := $(BUILD)/final/$(TOP).def

@@ -100,8 +100,8 @@ def layer_rc_caps(text):
 
 
 # EXTRACTION RULES
+# Each line comes with the metal and the kind of table it lies in.
 def rule_rows(text):
-    """Yield (line, metal, table, tokens) for every line, where table is the kind of the table the line is in."""
     metal, table = None, None
     for line in text.splitlines(keepends=True):
         tokens = line.split()
@@ -128,7 +128,6 @@ def scale_rules(text):
 
 
 def rules_summary(text):
-    """Per metal: total of all coupling and fringe entries, and the isolated wire over the substrate."""
     total = defaultdict(float)
     isolated = {}
     header = None
