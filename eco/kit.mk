@@ -48,17 +48,19 @@ eco-checks-cases: $(ECO_PLATFORM)/banned_cells.txt
 	PYTHON=$(PYTHON) tests/cases/eco_frozen/except_lists.sh $(BASE_DEF) $(ECO_BUILD)/check_cases/except
 
 # SIGN-OFF EXCEPTIONS
-# Every cell that the ECO resizes, replaces, moves or removes needs an exception from the sign-off's frozen
+# Every cell of the base that the ECO moves or removes needs an exception from the sign-off's frozen
 # placement. The list is written from the ECO's change log, and the check stops when the committed list
 # no longer matches it.
 ECO_CHANGES := $(ECO_BUILD)/final/changes.tsv
 FROZEN_EXCEPT := signoff/$(TOP)_eco.except.toml
 
 eco-frozen-except: $(ECO_FINAL_DEF)
-	$(PYTHON) eco/frozen_except.py $(ECO_CHANGES) --base-def $(BASE_DEF) --out $(FROZEN_EXCEPT)
+	$(PYTHON) eco/frozen_except.py $(ECO_CHANGES) --base-def $(BASE_DEF) --eco-def $(ECO_FINAL_DEF) \
+		--out $(FROZEN_EXCEPT)
 
 eco-frozen-except-check: $(ECO_FINAL_DEF)
-	@$(PYTHON) eco/frozen_except.py $(ECO_CHANGES) --base-def $(BASE_DEF) --out $(ECO_BUILD)/frozen_except.toml
+	@$(PYTHON) eco/frozen_except.py $(ECO_CHANGES) --base-def $(BASE_DEF) --eco-def $(ECO_FINAL_DEF) \
+		--out $(ECO_BUILD)/frozen_except.toml
 	@cmp -s $(ECO_BUILD)/frozen_except.toml $(FROZEN_EXCEPT) \
 		|| { echo "$(FROZEN_EXCEPT) does not match the ECO's change log: run make eco-frozen-except"; exit 1; }
 	@echo "frozen except: $(FROZEN_EXCEPT) matches the ECO's change log"

@@ -28,9 +28,10 @@ name = "FF"
 rcx = "$build/eco/platform/rcx_patterns.rules"
 
 # FROZEN LAYOUT
-# The ECO starts from the routed base, and no macro, pin or strap may move. The cells that it resizes,
-# replaces, moves or removes are excepted in row_encoder_eco.except.toml, which make eco-frozen-except
-# writes from the ECO's change log. That list is empty until the ECO has run.
+# The ECO starts from the routed base, and no macro, pin or strap may move. The cells of the base that it
+# moves or removes are excepted in row_encoder_eco.except.toml, which make eco-frozen-except writes from
+# the ECO's change log and DEF. A cell resized in its place is no placement change and must not be listed,
+# because an exception that matches no change fails. The list is empty until the ECO has run.
 [frozen]
 start = "$build/final/row_encoder.def"
 keep = ["pins", "pin_order", "outline", "placement"]
