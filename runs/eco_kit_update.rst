@@ -135,16 +135,40 @@ On a copy with three AOI22x1, two NAND2x1 and one INVx1 instance swapped to thei
 check failed with 12 banned instances (6 in each file), and the copies stay in
 ``build/eco/check_cases/banned`` for the ECO's replacement test.
 
+Frozen placement in the sign-off
+--------------------------------
+
+The sign-off's frozen group was run on a stand-in for the ECO: the base DEF with one AOI21x1 moved by a
+site and one AOI22x1 resized to AOI22xp5 in its place (``signoff run signoff/row_encoder_eco.toml
+-D build=<stand-in> -j 3 --only frozen``, about 4 minutes a run).
+
+.. list-table::
+   :header-rows: 1
+
+   * - frozen.except
+     - verdict
+   * - empty
+     - FAIL, ``placement: 1 changes: _091168_ (was 76.41 113.94 R0, is 76.464 113.94 R0)``
+   * - the moved cell
+     - PASS, 5 of 5 items
+   * - the moved and the resized cell
+     - FAIL, ``listed: 1 frozen.except names that match no change: _094750_``
+
+A cell resized in its place is therefore no placement change, and must not be listed.
+``eco/frozen_except.py`` lists only the cells of the change log that moved or are gone in the ECO's DEF,
+and the list it wrote for the stand-in passed. The check names instances without DEF escapes.
+
 Checks and what was not run
 ---------------------------
 
 ``make kit-update-test`` passed 8 of 8 cases: the written platform passes its own check and the
 extraction probe, and the check fails on copies with the Metal 4 or Metal 7 tables left unscaled, an
 M2 resistance scaled, the M5 layer RC unscaled and one banned cell missing from the list. The probe
-fails on the Metal 4 copy. ``make eco-checks-cases`` passed 13 of 13 cases. The frozen check failed on
+fails on the Metal 4 copy. ``make eco-checks-cases`` passed 14 of 14 cases. The frozen check failed on
 copies with a strap moved, a rail dropped, a macro moved or flipped and a pin moved, and passed on a copy
 with one standard cell moved, which it does not judge. The check of the except list failed on a stale
-list, on an instance that the base does not have and on a change log without its header.
+list, on an instance that the base does not have, on an unknown kind of change and on a change log
+without its header.
 
 The ECO itself had not been built, so ``eco-banned-check``, ``eco-frozen-check`` and
 ``eco-frozen-except-check`` have run only on the base and its damaged copies, and no timing with the
