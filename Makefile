@@ -328,3 +328,4 @@ clean:
 		$(SEEDS_DIR) $(BUILD)/workload_seeds_cases
 
 FORCE:
+include eco/kit.mk
