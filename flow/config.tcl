@@ -134,6 +134,7 @@ set sram_clock_pins {clk rclk wclk}
 set sram_clock_buffer BUFx8_ASAP7_75t_L
 set sram_search_radius 30.0           ;# um around the clock pins for the tree net that feeds the buffer
 set sram_clock_window 10              ;# ps from the mean register arrival at SS
+set sram_tree_driver BUFx12f           ;# drives a tree net that also feeds SRAM buffers
 
 # POST-TREE REPAIR
 set hold_margin 10                    ;# ps kept at FF for the change from estimates to routed wires

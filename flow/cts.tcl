@@ -197,6 +197,28 @@ dict for {name entry} $sram_buffers {
   puts [format "  %s: %+.1f ps from the mean, now %+.1f ps on %s" $name $offset \
     [expr {[arrival [pin_of $sram_pin]] - $mean}] [[[$buffer findITerm A] getNet] getName]]
 }
+# A tree net that feeds SRAM buffers carries their input pins on top of its own leaves, and a weak driver
+# there made its registers the latest of the tree (67 ps of spread at SS). Its driver is sized up.
+set sized 0
+dict for {name entry} $sram_buffers {
+  set net [[[lindex $entry 0] findITerm A] getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set driver [$iterm getInst]
+    if {[regexp {^BUFx[0-9]+f?_ASAP7_75t_([A-Z]+)$} [[$driver getMaster] getName] -> flavor]} {
+      set master [[ord::get_db] findMaster ${sram_tree_driver}_ASAP7_75t_$flavor]
+      if {[$driver getMaster] ne $master} {
+        $driver swapMaster $master
+        incr sized
+      }
+    }
+  }
+}
+estimate_parasitics -placement
+lappend summary "tree drivers of SRAM buffers sized to $sram_tree_driver: $sized"
+
 set offsets {}
 dict for {name entry} $sram_buffers {
   lappend offsets [expr {[arrival [pin_of [lindex $entry 1]]] - $mean}]
