@@ -13,7 +13,7 @@ ECO_SCRIPTS := eco/eco.tcl eco/replace.tcl eco/changes.tcl eco/groups.tcl
 ECO_ENV = BUILD_DIR=$(abspath $(BUILD)) ECO_DIR=$(abspath $(ECO_BUILD)) PLATFORM_DIR=$(abspath $(ECO_PLATFORM)) \
 	THREADS=$(PNR_THREADS)
 
-.PHONY: eco eco-views eco-replace-test
+.PHONY: eco eco-views eco-replace-test eco-function
 
 # The frozen base timed with the kit's own wire values, from the SPEF of the base flow.
 $(ECO_REPORTS)/base_rc.rpt: $(FINAL_DEF) eco/timing.tcl eco/groups.tcl
@@ -65,3 +65,16 @@ ECO_HANDOFF := $(ECO_FINAL_DIR)/$(TOP).gds $(ECO_FINAL_DIR)/$(TOP).v $(ECO_VIEWS
 eco-views: $(ECO_VIEW_LIBS) $(ECO_VIEWS_DIR)/$(TOP).lef
 	@for file in $(ECO_HANDOFF); do test -s $$file || { echo "missing or empty: $$file"; exit 1; }; done
 	@ls -l $(ECO_HANDOFF)
+
+# The replacement of banned cells on a damaged copy of the frozen layout, without timing or routing.
+eco-replace-test: $(FINAL_DEF) $(ECO_KIT_FILES)
+	@BUILD_DIR=$(abspath $(BUILD)) PLATFORM_DIR=$(abspath $(ECO_PLATFORM)) THREADS=$(PNR_THREADS) PNR_RUN="$(PNR_RUN)" \
+		tests/cases/eco_replace/run.sh $(ECO_BUILD)/replace_case
+
+# Function and banned count of the ECO's netlist against the frozen one.
+eco-function: $(ECO_FINAL_DEF)
+	@echo "ECO function check: $(ECO_REPORTS)/function.log"
+	@$(PYTHON) eco/check_function.py $(FINAL_DIR)/$(TOP).v $(ECO_FINAL_DIR)/$(TOP).v \
+		--liberty '$(ECO_PLATFORM)/lib/NLDM/asap7sc7p5t_*_SS_*.lib*' --banned $(ECO_PLATFORM)/banned_cells.txt \
+		> $(ECO_REPORTS)/function.log 2>&1 || { tail -20 $(ECO_REPORTS)/function.log; exit 1; }
+	@tail -3 $(ECO_REPORTS)/function.log
