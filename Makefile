@@ -261,4 +261,5 @@ clean:
 
 FORCE:
 
+include eco/kit.mk
 include eco/eco.mk
