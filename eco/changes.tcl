@@ -124,11 +124,21 @@ proc unlock {instances} {
   }
 }
 
-proc write_changes {path lines} {
+# One line an instance, tab-separated under a header. The reason is the replacement of banned cells for
+# the names given, fill for fillers, and timing repair for the rest.
+proc write_changes {path lines {banned_names {}}} {
   set target [open $path w]
-  puts $target "# kind name old_master new_master"
+  puts $target [join {instance change old_master new_master reason} \t]
   foreach line [lsort -index 1 $lines] {
-    puts $target [join $line " "]
+    lassign $line kind name old_master new_master
+    if {[dict exists $banned_names $name]} {
+      set reason "banned cell"
+    } elseif {[is_filler $old_master] || [is_filler $new_master]} {
+      set reason fill
+    } else {
+      set reason "timing repair"
+    }
+    puts $target [join [list $name $kind $old_master $new_master $reason] \t]
   }
   close $target
 }

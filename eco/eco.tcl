@@ -164,7 +164,11 @@ exec python3 $flow_dir/gds.py $stage_dir/$design.def $stage_dir/$design.gds --to
 # CHANGE LOG
 set final [snapshot_instances $block]
 set changes [compare_snapshots $base $final]
-write_changes $stage_dir/changes.txt $changes
+set banned_names [dict create]
+foreach line $replaced {
+  dict set banned_names [lindex $line 1] 1
+}
+write_changes $stage_dir/changes.tsv $changes $banned_names
 note "changes against the base: [count_changes $changes]"
 set left [banned_count $block $banned]
 note "banned instances after the ECO: $left"

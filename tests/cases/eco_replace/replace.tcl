@@ -31,7 +31,11 @@ check_placement
 set after [banned_count $block $banned]
 
 set changes [compare_snapshots $start [snapshot_instances $block]]
-write_changes $case_dir/${case_name}_changes.txt $changes
+set banned_names [dict create]
+foreach line $replaced {
+  dict set banned_names [lindex $line 1] 1
+}
+write_changes $case_dir/${case_name}_changes.tsv $changes $banned_names
 set target [open $case_dir/${case_name}_replaced.txt w]
 puts $target [join $replaced \n]
 close $target
