@@ -24,7 +24,7 @@ proc is_filler {master_name} {
 }
 
 # Instances that differ between two snapshots, one {kind name old_master new_master} each. Kinds are added,
-# removed, resized and moved; a resized cell that also moved is listed once, as resized.
+# removed, resized and moved; a resized cell that also moved is listed under both.
 proc compare_snapshots {before after} {
   set lines {}
   dict for {name state} $before {
@@ -36,8 +36,9 @@ proc compare_snapshots {before after} {
     lassign [dict get $after $name] new_master new_location new_orient
     if {$new_master ne $master} {
       lappend lines [list resized $name $master $new_master]
-    } elseif {$new_location ne $location || $new_orient ne $orient} {
-      lappend lines [list moved $name $master $master]
+    }
+    if {$new_location ne $location || $new_orient ne $orient} {
+      lappend lines [list moved $name $master $new_master]
     }
   }
   dict for {name state} $after {

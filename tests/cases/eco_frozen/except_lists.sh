@@ -11,17 +11,17 @@ python=${PYTHON:-python3}
 failures=0
 mkdir -p "$work"
 
-# The first resized instance of the base stands in for a real change.
+# The first AOI22x1 instance of the base stands in for a real change.
 instance=$(awk '/^COMPONENTS /{on=1; next} on && / AOI22x1_ASAP7_75t_L /{print $2; exit}' "$base_def")
 
 printf 'instance\tchange\treason\n' > "$work/empty.tsv"
-printf 'instance\tchange\treason\n%s\tresized\tbanned master\n' "$instance" > "$work/resized.tsv"
+printf 'instance\tchange\treason\n%s\tmoved\tbanned master\n' "$instance" > "$work/moved.tsv"
 printf 'instance\tchange\treason\nno_such_cell\tremoved\tbanned master\n' > "$work/unknown.tsv"
-printf 'instance\tkind\n%s\tresized\n' "$instance" > "$work/no_header.tsv"
+printf 'instance\tkind\n%s\tmoved\n' "$instance" > "$work/no_header.tsv"
 
-# The list as committed after an ECO that resized one cell.
+# The list as committed after an ECO that moved one cell.
 committed=$work/committed.toml
-"$python" eco/frozen_except.py "$work/resized.tsv" --base-def "$base_def" --out "$committed" > /dev/null
+"$python" eco/frozen_except.py "$work/moved.tsv" --base-def "$base_def" --out "$committed" > /dev/null
 
 # Runs the generator and the comparison with the committed list, as make eco-frozen-except-check does.
 check() {
@@ -40,7 +40,7 @@ expect() {
     fi
 }
 
-expect resized pass
+expect moved pass
 expect empty fail
 expect unknown fail
 expect no_header fail
