@@ -118,3 +118,13 @@ Each run has a record in this folder.
      -
      -
      - mutant_93.rst
+   * - first ECO of the kit update
+     - 2278d2c
+     - ECO routed, GDS, views
+     - +3.1 (+12.9 sign-off)
+     - 0.0
+     - +10.1 ps at FF (+6.4 sign-off)
+     - no new edge
+     - 0 router markers
+     - 88,274 cells
+     - eco_first.rst

@@ -8,7 +8,7 @@ in ASAP7 at 1.0625 GHz (941 ps) with 23 SRAM macros, and the NIC places it twice
 
 <img src="doc/layout.png" width="240" alt="routed layout: staging SRAM columns in the west and middle, packet buffers in the east">
 
-**Status: signed off on the installed kit.** The whole sign-off gave SIGNOFF PASS on the layout of commit fb2c68c (`runs/signoff_frozen.rst`), and the project's own checks passed on it. The kit update (ECO) is not built yet. The RTL and the outline are frozen at commit f9f20bb (die 185.112 x 276.480 um,
+**Status: signed off on the installed kit.** The whole sign-off gave SIGNOFF PASS on the layout of commit fb2c68c (`runs/signoff_frozen.rst`), and the project's own checks passed on it. The kit update is built as an ECO on that layout (`make kit-update eco eco-views`, `runs/eco_first.rst`); its frozen, placement, routing, parasitics, slack and electrical checks were run, not yet the whole sign-off. The RTL and the outline are frozen at commit f9f20bb (die 185.112 x 276.480 um,
 51,180 um2; core 182.952 x 274.320 um, 50,187 um2, sized at the 48% starting utilization). After freeze an
 RTL change needs a reason from a report, a review or a failing test, given in its commit. The open items are
 listed in `signoff/pending` and the runs in `runs/`.
@@ -43,7 +43,7 @@ otherwise.
 | static IR drop | <= 3% per rail | 1.59% VDD, 1.58% VSS at 206 mW (TT), fed at the bumps | `runs/signoff_frozen.rst` |
 | packer occupancy update | one cycle | asserted in every simulation | testbench |
 | last segment to patched header | <= 7 cycles | asserted in every simulation | testbench |
-| banned instances after the ECO | 0 | ECO not built | |
+| banned instances after the ECO | 0 | 0, with +12.9 ps of setup at SS and +6.4 ps of hold at FF in the sign-off's slack check | `runs/eco_first.rst` |
 | size | about 48,000 cells | 88,219 cells at LANES = 4 | `runs/sizing.rst` |
 | coverage | >= 90% of lines and branches | 99.7% of lines, 99.4% of branches | CI (`make bench`) |
 
