@@ -328,4 +328,6 @@ clean:
 		$(SEEDS_DIR) $(BUILD)/workload_seeds_cases
 
 FORCE:
+
 include eco/kit.mk
+include eco/eco.mk
