@@ -24,7 +24,7 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 repair_timing -setup -max_passes $setup_repair_passes
-repair_timing -hold -hold_margin $routed_hold_margin
+repair_timing -hold -hold_margin $routed_hold_margin {*}$routed_hold_arguments
 
 set locked {}
 foreach inst [$block getInsts] {
