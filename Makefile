@@ -7,6 +7,7 @@ SHELL := bash
 TOP := row_encoder
 BUILD := build
 SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_ECO_CONFIG := signoff/$(TOP)_eco.toml
 PYTHON ?= python3
 LANES ?=
 
@@ -289,6 +290,10 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha256
 
 equiv: $(EQUIV_DIR)/passed
 
+# KIT UPDATE AND ECO
+include eco/kit.mk
+include eco/eco.mk
+
 # SIGN-OFF CHECKS
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/early
@@ -311,13 +316,16 @@ ci:
 # sign-off does not measure. Every check runs even when one before it fails.
 OWN_CHECKS := power-sources-check layout-check clock-report scan-sim reset-sim workload-seeds
 
-signoff: finish views
+# Both levels are built first: the base to GDS and views, then the ECO of the kit update on the base's
+# routed database. The two sign-off runs follow one after the other.
+signoff: finish views eco eco-views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --record --out $(BUILD)/signoff || status=1; \
-	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	signoff run $(SIGNOFF_ECO_CONFIG) -D build=$(BUILD) --record --out $(BUILD)/signoff_eco || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) $(ECO_CHECKS) || status=1; \
 	exit $$status
 
-own-checks: $(OWN_CHECKS)
+own-checks: $(OWN_CHECKS) $(ECO_CHECKS)
 
 versions:
 	@$(TOOL_VERSIONS)
@@ -329,5 +337,3 @@ clean:
 
 FORCE:
 
-include eco/kit.mk
-include eco/eco.mk
