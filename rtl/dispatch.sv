@@ -13,6 +13,9 @@ module dispatch
   output logic [1:0]               string_read_enable,
   output logic [1:0][8:0]          string_read_word,
   input  logic [1:0][255:0]        string_read_data,
+  output logic [1:0][3:0]          string_bank_enable,
+  output logic [1:0][3:0][6:0]     string_bank_address,
+  input  logic [1:0][3:0][63:0]    string_bank_data,
   output logic [1:0]               string_release,
   output slot_t [LANES-1:0]        slot,
   input  logic                     advance
@@ -26,6 +29,8 @@ module dispatch
   localparam int LANE_BITS = $clog2(LANES);
   localparam int ROW_BITS = $clog2(ROWS);
   localparam int READS = 3;                                 // string reads requested and not yet used
+  localparam int SHORT_BYTES = 8;                           // strings that a word pair always holds
+  localparam int HOLDS = READS;                             // landed reads saved from the channel
 
   typedef struct packed {
     logic [63:0] value;
@@ -36,7 +41,9 @@ module dispatch
     logic row_last;
     logic batch_last;
     logic packet_end;
-    logic has_bytes;                                        // a string with at least one byte
+    logic has_bytes;                                        // a string of over SHORT_BYTES bytes
+    logic short_string;                                     // a string of 1 to SHORT_BYTES bytes
+    logic [3:0] banks;                                      // string banks of a short string's words
     logic long_string;                                      // and more bytes than its first slot takes
     logic more_reads;                                       // and bytes past its first read
     logic [3:0] fixed_length;
@@ -59,7 +66,11 @@ module dispatch
   function automatic entry_t entry_of(input sized_field_t sized_field);
     entry_t entry;
     logic [12:0] length;
+    logic [12:0] start;
+    logic string_bytes;
+    logic crosses;
     length = sized_field.field.value[12:0];
+    start = sized_field.field.value[28:16];
     entry.value = sized_field.field.value;
     entry.null_value = sized_field.field.null_value;
     entry.format = sized_field.field.format;
@@ -68,8 +79,13 @@ module dispatch
     entry.row_last = sized_field.field.row_last;
     entry.batch_last = sized_field.field.batch_last;
     entry.packet_end = sized_field.field.row_last && sized_field.packet_end;
-    entry.has_bytes = sized_field.field.format.kind == TYPE_STRING && !sized_field.field.null_value
-                      && length != '0;
+    string_bytes = sized_field.field.format.kind == TYPE_STRING && !sized_field.field.null_value
+                   && length != '0;
+    entry.short_string = string_bytes && length <= 13'(SHORT_BYTES);
+    entry.has_bytes = string_bytes && !entry.short_string;
+    crosses = 5'(start[2:0]) + 5'(length[3:0]) > 5'd8;
+    entry.banks = entry.short_string ? (4'd1 << start[4:3]) | (crosses ? 4'd1 << 2'(start[4:3] + 2'd1) : 4'd0)
+                                     : 4'd0;
     entry.long_string = entry.has_bytes && length > 13'(STRING_FIRST_BYTES);
     entry.more_reads = entry.has_bytes
                        && 14'(length) + 14'(read_offset_of(sized_field.field.value)) > 14'd28;
@@ -114,24 +130,62 @@ module dispatch
   logic [DEPTH-1:0] unread;                                 // strings whose first read is not yet requested
   logic [DEPTH-1:0] unread_clear;
   logic [LANES-1:0] port_unread;
+  logic [DEPTH-1:0] short_unread;                           // short strings whose words are not yet requested
+  logic [DEPTH-1:0] bytes_ready;                            // no short string, or its bytes have landed
+  logic [LANES-1:0] land_valid;
+  logic [LANES-1:0][ROW_BITS-1:0] land_row;
+  logic [LANES-1:0][63:0] land_bytes;
+  logic [LANES-1:0] short_grant;
+  logic word_turn;                                          // word reads may go out, string reads wait
+  logic [LANES-1:0] port_short;                            // the grant goes to the port field of the lane
+  logic [LANES-1:0] port_sent;                              // the port field's words are requested
+  logic [LANES-1:0] port_landed;                            // and held in port_bytes
+  logic [LANES-1:0][63:0] port_bytes;
+  logic [LANES-1:0] land_at_port;                           // the landing field is still at the port
+  entry_t [LANES-1:0] port_written;                         // port field as it enters the queue
+  logic [LANES-1:0][ROW_BITS-1:0] short_row;
 
   for (genvar i = 0; i < LANES; i++) begin : g_lane_store
     for (genvar r = 0; r < ROWS; r++) begin : g_entry
       logic entry_clk;
       logic entry_write;
+      logic land_write;
       entry_t entry;
 
       assign entry_write = take && sized_valid[i] && tail_row == ROW_BITS'(r);
+      assign land_write = land_valid[i] && !land_at_port[i] && land_row[i] == ROW_BITS'(r);
 
       clock_gate u_gate (
         .clk       (clk),
-        .enable    (reset || entry_write),
+        .enable    (reset || entry_write || land_write),
         .test_mode (test_mode),
         .gated_clk (entry_clk)
       );
 
+      // A short string's start and length give way to its bytes once they land.
       always_ff @(posedge entry_clk) begin
-        entry <= port_entry[i];
+        if (land_write && !entry_write) begin
+          entry.value <= land_bytes[i];
+        end else begin
+          entry <= port_written[i];
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (reset) begin
+          short_unread[r * LANES + i] <= 1'b0;
+          bytes_ready[r * LANES + i] <= 1'b1;
+        end else if (entry_write) begin
+          short_unread[r * LANES + i] <= port_entry[i].short_string && !port_sent[i] && !(port_short[i] && short_grant[i]);
+          bytes_ready[r * LANES + i] <= !port_entry[i].short_string || port_landed[i] || land_valid[i] && land_at_port[i];
+        end else begin
+          if (short_grant[i] && short_row[i] == ROW_BITS'(r)) begin
+            short_unread[r * LANES + i] <= 1'b0;
+          end
+          if (land_write) begin
+            bytes_ready[r * LANES + i] <= 1'b1;
+          end
+        end
       end
 
       always_ff @(posedge clk) begin
@@ -174,12 +228,16 @@ module dispatch
   entry_t [LANES-1:0] view;
   logic [LANES-1:0] lane_valid;
   logic [LANES-1:0] view_valid;
+  logic [LANES-1:0] lane_ready;
+  logic [LANES-1:0] view_ready;
+  logic [LANES-1:0] usable;                                 // valid, with every short string up to it landed
   logic [ROWS-1:0] second_row_hot;
   logic head_full;
   logic second_whole;                                       // the window holds all of the second row
 
   always_comb begin
     logic [LANES-1:0] second_filled;
+    logic ready_so_far;
     for (int r = 0; r < ROWS; r++) begin
       second_row_hot[r] = head_row_hot[r == 0 ? ROWS - 1 : r - 1];
     end
@@ -195,9 +253,11 @@ module dispatch
       logic lane_filled;
       lane_head[i] = '0;
       lane_filled = 1'b0;
+      lane_ready[i] = 1'b0;
       for (int r = 0; r < ROWS; r++) begin
         lane_head[i] = lane_head[i] | (stored[i][r] & {$bits(entry_t){lane_row[i][r]}});
         lane_filled = lane_filled || lane_row[i][r] && filled[r][i];
+        lane_ready[i] = lane_ready[i] || lane_row[i][r] && bytes_ready[r * LANES + i];
       end
       lane_valid[i] = lane_filled && (lane_early[i] ? second_used && head_full : head_used);
     end
@@ -205,10 +265,27 @@ module dispatch
     for (int m = 0; m < LANES; m++) begin
       view[m] = '0;
       view_valid[m] = 1'b0;
+      view_ready[m] = 1'b0;
       for (int i = 0; i < LANES; i++) begin
         view[m] = view[m] | (lane_head[i] & {$bits(entry_t){place_lane[m][i]}});
         view_valid[m] = view_valid[m] || place_lane[m][i] && lane_valid[i];
+        view_ready[m] = view_ready[m] || place_lane[m][i] && lane_ready[i];
       end
+    end
+
+    // The readiness prefix is formed for every head lane from the lanes and picked by the head lane's
+    // decode, which keeps it beside the window selects rather than behind them.
+    for (int m = 0; m < LANES; m++) begin
+      ready_so_far = 1'b0;
+      for (int h = 0; h < LANES; h++) begin
+        logic all_ready;
+        all_ready = 1'b1;
+        for (int k = 0; k <= m; k++) begin
+          all_ready = all_ready && lane_ready[(h + k) % LANES];
+        end
+        ready_so_far = ready_so_far || place_lane[0][h] && all_ready;
+      end
+      usable[m] = view_valid[m] && ready_so_far;
     end
   end
 
@@ -309,7 +386,7 @@ module dispatch
   always_comb begin
     logic free;
     logic queue_issue;
-    free = outstanding != 2'(READS) || used != '0;
+    free = (outstanding != 2'(READS) || used != '0) && !(word_turn && short_candidate != '0);
     queue_issue = !more && found_queue && free && !(outstanding != '0 && outstanding_half != queued.half);
     for (int p = 0; p < LANES; p++) begin
       port_issue[p] = !more && !found_queue && free && port_pick[p]
@@ -412,16 +489,187 @@ module dispatch
     later_offset <= ring_next[read_next + 2'd1];
   end
 
+  // SHORT STRING READS
+  // A short string reads its one or two words bank by bank, so the strings of several columns are read in
+  // one cycle. Each queue lane sends its oldest unread short string, in lane order, while its banks are
+  // free and it reads the same half as the first. Word reads never go out beside a string read.
+  logic [LANES-1:0] short_candidate;
+  logic [LANES-1:0][12:0] short_start;
+  logic [LANES-1:0][3:0] short_banks;
+  logic [LANES-1:0][0:0] short_half;
+  logic [0:0] grant_half;
+  logic [3:0][6:0] bank_address_next;
+  logic [3:0] bank_enable_next;
+
+  // A field is read while it waits at the port, which gains lead while the queue is full. Its bytes
+  // land in the port register until it is taken.
+  always_comb begin
+    logic [LANES-1:0] queued_short;
+    for (int i = 0; i < LANES; i++) begin
+      queued_short[i] = 1'b0;
+      short_row[i] = tail_row;
+      for (int k = ROWS - 1; k >= 0; k--) begin
+        if (short_unread[int'(ROW_BITS'(head_row + ROW_BITS'(k))) * LANES + i]) begin
+          queued_short[i] = 1'b1;
+          short_row[i] = ROW_BITS'(head_row + ROW_BITS'(k));
+        end
+      end
+      port_short[i] = !queued_short[i];
+      short_candidate[i] = queued_short[i] || sized_valid[i] && port_entry[i].short_string && !port_sent[i];
+      if (queued_short[i]) begin
+        short_start[i] = stored[i][short_row[i]].value[28:16];
+        short_banks[i] = stored[i][short_row[i]].banks;
+        short_half[i] = stored[i][short_row[i]].half;
+      end else begin
+        short_start[i] = port_entry[i].value[28:16];
+        short_banks[i] = port_entry[i].banks;
+        short_half[i] = port_entry[i].half;
+      end
+    end
+  end
+
+  always_comb begin
+    logic [3:0] busy;
+    grant_half = '0;
+    for (int i = LANES - 1; i >= 0; i--) begin
+      if (short_candidate[i]) begin
+        grant_half = short_half[i];
+      end
+    end
+    busy = '0;
+    bank_enable_next = '0;
+    bank_address_next = '0;
+    for (int i = 0; i < LANES; i++) begin
+      logic [8:0] word;
+      word = short_start[i][11:3];
+      short_grant[i] = word_turn && short_candidate[i] && short_half[i] == grant_half
+                       && (short_banks[i] & busy) == '0;
+      if (short_grant[i]) begin
+        busy = busy | short_banks[i];
+      end
+      for (int b = 0; b < 4; b++) begin
+        logic [6:0] address;
+        address = 2'(b) == word[1:0] ? word[8:2] : 7'(word[8:2] + 7'(word[1:0] == 2'd3));
+        bank_address_next[b] = bank_address_next[b] | (address & {7{short_grant[i] && short_banks[i][b]}});
+      end
+    end
+    bank_enable_next = busy;
+  end
+
+  // String and word reads take turns from a register, so that neither waits on the other's pick. Word
+  // reads keep the turn while short strings wait, except that a waiting string read takes every
+  // other cycle.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      word_turn <= 1'b0;
+    end else begin
+      word_turn <= (|(short_candidate & ~short_grant) || take) && !(word_turn && (more || found_queue || |port_pick));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      string_bank_enable <= '0;
+    end else begin
+      string_bank_enable[0] <= grant_half == 1'b0 ? bank_enable_next : 4'd0;
+      string_bank_enable[1] <= grant_half == 1'b1 ? bank_enable_next : 4'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    string_bank_address[0] <= bank_address_next;
+    string_bank_address[1] <= bank_address_next;
+  end
+
+  // Landing: the words are in the channels three cycles after the grant, as for a string read.
+  logic [2:0][LANES-1:0] flight_valid;
+  logic [2:0][LANES-1:0][ROW_BITS-1:0] flight_row;
+  logic [2:0][LANES-1:0][4:0] flight_start;                // bank and byte of the first byte
+  logic [2:0][0:0] flight_half;
+  logic [2:0][LANES-1:0] flight_port;                      // the field has not been taken since the grant
+  logic [1:0] short_flight;                                 // word reads of each half enabled last cycle
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      flight_valid <= '0;
+      short_flight <= '0;
+    end else begin
+      flight_valid <= {flight_valid[1:0], short_grant};
+      flight_port <= {flight_port[1:0] & {2{~{LANES{take}}}}, short_grant & port_short & ~{LANES{take}}};
+      for (int h = 0; h < 2; h++) begin
+        short_flight[h] <= |string_bank_enable[h];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    flight_row <= {flight_row[1:0], short_row};
+    flight_half <= {flight_half[1:0], grant_half};
+    for (int i = 0; i < LANES; i++) begin
+      flight_start[0][i] <= short_start[i][4:0];
+    end
+    flight_start[2:1] <= flight_start[1:0];
+  end
+
+  always_comb begin
+    logic [3:0][63:0] words;
+    words = string_bank_data[flight_half[2]];
+    for (int i = 0; i < LANES; i++) begin
+      logic [1:0] bank;
+      logic [127:0] pair;
+      bank = flight_start[2][i][4:3];
+      pair = {words[2'(bank + 2'd1)], words[bank]};
+      land_bytes[i] = 64'(pair >> {flight_start[2][i][2:0], 3'd0});
+    end
+    land_valid = flight_valid[2];
+    land_row = flight_row[2];
+    land_at_port = flight_port[2];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || take) begin
+      port_sent <= '0;
+      port_landed <= '0;
+    end else begin
+      port_sent <= port_sent | (short_grant & port_short);
+      port_landed <= port_landed | (land_valid & land_at_port);
+    end
+  end
+
+  for (genvar i = 0; i < LANES; i++) begin : g_port_bytes
+    logic port_clk;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (reset || land_valid[i] && land_at_port[i]),
+      .test_mode (test_mode),
+      .gated_clk (port_clk)
+    );
+
+    always_ff @(posedge port_clk) begin
+      port_bytes[i] <= land_bytes[i];
+    end
+
+    always_comb begin
+      port_written[i] = port_entry[i];
+      if (port_landed[i]) begin
+        port_written[i].value = port_bytes[i];
+      end else if (land_valid[i] && land_at_port[i]) begin
+        port_written[i].value = land_bytes[i];
+      end
+    end
+  end
+
   // READ DATA
-  // A landed read not yet used is copied into one of two holds before the next read of the half
-  // overwrites the staging channel.
+  // A landed read not yet used is copied into a hold before the next string or word read of the
+  // half overwrites the staging channel. Every read in flight can be held, so word reads never wait.
   logic read_flight;                                        // requested last cycle
   logic read_landing;                                       // data of a read is at the port
   logic [1:0] landed;                                       // landed and not yet used, holds included
   logic [1:0] held;
-  logic [1:0][255:0] hold;
-  logic hold_read;
-  logic hold_write;
+  logic [HOLDS-1:0][255:0] hold;
+  logic [HOLDS-1:0] hold_read;                              // one-hot
+  logic [HOLDS-1:0] hold_write;                             // one-hot
   logic [255:0] channel;
   logic [255:0] current;                                    // oldest read not yet used
   logic [2:0] available;
@@ -458,20 +706,28 @@ module dispatch
     end
   end
 
-  assign current = held != '0 ? hold[hold_read] : channel;
+  always_comb begin
+    logic [255:0] oldest_hold;
+    oldest_hold = '0;
+    for (int h = 0; h < HOLDS; h++) begin
+      oldest_hold = oldest_hold | (hold[h] & {256{hold_read[h]}});
+    end
+    current = held != '0 ? oldest_hold : channel;
+  end
+
   assign available = 3'(landed) + 3'(read_landing);
   assign from_hold = held < used ? held : used;
   assign held_after = held - from_hold;
   assign landed_after = 2'(available - 3'(used));
-  assign copy = read_flight && landed_after > held_after;
+  assign copy = (read_flight || short_flight[outstanding_half]) && landed_after > held_after;
 
-  for (genvar h = 0; h < 2; h++) begin : g_hold
+  for (genvar h = 0; h < HOLDS; h++) begin : g_hold
     logic hold_clk;
     logic [255:0] data;
 
     clock_gate u_gate (
       .clk       (clk),
-      .enable    (reset || (copy && hold_write == 1'(h))),
+      .enable    (reset || (copy && hold_write[h])),
       .test_mode (test_mode),
       .gated_clk (hold_clk)
     );
@@ -487,13 +743,19 @@ module dispatch
     if (reset) begin
       landed <= '0;
       held <= '0;
-      hold_read <= 1'b0;
-      hold_write <= 1'b0;
+      hold_read <= HOLDS'(1);
+      hold_write <= HOLDS'(1);
     end else begin
       landed <= landed_after;
       held <= held_after + 2'(copy);
-      hold_read <= hold_read ^ from_hold[0];
-      hold_write <= hold_write ^ copy;
+      case (from_hold)
+        2'd0: hold_read <= hold_read;
+        2'd1: hold_read <= {hold_read[HOLDS-2:0], hold_read[HOLDS-1]};
+        default: hold_read <= {hold_read[HOLDS-3:0], hold_read[HOLDS-1:HOLDS-2]};
+      endcase
+      if (copy) begin
+        hold_write <= {hold_write[HOLDS-2:0], hold_write[HOLDS-1]};
+      end
     end
   end
 
@@ -565,7 +827,7 @@ module dispatch
     seen_two = 1'b0;
     for (int m = 0; m < LANES; m++) begin
       in_room[m] = m + int'(chunks) < LANES;
-      string_at[m] = view_valid[m] && view[m].has_bytes;
+      string_at[m] = usable[m] && view[m].has_bytes;
       string_before[m] = seen_one;
       first_string[m] = string_at[m] && !seen_one;
       seen_two = seen_two || seen_one && string_at[m];
@@ -590,7 +852,7 @@ module dispatch
     // A string that stays open is the last place taken. Otherwise the places run up to the
     // second string when the first one starts, or up to the first string, and never past the room.
     for (int m = 0; m < LANES; m++) begin
-      after[m] = view_valid[m] && (start_chunk ? m < LANES - 1 : in_room[m]);
+      after[m] = usable[m] && (start_chunk ? m < LANES - 1 : in_room[m]);
       if (!open_done) begin
         taken[m] = 1'b0;
       end else if (starts && starting_long && !start_chunk) begin
@@ -598,7 +860,7 @@ module dispatch
       end else if (starts) begin
         taken[m] = !string_twice[m] && after[m];
       end else begin
-        taken[m] = !string_upto[m] && view_valid[m] && in_room[m];
+        taken[m] = !string_upto[m] && usable[m] && in_room[m];
       end
     end
 
@@ -682,7 +944,9 @@ module dispatch
         field_slot[m].data = {32'd0, first_bytes};
       end else begin
         field_slot[m].value_length = entry.null_value ? 13'd0
-                                   : entry.format.kind == TYPE_STRING ? length : {9'd0, entry.fixed_length};
+                                   : entry.format.kind == TYPE_STRING && !entry.short_string ? length
+                                   : {9'd0, entry.fixed_length};
+        field_slot[m].byte_count = entry.short_string ? 5'(entry.fixed_length) : 5'd0;
         field_slot[m].data = {64'd0, entry.value};
       end
       if (!entry.long_string) begin
@@ -1051,7 +1315,7 @@ module dispatch
   assert property (@(posedge clk) disable iff (reset)
                    (outstanding == '0 || next_offset == read_offsets[offset_read])
                    && (outstanding < 2'd2 || later_offset == read_offsets[offset_read + 2'd1]));
-  assert property (@(posedge clk) disable iff (reset) held <= 2'd2 && landed <= held + 2'd1);
+  assert property (@(posedge clk) disable iff (reset) 3'(landed) <= 3'(held) + 3'd1);
   assert property (@(posedge clk) disable iff (reset) 3'(used) <= available);
   assert property (@(posedge clk) disable iff (reset) used == (build ? 2'(open_reads) + 2'(starts) : 2'd0));
   assert property (@(posedge clk) disable iff (reset)
@@ -1065,5 +1329,8 @@ module dispatch
                    !(build && starts) || first_offset == read_offset_of(starting.value));
   assert property (@(posedge clk) disable iff (reset)
                    !take || sized_valid[0] && (sized_valid & (sized_valid + 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (reset) (short_unread & ~bytes_ready) == short_unread);
+  assert property (@(posedge clk) disable iff (reset) !(issue && |short_grant));
+  assert property (@(posedge clk) disable iff (reset) !(|string_read_enable && |string_bank_enable));
 
 endmodule

@@ -28,9 +28,10 @@ module ingest
   output logic [3:0]        fixed_write_enable,
   output logic [3:0]        string_write_enable,
   output logic [3:0][6:0]   bank_write_address,
-  output logic [3:0][63:0]  bank_write_data,        // bank 0 lane also carries offset and validity words
+  output logic [3:0][63:0]  bank_write_data,        // bank 0 lane also carries validity words
   output logic              offset_write_enable,
   output logic [5:0]        offset_write_address,
+  output logic [63:0]       offset_write_data,
   output logic              validity_write_enable,
   output logic [5:0]        validity_write_address,
 
@@ -49,6 +50,7 @@ module ingest
     STATE_CHECK,
     STATE_DECIDE,
     STATE_WALK,
+    STATE_SETTLE,
     STATE_DRAIN
   } state_t;
 
@@ -364,8 +366,6 @@ module ingest
   logic [5:0]         offset_base;
   logic [12:0]        string_byte_base;
   logic [12:0]        string_length;
-  logic [15:0]        last_offset;
-  logic [2:0][16:0]   offset_carry;         // positions 13 to 15 of the previous beat, bit 16 flags upper bits
 
   // COLUMN ENTRY
   // The next column is looked up one column ahead, and column 0 when the descriptor is taken, so the
@@ -412,8 +412,6 @@ module ingest
 
   // BEAT FIELDS
   logic [3:0][63:0]   phase_words;
-  logic [15:0][15:0]  offset_value;
-  logic [15:0]        offset_high;
   logic               last_column;
   logic               is_last_beat;
   logic               beat_start;
@@ -421,9 +419,6 @@ module ingest
   logic               framing_missing;
   logic [3:0]         offset_last_beat;
   logic [5:0]         offset_word_count;
-  logic [2:0]         offset_phase_last;
-  logic [2:0]         offset_phase;         // phase, and one more on the first beat of offsets
-  logic [5:0]         offset_word;
   logic               phase_last;
   logic               part_done;
 
@@ -431,18 +426,55 @@ module ingest
     for (int i = 0; i < 4; i++) begin
       phase_words[i] = head_data[256 * phase[0] + 64 * i +: 64];
     end
-    for (int p = 0; p < 16; p++) begin
-      offset_value[p] = head_data[32 * p +: 16];
-      offset_high[p] = |head_data[32 * p + 16 +: 16];
-    end
   end
 
-  // An offsets beat completes up to five words of end offsets, and the offset memory takes one word a
-  // cycle, so such a beat holds the head for one cycle a word instead of two cycles.
   assign offset_last_beat = rows[7:4];
   assign offset_word_count = offset_words[5:0];
-  assign offset_phase_last = (offset_beat == offset_last_beat) ? 3'(offset_word_count - {offset_last_beat, 2'b00}) : 3'd3;
-  assign offset_word = {offset_beat, 2'b00} + 6'(offset_phase) - 6'd1;
+
+  // OFFSET ENGINE
+  // An offsets beat completes up to five words of end offsets, and the offset memory takes one word a
+  // cycle. The beat's offsets are copied into the engine in one cycle and the walk moves on, so the
+  // offset words are written while the next beats go to the other memories. A second offsets beat waits
+  // until the engine takes its last word.
+  logic               engine_valid;         // a word is written in this cycle
+  logic               engine_load;
+  logic               engine_last;
+  logic               engine_free;
+  logic               engine_clk;
+  logic [15:0][15:0]  offset_value;
+  logic [15:0]        offset_high;
+  logic [3:0]         engine_beat;
+  logic [5:0]         engine_base;
+  logic [12:0]        engine_byte_base;
+  logic [12:0]        engine_length;
+  logic [2:0]         offset_phase;         // word of the beat, from 1 on the first beat
+  logic [2:0]         offset_phase_last;
+  logic [5:0]         offset_word;
+  logic [15:0]        last_offset;
+  logic [2:0][16:0]   offset_carry;         // positions 13 to 15 of the previous beat, bit 16 flags upper bits
+
+  assign offset_phase_last = (engine_beat == offset_last_beat) ? 3'(offset_word_count - {offset_last_beat, 2'b00}) : 3'd3;
+  assign offset_word = {engine_beat, 2'b00} + 6'(offset_phase) - 6'd1;
+  assign engine_last = engine_valid & (offset_phase == offset_phase_last);
+  assign engine_free = ~engine_valid | engine_last;
+
+  clock_gate u_engine_gate (
+    .clk       (clk),
+    .enable    (engine_load | reset),
+    .test_mode (test_mode),
+    .gated_clk (engine_clk)
+  );
+
+  always_ff @(posedge engine_clk) begin
+    for (int p = 0; p < 16; p++) begin
+      offset_value[p] <= head_data[32 * p +: 16];
+      offset_high[p] <= |head_data[32 * p + 16 +: 16];
+    end
+    engine_beat <= offset_beat;
+    engine_base <= offset_base;
+    engine_byte_base <= string_byte_base;
+    engine_length <= string_length;
+  end
 
   assign last_column = (column == last_index);
   assign beat_start = (phase == 3'd0);
@@ -466,8 +498,8 @@ module ingest
         part_done = phase_last;
       end
       PART_OFFSETS: begin
-        phase_last = (offset_phase == offset_phase_last);
-        part_done = phase_last & (offset_beat == offset_last_beat);
+        phase_last = 1'b1;
+        part_done = (offset_beat == offset_last_beat);
       end
       default: begin
         phase_last = (phase == 3'd1) | (words_left <= 10'd4);
@@ -486,7 +518,7 @@ module ingest
   logic               offsets_wrong;
   logic [7:0]         index_base;
 
-  assign index_base = {offset_beat, 4'b0000};
+  assign index_base = {engine_beat, 4'b0000};
 
   always_comb begin
     for (int t = 0; t < 4; t++) begin
@@ -519,7 +551,7 @@ module ingest
       endcase
     end
 
-    check_previous[0] = ((offset_beat == 4'd0) & (offset_phase == 3'd1)) ? offset_value[0] : last_offset;
+    check_previous[0] = ((engine_beat == 4'd0) & (offset_phase == 3'd1)) ? offset_value[0] : last_offset;
     for (int t = 1; t < 4; t++) begin
       check_previous[t] = check_value[t - 1];
     end
@@ -530,15 +562,15 @@ module ingest
       index = 9'(index_base) + 9'({offset_phase, 2'b00}) + 9'(t) - 9'd3;
       check_present[t] = (index <= 9'(rows));
       check_final[t] = (index == 9'(rows));
-      end_offset[t] = 16'(string_byte_base) + check_value[t];
+      end_offset[t] = 16'(engine_byte_base) + check_value[t];
       if (check_present[t] & (check_high[t] | (check_value[t] < check_previous[t]))) begin
         offsets_wrong = 1'b1;
       end
-      if (check_final[t] & (check_value[t] != 16'(string_length))) begin
+      if (check_final[t] & (check_value[t] != 16'(engine_length))) begin
         offsets_wrong = 1'b1;
       end
     end
-    if ((offset_beat == 4'd0) & (offset_phase == 3'd1) & (offset_high[0] | (offset_value[0] != 16'd0))) begin
+    if ((engine_beat == 4'd0) & (offset_phase == 3'd1) & (offset_high[0] | (offset_value[0] != 16'd0))) begin
       offsets_wrong = 1'b1;
     end
   end
@@ -552,20 +584,24 @@ module ingest
   logic [3:0][63:0]   bank_data_next;
   logic               offset_enable_next;
   logic [5:0]         offset_address_next;
+  logic [63:0]        offset_data_next;
   logic               validity_enable_next;
   logic [5:0]         validity_address_next;
   logic [2:0]         phase_count;
 
-  assign walk_write = (state == STATE_WALK) & head_valid & ~framing_early & ~framing_missing;
+  assign walk_write = (state == STATE_WALK) & head_valid & ~framing_early & ~framing_missing
+                    & ((part != PART_OFFSETS) | engine_free);
+  assign engine_load = walk_write & (part == PART_OFFSETS);
   assign phase_count = (words_left >= 10'd4) ? 3'd4 : 3'(words_left);
 
   always_comb begin
     write_half_next = fill_half;
     fixed_enable_next = '0;
     string_enable_next = '0;
-    offset_enable_next = 1'b0;
+    offset_enable_next = engine_valid;
     validity_enable_next = 1'b0;
-    offset_address_next = offset_base + offset_word;
+    offset_address_next = engine_base + offset_word;
+    offset_data_next = end_offset;
     validity_address_next = {fill_half, column, phase[0]};
     for (int b = 0; b < 4; b++) begin
       logic [1:0] slot;
@@ -580,10 +616,6 @@ module ingest
     if (part == PART_VALIDITY) begin
       bank_data_next[0] = head_data[64 * phase[0] +: 64];
       validity_enable_next = walk_write;
-    end
-    if (part == PART_OFFSETS) begin
-      bank_data_next[0] = end_offset;
-      offset_enable_next = walk_write;
     end
   end
 
@@ -606,6 +638,7 @@ module ingest
     bank_write_address <= bank_address_next;
     bank_write_data <= bank_data_next;
     offset_write_address <= offset_address_next;
+    offset_write_data <= offset_data_next;
     validity_write_address <= validity_address_next;
   end
 
@@ -616,7 +649,7 @@ module ingest
 
   assign walk_step = walk_write;
   assign walk_end = walk_step & part_done & ((part == PART_VALUES) | (part == PART_BYTES) | ((part == PART_OFFSETS) & (string_length == 13'd0))) & last_column;
-  assign offsets_fault_now = walk_step & (part == PART_OFFSETS) & offsets_wrong;
+  assign offsets_fault_now = engine_valid & offsets_wrong;
 
   always_comb begin
     pop = 1'b0;
@@ -652,13 +685,23 @@ module ingest
           state_next = framing_early ? STATE_IDLE : STATE_DRAIN;
         end else if (walk_step) begin
           pop = phase_last;
-          if (walk_end) begin
+          if (walk_end & (engine_load | ~engine_free)) begin
+            state_next = STATE_SETTLE;
+          end else if (walk_end) begin
             finish = 1'b1;
             finish_dropped = offsets_fault | offsets_fault_now;
             state_next = STATE_IDLE;
           end else if (part_done & ((part == PART_VALUES) | (part == PART_BYTES) | ((part == PART_OFFSETS) & (string_length == 13'd0)))) begin
             enter = 1'b1;
           end
+        end
+      end
+      // The batch ends once the engine has written and checked its last word.
+      STATE_SETTLE: begin
+        if (engine_free) begin
+          finish = 1'b1;
+          finish_dropped = offsets_fault | offsets_fault_now;
+          state_next = STATE_IDLE;
         end
       end
       STATE_DRAIN: begin
@@ -735,7 +778,6 @@ module ingest
       column <= enter_column;
       column_text <= next_string;
       phase <= 3'd0;
-      offset_phase <= 3'd1;
       if (next_validity) begin
         part <= PART_VALIDITY;
       end else if (next_string) begin
@@ -757,14 +799,10 @@ module ingest
         fixed_cursor <= fixed_cursor + next_span;
       end
     end else if (walk_step) begin
-      // The offset phase is kept beside the phase, so the offset selects start from a register. Only its
-      // value in the offsets part counts.
       if (phase_last) begin
         phase <= 3'd0;
-        offset_phase <= (part == PART_OFFSETS) ? 3'd0 : 3'd1;
       end else begin
         phase <= phase + 3'd1;
-        offset_phase <= offset_phase + 3'd1;
       end
 
       case (part)
@@ -774,13 +812,7 @@ module ingest
           end
         end
         PART_OFFSETS: begin
-          last_offset <= check_value[3];
-          if (phase_last) begin
-            offset_beat <= offset_beat + 4'd1;
-            for (int t = 0; t < 3; t++) begin
-              offset_carry[t] <= {offset_high[13 + t], offset_value[13 + t]};
-            end
-          end
+          offset_beat <= offset_beat + 4'd1;
           if (part_done) begin
             part <= PART_BYTES;
           end
@@ -790,6 +822,32 @@ module ingest
           words_left <= words_left - 10'(phase_count);
         end
       endcase
+    end
+  end
+
+  // A framing fault drops the batch, so the engine stops with it before the next batch takes the half.
+  always_ff @(posedge clk) begin
+    if (reset | framing_early | framing_missing) begin
+      engine_valid <= 1'b0;
+    end else if (engine_load) begin
+      engine_valid <= 1'b1;
+    end else if (engine_last) begin
+      engine_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (engine_valid) begin
+      last_offset <= check_value[3];
+      offset_phase <= offset_phase + 3'd1;
+    end
+    if (engine_last) begin
+      for (int t = 0; t < 3; t++) begin
+        offset_carry[t] <= {offset_high[13 + t], offset_value[13 + t]};
+      end
+    end
+    if (engine_load) begin
+      offset_phase <= (offset_beat == 4'd0) ? 3'd1 : 3'd0;
     end
   end
 
@@ -867,8 +925,8 @@ module ingest
     if (!reset) begin
       assert (!(push & skid_valid & ~head_free)) else $error("ingest skid buffer overflow");
       assert (!(fill_start[0] & fill_start[1])) else $error("ingest started two halves");
-      assert ((state != STATE_WALK) | (part != PART_OFFSETS) | (offset_phase == phase + 3'(offset_beat == 4'd0)))
-        else $error("ingest offset phase out of step");
+      assert (!engine_valid | (offset_phase <= offset_phase_last)) else $error("ingest offset engine past its beat");
+      assert ((state != STATE_IDLE) | ~engine_valid) else $error("ingest offset engine busy between batches");
       assert (descriptors_held <= 2'd2) else $error("ingest holds more descriptors than the buffer");
       assert (!take | (descriptors_held != 2'd0)) else $error("ingest parsed a beat the port did not take as a descriptor");
     end

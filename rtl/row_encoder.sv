@@ -158,6 +158,7 @@ module row_encoder
   logic [3:0][63:0]   bank_write_data;
   logic               offset_write_enable;
   logic [5:0]         offset_write_address;
+  logic [63:0]        offset_write_data;
   logic               validity_write_enable;
   logic [5:0]         validity_write_address;
   logic [1:0]         half_free;
@@ -189,6 +190,7 @@ module row_encoder
     .bank_write_data        (bank_write_data),
     .offset_write_enable    (offset_write_enable),
     .offset_write_address   (offset_write_address),
+    .offset_write_data      (offset_write_data),
     .validity_write_enable  (validity_write_enable),
     .validity_write_address (validity_write_address),
     .half_free              (half_free),
@@ -213,6 +215,9 @@ module row_encoder
   logic [1:0]         string_read_enable;
   logic [1:0][8:0]    string_read_word;
   logic [1:0][255:0]  string_read_data;
+  logic [1:0][3:0]    string_bank_enable;
+  logic [1:0][3:0][6:0] string_bank_address;
+  logic [1:0][3:0][63:0] string_bank_data;
   logic [1:0]         string_release;
 
   staging u_staging (
@@ -225,6 +230,7 @@ module row_encoder
     .bank_write_data        (bank_write_data),
     .offset_write_enable    (offset_write_enable),
     .offset_write_address   (offset_write_address),
+    .offset_write_data      (offset_write_data),
     .validity_write_enable  (validity_write_enable),
     .validity_write_address (validity_write_address),
     .fill_start             (fill_start),
@@ -246,6 +252,9 @@ module row_encoder
     .string_read_enable     (string_read_enable),
     .string_read_word       (string_read_word),
     .string_read_data       (string_read_data),
+    .string_bank_enable     (string_bank_enable),
+    .string_bank_address    (string_bank_address),
+    .string_bank_data       (string_bank_data),
     .string_release         (string_release)
   );
 
@@ -313,6 +322,9 @@ module row_encoder
     .string_read_enable (string_read_enable),
     .string_read_word   (string_read_word),
     .string_read_data   (string_read_data),
+    .string_bank_enable (string_bank_enable),
+    .string_bank_address (string_bank_address),
+    .string_bank_data   (string_bank_data),
     .string_release     (string_release),
     .slot               (slot),
     .advance            (advance)

@@ -11,6 +11,7 @@ module staging (
   input  logic [3:0][63:0]    bank_write_data,
   input  logic                offset_write_enable,
   input  logic [5:0]          offset_write_address,
+  input  logic [63:0]         offset_write_data,
   input  logic                validity_write_enable,
   input  logic [5:0]          validity_write_address,
 
@@ -38,6 +39,9 @@ module staging (
   input  logic [1:0]          string_read_enable,
   input  logic [1:0][8:0]     string_read_word,
   output logic [1:0][255:0]   string_read_data,
+  input  logic [1:0][3:0]     string_bank_enable,     // single words, never with string_read_enable
+  input  logic [1:0][3:0][6:0] string_bank_address,
+  output logic [1:0][3:0][63:0] string_bank_data,
   input  logic [1:0]          string_release
 );
 
@@ -89,8 +93,8 @@ module staging (
       for (int b = 0; b < 4; b++) begin
         logic [8:0] word;
         word = string_read_word[h] + 9'(2'(b - string_read_word[h][1:0]));
-        string_address[h][b] = word[8:2];
-        string_enable[h][b] = string_read_enable[h];
+        string_address[h][b] = string_read_enable[h] ? word[8:2] : string_bank_address[h][b];
+        string_enable[h][b] = string_read_enable[h] | string_bank_enable[h][b];
       end
     end
   end
@@ -179,7 +183,7 @@ module staging (
     .clk           (clk),
     .write_enable  (offset_write_enable & (write_half == 1'b0)),
     .write_address (offset_write_address),
-    .write_data    (bank_write_data[0]),
+    .write_data    (offset_write_data),
     .read_enable   (offset_read_enable & (read_half == 1'b0)),
     .read_address  (offset_read_address),
     .read_data     (offset_data[0])
@@ -269,7 +273,7 @@ module staging (
     .clk           (clk),
     .write_enable  (offset_write_enable & (write_half == 1'b1)),
     .write_address (offset_write_address),
-    .write_data    (bank_write_data[0]),
+    .write_data    (offset_write_data),
     .read_enable   (offset_read_enable & (read_half == 1'b1)),
     .read_address  (offset_read_address),
     .read_data     (offset_data[1])
@@ -343,6 +347,7 @@ module staging (
     for (int h = 0; h < 2; h++) begin
       for (int k = 0; k < 4; k++) begin
         string_read_data[h][64 * k +: 64] = string_data[h][2'(string_rotation[h] + 2'(k))];
+        string_bank_data[h][k] = string_data[h][k];
       end
     end
   end
@@ -354,6 +359,7 @@ module staging (
         assert (!fill_start[h] | half_free[h]) else $error("staging: half %0d filled while in use", h);
         assert (!fetch_release[h] | filled[h]) else $error("staging: half %0d released by fetch while not full", h);
         assert (!string_release[h] | string_held[h]) else $error("staging: half %0d released by dispatch while not held", h);
+        assert (!(string_read_enable[h] & (|string_bank_enable[h]))) else $error("staging: half %0d string read and word read at once", h);
       end
     end
   end
