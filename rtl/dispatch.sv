@@ -136,6 +136,7 @@ module dispatch
   logic [LANES-1:0][ROW_BITS-1:0] land_row;
   logic [LANES-1:0][63:0] land_bytes;
   logic [LANES-1:0] short_grant;
+  logic [LANES-1:0] short_candidate;
   logic word_turn;                                          // word reads may go out, string reads wait
   logic [LANES-1:0] port_short;                            // the grant goes to the port field of the lane
   logic [LANES-1:0] port_sent;                              // the port field's words are requested
@@ -231,6 +232,7 @@ module dispatch
   logic [LANES-1:0] lane_ready;
   logic [LANES-1:0] view_ready;
   logic [LANES-1:0] usable;                                 // valid, with every short string up to it landed
+  logic [LANES-1:0] head_lane_hot;                          // copy of place_lane[0] for the readiness prefix
   logic [ROWS-1:0] second_row_hot;
   logic head_full;
   logic second_whole;                                       // the window holds all of the second row
@@ -283,7 +285,7 @@ module dispatch
         for (int k = 0; k <= m; k++) begin
           all_ready = all_ready && lane_ready[(h + k) % LANES];
         end
-        ready_so_far = ready_so_far || place_lane[0][h] && all_ready;
+        ready_so_far = ready_so_far || head_lane_hot[h] && all_ready;
       end
       usable[m] = view_valid[m] && ready_so_far;
     end
@@ -493,7 +495,6 @@ module dispatch
   // A short string reads its one or two words bank by bank, so the strings of several columns are read in
   // one cycle. Each queue lane sends its oldest unread short string, in lane order, while its banks are
   // free and it reads the same half as the first. Word reads never go out beside a string read.
-  logic [LANES-1:0] short_candidate;
   logic [LANES-1:0][12:0] short_start;
   logic [LANES-1:0][3:0] short_banks;
   logic [LANES-1:0][0:0] short_half;
@@ -611,15 +612,22 @@ module dispatch
     flight_start[2:1] <= flight_start[1:0];
   end
 
+  // At most one granted string starts in each bank, so the bytes are aligned once for each bank and
+  // each lane picks the bank of its first word.
   always_comb begin
     logic [3:0][63:0] words;
+    logic [3:0][63:0] aligned;
     words = string_bank_data[flight_half[2]];
+    for (int b = 0; b < 4; b++) begin
+      logic [2:0] offset;
+      offset = '0;
+      for (int i = 0; i < LANES; i++) begin
+        offset = offset | (flight_start[2][i][2:0] & {3{flight_valid[2][i] && flight_start[2][i][4:3] == 2'(b)}});
+      end
+      aligned[b] = 64'({words[(b + 1) % 4], words[b]} >> {offset, 3'd0});
+    end
     for (int i = 0; i < LANES; i++) begin
-      logic [1:0] bank;
-      logic [127:0] pair;
-      bank = flight_start[2][i][4:3];
-      pair = {words[2'(bank + 2'd1)], words[bank]};
-      land_bytes[i] = 64'(pair >> {flight_start[2][i][2:0], 3'd0});
+      land_bytes[i] = aligned[flight_start[2][i][4:3]];
     end
     land_valid = flight_valid[2];
     land_row = flight_row[2];
@@ -1170,6 +1178,7 @@ module dispatch
         place_lane[m] <= LANES'(1) << m;
         place_wraps[m] <= 1'b0;
       end
+      head_lane_hot <= LANES'(1);
       for (int i = 0; i < LANES; i++) begin
         lane_row[i] <= ROWS'(1);
       end
@@ -1178,6 +1187,9 @@ module dispatch
     end else begin
       for (int r = 0; r < ROWS; r++) begin
         head_row_hot[r] <= next_head_row == ROW_BITS'(r);
+      end
+      for (int i = 0; i < LANES; i++) begin
+        head_lane_hot[i] <= next_head_lane == LANE_BITS'(i);
       end
       for (int m = 0; m < LANES; m++) begin
         for (int i = 0; i < LANES; i++) begin
