@@ -37,6 +37,7 @@ module ingest
 
   // HALF OWNERSHIP
   input  logic [1:0]        half_free,
+  input  logic [1:0]        string_free,
   output logic [1:0]        fill_start,
   output logic [1:0]        fill_done,
   output logic              fill_marker,            // with fill_done: fetch sends a marker and reads nothing
@@ -590,7 +591,7 @@ module ingest
   logic [2:0]         phase_count;
 
   assign walk_write = (state == STATE_WALK) & head_valid & ~framing_early & ~framing_missing
-                    & ((part != PART_OFFSETS) | engine_free);
+                    & ((part != PART_OFFSETS) | engine_free) & ((part != PART_BYTES) | string_free[fill_half]);
   assign engine_load = walk_write & (part == PART_OFFSETS);
   assign phase_count = (words_left >= 10'd4) ? 3'd4 : 3'(words_left);
 

@@ -162,6 +162,7 @@ module row_encoder
   logic               validity_write_enable;
   logic [5:0]         validity_write_address;
   logic [1:0]         half_free;
+  logic [1:0]         string_free;
   logic [1:0]         half_full;
   logic [1:0]         fill_start;
   logic [1:0]         fill_done;
@@ -194,6 +195,7 @@ module row_encoder
     .validity_write_enable  (validity_write_enable),
     .validity_write_address (validity_write_address),
     .half_free              (half_free),
+    .string_free            (string_free),
     .fill_start             (fill_start),
     .fill_done              (fill_done),
     .fill_marker            (fill_marker),
@@ -238,6 +240,7 @@ module row_encoder
     .fill_marker            (fill_marker),
     .fetch_release          (fetch_release),
     .half_free              (half_free),
+    .string_free            (string_free),
     .half_full              (half_full),
     .read_half              (read_half),
     .fixed_read_enable      (fixed_read_enable),

@@ -21,6 +21,7 @@ module staging (
   input  logic                fill_marker,
   input  logic [1:0]          fetch_release,
   output logic [1:0]          half_free,
+  output logic [1:0]          string_free,            // the half's string banks belong to its newest batch
   output logic [1:0]          half_full,
 
   // READS FROM FETCH
@@ -46,39 +47,43 @@ module staging (
 );
 
   // HALF OWNERSHIP
+  // A half is free for the next batch once fetch has released it, while dispatch may still read the
+  // string bytes of its last batch. The new batch's string bytes then wait until that batch is released,
+  // so string_batches counts the batches of each half whose string banks are in use, up to two.
   logic [1:0] fetch_held;
-  logic [1:0] string_held;
+  logic [1:0][1:0] string_batches;
   logic [1:0] filled;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       fetch_held <= '0;
-      string_held <= '0;
+      string_batches <= '0;
       filled <= '0;
     end else begin
       for (int h = 0; h < 2; h++) begin
         if (fill_start[h]) begin
           fetch_held[h] <= 1'b1;
-          string_held[h] <= 1'b1;
         end
         if (fill_done[h]) begin
           filled[h] <= 1'b1;
-          if (fill_marker) begin
-            string_held[h] <= 1'b0;
-          end
         end
         if (fetch_release[h]) begin
           fetch_held[h] <= 1'b0;
           filled[h] <= 1'b0;
         end
-        if (string_release[h]) begin
-          string_held[h] <= 1'b0;
-        end
+        string_batches[h] <= string_batches[h] + 2'(fill_start[h]) - 2'(string_release[h])
+                             - 2'(fill_done[h] & fill_marker);
       end
     end
   end
 
-  assign half_free = ~fetch_held & ~string_held;
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      half_free[h] = ~fetch_held[h] & (string_batches[h] < 2'd2);
+      string_free[h] = string_batches[h] == 2'd1;
+    end
+  end
+
   assign half_full = filled;
 
   // REGISTER FILES
@@ -358,7 +363,7 @@ module staging (
       for (int h = 0; h < 2; h++) begin
         assert (!fill_start[h] | half_free[h]) else $error("staging: half %0d filled while in use", h);
         assert (!fetch_release[h] | filled[h]) else $error("staging: half %0d released by fetch while not full", h);
-        assert (!string_release[h] | string_held[h]) else $error("staging: half %0d released by dispatch while not held", h);
+        assert (!string_release[h] | (string_batches[h] != 2'd0)) else $error("staging: half %0d released by dispatch while not held", h);
         assert (!(string_read_enable[h] & (|string_bank_enable[h]))) else $error("staging: half %0d string read and word read at once", h);
       end
     end
