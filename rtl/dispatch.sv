@@ -251,15 +251,23 @@ module dispatch
     end
     second_whole = second_used && head_full && lane_early[0] && (second_filled & ~lane_early) == '0;
 
+    // A short string whose bytes land in this cycle is built from the landing bytes.
     for (int i = 0; i < LANES; i++) begin
       logic lane_filled;
+      logic lane_landing;
       lane_head[i] = '0;
       lane_filled = 1'b0;
       lane_ready[i] = 1'b0;
+      lane_landing = 1'b0;
       for (int r = 0; r < ROWS; r++) begin
         lane_head[i] = lane_head[i] | (stored[i][r] & {$bits(entry_t){lane_row[i][r]}});
         lane_filled = lane_filled || lane_row[i][r] && filled[r][i];
+        lane_landing = lane_landing || lane_row[i][r] && land_valid[i] && !land_at_port[i] && land_row[i] == ROW_BITS'(r);
         lane_ready[i] = lane_ready[i] || lane_row[i][r] && bytes_ready[r * LANES + i];
+      end
+      lane_ready[i] = lane_ready[i] || lane_landing;
+      if (lane_landing) begin
+        lane_head[i].value = land_bytes[i];
       end
       lane_valid[i] = lane_filled && (lane_early[i] ? second_used && head_full : head_used);
     end
