@@ -764,11 +764,9 @@ module dispatch
     end else begin
       landed <= landed_after;
       held <= held_after + 2'(copy);
-      case (from_hold)
-        2'd0: hold_read <= hold_read;
-        2'd1: hold_read <= {hold_read[HOLDS-2:0], hold_read[HOLDS-1]};
-        default: hold_read <= {hold_read[HOLDS-3:0], hold_read[HOLDS-1:HOLDS-2]};
-      endcase
+      if (from_hold != '0) begin
+        hold_read <= {hold_read[HOLDS-2:0], hold_read[HOLDS-1]};
+      end
       if (copy) begin
         hold_write <= {hold_write[HOLDS-2:0], hold_write[HOLDS-1]};
       end
@@ -1336,6 +1334,8 @@ module dispatch
                    (outstanding == '0 || next_offset == read_offsets[offset_read])
                    && (outstanding < 2'd2 || later_offset == read_offsets[offset_read + 2'd1]));
   assert property (@(posedge clk) disable iff (reset) 3'(landed) <= 3'(held) + 3'd1);
+  // Two reads are used in one cycle only when the second is still in the channel.
+  assert property (@(posedge clk) disable iff (reset) from_hold <= 2'd1);
   assert property (@(posedge clk) disable iff (reset) 3'(used) <= available);
   assert property (@(posedge clk) disable iff (reset) used == (build ? 2'(open_reads) + 2'(starts) : 2'd0));
   assert property (@(posedge clk) disable iff (reset)
