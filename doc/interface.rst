@@ -249,12 +249,15 @@ When the descriptor itself is faulty, the beats up to ``arrow_tlast`` are droppe
 Rate
 ~~~~
 
-A descriptor beat takes three cycles, a beat of offsets one cycle for each word of end offsets it completes
-(one to five), and every other beat two cycles, or one when it carries at most four words of its buffer,
-because a staging half is written 256 bits a cycle. A skid buffer of two beats sits in front of ingest, so
-``arrow_tready`` falls one beat after the core stops taking beats. ``arrow_tready`` stays low while both
-staging halves are full, and at the start of a result set while a commit waits at the core for the boundary
-between result sets (below).
+A descriptor beat takes three cycles, and a beat of fixed-width values, string bytes or validity takes two
+cycles, or one when it carries at most four words of its buffer, because a staging half is written 256 bits a
+cycle. A beat of offsets takes one cycle, and the offset memory then takes one word of four end offsets a
+cycle for each word the beat completes (one to five) while the following beats go on. A further beat of
+offsets waits until the words of the one before are written. A skid buffer of two beats sits in front of
+ingest, so ``arrow_tready`` falls one beat after the core stops taking beats. ``arrow_tready`` stays low while
+both staging halves are taken, and at the start of a result set while a commit waits at the core for the
+boundary between result sets (below). A half is taken from its descriptor until field fetch has read it. A
+batch's string bytes wait until the string bytes of the batch before it in the same half have all been read.
 
 Egress format
 -------------
@@ -466,8 +469,19 @@ Throughput
 ----------
 
 The encoder accepts one field a formatter lane a cycle and sends up to 32 bytes a cycle, whichever binds.
-A string takes one lane slot for its length and first 12 bytes and one for each further 16 bytes. String
-bytes are read at up to 32 bytes a cycle within one string, and a new string can start every cycle, so rows
-with several short strings are limited to about one string field a cycle. Between packets the egress loses
-no cycle when the next packet has closed. A packet's header beat leaves at most 7 cycles after its last
-segment enters the packer, when ``row_tready`` is 1.
+A string takes one lane slot for its length and first 12 bytes and one for each further 16 bytes.
+
+A string of 1 to 8 bytes is read as the one or two 8-byte words of the string space that hold it, and each
+of the four string banks of a half is read on its own, so up to LANES such strings start in one cycle. Two
+strings whose words lie in the same bank at different addresses are read in different cycles. A string of more
+than 8 bytes is read at up to 32 bytes a cycle, and at most one of these starts in a cycle. A NULL string
+that owns bytes is not read.
+
+End offsets pass through the offset memory of a half, one word of four end offsets a cycle, once when
+ingest writes them and once when field fetch reads them. A row with S string columns therefore takes at
+least S / 4 cycles in each. This equals the lanes' bound when every column is a string, so rows of short
+strings alone run a little below four fields a cycle, by the descriptor beat, the offsets word that a batch
+end leaves part full and the hand-over between batches. This is a limit of the staging memories.
+
+Between packets the egress loses no cycle when the next packet has closed. A packet's header beat leaves at
+most 7 cycles after its last segment enters the packer, when ``row_tready`` is 1.

@@ -11,16 +11,75 @@ Sizes and rates
 ---------------
 
 * Egress: 32 bytes a cycle is 34.0 GB/s, or 272 Gb/s at 1.0625 GHz, so the block runs ahead of its 200G port.
-* Ingress: a staging half is written 256 bits a cycle, so a 512-bit beat takes two cycles. The workload row
-  carries about 62 Arrow bytes (34 fixed-width, 20 of string bytes on average, 8 of offsets) against about 96
-  bytes on the wire, so ingest runs about 1.5 times ahead of egress on it.
+* Ingress: the fixed-width and string banks of a half are written 256 bits a cycle, so a 512-bit beat takes
+  two cycles. The offset memory takes one 64-bit word of four end offsets a cycle and the validity memory
+  one word a cycle, each beside the bank writes.
 * Formatter lanes: one field a lane a cycle. The workload row needs 8.65 lane slots (8 fields plus the
   further chunks of the 0 to 32 byte string) and about 96 wire bytes with 10% NULLs. With four lanes the
   lanes need 2.16 cycles a row against 3.0 cycles for the egress, so the egress binds with a margin of about
   28%. With three lanes the lanes need 2.88 cycles a row, a margin of 4%.
-* String bytes: at most one new string starts a cycle. The workload needs 2.65 string slots a row against
-  3.0 cycles, a margin of about 12%. Rows of several short strings run at about one string field a cycle,
-  below four fields a cycle; this is a known limit of the design.
+* Field fetch: four fixed-width words a cycle from the four banks, one offset word a cycle (four rows of one
+  string column) and one validity word a cycle (16 rows of one column).
+* String bytes: four 8-byte words a cycle from the four string banks of a half, each at its own address. A
+  string of 1 to 8 bytes takes one word, or two when it crosses a word boundary (1.44 on average for 1 to 8
+  bytes), so several start in a cycle. Longer strings take 32-byte reads, one new string a cycle.
+
+The table gives the cycles a row that each part allows for three row shapes, from the memories above and
+the mean sizes. The workload row is the one above. The string-rows row has four strings of 0 to 8 bytes
+(10% NULL, half of the NULLs owning bytes) and four binary int32 columns, about 68 wire bytes, in batches of
+32 to 64 rows. The eight-string row has eight strings of 0 to 4 bytes with 10% NULLs, about 53 wire bytes,
+in batches of at most 32 rows (64 offset words over eight columns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycles a row
+     - workload
+     - string rows
+     - eight strings
+   * - ingest, bank writes (values, string bytes, validity, descriptor)
+     - 1.8
+     - 1.2
+     - 0.8
+   * - ingest, offset memory writes
+     - 0.5
+     - 1.0
+     - 2.0
+   * - fetch, offset memory reads
+     - 0.5
+     - 1.0
+     - 2.0
+   * - fetch, fixed-width words
+     - 1.1
+     - 0.5
+     - 0
+   * - dispatch, string words and reads
+     - about 1
+     - 1.2
+     - 1.7
+   * - lanes (slots / 4)
+     - 2.16
+     - 2.0
+     - 2.0
+   * - egress (wire bytes / 32)
+     - 3.0
+     - 2.13
+     - 1.67
+   * - requirement (fields / 4 or bytes / 32, the larger)
+     - 3.0
+     - 2.13
+     - 2.0
+
+* Workload: the egress binds. Ingest runs 1.7 times ahead of it.
+* String rows: the egress binds, and no memory comes near it. Ingest as built is slower than its memories
+  allow: the offset engine holds one beat, so the offsets beats of a column follow each other at up to five
+  cycles each and only the last overlaps the string bytes after it. A batch fills at about 2.1 cycles a row,
+  which is still ahead of the egress.
+* Eight strings: the lanes bind at 2.0 cycles a row, and the offset memory gives exactly the same 2.0 both
+  to ingest and to fetch. The memories therefore leave no margin, and the descriptor beat, the part-full
+  last offsets word of each column (33 end offsets in 8 words a column) and the hand-over between 32-row
+  batches add about 10% to a batch, so this row runs at about 91% of the requirement at best. This is a
+  limit of the specified memories. The testbench has no run of this row.
 * Staging: a half holds 4 KB of fixed-width values, 4 KB of string bytes and 256 string end offsets. 112
   workload rows take 481 of 512 fixed-width words and 56 of 64 offset words.
 * Packet buffers: 256 words of 32 bytes a buffer, two buffers.
@@ -33,8 +92,9 @@ brings the block nearest 48,000 cells, and then checked against the workload's t
 first synthesis gave 71,680 cells at three lanes, 85,069 at four and 98,358 at five, so every count is far
 above the estimate, and each lane brings about 13,000 cells with its share of fetch, the length stage,
 dispatch and the packer. Three lanes give a workload figure of 91, under the goal of 95, so ``LANES`` is 4.
-After the timing work the block has 88,219 cells. The sizing and timing records in ``runs/`` give the
-counts.
+After the timing work the block has 88,219 cells, and the string-start change brings it to 95,830. With
+that change three lanes give 89 on the workload and 81,216 cells, so ``LANES`` stays 4. The sizing, timing
+and string-start records in ``runs/`` give the counts.
 
 Clocks and resets
 -----------------

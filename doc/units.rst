@@ -13,7 +13,8 @@ combinational path crosses a unit. The records are the packed structs of ``row_e
      - job
    * - ingest
      - ``ingest``
-     - ingress skid buffer, descriptor parsing and checks, writes into the free staging half, batch records
+     - ingress skid buffer, descriptor parsing and checks, writes into the free staging half, offset engine,
+       batch records
    * - staging
      - ``staging``
      - the 19 register files behind ``sram_2p_128x64`` and ``sram_2p_64x64``, and half ownership
@@ -25,7 +26,8 @@ combinational path crosses a unit. The records are the packed structs of ``row_e
      - value lengths, row length, row queue, row header and packet close decisions
    * - dispatch
      - ``dispatch``
-     - splits fields into lane slots, reads string bytes, releases string halves
+     - splits fields into lane slots, reads short strings word by word and longer strings 32 bytes at a
+       time, releases string halves
    * - formatter lanes
      - ``format_lane`` x ``LANES``
      - one slot a lane a cycle into one segment of up to 23 bytes
@@ -73,7 +75,9 @@ string column runs from the end offset of row r-1 (for row 0, the column's ``str
 of row r, whatever the row's validity. Four consecutive words of either space always lie in four different
 banks, so one read of four consecutive words is always possible.
 
-The SRAM wrappers give read data two cycles after the read enable, from a channel register.
+The SRAM wrappers give read data two cycles after the read enable, from a channel register. The four string
+banks of a half are read either together, four consecutive words from one word index, or each at an address
+of its own.
 
 Streams
 -------
@@ -94,3 +98,30 @@ Streams
 * packer to packet: 32-byte words with the first and last word of each packet and the packet's byte and row
   counts at its close. Word 0 of the filling buffer is held in a register until the close patches its header.
 * dispatch releases a half after the slot with ``batch_last`` of that half has had its bytes read.
+* a half is free for the next batch once fetch has released it. Ingest holds the new batch's string-byte
+  beats until dispatch has released the batch before it in that half, since that batch's last row can still
+  wait in the length stage for the next batch.
+
+String reads
+------------
+
+Dispatch reads a string of 1 to 8 bytes (a short string) as its one or two words. It asks for them as soon
+as the field reaches its input port or, failing that, its field queue, one string for each queue lane and
+cycle, oldest first within the lane and in lane order across lanes, while the banks are free and the
+half is the same. The words land three cycles later. Each bank's pair of words is aligned once to the byte
+of the string that starts in it, and the bytes go to the field's queue entry, or to a port register while
+the field waits at the port. A window place whose short string has not landed is not taken, nor is any
+place after it, and a place whose bytes land in this cycle takes them from the landing path. A short string
+is then built like a fixed-width field, so several start in one cycle.
+
+A longer string keeps the earlier scheme: a read of four words from 4 bytes before its start, then one
+further read for every 32 bytes, used in stream order, with at most one such string starting in a cycle.
+Landed reads wait in the staging channel or in one of three holds. A word read overwrites only the channel
+of its banks, so a landed string read still in the channel is copied into a hold first.
+
+Word reads and string reads never go out in the same cycle. A register gives word reads the turn while
+short strings wait, and a waiting string read takes every other cycle, or any cycle in which no short
+string waits.
+
+A NULL string is never read, so the bytes it owns are skipped. A string of 8 bytes or fewer always lies in
+two consecutive words, which are in two different banks of the same half, so it never crosses a half.

@@ -128,3 +128,13 @@ Each run has a record in this folder.
      -
      -
      - string_throughput.rst
+   * - several string starts a cycle, LANES 4 (and 3)
+     - 05ae04f to 722a218
+     - RTL simulation, synthesis
+     -
+     -
+     -
+     -
+     -
+     - 95,830 cells (81,216 at LANES 3)
+     - string_starts.rst

@@ -1,6 +1,6 @@
 name,figure,value
-row_encoder,bench_string_rows_pct,70
-row_encoder,bench_throughput_pct,95
+row_encoder,bench_string_rows_pct,81
+row_encoder,bench_throughput_pct,98
 row_encoder,cell_area_um2,16625.4
 row_encoder,core_area_um2,50187.4
 row_encoder,die_area_um2,51179.8

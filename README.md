@@ -15,14 +15,14 @@ listed in `signoff/pending` and the runs in `runs/`.
 
 Known limits of the design as it stands:
 
-* It has 88,219 cells at LANES = 4, against the hand-off's estimate of about 48,000. Three lanes, the count
-  nearest the estimate, give a workload figure of 91, so four lanes are used. The locked size limit of
-  96,000 cells is twice the estimate, which is listed in `signoff/pending`.
-* At most one new string starts in a cycle, so rows of several short strings run at about one string field a
-  cycle, below four fields a cycle. The testbench's rows of four short strings reach 70 against the goal of 95
-  (`runs/string_throughput.rst`).
-* The workload figure is 95 at the testbench's seed, with under one point of margin; other seeds give 93 to
-  96, so `make workload-seeds` fails on seeds 2, 3, 6 and 7.
+* It has 95,830 cells at LANES = 4 by synthesis of the RTL after the string-start change, against the
+  hand-off's estimate of about 48,000 and the locked size limit of 96,000, which is listed in
+  `signoff/pending`. The layout of that RTL has not been run, so the frozen die is not yet shown to close.
+* Up to LANES strings of 1 to 8 bytes start in a cycle, but longer strings start one a cycle. The
+  testbench's rows of four short strings reach 81 against the goal of 95, held by ingest and by bank
+  contention between string columns (`runs/string_starts.rst`).
+* Rows whose columns are all strings are held by the offset memory to a little under four fields a cycle
+  (interface document, section Throughput).
 * One control mutant survives the sign-off's mutant check, whose own proof of it is undecided. It changes
   only the format code of string chunks, which no output shows, and a proof on the dispatch unit and its
   lanes finds no output difference (`runs/mutant_93.rst`).
@@ -38,16 +38,16 @@ otherwise.
 |---|---|---|---|
 | setup, every mode and corner | slack >= 0 | +18.8 ps (the bus reset's 941 ps bound into the core); +181.7 ps register to register at SS; shift +6.7 ns | `runs/signoff_frozen.rst` |
 | hold, every mode and corner | slack >= 0 | +4.2 ps at FF in func, +24.5 ps in shift | `runs/signoff_frozen.rst` |
-| workload throughput | >= 95 | 95 (seed 1; 93 to 96 over seeds 2 to 8) | `runs/workload_throughput.rst` |
-| rows of four short strings | >= 95 | 70 (seed 1) | `runs/string_throughput.rst` |
+| workload throughput | >= 95 | 98 (seed 1; 96 to 98 over seeds 2 to 8), RTL simulation | `runs/string_starts.rst` |
+| rows of four short strings | >= 95 | 81 (seed 1), RTL simulation | `runs/string_starts.rst` |
 | SLVT share | <= 32% of cells | 6.8% of standard cells in the routed layout (10.7% at synthesis) | `runs/signoff_frozen.rst` |
 | starting utilization | 48% | 48.03% from the synthesized netlist; 55.2% routed, fill aside | `runs/signoff_frozen.rst` |
 | static IR drop | <= 3% per rail | 1.59% VDD, 1.58% VSS at 206 mW (TT), fed at the bumps | `runs/signoff_frozen.rst` |
 | packer occupancy update | one cycle | asserted in every simulation | testbench |
 | last segment to patched header | <= 7 cycles | asserted in every simulation | testbench |
 | banned instances after the ECO | 0 | ECO not built | |
-| size | about 48,000 cells | 88,219 cells at LANES = 4 | `runs/sizing.rst` |
-| coverage | >= 90% of lines and branches | 99.7% of lines, 99.4% of branches | CI (`make bench`) |
+| size | about 48,000 cells | 95,830 cells at LANES = 4 by synthesis | `runs/string_starts.rst` |
+| coverage | >= 90% of lines and branches | 99.7% of lines, 99.2% of branches | `runs/string_starts.rst` |
 
 ## Building
 
