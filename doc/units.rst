@@ -105,10 +105,10 @@ Streams
 String reads
 ------------
 
-Dispatch reads a string of 1 to 8 bytes (a short string) as its one or two words. It asks for them as soon
-as the field reaches its input port or, failing that, its field queue, one string for each queue lane and
-cycle, oldest first within the lane and in lane order across lanes, while the banks are free and the
-half is the same. The words land three cycles later. Each bank's pair of words is aligned once to the byte
+Dispatch reads a string of 1 to 8 bytes (a short string) as its one or two words. Each queue lane offers
+one string a cycle: its oldest short string not yet read, or, when it has none, the field waiting at its
+input port, so that reads start before the field is taken. The offers are granted in lane order while
+their banks are free and their half is that of the first offer. The words land three cycles later. Each bank's pair of words is aligned once to the byte
 of the string that starts in it, and the bytes go to the field's queue entry, or to a port register while
 the field waits at the port. A window place whose short string has not landed is not taken, nor is any
 place after it, and a place whose bytes land in this cycle takes them from the landing path. A short string

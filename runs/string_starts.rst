@@ -76,21 +76,23 @@ RTL simulation, Verilator through the sign-off bench, LANES = 4:
 ::
 
    signoff run signoff/row_encoder.toml --only lock,design,bench,mutants,coverage -j 6 --out build/bench_full
-   PASS  bench        16 of 16 items passed, 42 s
-   lines     99.673 % (at least 90), 2741 of 2750 covered
-   branches  99.212 % (at least 90), 881 of 888 covered
-   PASS  mutants      2 of 2 items passed, 265 s
-   note: survivor 93 (control): rtl/dispatch.sv:1092: 'build && starts' inverted ...
+   PASS  bench        16 of 16 items passed, 51 s
+   lines     99.709 % (at least 90), 2740 of 2748 covered
+   branches  99.324 % (at least 90), 881 of 887 covered
+   all       100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
+   control   95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+   PASS  mutants      2 of 2 items passed, 303 s
+   note: survivor 93 (control): rtl/dispatch.sv:1090: 'build && starts' inverted ...
    figures: bench_throughput_pct=98 bench_string_rows_pct=81
 
    make workload-seeds     (four-state simulator)
    workload seeds: 8 of 8 measured, throughput_pct 96 to 98, goal 95
    workload seeds: PASS
 
-Mutants give 100% (30 of 30) and control mutants 95% (19 of 20), with the same survivor as before at its
-new line. The coverage run was made at commit 8ddcfb7. The last RTL commit only removed the hold pointer
-branch that this run found unreachable and added an assertion, and the bench and the workload seeds were
-run again on it with the same figures.
+The survivor is the same control mutant as before, at its new line. The run was made on the RTL of
+722a218. Among the lines not covered, the offset engine's wait in the settle state (ingest.sv line 702) is
+new: a batch has so far always ended with the engine's last word already written. A run at 8ddcfb7 had also
+found the hold pointer's branch for two places unreachable, which 722a218 removed.
 
 .. list-table::
    :header-rows: 1
