@@ -143,8 +143,8 @@ without it) and gains one point on the string-rows run (80 without it) and on wo
 
 Synthesis of the same RTL moves by a few hundred cells with small edits: commit 8ddcfb7 gave 95,388 cells
 and 722a218, which only removed a branch, 95,830. The ideal-clock slack of the report swings between
--90 and -500 ps for the same reason, since it leaves high-fanout nets unbuffered; the layout estimate
-(FLOW-040) is the figure to go by, and it is met with 1 to 6 ps.
+-90 and -500 ps for the same reason, since it leaves high-fanout nets unbuffered. The synthesis
+estimate of the layout, which buffers them, is the figure to go by, and it is met with 1 to 6 ps.
 
 Not checked
 -----------
