@@ -158,9 +158,11 @@ module row_encoder
   logic [3:0][63:0]   bank_write_data;
   logic               offset_write_enable;
   logic [5:0]         offset_write_address;
+  logic [63:0]        offset_write_data;
   logic               validity_write_enable;
   logic [5:0]         validity_write_address;
   logic [1:0]         half_free;
+  logic [1:0]         string_free;
   logic [1:0]         half_full;
   logic [1:0]         fill_start;
   logic [1:0]         fill_done;
@@ -189,9 +191,11 @@ module row_encoder
     .bank_write_data        (bank_write_data),
     .offset_write_enable    (offset_write_enable),
     .offset_write_address   (offset_write_address),
+    .offset_write_data      (offset_write_data),
     .validity_write_enable  (validity_write_enable),
     .validity_write_address (validity_write_address),
     .half_free              (half_free),
+    .string_free            (string_free),
     .fill_start             (fill_start),
     .fill_done              (fill_done),
     .fill_marker            (fill_marker),
@@ -213,6 +217,9 @@ module row_encoder
   logic [1:0]         string_read_enable;
   logic [1:0][8:0]    string_read_word;
   logic [1:0][255:0]  string_read_data;
+  logic [1:0][3:0]    string_bank_enable;
+  logic [1:0][3:0][6:0] string_bank_address;
+  logic [1:0][3:0][63:0] string_bank_data;
   logic [1:0]         string_release;
 
   staging u_staging (
@@ -225,6 +232,7 @@ module row_encoder
     .bank_write_data        (bank_write_data),
     .offset_write_enable    (offset_write_enable),
     .offset_write_address   (offset_write_address),
+    .offset_write_data      (offset_write_data),
     .validity_write_enable  (validity_write_enable),
     .validity_write_address (validity_write_address),
     .fill_start             (fill_start),
@@ -232,6 +240,7 @@ module row_encoder
     .fill_marker            (fill_marker),
     .fetch_release          (fetch_release),
     .half_free              (half_free),
+    .string_free            (string_free),
     .half_full              (half_full),
     .read_half              (read_half),
     .fixed_read_enable      (fixed_read_enable),
@@ -246,6 +255,9 @@ module row_encoder
     .string_read_enable     (string_read_enable),
     .string_read_word       (string_read_word),
     .string_read_data       (string_read_data),
+    .string_bank_enable     (string_bank_enable),
+    .string_bank_address    (string_bank_address),
+    .string_bank_data       (string_bank_data),
     .string_release         (string_release)
   );
 
@@ -313,6 +325,9 @@ module row_encoder
     .string_read_enable (string_read_enable),
     .string_read_word   (string_read_word),
     .string_read_data   (string_read_data),
+    .string_bank_enable (string_bank_enable),
+    .string_bank_address (string_bank_address),
+    .string_bank_data   (string_bank_data),
     .string_release     (string_release),
     .slot               (slot),
     .advance            (advance)

@@ -148,3 +148,13 @@ Each run has a record in this folder.
      - 0 router markers
      - 88,274 cells
      - eco_first.rst
+   * - several string starts a cycle, LANES 4 (and 3)
+     - 05ae04f to 722a218
+     - RTL simulation, synthesis
+     -
+     -
+     -
+     -
+     -
+     - 95,830 cells (81,216 at LANES 3)
+     - string_starts.rst
