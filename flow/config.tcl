@@ -144,8 +144,9 @@ set setup_repair_passes [setting SETUP_REPAIR_PASSES 10]  ;# caps each repair wh
 
 # ROUTING
 # M6 gets no adjustment: it is the only horizontal layer over the staging columns, whose obstructions
-# take M1 to M4, and its rows there already fill their tracks. M2 is left mostly to pin access.
-set layer_adjustments {M2 0.5 M3 0.25 M4 0.2 M5 0.2 M7 0.2}
+# take M1 to M4, and its rows there already fill their tracks. M2 is left mostly to pin access. M7 has
+# lost every third track to the reserved bus already, and carries no pins, so it keeps 90% of the rest.
+set layer_adjustments {M2 0.5 M3 0.25 M4 0.2 M5 0.2 M7 0.1}
 set adjusted_overflow_limit 10        ;# gcell edges over the adjusted capacity that detailed routing takes
 set route_calls 4
 
