@@ -36,13 +36,13 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=string_rows +seed=1",
+      "+test=string_rows,string_rates +seed=1",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=5",
       "+test=narrow +seed=1",
       "+test=values,small +seed=1",
-      "+test=errors +seed=1",
+      "+test=errors,string_starts +seed=1",
       "+test=registers +seed=1",
       "+test=core_reset +seed=1 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=hclk_reset +seed=2 +verilator+rand+reset+2 +verilator+seed+11",

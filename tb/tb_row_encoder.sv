@@ -2135,6 +2135,259 @@ module tb_row_encoder;
                main_board().window_packets, beats, cycles, (100 * beats / cycles) / 100, (100 * beats / cycles) % 100);
       finish_run();
     endtask
+
+    // RUN: STRING STARTS
+    // Strings whose bytes follow the row number, so that a byte taken from a neighbouring string shows.
+    function batch counted_batch(column_set settings, int rows, int string_length, int first_byte);
+      batch b = new(settings, rows, 1'b0);
+      int count = first_byte;
+      for (int c = 0; c < settings.columns; c++) begin
+        for (int r = 0; r < rows; r++) begin
+          if (settings.kind[c] == KIND_STRING) begin
+            byte_queue_t bytes;
+            for (int i = 0; i < string_length; i++) bytes.push_back(byte'(count++));
+            b.set_string(c, r, bytes);
+          end else begin
+            b.value[c][r] = gen.random_value(settings.kind[c]);
+          end
+        end
+      end
+      b.seal();
+      return b;
+    endfunction
+
+    // strings of the given lengths in the listed rows of column c, the rest empty
+    function batch sparse_batch(column_set settings, int rows, int c, int owners[$], int lengths[$]);
+      batch b = gen.uniform_batch(settings, rows, 0);
+      b.text[c].delete();
+      for (int r = 0; r < rows; r++) begin
+        int length = 0;
+        foreach (owners[i]) if (owners[i] == r) length = lengths[i];
+        b.set_string(c, r, gen.random_bytes(length));
+      end
+      b.seal();
+      return b;
+    endfunction
+
+    function batch short_batch(column_set settings, int rows, int shortest, int longest);
+      int low[MAX_COLUMNS] = gen.string_shortest;
+      int high[MAX_COLUMNS] = gen.string_longest;
+      batch b;
+      for (int c = 0; c < MAX_COLUMNS; c++) begin
+        gen.string_shortest[c] = shortest;
+        gen.string_longest[c] = longest;
+      end
+      b = gen.make_batch(settings, rows, 1'b0);
+      gen.string_shortest = low;
+      gen.string_longest = high;
+      return b;
+    endfunction
+
+    task end_set(column_set settings, string what);
+      send_batch(gen.empty_batch(settings, 1'b1));
+      wait_idle(what);
+    endtask
+
+    // Every sequence runs back to back first, then again with ingress gaps and egress stalls.
+    task set_pace(int pass);
+      gap_percent = pass == 0 ? 0 : 20;
+      gap_longest = 4;
+      stall_percent = pass == 0 ? 0 : 30;
+      stall_longest = 12;
+    endtask
+
+    // rows whose strings start in one word of one bank
+    task same_word_starts();
+      column_set settings = make_set(1, 8192);
+      set_column(settings, 0, KIND_STRING, 1'b0);
+      commit_set(settings);
+      for (int pass = 0; pass < 2; pass++) begin
+        set_pace(pass);
+        send_batch(counted_batch(settings, MAX_ROWS, 1, 1));
+        send_batch(counted_batch(settings, 4, 1, 129));
+        send_batch(counted_batch(settings, 5, 1, 140));
+        send_batch(counted_batch(settings, 37, 1, 150));
+        send_batch(counted_batch(settings, 64, 2, 7));
+        end_set(settings, $sformatf("1-byte strings, pass %0d", pass));
+      end
+    endtask
+
+    // rows whose strings share banks, at fixed lane priority
+    task shared_bank_starts();
+      column_set settings = make_set(1, 8192);
+      set_column(settings, 0, KIND_STRING, 1'b1);
+      commit_set(settings);
+      for (int pass = 0; pass < 2; pass++) begin
+        set_pace(pass);
+        send_batch(counted_batch(settings, MAX_ROWS, 3, 1));
+        send_batch(counted_batch(settings, 64, 3, 77));
+        send_batch(counted_batch(settings, 7, 3, 200));
+        send_batch(counted_batch(settings, 45, 3, 33));
+        end_set(settings, $sformatf("3-byte strings, pass %0d", pass));
+      end
+    endtask
+
+    // A batch dropped after its first string column's bytes were written, then good batches through both
+    // halves.
+    task dropped_string_batches();
+      column_set settings = make_set(4, 8192);
+      batch b;
+      set_column(settings, 0, KIND_STRING, 1'b0);
+      set_column(settings, 1, KIND_INT32, 1'b1);
+      set_column(settings, 2, KIND_STRING, 1'b1);
+      set_column(settings, 3, KIND_INT16, 1'b0);
+      commit_set(settings);
+      for (int pass = 0; pass < 2; pass++) begin
+        set_pace(pass);
+        for (int variant = 0; variant < 5; variant++) begin
+          send_batch(short_batch(settings, 40, 1, 8));
+          b = short_batch(settings, 100, 1, 8);
+          case (variant)
+            0: b.offset[2][50] = b.offset[2][49] - 1;
+            1: b.offset[2][0] = 3;
+            2: b.length_field[2] -= 1;
+            3: b.early_last_beat = b.announced_beats() - ceil_div(b.length_field[3], 64) - 2;
+            4: b.beats_after_missing_last = 2;
+          endcase
+          send_batch(b);
+          for (int i = 0; i < 3; i++) send_batch(short_batch(settings, 60 - 20 * i, 1, 8));
+          wait_idle($sformatf("dropped string batch, variant %0d, pass %0d", variant, pass));
+          expect_fault(b.faults(), $sformatf("dropped string batch, variant %0d, pass %0d", variant, pass));
+        end
+
+        // batches of no rows before strings
+        send_batch(gen.empty_batch(settings, 1'b0));
+        send_batch(short_batch(settings, 30, 1, 8));
+        send_batch(gen.empty_batch(settings, 1'b0));
+        send_batch(gen.empty_batch(settings, 1'b0));
+        send_batch(short_batch(settings, 50, 0, 12));
+        send_batch(short_batch(settings, 20, 1, 8));
+        b = short_batch(settings, 60, 1, 8);
+        b.offset[2][b.rows] += 1;
+        send_batch(b);
+        send_batch(gen.empty_batch(settings, 1'b0));
+        send_batch(short_batch(settings, 30, 1, 8));
+        send_batch(short_batch(settings, 30, 1, 8));
+        end_set(settings, $sformatf("batches of no rows, pass %0d", pass));
+        expect_fault(FAULT_OFFSETS, $sformatf("batches of no rows, pass %0d", pass));
+      end
+    endtask
+
+    // A batch of empty strings ends on an offsets beat, and the next batch reads strings at once.
+    task offsets_last_beat();
+      column_set settings;
+      int empty_rows[$] = '{15, 15, 3, 16, 12, 15};
+      for (int shape = 0; shape < 2; shape++) begin
+        settings = make_set(shape + 1, 8192);
+        set_column(settings, 0, shape == 0 ? KIND_STRING : KIND_INT32, 1'b0);
+        set_column(settings, shape, KIND_STRING, 1'b1);
+        commit_set(settings);
+        for (int pass = 0; pass < 2; pass++) begin
+          set_pace(pass);
+          foreach (empty_rows[i]) begin
+            send_batch(gen.uniform_batch(settings, empty_rows[i], 0));
+            send_batch(short_batch(settings, 20 + 10 * i, 1, 8));
+          end
+          send_batch(gen.uniform_batch(settings, 15, 0));
+          send_batch(gen.uniform_batch(settings, 15, 0));
+          send_batch(short_batch(settings, 64, 1, 20));
+          end_set(settings, $sformatf("offsets beat last, %0d columns, pass %0d", shape + 1, pass));
+        end
+      end
+    endtask
+
+    // Batches whose only strings lie in word 0 of their half, mixed with batches whose first string-byte
+    // beat writes words 0 to 3.
+    task first_word_reuse();
+      column_set settings = make_set(2, 8192);
+      set_column(settings, 0, KIND_INT32, 1'b0);
+      set_column(settings, 1, KIND_STRING, 1'b0);
+      commit_set(settings);
+      for (int pass = 0; pass < 2; pass++) begin
+        set_pace(pass);
+        for (int round = 0; round < 2; round++) begin
+          send_batch(sparse_batch(settings, 64, 1, '{63}, '{5}));
+          send_batch(sparse_batch(settings, 64, 1, '{0}, '{7}));
+          send_batch(counted_batch(settings, 32, 1, 1));
+          send_batch(short_batch(settings, 40, 3, 8));
+          send_batch(sparse_batch(settings, 30, 1, '{2, 29}, '{3, 5}));
+          send_batch(counted_batch(settings, 8, 4, 50));
+          if (round == 1) send_batch(gen.empty_batch(settings, 1'b0));
+          send_batch(sparse_batch(settings, 1, 1, '{0}, '{8}));
+          send_batch(counted_batch(settings, 16, 2, 90));
+          send_batch(counted_batch(settings, 16, 2, 130));
+        end
+        end_set(settings, $sformatf("strings in the first word, pass %0d", pass));
+      end
+    endtask
+
+    task run_string_starts();
+      power_up();
+      quiet_traffic();
+      same_word_starts();
+      shared_bank_starts();
+      dropped_string_batches();
+      offsets_last_beat();
+      first_word_reuse();
+      finish_run();
+    endtask
+
+    // RUN: STRING RATES
+    // The figures are printed for the plan and not judged.
+    task rate_case(column_set settings, int rows, string name);
+      longint wire_bytes = 0;
+      int percent;
+      commit_set(settings);
+      main_board().clear_window();
+      while (wire_bytes < 4 * 8192) begin
+        batch b = gen.make_batch(settings, rows, 1'b0);
+        for (int r = 0; r < b.rows; r++) wire_bytes += b.row_bytes(r, settings).size();
+        if (wire_bytes >= 4 * 8192) b.end_of_set = 1'b1;
+        send_batch(b);
+      end
+      wait_idle(name);
+      percent = main_board().window_percent(lanes);
+      $display("%s: %0d packets, %0d bytes, %0d fields in %0d cycles with %0d lanes", name,
+               main_board().window_packets, main_board().window_bytes, main_board().window_fields,
+               main_board().window_cycles(), lanes);
+      $display("rate %s: %0d", name, percent);
+    endtask
+
+    task run_string_rates();
+      column_set settings;
+      power_up();
+      quiet_traffic();
+      gen.null_percent = 10;
+      gen.validity_percent = 100;
+
+      // eight strings of 0 to 4 bytes
+      settings = make_set(8, 8192);
+      for (int c = 0; c < 8; c++) begin
+        set_column(settings, c, KIND_STRING, c % 2 == 1);
+        gen.string_longest[c] = 4;
+      end
+      rate_case(settings, 32, "eight_strings");
+
+      // four strings of 10 bytes
+      gen.null_percent = 0;
+      settings = make_set(4, 8192);
+      for (int c = 0; c < 4; c++) begin
+        set_column(settings, c, KIND_STRING, c % 2 == 1);
+        gen.string_shortest[c] = 10;
+        gen.string_longest[c] = 10;
+      end
+      rate_case(settings, 64, "ten_byte_strings");
+
+      // string rows in batches of 32
+      gen.null_percent = 10;
+      gen.owned_null_percent = 50;
+      for (int c = 0; c < 4; c++) begin
+        gen.string_shortest[c] = 0;
+        gen.string_longest[c] = 8;
+      end
+      rate_case(string_rows_set(), 32, "string_rows_32");
+      finish_run();
+    endtask
   endclass
 
   test_library tests;
@@ -2216,6 +2469,8 @@ module tb_row_encoder;
         "hclk_reset": tests.run_hclk_reset();
         "small": tests.run_small();
         "reset_gap": tests.run_reset_gap();
+        "string_starts": tests.run_string_starts();
+        "string_rates": tests.run_string_rates();
         default: abort({"unknown test ", test_name});
       endcase
     end
