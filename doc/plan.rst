@@ -79,7 +79,9 @@ in batches of at most 32 rows (64 offset words over eight columns).
   to ingest and to fetch. The memories therefore leave no margin, and the descriptor beat, the part-full
   last offsets word of each column (33 end offsets in 8 words a column) and the hand-over between 32-row
   batches add about 10% to a batch, so this row runs at about 91% of the requirement at best. This is a
-  limit of the specified memories. The testbench has no run of this row.
+  limit of the specified memories. The testbench's string-rates run measures only 55 for this row at
+  seed 1, so the design as built falls far short of this bound (Directed cases for several string starts a
+  cycle, section Rates).
 * Staging: a half holds 4 KB of fixed-width values, 4 KB of string bytes and 256 string end offsets. 112
   workload rows take 481 of 512 fixed-width words and 56 of 64 offset words.
 * Packet buffers: 256 words of 32 bytes a buffer, two buffers.

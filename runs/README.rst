@@ -158,3 +158,13 @@ Each run has a record in this folder.
      -
      - 95,830 cells (81,216 at LANES 3)
      - string_starts.rst
+   * - string-start cases and rate probes, LANES 4
+     - a14c76e
+     - RTL simulation
+     -
+     -
+     -
+     -
+     -
+     -
+     - string_start_cases.rst
