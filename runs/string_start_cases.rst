@@ -18,7 +18,7 @@ stalls (30%, up to 12 cycles).
 
    * - case
      - stimulus
-     - result at 41c8e80
+     - result (RTL of 722a218)
    * - short strings that start in one word of one bank
      - one string column of 1-byte strings whose bytes follow the row number, batches of 128, 4, 5 and 37
        rows, then 2-byte strings
