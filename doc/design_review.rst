@@ -155,3 +155,92 @@ the test or run that covers it. "Bench" names a run of the top-level testbench.
      - As R15. The byte rate at 256-byte packets stays below 32 a cycle only by the partial last beat of
        each packet, because packets hold whole rows.
      - bench small-packet run, which reports the egress rate (0.99 beats a cycle)
+
+Several string starts a cycle
+-----------------------------
+
+The change that lets up to LANES strings of 1 to 8 bytes start in a cycle was reviewed against the
+requirements and the changed plan alone, working concrete cases with bank numbers and cycle counts. T1 to T7
+are the faults shown, T8 to T10 the cases that the plan leaves undecided. The directed cases are the
+``string_starts`` test of the bench's errors run and the ``string_rates`` probes of its string-rows run
+(``runs/string_start_cases.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 28 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - A row of eight strings of 0 to 4 bytes in 32-row batches: each column's 33 end offsets come in three
+       beats, and the offset engine holds one beat, so ingest takes 2.9 to 3.4 cycles a row against the 2.0
+       that four fields a cycle need. The plan had the lanes binding at about 91%.
+     - moderate
+     - None yet. An offsets FIFO of about eight words ahead of the offset memory would take a beat a cycle.
+       The shortfall is listed as open.
+     - bench string-rates probe: 55 for this row
+   * - T2
+     - The string-rows row in 32-row batches: five offsets beats a string column through the one-beat
+       engine make ingest bind at 2.25 to 2.5 cycles a row, above the egress's 2.13.
+     - moderate
+     - As T1. The string-rows goal stays open.
+     - bench string-rows run (81) and string-rates probe at 32-row batches (80)
+   * - T3
+     - Eight short strings a row need 2.88 starts a cycle at 2.0 cycles a row, but four lanes that each offer
+       one string from different columns reach on average 2.73 distinct start banks a cycle, fewer with
+       strings on two words or with a grant that stops at the first refused lane. The plan's 1.7 cycles a
+       row counted words over four banks.
+     - moderate
+     - None yet. Two offers a lane, granted by age, would give about 3.6 distinct banks. Listed as open.
+     - bench string-rates probe: 55 for the eight-string row
+   * - T4
+     - Strings of 9 to 27 bytes keep the 32-byte reads and one start a cycle: four columns of 10-byte strings
+       run at 1 row in 4 cycles against the 1.97 that 32 bytes a cycle allow.
+     - moderate
+     - None yet. Strings of up to 12 bytes could take the word path. Listed as open.
+     - bench string-rates probe: 58 for four 10-byte string columns
+   * - T5
+     - Four 1-byte strings of one column start in the same word of bank 0. The plan let strings share a bank
+       when they read it at the same address, but each bank's pair of words is aligned to one string only, so
+       granting all four would give three of them wrong bytes.
+     - serious if built as written
+     - A bank is free for a start only when no granted string starts in it. Strings that start in one word
+       go in different cycles, and a string that only ends in the word may share it.
+     - bench string-starts case of 1-byte and 3-byte string columns; a scratch grant rule that shared the
+       aligner failed it at the first row
+   * - T6
+     - A batch dropped after its first string column's bytes were written is never fetched, so a rule that a
+       half waits until its strings have been read would never free it, and a batch of no rows has no rule.
+     - serious if built as written
+     - A dropped batch and a batch of no rows release their half and string space when ingest has finished
+       with them.
+     - bench string-starts case: five faults in or after the second string column, batches of no rows, then
+       good batches in both halves
+   * - T7
+     - The plan's text counted 33 end offsets in 8 words, and ingest at 1.7 times ahead of the egress for
+       the workload row without the offsets beats (1.25 to 1.3 times with them).
+     - minor
+     - The plan's rate table is corrected with the measured figures of the probes.
+     - plan, section Sizes and rates
+   * - T8
+     - A batch whose last beat is an offsets beat has its words written after ``arrow_tlast``, and the plan
+       does not say that fetch waits for them.
+     - undecided in the plan
+     - Ingest holds the half until the offset engine has written its last word.
+     - bench string-starts case: string columns of empty strings ending on an offsets beat, each followed
+       at once by a batch of strings
+   * - T9
+     - A half whose only strings lie in word 0 is reused by a batch whose first string beat writes words 0 to
+       3, and the plan does not say which cycle counts as read.
+     - undecided in the plan
+     - String-byte beats of the next batch wait for dispatch to release the half.
+     - bench string-starts case of batches with one string in word 0
+   * - T10
+     - A word read while the channel holds a landed long-string read and every hold is taken could overwrite
+       the landed data.
+     - undecided in the plan
+     - A third hold saves a landed string read before a word read of its half uses the channel.
+     - bench random and workload runs with mixed short and long strings; no directed case

@@ -480,8 +480,13 @@ that owns bytes is not read.
 End offsets pass through the offset memory of a half, one word of four end offsets a cycle, once when
 ingest writes them and once when field fetch reads them. A row with S string columns therefore takes at
 least S / 4 cycles in each. This equals the lanes' bound when every column is a string, so rows of short
-strings alone run a little below four fields a cycle, by the descriptor beat, the offsets word that a batch
-end leaves part full and the hand-over between batches. This is a limit of the staging memories.
+strings alone can run at most a little below four fields a cycle. This is a limit of the staging memories.
+
+As built, the block stays below the requirement for rows made mostly of strings. Ingest takes one offsets
+beat at a time, and a string of 9 bytes or more starts one a cycle. The testbench measures, against four
+fields or 32 bytes a cycle: 81 for rows of four strings of 0 to 8 bytes and four int32 columns, 55 for rows
+of eight strings of 0 to 4 bytes in 32-row batches, and 58 for rows of four 10-byte strings. The workload
+row reaches 96 to 98.
 
 Between packets the egress loses no cycle when the next packet has closed. A packet's header beat leaves at
 most 7 cycles after its last segment enters the packer, when ``row_tready`` is 1.

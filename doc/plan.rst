@@ -40,11 +40,15 @@ in batches of at most 32 rows (64 offset words over eight columns).
    * - ingest, bank writes (values, string bytes, validity, descriptor)
      - 1.8
      - 1.2
-     - 0.8
+     - 0.9
    * - ingest, offset memory writes
      - 0.5
      - 1.0
      - 2.0
+   * - ingest as built, one offsets beat at a time
+     - 2.3 to 2.4
+     - 2.1 to 2.5
+     - 2.9 to 3.4
    * - fetch, offset memory reads
      - 0.5
      - 1.0
@@ -53,10 +57,10 @@ in batches of at most 32 rows (64 offset words over eight columns).
      - 1.1
      - 0.5
      - 0
-   * - dispatch, string words and reads
+   * - dispatch, string starts (one bank a start, four lanes)
      - about 1
-     - 1.2
-     - 1.7
+     - at least 1.2
+     - 2.1 to 3.0
    * - lanes (slots / 4)
      - 2.16
      - 2.0
@@ -70,16 +74,19 @@ in batches of at most 32 rows (64 offset words over eight columns).
      - 2.13
      - 2.0
 
-* Workload: the egress binds. Ingest runs 1.7 times ahead of it.
-* String rows: the egress binds, and no memory comes near it. Ingest as built is slower than its memories
-  allow: the offset engine holds one beat, so the offsets beats of a column follow each other at up to five
-  cycles each and only the last overlaps the string bytes after it. A batch fills at about 2.1 cycles a row,
-  which is still ahead of the egress.
-* Eight strings: the lanes bind at 2.0 cycles a row, and the offset memory gives exactly the same 2.0 both
-  to ingest and to fetch. The memories therefore leave no margin, and the descriptor beat, the part-full
-  last offsets word of each column (33 end offsets in 8 words a column) and the hand-over between 32-row
-  batches add about 10% to a batch, so this row runs at about 91% of the requirement at best. This is a
-  limit of the specified memories. The testbench's string-rates run measures only 55 for this row at
+* Workload: the egress binds. Ingest as built runs 1.25 to 1.3 times ahead of it, counting the offsets
+  beats that pass through the offset engine one at a time.
+* String rows: from the memories alone the egress binds, and no memory comes near it. Ingest as built is
+  slower than its memories allow: the offset engine holds one beat, so the offsets beats of a column follow
+  each other at up to five cycles each and only the last overlaps the string bytes after it. A batch fills
+  at 2.1 to 2.5 cycles a row, level with the egress at 64-row batches and behind it at 32. The run measures
+  81, and 80 at 32-row batches.
+* Eight strings: from the memories alone the lanes bind at 2.0 cycles a row, and the offset memory gives
+  exactly the same 2.0 both to ingest and to fetch. The memories therefore leave no margin, and the
+  descriptor beat and the hand-over between 32-row batches add about 10% to a batch, so this row could run
+  at about 91% of the requirement at best. This is a limit of the specified memories. As built, ingest
+  (2.9 to 3.4 cycles a row) and the string starts of dispatch (2.1 to 3.0, since four lanes that each offer
+  one string reach on average 2.7 distinct start banks a cycle) bind instead. The testbench's string-rates run measures only 55 for this row at
   seed 1, so the design as built falls far short of this bound (Directed cases for several string starts a
   cycle, section Rates).
 * Staging: a half holds 4 KB of fixed-width values, 4 KB of string bytes and 256 string end offsets. 112
