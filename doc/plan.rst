@@ -203,6 +203,11 @@ taller than wide, and was fixed at RTL freeze:
 The floorplan script now takes the die from ``frozen_die_area`` in ``flow/config.tcl`` and no longer sizes
 it from the netlist, and the layout check holds every later database to it.
 
+The string-start change after the freeze brought the netlist to 95,830 cells and 25,175.6 um2 with the
+macros, 50.16% of the frozen core at the start against the 48.03% of the freeze. The outline stays as it
+was, and the miss of the 48% target is listed as open. The layout routes at 57.7% of the core, fill, taps
+and macros aside (``runs/closure_string_starts.rst``).
+
 .. list-table::
    :header-rows: 1
 
@@ -266,27 +271,20 @@ constraints are read again once the tree exists, so the port budgets follow its 
 
 The 30 ps is the tree builder's limit, and it holds only for parts of the tree. The builder counts in it a
 reserve of 47 ps for what legalization and routing add, so on this block the limit is used up before any
-balancing. It then builds its best balanced tree, 36.6 ps over ``core_clk`` at placement estimates, and a
-limit of 59 ps gives the same tree. The registers on one leaf buffer lie within 5.3 ps of each other. Over
-the whole of ``core_clk`` the routed registers spread 67.5 ps at SS, for three reasons:
-
-* The SRAM balance step hung six SRAM buffers on two nets driven by ``BUFx4f`` cells
-  (``clknet_5_7_0_core_clk`` and ``clknet_6_16_0_core_clk``). The 188 registers behind them arrive 307 to
-  332 ps after the port. With these two drivers and ``clkbuf_5_17_0_core_clk`` sized to ``BUFx12f`` on the
-  routed wires, the spread falls to 47.3 ps at SS, setup slack is unchanged and hold slack at FF goes from
-  +6.9 to +6.1 ps.
-* Registers behind a clock gate are reached through the gate and a buffer tree of its own. The latest of them
-  arrives at 311.6 ps.
-* The other ungated registers spread 37.8 ps (264.3 to 302.1 ps), between branches of six and of eight
-  buffers.
+balancing, and it builds its best balanced tree. The registers on one leaf buffer lie within 8 ps of each
+other, and the spread over a whole clock comes from branches of different depth, from the gated branches and
+from the tree nets that also feed SRAM buffers. On the layout of fb2c68c, six SRAM buffers hung on two nets
+driven by ``BUFx4f`` cells, and the registers behind them arrived last, so ``core_clk`` spread 67.5 ps at SS
+(``runs/clock_skew.rst``). The tree stage now sizes the driver of every tree net that feeds an SRAM buffer to
+``BUFx12f``, which took that spread to 49.5 ps on the same RTL.
 
 The limit that we check is therefore on the spread of each clock's register arrivals over the whole clock,
 at SS and at FF: 75 ps for ``core_clk`` (8% of its period) and 30 ps for ``hclk``. An arrival is taken
 midway between the early and late arrival, so the derates cancel, as in the port budgets. SRAM clock pins and
 the clock pins of the clock gates, which lie inside the tree, are reported but not bounded.
 
-The figures below are from ``make clock-report`` at commit e7b6f50 on the signed-off layout, with the final
-SPEF of each corner. Times are in ps after the clock port.
+The figures below are from ``make clock-report`` on the layout of commit d99363b, with the final SPEF of
+each corner. Times are in ps after the clock port.
 
 .. list-table::
    :header-rows: 1
@@ -301,39 +299,56 @@ SPEF of each corner. Times are in ps after the clock port.
      - clock gate pins
    * - ``core_clk``
      - SS
-     - 21,170
-     - 264.3 / 286.6 / 331.8
-     - 67.5
+     - 22,363
+     - 302.1 / 313.9 / 337.4
+     - 35.3
      - 75
-     - 277.7 to 322.9
-     - 138.1 to 247.9
+     - 275.6 to 345.1
+     - 179.0 to 269.4
    * - ``core_clk``
      - FF
-     - 21,170
-     - 168.9 / 182.0 / 205.4
-     - 36.5
+     - 22,363
+     - 188.9 / 199.4 / 221.2
+     - 32.3
      - 75
-     - 174.3 to 194.8
-     - 91.8 to 165.9
+     - 173.0 to 221.0
+     - 118.2 to 178.6
    * - ``hclk``
      - SS
      - 297
-     - 117.2 / 125.7 / 140.0
-     - 22.8
+     - 196.6 / 204.6 / 214.9
+     - 18.3
      - 30
      -
-     - 55.0
+     - 87.1
    * - ``hclk``
      - FF
      - 297
-     - 68.0 / 75.3 / 83.8
-     - 15.8
+     - 124.2 / 133.2 / 143.1
+     - 18.9
      - 30
      -
-     - 33.5
+     - 60.2
 
-On the worst path into each endpoint the launch and capture registers differ by at most 51.8 ps at SS and
-32.7 ps at FF on ``core_clk``, and 21.7 and 14.5 ps on ``hclk``. The timer's own clock skew report gives
-228.3 ps for ``core_clk`` at SS, because it also counts the enable checks at the clock gates, whose clock
-pins lie about 100 ps up the tree. The sign-off of the same layout records a skew of 67.6 ps and a mean
-latency of 282.7 ps at SS from its own extraction.
+On the worst path into each endpoint the launch and capture registers of ``core_clk`` differ by at most
+28.4 ps at SS and 30.1 ps at FF. The timer's own clock skew report gives more, because it also counts
+the enable checks at the clock gates, whose clock pins lie far up the tree.
+
+Repair on extracted wires
+-------------------------
+
+Hold read from the estimates of global routing is optimistic by up to 12 ps at the SRAM write inputs, whose
+clock branches are tuned at SS. A last stage therefore extracts the routed layout, repairs setup and then
+hold at FF with a 12 ps margin, pads only the ends under it, places only the new and changed cells and
+routes only their nets again. The margin covers the 2 to 3 ps by which the sign-off's extraction reads hold
+below the flow's, and the 4 to 6 ps by which the NIC's flat timing reads hold inside a block below the
+block's own, so the block is handed over with at least +6 ps of hold at FF. On the layout of commit
+d99363b the stage took hold at FF from -0.4 to +12.1 ps with 235 buffers and 552 nets routed again
+(``runs/closure_string_starts.rst``).
+
+Layout freeze for the kit update
+--------------------------------
+
+The kit update is taken as an ECO on the routed database of commit d99363b, the last commit that changed
+an input of the base layout. ``make`` rebuilds that database from the committed files, and the ECO stage
+(``make eco``) runs on it. Same die, core, macro places, pin order and power grid as the RTL freeze.
