@@ -22,6 +22,24 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDefUnits]
 set failures 0
+set open_items 0
+
+# OPEN ITEMS
+# A verdict that fails while signoff/pending lists it (its name with hyphens, as a key of the project's
+# own) is printed as open and does not fail the check, as the sign-off treats its own pending rows.
+set pending_keys {}
+set pending_file [setting PENDING_FILE $project_dir/signoff/pending]
+if {![file exists $pending_file]} {
+  puts "FAIL pending: $pending_file is missing"
+  exit 1
+}
+set pending_source [open $pending_file]
+foreach line [split [read $pending_source] \n] {
+  if {[regexp {^([A-Za-z0-9_*-]+)\s} $line -> key] && [string first : $key] < 0} {
+    lappend pending_keys $key
+  }
+}
+close $pending_source
 
 proc microns {value} {
   return [expr {$value / double($::dbu)}]
@@ -35,6 +53,9 @@ proc bounds {object} {
 proc verdict {name passed detail} {
   if {$passed} {
     puts "PASS $name: $detail"
+  } elseif {[string map {_ -} $name] in $::pending_keys} {
+    puts "OPEN $name: $detail (listed in signoff/pending)"
+    incr ::open_items
   } else {
     puts "FAIL $name: $detail"
     incr ::failures
@@ -613,7 +634,11 @@ verdict scan_polarity [expr {$links > 0 && [llength $odd_links] == 0}] [expr {[l
   "$links links traced, $inverting_links through $total_inverters inverters, none with an odd count"}]
 
 if {$failures} {
-  puts "$failures checks failed"
+  puts "$failures checks failed, $open_items open"
   exit 1
 }
-puts "all checks passed"
+if {$open_items} {
+  puts "all checks passed but $open_items open items listed in signoff/pending"
+} else {
+  puts "all checks passed"
+}

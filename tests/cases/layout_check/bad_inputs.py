@@ -144,7 +144,8 @@ def fill_to_taps():
 
 def run_check(work, name, layout, netlist, expected, text=""):
     log = work / f"{name}.log"
-    environment = dict(os.environ, CHECK_DEF=str(layout), CHECK_STAGE="routed", NETLIST=str(netlist))
+    environment = dict(os.environ, CHECK_DEF=str(layout), CHECK_STAGE="routed", NETLIST=str(netlist),
+                       PENDING_FILE=str(work / "no_pending"))
     command = shlex.split(os.environ["PNR_RUN"]) + [str(CHECK)]
     try:
         result = subprocess.run(command, env=environment, cwd=PROJECT, stdout=subprocess.PIPE,
@@ -185,17 +186,28 @@ def main():
         ("slvt_swap", slvt_swap(), ["slvt_share"]),
         ("fill_to_taps", fill_to_taps(), ["final_utilization"]),
     ]
-    results = [run_check(work, "clean", layout, netlist, [])]
+    # The checks run without the pending list, so the clean layout fails exactly the open items that
+    # signoff/pending lists for this check, and every damaged copy fails those too.
+    (work / "no_pending").write_text("")
+    listed = set()
+    for line in (PROJECT / "signoff" / "pending").read_text().splitlines():
+        key = line.split()[0] if line.strip() and not line.startswith("#") else ""
+        if key and ":" not in key:
+            listed.add(key.replace("-", "_"))
+    known = set(re.findall(r"^\s*verdict (\w+) ", CHECK.read_text(), re.M))
+    open_items = sorted(listed & known)
+    results = [run_check(work, "clean", layout, netlist, open_items)]
     for name, edit, expected, *text in cases:
         bad = work / f"{name}.def"
         rewrite(layout, bad, edit)
-        results.append(run_check(work, name, bad, netlist, expected, *text))
+        results.append(run_check(work, name, bad, netlist, sorted(set(expected) | set(open_items)), *text))
         bad.unlink()
 
     # Larger memories in the netlist leave the outline sized for the old one.
     bad_netlist = work / "larger_memories.v"
     bad_netlist.write_text(netlist.read_text().replace("fakeregfile_64x64 ", "fakeram_256x128 "))
-    results.append(run_check(work, "larger_memories", layout, bad_netlist, ["start_utilization"]))
+    results.append(run_check(work, "larger_memories", layout, bad_netlist,
+                             sorted({"start_utilization"} | set(open_items))))
     bad_netlist.unlink()
 
     print(f"{results.count(True)} of {len(results)} cases as expected")
