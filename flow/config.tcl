@@ -139,6 +139,8 @@ set sram_tree_driver BUFx12f           ;# drives a tree net that also feeds SRAM
 # POST-TREE REPAIR
 set hold_margin 10                    ;# ps kept at FF for the change from estimates to routed wires
 set routed_hold_margin 12             ;# ps kept at FF on extracted wires, for the top's flat timing
+set routed_slew_margin 20             ;# % under the slew limits on extracted wires
+set routed_cap_margin 10              ;# % under the capacitance limits on extracted wires
 set routed_hold_arguments [setting ROUTED_HOLD_ARGS ""]  ;# the tool's own options for that repair
 set setup_repair_passes [setting SETUP_REPAIR_PASSES 10]  ;# caps each repair while the clock is missed
 
