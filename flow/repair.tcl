@@ -18,14 +18,22 @@ lappend summary [report_scenes "routed"]
 # Hold read from estimates shifts by up to 12 ps once the wires are extracted, most of all at the
 # SRAM inputs, whose clock branches are tuned at SS. The last misses are mended here on the routed
 # database, and only the cells that repair adds or changes are placed and their nets routed again.
-# Slew and capacitance are repaired first with a margin, because the sign-off's extraction reads the
-# long nets of the test-mode enable up to 14% slower than the flow's.
+# Slew and capacitance are repaired first, with a margin.
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 global_route -start_incremental
+
+# The constraints hold test_mode and scan_en constant in both modes, so the timer sees no transition on
+# their nets and design repair would pass them by, while the sign-off reads their slew: 42 clock-gate
+# enable pins at up to 372 ps against 320. Design repair runs with those constants lifted.
+dict for {mode sdc} $mode_sdc {
+  set_mode $mode
+  unset_case_analysis [get_ports {test_mode scan_en}]
+}
 repair_design -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin
+read_modes
 repair_timing -setup -max_passes $setup_repair_passes
 repair_timing -hold -hold_margin $routed_hold_margin {*}$routed_hold_arguments
 
