@@ -283,7 +283,7 @@ at SS and at FF: 75 ps for ``core_clk`` (8% of its period) and 30 ps for ``hclk`
 midway between the early and late arrival, so the derates cancel, as in the port budgets. SRAM clock pins and
 the clock pins of the clock gates, which lie inside the tree, are reported but not bounded.
 
-The figures below are from ``make clock-report`` on the layout of commit d99363b, with the final SPEF of
+The figures below are from ``make clock-report`` on the layout of commit 2d5f6f7, with the final SPEF of
 each corner. Times are in ps after the clock port.
 
 .. list-table::
@@ -338,17 +338,20 @@ Repair on extracted wires
 -------------------------
 
 Hold read from the estimates of global routing is optimistic by up to 12 ps at the SRAM write inputs, whose
-clock branches are tuned at SS. A last stage therefore extracts the routed layout, repairs setup and then
-hold at FF with a 12 ps margin, pads only the ends under it, places only the new and changed cells and
-routes only their nets again. The margin covers the 2 to 3 ps by which the sign-off's extraction reads hold
+clock branches are tuned at SS. A last stage therefore extracts the routed layout, repairs slew and
+capacitance with 20% and 10% margins, then setup, then hold at FF with a 12 ps margin, padding only the
+ends under it, and it places only the new and changed cells and routes only their nets again. Slew is
+repaired with the test-mode constants lifted: the constraints hold ``test_mode`` and ``scan_en`` constant
+in both modes, so the timer sees no transition on their nets, while the sign-off reads their slew. The margin covers the 2 to 3 ps by which the sign-off's extraction reads hold
 below the flow's, and the 4 to 6 ps by which the NIC's flat timing reads hold inside a block below the
 block's own, so the block is handed over with at least +6 ps of hold at FF. On the layout of commit
-d99363b the stage took hold at FF from -0.4 to +12.1 ps with 235 buffers and 552 nets routed again
+2d5f6f7 the stage took hold at FF from -0.4 to +11.9 ps with 238 hold buffers, and mended 19 slew
+violations of the test-mode enable with 7 buffers and 19 resized cells, routing 597 nets again
 (``runs/closure_string_starts.rst``).
 
 Layout freeze for the kit update
 --------------------------------
 
-The kit update is taken as an ECO on the routed database of commit d99363b, the last commit that changed
+The kit update is taken as an ECO on the routed database of commit 2d5f6f7, the last commit that changed
 an input of the base layout. ``make`` rebuilds that database from the committed files, and the ECO stage
 (``make eco``) runs on it. Same die, core, macro places, pin order and power grid as the RTL freeze.

@@ -169,22 +169,22 @@ Each run has a record in this folder.
      -
      - string_start_cases.rst
    * - string-start RTL closed on the frozen outline
-     - d99363b
+     - d99363b, repair stage of 2d5f6f7
      - routed, repaired on extracted wires, GDS, views
      - +14.0
      - 0.0
-     - +12.1 ps at FF
+     - +11.9 ps at FF
      - 10 edges, then 7 after repair
      - 0 router markers
      - 95,830 cells (50.16% start, 57.7% routed)
      - closure_string_starts.rst
    * - ECO of the kit update on the re-closed layout
-     - d99363b
+     - 2d5f6f7
      - ECO routed, GDS, views
      - +10.3
      - 0.0
      - +11.5 ps at FF
      - no new edge
      - 0 router markers
-     - 2 cells added, 2 resized
+     - no cell changed
      - eco_reclosed.rst

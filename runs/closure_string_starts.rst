@@ -6,7 +6,9 @@ from 88,219, and had to close again in the outline frozen at RTL freeze: the sam
 and orientations, pin order and power grid. The flow also gained a repair stage on extracted wires, to hold
 at least +6 ps of hold at FF for the NIC's flat timing, and larger tree drivers where SRAM clock buffers hang
 (``runs/clock_skew.rst``). The layout was built from the committed files of commit d99363b in an emptied build
-folder (``make finish views``), and every stage ran once.
+folder (``make finish views``), and every stage ran once. The repair stage and the final stage were then run
+again on the same routed database with the repair stage of commit 2d5f6f7 (below), which is the layout
+signed off.
 
 Start utilization
 -----------------
@@ -72,16 +74,33 @@ d99363b): 10 edges at the first global route and 7 after repair.
      - 466, 16 and 0 markers after three calls (62, 185 and 410 s)
    * - repair on extracted wires
      - +14.0
-     - +12.1
-     - 235 hold buffers, 36 cells resized or moved, 552 nets routed again, no marker
+     - +11.9
+     - 7 slew buffers and 238 hold buffers, 54 cells resized or moved, 597 nets routed again, no marker
    * - final, with fill
      - +14.0
-     - +12.1
+     - +11.9
      - no marker
 
 Hold at FF fell by 10.5 ps between the estimates of global routing and the extracted wires, at the SRAM
 write inputs, whose clock branches are tuned at SS. The repair stage takes it back on the routed database
-with a 12 ps margin and pads only the ends under it. On the layout of fb2c68c the same stage had first
+with a 12 ps margin and pads only the ends under it.
+
+A first whole sign-off of this layout, with the repair stage doing hold and setup only, failed its
+electrical check on slew at SS, in func and in shift:
+
+::
+
+   FAIL  electrical   11 of 13 items passed, 1618 s
+         fail slew/func/SS: 43 pins over; worst rebuffer12856/A 0.372 ns (at most 0.32), rebuffer12855/A 0.3719 ns (at most 0.32)
+
+The pins were the SE inputs of the clock gates and the inverters that feed them, on the test-mode enable.
+The constraints hold ``test_mode`` and ``scan_en`` constant in both modes, so the flow's timer saw no
+transition on those nets (23 ps at an SE pin where the sign-off read 363 ps), and design repair passed them
+by. With the constants lifted the flow read the same 372 ps. The repair stage now runs design repair with
+the constants lifted and 20% slew and 10% capacitance margins before the timing repair; that found 19 slew
+violations and mended them with 7 buffers and 19 resized cells, and the flow then read 84 ps at the same SE
+pin. That run was stopped before its clock, constraint and routing checks, because its layout was to be
+rebuilt; its other checks had passed (drop 1.60% on VSS, hold +9.2 ps at FF). On the layout of fb2c68c the same stage had first
 padded every end of the repair's choice (2,516 buffers, 5,797 nets routed again, +11.8 ps); padding only the
 missed ends took 409 buffers and 879 nets for +10.8 ps.
 
