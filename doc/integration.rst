@@ -95,19 +95,19 @@ the base, in ps after the clock port, taken midway between early and late arriva
      - skew
    * - ``core_clk``
      - SS
-     - 302.1 / 313.9 / 337.4
-     - 35.3
+     - 302.1 / 313.9 / 337.3
+     - 35.2
    * - ``core_clk``
      - FF
-     - 188.9 / 199.4 / 221.2
-     - 32.3
+     - 188.9 / 199.4 / 221.1
+     - 32.2
    * - ``hclk``
      - SS
      - 196.6 / 204.6 / 214.9
      - 18.3
    * - ``hclk``
      - FF
-     - 124.2 / 133.2 / 143.1
+     - 124.2 / 133.3 / 143.1
      - 18.9
 
 The ECO adds two slew buffers on data nets and no clock cell, so its tree is the base's. The SRAM clock

@@ -300,16 +300,16 @@ each corner. Times are in ps after the clock port.
    * - ``core_clk``
      - SS
      - 22,363
-     - 302.1 / 313.9 / 337.4
-     - 35.3
+     - 302.1 / 313.9 / 337.3
+     - 35.2
      - 75
      - 275.6 to 345.1
      - 179.0 to 269.4
    * - ``core_clk``
      - FF
      - 22,363
-     - 188.9 / 199.4 / 221.2
-     - 32.3
+     - 188.9 / 199.4 / 221.1
+     - 32.2
      - 75
      - 173.0 to 221.0
      - 118.2 to 178.6
@@ -324,7 +324,7 @@ each corner. Times are in ps after the clock port.
    * - ``hclk``
      - FF
      - 297
-     - 124.2 / 133.2 / 143.1
+     - 124.2 / 133.3 / 143.1
      - 18.9
      - 30
      -

@@ -120,13 +120,13 @@ The clock report of the final layout (``make clock-report``) gives, in ps after 
    * - core_clk
      - SS
      - 22,363
-     - 302.1 / 313.9 / 337.4
-     - 35.3
+     - 302.1 / 313.9 / 337.3
+     - 35.2
    * - core_clk
      - FF
      - 22,363
-     - 188.9 / 199.4 / 221.2
-     - 32.3
+     - 188.9 / 199.4 / 221.1
+     - 32.2
    * - hclk
      - SS
      - 297
@@ -135,7 +135,7 @@ The clock report of the final layout (``make clock-report``) gives, in ps after 
    * - hclk
      - FF
      - 297
-     - 124.2 / 133.2 / 143.1
+     - 124.2 / 133.3 / 143.1
      - 18.9
 
 The SRAM balance left the SRAM clock pins 40.2 ps early to 33.8 ps late against the mean register arrival at
