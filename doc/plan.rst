@@ -304,7 +304,7 @@ each corner. Times are in ps after the clock port.
      - 35.2
      - 75
      - 275.6 to 345.1
-     - 179.0 to 269.4
+     - 179.0 to 269.3
    * - ``core_clk``
      - FF
      - 22,363
@@ -331,7 +331,7 @@ each corner. Times are in ps after the clock port.
      - 60.2
 
 On the worst path into each endpoint the launch and capture registers of ``core_clk`` differ by at most
-28.4 ps at SS and 30.1 ps at FF. The timer's own clock skew report gives more, because it also counts
+28.3 ps at SS and 30.0 ps at FF. The timer's own clock skew report gives more, because it also counts
 the enable checks at the clock gates, whose clock pins lie far up the tree.
 
 Repair on extracted wires
