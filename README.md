@@ -57,26 +57,33 @@ command, then synthesis, the floorplan, placement, the floorplan check, the earl
 design and the equivalence proof of the placed netlist against the RTL. From a clean checkout of commit
 3a169ca it took 9 minutes 42 seconds on this machine.
 
-`make signoff` rebuilds everything from a clean checkout to GDS and the hand-off views (`make cts route
-finish views`: GDS, netlist, abstract LEF with the reserved M7 tracks free, Liberty at SS, TT and FF, SPEF,
-SDC), runs the whole sign-off, and then the project's own checks of what the sign-off does not measure:
+`make signoff` builds both levels from the committed files and signs them off. It runs the base flow to GDS
+and the hand-off views (`make finish views`: GDS, netlist, abstract LEF with the reserved M7 tracks free,
+Liberty at SS, TT and FF, SPEF, SDC), writes the updated platform of the kit update into the build folder
+(`make kit-update`), runs the ECO on the base's routed database with its own views (`make eco eco-views`),
+runs the whole sign-off on the base (`signoff/row_encoder.toml`) and then on the ECO
+(`signoff/row_encoder_eco.toml`, with the updated extraction and a `[frozen]` table against the base), and
+ends with the project's own checks of what the sign-off does not measure:
 
 | check | target | make target |
 |---|---|---|
-| layout check of the final DEF | outline, utilization against the 48% start, macro rules, reserved M7 tracks, SLVT share, scan chains and their polarity | `layout-check` |
+| layout check of the final DEF | outline, utilization against the 48% start, macro rules, reserved M7 tracks, SLVT share, scan chains and their polarity; a miss listed in `signoff/pending` prints as open | `layout-check` |
+| clock insertion delay and skew at SS and FF | register arrivals of each clock within the plan's skew limit, every clock pin reached | `clock-report` |
 | scan shift simulation of the routed netlist | a pattern flushed through all 16 chains | `scan-sim` |
 | four-state power-up reset of the routed netlist | no control output unknown after reset | `reset-sim` |
-| clock insertion delay and skew at SS and FF | register arrivals of each clock within the plan's skew limit, every clock pin reached | `clock-report` |
 | bump model | the committed feed points match the floorplan | `power-sources-check` |
 | workload at seeds 1 to 8 on the RTL | every seed's throughput figure at least 95 | `workload-seeds` |
+| banned cells in the ECO | no xp33 or 333-family instance in the ECO's netlist and DEF | `eco-banned-check` |
+| ECO against the frozen base | same die, macros, pins and supply wires | `eco-frozen-check` |
+| ECO's frozen exceptions | the committed `[frozen]` exceptions match the ECO's change log | `eco-frozen-except-check` |
 
-`make layout-check-cases`, `make gatesim-cases` and `make clock-report-cases` show each of these checks
-failing on a damaged copy of its input, and `make workload-seeds-cases` shows the seed check failing on each
-kind of bad run of a stand-in simulator. The constraints set no slew limit on clock paths, so no clock-slew
-measurement of our own is needed; the sign-off's clock check holds clock pins to 60 ps at TT. Build results go to `build/`, which can
-be a link to a cache folder. On this machine a layout run to GDS takes about 12 minutes at 8 threads, and the
-whole sign-off about 52 minutes on 12 cores. From a clean checkout of commit b7608dc, `make signoff` took
-60 minutes and ended with SIGNOFF PASS and every project check passing.
+`make layout-check-cases`, `gatesim-cases`, `clock-report-cases`, `workload-seeds-cases`, `eco-checks-cases`,
+`kit-update-test` and `eco-replace-test` show each of these checks failing on a damaged copy of its input
+(the last one shows the ECO's replacement of banned cells on a copy of the base with banned masters). The
+constraints set no slew limit on clock paths, so no clock-slew measurement of our own is needed; the
+sign-off's clock check holds clock pins to 60 ps at TT. Build results go to `build/`, which can be a link
+to a cache folder. On this machine the base flow to GDS takes about 25 minutes at 8 threads, the kit
+update, ECO and its views about 4 minutes, and each whole sign-off about 55 minutes on 12 cores.
 
 The project needs the installed `signoff` command, which is the sign-off of record: only its
 SIGNOFF PASS counts as signed off. The synthesis, layout, simulation and equivalence tools, their versions and
