@@ -1,16 +1,16 @@
 name,figure,value
 row_encoder,bench_string_rows_pct,81
 row_encoder,bench_throughput_pct,98
-row_encoder,cell_area_um2,16625.4
+row_encoder,cell_area_um2,17869.4
 row_encoder,core_area_um2,50187.4
 row_encoder,die_area_um2,51179.8
 row_encoder,excepted_endpoints,770
 row_encoder,exceptions,15
-row_encoder,hold_slack_ns,0.004181
+row_encoder,hold_slack_ns,0.009207
 row_encoder,max_delays_ns,0.941
 row_encoder,period_ns,0.941
-row_encoder,power_mw,205.771
-row_encoder,setup_slack_ns,0.018786
-row_encoder,synth_cells,88196
-row_encoder,timed_endpoints,91069
-row_encoder,wire_length_um,1.01022e+06
+row_encoder,power_mw,207.152
+row_encoder,setup_slack_ns,0.027871
+row_encoder,synth_cells,95807
+row_encoder,timed_endpoints,95853
+row_encoder,wire_length_um,1.10844e+06
