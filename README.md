@@ -10,20 +10,26 @@ in ASAP7 at 1.0625 GHz (941 ps) with 23 SRAM macros, and the NIC places it twice
 
 A larger picture with the placement density and the SRAMs named is in [doc/layout_large.png](doc/layout_large.png).
 
-**Status: signed off on the installed kit.** The whole sign-off gave SIGNOFF PASS on the layout of commit fb2c68c (`runs/signoff_frozen.rst`), and the project's own checks passed on it. The kit update is built as an ECO on that layout (`make kit-update eco eco-views`, `runs/eco_first.rst`); its frozen, placement, routing, parasitics, slack and electrical checks were run, not yet the whole sign-off. The RTL and the outline are frozen at commit f9f20bb (die 185.112 x 276.480 um,
-51,180 um2; core 182.952 x 274.320 um, 50,187 um2, sized at the 48% starting utilization). After freeze an
-RTL change needs a reason from a report, a review or a failing test, given in its commit. The open items are
-listed in `signoff/pending` and the runs in `runs/`.
+**Status: not signed off; open items remain.** The RTL and the outline were frozen at
+commit f9f20bb (die 185.112 x 276.480 um, 51,180 um2; core 182.952 x 274.320 um, 50,187 um2, sized at the
+48% starting utilization). The string-start change after the freeze was closed again on the same outline
+and floorplan, and the layout of commit 2d5f6f7 is the layout freeze for the kit update, which is built as
+an ECO on its routed database (`make eco`). The whole sign-off of the base gave SIGNOFF OPEN: every check passed but the string-rows goal, which is open (`runs/signoff_reclosed.rst`). The whole sign-off of the ECO is recorded in the same file. The items still open, each
+with its figure, are listed in `signoff/pending`, and the runs in `runs/`. After freeze an RTL change needs
+a reason from a report, a review or a failing test, given in its commit. Release 1.0 is not made yet,
+because open items bar a release.
 
 Known limits of the design as it stands:
 
-* It has 95,830 cells at LANES = 4 by synthesis of the RTL after the string-start change, against the
-  hand-off's estimate of about 48,000. The specification's size limit of 96,000 cells is a ceiling.
-* Up to LANES strings of 1 to 8 bytes start in a cycle, but longer strings start one a cycle. The
-  testbench's rows of four short strings reach 81 against the goal of 95, held by ingest and by bank
-  contention between string columns (`runs/string_starts.rst`).
-* Rows whose columns are all strings are held by the offset memory to a little under four fields a cycle
-  (interface document, section Throughput).
+* Rows made mostly of strings run below four fields or 32 bytes a cycle. Up to LANES strings of 1 to 8
+  bytes start in a cycle, but ingest takes one offsets beat at a time, four lanes offer one string each over
+  four banks, and a string of 9 bytes or more starts one a cycle. The testbench measures 81 for rows of four
+  short strings and four int32 columns, 55 for rows of eight strings of 0 to 4 bytes and 58 for rows of four
+  10-byte strings (`runs/string_starts.rst`, `runs/string_start_cases.rst`, design review T1 to T4).
+* The netlist after the string-start change takes 50.16% of the frozen core at the start, against the 48%
+  that sized the outline. It has 95,830 cells at LANES = 4, against the hand-off's estimate of about
+  48,000; the specification's size limit of 96,000 cells is a ceiling. Three lanes would give 81,216 cells
+  and 89 on the workload.
 * One control mutant survives the sign-off's mutant check, whose own proof of it is undecided. It changes
   only the format code of string chunks, which no output shows, and a proof on the dispatch unit and its
   lanes finds no output difference (`runs/mutant_93.rst`).
@@ -32,23 +38,26 @@ Known limits of the design as it stands:
 
 ## Targets
 
-Figures from the sign-off run on the layout of commit fb2c68c (`runs/signoff_frozen.rst`) unless named
-otherwise.
+Base: the layout of commit 2d5f6f7 on the installed kit. ECO: the kit update taken on its routed database.
+Sign-off figures are from the whole runs recorded in `runs/signoff_reclosed.rst`.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| setup, every mode and corner | slack >= 0 | +18.8 ps (the bus reset's 941 ps bound into the core); +181.7 ps register to register at SS; shift +6.7 ns | `runs/signoff_frozen.rst` |
-| hold, every mode and corner | slack >= 0 | +4.2 ps at FF in func, +24.5 ps in shift | `runs/signoff_frozen.rst` |
-| workload throughput | >= 95 | 98 (seed 1; 96 to 98 over seeds 2 to 8), RTL simulation | `runs/string_starts.rst` |
-| rows of four short strings | >= 95 | 81 (seed 1), RTL simulation | `runs/string_starts.rst` |
-| SLVT share | <= 32% of cells | 6.8% of standard cells in the routed layout (10.7% at synthesis) | `runs/signoff_frozen.rst` |
-| starting utilization | 48% | 48.03% from the synthesized netlist; 55.2% routed, fill aside | `runs/signoff_frozen.rst` |
-| static IR drop | <= 3% per rail | 1.59% VDD, 1.58% VSS at 206 mW (TT), fed at the bumps | `runs/signoff_frozen.rst` |
-| packer occupancy update | one cycle | asserted in every simulation | testbench |
-| last segment to patched header | <= 7 cycles | asserted in every simulation | testbench |
-| banned instances after the ECO | 0 | 0, with +12.9 ps of setup at SS and +6.4 ps of hold at FF in the sign-off's slack check (layout of fb2c68c) | `runs/eco_first.rst` |
-| size | about 48,000 cells | 95,830 cells at LANES = 4 by synthesis | `runs/string_starts.rst` |
-| coverage | >= 90% of lines and branches | 99.7% of lines, 99.2% of branches | `runs/string_starts.rst` |
+| target | limit | base | ECO | run |
+|---|---|---|---|---|
+| setup, every mode and corner | slack >= 0 | +27.9 ps at SS (register to register); the bus reset's 941 ps bound +80.1 ps; shift +6.7 ns | run pending | `runs/signoff_reclosed.rst` |
+| hold, every mode and corner | slack >= 0 | +9.2 ps at FF in func, +38.5 ps in shift | run pending | `runs/signoff_reclosed.rst` |
+| workload throughput | >= 95 | 98 at seed 1, 96 to 98 at seeds 1 to 8 (RTL) | same RTL | `runs/string_starts.rst` |
+| rows of four short strings | >= 95 | 81 (open) | same RTL | `runs/string_starts.rst` |
+| four fields or 32 bytes a cycle, other string rows | every row shape | 55 for eight strings of 0 to 4 bytes, 58 for four 10-byte strings (open) | same RTL | `runs/string_start_cases.rst` |
+| SLVT share | <= 32% of cells | 7.4% of standard cells in the routed layout | 7.4%, the base's cells | `runs/signoff_reclosed.rst` |
+| starting utilization | 48% | 50.16% of the frozen core (open; 48.03% at RTL freeze); 57.7% routed, fill aside | the base's | `runs/closure_string_starts.rst` |
+| die area | 51,170 to 51,190 um2 | 51,180 um2 | 51,180 um2 | `runs/signoff_reclosed.rst` |
+| static IR drop | <= 3% per rail | 1.57% VDD, 1.60% VSS at 207 mW (TT), fed at the bumps | run pending | `runs/signoff_reclosed.rst` |
+| clock skew over each clock's registers | 75 ps core_clk, 30 ps hclk (plan) | 35.2 and 18.3 ps at SS, 32.2 and 18.9 ps at FF | the base's tree | `make clock-report` |
+| packer occupancy update | one cycle | asserted in every simulation | same RTL | testbench |
+| last segment to patched header | <= 7 cycles | asserted in every simulation | same RTL | testbench |
+| banned instances after the ECO | 0 | 0 (the base uses no banned cell) | 0 | `runs/eco_reclosed.rst` |
+| size | about 48,000 cells | 95,830 cells at LANES = 4 by synthesis | the base's cells | `runs/string_starts.rst` |
+| coverage | >= 90% of lines and branches | 99.7% of lines, 99.4% of branches | same RTL | `runs/string_start_cases.rst` |
 
 ## Building
 
