@@ -64,7 +64,7 @@ Sign-off figures are from the whole runs recorded in `runs/signoff_reclosed.rst`
 `make ci` is the test command. It runs the testbench, coverage and mutant checks through the sign-off
 command, then synthesis, the floorplan, placement, the floorplan check, the early sign-off run on the placed
 design and the equivalence proof of the placed netlist against the RTL. From a clean checkout of commit
-3a169ca it took 9 minutes 42 seconds on this machine.
+19dcff5 it passed in 12 minutes 44 seconds on this machine, beside a sign-off run on 12 cores.
 
 `make signoff` builds both levels from the committed files and signs them off. It runs the base flow to GDS
 and the hand-off views (`make finish views`: GDS, netlist, abstract LEF with the reserved M7 tracks free,
