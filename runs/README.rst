@@ -188,3 +188,13 @@ Each run has a record in this folder.
      - 0 router markers
      - no cell changed
      - eco_reclosed.rst
+   * - whole sign-off of the base and of its ECO
+     - 2d5f6f7
+     - SIGNOFF OPEN (base), SIGNOFF FAIL on the frozen check alone (ECO)
+     - +27.9 / +21.8
+     - 0.0
+     - +9.2 / +10.2 ps at FF
+     -
+     - DRC, LVS and routing clean
+     - 95,807 cells by the sign-off's synthesis count
+     - signoff_reclosed.rst

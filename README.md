@@ -14,7 +14,7 @@ A larger picture with the placement density and the SRAMs named is in [doc/layou
 commit f9f20bb (die 185.112 x 276.480 um, 51,180 um2; core 182.952 x 274.320 um, 50,187 um2, sized at the
 48% starting utilization). The string-start change after the freeze was closed again on the same outline
 and floorplan, and the layout of commit 2d5f6f7 is the layout freeze for the kit update, which is built as
-an ECO on its routed database (`make eco`). The whole sign-off of the base gave SIGNOFF OPEN: every check passed but the string-rows goal, which is open (`runs/signoff_reclosed.rst`). The whole sign-off of the ECO is recorded in the same file. The items still open, each
+an ECO on its routed database (`make eco`). The whole sign-off of the base gave SIGNOFF OPEN: every check passed but the string-rows goal, which is open (`runs/signoff_reclosed.rst`). The whole sign-off of the ECO gave SIGNOFF FAIL only on its frozen check, which cannot compare an ECO whose layout equals its start: the kit update needed no cell change on this base. That item is open with a 'tool:' reason, and `make eco-frozen-check` stands in; every other check passed with the updated extraction. The items still open, each
 with its figure, are listed in `signoff/pending`, and the runs in `runs/`. After freeze an RTL change needs
 a reason from a report, a review or a failing test, given in its commit. Release 1.0 is not made yet,
 because open items bar a release.
@@ -43,19 +43,19 @@ Sign-off figures are from the whole runs recorded in `runs/signoff_reclosed.rst`
 
 | target | limit | base | ECO | run |
 |---|---|---|---|---|
-| setup, every mode and corner | slack >= 0 | +27.9 ps at SS (register to register); the bus reset's 941 ps bound +80.1 ps; shift +6.7 ns | run pending | `runs/signoff_reclosed.rst` |
-| hold, every mode and corner | slack >= 0 | +9.2 ps at FF in func, +38.5 ps in shift | run pending | `runs/signoff_reclosed.rst` |
+| setup, every mode and corner | slack >= 0 | +27.9 ps at SS (register to register); the bus reset's 941 ps bound +80.1 ps; shift +6.7 ns | +21.8 ps at SS (register to register); the bus reset's bound +65.4 ps | `runs/signoff_reclosed.rst` |
+| hold, every mode and corner | slack >= 0 | +9.2 ps at FF in func, +38.5 ps in shift | +10.2 ps at FF in func | `runs/signoff_reclosed.rst` |
 | workload throughput | >= 95 | 98 at seed 1, 96 to 98 at seeds 1 to 8 (RTL) | same RTL | `runs/string_starts.rst` |
 | rows of four short strings | >= 95 | 81 (open) | same RTL | `runs/string_starts.rst` |
 | four fields or 32 bytes a cycle, other string rows | every row shape | 55 for eight strings of 0 to 4 bytes, 58 for four 10-byte strings (open) | same RTL | `runs/string_start_cases.rst` |
 | SLVT share | <= 32% of cells | 7.4% of standard cells in the routed layout | 7.4%, the base's cells | `runs/signoff_reclosed.rst` |
 | starting utilization | 48% | 50.16% of the frozen core (open; 48.03% at RTL freeze); 57.7% routed, fill aside | the base's | `runs/closure_string_starts.rst` |
 | die area | 51,170 to 51,190 um2 | 51,180 um2 | 51,180 um2 | `runs/signoff_reclosed.rst` |
-| static IR drop | <= 3% per rail | 1.57% VDD, 1.60% VSS at 207 mW (TT), fed at the bumps | run pending | `runs/signoff_reclosed.rst` |
+| static IR drop | <= 3% per rail | 1.57% VDD, 1.60% VSS at 207 mW (TT), fed at the bumps | 1.58% VDD, 1.63% VSS at 208 mW (TT) | `runs/signoff_reclosed.rst` |
 | clock skew over each clock's registers | 75 ps core_clk, 30 ps hclk (plan) | 35.2 and 18.3 ps at SS, 32.2 and 18.9 ps at FF | the base's tree | `make clock-report` |
 | packer occupancy update | one cycle | asserted in every simulation | same RTL | testbench |
 | last segment to patched header | <= 7 cycles | asserted in every simulation | same RTL | testbench |
-| banned instances after the ECO | 0 | 0 (the base uses no banned cell) | 0 | `runs/eco_reclosed.rst` |
+| banned instances after the ECO | 0 | 0 (the base uses no banned cell) | 0 (netlist and DEF) | `runs/eco_reclosed.rst` |
 | size | about 48,000 cells | 95,830 cells at LANES = 4 by synthesis | the base's cells | `runs/string_starts.rst` |
 | coverage | >= 90% of lines and branches | 99.7% of lines, 99.4% of branches | same RTL | `runs/string_start_cases.rst` |
 
