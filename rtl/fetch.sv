@@ -19,6 +19,7 @@ module fetch
   output logic [3:0][6:0]         fixed_read_address,
   input  logic [3:0][63:0]        fixed_read_data,
   output logic                    offset_read_enable,
+  output logic                    offset_read_half,
   output logic [5:0]              offset_read_address,
   input  logic [63:0]             offset_read_data,
   output logic                    validity_read_enable,
@@ -34,6 +35,10 @@ module fetch
   localparam int DEPTH = (LANES <= 4) ? 4 : 8;                      // entries of each word queue
   localparam int POINTER_BITS = $clog2(DEPTH);
   localparam int COUNT_BITS = POINTER_BITS + 1;
+  localparam int OFFSET_DEPTH = DEPTH;                              // entries of the offset queue
+  localparam int OFFSET_POINTER_BITS = $clog2(OFFSET_DEPTH);
+  localparam int OFFSET_COUNT_BITS = OFFSET_POINTER_BITS + 1;
+  localparam int PICKS = 4 * DEPTH + OFFSET_DEPTH;
   localparam int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1;
   localparam int CARRY = LANES * ((COLUMNS + LANES - 1) / LANES);   // fields held for the next row
   localparam int BACK_BITS = $clog2(CARRY + LANES);
@@ -113,8 +118,13 @@ module fetch
     return word[8:2];
   endfunction
 
-  function automatic logic [5:0] offset_address(input lane_t lane, input logic [5:0] base);
-    return base + 6'(lane.row >> 2);
+  // Column kinds past the batch's column count are left over from wider sets.
+  function automatic logic [15:0] string_columns(input batch_t record);
+    logic [15:0] columns;
+    for (int c = 0; c < COLUMNS; c++) begin
+      columns[c] = (record.settings.column[c].kind == TYPE_STRING) & (5'(c) < record.settings.columns);
+    end
+    return columns;
   endfunction
 
   function automatic logic marker_batch(input batch_t record);
@@ -161,9 +171,9 @@ module fetch
   endfunction
 
   // HALF HAND-OVER
-  // A full half is accepted at once and each walker gets a ticket for it, so the prefetcher can start on
+  // A full half is accepted at once and each walker gets a ticket for it, so the prefetchers can start on
   // the next batch while the request walker is still held by queue credits. A half stays taken until its
-  // release, which comes after all three have moved past it.
+  // release, which comes after all four have moved past it.
   logic       accept;
   logic       accept_half;
   logic [1:0] taken;
@@ -171,12 +181,16 @@ module fetch
   logic [1:0] output_ticket;
   logic [1:0] validity_ticket;
   logic [1:0] ticket_validity;
+  logic [1:0] offset_ticket;
+  logic [1:0] ticket_text;
   logic       rw_take;
   logic       ow_move;
   logic       vp_take;
+  logic       op_take;
   logic       rw_next;
   logic       ow_next;
   logic       vp_next;
+  logic       op_next;
   logic       release_now;
   logic       release_half;
 
@@ -185,6 +199,7 @@ module fetch
   always_ff @(posedge clk) begin
     if (accept) begin
       ticket_validity[accept_half] <= ~marker_batch(batch[accept_half]) & (|batch[accept_half].has_validity);
+      ticket_text[accept_half] <= ~marker_batch(batch[accept_half]) & (|string_columns(batch[accept_half]));
     end
   end
 
@@ -195,6 +210,7 @@ module fetch
       request_ticket <= '0;
       output_ticket <= '0;
       validity_ticket <= '0;
+      offset_ticket <= '0;
       fetch_release <= '0;
     end else begin
       if (rw_take) begin
@@ -205,6 +221,9 @@ module fetch
       end
       if (vp_take) begin
         validity_ticket[vp_next] <= 1'b0;
+      end
+      if (op_take) begin
+        offset_ticket[op_next] <= 1'b0;
       end
       fetch_release <= '0;
       if (release_now) begin
@@ -221,6 +240,7 @@ module fetch
         request_ticket[accept_half] <= 1'b1;
         output_ticket[accept_half] <= 1'b1;
         validity_ticket[accept_half] <= 1'b1;
+        offset_ticket[accept_half] <= 1'b1;
       end
     end
   end
@@ -228,24 +248,24 @@ module fetch
   // QUEUE COUNTS
   logic [3:0][COUNT_BITS-1:0]  bank_reserved;
   logic [3:0][COUNT_BITS-1:0]  bank_arrived;
-  logic [COUNT_BITS-1:0]       offset_reserved;
-  logic [COUNT_BITS-1:0]       offset_arrived;
+  logic [OFFSET_COUNT_BITS-1:0] offset_reserved;
+  logic [OFFSET_COUNT_BITS-1:0] offset_arrived;
   logic [3:0]                  bank_issue;
   logic                        offset_issue;
   logic [3:0]                  bank_return;
   logic                        offset_return;
   logic [3:0][COUNT_BITS-1:0]  bank_pop;
-  logic [COUNT_BITS-1:0]       offset_pop;
+  logic [OFFSET_COUNT_BITS-1:0] offset_pop;
 
   // REQUEST WALKER
-  // Reads go out in field order for each queue. A group is cut before the first field whose queue is
-  // already read in this cycle or has no free entry. The positions of the group's fields and the one after
-  // it are kept in registers, and the next group picks its own from them and the LANES fields beyond.
+  // Fixed-width reads go out in field order for each bank. A group is cut before the first field whose
+  // bank is already read in this cycle or has no free entry. The positions of the group's fields and the
+  // one after it are kept in registers, and the next group picks its own from them and the LANES fields
+  // beyond.
   logic                   rw_active;
   logic                   rw_half;
   logic [COLUMNS-1:0]     rw_column_half;       // copies of rw_half, one for each column's bases
   logic [COLUMNS-1:0][9:0] rw_fixed_base;
-  logic [COLUMNS-1:0][5:0] rw_offset_base;
   shape_t                 rw_shape;
   logic [LANES:0][11:0]   rw_position;
   logic [2*LANES:0][11:0] rw_reach;
@@ -254,12 +274,10 @@ module fetch
   logic [LANE_BITS:0]     rw_count;
   logic                   rw_done;
   logic [3:0][6:0]        rw_fixed_address;
-  logic [5:0]             rw_offset_address;
 
   always_comb begin
     for (int c = 0; c < COLUMNS; c++) begin
       rw_fixed_base[c] = batch[rw_column_half[c]].fixed_base[c];
-      rw_offset_base[c] = batch[rw_column_half[c]].offset_base[c];
     end
     for (int i = 0; i <= LANES; i++) begin
       rw_reach[i] = rw_position[i];
@@ -277,17 +295,14 @@ module fetch
   // lanes at once, whether they issue or not, and no lane waits on the decisions before it.
   always_comb begin
     logic [LANES-1:0] need_bank;
-    logic [LANES-1:0] need_offset;
     logic [LANES-1:0] conflict;
     logic [LANES-1:0] go;
     logic             stopped;
     for (int i = 0; i < LANES; i++) begin
       need_bank[i] = ~rw_lane[i].text & rw_lane[i].fresh;
-      need_offset[i] = rw_lane[i].text & rw_lane[i].fresh;
-      conflict[i] = (need_bank[i] & (bank_reserved[rw_lane[i].bank] == COUNT_BITS'(DEPTH)))
-                  | (need_offset[i] & (offset_reserved == COUNT_BITS'(DEPTH)));
+      conflict[i] = need_bank[i] & (bank_reserved[rw_lane[i].bank] == COUNT_BITS'(DEPTH));
       for (int j = 0; j < i; j++) begin
-        if ((need_bank[i] & need_bank[j] & (rw_lane[i].bank == rw_lane[j].bank)) | (need_offset[i] & need_offset[j])) begin
+        if (need_bank[i] & need_bank[j] & (rw_lane[i].bank == rw_lane[j].bank)) begin
           conflict[i] = 1'b1;
         end
       end
@@ -302,17 +317,11 @@ module fetch
     end
 
     bank_issue = '0;
-    offset_issue = 1'b0;
     rw_fixed_address = fixed_read_address;
-    rw_offset_address = offset_read_address;
     for (int i = 0; i < LANES; i++) begin
       if (go[i] & need_bank[i]) begin
         bank_issue[rw_lane[i].bank] = 1'b1;
         rw_fixed_address[rw_lane[i].bank] = fixed_address(rw_lane[i], rw_fixed_base[rw_lane[i].column]);
-      end
-      if (go[i] & need_offset[i]) begin
-        offset_issue = 1'b1;
-        rw_offset_address = offset_address(rw_lane[i], rw_offset_base[rw_lane[i].column]);
       end
     end
 
@@ -358,17 +367,88 @@ module fetch
   always_ff @(posedge clk) begin
     if (reset) begin
       fixed_read_enable <= '0;
-      offset_read_enable <= 1'b0;
     end else begin
       fixed_read_enable <= bank_issue;
-      offset_read_enable <= offset_issue;
     end
   end
 
   always_ff @(posedge clk) begin
     read_half <= rw_half;
     fixed_read_address <= rw_fixed_address;
-    offset_read_address <= rw_offset_address;
+  end
+
+  // OFFSET PREFETCH
+  // End offsets are read in the order that the fields use them: word w of every string column, in
+  // column order, then word w + 1. The offset memory gives one word a cycle, and the string columns of a
+  // row all start a new word in the same row, so these reads run ahead of the request walker and are
+  // held only by the offset queue's free entries.
+  logic                   op_active;
+  logic                   op_half;
+  logic [15:0]            op_text;
+  logic [15:0]            op_pending;
+  logic [5:0]             op_word;
+  logic [5:0]             op_last_word;
+  logic [3:0]             op_column;
+  logic                   op_issue;
+  logic                   op_round_end;
+  logic                   op_start;
+
+  always_comb begin
+    op_column = '0;
+    for (int c = COLUMNS - 1; c >= 0; c--) begin
+      if (op_pending[c]) begin
+        op_column = 4'(c);
+      end
+    end
+  end
+
+  assign op_take = ~op_active & offset_ticket[op_next];
+  assign op_start = op_take & ticket_text[op_next];
+  assign op_issue = op_active & (offset_reserved != OFFSET_COUNT_BITS'(OFFSET_DEPTH));
+  assign op_round_end = op_issue & ((op_pending & ~(16'd1 << op_column)) == 16'd0);
+  assign offset_issue = op_issue;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      op_active <= 1'b0;
+      op_next <= 1'b0;
+    end else begin
+      if (op_take) begin
+        op_next <= ~op_next;
+        op_active <= ticket_text[op_next];
+      end
+      if (op_round_end & (op_word == op_last_word)) begin
+        op_active <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (op_start) begin
+      op_half <= op_next;
+      op_text <= string_columns(batch[op_next]);
+      op_pending <= string_columns(batch[op_next]);
+      op_word <= '0;
+      op_last_word <= 6'((batch[op_next].rows - 8'd1) >> 2);
+    end else if (op_round_end) begin
+      op_pending <= op_text;
+      op_word <= op_word + 6'd1;
+    end else if (op_issue) begin
+      op_pending[op_column] <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      offset_read_enable <= 1'b0;
+    end else begin
+      offset_read_enable <= op_issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    offset_read_half <= op_half;
+    offset_read_address <= batch[op_half].offset_base[op_column] + op_word;
   end
 
   // READ RETURN
@@ -393,8 +473,8 @@ module fetch
   // WORD QUEUES
   logic [3:0][DEPTH-1:0][63:0]      bank_entry;
   logic [3:0][POINTER_BITS-1:0]     bank_write_pointer;
-  logic [DEPTH-1:0][63:0]           offset_entry;
-  logic [POINTER_BITS-1:0]          offset_write_pointer;
+  logic [OFFSET_DEPTH-1:0][63:0]    offset_entry;
+  logic [OFFSET_POINTER_BITS-1:0]   offset_write_pointer;
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
     for (genvar e = 0; e < DEPTH; e++) begin : g_entry
@@ -416,7 +496,7 @@ module fetch
     end
   end
 
-  for (genvar e = 0; e < DEPTH; e++) begin : g_offset_entry
+  for (genvar e = 0; e < OFFSET_DEPTH; e++) begin : g_offset_entry
     logic        entry_clk;
     logic [63:0] entry;
 
@@ -448,9 +528,9 @@ module fetch
         bank_arrived[b] <= bank_arrived[b] + COUNT_BITS'(bank_return[b]) - bank_pop[b];
         bank_write_pointer[b] <= bank_write_pointer[b] + POINTER_BITS'(bank_return[b]);
       end
-      offset_reserved <= offset_reserved + COUNT_BITS'(offset_issue) - offset_pop;
-      offset_arrived <= offset_arrived + COUNT_BITS'(offset_return) - offset_pop;
-      offset_write_pointer <= offset_write_pointer + POINTER_BITS'(offset_return);
+      offset_reserved <= offset_reserved + OFFSET_COUNT_BITS'(offset_issue) - offset_pop;
+      offset_arrived <= offset_arrived + OFFSET_COUNT_BITS'(offset_return) - offset_pop;
+      offset_write_pointer <= offset_write_pointer + OFFSET_POINTER_BITS'(offset_return);
     end
   end
 
@@ -467,11 +547,11 @@ module fetch
   logic [LANES-1:0][11:0]           ow_first;
   lane_t [LANES-1:0]                ow_lane;
   logic                             ow_done;
-  logic [LANES-1:0][5*DEPTH-1:0]    ow_pick;
+  logic [LANES-1:0][PICKS-1:0]      ow_pick;
   logic [3:0][POINTER_BITS-1:0]     ow_bank_pointer;
-  logic [POINTER_BITS-1:0]          ow_offset_pointer;
+  logic [OFFSET_POINTER_BITS-1:0]   ow_offset_pointer;
   logic [3:0][COUNT_BITS-1:0]       ow_bank_pops;
-  logic [COUNT_BITS-1:0]            ow_offset_pops;
+  logic [OFFSET_COUNT_BITS-1:0]     ow_offset_pops;
   logic                             ow_ready_next;
   logic                             ow_next_marker;
   logic                             a1_free;
@@ -507,11 +587,19 @@ module fetch
           end
         end
         mine = (q == 4) ? ow_lane[i].text : (~ow_lane[i].text & (ow_lane[i].bank == 2'(q)));
-        pointer = (q == 4) ? ow_offset_pointer : ow_bank_pointer[q];
+        pointer = (q == 4) ? '0 : ow_bank_pointer[q];
         for (int n = 0; n < LANES; n++) begin
-          for (int e = 0; e < DEPTH; e++) begin
-            if (mine & ahead[n] & (POINTER_BITS'(pointer + POINTER_BITS'(n)) == POINTER_BITS'(e))) begin
-              ow_pick[i][q * DEPTH + e] = 1'b1;
+          if (q == 4) begin
+            for (int e = 0; e < OFFSET_DEPTH; e++) begin
+              if (mine & ahead[n] & (OFFSET_POINTER_BITS'(ow_offset_pointer + OFFSET_POINTER_BITS'(n)) == OFFSET_POINTER_BITS'(e))) begin
+                ow_pick[i][4 * DEPTH + e] = 1'b1;
+              end
+            end
+          end else begin
+            for (int e = 0; e < DEPTH; e++) begin
+              if (mine & ahead[n] & (POINTER_BITS'(pointer + POINTER_BITS'(n)) == POINTER_BITS'(e))) begin
+                ow_pick[i][q * DEPTH + e] = 1'b1;
+              end
             end
           end
         end
@@ -543,7 +631,7 @@ module fetch
       for (int b = 0; b < 4; b++) begin
         ow_bank_pointer[b] <= ow_bank_pointer[b] + POINTER_BITS'(ow_bank_pops[b]);
       end
-      ow_offset_pointer <= ow_offset_pointer + POINTER_BITS'(ow_offset_pops);
+      ow_offset_pointer <= ow_offset_pointer + OFFSET_POINTER_BITS'(ow_offset_pops);
     end
   end
 
@@ -587,13 +675,13 @@ module fetch
   logic [COLUMNS-1:0]                   a1_column_half;       // copies of a1_half, one for each column's lookups
   logic [LANES-1:0]                     a1_lane;
   lane_t [LANES-1:0]                    a1_field;
-  logic [LANES-1:0][5*DEPTH-1:0]        a1_pick;              // queue entry of a fresh word, one-hot
+  logic [LANES-1:0][PICKS-1:0]          a1_pick;              // queue entry of a fresh word, one-hot
   logic [LANES-1:0]                     a1_row_first;
   logic [LANES-1:0]                     a1_row_last;
   logic [LANES-1:0]                     a1_batch_last;
   logic [4:0]                           a1_columns;
   logic [3:0][COUNT_BITS-1:0]           a1_bank_pops;
-  logic [COUNT_BITS-1:0]                a1_offset_pops;
+  logic [OFFSET_COUNT_BITS-1:0]         a1_offset_pops;
   logic                                 a1_validity;
   logic [2:0]                           a1_slice_first;
   logic [2:0]                           a1_slice_last;
@@ -889,6 +977,8 @@ module fetch
         for (int b = 0; b < 4; b++) begin
           own_word = own_word | (bank_entry[b][q] & {64{a1_pick[i][b * DEPTH + q]}});
         end
+      end
+      for (int q = 0; q < OFFSET_DEPTH; q++) begin
         own_word = own_word | (offset_entry[q] & {64{a1_pick[i][4 * DEPTH + q]}});
         for (int e = 0; e < 4; e++) begin
           own_ends[e] = own_ends[e] | (offset_entry[q][16 * e +: 13] & {13{a1_pick[i][4 * DEPTH + q]}});
@@ -1030,7 +1120,7 @@ module fetch
       for (int b = 0; b < 4; b++) begin
         assert (bank_reserved[b] <= COUNT_BITS'(DEPTH)) else $error("fetch: bank %0d queue overrun", b);
       end
-      assert (offset_reserved <= COUNT_BITS'(DEPTH)) else $error("fetch: offset queue overrun");
+      assert (offset_reserved <= OFFSET_COUNT_BITS'(OFFSET_DEPTH)) else $error("fetch: offset queue overrun");
       assert (!(accept & taken[accept_half])) else $error("fetch: accepted a half that is taken");
       assert (!(a1_load & a1_load_marker)) else $error("fetch: two groups loaded at once");
       for (int i = 0; i < LANES; i++) begin

@@ -209,6 +209,7 @@ module row_encoder
   logic [3:0][6:0]    fixed_read_address;
   logic [3:0][63:0]   fixed_read_data;
   logic               offset_read_enable;
+  logic               offset_read_half;
   logic [5:0]         offset_read_address;
   logic [63:0]        offset_read_data;
   logic               validity_read_enable;
@@ -247,6 +248,7 @@ module row_encoder
     .fixed_read_address     (fixed_read_address),
     .fixed_read_data        (fixed_read_data),
     .offset_read_enable     (offset_read_enable),
+    .offset_read_half       (offset_read_half),
     .offset_read_address    (offset_read_address),
     .offset_read_data       (offset_read_data),
     .validity_read_enable   (validity_read_enable),
@@ -280,6 +282,7 @@ module row_encoder
     .fixed_read_address    (fixed_read_address),
     .fixed_read_data       (fixed_read_data),
     .offset_read_enable    (offset_read_enable),
+    .offset_read_half      (offset_read_half),
     .offset_read_address   (offset_read_address),
     .offset_read_data      (offset_read_data),
     .validity_read_enable  (validity_read_enable),

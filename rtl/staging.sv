@@ -30,6 +30,7 @@ module staging (
   input  logic [3:0][6:0]     fixed_read_address,
   output logic [3:0][63:0]    fixed_read_data,
   input  logic                offset_read_enable,
+  input  logic                offset_read_half,
   input  logic [5:0]          offset_read_address,
   output logic [63:0]         offset_read_data,
   input  logic                validity_read_enable,
@@ -189,7 +190,7 @@ module staging (
     .write_enable  (offset_write_enable & (write_half == 1'b0)),
     .write_address (offset_write_address),
     .write_data    (offset_write_data),
-    .read_enable   (offset_read_enable & (read_half == 1'b0)),
+    .read_enable   (offset_read_enable & (offset_read_half == 1'b0)),
     .read_address  (offset_read_address),
     .read_data     (offset_data[0])
   );
@@ -279,7 +280,7 @@ module staging (
     .write_enable  (offset_write_enable & (write_half == 1'b1)),
     .write_address (offset_write_address),
     .write_data    (offset_write_data),
-    .read_enable   (offset_read_enable & (read_half == 1'b1)),
+    .read_enable   (offset_read_enable & (offset_read_half == 1'b1)),
     .read_address  (offset_read_address),
     .read_data     (offset_data[1])
   );
@@ -329,7 +330,7 @@ module staging (
       end
     end
     if (offset_read_enable) begin
-      offset_half_issued <= read_half;
+      offset_half_issued <= offset_read_half;
     end
     if (offset_pending) begin
       offset_half <= offset_half_issued;
