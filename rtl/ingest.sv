@@ -352,6 +352,19 @@ module ingest
 
   assign capacity_fault = fixed_full | string_full | offsets_full | string_over;
 
+  // STRING PLACEMENT
+  // A batch's strings start at the word after those of the last batch in the same half and run on
+  // around the half's 512 words. When both fit, the bytes are written while dispatch still reads the
+  // last batch's strings, and otherwise they wait for its release.
+  logic [1:0][8:0]    string_end;           // word after the last batch's strings
+  logic [1:0][9:0]    string_held;          // words of the last batch's strings
+  logic [8:0]         string_start;
+  logic               string_beside;
+
+  always_ff @(posedge clk) begin
+    string_beside <= (15'(string_total) + 15'(string_held[fill_half]) <= 15'd512);
+  end
+
   // WALK STATE
   part_t              part;
   logic [3:0]         column;
@@ -434,14 +447,35 @@ module ingest
 
   // OFFSET ENGINE
   // An offsets beat completes up to five words of end offsets, and the offset memory takes one word a
-  // cycle. The beat's offsets are copied into the engine in one cycle and the walk moves on, so the
-  // offset words are written while the next beats go to the other memories. A second offsets beat waits
-  // until the engine takes its last word.
+  // cycle. The walk hands each offsets beat to the engine in one cycle and moves on, so the offset words
+  // are written while the next beats go to the other memories. Up to OFFSET_QUEUE beats wait ahead of the
+  // engine, so the beats of a column follow each other at the port's rate and the walk stalls only when
+  // the queue is full.
+  localparam int OFFSET_QUEUE = 2;
+
+  typedef struct packed {
+    logic [15:0][15:0] value;
+    logic [15:0]       high;
+    logic [3:0]        beat;
+    logic [5:0]        base;
+    logic [12:0]       byte_base;
+    logic [12:0]       length;
+  } offsets_beat_t;
+
   logic               engine_valid;         // a word is written in this cycle
   logic               engine_load;
   logic               engine_last;
   logic               engine_free;
   logic               engine_clk;
+  logic               offsets_push;
+  logic               queue_pop;
+  logic               queue_push;
+  logic               queue_room;
+  logic               offsets_busy;
+  logic [1:0]         queue_count;
+  offsets_beat_t      incoming_beat;
+  offsets_beat_t      load_beat;
+  offsets_beat_t [OFFSET_QUEUE-1:0] queue_beat;
   logic [15:0][15:0]  offset_value;
   logic [15:0]        offset_high;
   logic [3:0]         engine_beat;
@@ -466,15 +500,60 @@ module ingest
     .gated_clk (engine_clk)
   );
 
-  always_ff @(posedge engine_clk) begin
+  // OFFSETS QUEUE
+  always_comb begin
     for (int p = 0; p < 16; p++) begin
-      offset_value[p] <= head_data[32 * p +: 16];
-      offset_high[p] <= |head_data[32 * p + 16 +: 16];
+      incoming_beat.value[p] = head_data[32 * p +: 16];
+      incoming_beat.high[p] = |head_data[32 * p + 16 +: 16];
     end
-    engine_beat <= offset_beat;
-    engine_base <= offset_base;
-    engine_byte_base <= string_byte_base;
-    engine_length <= string_length;
+    incoming_beat.beat = offset_beat;
+    incoming_beat.base = offset_base;
+    incoming_beat.byte_base = string_byte_base;
+    incoming_beat.length = string_length;
+  end
+
+  assign queue_room = (queue_count < 2'(OFFSET_QUEUE)) | engine_free;
+  assign engine_load = engine_free & ((queue_count != 2'd0) | offsets_push);
+  assign queue_pop = engine_free & (queue_count != 2'd0);
+  assign queue_push = offsets_push & (queue_count != 2'd0 | ~engine_free);
+  assign load_beat = (queue_count != 2'd0) ? queue_beat[0] : incoming_beat;
+  assign offsets_busy = ~engine_free | (queue_count != 2'd0) | engine_load;
+
+  for (genvar q = 0; q < OFFSET_QUEUE; q++) begin : g_queue
+    logic shift;
+    logic fill;
+    logic queue_clk;
+
+    assign shift = queue_pop & (q + 1 < OFFSET_QUEUE) & (queue_count > 2'(q + 1));
+    assign fill = queue_push & (queue_count - 2'(queue_pop) == 2'(q));
+
+    clock_gate u_queue_gate (
+      .clk       (clk),
+      .enable    (shift | fill | reset),
+      .test_mode (test_mode),
+      .gated_clk (queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
+      queue_beat[q] <= shift ? queue_beat[(q + 1) % OFFSET_QUEUE] : incoming_beat;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset | framing_early | framing_missing) begin
+      queue_count <= '0;
+    end else begin
+      queue_count <= queue_count + 2'(queue_push) - 2'(queue_pop);
+    end
+  end
+
+  always_ff @(posedge engine_clk) begin
+    offset_value <= load_beat.value;
+    offset_high <= load_beat.high;
+    engine_beat <= load_beat.beat;
+    engine_base <= load_beat.base;
+    engine_byte_base <= load_beat.byte_base;
+    engine_length <= load_beat.length;
   end
 
   assign last_column = (column == last_index);
@@ -591,8 +670,9 @@ module ingest
   logic [2:0]         phase_count;
 
   assign walk_write = (state == STATE_WALK) & head_valid & ~framing_early & ~framing_missing
-                    & ((part != PART_OFFSETS) | engine_free) & ((part != PART_BYTES) | string_free[fill_half]);
-  assign engine_load = walk_write & (part == PART_OFFSETS);
+                    & ((part != PART_OFFSETS) | queue_room)
+                    & ((part != PART_BYTES) | string_free[fill_half] | string_beside);
+  assign offsets_push = walk_write & (part == PART_OFFSETS);
   assign phase_count = (words_left >= 10'd4) ? 3'd4 : 3'(words_left);
 
   always_comb begin
@@ -686,7 +766,7 @@ module ingest
           state_next = framing_early ? STATE_IDLE : STATE_DRAIN;
         end else if (walk_step) begin
           pop = phase_last;
-          if (walk_end & (engine_load | ~engine_free)) begin
+          if (walk_end & offsets_busy) begin
             state_next = STATE_SETTLE;
           end else if (walk_end) begin
             finish = 1'b1;
@@ -699,7 +779,7 @@ module ingest
       end
       // The batch ends once the engine has written and checked its last word.
       STATE_SETTLE: begin
-        if (engine_free) begin
+        if (~offsets_busy) begin
           finish = 1'b1;
           finish_dropped = offsets_fault | offsets_fault_now;
           state_next = STATE_IDLE;
@@ -730,6 +810,8 @@ module ingest
       fill_start <= '0;
       fill_done <= '0;
       fill_marker <= 1'b0;
+      string_end <= '0;
+      string_held <= '0;
     end else begin
       state <= state_next;
       entered <= enter;
@@ -757,6 +839,8 @@ module ingest
         offsets_fault <= 1'b1;
       end
       if (finish) begin
+        string_end[fill_half] <= string_cursor[8:0];
+        string_held[fill_half] <= string_cursor - 10'(string_start);
         fill_done[fill_half] <= 1'b1;
         fill_marker <= finish_dropped | (rows == 8'd0);
         batch_dropped <= finish_dropped;
@@ -771,7 +855,8 @@ module ingest
     if (take) begin
       column <= 4'd15;
       fixed_cursor <= '0;
-      string_cursor <= '0;
+      string_cursor <= 10'(string_end[fill_half]);
+      string_start <= string_end[fill_half];
       offset_cursor <= '0;
     end
 
@@ -848,7 +933,7 @@ module ingest
       end
     end
     if (engine_load) begin
-      offset_phase <= (offset_beat == 4'd0) ? 3'd1 : 3'd0;
+      offset_phase <= (load_beat.beat == 4'd0) ? 3'd1 : 3'd0;
     end
   end
 
@@ -928,6 +1013,8 @@ module ingest
       assert (!(fill_start[0] & fill_start[1])) else $error("ingest started two halves");
       assert (!engine_valid | (offset_phase <= offset_phase_last)) else $error("ingest offset engine past its beat");
       assert ((state != STATE_IDLE) | ~engine_valid) else $error("ingest offset engine busy between batches");
+      assert ((state != STATE_IDLE) | (queue_count == 2'd0)) else $error("ingest offsets queue busy between batches");
+      assert (queue_count <= 2'(OFFSET_QUEUE)) else $error("ingest offsets queue overflow");
       assert (descriptors_held <= 2'd2) else $error("ingest holds more descriptors than the buffer");
       assert (!take | (descriptors_held != 2'd0)) else $error("ingest parsed a beat the port did not take as a descriptor");
     end
