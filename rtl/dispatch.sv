@@ -24,7 +24,7 @@ module dispatch
   // SIZES
   // A string read lands three cycles after its request, so the queue and the port hold about three
   // cycles of fields ahead of the lanes.
-  localparam int ROWS = 4;                                  // queue rows, one input group each
+  localparam int ROWS = 8;                                  // queue rows, one input group each
   localparam int DEPTH = ROWS * LANES;
   localparam int LANE_BITS = $clog2(LANES);
   localparam int ROW_BITS = $clog2(ROWS);
@@ -180,7 +180,7 @@ module dispatch
           short_unread[r * LANES + i] <= port_entry[i].short_string && !port_sent[i] && !(port_short[i] && short_grant[i]);
           bytes_ready[r * LANES + i] <= !port_entry[i].short_string || port_landed[i] || land_valid[i] && land_at_port[i];
         end else begin
-          if (short_grant[i] && short_row[i] == ROW_BITS'(r)) begin
+          if (short_grant[i] && short_pick[i][r]) begin
             short_unread[r * LANES + i] <= 1'b0;
           end
           if (land_write) begin
@@ -501,35 +501,56 @@ module dispatch
 
   // SHORT STRING READS
   // A short string reads its one or two words bank by bank, so the strings of several columns are read in
-  // one cycle. Each queue lane sends its oldest unread short string, in lane order, while its banks are
-  // free and it reads the same half as the first. Word reads never go out beside a string read.
+  // one cycle. Each queue lane offers its oldest unread short string, and the offers are granted oldest
+  // first while their banks are free and they read the same half as the oldest. Word reads never go out
+  // beside a string read.
   logic [LANES-1:0][12:0] short_start;
   logic [LANES-1:0][3:0] short_banks;
   logic [LANES-1:0][0:0] short_half;
   logic [0:0] grant_half;
   logic [3:0][6:0] bank_address_next;
   logic [3:0] bank_enable_next;
+  logic [LANES-1:0][ROW_BITS:0] short_age;                  // queue rows from the head, ROWS at the port
+  logic [LANES-1:0][ROWS-1:0] short_pick;
+  logic [ROWS-1:0] head_onward;                             // rows from the head row to the end of the ring
+  logic [LANES-1:0][LANES-1:0] rank_lane;                   // place p of the grant order holds lane i
 
   // A field is read while it waits at the port, which gains lead while the queue is full. Its bytes
   // land in the port register until it is taken.
+  // The oldest unread string of a lane is the first from the head row to the end of the ring, or else
+  // the first from row 0, found as a one-hot pick.
   always_comb begin
     logic [LANES-1:0] queued_short;
     for (int i = 0; i < LANES; i++) begin
-      queued_short[i] = 1'b0;
-      short_row[i] = tail_row;
-      for (int k = ROWS - 1; k >= 0; k--) begin
-        if (short_unread[int'(ROW_BITS'(head_row + ROW_BITS'(k))) * LANES + i]) begin
-          queued_short[i] = 1'b1;
-          short_row[i] = ROW_BITS'(head_row + ROW_BITS'(k));
-        end
+      logic [ROWS-1:0] lane_unread;
+      logic [ROWS-1:0] source;
+      logic seen;
+      for (int r = 0; r < ROWS; r++) begin
+        lane_unread[r] = short_unread[r * LANES + i];
       end
+      source = (|(lane_unread & head_onward)) ? lane_unread & head_onward : lane_unread;
+      seen = 1'b0;
+      for (int r = 0; r < ROWS; r++) begin
+        short_pick[i][r] = source[r] && !seen;
+        seen = seen || source[r];
+      end
+      queued_short[i] = |lane_unread;
+
+      short_row[i] = queued_short[i] ? '0 : tail_row;
+      short_start[i] = '0;
+      short_banks[i] = '0;
+      short_half[i] = '0;
+      for (int r = 0; r < ROWS; r++) begin
+        short_row[i] = short_row[i] | (ROW_BITS'(r) & {ROW_BITS{short_pick[i][r]}});
+        short_start[i] = short_start[i] | (stored[i][r].value[28:16] & {13{short_pick[i][r]}});
+        short_banks[i] = short_banks[i] | (stored[i][r].banks & {4{short_pick[i][r]}});
+        short_half[i] = short_half[i] | (stored[i][r].half & short_pick[i][r]);
+      end
+      short_age[i] = queued_short[i] ? {1'b0, ROW_BITS'(short_row[i] - head_row)} : (ROW_BITS+1)'(ROWS);
+
       port_short[i] = !queued_short[i];
       short_candidate[i] = queued_short[i] || sized_valid[i] && port_entry[i].short_string && !port_sent[i];
-      if (queued_short[i]) begin
-        short_start[i] = stored[i][short_row[i]].value[28:16];
-        short_banks[i] = stored[i][short_row[i]].banks;
-        short_half[i] = stored[i][short_row[i]].half;
-      end else begin
+      if (!queued_short[i]) begin
         short_start[i] = port_entry[i].value[28:16];
         short_banks[i] = port_entry[i].banks;
         short_half[i] = port_entry[i].half;
@@ -537,25 +558,62 @@ module dispatch
     end
   end
 
+  // The grant order is taken from the offers' ages in the cycle before, the oldest first and lane order
+  // between equals. A stale order only decides which offer waits.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < LANES; i++) begin
+      int rank;
+      rank = 0;
+      for (int j = 0; j < LANES; j++) begin
+        if (j != i && (short_age[j] < short_age[i] || short_age[j] == short_age[i] && j < i)) begin
+          rank = rank + 1;
+        end
+      end
+      for (int p = 0; p < LANES; p++) begin
+        rank_lane[p][i] <= reset ? (p == i) : (rank == p);
+      end
+    end
+  end
+
   always_comb begin
     logic [3:0] busy;
+    logic [LANES-1:0] place_candidate;
+    logic [LANES-1:0][3:0] place_banks;
+    logic [LANES-1:0][0:0] place_half;
+    logic [LANES-1:0] place_grant;
+    for (int p = 0; p < LANES; p++) begin
+      place_candidate[p] = |(rank_lane[p] & short_candidate);
+      place_banks[p] = '0;
+      place_half[p] = '0;
+      for (int i = 0; i < LANES; i++) begin
+        place_banks[p] = place_banks[p] | (short_banks[i] & {4{rank_lane[p][i]}});
+        place_half[p] = place_half[p] | (short_half[i] & rank_lane[p][i]);
+      end
+    end
     grant_half = '0;
-    for (int i = LANES - 1; i >= 0; i--) begin
-      if (short_candidate[i]) begin
-        grant_half = short_half[i];
+    for (int p = LANES - 1; p >= 0; p--) begin
+      if (place_candidate[p]) begin
+        grant_half = place_half[p];
       end
     end
     busy = '0;
+    for (int p = 0; p < LANES; p++) begin
+      place_grant[p] = word_turn && place_candidate[p] && place_half[p] == grant_half && (place_banks[p] & busy) == '0;
+      if (place_grant[p]) begin
+        busy = busy | place_banks[p];
+      end
+    end
+    for (int i = 0; i < LANES; i++) begin
+      short_grant[i] = 1'b0;
+      for (int p = 0; p < LANES; p++) begin
+        short_grant[i] = short_grant[i] | (place_grant[p] & rank_lane[p][i]);
+      end
+    end
     bank_enable_next = '0;
     bank_address_next = '0;
     for (int i = 0; i < LANES; i++) begin
       logic [8:0] word;
       word = short_start[i][11:3];
-      short_grant[i] = word_turn && short_candidate[i] && short_half[i] == grant_half
-                       && (short_banks[i] & busy) == '0;
-      if (short_grant[i]) begin
-        busy = busy | short_banks[i];
-      end
       for (int b = 0; b < 4; b++) begin
         logic [6:0] address;
         address = 2'(b) == word[1:0] ? word[8:2] : 7'(word[8:2] + 7'(word[1:0] == 2'd3));
@@ -1180,6 +1238,7 @@ module dispatch
   always_ff @(posedge clk) begin
     if (reset) begin
       head_row_hot <= ROWS'(1);
+      head_onward <= '1;
       for (int m = 0; m < LANES; m++) begin
         place_lane[m] <= LANES'(1) << m;
         place_wraps[m] <= 1'b0;
@@ -1193,6 +1252,7 @@ module dispatch
     end else begin
       for (int r = 0; r < ROWS; r++) begin
         head_row_hot[r] <= next_head_row == ROW_BITS'(r);
+        head_onward[r] <= ROW_BITS'(r) >= next_head_row;
       end
       for (int i = 0; i < LANES; i++) begin
         head_lane_hot[i] <= next_head_lane == LANE_BITS'(i);
