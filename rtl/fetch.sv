@@ -35,7 +35,7 @@ module fetch
   localparam int DEPTH = (LANES <= 4) ? 4 : 8;                      // entries of each word queue
   localparam int POINTER_BITS = $clog2(DEPTH);
   localparam int COUNT_BITS = POINTER_BITS + 1;
-  localparam int OFFSET_DEPTH = DEPTH;                              // entries of the offset queue
+  localparam int OFFSET_DEPTH = 2 * DEPTH;                          // entries of the offset queue
   localparam int OFFSET_POINTER_BITS = $clog2(OFFSET_DEPTH);
   localparam int OFFSET_COUNT_BITS = OFFSET_POINTER_BITS + 1;
   localparam int PICKS = 4 * DEPTH + OFFSET_DEPTH;
