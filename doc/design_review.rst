@@ -179,23 +179,25 @@ are the faults shown, T8 to T10 the cases that the plan leaves undecided. The di
        beats, and the offset engine holds one beat, so ingest takes 2.9 to 3.4 cycles a row against the 2.0
        that four fields a cycle need. The plan had the lanes binding at about 91%.
      - moderate
-     - None yet. An offsets FIFO of about eight words ahead of the offset memory would take a beat a cycle.
-       The shortfall is listed as open.
-     - bench string-rates probe: 55 for this row
+     - Two offsets beats queue ahead of the offset engine, field fetch reads end offsets in a walker of its
+       own, and its offset queue holds eight words. The row is now held by the string banks (see T3).
+     - bench string-rates probe: 79 for this row (55 before)
    * - T2
      - The string-rows row in 32-row batches: five offsets beats a string column through the one-beat
        engine make ingest bind at 2.25 to 2.5 cycles a row, above the egress's 2.13.
      - moderate
-     - As T1. The string-rows goal stays open.
-     - bench string-rows run (81) and string-rates probe at 32-row batches (80)
+     - As T1, and a batch's strings are placed after those of the last batch in its half, so their bytes
+       need not wait for that batch's release.
+     - bench string-rows run (95) and string-rates probe at 32-row batches (97)
    * - T3
      - Eight short strings a row need 2.88 starts a cycle at 2.0 cycles a row, but four lanes that each offer
        one string from different columns reach on average 2.73 distinct start banks a cycle, fewer with
        strings on two words or with a grant that stops at the first refused lane. The plan's 1.7 cycles a
        row counted words over four banks.
      - moderate
-     - None yet. Two offers a lane, granted by age, would give about 3.6 distinct banks. Listed as open.
-     - bench string-rates probe: 55 for the eight-string row
+     - Offers are granted oldest first, and the queue holds eight groups, so strings that lose their banks
+       are read before their row reaches the head. Two offers a lane are not built. Listed as open.
+     - bench string-rates probe: 79 for the eight-string row
    * - T4
      - Strings of 9 to 27 bytes keep the 32-byte reads and one start a cycle: four columns of 10-byte strings
        run at 1 row in 4 cycles against the 1.97 that 32 bytes a cycle allow.

@@ -473,20 +473,19 @@ A string takes one lane slot for its length and first 12 bytes and one for each 
 
 A string of 1 to 8 bytes is read as the one or two 8-byte words of the string space that hold it, and each
 of the four string banks of a half is read on its own, so up to LANES such strings start in one cycle. Two
-strings whose words lie in the same bank at different addresses are read in different cycles. A string of more
-than 8 bytes is read at up to 32 bytes a cycle, and at most one of these starts in a cycle. A NULL string
-that owns bytes is not read.
+strings whose words lie in the same bank at different addresses are read in different cycles. A string of
+more than 8 bytes is read at up to 32 bytes a cycle, and at most one of these starts in a cycle. A NULL string that owns bytes is not read.
 
 End offsets pass through the offset memory of a half, one word of four end offsets a cycle, once when
 ingest writes them and once when field fetch reads them. A row with S string columns therefore takes at
 least S / 4 cycles in each. This equals the lanes' bound when every column is a string, so rows of short
 strings alone can run at most a little below four fields a cycle. This is a limit of the staging memories.
 
-As built, the block stays below the requirement for rows made mostly of strings. Ingest takes one offsets
-beat at a time, and a string of 9 bytes or more starts one a cycle. The testbench measures, against four
-fields or 32 bytes a cycle: 81 for rows of four strings of 0 to 8 bytes and four int32 columns, 55 for rows
-of eight strings of 0 to 4 bytes in 32-row batches, and 58 for rows of four 10-byte strings. The workload
-row reaches 96 to 98.
+The testbench measures, against four fields or 32 bytes a cycle, at seed 1: 98 for the workload row (98 at
+seeds 1 to 8), 95 for rows of four strings of 0 to 8 bytes and four int32 columns (92 to 96 at seeds 2 to
+8), 79 for rows of eight strings of 0 to 4 bytes in 32-row batches, and 58 for rows of four 10-byte
+strings. The last two stay below the requirement: short strings of eight columns contend for the four
+string banks, and a string of 9 bytes or more starts one a cycle.
 
 Between packets the egress loses no cycle when the next packet has closed. A packet's header beat leaves at
 most 7 cycles after its last segment enters the packer, when ``row_tready`` is 1.

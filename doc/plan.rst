@@ -19,7 +19,8 @@ Sizes and rates
   lanes need 2.16 cycles a row against 3.0 cycles for the egress, so the egress binds with a margin of about
   28%. With three lanes the lanes need 2.88 cycles a row, a margin of 4%.
 * Field fetch: four fixed-width words a cycle from the four banks, one offset word a cycle (four rows of one
-  string column) and one validity word a cycle (16 rows of one column).
+  string column) and one validity word a cycle (16 rows of one column). End offsets are read by a walker of
+  their own in the order the fields use them, ahead of the fields by up to eight words.
 * String bytes: four 8-byte words a cycle from the four string banks of a half, each at its own address. A
   string of 1 to 8 bytes takes one word, or two when it crosses a word boundary (1.44 on average for 1 to 8
   bytes), so several start in a cycle. Longer strings take 32-byte reads, one new string a cycle.
@@ -45,10 +46,10 @@ in batches of at most 32 rows (64 offset words over eight columns).
      - 0.5
      - 1.0
      - 2.0
-   * - ingest as built, one offsets beat at a time
-     - 2.3 to 2.4
-     - 2.1 to 2.5
-     - 2.9 to 3.4
+   * - ingest as built, walk cycles measured at seed 1
+     - 2.09
+     - 1.60
+     - not measured
    * - fetch, offset memory reads
      - 0.5
      - 1.0
@@ -57,10 +58,10 @@ in batches of at most 32 rows (64 offset words over eight columns).
      - 1.1
      - 0.5
      - 0
-   * - dispatch, string starts (one bank a start, four lanes)
-     - about 1
-     - at least 1.2
-     - 2.1 to 3.0
+   * - dispatch, short-string word reads (four banks)
+     - at most 1.0
+     - 1.15 to 1.44
+     - 1.7 to 2.4
    * - lanes (slots / 4)
      - 2.16
      - 2.0
@@ -74,21 +75,19 @@ in batches of at most 32 rows (64 offset words over eight columns).
      - 2.13
      - 2.0
 
-* Workload: the egress binds. Ingest as built runs 1.25 to 1.3 times ahead of it, counting the offsets
-  beats that pass through the offset engine one at a time.
-* String rows: from the memories alone the egress binds, and no memory comes near it. Ingest as built is
-  slower than its memories allow: the offset engine holds one beat, so the offsets beats of a column follow
-  each other at up to five cycles each and only the last overlaps the string bytes after it. A batch fills
-  at 2.1 to 2.5 cycles a row, level with the egress at 64-row batches and behind it at 32. The run measures
-  81, and 80 at 32-row batches.
+* Workload: the egress binds, and every other part runs at least 1.4 times ahead of it.
+* String rows: from the memories alone the egress binds at 2.13 cycles a row, and the lanes are only 6%
+  ahead of it, so every cycle lost upstream shows in the figure. The two staging halves are filled and read
+  whole, so ingest of a batch starts when fetch releases the half of the batch two back. Ingest (1.6
+  cycles a row) and fetch (2.0) are close enough that a 64-row batch after a 32-row one leaves fetch
+  waiting, and dispatch's queue of eight input groups rides over most of such waits. The run measures 95 at
+  seed 1 and 92 to 96 at seeds 2 to 8, and 96 to 97 in 32-row batches.
 * Eight strings: from the memories alone the lanes bind at 2.0 cycles a row, and the offset memory gives
   exactly the same 2.0 both to ingest and to fetch. The memories therefore leave no margin, and the
   descriptor beat and the hand-over between 32-row batches add about 10% to a batch, so this row could run
-  at about 91% of the requirement at best. This is a limit of the specified memories. As built, ingest
-  (2.9 to 3.4 cycles a row) and the string starts of dispatch (2.1 to 3.0, since four lanes that each offer
-  one string reach on average 2.7 distinct start banks a cycle) bind instead. The testbench's string-rates run measures only 55 for this row at
-  seed 1, so the design as built falls far short of this bound (Directed cases for several string starts a
-  cycle, section Rates).
+  at about 91% of the requirement at best. This is a limit of the specified memories. As built, the short
+  strings of eight columns keep the four string banks busy 1.7 to 2.4 cycles a row, with bank conflicts
+  on top, and the testbench's string-rates run measures 75 to 81 at seeds 1 to 8 (79 at seed 1).
 * Staging: a half holds 4 KB of fixed-width values, 4 KB of string bytes and 256 string end offsets. 112
   workload rows take 481 of 512 fixed-width words and 56 of 64 offset words.
 * Packet buffers: 256 words of 32 bytes a buffer, two buffers.
@@ -101,9 +100,10 @@ brings the block nearest 48,000 cells, and then checked against the workload's t
 first synthesis gave 71,680 cells at three lanes, 85,069 at four and 98,358 at five, so every count is far
 above the estimate, and each lane brings about 13,000 cells with its share of fetch, the length stage,
 dispatch and the packer. Three lanes give a workload figure of 91, under the goal of 95, so ``LANES`` is 4.
-After the timing work the block has 88,219 cells, and the string-start change brings it to 95,830. With
-that change three lanes give 89 on the workload and 81,216 cells, so ``LANES`` stays 4. The sizing, timing
-and string-start records in ``runs/`` give the counts.
+After the timing work the block has 88,219 cells, the string-start change brings it to 95,830, and the
+string-rows changes to 104,573. With the latter three lanes give 94 to 95 on the workload at seeds 1 to 8
+and 87,880 cells, so ``LANES`` stays 4. The sizing, timing and string-rows records in ``runs/`` give the
+counts.
 
 Clocks and resets
 -----------------
@@ -204,9 +204,9 @@ The floorplan script now takes the die from ``frozen_die_area`` in ``flow/config
 it from the netlist, and the layout check holds every later database to it.
 
 The string-start change after the freeze brought the netlist to 95,830 cells and 25,175.6 um2 with the
-macros, 50.16% of the frozen core at the start against the 48.03% of the freeze. The outline stays as it
-was, and the miss of the 48% target is listed as open. The layout routes at 57.7% of the core, fill, taps
-and macros aside (``runs/closure_string_starts.rst``).
+macros, 50.16% of the frozen core at the start against the 48.03% of the freeze, and the string-rows
+changes to 104,573 cells and 26,609.5 um2, 53.0%. The outline stays as it was, and the miss of the 48%
+target is listed as open (``runs/closure_string_starts.rst``, ``runs/string_rows.rst``).
 
 .. list-table::
    :header-rows: 1

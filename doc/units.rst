@@ -13,14 +13,15 @@ combinational path crosses a unit. The records are the packed structs of ``row_e
      - job
    * - ingest
      - ``ingest``
-     - ingress skid buffer, descriptor parsing and checks, writes into the free staging half, offset engine,
-       batch records
+     - ingress skid buffer, descriptor parsing and checks, writes into the free staging half, offset engine
+       with a queue of two offsets beats, batch records
    * - staging
      - ``staging``
      - the 19 register files behind ``sram_2p_128x64`` and ``sram_2p_64x64``, and half ownership
    * - field fetch
      - ``fetch``
-     - reads the full half in row order and sends ``LANES`` field records a cycle
+     - reads the full half in row order and sends ``LANES`` field records a cycle, with end offsets and
+       validity read ahead by walkers of their own
    * - length stage
      - ``length``
      - value lengths, row length, row queue, row header and packet close decisions
@@ -60,8 +61,8 @@ Each half h (0 or 1) has its own memories, but the validity memory is shared.
      - word g (0 to 511) lies in bank g mod 4 at address g / 4
    * - string space
      - four 128x64 banks a half
-     - word g lies in bank g mod 4 at address g / 4; byte b of the space is byte b mod 8 of word b / 8,
-       byte 0 in bits 7:0
+     - word g lies in bank g mod 4 at address (g mod 512) / 4; byte b of the space is byte b mod 8 of word
+       b / 8, byte 0 in bits 7:0
    * - offsets
      - one 64x64 a half
      - a string column's word j holds the end offsets of rows 4j to 4j+3, row 4j+i in bits 16i+15:16i.
@@ -70,9 +71,11 @@ Each half h (0 or 1) has its own memories, but the validity memory is shared.
      - one 64x64 for both halves
      - column c, rows 64k to 64k+63 at address 32h + 2c + k, row r in bit r mod 64
 
-A column's start in each space follows the capacity rule of the interface document. The string of row r of a
-string column runs from the end offset of row r-1 (for row 0, the column's ``string_base``) to the end offset
-of row r, whatever the row's validity. Four consecutive words of either space always lie in four different
+A column's start in each space follows the capacity rule of the interface document, except that a batch's
+first string column starts at the word after the last batch's strings in the same half, and the string
+space runs on around its 512 words. The string of row r of a string column runs from the end offset of row
+r-1 (for row 0, the column's ``string_base``) to the end offset of row r, whatever the row's validity. Byte
+addresses and end offsets count on past 4095, up to 8191, and only their low 12 bits address the banks. Four consecutive words of either space always lie in four different
 banks, so one read of four consecutive words is always possible.
 
 The SRAM wrappers give read data two cycles after the read enable, from a channel register. The four string
@@ -98,17 +101,19 @@ Streams
 * packer to packet: 32-byte words with the first and last word of each packet and the packet's byte and row
   counts at its close. Word 0 of the filling buffer is held in a register until the close patches its header.
 * dispatch releases a half after the slot with ``batch_last`` of that half has had its bytes read.
-* a half is free for the next batch once fetch has released it. Ingest holds the new batch's string-byte
-  beats until dispatch has released the batch before it in that half, since that batch's last row can still
-  wait in the length stage for the next batch.
+* a half is free for the next batch once fetch has released it. When the new batch's string words and
+  those of the batch before it in that half add up to more than 512, ingest holds the new batch's
+  string-byte beats until dispatch has released that batch, since its last row can still wait in the length
+  stage for the next batch. Otherwise the two batches' strings lie apart and the beats go at once.
 
 String reads
 ------------
 
-Dispatch reads a string of 1 to 8 bytes (a short string) as its one or two words. Each queue lane offers
-one string a cycle: its oldest short string not yet read, or, when it has none, the field waiting at its
-input port, so that reads start before the field is taken. The offers are granted in lane order while
-their banks are free and their half is that of the first offer. The words land three cycles later. Each bank's pair of words is aligned once to the byte
+Dispatch holds eight input groups in its queue. It reads a string of 1 to 8 bytes (a short string) as its
+one or two words. Each queue lane offers one string a cycle: its oldest short string not yet read, or, when
+it has none, the field waiting at its input port, so that reads start before the field is taken. The offers
+are granted oldest first, in an order registered from their ages in the cycle before, while their banks
+are free and their half is that of the oldest offer. The words land three cycles later. Each bank's pair of words is aligned once to the byte
 of the string that starts in it, and the bytes go to the field's queue entry, or to a port register while
 the field waits at the port. A window place whose short string has not landed is not taken, nor is any
 place after it, and a place whose bytes land in this cycle takes them from the landing path. A short string
