@@ -2388,6 +2388,408 @@ module tb_row_encoder;
       rate_case(string_rows_set(), 32, "string_rows_32");
       finish_run();
     endtask
+
+    // RUN: STRING RING
+    // Each sequence starts from a core reset, so the string space of both halves starts at word 0 and
+    // ingest fills half 0 first. Batches alternate between the halves, markers included.
+
+    // one string length a row, the same in every string column
+    function batch length_batch(column_set settings, int lengths[$], bit end_of_set = 1'b0);
+      batch b = new(settings, lengths.size(), end_of_set);
+      for (int c = 0; c < settings.columns; c++) begin
+        for (int r = 0; r < lengths.size(); r++) begin
+          if (settings.kind[c] == KIND_STRING) b.set_string(c, r, gen.random_bytes(lengths[r]));
+          else b.value[c][r] = gen.random_value(settings.kind[c]);
+        end
+      end
+      b.seal();
+      return b;
+    endfunction
+
+    // rows of 0 to 8 bytes, cycling from the given length
+    function batch cycled_batch(column_set settings, int rows, int first_length);
+      int lengths[$];
+      for (int r = 0; r < rows; r++) lengths.push_back((first_length + r) % 9);
+      return length_batch(settings, lengths);
+    endfunction
+
+    function column_set ring_set(int columns);
+      column_set settings = make_set(columns, 8192);
+      for (int c = 0; c < columns; c++) set_column(settings, c, KIND_STRING, c % 2 == 1);
+      return settings;
+    endfunction
+
+    task ring_reset();
+      wait_idle({test_name, " before a core reset"});
+      core_reset_pulse(4);
+    endtask
+
+    // row_tready stays low for the given cycles
+    task hold_egress(int cycles);
+      stall_left = cycles;
+    endtask
+
+    // waits up to the given cycles for the ingress to take the given number of beats
+    task wait_taken(longint beats, int cycles, output bit reached);
+      reached = 1'b0;
+      for (int i = 0; i < cycles && !reached; i++) begin
+        @(posedge core_clk);
+        reached = beats_taken >= beats;
+      end
+    endtask
+
+    // Two rows of 4096 bytes fill both packet buffers while the egress is held, so the batch after them in
+    // half 0 stays in dispatch. First, words of half 0: P 0 to 511, A 0 to 311, C 312 to 511. A and C add
+    // up to exactly 512, so C goes in while A is unread. Then P 0 to 511, C 0 to 199, E 200 around to 0.
+    // C and E add up to 513, so E's string bytes wait for C.
+    task exact_fit();
+      column_set settings = ring_set(1);
+      longint mark;
+      bit reached;
+      commit_set(settings);
+      for (int pass = 0; pass < 2; pass++) begin
+        set_pace(pass);
+        ring_reset();
+        hold_egress(3000);
+        send_batch(length_batch(settings, '{4096}));
+        send_batch(length_batch(settings, '{4096}));
+        send_batch(length_batch(settings, '{800, 800, 896}));
+        send_batch(length_batch(settings, '{8}));
+        send_batch(length_batch(settings, '{800, 800}));
+        mark = beats_pushed;
+        send_batch(length_batch(settings, '{8}));
+        wait_taken(mark, 2500, reached);
+        if (!reached) fail($sformatf("exact fit, pass %0d: the batch that fills word 511 waited for the batch before it", pass));
+        end_set(settings, $sformatf("exact fit of 512 words, pass %0d", pass));
+
+        ring_reset();
+        hold_egress(3000);
+        send_batch(length_batch(settings, '{4096}));
+        send_batch(length_batch(settings, '{4096}));
+        send_batch(length_batch(settings, '{800, 800}));
+        send_batch(length_batch(settings, '{8}));
+        send_batch(length_batch(settings, '{800, 800, 904}));
+        mark = beats_pushed;
+        repeat (2000) @(posedge core_clk);
+        if (stall_left == 0) fail($sformatf("exact fit, pass %0d: the egress hold ended too early", pass));
+        if (beats_taken >= mark) fail($sformatf("exact fit, pass %0d: 513 words of two batches went in while the first was unread", pass));
+        end_set(settings, $sformatf("513 words, pass %0d", pass));
+      end
+    endtask
+
+    // Short strings across word 511 to word 0, written at once (A 0 to 299, C 300 to 499, E from 500
+    // around to 51) and after a wait (A 0 to 509, C from 510 around to 29).
+    task short_wrap();
+      column_set settings = ring_set(1);
+      commit_set(settings);
+      for (int pass = 0; pass < 2; pass++) begin
+        set_pace(pass);
+        ring_reset();
+        send_batch(length_batch(settings, '{800, 800, 800}));
+        send_batch(cycled_batch(settings, 20, 1));
+        send_batch(length_batch(settings, '{800, 800}));
+        send_batch(cycled_batch(settings, 20, 5));
+        send_batch(cycled_batch(settings, 128, pass));
+        send_batch(cycled_batch(settings, 128, 3));
+        send_batch(cycled_batch(settings, 100, 7));
+        end_set(settings, $sformatf("short strings at once across the wrap, pass %0d", pass));
+
+        ring_reset();
+        send_batch(length_batch(settings, '{800, 800, 800, 800, 800, 76}));
+        send_batch(cycled_batch(settings, 10, 2));
+        send_batch(cycled_batch(settings, 64, 1 + pass));
+        send_batch(cycled_batch(settings, 10, 4));
+        send_batch(cycled_batch(settings, 128, 8));
+        end_set(settings, $sformatf("short strings across the wrap after a wait, pass %0d", pass));
+      end
+    endtask
+
+    // Long strings across the wrap, one from byte 4088 to 8183, and columns whose bytes cross it.
+    task long_wrap();
+      column_set settings = ring_set(1);
+      column_set mixed = make_set(4, 8192);
+      set_column(mixed, 0, KIND_STRING, 1'b0);
+      set_column(mixed, 1, KIND_INT32, 1'b1);
+      set_column(mixed, 2, KIND_STRING, 1'b1);
+      set_column(mixed, 3, KIND_STRING, 1'b0);
+      commit_set(settings);
+      for (int pass = 0; pass < 2; pass++) begin
+        set_pace(pass);
+        ring_reset();
+        send_batch(length_batch(settings, '{4088}));
+        send_batch(length_batch(settings, '{8}));
+        send_batch(length_batch(settings, '{4096}));
+        send_batch(length_batch(settings, '{8}));
+        send_batch(length_batch(settings, '{20, 40, 4, 9, 100, 3}));
+        send_batch(length_batch(settings, '{8}));
+        send_batch(length_batch(settings, '{3000, 13, 1000}));
+        end_set(settings, $sformatf("long strings across the wrap, pass %0d", pass));
+      end
+
+      // A's three string columns end at word 501. C's column 0 takes words 501 to 506, column 2 takes 507
+      // around to 0 and column 3 starts at word 1.
+      commit_set(mixed);
+      for (int pass = 0; pass < 2; pass++) begin
+        set_pace(pass);
+        ring_reset();
+        send_batch(length_batch(mixed, '{700, 600, 36}));
+        send_batch(length_batch(mixed, '{1}));
+        send_batch(length_batch(mixed, '{2, 6, 8, 7, 1, 0, 5, 3, 8, 4}));
+        send_batch(length_batch(mixed, '{1}));
+        send_batch(length_batch(mixed, '{11, 2, 30, 8}));
+        end_set(mixed, $sformatf("columns across the wrap, pass %0d", pass));
+      end
+    endtask
+
+    // A faulty batch C between A and E in half 0, before or across the wrap. Kinds: 0 row count, 1
+    // capacity, 2 arrow_tlast early in the bytes, 3 arrow_tlast missing, 4 offsets.
+    function batch faulty_batch(column_set settings, int kind, int lengths[$]);
+      batch b = length_batch(settings, lengths);
+      case (kind)
+        0: b.rows_field = 129;
+        1: begin
+          b = length_batch(settings, '{4096, 1});
+        end
+        2: b.early_last_beat = b.announced_beats() - 3;
+        3: b.beats_after_missing_last = 2;
+        4: b.offset[0][1] = b.offset[0][2] + 1;
+      endcase
+      return b;
+    endfunction
+
+    task dropped_ring();
+      column_set settings = ring_set(1);
+      batch b;
+      commit_set(settings);
+      for (int pass = 0; pass < 2; pass++) begin
+        set_pace(pass);
+        for (int kind = 0; kind < 5; kind++) begin
+          for (int place = 0; place < 2; place++) begin
+            string what = $sformatf("fault %0d %s the wrap, pass %0d", kind, place == 0 ? "before" : "across", pass);
+            ring_reset();
+            send_batch(length_batch(settings, place == 0 ? '{800, 400} : '{800, 800, 800}));
+            send_batch(cycled_batch(settings, 30, kind));
+            b = faulty_batch(settings, kind, place == 0 ? '{400, 400, 8, 3} : '{900, 800, 8, 3});
+            send_batch(b);
+            send_batch(cycled_batch(settings, 30, 2));
+            send_batch(cycled_batch(settings, 128, kind + 3));
+            send_batch(cycled_batch(settings, 128, 5));
+            send_batch(length_batch(settings, '{700, 800, 900, 3}));
+            end_set(settings, what);
+            expect_fault(b.faults(), what);
+          end
+        end
+      end
+    endtask
+
+    // Batches of no rows and of no string column between string batches of one half, and batches whose
+    // last beat is an offsets beat.
+    task markers_ring();
+      column_set settings = make_set(2, 8192);
+      set_column(settings, 0, KIND_INT16, 1'b1);
+      set_column(settings, 1, KIND_STRING, 1'b0);
+      commit_set(settings);
+      for (int pass = 0; pass < 2; pass++) begin
+        set_pace(pass);
+        ring_reset();
+        send_batch(length_batch(settings, '{1000, 1000, 400}));
+        send_batch(gen.empty_batch(settings, 1'b0));
+        send_batch(gen.empty_batch(settings, 1'b0));
+        send_batch(cycled_batch(settings, 40, 1));
+        send_batch(gen.uniform_batch(settings, 15, 0));
+        send_batch(gen.uniform_batch(settings, 16, 0));
+        send_batch(length_batch(settings, '{1500, 1500, 30}));
+        send_batch(gen.uniform_batch(settings, 7, 0));
+        send_batch(gen.empty_batch(settings, 1'b0));
+        send_batch(cycled_batch(settings, 128, 4));
+        send_batch(length_batch(settings, '{1000, 1000, 1000, 5}));
+        end_set(settings, $sformatf("markers between string batches, pass %0d", pass));
+      end
+    endtask
+
+    // A core reset while C's string bytes go in, after the space of half 0 has run past word 400.
+    task reset_ring();
+      column_set settings = ring_set(1);
+      commit_set(settings);
+      for (int k = 0; k < 4; k++) begin
+        longint start;
+        bit reached;
+        set_pace(k % 2);
+        ring_reset();
+        send_batch(length_batch(settings, '{1700, 1700}));
+        send_batch(cycled_batch(settings, 20, 1));
+        start = beats_pushed;
+        send_batch(length_batch(settings, '{2000, 1000}));
+        send_batch(cycled_batch(settings, 20, 2));
+        wait_taken(start + 5 + 10 * k, 4000, reached);
+        if (!reached) fail($sformatf("core reset %0d in the ring: C never went in", k));
+        #(0.3 * core_period_ns * 1ns);
+        core_reset_pulse(4 + k);
+        send_batch(length_batch(settings, '{3000, 1000}));
+        send_batch(cycled_batch(settings, 30, 3));
+        send_batch(length_batch(settings, '{4000}));
+        send_batch(cycled_batch(settings, 128, k));
+        end_set(settings, $sformatf("core reset %0d in the ring", k));
+      end
+    endtask
+
+    // Result sets of different widths back to back, one of them with no string column. Column kinds past
+    // the column count stay from the wider set, and the descriptor's lengths of those columns are not zero.
+    task changing_sets();
+      column_set wide = make_set(6, 4096);
+      column_set narrow;
+      column_set fixed = make_set(3, 2048);
+      batch b;
+      set_column(fixed, 0, KIND_INT64, 1'b1);
+      set_column(fixed, 1, KIND_INT16, 1'b0);
+      set_column(fixed, 2, KIND_INT32, 1'b1);
+      set_column(wide, 0, KIND_INT32, 1'b0);
+      for (int c = 1; c < 6; c++) set_column(wide, c, KIND_STRING, c % 2 == 0);
+      narrow = wide.copy();
+      narrow.columns = 2;
+      for (int pass = 0; pass < 2; pass++) begin
+        set_pace(pass);
+        ring_reset();
+        commit_set(wide);
+        send_batch(length_batch(wide, '{100, 200, 150, 3, 8}));
+        send_batch(short_batch(wide, 40, 0, 8));
+        b = short_batch(wide, 50, 0, 30);
+        b.end_of_set = 1'b1;
+        send_batch(b);
+        wait_idle($sformatf("wide set, pass %0d", pass));
+        commit_set(narrow);
+        for (int i = 0; i < 4; i++) begin
+          b = short_batch(narrow, 60 + 20 * i, 0, 60);
+          for (int c = 2; c < MAX_COLUMNS; c++) b.length_field[c] = 64 * c + i;
+          b.end_of_set = (i == 3);
+          send_batch(b);
+        end
+        wait_idle($sformatf("narrow set after the wide one, pass %0d", pass));
+        commit_set(fixed);
+        send_set(fixed, 3, 20, 100);
+        wait_idle($sformatf("set with no string column, pass %0d", pass));
+        commit_set(wide);
+        send_set(wide, 3, 10, 60);
+        wait_idle($sformatf("wide set again, pass %0d", pass));
+      end
+    endtask
+
+    // Every string column starts a new offset word at rows 0, 4, 8 and so on: eight and sixteen string
+    // columns, with empty strings, NULLs and strings of one word.
+    task offset_queue();
+      column_set eight = ring_set(8);
+      column_set sixteen = ring_set(16);
+      column_set spaced = make_set(16, 8192);
+      for (int c = 0; c < 16; c++) set_column(spaced, c, c % 2 == 0 ? KIND_STRING : KIND_INT8, 1'b1);
+      for (int pass = 0; pass < 2; pass++) begin
+        set_pace(pass);
+        gen.null_percent = 20;
+        gen.validity_percent = 50;
+        commit_set(eight);
+        send_batch(counted_batch(eight, 32, 1, 1));
+        send_batch(short_batch(eight, 32, 0, 8));
+        send_batch(short_batch(eight, 29, 0, 0));
+        send_batch(counted_batch(eight, 32, 8, 9));
+        send_batch(short_batch(eight, 31, 0, 4));
+        end_set(eight, $sformatf("eight string columns, pass %0d", pass));
+        commit_set(sixteen);
+        send_batch(counted_batch(sixteen, 16, 1, 3));
+        send_batch(short_batch(sixteen, 16, 0, 8));
+        send_batch(short_batch(sixteen, 13, 0, 20));
+        send_batch(counted_batch(sixteen, 16, 8, 1));
+        end_set(sixteen, $sformatf("sixteen string columns, pass %0d", pass));
+        commit_set(spaced);
+        send_batch(short_batch(spaced, 32, 0, 8));
+        send_batch(counted_batch(spaced, 32, 2, 5));
+        end_set(spaced, $sformatf("eight string columns between int8 columns, pass %0d", pass));
+        gen.null_percent = 0;
+        gen.validity_percent = 0;
+      end
+    endtask
+
+    // +ring_part=N runs sequence N alone.
+    task run_string_ring();
+      int only = -1;
+      void'($value$plusargs("ring_part=%d", only));
+      power_up();
+      quiet_traffic();
+      if (only < 0 || only == 0) exact_fit();
+      if (only < 0 || only == 1) short_wrap();
+      if (only < 0 || only == 2) long_wrap();
+      if (only < 0 || only == 3) dropped_ring();
+      if (only < 0 || only == 4) markers_ring();
+      if (only < 0 || only == 5) reset_ring();
+      if (only < 0 || only == 6) changing_sets();
+      if (only < 0 || only == 7) offset_queue();
+      finish_run();
+    endtask
+
+    // RUN: STRING REUSE
+    // A marker or a dropped batch C between A and E in half 0, while A is held in dispatch behind two
+    // full packet buffers. Kinds: 0 to 4 as for faulty_batch, 5 a batch of no rows. A takes words 0 to 311.
+    // After a marker E takes words 312 around to 99, and after a dropped batch that wrote its 100 words
+    // E takes 412 around to 199, so E overwrites A's first row unless it waits for A's release.
+    task reuse_case(int kind, int pass);
+      column_set settings = ring_set(1);
+      batch b;
+      string what = $sformatf("C of kind %0d between A and E, pass %0d", kind, pass);
+      ring_reset();
+      hold_egress(1500);
+      send_batch(length_batch(settings, '{4096}));
+      send_batch(length_batch(settings, '{4096}));
+      send_batch(length_batch(settings, '{800, 800, 896}));
+      send_batch(gen.empty_batch(settings, 1'b0));
+      b = (kind == 5) ? gen.empty_batch(settings, 1'b0) : faulty_batch(settings, kind, '{400, 400, 8, 3});
+      send_batch(b);
+      send_batch(gen.empty_batch(settings, 1'b0));
+      send_batch(length_batch(settings, kind < 2 || kind == 5 ? '{800, 800, 800} : '{1600, 800}));
+      end_set(settings, what);
+      if (kind != 5) expect_fault(b.faults(), what);
+    endtask
+
+    // +reuse_kind=N runs one kind alone, since the first overwrite can stop the run.
+    task run_string_reuse();
+      int only = -1;
+      void'($value$plusargs("reuse_kind=%d", only));
+      power_up();
+      quiet_traffic();
+      commit_set(ring_set(1));
+      for (int pass = 0; pass < 2; pass++) begin
+        set_pace(pass);
+        for (int kind = 0; kind < 6; kind++) begin
+          if (only < 0 || only == kind) reuse_case(kind, pass);
+        end
+      end
+      finish_run();
+    endtask
+
+    // RUN: STRING RELEASE
+    // Batches of one short string each queue behind two full packet buffers, so that dispatch builds the
+    // last slots of two batches in one cycle. From round 1 on, the batches of half 1 have no rows, so the
+    // two are batches of half 0. Then batches that fit only after the release of the one before them in
+    // their half.
+    task run_string_release();
+      column_set settings = ring_set(1);
+      power_up();
+      quiet_traffic();
+      commit_set(settings);
+      for (int round = 0; round < 3; round++) begin
+        ring_reset();
+        hold_egress(1500);
+        send_batch(length_batch(settings, '{4096}));
+        send_batch(length_batch(settings, '{4096}));
+        for (int i = 0; i < 6; i++) begin
+          if (round > 0 && i % 2 == 1) send_batch(gen.empty_batch(settings, 1'b0));
+          else send_batch(length_batch(settings, '{1 + i % 8}));
+        end
+        send_batch(length_batch(settings, '{4000}));
+        send_batch(length_batch(settings, '{4000}));
+        send_batch(length_batch(settings, '{4000}));
+        send_batch(length_batch(settings, '{4000}));
+        end_set(settings, $sformatf("one-string batches, round %0d", round));
+      end
+      finish_run();
+    endtask
   endclass
 
   test_library tests;
@@ -2471,6 +2873,9 @@ module tb_row_encoder;
         "reset_gap": tests.run_reset_gap();
         "string_starts": tests.run_string_starts();
         "string_rates": tests.run_string_rates();
+        "string_ring": tests.run_string_ring();
+        "string_reuse": tests.run_string_reuse();
+        "string_release": tests.run_string_release();
         default: abort({"unknown test ", test_name});
       endcase
     end
