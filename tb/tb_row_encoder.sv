@@ -2582,8 +2582,8 @@ module tb_row_encoder;
       end
     endtask
 
-    // Batches of no rows and of no string column between string batches of one half, and batches whose
-    // last beat is an offsets beat.
+    // Batches of no rows between string batches of one half, and batches of empty strings whose last
+    // beats are offsets beats, up to five of them.
     task markers_ring();
       column_set settings = make_set(2, 8192);
       set_column(settings, 0, KIND_INT16, 1'b1);
@@ -2599,6 +2599,9 @@ module tb_row_encoder;
         send_batch(gen.uniform_batch(settings, 15, 0));
         send_batch(gen.uniform_batch(settings, 16, 0));
         send_batch(length_batch(settings, '{1500, 1500, 30}));
+        send_batch(gen.uniform_batch(settings, 100, 0));
+        send_batch(gen.uniform_batch(settings, 128, 0));
+        send_batch(cycled_batch(settings, 90, 2));
         send_batch(gen.uniform_batch(settings, 7, 0));
         send_batch(gen.empty_batch(settings, 1'b0));
         send_batch(cycled_batch(settings, 128, 4));
