@@ -246,3 +246,128 @@ are the faults shown, T8 to T10 the cases that the plan leaves undecided. The di
      - undecided in the plan
      - A third hold saves a landed string read before a word read of its half uses the channel.
      - bench random and workload runs with mixed short and long strings; no directed case
+
+String placement and offset prefetch
+------------------------------------
+
+The changes for the string-rows rate (two offsets beats queued ahead of the offset engine, each batch's
+strings placed after those of the last batch in its half and around the half's 512 words, a prefetch walker
+for end offsets with a queue of eight words, and a dispatch queue of eight groups with short-string grants
+by age) were reviewed from the changed plan, unit and interface documents, and then against the RTL with
+directed cases. Word numbers are those of half 0 after a core reset, where ingest fills half 0 first and the
+halves alternate, batches of no rows included. To keep a batch unread in dispatch, several cases hold
+``row_tready`` low after two rows of 4096 bytes, which fill both packet buffers.
+
+U1 is the fault shown, U8 and U11 are cases that the documents leave undecided, and the other rows are
+cases that hold. The directed cases are the bench runs ``string_ring`` and ``string_release``, which run
+with the errors and string-starts run, and ``string_reuse``, which fails on the present RTL and is not part
+of the regular runs. For each case that holds, a scratch change of the RTL that breaks the rule was seen to
+fail it. These changes were not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 28 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - U1
+     - A marker or a dropped batch between two string batches of one half. A (words 0 to 311) waits in
+       dispatch behind full packet buffers. B, C and D have no rows, or C is dropped for any of the four
+       faults, so staging stops counting C and takes E into half 0 while A is unread. A marker, or a batch
+       dropped in the descriptor check, sets the half's held words to 0. A batch dropped later sets them
+       to its own 100 words. E's 300 words then pass the fit test against C instead of A, go in at once
+       (312 around to 99, or 412 around to 199) and overwrite A. A's first row comes out with E's bytes
+       from its string byte 120 on, the next packet is wrong as well, and the bench then sees no progress
+       for 60,000 cycles. All six kinds fail in this way.
+     - serious
+     - Not fixed here. A marker or a dropped batch should leave the half's string end and held words
+       as they were, so that the next batch is placed after the last batch whose strings can still be
+       read and is checked against that batch. A scratch change to this effect passes ``string_reuse``,
+       ``string_ring`` and ``string_release``.
+     - bench ``string_reuse`` (fails; ``+reuse_kind=N`` runs one kind)
+   * - U2
+     - The fit test at exactly 512 words, with the egress held. A (0 to 311) and C (312 to 511) add up to
+       512, so C's string bytes must go in while A is unread. C (0 to 199) and E (200 around to 0) add
+       up to 513, so E's bytes must wait for C's release.
+     - none
+     - None needed: C goes in and E waits. A scratch test of 511 words makes C wait. Scratch tests of
+       513 words, or with no test at all, let E in, and C's first row then comes out wrong.
+     - bench ``string_ring``, exact fit
+   * - U3
+     - Short strings across word 511 to word 0. The second word of such a string is at bank 0, address 0,
+       and its end offset is above 4095. The strings go in at once (A 0 to 299, C 300 to 499, E 500 around
+       to 51) or after a wait (A 0 to 509, C 510 around to 29). Consecutive batches of short strings in
+       both halves also make offers of two halves meet at each batch boundary.
+     - none
+     - None needed. A scratch short read that keeps address 127 for the second word fails at row 25 of
+       the first wrapping batch.
+     - bench ``string_ring``, short strings across the wrap
+   * - U4
+     - Long strings across the wrap. One string runs from byte 4088 to 8183, so its end offset of 8184 is
+       the largest one possible. A string that starts at byte 4096 begins its first read at word 511.
+       In a batch with three string columns, column 2 takes words 507 around to 0 and column 3 starts at
+       word 1.
+     - none
+     - None needed. A scratch four-word read that stops at word 511 fails at the first string.
+     - bench ``string_ring``, long strings across the wrap
+   * - U5
+     - A batch dropped for each fault of the interface document's Errors section (row count 129, 4097
+       string bytes, ``arrow_tlast`` early in the bytes, ``arrow_tlast`` missing, an offset under the one
+       before). Each sits between string batches, both before the wrap and across it, with the egress
+       free.
+     - none
+     - None needed with the egress free, because the batch before the dropped one has been released by
+       the time the next batch is taken (see U1 for the egress held).
+     - bench ``string_ring``, faults before and across the wrap
+   * - U6
+     - Batches of no rows between string batches of one half. Batches of empty strings whose last one
+       to five beats are offsets beats, so the offset engine and its queue of two beats write words after
+       ``arrow_tlast``, are each followed at once by a string batch.
+     - none
+     - None needed: a half is handed to fetch only after the engine and the queue are empty.
+     - bench ``string_ring``, markers between string batches
+   * - U7
+     - A core reset while C's string bytes wait for, or go into, words 425 around to 287, with A in
+       words 0 to 424. After the reset the batches start again at word 0.
+     - none
+     - None needed: the reset clears each half's string end, held words and batch count.
+     - bench ``string_ring``, core reset in the ring
+   * - U8
+     - Result sets of six, two and three columns back to back, one of them with no string column. The
+       two-column set keeps the string kinds of columns 2 to 5 from the wider set, and its descriptors
+       give non-zero lengths for columns 2 to 15.
+     - undecided in the interface
+     - Ingest masks every column at or above the column count, so the run holds. The interface document
+       (Ingress framing) should say that those lengths are ignored.
+     - bench ``string_ring``, result sets of different widths
+   * - U9
+     - Eight string columns of 32 rows, sixteen of 16 rows, and eight between int8 columns. Every column
+       starts a new offset word in the same row (rows 0, 4, 8 and so on), so one row needs 8 or 16 words
+       against the queue's eight. Some batches have NULLs, empty strings and strings of one full word.
+     - none
+     - None needed: the walker stops while the queue is full. A scratch walker that issues into a full
+       queue trips the fetch overrun check, and the first eight-column batch comes out wrong.
+     - bench ``string_ring``, offset queue
+   * - U10
+     - The grant order. Can an offer wait forever, and what happens when offers of two halves meet at a
+       batch boundary?
+     - none
+     - None needed. The first place of the order is granted whenever short strings have the turn, which
+       comes at least every other cycle, so an order that is one cycle stale only delays an offer. Offers
+       of the younger half wait until the older half's offers are read. A scratch grant that ignores the
+       half fails at a batch boundary of the U3 case. A scratch order by lane alone passes every check,
+       and only the printed rates drop (eight strings 79 to 63, string rows 95 to 91), so the age order
+       is covered by figures that the bench does not judge.
+     - bench ``string_ring``, short strings across the wrap; string-rates probes
+   * - U11
+     - Dispatch releases a half through one bit for each half, so if the last slots of two batches of one
+       half were built in one cycle, one release would be lost and the half's next batch that does not
+       fit beside the batch before it would wait forever.
+     - undecided in the plan
+     - Not reached. With batches of one short string and batches of no rows between them, queued behind
+       full packet buffers, a build held at most two batch ends, always of different halves. A count of
+       releases for each half would remove the hazard.
+     - bench ``string_release``
