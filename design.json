@@ -42,7 +42,7 @@
       "+test=random +seed=5",
       "+test=narrow +seed=1",
       "+test=values,small +seed=1",
-      "+test=errors,string_starts,string_ring,string_release +seed=1",
+      "+test=errors,string_starts,string_ring,string_release,string_reuse +seed=1",
       "+test=registers +seed=1",
       "+test=core_reset +seed=1 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=hclk_reset +seed=2 +verilator+rand+reset+2 +verilator+seed+11",

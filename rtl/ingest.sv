@@ -838,9 +838,13 @@ module ingest
       if (offsets_fault_now) begin
         offsets_fault <= 1'b1;
       end
-      if (finish) begin
+      // A batch of no rows, or a dropped one, gives up its strings at once, so the half's strings stay
+      // those of the batch before it, which dispatch may still read.
+      if (finish & ~finish_dropped & (rows != 8'd0)) begin
         string_end[fill_half] <= string_cursor[8:0];
         string_held[fill_half] <= string_cursor - 10'(string_start);
+      end
+      if (finish) begin
         fill_done[fill_half] <= 1'b1;
         fill_marker <= finish_dropped | (rows == 8'd0);
         batch_dropped <= finish_dropped;
