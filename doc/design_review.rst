@@ -283,11 +283,10 @@ fail it. These changes were not kept.
        from its string byte 120 on, the next packet is wrong as well, and the bench then sees no progress
        for 60,000 cycles. All six kinds fail in this way.
      - serious
-     - Not fixed here. A marker or a dropped batch should leave the half's string end and held words
-       as they were, so that the next batch is placed after the last batch whose strings can still be
-       read and is checked against that batch. A scratch change to this effect passes ``string_reuse``,
-       ``string_ring`` and ``string_release``.
-     - bench ``string_reuse`` (fails; ``+reuse_kind=N`` runs one kind)
+     - A marker or a dropped batch leaves the half's string end and held words as they were, so the next
+       batch is placed after the last batch whose strings can still be read and is checked against that
+       batch. ``string_reuse`` failed on the RTL before the fix and passes after it.
+     - bench ``string_reuse`` in the errors run (``+reuse_kind=N`` runs one kind)
    * - U2
      - The fit test at exactly 512 words, with the egress held. A (0 to 311) and C (312 to 511) add up to
        512, so C's string bytes must go in while A is unread. C (0 to 199) and E (200 around to 0) add
