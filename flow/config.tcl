@@ -99,6 +99,9 @@ set scan_buffer BUFx4_ASAP7_75t_L
 # PLACEMENT
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 set place_density 0.62
+# Blockages for global placement beyond the ends of a staging column: column macros, and depth beyond
+# each end and margin beyond each side (um).
+set column_end_blockages {u_staging.u_fixed_1_*.u_macro 10.0 4.0}
 
 # DROP ANALYSIS
 set supply_volts 0.70

@@ -18,12 +18,48 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# COLUMN ENDS
+# The wires of the channel east of the fixed-width column of half 1 turn round the column's ends, and
+# global routing overflowed there when the cells took those gcells at the full density. Global placement
+# keeps the cells out of blockages beyond both ends, which are taken away again before legalization,
+# because the row-end and tap cells lie under them.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set end_blockages {}
+foreach {pattern depth margin} $column_end_blockages {
+  set x0 1e9
+  set y0 1e9
+  set x1 -1e9
+  set y1 -1e9
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      set box [$inst getBBox]
+      set x0 [expr {min($x0, [$box xMin] / double($dbu))}]
+      set y0 [expr {min($y0, [$box yMin] / double($dbu))}]
+      set x1 [expr {max($x1, [$box xMax] / double($dbu))}]
+      set y1 [expr {max($y1, [$box yMax] / double($dbu))}]
+    }
+  }
+  if {$x0 > $x1} {
+    error "no macro matches $pattern"
+  }
+  foreach {low high} [list [expr {$y0 - $depth}] $y0 $y1 [expr {$y1 + $depth}]] {
+    lappend end_blockages [odb::dbBlockage_create $block [expr {round(($x0 - $margin) * $dbu)}] \
+      [expr {round($low * $dbu)}] [expr {round(($x1 + $margin) * $dbu)}] [expr {round($high * $dbu)}]]
+  }
+  puts [format "column end blockages of %s: %.2f um below %.2f and above %.2f um, %.2f to %.2f um" \
+    $pattern $depth $y0 $y1 [expr {$x0 - $margin}] [expr {$x1 + $margin}]]
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 
 # SCAN CHAINS
 stitch_scan_chains
 global_placement -incremental -density $place_density
+foreach blockage $end_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 
 # PORT BUFFERS
 # Every port that switches gets a buffer of its own next to its pin, so that the port's load and
