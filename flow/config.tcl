@@ -154,6 +154,8 @@ set setup_repair_passes [setting SETUP_REPAIR_PASSES 10]  ;# caps each repair wh
 set layer_adjustments {M2 0.5 M3 0.25 M4 0.2 M5 0.2 M7 0.1}
 set adjusted_overflow_limit 10        ;# gcell edges over the adjusted capacity that detailed routing takes
 set route_calls 4
+set route_end_iteration 12            ;# iterations of one router call, so that a marker that keeps coming
+                                      ;# back ends the call and the next, with another seed, takes it up
 
 # FILL AND VIEWS
 set fill_cells {}

@@ -16,7 +16,7 @@ set calls 0
 set violations -1
 while {$violations != 0 && $calls < $route_calls} {
   detailed_route -output_drc $stage_dir/drc_routed.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-    -top_routing_layer [lindex [split $signal_layers -] 1] -or_seed [expr {$calls + $route_calls}]
+    -droute_end_iter $route_end_iteration -top_routing_layer [lindex [split $signal_layers -] 1] -or_seed [expr {$calls + $route_calls}]
   incr calls
   set violations [marker_count $stage_dir/drc_routed.rpt]
   lappend summary "cleanup call $calls: $violations violations"
@@ -29,7 +29,7 @@ filler_placement $fill_cells
 global_connect
 check_placement
 detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-  -top_routing_layer [lindex [split $signal_layers -] 1]
+  -droute_end_iter $route_end_iteration -top_routing_layer [lindex [split $signal_layers -] 1]
 set violations [marker_count $stage_dir/drc.rpt]
 lappend summary "routing violations with fill: $violations"
 

@@ -69,7 +69,7 @@ set violations -1
 set calls 0
 while {$calls < $route_calls && $violations != 0} {
   detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-    -top_routing_layer [lindex [split $signal_layers -] 1] -or_seed $calls
+    -droute_end_iter $route_end_iteration -top_routing_layer [lindex [split $signal_layers -] 1] -or_seed $calls
   incr calls
   set violations [marker_count $stage_dir/drc.rpt]
   lappend summary "detailed route call $calls: [expr {[clock seconds] - $started}] s, $violations violations"
