@@ -238,6 +238,9 @@ edge half a track off left the router 600 markers along a column (``runs/macro_p
   fixed-width banks with the validity or an offset memory (162.4 um) and a column of the four string banks
   with an offset memory, facing a shared channel that holds the half's wrappers and read registers. The pairs
   are set apart, because the 19 staging macros draw 35 mW.
+* The wires of the half-1 channel turn round the ends of its fixed-width column. Global placement keeps
+  cells out of areas 10 um deep beyond both ends of that column, which are free again before legalization,
+  because global route overflowed there at the full density (``runs/closure_string_rows.rst``).
 * Centre: field fetch, the length stage, dispatch and the lanes east of the staging pairs, and the packer at
   mid-height next to packet assembly, kept compact because its 512-bit fan-out is the densest wiring.
 * East: packet buffer A in the north-east and B in the south-east, each a facing pair of 256x128 macros
@@ -246,7 +249,9 @@ edge half a track off left the router 600 markers along a column (``runs/macro_p
   test pins.
 
 Signal routing uses M1 to M7. Every third M7 track is reserved for the NIC's packet bus by obstructions in
-the floorplan, kept free in the abstract LEF and never used by the grid.
+the floorplan, kept free in the abstract LEF and never used by the grid. Each router call ends after 12
+iterations, and the next call, with another seed, goes on from its wires, because a marker at a pin edge
+once kept one call swinging for over 20 minutes.
 
 Power
 -----
@@ -283,8 +288,10 @@ at SS and at FF: 75 ps for ``core_clk`` (8% of its period) and 30 ps for ``hclk`
 midway between the early and late arrival, so the derates cancel, as in the port budgets. SRAM clock pins and
 the clock pins of the clock gates, which lie inside the tree, are reported but not bounded.
 
-The figures below are from ``make clock-report`` on the layout of commit 2d5f6f7, with the final SPEF of
-each corner. Times are in ps after the clock port.
+The figures below are from ``make clock-report`` on the layout of commit ac996ff (the string-rows RTL),
+with the final SPEF of each corner. Times are in ps after the clock port. Here both clocks stay within
+the plan's 30 ps. On the layout of 2d5f6f7 the ``core_clk`` registers spread over 35.2 ps at SS and 32.2 ps
+at FF, so the tree builder's limit is not a bound that every layout keeps.
 
 .. list-table::
    :header-rows: 1
@@ -299,39 +306,39 @@ each corner. Times are in ps after the clock port.
      - clock gate pins
    * - ``core_clk``
      - SS
-     - 22,363
-     - 302.1 / 313.9 / 337.3
-     - 35.2
+     - 25,145
+     - 326.2 / 336.6 / 350.4
+     - 24.2
      - 75
-     - 275.6 to 345.1
-     - 179.0 to 269.3
+     - 308.1 to 365.3
+     - 184.0 to 300.0
    * - ``core_clk``
      - FF
-     - 22,363
-     - 188.9 / 199.4 / 221.1
-     - 32.2
+     - 25,145
+     - 194.1 / 205.0 / 218.6
+     - 24.5
      - 75
-     - 173.0 to 221.0
-     - 118.2 to 178.6
+     - 183.2 to 225.3
+     - 112.9 to 179.5
    * - ``hclk``
      - SS
      - 297
-     - 196.6 / 204.6 / 214.9
-     - 18.3
+     - 180.8 / 184.5 / 188.7
+     - 7.9
      - 30
      -
-     - 87.1
+     - 66.8
    * - ``hclk``
      - FF
      - 297
-     - 124.2 / 133.3 / 143.1
-     - 18.9
+     - 106.5 / 110.9 / 114.7
+     - 8.3
      - 30
      -
-     - 60.2
+     - 40.6
 
 On the worst path into each endpoint the launch and capture registers of ``core_clk`` differ by at most
-28.3 ps at SS and 30.0 ps at FF. The timer's own clock skew report gives more, because it also counts
+18.7 ps at SS and 17.1 ps at FF. The timer's own clock skew report gives more, because it also counts
 the enable checks at the clock gates, whose clock pins lie far up the tree.
 
 Repair on extracted wires
@@ -352,6 +359,7 @@ violations of the test-mode enable with 7 buffers and 19 resized cells, routing 
 Layout freeze for the kit update
 --------------------------------
 
-The kit update is taken as an ECO on the routed database of commit 2d5f6f7, the last commit that changed
-an input of the base layout. ``make`` rebuilds that database from the committed files, and the ECO stage
+The kit update is taken as an ECO on the routed database of commit ac996ff, the last commit that changed
+an input of the base layout (the layout freeze of commit 2d5f6f7 is replaced by it, after the string-rows
+changes). ``make`` rebuilds that database from the committed files, and the ECO stage
 (``make eco``) runs on it. Same die, core, macro places, pin order and power grid as the RTL freeze.
