@@ -95,23 +95,23 @@ the base, in ps after the clock port, taken midway between early and late arriva
      - skew
    * - ``core_clk``
      - SS
-     - 302.1 / 313.9 / 337.3
-     - 35.2
+     - 326.2 / 336.6 / 350.4
+     - 24.2
    * - ``core_clk``
      - FF
-     - 188.9 / 199.4 / 221.1
-     - 32.2
+     - 194.1 / 205.0 / 218.6
+     - 24.5
    * - ``hclk``
      - SS
-     - 196.6 / 204.6 / 214.9
-     - 18.3
+     - 180.8 / 184.5 / 188.7
+     - 7.9
    * - ``hclk``
      - FF
-     - 124.2 / 133.3 / 143.1
-     - 18.9
+     - 106.5 / 110.9 / 114.7
+     - 8.3
 
-The ECO adds two slew buffers on data nets and no clock cell, so its tree is the base's. The SRAM clock
-pins arrive 275.6 to 345.1 ps after the port at SS. The port budgets of the constraints follow the mean
+The ECO changes no cell of this base, so its tree is the base's. The SRAM clock pins arrive 308.1 to
+365.3 ps after the port at SS. The port budgets of the constraints follow the mean
 register arrival, and the Liberty models carry the arrivals of their corner.
 
 Resets

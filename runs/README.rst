@@ -198,3 +198,23 @@ Each run has a record in this folder.
      - DRC, LVS and routing clean
      - 95,807 cells by the sign-off's synthesis count
      - signoff_reclosed.rst
+   * - string-rows changes, rate probes and review cases, LANES 4
+     - 19482e1 to 9eb29aa
+     - RTL simulation
+     -
+     -
+     -
+     -
+     -
+     - 104,573 cells by synthesis
+     - string_rows.rst
+   * - string-rows RTL closed on the frozen outline
+     - ac996ff
+     - routed, repaired on extracted wires, GDS, views, ECO
+     - +14.9
+     - 0.0
+     - +9.5 ps at FF
+     - 15 edges, then 8 with the column-end blockages
+     - 0 router markers (3 after the first call)
+     - 104,573 cells (53.1% start, 62.1% routed)
+     - closure_string_rows.rst
