@@ -218,3 +218,13 @@ Each run has a record in this folder.
      - 0 router markers (3 after the first call)
      - 104,573 cells (53.1% start, 62.1% routed)
      - closure_string_rows.rst
+   * - make signoff from a clean checkout: base and ECO
+     - 156c254
+     - SIGNOFF PASS (base), SIGNOFF OPEN on the frozen tool item alone (ECO); own checks pass
+     - +27.5 / +19.2
+     - 0.0
+     - +9.4 / +10.1 ps at FF
+     -
+     - DRC (seeds 1 to 4), LVS and routing clean
+     - 104,855 cells by the sign-off's synthesis count
+     - signoff_string_rows.rst

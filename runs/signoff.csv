@@ -1,31 +1,31 @@
 name,figure,value
-row_encoder,bench_string_rows_pct,81
+row_encoder,bench_string_rows_pct,95
 row_encoder,bench_throughput_pct,98
-row_encoder,cell_area_um2,17869.4
+row_encoder,cell_area_um2,20069.2
 row_encoder,core_area_um2,50187.4
 row_encoder,die_area_um2,51179.8
 row_encoder,excepted_endpoints,770
 row_encoder,exceptions,15
-row_encoder,hold_slack_ns,0.009207
+row_encoder,hold_slack_ns,0.009416
 row_encoder,max_delays_ns,0.941
 row_encoder,period_ns,0.941
-row_encoder,power_mw,207.152
-row_encoder,setup_slack_ns,0.027871
-row_encoder,synth_cells,95807
-row_encoder,timed_endpoints,95853
-row_encoder,wire_length_um,1.10844e+06
-row_encoder_eco,bench_string_rows_pct,81
+row_encoder,power_mw,210.388
+row_encoder,setup_slack_ns,0.027495
+row_encoder,synth_cells,104855
+row_encoder,timed_endpoints,107023
+row_encoder,wire_length_um,1.21389e+06
+row_encoder_eco,bench_string_rows_pct,95
 row_encoder_eco,bench_throughput_pct,98
-row_encoder_eco,cell_area_um2,17869.4
+row_encoder_eco,cell_area_um2,20069.2
 row_encoder_eco,core_area_um2,50187.4
 row_encoder_eco,die_area_um2,51179.8
 row_encoder_eco,excepted_endpoints,770
 row_encoder_eco,exceptions,15
-row_encoder_eco,hold_slack_ns,0.010155
+row_encoder_eco,hold_slack_ns,0.010137
 row_encoder_eco,max_delays_ns,0.941
 row_encoder_eco,period_ns,0.941
-row_encoder_eco,power_mw,207.888
-row_encoder_eco,setup_slack_ns,0.02179
-row_encoder_eco,synth_cells,95807
-row_encoder_eco,timed_endpoints,95853
-row_encoder_eco,wire_length_um,1.10844e+06
+row_encoder_eco,power_mw,211.175
+row_encoder_eco,setup_slack_ns,0.019157
+row_encoder_eco,synth_cells,104855
+row_encoder_eco,timed_endpoints,107023
+row_encoder_eco,wire_length_um,1.21389e+06

@@ -12,59 +12,67 @@ A larger picture with the placement density and the SRAMs named is in [doc/layou
 
 **Status: not signed off; open items remain.** The RTL and the outline were frozen at
 commit f9f20bb (die 185.112 x 276.480 um, 51,180 um2; core 182.952 x 274.320 um, 50,187 um2, sized at the
-48% starting utilization). The string-start change after the freeze was closed again on the same outline
-and floorplan, and the layout of commit 2d5f6f7 is the layout freeze for the kit update, which is built as
-an ECO on its routed database (`make eco`). The whole sign-off of the base gave SIGNOFF OPEN: every check passed but the string-rows goal, which is open (`runs/signoff_reclosed.rst`). The whole sign-off of the ECO gave SIGNOFF FAIL only on its frozen check, which cannot compare an ECO whose layout equals its start: the kit update needed no cell change on this base. That item is open with a 'tool:' reason, and `make eco-frozen-check` stands in; every other check passed with the updated extraction. The items still open, each
-with its figure, are listed in `signoff/pending`, and the runs in `runs/`. After freeze an RTL change needs
-a reason from a report, a review or a failing test, given in its commit. Release 1.0 is not made yet,
-because open items bar a release.
+48% starting utilization). Two changes after the freeze, for string throughput, were closed again on the
+same outline and floorplan: the string-start change (layout of 2d5f6f7) and the string-rows changes. The
+layout of commit ac996ff is the layout freeze for the kit update, which is built as an ECO on its routed
+database (`make eco`). One `make signoff` from a clean checkout of commit 156c254 gave SIGNOFF PASS on the base and
+passed every own check (`runs/signoff_string_rows.rst`). The ECO gave SIGNOFF OPEN: every check passed with
+the updated extraction but the frozen check, which cannot compare an ECO whose layout equals its start (the
+kit update needed no cell change on this base); that item is open with a 'tool:' reason, and
+`make eco-frozen-check` stands in. The items still open, each with its figure, are listed in
+`signoff/pending`, and the runs in `runs/`. After freeze an RTL change needs a reason from a report, a
+review or a failing test, given in its commit. Release 1.0 is not made yet.
 
 Known limits of the design as it stands:
 
-* Rows made mostly of strings run below four fields or 32 bytes a cycle. Up to LANES strings of 1 to 8
-  bytes start in a cycle, but ingest takes one offsets beat at a time, four lanes offer one string each over
-  four banks, and a string of 9 bytes or more starts one a cycle. The testbench measures 81 for rows of four
-  short strings and four int32 columns, 55 for rows of eight strings of 0 to 4 bytes and 58 for rows of four
-  10-byte strings (`runs/string_starts.rst`, `runs/string_start_cases.rst`, design review T1 to T4).
-* The netlist after the string-start change takes 50.16% of the frozen core at the start, against the 48%
-  that sized the outline. It has 95,830 cells at LANES = 4, against the hand-off's estimate of about
-  48,000; the specification's size limit of 96,000 cells is a ceiling. Three lanes would give 81,216 cells
-  and 89 on the workload.
+* Rows of many short strings, and strings of 9 bytes or more, run below four fields or 32 bytes a cycle.
+  The testbench measures 79 for rows of eight strings of 0 to 4 bytes, whose short strings contend for the
+  four string banks of a half, and 58 for rows of four 10-byte strings, since a string of 9 bytes or more
+  starts one a cycle. Rows of four short strings and four int32 columns reach 95 at seed 1 and 92 to 96 at
+  seeds 2 to 8; the two staging halves are filled and read whole, so a large batch after a small one leaves
+  field fetch waiting (`runs/string_rows.rst`, design review T3 and T4).
+* The netlist after the string changes takes 53.1% of the frozen core at the start and 62.1% routed,
+  against the 48% that sized the outline and the 60% that the floorplan keeps for later ECOs. It has
+  104,573 cells at LANES = 4, against the hand-off's estimate of about 48,000; the specification's size
+  limit of 96,000 cells is a ceiling. Three lanes would give 87,880 cells and 94 to 95 on the workload at
+  seeds 1 to 8, so they are not yet a candidate for a smaller derivative.
 * One control mutant survives the sign-off's mutant check, whose own proof of it is undecided. It changes
   only the format code of string chunks, which no output shows, and a proof on the dispatch unit and its
-  lanes finds no output difference (`runs/mutant_93.rst`).
+  lanes finds no output difference (`runs/mutant_93.rst`). The grant order of short-string reads is checked
+  only by the rate figures: a copy that granted in lane order passed every testbench run.
 * SRAM timing, power and drop rest on the platform's typical-only SRAM views and the plan's SRAM powers, so
   those figures are estimates.
 
 ## Targets
 
-Base: the layout of commit 2d5f6f7 on the installed kit. ECO: the kit update taken on its routed database.
-Sign-off figures are from the whole runs recorded in `runs/signoff_reclosed.rst`.
+Base: the layout of commit ac996ff on the installed kit. ECO: the kit update taken on its routed database.
+Sign-off figures are from the whole runs of one `make signoff` from a clean checkout of commit 156c254,
+recorded in `runs/signoff_string_rows.rst`.
 
 | target | limit | base | ECO | run |
 |---|---|---|---|---|
-| setup, every mode and corner | slack >= 0 | +27.9 ps at SS (register to register); the bus reset's 941 ps bound +80.1 ps; shift +6.7 ns | +21.8 ps at SS (register to register); the bus reset's bound +65.4 ps | `runs/signoff_reclosed.rst` |
-| hold, every mode and corner | slack >= 0 | +9.2 ps at FF in func, +38.5 ps in shift | +10.2 ps at FF in func | `runs/signoff_reclosed.rst` |
-| workload throughput | >= 95 | 98 at seed 1, 96 to 98 at seeds 1 to 8 (RTL) | same RTL | `runs/string_starts.rst` |
-| rows of four short strings | >= 95 | 81 (open) | same RTL | `runs/string_starts.rst` |
-| four fields or 32 bytes a cycle, other string rows | every row shape | 55 for eight strings of 0 to 4 bytes, 58 for four 10-byte strings (open) | same RTL | `runs/string_start_cases.rst` |
-| SLVT share | <= 32% of cells | 7.4% of standard cells in the routed layout | 7.4%, the base's cells | `runs/signoff_reclosed.rst` |
-| starting utilization | 48% | 50.16% of the frozen core (open; 48.03% at RTL freeze); 57.7% routed, fill aside | the base's | `runs/closure_string_starts.rst` |
-| die area | 51,170 to 51,190 um2 | 51,180 um2 | 51,180 um2 | `runs/signoff_reclosed.rst` |
-| static IR drop | <= 3% per rail | 1.57% VDD, 1.60% VSS at 207 mW (TT), fed at the bumps | 1.58% VDD, 1.63% VSS at 208 mW (TT) | `runs/signoff_reclosed.rst` |
-| clock skew over each clock's registers | 75 ps core_clk, 30 ps hclk (plan) | 35.2 and 18.3 ps at SS, 32.2 and 18.9 ps at FF | the base's tree | `make clock-report` |
+| setup, every mode and corner | slack >= 0 | +27.5 ps at SS (register to register); the bus reset's 941 ps bound +67.1 ps; shift +644 ps | +19.2 ps at SS (register to register), with the updated extraction | `runs/signoff_string_rows.rst` |
+| hold, every mode and corner | slack >= 0 | +9.4 ps at FF in func and shift | +10.1 ps at FF in func and shift | `runs/signoff_string_rows.rst` |
+| workload throughput | >= 95 | 98 at seed 1, 98 at seeds 1 to 8 (RTL) | same RTL | `runs/string_rows.rst` |
+| rows of four short strings and four int32 columns | >= 95 | 95 at seed 1; 92 to 96 at seeds 2 to 8 (RTL) | same RTL | `runs/string_rows.rst` |
+| four fields or 32 bytes a cycle, other string rows | every row shape | 79 for eight strings of 0 to 4 bytes, 58 for four 10-byte strings (open) | same RTL | `runs/string_rows.rst` |
+| SLVT share | <= 32% of cells | 7.3% of standard cells in the routed layout | the base's cells | `make layout-check` |
+| starting utilization | 48% | 53.1% of the frozen core (open; 48.03% at RTL freeze); 62.1% routed, over the floorplan's 60% (open) | the base's | `runs/closure_string_rows.rst` |
+| die area | 51,170 to 51,190 um2 | 51,180 um2 | 51,180 um2 | `runs/signoff_string_rows.rst` |
+| static IR drop | <= 3% per rail | 1.50% VDD, 1.69% VSS at 210 mW (TT), fed at the bumps | 1.51% VDD, 1.72% VSS at 211 mW (TT) | `runs/signoff_string_rows.rst` |
+| clock skew over each clock's registers | 75 ps core_clk, 30 ps hclk | 24.2 and 7.9 ps at SS, 24.5 and 8.3 ps at FF | the base's tree | `make clock-report` |
 | packer occupancy update | one cycle | asserted in every simulation | same RTL | testbench |
 | last segment to patched header | <= 7 cycles | asserted in every simulation | same RTL | testbench |
-| banned instances after the ECO | 0 | 0 (the base uses no banned cell) | 0 (netlist and DEF) | `runs/eco_reclosed.rst` |
-| size | about 48,000 cells | 95,830 cells at LANES = 4 by synthesis | the base's cells | `runs/string_starts.rst` |
-| coverage | >= 90% of lines and branches | 99.7% of lines, 99.4% of branches | same RTL | `runs/string_start_cases.rst` |
+| banned instances after the ECO | 0 | 0 (the base uses no banned cell) | 0 (netlist and DEF) | `make eco-banned-check` |
+| size | about 48,000 cells | 104,573 cells at LANES = 4 by synthesis (104,441 by the sign-off's count, buffers and ties aside) | the base's cells | `runs/string_rows.rst` |
+| coverage | >= 90% of lines and branches | 99.7% of lines, 99.5% of branches | same RTL | `runs/signoff_string_rows.rst` |
 
 ## Building
 
 `make ci` is the test command. It runs the testbench, coverage and mutant checks through the sign-off
 command, then synthesis, the floorplan, placement, the floorplan check, the early sign-off run on the placed
 design and the equivalence proof of the placed netlist against the RTL. From a clean checkout of commit
-19dcff5 it passed in 12 minutes 44 seconds on this machine, beside a sign-off run on 12 cores.
+19dcff5 it passed in 12 minutes 44 seconds on this machine, beside a sign-off run on 12 cores. On the present RTL it was not timed from a clean checkout; its slower parts ran in the build folder in 7 minutes (early sign-off) and 6 minutes (equivalence).
 
 `make signoff` builds both levels from the committed files and signs them off. It runs the base flow to GDS
 and the hand-off views (`make finish views`: GDS, netlist, abstract LEF with the reserved M7 tracks free,
@@ -91,8 +99,9 @@ ends with the project's own checks of what the sign-off does not measure:
 (the last one shows the ECO's replacement of banned cells on a copy of the base with banned masters). The
 constraints set no slew limit on clock paths, so no clock-slew measurement of our own is needed; the
 sign-off's clock check holds clock pins to 60 ps at TT. Build results go to `build/`, which can be a link
-to a cache folder. On this machine the base flow to GDS takes about 25 minutes at 8 threads, the kit
-update, ECO and its views about 4 minutes, and each whole sign-off about 55 minutes on 12 cores.
+to a cache folder. On this machine the base flow to GDS and views, the kit update, the ECO and its views
+took 26 minutes at 8 threads, the whole sign-off of the base 86 minutes and that of the ECO 78 minutes
+(`make signoff` from a clean checkout of 156c254: 3 hours 13 minutes).
 
 The project needs the installed `signoff` command, which is the sign-off of record: only its
 SIGNOFF PASS counts as signed off. The synthesis, layout, simulation and equivalence tools, their versions and
