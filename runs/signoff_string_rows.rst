@@ -155,8 +155,8 @@ the base's byte for byte. It was tried again with signoff 1.6d and stays listed 
 ``make eco-frozen-check`` (die, macros, pins and supply wires against the base) passes, and the ECO's
 change log is empty (0 cells added, removed, resized or moved). Every other check passed.
 
-DRC of the ECO's GDS at further seeds, in the build folder with ``-j 3``: seed 2 PASS and seed 3 PASS,
-each on 107 of the 532 windows with no violation. Seed 4 ECO_SEED4
+DRC of the ECO's GDS at further seeds, in the build folder with ``-j 3``: seeds 2, 3 and 4 PASS, each on
+107 of the 532 windows with no violation.
 
 Own checks
 ----------
