@@ -10,7 +10,7 @@ in ASAP7 at 1.0625 GHz (941 ps) with 23 SRAM macros, and the NIC places it twice
 
 A larger picture with the placement density and the SRAMs named is in [doc/layout_large.png](doc/layout_large.png).
 
-**Status: not signed off; open items remain.** The RTL and the outline were frozen at
+**Status: the base is signed off (SIGNOFF PASS); the ECO of the kit update is not, and open items remain.** The RTL and the outline were frozen at
 commit f9f20bb (die 185.112 x 276.480 um, 51,180 um2; core 182.952 x 274.320 um, 50,187 um2, sized at the
 48% starting utilization). Two changes after the freeze, for string throughput, were closed again on the
 same outline and floorplan: the string-start change (layout of 2d5f6f7) and the string-rows changes. The
