@@ -72,3 +72,27 @@ What these counts rest on
   ``capacity_fault``) and the half hand-over in ``fetch`` (about 40 levels, ``rw_half`` to ``rw_active``).
 * Registers are kept as written, which costs a few percent over a free register policy.
 * The throughput figure was not run at any of these counts here.
+
+Later checks of three lanes
+---------------------------
+
+Each was run on a copy of the RTL whose top has ``LANES = 3`` as its default, with the testbench built as the
+sign-off bench builds it, and ``make synth LANES=3`` in a build folder of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - workload, LANES = 3
+     - cells, LANES = 3
+     - record
+   * - string starts (722a218)
+     - 89 at seed 1
+     - 81,216
+     - ``runs/string_starts.rst``
+   * - string rows (9eb29aa)
+     - 95 at seeds 1, 3, 5, 6 and 8, 94 at seeds 2, 4 and 7
+     - 87,880, layout estimate missed by 77 ps
+     - ``runs/string_rows.rst``
+
+Three lanes do not reach 95 at every seed, so ``LANES`` stays 4.
