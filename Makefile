@@ -18,7 +18,7 @@ export RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(
 CONSTRAINTS := constraints/ports.sdc constraints/func.sdc constraints/shift.sdc
 LAYOUT_SCRIPTS := $(sort $(wildcard flow/*.tcl))
 
-.PHONY: all synth floorplan power-sources power-sources-check place floorplan-check picture picture-large equiv early bench ci signoff own-checks versions clean FORCE
+.PHONY: all synth floorplan power-sources power-sources-check place floorplan-check picture picture-large equiv early bench ci signoff release own-checks versions clean FORCE
 
 all: place
 
@@ -327,11 +327,20 @@ signoff: finish views eco eco-views
 
 own-checks: $(OWN_CHECKS) $(ECO_CHECKS)
 
+# The release runs: the whole sign-off of each level again, with the release bars, on the layouts that
+# make signoff built. With --release an open item fails the run, so the ECO's run fails while its frozen
+# check stays open as a tool item (signoff/pending). Both runs are made, one after the other.
+release: finish views eco eco-views
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --release --out $(BUILD)/release || status=1; \
+	signoff run $(SIGNOFF_ECO_CONFIG) -D build=$(BUILD) --release --out $(BUILD)/release_eco || status=1; \
+	exit $$status
+
 versions:
 	@$(TOOL_VERSIONS)
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(REPAIR_DIR) $(FINAL_DIR) $(VIEWS_DIR) $(EQUIV_DIR) $(GATESIM_DIR) $(BUILD)/early $(BUILD)/bench $(BUILD)/signoff $(BUILD)/layout_check_cases \
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(REPAIR_DIR) $(FINAL_DIR) $(VIEWS_DIR) $(EQUIV_DIR) $(GATESIM_DIR) $(BUILD)/early $(BUILD)/bench $(BUILD)/signoff $(BUILD)/release $(BUILD)/release_eco $(BUILD)/layout_check_cases \
 		$(CLOCK_REPORT_DIR) $(BUILD)/clock_report_cases $(PICTURE_DIR) \
 		$(SEEDS_DIR) $(BUILD)/workload_seeds_cases
 
