@@ -228,3 +228,13 @@ Each run has a record in this folder.
      - DRC (seeds 1 to 4), LVS and routing clean
      - 104,855 cells by the sign-off's synthesis count
      - signoff_string_rows.rst
+   * - release runs (--release): base and ECO
+     - 6ba3df0
+     - SIGNOFF PASS (base), SIGNOFF FAIL on the frozen tool item alone (ECO)
+     - +27.5 / +19.2
+     - 0.0
+     - +9.4 / +10.1 ps at FF
+     -
+     - DRC, LVS and routing clean
+     - 104,855 cells by the sign-off's synthesis count
+     - release_1_0.rst
