@@ -10,7 +10,7 @@ in ASAP7 at 1.0625 GHz (941 ps) with 23 SRAM macros, and the NIC places it twice
 
 A larger picture with the placement density and the SRAMs named is in [doc/layout_large.png](doc/layout_large.png).
 
-**Status: the base is signed off (SIGNOFF PASS); the ECO of the kit update is not, and open items remain.** The RTL and the outline were frozen at
+**Status: release 1.0 (commit 6ba3df0). The base is signed off (SIGNOFF PASS, also with the release bars); the ECO of the kit update is not, and open items remain.** The RTL and the outline were frozen at
 commit f9f20bb (die 185.112 x 276.480 um, 51,180 um2; core 182.952 x 274.320 um, 50,187 um2, sized at the
 48% starting utilization). Two changes after the freeze, for string throughput, were closed again on the
 same outline and floorplan: the string-start change (layout of 2d5f6f7) and the string-rows changes. The
@@ -21,7 +21,23 @@ the updated extraction but the frozen check, which cannot compare an ECO whose l
 kit update needed no cell change on this base); that item is open with a 'tool:' reason, and
 `make eco-frozen-check` stands in. The items still open, each with its figure, are listed in
 `signoff/pending`, and the runs in `runs/`. After freeze an RTL change needs a reason from a report, a
-review or a failing test, given in its commit. Release 1.0 is not made yet.
+review or a failing test, given in its commit.
+
+## Release 1.0
+
+Release 1.0 is commit 6ba3df0, on the layout of ac996ff and its kit-update ECO. The release runs
+(`signoff run ... --release`, repeated by `make release`) ran on it for both levels
+(`runs/release_1_0.rst`):
+
+| level | release run | what that means |
+|---|---|---|
+| base | SIGNOFF PASS, 29 checks passed | signed off |
+| ECO of the kit update | SIGNOFF FAIL on the frozen check alone, 29 checks passed | **not signed off**: the frozen check is open as a tool item, since the ECO changed no cell and its DEF equals the base's; `make eco-frozen-check` stands in |
+
+The release is not signed off where `signoff/pending` has rows: the ECO's frozen check (tool), the string
+rates of rows of many short strings and of long strings (string-shapes), and the utilization of the frozen
+core at the start and when routed (start-utilization, final-utilization). Later commits add only the
+release record, this entry, the `make release` target and the wording of the frozen item's pending row.
 
 Known limits of the design as it stands:
 
@@ -47,7 +63,7 @@ Known limits of the design as it stands:
 
 Base: the layout of commit ac996ff on the installed kit. ECO: the kit update taken on its routed database.
 Sign-off figures are from the whole runs of one `make signoff` from a clean checkout of commit 156c254,
-recorded in `runs/signoff_string_rows.rst`.
+recorded in `runs/signoff_string_rows.rst`; the release runs at 6ba3df0 gave the same figures (`runs/release_1_0.rst`).
 
 | target | limit | base | ECO | run |
 |---|---|---|---|---|
@@ -102,6 +118,10 @@ sign-off's clock check holds clock pins to 60 ps at TT. Build results go to `bui
 to a cache folder. On this machine the base flow to GDS and views, the kit update, the ECO and its views
 took 26 minutes at 8 threads, the whole sign-off of the base 86 minutes and that of the ECO 78 minutes
 (`make signoff` from a clean checkout of 156c254: 3 hours 13 minutes).
+
+`make release` builds the same stages and runs the whole sign-off of each level again with the release
+bars (`--release`), under which an open item fails the run. At 6ba3df0 the base's release run took 76
+minutes and the ECO's 81 minutes.
 
 The project needs the installed `signoff` command, which is the sign-off of record: only its
 SIGNOFF PASS counts as signed off. The synthesis, layout, simulation and equivalence tools, their versions and
