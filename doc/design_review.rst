@@ -259,9 +259,9 @@ halves alternate, batches of no rows included. To keep a batch unread in dispatc
 ``row_tready`` low after two rows of 4096 bytes, which fill both packet buffers.
 
 U1 is the fault shown, U8 and U11 are cases that the documents leave undecided, and the other rows are
-cases that hold. The directed cases are the bench runs ``string_ring`` and ``string_release``, which run
-with the errors and string-starts run, and ``string_reuse``, which fails on the present RTL and is not part
-of the regular runs. For each case that holds, a scratch change of the RTL that breaks the rule was seen to
+cases that hold. The directed cases are the bench runs ``string_ring``, ``string_release`` and ``string_reuse``, which run
+with the errors and string-starts run; ``string_reuse`` failed on the RTL before the fix of U1 (commit
+9eb29aa) and passes after it. For each case that holds, a scratch change of the RTL that breaks the rule was seen to
 fail it. These changes were not kept.
 
 .. list-table::
