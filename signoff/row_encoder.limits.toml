@@ -95,6 +95,20 @@ load_ff = 5.0
 figure = "bench_throughput_pct"
 min = 95
 
+# ROW SHAPES
+# Four fields or 32 output bytes a cycle, whichever binds, for string-heavy rows too.
+[[goal]]
+figure = "bench_short_strings_pct"
+min = 95
+
+[[goal]]
+figure = "bench_medium_strings_pct"
+min = 95
+
+[[goal]]
+figure = "bench_long_strings_pct"
+min = 95
+
 # OUTLINE
 # Fixed at RTL freeze from the 48% starting utilization: die 185.112 x 276.480 um.
 [[goal]]
