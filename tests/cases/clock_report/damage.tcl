@@ -5,7 +5,7 @@ set source_db [setting DAMAGE_FROM ""]
 set target_db [setting DAMAGE_TO ""]
 set fault [setting DAMAGE ""]
 if {$source_db eq "" || $target_db eq "" || $fault ni {weak-leaf open-sram}} {
-  puts "usage: DAMAGE=weak-leaf|open-sram DAMAGE_FROM=ODB DAMAGE_TO=ODB laypnr damage.tcl"
+  puts "usage: DAMAGE=weak-leaf|open-sram DAMAGE_FROM=ODB DAMAGE_TO=ODB, then damage.tcl in the layout tool"
   exit 2
 }
 read_lef $tech_lef
