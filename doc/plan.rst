@@ -92,6 +92,83 @@ in batches of at most 32 rows (64 offset words over eight columns).
   workload rows take 481 of 512 fixed-width words and 56 of 64 offset words.
 * Packet buffers: 256 words of 32 bytes a buffer, two buffers.
 
+String fetch for the next release
+---------------------------------
+
+Release 1.0 reads a short string as the one or two words that hold it, each string on its own, and a longer
+string as 32-byte reads, one start a cycle. Short strings of eight columns then contend for the four
+string banks (each string takes 1.2 words on average, and a word that holds several strings is read once for
+each), and rows of strings of 9 bytes or more start one string a cycle. The next release reads the bytes
+of each string column once, in order, into a queue of its own, and the lanes take their bytes from the
+queue heads. The units document gives the scheme (section String reads for the next release). Its main
+choices are these:
+
+* The bytes of string column q of a batch are contiguous in the string space and are sent in row order, so
+  queue q is filled by plain sequential word reads and emptied at its head. A word is read once however
+  many strings it holds, so eight columns of 0 to 4-byte strings need about 2.3 word reads a row against the
+  eight that two cycles a row allow.
+* The four banks are shared by request: each queue asks for its next words, up to four, and the queues are
+  served fewest held bytes first. Consecutive words lie in different banks, so the first queue of the
+  order is never refused, and a conflict only puts a queue's words one cycle later.
+* A NULL's bytes pass through the queue and are dropped when its head advances by the offset difference.
+  A NULL that owns more bytes than the queue holds makes the queue skip to the next string.
+* A string of 1 to 12 bytes goes out in its first slot, and longer strings in further slots of 16 bytes,
+  as now. Each queue shows five words (40 bytes) from its head, so one column can give two 16-byte chunks
+  or four short strings in a cycle, and a slot carries three words and a byte offset that its lane aligns.
+* Queue slots are indexed by the low bits of the string-space word index, so a word from bank b always
+  lands in a slot of the form 4k + b and needs no landing multiplexer.
+* Fetch releases a half when its fields are sent and the queues have read its last string words. The bytes
+  still to be sent are then in the queues, so ingest no longer waits for dispatch, and a large batch after
+  a small one does not leave fetch waiting as long as ingest runs ahead of the egress. Where ingest and
+  fetch both run at the required rate (eight short-string columns), the hand-over still costs the
+  difference between the two batches (section Rates of the specified memories).
+
+Queue depth follows from the read latency. A word is usable four cycles after its request, so a column
+that must carry r words a cycle needs at least 4r words plus the five of its window. One column of 64-byte
+strings at the egress bound carries 3.4 words a cycle, so with four string columns or fewer two queues
+join as one of 16 words. Eight columns of short strings need under one word a cycle each, and eight words a
+queue leave room. With more than eight string columns each queue is split into two of four words, which
+suffice because a row of nine or more fields takes each column at most once in two cycles.
+
+Registers and size
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - flops
+     - cells (estimate)
+   * - queue words, 8 x 8 x 64 bits
+     - 4,096
+     - 8,200 (flop and load enable)
+   * - queue pointers (fill word and end, head byte, slots, counts), 8 queues and 8 split halves
+     - 900
+     - 2,500
+   * - bank read tags, 4 banks x 3 stages, and the registered need order
+     - 110
+     - 600
+   * - head windows, 8 queues x 5 words from 8 slots
+     -
+     - 6,000 (18,000 two-input multiplexer equivalents)
+   * - slot select, 4 lanes x 3 words from 8 queues x 3 positions
+     -
+     - 6,000 (17,700 equivalents)
+   * - lane aligners, 4 x 16 bytes from 24 at 8 offsets
+     -
+     - 1,300
+   * - slot builder control, prefix of bytes per column, slot registers
+     - 1,100
+     - 4,000
+   * - total
+     - 6,200
+     - about 28,500
+
+The estimate takes a flop with its load enable as two cells and three two-input multiplexer equivalents as
+one cell (one AO222 cell), assumptions that the first synthesis of the scheme will check. It replaces dispatch's eight-group queue, its
+short-string grant and aligners, its 32-byte read path and holds, and field fetch's string start logic,
+whose synthesized sizes are in section Area budget, so the net change is the difference of the two.
+
 Sizing parameter
 ----------------
 

@@ -130,3 +130,103 @@ string waits.
 
 A NULL string is never read, so the bytes it owns are skipped. A string of 8 bytes or fewer always lies in
 two consecutive words, which are in two different banks of the same half, so it never crosses a half.
+
+String reads for the next release
+---------------------------------
+
+This section is the scheme that the next release builds in field fetch and dispatch. It is not in the
+present RTL. It replaces the short-string word reads, the 32-byte string reads, the three holds and the
+eight-group queue of dispatch (section String reads above) by a byte queue for each string column, filled
+ahead of the lanes in column order and emptied in row order. The rates it is sized for are in the plan,
+section Rates of the specified memories.
+
+Column queues
+~~~~~~~~~~~~~
+
+The string columns of a batch are numbered in column order, string column 0 being the first string column
+of the row. Field fetch holds eight column queues. Queue q serves string column q. Each queue is a circular
+buffer of eight 64-bit words with the pointers below, and the bytes of its column pass through it in
+string-space order, NULL strings' bytes included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - bits
+     - holds
+   * - ``words``
+     - 8 x 64
+     - string-space words of the column, in order
+   * - ``fill_word``
+     - 1 + 10
+     - half and string-space word index of the next word to request
+   * - ``fill_end``
+     - 10
+     - last word of the column in its batch
+   * - ``head_byte``
+     - 1 + 13
+     - half and string-space byte address of the next byte that a slot takes
+   * - ``head_slot``, ``tail_slot``
+     - 3 + 3
+     - slot of the head word, and slot that the next request lands in
+   * - ``held``, ``in_flight``
+     - 4 + 3
+     - words landed and not yet passed by the head, and words requested and not yet landed
+   * - ``batch``
+     - 1
+     - which of the two batch records the queue works on
+
+A queue requests words while ``held + in_flight`` is under its depth. When the column's last word has been
+requested, the queue moves on to the same string column of the next batch, in the other half, if that
+batch has one. Words of two batches therefore follow each other in one queue, and the consumer sees one
+stream. A batch with fewer string columns leaves the higher queues idle for that batch.
+
+With four string columns or fewer, queue q + 4 joins queue q as its tail, so string column q has 16 words,
+and with more than eight string columns each queue is split into two queues of four words, for string
+columns q and q + 8. The depth follows from the rate that one column must carry: a single column of
+64-byte strings needs 27 bytes (3.4 words) a cycle at the egress bound, and a word is usable four cycles
+after its request, so its queue needs about 14 words. Eight string columns of short strings need under one
+word a cycle each.
+
+Bank reads
+~~~~~~~~~~
+
+The four string banks of the half give one word each a cycle. Each queue asks for its next words, up to
+four and up to its free space: words w, w + 1 and so on, which lie in four different banks. The queues are
+served in order of need, fewest held bytes first, in an order registered from the cycle before, and each
+queue is granted the longest run of its words whose banks are still free. The first queue of the order is
+always granted its whole request. A grant reserves the queue's next slots, so words land in order. A
+bank's read carries a three-bit queue tag and a three-bit slot tag through the three cycles of the SRAM
+read and its channel register.
+
+A NULL's bytes are read like any others, because they lie between two strings of the column. When the head
+passes ``fill_word`` (a NULL that owns more bytes than the queue holds), the queue drops its words and
+continues requesting at the head's word, so it never reads bytes that no slot takes beyond one queue depth.
+
+Slots
+~~~~~
+
+Dispatch builds up to ``LANES`` slots a cycle from the length stage's fields in row order, as now. A string
+takes one slot for its length and first 12 bytes and one more for each further 16 bytes, and a NULL takes
+one slot and no bytes. Each queue shows the five words from its head word (40 bytes) to the slot builder.
+The string slots of one column in a cycle take consecutive bytes from the column's head byte onward, so
+slot i's first byte is the head byte plus the bytes of the earlier slots of that column in the cycle. A
+slot is built only when all its bytes lie in the five words and have landed, and the slots after one that
+is not built wait for the next cycle. A slot carries three words, picked at word 0, 1 or 2 of its queue's
+window, and a byte offset of 0 to 7, and its lane aligns the bytes. The head byte of each queue then
+advances by the bytes that its slots took, a NULL's owned bytes included, and the words that it passed are
+freed.
+
+The five words let one column give two 16-byte chunks in a cycle, or four short strings, so rows with a
+single string column reach the egress bound.
+
+Staging halves
+~~~~~~~~~~~~~~
+
+Field fetch reads the fixed-width words, validity and end offsets of a half as now, and the queues read its
+string bytes. Fetch releases a half when its last field has gone to the length stage and every queue has
+requested the last word of its column in that half. Ingest may then take the half for the next batch at
+once, because the bytes that are still to be sent are held in the queues. Dispatch no longer releases a
+half, and ingest no longer holds a batch's string bytes for the release of the batch before it in the
+half. Fetch starts the reads of the next half as soon as ingest hands it over, while the queues still
+hold the tail of the batch before it.
