@@ -2332,61 +2332,64 @@ module tb_row_encoder;
       finish_run();
     endtask
 
-    // RUN: STRING RATES
-    // The figures are printed for the plan and not judged.
-    task rate_case(column_set settings, int rows, string name);
+    // RUN: ROW SHAPES
+    // As in the string-rows run, the figure is printed for the sign-off goal and not judged here.
+    task shape_run(column_set settings, int rows_low, int rows_high, string name);
       longint wire_bytes = 0;
       int percent;
       commit_set(settings);
-      main_board().clear_window();
+
+      // at least four full packets
       while (wire_bytes < 4 * 8192) begin
-        batch b = gen.make_batch(settings, rows, 1'b0);
+        batch b = gen.make_batch(settings, gen.rng.range(rows_low, rows_high), 1'b0);
         for (int r = 0; r < b.rows; r++) wire_bytes += b.row_bytes(r, settings).size();
         if (wire_bytes >= 4 * 8192) b.end_of_set = 1'b1;
         send_batch(b);
       end
+      main_board().clear_window();
       wait_idle(name);
+
       percent = main_board().window_percent(lanes);
-      $display("%s: %0d packets, %0d bytes, %0d fields in %0d cycles with %0d lanes", name,
-               main_board().window_packets, main_board().window_bytes, main_board().window_fields,
-               main_board().window_cycles(), lanes);
-      $display("rate %s: %0d", name, percent);
+      $display("%s: %0d rows, %0d packets, %0d bytes, %0d fields in %0d cycles with %0d lanes", name,
+               main_board().rows_out, main_board().window_packets, main_board().window_bytes,
+               main_board().window_fields, main_board().window_cycles(), lanes);
+      $display("FIGURE %s_pct %0d", name, percent);
+      finish_run();
     endtask
 
-    task run_string_rates();
-      column_set settings;
+    // string columns alone, text and binary in turn
+    function column_set shape_set(int columns, int shortest, int longest);
+      column_set settings = make_set(columns, 8192);
+      for (int c = 0; c < columns; c++) begin
+        set_column(settings, c, KIND_STRING, c % 2 == 1);
+        gen.string_shortest[c] = shortest;
+        gen.string_longest[c] = longest;
+      end
+      return settings;
+    endfunction
+
+    // Eight columns of 32 rows fill the 64 offset words of a half.
+    task run_short_strings();
       power_up();
       quiet_traffic();
       gen.null_percent = 10;
       gen.validity_percent = 100;
-
-      // eight strings of 0 to 4 bytes
-      settings = make_set(8, 8192);
-      for (int c = 0; c < 8; c++) begin
-        set_column(settings, c, KIND_STRING, c % 2 == 1);
-        gen.string_longest[c] = 4;
-      end
-      rate_case(settings, 32, "eight_strings");
-
-      // four strings of 10 bytes
-      gen.null_percent = 0;
-      settings = make_set(4, 8192);
-      for (int c = 0; c < 4; c++) begin
-        set_column(settings, c, KIND_STRING, c % 2 == 1);
-        gen.string_shortest[c] = 10;
-        gen.string_longest[c] = 10;
-      end
-      rate_case(settings, 64, "ten_byte_strings");
-
-      // string rows in batches of 32
-      gen.null_percent = 10;
       gen.owned_null_percent = 50;
-      for (int c = 0; c < 4; c++) begin
-        gen.string_shortest[c] = 0;
-        gen.string_longest[c] = 8;
-      end
-      rate_case(string_rows_set(), 32, "string_rows_32");
-      finish_run();
+      shape_run(shape_set(8, 0, 4), 16, 32, "short_strings");
+    endtask
+
+    // no NULLs, so no validity bitmap
+    task run_medium_strings();
+      power_up();
+      quiet_traffic();
+      shape_run(shape_set(4, 9, 16), 32, 64, "medium_strings");
+    endtask
+
+    // two to four 16-byte chunks a string
+    task run_long_strings();
+      power_up();
+      quiet_traffic();
+      shape_run(shape_set(4, 17, 64), 8, 16, "long_strings");
     endtask
 
     // RUN: STRING RING
@@ -2875,7 +2878,9 @@ module tb_row_encoder;
         "small": tests.run_small();
         "reset_gap": tests.run_reset_gap();
         "string_starts": tests.run_string_starts();
-        "string_rates": tests.run_string_rates();
+        "short_strings": tests.run_short_strings();
+        "medium_strings": tests.run_medium_strings();
+        "long_strings": tests.run_long_strings();
         "string_ring": tests.run_string_ring();
         "string_reuse": tests.run_string_reuse();
         "string_release": tests.run_string_release();
