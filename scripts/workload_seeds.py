@@ -5,22 +5,37 @@ import json
 import os
 import re
 import shlex
+import signal
 import subprocess
 import sys
 import tomllib
 
-FIGURE = "throughput_pct"
-GOAL_FIGURE = "bench_throughput_pct"
-FIGURE_LINE = re.compile(rf"^FIGURE {FIGURE} (\d+)\s*$", re.MULTILINE)
+TESTS = ["workload", "string_rows", "short_strings", "medium_strings", "long_strings"]
+FIGURES = ["throughput_pct", "string_rows_pct", "short_strings_pct", "medium_strings_pct", "long_strings_pct"]
+GOAL_FILES = ["signoff/row_encoder.limits.toml", "signoff/row_encoder.common.toml"]
+FIGURE_LINE = re.compile(r"^FIGURE (\w+) (-?\d+)\s*$", re.MULTILINE)
 
 
-def goal_from_limits(path):
-    with open(path, "rb") as source:
-        limits = tomllib.load(source)
-    for goal in limits.get("goal", []):
-        if goal.get("figure") == GOAL_FIGURE and "min" in goal:
-            return goal["min"]
-    sys.exit(f"workload seeds: {path} has no lower bound on {GOAL_FIGURE}")
+# A bench figure X is held to the sign-off goal bench_X.
+def goals_from_configuration(paths):
+    found = {}
+    for path in paths:
+        with open(path, "rb") as source:
+            configuration = tomllib.load(source)
+        for goal in configuration.get("goal", []):
+            if "figure" in goal and "min" in goal:
+                found.setdefault(goal["figure"], []).append((goal["min"], path))
+    goals = {}
+    faults = []
+    for figure in FIGURES:
+        entries = found.get(f"bench_{figure}", [])
+        if not entries:
+            faults.append(f"no lower bound on bench_{figure} in {', '.join(paths)}")
+        elif len({minimum for minimum, _ in entries}) > 1:
+            faults.append(f"bench_{figure} has differing lower bounds: {entries}")
+        else:
+            goals[figure] = entries[0][0]
+    return goals, faults
 
 
 def bench_sources(design, models):
@@ -31,37 +46,56 @@ def bench_sources(design, models):
     return bench["top"], spec["files"] + bench["files"] + models
 
 
-def run_seed(command, top, sources, seed, out):
+def run_seed(command, top, sources, seed, out, timeout):
     log = os.path.join(out, f"seed_{seed}.log")
-    # The bench's own pass mark is off, so that a low figure is told apart from a functional fault.
-    words = command + [top] + sources + ["+test=workload", f"+seed={seed}", "+throughput_goal=0"]
+    # The workload's own pass mark is off, so that a low figure is told apart from a functional fault.
+    words = command + [top] + sources + [f"+test={','.join(TESTS)}", f"+seed={seed}", "+throughput_goal=0"]
     with open(log, "w") as stream:
         try:
-            status = subprocess.run(words, stdout=stream, stderr=subprocess.STDOUT).returncode
+            process = subprocess.Popen(words, stdout=stream, stderr=subprocess.STDOUT, start_new_session=True)
         except OSError as error:
-            return seed, None, f"the simulator did not start: {error.strerror}"
+            return seed, {}, f"the simulator did not start: {error.strerror}"
+        try:
+            status = process.wait(timeout=timeout)
+        except subprocess.TimeoutExpired:
+            # The whole group goes, because a wrapper's child outlives the wrapper.
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
+            return seed, {}, f"timed out after {timeout} s"
     return judge(seed, log, status)
 
 
-# A run counts only with exit 0, BENCH PASS as its verdict and exactly one figure line.
+# A run counts only with exit 0, BENCH PASS as its verdict and exactly one line for each figure.
 def judge(seed, log, status):
     text = open(log, errors="replace").read()
-    figures = FIGURE_LINE.findall(text)
+    lines = FIGURE_LINE.findall(text)
+    unparsed = [line for line in text.splitlines() if line.startswith("FIGURE") and not FIGURE_LINE.match(line)]
+    figures = {name: int(value) for name, value in lines if name in FIGURES}
+    counts = {name: sum(1 for seen, _ in lines if seen == name) for name in FIGURES}
+    if status == 124:
+        return seed, figures, "timed out in the simulator's wrapper"
     if status != 0:
-        return seed, None, f"exit {status}"
+        return seed, figures, f"exit {status}"
     if "BENCH FAIL" in text or not re.search(r"^BENCH PASS\s*$", text, re.MULTILINE):
-        return seed, None, "no BENCH PASS"
-    if len(figures) != 1:
-        return seed, None, f"{len(figures)} {FIGURE} lines"
-    return seed, int(figures[0]), ""
+        return seed, figures, "no BENCH PASS"
+    if unparsed:
+        return seed, figures, f"unparsed line '{unparsed[0]}'"
+    missing = [name for name in FIGURES if counts[name] == 0]
+    repeated = [name for name in FIGURES if counts[name] > 1]
+    if missing:
+        return seed, figures, f"no {' or '.join(missing)} line"
+    if repeated:
+        return seed, figures, f"{' and '.join(repeated)} printed more than once"
+    return seed, figures, ""
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--design", default="design.json")
-    parser.add_argument("--limits", default="signoff/row_encoder.limits.toml")
+    parser.add_argument("--goals", action="append", metavar="TOML")
     parser.add_argument("--seeds", type=int, default=8)
     parser.add_argument("--jobs", type=int, default=6)
+    parser.add_argument("--timeout", type=int, default=900)
     parser.add_argument("--out", required=True)
     parser.add_argument("models", nargs="*")
     args = parser.parse_args()
@@ -69,34 +103,48 @@ def main():
     command = shlex.split(os.environ.get("BENCH_RUN", ""))
     if not command:
         sys.exit("workload seeds: BENCH_RUN is not set")
-    goal = goal_from_limits(args.limits)
+    goals, faults = goals_from_configuration(args.goals or GOAL_FILES)
+    if faults:
+        for fault in faults:
+            print(f"workload seeds: {fault}")
+        print("workload seeds: FAIL, goals missing from the sign-off configuration")
+        sys.exit(1)
     top, sources = bench_sources(args.design, args.models)
     os.makedirs(args.out, exist_ok=True)
 
+    # One thread a simulation.
     with concurrent.futures.ThreadPoolExecutor(max_workers=min(args.jobs, 6)) as pool:
-        jobs = [pool.submit(run_seed, command, top, sources, seed, args.out) for seed in range(1, args.seeds + 1)]
-        results = sorted(job.result() for job in jobs)
+        jobs = [pool.submit(run_seed, command, top, sources, seed, args.out, args.timeout)
+                for seed in range(1, args.seeds + 1)]
+        results = sorted((job.result() for job in jobs), key=lambda result: result[0])
 
     # SEED TABLE
     failed = 0
-    rows = ["seed,throughput_pct,verdict"]
-    for seed, figure, fault in results:
+    rows = ["seed," + ",".join(FIGURES) + ",verdict"]
+    for seed, figures, fault in results:
+        under = [f"{name} under {goals[name]}" for name in FIGURES
+                 if name in figures and figures[name] < goals[name]]
         if fault:
             verdict = f"FAIL ({fault}, {os.path.join(args.out, f'seed_{seed}.log')})"
-        elif figure < goal:
-            verdict = f"FAIL (under {goal})"
+        elif under:
+            verdict = f"FAIL ({', '.join(under)})"
         else:
             verdict = "PASS"
         failed += verdict != "PASS"
-        rows.append(f"{seed},{'' if figure is None else figure},{verdict}")
-        print(f"workload seed {seed}: {FIGURE} {'-' if figure is None else figure}, {verdict}")
-    with open(os.path.join(args.out, "seeds.csv"), "w") as table:
-        table.write("\n".join(rows) + "\n")
+        cells = [str(figures[name]) if name in figures else "" for name in FIGURES]
+        rows.append(f"{seed},{','.join(cells)},\"{verdict}\"")
+        shown = ", ".join(f"{name} {figures.get(name, '-')}" for name in FIGURES)
+        print(f"seed {seed}: {shown}: {verdict}")
+    table = os.path.join(args.out, "seeds.csv")
+    with open(table, "w") as stream:
+        stream.write("\n".join(rows) + "\n")
 
-    measured = [figure for _, figure, fault in results if not fault]
-    if measured:
-        print(f"workload seeds: {len(measured)} of {len(results)} measured, {FIGURE} {min(measured)} to {max(measured)},"
-              f" goal {goal}; table in {os.path.join(args.out, 'seeds.csv')}")
+    for name in FIGURES:
+        measured = [figures[name] for _, figures, fault in results if not fault and name in figures]
+        if measured:
+            print(f"workload seeds: {name} {min(measured)} to {max(measured)} over {len(measured)} of"
+                  f" {len(results)} seeds, goal {goals[name]}")
+    print(f"workload seeds: table in {table}")
     if failed:
         print(f"workload seeds: FAIL, {failed} of {len(results)} seeds")
         sys.exit(1)
