@@ -162,8 +162,8 @@ Several string starts a cycle
 The change that lets up to LANES strings of 1 to 8 bytes start in a cycle was reviewed against the
 requirements and the changed plan alone, working concrete cases with bank numbers and cycle counts. T1 to T7
 are the faults shown, T8 to T10 the cases that the plan leaves undecided. The directed cases are the
-``string_starts`` test of the bench's errors run and the ``string_rates`` probes of its string-rows run
-(``runs/string_start_cases.rst``).
+``string_starts`` test of the bench's errors run and, until the row-shape runs took their place, the
+``string_rates`` probes of its string-rows run (``runs/string_start_cases.rst``).
 
 .. list-table::
    :header-rows: 1

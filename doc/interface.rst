@@ -483,9 +483,10 @@ strings alone can run at most a little below four fields a cycle. This is a limi
 
 The testbench measures, against four fields or 32 bytes a cycle, at seed 1: 98 for the workload row (98 at
 seeds 1 to 8), 95 for rows of four strings of 0 to 8 bytes and four int32 columns (92 to 96 at seeds 2 to
-8), 79 for rows of eight strings of 0 to 4 bytes in 32-row batches, and 58 for rows of four 10-byte
-strings. The last two stay below the requirement: short strings of eight columns contend for the four
-string banks, and a string of 9 bytes or more starts one a cycle.
+8), 76 for rows of eight strings of 0 to 4 bytes in batches of 16 to 32 rows, 64 for rows of four strings of
+9 to 16 bytes and 62 for rows of four strings of 17 to 64 bytes (59 to 82 at seeds 1 to 8). The last three
+stay below the requirement: short strings of eight columns contend for the four string banks, and a string
+of 9 bytes or more starts one a cycle.
 
 Between packets the egress loses no cycle when the next packet has closed. A packet's header beat leaves at
 most 7 cycles after its last segment enters the packer, when ``row_tready`` is 1.

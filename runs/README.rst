@@ -238,3 +238,13 @@ Each run has a record in this folder.
      - DRC, LVS and routing clean
      - 104,855 cells by the sign-off's synthesis count
      - release_1_0.rst
+   * - row-shape runs and the seeds check, LANES 4
+     - 78611c5, 0bb6fb6 (RTL of fa45e4f)
+     - RTL simulation
+     -
+     -
+     -
+     -
+     -
+     -
+     - row_shapes.rst

@@ -42,9 +42,10 @@ release record, this entry, the `make release` target and the wording of the fro
 Known limits of the design as it stands:
 
 * Rows of many short strings, and strings of 9 bytes or more, run below four fields or 32 bytes a cycle.
-  The testbench measures 79 for rows of eight strings of 0 to 4 bytes, whose short strings contend for the
-  four string banks of a half, and 58 for rows of four 10-byte strings, since a string of 9 bytes or more
-  starts one a cycle. Rows of four short strings and four int32 columns reach 95 at seed 1 and 92 to 96 at
+  The testbench measures 76 for rows of eight strings of 0 to 4 bytes, whose short strings contend for the
+  four string banks of a half, 64 for rows of four strings of 9 to 16 bytes, since a string of 9 bytes or
+  more starts one a cycle, and 62 for four strings of 17 to 64 bytes (`runs/row_shapes.rst`). The goals of
+  95 for these three shapes are open. Rows of four short strings and four int32 columns reach 95 at seed 1 and 92 to 96 at
   seeds 2 to 8; the two staging halves are filled and read whole, so a large batch after a small one leaves
   field fetch waiting (`runs/string_rows.rst`, design review T3 and T4).
 * The netlist after the string changes takes 53.1% of the frozen core at the start and 62.1% routed,
@@ -71,7 +72,9 @@ recorded in `runs/signoff_string_rows.rst`; the release runs at 6ba3df0 gave the
 | hold, every mode and corner | slack >= 0 | +9.4 ps at FF in func and shift | +10.1 ps at FF in func and shift | `runs/signoff_string_rows.rst` |
 | workload throughput | >= 95 | 98 at seed 1, 98 at seeds 1 to 8 (RTL) | same RTL | `runs/string_rows.rst` |
 | rows of four short strings and four int32 columns | >= 95 | 95 at seed 1; 92 to 96 at seeds 2 to 8 (RTL) | same RTL | `runs/string_rows.rst` |
-| four fields or 32 bytes a cycle, other string rows | every row shape | 79 for eight strings of 0 to 4 bytes, 58 for four 10-byte strings (open) | same RTL | `runs/string_rows.rst` |
+| rows of eight strings of 0 to 4 bytes | >= 95 | 76 at seed 1; 72 to 76 at seeds 1 to 8 (RTL, open) | same RTL | `runs/row_shapes.rst` |
+| rows of four strings of 9 to 16 bytes | >= 95 | 64 at seed 1; 63 to 66 at seeds 1 to 8 (RTL, open) | same RTL | `runs/row_shapes.rst` |
+| rows of four strings of 17 to 64 bytes | >= 95 | 62 at seed 1; 59 to 82 at seeds 1 to 8 (RTL, open) | same RTL | `runs/row_shapes.rst` |
 | SLVT share | <= 32% of cells | 7.3% of standard cells in the routed layout | the base's cells | `make layout-check` |
 | starting utilization | 48% | 53.1% of the frozen core (open; 48.03% at RTL freeze); 62.1% routed, over the floorplan's 60% (open) | the base's | `runs/closure_string_rows.rst` |
 | die area | 51,170 to 51,190 um2 | 51,180 um2 | 51,180 um2 | `runs/signoff_string_rows.rst` |
@@ -105,7 +108,7 @@ ends with the project's own checks of what the sign-off does not measure:
 | scan shift simulation of the routed netlist | a pattern flushed through all 16 chains | `scan-sim` |
 | four-state power-up reset of the routed netlist | no control output unknown after reset | `reset-sim` |
 | bump model | the committed feed points match the floorplan | `power-sources-check` |
-| workload at seeds 1 to 8 on the RTL | every seed's throughput figure at least 95 | `workload-seeds` |
+| workload, string rows and the three row shapes at seeds 1 to 8 on the RTL | every figure of every seed at least its sign-off goal | `workload-seeds` |
 | banned cells in the ECO | no xp33 or 333-family instance in the ECO's netlist and DEF | `eco-banned-check` |
 | ECO against the frozen base | same die, macros, pins and supply wires | `eco-frozen-check` |
 | ECO's frozen exceptions | the committed `[frozen]` exceptions match the ECO's change log | `eco-frozen-except-check` |
