@@ -1,8 +1,7 @@
 # AREA BUDGET
-# make -f Makefile -f tools/area.mk area-tables
 # Synthesis with the unit borders kept, then the unit and layout tables from the netlists and stage layouts.
 UNITS_DIR := $(BUILD)/units
-LAYOUT_BUILD ?= /var/cache/row_encoder/build
+LAYOUT_BUILD ?= $(BUILD)
 ASAP7_LIB := $(PLATFORM_DIR)/lib/NLDM
 ASAP7_LEF := $(PLATFORM_DIR)/lef
 AREA_LIBS = $(wildcard $(foreach vt,LVT SLVT RVT,$(foreach kind,AO INVBUF OA SIMPLE,$(ASAP7_LIB)/asap7sc7p5t_$(kind)_$(vt)_SS_nldm_*.lib.gz) $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)) \
@@ -21,7 +20,7 @@ units-synth:
 
 area-tables:
 	$(PYTHON) scripts/unit_area.py $(UNITS_DIR)/across/$(TOP).units.v --liberty $(AREA_LIBS) \
-	  --expect 104878 25442 26433.071 \
+	  --expect-report $(SYNTH_DIR)/results.rpt \
 	  --source "the synthesis of release 1.0 with the unit borders kept and optimised across" \
 	  -o doc/area_units.rst
 	$(PYTHON) scripts/layout_cells.py --synth $(LAYOUT_BUILD)/synth/$(TOP).v \
