@@ -31,7 +31,21 @@ def main():
     parser.add_argument('--source', required=True, help='run named in the table')
     parser.add_argument('-o', '--output', required=True)
     parser.add_argument('--expect', nargs=3, type=float, metavar=('CELLS', 'FLOPS', 'AREA'))
+    parser.add_argument('--expect-report', metavar='RESULTS',
+                        help='take the expected totals from the flat synthesis report (cells, registers, area)')
     args = parser.parse_args()
+
+    if args.expect_report:
+        if args.expect:
+            sys.exit('give --expect or --expect-report, not both')
+        found = {}
+        for line in open(args.expect_report):
+            words = line.split()
+            if len(words) == 2 and words[0] in ('cells', 'registers', 'area'):
+                found[words[0]] = float(words[1])
+        if len(found) != 3:
+            sys.exit(f'{args.expect_report} lacks one of cells, registers and area')
+        args.expect = [found['cells'], found['registers'], found['area']]
 
     areas = read_areas(args.liberty)
     cells = collections.Counter()
