@@ -296,6 +296,7 @@ equiv: $(EQUIV_DIR)/passed
 # KIT UPDATE AND ECO
 include eco/kit.mk
 include eco/eco.mk
+include tools/area.mk
 
 # SIGN-OFF CHECKS
 early: $(PLACED_DEF)
