@@ -19,6 +19,7 @@ HANDOVER = 3                    # last read address to a new descriptor in that 
 INGEST_QUEUE = 2                # beats waiting for each memory
 DISPATCH_GROUPS = 8             # fetch output groups of LANES fields held ahead of the lanes
 CLOSE_LATENCY = 1               # last lane slot to packet close
+PACKED_OFFSETS = False          # end offsets of one string column start on a word of their own
 
 WIDTH = {"int16": 2, "int32": 4, "int64": 8, "float64": 8, "timestamp": 8}
 
@@ -156,13 +157,28 @@ def describe_batch(shape, cells, string_bytes):
     offset_words = 0
     validity_words = 0
     payload_bytes = 0
+    packed_offsets = 0
     for c, col in enumerate(columns):
         if col["bitmap"]:
             words = ceil_div(rows, 64)
             beats.append(("validity", words))
             validity_words += words
             payload_bytes += ceil_div(rows, 8)
-        if col["kind"] == "string":
+        if col["kind"] == "string" and PACKED_OFFSETS:
+            # Packed, the end offsets of consecutive string columns share words, and a word is written once
+            # its fourth end offset has come, or at the batch's last end offset.
+            last_string = all(other["kind"] != "string" for other in columns[c + 1:])
+            for first in range(0, rows + 1, 16):
+                packed_offsets += min(first + 15, rows) - max(first, 1) + 1
+                complete = ceil_div(packed_offsets, 4) if last_string and first + 16 > rows else packed_offsets // 4
+                beats.append(("offsets", complete - offset_words))
+                offset_words = complete
+            payload_bytes += 4 * (rows + 1) + string_bytes[c]
+            words = ceil_div(string_bytes[c], 8)
+            string_words += words
+            for first in range(0, words, 8):
+                beats.append(("strings", ceil_div(min(8, words - first), BANK_WORDS)))
+        elif col["kind"] == "string":
             # An offsets beat completes the words whose last end offset it carries.
             done = 0
             for first in range(0, rows + 1, 16):
@@ -595,6 +611,7 @@ def assumptions():
         "lanes take slots as a fluid across rows; a packet leaves after its close, two packet buffers",
         f"a packet closes {CLOSE_LATENCY} cycle after its last slot; no early close on a wait between batches",
         "steady state: one result set of the given batch count; window from the first to the last egress beat",
+        "end offsets packed across string columns" if PACKED_OFFSETS else "each string column's end offsets start a word",
     ]
 
 
@@ -605,6 +622,8 @@ def main():
     parser.add_argument("--rst", action="store_true")
     parser.add_argument("--shape", action="append")
     parser.add_argument("--sensitivity", action="store_true")
+    parser.add_argument("--packed-offsets", action="store_true",
+                        help="end offsets of consecutive string columns share words of the offset memory")
     args = parser.parse_args()
 
     shapes = [s for s in SHAPES if not args.shape or s["name"] in args.shape]
@@ -612,6 +631,8 @@ def main():
         sys.exit("rate bounds: no shape selected")
     try:
         self_test()
+        global PACKED_OFFSETS
+        PACKED_OFFSETS = args.packed_offsets
         results = [evaluate(s, SHAPES.index(s), args.batches, args.bench_sets) for s in shapes]
         checks = [evaluate(s, 10 + i, args.batches // 4, args.bench_sets) for i, s in enumerate(CHECKS)]
         for r in checks:
