@@ -61,15 +61,18 @@ SHAPES = [
 
 
 # TESTBENCH CASES
-# The figures measured at seed 1 and given in the interface document, section Throughput. These are sets
-# as the testbench sends them (fixed row counts, bitmaps on every column, no owned NULL bytes unless
-# stated). A model figure under a measured one is a fault of the model.
+# The figures measured at seed 1 on release 1.0: the two string-rates probes that the row shapes replaced
+# (fixed row counts, bitmaps on every column, no owned NULL bytes), and the runs of the sign-off bench. A
+# model figure under a measured one is a fault of the model.
 CHECKS = [
     dict(SHAPES[0], measured=98),
     dict(SHAPES[1], measured=95),
     dict(SHAPES[2], name="eight strings, 32 rows", owned=0.0, rows=(32, 32), measured=79),
     dict(SHAPES[3], name="ten-byte strings, 64 rows", null=0.0, rows=(64, 64), measured=58,
          columns=[column("string", shortest=10, longest=10) for _ in range(4)]),
+    dict(SHAPES[2], measured=76),
+    dict(SHAPES[3], measured=64),
+    dict(SHAPES[4], measured=62),
 ]
 
 
