@@ -25,72 +25,259 @@ Sizes and rates
   string of 1 to 8 bytes takes one word, or two when it crosses a word boundary (1.44 on average for 1 to 8
   bytes), so several start in a cycle. Longer strings take 32-byte reads, one new string a cycle.
 
-The table gives the cycles a row that each part allows for three row shapes, from the memories above and
-the mean sizes. The workload row is the one above. The string-rows row has four strings of 0 to 8 bytes
-(10% NULL, half of the NULLs owning bytes) and four binary int32 columns, about 68 wire bytes, in batches of
-32 to 64 rows. The eight-string row has eight strings of 0 to 4 bytes with 10% NULLs, about 53 wire bytes,
-in batches of at most 32 rows (64 offset words over eight columns).
-
-.. list-table::
-   :header-rows: 1
-
-   * - cycles a row
-     - workload
-     - string rows
-     - eight strings
-   * - ingest, bank writes (values, string bytes, validity, descriptor)
-     - 1.8
-     - 1.2
-     - 0.9
-   * - ingest, offset memory writes
-     - 0.5
-     - 1.0
-     - 2.0
-   * - ingest as built, walk cycles measured at seed 1
-     - 2.09
-     - 1.60
-     - not measured
-   * - fetch, offset memory reads
-     - 0.5
-     - 1.0
-     - 2.0
-   * - fetch, fixed-width words
-     - 1.1
-     - 0.5
-     - 0
-   * - dispatch, short-string word reads (four banks)
-     - at most 1.0
-     - 1.15 to 1.44
-     - 1.7 to 2.4
-   * - lanes (slots / 4)
-     - 2.16
-     - 2.0
-     - 2.0
-   * - egress (wire bytes / 32)
-     - 3.0
-     - 2.13
-     - 1.67
-   * - requirement (fields / 4 or bytes / 32, the larger)
-     - 3.0
-     - 2.13
-     - 2.0
-
-* Workload: the egress binds, and every other part runs at least 1.4 times ahead of it.
-* String rows: from the memories alone the egress binds at 2.13 cycles a row, and the lanes are only 6%
-  ahead of it, so every cycle lost upstream shows in the figure. The two staging halves are filled and read
-  whole, so ingest of a batch starts when fetch releases the half of the batch two back. Ingest (1.6
-  cycles a row) and fetch (2.0) are close enough that a 64-row batch after a 32-row one leaves fetch
-  waiting, and dispatch's queue of eight input groups rides over most of such waits. The run measures 95 at
-  seed 1 and 92 to 96 at seeds 2 to 8, and 96 to 97 in 32-row batches.
-* Eight strings: from the memories alone the lanes bind at 2.0 cycles a row, and the offset memory gives
-  exactly the same 2.0 both to ingest and to fetch. The memories therefore leave no margin, and the
-  descriptor beat and the hand-over between 32-row batches add about 10% to a batch, so this row could run
-  at about 91% of the requirement at best. This is a limit of the specified memories. As built, the short
-  strings of eight columns keep the four string banks busy 1.7 to 2.4 cycles a row, with bank conflicts
-  on top, and the testbench's string-rates run measures 75 to 81 at seeds 1 to 8 (79 at seed 1).
 * Staging: a half holds 4 KB of fixed-width values, 4 KB of string bytes and 256 string end offsets. 112
   workload rows take 481 of 512 fixed-width words and 56 of 64 offset words.
 * Packet buffers: 256 words of 32 bytes a buffer, two buffers.
+
+Section Rates of the specified memories gives what each part allows for the five row shapes that the
+testbench measures.
+
+Rates of the specified memories
+-------------------------------
+
+The requirement is four fields or 32 output bytes a cycle, whichever binds, and the testbench measures it as
+floor(100 x max(fields / LANES, egress bytes / 32) / cycles), counting the cycles from the first to the last
+egress beat and the packet headers as egress bytes. Here we derive what each part allows for five row shapes
+when it runs at the rate of its memories and ports under ideal control, and what the whole pipeline then
+allows with the two staging halves handed over whole (ping-pong). A limit of the present fetch or dispatch
+does not enter. The figures come from ``scripts/rate_bounds.py`` (``--packed-offsets --sensitivity``, at
+commit 70f3215: 20,000 batches a shape from fixed seeds, and 200 sets of the testbench's length), which
+fails when its own checks or a measured figure above the model disagree with it.
+
+.. list-table:: Row shapes
+   :header-rows: 1
+
+   * - shape
+     - columns
+     - NULLs
+     - rows a batch
+   * - workload
+     - int32 text, int32 binary, int16 text, int64, float64, timestamp, string of 0 to 32 bytes, string of 0
+       to 8 bytes
+     - 10%, every column with a bitmap
+     - 64 to 112
+   * - string rows
+     - four strings of 0 to 8 bytes, four int32 binary
+     - 10%, half of them owning bytes
+     - 32 to 64
+   * - short strings
+     - eight strings of 0 to 4 bytes
+     - 10%, half of them owning bytes
+     - 16 to 32
+   * - medium strings
+     - four strings of 9 to 16 bytes
+     - none, no bitmaps
+     - 32 to 64
+   * - long strings
+     - four strings of 17 to 64 bytes
+     - none, no bitmaps
+     - 8 to 16
+
+The model takes these parts:
+
+* Ingest takes one 512-bit beat a cycle. A batch is a descriptor beat and each column's buffers in Arrow
+  order, every buffer padded to whole beats. A beat goes to the queue of its memory, which holds two beats,
+  and is written from the next cycle. The fixed-width and string banks of a half take four words a cycle,
+  the offset memory of a half one word of four end offsets, and the validity memory, shared by the halves,
+  one word.
+* A half belongs to ingest from its descriptor until its last write, then to fetch until three cycles after
+  its last read address, when it takes a new descriptor. A row can only be fetched once its batch is in,
+  because the last column comes last.
+* Fetch reads four fixed-width words, four string words, one offset word and one validity word a cycle. A
+  batch takes the read count of its busiest memory.
+* Eight groups of four fields may wait ahead of the lanes, which take four slots a cycle. A string takes one
+  slot up to 12 bytes and one more for each further 16. The two 8 KB packet buffers let one packet fill
+  while the other drains.
+* End offsets of consecutive string columns share words, as the next release stores them (section String
+  fetch for the next release). Release 1.0 starts each column on a word, which the second table below
+  shows.
+
+With I the ingest window of a batch (descriptor to last write), F its fetch reads and w the wait of fetch
+before a batch, fetch of batch n + 1 waits for the other half to be released by batch n - 1, written again
+and handed over, so w(n + 1) = max(0, I(n + 1) + 2 - F(n) - w(n)). The 2 is the read latency less the cycle
+in which fetch would start anyway.
+
+.. list-table:: Cycles a row, and the percentage of the requirement that the part alone allows
+   :header-rows: 1
+
+   * - part
+     - workload
+     - string rows
+     - short strings
+     - medium strings
+     - long strings
+   * - requirement
+     - 2.997
+     - 2.121
+     - 2.000
+     - 2.284
+     - 5.785
+   * - ingest, bus beats
+     - 1.094 (274)
+     - 1.050 (202)
+     - 1.415 (141)
+     - 1.139 (200)
+     - 3.147 (184)
+   * - ingest, busiest memory
+     - 1.090 (275)
+     - 1.000 (212)
+     - 2.000 (100)
+     - 1.603 (142)
+     - 5.223 (111)
+   * - ingest window, descriptor to last write
+     - 1.949 (154)
+     - 1.516 (140)
+     - 2.125 (94)
+     - 1.807 (126)
+     - 5.482 (106)
+   * - fetch, busiest memory
+     - 1.090 (275)
+     - 1.000 (212)
+     - 2.000 (100)
+     - 1.579 (145)
+     - 5.129 (113)
+   * - staging halves, handed over whole
+     - 1.600 (187)
+     - 1.360 (156)
+     - 2.291 (87)
+     - 1.868 (122)
+     - 5.896 (98)
+   * - lanes
+     - 2.163 (139)
+     - 2.000 (106)
+     - 2.000 (100)
+     - 1.500 (152)
+     - 3.249 (178)
+   * - egress
+     - 3.002 (100)
+     - 2.125 (100)
+     - 1.673 (120)
+     - 2.288 (100)
+     - 5.796 (100)
+   * - whole pipeline, steady state
+     - 99.8
+     - 99.7
+     - 87.0
+     - 99.8
+     - 96.9
+   * - binding part
+     - egress
+     - egress
+     - staging halves
+     - egress
+     - staging halves
+   * - next part and its margin
+     - lanes, 39%
+     - lanes, 6%
+     - lanes, 15%
+     - staging halves, 22%
+     - egress, 2%
+   * - sets of the testbench's length, mean (range)
+     - 99.0 (99 to 99)
+     - 99.0 (97 to 99)
+     - 93.2 (88 to 97)
+     - 99.0 (97 to 99)
+     - 96.5 (89 to 99)
+
+The busiest ingest memory is the fixed-width banks for the workload, the offset memory for string rows and
+short strings, and the string banks for the medium and long strings. Per batch, ingest pays the descriptor
+beat, a validity beat for every column with a bitmap, and the padding of every buffer to whole beats (3 to
+14 beats a batch). The egress pays the 8-byte header and about half a beat on every packet, 0.3% in all.
+
+* Workload: 95.8 wire bytes and 8.65 lane slots a row, so the egress binds at 3.00 cycles a row. The lanes
+  have 39% margin and the halves 87%, so the hand-over never shows.
+* String rows: 67.8 wire bytes and 8 slots a row. The egress binds, and the lanes are only 6% ahead of it,
+  but fetch runs twice as fast as either, so its waits at the hand-over are absorbed downstream.
+* Medium strings: 73 wire bytes and 6 slots a row. The string banks need 1.60 cycles a row at ingest and
+  1.58 at fetch. Fetch waits 10.5 cycles a batch for ingest, and the halves still have 22% over the egress,
+  which binds.
+* Long strings: 185 wire bytes and 13 slots a row. The string banks take 162 bytes a row at 32 a cycle, once
+  at ingest and once at fetch, within 14% of the egress. With batches of 8 to 16 rows the fixed costs weigh,
+  the halves allow 98 and the egress is 2% behind them, and together they allow 96.9. This is above 95
+  with little to spare, and a set of the testbench's length ranges from 89 to 99 even under ideal control,
+  so a single seed can read under 95.
+
+Short strings
+~~~~~~~~~~~~~
+
+This is the one shape whose bound from the specified memories is under 95. A row has eight fields, eight
+slots and 53.4 wire bytes, so the fields bind at 2.00 cycles a row and the egress would need 1.67.
+
+#. Every end offset passes the offset memory of a half twice, once when ingest writes it and once when fetch
+   reads it, four a cycle. A row has eight, so each of the two takes 2.00 cycles a row, exactly what the
+   lanes need. No other memory comes near (string words 0.53 cycles a row, validity 0.33).
+#. Ingest cannot write an end offset before the descriptor, column 0's validity beat and its first offsets
+   beat have come, so its window is I = W + 3 cycles for W = 2R offset words. The bus brings 34 beats a batch
+   against 48 words, so the offset memory is never starved after that.
+#. Fetch reads F = W words and releases the half three cycles after its last address. The recurrence above
+   becomes w(n + 1) = max(0, W(n + 1) - W(n) + 5 - w(n)). With batches of one size every second fetch waits
+   5 cycles.
+#. With R uniform over 16 to 32 a larger batch often follows a smaller one, and the wait grows by the
+   difference of their offset words. The mean wait is 7.2 cycles a batch against 48 words, so the halves
+   allow 2.291 cycles a row.
+#. Nothing downstream makes this up, because the lanes need the same 2.00 cycles a row that fetch gives at
+   best, and every cycle that fetch loses is lost at the egress. The pipeline allows 87.0% in steady state.
+
+The figure that the requirement then asks of this shape is 95% of that bound, 83. Sets of the testbench's
+length read higher, 88 to 97 (93.2 on average), because the first two batches are in before the first
+egress beat. With end offsets that start a word for each column, as release 1.0 stores them, the offset
+memory passes 8 x ceil(R / 4) words a batch, 6% more, and the bound falls to 82.5, so the next release packs
+them. Only batches of 32 rows would lift the bound to 96, and the shape asks for 16 to 32.
+
+.. list-table:: Steady-state figure with one assumption changed (the same run)
+   :header-rows: 1
+
+   * - change
+     - workload
+     - string rows
+     - short strings
+     - medium strings
+     - long strings
+   * - none
+     - 99
+     - 99
+     - 86
+     - 99
+     - 96
+   * - half free 1 cycle after its last read address
+     - 99
+     - 99
+     - 88
+     - 99
+     - 97
+   * - half free 6 cycles after its last read address
+     - 99
+     - 99
+     - 85
+     - 99
+     - 95
+   * - ingest queue of 8 beats a memory
+     - 99
+     - 99
+     - 87
+     - 99
+     - 97
+   * - largest batches only
+     - 99
+     - 99
+     - 96
+     - 99
+     - 99
+   * - end offsets starting a word for each column (release 1.0)
+     - 99
+     - 99
+     - 82
+     - 99
+     - 96
+
+The batch size matters most, through the hand-over paid once a batch, and then the latency of the
+hand-over. The model allows at least what the testbench measures on release 1.0 at seed 1 for every shape
+(workload 98 against 99, string rows 95 against 99, short strings 76 against 87, medium strings 64 against
+99, long strings 62 against 96), and the script fails where it would not.
+
+The model leaves out the limits of the present design, the early packet close after 64 cycles without the
+next batch's first row, result-set boundaries, ingress gaps, egress back-pressure, the latency of the lanes
+and the packer, and the skipping of the bytes that NULL strings own. None of these can raise a bound.
 
 String fetch for the next release
 ---------------------------------
@@ -100,35 +287,46 @@ string as 32-byte reads, one start a cycle. Short strings of eight columns then 
 string banks (each string takes 1.2 words on average, and a word that holds several strings is read once for
 each), and rows of strings of 9 bytes or more start one string a cycle. The next release reads the bytes
 of each string column once, in order, into a queue of its own, and the lanes take their bytes from the
-queue heads. The units document gives the scheme (section String reads for the next release). Its main
+queue heads. The units document gives the scheme (section String reads for the next release), and the
+design review the cases that it was worked through (section String fetch of the next release). Its main
 choices are these:
 
 * The bytes of string column q of a batch are contiguous in the string space and are sent in row order, so
   queue q is filled by plain sequential word reads and emptied at its head. A word is read once however
   many strings it holds, so eight columns of 0 to 4-byte strings need about 2.3 word reads a row against the
   eight that two cycles a row allow.
+* Strings of more than 40 bytes go through one stream queue of 24 words in row order, and their column
+  queues pass their bytes as they pass a NULL's. While one long string is sent its bytes must come at 32 a
+  cycle, which an eight-word column queue cannot sustain with four cycles from request to use.
 * The four banks are shared by request: each queue asks for its next words, up to four, and the queues are
   served fewest held bytes first. Consecutive words lie in different banks, so the first queue of the
   order is never refused, and a conflict only puts a queue's words one cycle later.
-* A NULL's bytes pass through the queue and are dropped when its head advances by the offset difference.
-  A NULL that owns more bytes than the queue holds makes the queue skip to the next string.
+* A NULL's bytes pass through the queue and are dropped when its head advances. A NULL that owns more bytes
+  than the queue holds makes the queue drop its words and skip to the next string, and a generation bit on
+  every read keeps the words still in flight from landing as new ones.
 * A string of 1 to 12 bytes goes out in its first slot, and longer strings in further slots of 16 bytes,
   as now. Each queue shows five words (40 bytes) from its head, so one column can give two 16-byte chunks
-  or four short strings in a cycle, and a slot carries three words and a byte offset that its lane aligns.
-* Queue slots are indexed by the low bits of the string-space word index, so a word from bank b always
-  lands in a slot of the form 4k + b and needs no landing multiplexer.
-* Fetch releases a half when its fields are sent and the queues have read its last string words. The bytes
-  still to be sent are then in the queues, so ingest no longer waits for dispatch, and a large batch after
-  a small one does not leave fetch waiting as long as ingest runs ahead of the egress. Where ingest and
-  fetch both run at the required rate (eight short-string columns), the hand-over still costs the
-  difference between the two batches (section Rates of the specified memories).
+  or several short strings in a cycle, and a slot carries three words and a byte offset that its lane
+  aligns. Each string field carries its start byte, which loads the head at a batch's first string.
+* Queue slots are of the form 4k + b for a word of bank b, so a landing word needs no multiplexer, and at a
+  move to the next batch the tail skips up to three slots.
+* End offsets of consecutive string columns share words of the offset memory, so that a batch takes
+  ceil(S x R / 4) words for S string columns of R rows, not S x ceil(R / 4).
+* Fetch releases a half when its fields are sent and the queues have been granted its last string words. The
+  bytes still to be sent are then in the queues, so ingest no longer waits for dispatch.
 
-Queue depth follows from the read latency. A word is usable four cycles after its request, so a column
-that must carry r words a cycle needs at least 4r words plus the five of its window. One column of 64-byte
-strings at the egress bound carries 3.4 words a cycle, so with four string columns or fewer two queues
-join as one of 16 words. Eight columns of short strings need under one word a cycle each, and eight words a
-queue leave room. With more than eight string columns each queue is split into two of four words, which
-suffice because a row of nine or more fields takes each column at most once in two cycles.
+Queue depth follows from the read latency. A word is usable four cycles after its request, so a queue that
+must carry r words a cycle needs 4r words plus the five of its window. A column queue carries a string of up
+to 40 bytes, so eight words suffice when it starts full. With four string columns or fewer two queues join as
+one of 16 words, and with more than eight string columns S - 8 queues split into two of four words, placed
+so that the two columns of a queue never give slots in one cycle. The stream queue carries four words a
+cycle, so it needs 21 of its 24 words.
+
+A half is ingested whole before fetch reads it, so the hand-over is not hidden by an ingest that runs ahead
+of the egress on average: the ingest and fetch of one batch, with the release, must take no longer than the
+egress of that batch and the one before it. Section Rates of the specified memories gives what this allows
+for each row shape, and rows of eight short-string columns stay below the requirement however fetch is
+built.
 
 Registers and size
 ~~~~~~~~~~~~~~~~~~
@@ -139,35 +337,543 @@ Registers and size
    * - part
      - flops
      - cells (estimate)
-   * - queue words, 8 x 8 x 64 bits
+   * - column queue words, 8 x 8 x 64 bits
      - 4,096
-     - 8,200 (flop and load enable)
-   * - queue pointers (fill word and end, head byte, slots, counts), 8 queues and 8 split halves
-     - 900
-     - 2,500
-   * - bank read tags, 4 banks x 3 stages, and the registered need order
-     - 110
-     - 600
-   * - head windows, 8 queues x 5 words from 8 slots
+     - 8,200
+   * - stream queue words, 24 x 64 bits
+     - 1,536
+     - 3,100
+   * - pointers of 8 queues, 8 split halves and the stream queue (56 bits each), generation bits
+     - 960
+     - 2,400
+   * - bank read tags (4 banks x 3 stages x 9 bits) and the registered need order
+     - 140
+     - 700
+   * - head windows: 8 queues x 5 words from 8 slots, 16 in the four joined queues, the stream queue's from 24
      -
-     - 6,000 (18,000 two-input multiplexer equivalents)
-   * - slot select, 4 lanes x 3 words from 8 queues x 3 positions
+     - 17,800
+   * - slot select: 4 lanes x 3 words from 9 queues x 3 positions, with its decode
      -
-     - 6,000 (17,700 equivalents)
+     - 10,000
    * - lane aligners, 4 x 16 bytes from 24 at 8 offsets
      -
-     - 1,300
-   * - slot builder control, prefix of bytes per column, slot registers
+     - 2,000
+   * - slot builder control, byte counts per queue, slot registers
      - 1,100
      - 4,000
    * - total
-     - 6,200
-     - about 28,500
+     - 7,800
+     - about 48,000
 
-The estimate takes a flop with its load enable as two cells and three two-input multiplexer equivalents as
-one cell (one AO222 cell), assumptions that the first synthesis of the scheme will check. It replaces dispatch's eight-group queue, its
-short-string grant and aligners, its 32-byte read path and holds, and field fetch's string start logic,
-whose synthesized sizes are in section Area budget, so the net change is the difference of the two.
+The estimate takes a flop with its load enable as two cells and an N-to-1 multiplexer bit as N - 1
+two-input equivalents, two to a cell (an AO222 cell selects one of three with two). The head windows cost
+35,500 equivalents and the slot select 20,000, so together they are three fifths of the estimate, and both
+grow with the queue count times the window width. These assumptions are to be checked against the first
+synthesis of the scheme. It replaces dispatch's eight-group queue, its short-string grants and aligners, its 32-byte read
+path and holds, and field fetch's offset queue, whose registers section Area budget lists at about 13,200
+cells, and much of dispatch's 24,500 cells and fetch's 21,100 besides. On these estimates the scheme is about
+twice the size of today's dispatch, so it adds cells rather than giving them back. The next freeze must
+narrow the windows or share them between queues, and take its area from the registers and buffering that
+section Area budget lists.
+
+Area budget
+-----------
+
+The RTL of release 1.0 synthesizes to 104,878 cells with 25,442 flops and 26,433.1 um2, against the 48,000
+instances that the hand-off estimated. The routed layout holds 132,501 standard cells besides fill, taps and
+the 23 macros. This note breaks both figures down by unit and by cause, so that the next freeze can give back
+what the function does not need. No RTL was changed for it.
+
+The figures come from two generated files, ``doc/area_units.rst`` and ``doc/area_layout.rst``, which hold
+the full tables:
+
+* the area by unit (generated by ``scripts/unit_area.py``) from a synthesis of release 1.0 with the unit
+  borders kept (``build/units/across``)
+* the cells that the layout adds (generated by ``scripts/layout_cells.py``) from the stage layouts and the
+  routed netlist of release 1.0 (the build of commit f617732)
+
+``make units-synth area-tables`` repeats both. The unit script exits with an
+error when its totals miss those of the flat run. It was seen to fail on a wrong expected flop count and on a
+cell missing from the libraries. The layout script exits with an error when the cells of the stages don't add
+up or an inserted cell is of no known kind. It was seen to fail when given the netlist of the fixed-port run
+in place of the synthesized one.
+
+Synthesis by unit
+~~~~~~~~~~~~~~~~~
+
+The flat netlist names every flop by its unit, but 81,811 of its cells carry no unit. We therefore ran
+synthesis again with the same libraries, cell bans, constraints and register settings, keeping every module
+but optimising across the borders and then sorting the cells into the modules. That run gives exactly the
+flat totals: 104,878 cells, 25,442 flops and 26,433.071 um2, the same flop names and the same count of each
+library cell. Its flat netlist with unit paths is what the table reads.
+
+A second run that builds each unit inside fixed ports (``build/units/in_place``) gives 106,670 cells, 25,550
+flops and 26,488.3 um2, so 1,792 cells, 108 flops and 55 um2 more than the flat run, and misses the clock by
+37 ps in its estimate. The extra flops are bits that no other unit reads, which only the optimisation across
+the borders can drop: ``row_last`` in the dispatch queue entries and lanes (37), the top bits of length's
+``out_field`` (36) and of ingest's ``column_fixed_base`` (32), and one bit each of three ingest cursors. The flat run already leaves
+them out. The borders themselves cost little, so the unit split below holds for either run.
+
+.. list-table:: Cells by unit, synthesis with the unit borders kept (``build/units/across``)
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - flops
+     - macros
+     - area (um2)
+     - of it macros (um2)
+   * - ingest
+     - 12,111
+     - 4,025
+     - 0
+     - 1,991.8
+     - 0
+   * - staging, with its SRAM wrappers
+     - 3,186
+     - 1,268
+     - 19
+     - 5,645.0
+     - 5,091.0
+   * - fetch
+     - 21,125
+     - 4,294
+     - 0
+     - 3,163.2
+     - 0
+   * - length
+     - 11,088
+     - 3,601
+     - 0
+     - 1,898.3
+     - 0
+   * - dispatch
+     - 24,492
+     - 5,716
+     - 0
+     - 3,801.1
+     - 0
+   * - format_lane 0
+     - 3,417
+     - 665
+     - 0
+     - 439.2
+     - 0
+   * - format_lane 1
+     - 3,413
+     - 665
+     - 0
+     - 438.0
+     - 0
+   * - format_lane 2
+     - 3,407
+     - 665
+     - 0
+     - 437.7
+     - 0
+   * - format_lane 3
+     - 3,394
+     - 665
+     - 0
+     - 439.0
+     - 0
+   * - packer
+     - 9,849
+     - 1,323
+     - 0
+     - 1,300.2
+     - 0
+   * - packet, with its SRAM wrappers
+     - 5,425
+     - 1,952
+     - 4
+     - 6,411.5
+     - 5,503.8
+   * - ahb_regs
+     - 328
+     - 99
+     - 0
+     - 51.1
+     - 0
+   * - config_sync
+     - 480
+     - 184
+     - 0
+     - 80.8
+     - 0
+   * - status_sync
+     - 1,142
+     - 316
+     - 0
+     - 162.8
+     - 0
+   * - reset synchronizers (two)
+     - 6
+     - 4
+     - 0
+     - 1.6
+     - 0
+   * - clock gates (ICG cells of all units)
+     - 282
+     - 0
+     - 0
+     - 74.0
+     - 0
+   * - top
+     - 1,733
+     - 0
+     - 0
+     - 97.7
+     - 0
+   * - total
+     - 104,878
+     - 25,442
+     - 23
+     - 26,433.1
+     - 10,594.7
+
+The clock gate row holds the 282 ICG cells alone. The enable logic that the optimisation moved into the
+``clock_gate`` instances stays with their units. The top holds 1,733 cells that the optimisation left between
+the units, 1,407 of them INVx1. Fetch and dispatch take 44% of the cells, and the four lanes 13%.
+
+Registers
+^^^^^^^^^
+
+The generated table lists every register of every unit with its bits. The largest are below, with what they
+hold. Bits of generate loops are added up (``g_entry.entry`` is all entries of a queue).
+
+.. list-table:: Largest registers (``build/units/across``)
+   :header-rows: 1
+
+   * - unit
+     - register
+     - bits
+     - holds
+   * - dispatch
+     - ``g_lane_store.g_entry.entry``
+     - 3,296
+     - the eight-row dispatch queue, 8 rows of 4 lanes, a 103-bit sized field each
+   * - dispatch
+     - ``g_hold.data``
+     - 768
+     - three landed 32-byte string reads saved from the read channel
+   * - dispatch
+     - ``g_lane.data``
+     - 512
+     - the 128-bit slot handed to each lane
+   * - dispatch
+     - ``port_bytes``
+     - 256
+     - words of each lane's port field
+   * - dispatch
+     - ``previous``
+     - 128
+     - bytes 16 to 31 of the last read of a string
+   * - length
+     - ``g_bank.g_entry.entry``
+     - 2,464
+     - the field queue, 32 entries of 77 bits, sized for 29 (a row, the last field before it and three groups)
+   * - length
+     - ``out_field``, ``g_record.record``
+     - 384, 288
+     - the sized fields to dispatch, and 16 row records
+   * - fetch
+     - ``carry``
+     - 1,024
+     - 16 fields kept for the row after, where a lane finds a field one row back
+   * - fetch
+     - ``g_bank.g_entry.entry``
+     - 1,024
+     - four word queues of four 64-bit words from the fixed-width banks
+   * - fetch
+     - ``g_offset_entry.entry``
+     - 512
+     - the offset queue, eight 64-bit words of string end offsets
+   * - fetch
+     - ``g_window.g_slot.bits``
+     - 512
+     - the validity window, two 16-bit slots for each of 16 columns
+   * - fetch
+     - ``field``
+     - 376
+     - the assembled fields of the four lanes
+   * - ingest
+     - ``queue_beat``, ``head_data``, ``skid_data``
+     - 616, 512, 512
+     - the descriptor queue, and the two 512-bit input stages (head and skid) of the Arrow port
+   * - ingest
+     - ``column_string_base``, ``column_fixed_base``, ``column_offset_base``
+     - 416, 288, 192
+     - base addresses of each column of each record
+   * - staging
+     - ``u_*.read_data``
+     - 19 x 64
+     - the registered read data of each SRAM wrapper
+   * - format_lane (each)
+     - ``first_bytes``, ``second_bytes``, ``segment_bytes``
+     - 184 each
+     - the 23 bytes of a lane segment in each of three stages
+   * - packer
+     - ``held_bytes``
+     - 736
+     - the four lanes' segment bytes, taken straight from the lanes' ``segment_bytes``
+   * - packer
+     - ``g_window.stored``
+     - 512
+     - the 64-byte output window
+   * - packet
+     - ``g_buffer.g_half.u_ram.read_data``, ``skid_data``
+     - 512, 512
+     - registered SRAM read data, and a two-beat skid of the 256-bit output
+   * - packet
+     - ``g_header.body``, ``egress_data_n``
+     - 384, 256
+     - the two header words being built, and the output register
+   * - ahb_regs, config_sync
+     - ``live_settings``, ``commit_settings``, ``settings``
+     - 83 each
+     - the settings three times: live on hclk, committed on hclk, and on core_clk
+   * - status_sync
+     - ``snapshot`` and six counters
+     - 100, 6 x 32
+     - the status snapshot across to hclk, and the row, packet and drop counters
+
+Cells the layout adds
+~~~~~~~~~~~~~~~~~~~~~
+
+The 27,623 of the hand-off's comparison mixes two counts: the synthesized 104,878 include the 23 macros and
+the layout's 132,501 do not. The layout in fact holds 27,646 standard cells more than synthesis. We took the
+cell set of each stage's DEF (fill and taps left out), the synthesized netlist and the routed netlist, and
+sorted every cell that is not in the synthesized netlist by the name its stage gave it. The floorplan adds
+only taps, and the finish only fill.
+
+.. list-table:: Standard cells added by the layout flow (``scripts/layout_cells.py`` on the release 1.0 build)
+   :header-rows: 1
+
+   * - kind
+     - cells
+     - area (um2)
+     - where they come from
+   * - hold buffers
+     - 13,901
+     - 1,094.1
+     - 9,395 at the clock tree stage, 3,736 after global route, 770 on extracted wires
+   * - setup buffers
+     - 9,230
+     - 623.8
+     - 6,687 from timing-driven placement, 2,221 at the clock tree stage, 322 after global route
+   * - clock tree buffers and inverters
+     - 2,336
+     - 485.8
+     - the tree builder, and 23 SRAM clock buffers
+   * - logic rebuilt by setup repair
+     - 1,521
+     - 162.2
+     - cones written anew at the clock tree stage (1,126) and after global route (395)
+   * - tie cells
+     - 1,277
+     - 55.9
+     - placement, one tie for each constant pin
+   * - port buffers
+     - 903
+     - 67.3
+     - 562 inputs and 341 outputs
+   * - scan enable buffers
+     - 682
+     - 62.2
+     - the scan_en tree, 24 loads a buffer
+   * - slew, capacitance and length buffers
+     - 179
+     - 20.2
+     - design repair, 170 of them after placement
+   * - antenna diodes
+     - 0
+     - 0
+     - the router left no antenna fault
+   * - synthesized cells removed
+     - -2,383
+     - -233.8
+     - buffers and logic taken out by setup repair
+   * - flops swapped to scan flops
+     - (25,438)
+     - 1,854.4
+     - in place, no new cells
+   * - cells resized
+     - (20,755)
+     - 39.0
+     - 18,422 of them in threshold only
+   * - total
+     - 27,646
+     - 4,230.9
+     -
+
+The standard-cell area grows from 15,838.4 um2 to 20,069.3 um2, by 27%. The scan swap is 44% of that growth
+and the hold buffers 26%.
+
+Where the buffers sit
+^^^^^^^^^^^^^^^^^^^^^
+
+Each inserted cell was followed forward through other inserted cells and unnamed logic to the nearest flops or
+macros, whose names give the unit and the register, and backward in the same way to its nearest named driver.
+
+.. list-table:: Hold and setup buffers by the unit they lead to (``scripts/layout_cells.py``)
+   :header-rows: 1
+
+   * - unit
+     - hold buffers
+     - setup buffers
+   * - ingest
+     - 4,546
+     - 1,146
+   * - dispatch
+     - 2,620
+     - 2,129
+   * - length
+     - 2,090
+     - 1,020
+   * - staging (SRAM pins and wrappers)
+     - 1,230
+     - 553
+   * - packet
+     - 1,185
+     - 1,054
+   * - format_lane (all four)
+     - 890
+     - 859
+   * - fetch
+     - 674
+     - 1,341
+   * - packer
+     - 614
+     - 402
+   * - status_sync, config_sync, ahb_regs, reset synchronizers
+     - 52
+     - 180
+   * - output ports
+     - 0
+     - 99
+   * - none found within 400 cells
+     - 0
+     - 447
+
+The hold buffers have three causes:
+
+* 9,498 of them (68%) pad scan links, from one flop's output to the next flop's scan input, in the shift
+  mode at FF. Such a link has no logic, so the skew between two gated clock branches shows up whole. The
+  queues whose entries each have a clock gate take most of them: every one of the 1,882 hold buffers into
+  the length queue and of the 1,859 into the dispatch queue is on a scan input, as are all 317 into the fetch
+  word queues, 346 into the dispatch holds and 316 into the ingest descriptor queue.
+* 2,708 lie on paths from input ports, whose minimum input delay is 0 while the flops see about 335 ps of
+  clock latency. Most of them end at the 512-bit ingest stages (1,656 of the 1,828 into ``skid_data`` and
+  1,200 of the 1,691 into ``head_data`` are on data pins).
+* 917 pad the write pins of the staging SRAMs, mostly from ``bank_write_data`` (511 with it as the nearest
+  driver) and ``offset_write_data`` (236). The SRAM clocks are set from -29.6 to +25.5 ps about the mean
+  register arrival by the clock tree stage.
+
+The setup buffers follow the wide fan-outs. The nearest drivers with the most are the input ports (913),
+the packer's 512-bit window ``g_window.stored`` (611, and 81 more slew buffers), fetch's ``field`` (538),
+dispatch's ``g_lane.data`` (438), ``flight_row`` (407) and ``flight_start`` (297), and ingest's
+``head_data`` (395). Of the setup buffers, 807 lead to scan enable pins. Of the tie cells, 1,215 hold the
+write masks of the 19 staging SRAMs at one (64 pins each), which the placement repair split into one tie for
+each pin.
+
+What can be given back
+~~~~~~~~~~~~~~~~~~~~~~
+
+The registers below are those that the function does not need, or that a simpler scheme would not need. The
+bits are measured. The cells are estimated at two synthesized cells a bit (the flop and one cell of write or
+read selection, below the 2.5 to 7.4 cells a flop that the units measure), plus the hold buffers measured
+into the register, plus one clock leaf buffer for about 18 flops (1,425 leaf buffers for 25,442 flops).
+
+.. list-table:: Registers to give back (bits measured, cells estimated)
+   :header-rows: 1
+
+   * - register
+     - bits
+     - cells, estimated
+     - why it can go
+   * - dispatch ``g_lane_store`` (eight-row dispatch queue)
+     - 3,296
+     - 8,600
+     - replaced by the byte queues of the string scheme
+   * - dispatch ``g_hold.data``, ``previous``, ``port_bytes``
+     - 1,152
+     - 2,700
+     - holds and remainders of 32-byte string reads, replaced by the byte queues
+   * - dispatch ``string_bank_address``, ``flight_*``, ``unread``, ``short_unread``
+     - about 240
+     - 500
+     - bookkeeping of string reads in flight
+   * - fetch ``g_offset_entry`` and the offset walkers (``ow_*``, ``op_*``)
+     - about 680
+     - 1,400
+     - word reads of string end offsets ahead of the lanes, if the byte queues carry the lengths
+   * - packer ``held_bytes``
+     - 736
+     - 2,060
+     - a second register of the lanes' ``segment_bytes`` with no logic between them
+   * - ingest ``head_data``
+     - 512
+     - 1,050
+     - a second 512-bit input stage behind the skid, if the 380 ps input budget leaves room
+   * - staging and packet SRAM wrapper ``read_data``
+     - 1,728
+     - 3,500
+     - a register after each macro's read, if the macro's read path fits in 941 ps
+   * - length queue entries past the 29 needed
+     - 231
+     - 470
+     - the power-of-two rounding of the bank depth
+   * - config_sync ``commit_settings``
+     - 83
+     - 170
+     - a third copy of the settings, if the live register is held still during a commit
+
+The string scheme's own queues are not counted against these. Section String fetch for the next release
+estimates the whole scheme at about 48,000 cells, which takes back more than these registers give. We did not
+estimate fetch's ``carry`` (1,024 bits), the three 184-bit stages of each lane, or the packet skid, because
+we could not judge whether the 941 ps clock needs them.
+
+Buffering that a floorplan, flow or RTL change would remove:
+
+.. list-table:: Causes of inserted cells (counts measured, removal estimated)
+   :header-rows: 1
+
+   * - cause
+     - cells
+     - change
+   * - scan links between flops on different gated clocks
+     - 9,498 hold buffers
+     - stitch the chains in clock gate order or by leaf buffer, so that adjacent flops share a clock branch
+   * - minimum input delay of 0 on the Arrow ports against 335 ps of clock latency
+     - 2,708 hold buffers
+     - none within this block: the specification's port budgets give the Arrow inputs a minimum delay of
+       0, so only a changed budget, agreed with the query engine, would give these back
+   * - one tie for each SRAM write-mask pin
+     - 1,215 tie cells
+     - one tie for each macro, or macros without a mask
+   * - SRAM write data timed against offset SRAM clocks
+     - 917 hold buffers
+     - write registers placed beside the columns, or less clock offset at the write pins
+   * - the packer's 512-bit window fan-out
+     - 692 setup and slew buffers
+     - readers of the window split by lane, still to be studied
+   * - the scan enable tree
+     - 682 buffers
+     - shrinks with the flop count
+
+The registers come to about 20,400 cells, and the causes of buffering that lie within the block (all but
+the Arrow inputs) to about 13,000. The two overlap by the 2,754 hold buffers into the dispatch queue, the
+dispatch holds and the packer's ``held_bytes``, so together they come to about 30,600 cells. That would
+bring the routed block from 132,501 standard cells to about 102,000 before the string scheme is added.
+
+What was not done
+~~~~~~~~~~~~~~~~~
+
+* No RTL, constraint or flow change was tried, so every removal above is an estimate.
+* The cause of each hold buffer comes from the nearest named cells, not from the timing paths that the repair
+  saw. 10 hold buffers and 447 setup buffers reach no named cell within 400 cells.
+* The timing of the SRAM read paths and of the lane stages without their registers was not checked.
 
 Sizing parameter
 ----------------

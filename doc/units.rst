@@ -136,17 +136,20 @@ String reads for the next release
 
 This section is the scheme that the next release builds in field fetch and dispatch. It is not in the
 present RTL. It replaces the short-string word reads, the 32-byte string reads, the three holds and the
-eight-group queue of dispatch (section String reads above) by a byte queue for each string column, filled
-ahead of the lanes in column order and emptied in row order. The rates it is sized for are in the plan,
-section Rates of the specified memories.
+eight-group queue of dispatch (section String reads above) by a byte queue for each string column and one
+stream queue for long strings, filled ahead of the lanes in string-space order and emptied in row order. It
+was reviewed before any RTL was written, and the rules below carry the fixes of that review (design review,
+section String fetch of the next release). The rates it is sized for are in the plan, section Rates of the
+specified memories.
 
 Column queues
 ~~~~~~~~~~~~~
 
-The string columns of a batch are numbered in column order, string column 0 being the first string column
-of the row. Field fetch holds eight column queues. Queue q serves string column q. Each queue is a circular
-buffer of eight 64-bit words with the pointers below, and the bytes of its column pass through it in
-string-space order, NULL strings' bytes included.
+The string columns of a result set are numbered in column order, string column 0 being the first string
+column of the row, and S is their count. Field fetch holds eight column queues. Queue q serves string
+column q. Each queue is a circular buffer of eight 64-bit words with the pointers below, and the bytes of
+its column pass through it in string-space order, NULL strings' bytes included, except the bytes of long
+strings (below).
 
 .. list-table::
    :header-rows: 1
@@ -167,41 +170,68 @@ string-space order, NULL strings' bytes included.
      - 1 + 13
      - half and string-space byte address of the next byte that a slot takes
    * - ``head_slot``, ``tail_slot``
-     - 3 + 3
+     - 4 + 4
      - slot of the head word, and slot that the next request lands in
    * - ``held``, ``in_flight``
-     - 4 + 3
-     - words landed and not yet passed by the head, and words requested and not yet landed
+     - 5 + 5
+     - words landed and not yet passed by the head, and words requested and not yet landed, dropped ones
+       included
+   * - ``generation``
+     - 1
+     - flips when the queue drops its words, and travels with each read
    * - ``batch``
      - 1
      - which of the two batch records the queue works on
 
 A queue requests words while ``held + in_flight`` is under its depth. When the column's last word has been
-requested, the queue moves on to the same string column of the next batch, in the other half, if that
-batch has one. Words of two batches therefore follow each other in one queue, and the consumer sees one
-stream. A batch with fewer string columns leaves the higher queues idle for that batch.
+requested, or at once when the column has no bytes in its batch, the queue moves on to the same string
+column of the next batch that has rows, in whichever half that batch is. Batches of no rows and dropped
+batches are passed over. Words of two batches therefore follow each other in one queue. The slot that a
+word lands in is of the form 4k + b for a word of bank b, so at a move the tail skips up to three slots to
+the first slot of the new word's bank.
 
-With four string columns or fewer, queue q + 4 joins queue q as its tail, so string column q has 16 words,
-and with more than eight string columns each queue is split into two queues of four words, for string
-columns q and q + 8. The depth follows from the rate that one column must carry: a single column of
-64-byte strings needs 27 bytes (3.4 words) a cycle at the egress bound, and a word is usable four cycles
-after its request, so its queue needs about 14 words. Eight string columns of short strings need under one
-word a cycle each.
+Every string field from the length stage carries its start byte. The head of a queue loads that address at
+the first string of each batch, and a slot builder assertion holds every other string's start byte to the
+head. The slots of one column in a cycle therefore start where the earlier ones end, counting the bytes
+that NULLs own.
+
+When the head passes ``fill_word`` (a NULL or a long string whose bytes the queue does not need), the queue
+drops its words, flips its generation and requests from the head's word. A word that lands with the old
+generation is discarded, and it counts in ``in_flight`` until it lands. A drop never crosses into the next
+batch: a queue that has moved on keeps its words.
+
+With four string columns or fewer, queue q + 4 joins queue q as a circular buffer of 16 words for string
+column q. With more than eight string columns, S - 8 queues are split into two queues of four words, and
+string column 8 + k shares the queue of string column k + max(0, 8 + LANES - S). That keeps the two
+columns at least LANES fields apart on both sides around the row, so they never give slots in the same
+cycle and can share one window. With LANES = 5 and nine string columns no queue is that far apart, so the
+split halves there get a window each. The mode follows the result set's configuration, and it changes only
+after the slot builder has passed the last string of the result set before, which costs about 20 cycles at
+such a boundary.
+
+Long strings
+~~~~~~~~~~~~
+
+A string of more than 40 bytes does not go through its column queue. One stream queue of 24 words takes the
+long strings of every column in row order, reading each string's words four at a time from its first word.
+Field fetch knows the start and length of each string when it builds the field, so it hands the stream
+queue the long strings in the order the lanes use them, up to four ahead. The column queue passes a long
+string's bytes as it passes a NULL's. The stream queue has the same pointers as a column queue and shows
+five words from its head. While one long string is sent, the lanes take up to 32 bytes of it a cycle, four
+words, and a word is usable four cycles after its request, so the queue holds 16 words in flight and in
+use and five in its window, 21 of its 24.
 
 Bank reads
 ~~~~~~~~~~
 
 The four string banks of the half give one word each a cycle. Each queue asks for its next words, up to
 four and up to its free space: words w, w + 1 and so on, which lie in four different banks. The queues are
-served in order of need, fewest held bytes first, in an order registered from the cycle before, and each
-queue is granted the longest run of its words whose banks are still free. The first queue of the order is
-always granted its whole request. A grant reserves the queue's next slots, so words land in order. A
-bank's read carries a three-bit queue tag and a three-bit slot tag through the three cycles of the SRAM
-read and its channel register.
-
-A NULL's bytes are read like any others, because they lie between two strings of the column. When the head
-passes ``fill_word`` (a NULL that owns more bytes than the queue holds), the queue drops its words and
-continues requesting at the head's word, so it never reads bytes that no slot takes beyond one queue depth.
+served in order of need, fewest held bytes first, with the stream queue first while it sends a long string,
+in an order registered from the cycle before, and each queue is granted the longest run of its words whose
+banks are still free. The first queue of the order is always granted its whole request, and a queue left
+out moves up the order, so none waits more than the queue count in cycles. A grant reserves the queue's next
+slots, so words land in order. A bank's read carries a four-bit queue tag, a four-bit slot tag and the
+queue's generation through the three cycles of the SRAM read and its channel register.
 
 Slots
 ~~~~~
@@ -209,24 +239,34 @@ Slots
 Dispatch builds up to ``LANES`` slots a cycle from the length stage's fields in row order, as now. A string
 takes one slot for its length and first 12 bytes and one more for each further 16 bytes, and a NULL takes
 one slot and no bytes. Each queue shows the five words from its head word (40 bytes) to the slot builder.
-The string slots of one column in a cycle take consecutive bytes from the column's head byte onward, so
-slot i's first byte is the head byte plus the bytes of the earlier slots of that column in the cycle. A
-slot is built only when all its bytes lie in the five words and have landed, and the slots after one that
-is not built wait for the next cycle. A slot carries three words, picked at word 0, 1 or 2 of its queue's
-window, and a byte offset of 0 to 7, and its lane aligns the bytes. The head byte of each queue then
-advances by the bytes that its slots took, a NULL's owned bytes included, and the words that it passed are
-freed.
+A slot is built only when all its bytes lie in the five words of its queue and have landed, and the slots
+after one that is not built wait for the next cycle. A slot carries three words, picked at word 0, 1 or 2
+of its queue's window, and a byte offset of 0 to 7, and its lane aligns the bytes. The head byte of each
+queue then advances by the bytes that its slots took and the bytes that its NULLs own, and the words that
+it passed are freed.
 
-The five words let one column give two 16-byte chunks in a cycle, or four short strings, so rows with a
-single string column reach the egress bound.
+The five words let one column give two 16-byte chunks, or up to six strings of 1 to 5 bytes, in a cycle, so
+rows with a single string column reach the egress bound.
 
 Staging halves
 ~~~~~~~~~~~~~~
 
+End offsets of consecutive string columns share words of the offset memory: string column q of a batch of R
+rows starts at end offset q x R, four to a word, so a batch takes ceil(S x R / 4) words at ingest and at
+fetch. Fetch keeps the last word of each string column, so it reads every word once. On rows of eight
+short-string columns in batches of 16 to 32 rows, a word for each column's first end offset would cost 6%
+(plan, section Rates of the specified memories).
+
 Field fetch reads the fixed-width words, validity and end offsets of a half as now, and the queues read its
-string bytes. Fetch releases a half when its last field has gone to the length stage and every queue has
-requested the last word of its column in that half. Ingest may then take the half for the next batch at
-once, because the bytes that are still to be sent are held in the queues. Dispatch no longer releases a
-half, and ingest no longer holds a batch's string bytes for the release of the batch before it in the
-half. Fetch starts the reads of the next half as soon as ingest hands it over, while the queues still
-hold the tail of the batch before it.
+string bytes. Fetch releases a half when its last field has gone to the length stage and every queue, the
+stream queue included, has been granted the last word it reads in that half. A granted word is read in the
+cycle of its grant, and ingest's first write to the half comes at least five cycles after the release, so
+no read meets a new write. Ingest may then take the half for the next batch at once, because the bytes that
+are still to be sent are held in the queues. Dispatch no longer releases a half, and ingest no longer holds
+a batch's string bytes for the release of the batch before it in the half. Fetch starts the reads of the
+next half as soon as ingest hands it over, while the queues still hold the tail of the batch before it.
+
+A half is ingested whole before fetch reads it, so each half passes through ingest and fetch in turn. The
+egress is not held up as long as the ingest and fetch of one batch, with the release, take no longer than
+the egress of that batch and the one before it. The plan's section Rates of the specified memories gives
+what the strict hand-over allows for each row shape.
