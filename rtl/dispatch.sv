@@ -1413,4 +1413,65 @@ module dispatch
   assert property (@(posedge clk) disable iff (reset) !(issue && |short_grant));
   assert property (@(posedge clk) disable iff (reset) !(|string_read_enable && |string_bank_enable));
 
+  // GRANT ORDER
+  // Lane j is ahead of lane i in the order registered from these ages.
+  function automatic logic ahead(logic [LANES-1:0][ROW_BITS:0] age, int j, int i);
+    return age[j] < age[i] || age[j] == age[i] && j < i;
+  endfunction
+
+  function automatic logic [LANES-1:0] grant_faults(logic [LANES-1:0][ROW_BITS:0] age, logic turn,
+                                                    logic [LANES-1:0] candidate, logic [LANES-1:0][3:0] banks,
+                                                    logic [LANES-1:0][0:0] half, logic [LANES-1:0] grant);
+    logic [0:0] first_half;
+    logic [LANES-1:0] faults;
+    first_half = '0;
+    for (int i = 0; i < LANES; i++) begin
+      logic first;
+      first = candidate[i];
+      for (int j = 0; j < LANES; j++) begin
+        if (j != i && candidate[j] && ahead(age, j, i)) begin
+          first = 1'b0;
+        end
+      end
+      if (first) begin
+        first_half = half[i];
+      end
+    end
+    for (int i = 0; i < LANES; i++) begin
+      logic blocked;
+      blocked = 1'b0;
+      for (int j = 0; j < LANES; j++) begin
+        if (j != i && grant[j] && ahead(age, j, i) && (banks[j] & banks[i]) != '0) begin
+          blocked = 1'b1;
+        end
+      end
+      faults[i] = grant[i] != (turn && candidate[i] && half[i] == first_half && !blocked);
+    end
+    return faults;
+  endfunction
+
+  // In a turn of short strings, an offer is granted exactly when its half is that of the first offer and
+  // no offer granted ahead of it wants one of its banks. The offers are ranked by their ages in the cycle
+  // before, oldest first and lane order between equals.
+  grant_by_age: assert property (@(posedge clk) disable iff (reset)
+                                 $past(reset) || grant_faults($past(short_age), word_turn, short_candidate,
+                                                              short_banks, short_half, short_grant) == '0)
+    else $error("dispatch grant_by_age: grants %b of offers %b break the age order",
+                $sampled(short_grant), $sampled(short_candidate));
+
+  // RELEASES
+  function automatic int batch_ends(slot_t [LANES-1:0] slots, logic half);
+    int count;
+    count = 0;
+    for (int j = 0; j < LANES; j++) begin
+      count = count + int'(slots[j].valid && slots[j].batch_last && slots[j].half == half);
+    end
+    return count;
+  endfunction
+
+  // A half has one release bit, so a build must end at most one batch of each half.
+  one_end_a_half: assert property (@(posedge clk) disable iff (reset)
+                                   !build || batch_ends(built, 1'b0) <= 1 && batch_ends(built, 1'b1) <= 1)
+    else $error("dispatch one_end_a_half: a build ends two batches of one half");
+
 endmodule
