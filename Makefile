@@ -119,7 +119,7 @@ picture-large: $(FINAL_DEF)
 	convert $(PICTURE_DIR)/$(TOP)_large.png -strip -colors 128 doc/layout_large.png
 
 .PHONY: cts route repair finish views layout-check layout-check-cases scan-sim reset-sim gatesim-cases clock-report clock-report-cases \
-	workload-seeds workload-seeds-cases
+	workload-seeds workload-seeds-cases grant-order-case
 
 # CLOCK TREE
 CTS_DIR := $(BUILD)/cts
@@ -276,6 +276,11 @@ workload-seeds: $(GATESIM_DIR)/cells.v
 workload-seeds-cases:
 	tests/cases/workload_seeds/run.sh $(BUILD)/workload_seeds_cases
 
+# GRANT ORDER CASE
+# Dispatch's grant-order and release assertions must fail on copies of the RTL damaged on purpose.
+grant-order-case: $(GATESIM_DIR)/cells.v
+	BENCH_RUN="$(BENCH_RUN)" tests/cases/grant_order/run.sh $(BUILD)/grant_order_case $(GATESIM_MODELS)
+
 # EQUIVALENCE
 EQUIV_DIR := $(BUILD)/equiv
 
@@ -342,7 +347,7 @@ versions:
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(REPAIR_DIR) $(FINAL_DIR) $(VIEWS_DIR) $(EQUIV_DIR) $(GATESIM_DIR) $(BUILD)/early $(BUILD)/bench $(BUILD)/signoff $(BUILD)/release $(BUILD)/release_eco $(BUILD)/layout_check_cases \
 		$(CLOCK_REPORT_DIR) $(BUILD)/clock_report_cases $(PICTURE_DIR) \
-		$(SEEDS_DIR) $(BUILD)/workload_seeds_cases
+		$(SEEDS_DIR) $(BUILD)/workload_seeds_cases $(BUILD)/grant_order_case
 
 FORCE:
 
