@@ -262,7 +262,8 @@ U1 is the fault shown, U8 and U11 are cases that the documents leave undecided, 
 cases that hold. The directed cases are the bench runs ``string_ring``, ``string_release`` and ``string_reuse``, which run
 with the errors and string-starts run; ``string_reuse`` failed on the RTL before the fix of U1 (commit
 9eb29aa) and passes after it. For each case that holds, a scratch change of the RTL that breaks the rule was seen to
-fail it. These changes were not kept.
+fail it. These changes were not kept, except those of U10 and U11, which stand as patches that
+``make grant-order-case`` applies to a copy of the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -357,10 +358,14 @@ fail it. These changes were not kept.
      - None needed. The first place of the order is granted whenever short strings have the turn, which
        comes at least every other cycle, so an order that is one cycle stale only delays an offer. Offers
        of the younger half wait until the older half's offers are read. A scratch grant that ignores the
-       half fails at a batch boundary of the U3 case. A scratch order by lane alone passes every check,
-       and only the printed rates drop (eight strings 79 to 63, string rows 95 to 91), so the age order
-       is covered by figures that the bench does not judge.
-     - bench ``string_ring``, short strings across the wrap; string-rates probes
+       half fails at a batch boundary of the U3 case. An order by lane alone lowers only the printed rates
+       (eight strings 79 to 63, string rows 95 to 91), so dispatch now asserts the rule itself
+       (``grant_by_age``): in a turn of short strings, an offer is granted exactly when its half is that of
+       the first offer and no offer granted ahead of it wants one of its banks, with the offers ranked by
+       their ages in the cycle before. Copies that grant in lane order, through the registered order or
+       through the grant itself, fail the string rows run on it at 221 ns. Note that short strings have
+       the turn while ``word_turn`` is high, the reverse of what its declaration's comment says.
+     - bench ``string_ring``, short strings across the wrap; string-rates probes; ``make grant-order-case``
    * - U11
      - Dispatch releases a half through one bit for each half, so if the last slots of two batches of one
        half were built in one cycle, one release would be lost and the half's next batch that does not
@@ -368,5 +373,7 @@ fail it. These changes were not kept.
      - undecided in the plan
      - Not reached. With batches of one short string and batches of no rows between them, queued behind
        full packet buffers, a build held at most two batch ends, always of different halves. A count of
-       releases for each half would remove the hazard.
-     - bench ``string_release``
+       releases for each half would remove the hazard. Dispatch asserts that a build ends at most one
+       batch of each half (``one_end_a_half``), on the slots that feed the release bits. Every bench run
+       passes it, and a copy that marks every row end as a batch end fails it in the random run.
+     - bench ``string_release``; ``make grant-order-case``

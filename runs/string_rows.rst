@@ -136,6 +136,7 @@ Not done, and weaknesses
   bytes on the word path and two offers a lane were built on the RTL of ddf09d6 in a separate branch
   (h-t34, not merged): 58 to 73 for ten-byte strings, 55 to 56 for eight short strings, 2,647 more cells.
   They do not apply to the present dispatch, and the frozen outline has little room left for them.
-* The grant order is checked only by the rate figures. A copy that granted in lane order passed every
+* The grant order was checked only by the rate figures. A copy that granted in lane order passed every
   bench run (string rows 91, eight strings 63), so a fault there would show only in the sign-off goal.
+  Dispatch now asserts the order, and the same copy fails the string rows run on it.
 * The layout is not part of this record (``runs/closure_string_rows.rst``).

@@ -112,7 +112,10 @@ ends with the project's own checks of what the sign-off does not measure:
 
 `make layout-check-cases`, `gatesim-cases`, `clock-report-cases`, `workload-seeds-cases`, `eco-checks-cases`,
 `kit-update-test` and `eco-replace-test` show each of these checks failing on a damaged copy of its input
-(the last one shows the ECO's replacement of banned cells on a copy of the base with banned masters). The
+(the last one shows the ECO's replacement of banned cells on a copy of the base with banned masters).
+`make grant-order-case` runs the string rows and random runs on copies of the RTL that grant short strings
+in lane order or end several batches of one half in a build, and each must fail through dispatch's own
+assertion for it (`grant_by_age` or `one_end_a_half`), while the RTL passes the same runs. The
 constraints set no slew limit on clock paths, so no clock-slew measurement of our own is needed; the
 sign-off's clock check holds clock pins to 60 ps at TT. Build results go to `build/`, which can be a link
 to a cache folder. On this machine the base flow to GDS and views, the kit update, the ECO and its views
