@@ -248,3 +248,23 @@ Each run has a record in this folder.
      -
      -
      - row_shapes.rst
+   * - area budget by unit, and cells added by the layout
+     - f617732 (RTL of release 1.0)
+     - synthesis with unit borders; stage DEFs of the release layout
+     -
+     -
+     -
+     -
+     -
+     - 104,878 cells, 25,442 flops; 132,501 routed standard cells
+     - area_budget.rst
+   * - rates of the specified memories, five row shapes
+     - 70f3215
+     - rate model
+     -
+     -
+     -
+     -
+     -
+     -
+     - rate_bounds.rst
