@@ -36,7 +36,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=string_rows,short_strings,medium_strings,long_strings +seed=1",
+      "+test=string_rows,short_strings,medium_strings,long_strings,string_fetch +seed=1",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=5",

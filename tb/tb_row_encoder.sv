@@ -405,6 +405,9 @@ module tb_row_encoder;
 
   // EGRESS SINK
   int stall_left = 0;
+  int ready_on = 0;                         // fixed pattern: row_tready high this many cycles,
+  int ready_off = 0;                        // then low this many
+  int ready_phase = 0;
 
   initial begin : egress_sink
     wait (clocks_running);
@@ -414,6 +417,9 @@ module tb_row_encoder;
       if (stall_left > 0) begin
         stall_left--;
         row_tready = 1'b0;
+      end else if (ready_off > 0) begin
+        row_tready = ready_phase < ready_on;
+        ready_phase = (ready_phase + 1) % (ready_on + ready_off);
       end else if (stall_percent > 0 && egress_rng.chance(stall_percent)) begin
         stall_left = egress_rng.range(0, stall_longest - 1);
         row_tready = 1'b0;
@@ -1010,6 +1016,7 @@ module tb_row_encoder;
     task quiet_traffic();
       gap_percent = 0;
       stall_percent = 0;
+      ready_off = 0;
       gen.quiet();
     endtask
 
@@ -2796,6 +2803,515 @@ module tb_row_encoder;
       end
       finish_run();
     endtask
+
+    // RUN: STRING FETCH
+    // Black-box cases for the string fetch of the next release, numbered as the rows V1 to V23 of its
+    // review. The present fetch only has to be correct, so rates are printed and not judged.
+
+    // every column a string column of the given lengths
+    function column_set fetch_set(int columns, int shortest, int longest);
+      column_set settings = ring_set(columns);
+      for (int c = 0; c < MAX_COLUMNS; c++) begin
+        gen.string_shortest[c] = shortest;
+        gen.string_longest[c] = longest;
+      end
+      return settings;
+    endfunction
+
+    // row_tready at 1, then in a fixed pattern of on and off cycles
+    task fetch_pace(int pass, int on, int off);
+      stall_percent = 0;
+      ready_off = (pass == 0) ? 0 : off;
+      ready_on = on;
+      ready_phase = 0;
+    endtask
+
+    // Sends batches of one shape as a result set and prints their rate. As in the row-shape runs, the set
+    // holds at least four full packets, so that the wait for the first packet is a small part of the window.
+    task fetch_shape(column_set settings, int rows_low, int rows_high, string name, int string_length = -1);
+      longint wire_bytes = 0;
+      main_board().clear_window();
+      while (wire_bytes < 4 * 8192) begin
+        int rows = gen.rng.range(rows_low, rows_high);
+        batch b = string_length < 0 ? gen.make_batch(settings, rows, 1'b0)
+                                    : gen.uniform_batch(settings, rows, string_length);
+        for (int r = 0; r < b.rows; r++) wire_bytes += b.row_bytes(r, settings).size();
+        b.end_of_set = wire_bytes >= 4 * 8192;
+        send_batch(b);
+      end
+      wait_idle(name);
+      $display("rate %s: %0d", name, main_board().window_percent(lanes));
+    endtask
+
+    // Sends a result set whose last batch goes in while the next set is committed, and returns once the
+    // commit has ended, so that the next set can follow at once.
+    task chained_set(column_set settings, column_set next, int batches, int rows, int shortest, int longest);
+      longint mark;
+      for (int i = 0; i < batches - 1; i++) send_batch(short_batch(settings, rows, shortest, longest));
+      if (next != null) write_set(next);
+      mark = beats_pushed;
+      begin
+        batch b = short_batch(settings, rows, shortest, longest);
+        b.end_of_set = 1'b1;
+        send_batch(b);
+      end
+      if (next == null) return;
+      wait (beats_taken > mark);
+      reg_write(ADDR_CONTROL, 32'h1);
+      wait_commit(1'b0, next.describe());
+      committed = next.copy();
+    endtask
+
+    // V1: one string column, or one long column among short ones, against the queue depths
+    task fetch_queue_depth();
+      column_set settings;
+      for (int pass = 0; pass < 2; pass++) begin
+        string pace = pass == 0 ? "ready" : "ready_3_of_4";
+        fetch_pace(pass, 3, 1);
+        settings = fetch_set(8, 0, 4);
+        gen.string_shortest[0] = 64;
+        gen.string_longest[0] = 64;
+        commit_set(settings);
+        fetch_shape(settings, 16, 16, {"v1_mixed_64_", pace});
+        settings = fetch_set(1, 64, 64);
+        commit_set(settings);
+        fetch_shape(settings, 64, 64, {"v1_one_64_", pace}, 64);
+        fetch_shape(settings, 1, 1, {"v1_one_4096_", pace}, MAX_STRING);
+        settings = fetch_set(8, 256, 256);
+        commit_set(settings);
+        fetch_shape(settings, 2, 2, {"v1_eight_256_", pace}, 256);
+        settings = fetch_set(4, 1024, 1024);
+        commit_set(settings);
+        fetch_shape(settings, 1, 1, {"v1_four_1024_", pace}, 1024);
+        settings = fetch_set(9, 0, 0);
+        gen.string_shortest[0] = 64;
+        gen.string_longest[0] = 64;
+        commit_set(settings);
+        fetch_shape(settings, 16, 16, {"v1_nine_64_", pace});
+      end
+      fetch_pace(0, 0, 0);
+    endtask
+
+    // column 0 alternates NULLs that own null_length bytes with strings of string_length bytes, and the
+    // other string columns hold 0 to 4 bytes
+    function batch owned_null_batch(column_set settings, int rows, int null_length, int string_length,
+                                    bit null_first);
+      batch b = new(settings, rows, 1'b0);
+      b.has_validity[0] = 1'b1;
+      for (int r = 0; r < rows; r++) begin
+        bit owner = (r % 2 == 0) == null_first;
+        b.valid[0][r] = !owner;
+        b.set_string(0, r, gen.random_bytes(owner ? null_length : string_length));
+        for (int c = 1; c < settings.columns; c++) b.set_string(c, r, gen.random_bytes(gen.rng.range(0, 4)));
+      end
+      b.seal();
+      return b;
+    endfunction
+
+    // V2: NULLs that own more bytes than a queue holds
+    task fetch_owned_nulls();
+      column_set eight = ring_set(8);
+      column_set one = ring_set(1);
+      for (int pass = 0; pass < 2; pass++) begin
+        stall_percent = pass == 0 ? 0 : 25;
+        stall_longest = 1;
+        commit_set(eight);
+        for (int i = 0; i < 3; i++) send_batch(owned_null_batch(eight, 16, 100, 20, 1'b1));
+        end_set(eight, $sformatf("NULLs owning 100 bytes, pass %0d", pass));
+        commit_set(one);
+        for (int i = 0; i < 3; i++) send_batch(owned_null_batch(one, 32, 200, 20, 1'b0));
+        end_set(one, $sformatf("NULLs owning 200 bytes, pass %0d", pass));
+      end
+      stall_percent = 0;
+    endtask
+
+    // V3: batches of one to three short strings, ending at every byte of a word, and the next batch of
+    // the same half starting in every bank. The halves start at word 0 after the core reset.
+    task fetch_batch_switch();
+      column_set settings = ring_set(1);
+      int word_end[2] = '{0, 0};
+      bit ends_seen[8];
+      bit banks_seen[4];
+      int count = 1;
+      int sent = 0;
+      bit covered = 1'b0;
+      foreach (ends_seen[i]) ends_seen[i] = 1'b0;
+      foreach (banks_seen[i]) banks_seen[i] = 1'b0;
+      commit_set(settings);
+      ring_reset();
+      while (!covered && sent < 96) begin
+        int half = sent % 2;
+        int total = 0;
+        batch b = new(settings, 1 + sent % 3, 1'b0);
+        if (sent >= 2) banks_seen[word_end[half] % 4] = 1'b1;
+        for (int r = 0; r < b.rows; r++) begin
+          byte_queue_t bytes;
+          repeat (gen.rng.range(0, 9)) begin
+            bytes.push_back(byte'(count));
+            count = count % 255 + 1;
+          end
+          total += bytes.size();
+          b.set_string(0, r, bytes);
+        end
+        b.seal();
+        send_batch(b);
+        if (total > 0) ends_seen[total % 8] = 1'b1;
+        word_end[half] = (word_end[half] + ceil_div(total, 8)) % STAGING_WORDS;
+        sent++;
+        covered = sent >= 16;
+        foreach (ends_seen[i]) covered &= ends_seen[i];
+        foreach (banks_seen[i]) covered &= banks_seen[i];
+      end
+      if (!covered) fail($sformatf("batch switch: %0d batches did not reach every end byte and start bank", sent));
+      end_set(settings, "batch switch");
+    endtask
+
+    // V4: queue modes of one, eight and sixteen string columns in turn, each set right behind the one before
+    task fetch_mode_change();
+      column_set sets[4];
+      sets[0] = ring_set(1);
+      sets[1] = ring_set(8);
+      sets[2] = ring_set(16);
+      sets[3] = ring_set(1);
+      commit_set(sets[0]);
+      chained_set(sets[0], sets[1], 2, 64, 64, 64);
+      chained_set(sets[1], sets[2], 2, 32, 0, 4);
+      chained_set(sets[2], sets[3], 2, 16, 0, 4);
+      chained_set(sets[3], null, 2, 64, 64, 64);
+      wait_idle("queue mode changes");
+    endtask
+
+    // V5: string columns without bytes, and a batch of no rows
+    task fetch_no_bytes();
+      column_set settings = ring_set(1);
+      batch b;
+      commit_set(settings);
+      send_batch(gen.uniform_batch(settings, 16, 0));
+      send_batch(gen.empty_batch(settings, 1'b0));
+      b = new(settings, 16, 1'b0);
+      b.has_validity[0] = 1'b1;
+      for (int r = 0; r < 16; r++) begin
+        b.valid[0][r] = 1'b0;
+        b.set_string(0, r, gen.random_bytes(0));
+      end
+      b.seal();
+      send_batch(b);
+      send_batch(short_batch(settings, 16, 1, 8));
+      send_batch(gen.uniform_batch(settings, 16, 0));
+      send_batch(gen.uniform_batch(settings, 16, 0));
+      send_batch(gen.uniform_batch(settings, 16, 8));
+      end_set(settings, "string columns without bytes");
+    endtask
+
+    // V6: 9 to 12 string columns, in batches that fill the offset words
+    task fetch_split_queues();
+      gen.null_percent = 10;
+      gen.validity_percent = 100;
+      for (int columns = 9; columns <= 12; columns++) begin
+        column_set settings = fetch_set(columns, 0, 4);
+        int rows = 4 * (OFFSET_WORDS / columns);
+        commit_set(settings);
+        fetch_shape(settings, rows, rows, $sformatf("v6_%0d_columns_%0d_rows", columns, rows));
+      end
+      gen.null_percent = 0;
+      gen.validity_percent = 0;
+    endtask
+
+    // alternating batch sizes in one result set
+    task fetch_alternating(column_set settings, int small_rows, int large_rows, string name);
+      longint wire_bytes = 0;
+      commit_set(settings);
+      main_board().clear_window();
+      for (int i = 0; wire_bytes < 4 * 8192 || i % 2 == 1; i++) begin
+        batch b = gen.make_batch(settings, i % 2 == 0 ? small_rows : large_rows, 1'b0);
+        for (int r = 0; r < b.rows; r++) wire_bytes += b.row_bytes(r, settings).size();
+        b.end_of_set = wire_bytes >= 4 * 8192 && i % 2 == 1;
+        send_batch(b);
+      end
+      wait_idle(name);
+      $display("rate %s: %0d", name, main_board().window_percent(lanes));
+    endtask
+
+    // V7: a large batch after a small one
+    task fetch_batch_sizes();
+      column_set settings = string_rows_set();
+      gen.null_percent = 10;
+      gen.validity_percent = 100;
+      gen.owned_null_percent = 50;
+      for (int c = 0; c < 4; c++) begin
+        gen.string_shortest[c] = 0;
+        gen.string_longest[c] = 8;
+      end
+      fetch_alternating(settings, 32, 64, "v7_string_rows_32_64");
+      fetch_alternating(fetch_set(8, 0, 4), 16, 32, "v7_eight_short_16_32");
+      gen.quiet();
+    endtask
+
+    // V8: the shapes that the offset memory and ingest bound
+    task fetch_bounds();
+      column_set settings;
+      gen.null_percent = 10;
+      gen.validity_percent = 100;
+      gen.owned_null_percent = 50;
+      settings = fetch_set(8, 0, 4);
+      commit_set(settings);
+      fetch_shape(settings, 32, 32, "v8_eight_short_32");
+      fetch_shape(settings, 16, 16, "v8_eight_short_16");
+      settings = fetch_set(16, 0, 4);
+      commit_set(settings);
+      fetch_shape(settings, 16, 16, "v8_sixteen_short_16");
+      gen.quiet();
+      settings = fetch_set(1, MAX_STRING, MAX_STRING);
+      commit_set(settings);
+      fetch_shape(settings, 1, 1, "v8_one_4096", MAX_STRING);
+    endtask
+
+    // V11: NULLs that own a few bytes between short strings of one column
+    task fetch_owning_short();
+      column_set settings = ring_set(1);
+      commit_set(settings);
+      for (int i = 0; i < 3; i++) begin
+        batch b = new(settings, MAX_ROWS, i == 2);
+        b.has_validity[0] = 1'b1;
+        for (int r = 0; r < MAX_ROWS; r++) begin
+          b.valid[0][r] = !gen.rng.chance(30);
+          if (b.valid[0][r]) b.set_string(0, r, gen.random_bytes(gen.rng.range(0, 4)));
+          else b.set_string(0, r, gen.random_bytes(gen.rng.chance(50) ? gen.rng.range(1, 3) : 0));
+        end
+        b.seal();
+        send_batch(b);
+      end
+      wait_idle("NULLs owning a few bytes");
+    endtask
+
+    // V12: a batch of no rows and dropped batches between string batches, in either half
+    task fetch_dropped_between();
+      column_set settings = ring_set(2);
+      batch b;
+      commit_set(settings);
+      for (int round = 0; round < 2; round++) begin
+        string what = $sformatf("dropped batches between string batches, round %0d", round);
+        if (round == 1) send_batch(short_batch(settings, 20, 1, 8));
+        send_batch(short_batch(settings, 40, 1, 8));
+        send_batch(gen.empty_batch(settings, 1'b0));
+        send_batch(short_batch(settings, 40, 1, 8));
+        b = short_batch(settings, 30, 1, 8);
+        b.offset[1][5] = b.offset[1][6] + 1;
+        send_batch(b);
+        send_batch(short_batch(settings, 40, 1, 8));
+        b = short_batch(settings, 30, 1, 8);
+        b.columns_field = 3;
+        send_batch(b);
+        send_batch(short_batch(settings, 40, 1, 8));
+        end_set(settings, what);
+        expect_fault(FAULT_OFFSETS | FAULT_DESCRIPTOR, what);
+      end
+    endtask
+
+    // V14: eight columns whose words meet on one bank, from idle
+    task fetch_bank_meet();
+      column_set settings = fetch_set(8, 0, 4);
+      commit_set(settings);
+      for (int pass = 0; pass < 2; pass++) begin
+        string pace = pass == 0 ? "ready" : "ready_16_of_20";
+        fetch_pace(pass, 16, 4);
+        fetch_shape(settings, 32, 32, {"v14_eight_4_bytes_", pace}, 4);
+        gen.null_percent = 10;
+        gen.validity_percent = 100;
+        fetch_shape(settings, 16, 32, {"v14_eight_short_", pace});
+        gen.null_percent = 0;
+        gen.validity_percent = 0;
+      end
+      fetch_pace(0, 0, 0);
+    endtask
+
+    // V16: strings across word 511 to word 0, starting at word 510 and at word 511
+    task fetch_wrap();
+      column_set settings = ring_set(1);
+      commit_set(settings);
+      for (int start = 510; start <= 511; start++) begin
+        ring_reset();
+        send_batch(length_batch(settings, '{8 * start}));
+        send_batch(length_batch(settings, '{5, 9}));
+        if (start == 510) send_batch(length_batch(settings, '{13, 40}));
+        else send_batch(length_batch(settings, '{40, 13}));
+        send_batch(length_batch(settings, '{3}));
+        send_batch(length_batch(settings, '{13, 40, 1, 8, 9}));
+        end_set(settings, $sformatf("strings across the wrap from word %0d", start));
+      end
+    endtask
+
+    // Every length from 0 to 17 at every byte of a word. A filler string moves the next start to the byte
+    // wanted, and every batch starts at byte 0 of a word.
+    task every_length(column_set settings, int rows);
+      int lengths[$];
+      int at = 0;
+      for (int start = 0; start < 8; start++) begin
+        for (int length = 0; length <= 17; length++) begin
+          if (lengths.size() + 2 > rows) begin
+            send_batch(length_batch(settings, lengths));
+            lengths.delete();
+            at = 0;
+          end
+          if (at % 8 != start) begin
+            int filler = (start - at % 8 + 8) % 8;
+            lengths.push_back(filler);
+            at += filler;
+          end
+          lengths.push_back(length);
+          at += length;
+        end
+      end
+      send_batch(length_batch(settings, lengths));
+    endtask
+
+    // V17: slot counts at every length and byte offset
+    task fetch_lengths();
+      column_set one = ring_set(1);
+      column_set four = ring_set(4);
+      commit_set(one);
+      every_length(one, MAX_ROWS);
+      send_batch(length_batch(one, '{MAX_STRING}));
+      send_batch(length_batch(one, '{MAX_STRING}));
+      end_set(one, "every length, one column");
+      commit_set(four);
+      every_length(four, 64);
+      end_set(four, "every length, four columns");
+    endtask
+
+    // V18: one string column of a fixed length in full batches
+    task fetch_joined();
+      column_set settings = ring_set(1);
+      int lengths[$] = '{1, 12, 16, 64};
+      commit_set(settings);
+      foreach (lengths[i]) begin
+        int rows = MAX_STRING / lengths[i] < MAX_ROWS ? MAX_STRING / lengths[i] : MAX_ROWS;
+        fetch_shape(settings, rows, rows, $sformatf("v18_one_%0d", lengths[i]), lengths[i]);
+      end
+    endtask
+
+    // V19: four columns of medium and long strings with NULLs
+    task fetch_four_columns();
+      gen.null_percent = 10;
+      gen.validity_percent = 100;
+      for (int pass = 0; pass < 2; pass++) begin
+        string pace = pass == 0 ? "ready" : "ready_90";
+        column_set settings;
+        stall_percent = pass == 0 ? 0 : 10;
+        stall_longest = 1;
+        settings = fetch_set(4, 9, 16);
+        commit_set(settings);
+        fetch_shape(settings, 32, 64, {"v19_four_9_16_", pace});
+        settings = fetch_set(4, 17, 64);
+        commit_set(settings);
+        fetch_shape(settings, 8, 16, {"v19_four_17_64_", pace});
+      end
+      stall_percent = 0;
+      gen.quiet();
+    endtask
+
+    // V20: sixteen string columns in split queues
+    task fetch_sixteen();
+      column_set settings = ring_set(16);
+      gen.null_percent = 10;
+      gen.validity_percent = 100;
+      commit_set(settings);
+      for (int i = 0; i < 3; i++) send_batch(short_batch(settings, 16, 0, 4));
+      for (int i = 0; i < 3; i++) send_batch(short_batch(settings, 16, 9, 16));
+      end_set(settings, "sixteen string columns");
+      gen.quiet();
+    endtask
+
+    // V21: a core reset of the minimum length in a long string's egress, then among short strings
+    task fetch_core_reset();
+      column_set one = ring_set(1);
+      column_set eight = ring_set(8);
+      longint mark;
+      bit reached;
+      commit_set(one);
+      send_batch(length_batch(one, '{MAX_STRING}));
+      send_batch(length_batch(one, '{MAX_STRING}));
+      reached = 1'b0;
+      for (int i = 0; i < 4000 && !reached; i++) begin
+        @(posedge core_clk);
+        reached = frame.size() >= MAX_STRING / 2;
+      end
+      if (!reached) fail("core reset in a string: the long string never reached the egress");
+      core_reset_pulse(4);
+      send_batch(short_batch(one, 40, 0, 20));
+      send_batch(length_batch(one, '{MAX_STRING}, 1'b1));
+      wait_idle("after a core reset in a long string");
+      check_counters("after a core reset in a long string");
+
+      commit_set(eight);
+      send_batch(short_batch(eight, 32, 0, 4));
+      mark = beats_pushed;
+      send_batch(short_batch(eight, 32, 0, 4));
+      wait_taken(mark, 2000, reached);
+      if (!reached) fail("core reset among short strings: the batch never went in");
+      repeat (6) @(posedge core_clk);
+      core_reset_pulse(4);
+      send_batch(short_batch(eight, 32, 0, 4));
+      send_batch(short_batch(eight, 24, 0, 4));
+      end_set(eight, "after a core reset among short strings");
+      check_counters("after a core reset among short strings");
+    endtask
+
+    // V22: batches that fill the 512 string words of a half, back to back
+    task fetch_full_halves();
+      column_set one = ring_set(1);
+      column_set eight = ring_set(8);
+      commit_set(one);
+      for (int i = 0; i < 3; i++) send_batch(length_batch(one, '{MAX_STRING}));
+      end_set(one, "full halves, one column");
+      commit_set(eight);
+      for (int i = 0; i < 3; i++) send_batch(gen.uniform_batch(eight, 1, 512));
+      end_set(eight, "full halves, eight columns");
+    endtask
+
+    // V23: fewer string columns, then none, in the same queue mode
+    task fetch_fewer_columns();
+      column_set eight = ring_set(8);
+      column_set six = ring_set(6);
+      column_set fixed = make_set(4, 8192);
+      for (int c = 0; c < 4; c++) set_column(fixed, c, KIND_INT32, c % 2 == 1);
+      commit_set(eight);
+      chained_set(eight, six, 2, 32, 0, 8);
+      chained_set(six, fixed, 2, 40, 0, 8);
+      chained_set(fixed, null, 2, 100, 0, 0);
+      wait_idle("fewer string columns");
+    endtask
+
+    // +fetch_case=N runs case N alone. Rows 10 and 15 are covered by cases 1 and 2, and rows 9 and 13 have
+    // nothing to see at the ports.
+    task run_string_fetch();
+      int only = -1;
+      void'($value$plusargs("fetch_case=%d", only));
+      if (only == 9 || only == 13) abort($sformatf("row V%0d of the review has no testbench case", only));
+      if (only == 0 || only > 23) abort($sformatf("no string fetch case %0d", only));
+      power_up();
+      quiet_traffic();
+      if (only < 0 || only == 1 || only == 10 || only == 15) fetch_queue_depth();
+      if (only < 0 || only == 2 || only == 10) fetch_owned_nulls();
+      if (only < 0 || only == 3) fetch_batch_switch();
+      if (only < 0 || only == 4) fetch_mode_change();
+      if (only < 0 || only == 5) fetch_no_bytes();
+      if (only < 0 || only == 6) fetch_split_queues();
+      if (only < 0 || only == 7) fetch_batch_sizes();
+      if (only < 0 || only == 8) fetch_bounds();
+      if (only < 0 || only == 11) fetch_owning_short();
+      if (only < 0 || only == 12) fetch_dropped_between();
+      if (only < 0 || only == 14) fetch_bank_meet();
+      if (only < 0 || only == 16) fetch_wrap();
+      if (only < 0 || only == 17) fetch_lengths();
+      if (only < 0 || only == 18) fetch_joined();
+      if (only < 0 || only == 19) fetch_four_columns();
+      if (only < 0 || only == 20) fetch_sixteen();
+      if (only < 0 || only == 21) fetch_core_reset();
+      if (only < 0 || only == 22) fetch_full_halves();
+      if (only < 0 || only == 23) fetch_fewer_columns();
+      finish_run();
+    endtask
   endclass
 
   test_library tests;
@@ -2884,6 +3400,7 @@ module tb_row_encoder;
         "string_ring": tests.run_string_ring();
         "string_reuse": tests.run_string_reuse();
         "string_release": tests.run_string_release();
+        "string_fetch": tests.run_string_fetch();
         default: abort({"unknown test ", test_name});
       endcase
     end
