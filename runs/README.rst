@@ -248,3 +248,13 @@ Each run has a record in this folder.
      -
      -
      - row_shapes.rst
+   * - string fetch review cases, LANES 4
+     - 7271a1d (RTL of 9eb29aa)
+     - RTL simulation
+     -
+     -
+     -
+     -
+     -
+     -
+     - string_fetch_cases.rst
