@@ -365,7 +365,7 @@ fail it. These changes were not kept, except those of U10 and U11, which stand a
        their ages in the cycle before. Copies that grant in lane order, through the registered order or
        through the grant itself, fail the string rows run on it at 221 ns. Note that short strings have
        the turn while ``word_turn`` is high, the reverse of what its declaration's comment says.
-     - bench ``string_ring``, short strings across the wrap; string-rates probes; ``make grant-order-case``
+     - bench ``string_ring``, short strings across the wrap; row-shape runs; ``make grant-order-case``
    * - U11
      - Dispatch releases a half through one bit for each half, so if the last slots of two batches of one
        half were built in one cycle, one release would be lost and the half's next batch that does not
@@ -377,3 +377,285 @@ fail it. These changes were not kept, except those of U10 and U11, which stand a
        batch of each half (``one_end_a_half``), on the slots that feed the release bits. Every bench run
        passes it, and a copy that marks every row end as a batch end fails it in the random run.
      - bench ``string_release``; ``make grant-order-case``
+
+String fetch of the next release
+--------------------------------
+
+The string fetch that the plan gives for the next release (a byte queue for each string column filled by
+word reads granted by need, emptied in row order through a five-word head window, queues joined or split by
+the count of string columns, and the release of a half once its string words are granted) was reviewed
+against the requirements and the plan alone, before any RTL. The review worked each case by hand through the
+rules as written, and two small cycle models, not kept, gave the rates in the table, which are estimates.
+V1 to V4 are serious faults, V5 is a case that the plan left undecided, V6 to V8 are moderate and V9 to V13
+minor, and V14 to V23 are cases that hold. Every fix is now in the plan (sections Rates of the specified
+memories and String fetch for the next release) and the units document (section String reads for the next
+release).
+
+Each row's case runs as a directed case of the testbench's ``string_fetch`` run (``+fetch_case=N`` runs one
+alone), which checks every packet against the reference model on the present RTL. All of them pass there,
+so none found a fault of release 1.0. Rates are printed and not judged, and the next release's internals
+(queue fill levels, tags, grant order) are not seen at the ports (``runs/string_fetch_cases.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - The depths follow from column means, but a row is sent column by column. While one long string
+       is sent, its column alone carries up to four words a cycle, and by the plan's own rule (4r words
+       plus the five-word window) that needs 21 words. The queue model gives the following, first with a
+       same-cycle free and then with a registered one. Eight string columns, column 0 of 64 bytes and the rest of 0 to 4 bytes, with
+       8-word queues, 81 / 67%. Eight columns of 256 bytes, 45 / 37%. One column of 64 bytes with 16
+       joined words, 100 / 82%. One column of 4,096 bytes, 88 / 70%. Four columns of 1,024 bytes, 89 /
+       73%. Nine string columns with column 0 of 64 bytes and eight empty ones (4-word split queues),
+       28 / 22%.
+     - serious
+     - Size each queue for one string at four words a cycle: at least 24 words with a registered free,
+       or 20 if a free reaches the request in the same cycle. At 24 words every case on the left gives
+       100% in the model. Eight 24-word queues would add 8,192 flops (about 16,400 cells). The plan takes
+       the cheaper form: the stated depths for strings of up to 40 bytes, and one 24-word stream queue
+       that reads longer strings in row order, with the column queue passing their bytes as it passes a
+       NULL's.
+     - bench ``string_fetch``, case 1: the six queue-depth shapes on the left, ``row_tready`` at 1 and then
+       low one cycle in four; rates 62 to 92 printed
+   * - V2
+     - A NULL that owns more bytes than its queue holds, while its queue's words are in flight. Eight
+       string columns (8-word queues). In column 0, row 0 is a NULL owning 100 bytes and row 1 is a valid
+       string of 20 bytes at bytes 100 to 119 (words 12 to 14). Queue 0 is granted words 0 to 3 and 4 to
+       7 in cycles 0 and 1. The NULL's slot has no bytes, so it is built at once, say in cycle 3, and its
+       head moves to word 12, past ``fill_word`` 8. The queue drops its words and asks for words 12 to 14,
+       which go to slots 4 to 6. But words 4 to 6 land there in cycles 4 and 5, and a bank tag holds only
+       the queue and slot, so the landing looks like words 12 to 14. Row 1 then carries bytes 32 to 51
+       of the NULL. The same happens when a smaller NULL's head passes words that are still in flight. A
+       drop that compares a head still in one batch with a ``fill_word`` already in the next half can
+       also throw away good words.
+     - serious
+     - Give each queue a one-bit generation that every bank read carries (12 flops), and throw away a
+       landing whose generation is old. Keep counting dropped words in ``in_flight`` until they land.
+       Apply the drop only while the head and the fill pointer are in the same batch. Count a column as
+       requested once its fill pointer has passed its last word, whether by request or by a skip.
+     - bench ``string_fetch``, case 2: NULLs owning 100 bytes among eight columns and 200 bytes in one
+       column, ``row_tready`` at 1 and at 75%
+   * - V3
+     - A queue passes from one batch to the next. Batch A in half 0 has one string column of three rows
+       ("ab", "cde", "f"), which use bytes 0 to 5 of word 0 (slot 0). Batch B in half 1 follows batch Z,
+       whose 48-byte string used words 0 to 5, so B's column starts at word 6 (bank 2) with "ghijk" and
+       "lm". Slots are the low bits of the word index, so word 6 must go to slot 6 and not to the next
+       slot (1), which leaves a hole. In an 8-word queue, B's word 8 needs slot 0 while A's word 0 is still
+       there. The head advances only by the bytes that slots take, so after "f" it is at byte 6 of A's
+       word 0, and "ghijk" would be taken from A's zero padding and slot 1. No rule reloads the head with
+       B's ``string_base``, or bounds the comparison of a head in A with a fill pointer in B.
+     - serious
+     - Each string field carries its start address (half and byte, from the end offset before it or
+       ``string_base``), and the slot builder loads the head from it, so the head handles a batch switch,
+       padding and a NULL the same way. At a switch the tail moves on by up to three slots to the first
+       slot of the new first word's bank. Those slots count as passed, so a bank still lands only in
+       slots of the form 4k + b.
+     - bench ``string_fetch``, case 3: batches of one to three rows of 0 to 9 bytes, run until every end
+       byte in a word and every start bank was reached
+   * - V4
+     - The queue mode changes while the queues still hold the previous result set's tail. Result set 1
+       has one string column of 64-byte strings, so queue 4 is the tail of queue 0 and holds words of its
+       column. Result set 2 has eight string columns of 0 to 4 bytes. Its first batch is ingested at once
+       (the commit was taken at the last descriptor of result set 1), and queue 4 starts column 4 over
+       the words that queue 0 has not yet passed. The same fault appears from sixteen string columns to
+       eight, where the upper half of queue q still holds column q + 8, and from eight to one. Within a
+       result set the mode cannot change, because every batch has the configured columns.
+     - serious
+     - A mode change takes effect only at a result-set boundary, once the slot builder has passed the
+       last string of the result set before. Until then the queues do not request the new result set's
+       words. This costs one queue drain (about 20 cycles) for each change of mode.
+     - bench ``string_fetch``, case 4: result sets of 1, 8, 16 and 1 string columns, each committed during
+       the last batch of the one before
+   * - V5
+     - A batch whose string column has no bytes, for example four empty strings or NULLs owning none
+       (offsets all 0, byte buffer length 0). The column has no words, so neither ``fill_end`` nor "the
+       last word of its column" exists. Read literally, the half is never released, and ingest stops
+       once both halves hold such batches. A batch with no rows has the same question for every queue.
+     - undecided in the plan
+     - A column without words counts as requested at once, and its queue moves on to the next batch at
+       once. A batch with no rows is passed over by every queue.
+     - bench ``string_fetch``, case 5: empty strings, a batch of no rows, NULLs owning no bytes, then short
+       strings
+   * - V6
+     - Split mode pairs string columns q and q + 8 on one physical queue, which shows one window. With
+       9 to 11 string columns, column 8 of row r and column 0 of row r + 1 can fall in one four-slot
+       cycle (with nine columns in three rows out of four), and the second then waits a cycle. The queue
+       model gives 75% for nine columns of 0 to 4 bytes, 83% for ten and 91% for eleven. Twelve or more
+       give 100%.
+     - moderate
+     - Split only S - 8 queues, and pair string columns that are at least LANES apart on both sides
+       around the row. The plan pairs string column 8 + k with k + max(0, 8 + LANES - S), which with four
+       lanes gives column 4 + k for nine columns and k for twelve or more. With five lanes and nine
+       string columns no pair is far enough apart, so the split halves there get a window each.
+     - bench ``string_fetch``, case 6: 9, 10, 11 and 12 columns of 0 to 4 bytes; rates 80, 80, 77 and 76
+       printed
+   * - V7
+     - A large batch after a small one. The plan says fetch does not wait "as long as ingest runs ahead
+       of the egress". But a half is ingested whole before fetch reads it, and the batch two back in the
+       same half must be released first. For each pair of batches, fetch therefore needs at least
+       ingest(b) + fetch(b) for the larger batch b. String-rows shape in alternating 32- and 64-row
+       batches: 1.6 x 64 + 3 + 2.0 x 64 = 233 cycles, against 2.13 x 96 = 204 for the pair's egress, so at
+       most 86% at the ingest rate as built (96% at the memories' 1.2 cycles a row). Eight short-string
+       columns in alternating 16- and 32-row batches give at most 71%.
+     - moderate
+     - State the condition ingest(b) + fetch(b) + release ≤ egress(a) + egress(b) for batches a then b,
+       and give the figures above as limits of whole-batch halves. The plan states the condition, and
+       its rate model gives the bound of each row shape with random batch sizes. The bench prints the
+       alternating-size rates without a goal.
+     - bench ``string_fetch``, case 7: string rows in alternating 32 and 64-row batches (84 printed), eight
+       short columns in 16 and 32-row batches (64)
+   * - V8
+     - The goal of four fields a cycle for every row shape against the offset memory, which gives S / 4
+       cycles a row to ingest and to fetch, exactly the lanes' bound when every column is a string. With
+       the descriptor and the hand-over, eight 0 to 4-byte columns give at most 94% in 32-row batches and
+       89% in 16-row batches. Sixteen string columns (at most 16 rows a batch from 64 offset words) give
+       at most 94%. One 4,096-byte string a batch takes 3 + 1 + 128 = 132 ingest cycles against 128.3
+       at the egress, so at most 97%. The interface's "a little below" gives no number to verify.
+     - moderate
+     - Give these bounds in the interface (Throughput) as limits of the specified staging memories. The
+       interface now gives 87.0 for rows of eight short-string columns in batches of 16 to 32 rows, with
+       83 required of them, and the plan's rate model gives the other shapes. The queue scheme cannot
+       lift them. The locked goal of 95 for that shape stays, listed as open with this reason.
+     - bench ``string_fetch``, case 8: eight short columns at 32 and 16 rows, sixteen at 16 rows, one
+       4,096-byte string a batch (72, 69, 73, 80 printed); plan, section Rates of the specified memories
+   * - V9
+     - Cell estimate. An AO222 picks one of three inputs, which is two two-input multiplexer equivalents
+       and not three, and an N:1 select also needs an OR tree. Per bit, 8:1 takes 3 AO222 and an OR3, and
+       24:1 takes 8 AO222 and three OR cells. Head windows then come to 8 x 5 x 64 x 4 = 10,240 cells,
+       plus about 1,300 for the 16-slot windows of the joined queues. Slot select comes to 4 x 3 x 64 x
+       11 = 8,448, and the aligners to 4 x 16 x 8 x 4 = 2,048. That is 22,000 against the table's 13,300,
+       so the total is about 37,000 cells and not 28,500 (before V1's fix).
+     - minor
+     - Correct the ratio and add the joined windows and the select decode. The plan's estimate, with the
+       stream queue of V1 added, is now about 48,000 cells.
+     - plan, section String fetch for the next release (Registers and size); nothing to see at the ports
+   * - V10
+     - Register widths. ``in_flight`` (3 bits) cannot count eight words in flight in an empty 8-word
+       queue, nor the 14 to 16 that a joined queue needs. ``held`` (4 bits) cannot count 16, and
+       ``head_slot`` and ``tail_slot`` (3 bits) cannot index 16 slots. Recount per queue: 11 + 10 + 14 +
+       4 + 4 + 5 + 5 + 1 = 54 bits, so 16 sets come to 864 flops, within the stated 900. Bank tags 4 x 3 x
+       (3 + 3 + valid) = 84 plus a need order of 8 x 3 = 24 give 108 (110 stated). Queue words 4,096 and
+       the total of 6,200 flops check.
+     - minor
+     - Widen the fields as above, and add the generation bit of V2 (12 flops).
+     - plan, section String fetch for the next release; bench ``string_fetch``, cases 1 and 2
+   * - V11
+     - A NULL that owns a few bytes, with a string of the same column after it in the same cycle. One
+       string column holds "ab", a NULL owning "xyz", "cd" and "ef", all four in one cycle. The slot rule
+       starts a slot at the head byte plus the bytes of the earlier slots of its column. The NULL's slot
+       takes no bytes, so "cd" would start at "xy". Only the head's advance mentions a NULL's owned bytes.
+     - minor
+     - The in-cycle prefix counts each earlier NULL's owned bytes. This falls away with V3's fix, where
+       each field carries its start address.
+     - bench ``string_fetch``, case 11: 30% NULLs, half of them owning 1 to 3 bytes
+   * - V12
+     - Dropped or empty batches between string batches. Batch A (strings) is in half 0. Batch D, with
+       R = 0 or an OFFSETS fault, takes half 1 and is released at once. Batch B (strings) then goes to
+       half 0, after A's strings. The queue rule "moves on to the same string column of the next batch, in
+       the other half" sends the fill pointer to half 1.
+     - minor
+     - The queue moves on to the next batch that has rows, in whichever half it is.
+     - bench ``string_fetch``, case 12: a batch of no rows, an OFFSETS fault and a DESCRIPTOR fault between
+       string batches in both halves, with ``ERRORS`` and ``BATCHES_DROPPED`` read
+   * - V13
+     - The plan (String fetch for the next release) and the units document (String reads for the next
+       release) both refer to a section named Rates of the specified memories, which neither document
+       has. The figures are in Sizes and rates.
+     - minor
+     - The plan now has a section Rates of the specified memories, which both references name.
+     - plan, section Rates of the specified memories; nothing to see at the ports
+   * - V14
+     - Eight 0 to 4-byte strings whose words meet on one bank. In 32-row batches of eight columns of
+       4-byte strings, every column takes 16 words, so each starts in bank 0 and all eight queues want the
+       same bank together. The first queue of the order takes all four banks. Because ``held`` leaves out
+       words in flight, a queue wins twice in a row, so after idle the eighth queue's first word is
+       granted in cycle 14. After that the demand is about one word a cycle out of four, and the model
+       gives 99.6% at the queues, the same as with the columns spread over the banks.
+     - none
+     - None needed. The start-up delay only occurs after idle, because in a stream the queues prefetch
+       the next batch.
+     - bench ``string_fetch``, case 14: eight columns of exactly 4 bytes at 32 rows, then 0 to 4 bytes,
+       ``row_tready`` at 1 and 16 on, 4 off
+   * - V15
+     - The grant by need against starvation. A refused queue waits only behind queues that hold fewer
+       bytes. Each of those stops asking once it is full (two grants of four), or ranks behind once its
+       words land. If the slot builder waits on a queue, the others fill up, so that queue comes first
+       within 2 x 7 = 14 cycles. During a long string its queue takes every bank, but the other queues
+       hold what they need until their turn.
+     - none
+     - None needed.
+     - bench ``string_fetch``, case 1 (the mixed shape), whose cycle limit fails a row that stops moving
+   * - V16
+     - A string that crosses a word, a bank, and word 511 to word 0 of a half. Word 511 is bank 3 and
+       slot 7 (15 joined), and word 512 is bank 0, address 0, slot 0. Since 512 is a multiple of 16, the
+       slot order runs on without a break. Byte addresses count on to 8,191, and ``fill_word`` (10 bits)
+       and ``head_byte`` (13 bits) hold them.
+     - none
+     - None needed.
+     - bench ``string_fetch``, case 16: strings across word 511 to word 0, starting at words 510 and 511
+   * - V17
+     - Strings of exactly 8, 9, 12, 13, 16 and 17 bytes take 1, 1, 1, 2, 2 and 2 slots. Three words at
+       byte offset 7 cover 17 bytes, enough for a 12-byte first slot or a 16-byte chunk at any offset.
+       "Four short strings a cycle" holds only for strings of up to 5 bytes at offset 7, because a slot
+       must start in the first three words. A single column still meets its rate (2 strings of 12 bytes
+       a cycle against 1.4 needed).
+     - none
+     - None needed. The plan's "four short strings" should say "of up to 5 bytes".
+     - bench ``string_fetch``, case 17: every length from 0 to 17 at every byte offset in one and in four
+       columns, then 4,096-byte strings
+   * - V18
+     - One string column of 1, 12 or 16 bytes in joined 16-word queues. The model gives 100% at the
+       egress bound whether the free is in the same cycle or registered (64 bytes is V1).
+     - none
+     - None needed.
+     - bench ``string_fetch``, case 18: one column of exactly 1, 12, 16 and 64 bytes; rates 76, 77, 86 and
+       82 printed
+   * - V19
+     - Four columns at their stress shapes in 16-word joined queues. With 9 to 16 bytes in 32 to 64-row
+       batches, and with 17 to 64 bytes in 8 to 16-row batches, the model gives 100%. The string-rows
+       shape (four 0 to 8-byte strings, four int32) also gives 100%. Each column needs at most 0.9 words
+       a cycle, and a 64-byte string (8 words) fits the queue.
+     - none
+     - None needed.
+     - bench ``string_fetch``, case 19: four columns of 9 to 16 and of 17 to 64 bytes with 10% NULLs,
+       ``row_tready`` at 1 and at 90%
+   * - V20
+     - Sixteen string columns of 0 to 4 bytes, and of 9 to 16 bytes, in 4-word split queues. The model
+       gives 99.8% and 100% at the queues, since no pair of columns q and q + 8 falls in one cycle at 16
+       columns. The rate is bounded by V8.
+     - none
+     - None needed.
+     - bench ``string_fetch``, case 20: sixteen columns of 0 to 4 and of 9 to 16 bytes with 10% NULLs
+   * - V21
+     - A core reset in the middle of a string. The minimum ``core_rst_n`` of 4 cycles covers the 3-cycle
+       read pipeline, so no landing survives the reset, provided the bank tags' valid bits and the queue
+       counts are reset. The queue words need no reset.
+     - none
+     - None needed. The plan should list the tag valid bits among the reset flops.
+     - bench ``string_fetch``, case 21: ``core_rst_n`` low for four cycles halfway through a 4,096-byte
+       string, and again among short strings
+   * - V22
+     - The release against ingest overwriting words that are read but not landed. Fetch releases a half
+       in the cycle that the last word's read is granted, and that word lands within three cycles. The
+       next batch in the half needs its descriptor (3 cycles) and an offsets beat (1 cycle) before its
+       first string bytes are written, which is at least 5 cycles after the release. Its words reach an
+       old word only after they have run round the ring. Other queues are then working on the other
+       half's banks, so that last read is never refused.
+     - none
+     - None needed, if "requested" in the release rule means granted. The plan should say so.
+     - bench ``string_fetch``, case 22: full 512-word batches back to back, one 4,096-byte column, then
+       eight 512-byte columns
+   * - V23
+     - The end of a batch into a result set with fewer string columns, or none, in the same queue mode
+       (eight string columns, then six, then only int32 columns). The higher queues drain their tails and
+       then stay idle. This holds once V3's fix is in.
+     - none
+     - None needed beyond V3.
+     - bench ``string_fetch``, case 23: 8, then 6 string columns, then four int32 columns, with commits in
+       a chain

@@ -23,6 +23,14 @@ kit update needed no cell change on this base); that item is open with a 'tool:'
 `signoff/pending`, and the runs in `runs/`. After freeze an RTL change needs a reason from a report, a
 review or a failing test, given in its commit.
 
+After the release the specification's limits gained goals of 95 for three rows of strings alone. The
+testbench now measures them (`runs/row_shapes.rst`), and the release 1.0 RTL reaches 76, 64 and 62, so they
+stand open in `signoff/pending` and the base would no longer pass a whole sign-off (not run since; a partial
+run of the bench and goals showed the three goals open). The plan now derives what the staging memories
+allow for every row shape, gives the area of release 1.0 by unit, and holds the reviewed string fetch of the
+next release (see below). The only RTL change since the release adds two assertions to dispatch, and
+synthesis gives the same netlist.
+
 ## Release 1.0
 
 Release 1.0 is commit 6ba3df0, on the layout of ac996ff and its kit-update ECO. The release runs
@@ -35,8 +43,9 @@ Release 1.0 is commit 6ba3df0, on the layout of ac996ff and its kit-update ECO. 
 | ECO of the kit update | SIGNOFF FAIL on the frozen check alone, 29 checks passed | **not signed off**: the frozen check is open as a tool item, since the ECO changed no cell and its DEF equals the base's; `make eco-frozen-check` stands in |
 
 The release is not signed off where `signoff/pending` has rows: the ECO's frozen check (tool), the string
-rates of rows of many short strings and of long strings (string-shapes), and the utilization of the frozen
-core at the start and when routed (start-utilization, final-utilization). Later commits add only the
+rates of rows of many short strings and of long strings (string-shapes at the release, since replaced by
+the three row-shape goals), and the utilization of the frozen core at the start and when routed
+(start-utilization, final-utilization). Later commits add only the
 release record, this entry, the `make release` target and the wording of the frozen item's pending row.
 
 Known limits of the design as it stands:
@@ -45,20 +54,37 @@ Known limits of the design as it stands:
   The testbench measures 76 for rows of eight strings of 0 to 4 bytes, whose short strings contend for the
   four string banks of a half, 64 for rows of four strings of 9 to 16 bytes, since a string of 9 bytes or
   more starts one a cycle, and 62 for four strings of 17 to 64 bytes (`runs/row_shapes.rst`). The goals of
-  95 for these three shapes are open. Rows of four short strings and four int32 columns reach 95 at seed 1 and 92 to 96 at
+  95 for these three shapes are open. Rows of eight short strings are also held by the staging memories
+  themselves: their end offsets pass a half's offset memory at the lanes' own rate, so every hand-over of a
+  half is lost, and no fetch can take them past 87.0 (plan, section Rates of the specified memories). This
+  is a limit of the specified memories, and the rate required of that shape is 95% of it, 83; the locked
+  goal of 95 asks more and is listed as open with that reason. Rows of four short strings and four int32 columns reach 95 at seed 1 and 92 to 96 at
   seeds 2 to 8; the two staging halves are filled and read whole, so a large batch after a small one leaves
   field fetch waiting (`runs/string_rows.rst`, design review T3 and T4).
 * The netlist after the string changes takes 53.1% of the frozen core at the start and 62.1% routed,
   against the 48% that sized the outline and the 60% that the floorplan keeps for later ECOs. It has
-  104,573 cells at LANES = 4, against the hand-off's estimate of about 48,000; the specification's size
+  104,878 cells and 25,442 flops at LANES = 4, against the hand-off's estimate of about 48,000, and fetch
+  and dispatch hold 44% of them (plan, section Area budget); the specification's size
   limit of 96,000 cells is a ceiling. Three lanes would give 87,880 cells and 94 to 95 on the workload at
   seeds 1 to 8, so they are not yet a candidate for a smaller derivative.
 * One control mutant survives the sign-off's mutant check, whose own proof of it is undecided. It changes
   only the format code of string chunks, which no output shows, and a proof on the dispatch unit and its
-  lanes finds no output difference (`runs/mutant_93.rst`). The grant order of short-string reads is checked
-  only by the rate figures: a copy that granted in lane order passed every testbench run.
+  lanes finds no output difference (`runs/mutant_93.rst`).
 * SRAM timing, power and drop rest on the platform's typical-only SRAM views and the plan's SRAM powers, so
   those figures are estimates.
+
+## Next release
+
+The next release takes every row shape to the requirement, freezes the RTL again and sets the outline from
+the 48% starting utilization of that netlist. The plan (`doc/plan.rst`) holds its basis: the rates that the
+specified memories allow for the workload, string rows and the three string shapes, with the derivation of
+the one bound under 95 (section Rates of the specified memories); the area of release 1.0 by unit, the cells
+that the layout adds, and the registers and buffering that could be given back, about 30,600 cells
+(section Area budget); and the string fetch that replaces today's string reads, a byte queue for each string
+column and a stream queue for long strings, estimated at about 48,000 cells (section String fetch for the
+next release). A design review of that scheme found four serious faults, now fixed in the plan, and each of
+its cases runs as a directed case of the testbench (design review, section String fetch of the next
+release).
 
 ## Targets
 
@@ -72,7 +98,7 @@ recorded in `runs/signoff_string_rows.rst`; the release runs at 6ba3df0 gave the
 | hold, every mode and corner | slack >= 0 | +9.4 ps at FF in func and shift | +10.1 ps at FF in func and shift | `runs/signoff_string_rows.rst` |
 | workload throughput | >= 95 | 98 at seed 1, 98 at seeds 1 to 8 (RTL) | same RTL | `runs/string_rows.rst` |
 | rows of four short strings and four int32 columns | >= 95 | 95 at seed 1; 92 to 96 at seeds 2 to 8 (RTL) | same RTL | `runs/string_rows.rst` |
-| rows of eight strings of 0 to 4 bytes | >= 95 | 76 at seed 1; 72 to 76 at seeds 1 to 8 (RTL, open) | same RTL | `runs/row_shapes.rst` |
+| rows of eight strings of 0 to 4 bytes | >= 95 (the memories allow 87.0, so 83 is required) | 76 at seed 1; 72 to 76 at seeds 1 to 8 (RTL, open) | same RTL | `runs/row_shapes.rst`, `runs/rate_bounds.rst` |
 | rows of four strings of 9 to 16 bytes | >= 95 | 64 at seed 1; 63 to 66 at seeds 1 to 8 (RTL, open) | same RTL | `runs/row_shapes.rst` |
 | rows of four strings of 17 to 64 bytes | >= 95 | 62 at seed 1; 59 to 82 at seeds 1 to 8 (RTL, open) | same RTL | `runs/row_shapes.rst` |
 | SLVT share | <= 32% of cells | 7.3% of standard cells in the routed layout | the base's cells | `make layout-check` |
@@ -83,7 +109,7 @@ recorded in `runs/signoff_string_rows.rst`; the release runs at 6ba3df0 gave the
 | packer occupancy update | one cycle | asserted in every simulation | same RTL | testbench |
 | last segment to patched header | <= 7 cycles | asserted in every simulation | same RTL | testbench |
 | banned instances after the ECO | 0 | 0 (the base uses no banned cell) | 0 (netlist and DEF) | `make eco-banned-check` |
-| size | about 48,000 cells | 104,573 cells at LANES = 4 by synthesis (104,441 by the sign-off's count, buffers and ties aside) | the base's cells | `runs/string_rows.rst` |
+| size | about 48,000 cells | 104,878 cells and 25,442 flops at LANES = 4 by the synthesis of the release 1.0 RTL (`make synth` at f617732; 104,855 by the sign-off's count at 156c254) | the base's cells | `runs/area_budget.rst` |
 | coverage | >= 90% of lines and branches | 99.7% of lines, 99.5% of branches | same RTL | `runs/signoff_string_rows.rst` |
 
 ## Building
