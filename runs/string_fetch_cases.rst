@@ -2,7 +2,7 @@ Directed cases for the string fetch review
 ==========================================
 
 We added a ``string_fetch`` run to the testbench with one black-box case for each row of the String fetch
-review (draft) that can be seen at the ports. Each case is stimulus from the Row encoder interface alone, so
+review (design review, section String fetch of the next release) that can be seen at the ports. Each case is stimulus from the Row encoder interface alone, so
 it must pass on the present RTL (9eb29aa), which is slow on strings but must be correct. The run goes after
 the row-shape runs in the string-rows run (``+test=string_rows,short_strings,medium_strings,long_strings,string_fetch``),
 so the bench still has twelve runs. ``+fetch_case=N`` runs case N alone.
