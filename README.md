@@ -45,8 +45,9 @@ Release 1.0 is commit 6ba3df0, on the layout of ac996ff and its kit-update ECO. 
 The release is not signed off where `signoff/pending` has rows: the ECO's frozen check (tool), the string
 rates of rows of many short strings and of long strings (string-shapes at the release, since replaced by
 the three row-shape goals), and the utilization of the frozen core at the start and when routed
-(start-utilization, final-utilization). Later commits add only the
-release record, this entry, the `make release` target and the wording of the frozen item's pending row.
+(start-utilization, final-utilization). The commits after it up to f617732 added only the release record,
+this entry, the `make release` target and the wording of the frozen item's pending row. The work since then
+is described above.
 
 Known limits of the design as it stands:
 
@@ -58,14 +59,15 @@ Known limits of the design as it stands:
   themselves: their end offsets pass a half's offset memory at the lanes' own rate, so every hand-over of a
   half is lost, and no fetch can take them past 87.0 (plan, section Rates of the specified memories). This
   is a limit of the specified memories, and the rate required of that shape is 95% of it, 83; the locked
-  goal of 95 asks more and is listed as open with that reason. Rows of four short strings and four int32 columns reach 95 at seed 1 and 92 to 96 at
-  seeds 2 to 8; the two staging halves are filled and read whole, so a large batch after a small one leaves
-  field fetch waiting (`runs/string_rows.rst`, design review T3 and T4).
+  goal of 95 asks more and is listed as open with that reason. Rows of four short strings and four int32
+  columns reach 95 at seed 1 and 92 to 96 at seeds 2 to 8; the two staging halves are filled and read
+  whole, so a large batch after a small one leaves field fetch waiting (`runs/string_rows.rst`, design
+  review T3 and T4).
 * The netlist after the string changes takes 53.1% of the frozen core at the start and 62.1% routed,
   against the 48% that sized the outline and the 60% that the floorplan keeps for later ECOs. It has
   104,878 cells and 25,442 flops at LANES = 4, against the hand-off's estimate of about 48,000, and fetch
-  and dispatch hold 44% of them (plan, section Area budget); the specification's size
-  limit of 96,000 cells is a ceiling. Three lanes would give 87,880 cells and 94 to 95 on the workload at
+  and dispatch hold 44% of them (plan, section Area budget); the specification's size limit of 96,000
+  cells is a ceiling. Three lanes would give 87,880 cells and 94 to 95 on the workload at
   seeds 1 to 8, so they are not yet a candidate for a smaller derivative.
 * One control mutant survives the sign-off's mutant check, whose own proof of it is undecided. It changes
   only the format code of string chunks, which no output shows, and a proof on the dispatch unit and its
