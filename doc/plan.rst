@@ -343,7 +343,7 @@ Registers and size
    * - stream queue words, 24 x 64 bits
      - 1,536
      - 3,100
-   * - pointers of 8 queues, 8 split halves and the stream queue (56 bits each), generation bits
+   * - pointers of 8 queues, 8 split halves and the stream queue (55 bits each)
      - 960
      - 2,400
    * - bank read tags (4 banks x 3 stages x 9 bits) and the registered need order
