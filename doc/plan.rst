@@ -344,7 +344,7 @@ Registers and size
      - 1,536
      - 3,100
    * - pointers of 8 queues, 8 split halves and the stream queue (55 bits each)
-     - 960
+     - 940
      - 2,400
    * - bank read tags (4 banks x 3 stages x 9 bits) and the registered need order
      - 140
