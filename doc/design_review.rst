@@ -491,7 +491,7 @@ so none found a fault of release 1.0. Rates are printed and not judged, and the 
      - moderate
      - Split only S - 8 queues, and pair string columns that are at least LANES apart on both sides
        around the row. The plan pairs string column 8 + k with k + max(0, 8 + LANES - S), which with four
-       lanes gives column 4 + k for nine columns and k for twelve or more. With five lanes and nine
+       lanes gives column 3 + k for nine columns and k for twelve or more. With five lanes and nine
        string columns no pair is far enough apart, so the split halves there get a window each.
      - bench ``string_fetch``, case 6: 9, 10, 11 and 12 columns of 0 to 4 bytes; rates 80, 80, 77 and 76
        printed
@@ -533,7 +533,8 @@ so none found a fault of release 1.0. Rates are printed and not judged, and the 
        so the total is about 37,000 cells and not 28,500 (before V1's fix).
      - minor
      - Correct the ratio and add the joined windows and the select decode. The plan's estimate, with the
-       stream queue of V1 added, is now about 48,000 cells.
+       stream queue of V1 added, came to about 48,000 cells, and to about 56,000 with the parts that the
+       second pass found missing (W9).
      - plan, section String fetch for the next release (Registers and size); nothing to see at the ports
    * - V10
      - Register widths. ``in_flight`` (3 bits) cannot count eight words in flight in an empty 8-word

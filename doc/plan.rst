@@ -288,39 +288,42 @@ string banks (each string takes 1.2 words on average, and a word that holds seve
 each), and rows of strings of 9 bytes or more start one string a cycle. The next release reads the bytes
 of each string column once, in order, into a queue of its own, and the lanes take their bytes from the
 queue heads. The units document gives the scheme (section String reads for the next release), and the
-design review the cases that it was worked through (section String fetch of the next release). Its main
-choices are these:
+design review the cases that it was worked through in two passes (section String fetch of the next
+release). Its main choices are these:
 
 * The bytes of string column q of a batch are contiguous in the string space and are sent in row order, so
   queue q is filled by plain sequential word reads and emptied at its head. A word is read once however
   many strings it holds, so eight columns of 0 to 4-byte strings need about 2.3 word reads a row against the
   eight that two cycles a row allow.
 * Strings of more than 40 bytes go through one stream queue of 24 words in row order, and their column
-  queues pass their bytes as they pass a NULL's. While one long string is sent its bytes must come at 32 a
-  cycle, which an eight-word column queue cannot sustain with four cycles from request to use.
+  queues step over their words without reading them. While one long string is sent its bytes must come at
+  32 a cycle, which an eight-word column queue cannot sustain with four cycles from request to use. A second
+  window on the next long string lets two long strings share a cycle.
 * The four banks are shared by request: each queue asks for its next words, up to four, and the queues are
   served fewest held bytes first. Consecutive words lie in different banks, so the first queue of the
   order is never refused, and a conflict only puts a queue's words one cycle later.
 * A NULL's bytes pass through the queue and are dropped when its head advances. A NULL that owns more bytes
-  than the queue holds makes the queue drop its words and skip to the next string, and a generation bit on
+  than the queue holds makes the queue drop its words and skip to the next string, and a two-bit generation on
   every read keeps the words still in flight from landing as new ones.
 * A string of 1 to 12 bytes goes out in its first slot, and longer strings in further slots of 16 bytes,
   as now. Each queue shows five words (40 bytes) from its head, so one column can give two 16-byte chunks
   or several short strings in a cycle, and a slot carries three words and a byte offset that its lane
-  aligns. Each string field carries its start byte, which loads the head at a batch's first string.
+  aligns. Each string field carries its start byte, which loads a column queue's head at a batch's first
+  string and the stream queue's head at every long string.
 * Queue slots are of the form 4k + b for a word of bank b, so a landing word needs no multiplexer, and at a
   move to the next batch the tail skips up to three slots.
 * End offsets of consecutive string columns share words of the offset memory, so that a batch takes
   ceil(S x R / 4) words for S string columns of R rows, not S x ceil(R / 4).
-* Fetch releases a half when its fields are sent and the queues have been granted its last string words. The
-  bytes still to be sent are then in the queues, so ingest no longer waits for dispatch.
+* Fetch releases a half when its fields are sent, and the string space keeps release 1.0's ring placement,
+  so a new batch's string bytes wait only where they would overwrite words that no queue has read.
 
 Queue depth follows from the read latency. A word is usable four cycles after its request, so a queue that
 must carry r words a cycle needs 4r words plus the five of its window. A column queue carries a string of up
 to 40 bytes, so eight words suffice when it starts full. With four string columns or fewer two queues join as
 one of 16 words, and with more than eight string columns S - 8 queues split into two of four words, placed
 so that the two columns of a queue never give slots in one cycle. The stream queue carries four words a
-cycle, so it needs 21 of its 24 words.
+cycle, so it needs 21 of its 24 words, with a word that its head passes free for a request in the next
+cycle.
 
 A half is ingested whole before fetch reads it, so the hand-over is not hidden by an ingest that runs ahead
 of the egress on average: the ingest and fetch of one batch, with the release, must take no longer than the
@@ -343,18 +346,30 @@ Registers and size
    * - stream queue words, 24 x 64 bits
      - 1,536
      - 3,100
-   * - pointers of 8 queues, 8 split halves and the stream queue (55 bits each)
-     - 940
+   * - pointers of 8 queues, 8 split halves and the stream queue (56 bits each)
+     - 950
      - 2,400
-   * - bank read tags (4 banks x 3 stages x 9 bits) and the registered need order
-     - 140
-     - 700
+   * - stream queue records, four long strings ahead (start byte and length)
+     - 120
+     - 300
+   * - bank read tags (4 banks x 3 stages x 12 bits with valid) and the registered need order of 17 queues
+     - 230
+     - 1,100
+   * - end offset words kept in fetch, one for each string column, 16 x 64 bits
+     - 1,024
+     - 2,000
+   * - end offset word shared by two columns, held in ingest
+     - 48
+     - 100
    * - head windows: 8 queues x 5 words from 8 slots, 16 in the four joined queues, the stream queue's from 24
      -
      - 17,800
-   * - slot select: 4 lanes x 3 words from 9 queues x 3 positions, with its decode
+   * - the stream queue's second window, 5 words from 24 slots
      -
-     - 10,000
+     - 3,700
+   * - slot select: 4 lanes x 3 words from 10 windows x 3 positions, with its decode
+     -
+     - 11,100
    * - lane aligners, 4 x 16 bytes from 24 at 8 offsets
      -
      - 2,000
@@ -362,16 +377,17 @@ Registers and size
      - 1,100
      - 4,000
    * - total
-     - 7,800
-     - about 48,000
+     - 9,100
+     - about 56,000
 
 The estimate takes a flop with its load enable as two cells and an N-to-1 multiplexer bit as N - 1
 two-input equivalents, two to a cell (an AO222 cell selects one of three with two). The head windows cost
-35,500 equivalents and the slot select 20,000, so together they are three fifths of the estimate, and both
-grow with the queue count times the window width. These assumptions are to be checked against the first
+42,900 equivalents and the slot select 22,300, so together they are three fifths of the estimate, and both
+grow with the queue count times the window width. The second review of the scheme costed the windows at
+20,200 cells with OR trees counted, so the estimate may be low by a few thousand cells. These assumptions are to be checked against the first
 synthesis of the scheme. It replaces dispatch's eight-group queue, its short-string grants and aligners, its 32-byte read
 path and holds, and field fetch's offset queue, whose registers section Area budget lists at about 13,200
-cells, and much of dispatch's 24,500 cells and fetch's 21,100 besides. On these estimates the scheme is about
+cells, and much of dispatch's 24,500 cells and fetch's 21,100 besides. On these estimates the scheme is more than
 twice the size of today's dispatch, so it adds cells rather than giving them back. The next freeze must
 narrow the windows or share them between queues, and take its area from the registers and buffering that
 section Area budget lists.
@@ -830,7 +846,7 @@ into the register, plus one clock leaf buffer for about 18 flops (1,425 leaf buf
      - a third copy of the settings, if the live register is held still during a commit
 
 The string scheme's own queues are not counted against these. Section String fetch for the next release
-estimates the whole scheme at about 48,000 cells, which takes back more than these registers give. We did not
+estimates the whole scheme at about 56,000 cells, which takes back more than these registers give. We did not
 estimate fetch's ``carry`` (1,024 bits), the three 184-bit stages of each lane, or the packet skid, because
 we could not judge whether the 941 ps clock needs them.
 

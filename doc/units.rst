@@ -148,8 +148,8 @@ Column queues
 The string columns of a result set are numbered in column order, string column 0 being the first string
 column of the row, and S is their count. Field fetch holds eight column queues. Queue q serves string
 column q. Each queue is a circular buffer of eight 64-bit words with the pointers below, and the bytes of
-its column pass through it in string-space order, NULL strings' bytes included, except the bytes of long
-strings (below).
+its column pass through it in string-space order, NULL strings' bytes included, except the words of long
+strings (below), which it skips.
 
 .. list-table::
    :header-rows: 1
@@ -177,14 +177,15 @@ strings (below).
      - words landed and not yet passed by the head, and words requested and not yet landed, dropped ones
        included
    * - ``generation``
-     - 1
-     - flips when the queue drops its words, and travels with each read
+     - 2
+     - counts the queue's drops, and travels with each read
    * - ``batch``
      - 1
      - which of the two batch records the queue works on
 
-A queue requests words while ``held + in_flight`` is under its depth. When the column's last word has been
-requested, or at once when the column has no bytes in its batch, the queue moves on to the same string
+A queue requests words while ``held + in_flight`` is under its depth, and never past the end byte of the
+last end offset that field fetch has read. When ``fill_word`` has passed ``fill_end``, by a request or by a
+drop, or at once when the column has no bytes in its batch, the queue moves on to the same string
 column of the next batch that has rows, in whichever half that batch is. Batches of no rows and dropped
 batches are passed over. Words of two batches therefore follow each other in one queue. The slot that a
 word lands in is of the form 4k + b for a word of bank b, so at a move the tail skips up to three slots to
@@ -195,19 +196,26 @@ the first string of each batch, and a slot builder assertion holds every other s
 head. The slots of one column in a cycle therefore start where the earlier ones end, counting the bytes
 that NULLs own.
 
-When the head passes ``fill_word`` (a NULL or a long string whose bytes the queue does not need), the queue
-drops its words, flips its generation and requests from the head's word. A word that lands with the old
-generation is discarded, and it counts in ``in_flight`` until it lands. A drop never crosses into the next
-batch: a queue that has moved on keeps its words.
+When the head passes ``fill_word`` (a NULL that owns more bytes than the queue holds), the queue drops its
+words, steps its generation and requests from the head's word. A word that lands with another generation is
+discarded, and it counts in ``in_flight`` until it lands. Two bits tell the current reads from those of the last
+three drops, because drops can follow in consecutive cycles while a read stays in flight for three. A drop never
+crosses into the next batch: a queue that has moved on keeps its words. A long string's words are skipped
+without a drop: field fetch marks the string when it builds its field, and the queue's fill pointer steps
+over the string's whole words, reading only a first or last word that also holds bytes of other strings.
 
 With four string columns or fewer, queue q + 4 joins queue q as a circular buffer of 16 words for string
 column q. With more than eight string columns, S - 8 queues are split into two queues of four words, and
 string column 8 + k shares the queue of string column k + max(0, 8 + LANES - S). That keeps the two
 columns at least LANES fields apart on both sides around the row, so they never give slots in the same
-cycle and can share one window. With LANES = 5 and nine string columns no queue is that far apart, so the
-split halves there get a window each. The mode follows the result set's configuration, and it changes only
-after the slot builder has passed the last string of the result set before, which costs about 20 cycles at
-such a boundary.
+cycle and can share one window. A split half shows four words. With LANES = 5 and nine string columns no
+queue is that far apart, so the split halves there get a window each.
+
+The assignment of string columns to queues (joined for S of 1 to 4, one queue a column for 5 to 8, split
+and paired as above for 9 to 16) is the queue mode, and it follows S of the result set's configuration.
+When a result set's mode or its pairing differs from that of the result set before, the queues request none
+of its words until the slot builder has passed the last string of the result set before, which costs about
+20 cycles at such a boundary. A result set with no string columns, before or after, switches at once.
 
 Long strings
 ~~~~~~~~~~~~
@@ -215,11 +223,16 @@ Long strings
 A string of more than 40 bytes does not go through its column queue. One stream queue of 24 words takes the
 long strings of every column in row order, reading each string's words four at a time from its first word.
 Field fetch knows the start and length of each string when it builds the field, so it hands the stream
-queue the long strings in the order the lanes use them, up to four ahead. The column queue passes a long
-string's bytes as it passes a NULL's. The stream queue has the same pointers as a column queue and shows
-five words from its head. While one long string is sent, the lanes take up to 32 bytes of it a cycle, four
-words, and a word is usable four cycles after its request, so the queue holds 16 words in flight and in
-use and five in its window, 21 of its 24.
+queue the long strings in the order the lanes use them, up to four ahead, each as a record of its start
+byte and length. The stream queue has the same pointers as a column queue, and its head loads the start
+byte of every long string, not only of a batch's first. A string that starts where the one before it ends
+(the same column in consecutive rows) is read on without a skip. The stream queue shows five words from its
+head and a second window of five words from the next string's first word, so that the last slot of one
+long string and the first slots of the next can be built in one cycle. While one long string is sent, the
+lanes take up to 32 bytes of it a cycle, four words, and a word is usable four cycles after its request, so
+the queue holds 16 words in flight and in use and five in its window, 21 of its 24. That holds only if a
+word that the head passes in one cycle is free for a request in the next, which the queue's counts must
+give.
 
 Bank reads
 ~~~~~~~~~~
@@ -253,18 +266,23 @@ Staging halves
 
 End offsets of consecutive string columns share words of the offset memory: string column q of a batch of R
 rows starts at end offset q x R, four to a word, so a batch takes ceil(S x R / 4) words at ingest and at
-fetch. Fetch keeps the last word of each string column, so it reads every word once. On rows of eight
+fetch. Ingest holds a word that two columns share in a register until its fourth end offset has come, and
+fetch keeps the last word of each string column, so each side touches every word once. On rows of eight
 short-string columns in batches of 16 to 32 rows, a word for each column's first end offset would cost 6%
-(plan, section Rates of the specified memories).
+(plan, section Rates of the specified memories). The capacity rule of the interface (section Staging
+capacity) stays as it is, ceil(R / 4) words for each string column, so the packing changes no batch's fit
+and no error. An offsets beat then completes zero to five words.
 
 Field fetch reads the fixed-width words, validity and end offsets of a half as now, and the queues read its
-string bytes. Fetch releases a half when its last field has gone to the length stage and every queue, the
-stream queue included, has been granted the last word it reads in that half. A granted word is read in the
-cycle of its grant, and ingest's first write to the half comes at least five cycles after the release, so
-no read meets a new write. Ingest may then take the half for the next batch at once, because the bytes that
-are still to be sent are held in the queues. Dispatch no longer releases a half, and ingest no longer holds
-a batch's string bytes for the release of the batch before it in the half. Fetch starts the reads of the
-next half as soon as ingest hands it over, while the queues still hold the tail of the batch before it.
+string bytes. Fetch releases a half when its last field has gone to the length stage, and ingest may then
+take it for the next batch. The string space keeps the ring placement of release 1.0: the next batch's
+strings go after those of the batch before it in the half, and its string-byte beats wait only while its
+words and the words of that batch that no queue has yet been granted add up to more than 512. A granted word
+is read in the cycle of its grant, so no read meets the new write. A queue is granted a word only when it
+has room, so the grants follow the egress, and tying the release of the whole half to them would hold
+ingest for about nine cycles a batch of long strings. Dispatch no longer releases a half. Fetch starts the
+reads of the next half as soon as ingest hands it over, while the queues still hold the tail of the batch
+before it.
 
 A half is ingested whole before fetch reads it, so each half passes through ingest and fetch in turn. The
 egress is not held up as long as the ingest and fetch of one batch, with the release, take no longer than

@@ -83,10 +83,11 @@ specified memories allow for the workload, string rows and the three string shap
 the one bound under 95 (section Rates of the specified memories); the area of release 1.0 by unit, the cells
 that the layout adds, and the registers and buffering that could be given back, about 30,600 cells
 (section Area budget); and the string fetch that replaces today's string reads, a byte queue for each string
-column and a stream queue for long strings, estimated at about 48,000 cells (section String fetch for the
-next release). A design review of that scheme found four serious faults, now fixed in the plan, and each of
-its cases runs as a directed case of the testbench (design review, section String fetch of the next
-release).
+column and a stream queue for long strings, estimated at about 56,000 cells (section String fetch for the
+next release). Two passes of design review found nine serious faults in that scheme, now fixed in the plan,
+and each of their cases runs as a directed case of the testbench (design review, section String fetch of
+the next release). The estimate is more than twice today's dispatch, so the scheme adds area, and its
+windows must be narrowed or shared before the next freeze.
 
 ## Targets
 
