@@ -195,7 +195,10 @@ beat, a validity beat for every column with a bitmap, and the padding of every b
   at ingest and once at fetch, within 14% of the egress. With batches of 8 to 16 rows the fixed costs weigh,
   the halves allow 98 and the egress is 2% behind them, and together they allow 96.9. This is above 95
   with little to spare, and a set of the testbench's length ranges from 89 to 99 even under ideal control,
-  so a single seed can read under 95.
+  so a single seed can read under 95. The model frees a whole half three cycles after fetch's last read.
+  The string fetch keeps the ring placement of the string space so that this holds unless two batches'
+  strings pass 512 words together, which the model does not count. Held until its queues had read it, the
+  half would give about 91 to 93 for this shape (design review, W7).
 
 Short strings
 ~~~~~~~~~~~~~
