@@ -1,4 +1,7 @@
 name,figure,value
+row_encoder,bench_long_strings_pct,62
+row_encoder,bench_medium_strings_pct,64
+row_encoder,bench_short_strings_pct,76
 row_encoder,bench_string_rows_pct,95
 row_encoder,bench_throughput_pct,98
 row_encoder,cell_area_um2,20069.2
@@ -14,6 +17,9 @@ row_encoder,setup_slack_ns,0.027495
 row_encoder,synth_cells,104855
 row_encoder,timed_endpoints,107023
 row_encoder,wire_length_um,1.21389e+06
+row_encoder_eco,bench_long_strings_pct,62
+row_encoder_eco,bench_medium_strings_pct,64
+row_encoder_eco,bench_short_strings_pct,76
 row_encoder_eco,bench_string_rows_pct,95
 row_encoder_eco,bench_throughput_pct,98
 row_encoder_eco,cell_area_um2,20069.2
