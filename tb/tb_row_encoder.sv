@@ -2805,8 +2805,9 @@ module tb_row_encoder;
     endtask
 
     // RUN: STRING FETCH
-    // Black-box cases for the string fetch of the next release, numbered as the rows V1 to V23 of its
-    // review. The present fetch only has to be correct, so rates are printed and not judged.
+    // Black-box cases for the string fetch of the next release, numbered as the rows V1 to V23 of its first
+    // review and then W1 to W21 of its second. The present fetch only has to be correct, so rates are
+    // printed and not judged.
 
     // every column a string column of the given lengths
     function column_set fetch_set(int columns, int shortest, int longest);
@@ -3282,13 +3283,535 @@ module tb_row_encoder;
       wait_idle("fewer string columns");
     endtask
 
+    // SECOND REVIEW
+    // Cases 24 to 44 follow the rows W1 to W21 of the second review of the string fetch, in order.
+
+    // Column c is rebuilt with the given lengths. A row in null_rows is a NULL that keeps its bytes.
+    function batch set_lengths(batch b, int c, int lengths[$], int null_rows[$]);
+      if (lengths.size() != b.rows) fail($sformatf("set_lengths: %0d lengths for %0d rows", lengths.size(), b.rows));
+      b.text[c].delete();
+      b.has_validity[c] = null_rows.size() > 0;
+      for (int r = 0; r < b.rows; r++) begin
+        b.valid[c][r] = 1'b1;
+        foreach (null_rows[i]) if (null_rows[i] == r) b.valid[c][r] = 1'b0;
+        b.set_string(c, r, gen.random_bytes(lengths[r]));
+      end
+      b.seal();
+      return b;
+    endfunction
+
+    // lengths of column c as the batch holds them
+    function void column_lengths(batch b, int c, output int lengths[$]);
+      lengths.delete();
+      for (int r = 0; r < b.rows; r++) lengths.push_back(b.offset[c][r + 1] - b.offset[c][r]);
+    endfunction
+
+    // the bytes of row r in column c, which must have the length of the text
+    function void put_text(batch b, int c, int r, string text);
+      int length = b.offset[c][r + 1] - b.offset[c][r];
+      if (length != text.len()) fail($sformatf("put_text: \"%s\" into a field of %0d bytes", text, length));
+      for (int i = 0; i < text.len(); i++) b.text[c][b.offset[c][r] + i] = text[i];
+    endfunction
+
+    function batch with_bitmaps(batch b);
+      for (int c = 0; c < b.settings.columns; c++) b.has_validity[c] = 1'b1;
+      return b;
+    endfunction
+
+    function longint wire_bytes(batch b);
+      longint total = 0;
+      for (int r = 0; r < b.rows; r++) total += b.row_bytes(r, b.settings).size();
+      return total;
+    endfunction
+
+    // Sends the batches as one result set and prints their rate, as fetch_shape does.
+    task send_rated(batch batches[$], string name);
+      main_board().clear_window();
+      foreach (batches[i]) begin
+        batches[i].end_of_set = (i == batches.size() - 1);
+        send_batch(batches[i]);
+      end
+      wait_idle(name);
+      $display("rate %s: %0d", name, main_board().window_percent(lanes));
+    endtask
+
+    // As chained_set, for batches made by the caller.
+    task chain_batches(batch batches[$], column_set next);
+      longint mark;
+      foreach (batches[i]) begin
+        if (i == batches.size() - 1) begin
+          if (next != null) write_set(next);
+          mark = beats_pushed;
+          batches[i].end_of_set = 1'b1;
+        end
+        send_batch(batches[i]);
+      end
+      if (next == null) return;
+      wait (beats_taken > mark);
+      reg_write(ADDR_CONTROL, 32'h1);
+      wait_commit(1'b0, next.describe());
+      committed = next.copy();
+    endtask
+
+    // W1: long strings that the column queues pass, alone and beside short columns
+    task fetch_passed_long();
+      column_set settings;
+      batch batches[$];
+      longint total = 0;
+      int none[$];
+      gen.quiet();
+      settings = fetch_set(4, 17, 64);
+      commit_set(settings);
+      fetch_shape(settings, 8, 16, "w1_four_17_64");
+
+      // column 0 of 64 bytes, NULLs in the others only
+      settings = fetch_set(8, 0, 4);
+      gen.null_percent = 10;
+      gen.validity_percent = 100;
+      commit_set(settings);
+      while (total < 4 * 8192) begin
+        batch b = gen.make_batch(settings, gen.rng.range(16, 32), 1'b0);
+        int lengths[$];
+        repeat (b.rows) lengths.push_back(64);
+        b = set_lengths(b, 0, lengths, none);
+        total += wire_bytes(b);
+        batches.push_back(b);
+      end
+      send_rated(batches, "w1_eight_64_first");
+      gen.quiet();
+    endtask
+
+    // W2: a second long string in a batch, in the next column and in the same column
+    task fetch_second_long();
+      column_set two = ring_set(2);
+      column_set one = ring_set(1);
+      column_set eight = ring_set(8);
+      int long_columns[3] = '{0, 3, 7};
+      int none[$];
+      batch b;
+      commit_set(two);
+      send_batch(length_batch(two, '{50}, 1'b1));
+      wait_idle("two 50-byte strings in one row");
+      commit_set(one);
+      b = length_batch(one, '{50, 2, 50}, 1'b1);
+      put_text(b, 0, 1, "ab");
+      send_batch(b);
+      wait_idle("50 bytes, ab and 50 bytes");
+
+      // long strings in every second row of columns 0, 3 and 7
+      commit_set(eight);
+      for (int i = 0; i < 2; i++) begin
+        b = short_batch(eight, 16, 0, 4);
+        foreach (long_columns[k]) begin
+          int lengths[$];
+          for (int r = 0; r < b.rows; r++) lengths.push_back(r % 2 == 1 ? gen.rng.range(41, 64) : gen.rng.range(0, 4));
+          b = set_lengths(b, long_columns[k], lengths, none);
+        end
+        send_batch(b);
+      end
+      end_set(eight, "long strings in columns 0, 3 and 7");
+    endtask
+
+    // four 32-byte strings, NULLs that own the given bytes, then hello
+    function batch null_run_batch(column_set settings, int owned[$]);
+      int lengths[$] = '{32, 32, 32, 32};
+      int null_rows[$];
+      batch b;
+      foreach (owned[i]) begin
+        null_rows.push_back(lengths.size());
+        lengths.push_back(owned[i]);
+      end
+      lengths.push_back(5);
+      b = set_lengths(gen.uniform_batch(settings, lengths.size(), 0), 0, lengths, null_rows);
+      put_text(b, 0, b.rows - 1, "hello");
+      return b;
+    endfunction
+
+    // W3: NULLs owning 100 to 300 bytes in consecutive rows, one string column beside three int32 columns
+    task fetch_null_runs();
+      column_set settings = make_set(4, 8192);
+      set_column(settings, 0, KIND_STRING, 1'b0);
+      for (int c = 1; c < 4; c++) set_column(settings, c, KIND_INT32, c % 2 == 1);
+      commit_set(settings);
+      for (int pass = 0; pass < 2; pass++) begin
+        fetch_pace(pass, 16, 4);
+        send_batch(null_run_batch(settings, '{200, 200}));
+        send_batch(null_run_batch(settings, '{gen.rng.range(100, 300), gen.rng.range(100, 300)}));
+        send_batch(null_run_batch(settings, '{gen.rng.range(100, 300), gen.rng.range(100, 300), gen.rng.range(100, 300)}));
+        end_set(settings, $sformatf("NULLs owning 100 to 300 bytes in a row, pass %0d", pass));
+      end
+      fetch_pace(0, 0, 0);
+    endtask
+
+    // W4: long strings back to back in one column, and two long columns
+    task fetch_long_runs();
+      column_set one = ring_set(1);
+      column_set two = ring_set(2);
+      int lengths[$] = '{41, 48, 61, 64, 93};
+      commit_set(one);
+      foreach (lengths[i]) begin
+        int rows = MAX_STRING / lengths[i] < MAX_ROWS ? MAX_STRING / lengths[i] : MAX_ROWS;
+        fetch_shape(one, rows, rows, $sformatf("w4_one_%0d", lengths[i]), lengths[i]);
+      end
+      commit_set(two);
+      fetch_shape(two, 32, 32, "w4_two_64", 64);
+    endtask
+
+    // W5: a long string or a NULL that reaches past the words a column queue has asked for
+    task fetch_past_last_word();
+      column_set one = ring_set(1);
+      int none[$];
+      int second[$] = '{1};
+      batch b;
+      commit_set(one);
+      for (int i = 0; i < 4; i++) send_batch(length_batch(one, '{MAX_STRING}));
+      send_batch(short_batch(one, 20, 0, 8));
+      send_batch(short_batch(one, 20, 0, 8));
+      for (int owner = 0; owner < 2; owner++) begin
+        if (owner == 0) b = set_lengths(gen.uniform_batch(one, 2, 0), 0, '{2, 198}, none);
+        else b = set_lengths(gen.uniform_batch(one, 2, 0), 0, '{2, 198}, second);
+        put_text(b, 0, 0, "ab");
+        send_batch(b);
+        send_batch(short_batch(one, 20, 0, 8));
+        send_batch(short_batch(one, 20, 0, 8));
+      end
+      end_set(one, "strings past the last word asked for");
+    endtask
+
+    // W6: result sets whose string columns change queues, and sets without a string
+    task fetch_arrangements();
+      column_set nine = ring_set(9);
+      column_set ten = ring_set(10);
+      column_set twelve = ring_set(12);
+      column_set sixteen = ring_set(16);
+      column_set fixed = make_set(4, 8192);
+      batch batches[$];
+      int forty[$];
+      int none[$];
+      repeat (16) forty.push_back(40);
+      for (int c = 0; c < 4; c++) set_column(fixed, c, KIND_INT32, c % 2 == 1);
+      commit_set(nine);
+      for (int i = 0; i < 2; i++) batches.push_back(set_lengths(short_batch(nine, 16, 0, 4), 2, forty, none));
+      chain_batches(batches, ten);
+      chained_set(ten, twelve, 2, 16, 0, 4);
+      chained_set(twelve, sixteen, 2, 16, 0, 4);
+      chained_set(sixteen, nine, 2, 16, 0, 4);
+      chained_set(nine, fixed, 2, 16, 0, 4);
+      chained_set(fixed, nine, 2, 16, 0, 0);
+      chained_set(nine, sixteen, 2, 16, 0, 4);
+
+      // a set of batches of no rows between two arrangements
+      batches.delete();
+      for (int i = 0; i < 2; i++) batches.push_back(gen.empty_batch(sixteen, 1'b0));
+      chain_batches(batches, nine);
+      chained_set(nine, null, 2, 16, 0, 4);
+      wait_idle("string queue arrangements at set boundaries");
+    endtask
+
+    // W7: the long-strings shape at eight data seeds, and in batches of 8 and 16 rows in turn
+    task fetch_release_rate();
+      column_set settings;
+      random_source data = gen.rng;
+      gen.quiet();
+      settings = fetch_set(4, 17, 64);
+      commit_set(settings);
+      for (int s = 1; s <= 8; s++) begin
+        random_source source = new(64'(s) * 4 + 1);
+        gen.rng = source;
+        fetch_shape(settings, 8, 16, $sformatf("w7_four_17_64_seed_%0d", s));
+      end
+      gen.rng = data;
+      fetch_alternating(settings, 8, 16, "w7_four_17_64_8_16");
+      gen.quiet();
+    endtask
+
+    // eight string columns, then strings between fixed-width columns, at the given row counts
+    task packed_offsets(int eight_rows[$], int mixed_rows[$], string what);
+      column_set eight = ring_set(8);
+      column_set mixed = make_set(6, 8192);
+      set_column(mixed, 0, KIND_INT32, 1'b0);
+      set_column(mixed, 1, KIND_STRING, 1'b0);
+      set_column(mixed, 2, KIND_INT64, 1'b1);
+      set_column(mixed, 3, KIND_STRING, 1'b1);
+      set_column(mixed, 4, KIND_TIMESTAMP, 1'b1);
+      set_column(mixed, 5, KIND_STRING, 1'b0);
+      commit_set(eight);
+      foreach (eight_rows[i]) send_batch(short_batch(eight, eight_rows[i], 0, 8));
+      end_set(eight, {what, ", eight string columns"});
+      commit_set(mixed);
+      foreach (mixed_rows[i]) send_batch(short_batch(mixed, mixed_rows[i], 0, 8));
+      end_set(mixed, {what, ", strings between fixed-width columns"});
+    endtask
+
+    // W8: offset words at the staging limit
+    task fetch_offset_limit();
+      column_set three = ring_set(3);
+      batch b;
+      commit_set(three);
+      b = short_batch(three, 84, 0, 4);
+      if (b.rows != 84) fail($sformatf("offset limit: the 84-row batch holds %0d rows", b.rows));
+      send_batch(b);
+      b = gen.uniform_batch(three, 85, 2);
+      if (b.faults() != FAULT_CAPACITY) fail("offset limit: 85 rows of three string columns fit");
+      fault_case(three, b, "85 rows of three string columns");
+      packed_offsets('{17, 1}, '{17}, "offset limit");
+    endtask
+
+    // W9: sixteen string columns, 0 to 4 bytes in columns 0 to 7 and 17 to 64 in columns 8 to 15
+    task fetch_every_queue();
+      column_set settings = fetch_set(16, 0, 4);
+      for (int c = 8; c < 16; c++) begin
+        gen.string_shortest[c] = 17;
+        gen.string_longest[c] = 64;
+      end
+      gen.null_percent = 10;
+      gen.validity_percent = 100;
+      commit_set(settings);
+      for (int i = 0; i < 3; i++) send_batch(gen.make_batch(settings, 16, 1'b0));
+      end_set(settings, "sixteen columns, short and long");
+      gen.quiet();
+    endtask
+
+    // W10: nine string columns of 40 bytes from every byte of a word, then short strings. The first row of
+    // each column is a filler of 0 to 7 bytes that sets the start byte.
+    task fetch_nine_forty();
+      column_set nine = ring_set(9);
+      int none[$];
+      commit_set(nine);
+      for (int shift = 0; shift < 8; shift++) begin
+        batch b = gen.uniform_batch(nine, 4, 40);
+        for (int c = 0; c < 9; c++) b = set_lengths(b, c, '{(shift + c) % 8, 40, 40, 40}, none);
+        send_batch(b);
+      end
+      send_batch(short_batch(nine, 28, 0, 4));
+      send_batch(short_batch(nine, 28, 0, 4));
+      end_set(nine, "nine columns of 40 bytes");
+    endtask
+
+    // W11: abc, a 41-byte string and de in column 0 of eight, the 41 bytes from every byte of a word; then
+    // one column of 40 and 41 bytes in turn
+    task fetch_forty_one();
+      column_set eight = ring_set(8);
+      column_set one = ring_set(1);
+      int none[$];
+      int turns[$];
+      commit_set(eight);
+      for (int filler = 0; filler < 8; filler++) begin
+        int lengths[$] = '{3, 41, 2};
+        batch b;
+        if (filler > 0) lengths.push_front(filler);
+        b = set_lengths(short_batch(eight, lengths.size(), 0, 4), 0, lengths, none);
+        put_text(b, 0, b.rows - 3, "abc");
+        put_text(b, 0, b.rows - 1, "de");
+        send_batch(b);
+      end
+      end_set(eight, "a 41-byte string among short ones");
+      commit_set(one);
+      for (int r = 0; r < 32; r++) turns.push_back(40 + r % 2);
+      send_batch(length_batch(one, turns));
+      send_batch(length_batch(one, turns));
+      end_set(one, "40 and 41 bytes in turn");
+    endtask
+
+    // W12: a 4,096-byte string behind a batch of 0 to 7 bytes in its own half
+    task fetch_long_offsets();
+      column_set one = ring_set(1);
+      commit_set(one);
+      for (int pass = 0; pass < 2; pass++) begin
+        batch batches[$];
+        fetch_pace(pass, 16, 4);
+        for (int start = 0; start < 8; start++) begin
+          batches.push_back(length_batch(one, '{start}));
+          batches.push_back(length_batch(one, '{1}));
+          batches.push_back(length_batch(one, '{MAX_STRING}));
+        end
+        send_rated(batches, pass == 0 ? "w12_4096_ready" : "w12_4096_ready_16_of_20");
+      end
+      fetch_pace(0, 0, 0);
+    endtask
+
+    // W13: two-row batches ending in a 41 to 64-byte string, between batches of short strings
+    task fetch_long_last();
+      column_set settings = ring_set(4);
+      int none[$];
+      commit_set(settings);
+      fetch_pace(1, 3, 1);
+      for (int i = 0; i < 6; i++) begin
+        batch b = gen.uniform_batch(settings, 2, 0);
+        for (int c = 0; c < 4; c++) b = set_lengths(b, c, '{gen.rng.range(0, 8), gen.rng.range(41, 64)}, none);
+        send_batch(b);
+        send_batch(short_batch(settings, 16, 0, 8));
+      end
+      end_set(settings, "long strings last in two-row batches");
+      fetch_pace(0, 0, 0);
+    endtask
+
+    // W14: a 50-byte string across word 511 to word 0, from bytes 4,090, 4,088 and 4,095
+    task fetch_long_wrap();
+      column_set settings = ring_set(1);
+      int leading[3] = '{10, 8, 15};
+      commit_set(settings);
+      foreach (leading[i]) begin
+        ring_reset();
+        send_batch(length_batch(settings, '{8 * 510}));
+        send_batch(length_batch(settings, '{5, 9}));
+        send_batch(length_batch(settings, '{leading[i], 50}));
+        send_batch(length_batch(settings, '{3}));
+        end_set(settings, $sformatf("a 50-byte string from byte %0d", 8 * 510 + leading[i]));
+      end
+    endtask
+
+    // One long string a row, in column r % 4. The row before a column's long string holds a filler of up
+    // to 38 bytes, so that its long strings start in banks 0, 1, 2 and 3 in turn from the column's first word.
+    function batch bank_batch(column_set settings, int rows);
+      batch b = gen.uniform_batch(settings, rows, 0);
+      int none[$];
+      for (int c = 0; c < 4; c++) begin
+        int lengths[$];
+        int at = 0;
+        int turn = 0;
+        for (int r = 0; r < rows; r++) begin
+          int length = gen.rng.range(0, 4);
+          if (r % 4 == c) begin
+            length = gen.rng.range(41, 64);
+            turn++;
+          end else if ((r + 1) % 4 == c) begin
+            int word = ceil_div(at, 8);
+            while (word % 4 != turn % 4) word++;
+            length = 8 * word + gen.rng.range(0, 7) - at;
+          end
+          lengths.push_back(length);
+          at += length;
+        end
+        b = set_lengths(b, c, lengths, none);
+      end
+      return b;
+    endfunction
+
+    // W15: long strings of 41 to 64 bytes starting in each bank in turn, one a row in four columns
+    task fetch_bank_turns();
+      column_set settings = ring_set(4);
+      commit_set(settings);
+      send_batch(bank_batch(settings, 16));
+      send_batch(bank_batch(settings, 16));
+      send_batch(bank_batch(settings, 12));
+      end_set(settings, "long strings in each bank in turn");
+    endtask
+
+    // ab, NULLs owning 41, 64, 100 and 200 bytes among short strings in column 0
+    function batch owner_batch(column_set settings);
+      batch b = set_lengths(short_batch(settings, 10, 0, 4), 0, '{2, 41, 3, 64, 20, 100, 20, 200, 4, 1},
+                            '{1, 3, 5, 7});
+      put_text(b, 0, 0, "ab");
+      return b;
+    endfunction
+
+    // W16: NULLs that own more than 40 bytes, in one column and among eight
+    task fetch_owning_long();
+      column_set one = ring_set(1);
+      column_set eight = ring_set(8);
+      for (int pass = 0; pass < 2; pass++) begin
+        stall_percent = pass == 0 ? 0 : 25;
+        stall_longest = 1;
+        commit_set(one);
+        for (int i = 0; i < 2; i++) send_batch(owner_batch(one));
+        end_set(one, $sformatf("NULLs owning 41 to 200 bytes, one column, pass %0d", pass));
+        commit_set(eight);
+        for (int i = 0; i < 2; i++) send_batch(owner_batch(eight));
+        end_set(eight, $sformatf("NULLs owning 41 to 200 bytes, eight columns, pass %0d", pass));
+      end
+      stall_percent = 0;
+    endtask
+
+    // W17: 9 to 16 string columns in sixteen, with the int32 columns between the first strings
+    task fetch_pairings();
+      column_set sets[$];
+      for (int strings = 9; strings <= 16; strings++) begin
+        column_set settings = make_set(16, 8192);
+        int c = 0;
+        for (int s = 0; s < strings; s++) begin
+          set_column(settings, c++, KIND_STRING, s % 2 == 1);
+          if (s < 16 - strings) set_column(settings, c++, KIND_INT32, s % 2 == 0);
+        end
+        sets.push_back(settings);
+      end
+      commit_set(sets[0]);
+      foreach (sets[i]) begin
+        int rows = 4 * (OFFSET_WORDS / (9 + i));
+        chained_set(sets[i], i + 1 < sets.size() ? sets[i + 1] : null, 1, rows, 0, 4);
+      end
+      wait_idle("9 to 16 string columns between int32 columns");
+    endtask
+
+    // W18: the first field of a column is a NULL owning 12 or 60 bytes, a 50-byte string or empty
+    task fetch_first_fields();
+      column_set settings = ring_set(4);
+      int firsts[4] = '{12, 60, 50, 0};
+      commit_set(settings);
+      for (int kind = 0; kind < 4; kind++) begin
+        batch b = short_batch(settings, 8, 0, 8);
+        for (int c = 0; c < 4; c++) begin
+          int pick = (kind + c) % 4;
+          int lengths[$];
+          int null_rows[$];
+          column_lengths(b, c, lengths);
+          lengths[0] = firsts[pick];
+          if (pick < 2) null_rows.push_back(0);
+          b = set_lengths(b, c, lengths, null_rows);
+        end
+        send_batch(b);
+      end
+      end_set(settings, "first fields that are NULLs, long or empty");
+    endtask
+
+    // W19: batches of 512 string words back to back, with a validity bitmap on every column
+    task fetch_full_bitmaps();
+      column_set one = ring_set(1);
+      column_set eight = ring_set(8);
+      commit_set(one);
+      for (int i = 0; i < 3; i++) send_batch(with_bitmaps(length_batch(one, '{MAX_STRING})));
+      end_set(one, "full halves with bitmaps, one column");
+      commit_set(eight);
+      for (int i = 0; i < 3; i++) send_batch(with_bitmaps(gen.uniform_batch(eight, 1, 512)));
+      end_set(eight, "full halves with bitmaps, eight columns");
+    endtask
+
+    // W20: end offsets of eight string columns at 17, 1 and 32 rows, and of strings between fixed-width columns
+    task fetch_packed_offsets();
+      packed_offsets('{17, 1, 32}, '{17, 5}, "packed end offsets");
+    endtask
+
+    // W21: a NULL owning 64 to 300 bytes last in a batch, then short strings in the other half and, after a
+    // batch of no rows, in the same half
+    task fetch_null_last();
+      column_set sets[2];
+      sets[0] = ring_set(1);
+      sets[1] = ring_set(4);
+      foreach (sets[s]) begin
+        commit_set(sets[s]);
+        for (int round = 0; round < 2; round++) begin
+          batch b = short_batch(sets[s], 16, 0, 8);
+          for (int c = 0; c < sets[s].columns; c++) begin
+            int lengths[$];
+            column_lengths(b, c, lengths);
+            lengths[b.rows - 1] = gen.rng.range(64, 300);
+            b = set_lengths(b, c, lengths, '{b.rows - 1});
+          end
+          send_batch(b);
+          if (round == 1) send_batch(gen.empty_batch(sets[s], 1'b0));
+          send_batch(short_batch(sets[s], 16, 0, 8));
+        end
+        end_set(sets[s], $sformatf("NULLs owning 64 to 300 bytes last, %0d columns", sets[s].columns));
+      end
+    endtask
+
     // +fetch_case=N runs case N alone. Rows 10 and 15 are covered by cases 1 and 2, and rows 9 and 13 have
     // nothing to see at the ports.
     task run_string_fetch();
       int only = -1;
       void'($value$plusargs("fetch_case=%d", only));
       if (only == 9 || only == 13) abort($sformatf("row V%0d of the review has no testbench case", only));
-      if (only == 0 || only > 23) abort($sformatf("no string fetch case %0d", only));
+      if (only == 0 || only > 44) abort($sformatf("no string fetch case %0d", only));
       power_up();
       quiet_traffic();
       if (only < 0 || only == 1 || only == 10 || only == 15) fetch_queue_depth();
@@ -3310,6 +3833,27 @@ module tb_row_encoder;
       if (only < 0 || only == 21) fetch_core_reset();
       if (only < 0 || only == 22) fetch_full_halves();
       if (only < 0 || only == 23) fetch_fewer_columns();
+      if (only < 0 || only == 24) fetch_passed_long();
+      if (only < 0 || only == 25) fetch_second_long();
+      if (only < 0 || only == 26) fetch_null_runs();
+      if (only < 0 || only == 27) fetch_long_runs();
+      if (only < 0 || only == 28) fetch_past_last_word();
+      if (only < 0 || only == 29) fetch_arrangements();
+      if (only < 0 || only == 30) fetch_release_rate();
+      if (only < 0 || only == 31) fetch_offset_limit();
+      if (only < 0 || only == 32) fetch_every_queue();
+      if (only < 0 || only == 33) fetch_nine_forty();
+      if (only < 0 || only == 34) fetch_forty_one();
+      if (only < 0 || only == 35) fetch_long_offsets();
+      if (only < 0 || only == 36) fetch_long_last();
+      if (only < 0 || only == 37) fetch_long_wrap();
+      if (only < 0 || only == 38) fetch_bank_turns();
+      if (only < 0 || only == 39) fetch_owning_long();
+      if (only < 0 || only == 40) fetch_pairings();
+      if (only < 0 || only == 41) fetch_first_fields();
+      if (only < 0 || only == 42) fetch_full_bitmaps();
+      if (only < 0 || only == 43) fetch_packed_offsets();
+      if (only < 0 || only == 44) fetch_null_last();
       finish_run();
     endtask
   endclass
