@@ -3730,15 +3730,21 @@ module tb_row_encoder;
         column_set settings = make_set(16, 8192);
         int c = 0;
         for (int s = 0; s < strings; s++) begin
-          set_column(settings, c++, KIND_STRING, s % 2 == 1);
-          if (s < 16 - strings) set_column(settings, c++, KIND_INT32, s % 2 == 0);
+          set_column(settings, c, KIND_STRING, s % 2 == 1);
+          c++;
+          if (s < 16 - strings) begin
+            set_column(settings, c, KIND_INT32, s % 2 == 0);
+            c++;
+          end
         end
         sets.push_back(settings);
       end
       commit_set(sets[0]);
       foreach (sets[i]) begin
         int rows = 4 * (OFFSET_WORDS / (9 + i));
-        chained_set(sets[i], i + 1 < sets.size() ? sets[i + 1] : null, 1, rows, 0, 4);
+        column_set next = null;
+        if (i + 1 < sets.size()) next = sets[i + 1];
+        chained_set(sets[i], next, 1, rows, 0, 4);
       end
       wait_idle("9 to 16 string columns between int32 columns");
     endtask
