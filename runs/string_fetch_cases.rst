@@ -267,7 +267,7 @@ Not checked
 Cases of the second review
 --------------------------
 
-The second review of the string fetch for the next release (a draft design review) adds the rows W1 to
+The second review of the string fetch for the next release (design review, section String fetch of the next release, Second pass) adds the rows W1 to
 W21. We added one case for each row to the same ``string_fetch`` run, numbered 24 to 44 in row order, so
 ``+fetch_case=24`` runs W1 and ``+fetch_case=44`` runs W21. As before, each case is stimulus from the Row
 encoder interface alone and checks every packet against the model, and the RTL is the present one (the
