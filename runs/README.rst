@@ -278,3 +278,13 @@ Each run has a record in this folder.
      -
      -
      - string_fetch_cases.rst
+   * - make signoff with the row-shape goals: base and ECO
+     - f4ce6d8
+     - SIGNOFF OPEN on the row-shape goals (base), SIGNOFF FAIL on the same goals and the frozen tool item (ECO)
+     - +27.5 / +19.2
+     - 0.0
+     - +9.4 / +10.1 ps at FF
+     -
+     - DRC, LVS and routing clean
+     - 104,855 cells by the sign-off's synthesis count
+     - signoff_row_shapes.rst
