@@ -25,8 +25,10 @@ review or a failing test, given in its commit.
 
 After the release the specification's limits gained goals of 95 for three rows of strings alone. The
 testbench now measures them (`runs/row_shapes.rst`), and the release 1.0 RTL reaches 76, 64 and 62, so they
-stand open in `signoff/pending` and the base would no longer pass a whole sign-off (not run since; a partial
-run of the bench and goals showed the three goals open). The plan now derives what the staging memories
+stand open in `signoff/pending`. One `make signoff` at commit f4ce6d8 then gave SIGNOFF OPEN on the base
+with those goals alone open (27 checks passed) and the same figures as the release; the ECO failed the same
+goals, which the pending rows then named for the base alone, and its frozen tool item stayed open. Every own
+check passed but the seeds check (`runs/signoff_row_shapes.rst`). The plan now derives what the staging memories
 allow for every row shape, gives the area of release 1.0 by unit, and holds the reviewed string fetch of the
 next release (see below). The only RTL change since the release adds two assertions to dispatch, and
 synthesis gives the same netlist.
@@ -93,7 +95,8 @@ windows must be narrowed or shared before the next freeze.
 
 Base: the layout of commit ac996ff on the installed kit. ECO: the kit update taken on its routed database.
 Sign-off figures are from the whole runs of one `make signoff` from a clean checkout of commit 156c254,
-recorded in `runs/signoff_string_rows.rst`; the release runs at 6ba3df0 gave the same figures (`runs/release_1_0.rst`).
+recorded in `runs/signoff_string_rows.rst`; the release runs at 6ba3df0 and `make signoff` at f4ce6d8 gave
+the same figures (`runs/release_1_0.rst`, `runs/signoff_row_shapes.rst`).
 
 | target | limit | base | ECO | run |
 |---|---|---|---|---|
