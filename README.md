@@ -123,7 +123,7 @@ the same figures (`runs/release_1_0.rst`, `runs/signoff_row_shapes.rst`).
 `make ci` is the test command. It runs the testbench, coverage and mutant checks through the sign-off
 command, then synthesis, the floorplan, placement, the floorplan check, the early sign-off run on the placed
 design and the equivalence proof of the placed netlist against the RTL. From a clean checkout of commit
-645267e, through `.ci/run` with an empty HOME, it passed in 11 minutes 49 seconds on this machine.
+9706f9a, through `.ci/run` with an empty HOME, it passed in 12 minutes 55 seconds on this machine.
 
 `make signoff` builds both levels from the committed files and signs them off. It runs the base flow to GDS
 and the hand-off views (`make finish views`: GDS, netlist, abstract LEF with the reserved M7 tracks free,
