@@ -338,7 +338,7 @@ own-checks: $(OWN_CHECKS) $(ECO_CHECKS)
 
 # The release runs: the whole sign-off of each level again, with the release bars, on the layouts that
 # make signoff built. With --release an open item fails the run, so the ECO's run fails while its frozen
-# check stays open as a tool item (signoff/pending). Both runs are made, one after the other.
+# check stays open as a tool item (tb/pending). Both runs are made, one after the other.
 release: finish views eco eco-views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --release --out $(BUILD)/release || status=1; \

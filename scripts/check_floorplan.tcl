@@ -25,10 +25,10 @@ set failures 0
 set open_items 0
 
 # OPEN ITEMS
-# A verdict that fails while signoff/pending lists it (its name with hyphens, as a key of the project's
+# A verdict that fails while tb/pending lists it (its name with hyphens, as a key of the project's
 # own) is printed as open and does not fail the check, as the sign-off treats its own pending rows.
 set pending_keys {}
-set pending_file [setting PENDING_FILE $project_dir/signoff/pending]
+set pending_file [setting PENDING_FILE $project_dir/tb/pending]
 if {![file exists $pending_file]} {
   puts "FAIL pending: $pending_file is missing"
   exit 1
@@ -54,7 +54,7 @@ proc verdict {name passed detail} {
   if {$passed} {
     puts "PASS $name: $detail"
   } elseif {[string map {_ -} $name] in $::pending_keys} {
-    puts "OPEN $name: $detail (listed in signoff/pending)"
+    puts "OPEN $name: $detail (listed in tb/pending)"
     incr ::open_items
   } else {
     puts "FAIL $name: $detail"
@@ -638,7 +638,7 @@ if {$failures} {
   exit 1
 }
 if {$open_items} {
-  puts "all checks passed but $open_items open items listed in signoff/pending"
+  puts "all checks passed but $open_items open items listed in tb/pending"
 } else {
   puts "all checks passed"
 }

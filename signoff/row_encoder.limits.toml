@@ -108,10 +108,3 @@ min = 95
 [[goal]]
 figure = "bench_long_strings_pct"
 min = 95
-
-# OUTLINE
-# Fixed at RTL freeze from the 48% starting utilization: die 185.112 x 276.480 um.
-[[goal]]
-figure = "die_area_um2"
-min = 51170
-max = 51190

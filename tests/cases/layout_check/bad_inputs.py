@@ -187,7 +187,7 @@ def main():
         ("fill_to_taps", fill_to_taps(), ["final_utilization"]),
     ]
     # The checks run without the pending list, so the clean layout fails exactly the open items that
-    # signoff/pending lists for this check, and every damaged copy fails those too.
+    # tb/pending lists for this check, and every damaged copy fails those too.
     (work / "no_pending").write_text("")
     listed = set()
     for line in (PROJECT / "signoff" / "pending").read_text().splitlines():
