@@ -19,7 +19,8 @@ HANDOVER = 3                    # last read address to a new descriptor in that 
 INGEST_QUEUE = 2                # beats waiting for each memory
 DISPATCH_GROUPS = 8             # fetch output groups of LANES fields held ahead of the lanes
 CLOSE_LATENCY = 1               # last lane slot to packet close
-PACKED_OFFSETS = False          # end offsets of one string column start on a word of their own
+OFFSETS_PER_WORD = 5            # 12-bit end offsets; release 1.0 holds four of 16 bits
+PACKED_OFFSETS = True           # string column q takes entries q x R to q x R + R - 1; release 1.0 starts a word
 
 WIDTH = {"int16": 2, "int32": 4, "int64": 8, "float64": 8, "timestamp": 8}
 
@@ -161,6 +162,7 @@ def describe_batch(shape, cells, string_bytes):
     validity_words = 0
     payload_bytes = 0
     packed_offsets = 0
+    string_columns = 0
     for c, col in enumerate(columns):
         if col["bitmap"]:
             words = ceil_div(rows, 64)
@@ -169,13 +171,20 @@ def describe_batch(shape, cells, string_bytes):
             payload_bytes += ceil_div(rows, 8)
         if col["kind"] == "string" and PACKED_OFFSETS:
             # Packed, the end offsets of consecutive string columns share words, and a word is written once
-            # its fourth end offset has come, or at the batch's last end offset.
+            # its last end offset has come, or at the batch's last end offset.
             last_string = all(other["kind"] != "string" for other in columns[c + 1:])
             for first in range(0, rows + 1, 16):
                 packed_offsets += min(first + 15, rows) - max(first, 1) + 1
-                complete = ceil_div(packed_offsets, 4) if last_string and first + 16 > rows else packed_offsets // 4
+                if last_string and first + 16 > rows:
+                    complete = ceil_div(packed_offsets, OFFSETS_PER_WORD)
+                else:
+                    complete = packed_offsets // OFFSETS_PER_WORD
                 beats.append(("offsets", complete - offset_words))
                 offset_words = complete
+            string_columns += 1
+            check(packed_offsets == string_columns * rows,
+                  f"{shape['name']}: string column {string_columns - 1} ends at entry {packed_offsets}, "
+                  f"not {string_columns * rows}")
             payload_bytes += 4 * (rows + 1) + string_bytes[c]
             words = ceil_div(string_bytes[c], 8)
             string_words += words
@@ -184,12 +193,13 @@ def describe_batch(shape, cells, string_bytes):
         elif col["kind"] == "string":
             # An offsets beat completes the words whose last end offset it carries.
             done = 0
+            column_words = ceil_div(rows, OFFSETS_PER_WORD)
             for first in range(0, rows + 1, 16):
                 last_value = min(first + 15, rows)
-                complete = min(ceil_div(rows, 4), last_value // 4) if last_value < rows else ceil_div(rows, 4)
+                complete = min(column_words, last_value // OFFSETS_PER_WORD) if last_value < rows else column_words
                 beats.append(("offsets", complete - done))
                 done = complete
-            check(done == ceil_div(rows, 4), f"{shape['name']}: offsets beats complete {done} words for {rows} rows")
+            check(done == column_words, f"{shape['name']}: offsets beats complete {done} words for {rows} rows")
             offset_words += done
             payload_bytes += 4 * (rows + 1) + string_bytes[c]
             words = ceil_div(string_bytes[c], 8)
@@ -204,6 +214,21 @@ def describe_batch(shape, cells, string_bytes):
             payload_bytes += count
             for first in range(0, words, 8):
                 beats.append(("fixed", ceil_div(min(8, words - first), BANK_WORDS)))
+
+    # OFFSET CHECKS
+    # An offsets beat carries 16 end offsets, and a packed word can wait for up to OFFSETS_PER_WORD - 1 of
+    # the string column before, so a beat completes at most ceil((16 + N - 1) / N) words.
+    strings = sum(1 for col in columns if col["kind"] == "string")
+    if PACKED_OFFSETS:
+        expected = ceil_div(strings * rows, OFFSETS_PER_WORD)
+    else:
+        expected = strings * ceil_div(rows, OFFSETS_PER_WORD)
+    check(offset_words == expected,
+          f"{shape['name']}: {offset_words} offset words for {strings} string columns of {rows} rows, not {expected}")
+    check(offset_words <= OFFSET_WORDS, f"{shape['name']}: {offset_words} offset words overflow a half")
+    most = ceil_div(16 + OFFSETS_PER_WORD - 1, OFFSETS_PER_WORD)
+    check(all(0 <= cost <= most for name, cost in beats if name == "offsets"),
+          f"{shape['name']}: an offsets beat completes more than {most} words or fewer than none")
 
     row_bytes = [ROW_HEADER + sum(4 + cell[2] for cell in row) for row in cells]
     row_slots = []
@@ -284,13 +309,15 @@ def run_pipeline(shape, batches, steady=True):
     total_bytes = 0
     total_fields = 0
     total_rows = 0
+    early_fields = 0
 
     def close_packet(close_time):
-        nonlocal packet_bytes, packet_rows, packet_index, egress_first, total_bytes
+        nonlocal packet_bytes, packet_rows, packet_index, egress_first, total_bytes, early_fields
         beats = ceil_div(packet_bytes, EGRESS_BYTES)
         start = max(close_time, egress_end[-1] if egress_end else 0)
         if egress_first is None:
             egress_first = start
+            early_fields = packet_rows * fields_per_row
         egress_end.append(start + beats)
         total_bytes += packet_bytes
         packet_bytes = PACKET_HEADER
@@ -332,9 +359,10 @@ def run_pipeline(shape, batches, steady=True):
     check(cycles > 0, f"{shape['name']}: no egress cycle")
     check(total_bytes <= EGRESS_BYTES * cycles, f"{shape['name']}: egress faster than 32 bytes a cycle")
     # A short set may show more than LANES fields a cycle, because the first packet is filled before the
-    # window opens.
+    # window opens. Where the lanes bind, a long set shows it too, so the first packet's fields are left out.
     if steady:
-        check(total_fields <= LANES * cycles, f"{shape['name']}: lanes faster than {LANES} fields a cycle")
+        check(total_fields - early_fields <= LANES * cycles,
+              f"{shape['name']}: lanes faster than {LANES} fields a cycle")
     return {
         "cycles": cycles, "bytes": total_bytes, "fields": total_fields, "rows": total_rows,
         "packets": packet_index, "fetch_wait": fetch_wait / len(batches), "half_busy": half_busy,
@@ -422,9 +450,9 @@ def parts_alone(shape, batches):
         "bus beats of padding, past descriptor and bytes / 64": sum(
             len(b["beats"]) - 1 - b["payload_bytes"] / BEAT_BYTES for b in batches) / len(batches),
         "offset words a batch": sum(b["writes"]["offsets"] for b in batches) / len(batches),
-        "offset words past R / 4 a string column": sum(b["writes"]["offsets"] for b in batches) / len(batches)
-        - sum(b["rows"] / 4 * sum(1 for c in shape["columns"] if c["kind"] == "string") for b in batches)
-        / len(batches),
+        "offset words past S x R / N, N end offsets a word": sum(b["writes"]["offsets"] for b in batches)
+        / len(batches) - sum(b["rows"] / OFFSETS_PER_WORD * sum(1 for c in shape["columns"] if c["kind"] == "string")
+                             for b in batches) / len(batches),
         "validity words a batch": sum(b["writes"]["validity"] for b in batches) / len(batches),
         "ingest window past the busiest memory": sum(
             w - max(b["writes"].values()) for w, b in zip(windows, batches)) / len(batches),
@@ -484,10 +512,23 @@ def evaluate(shape, index, batch_count, bench_sets):
 
 
 # SELF TEST
-# Short strings in batches of one size: every column takes W / 8 = ceil(R / 4) offset words, ingest ends
-# 3 cycles after W writes (descriptor, validity beat, first offsets beat), and fetch reads W words. The
-# fetch of every second batch then waits d = W + 3 + 2 - W = 5 cycles, so a batch takes W + 2.5 cycles.
+# Short strings in batches of one size, end offsets as release 1.0 holds them: every column takes
+# W / 8 = ceil(R / 4) offset words, ingest ends 3 cycles after W writes (descriptor, validity beat, first
+# offsets beat), and fetch reads W words. The fetch of every second batch then waits d = W + 3 + 2 - W = 5
+# cycles, so a batch takes W + 2.5 cycles.
 def self_test():
+    global OFFSETS_PER_WORD, PACKED_OFFSETS
+    saved = OFFSETS_PER_WORD, PACKED_OFFSETS
+    OFFSETS_PER_WORD, PACKED_OFFSETS = 4, False
+    try:
+        release_test()
+        OFFSETS_PER_WORD, PACKED_OFFSETS = 5, True
+        packed_test()
+    finally:
+        OFFSETS_PER_WORD, PACKED_OFFSETS = saved
+
+
+def release_test():
     shape = SHAPES[2]
     for rows in (16, 17, 32):
         batches = steady_batches(dict(shape, rows=(rows, rows)), 7, 2000)
@@ -505,6 +546,27 @@ def self_test():
         # The window opens after the first packet has been filled, so the totals differ by about a packet.
         check(abs(model["cycles"] - cycles) <= 0.005 * cycles,
               f"self test: {rows} rows, pipeline {model['cycles']} cycles, ping-pong {cycles}")
+
+
+# Packed five to a word, a batch of R rows of eight short strings takes ceil(8R / 5) offset words, written
+# and read once each, and from 16 rows on no other memory of a half comes near (a single row reads its
+# eight validity words). At 32 rows that is 52 words against the lanes' 64 cycles, and the ingest window
+# of 55 cycles with the hand-over also stays under 64, so the lanes bind at 2.00 cycles a row.
+def packed_test():
+    shape = SHAPES[2]
+    for rows in (1, 16, 17, 32):
+        batches = steady_batches(dict(shape, rows=(rows, rows)), 7, 200)
+        words = ceil_div(8 * rows, 5)
+        for batch in batches:
+            check(batch["writes"]["offsets"] == words and batch["reads"]["offsets"] == words,
+                  f"self test: {rows} rows packed in {batch['writes']['offsets']} words, not {words}")
+            check(rows < 16 or batch["fetch"] == words,
+                  f"self test: {rows} rows packed, read in {batch['fetch']} cycles")
+    batches = steady_batches(dict(shape, rows=(32, 32)), 7, 2000)
+    model = run_pipeline(shape, batches)
+    lanes = sum(sum(b["row_slots"]) for b in batches) / LANES
+    check(abs(model["cycles"] - lanes) <= 0.005 * lanes,
+          f"self test: 32 rows packed, pipeline {model['cycles']} cycles, lanes {lanes:.0f}")
 
 
 # OUTPUT
@@ -530,8 +592,7 @@ def table_rows(results):
     body.append(["pipeline model, steady state"]
                 + [f"{r['per_row']:.3f} ({r['figure']})" for r in results])
     body.append(["pipeline model, percent unrounded"] + [f"{r['exact']:.1f}" for r in results])
-    body.append(["required at 95% of a bound under 95"]
-                + [str(math.ceil(0.95 * r["exact"])) if r["exact"] < 95 else "-" for r in results])
+    body.append(["points over the goal of 95"] + [f"{r['exact'] - 95:+.1f}" for r in results])
     body.append(["binding part alone"] + [binding(r) for r in results])
     body.append(["next part alone, its margin"] + [runner_up(r) for r in results])
     body.append(["fetch wait for ingest a batch"] + [f"{r['model']['fetch_wait']:.2f}" for r in results])
@@ -581,13 +642,17 @@ VARIANTS = [
     ("32 fetch groups ahead of the lanes", {"DISPATCH_GROUPS": 32}),
     ("ingest queue of 8 beats a memory", {"INGEST_QUEUE": 8}),
     ("largest batches only", {"rows": True}),
+    ("end offsets of 16 bits, four a word, packed", {"OFFSETS_PER_WORD": 4, "PACKED_OFFSETS": True}),
+    ("end offsets of 16 bits, four a word, a word for each column's first (release 1.0)",
+     {"OFFSETS_PER_WORD": 4, "PACKED_OFFSETS": False}),
 ]
 
 
 def sensitivity(shapes, batch_count):
     header = ["steady-state figure"] + [s["name"] for s in shapes]
     body = []
-    saved = {name: globals()[name] for name in ("HANDOVER", "DISPATCH_GROUPS", "INGEST_QUEUE")}
+    saved = {name: globals()[name]
+             for name in ("HANDOVER", "DISPATCH_GROUPS", "INGEST_QUEUE", "OFFSETS_PER_WORD", "PACKED_OFFSETS")}
     for label, change in VARIANTS:
         cells = [label]
         for s in shapes:
@@ -614,7 +679,8 @@ def assumptions():
         "lanes take slots as a fluid across rows; a packet leaves after its close, two packet buffers",
         f"a packet closes {CLOSE_LATENCY} cycle after its last slot; no early close on a wait between batches",
         "steady state: one result set of the given batch count; window from the first to the last egress beat",
-        "end offsets packed across string columns" if PACKED_OFFSETS else "each string column's end offsets start a word",
+        f"end offsets of {64 // OFFSETS_PER_WORD} bits, {OFFSETS_PER_WORD} a 64-bit word, "
+        + ("packed across string columns" if PACKED_OFFSETS else "each string column's first on a new word"),
     ]
 
 
@@ -625,8 +691,13 @@ def main():
     parser.add_argument("--rst", action="store_true")
     parser.add_argument("--shape", action="append")
     parser.add_argument("--sensitivity", action="store_true")
-    parser.add_argument("--packed-offsets", action="store_true",
-                        help="end offsets of consecutive string columns share words of the offset memory")
+    layout = parser.add_mutually_exclusive_group()
+    layout.add_argument("--packed-offsets", dest="packed", action="store_true", default=True,
+                        help="end offsets of consecutive string columns share words of the offset memory (default)")
+    layout.add_argument("--column-offsets", dest="packed", action="store_false",
+                        help="each string column's end offsets start a word, as release 1.0 stores them")
+    parser.add_argument("--offset-bits", type=int, choices=(12, 16), default=12,
+                        help="bits an end offset is held in: 12 puts five in a word, 16 four as release 1.0")
     args = parser.parse_args()
 
     shapes = [s for s in SHAPES if not args.shape or s["name"] in args.shape]
@@ -634,8 +705,9 @@ def main():
         sys.exit("rate bounds: no shape selected")
     try:
         self_test()
-        global PACKED_OFFSETS
-        PACKED_OFFSETS = args.packed_offsets
+        global PACKED_OFFSETS, OFFSETS_PER_WORD
+        PACKED_OFFSETS = args.packed
+        OFFSETS_PER_WORD = 64 // args.offset_bits
         results = [evaluate(s, SHAPES.index(s), args.batches, args.bench_sets) for s in shapes]
         checks = [evaluate(s, 10 + i, args.batches // 4, args.bench_sets) for i, s in enumerate(CHECKS)]
         for r in checks:
