@@ -250,6 +250,7 @@ def describe_batch(shape, cells, string_bytes):
         "rows": rows, "beats": beats, "reads": reads, "writes": writes, "fetch": max(reads.values()),
         "row_bytes": row_bytes, "row_slots": row_slots, "fields": rows * len(columns),
         "payload_bytes": payload_bytes, "fixed_words": fixed_words, "string_words": string_words,
+        "cells": cells,
     }
 
 
