@@ -40,9 +40,10 @@ floor(100 x max(fields / LANES, egress bytes / 32) / cycles), counting the cycle
 egress beat and the packet headers as egress bytes. Here we derive what each part allows for five row shapes
 when it runs at the rate of its memories and ports under ideal control, and what the whole pipeline then
 allows with the two staging halves handed over whole (ping-pong). A limit of the present fetch or dispatch
-does not enter. The figures come from ``scripts/rate_bounds.py`` (``--packed-offsets --sensitivity``, at
-commit 70f3215: 20,000 batches a shape from fixed seeds, and 200 sets of the testbench's length), which
-fails when its own checks or a measured figure above the model disagree with it.
+does not enter. The figures come from ``scripts/rate_bounds.py --packed-offsets --sensitivity`` at commit
+1437cf2, which holds end offsets as 12 bits, five to a word (20,000 batches a shape from fixed seeds, and
+200 sets of the testbench's length). The script fails when its own checks or a measured figure above the
+model disagree with it. The run is recorded in ``runs/rate_bounds.rst``.
 
 .. list-table:: Row shapes
    :header-rows: 1
@@ -78,7 +79,7 @@ The model takes these parts:
 * Ingest takes one 512-bit beat a cycle. A batch is a descriptor beat and each column's buffers in Arrow
   order, every buffer padded to whole beats. A beat goes to the queue of its memory, which holds two beats,
   and is written from the next cycle. The fixed-width and string banks of a half take four words a cycle,
-  the offset memory of a half one word of four end offsets, and the validity memory, shared by the halves,
+  the offset memory of a half one word of five end offsets, and the validity memory, shared by the halves,
   one word.
 * A half belongs to ingest from its descriptor until its last write, then to fetch until three cycles after
   its last read address, when it takes a new descriptor. A row can only be fetched once its batch is in,
@@ -88,9 +89,9 @@ The model takes these parts:
 * Eight groups of four fields may wait ahead of the lanes, which take four slots a cycle. A string takes one
   slot up to 12 bytes and one more for each further 16. The two 8 KB packet buffers let one packet fill
   while the other drains.
-* End offsets of consecutive string columns share words, as the next release stores them (section String
-  fetch for the next release). Release 1.0 starts each column on a word, which the second table below
-  shows.
+* End offsets are held as their low 12 bits, five to a word, and consecutive string columns share words, as
+  the next release stores them (section String fetch for the next release). Release 1.0 holds four 16-bit
+  end offsets a word and starts each column on a word, which the second table below shows.
 
 With I the ingest window of a batch (descriptor to last write), F its fetch reads and w the wait of fetch
 before a batch, fetch of batch n + 1 waits for the other half to be released by batch n - 1, written again
@@ -120,27 +121,27 @@ in which fetch would start anyway.
      - 3.147 (184)
    * - ingest, busiest memory
      - 1.090 (275)
-     - 1.000 (212)
-     - 2.000 (100)
+     - 0.809 (262)
+     - 1.618 (124)
      - 1.603 (142)
      - 5.223 (111)
    * - ingest window, descriptor to last write
-     - 1.949 (154)
-     - 1.516 (140)
-     - 2.125 (94)
-     - 1.807 (126)
+     - 1.897 (158)
+     - 1.363 (156)
+     - 1.782 (112)
+     - 1.785 (128)
      - 5.482 (106)
    * - fetch, busiest memory
      - 1.090 (275)
-     - 1.000 (212)
-     - 2.000 (100)
+     - 0.809 (262)
+     - 1.618 (124)
      - 1.579 (145)
      - 5.129 (113)
    * - staging halves, handed over whole
-     - 1.600 (187)
-     - 1.360 (156)
-     - 2.291 (87)
-     - 1.868 (122)
+     - 1.572 (191)
+     - 1.170 (181)
+     - 1.871 (107)
+     - 1.853 (123)
      - 5.896 (98)
    * - lanes
      - 2.163 (139)
@@ -156,28 +157,31 @@ in which fetch would start anyway.
      - 5.796 (100)
    * - whole pipeline, steady state
      - 99.8
-     - 99.7
-     - 87.0
+     - 99.8
+     - 96.0
      - 99.8
      - 96.9
    * - binding part
      - egress
      - egress
-     - staging halves
+     - lanes
      - egress
      - staging halves
    * - next part and its margin
      - lanes, 39%
      - lanes, 6%
-     - lanes, 15%
-     - staging halves, 22%
+     - staging halves, 7%
+     - staging halves, 23%
      - egress, 2%
    * - sets of the testbench's length, mean (range)
      - 99.0 (99 to 99)
-     - 99.0 (97 to 99)
-     - 93.2 (88 to 97)
+     - 99.0 (99 to 99)
+     - 100.7 (96 to 104)
      - 99.0 (97 to 99)
      - 96.5 (89 to 99)
+
+Every shape's bound is at or above the requirement of 95. The egress binds the workload, string rows and
+medium strings, the lanes bind short strings, and the staging halves bind long strings.
 
 The busiest ingest memory is the fixed-width banks for the workload, the offset memory for string rows and
 short strings, and the string banks for the medium and long strings. Per batch, ingest pays the descriptor
@@ -185,11 +189,11 @@ beat, a validity beat for every column with a bitmap, and the padding of every b
 14 beats a batch). The egress pays the 8-byte header and about half a beat on every packet, 0.3% in all.
 
 * Workload: 95.8 wire bytes and 8.65 lane slots a row, so the egress binds at 3.00 cycles a row. The lanes
-  have 39% margin and the halves 87%, so the hand-over never shows.
+  have 39% margin and the halves 91%, so the hand-over never shows.
 * String rows: 67.8 wire bytes and 8 slots a row. The egress binds, and the lanes are only 6% ahead of it,
-  but fetch runs twice as fast as either, so its waits at the hand-over are absorbed downstream.
+  but fetch runs more than twice as fast as either, so its waits at the hand-over are absorbed downstream.
 * Medium strings: 73 wire bytes and 6 slots a row. The string banks need 1.60 cycles a row at ingest and
-  1.58 at fetch. Fetch waits 10.5 cycles a batch for ingest, and the halves still have 22% over the egress,
+  1.58 at fetch. Fetch waits 9.9 cycles a batch for ingest, and the halves still have 23% over the egress,
   which binds.
 * Long strings: 185 wire bytes and 13 slots a row. The string banks take 162 bytes a row at 32 a cycle, once
   at ingest and once at fetch, within 14% of the egress. With batches of 8 to 16 rows the fixed costs weigh,
@@ -197,37 +201,41 @@ beat, a validity beat for every column with a bitmap, and the padding of every b
   with little to spare, and a set of the testbench's length ranges from 89 to 99 even under ideal control,
   so a single seed can read under 95. The model frees a whole half three cycles after fetch's last read.
   The string fetch keeps the ring placement of the string space so that this holds unless two batches'
-  strings pass 512 words together, which the model does not count. Held until its queues had read it, the
-  half would give about 91 to 93 for this shape (design review, W7).
+  strings pass 512 words together, which the model does not count. The design review (W7) estimated about
+  91 to 93 for a half held until its queues had read it. That figure is not reproduced, since the model
+  that gave it was not kept.
 
 Short strings
 ~~~~~~~~~~~~~
 
-This is the one shape whose bound from the specified memories is under 95. A row has eight fields, eight
-slots and 53.4 wire bytes, so the fields bind at 2.00 cycles a row and the egress would need 1.67.
+A row has eight fields, eight slots and 53.4 wire bytes, so the fields bind at 2.00 cycles a row and the
+egress would need 1.67.
 
 #. Every end offset passes the offset memory of a half twice, once when ingest writes it and once when fetch
-   reads it, four a cycle. A row has eight, so each of the two takes 2.00 cycles a row, exactly what the
-   lanes need. No other memory comes near (string words 0.53 cycles a row, validity 0.33).
-#. Ingest cannot write an end offset before the descriptor, column 0's validity beat and its first offsets
-   beat have come, so its window is I = W + 3 cycles for W = 2R offset words. The bus brings 34 beats a batch
-   against 48 words, so the offset memory is never starved after that.
-#. Fetch reads F = W words and releases the half three cycles after its last address. The recurrence above
-   becomes w(n + 1) = max(0, W(n + 1) - W(n) + 5 - w(n)). With batches of one size every second fetch waits
-   5 cycles.
-#. With R uniform over 16 to 32 a larger batch often follows a smaller one, and the wait grows by the
-   difference of their offset words. The mean wait is 7.2 cycles a batch against 48 words, so the halves
-   allow 2.291 cycles a row.
-#. Nothing downstream makes this up, because the lanes need the same 2.00 cycles a row that fetch gives at
-   best, and every cycle that fetch loses is lost at the egress. The pipeline allows 87.0% in steady state.
+   reads it. Held as 12 bits, five share a word, so a batch of R rows takes ceil(8R / 5) words, 1.62 cycles
+   a row each way against the lanes' 2.00. No other memory comes near (string words 0.53 cycles a row,
+   validity 0.33).
+#. The ingest window is 1.78 cycles a row, against 1.42 for the bus beats and 1.62 for the offset words,
+   and the halves handed over whole allow 1.871 cycles a row, 7% ahead of the lanes.
+#. Fetch still waits for ingest at some hand-overs, 3.4 cycles a batch on average, mostly where a larger
+   batch follows a smaller one. The eight groups of fields ahead of the lanes hold four rows of this shape,
+   about eight cycles of lane work, and they do not cover every wait. The pipeline therefore allows 96.0%
+   in steady state, which the testbench's rounding down reads as 95. With 32 groups ahead of the lanes it
+   reaches 100.
+#. Sets of the testbench's length read 96 to 104 (100.7 on average). They can pass 100 because the first
+   packet is filled before the first egress beat.
 
-The figure that the requirement then asks of this shape is 95% of that bound, 83. Sets of the testbench's
-length read higher, 88 to 97 (93.2 on average), because the first two batches are in before the first
-egress beat. With end offsets that start a word for each column, as release 1.0 stores them, the offset
-memory passes 8 x ceil(R / 4) words a batch, 6% more, and the bound falls to 82.5, so the next release packs
-them. Only batches of 32 rows would lift the bound to 96, and the shape asks for 16 to 32.
+The earlier plan held end offsets as 16 bits, four to a word. The offset memory then passed 2.00 cycles a
+row each way, exactly what the lanes need, so every cycle that fetch lost at a hand-over was lost at the
+egress, and the bound was 87.0 (``--packed-offsets --offset-bits 16``, which repeats the figures of commit
+70f3215). That bound followed from the width of an end offset and not from the memories, because only the low 12 bits
+of an end offset address a half's 4 KB string space. The requirement for this shape is therefore 95, as the
+locked goal gives it. With end offsets as release 1.0 holds them, four to a word and each column from a new
+word, the bound is 82.5 (``--column-offsets --offset-bits 16``). The margin over 95 is small. A half that is free six cycles after its last read
+address instead of three takes the bound to 94, and batches that alternate 16 and 32 rows give 82.1
+(``scripts/review_rates.py``). Only a random mix of 16 to 32 rows is the requirement's shape.
 
-.. list-table:: Steady-state figure with one assumption changed (the same run)
+.. list-table:: Steady-state figure with one assumption changed (the same run, 5,000 batches a shape)
    :header-rows: 1
 
    * - change
@@ -239,34 +247,46 @@ them. Only batches of 32 rows would lift the bound to 96, and the shape asks for
    * - none
      - 99
      - 99
-     - 86
+     - 95
      - 99
      - 96
    * - half free 1 cycle after its last read address
      - 99
      - 99
-     - 88
+     - 96
      - 99
      - 97
    * - half free 6 cycles after its last read address
      - 99
      - 99
-     - 85
+     - 94
      - 99
      - 95
+   * - 32 groups of fields ahead of the lanes
+     - 99
+     - 99
+     - 100
+     - 99
+     - 96
    * - ingest queue of 8 beats a memory
      - 99
      - 99
-     - 87
+     - 95
      - 99
      - 97
    * - largest batches only
      - 99
      - 99
+     - 100
+     - 99
+     - 99
+   * - end offsets of 16 bits, four to a word, packed
+     - 99
+     - 99
+     - 86
+     - 99
      - 96
-     - 99
-     - 99
-   * - end offsets starting a word for each column (release 1.0)
+   * - end offsets of 16 bits, four to a word, each column from a new word (release 1.0)
      - 99
      - 99
      - 82
@@ -274,9 +294,10 @@ them. Only batches of 32 rows would lift the bound to 96, and the shape asks for
      - 96
 
 The batch size matters most, through the hand-over paid once a batch, and then the latency of the
-hand-over. The model allows at least what the testbench measures on release 1.0 at seed 1 for every shape
-(workload 98 against 99, string rows 95 against 99, short strings 76 against 87, medium strings 64 against
-99, long strings 62 against 96), and the script fails where it would not.
+hand-over. For short strings the format of the end offsets comes next. The model allows at least what the
+testbench measures on release 1.0 at seed 1 for every shape (workload 98 against 99, string rows 95 against
+99, short strings 76 against 96, medium strings 64 against 99, long strings 62 against 96), and the script
+fails where it would not.
 
 The model leaves out the limits of the present design, the early packet close after 64 cycles without the
 next batch's first row, result-set boundaries, ingress gaps, egress back-pressure, the latency of the lanes
@@ -315,8 +336,10 @@ release). Its main choices are these:
   string and the stream queue's head at every long string.
 * Queue slots are of the form 4k + b for a word of bank b, so a landing word needs no multiplexer, and at a
   move to the next batch the tail skips up to three slots.
-* End offsets of consecutive string columns share words of the offset memory, so that a batch takes
-  ceil(S x R / 4) words for S string columns of R rows, not S x ceil(R / 4).
+* End offsets are held as their low 12 bits, five to a word, and consecutive string columns share words of
+  the offset memory, so that a batch takes ceil(S x R / 5) words for S string columns of R rows, not
+  S x ceil(R / 4) as in release 1.0. Ingest flags a batch's one string of exactly 4,096 bytes in the batch
+  record, since the low 12 bits of its end offset equal those of its start.
 * Fetch releases a half when its fields are sent, and the string space keeps release 1.0's ring placement,
   so a new batch's string bytes wait only where they would overwrite words that no queue has read.
 
@@ -331,8 +354,7 @@ cycle.
 A half is ingested whole before fetch reads it, so the hand-over is not hidden by an ingest that runs ahead
 of the egress on average: the ingest and fetch of one batch, with the release, must take no longer than the
 egress of that batch and the one before it. Section Rates of the specified memories gives what this allows
-for each row shape, and rows of eight short-string columns stay below the requirement however fetch is
-built.
+for each row shape. With end offsets five to a word every shape's bound is at or above the requirement.
 
 Registers and size
 ~~~~~~~~~~~~~~~~~~
