@@ -65,7 +65,9 @@ Each half h (0 or 1) has its own memories, but the validity memory is shared.
        b / 8, byte 0 in bits 7:0
    * - offsets
      - one 64x64 a half
-     - a string column's word j holds the end offsets of rows 4j to 4j+3, row 4j+i in bits 16i+15:16i.
+     - release 1.0: a string column's word j holds the end offsets of rows 4j to 4j+3, row 4j+i in bits
+       16i+15:16i. Next release: the low 12 bits of each end offset, five to a word and packed across the
+       string columns, entry i of a word in bits 12i+11:12i and bits 63:60 zero (section Staging halves).
        An end offset is the string-space byte address just past the row's string
    * - validity
      - one 64x64 for both halves
@@ -75,8 +77,9 @@ A column's start in each space follows the capacity rule of the interface docume
 first string column starts at the word after the last batch's strings in the same half, and the string
 space runs on around its 512 words. The string of row r of a string column runs from the end offset of row
 r-1 (for row 0, the column's ``string_base``) to the end offset of row r, whatever the row's validity. Byte
-addresses and end offsets count on past 4095, up to 8191, and only their low 12 bits address the banks. Four consecutive words of either space always lie in four different
-banks, so one read of four consecutive words is always possible.
+addresses and end offsets count on past 4095, up to 8191, and only their low 12 bits address the banks. The
+next release keeps only those 12 bits in the offset memory. Four consecutive words of either space always
+lie in four different banks, so one read of four consecutive words is always possible.
 
 The SRAM wrappers give read data two cycles after the read enable, from a channel register. The four string
 banks of a half are read either together, four consecutive words from one word index, or each at an address
@@ -264,14 +267,43 @@ rows with a single string column reach the egress bound.
 Staging halves
 ~~~~~~~~~~~~~~
 
-End offsets of consecutive string columns share words of the offset memory: string column q of a batch of R
-rows starts at end offset q x R, four to a word, so a batch takes ceil(S x R / 4) words at ingest and at
-fetch. Ingest holds a word that two columns share in a register until its fourth end offset has come, and
-fetch keeps the last word of each string column, so each side touches every word once. On rows of eight
-short-string columns in batches of 16 to 32 rows, a word for each column's first end offset would cost 6%
-(plan, section Rates of the specified memories). The capacity rule of the interface (section Staging
-capacity) stays as it is, ceil(R / 4) words for each string column, so the packing changes no batch's fit
-and no error. An offsets beat then completes zero to five words.
+End offsets are held as their low 12 bits, five to a 64-bit word, and consecutive string columns share
+words. String column q of a batch of R rows takes entries q x R to q x R + R - 1, and entry e lies in word
+e / 5 at bits 12i+11:12i, where i = e mod 5. Bits 63:60 of every word are zero. A batch therefore takes
+ceil(S x R / 5) words at ingest and at fetch. Ingest holds a word that two columns share in a register
+until its fifth end offset has come, or until the batch's last end offset, and fetch keeps the last word of
+each string column, so each side touches every word once. An offsets beat carries 16 end offsets and
+completes zero to four words. The capacity rule of the interface (section Staging capacity) stays as it
+is, ceil(R / 4) words for each string column, so the new format changes no batch's fit and no error.
+
+Only the low 12 bits of an end offset address a half's 4 KB string space, so fetch takes a string's length
+as its end offset less its start, modulo 4,096, and adds the length to the start to count on past 4,095 as
+release 1.0 does. The difference is 0 both for an empty string and for a string of exactly 4,096 bytes. A
+batch's string words total at most 512, so at most one string of a batch is 4,096 bytes, and every other
+string of that batch is then empty. Ingest sees the full 32-bit Arrow offsets, so it records that string
+in the batch record, and fetch gives that field the length 4,096. A NULL that owns 4,096 bytes is recorded
+in the same way. No function of release 1.0 is removed.
+
+.. list-table:: Batch record fields of the next release
+   :header-rows: 1
+
+   * - field
+     - bits
+     - holds
+   * - ``full_string``
+     - 1
+     - the batch holds one string of 4,096 bytes
+   * - ``full_column``
+     - 4
+     - its string column
+   * - ``full_row``
+     - 7
+     - its row
+
+With 16-bit end offsets four to a word, rows of eight short-string columns passed the offset memory at
+2.00 cycles a row each way, the lanes' own rate, and every hand-over of a half was lost at the egress. At
+five to a word they take 1.6 cycles a row, the lanes bind, and the bound of that shape rises from 87.0 to
+96.0 (plan, section Rates of the specified memories).
 
 Field fetch reads the fixed-width words, validity and end offsets of a half as now, and the queues read its
 string bytes. Fetch releases a half when its last field has gone to the length stage, and ingest may then
@@ -280,9 +312,10 @@ strings go after those of the batch before it in the half, and its string-byte b
 words and the words of that batch that no queue has yet been granted add up to more than 512. A granted word
 is read in the cycle of its grant, so no read meets the new write. A queue is granted a word only when it
 has room, so the grants follow the egress, and tying the release of the whole half to them would hold
-ingest for about nine cycles a batch of long strings. Dispatch no longer releases a half. Fetch starts the
-reads of the next half as soon as ingest hands it over, while the queues still hold the tail of the batch
-before it.
+ingest for about nine cycles a batch of long strings. The stream queue's 24 words are 1.6 rows of that
+shape, or 9.4 cycles at the egress (``scripts/review_rates.py``). Dispatch no longer releases a half. Fetch
+starts the reads of the next half as soon as ingest hands it over, while the queues still hold the tail of
+the batch before it.
 
 A half is ingested whole before fetch reads it, so each half passes through ingest and fetch in turn. The
 egress is not held up as long as the ingest and fetch of one batch, with the release, take no longer than
