@@ -479,12 +479,14 @@ more than 8 bytes is read at up to 32 bytes a cycle, and at most one of these st
 End offsets pass through the offset memory of a half, one word of four end offsets a cycle, once when
 ingest writes them and once when field fetch reads them. A row with S string columns therefore takes at
 least S / 4 cycles in each. When every column is a string this equals the lanes' bound, and a half is
-written whole before it is read, so every hand-over between halves is lost at the egress. This is a limit of
-the staging memories: rows of eight string columns of 0 to 4 bytes (10% NULL) in batches of 16 to 32 rows
-can reach at most 87.0% of four fields a cycle, however field fetch and dispatch are built (plan, section
-Rates of the specified memories). For that row shape the rate required is 95% of this bound, 83, and not 95.
-Rows of four strings of 17 to 64 bytes in batches of 8 to 16 rows have a bound of 96.9, with 2% between the
-staging halves and the egress.
+written whole before it is read, so every hand-over between halves is lost at the egress. Rows of eight
+string columns of 0 to 4 bytes (10% NULL) in batches of 16 to 32 rows can then reach at most 82.5% of four
+fields a cycle. This follows from how release 1.0 holds end offsets, 16 bits each and every column from a
+new word, and not from the staging memories, since only the low 12 bits of an end offset address the string
+space. With five 12-bit end offsets a word, as the next release holds them, that shape allows 96.0 (plan,
+section Rates of the specified memories). The rate required of every row shape is 95. Rows of four strings
+of 17 to 64 bytes in batches of 8 to 16 rows have a bound of 96.9, with 2% between the staging halves and
+the egress.
 
 The testbench measures, against four fields or 32 bytes a cycle, at seed 1: 98 for the workload row (98 at
 seeds 1 to 8), 95 for rows of four strings of 0 to 8 bytes and four int32 columns (92 to 96 at seeds 2 to
