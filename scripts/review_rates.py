@@ -4,7 +4,7 @@ import random
 import sys
 
 import rate_bounds as model
-from rate_bounds import column, ceil_div, ModelError
+from rate_bounds import column, ceil_div, check, ModelError
 
 STREAM_WORDS = 24
 LONG_STRING = 40                # bytes above which a string goes through the stream queue
@@ -99,8 +99,14 @@ def cases():
     note("W1", 5.78, egress, 2, "long strings, egress cycles a row")
     spare = (egress / 0.95 - column_words / model.BANK_WORDS) * model.BANK_WORDS
     note("W1", 27, 100 * spare / stream_words, 0, "long strings, percent of stream words read twice at 95")
+    note("V19", 0.9, column_words / 4 / egress, 1, "long strings, words a column a cycle at the egress rate")
     note("W7", 1.6, STREAM_WORDS / stream_words, 1, "stream queue words as rows of long strings")
     note("W7", 9.4, STREAM_WORDS / stream_words * egress, 1, "stream queue words as egress cycles")
+
+    medium_shape = model.SHAPES[3]
+    batches = model.steady_batches(medium_shape, 1003, 5000)
+    column_words, _, egress = word_counts(batches, medium_shape)
+    check(column_words / 4 / egress <= 0.9, f"medium strings take {column_words / 4 / egress:.2f} words a column a cycle")
 
     mixed = shape_of("column 0 of 64 bytes, seven of 0 to 4", [column("string", shortest=64, longest=64, bitmap=False)]
                      + [column("string", longest=4) for _ in range(7)], (16, 32), null=0.10, owned=0.5)
