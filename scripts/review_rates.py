@@ -80,6 +80,9 @@ def cases():
     for length, quoted in ((41, 81), (61, 75), (64, 78), (93, 81)):
         note("W4", quoted, one_window(length), 0, f"one column of {length}-byte strings, one window, percent")
 
+    # V17: one column of 12-byte strings, rows a cycle at the egress
+    note("V17", 1.4, model.EGRESS_BYTES / (model.ROW_HEADER + 4 + 12), 1, "one column of 12-byte strings, rows a cycle")
+
     # V8: one 4,096-byte string a batch
     ingest, egress, percent = one_full_string()
     note("V8", 132, ingest, 0, "one 4,096-byte string, ingest cycles a batch")
