@@ -386,7 +386,8 @@ word reads granted by need, emptied in row order through a five-word head window
 the count of string columns, and the release of a half once its string words are granted) was reviewed
 against the requirements and the plan alone, before any RTL. The review worked each case by hand through the
 rules as written, and two small cycle models, not kept, gave the rates in the table, which are estimates.
-V1 to V4 are serious faults, V5 is a case that the plan left undecided, V6 to V8 are moderate and V9 to V13
+A figure that ``scripts/review_rates.py`` recomputes says so, and every other rate of those models is
+marked not reproduced (section Review of the row-shape work, X6). V1 to V4 are serious faults, V5 is a case that the plan left undecided, V6 to V8 are moderate and V9 to V13
 minor, and V14 to V23 are cases that hold. Every fix is now in the plan (sections Rates of the specified
 memories and String fetch for the next release) and the units document (section String reads for the next
 release).
@@ -408,16 +409,16 @@ so none found a fault of release 1.0. Rates are printed and not judged, and the 
    * - V1
      - The depths follow from column means, but a row is sent column by column. While one long string
        is sent, its column alone carries up to four words a cycle, and by the plan's own rule (4r words
-       plus the five-word window) that needs 21 words. The queue model gives the following, first with a
-       same-cycle free and then with a registered one. Eight string columns, column 0 of 64 bytes and the rest of 0 to 4 bytes, with
+       plus the five-word window) that needs 21 words. The queue model gave the following, first with a
+       same-cycle free and then with a registered one (not reproduced). Eight string columns, column 0 of 64 bytes and the rest of 0 to 4 bytes, with
        8-word queues, 81 / 67%. Eight columns of 256 bytes, 45 / 37%. One column of 64 bytes with 16
        joined words, 100 / 82%. One column of 4,096 bytes, 88 / 70%. Four columns of 1,024 bytes, 89 /
        73%. Nine string columns with column 0 of 64 bytes and eight empty ones (4-word split queues),
        28 / 22%.
      - serious
      - Size each queue for one string at four words a cycle: at least 24 words with a registered free,
-       or 20 if a free reaches the request in the same cycle. At 24 words every case on the left gives
-       100% in the model. Eight 24-word queues would add 8,192 flops (about 16,400 cells). The plan takes
+       or 20 if a free reaches the request in the same cycle. At 24 words every case on the left gave
+       100% in the model (not reproduced). Eight 24-word queues would add 8,192 flops (about 16,400 cells). The plan takes
        the cheaper form: the stated depths for strings of up to 40 bytes, and one 24-word stream queue
        that reads longer strings in row order, with the column queue passing their bytes as it passes a
        NULL's.
@@ -486,8 +487,8 @@ so none found a fault of release 1.0. Rates are printed and not judged, and the 
      - Split mode pairs string columns q and q + 8 on one physical queue, which shows one window. With
        9 to 11 string columns, column 8 of row r and column 0 of row r + 1 can fall in one four-slot
        cycle (with nine columns in three rows out of four), and the second then waits a cycle. The queue
-       model gives 75% for nine columns of 0 to 4 bytes, 83% for ten and 91% for eleven. Twelve or more
-       give 100%.
+       model gave 75% for nine columns of 0 to 4 bytes, 83% for ten and 91% for eleven, and 100% for
+       twelve or more (not reproduced).
      - moderate
      - Split only S - 8 queues, and pair string columns that are at least LANES apart on both sides
        around the row. The plan pairs string column 8 + k with k + max(0, 8 + LANES - S), which with four
@@ -502,7 +503,10 @@ so none found a fault of release 1.0. Rates are printed and not judged, and the 
        ingest(b) + fetch(b) for the larger batch b. String-rows shape in alternating 32- and 64-row
        batches: 1.6 x 64 + 3 + 2.0 x 64 = 233 cycles, against 2.13 x 96 = 204 for the pair's egress, so at
        most 86% at the ingest rate as built (96% at the memories' 1.2 cycles a row). Eight short-string
-       columns in alternating 16- and 32-row batches give at most 71%.
+       columns in alternating 16- and 32-row batches give at most 71%. These three figures are not
+       reproduced. The sum as written gives 87.6% and 98.4%, and the rate model gives 91.9 and 72.2 for the
+       two shapes with release 1.0's end offsets, and 95.1 and 82.1 with 12-bit end offsets five to a word
+       (``scripts/review_rates.py``).
      - moderate
      - State the condition ingest(b) + fetch(b) + release ≤ egress(a) + egress(b) for batches a then b,
        and give the figures above as limits of whole-batch halves. The plan states the condition, and
@@ -515,13 +519,14 @@ so none found a fault of release 1.0. Rates are printed and not judged, and the 
        cycles a row to ingest and to fetch, exactly the lanes' bound when every column is a string. With
        the descriptor and the hand-over, eight 0 to 4-byte columns give at most 94% in 32-row batches and
        89% in 16-row batches. Sixteen string columns (at most 16 rows a batch from 64 offset words) give
-       at most 94%. One 4,096-byte string a batch takes 3 + 1 + 128 = 132 ingest cycles against 128.3
-       at the egress, so at most 97%. The interface's "a little below" gives no number to verify.
+       at most 94%. These three are not reproduced, and the rate model gives 96.3, 92.8 and 96.3 for them
+       with release 1.0's end offsets. One 4,096-byte string a batch takes 3 + 1 + 128 = 132 ingest cycles
+       against 128.3 at the egress, so at most 97% (recomputed by ``scripts/review_rates.py``). The interface's "a little below" gives no number to verify.
      - moderate
      - Give these bounds in the interface (Throughput) as limits of the specified staging memories. The
-       interface now gives 87.0 for rows of eight short-string columns in batches of 16 to 32 rows, with
-       83 required of them, and the plan's rate model gives the other shapes. The queue scheme cannot
-       lift them. The locked goal of 95 for that shape stays, listed as open with this reason.
+       interface gave 87.0 for rows of eight short-string columns in batches of 16 to 32 rows, with 83
+       required of them, and the plan's rate model gave the other shapes. X1 replaces this: the 87.0
+       followed from 16-bit end offsets, five 12-bit end offsets a word allow 96.0, and 95 is required.
      - bench ``string_fetch``, case 8: eight short columns at 32 and 16 rows, sixteen at 16 rows, one
        4,096-byte string a batch (72, 69, 73, 80 printed); plan, section Rates of the specified memories
    * - V9
@@ -577,7 +582,7 @@ so none found a fault of release 1.0. Rates are printed and not judged, and the 
        same bank together. The first queue of the order takes all four banks. Because ``held`` leaves out
        words in flight, a queue wins twice in a row, so after idle the eighth queue's first word is
        granted in cycle 14. After that the demand is about one word a cycle out of four, and the model
-       gives 99.6% at the queues, the same as with the columns spread over the banks.
+       gave 99.6% at the queues, the same as with the columns spread over the banks (not reproduced).
      - none
      - None needed. The start-up delay only occurs after idle, because in a stream the queues prefetch
        the next batch.
@@ -605,30 +610,32 @@ so none found a fault of release 1.0. Rates are printed and not judged, and the 
        byte offset 7 cover 17 bytes, enough for a 12-byte first slot or a 16-byte chunk at any offset.
        "Four short strings a cycle" holds only for strings of up to 5 bytes at offset 7, because a slot
        must start in the first three words. A single column still meets its rate (2 strings of 12 bytes
-       a cycle against 1.4 needed).
+       a cycle against 1.4 needed at the egress, recomputed by ``scripts/review_rates.py``).
      - none
      - None needed. The plan's "four short strings" should say "of up to 5 bytes".
      - bench ``string_fetch``, case 17: every length from 0 to 17 at every byte offset in one and in four
        columns, then 4,096-byte strings
    * - V18
-     - One string column of 1, 12 or 16 bytes in joined 16-word queues. The model gives 100% at the
-       egress bound whether the free is in the same cycle or registered (64 bytes is V1).
+     - One string column of 1, 12 or 16 bytes in joined 16-word queues. The model gave 100% at the
+       egress bound whether the free is in the same cycle or registered (64 bytes is V1, not
+       reproduced).
      - none
      - None needed.
      - bench ``string_fetch``, case 18: one column of exactly 1, 12, 16 and 64 bytes; rates 76, 77, 86 and
        82 printed
    * - V19
      - Four columns at their stress shapes in 16-word joined queues. With 9 to 16 bytes in 32 to 64-row
-       batches, and with 17 to 64 bytes in 8 to 16-row batches, the model gives 100%. The string-rows
-       shape (four 0 to 8-byte strings, four int32) also gives 100%. Each column needs at most 0.9 words
-       a cycle, and a 64-byte string (8 words) fits the queue.
+       batches, and with 17 to 64 bytes in 8 to 16-row batches, the model gave 100%, and also for the
+       string-rows shape (four 0 to 8-byte strings, four int32), which is not reproduced. Each column
+       needs at most 0.9 words a cycle (recomputed by ``scripts/review_rates.py``: 0.88 for 17 to 64
+       bytes, 0.69 for 9 to 16), and a 64-byte string (8 words) fits the queue.
      - none
      - None needed.
      - bench ``string_fetch``, case 19: four columns of 9 to 16 and of 17 to 64 bytes with 10% NULLs,
        ``row_tready`` at 1 and at 90%
    * - V20
      - Sixteen string columns of 0 to 4 bytes, and of 9 to 16 bytes, in 4-word split queues. The model
-       gives 99.8% and 100% at the queues, since no pair of columns q and q + 8 falls in one cycle at 16
+       gave 99.8% and 100% at the queues (not reproduced), since no pair of columns q and q + 8 falls in one cycle at 16
        columns. The rate is bounded by V8.
      - none
      - None needed.
@@ -668,7 +675,8 @@ The parts of the string fetch that the first pass changed or added (the stream q
 than 40 bytes, the generation and drop rule, the head load at a batch's first string, the split pairing, the
 mode change between result sets, the packed end offsets, the release of a half and the register table)
 were reviewed again against the requirements and the plan alone. Short calculations of the same kind, not
-kept, gave the rates in the table, which are estimates. W1 to W5 are serious faults, W6 and W8 cases that
+kept, gave the rates in the table, which are estimates. Those that ``scripts/review_rates.py`` recomputes
+say so, and the others are marked not reproduced. W1 to W5 are serious faults, W6 and W8 cases that
 the plan left undecided, W7 is moderate, W9 and W10 are minor, and W11 to W21 are cases that hold. The
 fixes are in the plan and the units document: the column queues step over the words of long strings, the
 stream queue loads its head at every long string and has a second window, the generation has two bits, a
@@ -696,13 +704,15 @@ RTL. Four cases differ from their rows where the specification does not allow th
        ahead of a long string has read its words before the slot builder passes it, and the stream queue
        reads them again. Rows of four strings of 17 to 64 bytes in batches of 8 to 16 rows: the column
        queues read 20.4 words a row and the stream queue 14.8 more, 35.2 words or 8.80 cycles a row on the
-       four banks, against 5.10 for the words that are used and 5.78 at the egress. A 16-word joined queue
+       four banks, against 5.10 for the words that are used and 5.78 at the egress (recomputed by
+       ``scripts/review_rates.py``, as is the 27% below). A 16-word joined queue
        is ahead of every long string of up to 64 bytes once it has filled, and it drops only after falling
        behind, which happens only when the banks already bind. The used words leave 12% over the egress,
        so the shape falls below 95 once more than 27% of the long-string words are read twice. With eight
        string columns, column 0 of 64 bytes and the rest of 0 to 4 bytes (V1's first case), queue 0 reads
        the next 64-byte string while it waits, 8 words a row on top of 9.9 used, 4.47 cycles a row against
-       3.63 at the egress, so at most 81%.
+       3.63 at the egress, so at most 81%. These four are not reproduced: a count at the rate model's seeds
+       with no NULLs in column 0 gives 9.8 words, 4.45 and 3.61 cycles and 81%.
      - serious
      - A column queue does not read the whole words of a long string. Field fetch marks each long string
        when its end offset is read, and the fill pointer steps from the word of its first byte to the word
@@ -751,7 +761,8 @@ RTL. Four cases differ from their rows where the specification does not allow th
        window, so the window holds at most two slots of one string and the next string starts a cycle
        later. A string then takes ceil(slots / 2) cycles. Rows of one string column alone, back to back:
        41 bytes take 2 cycles against 1.63 at the egress (81%), 61 bytes 3 against 2.25 (75%), 64 bytes 3
-       against 2.34 (78%) and 93 bytes 4 against 3.25 (81%). The first review gave 100% for one column of
+       against 2.34 (78%) and 93 bytes 4 against 3.25 (81%), as ``scripts/review_rates.py`` recomputes.
+       The first review gave 100% for one column of
        64 bytes with 24-word column queues (V1), and the stream-queue form loses it. Two long strings of
        different columns in one row lose a cycle at each boundary in the same way.
      - serious
@@ -799,12 +810,13 @@ RTL. Four cases differ from their rows where the specification does not allow th
      - The release follows the egress and not fetch's reads. A queue is granted a batch's last words only
        when it has room, so in the batch's last rows the grants wait for the lanes. The stream queue's 24
        words are about 1.6 rows of the long-strings shape, so the half is released about 9 cycles before
-       the egress ends the batch, and not three cycles after fetch's last read as the plan's rate model
+       the egress ends the batch (1.6 rows and 9.4 cycles recomputed by ``scripts/review_rates.py``), and not three cycles after fetch's last read as the plan's rate model
        (Rates of the specified memories) has it. In our batch recurrence with the table's per-row figures
        (ingest window 5.482, fetch 5.129, egress 5.796 cycles a row, 8 to 16 rows), a release after
        fetch's reads allows 94.7 and a release 9.4 cycles before the batch's last egress cycle allows 93.1
        with 2 cycles from hand-over to egress, or 91.0 with 8. The other four shapes lose at most 1.1
-       points. The recurrence does not reproduce the plan's 96.9, so only the difference is offered.
+       points. The recurrence does not reproduce the plan's 96.9, so only the difference is offered. The
+       recurrence was not kept, and 94.7, 93.1, 91.0 and 1.1 are not reproduced.
      - moderate
      - Model the release at the last grant, as the queue depths tie it to the egress, and restate the
        long-strings bound in the interface (Throughput) from that model. The plan instead keeps the ring
@@ -825,7 +837,8 @@ RTL. Four cases differ from their rows where the specification does not allow th
      - undecided in the plan
      - Keep the CAPACITY rule as the interface gives it, so that the ports do not change, and say so.
        Ingest holds the shared word in a register and writes it with the next string column's first
-       offsets, or at the batch's last string column. Rate says zero to five words.
+       offsets, or at the batch's last string column. Rate says zero to five words (zero to four at five
+       end offsets a word, X1).
      - bench ``string_fetch``, case 31: three string columns at R = 84 (accepted) and R = 85
        (CAPACITY, rows dropped, ``ERRORS`` read), eight string columns at R = 17 and R = 1, and int32,
        string, int64, string, timestamp, string at R = 17
@@ -866,8 +879,9 @@ RTL. Four cases differ from their rows where the specification does not allow th
      - A 4,096-byte string, and the stream queue's depth. With the free of a word passed in cycle u seen by
        the request in cycle u + 1, the cycle model sends 32 bytes a cycle at 21 words and at 24, for every
        start offset, which agrees with the plan's 16 in flight and in use plus five. With one more register
-       on the free, 24 words give 29.3 bytes a cycle and 25 are needed. The three spare slots take the skip
-       of up to three slots at each new long string.
+       on the free, 24 words give 29.3 bytes a cycle and 25 are needed (the cycle model was not kept, and
+       these figures are not reproduced). The three spare slots take the skip of up to three slots at each
+       new long string.
      - none
      - None needed once W5 is fixed. The plan should state that a word passed in one cycle is free for
        the next cycle's request.
@@ -948,7 +962,8 @@ RTL. Four cases differ from their rows where the specification does not allow th
        to 33, which is 40 word
        reads if each column reads its own and 34 = ceil(136 / 4) with the last word of each column kept
        from its read as the next column's first. R = 1 with eight columns needs words 0 and 1. With
-       fixed-width columns between string columns, q counts string columns only.
+       fixed-width columns between string columns, q counts string columns only. At five end offsets a
+       word (X1) the batch takes ceil(136 / 5) = 28 words.
      - none
      - None needed, with W8 and W9.
      - bench ``string_fetch``, case 43: eight string columns at R = 17, R = 1 and R = 32, and
@@ -961,3 +976,56 @@ RTL. Four cases differ from their rows where the specification does not allow th
      - None needed.
      - bench ``string_fetch``, case 44: batches whose last row is a NULL owning 64 to 300 bytes,
        followed by short strings in the other half and in the same half after an empty batch
+
+Review of the row-shape work
+----------------------------
+
+The rate model, the plan's section Rates of the specified memories and the figures that the documents quote
+from it and from the string fetch review were read again against the locked goals of the row shapes. X1 is
+serious and X6 moderate. Each row gives the failing case, the fix and the run that covers it. The offset
+format of X1 belongs to the next release and is not in the present RTL, so no bench case sees it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - X1
+     - The plan gave 87.0 as the bound of the specified memories for rows of eight short strings, and 95%
+       of it, 83, as their requirement. The bound followed from holding each end offset in 16 bits, four
+       to a word. Only the low 12 bits of an end offset address a half's 4 KB string space, and held as 12
+       bits, five share a 64-bit word. The offset memory then takes 1.6 cycles a row against the lanes'
+       2.00, and most of each hand-over is absorbed. The rate model with the packed words counted five to
+       a word in place of four, run as ``--packed-offsets --shape "short strings" --batches 4000``, gives
+       96.0 in steady state, against 87.0 with four to a word in the same run. The requirement for this shape is
+       therefore 95, as the locked goal gives it.
+     - serious
+     - End offsets are held as their low 12 bits, five to a word, packed across string columns (string
+       column q of R rows takes entries q x R to q x R + R - 1, entry i of a word in bits 12i+11:12i,
+       bits 63:60 zero). Ingest flags a batch's one string of exactly 4,096 bytes in the batch record,
+       with its string column and row, and fetch gives it the length 4,096. The rate model takes this
+       format by default and keeps the earlier ones as options. The plan and the interface drop the 83.
+       Every shape's bound is now at or above 95, short strings at 96.0 with the lanes binding.
+     - ``scripts/rate_bounds.py --packed-offsets --sensitivity`` at commit 1437cf2, whose checks of the
+       word count, of each column's entries and of the words an offsets beat completes were each seen to
+       fail on a scratch copy; the bench's short-strings goal, which release 1.0 fails (76 at seed 1)
+   * - X6
+     - The section String fetch of the next release quotes rates from small models and calculations that
+       were not kept: V1's queue-depth cases, V6's 75, 83 and 91%, V7's 86, 96 and 71%, V8's 94, 89 and
+       94%, V14, V18 to V20, W1, W4, W7's 94.7, 93.1, 91.0 and 1.1 points, and W12's 29.3 bytes a cycle.
+       The plan repeats W7 (about 91 to 93 for long strings) and the units document repeats its nine
+       cycles. None names a run, so none can be checked.
+     - moderate
+     - ``scripts/review_rates.py`` recomputes the figures that follow from closed forms and word counts
+       and exits 1 when one differs from the quoted figure: W4's four percentages, V8's 4,096-byte string
+       (132 and 128.3 cycles, 97%), V17's 1.4 rows a cycle, V19's 0.9 words a cycle, W1's long-string
+       counts (20.4, 14.8 and 35.2 words, 8.80, 5.10 and 5.78 cycles, 27%) and W7's 1.6 rows and 9.4
+       cycles. Every other figure is marked not reproduced where it is quoted, and V7 and V8 also give the
+       rate model's figure for their cases. W1's second case counts 9.8 words, 4.45 and 3.61 cycles and
+       81%, and is marked not reproduced.
+     - ``python3 scripts/review_rates.py`` at commit 15714d0, exit 0; with one quoted figure changed in a
+       scratch copy it exited 1
