@@ -228,12 +228,13 @@ egress would need 1.67.
 The earlier plan held end offsets as 16 bits, four to a word. The offset memory then passed 2.00 cycles a
 row each way, exactly what the lanes need, so every cycle that fetch lost at a hand-over was lost at the
 egress, and the bound was 87.0 (``--packed-offsets --offset-bits 16``, which repeats the figures of commit
-70f3215). That bound followed from the width of an end offset and not from the memories, because only the low 12 bits
-of an end offset address a half's 4 KB string space. The requirement for this shape is therefore 95, as the
-locked goal gives it. With end offsets as release 1.0 holds them, four to a word and each column from a new
-word, the bound is 82.5 (``--column-offsets --offset-bits 16``). The margin over 95 is small. A half that is free six cycles after its last read
-address instead of three takes the bound to 94, and batches that alternate 16 and 32 rows give 82.1
-(``scripts/review_rates.py``). Only a random mix of 16 to 32 rows is the requirement's shape.
+70f3215). That bound followed from the width of an end offset and not from the memories, because only the
+low 12 bits of an end offset address a half's 4 KB string space. The requirement for this shape is therefore
+95, as the locked goal gives it. With end offsets as release 1.0 holds them, four to a word and each column
+from a new word, the bound is 82.5 (``--column-offsets --offset-bits 16``). The margin over 95 is small. A
+half that is free six cycles after its last read address instead of three takes the bound to 94, and batches
+that alternate 16 and 32 rows give 82.1 (``scripts/review_rates.py``). Only a random mix of 16 to 32 rows is
+the requirement's shape.
 
 .. list-table:: Steady-state figure with one assumption changed (the same run, 5,000 batches a shape)
    :header-rows: 1
