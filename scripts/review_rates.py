@@ -106,6 +106,11 @@ def cases():
     note("W7", 1.6, STREAM_WORDS / stream_words, 1, "stream queue words as rows of long strings")
     note("W7", 9.4, STREAM_WORDS / stream_words * egress, 1, "stream queue words as egress cycles")
 
+    # The plan's word reads a row for short strings, which no kept model gave
+    short_shape = model.SHAPES[2]
+    column_words, _, _ = word_counts(model.steady_batches(short_shape, 1002, 5000), short_shape)
+    note("plan", 2.3, column_words, 1, "short strings, column queue words a row", judged=False)
+
     medium_shape = model.SHAPES[3]
     batches = model.steady_batches(medium_shape, 1003, 5000)
     column_words, _, egress = word_counts(batches, medium_shape)
