@@ -267,8 +267,8 @@ Weaknesses
   because no row shape reaches it.
 * README.md and the list of open items still give 87.0 and 83 for rows of eight short strings.
 * The plan's "about 2.3 word reads a row" for eight columns of 0 to 4-byte strings (section String fetch
-  for the next release) is not reproduced. The word count of ``scripts/review_rates.py`` at the rate
-  model's seeds, with every column starting on a word, gives 2.04.
+  for the next release) is not reproduced. ``python3 scripts/review_rates.py`` at commit 3fc66cc (exit 0)
+  counts 2.04 at the rate model's seeds, with every column starting on a word, and shows it as not judged.
 
 Not modelled
 ------------
