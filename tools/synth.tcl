@@ -20,8 +20,9 @@ foreach vt {LVT SLVT RVT} {
         $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
 
-# DFFHQx4 has no scan twin, and every flop must become SDFH in the layout.
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+# Same bars as the layout's repair. Every flop must become an SDFH cell in the layout, so flops without a
+# rising-edge scan twin are barred, and latches with them.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*}
 read_liberty -dont_use $dont_use {*}$cell_libs
 
 # Macro views come last, because the first library sets the units.
