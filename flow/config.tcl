@@ -96,8 +96,15 @@ set scan_first_stage {*first_stage*}
 set scan_leaf_fanout 24
 set scan_buffer BUFx4_ASAP7_75t_L
 
+# LIBRARY
+# Repair adds no cell that synthesis may not use.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*}
+# The delay cells are taken out of the bar on fractional drives for hold repair alone, in RVT and LVT.
+# SLVT delay cells give the least delay for the most leakage.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+                HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
 # PLACEMENT
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 set place_density 0.62
 # Blockages for global placement beyond the ends of a staging column: column macros, and depth beyond
 # each end and margin beyond each side (um).

@@ -39,6 +39,9 @@ set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells
+unset_dont_use $hold_cells
+set_hold_only $hold_cells
+report_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # STAGE REPORTS
