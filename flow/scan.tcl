@@ -135,15 +135,134 @@ proc buffer_tree {block sinks root_net} {
   return $level
 }
 
+# CLOCK BRANCHES
+# Follows a clock pin back through buffers and inverters to the clock gate or the port that drives it.
+proc clock_branch {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
 # CHAIN ORDER
-# A chain runs up the west half of its slice and back down the east half, so that both of its
-# ends lie near the south edge, where the scan ports are.
-proc order_slice {flops} {
-  set by_x [lsort -integer -index 1 $flops]
-  set half [expr {[llength $by_x] / 2}]
-  set west [lsort -integer -index 2 [lrange $by_x 0 [expr {$half - 1}]]]
-  set east [lsort -integer -decreasing -index 2 [lrange $by_x $half end]]
-  return [concat $west $east]
+# A scan link between two gated branches carries their whole skew, which hold repair pads in the shift
+# mode. The flops of one clock gate therefore follow each other in a chain, and flops on the ungated tree
+# are grouped by tile. The leaf buffers are not known yet, so within a group the order goes by place, in
+# bands of alternating direction, which keeps neighbours on one leaf where the tree builder clusters
+# them by place.
+proc band_order {flops upward} {
+  set keyed {}
+  foreach flop $flops {
+    lassign $flop inst x y
+    set band [expr {int(floor($y / $::scan_band_dbu))}]
+    lappend keyed [list $band $x $flop]
+  }
+  set ordered {}
+  set bands [lsort -integer -unique [lmap entry $keyed {lindex $entry 0}]]
+  if {!$upward} {
+    set bands [lreverse $bands]
+  }
+  set east 1
+  foreach band $bands {
+    set row [lsearch -all -inline -index 0 -integer $keyed $band]
+    set row [lsort -integer -index 1 [expr {$east ? "-increasing" : "-decreasing"}] $row]
+    foreach entry $row {
+      lappend ordered [lindex $entry 2]
+    }
+    set east [expr {!$east}]
+  }
+  return $ordered
+}
+
+proc centre_of {flops} {
+  set x 0.0
+  set y 0.0
+  foreach flop $flops {
+    set x [expr {$x + [lindex $flop 1]}]
+    set y [expr {$y + [lindex $flop 2]}]
+  }
+  return [list [expr {$x / [llength $flops]}] [expr {$y / [llength $flops]}]]
+}
+
+# Returns the groups of one clock domain, each a list of flops {inst x y branch group}.
+proc branch_groups {flops root} {
+  set groups [dict create]
+  foreach flop $flops {
+    lassign $flop inst x y branch
+    if {$branch eq $root} {
+      set key [format "tile %d %d" [expr {int(floor($x / $::scan_tile_dbu))}] [expr {int(floor($y / $::scan_tile_dbu))}]]
+    } else {
+      set key $branch
+    }
+    dict lappend groups $key [list $inst $x $y $branch $key]
+  }
+  return [dict values $groups]
+}
+
+# Groups are taken from west to east by their centres and cut into chains of equal length. Each chain then
+# runs up its west half and back down its east half, piece by piece, so that both of its ends lie near the
+# south edge, where the scan ports are.
+proc order_chains {flops root share} {
+  set groups [lsort -real -index 0 [lmap group [branch_groups $flops $root] {
+    concat [centre_of $group] [list $group]
+  }]]
+  set sequence {}
+  foreach entry $groups {
+    foreach flop [band_order [lindex $entry 2] 1] {
+      lappend sequence $flop
+    }
+  }
+  set count [llength $sequence]
+  set chains {}
+  for {set slice 0} {$slice < $share} {incr slice} {
+    set part [lrange $sequence [expr {$slice * $count / $share}] [expr {($slice + 1) * $count / $share - 1}]]
+    set pieces [dict create]
+    foreach flop $part {
+      dict lappend pieces [lindex $flop 4] $flop
+    }
+    set pieces [lmap piece [dict values $pieces] {concat [centre_of $piece] [list $piece]}]
+    set middle [lindex [lsort -real [lmap flop $part {lindex $flop 1}]] [expr {[llength $part] / 2}]]
+    set west {}
+    set east {}
+    foreach piece $pieces {
+      if {[lindex $piece 0] < $middle} {
+        lappend west $piece
+      } else {
+        lappend east $piece
+      }
+    }
+    set chain {}
+    foreach piece [lsort -real -index 1 $west] {
+      lappend chain {*}[band_order [lindex $piece 2] 1]
+    }
+    foreach piece [lsort -real -decreasing -index 1 $east] {
+      lappend chain {*}[band_order [lindex $piece 2] 0]
+    }
+    lappend chains $chain
+  }
+  return $chains
 }
 
 proc can_end_chain {inst} {
@@ -202,9 +321,16 @@ proc stitch_scan_chains {} {
     if {$root eq ""} {
       error "scan flop [$inst getName] has no clock port"
     }
+    set branch [clock_branch [$inst findITerm CLK]]
+    if {$branch eq ""} {
+      error "scan flop [$inst getName] has no clock gate or port on its clock net"
+    }
     lassign [centre $inst] x y
-    dict lappend domains $root [list $inst $x $y]
+    dict lappend domains $root [list $inst $x $y $branch]
   }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set ::scan_band_dbu [expr {round($::scan_band * $dbu)}]
+  set ::scan_tile_dbu [expr {round($::scan_tile * $dbu)}]
 
   set total 0
   dict for {root flops} $domains {
@@ -220,23 +346,23 @@ proc stitch_scan_chains {} {
     if {![dict exists $domains $root]} {
       error "no scan flops on $root"
     }
-    set flops [lsort -integer -index 1 [dict get $domains $root]]
-    set count [llength $flops]
-    for {set slice 0} {$slice < $share} {incr slice} {
-      set first [expr {$slice * $count / $share}]
-      set last [expr {($slice + 1) * $count / $share - 1}]
-      set chain {}
-      foreach flop [order_slice [lrange $flops $first $last]] {
-        lappend chain [lindex $flop 0]
+    foreach chain [order_chains [dict get $domains $root] $root $share] {
+      set crossings 0
+      foreach previous [lrange $chain 0 end-1] next [lrange $chain 1 end] {
+        if {[lindex $previous 3] ne [lindex $next 3]} {
+          incr crossings
+        }
       }
-      lappend chains [list $root $chain]
+      lappend chains [list $root [lmap flop $chain {lindex $flop 0}] $crossings]
     }
   }
 
   set enable_sinks {}
   set chain_index 0
+  set total_crossings 0
   foreach entry $chains {
-    lassign $entry root chain
+    lassign $entry root chain crossings
+    incr total_crossings $crossings
 
     # No chain ends on a synchronizer's first stage, nor on a flop that already drives a port.
     set end [expr {[llength $chain] - 1}]
@@ -264,12 +390,12 @@ proc stitch_scan_chains {} {
       remove_unread $old_net
     }
 
-    puts [format "  chain %2d: %-8s %5d flops, %s to %s" $chain_index $root [llength $chain] \
-      [[lindex $chain 0] getName] [[lindex $chain end] getName]]
+    puts [format "  chain %2d: %-8s %5d flops, %4d links across clock branches, %s to %s" $chain_index $root \
+      [llength $chain] $crossings [[lindex $chain 0] getName] [[lindex $chain end] getName]]
     incr chain_index
   }
 
   set scan_enable [net_of $block [$block findBTerm scan_en] scan_en]
   set levels [buffer_tree $block $enable_sinks $scan_enable]
-  puts "Scan: $total flops in $chain_index chains, scan_en through $levels buffer levels"
+  puts "Scan: $total flops in $chain_index chains, $total_crossings links across clock branches, scan_en through $levels buffer levels"
 }
