@@ -69,6 +69,58 @@ buffer_ports -inputs -outputs
 # DESIGN REPAIR
 estimate_parasitics -placement
 repair_design
+
+# SHARED TIES
+# The repair gives every macro pin that is held constant a tie of its own, 1,215 of them for the SRAM write
+# masks alone. Neighbouring pins of one macro share a tie again, tie_share at most, and the shared nets are
+# kept whole under dont_touch, because every later repair would part them once more.
+set block [ord::get_db_block]
+set shared_ties 0
+set tie_nets 0
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach macro $macros {
+  set pins [dict create]
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set tie [$other getInst]
+      if {[$other isOutputSignal] && [string match TIE* [[$tie getMaster] getName]]} {
+        dict lappend pins [[$tie getMaster] getName] [list $iterm $tie [[$iterm getBBox] yCenter]]
+      }
+    }
+  }
+  dict for {master entries} $pins {
+    set entries [lsort -integer -index 2 $entries]
+    for {set first 0} {$first < [llength $entries]} {incr first $tie_share} {
+      set group [lrange $entries $first [expr {$first + $tie_share - 1}]]
+      lassign [lindex $group [expr {[llength $group] / 2}]] kept_pin kept_tie
+      set kept_net [$kept_pin getNet]
+      foreach entry $group {
+        lassign $entry pin tie
+        if {$tie eq $kept_tie} {
+          continue
+        }
+        set old_net [$pin getNet]
+        $pin disconnect
+        $pin connect $kept_net
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $old_net
+        incr shared_ties
+      }
+      $kept_net setDoNotTouch 1
+      incr tie_nets
+    }
+  }
+}
+puts "Shared ties: $shared_ties removed, $tie_nets ties left on macro pins"
 detailed_placement
 check_placement
 
