@@ -259,6 +259,7 @@ report_design_area
 global_connect
 write_db $stage_dir/$design.odb
 write_def $stage_dir/$design.def
+write_verilog $stage_dir/$design.v
 set report [open $stage_dir/summary.rpt w]
 puts $report [join $summary \n]
 close $report

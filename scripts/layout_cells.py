@@ -66,6 +66,19 @@ def group_of(name, master):
     return register_of(name)
 
 
+CAUSES = ('scan links', 'SRAM pins', 'paths from input ports', 'other register paths')
+
+
+def cause_of(end_group, end_pin, start_group):
+    if end_pin == 'scan input':
+        return CAUSES[0]
+    if end_group.endswith('SRAM pins'):
+        return CAUSES[1]
+    if start_group == '(port)':
+        return CAUSES[2]
+    return CAUSES[3]
+
+
 def pin_kind(pin):
     return {'SI': 'scan input', 'SE': 'scan enable', None: 'port'}.get(pin, 'data or control pin')
 
@@ -232,6 +245,7 @@ def main():
         by_start = collections.Counter()
         by_pin = collections.Counter()
         by_end_scan = collections.Counter()
+        by_cause = collections.Counter()
         for name in names:
             ends = graph.forward(name, original)
             starts = graph.backward(name, original) if kind != 'tie cells' else []
@@ -247,6 +261,7 @@ def main():
                 by_end_scan[end_group] += 1
             by_start[start_group] += 1
             by_pin[end_pin] += 1
+            by_cause[cause_of(end_group, end_pin, start_group)] += 1
         title = f'{kind.capitalize()} by unit'
         lines += [title, '~' * len(title), '',
                   'The unit is that of the nearest named cells that the cell drives, through other inserted cells',
@@ -255,6 +270,10 @@ def main():
         if kind != 'tie cells':
             lines += [f'Pins that the {kind} lead to:', '']
             table(lines, ['pin', 'cells'], [[pin, str(count)] for pin, count in by_pin.most_common()])
+        if kind == 'hold buffers':
+            lines += ['Causes of the hold buffers, taken in this order: a scan input driven, SRAM pins driven, an input',
+                      'port as the nearest driver, any other path.', '']
+            table(lines, ['cause', 'cells'], [[cause, str(by_cause[cause])] for cause in CAUSES])
         lines += [f'Registers and SRAM pins behind the most {kind} (the nearest named cells driven):', '']
         table(lines, ['driven', 'cells', 'on scan inputs'],
               [[f'``{group}``', str(count), str(by_end_scan[group])] for group, count in by_end.most_common(15)])
