@@ -44,7 +44,7 @@ set typical_libs [string map {_SS_ _TT_} $slow_libs]
 set core_utilization 0.48
 set aspect_ratio 1.5                  ;# height over width
 set core_margin 1.08                  ;# 20 sites and 4 rows between core and die
-set frozen_die_area {0.0 0.0 185.112 276.480}  ;# fixed at RTL freeze
+set frozen_die_area {}                ;# empty until the RTL freeze fixes the die
 set site_width 0.054
 set row_height 0.270
 set macro_grid_y 0.048                ;# M4 track pitch, so macro pins land on tracks
