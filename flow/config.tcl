@@ -94,7 +94,7 @@ set scan_chains {core_clk 15 hclk 1}  ;# chains in port order, by clock
 set scan_exclude {u_reset_sync.*}
 set scan_first_stage {*first_stage*}
 set scan_leaf_fanout 24
-set scan_band 2.7                     ;# um, height of the bands that order the flops of a group
+set scan_band 2.7                     ;# um, height of the bands in which a group is cut between chains
 set scan_tile 20.0                    ;# um, side of the tiles that group the ungated flops
 set scan_buffer BUFx4_ASAP7_75t_L
 

@@ -169,26 +169,19 @@ proc clock_branch {iterm} {
 # CHAIN ORDER
 # A scan link between two gated branches carries their whole skew, which hold repair pads in the shift
 # mode. The flops of one clock gate therefore follow each other in a chain, and flops on the ungated tree
-# are grouped by tile. The leaf buffers are not known yet, so within a group the order goes by place, in
-# bands of alternating direction, which keeps neighbours on one leaf where the tree builder clusters
-# them by place.
-proc band_order {flops upward} {
+# are grouped by tile. The leaf buffers are not known yet, so within a group the chain goes from each flop
+# to the nearest one left, which keeps neighbours on one leaf where the tree builder clusters them by place.
+proc band_order {flops} {
   set keyed {}
   foreach flop $flops {
     lassign $flop inst x y
-    set band [expr {int(floor($y / $::scan_band_dbu))}]
-    lappend keyed [list $band $x $flop]
+    lappend keyed [list [expr {int(floor($y / $::scan_band_dbu))}] $x $flop]
   }
   set ordered {}
-  set bands [lsort -integer -unique [lmap entry $keyed {lindex $entry 0}]]
-  if {!$upward} {
-    set bands [lreverse $bands]
-  }
   set east 1
-  foreach band $bands {
+  foreach band [lsort -integer -unique [lmap entry $keyed {lindex $entry 0}]] {
     set row [lsearch -all -inline -index 0 -integer $keyed $band]
-    set row [lsort -integer -index 1 [expr {$east ? "-increasing" : "-decreasing"}] $row]
-    foreach entry $row {
+    foreach entry [lsort -integer -index 1 [expr {$east ? "-increasing" : "-decreasing"}] $row] {
       lappend ordered [lindex $entry 2]
     }
     set east [expr {!$east}]
@@ -196,14 +189,39 @@ proc band_order {flops upward} {
   return $ordered
 }
 
-proc centre_of {flops} {
+proc nearest {flops x y} {
+  set best 0
+  set best_distance 1e18
+  set index 0
+  foreach flop $flops {
+    set distance [expr {abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y)}]
+    if {$distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  return [list $best $best_distance]
+}
+
+proc walk_order {flops x y} {
+  set ordered {}
+  while {[llength $flops]} {
+    set index [lindex [nearest $flops $x $y] 0]
+    set flop [lindex $flops $index]
+    lappend ordered $flop
+    set flops [lreplace $flops $index $index]
+    lassign $flop inst x y
+  }
+  return $ordered
+}
+
+proc centre_x {flops} {
   set x 0.0
-  set y 0.0
   foreach flop $flops {
     set x [expr {$x + [lindex $flop 1]}]
-    set y [expr {$y + [lindex $flop 2]}]
   }
-  return [list [expr {$x / [llength $flops]}] [expr {$y / [llength $flops]}]]
+  return [expr {$x / [llength $flops]}]
 }
 
 # Returns the groups of one clock domain, each a list of flops {inst x y branch group}.
@@ -221,20 +239,17 @@ proc branch_groups {flops root} {
   return [dict values $groups]
 }
 
-# Groups are taken from west to east by their centres and cut into chains of equal length. Each chain then
-# runs up its west half and back down its east half, piece by piece, so that both of its ends lie near the
-# south edge, where the scan ports are.
+# Groups are taken from west to east by their centres and cut into chains of equal length, in bands within
+# a group. Each chain starts at the south edge below its middle, where the scan ports are, and goes on to
+# the piece of a group that holds the nearest flop.
 proc order_chains {flops root share} {
-  set groups [lsort -real -index 0 [lmap group [branch_groups $flops $root] {
-    concat [centre_of $group] [list $group]
-  }]]
+  set groups [lsort -real -index 0 [lmap group [branch_groups $flops $root] {list [centre_x $group] $group}]]
   set sequence {}
   foreach entry $groups {
-    foreach flop [band_order [lindex $entry 2] 1] {
-      lappend sequence $flop
-    }
+    lappend sequence {*}[band_order [lindex $entry 1]]
   }
   set count [llength $sequence]
+  set south [[[ord::get_db_block] getCoreArea] yMin]
   set chains {}
   for {set slice 0} {$slice < $share} {incr slice} {
     set part [lrange $sequence [expr {$slice * $count / $share}] [expr {($slice + 1) * $count / $share - 1}]]
@@ -242,23 +257,25 @@ proc order_chains {flops root share} {
     foreach flop $part {
       dict lappend pieces [lindex $flop 4] $flop
     }
-    set pieces [lmap piece [dict values $pieces] {concat [centre_of $piece] [list $piece]}]
-    set middle [lindex [lsort -real [lmap flop $part {lindex $flop 1}]] [expr {[llength $part] / 2}]]
-    set west {}
-    set east {}
-    foreach piece $pieces {
-      if {[lindex $piece 0] < $middle} {
-        lappend west $piece
-      } else {
-        lappend east $piece
-      }
-    }
+    set pieces [dict values $pieces]
+    set x [lindex [lsort -integer [lmap flop $part {lindex $flop 1}]] [expr {[llength $part] / 2}]]
+    set y $south
     set chain {}
-    foreach piece [lsort -real -index 1 $west] {
-      lappend chain {*}[band_order [lindex $piece 2] 1]
-    }
-    foreach piece [lsort -real -decreasing -index 1 $east] {
-      lappend chain {*}[band_order [lindex $piece 2] 0]
+    while {[llength $pieces]} {
+      set best 0
+      set best_distance 1e18
+      set index 0
+      foreach piece $pieces {
+        set distance [lindex [nearest $piece $x $y] 1]
+        if {$distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      lappend chain {*}[walk_order [lindex $pieces $best] $x $y]
+      set pieces [lreplace $pieces $best $best]
+      lassign [lindex $chain end] inst x y
     }
     lappend chains $chain
   }
