@@ -18,7 +18,7 @@ foreach vt {LVT SLVT RVT} {
         $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
         $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*}
 read_liberty -dont_use $dont_use {*}$cell_libs
 
 set macros {fakeregfile_128x64 fakeregfile_64x64 fakeram_256x128}
