@@ -972,43 +972,174 @@ Every port is driven by ``BUFx4_ASAP7_75t_L``. In shift mode both clocks run at 
 and every port has 3.0 ns. Port delays count from the mean clock arrival at the registers, so the port
 registers must lie within 30 ps of it.
 
+Library plan
+------------
+
+Synthesis, placement repair, timing repair and the clock tree draw on the same ASAP7 library in all three
+thresholds (LVT, RVT and SLVT, with SLVT held to 32% of the standard cells). Synthesis and repair share one
+list of barred families, so that repair never brings in a cell that synthesis could not have chosen. Hold
+repair alone may also take the delay cells, and the clock tree is built of four named buffers only. The kit
+update bans the xp33 drives and the 333 families. We bar no family for that reason alone: where the base
+holds such a cell, the ECO of the kit update replaces it, as intended. Today's netlist holds none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - family
+     - synthesis
+     - repair
+     - clock tree
+     - reason
+   * - simple gates, AO, OA, AOI, OAI, MAJ, FA, XOR, INV and BUF of drive x1 and above
+     - yes
+     - yes
+     - no
+     - the working set of logic
+   * - fractional drives (``*xp*``: xp2, xp25, xp33, xp5, xp67, xp75), the delay cells aside
+     - no
+     - no
+     - no
+     - the weakest drives, slow on any wire at SS, and hard to reach on the 7.5-track rows, which is why the
+       kit's own flow bars them. We have not tried them in a routed layout.
+   * - x1p5 drives (``NAND2x1p5``, ``NOR2x1p5``)
+     - no
+     - no
+     - no
+     - pin access, as for the fractional drives. The x1 and x2 cells give the same functions.
+   * - delay cells ``HB1xp67`` to ``HB4xp67``, RVT and LVT
+     - no
+     - hold repair only
+     - no
+     - the most delay for their area and leakage. Their slow edges would cost setup in data paths and slew in
+       the tree, so they are reserved for hold repair.
+   * - delay cells, SLVT
+     - no
+     - no
+     - no
+     - the least delay of the three thresholds for the most leakage
+   * - ``AO333`` and ``OA333`` (x1, x2)
+     - yes
+     - yes
+     - no
+     - banned by the kit update only, so they stay in the base and the ECO replaces any that it holds. The
+       update's other 333 cells (``AOI333xp33``, ``OAI333xp33``) are fractional drives.
+   * - scan flops (``SDF*``)
+     - no
+     - no
+     - no
+     - the layout swaps every DFFHQN flop for its SDFH twin after the floorplan and stitches the chains after
+       the first placement
+   * - ``DFFHQx4``
+     - no
+     - no
+     - no
+     - it has Q and no scan twin
+   * - falling-edge flops (``DFFL*``) and latches (``DHL*``, ``DLL*``)
+     - no
+     - no
+     - no
+     - no rising-edge scan twin, and the structure check of the sign-off also refuses latches
+   * - ``DFFASRHQNx1``
+     - reset synchronizers only
+     - no
+     - no
+     - the synchronizers assert at once and have no scan flop, so they stay out of the chains
+   * - clock gates (``ICG*``)
+     - as instantiated
+     - no
+     - no
+     - every gate comes from the RTL's ``clock_gate`` and is kept as instantiated. None is inferred or copied.
+   * - ``BUFx24``, ``BUFx12f``, ``BUFx8`` and ``BUFx4f``, LVT
+     - yes
+     - yes
+     - yes
+     - the tree's root, its buffers, the SRAM clock buffers (``BUFx8``) and the drivers of tree nets that feed
+       them (``BUFx12f``). The tree uses no inverter and no delay cell.
+   * - ``TIEHIx1``, ``TIELOx1``
+     - yes
+     - yes
+     - no
+     - constants. Liberty gives them no capacitance or fanout limit. After the placement repair up to 32 pins
+       of one macro share a tie again, and the shared nets are kept whole, because every later repair would
+       part them. The layout keeps 101 ties where release 1.0 had 1,279.
+
+The layout's lists are ``dont_use_cells`` and ``hold_cells`` in ``flow/config.tcl``, and synthesis keeps the
+same bars in its own script under ``tools/``. On release 1.0's netlist the delay cells took the hold buffers
+at the tree stage from 3,016 ordinary buffers (247.0 um2) to 1,860 delay cells (131.2 um2), both with the
+chains in gate order (run record Gate-ordered scan chains, shared ties and delay cells for hold).
+
 DFT
 ---
 
 Full scan with 16 chains. Chains do not mix clock domains, and hclk flops have their own chain. The scan
 ports stand in the RTL with the outputs tied low. Flops are swapped for SDFH cells after the floorplan and
-stitched by location after the first global placement. The SDFH cells have only QN, so chains invert.
+stitched after the first global placement. The SDFH cells have only QN, so chains invert.
+
+The chains follow the clock gates. A scan link between flops on two gated branches carries the skew between
+the branches whole, and hold repair pads it in the shift mode at FF. Stitched by location alone, 15,206 of
+the 25,422 links of release 1.0 crossed branches, and the tree stage padded scan links with 6,394 hold
+buffers. The stitch therefore works as follows:
+
+* The flops of each clock domain are grouped by the clock gate that drives them, and the flops on the
+  ungated tree by 20 um tiles.
+* The groups are taken from west to east by their centres and cut into chains of equal length, 1,676 or
+  1,677 flops on ``core_clk`` (15 chains) and 297 on ``hclk``.
+* Each chain starts at the south edge below its middle, goes from flop to nearest flop within a group, and
+  then to the group with the nearest flop. The leaf buffers are not known at the stitch, so nearness stands
+  in for them, because the tree builder clusters leaves by place.
+* No chain ends on a synchronizer's first stage or on a flop that drives a port. Such a flop changes places
+  with the last flop that may end the chain.
+
+With this order 320 links cross branches, and the tree stage pads 165 to 186 scan links (run record
+Gate-ordered scan chains, shared ties and delay cells for hold). The scan wires grow from 39 mm to 59 mm
+of placed distance, and a chain ends wherever its walk ends, so the ``scan_out`` nets can be long.
 
 Floorplan
 ---------
 
-At the starting utilization of 48% the core follows from the synthesized area of the cells and the 23
-macros (13,289 um2 of cells and 10,815 um2 of macros at LANES = 4). The outline is a rectangle, 3:2 and
-taller than wide, and was fixed at RTL freeze:
+The outline follows the netlist until the RTL freeze. The floorplan sizes the core from the synthesized
+area of the cells and the 23 macros at a starting utilization of 48%, measured as the layout check measures
+it, on a rectangle 3:2 and taller than wide. The width is a whole number of sites and the height a whole
+number of rows, and the die lies 1.08 um (20 sites and 4 rows) outside the core, so the die stays on the
+placement grid and every layer's tracks start at its corner, as the kit lays them. At the freeze the die
+goes into ``frozen_die_area`` in ``flow/config.tcl``, and the layout check then holds every later database
+to it. Release 1.0 used a die of 185.112 x 276.480 um, frozen at 48.03% before the string changes brought
+the start to 53.1%.
 
-.. list-table::
+Everything inside follows the core's edges: the macro columns and buffers below, the pin order, the power
+grid and its M7 joins, the reserved M7 tracks, the blockages at the column ends and the bumps that the drop
+analysis feeds. ``make power-sources`` writes the bump model from the floorplan, and
+``make power-sources-check`` stops when the committed model no longer matches it.
+
+.. list-table:: Outlines at 48% start (floorplan runs of the run record Gate-ordered scan chains, shared ties and delay cells for hold)
    :header-rows: 1
 
-   * - outline
-     - width (um)
-     - height (um)
-     - area (um2)
-   * - die
-     - 185.112
-     - 276.480
-     - 51,180
-   * - core (1.08 um inside the die)
-     - 182.952
-     - 274.320
-     - 50,187
+   * - netlist
+     - cells and macros (um2)
+     - core (um)
+     - die (um)
+     - gap between the staging pairs (um)
+   * - today's synthesis (104,648 cells)
+     - 26,639.4
+     - 192.348 x 288.630
+     - 194.508 x 290.790
+     - 62.87
+   * - release 1.0 (104,878 cells)
+     - 26,652.8
+     - 192.402 x 288.630
+     - 194.562 x 290.790
+     - 62.92
+   * - release 1.0 with 15% less cell area (13,462.6 um2 of cells)
+     - 24,277.1
+     - 183.600 x 275.400
+     - 185.760 x 277.560
+     - 54.12
 
-The floorplan script now takes the die from ``frozen_die_area`` in ``flow/config.tcl`` and no longer sizes
-it from the netlist, and the layout check holds every later database to it.
-
-The string-start change after the freeze brought the netlist to 95,830 cells and 25,175.6 um2 with the
-macros, 50.16% of the frozen core at the start against the 48.03% of the freeze, and the string-rows
-changes to 104,573 cells and 26,609.5 um2, 53.0%. The outline stays as it was, and the miss of the 48%
-target is listed as open (``runs/closure_string_starts.rst``, ``runs/string_rows.rst``).
+The netlist of about 95,000 cells that the next freeze aims at falls between the last two rows, so its
+macros keep their channels with room to spare. The outline binds only far below that. Under a core height of
+228 um (152 um wide, about 5,800 um2 of cells at 48%) the 60 um of ``row_`` pins no longer fit between the
+two packet buffers, and under a core width of about 144.6 um the staging pairs come closer than the 15.12 um
+of a channel, where the floorplan stops with an error.
 
 .. list-table::
    :header-rows: 1
@@ -1034,7 +1165,8 @@ Every macro has its pins on one vertical edge on M4, so macros are placed R0 or 
 the logic that uses it. Rows shorter than 14 um beside a macro get no taps, so every channel between facing
 macros is at least 15 um and the ingest strip at least 16 um. Each staging column is then moved by whole
 sites toward its channel until an M5 track lies on its pin edge or at most 6 nm outside it, because a pin
-edge half a track off left the router 600 markers along a column (``runs/macro_pin_access.rst``).
+edge half a track off left the router 600 markers along a column (run record Staging macro pins off the M5
+tracks).
 
 * West: the Arrow pins, the ingest strip, and the two staging pairs. Each pair is a column of the four
   fixed-width banks with the validity or an offset memory (162.4 um) and a column of the four string banks
@@ -1042,7 +1174,8 @@ edge half a track off left the router 600 markers along a column (``runs/macro_p
   are set apart, because the 19 staging macros draw 35 mW.
 * The wires of the half-1 channel turn round the ends of its fixed-width column. Global placement keeps
   cells out of areas 10 um deep beyond both ends of that column, which are free again before legalization,
-  because global route overflowed there at the full density (``runs/closure_string_rows.rst``).
+  because global route overflowed there at the full density (run record Closure of the string-rows RTL on
+  the frozen outline).
 * Centre: field fetch, the length stage, dispatch and the lanes east of the staging pairs, and the packer at
   mid-height next to packet assembly, kept compact because its 512-bit fan-out is the densest wiring.
 * East: packet buffer A in the north-east and B in the south-east, each a facing pair of 256x128 macros
@@ -1054,6 +1187,28 @@ Signal routing uses M1 to M7. Every third M7 track is reserved for the NIC's pac
 the floorplan, kept free in the abstract LEF and never used by the grid. Each router call ends after 12
 iterations, and the next call, with another seed, goes on from its wires, because a marker at a pin edge
 once kept one call swinging for over 20 minutes.
+
+Known risks
+~~~~~~~~~~~
+
+* The packer's 512-bit window (``g_window.stored``) fans out to its readers and to packet assembly, and its
+  wires run under the reserved M7 tracks, which leave M7 two tracks in three. The floorplan keeps the packer at
+  mid-height beside packet assembly and the ``row_`` pins, so the fan-out stays short, and routing keeps 90%
+  of the free M7 tracks. Nothing else protects it: release 1.0 paid 692 setup and slew buffers on this
+  fan-out, and the first sign of trouble is global-route overflow under the reserved tracks, which the
+  congestion map marks.
+* The staging read goes from each pair's channel east into fetch and the lanes, and the reads of pair 0
+  cross the columns of pair 1. The macros take M1 to M4, so these wires climb to M5 to M7 over the columns.
+  The floorplan faces every pin edge to its channel, where the wrappers and read registers sit, so a
+  registered read crosses the macros, never an SRAM output. If the wrapper's ``read_data`` register goes
+  (section What can be given back), the SRAM read and the crossing share one cycle, and that path has not
+  been timed.
+* The kit update raises the wire capacitance of M1 to M7 by 10%, and the long routes above (the window
+  fan-out and the crossings over pair 1) gain most. On the re-closed release layout it took 3.7 ps from the
+  worst core_clk setup path at SS (run record ECO of the kit update on the re-closed layout). The floorplan
+  gives no margin of its own: the room comes from the setup slack that the base keeps, +25.3 ps at SS on the
+  routed layout of today's netlist (run F of the run record Gate-ordered scan chains, shared ties and delay
+  cells for hold).
 
 Power
 -----
