@@ -261,6 +261,22 @@ Run F went on through ``make finish`` and the project's own checks::
 
 ``make layout-check`` passed every verdict (47.98% at the start, 54.2% routed, 251 of 25,454 scan links
 through inverter pairs, none odd), and ``make power-sources-check`` passed on the committed bump model.
+``make clock-report`` passed at both corners, but ``core_clk`` now spreads wider than on release 1.0's
+routed layout (24.2 ps at SS there)::
+
+   PASS core_clk skew at SS: 51.9 ps over 25145 registers, limit 75 ps
+   PASS core_clk skew at FF: 35.5 ps over 25145 registers, limit 75 ps
+   PASS hclk skew at SS: 6.8 ps over 297 registers, limit 30 ps
+
+The sign-off's structure, electrical and slack checks passed on the final layout (``signoff run ...
+--only structure,slack,electrical -D build=build``), the shared ties included::
+
+   PASS  structure    7 of 7 items passed, 67 s
+   PASS  electrical   13 of 13 items passed, 1360 s
+   PASS  slack        45 of 45 items passed, 1362 s
+   figures: period_ns=0.941 setup_slack_ns=0.037095 hold_slack_ns=0.010783
+
+Release 1.0 signed off at +27.5 ps of setup and +9.4 ps of hold.
 
 .. list-table:: Cells the layout adds, release 1.0 against run F (``scripts/layout_cells.py``, all stages)
    :header-rows: 1
@@ -301,7 +317,9 @@ What failed or went unchecked
 -----------------------------
 
 * Only run F was routed. Its delay cells routed clean, which is the only proof of their pin access. The
-  timing views, the ECO of the kit update and the sign-off's own timing and clock checks were not run on it.
+  timing views, the ECO of the kit update, DRC, LVS and the drop analysis were not run on it.
+* The wider spread of ``core_clk`` (51.9 ps at SS against 24.2) was not traced to its cause. The tree has
+  1,584 cells against 2,336, on a larger core, and the gated branches now hold compact groups of flops.
 * The leaf buffers are unknown at the stitch, so the order goes by gate and by place. Links between leaves of
   one gate are not counted.
 * Run F mixes three changes with a new netlist and outline, and the placements of A and F differ in more
