@@ -1065,8 +1065,10 @@ holds such a cell, the ECO of the kit update replaces it, as intended. Today's n
 
 The layout's lists are ``dont_use_cells`` and ``hold_cells`` in ``flow/config.tcl``, and synthesis keeps the
 same bars in its own script under ``tools/``. On release 1.0's netlist the delay cells took the hold buffers
-at the tree stage from 3,016 ordinary buffers (247.0 um2) to 1,860 delay cells (131.2 um2), both with the
-chains in gate order (run record Gate-ordered scan chains, shared ties and delay cells for hold).
+at the tree stage from 3,900 ordinary buffers (313.6 um2) to 2,475 delay cells (174.0 um2), both with the
+chains in gate order (run record Gate-ordered scan chains, shared ties and delay cells for hold). Hold
+repair may spend setup room on them. In one of the three runs with delay cells it took setup at SS from
++25.3 to +8.0 ps at the tree stage, which the repair on global routes then has to win back.
 
 DFT
 ---
@@ -1090,7 +1092,7 @@ buffers. The stitch therefore works as follows:
 * No chain ends on a synchronizer's first stage or on a flop that drives a port. Such a flop changes places
   with the last flop that may end the chain.
 
-With this order 320 links cross branches, and the tree stage pads 165 to 186 scan links (run record
+With this order 320 links cross branches, and the tree stage pads 165 to 223 scan links (run record
 Gate-ordered scan chains, shared ties and delay cells for hold). The scan wires grow from 39 mm to 59 mm
 of placed distance, and a chain ends wherever its walk ends, so the ``scan_out`` nets can be long.
 

@@ -81,51 +81,51 @@ Hold buffers at the tree stage
      - F
    * - hold buffers
      - 9,395
-     - 3,016
-     - 1,860
-     - 1,962
+     - 3,900
+     - 2,475
+     - 2,223
      - 1,657
    * - hold buffer area (um2)
      - 734.6
-     - 247.0
-     - 131.2
-     - 145.3
+     - 313.6
+     - 174.0
+     - 155.8
      - 123.6
    * - on scan links
      - 6,394
-     - 171
-     - 151
-     - 186
+     - 191
+     - 164
+     - 223
      - 165
    * - into SRAM pins
      - 862
-     - 825
-     - 549
-     - 558
+     - 843
+     - 521
+     - 522
      - 456
    * - behind input ports
      - 2,112
-     - 1,752
-     - 895
-     - 1,063
+     - 2,186
+     - 1,122
+     - 855
      - 882
    * - other register paths
      - 27
-     - 268
-     - 265
-     - 155
+     - 680
+     - 668
+     - 623
      - 154
    * - setup buffers (placement + tree)
      - 9,198 (6,904 + 2,294)
-     - 9,246
-     - 9,246
-     - 9,384 (6,708 + 2,676)
+     - 9,358 (6,726 + 2,632)
+     - 9,358 (6,726 + 2,632)
+     - 9,337 (6,764 + 2,573)
      - 9,101 (6,899 + 2,202)
    * - clock tree buffers
      - 2,336
-     - 2,383
-     - 2,383
-     - 1,500
+     - 2,437
+     - 2,437
+     - 2,344
      - 1,584
    * - tie cells in the layout
      - 1,279
@@ -139,14 +139,19 @@ one that leads to SRAM pins as an SRAM pin, one whose nearest named driver is a 
 ordering takes in some buffers that serve more than one path, which is why the last row grows when scan
 links fall.
 
-* The gate order alone (A to D) took the scan-link buffers from 6,394 to 171, and the hold buffers from
-  9,395 to 3,016.
-* The delay cells (D to C) took the rest from 3,016 to 1,860 and their area from 247.0 to 131.2 um2. They
-  serve most on the longest pads, the input ports (1,752 to 895) and the SRAM write pins (825 to 549).
-* The walk by nearest flop (C to E) cost 102 more hold buffers and 138 more setup buffers, took 883 cells
-  off the clock tree (2,383 to 1,500), and shortened the scan wires by a fifth (75,975 to 59,181 um).
+* The gate order alone (A to D) took the scan-link buffers from 6,394 to 191, and the hold buffers from
+  9,395 to 3,900.
+* The delay cells (D to C) took the rest from 3,900 to 2,475 and their area from 313.6 to 174.0 um2. They
+  serve most on the longest pads, the input ports (2,186 to 1,122) and the SRAM write pins (843 to 521).
+* The walk by nearest flop (C to E) saved another 252 hold buffers, 21 setup buffers and 93 tree cells, and
+  shortened the scan wires by a fifth (75,975 to 59,181 um).
 * Run F, on today's netlist and the outline sized from it, has the fewest: 1,657 hold buffers in
-  123.6 um2, 82% fewer than release 1.0's 9,395 in 734.6 um2.
+  123.6 um2, 82% fewer than release 1.0's 9,395 in 734.6 um2. Its tree also has 752 cells fewer than
+  run E's on the frozen die, which we did not trace.
+
+A first set of runs D, C and E left out the tree builder's skew and slew bounds, which the Makefile passes
+from the tool settings and the scripts run by hand did not. Their trees had 2,383, 2,383 and 1,500 cells;
+the figures above are from the same runs with the bounds.
 
 Ties
 ----
@@ -221,18 +226,18 @@ are those after hold repair and legalization.
    * - D
      - -83.0 ps / -11.4 ns
      - -4.2 ps
-     - +24.1 ps
+     - +24.6 ps
      - +10.0 ps
    * - C
      - -83.0 ps / -11.4 ns
      - -4.2 ps
-     - +24.9 ps
+     - +8.0 ps
      - +10.0 ps
    * - E
      - -110.1 ps / -6.0 ns
      - -4.3 ps
-     - +9.5 ps
-     - +10.0 ps
+     - +27.4 ps
+     - +9.3 ps
    * - F
      - -85.2 ps / -4.5 ns
      - -8.7 ps
@@ -241,8 +246,9 @@ are those after hold repair and legalization.
 
 Every changed run places 20 to 47 ps worse than A. The incremental placement after the stitch pulls on the
 longer scan links, and we did not separate that from the spread between placements. The tree stage closes
-setup in every run. In run E, hold repair took setup from +23.5 to +9.5 ps: delay cells on ends with little
-setup room. In F it cost nothing (+22.8 ps before and after).
+setup in every run. In run C, hold repair took setup from +25.3 to +8.0 ps, because delay cells went onto
+ends with little setup room. In D (ordinary buffers), E and F it cost nothing. In E hold ends 0.7 ps under
+the 10 ps margin at the tree stage, which the later stages repair.
 
 Routed layout of run F
 ----------------------
