@@ -316,14 +316,22 @@ Release 1.0 signed off at +27.5 ps of setup and +9.4 ps of hold.
      - 120,278
      -
 
+Run A, taken through the same stages, reproduced release 1.0's routed figures: 27,646 cells added, 13,901
+hold buffers (9,498 on scan links), setup +14.9 ps at SS and hold +9.5 ps at FF in the final stage, and a
+``core_clk`` spread of 24.2 ps at SS in the clock report.
+
 Of run F's 3,618 hold buffers, 504 lie on scan links, 768 lead to SRAM pins, 1,330 follow input ports and
 1,016 other register paths. Global route added 1,890 of them, against 3,736 in release 1.0.
 
 What failed or went unchecked
 -----------------------------
 
-* Only run F was routed. Its delay cells routed clean, which is the only proof of their pin access. The
-  timing views, the ECO of the kit update, DRC, LVS and the drop analysis were not run on it.
+* Run E, on release 1.0's frozen die, stopped in global route with 11 gcell edges over the adjusted
+  capacity, where the route stage takes at most 10. All lie in the channel at the pin edge of pair 1's
+  west column (x = 108.9 to 110.6 um, y = 61 to 71 um). Run A had 8 such edges on the same die. We did not
+  look further, so the new flow is not shown to route on the old die.
+* Only runs A and F were routed. F's delay cells routed clean, which is the only proof of their pin access.
+  The timing views, the ECO of the kit update, DRC, LVS and the drop analysis were not run on F.
 * The wider spread of ``core_clk`` (51.9 ps at SS against 24.2) was not traced to its cause. The tree has
   1,584 cells against 2,336, on a larger core, and the gated branches now hold compact groups of flops.
 * The leaf buffers are unknown at the stitch, so the order goes by gate and by place. Links between leaves of
