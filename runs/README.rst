@@ -290,11 +290,11 @@ Each run has a record in this folder.
      - signoff_row_shapes.rst
    * - gate-ordered scan chains, shared ties, delay cells for hold, outline from the netlist
      - a8129b1 (A), 72e29d6 (C, D), b54d83e (E, F)
-     - tree stage (A to E), routed, repaired, GDS (F)
+     - tree stage (C, D), global route stopped on 11 edges (E), routed, repaired, GDS (A, F)
      - +22.8 after the tree, +25.3 routed (F)
      - 0.0
      - +10.0 ps at FF after the tree, +12.0 routed (F)
-     - 1 edge after repair (F)
-     - 0 router markers (F)
+     - 1 edge after repair (F), 11 (E)
+     - 0 router markers (A, F)
      - 104,648 cells (47.98% start, 54.2% routed)
      - scan_order_ties_library.rst
