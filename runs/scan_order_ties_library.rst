@@ -4,8 +4,8 @@ Gate-ordered scan chains, shared ties and delay cells for hold
 Release 1.0 added 9,395 hold buffers at the clock tree stage and 1,277 tie cells at placement. Two thirds of
 the hold buffers padded scan links between flops on different gated clock branches, and the ties held the
 write masks of the 19 staging SRAMs, one tie a pin. We changed four things in the flow and measured each run
-up to the clock tree stage, counting the inserted cells with ``scripts/layout_cells.py`` on the floorplan,
-placement and tree DEFs and the tree stage's netlist.
+at the clock tree stage, counting the inserted cells with ``scripts/layout_cells.py`` on the floorplan,
+placement and tree DEFs and the tree stage's netlist. Runs A and F went on to the final layout.
 
 * Hold repair takes the RVT and LVT delay cells ``HB1xp67`` to ``HB4xp67``, which the bar on fractional
   drives had kept out (commit 179d670; Row encoder plan, section Library plan).
@@ -55,8 +55,8 @@ Scan order
 ----------
 
 The stitch logs the links that cross clock branches (a clock gate or the ungated tree). On release 1.0's
-placement the location order crossed on 15,206 of 25,422 links. Grouping by gate took that to 331 there, and
-to 320 once placed again (runs E and F)::
+placement the location order crossed on 15,206 of 25,422 links. Grouping by gate took that to 322 there
+(331 with bands within a group), and to 320 once placed again (runs E and F)::
 
    chain  0: core_clk  1676 flops,    5 links across clock branches, ...
    chain 15: hclk       297 flops,    2 links across clock branches, ...
