@@ -14,6 +14,11 @@ PNR_VERSION = laypnr --version
 # Tree bounds: 30 ps of skew and 60 ps of slew at the register pins, the port window and clock slew limit.
 export CTS_ARGS = -max_skew 30 -max_slew 60
 
+# Hold repair alone takes the delay cells of hold_cells (flow/config.tcl), which the layout tool reserves with
+# a command of its own.
+export HOLD_CELLS_HOOK := $(abspath tools/hold_cells.tcl)
+LAYOUT_HOOKS := tools/hold_cells.tcl
+
 # Routed hold repair pads only the ends under its margin. Without -hold_missed_only the repair also padded
 # ends that met it: 2,516 buffers and 5,797 rerouted nets on the present RTL, against 409 and 879 with it,
 # for +10.8 ps in place of +11.8 ps at FF.
