@@ -16,7 +16,7 @@ export DESIGN_TOP := $(TOP)
 export RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 CONSTRAINTS := constraints/ports.sdc constraints/func.sdc constraints/shift.sdc
-LAYOUT_SCRIPTS := $(sort $(wildcard flow/*.tcl))
+LAYOUT_SCRIPTS := $(sort $(wildcard flow/*.tcl)) $(LAYOUT_HOOKS)
 
 .PHONY: all synth floorplan power-sources power-sources-check place floorplan-check picture picture-large equiv early bench ci signoff release own-checks versions clean FORCE
 

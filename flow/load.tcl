@@ -39,9 +39,11 @@ set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells
-unset_dont_use $hold_cells
-set_hold_only $hold_cells
-report_dont_use
+# The tool settings' hook frees hold_cells for hold repair alone.
+set hold_cells_hook [setting HOLD_CELLS_HOOK ""]
+if {$hold_cells_hook ne ""} {
+  source $hold_cells_hook
+}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # STAGE REPORTS
