@@ -50,6 +50,8 @@ die (and, for D, the two lines that free the delay cells were taken out).
      - from the netlist, 194.508 x 290.790 um
 
 Run A reproduces release 1.0 at the tree stage: 9,395 hold buffers, 2,336 clock tree cells, 1,277 ties.
+Commit d7b54f9 moved the reservation of the delay cells into a hook of the tool settings. ``make cts`` at
+d7b54f9 in a fresh build folder wrote the same netlist and the same tree DEF as run F, byte for byte.
 
 Scan order
 ----------
