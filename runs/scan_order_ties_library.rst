@@ -284,7 +284,11 @@ The sign-off's structure, electrical and slack checks passed on the final layout
    PASS  slack        45 of 45 items passed, 1362 s
    figures: period_ns=0.941 setup_slack_ns=0.037095 hold_slack_ns=0.010783
 
-Release 1.0 signed off at +27.5 ps of setup and +9.4 ps of hold.
+Release 1.0 signed off at +27.5 ps of setup and +9.4 ps of hold. The sign-off's clock check (``--only
+clocks``), which holds the registers on port paths to 30 ps of the mean arrival and the clock slew to 60 ps,
+passed too, despite the wider spread::
+
+   PASS  clocks       16 of 16 items passed, 4873 s
 
 .. list-table:: Cells the layout adds, release 1.0 against run F (``scripts/layout_cells.py``, all stages)
    :header-rows: 1
@@ -333,7 +337,8 @@ What failed or went unchecked
   west column (x = 108.9 to 110.6 um, y = 61 to 71 um). Run A had 8 such edges on the same die. We did not
   look further, so the new flow is not shown to route on the old die.
 * Only runs A and F were routed. F's delay cells routed clean, which is the only proof of their pin access.
-  The timing views, the ECO of the kit update, DRC, LVS and the drop analysis were not run on F.
+  Of the sign-off, only the structure, electrical, slack and clock checks ran on F. The timing views, the ECO
+  of the kit update, DRC, LVS, equivalence and the drop analysis were not run on it.
 * The wider spread of ``core_clk`` (51.9 ps at SS against 24.2) was not traced to its cause. The tree has
   1,584 cells against 2,336, on a larger core, and the gated branches now hold compact groups of flops.
 * The leaf buffers are unknown at the stitch, so the order goes by gate and by place. Links between leaves of
