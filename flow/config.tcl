@@ -44,7 +44,7 @@ set typical_libs [string map {_SS_ _TT_} $slow_libs]
 set core_utilization 0.48
 set aspect_ratio 1.5                  ;# height over width
 set core_margin 1.08                  ;# 20 sites and 4 rows between core and die
-set frozen_die_area {0.0 0.0 185.112 276.480}  ;# fixed at RTL freeze
+set frozen_die_area {}                ;# empty until the RTL freeze fixes the die
 set site_width 0.054
 set row_height 0.270
 set macro_grid_y 0.048                ;# M4 track pitch, so macro pins land on tracks
@@ -94,11 +94,21 @@ set scan_chains {core_clk 15 hclk 1}  ;# chains in port order, by clock
 set scan_exclude {u_reset_sync.*}
 set scan_first_stage {*first_stage*}
 set scan_leaf_fanout 24
+set scan_band 2.7                     ;# um, height of the bands in which a group is cut between chains
+set scan_tile 20.0                    ;# um, side of the tiles that group the ungated flops
 set scan_buffer BUFx4_ASAP7_75t_L
 
+# LIBRARY
+# Repair adds no cell that synthesis may not use.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*}
+# The delay cells are taken out of the bar on fractional drives for hold repair alone, in RVT and LVT.
+# SLVT delay cells give the least delay for the most leakage.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+                HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
 # PLACEMENT
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 set place_density 0.62
+set tie_share 32                      ;# macro pins on one tie, the most that the repair's own sharing takes
 # Blockages for global placement beyond the ends of a staging column: column macros, and depth beyond
 # each end and margin beyond each side (um).
 set column_end_blockages {u_staging.u_fixed_1_*.u_macro 10.0 4.0}
