@@ -1,4 +1,4 @@
-// Dispatch: splits sized fields into lane slots and streams the string bytes from staging.
+// Dispatch: reads each string column into a byte queue of its own and splits sized fields into lane slots.
 module dispatch
   import row_encoder_pkg::*;
 #(
@@ -7,31 +7,79 @@ module dispatch
   input  logic                     clk,
   input  logic                     reset,
   input  logic                     test_mode,
+
+  // BATCHES
+  input  batch_t [1:0]             batch,
+  input  logic [1:0]               half_full,
+  output logic [1:0]               record_taken,
+
+  // FIELDS
   input  sized_field_t [LANES-1:0] sized,
   input  logic [LANES-1:0]         sized_valid,
   output logic                     sized_ready,
-  output logic [1:0]               string_read_enable,
-  output logic [1:0][8:0]          string_read_word,
-  input  logic [1:0][255:0]        string_read_data,
+
+  // STRING READS
   output logic [1:0][3:0]          string_bank_enable,
   output logic [1:0][3:0][6:0]     string_bank_address,
   input  logic [1:0][3:0][63:0]    string_bank_data,
   output logic [1:0]               string_release,
+
+  // SLOTS
   output slot_t [LANES-1:0]        slot,
   input  logic                     advance
 );
 
   // SIZES
-  // A string read lands three cycles after its request, so the queue and the port hold about three
-  // cycles of fields ahead of the lanes.
-  localparam int ROWS = 8;                                  // queue rows, one input group each
-  localparam int DEPTH = ROWS * LANES;
-  localparam int LANE_BITS = $clog2(LANES);
-  localparam int ROW_BITS = $clog2(ROWS);
-  localparam int READS = 3;                                 // string reads requested and not yet used
-  localparam int SHORT_BYTES = 8;                           // strings that a word pair always holds
-  localparam int HOLDS = READS;                             // landed reads saved from the channel
+  localparam int QUEUES = 16;                               // one for each string column
+  localparam int QUADS = 16;                                // four words each, word b in bank b
+  localparam int ENTRIES = (LANES <= 4) ? 8 : 16;           // field queue
+  localparam int ENTRY_BITS = $clog2(ENTRIES);
+  localparam int STARVE = 8;                                // cycles a request waits before it goes first
+  localparam int WAIT_BITS = 5;
 
+  // Queue modes by the count of string columns: four quads a queue up to four columns, two up to
+  // eight, one above.
+  localparam logic [1:0] MODE_ONE = 2'd0;
+  localparam logic [1:0] MODE_TWO = 2'd1;
+  localparam logic [1:0] MODE_FOUR = 2'd2;
+
+  typedef enum logic [1:0] {
+    WORD_FREE,
+    WORD_FLIGHT,
+    WORD_LANDED,
+    WORD_DROPPED                                            // passed while in flight, discarded on landing
+  } word_state_t;
+
+  function automatic logic [3:0] quad_of(input logic [3:0] queue, input logic [9:0] word, input logic [1:0] mode);
+    case (mode)
+      MODE_FOUR: quad_of = {queue[1:0], word[3:2]};
+      MODE_TWO: quad_of = {queue[2:0], word[2]};
+      default: quad_of = queue;
+    endcase
+  endfunction
+
+  function automatic logic [3:0] queue_of(input logic [3:0] quad, input logic [1:0] mode);
+    case (mode)
+      MODE_FOUR: queue_of = {2'd0, quad[3:2]};
+      MODE_TWO: queue_of = {1'b0, quad[3:1]};
+      default: queue_of = quad;
+    endcase
+  endfunction
+
+  // Word position of a slot in its queue, modulo the queue's words
+  function automatic logic [3:0] position_of(input logic [3:0] quad, input logic [1:0] bank, input logic [1:0] mode);
+    case (mode)
+      MODE_FOUR: position_of = {quad[1:0], bank};
+      MODE_TWO: position_of = {1'b0, quad[0], bank};
+      default: position_of = {2'd0, bank};
+    endcase
+  endfunction
+
+  function automatic logic [4:0] capacity_of(input logic [1:0] mode);
+    return 5'd4 << mode;
+  endfunction
+
+  // FIELD QUEUE
   typedef struct packed {
     logic [63:0] value;
     logic null_value;
@@ -41,36 +89,18 @@ module dispatch
     logic row_last;
     logic batch_last;
     logic packet_end;
-    logic has_bytes;                                        // a string of over SHORT_BYTES bytes
-    logic short_string;                                     // a string of 1 to SHORT_BYTES bytes
-    logic [3:0] banks;                                      // string banks of a short string's words
-    logic long_string;                                      // and more bytes than its first slot takes
-    logic more_reads;                                       // and bytes past its first read
-    logic [3:0] fixed_length;
+    logic [12:0] value_length;
     logic [12:0] row_length;
     logic [4:0] columns;
+    logic owns;                                             // string field: its bytes pass its queue
+    logic bytes;                                            // and it sends some of them
+    logic [8:0] more;                                       // slots after the first
   } entry_t;
 
-  // Reads are aligned to a string's start less four bytes, so that every further chunk starts at
-  // the same byte of a read, (start + 4) mod 8.
-  function automatic logic [2:0] read_offset_of(input logic [63:0] value);
-    return {!value[18], value[17:16]};
-  endfunction
-
-  function automatic logic [8:0] first_word(input logic [63:0] value);
-    return value[27:19] - 9'(!value[18]);
-  endfunction
-
-  // The flags of a string are found at the port, so that no length is compared in the item
-  // decision.
   function automatic entry_t entry_of(input sized_field_t sized_field);
     entry_t entry;
     logic [12:0] length;
-    logic [12:0] start;
-    logic string_bytes;
-    logic crosses;
     length = sized_field.field.value[12:0];
-    start = sized_field.field.value[28:16];
     entry.value = sized_field.field.value;
     entry.null_value = sized_field.field.null_value;
     entry.format = sized_field.field.format;
@@ -78,559 +108,679 @@ module dispatch
     entry.row_first = sized_field.field.row_first;
     entry.row_last = sized_field.field.row_last;
     entry.batch_last = sized_field.field.batch_last;
-    entry.packet_end = sized_field.field.row_last && sized_field.packet_end;
-    string_bytes = sized_field.field.format.kind == TYPE_STRING && !sized_field.field.null_value
-                   && length != '0;
-    entry.short_string = string_bytes && length <= 13'(SHORT_BYTES);
-    entry.has_bytes = string_bytes && !entry.short_string;
-    crosses = 5'(start[2:0]) + 5'(length[3:0]) > 5'd8;
-    entry.banks = entry.short_string ? (4'd1 << start[4:3]) | (crosses ? 4'd1 << 2'(start[4:3] + 2'd1) : 4'd0)
-                                     : 4'd0;
-    entry.long_string = entry.has_bytes && length > 13'(STRING_FIRST_BYTES);
-    entry.more_reads = entry.has_bytes
-                       && 14'(length) + 14'(read_offset_of(sized_field.field.value)) > 14'd28;
-    entry.fixed_length = sized_field.value_length[3:0];
+    entry.packet_end = sized_field.field.row_last & sized_field.packet_end;
+    entry.value_length = sized_field.value_length;
     entry.row_length = sized_field.row_length[12:0];
     entry.columns = sized_field.field.columns;
+    entry.owns = sized_field.field.format.kind == TYPE_STRING;
+    entry.bytes = entry.owns & ~sized_field.field.null_value & (length != '0);
+    entry.more = (entry.bytes && length > 13'(STRING_FIRST_BYTES)) ? 9'((length - 13'(STRING_FIRST_BYTES) + 13'd15) >> 4) : '0;
     return entry;
   endfunction
 
-  function automatic logic [ROW_BITS-1:0] next_row(input logic [ROW_BITS-1:0] row);
-    return row == ROW_BITS'(ROWS - 1) ? '0 : row + 1'b1;
-  endfunction
-
-  // Lane (lane + k) mod LANES, where LANES need not be a power of two
-  function automatic logic [LANE_BITS-1:0] rotate(input logic [LANE_BITS-1:0] lane, input int k);
-    int sum;
-    sum = int'(lane) + k;
-    return LANE_BITS'(sum >= LANES ? sum - LANES : sum);
-  endfunction
-
-  // FIELD QUEUE
-  // Each group taken fills one row, field i in lane i. The head runs on into the next row only from
-  // a full row, so the window from the head has no gap.
-  entry_t [LANES-1:0] port_entry;
+  entry_t [ENTRIES-1:0] entries;
+  logic [ENTRY_BITS-1:0] entry_head;
+  logic [ENTRY_BITS-1:0] entry_tail;
+  logic [ENTRY_BITS:0] entry_count;
+  logic [ENTRY_BITS:0] entry_count_next;
   logic take;
-  logic [ROW_BITS-1:0] head_row;
-  logic [LANE_BITS-1:0] head_lane;
-  logic [ROW_BITS-1:0] tail_row;
-  logic [ROW_BITS:0] rows_used;
-  logic [ROWS-1:0][LANES-1:0] filled;                       // lanes of each row that hold a field
+  logic [LANES:0] taken_count;
+  logic [LANES:0] popped;
+
+  assign take = sized_ready & (|sized_valid);
 
   always_comb begin
+    taken_count = '0;
     for (int i = 0; i < LANES; i++) begin
-      port_entry[i] = entry_of(sized[i]);
+      taken_count = taken_count + (LANES+1)'(take & sized_valid[i]);
     end
   end
 
-  assign take = sized_ready && |sized_valid;
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    logic entry_clk;
+    logic [LANES-1:0] write;
+    entry_t written;
 
-  entry_t stored [LANES][ROWS];
-  entry_t linear [DEPTH];                                   // entry r * LANES + i is lane i of row r
-  logic [DEPTH-1:0] unread;                                 // strings whose first read is not yet requested
-  logic [DEPTH-1:0] unread_clear;
-  logic [LANES-1:0] port_unread;
-  logic [DEPTH-1:0] short_unread;                           // short strings whose words are not yet requested
-  logic [DEPTH-1:0] bytes_ready;                            // no short string, or its bytes have landed
-  logic [LANES-1:0] land_valid;
-  logic [LANES-1:0][ROW_BITS-1:0] land_row;
-  logic [LANES-1:0][63:0] land_bytes;
-  logic [LANES-1:0] short_grant;
-  logic [LANES-1:0] short_candidate;
-  logic word_turn;                                          // word reads may go out, string reads wait
-  logic [LANES-1:0] port_short;                            // the grant goes to the port field of the lane
-  logic [LANES-1:0] port_sent;                              // the port field's words are requested
-  logic [LANES-1:0] port_landed;                            // and held in port_bytes
-  logic [LANES-1:0][63:0] port_bytes;
-  logic [LANES-1:0] land_at_port;                           // the landing field is still at the port
-  entry_t [LANES-1:0] port_written;                         // port field as it enters the queue
-  logic [LANES-1:0][ROW_BITS-1:0] short_row;
-
-  for (genvar i = 0; i < LANES; i++) begin : g_lane_store
-    for (genvar r = 0; r < ROWS; r++) begin : g_entry
-      logic entry_clk;
-      logic entry_write;
-      logic land_write;
-      entry_t entry;
-
-      assign entry_write = take && sized_valid[i] && tail_row == ROW_BITS'(r);
-      assign land_write = land_valid[i] && !land_at_port[i] && land_row[i] == ROW_BITS'(r);
-
-      clock_gate u_gate (
-        .clk       (clk),
-        .enable    (reset || entry_write || land_write),
-        .test_mode (test_mode),
-        .gated_clk (entry_clk)
-      );
-
-      // A short string's start and length give way to its bytes once they land.
-      always_ff @(posedge entry_clk) begin
-        if (land_write && !entry_write) begin
-          entry.value <= land_bytes[i];
-        end else begin
-          entry <= port_written[i];
-        end
-      end
-
-      always_ff @(posedge clk) begin
-        if (reset) begin
-          short_unread[r * LANES + i] <= 1'b0;
-          bytes_ready[r * LANES + i] <= 1'b1;
-        end else if (entry_write) begin
-          short_unread[r * LANES + i] <= port_entry[i].short_string && !port_sent[i] && !(port_short[i] && short_grant[i]);
-          bytes_ready[r * LANES + i] <= !port_entry[i].short_string || port_landed[i] || land_valid[i] && land_at_port[i];
-        end else begin
-          if (short_grant[i] && short_pick[i][r]) begin
-            short_unread[r * LANES + i] <= 1'b0;
-          end
-          if (land_write) begin
-            bytes_ready[r * LANES + i] <= 1'b1;
-          end
-        end
-      end
-
-      always_ff @(posedge clk) begin
-        if (reset) begin
-          unread[r * LANES + i] <= 1'b0;
-        end else if (entry_write) begin
-          unread[r * LANES + i] <= port_unread[i];
-        end else if (unread_clear[r * LANES + i]) begin
-          unread[r * LANES + i] <= 1'b0;
-        end
-      end
-
-      assign stored[i][r] = entry;
-      assign linear[r * LANES + i] = entry;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      filled <= '0;
-    end else if (take) begin
-      filled[tail_row] <= sized_valid;
-    end
-  end
-
-  // HEAD WINDOW
-  // Window place m is lane (head_lane + m) mod LANES, from the head row for lanes at or above
-  // head_lane and from the row after it below. The head pointer is kept decoded in registers, with
-  // a copy of the lane select for each place and of the row select for each lane, so that the
-  // window is two levels of AND-OR from registers and no select drives more than one entry.
-  logic [LANES-1:0][LANES-1:0] place_lane;                  // place m reads lane i
-  logic [LANES-1:0][ROWS-1:0] lane_row;                     // lane i reads row r
-  logic [LANES-1:0] lane_early;                             // lane i is below head_lane
-  logic [LANES-1:0] place_wraps;                            // place m lies in the row after the head row
-  logic [ROWS-1:0] head_row_hot;
-  logic [DEPTH-1:0] behind;                                 // entry index below the head
-  logic head_used;                                          // rows_used != 0
-  logic second_used;                                        // rows_used >= 2
-  entry_t [LANES-1:0] lane_head;
-  entry_t [LANES-1:0] view;
-  logic [LANES-1:0] lane_valid;
-  logic [LANES-1:0] view_valid;
-  logic [LANES-1:0] lane_ready;
-  logic [LANES-1:0] view_ready;
-  logic [LANES-1:0] usable;                                 // valid, with every short string up to it landed
-  logic [LANES-1:0] head_lane_hot;                          // copy of place_lane[0] for the readiness prefix
-  logic [ROWS-1:0] second_row_hot;
-  logic head_full;
-  logic second_whole;                                       // the window holds all of the second row
-
-  always_comb begin
-    logic [LANES-1:0] second_filled;
-    logic ready_so_far;
-    for (int r = 0; r < ROWS; r++) begin
-      second_row_hot[r] = head_row_hot[r == 0 ? ROWS - 1 : r - 1];
-    end
-    head_full = 1'b0;
-    second_filled = '0;
-    for (int r = 0; r < ROWS; r++) begin
-      head_full = head_full || head_row_hot[r] && filled[r][LANES-1];
-      second_filled = second_filled | (second_row_hot[r] ? filled[r] : '0);
-    end
-    second_whole = second_used && head_full && lane_early[0] && (second_filled & ~lane_early) == '0;
-
-    // A short string whose bytes land in this cycle is built from the landing bytes.
-    for (int i = 0; i < LANES; i++) begin
-      logic lane_filled;
-      logic lane_landing;
-      lane_head[i] = '0;
-      lane_filled = 1'b0;
-      lane_ready[i] = 1'b0;
-      lane_landing = 1'b0;
-      for (int r = 0; r < ROWS; r++) begin
-        lane_head[i] = lane_head[i] | (stored[i][r] & {$bits(entry_t){lane_row[i][r]}});
-        lane_filled = lane_filled || lane_row[i][r] && filled[r][i];
-        lane_landing = lane_landing || lane_row[i][r] && land_valid[i] && !land_at_port[i] && land_row[i] == ROW_BITS'(r);
-        lane_ready[i] = lane_ready[i] || lane_row[i][r] && bytes_ready[r * LANES + i];
-      end
-      lane_ready[i] = lane_ready[i] || lane_landing;
-      if (lane_landing) begin
-        lane_head[i].value = land_bytes[i];
-      end
-      lane_valid[i] = lane_filled && (lane_early[i] ? second_used && head_full : head_used);
-    end
-
-    for (int m = 0; m < LANES; m++) begin
-      view[m] = '0;
-      view_valid[m] = 1'b0;
-      view_ready[m] = 1'b0;
+    always_comb begin
+      written = '0;
       for (int i = 0; i < LANES; i++) begin
-        view[m] = view[m] | (lane_head[i] & {$bits(entry_t){place_lane[m][i]}});
-        view_valid[m] = view_valid[m] || place_lane[m][i] && lane_valid[i];
-        view_ready[m] = view_ready[m] || place_lane[m][i] && lane_ready[i];
-      end
-    end
-
-    // The readiness prefix is formed for every head lane from the lanes and picked by the head lane's
-    // decode, which keeps it beside the window selects rather than behind them.
-    for (int m = 0; m < LANES; m++) begin
-      ready_so_far = 1'b0;
-      for (int h = 0; h < LANES; h++) begin
-        logic all_ready;
-        all_ready = 1'b1;
-        for (int k = 0; k <= m; k++) begin
-          all_ready = all_ready && lane_ready[(h + k) % LANES];
+        write[i] = take & sized_valid[i] & (ENTRY_BITS'(entry_tail + ENTRY_BITS'(i)) == ENTRY_BITS'(e));
+        if (write[i]) begin
+          written = entry_of(sized[i]);
         end
-        ready_so_far = ready_so_far || head_lane_hot[h] && all_ready;
-      end
-      usable[m] = view_valid[m] && ready_so_far;
-    end
-  end
-
-  // READ REQUESTS
-  // A string takes one read for its first slot and the 16 - offset bytes after it, and one more for
-  // every further 32 bytes. Reads go out in stream order and are used in that order. A string at
-  // the port is read before its group is taken, which gains a cycle of lead.
-  logic [DEPTH-1:0] oldest;                                 // one-hot: the next string to read in the queue
-  logic found_queue;
-  logic [LANES-1:0] port_pick;                              // one-hot: the next string to read at the port
-  logic [LANES-1:0] port_done;                              // port fields whose first read went out
-  logic [LANES-1:0] port_issue;
-  entry_t queued;
-
-  always_comb begin
-    logic [DEPTH-1:0] late;
-    logic [DEPTH-1:0] first_late;
-    logic [DEPTH-1:0] first_any;
-    logic [LANES-1:0] port_wants;
-    logic seen_late;
-    logic seen_any;
-
-    late = unread & ~behind;
-    seen_late = 1'b0;
-    seen_any = 1'b0;
-    for (int k = 0; k < DEPTH; k++) begin
-      first_late[k] = late[k] && !seen_late;
-      first_any[k] = unread[k] && !seen_any;
-      seen_late = seen_late || late[k];
-      seen_any = seen_any || unread[k];
-    end
-    found_queue = seen_any;
-    oldest = seen_late ? first_late : first_any;
-
-    for (int p = 0; p < LANES; p++) begin
-      port_wants[p] = sized_valid[p] && port_entry[p].has_bytes && !port_done[p];
-    end
-    for (int p = 0; p < LANES; p++) begin
-      port_pick[p] = port_wants[p] && (port_wants & LANES'((1 << p) - 1)) == '0;
-    end
-
-    queued = '0;
-    for (int k = 0; k < DEPTH; k++) begin
-      queued = queued | (linear[k] & {$bits(entry_t){oldest[k]}});
-    end
-  end
-
-  // First read of the next string
-  logic [0:0] first_half;
-  logic [8:0] first_read_word;
-  logic [2:0] first_offset_of;
-  logic [12:0] first_length;
-  logic first_more;
-
-  always_comb begin
-    if (found_queue) begin
-      first_half = queued.half;
-      first_read_word = first_word(queued.value);
-      first_offset_of = read_offset_of(queued.value);
-      first_length = queued.value[12:0];
-      first_more = queued.more_reads;
-    end else begin
-      first_half = '0;
-      first_read_word = '0;
-      first_offset_of = '0;
-      first_length = '0;
-      first_more = 1'b0;
-      for (int p = 0; p < LANES; p++) begin
-        first_half = first_half | (port_entry[p].half & port_pick[p]);
-        first_read_word = first_read_word | (first_word(port_entry[p].value) & {9{port_pick[p]}});
-        first_offset_of = first_offset_of | (read_offset_of(port_entry[p].value) & {3{port_pick[p]}});
-        first_length = first_length | (port_entry[p].value[12:0] & {13{port_pick[p]}});
-        first_more = first_more || port_entry[p].more_reads && port_pick[p];
       end
     end
-  end
 
-  logic more;                                               // further reads remain for the last string
-  logic [12:0] rest;                                        // its length less 32 for each further read
-  logic [2:0] more_offset;
-  logic [1:0] outstanding;                                  // reads requested and not yet used
-  logic [0:0] outstanding_half;
-  logic [0:0] request_half;
-  logic [8:0] request_word;
-  logic [2:0] request_offset;
-  logic issue;
-  logic [1:0] used;                                         // reads used by the builder this cycle
-  logic [8:0] read_word;
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (reset | (|write)),
+      .test_mode (test_mode),
+      .gated_clk (entry_clk)
+    );
 
-  // A further read is four words on from the last one.
-  assign request_half = more ? outstanding_half : first_half;
-  assign request_word = more ? read_word + 9'd4 : first_read_word;
-  assign request_offset = more ? more_offset : first_offset_of;
-
-  // Landed reads sit in the staging channel of their half, so a read of the other half waits until
-  // every read of this one is used. The half is checked on each port lane before the pick, since
-  // the port arrives late.
-  always_comb begin
-    logic free;
-    logic queue_issue;
-    free = (outstanding != 2'(READS) || used != '0) && !(word_turn && short_candidate != '0);
-    queue_issue = !more && found_queue && free && !(outstanding != '0 && outstanding_half != queued.half);
-    for (int p = 0; p < LANES; p++) begin
-      port_issue[p] = !more && !found_queue && free && port_pick[p]
-                      && !(outstanding != '0 && outstanding_half != port_entry[p].half);
-    end
-    issue = more && free || queue_issue || port_issue != '0;
-    unread_clear = queue_issue ? oldest : '0;
-    for (int p = 0; p < LANES; p++) begin
-      port_unread[p] = port_entry[p].has_bytes && !port_done[p] && !port_issue[p];
+    always_ff @(posedge entry_clk) begin
+      entries[e] <= written;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reset || take) begin
-      port_done <= '0;
-    end else begin
-      port_done <= port_done | port_issue;
-    end
-  end
+  assign entry_count_next = entry_count + (ENTRY_BITS+1)'(taken_count) - (ENTRY_BITS+1)'(popped);
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      string_read_enable <= '0;
+      entry_head <= '0;
+      entry_tail <= '0;
+      entry_count <= '0;
+      sized_ready <= 1'b0;
     end else begin
-      string_read_enable[0] <= issue && request_half == 1'b0;
-      string_read_enable[1] <= issue && request_half == 1'b1;
+      entry_head <= entry_head + ENTRY_BITS'(popped);
+      entry_tail <= entry_tail + ENTRY_BITS'(taken_count);
+      entry_count <= entry_count_next;
+      sized_ready <= entry_count_next <= (ENTRY_BITS+1)'(ENTRIES - LANES);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      read_word <= request_word;
+  // QUEUE WORDS
+  word_state_t [QUADS-1:0][3:0] word_state;
+  logic [QUADS-1:0][3:0]        word_half;
+  logic [QUADS-1:0][3:0][7:0]   word_tag;                   // word index bits 9:2
+  logic [QUADS-1:0][3:0][63:0]  word_data;
+  logic [1:0]                   mode;
+
+  // BUILDER STATE
+  logic [8:0]                   sent;                       // slots of the head field already sent
+  logic [QUEUES-1:0][9:0]       head_word;                  // first word that the builder still needs
+  logic [QUEUES-1:0]            head_valid;                 // head_word is of the builder's batch
+  logic [2:0]                   build_done;                 // batches whose last slot has gone
+
+  // DECISION
+  // Slots are dealt to the lanes in field order: the rest of the head field, then each field in turn,
+  // and a lane whose bytes have not landed stops every lane after it. A batch's last field ends the cycle.
+  typedef struct packed {
+    logic valid;
+    logic first;
+    logic last;
+    logic bytes;
+    logic owns;
+    logic batch_end;
+    logic [3:0] queue;
+    logic [9:0] word;
+    logic [2:0] offset;
+    logic [4:0] byte_count;
+    logic [12:0] consume_start;
+    logic [12:0] consume_end;
+    logic [63:0] value;
+    logic null_value;
+    column_format_t format;
+    logic [0:0] half;
+    logic row_first;
+    logic row_last;
+    logic packet_end;
+    logic [12:0] value_length;
+    logic [12:0] row_length;
+    logic [4:0] columns;
+  } lane_t;
+
+  entry_t [LANES-1:0]         window;
+  logic [LANES-1:0]           window_valid;
+  lane_t [LANES-1:0]          lane_next;
+  logic [LANES-1:0]           lane_ready;
+  logic [LANES-1:0]           lane_go;
+  logic [LANES:0]             lanes_used;
+  logic [8:0]                 sent_next;
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      window[k] = entries[ENTRY_BITS'(entry_head + ENTRY_BITS'(k))];
+      window_valid[k] = (ENTRY_BITS+1)'(k) < entry_count;
     end
   end
 
-  assign string_read_word[0] = read_word;
-  assign string_read_word[1] = read_word;
+  always_comb begin
+    logic [LANES-1:0][8:0] remaining;
+    logic [LANES-1:0][LANES:0] share;                         // lanes that field k can take
+    logic [LANES:0][LANES:0] start_lane;
+    logic [LANES-1:0] available;
+    logic ended;
+    logic stopped;
 
-  // A first read covers 28 - offset bytes of its string and each further read 32 more.
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      more <= 1'b0;
-      rest <= '0;
-      more_offset <= '0;
-    end else if (issue) begin
-      if (more) begin
-        more <= 14'(rest) + 14'(more_offset) > 14'd60;
-        rest <= rest - 13'd32;
+    ended = 1'b0;
+    for (int k = 0; k < LANES; k++) begin
+      available[k] = window_valid[k] & ~ended;
+      ended = ended | (window_valid[k] & window[k].batch_last);
+      remaining[k] = window[k].more + 9'd1 - ((k == 0) ? sent : 9'd0);
+      share[k] = !available[k] ? '0 : (remaining[k] > 9'(LANES)) ? (LANES+1)'(LANES) : (LANES+1)'(remaining[k]);
+    end
+    start_lane[0] = '0;
+    for (int k = 0; k < LANES; k++) begin
+      start_lane[k + 1] = start_lane[k] + share[k];
+    end
+
+    for (int j = 0; j < LANES; j++) begin
+      entry_t field;
+      logic [8:0] chunk;
+      logic [12:0] start;
+      logic [12:0] length;
+      logic [12:0] chunk_start;
+      logic [12:0] chunk_rest;
+      logic [12:0] chunk_end;
+      logic [LANES-1:0] owner;
+
+      owner = '0;
+      field = '0;
+      chunk = '0;
+      for (int k = 0; k < LANES; k++) begin
+        if ((LANES+1)'(j) >= start_lane[k] && (LANES+1)'(j) < start_lane[k + 1]) begin
+          owner[k] = 1'b1;
+          field = window[k];
+          chunk = 9'(j - int'(start_lane[k])) + ((k == 0) ? sent : 9'd0);
+        end
+      end
+
+      start = field.value[28:16];
+      length = field.value[12:0];
+      chunk_start = (chunk == '0) ? start : start + {chunk, 4'd0} - 13'd4;
+      chunk_rest = length - (chunk_start - start);
+      lane_next[j] = '0;
+      lane_next[j].valid = |owner;
+      lane_next[j].first = chunk == '0;
+      lane_next[j].last = chunk == field.more;
+      lane_next[j].bytes = field.bytes;
+      lane_next[j].owns = field.owns;
+      lane_next[j].queue = field.value[35:32];
+      lane_next[j].word = chunk_start[12:3];
+      lane_next[j].offset = chunk_start[2:0];
+      if (!field.bytes) begin
+        lane_next[j].byte_count = '0;
+      end else if (chunk == '0) begin
+        lane_next[j].byte_count = (length > 13'(STRING_FIRST_BYTES)) ? 5'(STRING_FIRST_BYTES) : 5'(length);
       end else begin
-        more <= first_more;
-        rest <= first_length;
-        more_offset <= request_offset;
+        lane_next[j].byte_count = (chunk_rest > 13'd16) ? 5'd16 : 5'(chunk_rest);
       end
+      chunk_end = chunk_start + 13'(lane_next[j].byte_count);
+      lane_next[j].consume_start = chunk_start;
+      lane_next[j].consume_end = lane_next[j].last ? start + length : chunk_end;
+      lane_next[j].batch_end = lane_next[j].last & field.batch_last;
+      lane_next[j].value = field.value;
+      lane_next[j].null_value = field.null_value;
+      lane_next[j].format = field.format;
+      lane_next[j].half = field.half;
+      lane_next[j].row_first = field.row_first & (chunk == '0);
+      lane_next[j].row_last = field.row_last & lane_next[j].last;
+      lane_next[j].packet_end = field.packet_end & lane_next[j].last;
+      lane_next[j].value_length = field.value_length;
+      lane_next[j].row_length = field.row_length;
+      lane_next[j].columns = field.columns;
     end
-  end
 
-  // Offsets of the reads not yet used, in a ring of four
-  logic [3:0][2:0] read_offsets;
-  logic [1:0] offset_write;
-  logic [1:0] offset_read;
-
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      read_offsets[offset_write] <= request_offset;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      offset_write <= '0;
-      offset_read <= '0;
-      outstanding <= '0;
-      outstanding_half <= '0;
-    end else begin
-      if (issue) begin
-        offset_write <= offset_write + 1'b1;
-        outstanding_half <= request_half;
-      end
-      offset_read <= offset_read + used;
-      outstanding <= outstanding + 2'(issue) - used;
-    end
-  end
-
-  // The two oldest offsets are copied into registers from the ring as it will stand, because
-  // they drive the byte selects of the slot data.
-  logic [2:0] next_offset;                                  // offset of the oldest read not yet used
-  logic [2:0] later_offset;                                 // and of the read after it
-  logic [3:0][2:0] ring_next;
-  logic [1:0] read_next;
-
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      ring_next[i] = issue && offset_write == 2'(i) ? request_offset : read_offsets[i];
-    end
-    read_next = reset ? 2'd0 : offset_read + used;
-  end
-
-  always_ff @(posedge clk) begin
-    next_offset <= ring_next[read_next];
-    later_offset <= ring_next[read_next + 2'd1];
-  end
-
-  // SHORT STRING READS
-  // A short string reads its one or two words bank by bank, so the strings of several columns are read in
-  // one cycle. Each queue lane offers its oldest unread short string, and the offers are granted oldest
-  // first while their banks are free and they read the same half as the oldest. Word reads never go out
-  // beside a string read.
-  logic [LANES-1:0][12:0] short_start;
-  logic [LANES-1:0][3:0] short_banks;
-  logic [LANES-1:0][0:0] short_half;
-  logic [0:0] grant_half;
-  logic [3:0][6:0] bank_address_next;
-  logic [3:0] bank_enable_next;
-  logic [LANES-1:0][ROW_BITS:0] short_age;                  // queue rows from the head, ROWS at the port
-  logic [LANES-1:0][ROWS-1:0] short_pick;
-  logic [ROWS-1:0] head_onward;                             // rows from the head row to the end of the ring
-  logic [LANES-1:0][LANES-1:0] rank_lane;                   // place p of the grant order holds lane i
-
-  // A field is read while it waits at the port, which gains lead while the queue is full. Its bytes
-  // land in the port register until it is taken.
-  // The oldest unread string of a lane is the first from the head row to the end of the ring, or else
-  // the first from row 0, found as a one-hot pick.
-  always_comb begin
-    logic [LANES-1:0] queued_short;
-    for (int i = 0; i < LANES; i++) begin
-      logic [ROWS-1:0] lane_unread;
-      logic [ROWS-1:0] source;
-      logic seen;
-      for (int r = 0; r < ROWS; r++) begin
-        lane_unread[r] = short_unread[r * LANES + i];
-      end
-      source = (|(lane_unread & head_onward)) ? lane_unread & head_onward : lane_unread;
-      seen = 1'b0;
-      for (int r = 0; r < ROWS; r++) begin
-        short_pick[i][r] = source[r] && !seen;
-        seen = seen || source[r];
-      end
-      queued_short[i] = |lane_unread;
-
-      short_row[i] = queued_short[i] ? '0 : tail_row;
-      short_start[i] = '0;
-      short_banks[i] = '0;
-      short_half[i] = '0;
-      for (int r = 0; r < ROWS; r++) begin
-        short_row[i] = short_row[i] | (ROW_BITS'(r) & {ROW_BITS{short_pick[i][r]}});
-        short_start[i] = short_start[i] | (stored[i][r].value[28:16] & {13{short_pick[i][r]}});
-        short_banks[i] = short_banks[i] | (stored[i][r].banks & {4{short_pick[i][r]}});
-        short_half[i] = short_half[i] | (stored[i][r].half & short_pick[i][r]);
-      end
-      short_age[i] = queued_short[i] ? {1'b0, ROW_BITS'(short_row[i] - head_row)} : (ROW_BITS+1)'(ROWS);
-
-      port_short[i] = !queued_short[i];
-      short_candidate[i] = queued_short[i] || sized_valid[i] && port_entry[i].short_string && !port_sent[i];
-      if (!queued_short[i]) begin
-        short_start[i] = port_entry[i].value[28:16];
-        short_banks[i] = port_entry[i].banks;
-        short_half[i] = port_entry[i].half;
-      end
-    end
-  end
-
-  // The grant order is taken from the offers' ages in the cycle before, the oldest first and lane order
-  // between equals. A stale order only decides which offer waits.
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < LANES; i++) begin
-      int rank;
-      rank = 0;
-      for (int j = 0; j < LANES; j++) begin
-        if (j != i && (short_age[j] < short_age[i] || short_age[j] == short_age[i] && j < i)) begin
-          rank = rank + 1;
+    // A slot needs the one to three words that hold its bytes.
+    for (int j = 0; j < LANES; j++) begin
+      logic [9:0] last_word;
+      lane_ready[j] = 1'b1;
+      last_word = 10'((13'(lane_next[j].word) * 13'd8 + 13'(lane_next[j].offset) + 13'(lane_next[j].byte_count) - 13'd1) >> 3);
+      if (lane_next[j].bytes) begin
+        for (int k = 0; k < 3; k++) begin
+          logic [9:0] word;
+          logic [3:0] quad;
+          word = lane_next[j].word + 10'(k);
+          quad = quad_of(lane_next[j].queue, word, mode);
+          if (10'(k) <= last_word - lane_next[j].word) begin
+            if (word_state[quad][word[1:0]] != WORD_LANDED || word_half[quad][word[1:0]] != lane_next[j].half
+                || word_tag[quad][word[1:0]] != word[9:2]) begin
+              lane_ready[j] = 1'b0;
+            end
+          end
         end
       end
-      for (int p = 0; p < LANES; p++) begin
-        rank_lane[p][i] <= reset ? (p == i) : (rank == p);
+    end
+
+    stopped = ~advance;
+    lanes_used = '0;
+    for (int j = 0; j < LANES; j++) begin
+      stopped = stopped | ~lane_next[j].valid | ~lane_ready[j];
+      lane_go[j] = ~stopped;
+      lanes_used = lanes_used + (LANES+1)'(lane_go[j]);
+    end
+
+    // Fields whose last slot goes leave the queue, and the first one that does not keeps its count.
+    popped = '0;
+    sent_next = sent;
+    stopped = 1'b0;
+    for (int k = 0; k < LANES; k++) begin
+      if (!stopped) begin
+        if (available[k] && remaining[k] <= 9'(LANES) && start_lane[k + 1] <= lanes_used) begin
+          popped = popped + (LANES+1)'(1);
+          sent_next = '0;
+        end else begin
+          stopped = 1'b1;
+          if (lanes_used > start_lane[k]) begin
+            sent_next = 9'(lanes_used - start_lane[k]) + ((k == 0) ? sent : 9'd0);
+          end
+        end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sent <= '0;
+    end else begin
+      sent <= sent_next;
+    end
+  end
+
+  // LANE REGISTERS
+  lane_t [LANES-1:0] lane;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int j = 0; j < LANES; j++) begin
+        lane[j].valid <= 1'b0;
+      end
+    end else if (advance) begin
+      for (int j = 0; j < LANES; j++) begin
+        lane[j] <= lane_next[j];
+        lane[j].valid <= lane_go[j];
+      end
+    end
+  end
+
+  // HEAD ADVANCE
+  // The words that the lanes' slots have passed are freed as the slots leave for the formatter lanes.
+  logic [QUEUES-1:0]       passing;
+  logic [QUEUES-1:0][9:0]  pass_from;
+  logic [QUEUES-1:0][9:0]  pass_to;
+  logic [QUEUES-1:0][0:0]  pass_half;
+  logic [1:0]              batch_passed;
+  logic                    batch_end;
+
+  always_comb begin
+    passing = '0;
+    pass_from = '0;
+    pass_to = '0;
+    pass_half = '0;
+    batch_passed = '0;
+    for (int j = LANES - 1; j >= 0; j--) begin
+      logic consume;
+      consume = advance & lane[j].valid & lane[j].owns;
+      for (int q = 0; q < QUEUES; q++) begin
+        if (consume && lane[j].queue == 4'(q)) begin
+          pass_from[q] = head_valid[q] ? head_word[q] : lane[j].consume_start[12:3];
+          pass_half[q] = lane[j].half;
+        end
+      end
+    end
+    for (int j = 0; j < LANES; j++) begin
+      logic consume;
+      consume = advance & lane[j].valid & lane[j].owns;
+      for (int q = 0; q < QUEUES; q++) begin
+        if (consume && lane[j].queue == 4'(q)) begin
+          passing[q] = 1'b1;
+          pass_to[q] = lane[j].consume_end[12:3];
+        end
+      end
+      if (advance && lane[j].valid && lane[j].batch_end) begin
+        batch_passed[lane[j].half] = 1'b1;
+      end
+    end
+    batch_end = |batch_passed;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_valid <= '0;
+      build_done <= '0;
+    end else begin
+      for (int q = 0; q < QUEUES; q++) begin
+        if (passing[q]) begin
+          head_valid[q] <= 1'b1;
+          head_word[q] <= pass_to[q];
+        end
+      end
+      if (batch_end) begin
+        head_valid <= '0;
+        build_done <= build_done + 3'd1;
+      end
+    end
+  end
+
+  // OUTPUT
+  logic out_clk;
+
+  clock_gate u_out_gate (
+    .clk       (clk),
+    .enable    (reset | advance),
+    .test_mode (test_mode),
+    .gated_clk (out_clk)
+  );
+
+  for (genvar j = 0; j < LANES; j++) begin : g_lane
+    logic [3:0][63:0] bank_word;
+    logic [2:0][63:0] words;
+    logic [191:0] shifted;
+    logic [127:0] data;
+    logic valid;
+    lane_t held;
+
+    // Each of the slot's three words lies in its own bank, so each bank's word is picked from the quads
+    // and the three are then put in order.
+    always_comb begin
+      for (int b = 0; b < 4; b++) begin
+        logic [9:0] word;
+        word = lane[j].word + 10'(2'(2'(b) - lane[j].word[1:0]));
+        bank_word[b] = word_data[quad_of(lane[j].queue, word, mode)][b];
+      end
+      for (int k = 0; k < 3; k++) begin
+        words[k] = bank_word[2'(lane[j].word[1:0] + 2'(k))];
+      end
+      shifted = words >> {lane[j].offset, 3'd0};
+      if (!lane[j].bytes) begin
+        data = {64'd0, lane[j].value};
+      end else if (lane[j].first) begin
+        data = {32'd0, shifted[95:0]};
+      end else begin
+        data = shifted[127:0];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        valid <= 1'b0;
+      end else if (advance) begin
+        valid <= lane[j].valid;
+      end
+    end
+
+    always_ff @(posedge out_clk) begin
+      held <= lane[j];
+      slot[j].data <= data;
+    end
+
+    always_comb begin
+      slot[j].valid = valid;
+      slot[j].row_first = held.row_first;
+      slot[j].row_length = {19'd0, held.row_length};
+      slot[j].columns = held.columns;
+      slot[j].row_last = held.row_last;
+      slot[j].packet_end = held.packet_end;
+      slot[j].batch_last = held.batch_end;
+      slot[j].half = held.half;
+      slot[j].chunk = ~held.first;
+      slot[j].null_value = held.null_value;
+      slot[j].format = held.format;
+      slot[j].byte_count = held.byte_count;
+      slot[j].value_length = held.value_length;
+    end
+  end
+
+  // FILL
+  // The queues read the batches in the order that ingest fills the halves, a batch at a time, each
+  // string column from its first word to its last. A batch's record is taken when the queues move to
+  // it, and fetch keeps the half until then. The queues run at most one batch ahead of the builder, and
+  // a batch in the same half as the one before, or in another queue mode, waits until the builder has
+  // passed every batch before it.
+  logic                    fill_in;                           // the queues work on a batch
+  logic                    fill_half;
+  logic                    fill_next;
+  logic [2:0]              fill_entered;                      // batches with rows that the queues moved to
+  logic                    fill_released;
+  logic [4:0]              fill_strings;
+  logic [QUEUES-1:0][9:0]  fill_word;
+  logic [QUEUES-1:0][9:0]  fill_stop;
+  logic [QUEUES-1:0][9:0]  fill_from;                         // fill_word, or the head when it is past it
+  logic [QUEUES-1:0]       want;
+  logic [QUEUES-1:0][2:0]  run;                               // words from fill_from with a free slot
+  logic                    builder_past;                      // the builder has passed the fill's batch
+  logic                    builder_in;                        // the builder works on the fill's batch
+  logic                    fill_done;
+  logic                    move;
+  logic                    move_marker;
+  logic [2:0]              fill_ahead;
+
+  assign fill_ahead = fill_entered - build_done;
+  assign builder_past = fill_ahead[2] | (fill_ahead == 3'd0);
+  assign builder_in = fill_ahead == 3'd1;
+
+  always_comb begin
+    fill_done = 1'b1;
+    for (int q = 0; q < QUEUES; q++) begin
+      fill_from[q] = (builder_in && head_valid[q] && head_word[q] > fill_word[q]) ? head_word[q] : fill_word[q];
+      want[q] = fill_in & ~builder_past & (5'(q) < fill_strings) & (fill_from[q] < fill_stop[q]);
+      if (want[q]) begin
+        fill_done = 1'b0;
+      end
+      run[q] = '0;
+      begin
+        logic stopped;
+        stopped = ~want[q];
+        for (int i = 0; i < 4; i++) begin
+          logic [9:0] word;
+          logic [3:0] quad;
+          word = fill_from[q] + 10'(i);
+          quad = quad_of(4'(q), word, mode);
+          stopped = stopped | (word >= fill_stop[q]) | (word_state[quad][word[1:0]] != WORD_FREE);
+          if (!stopped) begin
+            run[q] = 3'(i + 1);
+          end
+        end
+      end
+    end
+  end
+
+  // Column tables of the next batch
+  batch_t                  next_batch;
+  logic [COLUMNS-1:0]      next_text;
+  logic [4:0]              next_strings;
+  logic [1:0]              next_mode;
+  logic [QUEUES-1:0][9:0]  next_first;
+  logic [QUEUES-1:0][9:0]  next_stop;
+  logic                    next_marker;
+  logic                    next_wait;
+
+  assign next_batch = batch[fill_next];
+  assign next_marker = next_batch.dropped | (next_batch.rows == 8'd0);
+
+  always_comb begin
+    logic [4:0] rank;
+    rank = '0;
+    next_first = '0;
+    for (int c = 0; c < COLUMNS; c++) begin
+      next_text[c] = (next_batch.settings.column[c].kind == TYPE_STRING) & (5'(c) < next_batch.settings.columns);
+      for (int q = 0; q < QUEUES; q++) begin
+        if (next_text[c] && rank == 5'(q)) begin
+          next_first[q] = next_batch.string_base[c][12:3];
+        end
+      end
+      rank = rank + 5'(next_text[c]);
+    end
+    next_strings = rank;
+    for (int q = 0; q < QUEUES; q++) begin
+      next_stop[q] = (5'(q + 1) < next_strings) ? next_first[(q + 1) % QUEUES] : next_batch.string_stop;
+    end
+    next_mode = (next_strings <= 5'd4) ? MODE_FOUR : (next_strings <= 5'd8) ? MODE_TWO : MODE_ONE;
+    next_wait = ((fill_next == fill_half) | ((next_strings != '0) & (next_mode != mode))) & ~fill_ahead[2]
+                & (fill_ahead != 3'd0);
+  end
+
+  assign move_marker = (~fill_in | fill_released) & half_full[fill_next] & next_marker;
+  assign move = (~fill_in | fill_released) & half_full[fill_next] & ~next_marker & ~next_wait
+                & (fill_ahead[2] | (fill_ahead <= 3'd1));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fill_in <= 1'b0;
+      fill_half <= 1'b1;
+      fill_next <= 1'b0;
+      fill_entered <= '0;
+      fill_released <= 1'b0;
+      fill_strings <= '0;
+      mode <= MODE_FOUR;
+      record_taken <= '0;
+      string_release <= '0;
+    end else begin
+      record_taken <= '0;
+      string_release <= '0;
+      if (fill_in && !fill_released && fill_done) begin
+        fill_released <= 1'b1;
+        string_release[fill_half] <= 1'b1;
+      end
+      if (move_marker) begin
+        fill_next <= ~fill_next;
+        record_taken[fill_next] <= 1'b1;
+      end
+      if (move) begin
+        fill_next <= ~fill_next;
+        record_taken[fill_next] <= 1'b1;
+        fill_in <= 1'b1;
+        fill_half <= fill_next;
+        fill_entered <= fill_entered + 3'd1;
+        fill_released <= 1'b0;
+        fill_strings <= next_strings;
+        if (next_strings != '0) begin
+          mode <= next_mode;
+        end
+      end
+    end
+  end
+
+  // BANK GRANTS
+  // The queues are ranked by the words they hold, fewest first, and a queue that has waited STARVE
+  // cycles goes ahead of them all. The rank is registered, so the grants use the order of the cycle
+  // before. The first queue gets its whole request, and the second the words of its request up to the
+  // first bank that the first one took.
+  logic [QUADS-1:0][2:0]       quad_held;
+  logic [QUEUES-1:0][4:0]      held;
+  logic [QUEUES-1:0][WAIT_BITS-1:0] waited;
+  logic [3:0]                  first_queue;
+  logic                        first_valid;
+  logic [3:0]                  second_queue;
+  logic                        second_valid;
+  logic [QUEUES-1:0][2:0]      granted;
+  logic [3:0]                  bank_busy;
+  logic [3:0]                  grant_enable;
+  logic [3:0][9:0]             grant_word;
+  logic [3:0][3:0]             grant_quad;
+
+  always_comb begin
+    for (int p = 0; p < QUADS; p++) begin
+      quad_held[p] = '0;
+      for (int b = 0; b < 4; b++) begin
+        quad_held[p] = quad_held[p] + 3'(word_state[p][b] != WORD_FREE);
+      end
+    end
+    for (int q = 0; q < QUEUES; q++) begin
+      case (mode)
+        MODE_FOUR: held[q] = (q < 4) ? 5'(quad_held[4 * q]) + 5'(quad_held[4 * q + 1]) + 5'(quad_held[4 * q + 2])
+                                       + 5'(quad_held[4 * q + 3]) : 5'd31;
+        MODE_TWO: held[q] = (q < 8) ? 5'(quad_held[2 * q]) + 5'(quad_held[2 * q + 1]) : 5'd31;
+        default: held[q] = 5'(quad_held[q]);
+      endcase
     end
   end
 
   always_comb begin
-    logic [3:0] busy;
-    logic [LANES-1:0] place_candidate;
-    logic [LANES-1:0][3:0] place_banks;
-    logic [LANES-1:0][0:0] place_half;
-    logic [LANES-1:0] place_grant;
-    for (int p = 0; p < LANES; p++) begin
-      place_candidate[p] = |(rank_lane[p] & short_candidate);
-      place_banks[p] = '0;
-      place_half[p] = '0;
-      for (int i = 0; i < LANES; i++) begin
-        place_banks[p] = place_banks[p] | (short_banks[i] & {4{rank_lane[p][i]}});
-        place_half[p] = place_half[p] | (short_half[i] & rank_lane[p][i]);
+    granted = '0;
+    bank_busy = '0;
+    grant_enable = '0;
+    grant_word = '0;
+    grant_quad = '0;
+    if (first_valid) begin
+      granted[first_queue] = run[first_queue];
+      for (int i = 0; i < 4; i++) begin
+        logic [9:0] word;
+        word = fill_from[first_queue] + 10'(i);
+        if (3'(i) < run[first_queue]) begin
+          bank_busy[word[1:0]] = 1'b1;
+          grant_enable[word[1:0]] = 1'b1;
+          grant_word[word[1:0]] = word;
+          grant_quad[word[1:0]] = quad_of(first_queue, word, mode);
+        end
       end
     end
-    grant_half = '0;
-    for (int p = LANES - 1; p >= 0; p--) begin
-      if (place_candidate[p]) begin
-        grant_half = place_half[p];
+    if (second_valid && !(first_valid && second_queue == first_queue)) begin
+      logic stopped;
+      stopped = 1'b0;
+      for (int i = 0; i < 4; i++) begin
+        logic [9:0] word;
+        word = fill_from[second_queue] + 10'(i);
+        stopped = stopped | (3'(i) >= run[second_queue]) | bank_busy[word[1:0]];
+        if (!stopped) begin
+          granted[second_queue] = 3'(i + 1);
+          grant_enable[word[1:0]] = 1'b1;
+          grant_word[word[1:0]] = word;
+          grant_quad[word[1:0]] = quad_of(second_queue, word, mode);
+        end
       end
     end
-    busy = '0;
-    for (int p = 0; p < LANES; p++) begin
-      place_grant[p] = word_turn && place_candidate[p] && place_half[p] == grant_half && (place_banks[p] & busy) == '0;
-      if (place_grant[p]) begin
-        busy = busy | place_banks[p];
-      end
-    end
-    for (int i = 0; i < LANES; i++) begin
-      short_grant[i] = 1'b0;
-      for (int p = 0; p < LANES; p++) begin
-        short_grant[i] = short_grant[i] | (place_grant[p] & rank_lane[p][i]);
-      end
-    end
-    bank_enable_next = '0;
-    bank_address_next = '0;
-    for (int i = 0; i < LANES; i++) begin
-      logic [8:0] word;
-      word = short_start[i][11:3];
-      for (int b = 0; b < 4; b++) begin
-        logic [6:0] address;
-        address = 2'(b) == word[1:0] ? word[8:2] : 7'(word[8:2] + 7'(word[1:0] == 2'd3));
-        bank_address_next[b] = bank_address_next[b] | (address & {7{short_grant[i] && short_banks[i][b]}});
-      end
-    end
-    bank_enable_next = busy;
   end
 
-  // String and word reads take turns from a register, so that neither waits on the other's pick. Word
-  // reads keep the turn while short strings wait, except that a waiting string read takes every
-  // other cycle.
+  // Rank for the next cycle: the two best keys, a waiting queue first and then the fewest held words.
   always_ff @(posedge clk) begin
     if (reset) begin
-      word_turn <= 1'b0;
+      first_valid <= 1'b0;
+      second_valid <= 1'b0;
+      first_queue <= '0;
+      second_queue <= '0;
     end else begin
-      word_turn <= (|(short_candidate & ~short_grant) || take) && !(word_turn && (more || found_queue || |port_pick));
+      logic [5:0] best_key;
+      logic [5:0] second_key;
+      logic [3:0] best;
+      logic [3:0] runner;
+      logic best_found;
+      logic runner_found;
+      best_found = 1'b0;
+      runner_found = 1'b0;
+      best = '0;
+      runner = '0;
+      best_key = '1;
+      second_key = '1;
+      for (int q = 0; q < QUEUES; q++) begin
+        logic [5:0] key;
+        key = (waited[q] >= WAIT_BITS'(STARVE)) ? {1'b0, ~waited[q]} : {1'b1, held[q]};
+        if (run[q] != '0) begin
+          if (!best_found || key < best_key) begin
+            runner = best;
+            runner_found = best_found;
+            second_key = best_key;
+            best = 4'(q);
+            best_key = key;
+            best_found = 1'b1;
+          end else if (!runner_found || key < second_key) begin
+            runner = 4'(q);
+            second_key = key;
+            runner_found = 1'b1;
+          end
+        end
+      end
+      first_valid <= best_found;
+      first_queue <= best;
+      second_valid <= runner_found;
+      second_queue <= runner;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      waited <= '0;
+    end else begin
+      for (int q = 0; q < QUEUES; q++) begin
+        if (run[q] == '0 || granted[q] != '0) begin
+          waited[q] <= '0;
+        end else if (waited[q] != '1) begin
+          waited[q] <= waited[q] + 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < QUEUES; q++) begin
+      fill_word[q] <= fill_from[q] + 10'(granted[q]);
+    end
+    if (move) begin
+      for (int q = 0; q < QUEUES; q++) begin
+        fill_word[q] <= next_first[q];
+        fill_stop[q] <= next_stop[q];
+      end
     end
   end
 
@@ -638,840 +788,170 @@ module dispatch
     if (reset) begin
       string_bank_enable <= '0;
     end else begin
-      string_bank_enable[0] <= grant_half == 1'b0 ? bank_enable_next : 4'd0;
-      string_bank_enable[1] <= grant_half == 1'b1 ? bank_enable_next : 4'd0;
+      string_bank_enable[0] <= fill_half ? 4'd0 : grant_enable;
+      string_bank_enable[1] <= fill_half ? grant_enable : 4'd0;
     end
   end
 
   always_ff @(posedge clk) begin
-    string_bank_address[0] <= bank_address_next;
-    string_bank_address[1] <= bank_address_next;
+    for (int b = 0; b < 4; b++) begin
+      string_bank_address[0][b] <= grant_word[b][8:2];
+      string_bank_address[1][b] <= grant_word[b][8:2];
+    end
   end
 
-  // Landing: the words are in the channels three cycles after the grant, as for a string read.
-  logic [2:0][LANES-1:0] flight_valid;
-  logic [2:0][LANES-1:0][ROW_BITS-1:0] flight_row;
-  logic [2:0][LANES-1:0][4:0] flight_start;                // bank and byte of the first byte
-  logic [2:0][0:0] flight_half;
-  logic [2:0][LANES-1:0] flight_port;                      // the field has not been taken since the grant
-  logic [1:0] short_flight;                                 // word reads of each half enabled last cycle
+  // READ TAGS
+  // A bank read lands three cycles after its grant, with the quad, half and word that it was granted for.
+  logic [2:0][3:0]       flight_valid;
+  logic [2:0][3:0][3:0]  flight_quad;
+  logic [2:0][3:0]       flight_half;
+  logic [2:0][3:0][7:0]  flight_tag;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       flight_valid <= '0;
-      short_flight <= '0;
     end else begin
-      flight_valid <= {flight_valid[1:0], short_grant};
-      flight_port <= {flight_port[1:0] & {2{~{LANES{take}}}}, short_grant & port_short & ~{LANES{take}}};
-      for (int h = 0; h < 2; h++) begin
-        short_flight[h] <= |string_bank_enable[h];
-      end
+      flight_valid <= {flight_valid[1:0], grant_enable};
     end
   end
 
   always_ff @(posedge clk) begin
-    flight_row <= {flight_row[1:0], short_row};
-    flight_half <= {flight_half[1:0], grant_half};
-    for (int i = 0; i < LANES; i++) begin
-      flight_start[0][i] <= short_start[i][4:0];
-    end
-    flight_start[2:1] <= flight_start[1:0];
-  end
-
-  // At most one granted string starts in each bank, so the bytes are aligned once for each bank and
-  // each lane picks the bank of its first word.
-  always_comb begin
-    logic [3:0][63:0] words;
-    logic [3:0][63:0] aligned;
-    words = string_bank_data[flight_half[2]];
+    flight_quad <= {flight_quad[1:0], grant_quad};
+    flight_half <= {flight_half[1:0], {4{fill_half}}};
     for (int b = 0; b < 4; b++) begin
-      logic [2:0] offset;
-      offset = '0;
-      for (int i = 0; i < LANES; i++) begin
-        offset = offset | (flight_start[2][i][2:0] & {3{flight_valid[2][i] && flight_start[2][i][4:3] == 2'(b)}});
-      end
-      aligned[b] = 64'({words[(b + 1) % 4], words[b]} >> {offset, 3'd0});
+      flight_tag[0][b] <= grant_word[b][9:2];
     end
-    for (int i = 0; i < LANES; i++) begin
-      land_bytes[i] = aligned[flight_start[2][i][4:3]];
-    end
-    land_valid = flight_valid[2];
-    land_row = flight_row[2];
-    land_at_port = flight_port[2];
+    flight_tag[2:1] <= flight_tag[1:0];
   end
 
-  always_ff @(posedge clk) begin
-    if (reset || take) begin
-      port_sent <= '0;
-      port_landed <= '0;
-    end else begin
-      port_sent <= port_sent | (short_grant & port_short);
-      port_landed <= port_landed | (land_valid & land_at_port);
-    end
-  end
+  // WORD SLOTS
+  for (genvar p = 0; p < QUADS; p++) begin : g_quad
+    for (genvar b = 0; b < 4; b++) begin : g_word
+      logic word_clk;
+      logic land;
+      logic grant;
+      logic pass;
+      logic [3:0] queue;
+      logic [3:0] position;
+      logic [0:0] half;
 
-  for (genvar i = 0; i < LANES; i++) begin : g_port_bytes
-    logic port_clk;
+      assign land = flight_valid[2][b] & (flight_quad[2][b] == p);
+      assign grant = grant_enable[b] & (grant_quad[b] == p);
+      assign queue = queue_of(4'(p), mode);
+      assign position = position_of(4'(p), 2'(b), mode);
+      assign half = grant ? fill_half : word_half[p][b];
 
-    clock_gate u_gate (
-      .clk       (clk),
-      .enable    (reset || land_valid[i] && land_at_port[i]),
-      .test_mode (test_mode),
-      .gated_clk (port_clk)
-    );
-
-    always_ff @(posedge port_clk) begin
-      port_bytes[i] <= land_bytes[i];
-    end
-
-    always_comb begin
-      port_written[i] = port_entry[i];
-      if (port_landed[i]) begin
-        port_written[i].value = port_bytes[i];
-      end else if (land_valid[i] && land_at_port[i]) begin
-        port_written[i].value = land_bytes[i];
-      end
-    end
-  end
-
-  // READ DATA
-  // A landed read not yet used is copied into a hold before the next string or word read of the
-  // half overwrites the staging channel. Every read in flight can be held, so word reads never wait.
-  logic read_flight;                                        // requested last cycle
-  logic read_landing;                                       // data of a read is at the port
-  logic [1:0] landed;                                       // landed and not yet used, holds included
-  logic [1:0] held;
-  logic [HOLDS-1:0][255:0] hold;
-  logic [HOLDS-1:0] hold_read;                              // one-hot
-  logic [HOLDS-1:0] hold_write;                             // one-hot
-  logic [255:0] channel;
-  logic [255:0] current;                                    // oldest read not yet used
-  logic [2:0] available;
-  logic [1:0] from_hold;
-  logic [1:0] held_after;
-  logic [1:0] landed_after;
-  logic copy;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      read_flight <= 1'b0;
-      read_landing <= 1'b0;
-    end else begin
-      read_flight <= |string_read_enable;
-      read_landing <= read_flight;
-    end
-  end
-
-  // The channel select is kept in four copies of outstanding_half, one for each quarter of the
-  // channel, so that no single flop drives all 256 selects. Synthesis must keep the copies apart.
-  logic [3:0] channel_half;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      channel_half <= '0;
-    end else if (issue) begin
-      channel_half <= {4{request_half}};
-    end
-  end
-
-  always_comb begin
-    for (int q = 0; q < 4; q++) begin
-      channel[64 * q +: 64] = string_read_data[channel_half[q]][64 * q +: 64];
-    end
-  end
-
-  always_comb begin
-    logic [255:0] oldest_hold;
-    oldest_hold = '0;
-    for (int h = 0; h < HOLDS; h++) begin
-      oldest_hold = oldest_hold | (hold[h] & {256{hold_read[h]}});
-    end
-    current = held != '0 ? oldest_hold : channel;
-  end
-
-  assign available = 3'(landed) + 3'(read_landing);
-  assign from_hold = held < used ? held : used;
-  assign held_after = held - from_hold;
-  assign landed_after = 2'(available - 3'(used));
-  assign copy = (read_flight || short_flight[outstanding_half]) && landed_after > held_after;
-
-  for (genvar h = 0; h < HOLDS; h++) begin : g_hold
-    logic hold_clk;
-    logic [255:0] data;
-
-    clock_gate u_gate (
-      .clk       (clk),
-      .enable    (reset || (copy && hold_write[h])),
-      .test_mode (test_mode),
-      .gated_clk (hold_clk)
-    );
-
-    always_ff @(posedge hold_clk) begin
-      data <= channel;
-    end
-
-    assign hold[h] = data;
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      landed <= '0;
-      held <= '0;
-      hold_read <= HOLDS'(1);
-      hold_write <= HOLDS'(1);
-    end else begin
-      landed <= landed_after;
-      held <= held_after + 2'(copy);
-      if (from_hold != '0) begin
-        hold_read <= {hold_read[HOLDS-2:0], hold_read[HOLDS-1]};
-      end
-      if (copy) begin
-        hold_write <= {hold_write[HOLDS-2:0], hold_write[HOLDS-1]};
-      end
-    end
-  end
-
-  // OPEN STRING
-  // A string stays open for its further chunks while its bytes run past what its reads so far hold.
-  // Its next byte is at the offset in previous.
-  logic open;
-  logic [12:0] open_rest;                                   // bytes not yet sent
-  logic open_tail;                                          // the rest is in previous
-  logic open_long;                                          // over 16 bytes rest
-  logic open_short;                                         // at most 32 bytes rest
-  logic [2:0] open_offset;
-  logic [0:0] open_half;
-  column_format_t open_format;
-  logic open_row_last;
-  logic open_packet_end;
-  logic open_batch_last;
-  logic [127:0] previous;                                   // bytes 16 to 31 of the string's last read
-
-  // ITEM
-  // A cycle carries the open string's chunks in lanes 0 and 1, then fields with one starting string
-  // at most. When the chunks use a read, the starting string's read must be the one in the channel.
-  // A starting string whose rest lies in its first read sends that chunk in the next lane. The
-  // decision is made on masks over the window places: taken[m] is set for each place that leaves
-  // this cycle, so it is a prefix of the valid places.
-  logic open_reads;
-  logic open_done;
-  logic [1:0] chunks;                                       // chunks of the open string
-  logic [LANES-1:0] in_room;                                // place m fits behind the chunks
-  logic [LANES-1:0] string_at;                              // valid place with string bytes
-  logic [LANES-1:0] string_before;                          // a string at a place below m
-  logic [LANES-1:0] string_upto;                            // a string at a place up to m
-  logic [LANES-1:0] first_string;                           // one-hot place of the first string
-  logic starts;                                             // the first string starts here
-  logic start_chunk;                                        // and sends its chunk right after it
-  logic starting_long;
-  logic [LANES-1:0] taken;
-  logic [LANES:0] fields_hot;                               // one-hot count of places taken
-  entry_t starting;
-  logic [2:0] first_offset;
-  logic build;
-
-  // A string that starts behind an open one takes the read after the oldest.
-  assign open_reads = open && !open_tail;
-  assign first_offset = open_reads ? later_offset : next_offset;
-
-  always_comb begin
-    logic [LANES-1:0] string_twice;                         // two strings at places up to m
-    logic [LANES-1:0] after;
-    logic seen_one;
-    logic seen_two;
-    logic ready_read;
-    logic reach_string;
-    logic chunk_fits;
-
-    if (!open) begin
-      chunks = 2'd0;
-    end else if (open_tail) begin
-      chunks = 2'd1;
-    end else if (available != '0) begin
-      chunks = open_long ? 2'd2 : 2'd1;
-    end else begin
-      chunks = 2'd0;
-    end
-    open_done = !open || open_tail || (available != '0 && open_short);
-    ready_read = open_reads ? held == 2'd1 && available >= 3'd2 : available != '0;
-
-    seen_one = 1'b0;
-    seen_two = 1'b0;
-    for (int m = 0; m < LANES; m++) begin
-      in_room[m] = m + int'(chunks) < LANES;
-      string_at[m] = usable[m] && view[m].has_bytes;
-      string_before[m] = seen_one;
-      first_string[m] = string_at[m] && !seen_one;
-      seen_two = seen_two || seen_one && string_at[m];
-      seen_one = seen_one || string_at[m];
-      string_upto[m] = seen_one;
-      string_twice[m] = seen_two;
-    end
-
-    reach_string = 1'b0;
-    starting_long = 1'b0;
-    chunk_fits = 1'b0;
-    for (int m = 0; m < LANES; m++) begin
-      reach_string = reach_string || first_string[m] && in_room[m];
-      starting_long = starting_long || first_string[m] && view[m].long_string;
-      if (m < LANES - 1) begin
-        chunk_fits = chunk_fits || first_string[m] && view[m].long_string && !view[m].more_reads;
-      end
-    end
-    starts = open_done && reach_string && ready_read;
-    start_chunk = starts && chunks == '0 && chunk_fits;
-
-    // A string that stays open is the last place taken. Otherwise the places run up to the
-    // second string when the first one starts, or up to the first string, and never past the room.
-    for (int m = 0; m < LANES; m++) begin
-      after[m] = usable[m] && (start_chunk ? m < LANES - 1 : in_room[m]);
-      if (!open_done) begin
-        taken[m] = 1'b0;
-      end else if (starts && starting_long && !start_chunk) begin
-        taken[m] = !string_before[m];
-      end else if (starts) begin
-        taken[m] = !string_twice[m] && after[m];
-      end else begin
-        taken[m] = !string_upto[m] && usable[m] && in_room[m];
-      end
-    end
-
-    fields_hot[0] = !taken[0];
-    for (int f = 1; f < LANES; f++) begin
-      fields_hot[f] = taken[f-1] && !taken[f];
-    end
-    fields_hot[LANES] = taken[LANES-1];
-
-    starting = '0;
-    for (int m = 0; m < LANES; m++) begin
-      starting = starting | (view[m] & {$bits(entry_t){first_string[m]}});
-    end
-  end
-
-  // A cycle that uses a read always builds a chunk or a field, so the use is counted on advance
-  // instead of on build, which comes later.
-  assign build = advance && (chunks != '0 || taken[0]);
-  assign used = advance ? 2'(open_reads && available != '0) + 2'(starts) : 2'd0;
-
-  // BYTE WINDOW
-  // Without an open string the window serves the chunk of a starting string, from the upper half
-  // of its first read. The choice is made on open rather than on the start, which is decided late.
-  // Without an open string no read is open either, so the shift takes the oldest offset directly.
-  // A first slot takes bytes 4 to 15 of its read from the read's offset. Both candidates for it
-  // are shifted before open_reads picks one, since open_reads drives the whole byte select.
-  logic [39:0][7:0] window;
-  logic [39:0][7:0] moved;
-  logic [31:0][7:0] shifted;
-  logic [31:0][7:0] channel_bytes;
-  logic [31:0][7:0] current_bytes;
-  logic [11:0][7:0] behind_open_bytes;                      // first read after the open string's reads
-  logic [11:0][7:0] alone_bytes;                            // first read with no read open
-  logic [11:0][7:0] first_bytes;
-
-  assign window = {current[191:0], open ? previous : current[255:128]};
-  assign moved = window >> {open ? open_offset : next_offset, 3'd0};
-  assign shifted = moved[31:0];
-  assign channel_bytes = channel;
-  assign current_bytes = current;
-
-  always_comb begin
-    for (int k = 0; k < 12; k++) begin
-      behind_open_bytes[k] = channel_bytes[5'(k + 4) + 5'(later_offset)];
-      alone_bytes[k] = current_bytes[5'(k + 4) + 5'(next_offset)];
-    end
-  end
-
-  assign first_bytes = open_reads ? behind_open_bytes : alone_bytes;
-
-  // BUILD
-  // Every slot that a lane can take is formed ahead of the decision: the field at each place, the
-  // chunk of a string starting at the place before the lane, and the open string's chunks. The
-  // late masks then pick one of them, or none, for each lane.
-  slot_t [LANES-1:0] field_slot;
-  slot_t [LANES-1:0] field_back;                            // field of the place before lane j
-  slot_t [LANES-1:0] chunk_back;                            // chunk of a string at the place before lane j
-  slot_t [1:0] open_slot;
-  slot_t [LANES-1:0] field_after;                           // field of the place after the open chunks
-  slot_t [LANES-1:0] built;
-
-  always_comb begin
-    field_back = '0;
-    chunk_back = '0;
-    for (int m = 0; m < LANES; m++) begin
-      entry_t entry;
-      logic [12:0] length;
-      entry = view[m];
-      length = entry.value[12:0];
-      field_slot[m] = '0;
-      field_slot[m].valid = 1'b1;
-      field_slot[m].row_first = entry.row_first;
-      field_slot[m].row_length = {19'd0, entry.row_length};
-      field_slot[m].columns = entry.columns;
-      field_slot[m].half = entry.half;
-      field_slot[m].null_value = entry.null_value;
-      field_slot[m].format = entry.format;
-      if (entry.has_bytes) begin
-        field_slot[m].byte_count = entry.long_string ? 5'(STRING_FIRST_BYTES) : 5'(length);
-        field_slot[m].value_length = length;
-        field_slot[m].data = {32'd0, first_bytes};
-      end else begin
-        field_slot[m].value_length = entry.null_value ? 13'd0
-                                   : entry.format.kind == TYPE_STRING && !entry.short_string ? length
-                                   : {9'd0, entry.fixed_length};
-        field_slot[m].byte_count = entry.short_string ? 5'(entry.fixed_length) : 5'd0;
-        field_slot[m].data = {64'd0, entry.value};
-      end
-      if (!entry.long_string) begin
-        field_slot[m].row_last = entry.row_last;
-        field_slot[m].packet_end = entry.packet_end;
-        field_slot[m].batch_last = entry.batch_last;
+      // The slot is passed when it lies between the queue's old and new head, or its batch has ended.
+      always_comb begin
+        logic [9:0] span;
+        logic [3:0] distance;
+        span = pass_to[queue] - pass_from[queue];
+        distance = (position - pass_from[queue][3:0]) & 4'(capacity_of(mode) - 5'd1);
+        pass = (passing[queue] & (pass_half[queue] == half)
+                & ((span >= 10'(capacity_of(mode))) | (10'(distance) < span)))
+               | batch_passed[half];
       end
 
-      if (m + 1 < LANES) begin
-        field_back[m + 1] = field_slot[m];
-        chunk_back[m + 1].valid = 1'b1;
-        chunk_back[m + 1].chunk = 1'b1;
-        chunk_back[m + 1].half = entry.half;
-        chunk_back[m + 1].format = entry.format;
-        chunk_back[m + 1].byte_count = 5'(length - 13'(STRING_FIRST_BYTES));
-        chunk_back[m + 1].data = shifted[15:0];
-        chunk_back[m + 1].row_last = entry.row_last;
-        chunk_back[m + 1].packet_end = entry.packet_end;
-        chunk_back[m + 1].batch_last = entry.batch_last;
-      end
-    end
-
-    for (int j = 0; j < 2; j++) begin
-      open_slot[j] = '0;
-      open_slot[j].valid = 1'b1;
-      open_slot[j].chunk = 1'b1;
-      open_slot[j].half = open_half;
-      open_slot[j].format = open_format;
-      open_slot[j].byte_count = (j == 0 ? open_long : !open_short) ? 5'd16 : 5'(open_rest - 13'(16 * j));
-      open_slot[j].data = shifted[16 * j +: 16];
-      if (open_done && j == int'(chunks) - 1) begin
-        open_slot[j].row_last = open_row_last;
-        open_slot[j].packet_end = open_packet_end;
-        open_slot[j].batch_last = open_batch_last;
-      end
-    end
-
-    field_after = '0;
-    for (int j = 0; j < LANES; j++) begin
-      for (int c = 0; c <= 2 && c <= j; c++) begin
-        if (int'(chunks) == c) begin
-          field_after[j] = field_slot[j - c];
+      always_ff @(posedge clk) begin
+        if (reset) begin
+          word_state[p][b] <= WORD_FREE;
+        end else begin
+          case (word_state[p][b])
+            WORD_FREE: begin
+              if (grant) begin
+                word_state[p][b] <= pass ? WORD_DROPPED : WORD_FLIGHT;
+              end
+            end
+            WORD_FLIGHT: begin
+              if (land) begin
+                word_state[p][b] <= pass ? WORD_FREE : WORD_LANDED;
+              end else if (pass) begin
+                word_state[p][b] <= WORD_DROPPED;
+              end
+            end
+            WORD_LANDED: begin
+              if (pass) begin
+                word_state[p][b] <= WORD_FREE;
+              end
+            end
+            default: begin
+              if (land) begin
+                word_state[p][b] <= WORD_FREE;
+              end
+            end
+          endcase
         end
       end
-    end
-  end
 
-  // Lane j takes an open chunk below the chunk count, the starting string's chunk right after the
-  // string, the field one place back behind that chunk, and otherwise the field after the chunks.
-  always_comb begin
-    logic [LANES-1:0] first_back;
-    logic [LANES-1:0] before_back;
-    logic [LANES-1:0] upto_back;
-    logic [LANES-1:0] taken_back;
-    logic [LANES-1:0] taken_after;
-    first_back = first_string << 1;
-    before_back = string_before << 1;
-    upto_back = string_upto << 1;
-    taken_back = taken << 1;
-    taken_after = taken << chunks;
-    for (int j = 0; j < LANES; j++) begin
-      logic take_open;
-      logic take_chunk;
-      logic take_back;
-      logic take_field;
-      take_open = j < int'(chunks);
-      take_chunk = start_chunk && first_back[j];
-      take_back = start_chunk && before_back[j] && taken_back[j];
-      take_field = !(start_chunk && upto_back[j]) && taken_after[j];
-      built[j] = (take_open ? open_slot[j % 2] : '0)
-               | (take_chunk ? chunk_back[j] : '0)
-               | (take_back ? field_back[j] : '0)
-               | (take_field ? field_after[j] : '0);
-    end
-  end
-
-  // The compares of the rest are made a cycle ahead and kept in flags. A string that opens has
-  // its rest in its first read exactly when it needs no further read. The rest after the first
-  // slot is formed at every place, ahead of the pick of the first string.
-  logic [LANES-1:0] view_over_28;
-  logic [LANES-1:0] view_over_44;
-  logic [LANES-1:0][12:0] view_rest;
-  logic starting_over_28;
-  logic starting_over_44;
-  logic [12:0] starting_rest;
-
-  always_comb begin
-    starting_over_28 = 1'b0;
-    starting_over_44 = 1'b0;
-    starting_rest = '0;
-    for (int m = 0; m < LANES; m++) begin
-      view_over_28[m] = view[m].value[12:0] > 13'd28;
-      view_over_44[m] = view[m].value[12:0] > 13'd44;
-      view_rest[m] = view[m].value[12:0] - 13'(STRING_FIRST_BYTES);
-      starting_over_28 = starting_over_28 || first_string[m] && view_over_28[m];
-      starting_over_44 = starting_over_44 || first_string[m] && view_over_44[m];
-      starting_rest = starting_rest | (view_rest[m] & {13{first_string[m]}});
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      open <= 1'b0;
-      open_rest <= '0;
-      open_tail <= 1'b0;
-      open_long <= 1'b0;
-      open_short <= 1'b0;
-    end else if (build) begin
-      if (starts && starting_long && !start_chunk) begin
-        open <= 1'b1;
-        open_rest <= starting_rest;
-        open_tail <= !starting.more_reads;
-        open_long <= starting_over_28;
-        open_short <= !starting_over_44;
-      end else if (open_done) begin
-        open <= 1'b0;
-      end else begin
-        open_rest <= open_rest - 13'd32;
-        open_tail <= open_rest <= 13'd48 - 13'(open_offset);
-        open_long <= open_rest > 13'd48;
-        open_short <= open_rest <= 13'd64;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (build && starts) begin
-      open_offset <= first_offset;
-      open_half <= starting.half;
-      open_format <= starting.format;
-      open_row_last <= starting.row_last;
-      open_packet_end <= starting.packet_end;
-      open_batch_last <= starting.batch_last;
-    end
-  end
-
-  logic previous_clk;
-
-  clock_gate u_previous_gate (
-    .clk       (clk),
-    .enable    (reset || used != '0),
-    .test_mode (test_mode),
-    .gated_clk (previous_clk)
-  );
-
-  always_ff @(posedge previous_clk) begin
-    previous <= used == 2'd2 ? channel[255:128] : current[255:128];
-  end
-
-  // QUEUE POINTERS AND READY
-  // Ready promises a free row. The head row is left when every valid place of it is taken, and
-  // the row after it as well when the window holds all of that row and every place is taken.
-  logic leave_first;
-  logic leave_second;
-  logic [ROW_BITS-1:0] next_head_row;
-  logic [LANE_BITS-1:0] next_head_lane;
-  logic [ROW_BITS:0] rows_next;
-
-  always_comb begin
-    logic first_taken;
-    logic all_taken;
-    logic [LANE_BITS-1:0] moved_lane;
-    first_taken = 1'b1;
-    all_taken = 1'b1;
-    for (int m = 0; m < LANES; m++) begin
-      if (view_valid[m] && !taken[m]) begin
-        all_taken = 1'b0;
-        if (!place_wraps[m]) begin
-          first_taken = 1'b0;
+      always_ff @(posedge clk) begin
+        if (grant) begin
+          word_half[p][b] <= fill_half;
+          word_tag[p][b] <= grant_word[b][9:2];
         end
       end
-    end
-    leave_first = build && head_used && first_taken;
-    leave_second = build && second_whole && all_taken;
 
-    moved_lane = '0;
-    for (int f = 0; f <= LANES; f++) begin
-      moved_lane = moved_lane | (fields_hot[f] ? rotate(head_lane, f) : '0);
-    end
-    next_head_row = head_row;
-    next_head_lane = head_lane;
-    if (leave_second) begin
-      next_head_row = next_row(next_row(head_row));
-      next_head_lane = '0;
-    end else if (leave_first) begin
-      next_head_row = next_row(head_row);
-      next_head_lane = head_full ? moved_lane : '0;
-    end else if (build) begin
-      next_head_lane = moved_lane;
-    end
-    rows_next = rows_used + (ROW_BITS+1)'(take) - (ROW_BITS+1)'(leave_first) - (ROW_BITS+1)'(leave_second);
-  end
+      clock_gate u_gate (
+        .clk       (clk),
+        .enable    (reset | land),
+        .test_mode (test_mode),
+        .gated_clk (word_clk)
+      );
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      head_row <= '0;
-      head_lane <= '0;
-      tail_row <= '0;
-      rows_used <= '0;
-      sized_ready <= 1'b0;
-      head_used <= 1'b0;
-      second_used <= 1'b0;
-    end else begin
-      if (take) begin
-        tail_row <= next_row(tail_row);
+      always_ff @(posedge word_clk) begin
+        word_data[p][b] <= string_bank_data[flight_half[2][b]][b];
       end
-      head_row <= next_head_row;
-      head_lane <= next_head_lane;
-      rows_used <= rows_next;
-      sized_ready <= rows_next < (ROW_BITS+1)'(ROWS);
-      head_used <= rows_next != '0;
-      second_used <= rows_next >= (ROW_BITS+1)'(2);
-    end
-  end
 
-  // Pointer decodes
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      head_row_hot <= ROWS'(1);
-      head_onward <= '1;
-      for (int m = 0; m < LANES; m++) begin
-        place_lane[m] <= LANES'(1) << m;
-        place_wraps[m] <= 1'b0;
-      end
-      head_lane_hot <= LANES'(1);
-      for (int i = 0; i < LANES; i++) begin
-        lane_row[i] <= ROWS'(1);
-      end
-      lane_early <= '0;
-      behind <= '0;
-    end else begin
-      for (int r = 0; r < ROWS; r++) begin
-        head_row_hot[r] <= next_head_row == ROW_BITS'(r);
-        head_onward[r] <= ROW_BITS'(r) >= next_head_row;
-      end
-      for (int i = 0; i < LANES; i++) begin
-        head_lane_hot[i] <= next_head_lane == LANE_BITS'(i);
-      end
-      for (int m = 0; m < LANES; m++) begin
-        for (int i = 0; i < LANES; i++) begin
-          place_lane[m][i] <= rotate(next_head_lane, m) == LANE_BITS'(i);
-        end
-        place_wraps[m] <= int'(next_head_lane) + m >= LANES;
-      end
-      for (int i = 0; i < LANES; i++) begin
-        lane_early[i] <= LANE_BITS'(i) < next_head_lane;
-        for (int r = 0; r < ROWS; r++) begin
-          lane_row[i][r] <= (LANE_BITS'(i) < next_head_lane ? next_row(next_head_row) : next_head_row) == ROW_BITS'(r);
-        end
-      end
-      for (int k = 0; k < DEPTH; k++) begin
-        behind[k] <= k < int'(next_head_row) * LANES + int'(next_head_lane);
-      end
-    end
-  end
+      // A read is granted only for a slot that holds nothing and has nothing in flight.
+      grant_to_free_slot: assert property (@(posedge clk) disable iff (reset) grant |-> word_state[p][b] == WORD_FREE)
+        else $error("dispatch grant_to_free_slot: quad %0d bank %0d", p, b);
 
-  // OUTPUT REGISTER
-  logic out_clk;
-
-  clock_gate u_out_gate (
-    .clk       (clk),
-    .enable    (reset || build),
-    .test_mode (test_mode),
-    .gated_clk (out_clk)
-  );
-
-  for (genvar j = 0; j < LANES; j++) begin : g_lane
-    logic valid;
-    logic row_first;
-    logic [12:0] row_length;
-    logic [4:0] columns;
-    logic row_last;
-    logic packet_end;
-    logic batch_last;
-    logic [0:0] half;
-    logic chunk;
-    logic null_value;
-    column_format_t format;
-    logic [4:0] byte_count;
-    logic [12:0] value_length;
-    logic [127:0] data;
-
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        valid <= 1'b0;
-      end else if (advance) begin
-        valid <= build && built[j].valid;
-      end
-    end
-
-    always_ff @(posedge out_clk) begin
-      row_first <= built[j].row_first;
-      row_length <= built[j].row_length[12:0];
-      columns <= built[j].columns;
-      row_last <= built[j].row_last;
-      packet_end <= built[j].packet_end;
-      batch_last <= built[j].batch_last;
-      half <= built[j].half;
-      chunk <= built[j].chunk;
-      null_value <= built[j].null_value;
-      format <= built[j].format;
-      byte_count <= built[j].byte_count;
-      value_length <= built[j].value_length;
-      data <= built[j].data;
-    end
-
-    always_comb begin
-      slot[j] = '0;
-      slot[j].valid = valid;
-      slot[j].row_first = row_first;
-      slot[j].row_length = {19'd0, row_length};
-      slot[j].columns = columns;
-      slot[j].row_last = row_last;
-      slot[j].packet_end = packet_end;
-      slot[j].batch_last = batch_last;
-      slot[j].half = half;
-      slot[j].chunk = chunk;
-      slot[j].null_value = null_value;
-      slot[j].format = format;
-      slot[j].byte_count = byte_count;
-      slot[j].value_length = value_length;
-      slot[j].data = data;
-    end
-  end
-
-  // RELEASE
-  // Releases are taken from the output register a cycle after the build, which keeps the item
-  // decision out of this path.
-  logic built_last;
-  logic [1:0] release_next;
-
-  always_comb begin
-    release_next = '0;
-    for (int j = 0; j < LANES; j++) begin
-      if (slot[j].valid && slot[j].batch_last) begin
-        release_next[slot[j].half] = 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      built_last <= 1'b0;
-      string_release <= '0;
-    end else begin
-      built_last <= build;
-      string_release <= built_last ? release_next : 2'b00;
+      // A word lands as the one its slot was granted for, never as a word of a dropped request.
+      landing_matches_grant: assert property (@(posedge clk) disable iff (reset)
+                                              land && word_state[p][b] == WORD_FLIGHT
+                                              |-> word_tag[p][b] == flight_tag[2][b]
+                                                  && word_half[p][b] == flight_half[2][b])
+        else $error("dispatch landing_matches_grant: quad %0d bank %0d", p, b);
     end
   end
 
   // CHECKS
-  logic starting_unread;
+  assert property (@(posedge clk) disable iff (reset) entry_count <= (ENTRY_BITS+1)'(ENTRIES));
+  assert property (@(posedge clk) disable iff (reset)
+                   !take || sized_valid[0] && (sized_valid & (sized_valid + 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (reset) popped <= (LANES+1)'(entry_count));
 
-  always_comb begin
-    starting_unread = 1'b0;
-    for (int m = 0; m < LANES; m++) begin
-      for (int i = 0; i < LANES; i++) begin
-        for (int r = 0; r < ROWS; r++) begin
-          if (first_string[m] && place_lane[m][i] && lane_row[i][r] && unread[r * LANES + i]) begin
-            starting_unread = 1'b1;
-          end
-        end
+  // The first queue of the registered order gets its whole request.
+  first_gets_all: assert property (@(posedge clk) disable iff (reset)
+                                   first_valid |-> granted[first_queue] == run[first_queue])
+    else $error("dispatch first_gets_all: queue %0d asked %0d words and got %0d", first_queue,
+                run[first_queue], granted[first_queue]);
+
+  // A queue never holds more words than its slots.
+  for (genvar q = 0; q < QUEUES; q++) begin : g_queue_checks
+    queue_within_depth: assert property (@(posedge clk) disable iff (reset)
+                                         !want[q] || 10'(held[q]) <= 10'(capacity_of(mode)))
+      else $error("dispatch queue_within_depth: queue %0d", q);
+    wait_bound: assert property (@(posedge clk) disable iff (reset) waited[q] <= WAIT_BITS'(STARVE + QUEUES + 2))
+      else $error("dispatch wait_bound: queue %0d waited %0d cycles", q, waited[q]);
+  end
+
+  // Each batch that the queues move to releases its half's strings once.
+  logic [1:0] release_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      release_seen <= '0;
+    end else begin
+      release_seen <= release_seen | string_release;
+      if (move) begin
+        release_seen[fill_next] <= 1'b0;
       end
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset) rows_used <= (ROW_BITS+1)'(ROWS));
-  assert property (@(posedge clk) disable iff (reset) !take || rows_used < (ROW_BITS+1)'(ROWS));
-  assert property (@(posedge clk) disable iff (reset) rows_used != '0 || head_lane == '0);
-  assert property (@(posedge clk) disable iff (reset) outstanding <= 2'(READS));
-  assert property (@(posedge clk) disable iff (reset) channel_half == {4{outstanding_half}});
-  assert property (@(posedge clk) disable iff (reset)
-                   (outstanding == '0 || next_offset == read_offsets[offset_read])
-                   && (outstanding < 2'd2 || later_offset == read_offsets[offset_read + 2'd1]));
-  assert property (@(posedge clk) disable iff (reset) 3'(landed) <= 3'(held) + 3'd1);
-  // Two reads are used in one cycle only when the second is still in the channel.
-  assert property (@(posedge clk) disable iff (reset) from_hold <= 2'd1);
-  assert property (@(posedge clk) disable iff (reset) 3'(used) <= available);
-  assert property (@(posedge clk) disable iff (reset) used == (build ? 2'(open_reads) + 2'(starts) : 2'd0));
-  assert property (@(posedge clk) disable iff (reset)
-                   !open || open_tail == (open_rest <= 13'd16 - 13'(open_offset)) && open_long == (open_rest > 13'd16)
-                            && open_short == (open_rest <= 13'd32));
-  assert property (@(posedge clk) disable iff (reset) (taken & ~view_valid) == '0);
-  assert property (@(posedge clk) disable iff (reset) !(build && starts) || !starting_unread);
-  assert property (@(posedge clk) disable iff (reset)
-                   head_row_hot == ROWS'(1) << head_row && place_lane[0] == LANES'(1) << head_lane);
-  assert property (@(posedge clk) disable iff (reset)
-                   !(build && starts) || first_offset == read_offset_of(starting.value));
-  assert property (@(posedge clk) disable iff (reset)
-                   !take || sized_valid[0] && (sized_valid & (sized_valid + 1'b1)) == '0);
-  assert property (@(posedge clk) disable iff (reset) (short_unread & ~bytes_ready) == short_unread);
-  assert property (@(posedge clk) disable iff (reset) !(issue && |short_grant));
-  assert property (@(posedge clk) disable iff (reset) !(|string_read_enable && |string_bank_enable));
-
-  // GRANT ORDER
-  // Lane j is ahead of lane i in the order registered from these ages.
-  function automatic logic ahead(logic [LANES-1:0][ROW_BITS:0] age, int j, int i);
-    return age[j] < age[i] || age[j] == age[i] && j < i;
-  endfunction
-
-  function automatic logic [LANES-1:0] grant_faults(logic [LANES-1:0][ROW_BITS:0] age, logic turn,
-                                                    logic [LANES-1:0] candidate, logic [LANES-1:0][3:0] banks,
-                                                    logic [LANES-1:0][0:0] half, logic [LANES-1:0] grant);
-    logic [0:0] first_half;
-    logic [LANES-1:0] faults;
-    first_half = '0;
-    for (int i = 0; i < LANES; i++) begin
-      logic first;
-      first = candidate[i];
-      for (int j = 0; j < LANES; j++) begin
-        if (j != i && candidate[j] && ahead(age, j, i)) begin
-          first = 1'b0;
-        end
-      end
-      if (first) begin
-        first_half = half[i];
-      end
-    end
-    for (int i = 0; i < LANES; i++) begin
-      logic blocked;
-      blocked = 1'b0;
-      for (int j = 0; j < LANES; j++) begin
-        if (j != i && grant[j] && ahead(age, j, i) && (banks[j] & banks[i]) != '0) begin
-          blocked = 1'b1;
-        end
-      end
-      faults[i] = grant[i] != (turn && candidate[i] && half[i] == first_half && !blocked);
-    end
-    return faults;
-  endfunction
-
-  // In a turn of short strings, an offer is granted exactly when its half is that of the first offer and
-  // no offer granted ahead of it wants one of its banks. The offers are ranked by their ages in the cycle
-  // before, oldest first and lane order between equals.
-  grant_by_age: assert property (@(posedge clk) disable iff (reset)
-                                 $past(reset) || grant_faults($past(short_age), word_turn, short_candidate,
-                                                              short_banks, short_half, short_grant) == '0)
-    else $error("dispatch grant_by_age: grants %b of offers %b break the age order",
-                $sampled(short_grant), $sampled(short_candidate));
-
-  // RELEASES
-  function automatic int batch_ends(slot_t [LANES-1:0] slots, logic half);
-    int count;
-    count = 0;
-    for (int j = 0; j < LANES; j++) begin
-      count = count + int'(slots[j].valid && slots[j].batch_last && slots[j].half == half);
-    end
-    return count;
-  endfunction
-
-  // A half has one release bit, so a build must end at most one batch of each half.
-  one_end_a_half: assert property (@(posedge clk) disable iff (reset)
-                                   !build || batch_ends(built, 1'b0) <= 1 && batch_ends(built, 1'b1) <= 1)
-    else $error("dispatch one_end_a_half: a build ends two batches of one half");
+  for (genvar h = 0; h < 2; h++) begin : g_release_checks
+    one_release_a_batch: assert property (@(posedge clk) disable iff (reset) !(string_release[h] && release_seen[h]))
+      else $error("dispatch one_release_a_batch: half %0d released twice for one batch", h);
+  end
 
 endmodule

@@ -11,6 +11,7 @@ module fetch
   // BATCHES
   input  batch_t [1:0]            batch,
   input  logic [1:0]              half_full,
+  input  logic [1:0]              record_taken,           // the string queues have taken the half's record
   output logic [1:0]              fetch_release,
 
   // STAGING READS
@@ -127,6 +128,17 @@ module fetch
     return columns;
   endfunction
 
+  function automatic logic [3:0] string_rank(input logic [15:0] text, input logic [3:0] column);
+    logic [3:0] rank;
+    rank = '0;
+    for (int c = 0; c < COLUMNS; c++) begin
+      if (4'(c) < column) begin
+        rank = rank + 4'(text[c]);
+      end
+    end
+    return rank;
+  endfunction
+
   function automatic logic marker_batch(input batch_t record);
     return record.dropped | (record.rows == 8'd0);
   endfunction
@@ -193,6 +205,8 @@ module fetch
   logic       op_next;
   logic       release_now;
   logic       release_half;
+  logic [1:0] release_wait;               // fields sent, record not yet taken by the string queues
+  logic [1:0] record_held;                // record taken, fields not yet sent
 
   assign accept = half_full[accept_half] & ~taken[accept_half];
 
@@ -212,6 +226,8 @@ module fetch
       validity_ticket <= '0;
       offset_ticket <= '0;
       fetch_release <= '0;
+      release_wait <= '0;
+      record_held <= '0;
     end else begin
       if (rw_take) begin
         request_ticket[rw_next] <= 1'b0;
@@ -226,8 +242,19 @@ module fetch
         offset_ticket[op_next] <= 1'b0;
       end
       fetch_release <= '0;
-      if (release_now) begin
-        fetch_release[release_half] <= 1'b1;
+      for (int h = 0; h < 2; h++) begin
+        if ((release_wait[h] | (release_now & (release_half == 1'(h)))) & (record_held[h] | record_taken[h])) begin
+          fetch_release[h] <= 1'b1;
+          release_wait[h] <= 1'b0;
+          record_held[h] <= 1'b0;
+        end else begin
+          if (release_now & (release_half == 1'(h))) begin
+            release_wait[h] <= 1'b1;
+          end
+          if (record_taken[h]) begin
+            record_held[h] <= 1'b1;
+          end
+        end
       end
       for (int h = 0; h < 2; h++) begin
         if (fetch_release[h]) begin
@@ -686,6 +713,7 @@ module fetch
   logic [2:0]                           a1_slice_first;
   logic [2:0]                           a1_slice_last;
   logic [LANES-1:0][12:0]               a1_string_base;       // first byte of the lane's column
+  logic [LANES-1:0][3:0]                a1_rank;              // string columns before the lane's column
   logic                                 a1_clk;
   logic                                 fire;
 
@@ -734,6 +762,7 @@ module fetch
         a1_slice_last <= ow_lane[i].row[6:4];
       end
       a1_string_base[i] <= batch[ow_half].string_base[ow_lane[i].column];
+      a1_rank[i] <= string_rank(ow_shape.text, ow_lane[i].column);
       a1_row_first[i] <= (ow_lane[i].column == 4'd0);
       a1_row_last[i] <= ({1'b0, ow_lane[i].column} == ow_shape.columns - 5'd1);
       a1_batch_last[i] <= ({1'b0, ow_lane[i].column} == ow_shape.columns - 5'd1) & (ow_lane[i].row == ow_shape.rows - 8'd1);
@@ -1043,7 +1072,7 @@ module fetch
         assembled[i].null_value = a1_has_validity[a1_field[i].column] & ~valid_bits[batch_slot[a1_half] ^ a1_field[i].row[4]];
         assembled[i].format = a1_format[a1_field[i].column];
         if (a1_field[i].text) begin
-          assembled[i].value = {35'd0, start, 3'd0, 13'(finish - start)};
+          assembled[i].value = {28'd0, a1_rank[i], 3'd0, start, 3'd0, 13'(finish - start)};
         end else begin
           assembled[i].value = value;
         end

@@ -950,6 +950,7 @@ module ingest
   logic [1:0][15:0][9:0]        record_fixed_base;
   logic [1:0][15:0][12:0]       record_string_base;
   logic [1:0][15:0][5:0]        record_offset_base;
+  logic [1:0][9:0]              record_string_stop;
   for (genvar h = 0; h < 2; h++) begin : g_record
     logic header_clk;
 
@@ -970,6 +971,7 @@ module ingest
     always_ff @(posedge clk) begin
       if (finish & (fill_half == h)) begin
         record_dropped[h] <= finish_dropped;
+        record_string_stop[h] <= string_cursor;
       end
     end
 
@@ -1008,6 +1010,7 @@ module ingest
     assign batch[h].fixed_base = record_fixed_base[h];
     assign batch[h].string_base = record_string_base[h];
     assign batch[h].offset_base = record_offset_base[h];
+    assign batch[h].string_stop = record_string_stop[h];
   end
 
   // INVARIANTS

@@ -215,13 +215,11 @@ module row_encoder
   logic               validity_read_enable;
   logic [5:0]         validity_read_address;
   logic [63:0]        validity_read_data;
-  logic [1:0]         string_read_enable;
-  logic [1:0][8:0]    string_read_word;
-  logic [1:0][255:0]  string_read_data;
   logic [1:0][3:0]    string_bank_enable;
   logic [1:0][3:0][6:0] string_bank_address;
   logic [1:0][3:0][63:0] string_bank_data;
   logic [1:0]         string_release;
+  logic [1:0]         record_taken;
 
   staging u_staging (
     .clk                    (core_clk),
@@ -254,9 +252,6 @@ module row_encoder
     .validity_read_enable   (validity_read_enable),
     .validity_read_address  (validity_read_address),
     .validity_read_data     (validity_read_data),
-    .string_read_enable     (string_read_enable),
-    .string_read_word       (string_read_word),
-    .string_read_data       (string_read_data),
     .string_bank_enable     (string_bank_enable),
     .string_bank_address    (string_bank_address),
     .string_bank_data       (string_bank_data),
@@ -276,6 +271,7 @@ module row_encoder
     .test_mode             (test_mode),
     .batch                 (batch),
     .half_full             (half_full),
+    .record_taken          (record_taken),
     .fetch_release         (fetch_release),
     .read_half             (read_half),
     .fixed_read_enable     (fixed_read_enable),
@@ -325,9 +321,9 @@ module row_encoder
     .sized              (sized),
     .sized_valid        (sized_valid),
     .sized_ready        (sized_ready),
-    .string_read_enable (string_read_enable),
-    .string_read_word   (string_read_word),
-    .string_read_data   (string_read_data),
+    .batch              (batch),
+    .half_full          (half_full),
+    .record_taken       (record_taken),
     .string_bank_enable (string_bank_enable),
     .string_bank_address (string_bank_address),
     .string_bank_data   (string_bank_data),

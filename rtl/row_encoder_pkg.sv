@@ -66,6 +66,7 @@ package row_encoder_pkg;
     logic [COLUMNS-1:0] has_validity;
     logic [COLUMNS-1:0][9:0] fixed_base;    // first word in the fixed-width space
     logic [COLUMNS-1:0][12:0] string_base;  // first byte in the string space
+    logic [9:0] string_stop;                // word after the batch's last string byte
     logic [COLUMNS-1:0][5:0] offset_base;   // first word in the offset memory
   } batch_t;
 
@@ -84,7 +85,8 @@ package row_encoder_pkg;
     logic [4:0] columns;                    // column count, valid with row_first
     logic [13:0] packet_size;               // valid with row_first and with markers
     logic [63:0] value;                     // fixed width: the Arrow value, zero-extended
-                                            // string: {start byte [28:16], length [12:0]}
+                                            // string: {string column [35:32], start byte [28:16],
+                                            // length [12:0]}
   } field_t;
 
   // SIZED FIELD, LENGTH STAGE TO DISPATCH

@@ -38,17 +38,14 @@ module staging (
   output logic [63:0]         validity_read_data,
 
   // STRING READS FROM DISPATCH
-  input  logic [1:0]          string_read_enable,
-  input  logic [1:0][8:0]     string_read_word,
-  output logic [1:0][255:0]   string_read_data,
-  input  logic [1:0][3:0]     string_bank_enable,     // single words, never with string_read_enable
+  input  logic [1:0][3:0]     string_bank_enable,
   input  logic [1:0][3:0][6:0] string_bank_address,
   output logic [1:0][3:0][63:0] string_bank_data,
   input  logic [1:0]          string_release
 );
 
   // HALF OWNERSHIP
-  // A half is free for the next batch once fetch has released it, while dispatch may still read the
+  // A half is free for the next batch once fetch has released it, while the string queues may still read the
   // string bytes of its last batch. The new batch's string bytes then wait until that batch is released,
   // so string_batches counts the batches of each half whose string banks are in use, up to two.
   logic [1:0] fetch_held;
@@ -91,20 +88,6 @@ module staging (
   logic [1:0][3:0][63:0] fixed_data;
   logic [1:0][3:0][63:0] string_data;
   logic [1:0][63:0]      offset_data;
-  logic [1:0][3:0]       string_enable;
-  logic [1:0][3:0][6:0]  string_address;
-
-  always_comb begin
-    for (int h = 0; h < 2; h++) begin
-      for (int b = 0; b < 4; b++) begin
-        logic [8:0] word;
-        word = string_read_word[h] + 9'(2'(b - string_read_word[h][1:0]));
-        string_address[h][b] = string_read_enable[h] ? word[8:2] : string_bank_address[h][b];
-        string_enable[h][b] = string_read_enable[h] | string_bank_enable[h][b];
-      end
-    end
-  end
-
   sram_2p_128x64 u_fixed_0_0 (
     .clk           (clk),
     .write_enable  (fixed_write_enable[0] & (write_half == 1'b0)),
@@ -150,8 +133,8 @@ module staging (
     .write_enable  (string_write_enable[0] & (write_half == 1'b0)),
     .write_address (bank_write_address[0]),
     .write_data    (bank_write_data[0]),
-    .read_enable   (string_enable[0][0]),
-    .read_address  (string_address[0][0]),
+    .read_enable   (string_bank_enable[0][0]),
+    .read_address  (string_bank_address[0][0]),
     .read_data     (string_data[0][0])
   );
 
@@ -160,8 +143,8 @@ module staging (
     .write_enable  (string_write_enable[1] & (write_half == 1'b0)),
     .write_address (bank_write_address[1]),
     .write_data    (bank_write_data[1]),
-    .read_enable   (string_enable[0][1]),
-    .read_address  (string_address[0][1]),
+    .read_enable   (string_bank_enable[0][1]),
+    .read_address  (string_bank_address[0][1]),
     .read_data     (string_data[0][1])
   );
 
@@ -170,8 +153,8 @@ module staging (
     .write_enable  (string_write_enable[2] & (write_half == 1'b0)),
     .write_address (bank_write_address[2]),
     .write_data    (bank_write_data[2]),
-    .read_enable   (string_enable[0][2]),
-    .read_address  (string_address[0][2]),
+    .read_enable   (string_bank_enable[0][2]),
+    .read_address  (string_bank_address[0][2]),
     .read_data     (string_data[0][2])
   );
 
@@ -180,8 +163,8 @@ module staging (
     .write_enable  (string_write_enable[3] & (write_half == 1'b0)),
     .write_address (bank_write_address[3]),
     .write_data    (bank_write_data[3]),
-    .read_enable   (string_enable[0][3]),
-    .read_address  (string_address[0][3]),
+    .read_enable   (string_bank_enable[0][3]),
+    .read_address  (string_bank_address[0][3]),
     .read_data     (string_data[0][3])
   );
 
@@ -240,8 +223,8 @@ module staging (
     .write_enable  (string_write_enable[0] & (write_half == 1'b1)),
     .write_address (bank_write_address[0]),
     .write_data    (bank_write_data[0]),
-    .read_enable   (string_enable[1][0]),
-    .read_address  (string_address[1][0]),
+    .read_enable   (string_bank_enable[1][0]),
+    .read_address  (string_bank_address[1][0]),
     .read_data     (string_data[1][0])
   );
 
@@ -250,8 +233,8 @@ module staging (
     .write_enable  (string_write_enable[1] & (write_half == 1'b1)),
     .write_address (bank_write_address[1]),
     .write_data    (bank_write_data[1]),
-    .read_enable   (string_enable[1][1]),
-    .read_address  (string_address[1][1]),
+    .read_enable   (string_bank_enable[1][1]),
+    .read_address  (string_bank_address[1][1]),
     .read_data     (string_data[1][1])
   );
 
@@ -260,8 +243,8 @@ module staging (
     .write_enable  (string_write_enable[2] & (write_half == 1'b1)),
     .write_address (bank_write_address[2]),
     .write_data    (bank_write_data[2]),
-    .read_enable   (string_enable[1][2]),
-    .read_address  (string_address[1][2]),
+    .read_enable   (string_bank_enable[1][2]),
+    .read_address  (string_bank_address[1][2]),
     .read_data     (string_data[1][2])
   );
 
@@ -270,8 +253,8 @@ module staging (
     .write_enable  (string_write_enable[3] & (write_half == 1'b1)),
     .write_address (bank_write_address[3]),
     .write_data    (bank_write_data[3]),
-    .read_enable   (string_enable[1][3]),
-    .read_address  (string_address[1][3]),
+    .read_enable   (string_bank_enable[1][3]),
+    .read_address  (string_bank_address[1][3]),
     .read_data     (string_data[1][3])
   );
 
@@ -304,19 +287,14 @@ module staging (
   logic            offset_half_issued;
   logic            offset_pending;
   logic            offset_half;
-  logic [1:0][1:0] string_rotation_issued;
-  logic [1:0]      string_pending;
-  logic [1:0][1:0] string_rotation;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       fixed_pending <= '0;
       offset_pending <= 1'b0;
-      string_pending <= '0;
     end else begin
       fixed_pending <= fixed_read_enable;
       offset_pending <= offset_read_enable;
-      string_pending <= string_read_enable;
     end
   end
 
@@ -335,14 +313,6 @@ module staging (
     if (offset_pending) begin
       offset_half <= offset_half_issued;
     end
-    for (int h = 0; h < 2; h++) begin
-      if (string_read_enable[h]) begin
-        string_rotation_issued[h] <= string_read_word[h][1:0];
-      end
-      if (string_pending[h]) begin
-        string_rotation[h] <= string_rotation_issued[h];
-      end
-    end
   end
 
   always_comb begin
@@ -352,7 +322,6 @@ module staging (
     offset_read_data = offset_data[offset_half];
     for (int h = 0; h < 2; h++) begin
       for (int k = 0; k < 4; k++) begin
-        string_read_data[h][64 * k +: 64] = string_data[h][2'(string_rotation[h] + 2'(k))];
         string_bank_data[h][k] = string_data[h][k];
       end
     end
@@ -364,8 +333,7 @@ module staging (
       for (int h = 0; h < 2; h++) begin
         assert (!fill_start[h] | half_free[h]) else $error("staging: half %0d filled while in use", h);
         assert (!fetch_release[h] | filled[h]) else $error("staging: half %0d released by fetch while not full", h);
-        assert (!string_release[h] | (string_batches[h] != 2'd0)) else $error("staging: half %0d released by dispatch while not held", h);
-        assert (!(string_read_enable[h] & (|string_bank_enable[h]))) else $error("staging: half %0d string read and word read at once", h);
+        assert (!string_release[h] | (string_batches[h] != 2'd0)) else $error("staging: half %0d released by the string queues while not held", h);
       end
     end
   end
