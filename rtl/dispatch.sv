@@ -32,7 +32,7 @@ module dispatch
   // SIZES
   localparam int QUEUES = 16;                               // one for each string column
   localparam int QUADS = 16;                                // four words each, word b in bank b
-  localparam int ENTRIES = (LANES <= 4) ? 8 : 16;           // field queue
+  localparam int ENTRIES = (LANES <= 4) ? 16 : 32;          // field queue
   localparam int ENTRY_BITS = $clog2(ENTRIES);
   localparam int STARVE = 8;                                // cycles a request waits before it goes first
   localparam int WAIT_BITS = 5;
@@ -184,6 +184,7 @@ module dispatch
   logic [QUADS-1:0][3:0]        word_half;
   logic [QUADS-1:0][3:0][7:0]   word_tag;                   // word index bits 9:2
   logic [QUADS-1:0][3:0][63:0]  word_data;
+  logic [QUADS-1:0][3:0]        word_present;               // landed, or landing in this cycle
   logic [1:0]                   mode;
 
   // BUILDER STATE
@@ -324,7 +325,7 @@ module dispatch
           word = lane_next[j].word + 10'(k);
           quad = quad_of(lane_next[j].queue, word, mode);
           if (10'(k) <= last_word - lane_next[j].word) begin
-            if (word_state[quad][word[1:0]] != WORD_LANDED || word_half[quad][word[1:0]] != lane_next[j].half
+            if (!word_present[quad][word[1:0]] || word_half[quad][word[1:0]] != lane_next[j].half
                 || word_tag[quad][word[1:0]] != word[9:2]) begin
               lane_ready[j] = 1'b0;
             end
@@ -385,7 +386,9 @@ module dispatch
   end
 
   // HEAD ADVANCE
-  // The words that the lanes' slots have passed are freed as the slots leave for the formatter lanes.
+  // The words that the dealt slots have passed are freed at once. The lane registers read them in the
+  // next cycle in which the lanes advance, and until then their queues are granted no read, so no freed
+  // word is overwritten before its slot has taken it.
   logic [QUEUES-1:0]       passing;
   logic [QUEUES-1:0][9:0]  pass_from;
   logic [QUEUES-1:0][9:0]  pass_to;
@@ -401,25 +404,25 @@ module dispatch
     batch_passed = '0;
     for (int j = LANES - 1; j >= 0; j--) begin
       logic consume;
-      consume = advance & lane[j].valid & lane[j].owns;
+      consume = lane_go[j] & lane_next[j].owns;
       for (int q = 0; q < QUEUES; q++) begin
-        if (consume && lane[j].queue == 4'(q)) begin
-          pass_from[q] = head_valid[q] ? head_word[q] : lane[j].consume_start[12:3];
-          pass_half[q] = lane[j].half;
+        if (consume && lane_next[j].queue == 4'(q)) begin
+          pass_from[q] = head_valid[q] ? head_word[q] : lane_next[j].consume_start[12:3];
+          pass_half[q] = lane_next[j].half;
         end
       end
     end
     for (int j = 0; j < LANES; j++) begin
       logic consume;
-      consume = advance & lane[j].valid & lane[j].owns;
+      consume = lane_go[j] & lane_next[j].owns;
       for (int q = 0; q < QUEUES; q++) begin
-        if (consume && lane[j].queue == 4'(q)) begin
+        if (consume && lane_next[j].queue == 4'(q)) begin
           passing[q] = 1'b1;
-          pass_to[q] = lane[j].consume_end[12:3];
+          pass_to[q] = lane_next[j].consume_end[12:3];
         end
       end
-      if (advance && lane[j].valid && lane[j].batch_end) begin
-        batch_passed[lane[j].half] = 1'b1;
+      if (lane_go[j] && lane_next[j].batch_end) begin
+        batch_passed[lane_next[j].half] = 1'b1;
       end
     end
     batch_end = |batch_passed;
@@ -677,13 +680,25 @@ module dispatch
     end
   end
 
+  // A queue whose words the lane registers still have to read gets no read while the lanes wait.
+  logic [QUEUES-1:0] blocked;
+
+  always_comb begin
+    blocked = '0;
+    for (int j = 0; j < LANES; j++) begin
+      if (!advance && lane[j].valid && lane[j].bytes) begin
+        blocked[lane[j].queue] = 1'b1;
+      end
+    end
+  end
+
   always_comb begin
     granted = '0;
     bank_busy = '0;
     grant_enable = '0;
     grant_word = '0;
     grant_quad = '0;
-    if (first_valid) begin
+    if (first_valid && !blocked[first_queue]) begin
       granted[first_queue] = run[first_queue];
       for (int i = 0; i < 4; i++) begin
         logic [9:0] word;
@@ -696,7 +711,7 @@ module dispatch
         end
       end
     end
-    if (second_valid && !(first_valid && second_queue == first_queue)) begin
+    if (second_valid && !blocked[second_queue] && !(first_valid && second_queue == first_queue)) begin
       logic stopped;
       stopped = 1'b0;
       for (int i = 0; i < 4; i++) begin
@@ -765,7 +780,7 @@ module dispatch
       for (int q = 0; q < QUEUES; q++) begin
         if (run[q] == '0 || granted[q] != '0) begin
           waited[q] <= '0;
-        end else if (waited[q] != '1) begin
+        end else if (!blocked[q] && waited[q] != '1) begin
           waited[q] <= waited[q] + 1'b1;
         end
       end
@@ -840,6 +855,7 @@ module dispatch
       assign queue = queue_of(4'(p), mode);
       assign position = position_of(4'(p), 2'(b), mode);
       assign half = grant ? fill_half : word_half[p][b];
+      assign word_present[p][b] = (word_state[p][b] == WORD_LANDED) | ((word_state[p][b] == WORD_FLIGHT) & land);
 
       // The slot is passed when it lies between the queue's old and new head, or its batch has ended.
       always_comb begin
@@ -922,7 +938,7 @@ module dispatch
 
   // The first queue of the registered order gets its whole request.
   first_gets_all: assert property (@(posedge clk) disable iff (reset)
-                                   first_valid |-> granted[first_queue] == run[first_queue])
+                                   first_valid && !blocked[first_queue] |-> granted[first_queue] == run[first_queue])
     else $error("dispatch first_gets_all: queue %0d asked %0d words and got %0d", first_queue,
                 run[first_queue], granted[first_queue]);
 
