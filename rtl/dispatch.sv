@@ -184,7 +184,10 @@ module dispatch
   logic [QUADS-1:0][3:0]        word_half;
   logic [QUADS-1:0][3:0][7:0]   word_tag;                   // word index bits 9:2
   logic [QUADS-1:0][3:0][63:0]  word_data;
-  logic [QUADS-1:0][3:0]        word_present;               // landed, or landing in this cycle
+  logic [QUEUES-1:0][9:0]       landed_word;                // fill_word two cycles before
+  logic [2:0]                   landed_entered;             // and fill_entered
+  logic                         landed_in;                  // those words are of the builder's batch
+  logic                         landed_past;                // every word of the builder's batch is in
   logic [1:0]                   mode;
 
   // BUILDER STATE
@@ -192,6 +195,7 @@ module dispatch
   logic [QUEUES-1:0][9:0]       head_word;                  // first word that the builder still needs
   logic [QUEUES-1:0]            head_valid;                 // head_word is of the builder's batch
   logic [2:0]                   build_done;                 // batches whose last slot has gone
+  logic [2:0]                   deal_done;                  // batches whose last slot has been dealt
 
   // DECISION
   // Slots are dealt to the lanes in field order: the rest of the head field, then each field in turn,
@@ -313,25 +317,12 @@ module dispatch
       lane_next[j].columns = field.columns;
     end
 
-    // A slot needs the one to three words that hold its bytes.
+    // A slot is ready when its last word has landed. The words of a queue land in the order of their
+    // grants, three cycles after them, so every word below the fill pointer of two cycles before is in.
     for (int j = 0; j < LANES; j++) begin
       logic [9:0] last_word;
-      lane_ready[j] = 1'b1;
       last_word = 10'((13'(lane_next[j].word) * 13'd8 + 13'(lane_next[j].offset) + 13'(lane_next[j].byte_count) - 13'd1) >> 3);
-      if (lane_next[j].bytes) begin
-        for (int k = 0; k < 3; k++) begin
-          logic [9:0] word;
-          logic [3:0] quad;
-          word = lane_next[j].word + 10'(k);
-          quad = quad_of(lane_next[j].queue, word, mode);
-          if (10'(k) <= last_word - lane_next[j].word) begin
-            if (!word_present[quad][word[1:0]] || word_half[quad][word[1:0]] != lane_next[j].half
-                || word_tag[quad][word[1:0]] != word[9:2]) begin
-              lane_ready[j] = 1'b0;
-            end
-          end
-        end
-      end
+      lane_ready[j] = ~lane_next[j].bytes | landed_past | (landed_in & (last_word < landed_word[lane_next[j].queue]));
     end
 
     stopped = ~advance;
@@ -364,8 +355,14 @@ module dispatch
   always_ff @(posedge clk) begin
     if (reset) begin
       sent <= '0;
+      deal_done <= '0;
     end else begin
       sent <= sent_next;
+      for (int j = 0; j < LANES; j++) begin
+        if (lane_go[j] && lane_next[j].batch_end) begin
+          deal_done <= deal_done + 3'd1;
+        end
+      end
     end
   end
 
@@ -386,9 +383,7 @@ module dispatch
   end
 
   // HEAD ADVANCE
-  // The words that the dealt slots have passed are freed at once. The lane registers read them in the
-  // next cycle in which the lanes advance, and until then their queues are granted no read, so no freed
-  // word is overwritten before its slot has taken it.
+  // The words that the lanes' slots have passed are freed as the slots leave for the formatter lanes.
   logic [QUEUES-1:0]       passing;
   logic [QUEUES-1:0][9:0]  pass_from;
   logic [QUEUES-1:0][9:0]  pass_to;
@@ -404,25 +399,25 @@ module dispatch
     batch_passed = '0;
     for (int j = LANES - 1; j >= 0; j--) begin
       logic consume;
-      consume = lane_go[j] & lane_next[j].owns;
+      consume = advance & lane[j].valid & lane[j].owns;
       for (int q = 0; q < QUEUES; q++) begin
-        if (consume && lane_next[j].queue == 4'(q)) begin
-          pass_from[q] = head_valid[q] ? head_word[q] : lane_next[j].consume_start[12:3];
-          pass_half[q] = lane_next[j].half;
+        if (consume && lane[j].queue == 4'(q)) begin
+          pass_from[q] = head_valid[q] ? head_word[q] : lane[j].consume_start[12:3];
+          pass_half[q] = lane[j].half;
         end
       end
     end
     for (int j = 0; j < LANES; j++) begin
       logic consume;
-      consume = lane_go[j] & lane_next[j].owns;
+      consume = advance & lane[j].valid & lane[j].owns;
       for (int q = 0; q < QUEUES; q++) begin
-        if (consume && lane_next[j].queue == 4'(q)) begin
+        if (consume && lane[j].queue == 4'(q)) begin
           passing[q] = 1'b1;
-          pass_to[q] = lane_next[j].consume_end[12:3];
+          pass_to[q] = lane[j].consume_end[12:3];
         end
       end
-      if (lane_go[j] && lane_next[j].batch_end) begin
-        batch_passed[lane_next[j].half] = 1'b1;
+      if (advance && lane[j].valid && lane[j].batch_end) begin
+        batch_passed[lane[j].half] = 1'b1;
       end
     end
     batch_end = |batch_passed;
@@ -680,25 +675,13 @@ module dispatch
     end
   end
 
-  // A queue whose words the lane registers still have to read gets no read while the lanes wait.
-  logic [QUEUES-1:0] blocked;
-
-  always_comb begin
-    blocked = '0;
-    for (int j = 0; j < LANES; j++) begin
-      if (!advance && lane[j].valid && lane[j].bytes) begin
-        blocked[lane[j].queue] = 1'b1;
-      end
-    end
-  end
-
   always_comb begin
     granted = '0;
     bank_busy = '0;
     grant_enable = '0;
     grant_word = '0;
     grant_quad = '0;
-    if (first_valid && !blocked[first_queue]) begin
+    if (first_valid) begin
       granted[first_queue] = run[first_queue];
       for (int i = 0; i < 4; i++) begin
         logic [9:0] word;
@@ -711,7 +694,7 @@ module dispatch
         end
       end
     end
-    if (second_valid && !blocked[second_queue] && !(first_valid && second_queue == first_queue)) begin
+    if (second_valid && !(first_valid && second_queue == first_queue)) begin
       logic stopped;
       stopped = 1'b0;
       for (int i = 0; i < 4; i++) begin
@@ -780,7 +763,7 @@ module dispatch
       for (int q = 0; q < QUEUES; q++) begin
         if (run[q] == '0 || granted[q] != '0) begin
           waited[q] <= '0;
-        end else if (!blocked[q] && waited[q] != '1) begin
+        end else if (waited[q] != '1) begin
           waited[q] <= waited[q] + 1'b1;
         end
       end
@@ -798,6 +781,30 @@ module dispatch
       end
     end
   end
+
+  // LANDED WORDS
+  logic [QUEUES-1:0][9:0] granted_word;
+  logic [2:0]             granted_entered;
+  logic [2:0]             landed_ahead;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      granted_entered <= '0;
+      landed_entered <= '0;
+    end else begin
+      granted_entered <= fill_entered;
+      landed_entered <= granted_entered;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    granted_word <= fill_word;
+    landed_word <= granted_word;
+  end
+
+  assign landed_ahead = landed_entered - deal_done;
+  assign landed_in = landed_ahead == 3'd1;
+  assign landed_past = ~landed_ahead[2] & (landed_ahead > 3'd1);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -855,7 +862,6 @@ module dispatch
       assign queue = queue_of(4'(p), mode);
       assign position = position_of(4'(p), 2'(b), mode);
       assign half = grant ? fill_half : word_half[p][b];
-      assign word_present[p][b] = (word_state[p][b] == WORD_LANDED) | ((word_state[p][b] == WORD_FLIGHT) & land);
 
       // The slot is passed when it lies between the queue's old and new head, or its batch has ended.
       always_comb begin
@@ -938,7 +944,7 @@ module dispatch
 
   // The first queue of the registered order gets its whole request.
   first_gets_all: assert property (@(posedge clk) disable iff (reset)
-                                   first_valid && !blocked[first_queue] |-> granted[first_queue] == run[first_queue])
+                                   first_valid |-> granted[first_queue] == run[first_queue])
     else $error("dispatch first_gets_all: queue %0d asked %0d words and got %0d", first_queue,
                 run[first_queue], granted[first_queue]);
 
