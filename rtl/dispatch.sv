@@ -32,8 +32,10 @@ module dispatch
   // SIZES
   localparam int QUEUES = 16;                               // one for each string column
   localparam int QUADS = 16;                                // four words each, word b in bank b
-  localparam int ENTRIES = (LANES <= 4) ? 16 : 32;          // field queue
-  localparam int ENTRY_BITS = $clog2(ENTRIES);
+  localparam int SLOTS = 4 * LANES;                         // slot queue
+  localparam int SLOT_BITS = $clog2(SLOTS);
+  localparam int LANE_BITS = $clog2(LANES);
+  localparam int LANES_BITS = $clog2(LANES + 1);            // a field index or LANES
   localparam int STARVE = 8;                                // cycles a request waits before it goes first
   localparam int WAIT_BITS = 5;
 
@@ -79,7 +81,7 @@ module dispatch
     return 5'd4 << mode;
   endfunction
 
-  // FIELD QUEUE
+  // FIELD RECORDS
   typedef struct packed {
     logic [63:0] value;
     logic null_value;
@@ -118,66 +120,30 @@ module dispatch
     return entry;
   endfunction
 
-  entry_t [ENTRIES-1:0] entries;
-  logic [ENTRY_BITS-1:0] entry_head;
-  logic [ENTRY_BITS-1:0] entry_tail;
-  logic [ENTRY_BITS:0] entry_count;
-  logic [ENTRY_BITS:0] entry_count_next;
-  logic take;
-  logic [LANES:0] taken_count;
-  logic [LANES:0] popped;
-
-  assign take = sized_ready & (|sized_valid);
-
-  always_comb begin
-    taken_count = '0;
-    for (int i = 0; i < LANES; i++) begin
-      taken_count = taken_count + (LANES+1)'(take & sized_valid[i]);
-    end
-  end
-
-  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
-    logic entry_clk;
-    logic [LANES-1:0] write;
-    entry_t written;
-
-    always_comb begin
-      written = '0;
-      for (int i = 0; i < LANES; i++) begin
-        write[i] = take & sized_valid[i] & (ENTRY_BITS'(entry_tail + ENTRY_BITS'(i)) == ENTRY_BITS'(e));
-        if (write[i]) begin
-          written = entry_of(sized[i]);
-        end
-      end
-    end
-
-    clock_gate u_gate (
-      .clk       (clk),
-      .enable    (reset | (|write)),
-      .test_mode (test_mode),
-      .gated_clk (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      entries[e] <= written;
-    end
-  end
-
-  assign entry_count_next = entry_count + (ENTRY_BITS+1)'(taken_count) - (ENTRY_BITS+1)'(popped);
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      entry_head <= '0;
-      entry_tail <= '0;
-      entry_count <= '0;
-      sized_ready <= 1'b0;
-    end else begin
-      entry_head <= entry_head + ENTRY_BITS'(popped);
-      entry_tail <= entry_tail + ENTRY_BITS'(taken_count);
-      entry_count <= entry_count_next;
-      sized_ready <= entry_count_next <= (ENTRY_BITS+1)'(ENTRIES - LANES);
-    end
-  end
+  // SLOT RECORDS
+  typedef struct packed {
+    logic first;
+    logic last;
+    logic bytes;
+    logic owns;
+    logic batch_end;
+    logic [3:0] queue;
+    logic [9:0] word;
+    logic [2:0] offset;
+    logic [9:0] last_word;                                  // last word that holds the slot's bytes
+    logic [4:0] byte_count;
+    logic [12:0] consume_end;                               // byte after those the slot passes
+    logic [63:0] value;
+    logic null_value;
+    column_format_t format;
+    logic [0:0] half;
+    logic row_first;
+    logic row_last;
+    logic packet_end;
+    logic [12:0] value_length;
+    logic [12:0] row_length;
+    logic [4:0] columns;
+  } lane_t;
 
   // QUEUE WORDS
   word_state_t [QUADS-1:0][3:0] word_state;
@@ -191,74 +157,50 @@ module dispatch
   logic [1:0]                   mode;
 
   // BUILDER STATE
-  logic [8:0]                   sent;                       // slots of the head field already sent
   logic [QUEUES-1:0][9:0]       head_word;                  // first word that the builder still needs
   logic [QUEUES-1:0]            head_valid;                 // head_word is of the builder's batch
-  logic [2:0]                   build_done;                 // batches whose last slot has gone
-  logic [2:0]                   deal_done;                  // batches whose last slot has been dealt
+  logic [2:0]                   build_done;                 // batches whose last slot has been dealt
 
-  // DECISION
-  // Slots are dealt to the lanes in field order: the rest of the head field, then each field in turn,
-  // and a lane whose bytes have not landed stops every lane after it. A batch's last field ends the cycle.
-  typedef struct packed {
-    logic valid;
-    logic first;
-    logic last;
-    logic bytes;
-    logic owns;
-    logic batch_end;
-    logic [3:0] queue;
-    logic [9:0] word;
-    logic [2:0] offset;
-    logic [4:0] byte_count;
-    logic [12:0] consume_start;
-    logic [12:0] consume_end;
-    logic [63:0] value;
-    logic null_value;
-    column_format_t format;
-    logic [0:0] half;
-    logic row_first;
-    logic row_last;
-    logic packet_end;
-    logic [12:0] value_length;
-    logic [12:0] row_length;
-    logic [4:0] columns;
-  } lane_t;
+  // GROUPS
+  // Two groups of fields are held, and the first is cut into slots.
+  entry_t [1:0][LANES-1:0]      group;
+  logic [1:0][LANES-1:0]        group_valid;
+  logic [1:0]                   groups;                     // groups held, 0 to 2
+  logic [1:0]                   groups_next;
+  logic                         take;
+  logic                         group_done;
 
-  entry_t [LANES-1:0]         window;
-  logic [LANES-1:0]           window_valid;
-  lane_t [LANES-1:0]          lane_next;
-  logic [LANES-1:0]           lane_ready;
-  logic [LANES-1:0]           lane_go;
-  logic [LANES:0]             lanes_used;
-  logic [8:0]                 sent_next;
+  assign take = sized_ready & (|sized_valid);
 
-  always_comb begin
-    for (int k = 0; k < LANES; k++) begin
-      window[k] = entries[ENTRY_BITS'(entry_head + ENTRY_BITS'(k))];
-      window_valid[k] = (ENTRY_BITS+1)'(k) < entry_count;
-    end
-  end
+  // EXPANSION
+  // The fields of the first group give up to LANES slots a cycle: the rest of the field at field_at,
+  // then each later field in turn.
+  logic [LANES_BITS-1:0]        field_at;
+  logic [8:0]                   sent;                       // slots of the field at field_at already made
+  lane_t [LANES-1:0]            made;
+  logic [LANES:0]               made_count;
+  logic [LANES_BITS-1:0]        field_at_next;
+  logic [8:0]                   sent_next;
+  logic                         expand;
+  logic                         expansion_free;
 
   always_comb begin
     logic [LANES-1:0][8:0] remaining;
-    logic [LANES-1:0][LANES:0] share;                         // lanes that field k can take
+    logic [LANES-1:0][LANES:0] share;
     logic [LANES:0][LANES:0] start_lane;
-    logic [LANES-1:0] available;
-    logic ended;
+    logic [LANES-1:0] present;
     logic stopped;
 
-    ended = 1'b0;
     for (int k = 0; k < LANES; k++) begin
-      available[k] = window_valid[k] & ~ended;
-      ended = ended | (window_valid[k] & window[k].batch_last);
-      remaining[k] = window[k].more + 9'd1 - ((k == 0) ? sent : 9'd0);
-      share[k] = !available[k] ? '0 : (remaining[k] > 9'(LANES)) ? (LANES+1)'(LANES) : (LANES+1)'(remaining[k]);
+      present[k] = (groups != '0) & group_valid[0][k] & (LANES_BITS'(k) >= field_at);
+      remaining[k] = group[0][k].more + 9'd1 - ((LANES_BITS'(k) == field_at) ? sent : 9'd0);
+      share[k] = !present[k] ? '0 : (remaining[k] > 9'(LANES)) ? (LANES+1)'(LANES) : (LANES+1)'(remaining[k]);
     end
     start_lane[0] = '0;
     for (int k = 0; k < LANES; k++) begin
       start_lane[k + 1] = start_lane[k] + share[k];
     end
+    made_count = (start_lane[LANES] > (LANES+1)'(LANES)) ? (LANES+1)'(LANES) : start_lane[LANES];
 
     for (int j = 0; j < LANES; j++) begin
       entry_t field;
@@ -268,16 +210,13 @@ module dispatch
       logic [12:0] chunk_start;
       logic [12:0] chunk_rest;
       logic [12:0] chunk_end;
-      logic [LANES-1:0] owner;
 
-      owner = '0;
       field = '0;
       chunk = '0;
       for (int k = 0; k < LANES; k++) begin
         if ((LANES+1)'(j) >= start_lane[k] && (LANES+1)'(j) < start_lane[k + 1]) begin
-          owner[k] = 1'b1;
-          field = window[k];
-          chunk = 9'(j - int'(start_lane[k])) + ((k == 0) ? sent : 9'd0);
+          field = group[0][k];
+          chunk = 9'(j - int'(start_lane[k])) + ((LANES_BITS'(k) == field_at) ? sent : 9'd0);
         end
       end
 
@@ -285,105 +224,199 @@ module dispatch
       length = field.value[12:0];
       chunk_start = (chunk == '0) ? start : start + {chunk, 4'd0} - 13'd4;
       chunk_rest = length - (chunk_start - start);
-      lane_next[j] = '0;
-      lane_next[j].valid = |owner;
-      lane_next[j].first = chunk == '0;
-      lane_next[j].last = chunk == field.more;
-      lane_next[j].bytes = field.bytes;
-      lane_next[j].owns = field.owns;
-      lane_next[j].queue = field.value[35:32];
-      lane_next[j].word = chunk_start[12:3];
-      lane_next[j].offset = chunk_start[2:0];
+      made[j] = '0;
+      made[j].first = chunk == '0;
+      made[j].last = chunk == field.more;
+      made[j].bytes = field.bytes;
+      made[j].owns = field.owns;
+      made[j].queue = field.value[35:32];
+      made[j].word = chunk_start[12:3];
+      made[j].offset = chunk_start[2:0];
       if (!field.bytes) begin
-        lane_next[j].byte_count = '0;
+        made[j].byte_count = '0;
       end else if (chunk == '0) begin
-        lane_next[j].byte_count = (length > 13'(STRING_FIRST_BYTES)) ? 5'(STRING_FIRST_BYTES) : 5'(length);
+        made[j].byte_count = (length > 13'(STRING_FIRST_BYTES)) ? 5'(STRING_FIRST_BYTES) : 5'(length);
       end else begin
-        lane_next[j].byte_count = (chunk_rest > 13'd16) ? 5'd16 : 5'(chunk_rest);
+        made[j].byte_count = (chunk_rest > 13'd16) ? 5'd16 : 5'(chunk_rest);
       end
-      chunk_end = chunk_start + 13'(lane_next[j].byte_count);
-      lane_next[j].consume_start = chunk_start;
-      lane_next[j].consume_end = lane_next[j].last ? start + length : chunk_end;
-      lane_next[j].batch_end = lane_next[j].last & field.batch_last;
-      lane_next[j].value = field.value;
-      lane_next[j].null_value = field.null_value;
-      lane_next[j].format = field.format;
-      lane_next[j].half = field.half;
-      lane_next[j].row_first = field.row_first & (chunk == '0);
-      lane_next[j].row_last = field.row_last & lane_next[j].last;
-      lane_next[j].packet_end = field.packet_end & lane_next[j].last;
-      lane_next[j].value_length = field.value_length;
-      lane_next[j].row_length = field.row_length;
-      lane_next[j].columns = field.columns;
+      chunk_end = chunk_start + 13'(made[j].byte_count);
+      made[j].last_word = 10'((chunk_end - 13'd1) >> 3);
+      made[j].consume_end = made[j].last ? start + length : chunk_end;
+      made[j].batch_end = made[j].last & field.batch_last;
+      made[j].value = field.value;
+      made[j].null_value = field.null_value;
+      made[j].format = field.format;
+      made[j].half = field.half;
+      made[j].row_first = field.row_first & (chunk == '0);
+      made[j].row_last = field.row_last & made[j].last;
+      made[j].packet_end = field.packet_end & made[j].last;
+      made[j].value_length = field.value_length;
+      made[j].row_length = field.row_length;
+      made[j].columns = field.columns;
     end
 
-    // A slot is ready when its last word has landed. The words of a queue land in the order of their
-    // grants, three cycles after them, so every word below the fill pointer of two cycles before is in.
-    for (int j = 0; j < LANES; j++) begin
-      logic [9:0] last_word;
-      last_word = 10'((13'(lane_next[j].word) * 13'd8 + 13'(lane_next[j].offset) + 13'(lane_next[j].byte_count) - 13'd1) >> 3);
-      lane_ready[j] = ~lane_next[j].bytes | landed_past | (landed_in & (last_word < landed_word[lane_next[j].queue]));
-    end
-
-    stopped = ~advance;
-    lanes_used = '0;
-    for (int j = 0; j < LANES; j++) begin
-      stopped = stopped | ~lane_next[j].valid | ~lane_ready[j];
-      lane_go[j] = ~stopped;
-      lanes_used = lanes_used + (LANES+1)'(lane_go[j]);
-    end
-
-    // Fields whose last slot goes leave the queue, and the first one that does not keeps its count.
-    popped = '0;
+    // Fields whose last slot is made are passed, and the first that is not keeps its count.
+    field_at_next = field_at;
     sent_next = sent;
+    group_done = expand;
     stopped = 1'b0;
     for (int k = 0; k < LANES; k++) begin
-      if (!stopped) begin
-        if (available[k] && remaining[k] <= 9'(LANES) && start_lane[k + 1] <= lanes_used) begin
-          popped = popped + (LANES+1)'(1);
+      if (present[k] && !stopped) begin
+        if (remaining[k] <= 9'(LANES) && start_lane[k + 1] <= (LANES+1)'(LANES)) begin
+          field_at_next = LANES_BITS'(k + 1);
           sent_next = '0;
         end else begin
           stopped = 1'b1;
-          if (lanes_used > start_lane[k]) begin
-            sent_next = 9'(lanes_used - start_lane[k]) + ((k == 0) ? sent : 9'd0);
-          end
+          group_done = 1'b0;
+          field_at_next = LANES_BITS'(k);
+          sent_next = 9'(LANES - int'(start_lane[k])) + ((LANES_BITS'(k) == field_at) ? sent : 9'd0);
         end
       end
     end
   end
 
+  assign expand = (groups != '0) & expansion_free;
+
   always_ff @(posedge clk) begin
     if (reset) begin
+      field_at <= '0;
       sent <= '0;
-      deal_done <= '0;
+    end else if (expand) begin
+      field_at <= group_done ? '0 : field_at_next;
+      sent <= group_done ? '0 : sent_next;
+    end
+  end
+
+  assign groups_next = groups - 2'(expand & group_done) + 2'(take);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      groups <= '0;
+      group_valid <= '0;
+      sized_ready <= 1'b0;
     end else begin
-      sent <= sent_next;
-      for (int j = 0; j < LANES; j++) begin
-        if (lane_go[j] && lane_next[j].batch_end) begin
-          deal_done <= deal_done + 3'd1;
+      groups <= groups_next;
+      sized_ready <= groups_next < 2'd2;
+      if (expand && group_done) begin
+        group_valid[0] <= group_valid[1];
+        if (take) begin
+          if (groups == 2'd2) begin
+            group_valid[1] <= sized_valid;
+          end else begin
+            group_valid[0] <= sized_valid;
+          end
+        end
+      end else if (take) begin
+        group_valid[(groups == '0) ? 0 : 1] <= sized_valid;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (expand && group_done) begin
+      group[0] <= group[1];
+    end
+    for (int i = 0; i < LANES; i++) begin
+      if (take) begin
+        if ((groups == 2'd2) || (groups == 2'd1 && !(expand && group_done))) begin
+          group[1][i] <= entry_of(sized[i]);
+        end else begin
+          group[0][i] <= entry_of(sized[i]);
         end
       end
+    end
+  end
+
+  // SLOT QUEUE
+  // Made slots wait in a register and then join the slot queue, whose first LANES places are dealt.
+  lane_t [LANES-1:0]            expansion;
+  logic [LANES:0]               expansion_count;
+  lane_t [SLOTS-1:0]            queued;
+  logic [SLOT_BITS:0]           queued_count;
+  logic                         append;
+  logic [LANES:0]               dealt;
+
+  assign append = (expansion_count != '0) & ((SLOT_BITS+1)'(SLOTS) - queued_count >= (SLOT_BITS+1)'(expansion_count));
+  assign expansion_free = (expansion_count == '0) | append;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      expansion_count <= '0;
+    end else if (expansion_free) begin
+      expansion_count <= expand ? made_count : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (expand && expansion_free) begin
+      expansion <= made;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [SLOT_BITS:0] kept;
+    if (reset) begin
+      queued_count <= '0;
+    end else begin
+      kept = queued_count - (SLOT_BITS+1)'(dealt);
+      queued_count <= kept + (append ? (SLOT_BITS+1)'(expansion_count) : '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [SLOT_BITS:0] kept;
+    kept = queued_count - (SLOT_BITS+1)'(dealt);
+    for (int e = 0; e < SLOTS; e++) begin
+      if ((SLOT_BITS+1)'(e) < kept) begin
+        queued[e] <= queued[(e + int'(dealt)) % SLOTS];
+      end else if ((SLOT_BITS+1)'(e) - kept < (SLOT_BITS+1)'(LANES)) begin
+        queued[e] <= expansion[LANE_BITS'((SLOT_BITS+1)'(e) - kept)];
+      end
+    end
+  end
+
+  // DEALING
+  // The first LANES queued slots go to the lanes as far as their bytes have landed, and a slot that
+  // ends a batch ends the cycle. A queue's words land in grant order three cycles after the grant, so
+  // every word under the fill pointer of two cycles before is in.
+  logic [LANES-1:0] lane_go;
+
+  always_comb begin
+    logic stopped;
+    stopped = ~advance;
+    dealt = '0;
+    for (int j = 0; j < LANES; j++) begin
+      logic ready;
+      ready = ~queued[j].bytes | landed_past | (landed_in & (queued[j].last_word < landed_word[queued[j].queue]));
+      stopped = stopped | ((SLOT_BITS+1)'(j) >= queued_count) | ~ready;
+      lane_go[j] = ~stopped;
+      dealt = dealt + (LANES+1)'(lane_go[j]);
+      stopped = stopped | queued[j].batch_end;
     end
   end
 
   // LANE REGISTERS
   lane_t [LANES-1:0] lane;
+  logic [LANES-1:0]  lane_valid;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      for (int j = 0; j < LANES; j++) begin
-        lane[j].valid <= 1'b0;
-      end
+      lane_valid <= '0;
     end else if (advance) begin
-      for (int j = 0; j < LANES; j++) begin
-        lane[j] <= lane_next[j];
-        lane[j].valid <= lane_go[j];
-      end
+      lane_valid <= lane_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      lane <= queued[LANES-1:0];
     end
   end
 
   // HEAD ADVANCE
-  // The words that the lanes' slots have passed are freed as the slots leave for the formatter lanes.
+  // The words that the dealt slots have passed are freed at once. The lane registers read them in the
+  // next cycle in which the lanes advance, and until then their queues are granted no read, so no freed
+  // word is overwritten before its slot has taken it.
   logic [QUEUES-1:0]       passing;
   logic [QUEUES-1:0][9:0]  pass_from;
   logic [QUEUES-1:0][9:0]  pass_to;
@@ -399,25 +432,25 @@ module dispatch
     batch_passed = '0;
     for (int j = LANES - 1; j >= 0; j--) begin
       logic consume;
-      consume = advance & lane[j].valid & lane[j].owns;
+      consume = lane_go[j] & queued[j].owns;
       for (int q = 0; q < QUEUES; q++) begin
-        if (consume && lane[j].queue == 4'(q)) begin
-          pass_from[q] = head_valid[q] ? head_word[q] : lane[j].consume_start[12:3];
-          pass_half[q] = lane[j].half;
+        if (consume && queued[j].queue == 4'(q)) begin
+          pass_from[q] = head_valid[q] ? head_word[q] : queued[j].word;
+          pass_half[q] = queued[j].half;
         end
       end
     end
     for (int j = 0; j < LANES; j++) begin
       logic consume;
-      consume = advance & lane[j].valid & lane[j].owns;
+      consume = lane_go[j] & queued[j].owns;
       for (int q = 0; q < QUEUES; q++) begin
-        if (consume && lane[j].queue == 4'(q)) begin
+        if (consume && queued[j].queue == 4'(q)) begin
           passing[q] = 1'b1;
-          pass_to[q] = lane[j].consume_end[12:3];
+          pass_to[q] = queued[j].consume_end[12:3];
         end
       end
-      if (advance && lane[j].valid && lane[j].batch_end) begin
-        batch_passed[lane[j].half] = 1'b1;
+      if (lane_go[j] && queued[j].batch_end) begin
+        batch_passed[queued[j].half] = 1'b1;
       end
     end
     batch_end = |batch_passed;
@@ -484,7 +517,7 @@ module dispatch
       if (reset) begin
         valid <= 1'b0;
       end else if (advance) begin
-        valid <= lane[j].valid;
+        valid <= lane_valid[j];
       end
     end
 
@@ -573,6 +606,7 @@ module dispatch
   logic [QUEUES-1:0][9:0]  next_stop;
   logic                    next_marker;
   logic                    next_wait;
+  logic                    lanes_waiting;
 
   assign next_batch = batch[fill_next];
   assign next_marker = next_batch.dropped | (next_batch.rows == 8'd0);
@@ -595,8 +629,19 @@ module dispatch
       next_stop[q] = (5'(q + 1) < next_strings) ? next_first[(q + 1) % QUEUES] : next_batch.string_stop;
     end
     next_mode = (next_strings <= 5'd4) ? MODE_FOUR : (next_strings <= 5'd8) ? MODE_TWO : MODE_ONE;
-    next_wait = ((fill_next == fill_half) | ((next_strings != '0) & (next_mode != mode))) & ~fill_ahead[2]
-                & (fill_ahead != 3'd0);
+    next_wait = (((fill_next == fill_half) | ((next_strings != '0) & (next_mode != mode))) & ~fill_ahead[2]
+                 & (fill_ahead != 3'd0))
+                | ((next_strings != '0) & (next_mode != mode) & lanes_waiting);
+  end
+
+  // The lane registers pick their words by the queue mode, so the mode holds while they wait.
+  always_comb begin
+    lanes_waiting = 1'b0;
+    for (int j = 0; j < LANES; j++) begin
+      if (!advance && lane_valid[j] && lane[j].bytes) begin
+        lanes_waiting = 1'b1;
+      end
+    end
   end
 
   assign move_marker = (~fill_in | fill_released) & half_full[fill_next] & next_marker;
@@ -675,13 +720,25 @@ module dispatch
     end
   end
 
+  // A queue whose words the lane registers still have to read gets no read while the lanes wait.
+  logic [QUEUES-1:0] blocked;
+
+  always_comb begin
+    blocked = '0;
+    for (int j = 0; j < LANES; j++) begin
+      if (!advance && lane_valid[j] && lane[j].bytes) begin
+        blocked[lane[j].queue] = 1'b1;
+      end
+    end
+  end
+
   always_comb begin
     granted = '0;
     bank_busy = '0;
     grant_enable = '0;
     grant_word = '0;
     grant_quad = '0;
-    if (first_valid) begin
+    if (first_valid && !blocked[first_queue]) begin
       granted[first_queue] = run[first_queue];
       for (int i = 0; i < 4; i++) begin
         logic [9:0] word;
@@ -694,7 +751,7 @@ module dispatch
         end
       end
     end
-    if (second_valid && !(first_valid && second_queue == first_queue)) begin
+    if (second_valid && !blocked[second_queue] && !(first_valid && second_queue == first_queue)) begin
       logic stopped;
       stopped = 1'b0;
       for (int i = 0; i < 4; i++) begin
@@ -711,7 +768,45 @@ module dispatch
     end
   end
 
-  // Rank for the next cycle: the two best keys, a waiting queue first and then the fewest held words.
+  // Rank: the two best keys, a waiting queue first and then the fewest held words, found by a tree of
+  // pairs from keys registered in the cycle before. A queue asks when it wants words and has a free slot.
+  typedef struct packed {
+    logic       valid;
+    logic [5:0] key;
+    logic [3:0] queue;
+  } candidate_t;
+
+  typedef struct packed {
+    candidate_t best;
+    candidate_t runner;
+  } pair_t;
+
+  function automatic logic ranks_ahead(input candidate_t a, input candidate_t b);
+    return a.valid & (~b.valid | (a.key <= b.key));
+  endfunction
+
+  function automatic pair_t join_pairs(input pair_t a, input pair_t b);
+    pair_t joined;
+    if (ranks_ahead(a.best, b.best)) begin
+      joined.best = a.best;
+      joined.runner = ranks_ahead(a.runner, b.best) ? a.runner : b.best;
+    end else begin
+      joined.best = b.best;
+      joined.runner = ranks_ahead(b.runner, a.best) ? b.runner : a.best;
+    end
+    return joined;
+  endfunction
+
+  candidate_t [QUEUES-1:0] candidate;
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < QUEUES; q++) begin
+      candidate[q].valid <= ~reset & want[q] & (10'(held[q]) < 10'(capacity_of(mode)));
+      candidate[q].key <= (waited[q] >= WAIT_BITS'(STARVE)) ? {1'b0, ~waited[q]} : {1'b1, held[q]};
+      candidate[q].queue <= 4'(q);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       first_valid <= 1'b0;
@@ -719,40 +814,20 @@ module dispatch
       first_queue <= '0;
       second_queue <= '0;
     end else begin
-      logic [5:0] best_key;
-      logic [5:0] second_key;
-      logic [3:0] best;
-      logic [3:0] runner;
-      logic best_found;
-      logic runner_found;
-      best_found = 1'b0;
-      runner_found = 1'b0;
-      best = '0;
-      runner = '0;
-      best_key = '1;
-      second_key = '1;
+      pair_t [QUEUES-1:0] level;
       for (int q = 0; q < QUEUES; q++) begin
-        logic [5:0] key;
-        key = (waited[q] >= WAIT_BITS'(STARVE)) ? {1'b0, ~waited[q]} : {1'b1, held[q]};
-        if (run[q] != '0) begin
-          if (!best_found || key < best_key) begin
-            runner = best;
-            runner_found = best_found;
-            second_key = best_key;
-            best = 4'(q);
-            best_key = key;
-            best_found = 1'b1;
-          end else if (!runner_found || key < second_key) begin
-            runner = 4'(q);
-            second_key = key;
-            runner_found = 1'b1;
-          end
+        level[q].best = candidate[q];
+        level[q].runner = '0;
+      end
+      for (int width = QUEUES / 2; width >= 1; width = width / 2) begin
+        for (int n = 0; n < width; n++) begin
+          level[n] = join_pairs(level[2 * n], level[2 * n + 1]);
         end
       end
-      first_valid <= best_found;
-      first_queue <= best;
-      second_valid <= runner_found;
-      second_queue <= runner;
+      first_valid <= level[0].best.valid;
+      first_queue <= level[0].best.queue;
+      second_valid <= level[0].runner.valid;
+      second_queue <= level[0].runner.queue;
     end
   end
 
@@ -763,7 +838,7 @@ module dispatch
       for (int q = 0; q < QUEUES; q++) begin
         if (run[q] == '0 || granted[q] != '0) begin
           waited[q] <= '0;
-        end else if (waited[q] != '1) begin
+        end else if (!blocked[q] && waited[q] != '1) begin
           waited[q] <= waited[q] + 1'b1;
         end
       end
@@ -802,7 +877,7 @@ module dispatch
     landed_word <= granted_word;
   end
 
-  assign landed_ahead = landed_entered - deal_done;
+  assign landed_ahead = landed_entered - build_done;
   assign landed_in = landed_ahead == 3'd1;
   assign landed_past = ~landed_ahead[2] & (landed_ahead > 3'd1);
 
@@ -937,14 +1012,15 @@ module dispatch
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (reset) entry_count <= (ENTRY_BITS+1)'(ENTRIES));
+  assert property (@(posedge clk) disable iff (reset) queued_count <= (SLOT_BITS+1)'(SLOTS));
+  assert property (@(posedge clk) disable iff (reset) groups <= 2'd2);
+  assert property (@(posedge clk) disable iff (reset) !take || groups < 2'd2);
   assert property (@(posedge clk) disable iff (reset)
                    !take || sized_valid[0] && (sized_valid & (sized_valid + 1'b1)) == '0);
-  assert property (@(posedge clk) disable iff (reset) popped <= (LANES+1)'(entry_count));
 
   // The first queue of the registered order gets its whole request.
   first_gets_all: assert property (@(posedge clk) disable iff (reset)
-                                   first_valid |-> granted[first_queue] == run[first_queue])
+                                   first_valid && !blocked[first_queue] |-> granted[first_queue] == run[first_queue])
     else $error("dispatch first_gets_all: queue %0d asked %0d words and got %0d", first_queue,
                 run[first_queue], granted[first_queue]);
 
