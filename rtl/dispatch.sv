@@ -121,19 +121,24 @@ module dispatch
   endfunction
 
   // SLOT RECORDS
+  // A string slot carries its place in its queue where a fixed-width slot carries its value.
+  typedef struct packed {
+    logic [3:0] queue;
+    logic [9:0] word;                                       // word of the slot's first byte
+    logic [2:0] offset;
+    logic [9:0] last_word;                                  // last word that holds the slot's bytes
+    logic [12:0] consume_end;                               // byte after those the slot passes
+    logic [23:0] unused;
+  } place_t;
+
   typedef struct packed {
     logic first;
     logic last;
     logic bytes;
     logic owns;
     logic batch_end;
-    logic [3:0] queue;
-    logic [9:0] word;
-    logic [2:0] offset;
-    logic [9:0] last_word;                                  // last word that holds the slot's bytes
     logic [4:0] byte_count;
-    logic [12:0] consume_end;                               // byte after those the slot passes
-    logic [63:0] value;
+    logic [63:0] value;                                     // fixed width: the value; string: place_t
     logic null_value;
     column_format_t format;
     logic [0:0] half;
@@ -210,6 +215,7 @@ module dispatch
       logic [12:0] chunk_start;
       logic [12:0] chunk_rest;
       logic [12:0] chunk_end;
+      place_t place;
 
       field = '0;
       chunk = '0;
@@ -229,9 +235,6 @@ module dispatch
       made[j].last = chunk == field.more;
       made[j].bytes = field.bytes;
       made[j].owns = field.owns;
-      made[j].queue = field.value[35:32];
-      made[j].word = chunk_start[12:3];
-      made[j].offset = chunk_start[2:0];
       if (!field.bytes) begin
         made[j].byte_count = '0;
       end else if (chunk == '0) begin
@@ -240,10 +243,14 @@ module dispatch
         made[j].byte_count = (chunk_rest > 13'd16) ? 5'd16 : 5'(chunk_rest);
       end
       chunk_end = chunk_start + 13'(made[j].byte_count);
-      made[j].last_word = 10'((chunk_end - 13'd1) >> 3);
-      made[j].consume_end = made[j].last ? start + length : chunk_end;
+      place = '0;
+      place.queue = field.value[35:32];
+      place.word = chunk_start[12:3];
+      place.offset = chunk_start[2:0];
+      place.last_word = 10'((chunk_end - 13'd1) >> 3);
+      place.consume_end = made[j].last ? start + length : chunk_end;
       made[j].batch_end = made[j].last & field.batch_last;
-      made[j].value = field.value;
+      made[j].value = field.owns ? place : field.value;
       made[j].null_value = field.null_value;
       made[j].format = field.format;
       made[j].half = field.half;
@@ -328,11 +335,15 @@ module dispatch
   end
 
   // SLOT QUEUE
-  // Made slots wait in a register and then join the slot queue, whose first LANES places are dealt.
+  // Made slots wait in a register and then join a ring of SLOTS records. The places of the first LANES
+  // records are kept decoded in registers, so the dealt window is one level of AND-OR.
   lane_t [LANES-1:0]            expansion;
   logic [LANES:0]               expansion_count;
-  lane_t [SLOTS-1:0]            queued;
+  lane_t [SLOTS-1:0]            ring;
+  lane_t [LANES-1:0]            queued;
+  logic [SLOT_BITS-1:0]         ring_tail;
   logic [SLOT_BITS:0]           queued_count;
+  logic [LANES-1:0][SLOTS-1:0]  place_hot;                  // place k of the window is ring entry e
   logic                         append;
   logic [LANES:0]               dealt;
 
@@ -353,24 +364,53 @@ module dispatch
     end
   end
 
-  always_ff @(posedge clk) begin
-    logic [SLOT_BITS:0] kept;
-    if (reset) begin
-      queued_count <= '0;
-    end else begin
-      kept = queued_count - (SLOT_BITS+1)'(dealt);
-      queued_count <= kept + (append ? (SLOT_BITS+1)'(expansion_count) : '0);
+  for (genvar e = 0; e < SLOTS; e++) begin : g_ring
+    logic ring_clk;
+    logic [SLOT_BITS-1:0] distance;
+    logic write;
+
+    assign distance = SLOT_BITS'(e) - ring_tail;
+    assign write = append & ((SLOT_BITS+1)'(distance) < (SLOT_BITS+1)'(expansion_count));
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (reset | write),
+      .test_mode (test_mode),
+      .gated_clk (ring_clk)
+    );
+
+    always_ff @(posedge ring_clk) begin
+      ring[e] <= expansion[LANE_BITS'(distance)];
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      queued[k] = '0;
+      for (int e = 0; e < SLOTS; e++) begin
+        queued[k] = queued[k] | (ring[e] & {$bits(lane_t){place_hot[k][e]}});
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    logic [SLOT_BITS:0] kept;
-    kept = queued_count - (SLOT_BITS+1)'(dealt);
-    for (int e = 0; e < SLOTS; e++) begin
-      if ((SLOT_BITS+1)'(e) < kept) begin
-        queued[e] <= queued[(e + int'(dealt)) % SLOTS];
-      end else if ((SLOT_BITS+1)'(e) - kept < (SLOT_BITS+1)'(LANES)) begin
-        queued[e] <= expansion[LANE_BITS'((SLOT_BITS+1)'(e) - kept)];
+    if (reset) begin
+      queued_count <= '0;
+      ring_tail <= '0;
+      for (int k = 0; k < LANES; k++) begin
+        place_hot[k] <= SLOTS'(1) << k;
+      end
+    end else begin
+      queued_count <= queued_count - (SLOT_BITS+1)'(dealt) + (append ? (SLOT_BITS+1)'(expansion_count) : '0);
+      if (append) begin
+        ring_tail <= ring_tail + SLOT_BITS'(expansion_count);
+      end
+      for (int k = 0; k < LANES; k++) begin
+        for (int d = 0; d <= LANES; d++) begin
+          if (int'(dealt) == d) begin
+            place_hot[k] <= (place_hot[k] << d) | (place_hot[k] >> (SLOTS - d));
+          end
+        end
       end
     end
   end
@@ -387,7 +427,7 @@ module dispatch
     dealt = '0;
     for (int j = 0; j < LANES; j++) begin
       logic ready;
-      ready = ~queued[j].bytes | landed_past | (landed_in & (queued[j].last_word < landed_word[queued[j].queue]));
+      ready = ~queued[j].bytes | landed_past | (landed_in & (place_t'(queued[j].value).last_word < landed_word[place_t'(queued[j].value).queue]));
       stopped = stopped | ((SLOT_BITS+1)'(j) >= queued_count) | ~ready;
       lane_go[j] = ~stopped;
       dealt = dealt + (LANES+1)'(lane_go[j]);
@@ -434,8 +474,8 @@ module dispatch
       logic consume;
       consume = lane_go[j] & queued[j].owns;
       for (int q = 0; q < QUEUES; q++) begin
-        if (consume && queued[j].queue == 4'(q)) begin
-          pass_from[q] = head_valid[q] ? head_word[q] : queued[j].word;
+        if (consume && place_t'(queued[j].value).queue == 4'(q)) begin
+          pass_from[q] = head_valid[q] ? head_word[q] : place_t'(queued[j].value).word;
           pass_half[q] = queued[j].half;
         end
       end
@@ -444,9 +484,9 @@ module dispatch
       logic consume;
       consume = lane_go[j] & queued[j].owns;
       for (int q = 0; q < QUEUES; q++) begin
-        if (consume && queued[j].queue == 4'(q)) begin
+        if (consume && place_t'(queued[j].value).queue == 4'(q)) begin
           passing[q] = 1'b1;
-          pass_to[q] = queued[j].consume_end[12:3];
+          pass_to[q] = place_t'(queued[j].value).consume_end[12:3];
         end
       end
       if (lane_go[j] && queued[j].batch_end) begin
@@ -497,13 +537,13 @@ module dispatch
     always_comb begin
       for (int b = 0; b < 4; b++) begin
         logic [9:0] word;
-        word = lane[j].word + 10'(2'(2'(b) - lane[j].word[1:0]));
-        bank_word[b] = word_data[quad_of(lane[j].queue, word, mode)][b];
+        word = place_t'(lane[j].value).word + 10'(2'(2'(b) - place_t'(lane[j].value).word[1:0]));
+        bank_word[b] = word_data[quad_of(place_t'(lane[j].value).queue, word, mode)][b];
       end
       for (int k = 0; k < 3; k++) begin
-        words[k] = bank_word[2'(lane[j].word[1:0] + 2'(k))];
+        words[k] = bank_word[2'(place_t'(lane[j].value).word[1:0] + 2'(k))];
       end
-      shifted = words >> {lane[j].offset, 3'd0};
+      shifted = words >> {place_t'(lane[j].value).offset, 3'd0};
       if (!lane[j].bytes) begin
         data = {64'd0, lane[j].value};
       end else if (lane[j].first) begin
@@ -727,7 +767,7 @@ module dispatch
     blocked = '0;
     for (int j = 0; j < LANES; j++) begin
       if (!advance && lane_valid[j] && lane[j].bytes) begin
-        blocked[lane[j].queue] = 1'b1;
+        blocked[place_t'(lane[j].value).queue] = 1'b1;
       end
     end
   end
