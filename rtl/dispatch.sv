@@ -177,12 +177,63 @@ module dispatch
 
   assign take = sized_ready & (|sized_valid);
 
+  // A slot record from a field and the index of the slot in it
+  function automatic lane_t slot_of(input entry_t field, input logic [8:0] chunk);
+    lane_t slot;
+    logic [12:0] start;
+    logic [12:0] length;
+    logic [12:0] chunk_start;
+    logic [12:0] chunk_rest;
+    logic [12:0] chunk_end;
+    place_t place;
+    start = field.value[28:16];
+    length = field.value[12:0];
+    chunk_start = (chunk == '0) ? start : start + {chunk, 4'd0} - 13'd4;
+    chunk_rest = length - (chunk_start - start);
+    slot = '0;
+    slot.first = chunk == '0;
+    slot.last = chunk == field.more;
+    slot.bytes = field.bytes;
+    slot.owns = field.owns;
+    if (!field.bytes) begin
+      slot.byte_count = '0;
+    end else if (chunk == '0) begin
+      slot.byte_count = (length > 13'(STRING_FIRST_BYTES)) ? 5'(STRING_FIRST_BYTES) : 5'(length);
+    end else begin
+      slot.byte_count = (chunk_rest > 13'd16) ? 5'd16 : 5'(chunk_rest);
+    end
+    chunk_end = chunk_start + 13'(slot.byte_count);
+    place = '0;
+    place.queue = field.value[35:32];
+    place.word = chunk_start[12:3];
+    place.offset = chunk_start[2:0];
+    place.last_word = 10'((chunk_end - 13'd1) >> 3);
+    place.consume_end = slot.last ? start + length : chunk_end;
+    slot.batch_end = slot.last & field.batch_last;
+    slot.value = field.owns ? place : field.value;
+    slot.null_value = field.null_value;
+    slot.format = field.format;
+    slot.half = field.half;
+    slot.row_first = field.row_first & (chunk == '0);
+    slot.row_last = field.row_last & slot.last;
+    slot.packet_end = field.packet_end & slot.last;
+    slot.value_length = field.value_length;
+    slot.row_length = field.row_length;
+    slot.columns = field.columns;
+    return slot;
+  endfunction
+
+  typedef struct packed {
+    entry_t field;
+    logic [8:0] chunk;
+  } cut_t;
+
   // EXPANSION
   // The fields of the first group give up to LANES slots a cycle: the rest of the field at field_at,
   // then each later field in turn.
   logic [LANES_BITS-1:0]        field_at;
   logic [8:0]                   sent;                       // slots of the field at field_at already made
-  lane_t [LANES-1:0]            made;
+  cut_t [LANES-1:0]             made;
   logic [LANES:0]               made_count;
   logic [LANES_BITS-1:0]        field_at_next;
   logic [8:0]                   sent_next;
@@ -210,12 +261,6 @@ module dispatch
     for (int j = 0; j < LANES; j++) begin
       entry_t field;
       logic [8:0] chunk;
-      logic [12:0] start;
-      logic [12:0] length;
-      logic [12:0] chunk_start;
-      logic [12:0] chunk_rest;
-      logic [12:0] chunk_end;
-      place_t place;
 
       field = '0;
       chunk = '0;
@@ -226,40 +271,8 @@ module dispatch
         end
       end
 
-      start = field.value[28:16];
-      length = field.value[12:0];
-      chunk_start = (chunk == '0) ? start : start + {chunk, 4'd0} - 13'd4;
-      chunk_rest = length - (chunk_start - start);
-      made[j] = '0;
-      made[j].first = chunk == '0;
-      made[j].last = chunk == field.more;
-      made[j].bytes = field.bytes;
-      made[j].owns = field.owns;
-      if (!field.bytes) begin
-        made[j].byte_count = '0;
-      end else if (chunk == '0) begin
-        made[j].byte_count = (length > 13'(STRING_FIRST_BYTES)) ? 5'(STRING_FIRST_BYTES) : 5'(length);
-      end else begin
-        made[j].byte_count = (chunk_rest > 13'd16) ? 5'd16 : 5'(chunk_rest);
-      end
-      chunk_end = chunk_start + 13'(made[j].byte_count);
-      place = '0;
-      place.queue = field.value[35:32];
-      place.word = chunk_start[12:3];
-      place.offset = chunk_start[2:0];
-      place.last_word = 10'((chunk_end - 13'd1) >> 3);
-      place.consume_end = made[j].last ? start + length : chunk_end;
-      made[j].batch_end = made[j].last & field.batch_last;
-      made[j].value = field.owns ? place : field.value;
-      made[j].null_value = field.null_value;
-      made[j].format = field.format;
-      made[j].half = field.half;
-      made[j].row_first = field.row_first & (chunk == '0);
-      made[j].row_last = field.row_last & made[j].last;
-      made[j].packet_end = field.packet_end & made[j].last;
-      made[j].value_length = field.value_length;
-      made[j].row_length = field.row_length;
-      made[j].columns = field.columns;
+      made[j].field = field;
+      made[j].chunk = chunk;
     end
 
     // Fields whose last slot is made are passed, and the first that is not keeps its count.
@@ -335,9 +348,9 @@ module dispatch
   end
 
   // SLOT QUEUE
-  // Made slots wait in a register and then join a ring of SLOTS records. The places of the first LANES
+  // Cut fields wait in a register and then join a ring of SLOTS slot records. The places of the first LANES
   // records are kept decoded in registers, so the dealt window is one level of AND-OR.
-  lane_t [LANES-1:0]            expansion;
+  cut_t [LANES-1:0]             expansion;
   logic [LANES:0]               expansion_count;
   lane_t [SLOTS-1:0]            ring;
   lane_t [LANES-1:0]            queued;
@@ -364,6 +377,14 @@ module dispatch
     end
   end
 
+  lane_t [LANES-1:0] cut_slot;
+
+  always_comb begin
+    for (int j = 0; j < LANES; j++) begin
+      cut_slot[j] = slot_of(expansion[j].field, expansion[j].chunk);
+    end
+  end
+
   for (genvar e = 0; e < SLOTS; e++) begin : g_ring
     logic ring_clk;
     logic [SLOT_BITS-1:0] distance;
@@ -380,7 +401,7 @@ module dispatch
     );
 
     always_ff @(posedge ring_clk) begin
-      ring[e] <= expansion[LANE_BITS'(distance)];
+      ring[e] <= cut_slot[LANE_BITS'(distance)];
     end
   end
 
@@ -599,7 +620,6 @@ module dispatch
   logic [QUEUES-1:0][9:0]  fill_stop;
   logic [QUEUES-1:0][9:0]  fill_from;                         // fill_word, or the head when it is past it
   logic [QUEUES-1:0]       want;
-  logic [QUEUES-1:0][2:0]  run;                               // words from fill_from with a free slot
   logic                    builder_past;                      // the builder has passed the fill's batch
   logic                    builder_in;                        // the builder works on the fill's batch
   logic                    fill_done;
@@ -618,21 +638,6 @@ module dispatch
       want[q] = fill_in & ~builder_past & (5'(q) < fill_strings) & (fill_from[q] < fill_stop[q]);
       if (want[q]) begin
         fill_done = 1'b0;
-      end
-      run[q] = '0;
-      begin
-        logic stopped;
-        stopped = ~want[q];
-        for (int i = 0; i < 4; i++) begin
-          logic [9:0] word;
-          logic [3:0] quad;
-          word = fill_from[q] + 10'(i);
-          quad = quad_of(4'(q), word, mode);
-          stopped = stopped | (word >= fill_stop[q]) | (word_state[quad][word[1:0]] != WORD_FREE);
-          if (!stopped) begin
-            run[q] = 3'(i + 1);
-          end
-        end
       end
     end
   end
@@ -742,6 +747,7 @@ module dispatch
   logic [3:0]                  grant_enable;
   logic [3:0][9:0]             grant_word;
   logic [3:0][3:0]             grant_quad;
+  logic [3:0][3:0]             grant_queue;
 
   always_comb begin
     for (int p = 0; p < QUADS; p++) begin
@@ -772,44 +778,117 @@ module dispatch
     end
   end
 
+  // Free slots for the words from a queue's fill word, the grants of the cycle before counted as taken
+  function automatic logic [2:0] run_of(input logic [3:0] queue, input logic [9:0] from, input logic [9:0] stop,
+                                       input logic [QUADS-1:0][3:0] open_slot, input logic [1:0] queue_mode);
+    logic [2:0] count;
+    logic stopped;
+    count = '0;
+    stopped = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      logic [9:0] word;
+      word = from + 10'(i);
+      stopped = stopped | (word >= stop) | ~open_slot[quad_of(queue, word, queue_mode)][word[1:0]];
+      if (!stopped) begin
+        count = 3'(i + 1);
+      end
+    end
+    return count;
+  endfunction
+
+  logic [QUADS-1:0][3:0] open_slot;
+  logic [QUEUES-1:0]     can_ask;                           // wants words and the next one has a free slot
+  logic [2:0]            first_run;
+  logic [2:0]            second_run;
+
+  always_comb begin
+    for (int p = 0; p < QUADS; p++) begin
+      for (int b = 0; b < 4; b++) begin
+        open_slot[p][b] = (word_state[p][b] == WORD_FREE) & ~(taken_enable[b] & (taken_quad[b] == 4'(p)));
+      end
+    end
+    for (int q = 0; q < QUEUES; q++) begin
+      can_ask[q] = want[q] & open_slot[quad_of(4'(q), fill_from[q], mode)][fill_from[q][1:0]];
+    end
+    first_run = (first_valid & ~blocked[first_queue] & want[first_queue])
+                ? run_of(first_queue, fill_from[first_queue], fill_stop[first_queue], open_slot, mode) : '0;
+    second_run = (second_valid & ~blocked[second_queue] & want[second_queue] & ~(first_valid & (second_queue == first_queue)))
+                 ? run_of(second_queue, fill_from[second_queue], fill_stop[second_queue], open_slot, mode) : '0;
+  end
+
   always_comb begin
     granted = '0;
     bank_busy = '0;
     grant_enable = '0;
     grant_word = '0;
     grant_quad = '0;
-    if (first_valid && !blocked[first_queue]) begin
-      granted[first_queue] = run[first_queue];
-      for (int i = 0; i < 4; i++) begin
-        logic [9:0] word;
-        word = fill_from[first_queue] + 10'(i);
-        if (3'(i) < run[first_queue]) begin
-          bank_busy[word[1:0]] = 1'b1;
-          grant_enable[word[1:0]] = 1'b1;
-          grant_word[word[1:0]] = word;
-          grant_quad[word[1:0]] = quad_of(first_queue, word, mode);
-        end
+    grant_queue = '0;
+    granted[first_queue] = first_run;
+    for (int i = 0; i < 4; i++) begin
+      logic [9:0] word;
+      word = fill_from[first_queue] + 10'(i);
+      if (3'(i) < first_run) begin
+        bank_busy[word[1:0]] = 1'b1;
+        grant_enable[word[1:0]] = 1'b1;
+        grant_word[word[1:0]] = word;
+        grant_quad[word[1:0]] = quad_of(first_queue, word, mode);
+        grant_queue[word[1:0]] = first_queue;
       end
     end
-    if (second_valid && !blocked[second_queue] && !(first_valid && second_queue == first_queue)) begin
+    begin
       logic stopped;
       stopped = 1'b0;
       for (int i = 0; i < 4; i++) begin
         logic [9:0] word;
         word = fill_from[second_queue] + 10'(i);
-        stopped = stopped | (3'(i) >= run[second_queue]) | bank_busy[word[1:0]];
+        stopped = stopped | (3'(i) >= second_run) | bank_busy[word[1:0]];
         if (!stopped) begin
           granted[second_queue] = 3'(i + 1);
           grant_enable[word[1:0]] = 1'b1;
           grant_word[word[1:0]] = word;
           grant_quad[word[1:0]] = quad_of(second_queue, word, mode);
+          grant_queue[word[1:0]] = second_queue;
         end
       end
     end
   end
 
+  // The slots of a grant change state in the cycle after it, beside the bank reads.
+  logic [3:0]      taken_enable;
+  logic [3:0][3:0] taken_quad;
+  logic [3:0][7:0] taken_tag;
+  logic [3:0][3:0] taken_queue;
+  logic [3:0][9:0] taken_word;
+  logic            taken_half;
+  logic [3:0]      taken_stale;                               // passed by the builder since the grant
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      taken_enable <= '0;
+    end else begin
+      taken_enable <= grant_enable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    taken_quad <= grant_quad;
+    taken_queue <= grant_queue;
+    taken_word <= grant_word;
+    taken_half <= fill_half;
+    for (int b = 0; b < 4; b++) begin
+      taken_tag[b] <= grant_word[b][9:2];
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      taken_stale[b] = builder_past
+                       | (builder_in & head_valid[taken_queue[b]] & (taken_word[b] < head_word[taken_queue[b]]));
+    end
+  end
+
   // Rank: the two best keys, a waiting queue first and then the fewest held words, found by a tree of
-  // pairs from keys registered in the cycle before. A queue asks when it wants words and has a free slot.
+  // pairs from keys registered in the cycle before. A queue asks when the slot of its next word is free.
   typedef struct packed {
     logic       valid;
     logic [5:0] key;
@@ -841,7 +920,7 @@ module dispatch
 
   always_ff @(posedge clk) begin
     for (int q = 0; q < QUEUES; q++) begin
-      candidate[q].valid <= ~reset & want[q] & (10'(held[q]) < 10'(capacity_of(mode)));
+      candidate[q].valid <= ~reset & can_ask[q];
       candidate[q].key <= (waited[q] >= WAIT_BITS'(STARVE)) ? {1'b0, ~waited[q]} : {1'b1, held[q]};
       candidate[q].queue <= 4'(q);
     end
@@ -876,7 +955,7 @@ module dispatch
       waited <= '0;
     end else begin
       for (int q = 0; q < QUEUES; q++) begin
-        if (run[q] == '0 || granted[q] != '0) begin
+        if (!can_ask[q] || granted[q] != '0) begin
           waited[q] <= '0;
         end else if (!blocked[q] && waited[q] != '1) begin
           waited[q] <= waited[q] + 1'b1;
@@ -973,10 +1052,10 @@ module dispatch
       logic [0:0] half;
 
       assign land = flight_valid[2][b] & (flight_quad[2][b] == p);
-      assign grant = grant_enable[b] & (grant_quad[b] == p);
+      assign grant = taken_enable[b] & (taken_quad[b] == p);
       assign queue = queue_of(4'(p), mode);
       assign position = position_of(4'(p), 2'(b), mode);
-      assign half = grant ? fill_half : word_half[p][b];
+      assign half = grant ? taken_half : word_half[p][b];
 
       // The slot is passed when it lies between the queue's old and new head, or its batch has ended.
       always_comb begin
@@ -996,7 +1075,7 @@ module dispatch
           case (word_state[p][b])
             WORD_FREE: begin
               if (grant) begin
-                word_state[p][b] <= pass ? WORD_DROPPED : WORD_FLIGHT;
+                word_state[p][b] <= (pass | taken_stale[b]) ? WORD_DROPPED : WORD_FLIGHT;
               end
             end
             WORD_FLIGHT: begin
@@ -1022,8 +1101,8 @@ module dispatch
 
       always_ff @(posedge clk) begin
         if (grant) begin
-          word_half[p][b] <= fill_half;
-          word_tag[p][b] <= grant_word[b][9:2];
+          word_half[p][b] <= taken_half;
+          word_tag[p][b] <= taken_tag[b];
         end
       end
 
@@ -1060,9 +1139,10 @@ module dispatch
 
   // The first queue of the registered order gets its whole request.
   first_gets_all: assert property (@(posedge clk) disable iff (reset)
-                                   first_valid && !blocked[first_queue] |-> granted[first_queue] == run[first_queue])
-    else $error("dispatch first_gets_all: queue %0d asked %0d words and got %0d", first_queue,
-                run[first_queue], granted[first_queue]);
+                                   first_valid && !blocked[first_queue] && want[first_queue]
+                                   |-> granted[first_queue] == run_of(first_queue, fill_from[first_queue],
+                                                                      fill_stop[first_queue], open_slot, mode))
+    else $error("dispatch first_gets_all: queue %0d was not granted its whole request", first_queue);
 
   // A queue never holds more words than its slots.
   for (genvar q = 0; q < QUEUES; q++) begin : g_queue_checks
