@@ -642,9 +642,11 @@ module dispatch
     end
   end
 
-  // Column tables of the next batch
+  // Column tables of the next batch, registered from its record while its half is full. The record
+  // holds still from then until the queues take it.
   batch_t                  next_batch;
-  logic [COLUMNS-1:0]      next_text;
+  logic                    next_full;
+  logic                    next_seen;                           // the tables are of fill_next's record
   logic [4:0]              next_strings;
   logic [1:0]              next_mode;
   logic [QUEUES-1:0][9:0]  next_first;
@@ -654,26 +656,42 @@ module dispatch
   logic                    lanes_waiting;
 
   assign next_batch = batch[fill_next];
-  assign next_marker = next_batch.dropped | (next_batch.rows == 8'd0);
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     logic [4:0] rank;
+    logic [COLUMNS-1:0] text;
+    logic [QUEUES-1:0][9:0] first;
     rank = '0;
-    next_first = '0;
+    first = '0;
     for (int c = 0; c < COLUMNS; c++) begin
-      next_text[c] = (next_batch.settings.column[c].kind == TYPE_STRING) & (5'(c) < next_batch.settings.columns);
+      text[c] = (next_batch.settings.column[c].kind == TYPE_STRING) & (5'(c) < next_batch.settings.columns);
       for (int q = 0; q < QUEUES; q++) begin
-        if (next_text[c] && rank == 5'(q)) begin
-          next_first[q] = next_batch.string_base[c][12:3];
+        if (text[c] && rank == 5'(q)) begin
+          first[q] = next_batch.string_base[c][12:3];
         end
       end
-      rank = rank + 5'(next_text[c]);
+      rank = rank + 5'(text[c]);
     end
-    next_strings = rank;
+    next_strings <= rank;
+    next_first <= first;
     for (int q = 0; q < QUEUES; q++) begin
-      next_stop[q] = (5'(q + 1) < next_strings) ? next_first[(q + 1) % QUEUES] : next_batch.string_stop;
+      next_stop[q] <= (5'(q + 1) < rank) ? first[(q + 1) % QUEUES] : next_batch.string_stop;
     end
-    next_mode = (next_strings <= 5'd4) ? MODE_FOUR : (next_strings <= 5'd8) ? MODE_TWO : MODE_ONE;
+    next_mode <= (rank <= 5'd4) ? MODE_FOUR : (rank <= 5'd8) ? MODE_TWO : MODE_ONE;
+    next_marker <= next_batch.dropped | (next_batch.rows == 8'd0);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      next_full <= 1'b0;
+    end else begin
+      next_full <= half_full[fill_next] & ~move & ~move_marker;
+    end
+  end
+
+  assign next_seen = next_full & half_full[fill_next];
+
+  always_comb begin
     next_wait = (((fill_next == fill_half) | ((next_strings != '0) & (next_mode != mode))) & ~fill_ahead[2]
                  & (fill_ahead != 3'd0))
                 | ((next_strings != '0) & (next_mode != mode) & lanes_waiting);
@@ -689,8 +707,8 @@ module dispatch
     end
   end
 
-  assign move_marker = (~fill_in | fill_released) & half_full[fill_next] & next_marker;
-  assign move = (~fill_in | fill_released) & half_full[fill_next] & ~next_marker & ~next_wait
+  assign move_marker = (~fill_in | fill_released) & next_seen & next_marker;
+  assign move = (~fill_in | fill_released) & next_seen & ~next_marker & ~next_wait
                 & (fill_ahead[2] | (fill_ahead <= 3'd1));
 
   always_ff @(posedge clk) begin
