@@ -354,6 +354,7 @@ module dispatch
   logic [LANES:0]               expansion_count;
   lane_t [SLOTS-1:0]            ring;
   lane_t [LANES-1:0]            queued;
+  place_t [LANES-1:0]           queued_place;
   logic [SLOT_BITS-1:0]         ring_tail;
   logic [SLOT_BITS:0]           queued_count;
   logic [LANES-1:0][SLOTS-1:0]  place_hot;                  // place k of the window is ring entry e
@@ -411,6 +412,7 @@ module dispatch
       for (int e = 0; e < SLOTS; e++) begin
         queued[k] = queued[k] | (ring[e] & {$bits(lane_t){place_hot[k][e]}});
       end
+      queued_place[k] = queued[k].value;
     end
   end
 
@@ -448,7 +450,7 @@ module dispatch
     dealt = '0;
     for (int j = 0; j < LANES; j++) begin
       logic ready;
-      ready = ~queued[j].bytes | landed_past | (landed_in & (place_t'(queued[j].value).last_word < landed_word[place_t'(queued[j].value).queue]));
+      ready = ~queued[j].bytes | landed_past | (landed_in & (queued_place[j].last_word < landed_word[queued_place[j].queue]));
       stopped = stopped | ((SLOT_BITS+1)'(j) >= queued_count) | ~ready;
       lane_go[j] = ~stopped;
       dealt = dealt + (LANES+1)'(lane_go[j]);
@@ -457,8 +459,15 @@ module dispatch
   end
 
   // LANE REGISTERS
-  lane_t [LANES-1:0] lane;
-  logic [LANES-1:0]  lane_valid;
+  lane_t [LANES-1:0]  lane;
+  place_t [LANES-1:0] lane_place;
+  logic [LANES-1:0]   lane_valid;
+
+  always_comb begin
+    for (int j = 0; j < LANES; j++) begin
+      lane_place[j] = lane[j].value;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -495,8 +504,8 @@ module dispatch
       logic consume;
       consume = lane_go[j] & queued[j].owns;
       for (int q = 0; q < QUEUES; q++) begin
-        if (consume && place_t'(queued[j].value).queue == 4'(q)) begin
-          pass_from[q] = head_valid[q] ? head_word[q] : place_t'(queued[j].value).word;
+        if (consume && queued_place[j].queue == 4'(q)) begin
+          pass_from[q] = head_valid[q] ? head_word[q] : queued_place[j].word;
           pass_half[q] = queued[j].half;
         end
       end
@@ -505,9 +514,9 @@ module dispatch
       logic consume;
       consume = lane_go[j] & queued[j].owns;
       for (int q = 0; q < QUEUES; q++) begin
-        if (consume && place_t'(queued[j].value).queue == 4'(q)) begin
+        if (consume && queued_place[j].queue == 4'(q)) begin
           passing[q] = 1'b1;
-          pass_to[q] = place_t'(queued[j].value).consume_end[12:3];
+          pass_to[q] = queued_place[j].consume_end[12:3];
         end
       end
       if (lane_go[j] && queued[j].batch_end) begin
@@ -558,13 +567,13 @@ module dispatch
     always_comb begin
       for (int b = 0; b < 4; b++) begin
         logic [9:0] word;
-        word = place_t'(lane[j].value).word + 10'(2'(2'(b) - place_t'(lane[j].value).word[1:0]));
-        bank_word[b] = word_data[quad_of(place_t'(lane[j].value).queue, word, mode)][b];
+        word = lane_place[j].word + 10'(2'(2'(b) - lane_place[j].word[1:0]));
+        bank_word[b] = word_data[quad_of(lane_place[j].queue, word, mode)][b];
       end
       for (int k = 0; k < 3; k++) begin
-        words[k] = bank_word[2'(place_t'(lane[j].value).word[1:0] + 2'(k))];
+        words[k] = bank_word[2'(lane_place[j].word[1:0] + 2'(k))];
       end
-      shifted = words >> {place_t'(lane[j].value).offset, 3'd0};
+      shifted = words >> {lane_place[j].offset, 3'd0};
       if (!lane[j].bytes) begin
         data = {64'd0, lane[j].value};
       end else if (lane[j].first) begin
@@ -791,7 +800,7 @@ module dispatch
     blocked = '0;
     for (int j = 0; j < LANES; j++) begin
       if (!advance && lane_valid[j] && lane[j].bytes) begin
-        blocked[place_t'(lane[j].value).queue] = 1'b1;
+        blocked[lane_place[j].queue] = 1'b1;
       end
     end
   end
