@@ -1143,6 +1143,12 @@ module fetch
     end
   end
 
+  // A half is released once for each batch that fetch took into it.
+  for (genvar h = 0; h < 2; h++) begin : g_release_checks
+    one_release_a_half: assert property (@(posedge clk) disable iff (reset) fetch_release[h] |-> taken[h])
+      else $error("fetch one_release_a_half: half %0d released while not taken", h);
+  end
+
   // INVARIANTS
   always_ff @(posedge clk) begin
     if (!reset) begin
