@@ -766,6 +766,8 @@ module dispatch
   logic [QUEUES-1:0][4:0]      held;
   logic [QUEUES-1:0][WAIT_BITS-1:0] waited;
   logic [3:0]                  first_queue;
+  logic [QUEUES-1:0]           first_hot;                   // one-hot copies for the wide selects
+  logic [QUEUES-1:0]           second_hot;
   logic                        first_valid;
   logic [3:0]                  second_queue;
   logic                        second_valid;
@@ -827,6 +829,13 @@ module dispatch
   logic [QUEUES-1:0]     can_ask;                           // wants words and the next one has a free slot
   logic [2:0]            first_run;
   logic [2:0]            second_run;
+  logic [2:0]            second_granted;
+  logic [9:0]            first_from;
+  logic [9:0]            first_stop;
+  logic                  first_asks;
+  logic [9:0]            second_from;
+  logic [9:0]            second_stop;
+  logic                  second_asks;
 
   always_comb begin
     for (int p = 0; p < QUADS; p++) begin
@@ -837,10 +846,22 @@ module dispatch
     for (int q = 0; q < QUEUES; q++) begin
       can_ask[q] = want[q] & open_slot[quad_of(4'(q), fill_from[q], mode)][fill_from[q][1:0]];
     end
-    first_run = (first_valid & ~blocked[first_queue] & want[first_queue])
-                ? run_of(first_queue, fill_from[first_queue], fill_stop[first_queue], open_slot, mode) : '0;
-    second_run = (second_valid & ~blocked[second_queue] & want[second_queue] & ~(first_valid & (second_queue == first_queue)))
-                 ? run_of(second_queue, fill_from[second_queue], fill_stop[second_queue], open_slot, mode) : '0;
+    first_from = '0;
+    first_stop = '0;
+    first_asks = 1'b0;
+    second_from = '0;
+    second_stop = '0;
+    second_asks = 1'b0;
+    for (int q = 0; q < QUEUES; q++) begin
+      first_from = first_from | (fill_from[q] & {10{first_hot[q]}});
+      first_stop = first_stop | (fill_stop[q] & {10{first_hot[q]}});
+      first_asks = first_asks | (first_hot[q] & ~blocked[q] & want[q]);
+      second_from = second_from | (fill_from[q] & {10{second_hot[q]}});
+      second_stop = second_stop | (fill_stop[q] & {10{second_hot[q]}});
+      second_asks = second_asks | (second_hot[q] & ~blocked[q] & want[q]);
+    end
+    first_run = first_asks ? run_of(first_queue, first_from, first_stop, open_slot, mode) : '0;
+    second_run = second_asks ? run_of(second_queue, second_from, second_stop, open_slot, mode) : '0;
   end
 
   always_comb begin
@@ -850,10 +871,15 @@ module dispatch
     grant_word = '0;
     grant_quad = '0;
     grant_queue = '0;
-    granted[first_queue] = first_run;
+    second_granted = '0;
+    for (int q = 0; q < QUEUES; q++) begin
+      if (first_hot[q]) begin
+        granted[q] = first_run;
+      end
+    end
     for (int i = 0; i < 4; i++) begin
       logic [9:0] word;
-      word = fill_from[first_queue] + 10'(i);
+      word = first_from + 10'(i);
       if (3'(i) < first_run) begin
         bank_busy[word[1:0]] = 1'b1;
         grant_enable[word[1:0]] = 1'b1;
@@ -867,15 +893,20 @@ module dispatch
       stopped = 1'b0;
       for (int i = 0; i < 4; i++) begin
         logic [9:0] word;
-        word = fill_from[second_queue] + 10'(i);
+        word = second_from + 10'(i);
         stopped = stopped | (3'(i) >= second_run) | bank_busy[word[1:0]];
         if (!stopped) begin
-          granted[second_queue] = 3'(i + 1);
+          second_granted = 3'(i + 1);
           grant_enable[word[1:0]] = 1'b1;
           grant_word[word[1:0]] = word;
           grant_quad[word[1:0]] = quad_of(second_queue, word, mode);
           grant_queue[word[1:0]] = second_queue;
         end
+      end
+    end
+    for (int q = 0; q < QUEUES; q++) begin
+      if (second_hot[q]) begin
+        granted[q] = granted[q] | second_granted;
       end
     end
   end
@@ -959,6 +990,8 @@ module dispatch
       second_valid <= 1'b0;
       first_queue <= '0;
       second_queue <= '0;
+      first_hot <= '0;
+      second_hot <= '0;
     end else begin
       pair_t [QUEUES-1:0] level;
       for (int q = 0; q < QUEUES; q++) begin
@@ -972,6 +1005,9 @@ module dispatch
       end
       first_valid <= level[0].best.valid;
       first_queue <= level[0].best.queue;
+      first_hot <= level[0].best.valid ? QUEUES'(1) << level[0].best.queue : '0;
+      second_hot <= (level[0].runner.valid && level[0].runner.queue != level[0].best.queue)
+                    ? QUEUES'(1) << level[0].runner.queue : '0;
       second_valid <= level[0].runner.valid;
       second_queue <= level[0].runner.queue;
     end
