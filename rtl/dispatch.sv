@@ -155,11 +155,14 @@ module dispatch
   logic [QUADS-1:0][3:0]        word_half;
   logic [QUADS-1:0][3:0][7:0]   word_tag;                   // word index bits 9:2
   logic [QUADS-1:0][3:0][63:0]  word_data;
-  logic [QUEUES-1:0][9:0]       landed_word;                // fill_word two cycles before
+  logic [QUEUES-1:0][9:0]       landed_word;                // fill_word of the cycle before
   logic [2:0]                   landed_entered;             // and fill_entered
   logic                         landed_in;                  // those words are of the builder's batch
   logic                         landed_past;                // every word of the builder's batch is in
   logic [1:0]                   mode;
+  logic [1:0]                   fill_mode;                  // copies of mode for the fill, the slots
+  logic [1:0]                   slot_mode;                  // and the lane registers, kept apart by
+  logic [1:0]                   lane_mode;                  // synthesis so that no flop drives them all
 
   // BUILDER STATE
   logic [QUEUES-1:0][9:0]       head_word;                  // first word that the builder still needs
@@ -440,8 +443,8 @@ module dispatch
 
   // DEALING
   // The first LANES queued slots go to the lanes as far as their bytes have landed, and a slot that
-  // ends a batch ends the cycle. A queue's words land in grant order three cycles after the grant, so
-  // every word under the fill pointer of two cycles before is in.
+  // ends a batch ends the cycle. A queue's words land in grant order two cycles after the grant, so
+  // every word under the fill pointer of the cycle before is in.
   logic [LANES-1:0] lane_go;
 
   always_comb begin
@@ -568,7 +571,7 @@ module dispatch
       for (int b = 0; b < 4; b++) begin
         logic [9:0] word;
         word = lane_place[j].word + 10'(2'(2'(b) - lane_place[j].word[1:0]));
-        bank_word[b] = word_data[quad_of(lane_place[j].queue, word, mode)][b];
+        bank_word[b] = word_data[quad_of(lane_place[j].queue, word, lane_mode)][b];
       end
       for (int k = 0; k < 3; k++) begin
         words[k] = bank_word[2'(lane_place[j].word[1:0] + 2'(k))];
@@ -729,6 +732,9 @@ module dispatch
       fill_released <= 1'b0;
       fill_strings <= '0;
       mode <= MODE_FOUR;
+      fill_mode <= MODE_FOUR;
+      slot_mode <= MODE_FOUR;
+      lane_mode <= MODE_FOUR;
       record_taken <= '0;
       string_release <= '0;
     end else begin
@@ -752,6 +758,9 @@ module dispatch
         fill_strings <= next_strings;
         if (next_strings != '0) begin
           mode <= next_mode;
+          fill_mode <= next_mode;
+          slot_mode <= next_mode;
+          lane_mode <= next_mode;
         end
       end
     end
@@ -786,7 +795,7 @@ module dispatch
       end
     end
     for (int q = 0; q < QUEUES; q++) begin
-      case (mode)
+      case (fill_mode)
         MODE_FOUR: held[q] = (q < 4) ? 5'(quad_held[4 * q]) + 5'(quad_held[4 * q + 1]) + 5'(quad_held[4 * q + 2])
                                        + 5'(quad_held[4 * q + 3]) : 5'd31;
         MODE_TWO: held[q] = (q < 8) ? 5'(quad_held[2 * q]) + 5'(quad_held[2 * q + 1]) : 5'd31;
@@ -844,7 +853,7 @@ module dispatch
       end
     end
     for (int q = 0; q < QUEUES; q++) begin
-      can_ask[q] = want[q] & open_slot[quad_of(4'(q), fill_from[q], mode)][fill_from[q][1:0]];
+      can_ask[q] = want[q] & open_slot[quad_of(4'(q), fill_from[q], fill_mode)][fill_from[q][1:0]];
     end
     first_from = '0;
     first_stop = '0;
@@ -860,8 +869,8 @@ module dispatch
       second_stop = second_stop | (fill_stop[q] & {10{second_hot[q]}});
       second_asks = second_asks | (second_hot[q] & ~blocked[q] & want[q]);
     end
-    first_run = first_asks ? run_of(first_queue, first_from, first_stop, open_slot, mode) : '0;
-    second_run = second_asks ? run_of(second_queue, second_from, second_stop, open_slot, mode) : '0;
+    first_run = first_asks ? run_of(first_queue, first_from, first_stop, open_slot, fill_mode) : '0;
+    second_run = second_asks ? run_of(second_queue, second_from, second_stop, open_slot, fill_mode) : '0;
   end
 
   always_comb begin
@@ -884,7 +893,7 @@ module dispatch
         bank_busy[word[1:0]] = 1'b1;
         grant_enable[word[1:0]] = 1'b1;
         grant_word[word[1:0]] = word;
-        grant_quad[word[1:0]] = quad_of(first_queue, word, mode);
+        grant_quad[word[1:0]] = quad_of(first_queue, word, fill_mode);
         grant_queue[word[1:0]] = first_queue;
       end
     end
@@ -899,7 +908,7 @@ module dispatch
           second_granted = 3'(i + 1);
           grant_enable[word[1:0]] = 1'b1;
           grant_word[word[1:0]] = word;
-          grant_quad[word[1:0]] = quad_of(second_queue, word, mode);
+          grant_quad[word[1:0]] = quad_of(second_queue, word, fill_mode);
           grant_queue[word[1:0]] = second_queue;
         end
       end
@@ -1040,23 +1049,18 @@ module dispatch
   end
 
   // LANDED WORDS
-  logic [QUEUES-1:0][9:0] granted_word;
-  logic [2:0]             granted_entered;
   logic [2:0]             landed_ahead;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      granted_entered <= '0;
       landed_entered <= '0;
     end else begin
-      granted_entered <= fill_entered;
-      landed_entered <= granted_entered;
+      landed_entered <= fill_entered;
     end
   end
 
   always_ff @(posedge clk) begin
-    granted_word <= fill_word;
-    landed_word <= granted_word;
+    landed_word <= fill_word;
   end
 
   assign landed_ahead = landed_entered - build_done;
@@ -1080,27 +1084,28 @@ module dispatch
   end
 
   // READ TAGS
-  // A bank read lands three cycles after its grant, with the quad, half and word that it was granted for.
-  logic [2:0][3:0]       flight_valid;
-  logic [2:0][3:0][3:0]  flight_quad;
-  logic [2:0][3:0]       flight_half;
-  logic [2:0][3:0][7:0]  flight_tag;
+  // A bank read lands two cycles after its grant, with the quad, half and word that it was granted for.
+  // The string banks have no channel register: the macro's word goes from its pins to the queue slot.
+  logic [1:0][3:0]       flight_valid;
+  logic [1:0][3:0][3:0]  flight_quad;
+  logic [1:0][3:0]       flight_half;
+  logic [1:0][3:0][7:0]  flight_tag;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       flight_valid <= '0;
     end else begin
-      flight_valid <= {flight_valid[1:0], grant_enable};
+      flight_valid <= {flight_valid[0], grant_enable};
     end
   end
 
   always_ff @(posedge clk) begin
-    flight_quad <= {flight_quad[1:0], grant_quad};
-    flight_half <= {flight_half[1:0], {4{fill_half}}};
+    flight_quad <= {flight_quad[0], grant_quad};
+    flight_half <= {flight_half[0], {4{fill_half}}};
     for (int b = 0; b < 4; b++) begin
       flight_tag[0][b] <= grant_word[b][9:2];
     end
-    flight_tag[2:1] <= flight_tag[1:0];
+    flight_tag[1] <= flight_tag[0];
   end
 
   // WORD SLOTS
@@ -1114,10 +1119,10 @@ module dispatch
       logic [3:0] position;
       logic [0:0] half;
 
-      assign land = flight_valid[2][b] & (flight_quad[2][b] == p);
+      assign land = flight_valid[1][b] & (flight_quad[1][b] == p);
       assign grant = taken_enable[b] & (taken_quad[b] == p);
-      assign queue = queue_of(4'(p), mode);
-      assign position = position_of(4'(p), 2'(b), mode);
+      assign queue = queue_of(4'(p), slot_mode);
+      assign position = position_of(4'(p), 2'(b), slot_mode);
       assign half = grant ? taken_half : word_half[p][b];
 
       // The slot is passed when it lies between the queue's old and new head, or its batch has ended.
@@ -1125,9 +1130,9 @@ module dispatch
         logic [9:0] span;
         logic [3:0] distance;
         span = pass_to[queue] - pass_from[queue];
-        distance = (position - pass_from[queue][3:0]) & 4'(capacity_of(mode) - 5'd1);
+        distance = (position - pass_from[queue][3:0]) & 4'(capacity_of(slot_mode) - 5'd1);
         pass = (passing[queue] & (pass_half[queue] == half)
-                & ((span >= 10'(capacity_of(mode))) | (10'(distance) < span)))
+                & ((span >= 10'(capacity_of(slot_mode))) | (10'(distance) < span)))
                | batch_passed[half];
       end
 
@@ -1177,7 +1182,7 @@ module dispatch
       );
 
       always_ff @(posedge word_clk) begin
-        word_data[p][b] <= string_bank_data[flight_half[2][b]][b];
+        word_data[p][b] <= string_bank_data[flight_half[1][b]][b];
       end
 
       // A read is granted only for a slot that holds nothing and has nothing in flight.
@@ -1187,8 +1192,8 @@ module dispatch
       // A word lands as the one its slot was granted for, never as a word of a dropped request.
       landing_matches_grant: assert property (@(posedge clk) disable iff (reset)
                                               land && word_state[p][b] == WORD_FLIGHT
-                                              |-> word_tag[p][b] == flight_tag[2][b]
-                                                  && word_half[p][b] == flight_half[2][b])
+                                              |-> word_tag[p][b] == flight_tag[1][b]
+                                                  && word_half[p][b] == flight_half[1][b])
         else $error("dispatch landing_matches_grant: quad %0d bank %0d", p, b);
     end
   end

@@ -128,7 +128,9 @@ module staging (
     .read_data     (fixed_data[0][3])
   );
 
-  sram_2p_128x64 u_string_0_0 (
+  sram_2p_128x64 #(
+    .CHANNEL (1'b0)
+  ) u_string_0_0 (
     .clk           (clk),
     .write_enable  (string_write_enable[0] & (write_half == 1'b0)),
     .write_address (bank_write_address[0]),
@@ -138,7 +140,9 @@ module staging (
     .read_data     (string_data[0][0])
   );
 
-  sram_2p_128x64 u_string_0_1 (
+  sram_2p_128x64 #(
+    .CHANNEL (1'b0)
+  ) u_string_0_1 (
     .clk           (clk),
     .write_enable  (string_write_enable[1] & (write_half == 1'b0)),
     .write_address (bank_write_address[1]),
@@ -148,7 +152,9 @@ module staging (
     .read_data     (string_data[0][1])
   );
 
-  sram_2p_128x64 u_string_0_2 (
+  sram_2p_128x64 #(
+    .CHANNEL (1'b0)
+  ) u_string_0_2 (
     .clk           (clk),
     .write_enable  (string_write_enable[2] & (write_half == 1'b0)),
     .write_address (bank_write_address[2]),
@@ -158,7 +164,9 @@ module staging (
     .read_data     (string_data[0][2])
   );
 
-  sram_2p_128x64 u_string_0_3 (
+  sram_2p_128x64 #(
+    .CHANNEL (1'b0)
+  ) u_string_0_3 (
     .clk           (clk),
     .write_enable  (string_write_enable[3] & (write_half == 1'b0)),
     .write_address (bank_write_address[3]),
@@ -218,7 +226,9 @@ module staging (
     .read_data     (fixed_data[1][3])
   );
 
-  sram_2p_128x64 u_string_1_0 (
+  sram_2p_128x64 #(
+    .CHANNEL (1'b0)
+  ) u_string_1_0 (
     .clk           (clk),
     .write_enable  (string_write_enable[0] & (write_half == 1'b1)),
     .write_address (bank_write_address[0]),
@@ -228,7 +238,9 @@ module staging (
     .read_data     (string_data[1][0])
   );
 
-  sram_2p_128x64 u_string_1_1 (
+  sram_2p_128x64 #(
+    .CHANNEL (1'b0)
+  ) u_string_1_1 (
     .clk           (clk),
     .write_enable  (string_write_enable[1] & (write_half == 1'b1)),
     .write_address (bank_write_address[1]),
@@ -238,7 +250,9 @@ module staging (
     .read_data     (string_data[1][1])
   );
 
-  sram_2p_128x64 u_string_1_2 (
+  sram_2p_128x64 #(
+    .CHANNEL (1'b0)
+  ) u_string_1_2 (
     .clk           (clk),
     .write_enable  (string_write_enable[2] & (write_half == 1'b1)),
     .write_address (bank_write_address[2]),
@@ -248,7 +262,9 @@ module staging (
     .read_data     (string_data[1][2])
   );
 
-  sram_2p_128x64 u_string_1_3 (
+  sram_2p_128x64 #(
+    .CHANNEL (1'b0)
+  ) u_string_1_3 (
     .clk           (clk),
     .write_enable  (string_write_enable[3] & (write_half == 1'b1)),
     .write_address (bank_write_address[3]),
