@@ -176,7 +176,6 @@ module dispatch
   logic [1:0]                   groups;                     // groups held, 0 to 2
   logic [1:0]                   groups_next;
   logic                         take;
-  logic                         group_done;
 
   assign take = sized_ready & (|sized_valid);
 
@@ -232,34 +231,40 @@ module dispatch
   } cut_t;
 
   // EXPANSION
-  // The fields of the first group give up to LANES slots a cycle: the rest of the field at field_at,
-  // then each later field in turn.
+  // The fields of both groups give up to LANES slots a cycle: the rest of the field at field_at in the
+  // first group, then each later field in turn, on into the second group.
+  localparam int FIELDS = 2 * LANES;
+
   logic [LANES_BITS-1:0]        field_at;
   logic [8:0]                   sent;                       // slots of the field at field_at already made
   cut_t [LANES-1:0]             made;
   logic [LANES:0]               made_count;
   logic [LANES_BITS-1:0]        field_at_next;
   logic [8:0]                   sent_next;
+  logic [1:0]                   groups_done;                // groups whose fields are all cut, 0 to 2
   logic                         expand;
   logic                         expansion_free;
 
   always_comb begin
-    logic [LANES-1:0][8:0] remaining;
-    logic [LANES-1:0][LANES:0] share;
-    logic [LANES:0][LANES:0] start_lane;
-    logic [LANES-1:0] present;
+    entry_t [FIELDS-1:0] field_list;
+    logic [FIELDS-1:0] present;
+    logic [FIELDS-1:0][8:0] remaining;
+    logic [FIELDS-1:0][LANES:0] share;
+    logic [FIELDS:0][LANES+1:0] start_lane;
     logic stopped;
 
-    for (int k = 0; k < LANES; k++) begin
-      present[k] = (groups != '0) & group_valid[0][k] & (LANES_BITS'(k) >= field_at);
-      remaining[k] = group[0][k].more + 9'd1 - ((LANES_BITS'(k) == field_at) ? sent : 9'd0);
+    for (int k = 0; k < FIELDS; k++) begin
+      field_list[k] = group[k / LANES][k % LANES];
+      present[k] = (k < LANES) ? (groups != '0) & group_valid[0][k] & (LANES_BITS'(k) >= field_at)
+                               : (groups == 2'd2) & group_valid[1][k - LANES];
+      remaining[k] = field_list[k].more + 9'd1 - ((k < LANES && LANES_BITS'(k) == field_at) ? sent : 9'd0);
       share[k] = !present[k] ? '0 : (remaining[k] > 9'(LANES)) ? (LANES+1)'(LANES) : (LANES+1)'(remaining[k]);
     end
     start_lane[0] = '0;
-    for (int k = 0; k < LANES; k++) begin
-      start_lane[k + 1] = start_lane[k] + share[k];
+    for (int k = 0; k < FIELDS; k++) begin
+      start_lane[k + 1] = start_lane[k] + (LANES+2)'(share[k]);
     end
-    made_count = (start_lane[LANES] > (LANES+1)'(LANES)) ? (LANES+1)'(LANES) : start_lane[LANES];
+    made_count = (start_lane[FIELDS] > (LANES+2)'(LANES)) ? (LANES+1)'(LANES) : (LANES+1)'(start_lane[FIELDS]);
 
     for (int j = 0; j < LANES; j++) begin
       entry_t field;
@@ -267,10 +272,10 @@ module dispatch
 
       field = '0;
       chunk = '0;
-      for (int k = 0; k < LANES; k++) begin
-        if ((LANES+1)'(j) >= start_lane[k] && (LANES+1)'(j) < start_lane[k + 1]) begin
-          field = group[0][k];
-          chunk = 9'(j - int'(start_lane[k])) + ((LANES_BITS'(k) == field_at) ? sent : 9'd0);
+      for (int k = 0; k < FIELDS; k++) begin
+        if ((LANES+2)'(j) >= start_lane[k] && (LANES+2)'(j) < start_lane[k + 1]) begin
+          field = field_list[k];
+          chunk = 9'(j - int'(start_lane[k])) + ((k < LANES && LANES_BITS'(k) == field_at) ? sent : 9'd0);
         end
       end
 
@@ -281,18 +286,16 @@ module dispatch
     // Fields whose last slot is made are passed, and the first that is not keeps its count.
     field_at_next = field_at;
     sent_next = sent;
-    group_done = expand;
+    groups_done = (groups == 2'd2) ? 2'd2 : 2'(groups != '0);
     stopped = 1'b0;
-    for (int k = 0; k < LANES; k++) begin
+    for (int k = 0; k < FIELDS; k++) begin
       if (present[k] && !stopped) begin
-        if (remaining[k] <= 9'(LANES) && start_lane[k + 1] <= (LANES+1)'(LANES)) begin
-          field_at_next = LANES_BITS'(k + 1);
-          sent_next = '0;
-        end else begin
+        if (!(remaining[k] <= 9'(LANES) && start_lane[k + 1] <= (LANES+2)'(LANES))) begin
           stopped = 1'b1;
-          group_done = 1'b0;
-          field_at_next = LANES_BITS'(k);
-          sent_next = 9'(LANES - int'(start_lane[k])) + ((LANES_BITS'(k) == field_at) ? sent : 9'd0);
+          groups_done = 2'(k / LANES);
+          field_at_next = LANES_BITS'(k % LANES);
+          sent_next = ((start_lane[k] < (LANES+2)'(LANES)) ? 9'(LANES - int'(start_lane[k])) : 9'd0)
+                      + ((k < LANES && LANES_BITS'(k) == field_at) ? sent : 9'd0);
         end
       end
     end
@@ -305,14 +308,22 @@ module dispatch
       field_at <= '0;
       sent <= '0;
     end else if (expand) begin
-      field_at <= group_done ? '0 : field_at_next;
-      sent <= group_done ? '0 : sent_next;
+      if (groups_done == groups) begin
+        field_at <= '0;
+        sent <= '0;
+      end else begin
+        field_at <= field_at_next;
+        sent <= sent_next;
+      end
     end
   end
 
-  assign groups_next = groups - 2'(expand & group_done) + 2'(take);
+  assign groups_next = groups - (expand ? groups_done : 2'd0) + 2'(take);
 
+  // Groups move down as they are cut, and a group taken goes to the first free place.
   always_ff @(posedge clk) begin
+    logic [1:0] kept;
+    kept = groups - (expand ? groups_done : 2'd0);
     if (reset) begin
       groups <= '0;
       group_valid <= '0;
@@ -320,32 +331,24 @@ module dispatch
     end else begin
       groups <= groups_next;
       sized_ready <= groups_next < 2'd2;
-      if (expand && group_done) begin
+      if (expand && groups_done == 2'd1) begin
         group_valid[0] <= group_valid[1];
-        if (take) begin
-          if (groups == 2'd2) begin
-            group_valid[1] <= sized_valid;
-          end else begin
-            group_valid[0] <= sized_valid;
-          end
-        end
-      end else if (take) begin
-        group_valid[(groups == '0) ? 0 : 1] <= sized_valid;
+      end
+      if (take) begin
+        group_valid[kept[0]] <= sized_valid;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (expand && group_done) begin
+    logic [1:0] kept;
+    kept = groups - (expand ? groups_done : 2'd0);
+    if (expand && groups_done == 2'd1) begin
       group[0] <= group[1];
     end
     for (int i = 0; i < LANES; i++) begin
       if (take) begin
-        if ((groups == 2'd2) || (groups == 2'd1 && !(expand && group_done))) begin
-          group[1][i] <= entry_of(sized[i]);
-        end else begin
-          group[0][i] <= entry_of(sized[i]);
-        end
+        group[kept[0]][i] <= entry_of(sized[i]);
       end
     end
   end
