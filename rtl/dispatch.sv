@@ -837,6 +837,14 @@ module dispatch
     return count;
   endfunction
 
+  logic [3:0]      taken_enable;                              // the grant of the cycle before
+  logic [3:0][3:0] taken_quad;
+  logic [3:0][7:0] taken_tag;
+  logic [3:0][3:0] taken_queue;
+  logic [3:0][9:0] taken_word;
+  logic            taken_half;
+  logic [3:0]      taken_stale;                               // passed by the builder since the grant
+
   logic [QUADS-1:0][3:0] open_slot;
   logic [QUEUES-1:0]     can_ask;                           // wants words and the next one has a free slot
   logic [2:0]            first_run;
@@ -924,13 +932,6 @@ module dispatch
   end
 
   // The slots of a grant change state in the cycle after it, beside the bank reads.
-  logic [3:0]      taken_enable;
-  logic [3:0][3:0] taken_quad;
-  logic [3:0][7:0] taken_tag;
-  logic [3:0][3:0] taken_queue;
-  logic [3:0][9:0] taken_word;
-  logic            taken_half;
-  logic [3:0]      taken_stale;                               // passed by the builder since the grant
 
   always_ff @(posedge clk) begin
     if (reset) begin
