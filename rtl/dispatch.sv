@@ -1150,12 +1150,9 @@ module dispatch
                 word_state[p][b] <= (pass | taken_stale[b]) ? WORD_DROPPED : WORD_FLIGHT;
               end
             end
+            // A granted word lands in the cycle after its slot changes state.
             WORD_FLIGHT: begin
-              if (land) begin
-                word_state[p][b] <= pass ? WORD_FREE : WORD_LANDED;
-              end else if (pass) begin
-                word_state[p][b] <= WORD_DROPPED;
-              end
+              word_state[p][b] <= pass ? WORD_FREE : WORD_LANDED;
             end
             WORD_LANDED: begin
               if (pass) begin
@@ -1163,9 +1160,7 @@ module dispatch
               end
             end
             default: begin
-              if (land) begin
-                word_state[p][b] <= WORD_FREE;
-              end
+              word_state[p][b] <= WORD_FREE;
             end
           endcase
         end
@@ -1188,6 +1183,10 @@ module dispatch
       always_ff @(posedge word_clk) begin
         word_data[p][b] <= string_bank_data[flight_half[1][b]][b];
       end
+
+      in_flight_lands: assert property (@(posedge clk) disable iff (reset)
+                                        word_state[p][b] inside {WORD_FLIGHT, WORD_DROPPED} |-> land)
+        else $error("dispatch in_flight_lands: quad %0d bank %0d", p, b);
 
       // A read is granted only for a slot that holds nothing and has nothing in flight.
       grant_to_free_slot: assert property (@(posedge clk) disable iff (reset) grant |-> word_state[p][b] == WORD_FREE)
