@@ -181,7 +181,7 @@ module dispatch
 
   // A slot record from a field and the index of the slot in it
   function automatic lane_t slot_of(input entry_t field, input logic [8:0] chunk);
-    lane_t slot;
+    lane_t record;
     logic [12:0] start;
     logic [12:0] length;
     logic [12:0] chunk_start;
@@ -192,37 +192,37 @@ module dispatch
     length = field.value[12:0];
     chunk_start = (chunk == '0) ? start : start + {chunk, 4'd0} - 13'd4;
     chunk_rest = length - (chunk_start - start);
-    slot = '0;
-    slot.first = chunk == '0;
-    slot.last = chunk == field.more;
-    slot.bytes = field.bytes;
-    slot.owns = field.owns;
+    record = '0;
+    record.first = chunk == '0;
+    record.last = chunk == field.more;
+    record.bytes = field.bytes;
+    record.owns = field.owns;
     if (!field.bytes) begin
-      slot.byte_count = '0;
+      record.byte_count = '0;
     end else if (chunk == '0) begin
-      slot.byte_count = (length > 13'(STRING_FIRST_BYTES)) ? 5'(STRING_FIRST_BYTES) : 5'(length);
+      record.byte_count = (length > 13'(STRING_FIRST_BYTES)) ? 5'(STRING_FIRST_BYTES) : 5'(length);
     end else begin
-      slot.byte_count = (chunk_rest > 13'd16) ? 5'd16 : 5'(chunk_rest);
+      record.byte_count = (chunk_rest > 13'd16) ? 5'd16 : 5'(chunk_rest);
     end
-    chunk_end = chunk_start + 13'(slot.byte_count);
+    chunk_end = chunk_start + 13'(record.byte_count);
     place = '0;
     place.queue = field.value[35:32];
     place.word = chunk_start[12:3];
     place.offset = chunk_start[2:0];
     place.last_word = 10'((chunk_end - 13'd1) >> 3);
-    place.consume_end = slot.last ? start + length : chunk_end;
-    slot.batch_end = slot.last & field.batch_last;
-    slot.value = field.owns ? place : field.value;
-    slot.null_value = field.null_value;
-    slot.format = field.format;
-    slot.half = field.half;
-    slot.row_first = field.row_first & (chunk == '0);
-    slot.row_last = field.row_last & slot.last;
-    slot.packet_end = field.packet_end & slot.last;
-    slot.value_length = field.value_length;
-    slot.row_length = field.row_length;
-    slot.columns = field.columns;
-    return slot;
+    place.consume_end = record.last ? start + length : chunk_end;
+    record.batch_end = record.last & field.batch_last;
+    record.value = field.owns ? place : field.value;
+    record.null_value = field.null_value;
+    record.format = field.format;
+    record.half = field.half;
+    record.row_first = field.row_first & (chunk == '0);
+    record.row_last = field.row_last & record.last;
+    record.packet_end = field.packet_end & record.last;
+    record.value_length = field.value_length;
+    record.row_length = field.row_length;
+    record.columns = field.columns;
+    return record;
   endfunction
 
   typedef struct packed {
@@ -782,7 +782,6 @@ module dispatch
   logic [QUEUES-1:0]           second_hot;
   logic                        first_valid;
   logic [3:0]                  second_queue;
-  logic                        second_valid;
   logic [QUEUES-1:0][2:0]      granted;
   logic [3:0]                  bank_busy;
   logic [3:0]                  grant_enable;
@@ -1000,7 +999,6 @@ module dispatch
   always_ff @(posedge clk) begin
     if (reset) begin
       first_valid <= 1'b0;
-      second_valid <= 1'b0;
       first_queue <= '0;
       second_queue <= '0;
       first_hot <= '0;
@@ -1021,7 +1019,6 @@ module dispatch
       first_hot <= level[0].best.valid ? QUEUES'(1) << level[0].best.queue : '0;
       second_hot <= (level[0].runner.valid && level[0].runner.queue != level[0].best.queue)
                     ? QUEUES'(1) << level[0].runner.queue : '0;
-      second_valid <= level[0].runner.valid;
       second_queue <= level[0].runner.queue;
     end
   end
