@@ -288,3 +288,13 @@ Each run has a record in this folder.
      - DRC, LVS and routing clean
      - 104,855 cells by the sign-off's synthesis count
      - signoff_row_shapes.rst
+   * - string fetch in the RTL, LANES 4
+     - 47cf4f0
+     - RTL simulation and synthesis
+     - -342 (estimate)
+     -
+     -
+     -
+     -
+     - 129,940 cells
+     - string_fetch_rtl.rst
