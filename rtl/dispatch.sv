@@ -657,9 +657,19 @@ module dispatch
     end
   end
 
-  // Column tables of the next batch, registered from its record while its half is full. The record
-  // holds still from then until the queues take it.
-  batch_t                  next_batch;
+  // Column tables of the next batch, registered from its record while its half is full, a cycle after the
+  // record itself. The record holds still from then until the queues take it.
+  typedef struct packed {
+    logic [7:0]                 rows;
+    logic                       dropped;
+    logic [4:0]                 columns;
+    logic [COLUMNS-1:0][2:0]    kind;
+    logic [COLUMNS-1:0][12:0]   string_base;
+    logic [9:0]                 string_stop;
+  } record_t;
+
+  record_t                 next_batch;                          // the record of fill_next, a cycle late
+  logic                    next_loaded;
   logic                    next_full;
   logic                    next_seen;                           // the tables are of fill_next's record
   logic [4:0]              next_strings;
@@ -670,21 +680,40 @@ module dispatch
   logic                    next_wait;
   logic                    lanes_waiting;
 
-  assign next_batch = batch[fill_next];
+  always_ff @(posedge clk) begin
+    next_batch.rows <= batch[fill_next].rows;
+    next_batch.dropped <= batch[fill_next].dropped;
+    next_batch.columns <= batch[fill_next].settings.columns;
+    for (int c = 0; c < COLUMNS; c++) begin
+      next_batch.kind[c] <= batch[fill_next].settings.column[c].kind;
+    end
+    next_batch.string_base <= batch[fill_next].string_base;
+    next_batch.string_stop <= batch[fill_next].string_stop;
+  end
 
   always_ff @(posedge clk) begin
     logic [4:0] rank;
     logic [COLUMNS-1:0] text;
     logic [QUEUES-1:0][9:0] first;
-    rank = '0;
     first = '0;
     for (int c = 0; c < COLUMNS; c++) begin
-      text[c] = (next_batch.settings.column[c].kind == TYPE_STRING) & (5'(c) < next_batch.settings.columns);
+      text[c] = (next_batch.kind[c] == TYPE_STRING) & (5'(c) < next_batch.columns);
+    end
+    // Each column's rank is counted on its own, so that the counts are trees and not one chain.
+    for (int c = 0; c < COLUMNS; c++) begin
+      logic [4:0] below;
+      below = '0;
+      for (int d = 0; d < c; d++) begin
+        below = below + 5'(text[d]);
+      end
       for (int q = 0; q < QUEUES; q++) begin
-        if (text[c] && rank == 5'(q)) begin
+        if (text[c] && below == 5'(q)) begin
           first[q] = next_batch.string_base[c][12:3];
         end
       end
+    end
+    rank = '0;
+    for (int c = 0; c < COLUMNS; c++) begin
       rank = rank + 5'(text[c]);
     end
     next_strings <= rank;
@@ -699,8 +728,10 @@ module dispatch
   always_ff @(posedge clk) begin
     if (reset) begin
       next_full <= 1'b0;
+      next_loaded <= 1'b0;
     end else begin
-      next_full <= half_full[fill_next] & ~move & ~move_marker;
+      next_loaded <= half_full[fill_next] & ~move & ~move_marker;
+      next_full <= next_loaded & half_full[fill_next] & ~move & ~move_marker;
     end
   end
 

@@ -52,6 +52,7 @@ module fetch
     logic [1:0]  width;                   // log2 of the value width in bytes
     logic        fresh;                   // first row that needs this word
     logic [1:0]  bank;
+    logic [2:0]  entry;                   // string: entry of the end offset in its word
   } lane_t;
 
   // Column facts of a batch, copied by each walker when it moves to the batch's half.
@@ -60,7 +61,14 @@ module fetch
     logic [4:0]        columns;
     logic [15:0]       text;                // string column
     logic [15:0][1:0]  width;               // log2 of the value width in bytes
+    logic [15:0][2:0]  entry;               // entry of the column's first end offset
   } shape_t;
+
+  function automatic logic [2:0] fifth_of(input logic [2:0] entry, input logic [7:0] row);
+    logic [8:0] sum;
+    sum = 9'(entry) + 9'(row);
+    return 3'(sum % 9'd5);
+  endfunction
 
   function automatic shape_t shape_of(input batch_t record);
     shape_t shape;
@@ -74,9 +82,11 @@ module fetch
         TYPE_INT32, TYPE_FLOAT32: shape.width[c] = 2'd2;
         default: shape.width[c] = 2'd3;
       endcase
+      shape.entry[c] = record.offset_entry[c];
     end
     return shape;
   endfunction
+
 
   // POSITIONS
   function automatic logic [11:0] advance(input logic [7:0] row, input logic [3:0] column, input int step,
@@ -109,7 +119,8 @@ module fetch
     lane.width = shape.width[lane.column];
     scaled = 10'(lane.row) << lane.width;
     lane.bank = lane.column[1:0] + scaled[4:3];
-    lane.fresh = lane.text ? (lane.row[1:0] == 2'd0) : (scaled[2:0] == 3'd0);
+    lane.entry = fifth_of(shape.entry[lane.column], lane.row);
+    lane.fresh = lane.text ? ((lane.entry == 3'd0) | (lane.row == 8'd0)) : (scaled[2:0] == 3'd0);
     return lane;
   endfunction
 
@@ -405,20 +416,24 @@ module fetch
   end
 
   // OFFSET PREFETCH
-  // End offsets are read in the order that the fields use them: word w of every string column, in
-  // column order, then word w + 1. The offset memory gives one word a cycle, and the string columns of a
-  // row all start a new word in the same row, so these reads run ahead of the request walker and are
-  // held only by the offset queue's free entries.
+  // End offsets are packed five to a word, the string columns one after the other, and are read in the
+  // order that the fields use them: row by row, and in each row the string columns whose field needs a new
+  // word, with every column's first word in row 0. A word that two columns share is read for each. A row
+  // without reads takes a cycle.
   logic                   op_active;
   logic                   op_half;
   logic [15:0]            op_text;
-  logic [15:0]            op_pending;
-  logic [5:0]             op_word;
-  logic [5:0]             op_last_word;
+  logic [15:0]            op_pending;           // columns still to read in this row
+  logic [7:0]             op_row;
+  logic [7:0]             op_last_row;
+  logic [15:0][2:0]       op_entry;             // entry of the row's end offset in each column
+  logic [15:0][5:0]       op_address;           // next word of each column
+  logic [15:0]            op_need;              // columns that read a word in the next row
   logic [3:0]             op_column;
   logic                   op_issue;
-  logic                   op_round_end;
+  logic                   op_row_end;
   logic                   op_start;
+  shape_t                 op_shape;
 
   always_comb begin
     op_column = '0;
@@ -427,13 +442,17 @@ module fetch
         op_column = 4'(c);
       end
     end
+    for (int c = 0; c < COLUMNS; c++) begin
+      op_need[c] = op_text[c] & (op_entry[c] == 3'd4);
+    end
   end
 
   assign op_take = ~op_active & offset_ticket[op_next];
   assign op_start = op_take & ticket_text[op_next];
-  assign op_issue = op_active & (offset_reserved != OFFSET_COUNT_BITS'(OFFSET_DEPTH));
-  assign op_round_end = op_issue & ((op_pending & ~(16'd1 << op_column)) == 16'd0);
+  assign op_issue = op_active & (op_pending != '0) & (offset_reserved != OFFSET_COUNT_BITS'(OFFSET_DEPTH));
+  assign op_row_end = op_active & ((op_pending == '0) | (op_issue & ((op_pending & ~(16'd1 << op_column)) == 16'd0)));
   assign offset_issue = op_issue;
+  assign op_shape = shape_of(batch[op_next]);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -444,7 +463,7 @@ module fetch
         op_next <= ~op_next;
         op_active <= ticket_text[op_next];
       end
-      if (op_round_end & (op_word == op_last_word)) begin
+      if (op_row_end & (op_row == op_last_row)) begin
         op_active <= 1'b0;
       end
     end
@@ -455,13 +474,22 @@ module fetch
       op_half <= op_next;
       op_text <= string_columns(batch[op_next]);
       op_pending <= string_columns(batch[op_next]);
-      op_word <= '0;
-      op_last_word <= 6'((batch[op_next].rows - 8'd1) >> 2);
-    end else if (op_round_end) begin
-      op_pending <= op_text;
-      op_word <= op_word + 6'd1;
-    end else if (op_issue) begin
-      op_pending[op_column] <= 1'b0;
+      op_row <= '0;
+      op_last_row <= batch[op_next].rows - 8'd1;
+      op_entry <= op_shape.entry;
+      op_address <= batch[op_next].offset_base;
+    end else begin
+      if (op_issue) begin
+        op_pending[op_column] <= 1'b0;
+        op_address[op_column] <= op_address[op_column] + 6'd1;
+      end
+      if (op_row_end) begin
+        op_row <= op_row + 8'd1;
+        op_pending <= op_need;
+        for (int c = 0; c < COLUMNS; c++) begin
+          op_entry[c] <= (op_entry[c] == 3'd4) ? 3'd0 : op_entry[c] + 3'd1;
+        end
+      end
     end
   end
 
@@ -475,7 +503,7 @@ module fetch
 
   always_ff @(posedge clk) begin
     offset_read_half <= op_half;
-    offset_read_address <= batch[op_half].offset_base[op_column] + op_word;
+    offset_read_address <= op_address[op_column];
   end
 
   // READ RETURN
@@ -914,8 +942,8 @@ module fetch
   logic [LANES-1:0]         ow_fresh;
   logic [LANES-1:0][63:0]   fresh_word;
   logic [LANES-1:0][63:0]   lane_word;
-  logic [LANES-1:0][3:0][12:0] fresh_ends;      // end offsets of a lane's word from the offset queue
-  logic [LANES-1:0][3:0][12:0] previous_ends;   // end offsets of the word one row back
+  logic [LANES-1:0][4:0][11:0] fresh_ends;      // end offsets of a lane's fresh word
+  logic [LANES-1:0][4:0][11:0] previous_ends;   // end offsets of the word one row back
   field_t [LANES-1:0]       assembled;
   logic [CARRY-1:0][63:0]   carry;
   logic                     group_last;
@@ -974,8 +1002,7 @@ module fetch
     logic [CARRY+i-1:0]     source;           // carry entry, or CARRY + earlier lane
     logic [63:0]            own_word;
     logic [63:0]            previous;
-    logic [3:0][12:0]       back_ends;
-    logic [3:0][12:0]       own_ends;
+    logic [4:0][11:0]       back_ends;
 
     assign source_next = back_source(i, ow_fresh, ow_shape.columns);
 
@@ -983,25 +1010,19 @@ module fetch
       source <= source_next[CARRY+i-1:0];
     end
 
-
     always_comb begin
       previous = '0;
-      back_ends = '0;
       for (int p = 0; p < CARRY; p++) begin
-        for (int e = 0; e < 4; e++) begin
-          back_ends[e] = back_ends[e] | (carry[p][16 * e +: 13] & {13{source[p]}});
-        end
         previous = previous | (carry[p] & {64{source[p]}});
       end
       for (int k = 0; k < i; k++) begin
-        back_ends = back_ends | (fresh_ends[k] & {52{source[CARRY + k]}});
         previous = previous | (fresh_word[k] & {64{source[CARRY + k]}});
       end
+      back_ends = previous[59:0];
     end
 
     always_comb begin
       own_word = '0;
-      own_ends = '0;
       for (int q = 0; q < DEPTH; q++) begin
         for (int b = 0; b < 4; b++) begin
           own_word = own_word | (bank_entry[b][q] & {64{a1_pick[i][b * DEPTH + q]}});
@@ -1009,14 +1030,11 @@ module fetch
       end
       for (int q = 0; q < OFFSET_DEPTH; q++) begin
         own_word = own_word | (offset_entry[q] & {64{a1_pick[i][4 * DEPTH + q]}});
-        for (int e = 0; e < 4; e++) begin
-          own_ends[e] = own_ends[e] | (offset_entry[q][16 * e +: 13] & {13{a1_pick[i][4 * DEPTH + q]}});
-        end
       end
     end
 
     assign fresh_word[i] = own_word;
-    assign fresh_ends[i] = own_ends;
+    assign fresh_ends[i] = fresh_word[i][59:0];
     assign previous_ends[i] = back_ends;
     assign lane_word[i] = a1_field[i].fresh ? fresh_word[i] : previous;
   end
@@ -1028,7 +1046,12 @@ module fetch
       logic [3:0][15:0] word_halves;
       logic [12:0] start;
       logic [12:0] finish;
-      logic [1:0] entry;
+      logic [2:0] entry;
+      logic [4:0][11:0] lane_ends;
+      logic [11:0] start_low;
+      logic [11:0] finish_low;
+      logic [12:0] base;
+      logic long_column;
       logic [1:0] valid_bits;
 
       word_bytes = lane_word[i];
@@ -1040,15 +1063,29 @@ module fetch
         default: value = lane_word[i];
       endcase
 
-      // A string field reads a fresh word exactly when it is the first of its word.
-      entry = a1_field[i].row[1:0];
-      finish = (entry == 2'd0) ? fresh_ends[i][0] : previous_ends[i][entry];
-      if (a1_field[i].row == 8'd0) begin
-        start = a1_string_base[i];
-      end else if (entry == 2'd0) begin
-        start = previous_ends[i][3];
-      end else begin
-        start = previous_ends[i][2'(entry - 2'd1)];
+      // End offsets hold the low 12 bits of the byte address, and a column's strings lie within 4,096
+      // bytes of its base. Only a column that reaches 4,096 bytes wraps, and ingest gives the row.
+      entry = a1_field[i].entry;
+      lane_ends = a1_field[i].fresh ? fresh_ends[i] : previous_ends[i];
+      finish_low = '0;
+      start_low = previous_ends[i][4];
+      for (int e = 0; e < 5; e++) begin
+        if (entry == 3'(e)) begin
+          finish_low = lane_ends[e];
+        end
+        if (entry == 3'(e + 1)) begin
+          start_low = lane_ends[e];
+        end
+      end
+      base = a1_string_base[i];
+      finish = base + 13'(12'(finish_low - base[11:0]));
+      start = (a1_field[i].row == 8'd0) ? base : base + 13'(12'(start_low - base[11:0]));
+      long_column = a1_batch.long_string & (a1_field[i].column == a1_batch.long_column);
+      if (long_column && a1_field[i].row[6:0] == a1_batch.long_row) begin
+        finish = base + 13'd4096;
+      end else if (long_column && a1_field[i].row[6:0] > a1_batch.long_row) begin
+        start = base + 13'd4096;
+        finish = base + 13'd4096;
       end
 
       // The slot is chosen last, so that the half's slot flag drives two bits and not the whole window.

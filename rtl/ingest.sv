@@ -330,6 +330,13 @@ module ingest
 
   assign offset_words = 7'((9'(rows) + 9'd3) >> 2);
 
+  // A string column's end offsets take rows_fifths words and rows_left entries of the packed words.
+  logic [5:0]         rows_fifths;
+  logic [2:0]         rows_left;
+
+  assign rows_fifths = 6'(rows / 8'd5);
+  assign rows_left = 3'(rows % 8'd5);
+
   // Every column is masked first and then summed, so the sums are built as trees and not as chains.
   always_comb begin
     fixed_total = '0;
@@ -375,9 +382,11 @@ module ingest
   logic [9:0]         words_left;
   logic [9:0]         fixed_cursor;
   logic [9:0]         string_cursor;
-  logic [6:0]         offset_cursor;
+  logic [5:0]         offset_cursor;        // word and entry of the next string column's first end offset
+  logic [2:0]         entry_cursor;
   logic [3:0]         offset_beat;
   logic [5:0]         offset_base;
+  logic [2:0]         offset_entry;
   logic [12:0]        string_byte_base;
   logic [12:0]        string_length;
 
@@ -457,12 +466,15 @@ module ingest
     logic [15:0][15:0] value;
     logic [15:0]       high;
     logic [3:0]        beat;
-    logic [5:0]        base;
+    logic [3:0]        column;
+    logic              last_text;       // the batch's last string column
     logic [12:0]       byte_base;
     logic [12:0]       length;
   } offsets_beat_t;
 
   logic               engine_valid;         // a word is written in this cycle
+  logic               pack_flush;           // the batch's last packed word is written in this cycle
+  logic               flush_next;
   logic               engine_load;
   logic               engine_last;
   logic               engine_free;
@@ -479,17 +491,16 @@ module ingest
   logic [15:0][15:0]  offset_value;
   logic [15:0]        offset_high;
   logic [3:0]         engine_beat;
-  logic [5:0]         engine_base;
+  logic [3:0]         engine_column;
+  logic               engine_last_text;
   logic [12:0]        engine_byte_base;
   logic [12:0]        engine_length;
   logic [2:0]         offset_phase;         // word of the beat, from 1 on the first beat
   logic [2:0]         offset_phase_last;
-  logic [5:0]         offset_word;
   logic [15:0]        last_offset;
   logic [2:0][16:0]   offset_carry;         // positions 13 to 15 of the previous beat, bit 16 flags upper bits
 
   assign offset_phase_last = (engine_beat == offset_last_beat) ? 3'(offset_word_count - {offset_last_beat, 2'b00}) : 3'd3;
-  assign offset_word = {engine_beat, 2'b00} + 6'(offset_phase) - 6'd1;
   assign engine_last = engine_valid & (offset_phase == offset_phase_last);
   assign engine_free = ~engine_valid | engine_last;
 
@@ -507,7 +518,8 @@ module ingest
       incoming_beat.high[p] = |head_data[32 * p + 16 +: 16];
     end
     incoming_beat.beat = offset_beat;
-    incoming_beat.base = offset_base;
+    incoming_beat.column = column;
+    incoming_beat.last_text = (string_mask >> column) == 16'd1;
     incoming_beat.byte_base = string_byte_base;
     incoming_beat.length = string_length;
   end
@@ -517,7 +529,7 @@ module ingest
   assign queue_pop = engine_free & (queue_count != 2'd0);
   assign queue_push = offsets_push & (queue_count != 2'd0 | ~engine_free);
   assign load_beat = (queue_count != 2'd0) ? queue_beat[0] : incoming_beat;
-  assign offsets_busy = ~engine_free | (queue_count != 2'd0) | engine_load;
+  assign offsets_busy = ~engine_free | (queue_count != 2'd0) | engine_load | flush_next | pack_flush;
 
   for (genvar q = 0; q < OFFSET_QUEUE; q++) begin : g_queue
     logic shift;
@@ -551,7 +563,8 @@ module ingest
     offset_value <= load_beat.value;
     offset_high <= load_beat.high;
     engine_beat <= load_beat.beat;
-    engine_base <= load_beat.base;
+    engine_column <= load_beat.column;
+    engine_last_text <= load_beat.last_text;
     engine_byte_base <= load_beat.byte_base;
     engine_length <= load_beat.length;
   end
@@ -655,6 +668,86 @@ module ingest
     end
   end
 
+  // OFFSET PACKING
+  // End offsets are written as their low 12 bits, five to a word, and the string columns of a batch follow
+  // each other in the words without a gap. A word that two columns share waits in held until it is full,
+  // or until the batch's last end offset, which is written in the cycle after.
+  logic [3:0][11:0]   held;
+  logic [2:0]         held_count;
+  logic [5:0]         pack_address;
+  logic [63:0]        pack_word;
+  logic               pack_write;
+  logic [2:0]         present_count;
+  logic [7:0][11:0]   joined;
+  logic [3:0]         joined_count;
+  logic               pack_emit;
+
+  always_comb begin
+    present_count = '0;
+    for (int t = 0; t < 4; t++) begin
+      present_count = present_count + 3'(check_present[t]);
+    end
+    joined = '0;
+    for (int k = 0; k < 4; k++) begin
+      if (3'(k) < held_count) begin
+        joined[k] = held[k];
+      end
+    end
+    for (int t = 0; t < 4; t++) begin
+      joined[3'(held_count) + 3'(t)] = end_offset[t][11:0];
+    end
+    joined_count = engine_valid ? 4'(held_count) + 4'(present_count) : 4'(held_count);
+    pack_emit = engine_valid & (joined_count >= 4'd5);
+    flush_next = engine_last & engine_last_text & (engine_beat == offset_last_beat) & (joined_count != 4'd5)
+                 & (joined_count != 4'd0);
+    pack_write = pack_emit | pack_flush;
+    pack_word = pack_flush ? {4'd0, 12'd0, held[3], held[2], held[1], held[0]}
+                           : {4'd0, joined[4], joined[3], joined[2], joined[1], joined[0]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset | take) begin
+      held_count <= '0;
+      pack_address <= '0;
+      pack_flush <= 1'b0;
+    end else begin
+      pack_flush <= flush_next;
+      if (pack_write) begin
+        pack_address <= pack_address + 6'd1;
+      end
+      if (pack_flush) begin
+        held_count <= '0;
+      end else if (engine_valid) begin
+        held_count <= 3'(pack_emit ? joined_count - 4'd5 : joined_count);
+        for (int k = 0; k < 4; k++) begin
+          held[k] <= (pack_emit && k < 3) ? joined[k + 5] : joined[k];
+        end
+      end
+    end
+  end
+
+  // A column whose strings reach 4,096 bytes ends where it starts in the low 12 bits, so the row where it
+  // reaches them is kept for fetch. The string words of a batch allow one such column.
+  logic               long_seen;
+  logic [3:0]         long_column;
+  logic [6:0]         long_row;
+
+  always_ff @(posedge clk) begin
+    if (reset | take) begin
+      long_seen <= 1'b0;
+    end else if (engine_valid && !long_seen) begin
+      for (int t = 3; t >= 0; t--) begin
+        if (check_present[t] && (check_value[t] == 16'd4096)) begin
+          logic [8:0] index;
+          index = 9'(index_base) + 9'({offset_phase, 2'b00}) + 9'(t) - 9'd3;
+          long_seen <= 1'b1;
+          long_column <= engine_column;
+          long_row <= 7'(index - 9'd1);
+        end
+      end
+    end
+  end
+
   // WRITE BUS
   logic               walk_write;
   logic               write_half_next;
@@ -679,10 +772,10 @@ module ingest
     write_half_next = fill_half;
     fixed_enable_next = '0;
     string_enable_next = '0;
-    offset_enable_next = engine_valid;
+    offset_enable_next = pack_write;
     validity_enable_next = 1'b0;
-    offset_address_next = engine_base + offset_word;
-    offset_data_next = end_offset;
+    offset_address_next = pack_address;
+    offset_data_next = pack_word;
     validity_address_next = {fill_half, column, phase[0]};
     for (int b = 0; b < 4; b++) begin
       logic [1:0] slot;
@@ -862,6 +955,7 @@ module ingest
       string_cursor <= 10'(string_end[fill_half]);
       string_start <= string_end[fill_half];
       offset_cursor <= '0;
+      entry_cursor <= '0;
     end
 
     if (enter) begin
@@ -878,12 +972,19 @@ module ingest
       offset_beat <= '0;
       words_left <= next_words;
       string_length <= next_bytes;
-      offset_base <= offset_cursor[5:0];
+      offset_base <= offset_cursor;
+      offset_entry <= entry_cursor;
       string_byte_base <= {string_cursor, 3'b000};
       if (next_string) begin
         pointer <= string_cursor;
         string_cursor <= string_cursor + next_words;
-        offset_cursor <= offset_cursor + offset_words;
+        if (4'(entry_cursor) + 4'(rows_left) >= 4'd5) begin
+          offset_cursor <= offset_cursor + rows_fifths + 6'd1;
+          entry_cursor <= 3'(4'(entry_cursor) + 4'(rows_left) - 4'd5);
+        end else begin
+          offset_cursor <= offset_cursor + rows_fifths;
+          entry_cursor <= entry_cursor + rows_left;
+        end
       end else begin
         pointer <= enter_fixed_base;
         fixed_cursor <= fixed_cursor + next_span;
@@ -950,6 +1051,10 @@ module ingest
   logic [1:0][15:0][9:0]        record_fixed_base;
   logic [1:0][15:0][12:0]       record_string_base;
   logic [1:0][15:0][5:0]        record_offset_base;
+  logic [1:0][15:0][2:0]        record_offset_entry;
+  logic [1:0]                   record_long;
+  logic [1:0][3:0]              record_long_column;
+  logic [1:0][6:0]              record_long_row;
   logic [1:0][9:0]              record_string_stop;
   for (genvar h = 0; h < 2; h++) begin : g_record
     logic header_clk;
@@ -972,6 +1077,9 @@ module ingest
       if (finish & (fill_half == h)) begin
         record_dropped[h] <= finish_dropped;
         record_string_stop[h] <= string_cursor;
+        record_long[h] <= long_seen;
+        record_long_column[h] <= long_column;
+        record_long_row[h] <= long_row;
       end
     end
 
@@ -990,16 +1098,19 @@ module ingest
       logic [9:0]  column_fixed_base;
       logic [12:0] column_string_base;
       logic [5:0]  column_offset_base;
+      logic [2:0]  column_offset_entry;
 
       always_ff @(posedge base_clk) begin
         column_fixed_base <= pointer;
         column_string_base <= string_byte_base;
         column_offset_base <= offset_base;
+        column_offset_entry <= offset_entry;
       end
 
       assign record_fixed_base[h][c] = column_fixed_base;
       assign record_string_base[h][c] = column_string_base;
       assign record_offset_base[h][c] = column_offset_base;
+      assign record_offset_entry[h][c] = column_offset_entry;
     end
 
     assign batch[h].rows = record_rows[h];
@@ -1010,6 +1121,10 @@ module ingest
     assign batch[h].fixed_base = record_fixed_base[h];
     assign batch[h].string_base = record_string_base[h];
     assign batch[h].offset_base = record_offset_base[h];
+    assign batch[h].offset_entry = record_offset_entry[h];
+    assign batch[h].long_string = record_long[h];
+    assign batch[h].long_column = record_long_column[h];
+    assign batch[h].long_row = record_long_row[h];
     assign batch[h].string_stop = record_string_stop[h];
   end
 

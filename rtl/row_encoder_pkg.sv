@@ -67,7 +67,11 @@ package row_encoder_pkg;
     logic [COLUMNS-1:0][9:0] fixed_base;    // first word in the fixed-width space
     logic [COLUMNS-1:0][12:0] string_base;  // first byte in the string space
     logic [9:0] string_stop;                // word after the batch's last string byte
-    logic [COLUMNS-1:0][5:0] offset_base;   // first word in the offset memory
+    logic [COLUMNS-1:0][5:0] offset_base;   // word of the column's first end offset in the offset memory
+    logic [COLUMNS-1:0][2:0] offset_entry;  // and its entry in that word, 0 to 4
+    logic long_string;                      // a string column of the batch holds 4,096 bytes
+    logic [3:0] long_column;                // that column
+    logic [6:0] long_row;                   // and the row where its strings reach 4,096 bytes
   } batch_t;
 
   // FIELD RECORD, FETCH TO LENGTH STAGE
