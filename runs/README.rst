@@ -289,12 +289,12 @@ Each run has a record in this folder.
      - 104,855 cells by the sign-off's synthesis count
      - signoff_row_shapes.rst
    * - string fetch in the RTL, LANES 4
-     - 47cf4f0
+     - e21efd8
      - RTL simulation and synthesis
-     - -342 (estimate)
+     - -498 (estimate)
      -
      -
      -
      -
-     - 129,940 cells
+     - 132,903 cells
      - string_fetch_rtl.rst

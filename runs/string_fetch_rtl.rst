@@ -1,14 +1,15 @@
 String fetch in the RTL
 =======================
 
-The RTL of 47cf4f0 replaces the string reads of release 1.0 with byte queues for the string columns.
+The RTL of e21efd8 replaces the string reads of release 1.0 with byte queues for the string columns.
 Dispatch now holds 64 queue words in 16 groups of four, one word a bank, and gives each string column a
 queue of 16, 8 or 4 words by the count of string columns. The queues read their columns word by word,
 granted by need, and the slot builder cuts fields into slots ahead of the lanes and takes the bytes of
 each slot straight from the queue words. Fetch releases a half once its last field has gone and the
 queues have taken the batch record. The string banks lost their channel register, so a queue word lands
-two cycles after its grant. The scheme follows the plan (section String fetch for the next release) with
-the departures listed at the end.
+two cycles after its grant. End offsets are held as their low 12 bits, five to a word, with the string
+columns of a batch one after the other. The scheme follows the plan (section String fetch for the next
+release) with the departures listed at the end.
 
 Bench figures
 -------------
@@ -22,8 +23,8 @@ Seed 1 from the sign-off's bench group in Verilator (``make bench``), seeds 1 to
    * - run
      - release 1.0, seed 1
      - release 1.0, seeds 1 to 8
-     - 47cf4f0, seed 1
-     - 47cf4f0, seeds 1 to 8
+     - e21efd8, seed 1
+     - e21efd8, seeds 1 to 8
      - goal
    * - workload
      - 98
@@ -40,14 +41,14 @@ Seed 1 from the sign-off's bench group in Verilator (``make bench``), seeds 1 to
    * - short strings
      - 76
      - 72 to 76
-     - 77
-     - 76 to 79
+     - 79
+     - 77 to 82
      - 95
    * - medium strings
      - 64
      - 63 to 66
-     - 95
-     - 95 to 99
+     - 96
+     - 95 to 98
      - 95
    * - long strings
      - 62
@@ -56,11 +57,17 @@ Seed 1 from the sign-off's bench group in Verilator (``make bench``), seeds 1 to
      - 79 to 93
      - 95
 
-Every run of the testbench passes, the 44 directed cases of ``string_fetch`` among them. The
-``string_fetch`` run takes 133.3 us of simulated time against its 150 us watchdog (134 us on release
-1.0). Lines are 99.7% covered and branches 99.5%, and the mutant check catches 30 of 30 mutants and 19
-of 20 control mutants. The survivor changes only when a slot without bytes is judged ready, which alters
-timing and no byte at the ports.
+Every run of the testbench passes, the 44 directed cases of ``string_fetch`` among them. Lines are 99.7%
+covered and branches 99.5%, and the mutant check catches 30 of 30 mutants and 19 of 20 control mutants.
+The surviving control mutant holds the fresh-word flag of a string field at 0 in the request walker, which
+reads fixed-width words only, so no output can show it. The ``string_fetch`` run takes 134.8 us of
+simulated time against its 150 us watchdog (134 us on release 1.0).
+
+Packing the end offsets lowers the offset words of a batch of eight short-string columns from
+8 x ceil(R / 4) to at most 8R / 5 + 8, since a word that two columns share is read once for each. Short
+strings rose by 1 to 3 points at every seed. Keeping each column's first word in fetch for the
+column before, so that no word is read twice, gave the same figures at seeds 1 to 4 and cost about 11,000
+cells, so it was left out.
 
 Long strings and the string ring
 --------------------------------
@@ -84,7 +91,7 @@ whole-batch wait of release 1.0, so long strings stay under the goal.
 Synthesis
 ---------
 
-``make synth units-synth`` at 47cf4f0, against release 1.0 (area by unit record):
+``make synth units-synth`` at e21efd8, against release 1.0 (area by unit record):
 
 .. list-table::
    :header-rows: 1
@@ -92,41 +99,44 @@ Synthesis
    * - unit
      - cells, release 1.0
      - flops, release 1.0
-     - cells, 47cf4f0
-     - flops, 47cf4f0
+     - cells, e21efd8
+     - flops, e21efd8
    * - dispatch
      - 24,492
      - 5,716
-     - 52,730
-     - 10,229
+     - 52,475
+     - 10,462
    * - fetch
      - 21,125
      - 4,294
-     - 20,137
-     - 4,314
-   * - staging
-     - 3,186
-     - 1,268
-     - 2,045
-     - 738
+     - 22,128
+     - 4,522
    * - ingest
      - 12,111
      - 4,025
-     - 11,913
-     - 4,045
+     - 12,741
+     - 4,235
+   * - staging
+     - 3,186
+     - 1,268
+     - 2,044
+     - 738
    * - whole block
      - 104,878
      - 25,442
-     - 129,940
-     - 29,501
+     - 132,903
+     - 30,132
 
 The netlist has no latch, and synthesis warns only of the clock gates' cell, as before. The worst path
-estimate is -342 ps (release 1.0: -274 ps), from the slot dealing decision through the head advance to the
-state of a queue word. The block is 25,062 cells over release 1.0, and dispatch alone 28,238. Most of
-them buy the 64 queue words (4,096 flops) and the selection of each lane's three words from the 16 word
-groups with its byte alignment: at 0fd7803 the block took 134,690 cells, and 115,909 with those two parts
-cut from a scratch copy. The rest buys the slot ring of 16 records, the two field groups and the queue
-control. Staging gave back 1,141 cells with the string banks' channel registers and 32-byte read path.
+estimate is -498 ps at the unit borders and -172 ps by the layout estimate (release 1.0: -274 ps and
++1 ps), from the slot dealing decision through the head advance to the state of a queue word. The figure
+moves by about 150 ps between nearby commits, and was -342 ps at 47cf4f0. The block is 28,025 cells over
+release 1.0, and dispatch alone 27,983. Most of them buy the 64 queue words (4,096 flops) and the
+selection of each lane's three words from the 16 word groups with its byte alignment: at 0fd7803 the
+block took 134,690 cells, and 115,909 with those two parts cut from a scratch copy. The rest buys the
+slot ring of 16 records, the two field groups and the queue control. The packed end offsets cost about
+2,800 cells in ingest and fetch, and staging gave back 1,142 cells with the string banks' channel
+registers and 32-byte read path.
 
 Departures from the plan
 ------------------------
@@ -136,8 +146,8 @@ Departures from the plan
   unchanged.
 * There is no stream queue. Long strings pass through their column's queue, which holds 16 words with four
   string columns or fewer. One column of long strings alone runs slower than in release 1.0 (the
-  ``string_fetch`` rates of V1: 87 for one column of 64 bytes, 77 for 4,096 bytes, 48 for eight columns of
-  256 bytes and 28 for nine columns of 64 bytes).
+  ``string_fetch`` rates of V1 at b50429e: 87 for one column of 64 bytes, 77 for 4,096 bytes, 48 for
+  eight columns of 256 bytes and 28 for nine columns of 64 bytes).
 * With more than eight string columns every column has a queue of four words, so no two columns share one.
 * A word lies in the slot given by its own index, so a move to the next batch needs no skip of slots. The
   queues move to the next batch together, at most one batch ahead of the builder.
@@ -145,9 +155,10 @@ Departures from the plan
   again until then, in place of a generation count.
 * Two queues are granted a cycle, from an order registered two cycles before. A request that has waited
   8 cycles goes first, so no request waits more than 26 cycles.
-* The end offsets keep the layout of release 1.0, four 16-bit values to a word and a word for each string
-  column. The packing of five 12-bit values to a word and the rule for a string of 4,096 bytes are not
-  built, and fetch keeps its offset walker.
+* The string ring keeps the whole-batch wait of release 1.0 (above).
+* Fetch reads a word of end offsets that two string columns share once for each column.
+* Ingest records the row where a string column reaches 4,096 bytes, which covers a single string of
+  4,096 bytes and any column whose strings add up to exactly 4,096 bytes.
 
 Not run
 -------
