@@ -989,8 +989,7 @@ module fetch
 
   // In rows narrower than the group the previous row of a column sits in an earlier lane of the same group.
   // The source of each lane is resolved when the group is loaded, so the word selects are flat AND-OR trees
-  // with registered one-hot selects. String fields take their end offsets from the offset queue alone, which
-  // keeps the bank selects off the length subtraction.
+  // with registered one-hot selects.
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
       ow_fresh[i] = ow_lane[i].fresh;

@@ -361,8 +361,8 @@ module ingest
 
   // STRING PLACEMENT
   // A batch's strings start at the word after those of the last batch in the same half and run on
-  // around the half's 512 words. When both fit, the bytes are written while dispatch still reads the
-  // last batch's strings, and otherwise they wait for its release.
+  // around the half's 512 words. When both fit, the bytes are written while the string queues still read
+  // the last batch's strings, and otherwise they wait until the queues have been granted all of them.
   logic [1:0][8:0]    string_end;           // word after the last batch's strings
   logic [1:0][9:0]    string_held;          // words of the last batch's strings
   logic [8:0]         string_start;
@@ -455,8 +455,8 @@ module ingest
   assign offset_word_count = offset_words[5:0];
 
   // OFFSET ENGINE
-  // An offsets beat completes up to five words of end offsets, and the offset memory takes one word a
-  // cycle. The walk hands each offsets beat to the engine in one cycle and moves on, so the offset words
+  // An offsets beat gives four words of four end offsets, which the packing below turns into up to four
+  // words of five, and the offset memory takes one word a cycle. The walk hands each offsets beat to the engine in one cycle and moves on, so the offset words
   // are written while the next beats go to the other memories. Up to OFFSET_QUEUE beats wait ahead of the
   // engine, so the beats of a column follow each other at the port's rate and the walk stalls only when
   // the queue is full.
@@ -932,7 +932,7 @@ module ingest
         offsets_fault <= 1'b1;
       end
       // A batch of no rows, or a dropped one, gives up its strings at once, so the half's strings stay
-      // those of the batch before it, which dispatch may still read.
+      // those of the batch before it, which the string queues may still read.
       if (finish & ~finish_dropped & (rows != 8'd0)) begin
         string_end[fill_half] <= string_cursor[8:0];
         string_held[fill_half] <= string_cursor - 10'(string_start);
