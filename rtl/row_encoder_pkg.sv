@@ -66,7 +66,12 @@ package row_encoder_pkg;
     logic [COLUMNS-1:0] has_validity;
     logic [COLUMNS-1:0][9:0] fixed_base;    // first word in the fixed-width space
     logic [COLUMNS-1:0][12:0] string_base;  // first byte in the string space
-    logic [COLUMNS-1:0][5:0] offset_base;   // first word in the offset memory
+    logic [9:0] string_stop;                // word after the batch's last string byte
+    logic [COLUMNS-1:0][5:0] offset_base;   // word of the column's first end offset in the offset memory
+    logic [COLUMNS-1:0][2:0] offset_entry;  // and its entry in that word, 0 to 4
+    logic long_string;                      // a string column of the batch holds 4,096 bytes
+    logic [3:0] long_column;                // that column
+    logic [6:0] long_row;                   // and the row where its strings reach 4,096 bytes
   } batch_t;
 
   // FIELD RECORD, FETCH TO LENGTH STAGE
@@ -84,7 +89,8 @@ package row_encoder_pkg;
     logic [4:0] columns;                    // column count, valid with row_first
     logic [13:0] packet_size;               // valid with row_first and with markers
     logic [63:0] value;                     // fixed width: the Arrow value, zero-extended
-                                            // string: {start byte [28:16], length [12:0]}
+                                            // string: {string column [35:32], start byte [28:16],
+                                            // length [12:0]}
   } field_t;
 
   // SIZED FIELD, LENGTH STAGE TO DISPATCH

@@ -288,3 +288,13 @@ Each run has a record in this folder.
      - DRC, LVS and routing clean
      - 104,855 cells by the sign-off's synthesis count
      - signoff_row_shapes.rst
+   * - string fetch in the RTL, LANES 4
+     - e21efd8
+     - RTL simulation and synthesis
+     - -498 (estimate)
+     -
+     -
+     -
+     -
+     - 132,903 cells
+     - string_fetch_rtl.rst
