@@ -62,43 +62,35 @@ module packet (
                   word_rows[7:0], 6'd0, word_rows[9:8],
                   packet_bytes[7:0], 2'd0, packet_bytes[13:8], 16'd0};
 
-  assign header_free = ~header_busy;
-  assign buffer_free = ~closed;
-
   // DRAIN ISSUE
-  // A beat is issued only while fewer than four are in flight or queued, which covers the
-  // two-cycle read latency and the three queue entries.
+  // A beat is issued only when the read stage is sure to be free in the next cycle, because the
+  // RAM's output is the read stage. The count alone decides it, so row_tready stays off the RAM pins.
   logic drain_buffer;
   logic [7:0] drain_beat;
   logic [7:0] drain_left;                 // beats of the draining packet after drain_beat
-  logic [2:0] in_flight;
   logic issue;
   logic issue_read;
   logic issue_last;
 
-  logic middle_valid;                     // beat in the RAM read cycle
-  logic middle_header;
-  logic middle_buffer;
-  logic middle_last;
-  logic [5:0] middle_bytes;
   logic read_valid;                       // beat on the RAM read data or header register
   logic read_header;
   logic read_buffer;
   logic read_last;
   logic [5:0] read_bytes;
+  logic [1:0] reading;                    // the read stage holds a RAM beat of buffer b
 
   logic [1:0] queue_count;
   logic push;
   logic pop;
 
-  assign in_flight = 3'(middle_valid) + 3'(read_valid) + 3'(queue_count);
-  assign issue = closed[drain_buffer] & (in_flight < 3'd4);
+  assign issue = closed[drain_buffer] & ~(read_valid & (queue_count == 2'd3));
   assign issue_read = issue & (drain_beat != 8'd0);
   assign issue_last = issue & (drain_left == 8'd0);
 
   // BUFFER RAMS
-  // Buffer b is two macros side by side. A buffer is written only while it holds no closed packet,
-  // and read only while it does, so its single port is never asked twice.
+  // Buffer b is two macros side by side. A buffer is written only while it holds no closed packet
+  // and the read stage holds none of its beats, and read only while it holds a closed packet, so its
+  // single port is never asked twice and a write never replaces read data still waiting.
   logic [1:0][1:0][127:0] ram_read_data;
 
   for (genvar b = 0; b < 2; b++) begin : g_buffer
@@ -120,6 +112,8 @@ module packet (
     end
 
     port_shared: assert property (@(posedge clk) disable iff (reset) !(ram_write && ram_read));
+
+    read_unspoiled: assert property (@(posedge clk) disable iff (reset) !(ram_write && reading[b]));
 
     // The packer takes a flag that is high now as high in the next cycle too, unless its own
     // word 0 or close lowers it.
@@ -173,6 +167,14 @@ module packet (
   // READ PIPELINE
   logic [255:0] read_data;
   logic [31:0] read_keep;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      reading[b] = read_valid & ~read_header & (read_buffer == 1'(b));
+    end
+  end
+
+  assign header_free = ~header_busy;
 
   assign read_data = read_header ? {header_body[read_buffer], header_patch[read_buffer]}
                                  : {ram_read_data[read_buffer][1], ram_read_data[read_buffer][0]};
@@ -290,20 +292,35 @@ module packet (
     end
   end
 
+  // The buffer flags come from flops, because the packer's emission and window enables hang on them.
+  logic [1:0] reading_next;
+  logic [1:0] buffer_free_next;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      if (issue) begin
+        reading_next[b] = (drain_beat != 8'd0) & (drain_buffer == 1'(b));
+      end else begin
+        reading_next[b] = reading[b] & ~push;
+      end
+      buffer_free_next[b] = ~closed_next[b] & ~reading_next[b];
+    end
+  end
+
   // CLOSE ALLOW
   // The time until the beats ahead are out counts each stage's lag and never rises between closes,
   // so taking it from this cycle's state only makes close_allow a cycle late. A close clears it
   // for a cycle, until the new packet shows in the state. A closed packet ahead is the one being
-  // drained: its beats still to issue take a cycle each after the three of the read path, or after
-  // the beats in the read stages and the queue while that is not empty.
+  // drained: its beats still to issue take a cycle each after the two of the read path, or after
+  // the beats in the read stage and the queue while that is not empty.
   always_comb begin
     logic [7:0] ahead;
     logic drain_near;
-    ahead = 8'(queue_count) + 8'(read_valid) + 8'(middle_valid);
-    drain_near = drain_left <= CLOSE_LEAD - 8'd4
+    ahead = 8'(queue_count) + 8'(read_valid);
+    drain_near = drain_left <= CLOSE_LEAD - 8'd3
                && (queue_count == 2'd0 || drain_left <= CLOSE_LEAD - 8'd1 - ahead);
     close_allow_next = ~close
-                     & ~closed[fill_buffer]
+                     & buffer_free[fill_buffer]
                      & ~(fill_first & header_busy[fill_buffer])
                      & (~closed[~fill_buffer] | drain_near);
   end
@@ -319,11 +336,11 @@ module packet (
       drain_buffer <= 1'b0;
       drain_beat <= '0;
       drain_left <= '0;
-      middle_valid <= 1'b0;
       read_valid <= 1'b0;
       queue_count <= '0;
       egress_valid <= 1'b0;
       close_allow <= 1'b0;
+      buffer_free <= 2'b11;
       packet_closed <= 1'b0;
     end else begin
       fill_buffer <= fill_next;
@@ -336,26 +353,22 @@ module packet (
       drain_buffer <= drain_buffer_next;
       drain_beat <= drain_beat_next;
       drain_left <= drain_left_next;
-      middle_valid <= issue;
-      read_valid <= middle_valid | (read_valid & ~push);
+      read_valid <= issue | (read_valid & ~push);
       queue_count <= queue_count_next;
       egress_valid <= queue_count_next != 2'd0;
       close_allow <= close_allow_next;
+      buffer_free <= buffer_free_next;
       packet_closed <= close;
     end
   end
 
   // PIPELINE TAGS
   always_ff @(posedge clk) begin
-    middle_header <= drain_beat == 8'd0;
-    middle_buffer <= drain_buffer;
-    middle_last <= issue_last;
-    middle_bytes <= last_bytes[drain_buffer];
-    if (middle_valid) begin
-      read_header <= middle_header;
-      read_buffer <= middle_buffer;
-      read_last <= middle_last;
-      read_bytes <= middle_bytes;
+    if (issue) begin
+      read_header <= drain_beat == 8'd0;
+      read_buffer <= drain_buffer;
+      read_last <= issue_last;
+      read_bytes <= last_bytes[drain_buffer];
     end
     if (close) begin
       closed_rows <= word_rows;
@@ -365,11 +378,13 @@ module packet (
   assign packet_rows = {6'd0, closed_rows};
 
   // CHECKS
+  buffer_flags: assert property (@(posedge clk) disable iff (reset) buffer_free == (~closed & ~reading));
+
   read_kept: assert property (@(posedge clk) disable iff (reset)
-    !(middle_valid && read_valid) || push);
+    !(issue && read_valid) || push);
 
   fill_ready: assert property (@(posedge clk) disable iff (reset)
-    !word_valid || (fill_first ? !header_busy[fill_buffer] : !closed[fill_buffer]));
+    !word_valid || (fill_first ? header_free[fill_buffer] : buffer_free[fill_buffer]));
 
   allow_steady: assert property (@(posedge clk) disable iff (reset)
     $past(reset) || !$past(close_allow) || close_allow || $past(close));
