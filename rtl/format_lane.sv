@@ -399,11 +399,8 @@ module format_lane
     end
   end
 
-  // OUTPUT REGISTER
-  logic segment_valid;
-  logic segment_row_first;
-  logic segment_packet_end;
-  logic [4:0] segment_bytes_length;
+  // OUTPUT BYTES
+  // The packer places these bytes from this register, so they stay here until the next advance.
   logic [LANE_BYTES-1:0][7:0] segment_bytes;
   logic segment_clk;
 
@@ -415,9 +412,6 @@ module format_lane
   );
 
   always_ff @(posedge segment_clk) begin
-    segment_row_first <= second_row_first;
-    segment_packet_end <= second_packet_end;
-    segment_bytes_length <= second_length;
     segment_bytes <= final_bytes;
   end
 
@@ -427,19 +421,19 @@ module format_lane
     if (reset) begin
       first_valid <= 1'b0;
       second_valid <= 1'b0;
-      segment_valid <= 1'b0;
     end else if (advance) begin
       first_valid <= slot.valid;
       second_valid <= first_valid;
-      segment_valid <= second_valid;
     end
   end
 
+  // The segment's length and flags come from stage 2, a stage ahead of its bytes. The packer takes
+  // them at the advance that loads the bytes, and needs them a cycle early for its advance decision.
   assign segment = '{
-    valid: segment_valid,
-    length: segment_bytes_length,
-    row_first: segment_row_first,
-    packet_end: segment_packet_end,
+    valid: second_valid,
+    length: second_length,
+    row_first: second_row_first,
+    packet_end: second_packet_end,
     bytes: segment_bytes
   };
 

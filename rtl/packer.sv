@@ -29,12 +29,12 @@ module packer
   localparam int SUM_BITS = $clog2(WINDOW_BYTES + GROUP_BYTES);
 
   // HELD GROUP
-  // The lanes' group is copied here when advance is 1 and leaves over one or more cycles.
+  // The lanes' group is taken when advance is 1 and leaves over one or more cycles. Its bytes stay in
+  // the lanes' output registers, and its length and flags are copied here.
   logic [LANES-1:0] held_valid;           // segment not yet placed
   logic [LANES-1:0] held_first;
   logic [LANES-1:0] held_last;            // packet_end
   logic [LANES-1:0][END_BITS-1:0] held_end;   // group byte just past the segment
-  logic [LANES-1:0][LANE_BYTES-1:0][7:0] held_bytes;
   logic [END_BITS-1:0] taken;             // group bytes already placed
 
   // WINDOW STATE
@@ -346,7 +346,7 @@ module packer
     end
   end
 
-  // HELD GROUP DATA
+  // HELD GROUP FLAGS
   logic held_clk;
 
   clock_gate u_held_gate (
@@ -359,9 +359,6 @@ module packer
   always_ff @(posedge held_clk) begin
     held_first <= lane_first;
     held_last <= lane_last;
-    for (int i = 0; i < LANES; i++) begin
-      held_bytes[i] <= segment[i].bytes;
-    end
   end
 
   // end of segment i, at most 23 * (i + 1)
@@ -410,7 +407,7 @@ module packer
     for (int i = 0; i < LANES; i++) begin
       logic [WORD_BYTES-1:0][7:0] stage;
       stage = '0;
-      stage[LANE_BYTES-1:0] = held_bytes[i];
+      stage[LANE_BYTES-1:0] = segment[i].bytes;
       for (int s = 0; s < 5; s++) begin
         if (bound[i][s]) begin
           stage = (stage << (8 << s)) | (stage >> (8 * WORD_BYTES - (8 << s)));
