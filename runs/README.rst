@@ -298,3 +298,13 @@ Each run has a record in this folder.
      - 0 router markers (A, F)
      - 104,648 cells (47.98% start, 54.2% routed)
      - scan_order_ties_library.rst
+   * - string fetch in the RTL, LANES 4
+     - e21efd8
+     - RTL simulation and synthesis
+     - -498 (estimate)
+     -
+     -
+     -
+     -
+     - 132,903 cells
+     - string_fetch_rtl.rst
