@@ -361,16 +361,16 @@ module ingest
 
   // STRING PLACEMENT
   // A batch's strings start at the word after those of the last batch in the same half and run on
-  // around the half's 512 words. When both fit, the bytes are written while the string queues still read
-  // the last batch's strings, and otherwise they wait until the queues have been granted all of them.
+  // around the half's 512 words. A beat of string bytes is written while the string queues still read
+  // the last batch's strings unless it comes within 16 words of theirs, and such a beat waits until the
+  // queues have been granted all of them. The head and skid registers take two beats past a waiting one,
+  // so the 16 words keep a beat that reaches the last batch's words out of the port. The beats go in
+  // order, so only the batch's tail can wait.
   logic [1:0][8:0]    string_end;           // word after the last batch's strings
   logic [1:0][9:0]    string_held;          // words of the last batch's strings
   logic [8:0]         string_start;
-  logic               string_beside;
-
-  always_ff @(posedge clk) begin
-    string_beside <= (15'(string_total) + 15'(string_held[fill_half]) <= 15'd512);
-  end
+  logic [9:0]         string_limit;         // first word of the last batch's strings, counted on from string_start
+  logic               string_clear;
 
   // WALK STATE
   part_t              part;
@@ -764,9 +764,10 @@ module ingest
 
   assign walk_write = (state == STATE_WALK) & head_valid & ~framing_early & ~framing_missing
                     & ((part != PART_OFFSETS) | queue_room)
-                    & ((part != PART_BYTES) | string_free[fill_half] | string_beside);
+                    & ((part != PART_BYTES) | string_free[fill_half] | string_clear);
   assign offsets_push = walk_write & (part == PART_OFFSETS);
   assign phase_count = (words_left >= 10'd4) ? 3'd4 : 3'(words_left);
+  assign string_clear = 11'(pointer) + 11'(phase_count) + 11'd16 <= 11'(string_limit);
 
   always_comb begin
     write_half_next = fill_half;
@@ -954,6 +955,7 @@ module ingest
       fixed_cursor <= '0;
       string_cursor <= 10'(string_end[fill_half]);
       string_start <= string_end[fill_half];
+      string_limit <= 10'(string_end[fill_half]) + 10'd512 - string_held[fill_half];
       offset_cursor <= '0;
       entry_cursor <= '0;
     end
@@ -1139,6 +1141,9 @@ module ingest
       assert (queue_count <= 2'(OFFSET_QUEUE)) else $error("ingest offsets queue overflow");
       assert (descriptors_held <= 2'd2) else $error("ingest holds more descriptors than the buffer");
       assert (!take | (descriptors_held != 2'd0)) else $error("ingest parsed a beat the port did not take as a descriptor");
+      assert (!(|string_enable_next) | string_free[fill_half]
+              | (11'(10'(pointer - 10'(string_start))) + 11'(phase_count) + 11'(string_held[fill_half]) <= 11'd512))
+        else $error("ingest wrote string bytes over a word of the last batch in the half before its grants");
     end
   end
 
