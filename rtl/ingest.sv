@@ -365,12 +365,14 @@ module ingest
   // the last batch's strings unless it comes within 16 words of theirs, and such a beat waits until the
   // queues have been granted all of them. The head and skid registers take two beats past a waiting one,
   // so the 16 words keep a beat that reaches the last batch's words out of the port. The beats go in
-  // order, so only the batch's tail can wait.
+  // order, so only the batch's tail can wait. Every step is counted as four words, and the check is
+  // registered from the pointer of the step before, to keep it off the write decision.
   logic [1:0][8:0]    string_end;           // word after the last batch's strings
   logic [1:0][9:0]    string_held;          // words of the last batch's strings
   logic [8:0]         string_start;
-  logic [9:0]         string_limit;         // first word of the last batch's strings, counted on from string_start
-  logic               string_clear;
+  logic [9:0]         string_bound;         // last pointer of a beat that may go in beside the last batch
+  logic               string_shut;          // no beat may
+  logic               string_clear;         // pointer <= string_bound
 
   // WALK STATE
   part_t              part;
@@ -767,7 +769,6 @@ module ingest
                     & ((part != PART_BYTES) | string_free[fill_half] | string_clear);
   assign offsets_push = walk_write & (part == PART_OFFSETS);
   assign phase_count = (words_left >= 10'd4) ? 3'd4 : 3'(words_left);
-  assign string_clear = 11'(pointer) + 11'(phase_count) + 11'd16 <= 11'(string_limit);
 
   always_comb begin
     write_half_next = fill_half;
@@ -955,7 +956,8 @@ module ingest
       fixed_cursor <= '0;
       string_cursor <= 10'(string_end[fill_half]);
       string_start <= string_end[fill_half];
-      string_limit <= 10'(string_end[fill_half]) + 10'd512 - string_held[fill_half];
+      string_shut <= 11'(string_end[fill_half]) + 11'd512 - 11'(string_held[fill_half]) < 11'd20;
+      string_bound <= 10'(string_end[fill_half]) + 10'd492 - string_held[fill_half];
       offset_cursor <= '0;
       entry_cursor <= '0;
     end
@@ -977,6 +979,7 @@ module ingest
       offset_base <= offset_cursor;
       offset_entry <= entry_cursor;
       string_byte_base <= {string_cursor, 3'b000};
+      string_clear <= ~string_shut & (string_cursor <= string_bound);
       if (next_string) begin
         pointer <= string_cursor;
         string_cursor <= string_cursor + next_words;
@@ -1012,6 +1015,7 @@ module ingest
         end
         default: begin
           pointer <= pointer + 10'd4;
+          string_clear <= ~string_shut & (11'(pointer) + 11'd4 <= 11'(string_bound));
           words_left <= words_left - 10'(phase_count);
         end
       endcase
@@ -1144,6 +1148,8 @@ module ingest
       assert (!(|string_enable_next) | string_free[fill_half]
               | (11'(10'(pointer - 10'(string_start))) + 11'(phase_count) + 11'(string_held[fill_half]) <= 11'd512))
         else $error("ingest wrote string bytes over a word of the last batch in the half before its grants");
+      assert ((state != STATE_WALK) | (part != PART_BYTES) | (string_clear == (~string_shut & (pointer <= string_bound))))
+        else $error("ingest string_clear does not follow the pointer");
     end
   end
 
