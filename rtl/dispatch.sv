@@ -490,9 +490,10 @@ module dispatch
   end
 
   // HEAD ADVANCE
-  // The words that the dealt slots have passed are freed at once. The lane registers read them in the
-  // next cycle in which the lanes advance, and until then their queues are granted no read, so no freed
-  // word is overwritten before its slot has taken it.
+  // The words that the dealt slots have passed are freed in the cycle after the deal, from the registered
+  // old head and the new head, which keeps the dealing decision off the word states. The lane registers
+  // read the words in the next cycle in which the lanes advance, and until then their queues are granted
+  // no read, so no freed word is overwritten before its slot has taken it.
   logic [QUEUES-1:0]       passing;
   logic [QUEUES-1:0][9:0]  pass_from;
   logic [QUEUES-1:0][9:0]  pass_to;
@@ -530,6 +531,26 @@ module dispatch
       end
     end
     batch_end = |batch_passed;
+  end
+
+  logic [QUEUES-1:0]       freeing;                          // passing, pass_from, pass_half and
+  logic [QUEUES-1:0][9:0]  free_from;                        // batch_passed of the cycle before; the
+  logic [QUEUES-1:0][0:0]  free_half;                        // head holds pass_to
+  logic [1:0]              batch_freed;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      freeing <= '0;
+      batch_freed <= '0;
+    end else begin
+      freeing <= passing;
+      batch_freed <= batch_passed;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    free_from <= pass_from;
+    free_half <= pass_half;
   end
 
   always_ff @(posedge clk) begin
@@ -1157,15 +1178,15 @@ module dispatch
       assign position = position_of(4'(p), 2'(b), slot_mode);
       assign half = grant ? taken_half : word_half[p][b];
 
-      // The slot is passed when it lies between the queue's old and new head, or its batch has ended.
+      // The slot is freed when it lies between the queue's old and new head, or its batch has ended.
       always_comb begin
         logic [9:0] span;
         logic [3:0] distance;
-        span = pass_to[queue] - pass_from[queue];
-        distance = (position - pass_from[queue][3:0]) & 4'(capacity_of(slot_mode) - 5'd1);
-        pass = (passing[queue] & (pass_half[queue] == half)
+        span = head_word[queue] - free_from[queue];
+        distance = (position - free_from[queue][3:0]) & 4'(capacity_of(slot_mode) - 5'd1);
+        pass = (freeing[queue] & (free_half[queue] == half)
                 & ((span >= 10'(capacity_of(slot_mode))) | (10'(distance) < span)))
-               | batch_passed[half];
+               | batch_freed[half];
       end
 
       always_ff @(posedge clk) begin
@@ -1215,6 +1236,12 @@ module dispatch
       in_flight_lands: assert property (@(posedge clk) disable iff (reset)
                                         word_state[p][b] inside {WORD_FLIGHT, WORD_DROPPED} |-> land)
         else $error("dispatch in_flight_lands: quad %0d bank %0d", p, b);
+
+      // A word freed a cycle after its deal lies below the head that the deal left.
+      freed_below_head: assert property (@(posedge clk) disable iff (reset)
+                                         pass && !batch_freed[half] && (grant || word_state[p][b] != WORD_FREE)
+                                         |-> {(grant ? taken_tag[b] : word_tag[p][b]), 2'(b)} < head_word[queue])
+        else $error("dispatch freed_below_head: quad %0d bank %0d", p, b);
 
       // A read is granted only for a slot that holds nothing and has nothing in flight.
       grant_to_free_slot: assert property (@(posedge clk) disable iff (reset) grant |-> word_state[p][b] == WORD_FREE)
