@@ -491,9 +491,10 @@ module dispatch
 
   // HEAD ADVANCE
   // The words that the dealt slots have passed are freed in the cycle after the deal, from the registered
-  // old head and the new head, which keeps the dealing decision off the word states. The lane registers
-  // read the words in the next cycle in which the lanes advance, and until then their queues are granted
-  // no read, so no freed word is overwritten before its slot has taken it.
+  // first position and count, which keeps the dealing decision off the word states. The grants of that
+  // cycle count the freed slots as open, so a read is granted as early as when they were freed at once.
+  // The lane registers read the words in the next cycle in which the lanes advance, and until then their
+  // queues are granted no read, so no freed word is overwritten before its slot has taken it.
   logic [QUEUES-1:0]       passing;
   logic [QUEUES-1:0][9:0]  pass_from;
   logic [QUEUES-1:0][9:0]  pass_to;
@@ -533,10 +534,11 @@ module dispatch
     batch_end = |batch_passed;
   end
 
-  logic [QUEUES-1:0]       freeing;                          // passing, pass_from, pass_half and
-  logic [QUEUES-1:0][9:0]  free_from;                        // batch_passed of the cycle before; the
-  logic [QUEUES-1:0][0:0]  free_half;                        // head holds pass_to
+  logic [QUEUES-1:0]       freeing;                          // passing, pass_half and batch_passed
+  logic [QUEUES-1:0][0:0]  free_half;                        // of the cycle before
   logic [1:0]              batch_freed;
+  logic [QUEUES-1:0][3:0]  free_start;                       // position of pass_from
+  logic [QUEUES-1:0][4:0]  free_span;                        // words passed, 16 for 16 or more
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -549,7 +551,12 @@ module dispatch
   end
 
   always_ff @(posedge clk) begin
-    free_from <= pass_from;
+    for (int q = 0; q < QUEUES; q++) begin
+      logic [9:0] span;
+      span = pass_to[q] - pass_from[q];
+      free_start[q] <= pass_from[q][3:0];
+      free_span[q] <= (span >= 10'd16) ? 5'd16 : 5'(span);
+    end
     free_half <= pass_half;
   end
 
@@ -897,6 +904,7 @@ module dispatch
   logic [3:0]      taken_stale;                               // passed by the builder since the grant
 
   logic [QUADS-1:0][3:0] open_slot;
+  logic [QUADS-1:0][3:0] word_freed;                        // freed in this cycle
   logic [QUEUES-1:0]     can_ask;                           // wants words and the next one has a free slot
   logic [2:0]            first_run;
   logic [2:0]            second_run;
@@ -911,7 +919,7 @@ module dispatch
   always_comb begin
     for (int p = 0; p < QUADS; p++) begin
       for (int b = 0; b < 4; b++) begin
-        open_slot[p][b] = (word_state[p][b] == WORD_FREE) & ~(taken_enable[b] & (taken_quad[b] == 4'(p)));
+        open_slot[p][b] = ((word_state[p][b] == WORD_FREE) | word_freed[p][b]) & ~(taken_enable[b] & (taken_quad[b] == 4'(p)));
       end
     end
     for (int q = 0; q < QUEUES; q++) begin
@@ -1178,16 +1186,16 @@ module dispatch
       assign position = position_of(4'(p), 2'(b), slot_mode);
       assign half = grant ? taken_half : word_half[p][b];
 
-      // The slot is freed when it lies between the queue's old and new head, or its batch has ended.
+      // The slot is freed when it lies between the queue's old and new head, or its batch has ended. The
+      // distance is under the queue's words, so a span of that many or more frees them all.
       always_comb begin
-        logic [9:0] span;
         logic [3:0] distance;
-        span = head_word[queue] - free_from[queue];
-        distance = (position - free_from[queue][3:0]) & 4'(capacity_of(slot_mode) - 5'd1);
-        pass = (freeing[queue] & (free_half[queue] == half)
-                & ((span >= 10'(capacity_of(slot_mode))) | (10'(distance) < span)))
+        distance = (position - free_start[queue]) & 4'(capacity_of(slot_mode) - 5'd1);
+        pass = (freeing[queue] & (free_half[queue] == half) & (5'(distance) < free_span[queue]))
                | batch_freed[half];
       end
+
+      assign word_freed[p][b] = pass;
 
       always_ff @(posedge clk) begin
         if (reset) begin
