@@ -44,7 +44,7 @@ set typical_libs [string map {_SS_ _TT_} $slow_libs]
 set core_utilization 0.48
 set aspect_ratio 1.5                  ;# height over width
 set core_margin 1.08                  ;# 20 sites and 4 rows between core and die
-set frozen_die_area {}                ;# empty until the RTL freeze fixes the die
+set frozen_die_area {0.0 0.0 207.144 309.690}  ;# fixed at the second RTL freeze from 48% starting utilization
 set site_width 0.054
 set row_height 0.270
 set macro_grid_y 0.048                ;# M4 track pitch, so macro pins land on tracks
@@ -111,7 +111,7 @@ set place_density 0.62
 set tie_share 32                      ;# macro pins on one tie, the most that the repair's own sharing takes
 # Blockages for global placement beyond the ends of a staging column: column macros, and depth beyond
 # each end and margin beyond each side (um).
-set column_end_blockages {u_staging.u_fixed_1_*.u_macro 10.0 4.0}
+set column_end_blockages {u_staging.u_fixed_1_*.u_macro 10.0 4.0 u_staging.u_string_1_*.u_macro 10.0 4.0 u_staging.u_fixed_0_*.u_macro 10.0 4.0 u_staging.u_string_0_*.u_macro 10.0 4.0}
 
 # DROP ANALYSIS
 set supply_volts 0.70

@@ -19,8 +19,8 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # COLUMN ENDS
-# The wires of the channel east of the fixed-width column of half 1 turn round the column's ends, and
-# global routing overflowed there when the cells took those gcells at the full density. Global placement
+# The wires of the channels beside the staging columns turn round the columns' ends, and global routing
+# overflowed there when the cells took those gcells at the full density. Global placement
 # keeps the cells out of blockages beyond both ends, which are taken away again before legalization,
 # because the row-end and tap cells lie under them.
 set block [ord::get_db_block]
