@@ -13,22 +13,22 @@ combinational path crosses a unit. The records are the packed structs of ``row_e
      - job
    * - ingest
      - ``ingest``
-     - ingress skid buffer, descriptor parsing and checks, writes into the free staging half, offset engine
-       with a queue of two offsets beats, batch records
+     - ingress skid buffer, descriptor parsing and checks, writes into the free staging half, string
+       placement in the ring of each half, offset engine with a queue of two offsets beats, batch records
    * - staging
      - ``staging``
      - the 19 register files behind ``sram_2p_128x64`` and ``sram_2p_64x64``, and half ownership
    * - field fetch
      - ``fetch``
      - reads the full half in row order and sends ``LANES`` field records a cycle, with end offsets and
-       validity read ahead by walkers of their own
+       validity read ahead by walkers of their own, and releases the half
    * - length stage
      - ``length``
      - value lengths, row length, row queue, row header and packet close decisions
    * - dispatch
      - ``dispatch``
-     - splits fields into lane slots, reads short strings word by word and longer strings 32 bytes at a
-       time, releases string halves
+     - reads each string column into a queue of its own, cuts fields into lane slots and aligns each string
+       slot's bytes from its queue
    * - formatter lanes
      - ``format_lane`` x ``LANES``
      - one slot a lane a cycle into one segment of up to 23 bytes
@@ -65,34 +65,35 @@ Each half h (0 or 1) has its own memories, but the validity memory is shared.
        b / 8, byte 0 in bits 7:0
    * - offsets
      - one 64x64 a half
-     - release 1.0: a string column's word j holds the end offsets of rows 4j to 4j+3, row 4j+i in bits
-       16i+15:16i. Next release: the low 12 bits of each end offset, five to a word and packed across the
-       string columns, entry i of a word in bits 12i+11:12i and bits 63:60 zero (section Staging halves).
-       An end offset is the string-space byte address just past the row's string
+     - the low 12 bits of each end offset, five to a word, the string columns of a batch one after the
+       other (section End offsets). An end offset is the string-space byte address just past the row's
+       string
    * - validity
      - one 64x64 for both halves
      - column c, rows 64k to 64k+63 at address 32h + 2c + k, row r in bit r mod 64
 
 A column's start in each space follows the capacity rule of the interface document, except that a batch's
 first string column starts at the word after the last batch's strings in the same half, and the string
-space runs on around its 512 words. The string of row r of a string column runs from the end offset of row
-r-1 (for row 0, the column's ``string_base``) to the end offset of row r, whatever the row's validity. Byte
-addresses and end offsets count on past 4095, up to 8191, and only their low 12 bits address the banks. The
-next release keeps only those 12 bits in the offset memory. Four consecutive words of either space always
-lie in four different banks, so one read of four consecutive words is always possible.
+space runs on around its 512 words. Every string column starts at a new word. The string of row r of a
+string column runs from the end offset of row r-1 (for row 0, the column's ``string_base``) to the end
+offset of row r, whatever the row's validity. Byte addresses count on past 4095, up to 8191, and only their
+low 12 bits address the banks. Four consecutive words of either space always lie in four different banks.
 
-The SRAM wrappers give read data two cycles after the read enable, from a channel register. The four string
-banks of a half are read either together, four consecutive words from one word index, or each at an address
-of its own.
+The fixed-width, offset and validity memories give read data two cycles after the read enable, from the
+channel register of their SRAM wrapper. The string banks have no channel register. Their word comes from
+the macro's pins one cycle after the read enable and goes straight into a queue word of dispatch. Each of
+the four string banks of a half is read at an address of its own.
 
 Streams
 -------
 
-* ingest to fetch: a ``batch_t`` record for each half, with the half's full flag. Fetch takes halves in the
-  order ingest fills them: 0, 1, 0 and so on.
+* ingest to fetch and dispatch: a ``batch_t`` record for each half, with the half's full flag. Fetch takes
+  halves in the order ingest fills them: 0, 1, 0 and so on. The string queues of dispatch take a half's
+  record when they move to its batch, and tell fetch so (``record_taken``).
 * fetch to length: ``LANES`` ``field_t`` records a cycle, in row order, each with its own valid bit, packed
-  from lane 0 upward. A batch with no rows, or whose rows were dropped, sends one marker. Fetch releases such
-  a half at once; otherwise it moves on to the next full half after the batch's last field.
+  from lane 0 upward. A string field's value holds its string column (the count of string columns before
+  it in the row), its start byte and its length. A batch with no rows, or whose rows were dropped, sends one
+  marker.
 * length to dispatch: whole rows, one or more ``field_t`` records a cycle, each row marked with its row length
   and column count on the first field and its packet close on the last. The length stage holds a row until it
   knows whether the next row fits the open packet, or until the row is the last of its batch and the next
@@ -103,221 +104,233 @@ Streams
   the longest prefix that fits its window and holds the rest.
 * packer to packet: 32-byte words with the first and last word of each packet and the packet's byte and row
   counts at its close. Word 0 of the filling buffer is held in a register until the close patches its header.
-* dispatch releases a half after the slot with ``batch_last`` of that half has had its bytes read.
-* a half is free for the next batch once fetch has released it. When the new batch's string words and
-  those of the batch before it in that half add up to more than 512, ingest holds the new batch's
-  string-byte beats until dispatch has released that batch, since its last row can still wait in the length
-  stage for the next batch. Otherwise the two batches' strings lie apart and the beats go at once.
+* fetch releases a half once the batch's last field or marker has gone to the length stage and the string
+  queues have taken the batch's record. The half is then free for the next batch.
+* dispatch signals a half (``string_release``) once its queues have been granted every string word of the
+  batch in it. Staging counts for each half the batches whose strings are still in use, up to two, and a
+  half does not take a third. Ingest writes the string bytes of a new batch under the ring rule of section
+  Halves and the string ring.
 
 String reads
 ------------
 
-Dispatch holds eight input groups in its queue. It reads a string of 1 to 8 bytes (a short string) as its
-one or two words. Each queue lane offers one string a cycle: its oldest short string not yet read, or, when
-it has none, the field waiting at its input port, so that reads start before the field is taken. The offers
-are granted oldest first, in an order registered from their ages in the cycle before, while their banks
-are free and their half is that of the oldest offer. The words land three cycles later. Each bank's pair of words is aligned once to the byte
-of the string that starts in it, and the bytes go to the field's queue entry, or to a port register while
-the field waits at the port. A window place whose short string has not landed is not taken, nor is any
-place after it, and a place whose bytes land in this cycle takes them from the landing path. A short string
-is then built like a fixed-width field, so several start in one cycle.
+Dispatch reads the string bytes of each string column of a batch, in string-space order, into a queue of
+its own, and the lanes take each slot's bytes straight from the queue words. A word is read once however
+many strings it holds, and the bytes of a string that a NULL owns go through the queue with the rest of its
+column, unless the slots have passed them before they are requested.
 
-A longer string keeps the earlier scheme: a read of four words from 4 bytes before its start, then one
-further read for every 32 bytes, used in stream order, with at most one such string starting in a cycle.
-Landed reads wait in the staging channel or in one of three holds. A word read overwrites only the channel
-of its banks, so a landed string read still in the channel is copied into a hold first.
+Queues
+~~~~~~
 
-Word reads and string reads never go out in the same cycle. A register gives word reads the turn while
-short strings wait, and a waiting string read takes every other cycle, or any cycle in which no short
-string waits.
-
-A NULL string is never read, so the bytes it owns are skipped. A string of 8 bytes or fewer always lies in
-two consecutive words, which are in two different banks of the same half, so it never crosses a half.
-
-String reads for the next release
----------------------------------
-
-This section is the scheme that the next release builds in field fetch and dispatch. It is not in the
-present RTL. It replaces the short-string word reads, the 32-byte string reads, the three holds and the
-eight-group queue of dispatch (section String reads above) by a byte queue for each string column and one
-stream queue for long strings, filled ahead of the lanes in string-space order and emptied in row order. It
-was reviewed before any RTL was written, and the rules below carry the fixes of that review (design review,
-section String fetch of the next release). The rates it is sized for are in the plan, section Rates of the
-specified memories.
-
-Column queues
-~~~~~~~~~~~~~
-
-The string columns of a result set are numbered in column order, string column 0 being the first string
-column of the row, and S is their count. Field fetch holds eight column queues. Queue q serves string
-column q. Each queue is a circular buffer of eight 64-bit words with the pointers below, and the bytes of
-its column pass through it in string-space order, NULL strings' bytes included, except the words of long
-strings (below), which it skips.
+Dispatch holds 64 queue words in 16 groups of four, word b of each group for string bank b. String column q
+of a row (string column 0 being the first string column in column order) uses queue q. The count S of
+string columns sets how many groups each queue takes, which is the queue mode:
 
 .. list-table::
    :header-rows: 1
 
-   * - register
-     - bits
-     - holds
-   * - ``words``
-     - 8 x 64
-     - string-space words of the column, in order
-   * - ``fill_word``
-     - 1 + 10
-     - half and string-space word index of the next word to request
-   * - ``fill_end``
-     - 10
-     - last word of the column in its batch
-   * - ``head_byte``
-     - 1 + 13
-     - half and string-space byte address of the next byte that a slot takes
-   * - ``head_slot``, ``tail_slot``
-     - 4 + 4
-     - slot of the head word, and slot that the next request lands in
-   * - ``held``, ``in_flight``
-     - 5 + 5
-     - words landed and not yet passed by the head, and words requested and not yet landed, dropped ones
-       included
-   * - ``generation``
+   * - string columns S
+     - groups a queue
+     - words a queue
+     - groups of queue q
+   * - 1 to 4
+     - 4
+     - 16
+     - 4q to 4q+3
+   * - 5 to 8
      - 2
-     - counts the queue's drops, and travels with each read
-   * - ``batch``
+     - 8
+     - 2q and 2q+1
+   * - 9 to 16
      - 1
-     - which of the two batch records the queue works on
+     - 4
+     - q
 
-A queue requests words while ``held + in_flight`` is under its depth, and never past the end byte of the
-last end offset that field fetch has read. When ``fill_word`` has passed ``fill_end``, by a request or by a
-drop, or at once when the column has no bytes in its batch, the queue moves on to the same string
-column of the next batch that has rows, in whichever half that batch is. Batches of no rows and dropped
-batches are passed over. Words of two batches therefore follow each other in one queue. The slot that a
-word lands in is of the form 4k + b for a word of bank b, so at a move the tail skips up to three slots to
-the first slot of the new word's bank.
+Word g of the string space lies in the queue word given by its own index, in bank g mod 4 and in group
+(g / 4) mod (words a queue / 4) of its queue's groups. A queue is therefore a ring over word indexes, and a
+landing word needs no pointer. Each queue word holds its state (free, in flight, landed or dropped), its
+half and bits 9:2 of its word index, which the checks use. A batch with no string columns keeps the mode of
+the batch before.
 
-Every string field from the length stage carries its start byte. The head of a queue loads that address at
-the first string of each batch, and a slot builder assertion holds every other string's start byte to the
-head. The slots of one column in a cycle therefore start where the earlier ones end, counting the bytes
-that NULLs own.
+The queues work on one batch at a time, in the order that ingest fills the halves. Each queue reads its
+column from the column's first word up to the next string column's first word, or to ``string_stop`` for
+the batch's last string column. The column tables of the next full half are registered from its record,
+and the queues move to that batch once every word of the present one has been granted. Batches with no
+rows and dropped batches are taken at once and passed over. The queues run at most one batch ahead of the
+slot builder. A batch in the same half as the present one, or in another queue mode, waits until the
+builder has passed every batch before it, and a change of mode also waits while the lanes are held with a
+string slot in their registers. Words of two batches therefore share the queues only when they lie in different halves.
 
-When the head passes ``fill_word`` (a NULL that owns more bytes than the queue holds), the queue drops its
-words, steps its generation and requests from the head's word. A word that lands with another generation is
-discarded, and it counts in ``in_flight`` until it lands. Two bits tell the current reads from those of the last
-three drops, because drops can follow in consecutive cycles while a read stays in flight for three. A drop never
-crosses into the next batch: a queue that has moved on keeps its words. A long string's words are skipped
-without a drop: field fetch marks the string when it builds its field, and the queue's fill pointer steps
-over the string's whole words, reading only a first or last word that also holds bytes of other strings.
+A queue asks for words while its column has words left, from its fill word, or from the builder's head
+when the builder has already passed the fill word. It asks only when the queue word of its next word is free.
 
-With four string columns or fewer, queue q + 4 joins queue q as a circular buffer of 16 words for string
-column q. With more than eight string columns, S - 8 queues are split into two queues of four words, and
-string column 8 + k shares the queue of string column k + max(0, 8 + LANES - S). That keeps the two
-columns at least LANES fields apart on both sides around the row, so they never give slots in the same
-cycle and can share one window. A split half shows four words. With LANES = 5 and nine string columns no
-queue is that far apart, so the split halves there get a window each.
+Bank grants
+~~~~~~~~~~~
 
-The assignment of string columns to queues (joined for S of 1 to 4, one queue a column for 5 to 8, split
-and paired as above for 9 to 16) is the queue mode, and it follows S of the result set's configuration.
-When a result set's mode or its pairing differs from that of the result set before, the queues request none
-of its words until the slot builder has passed the last string of the result set before, which costs about
-20 cycles at such a boundary. A result set with no string columns, before or after, switches at once.
+Two queues are granted reads in a cycle. A queue that has waited 8 cycles with a request goes first, the
+longest wait ahead, and the other queues follow with the fewest held words first, landed and in flight
+counted. The keys are registered, and the two best are found by a tree of pairs and registered again, so
+the grants of cycle t use an order taken from the state of cycle t - 2.
 
-Long strings
+The first queue of the order gets its whole request: up to four consecutive words from its fill word,
+ending before the first word whose queue word is not free or at the column's last word. The four words lie
+in four banks. The second queue gets the words of its own request up to the first bank that the first queue
+took. A queue that is left out keeps its age, so no request waits more than 26 cycles. A queue gets no grant
+while the lane registers are held with one of its slots (section Lane word selection).
+
+Read latency
 ~~~~~~~~~~~~
 
-A string of more than 40 bytes does not go through its column queue. One stream queue of 24 words takes the
-long strings of every column in row order, reading each string's words four at a time from its first word.
-Field fetch knows the start and length of each string when it builds the field, so it hands the stream
-queue the long strings in the order the lanes use them, up to four ahead, each as a record of its start
-byte and length. The stream queue has the same pointers as a column queue, and its head loads the start
-byte of every long string, not only of a batch's first. A string that starts where the one before it ends
-(the same column in consecutive rows) is read on without a skip. The stream queue shows five words from its
-head and a second window of five words from the next string's first word, so that the last slot of one
-long string and the first slots of the next can be built in one cycle. While one long string is sent, the
-lanes take up to 32 bytes of it a cycle, four words, and a word is usable four cycles after its request, so
-the queue holds 16 words in flight and in use and five in its window, 21 of its 24. That holds only if a
-word that the head passes in one cycle is free for a request in the next, which the queue's counts must
-give.
+A grant of cycle t is registered to the bank's read enable and address in cycle t + 1, and the word lands
+from the macro's pins in its queue word in cycle t + 2. The queue words of a grant change state in t + 1,
+beside the read, and the grants of t + 1 count them as taken. Each read carries its group, half and word tag
+through the two cycles. The words of a queue are granted in order, so every word below the queue's fill
+pointer of the cycle before has landed when a slot is judged.
 
-Bank reads
-~~~~~~~~~~
+Slot builder
+~~~~~~~~~~~~
 
-The four string banks of the half give one word each a cycle. Each queue asks for its next words, up to
-four and up to its free space: words w, w + 1 and so on, which lie in four different banks. The queues are
-served in order of need, fewest held bytes first, with the stream queue first while it sends a long string,
-in an order registered from the cycle before, and each queue is granted the longest run of its words whose
-banks are still free. The first queue of the order is always granted its whole request, and a queue left
-out moves up the order, so none waits more than the queue count in cycles. A grant reserves the queue's next
-slots, so words land in order. A bank's read carries a four-bit queue tag, a four-bit slot tag and the
-queue's generation through the three cycles of the SRAM read and its channel register.
+The builder holds two groups of up to ``LANES`` fields from the length stage. It cuts up to ``LANES`` slots
+a cycle, from the first field that is not yet cut through and on into the second group, so that a long
+field does not leave lanes empty. A string takes one slot for its length and first 12 bytes and one more
+for each further 16 bytes, and a NULL takes one slot and no bytes. Cut slots wait a cycle in a register and
+then join a ring of 16 slot records (4 x ``LANES``). A string slot carries its place in its queue where a
+fixed-width slot carries its value: the queue, the word and byte offset of its first byte, the last word
+that holds its bytes, and the byte after those it passes. For a string's last slot that byte is the end of
+the string, so the bytes of NULLs and of empty strings are passed as well.
 
-Slots
-~~~~~
+The first ``LANES`` records of the ring are dealt to the lanes in order, as far as their bytes have landed.
+A slot's bytes have landed when its last word is below its queue's fill pointer of the cycle before, or when
+the queues have moved on past its batch. A slot that has not landed waits for the next cycle, and so does
+every slot after it. A slot that ends a batch ends the deal of its cycle. The ring keeps the places of its
+first ``LANES`` records decoded in registers, so the dealt window is one level of AND-OR.
 
-Dispatch builds up to ``LANES`` slots a cycle from the length stage's fields in row order, as now. A string
-takes one slot for its length and first 12 bytes and one more for each further 16 bytes, and a NULL takes
-one slot and no bytes. Each queue shows the five words from its head word (40 bytes) to the slot builder.
-A slot is built only when all its bytes lie in the five words of its queue and have landed, and the slots
-after one that is not built wait for the next cycle. A slot carries three words, picked at word 0, 1 or 2
-of its queue's window, and a byte offset of 0 to 7, and its lane aligns the bytes. The head byte of each
-queue then advances by the bytes that its slots took and the bytes that its NULLs own, and the words that
-it passed are freed.
+Lane word selection
+~~~~~~~~~~~~~~~~~~~
 
-The five words let one column give two 16-byte chunks, or up to six strings of 1 to 5 bytes, in a cycle, so
-rows with a single string column reach the egress bound.
+Dealt slots go to the lane registers. In the next cycle in which the lanes advance, each lane takes, for
+every bank, the word of its slot's queue from the 16 groups, puts the three words from the slot's first word
+in order and shifts them by the byte offset. A first slot takes 12 bytes and a further slot 16. The slot
+record that the lanes receive is that of release 1.0.
 
-Staging halves
-~~~~~~~~~~~~~~
+While the lanes are held, the lane registers keep their slots, the queues of those slots are granted no
+read, and the queue mode holds.
+
+Freeing passed words
+~~~~~~~~~~~~~~~~~~~~
+
+Each queue's head is the first word that the builder still needs. A deal registers, for each queue that its
+slots pass, the first word passed (the head, or the slot's own first word at the batch's first string) and
+the count of words up to the word that holds the last slot's end byte, 16 for 16 or more. That word may hold
+the next string's first bytes, so it is not freed. The words are freed in the cycle after the deal from these
+registers, which keeps the dealing decision off the word states, and the grants of that cycle count them as
+free. When a slot that ends a batch is dealt, every word of that batch's half is freed in the next cycle.
+
+The lane registers read the words in the cycle after the deal at the earliest, and their queues get no read
+while they wait, so no freed word is written over before its slot has taken it.
+
+A word that is passed while its read is in flight, or whose grant the builder has passed by the time the
+grant is applied, is marked dropped. It is discarded when it lands, and its queue word is not granted again
+until then.
+
+Halves and the string ring
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Fetch holds a half until the batch's last field or marker has gone and the queues have taken the batch's
+record, and then releases it. Ingest may take the half for the next batch while the queues still read the
+strings of the batch before.
+
+A batch's strings start at the word after those of the last batch in the same half and run on around the
+half's 512 words. Until the queues have been granted every word of that earlier batch, its words keep their
+whole range. A step of string bytes is written at once unless it comes within 16 words of that range, and
+such a step waits until the queues have been granted all of the earlier batch's words. Beats arrive in
+order, so only the tail of a batch's last string columns can wait. The margin is needed because the ingest
+head and skid registers take two beats past the one that waits. Every step counts as four words and the
+check is registered from the pointer of the step before, so a partial last step of a column can wait up to
+three words early. A batch with no rows, or a dropped one, gives up its strings at once, so the half's
+strings stay those of the batch before it.
+
+End offsets
+~~~~~~~~~~~
 
 End offsets are held as their low 12 bits, five to a 64-bit word, and consecutive string columns share
 words. String column q of a batch of R rows takes entries q x R to q x R + R - 1, and entry e lies in word
 e / 5 at bits 12i+11:12i, where i = e mod 5. Bits 63:60 of every word are zero. A batch therefore takes
-ceil(S x R / 5) words at ingest and at fetch. Ingest holds a word that two columns share in a register
-until its fifth end offset has come, or until the batch's last end offset, and fetch keeps the last word of
-each string column, so each side touches every word once. An offsets beat carries 16 end offsets and
-completes zero to four words. The capacity rule of the interface (section Staging capacity) stays as it
-is, ceil(R / 4) words for each string column, so the new format changes no batch's fit and no error.
+ceil(S x R / 5) words at ingest. Ingest holds a word that two columns share in a register until its fifth
+end offset has come, or until the batch's last end offset, and writes one word a cycle. An offsets beat
+carries 16 end offsets and completes zero to four words. The capacity rule of the interface (section
+Staging capacity) stays at ceil(R / 4) words for each string column, so the format changes no batch's fit
+and no error. The batch record gives each string column's first word and entry (``offset_base``,
+``offset_entry``).
 
-Only the low 12 bits of an end offset address a half's 4 KB string space, so fetch takes a string's length
-as its end offset less its start, modulo 4,096, and adds the length to the start to count on past 4,095 as
-release 1.0 does. The difference is 0 both for an empty string and for a string of exactly 4,096 bytes. A
-batch's string words total at most 512, so at most one string of a batch is 4,096 bytes, and every other
-string of that batch is then empty. Ingest sees the full 32-bit Arrow offsets, so it records that string
-in the batch record, and fetch gives that field the length 4,096. A NULL that owns 4,096 bytes is recorded
-in the same way. No function of release 1.0 is removed.
+Fetch reads the words in the order that the fields use them: row by row, and in each row the string
+columns whose field needs a new word, with every column's first word read in row 0. A word that two columns
+share is read once for each, so a batch of eight string columns takes up to 8R / 5 + 8 reads, and a row
+without reads takes a cycle.
 
-.. list-table:: Batch record fields of the next release
+Only the low 12 bits of an end offset address a half's 4 KB string space. Fetch takes a string's end as the
+column's base plus the difference of the low 12 bits, modulo 4,096, since a column's strings lie within
+4,096 bytes of its base. A column that reaches exactly 4,096 bytes ends where it starts in those bits, so
+ingest, which sees the full Arrow offsets, records the row where the column's end offset reaches 4,096. That
+covers a single string of 4,096 bytes and any column whose strings add up to 4,096 bytes. A batch's string
+words total at most 512, so only one column can do so. Fetch ends that row's string at the base plus 4,096,
+and gives every later row of the column an empty string there. A NULL whose owned bytes reach 4,096 is
+handled in the same way.
+
+.. list-table:: Batch record fields for a column of 4,096 bytes
    :header-rows: 1
 
    * - field
      - bits
      - holds
-   * - ``full_string``
+   * - ``long_string``
      - 1
-     - the batch holds one string of 4,096 bytes
-   * - ``full_column``
+     - a string column of the batch reaches 4,096 bytes
+   * - ``long_column``
      - 4
-     - its string column
-   * - ``full_row``
+     - that column
+   * - ``long_row``
      - 7
-     - its row
+     - the row where its end offset reaches 4,096
 
 With 16-bit end offsets four to a word, rows of eight short-string columns passed the offset memory at
-2.00 cycles a row each way, the lanes' own rate, and every hand-over of a half was lost at the egress. At
-five to a word they take 1.6 cycles a row, the lanes bind, and the bound of that shape rises from 87.0 to
-96.0 (plan, section Rates of the specified memories).
-
-Field fetch reads the fixed-width words, validity and end offsets of a half as now, and the queues read its
-string bytes. Fetch releases a half when its last field has gone to the length stage, and ingest may then
-take it for the next batch. The string space keeps the ring placement of release 1.0: the next batch's
-strings go after those of the batch before it in the half, and its string-byte beats wait only while its
-words and the words of that batch that no queue has yet been granted add up to more than 512. A granted word
-is read in the cycle of its grant, so no read meets the new write. A queue is granted a word only when it
-has room, so the grants follow the egress, and tying the release of the whole half to them would hold
-ingest for about nine cycles a batch of long strings. The stream queue's 24 words are 1.6 rows of that
-shape, or 9.4 cycles at the egress (``scripts/review_rates.py``). Dispatch no longer releases a half. Fetch
-starts the reads of the next half as soon as ingest hands it over, while the queues still hold the tail of
-the batch before it.
+2.00 cycles a row each way, the lanes' own rate. At five to a word they take 1.6 cycles a row, and the
+bound of that shape rises from 87.0 to 96.0 (plan, section Rates of the specified memories).
 
 A half is ingested whole before fetch reads it, so each half passes through ingest and fetch in turn. The
 egress is not held up as long as the ingest and fetch of one batch, with the release, take no longer than
 the egress of that batch and the one before it. The plan's section Rates of the specified memories gives
 what the strict hand-over allows for each row shape.
+
+Departures from the reviewed scheme
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scheme was reviewed before any RTL was written (design review, section String fetch of the next
+release). The RTL departs from it as follows, and the run record String fetch in the RTL gives the
+figures.
+
+* The queues sit in dispatch beside the slot builder, not in field fetch, and have no head windows. A lane
+  picks each of its three words from the 16 groups of its bank, and dispatch aligns the bytes, so the slot
+  record stays as it was.
+* There is no stream queue. Long strings pass through their column's queue, which holds 16 words with four
+  string columns or fewer. One column of long strings alone runs slower than in release 1.0, as the
+  ``string_fetch`` cases of V1 show (87 for one column of 64 bytes, 77 for 4,096 bytes, 48 for eight
+  columns of 256 bytes and 28 for nine columns of 64 bytes).
+* With more than eight string columns every column has a queue of four words, and no two columns share one.
+* A word lies in the queue word of its own index, so a move to the next batch needs no skip. The queues
+  move to the next batch together, at most one batch ahead of the builder.
+* A passed word still in flight is marked in its queue word and dropped on landing, and the queue word is
+  not granted again until then. There is no generation count.
+* Two queues are granted a cycle, from an order registered two cycles before, in place of every queue in
+  order. On short strings at seed 1 the banks gave 1,284 words in the 511 cycles that had a grant, so the
+  grants are not the limit there.
+* A beat of string bytes waits only near the earlier batch's words (section Halves and the string ring).
+  The reviewed rule, a count of the words not yet granted, lets the 513th word of two batches in while the
+  first is unread when the builder has passed a word of it, and fails the ``string_ring`` run's exact fit
+  case.
+* The words that a deal passes are freed in the cycle after it, so that the deal ends at registers.
+* Fetch reads a word of end offsets that two string columns share once for each column. Keeping each
+  column's first word for the column before gave the same figures at seeds 1 to 4 and cost about 11,000
+  cells.
+* Ingest records the row where a string column reaches 4,096 bytes, in place of a single string of that
+  length, which also covers a column whose strings add up to exactly 4,096 bytes.
