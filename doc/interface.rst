@@ -251,13 +251,21 @@ Rate
 
 A descriptor beat takes three cycles, and a beat of fixed-width values, string bytes or validity takes two
 cycles, or one when it carries at most four words of its buffer, because a staging half is written 256 bits a
-cycle. A beat of offsets takes one cycle, and the offset memory then takes one word of four end offsets a
-cycle for each word the beat completes (one to five) while the following beats go on. A further beat of
-offsets waits until the words of the one before are written. A skid buffer of two beats sits in front of
-ingest, so ``arrow_tready`` falls one beat after the core stops taking beats. ``arrow_tready`` stays low while
-both staging halves are taken, and at the start of a result set while a commit waits at the core for the
-boundary between result sets (below). A half is taken from its descriptor until field fetch has read it. A
-batch's string bytes wait until the string bytes of the batch before it in the same half have all been read.
+cycle. A beat of offsets takes one cycle, and the offset engine then takes one cycle for each four end
+offsets of the beat (one to five) while the following beats go on. Up to two beats of offsets wait for the
+engine, and a further beat of offsets waits until the engine is free. A skid buffer of two beats sits in
+front of ingest, so ``arrow_tready`` falls one beat after the core stops taking beats. ``arrow_tready`` stays
+low while both staging halves are taken, and at the start of a result set while a commit waits at the core
+for the boundary between result sets (below). A half is taken from its descriptor until field fetch has read
+it and the string reads have reached its batch.
+
+A beat of string bytes waits only while the string bytes of the last batch with rows before it in the same
+half have not all been read, and only when it would come within 16 words (128 bytes) of them in the half's
+4096-byte string space. It then waits until they have all been read. A batch's strings start just after
+those of the batch before it in the half and run on around the space, so this happens only when the two
+batches' string words come to more than 496 together, and then only to the beats past that point. Words are
+counted in steps of four from the start of each string column, so the last beat of a column can wait up to
+three words early.
 
 Egress format
 -------------
@@ -471,29 +479,34 @@ Throughput
 The encoder accepts one field a formatter lane a cycle and sends up to 32 bytes a cycle, whichever binds.
 A string takes one lane slot for its length and first 12 bytes and one for each further 16 bytes.
 
-A string of 1 to 8 bytes is read as the one or two 8-byte words of the string space that hold it, and each
-of the four string banks of a half is read on its own, so up to LANES such strings start in one cycle. Two
-strings whose words lie in the same bank at different addresses are read in different cycles. A string of
-more than 8 bytes is read at up to 32 bytes a cycle, and at most one of these starts in a cycle. A NULL string that owns bytes is not read.
+The string bytes of each string column are read in order, 8 bytes at a time, into a queue of its own of 16,
+8 or 4 words for up to four, eight or sixteen string columns. A word is read once however many strings it
+holds. The four string banks of a half give up to four words a cycle to at most two queues, and a slot takes
+its bytes as soon as they have landed, so several strings of any length can start in a cycle. The bytes that
+a NULL string owns are read with the rest of its column unless the lanes have passed them first, and they are
+never sent. A column's strings pass through its own queue alone, so rows whose long strings lie in one
+column, or in more than eight columns of four queue words each, run below the requirement. At commit b50429e
+the ``string_fetch`` run read 87 for one column of 64-byte strings, 77 for one of 4,096 bytes, 48 for eight
+columns of 256 bytes and 28 for nine columns of 64 bytes (run record String fetch in the RTL).
 
-End offsets pass through the offset memory of a half, one word of four end offsets a cycle, once when
-ingest writes them and once when field fetch reads them. A row with S string columns therefore takes at
-least S / 4 cycles in each. When every column is a string this equals the lanes' bound, and a half is
-written whole before it is read, so every hand-over between halves is lost at the egress. Rows of eight
-string columns of 0 to 4 bytes (10% NULL) in batches of 16 to 32 rows can then reach at most 82.5% of four
-fields a cycle. This follows from how release 1.0 holds end offsets, 16 bits each and every column from a
-new word, and not from the staging memories, since only the low 12 bits of an end offset address the string
-space. With five 12-bit end offsets a word, as the next release holds them, that shape allows 96.0 (plan,
-section Rates of the specified memories). The rate required of every row shape is 95. Rows of four strings
-of 17 to 64 bytes in batches of 8 to 16 rows have a bound of 96.9, with 2% between the staging halves and
-the egress.
+End offsets pass through the offset memory of a half as their low 12 bits, five to a word, once when ingest
+writes them and once when field fetch reads them. Fetch reads a word that two string columns share once for
+each, and every column's first word in a batch's first row. Rows of eight string columns of 0 to 4 bytes
+(10% NULL) in batches of 16 to 32 rows then allow 96.0% of four fields a cycle, against 82.5 with the 16-bit
+end offsets of release 1.0, four to a word and every column from a new word (plan, section Rates of the
+specified memories). That bound counts ceil(S x R / 5) reads at fetch for S string columns of R rows, fewer
+than fetch makes, so it is high for the present RTL. The rate required of every row shape is 95. Rows of
+four strings of 17 to 64 bytes in batches of 8 to 16 rows have a bound of 96.9, with 2% between the staging
+halves and the egress.
 
-The testbench measures, against four fields or 32 bytes a cycle, at seed 1: 98 for the workload row (98 at
-seeds 1 to 8), 95 for rows of four strings of 0 to 8 bytes and four int32 columns (92 to 96 at seeds 2 to
-8), 76 for rows of eight strings of 0 to 4 bytes in batches of 16 to 32 rows, 64 for rows of four strings of
-9 to 16 bytes and 62 for rows of four strings of 17 to 64 bytes (59 to 82 at seeds 1 to 8). The last three
-stay below the requirement: short strings of eight columns contend for the four string banks, and a string
-of 9 bytes or more starts one a cycle.
+The testbench measures, against four fields or 32 bytes a cycle, at seed 1 (seeds 1 to 8 in parentheses):
+99 for the workload row (98 to 99), 95 for rows of four strings of 0 to 8 bytes and four int32 columns (91
+to 95), 79 for rows of eight strings of 0 to 4 bytes in batches of 16 to 32 rows (77 to 82), 97 for rows of
+four strings of 9 to 16 bytes (96 to 98) and 95 for rows of four strings of 17 to 64 bytes (94 to 95). These
+are the figures at commit ef58162 in the run record String fetch in the RTL, seed 1 from the sign-off's
+bench group and seeds 1 to 8 from ``make workload-seeds``. Short strings stay below the requirement at every
+seed, string rows at six seeds and long strings at four. Short strings lose their cycles ahead of the string
+queues, in the offset reads of fetch and in the hand-over of each half.
 
 Between packets the egress loses no cycle when the next packet has closed. A packet's header beat leaves at
 most 7 cycles after its last segment enters the packer, when ``row_tready`` is 1.
