@@ -304,119 +304,137 @@ The model leaves out the limits of the present design, the early packet close af
 next batch's first row, result-set boundaries, ingress gaps, egress back-pressure, the latency of the lanes
 and the packer, and the skipping of the bytes that NULL strings own. None of these can raise a bound.
 
-String fetch for the next release
----------------------------------
+String fetch
+------------
 
-Release 1.0 reads a short string as the one or two words that hold it, each string on its own, and a longer
-string as 32-byte reads, one start a cycle. Short strings of eight columns then contend for the four
-string banks (each string takes 1.2 words on average, and a word that holds several strings is read once for
-each), and rows of strings of 9 bytes or more start one string a cycle. The next release reads the bytes
-of each string column once, in order, into a queue of its own, and the lanes take their bytes from the
-queue heads. The units document gives the scheme (section String reads for the next release), and the
-design review the cases that it was worked through in two passes (section String fetch of the next
-release). Its main choices are these:
+Release 1.0 read a short string as the one or two words that hold it, each string on its own, and a longer
+string as 32-byte reads, one start a cycle. Short strings of eight columns then contended for the four
+string banks (each string takes 1.2 words on average, and a word that holds several strings was read once
+for each), and rows of strings of 9 bytes or more started one string a cycle. This release reads the bytes
+of each string column once, in order, into a queue of its own in dispatch, and the lanes take their bytes
+from the queue words. The units document gives the scheme as built (section String reads), the design
+review the cases that the scheme was worked through in two passes before the RTL (section String fetch of
+the next release), and the run record String fetch in the RTL its figures. The main choices are these:
 
 * The bytes of string column q of a batch are contiguous in the string space and are sent in row order, so
   queue q is filled by plain sequential word reads and emptied at its head. A word is read once however
   many strings it holds, so eight columns of 0 to 4-byte strings need about 2.3 word reads a row against the
   eight that two cycles a row allow.
-* Strings of more than 40 bytes go through one stream queue of 24 words in row order, and their column
-  queues step over their words without reading them. While one long string is sent its bytes must come at
-  32 a cycle, which an eight-word column queue cannot sustain with four cycles from request to use. A second
-  window on the next long string lets two long strings share a cycle.
-* The four banks are shared by request: each queue asks for its next words, up to four, and the queues are
-  served fewest held bytes first. Consecutive words lie in different banks, so the first queue of the
-  order is never refused, and a conflict only puts a queue's words one cycle later.
-* A NULL's bytes pass through the queue and are dropped when its head advances. A NULL that owns more bytes
-  than the queue holds makes the queue drop its words and skip to the next string, and a two-bit generation on
-  every read keeps the words still in flight from landing as new ones.
-* A string of 1 to 12 bytes goes out in its first slot, and longer strings in further slots of 16 bytes,
-  as now. Each queue shows five words (40 bytes) from its head, so one column can give two 16-byte chunks
-  or several short strings in a cycle, and a slot carries three words and a byte offset that its lane
-  aligns. Each string field carries its start byte, which loads a column queue's head at a batch's first
-  string and the stream queue's head at every long string.
-* Queue slots are of the form 4k + b for a word of bank b, so a landing word needs no multiplexer, and at a
-  move to the next batch the tail skips up to three slots.
+* Dispatch holds 64 queue words in 16 groups of four, one word a bank. Each string column has a queue of
+  16 words with up to four string columns, 8 with up to eight and 4 above, and a word lies in the queue
+  word given by its own index. Long strings pass through their column's queue. There is no stream queue.
+* Two queues are granted reads a cycle, fewest held words first, from an order registered two cycles
+  before. A request that has waited 8 cycles goes first, and the first queue gets its whole request, so no
+  request waits more than 26 cycles. Consecutive words lie in different banks, so the first queue is never
+  refused.
+* The string banks have no channel register, so a word granted in cycle t lands in t + 2.
+* The slot builder cuts fields into slots ahead of the lanes into a ring of 16 slot records. A string of 1
+  to 12 bytes goes out in its first slot and longer strings in further slots of 16 bytes, as before. Each
+  lane picks its slot's three words from the 16 groups and aligns the bytes, so the slot record is unchanged.
+* A NULL's bytes pass through the queue and are passed over by its slot. The words that a deal passes are
+  freed in the next cycle, and a passed word still in flight is dropped when it lands.
 * End offsets are held as their low 12 bits, five to a word, and consecutive string columns share words of
   the offset memory, so that a batch takes ceil(S x R / 5) words for S string columns of R rows, not
-  S x ceil(R / 4) as in release 1.0. Ingest flags a batch's one string of exactly 4,096 bytes in the batch
-  record, since the low 12 bits of its end offset equal those of its start.
-* Fetch releases a half when its fields are sent, and the string space keeps release 1.0's ring placement,
-  so a new batch's string bytes wait only where they would overwrite words that no queue has read.
+  S x ceil(R / 4) as in release 1.0. Ingest records the row where a string column reaches 4,096 bytes, since
+  the low 12 bits of its end there equal those of its start.
+* Fetch releases a half after its last field, once the queues have taken the batch's record. The string
+  space keeps release 1.0's ring placement, and a new batch's string bytes wait only where they come within
+  16 words of the earlier batch's strings in the half, until those have all been granted.
 
-Queue depth follows from the read latency. A word is usable four cycles after its request, so a queue that
-must carry r words a cycle needs 4r words plus the five of its window. A column queue carries a string of up
-to 40 bytes, so eight words suffice when it starts full. With four string columns or fewer two queues join as
-one of 16 words, and with more than eight string columns S - 8 queues split into two of four words, placed
-so that the two columns of a queue never give slots in one cycle. The stream queue carries four words a
-cycle, so it needs 21 of its 24 words, with a word that its head passes free for a request in the next
-cycle.
+The queue depth follows from the read latency. A word granted in cycle t lands in t + 2, and a slot that
+needs it can be dealt in t + 2. The words that the deal passes are open to grants in the next cycle. A queue
+word therefore turns over in three cycles at best, so a column that carries r words a cycle needs more than
+3r words. The order is taken two cycles before, so a queue that had no free word then waits two cycles more.
+A long string sent at 32 bytes a cycle carries four words a cycle and needs more than 12 words even at
+best, so only the 16-word queues of four string columns or fewer come near, and they too fall short. At
+commit b50429e the ``string_fetch`` cases of design review V1 read 87 for one column of 64-byte strings and
+77 for one of 4,096 bytes, and with more string columns 48 for eight columns of 256 bytes and 28 for nine
+columns of 64 bytes.
 
 A half is ingested whole before fetch reads it, so the hand-over is not hidden by an ingest that runs ahead
 of the egress on average: the ingest and fetch of one batch, with the release, must take no longer than the
 egress of that batch and the one before it. Section Rates of the specified memories gives what this allows
 for each row shape. With end offsets five to a word every shape's bound is at or above the requirement.
 
+At seed 1 the bench reads 97 for medium strings and 95 for long strings at commit ef58162, against 64 and 62
+on release 1.0, but short strings rise only from 76 to 79. They lose their cycles ahead of the queues, in
+fetch's offset reads and in the hand-over of each half, and long strings still read 94 at four of the
+seeds 1 to 8 (run record String fetch in the RTL).
+
 Registers and size
 ~~~~~~~~~~~~~~~~~~
+
+The cells by unit below come from ``make synth units-synth`` with the unit borders kept and optimised
+across, at commit ef58162, against release 1.0 (section Synthesis by unit). The run record String fetch in
+the RTL gives them and the figures of each commit.
 
 .. list-table::
    :header-rows: 1
 
-   * - part
-     - flops
-     - cells (estimate)
-   * - column queue words, 8 x 8 x 64 bits
-     - 4,096
-     - 8,200
-   * - stream queue words, 24 x 64 bits
-     - 1,536
-     - 3,100
-   * - pointers of 8 queues, 8 split halves and the stream queue (56 bits each)
-     - 950
-     - 2,400
-   * - stream queue records, four long strings ahead (start byte and length)
-     - 120
-     - 300
-   * - bank read tags (4 banks x 3 stages x 12 bits with valid) and the registered need order of 17 queues
-     - 230
-     - 1,100
-   * - end offset words kept in fetch, one for each string column, 16 x 64 bits
-     - 1,024
-     - 2,000
-   * - end offset word shared by two columns, held in ingest
-     - 48
-     - 100
-   * - head windows: 8 queues x 5 words from 8 slots, 16 in the four joined queues, the stream queue's from 24
-     -
-     - 17,800
-   * - the stream queue's second window, 5 words from 24 slots
-     -
-     - 3,700
-   * - slot select: 4 lanes x 3 words from 10 windows x 3 positions, with its decode
-     -
-     - 11,100
-   * - lane aligners, 4 x 16 bytes from 24 at 8 offsets
-     -
-     - 2,000
-   * - slot builder control, byte counts per queue, slot registers
-     - 1,100
-     - 4,000
-   * - total
-     - 9,100
-     - about 56,000
+   * - unit
+     - cells, release 1.0
+     - flops, release 1.0
+     - cells, ef58162
+     - flops, ef58162
+   * - dispatch
+     - 24,492
+     - 5,716
+     - 50,869
+     - 10,640
+   * - fetch
+     - 21,125
+     - 4,294
+     - 22,278
+     - 4,522
+   * - ingest
+     - 12,111
+     - 4,025
+     - 12,847
+     - 4,249
+   * - staging
+     - 3,186
+     - 1,268
+     - 2,049
+     - 738
+   * - packer
+     - 9,849
+     - 1,323
+     - 8,141
+     - 587
+   * - packet
+     - 5,425
+     - 1,952
+     - 4,398
+     - 1,428
+   * - whole block
+     - 104,878
+     - 25,442
+     - 128,483
+     - 29,032
 
-The estimate takes a flop with its load enable as two cells and an N-to-1 multiplexer bit as N - 1
-two-input equivalents, two to a cell (an AO222 cell selects one of three with two). The head windows cost
-42,900 equivalents and the slot select 22,300, so together they are three fifths of the estimate, and both
-grow with the queue count times the window width. The second review of the scheme costed the windows at
-20,200 cells with OR trees counted, so the estimate may be low by a few thousand cells. These assumptions are to be checked against the first
-synthesis of the scheme. It replaces dispatch's eight-group queue, its short-string grants and aligners, its 32-byte read
-path and holds, and field fetch's offset queue, whose registers section Area budget lists at about 13,200
-cells, and much of dispatch's 24,500 cells and fetch's 21,100 besides. On these estimates the scheme is more than
-twice the size of today's dispatch, so it adds cells rather than giving them back. The next freeze must
-narrow the windows or share them between queues, and take its area from the registers and buffering that
-section Area budget lists.
+The block is 23,605 cells over release 1.0, and dispatch alone grows by 26,377. What the cells buy:
+
+* The 64 queue words (4,096 flops) and each lane's selection of its three words from the 16 groups with its
+  byte alignment. Cutting these two parts from a scratch copy at commit 0fd7803 took the block from 134,690
+  to 115,909 cells, so together they cost about 18,800 cells.
+* The slot ring of 16 records, the two field groups ahead of it and the queue control, which take most of
+  the rest of dispatch's growth. The registered deal of the second round adds 178 flops in dispatch.
+* The packed end offsets, about 2,800 cells in ingest and fetch.
+
+Against this, staging gave back 1,142 cells with the string banks' channel registers and the 32-byte read
+path, and the packer and the packet buffers gave back 2,735 cells and 1,260 flops with the registers taken
+out of them.
+Fetch did not change in the second round, so its 430 cells of change there are the spread of synthesis,
+and the other small changes are of the same order. The synthesis with each unit inside fixed ports gives
+130,730 cells. We did not trace why the whole block of commit 7daa51c takes 128,091 cells in the run by
+unit against 132,903 for commit e21efd8 in the first round.
+
+The reviewed scheme was estimated at about 56,000 cells and 9,100 flops, three fifths of it in head windows
+and their select, and with a stream queue of 24 words. Neither the head windows nor the stream queue was
+built, so that estimate no longer applies. Synthesis misses the 941 ps clock at every commit of the string
+fetch, by 257 ps at ef58162 by the layout estimate and by 405 ps at the unit borders, where the grant paths
+from a queue head to its fill word are the worst of the block. Placement, routing and the sign-off have not
+yet run on this RTL.
 
 Area budget
 -----------
@@ -425,6 +443,10 @@ The RTL of release 1.0 synthesizes to 104,878 cells with 25,442 flops and 26,433
 instances that the hand-off estimated. The routed layout holds 132,501 standard cells besides fill, taps and
 the 23 macros. This note breaks both figures down by unit and by cause, so that the next freeze can give back
 what the function does not need. No RTL was changed for it.
+
+This section stays the record of release 1.0. The cells by unit of the present RTL, 128,483 cells with
+29,032 flops at commit ef58162, are in section String fetch (Registers and size), and they replace the
+estimate of about 56,000 cells for the string scheme that this section quotes.
 
 The figures come from two generated files, ``doc/area_units.rst`` and ``doc/area_layout.rst``, which hold
 the full tables:
