@@ -981,9 +981,11 @@ Review of the row-shape work
 ----------------------------
 
 The rate model, the plan's section Rates of the specified memories and the figures that the documents quote
-from it and from the string fetch review were read again against the locked goals of the row shapes. X1 is
-serious and X6 moderate. Each row gives the failing case, the fix and the run that covers it. The offset
-format of X1 belongs to the next release and is not in the present RTL, so no bench case sees it.
+from it and from the string fetch review were read again against the locked goals of the row shapes, and the
+cells that the layout of release 1.0 adds (plan, section Area budget) against the flow that inserted them.
+X1 and X2 are serious, X3, X5 and X6 moderate and X4 minor. Each row gives the failing case, the fix and the
+run that covers it. The offset format of X1 is in the RTL since commit e21efd8, and the bench's
+short-strings run sees it.
 
 .. list-table::
    :header-rows: 1
@@ -1013,6 +1015,57 @@ format of X1 belongs to the next release and is not in the present RTL, so no be
      - ``scripts/rate_bounds.py --packed-offsets --sensitivity`` at commit 1437cf2, whose checks of the
        word count, of each column's entries and of the words an offsets beat completes were each seen to
        fail on a scratch copy; the bench's short-strings goal, which release 1.0 fails (76 at seed 1)
+   * - X2
+     - Synthesis and the layout's repair barred the stock list of cells (``*x1p*``, ``*xp*``, ``SDF*`` and
+       ``ICG*``). The fractional-drive pattern also barred the kit's delay cells ``HB1xp67`` to
+       ``HB4xp67``, which the kit update does not ban, so hold repair had ordinary buffers alone. All
+       13,901 hold buffers of release 1.0's routed layout (1,094.1 um2) are ordinary buffers.
+     - serious
+     - The library plan gives every barred family with its reason (plan, section Library plan). The RVT
+       and LVT delay cells are kept for hold repair alone, and synthesis, setup repair and the clock tree
+       never take them.
+     - run record Gate-ordered scan chains, shared ties and delay cells for hold: on release 1.0's netlist
+       with the chains in gate order, the hold buffers at the tree stage fall from 3,900 ordinary buffers
+       (313.6 um2, run D) to 2,475 delay cells (174.0 um2, run C). Run F, on the netlist of 104,648 cells
+       that came before the string fetch, routes clean with 3,618 hold buffers (238.7 um2). The figures on
+       this release's netlist are to come from its first full pass, which has not run.
+   * - X3
+     - The scan chains were stitched by place alone, so 15,206 of the 25,422 links of release 1.0 crossed
+       clock branches. A scan link has no logic, so the skew between two gated branches shows whole in the
+       shift mode at FF, and 9,498 of the 13,901 hold buffers padded scan links between flops on different
+       gated clocks.
+     - moderate
+     - The chains are ordered by clock gate. The flops of each gate form a group, the ungated flops are
+       grouped by 20 um tiles, and each chain walks from flop to nearest flop within a group (plan,
+       section DFT).
+     - run record Gate-ordered scan chains, shared ties and delay cells for hold: 320 links across clock
+       branches in place of 15,206, and hold buffers on scan links at the tree stage 165 in run F against
+       6,394 in run A, and 504 in run F's routed layout against 9,498. Scan shift passes on that layout.
+       The scan wires grow from 39 to 59 mm.
+   * - X4
+     - The placement repair gives every constant pin a tie of its own, so 1,215 tie cells held the write
+       masks of the 19 staging SRAMs, one tie for each mask pin (plan, section Area budget).
+     - minor
+     - After the placement repair up to 32 pins of one macro share a tie again, and the shared nets are kept
+       whole, because every later repair would part them (plan, section Library plan).
+     - run record Gate-ordered scan chains, shared ties and delay cells for hold: 101 ties in the layout in
+       place of 1,279, 38 of them on the 1,216 mask pins. The sign-off's structure, electrical and slack
+       checks pass on run F's final layout with the shared ties.
+   * - X5
+     - The rate model gives rows of four strings of 17 to 64 bytes a bound of 96.9, 1.9 points over 95, and
+       it frees a whole half three cycles after fetch's last read. The string fetch must therefore release
+       a half as the model assumes. The first RTL of the string fetch released the half from fetch, but
+       ingest held the next batch's string bytes until every word of the batch before in that half had been
+       granted, and long strings read 88 at seed 1 (79 to 93 at seeds 1 to 8).
+     - moderate
+     - As built, fetch releases the half after its last field, once the string queues have taken the
+       batch's record. The string ring holds only the tail of a batch that comes within 16 words of the
+       earlier batch's strings in the half, until those have all been granted (units document, section
+       Halves and the string ring).
+     - the locked testbench's ``long_strings`` run and ``make workload-seeds`` at commit ef58162: 95 at
+       seed 1 and 94 to 95 at seeds 1 to 8, against 62 and 59 to 82 on release 1.0 (run record String
+       fetch in the RTL). Seeds 4, 5, 7 and 8 read 94, still under 95, so the seeds check fails. The
+       ``string_ring`` run's exact fit cases pass with the new rule.
    * - X6
      - The section String fetch of the next release quotes rates from small models and calculations that
        were not kept: V1's queue-depth cases, V6's 75, 83 and 91%, V7's 86, 96 and 71%, V8's 94, 89 and
