@@ -152,14 +152,14 @@ landing word needs no pointer. Each queue word holds its state (free, in flight,
 half and bits 9:2 of its word index, which the checks use. A batch with no string columns keeps the mode of
 the batch before.
 
-The queues work on one batch at a time, in the order that ingest fills the halves. Each queue reads its
-column from the column's first word up to the next string column's first word, or to ``string_stop`` for
-the batch's last string column. The column tables of the next full half are registered from its record,
-and the queues move to that batch once every word of the present one has been granted. Batches with no
-rows and dropped batches are taken at once and passed over. The queues run at most one batch ahead of the
-slot builder. A batch in the same half as the present one, or in another queue mode, waits until the
-builder has passed every batch before it, and a change of mode also waits while the lanes are held with a
-string slot in their registers. Words of two batches therefore share the queues only when they lie in different halves.
+The queues work on one batch at a time, in the order that ingest fills the halves. Each queue reads its column
+from the column's first word up to the next string column's first word, or to ``string_stop`` for the batch's
+last string column. The column tables of the next full half are registered from its record, and the queues
+move to that batch once every word of the present one has been granted. Batches with no rows and dropped
+batches are taken in the same way but passed over. The queues run at most one batch ahead of the slot builder.
+A batch in the same half as the present one, or in another queue mode, waits until the builder has passed
+every batch before it, and a change of mode also waits while the lanes are held with a string slot in their
+registers. Words of two batches therefore share the queues only when they lie in different halves.
 
 A queue asks for words while its column has words left, from its fill word, or from the builder's head
 when the builder has already passed the fill word. It asks only when the queue word of its next word is free.
@@ -220,11 +220,12 @@ Freeing passed words
 ~~~~~~~~~~~~~~~~~~~~
 
 Each queue's head is the first word that the builder still needs. A deal registers, for each queue that its
-slots pass, the first word passed (the head, or the slot's own first word at the batch's first string) and
-the count of words up to the word that holds the last slot's end byte, 16 for 16 or more. That word may hold
-the next string's first bytes, so it is not freed. The words are freed in the cycle after the deal from these
-registers, which keeps the dealing decision off the word states, and the grants of that cycle count them as
-free. When a slot that ends a batch is dealt, every word of that batch's half is freed in the next cycle.
+slots pass, the first word passed (the head, or the slot's own first word at the batch's first string) and the
+count of words up to the word that holds the byte after the last dealt slot's bytes, 16 for 16 or more. That
+word may hold the next string's first bytes, so it is not freed. The words are freed in the cycle after the
+deal from these registers, which keeps the dealing decision off the word states, and the grants of that cycle
+count them as free. When a slot that ends a batch is dealt, every word of that batch's half is freed in the
+next cycle.
 
 The lane registers read the words in the cycle after the deal at the earliest, and their queues get no read
 while they wait, so no freed word is written over before its slot has taken it.
@@ -314,8 +315,8 @@ figures.
   record stays as it was.
 * There is no stream queue. Long strings pass through their column's queue, which holds 16 words with four
   string columns or fewer. One column of long strings alone runs slower than in release 1.0, as the
-  ``string_fetch`` cases of V1 show (87 for one column of 64 bytes, 77 for 4,096 bytes, 48 for eight
-  columns of 256 bytes and 28 for nine columns of 64 bytes).
+  ``string_fetch`` cases of V1 showed at commit b50429e (87 for one column of 64 bytes, 77 for 4,096
+  bytes, 48 for eight columns of 256 bytes and 28 for nine columns of 64 bytes).
 * With more than eight string columns every column has a queue of four words, and no two columns share one.
 * A word lies in the queue word of its own index, so a move to the next batch needs no skip. The queues
   move to the next batch together, at most one batch ahead of the builder.
