@@ -185,7 +185,7 @@ A grant of cycle t is registered to the bank's read enable and address in cycle 
 from the macro's pins in its queue word in cycle t + 2. The queue words of a grant change state in t + 1,
 beside the read, and the grants of t + 1 count them as taken. Each read carries its group, half and word tag
 through the two cycles. The words of a queue are granted in order, so every word below the queue's fill
-pointer of the cycle before has landed when a slot is judged.
+pointer of the cycle before is in its queue word by the time a slot dealt in this cycle reads it.
 
 Slot builder
 ~~~~~~~~~~~~
