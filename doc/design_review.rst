@@ -389,8 +389,7 @@ rules as written, and two small cycle models, not kept, gave the rates in the ta
 A figure that ``scripts/review_rates.py`` recomputes says so, and every other rate of those models is
 marked not reproduced (section Review of the row-shape work, X6). V1 to V4 are serious faults, V5 is a case that the plan left undecided, V6 to V8 are moderate and V9 to V13
 minor, and V14 to V23 are cases that hold. Every fix is now in the plan (sections Rates of the specified
-memories and String fetch for the next release) and the units document (section String reads for the next
-release).
+memories and String fetch) and the units document (section String reads).
 
 Each row's case runs as a directed case of the testbench's ``string_fetch`` run (``+fetch_case=N`` runs one
 alone), which checks every packet against the reference model on the present RTL. All of them pass there,
@@ -540,7 +539,7 @@ so none found a fault of release 1.0. Rates are printed and not judged, and the 
      - Correct the ratio and add the joined windows and the select decode. The plan's estimate, with the
        stream queue of V1 added, came to about 48,000 cells, and to about 56,000 with the parts that the
        second pass found missing (W9).
-     - plan, section String fetch for the next release (Registers and size); nothing to see at the ports
+     - plan, section String fetch (Registers and size); nothing to see at the ports
    * - V10
      - Register widths. ``in_flight`` (3 bits) cannot count eight words in flight in an empty 8-word
        queue, nor the 14 to 16 that a joined queue needs. ``held`` (4 bits) cannot count 16, and
@@ -550,7 +549,7 @@ so none found a fault of release 1.0. Rates are printed and not judged, and the 
        the total of 6,200 flops check.
      - minor
      - Widen the fields as above, and add the generation bit of V2 (12 flops).
-     - plan, section String fetch for the next release; bench ``string_fetch``, cases 1 and 2
+     - plan, section String fetch; bench ``string_fetch``, cases 1 and 2
    * - V11
      - A NULL that owns a few bytes, with a string of the same column after it in the same cycle. One
        string column holds "ab", a NULL owning "xyz", "cd" and "ef", all four in one cycle. The slot rule
@@ -570,8 +569,7 @@ so none found a fault of release 1.0. Rates are printed and not judged, and the 
      - bench ``string_fetch``, case 12: a batch of no rows, an OFFSETS fault and a DESCRIPTOR fault between
        string batches in both halves, with ``ERRORS`` and ``BATCHES_DROPPED`` read
    * - V13
-     - The plan (String fetch for the next release) and the units document (String reads for the next
-       release) both refer to a section named Rates of the specified memories, which neither document
+     - The plan (String fetch) and the units document (String reads) both refer to a section named Rates of the specified memories, which neither document
        has. The figures are in Sizes and rates.
      - minor
      - The plan now has a section Rates of the specified memories, which both references name.

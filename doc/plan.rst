@@ -90,7 +90,7 @@ The model takes these parts:
   slot up to 12 bytes and one more for each further 16. The two 8 KB packet buffers let one packet fill
   while the other drains.
 * End offsets are held as their low 12 bits, five to a word, and consecutive string columns share words, as
-  the next release stores them (section String fetch for the next release). Release 1.0 holds four 16-bit
+  this release stores them (section String fetch). Release 1.0 holds four 16-bit
   end offsets a word and starts each column on a word, which the second table below shows.
 
 With I the ingest window of a batch (descriptor to last write), F its fetch reads and w the wait of fetch
@@ -893,7 +893,7 @@ into the register, plus one clock leaf buffer for about 18 flops (1,425 leaf buf
      - 170
      - a third copy of the settings, if the live register is held still during a commit
 
-The string scheme's own queues are not counted against these. Section String fetch for the next release
+The string scheme's own queues are not counted against these. Section String fetch
 estimates the whole scheme at about 56,000 cells, which takes back more than these registers give. We did not
 estimate fetch's ``carry`` (1,024 bits), the three 184-bit stages of each lane, or the packet skid, because
 we could not judge whether the 941 ps clock needs them.
