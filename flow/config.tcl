@@ -109,9 +109,16 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 # PLACEMENT
 set place_density 0.62
 set tie_share 32                      ;# macro pins on one tie, the most that the repair's own sharing takes
-# Blockages for global placement beyond the ends of a staging column: column macros, and depth beyond
-# each end and margin beyond each side (um).
-set column_end_blockages {u_staging.u_fixed_1_*.u_macro 10.0 4.0 u_staging.u_string_1_*.u_macro 10.0 4.0 u_staging.u_fixed_0_*.u_macro 10.0 4.0 u_staging.u_string_0_*.u_macro 10.0 4.0}
+# Blockages for global placement beyond the ends of each staging column and each pair of packet
+# macros: macros, and depth beyond each end and margin beyond each side (um).
+set column_end_blockages {
+  u_staging.u_fixed_0_*.u_macro 10.0 4.0
+  u_staging.u_string_0_*.u_macro 10.0 4.0
+  u_staging.u_string_1_*.u_macro 10.0 4.0
+  u_staging.u_fixed_1_*.u_macro 10.0 4.0
+  u_packet.g_buffer*0*.g_half*.u_ram.u_macro 10.0 4.0
+  u_packet.g_buffer*1*.g_half*.u_ram.u_macro 10.0 4.0
+}
 
 # DROP ANALYSIS
 set supply_volts 0.70
