@@ -9,6 +9,10 @@ AREA_LIBS = $(wildcard $(foreach vt,LVT SLVT RVT,$(foreach kind,AO INVBUF OA SIM
 AREA_LEFS = $(foreach vt,L R SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,fakeregfile_128x64 fakeregfile_64x64 fakeram_256x128,$(ASAP7_LEF)/$(macro).lef)
 
+# The tables name the netlists they come from.
+UNITS_SOURCE ?= the synthesis of the second RTL freeze with the unit borders kept and optimised across
+LAYOUT_SOURCE ?= the stage layouts and routed netlist of the first full pass of the second RTL freeze
+
 .PHONY: units-synth area-tables
 
 units-synth:
@@ -21,9 +25,9 @@ units-synth:
 area-tables:
 	$(PYTHON) scripts/unit_area.py $(UNITS_DIR)/across/$(TOP).units.v --liberty $(AREA_LIBS) \
 	  --expect-report $(SYNTH_DIR)/results.rpt \
-	  --source "the synthesis of release 1.0 with the unit borders kept and optimised across" \
+	  --source "$(UNITS_SOURCE)" \
 	  -o doc/area_units.rst
 	$(PYTHON) scripts/layout_cells.py --synth $(LAYOUT_BUILD)/synth/$(TOP).v \
 	  --stages $(foreach stage,floorplan place cts route repair,$(stage)=$(LAYOUT_BUILD)/$(stage)/$(TOP).def) \
 	  --routed $(LAYOUT_BUILD)/final/$(TOP).v --liberty $(AREA_LIBS) --lef $(AREA_LEFS) \
-	  --source "the stage layouts and routed netlist of release 1.0" -o doc/area_layout.rst
+	  --source "$(LAYOUT_SOURCE)" -o doc/area_layout.rst
