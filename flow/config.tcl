@@ -107,7 +107,9 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
                 HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # PLACEMENT
-set place_density 0.62
+# The staging pair channels are kept free of logic in global placement, which packs the middle tighter:
+# at 0.62 global route then overflowed on 11 gcell edges there, one track each.
+set place_density 0.56
 set tie_share 32                      ;# macro pins on one tie, the most that the repair's own sharing takes
 # Blockages for global placement beyond the ends of each staging column and each pair of packet
 # macros: macros, and depth beyond each end and margin beyond each side (um).
@@ -118,6 +120,11 @@ set column_end_blockages {
   u_staging.u_fixed_1_*.u_macro 10.0 4.0
   u_packet.g_buffer*0*.g_half*.u_ram.u_macro 10.0 4.0
   u_packet.g_buffer*1*.g_half*.u_ram.u_macro 10.0 4.0
+}
+# Blockages for global placement over the channel of each staging pair: the west and the east column.
+set pair_channel_blockages {
+  u_staging.u_fixed_0_*.u_macro u_staging.u_string_0_*.u_macro
+  u_staging.u_fixed_1_*.u_macro u_staging.u_string_1_*.u_macro
 }
 
 # DROP ANALYSIS

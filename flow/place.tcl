@@ -18,15 +18,21 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# COLUMN ENDS
+# COLUMN ENDS AND PAIR CHANNELS
 # The wires of the channels beside the staging columns turn round the columns' ends, and global routing
-# overflowed there when the cells took those gcells at the full density. Global placement
-# keeps the cells out of blockages beyond both ends, which are taken away again before legalization,
-# because the row-end and tap cells lie under them.
+# overflowed there when the cells took those gcells at the full density. The channel between the two
+# columns of a staging pair holds the macro pins, and every wire from it to the logic crosses a column on
+# M6, the one horizontal layer over the macros. Logic that the placer drew into a channel added crossings
+# of its own (596 dispatch cells and 3,310 unnamed ones in pair 1's channel), and M6 over the columns
+# filled to 100% and left about 700 shorts that detailed routing did not resolve. Global placement keeps
+# the cells out of both kinds of blockage, which are taken away again before legalization, because the
+# row-end and tap cells lie under them and the repair places its pin buffers there.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set end_blockages {}
-foreach {pattern depth margin} $column_end_blockages {
+
+proc macro_box {pattern} {
+  global block dbu
   set x0 1e9
   set y0 1e9
   set x1 -1e9
@@ -43,12 +49,31 @@ foreach {pattern depth margin} $column_end_blockages {
   if {$x0 > $x1} {
     error "no macro matches $pattern"
   }
-  foreach {low high} [list [expr {$y0 - $depth}] $y0 $y1 [expr {$y1 + $depth}]] {
-    lappend end_blockages [odb::dbBlockage_create $block [expr {round(($x0 - $margin) * $dbu)}] \
-      [expr {round($low * $dbu)}] [expr {round(($x1 + $margin) * $dbu)}] [expr {round($high * $dbu)}]]
-  }
+  return [list $x0 $y0 $x1 $y1]
+}
+
+proc add_blockage {x0 y0 x1 y1} {
+  global block dbu end_blockages
+  lappend end_blockages [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+}
+
+foreach {pattern depth margin} $column_end_blockages {
+  lassign [macro_box $pattern] x0 y0 x1 y1
+  add_blockage [expr {$x0 - $margin}] [expr {$y0 - $depth}] [expr {$x1 + $margin}] $y0
+  add_blockage [expr {$x0 - $margin}] $y1 [expr {$x1 + $margin}] [expr {$y1 + $depth}]
   puts [format "column end blockages of %s: %.2f um below %.2f and above %.2f um, %.2f to %.2f um" \
     $pattern $depth $y0 $y1 [expr {$x0 - $margin}] [expr {$x1 + $margin}]]
+}
+
+foreach {west east} $pair_channel_blockages {
+  lassign [macro_box $west] west_x0 west_y0 west_x1 west_y1
+  lassign [macro_box $east] east_x0 east_y0 east_x1 east_y1
+  set y0 [expr {min($west_y0, $east_y0)}]
+  set y1 [expr {max($west_y1, $east_y1)}]
+  add_blockage $west_x1 $y0 $east_x0 $y1
+  puts [format "pair channel blockage between %s and %s: %.2f to %.2f um, %.2f to %.2f um" \
+    $west $east $west_x1 $east_x0 $y0 $y1]
 }
 
 # GLOBAL PLACEMENT
