@@ -308,3 +308,23 @@ Each run has a record in this folder.
      -
      - 132,903 cells
      - string_fetch_rtl.rst
+   * - registers given back outside the string fetch
+     - cba563a, 0368db5
+     - synthesis, placement, tree stage
+     - +20.6 placed through the packet change, -31.4 through the packer change
+     -
+     -
+     -
+     -
+     - 104,878 to 101,007 cells
+     - registers_given_back.rst
+   * - first full pass of the second RTL freeze, base and ECO
+     - e9acb76
+     - routed, repaired, GDS, views, ECO, sign-off
+     - -45.7 routed, -53.8 after the ECO
+     - -25.0
+     - +12.1 ps at FF
+     - 2 edges after placement changes (11, 14, 4 and 11 before)
+     - 0 router markers
+     - 128,565 cells (47.99% start, 55.7% routed)
+     - first_pass_second_freeze.rst
