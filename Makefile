@@ -119,7 +119,7 @@ picture-large: $(FINAL_DEF)
 	convert $(PICTURE_DIR)/$(TOP)_large.png -strip -colors 128 doc/layout_large.png
 
 .PHONY: cts route repair finish views layout-check layout-check-cases scan-sim reset-sim gatesim-cases clock-report clock-report-cases \
-	workload-seeds workload-seeds-cases grant-order-case
+	workload-seeds workload-seeds-cases string-checks-case
 
 # CLOCK TREE
 CTS_DIR := $(BUILD)/cts
@@ -280,9 +280,10 @@ workload-seeds-cases:
 	tests/cases/workload_seeds/run.sh $(BUILD)/workload_seeds_cases
 
 # GRANT ORDER CASE
-# Dispatch's grant-order and release assertions must fail on copies of the RTL damaged on purpose.
-grant-order-case: $(GATESIM_DIR)/cells.v
-	BENCH_RUN="$(BENCH_RUN)" tests/cases/grant_order/run.sh $(BUILD)/grant_order_case $(GATESIM_MODELS)
+# The string fetch's assertions in dispatch, fetch, ingest and the packet buffers must fail on copies of
+# the RTL damaged on purpose.
+string-checks-case: $(GATESIM_DIR)/cells.v
+	BENCH_RUN="$(BENCH_RUN)" tests/cases/string_checks/run.sh $(BUILD)/string_checks_case $(GATESIM_MODELS)
 
 # EQUIVALENCE
 EQUIV_DIR := $(BUILD)/equiv
@@ -351,7 +352,7 @@ versions:
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(REPAIR_DIR) $(FINAL_DIR) $(VIEWS_DIR) $(EQUIV_DIR) $(GATESIM_DIR) $(BUILD)/early $(BUILD)/bench $(BUILD)/signoff $(BUILD)/release $(BUILD)/release_eco $(BUILD)/layout_check_cases \
 		$(CLOCK_REPORT_DIR) $(BUILD)/clock_report_cases $(PICTURE_DIR) \
-		$(SEEDS_DIR) $(BUILD)/workload_seeds_cases $(BUILD)/grant_order_case
+		$(SEEDS_DIR) $(BUILD)/workload_seeds_cases $(BUILD)/string_checks_case
 
 FORCE:
 
