@@ -10,3 +10,12 @@ build = "build"
 synth = "$build/synth/row_encoder.v"
 def = "$build/final/row_encoder.def"
 gds = "$build/final/row_encoder.gds"
+
+# Directed string runs for the mutant and coverage checks: sets that narrow over left-over string kinds,
+# and queue mode changes while the lanes wait on string bytes. Seeds 2 and 5 each leave a different lane
+# waiting alone at a move.
+[[extra_bench]]
+top = "tb_string_cases"
+files = ["model/row_encoder_model.sv", "tests/bench/tb_string_cases.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=narrowing +seed=1", "+test=mode_changes +seed=2", "+test=mode_changes +seed=5"]
