@@ -9,6 +9,9 @@ module tb_string_cases;
   localparam logic [11:0] ADDR_COLUMNS = 12'h010;
   localparam logic [11:0] ADDR_PACKET_SIZE = 12'h014;
   localparam logic [11:0] ADDR_COLUMN_0 = 12'h040;
+  localparam logic [11:0] ADDR_ROWS_SENT = 12'h080;
+  localparam logic [11:0] ADDR_PACKETS_SENT = 12'h084;
+  localparam logic [11:0] ADDR_BATCHES_DROPPED = 12'h088;
 
   localparam realtime DRIVE_DELAY = 50ps;
 
@@ -298,6 +301,7 @@ module tb_string_cases;
   // MAIN
   initial begin : main
     logic [31:0] errors;
+    logic [11:0] counters[3] = '{ADDR_ROWS_SENT, ADDR_PACKETS_SENT, ADDR_BATCHES_DROPPED};
     int seed;
     seed = 1;
     void'($value$plusargs("test=%s", test_name));
@@ -324,6 +328,13 @@ module tb_string_cases;
     @(posedge core_clk);
     #(DRIVE_DELAY);
     core_rst_n = 1'b1;
+
+    // counters at their reset values before the first snapshot from the core
+    foreach (counters[i]) begin
+      logic [31:0] count;
+      reg_read(counters[i], count);
+      if (count != 0) fail($sformatf("%03h reads %08h after power-up", counters[i], count));
+    end
 
     case (test_name)
       "narrowing": narrowing();
