@@ -222,6 +222,16 @@ module tb_string_cases;
     return b;
   endfunction
 
+  // one row a length, in every string column
+  function automatic batch length_batch(column_set settings, int lengths[$], bit end_of_set = 1'b0);
+    batch b = new(settings, lengths.size(), end_of_set);
+    for (int c = 0; c < settings.columns; c++) begin
+      for (int r = 0; r < lengths.size(); r++) b.set_string(c, r, text_of(lengths[r]));
+    end
+    b.seal();
+    return b;
+  endfunction
+
   task automatic send_batch(batch b);
     b.append_beats(ingress);
     board.add_batch(b, b.settings);
@@ -298,6 +308,35 @@ module tb_string_cases;
     wait_idle(30000);
   endtask
 
+  // One string column, with the egress held after the first two batches have gone. Words of half 0: Q 0 to
+  // 23, then R from 24 around to 23, A 24 to 511 and C 0 to 7. A leaves 24 words below its first word, so
+  // C's one beat of bytes stays 16 words clear of A and must go in while A is unread. The batch after C
+  // then waits for a free half, and the head and skid registers hold its first two beats.
+  task automatic ring_margin();
+    column_set settings = string_set(1);
+    longint mark;
+    commit_set(settings);
+    send_batch(length_batch(settings, '{96, 96}));
+    send_batch(length_batch(settings, '{8}));
+    wait_idle(4000);
+    ready_on = 0;
+    ready_off = 1;
+    send_batch(length_batch(settings, '{4096}));
+    send_batch(length_batch(settings, '{4096}));
+    send_batch(length_batch(settings, '{976, 976, 976, 976}));
+    send_batch(length_batch(settings, '{8}));
+    send_batch(length_batch(settings, '{64}));
+    mark = beats_taken + longint'(ingress.size()) + 2;
+    send_batch(length_batch(settings, '{8}));
+    send_batch(length_batch(settings, '{8}, 1'b1));
+    repeat (3000) @(posedge core_clk);
+    if (beats_taken < mark) begin
+      fail($sformatf("ring margin: %0d beats taken, %0d expected while A is unread", beats_taken, mark));
+    end
+    ready_off = 0;
+    wait_idle(20000);
+  endtask
+
   // MAIN
   initial begin : main
     logic [31:0] errors;
@@ -339,6 +378,7 @@ module tb_string_cases;
     case (test_name)
       "narrowing": narrowing();
       "mode_changes": mode_changes();
+      "ring_margin": ring_margin();
       default: fail({"unknown test ", test_name});
     endcase
 
