@@ -308,3 +308,13 @@ Each run has a record in this folder.
      -
      - 132,903 cells
      - string_fetch_rtl.rst
+   * - checks of the string fetch: damaged copies, mutant draws 1 to 3, coverage
+     - f761410
+     - RTL simulation
+     -
+     -
+     -
+     -
+     -
+     -
+     - checks_string_fetch.rst
