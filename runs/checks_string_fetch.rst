@@ -97,20 +97,26 @@ assertion's scope. Any other failure does not count. The case replaces ``make gr
      - ``read_unspoiled``
      - ``fill_ready``, ``port_shared``, idle timeout
 
-Every case fired its assertion, but the first damage tried for ``landing_matches_grant`` did not. It took
-``flight_half`` a stage early (``flight_half <= {{4{fill_half}}, {4{fill_half}}}``) and passed every run. No
-read is granted in the two cycles before the queues move to another half, because the fill is done a cycle
-before it is released and the move follows the release. Both stages of ``flight_half`` therefore hold
-``fill_half`` whenever a word lands, and the second stage can't be told from the first. ``word_tag`` and
-``flight_tag`` feed only the assertions, so the tag part of ``landing_matches_grant`` watches registers that
-synthesis removes. Only the half compare guards logic that is built, and ``half_swapped`` breaks that.
+Every case fired its assertion, but the first damage tried for ``landing_matches_grant`` did not, and the
+runner failed on it as it should::
+
+   half_early: passed on a damaged copy (build/string_checks_case/half_early)
+   string fetch cases: 11 of 12 failed as they should
+
+That damage took ``flight_half`` a stage early (``flight_half <= {{4{fill_half}}, {4{fill_half}}}``) and
+passed every run. No read is granted in the two cycles before the queues move to another half, because the
+fill is done a cycle before it is released and the move follows the release. Both stages of ``flight_half``
+therefore hold ``fill_half`` whenever a word lands, and the second stage can't be told from the first.
+``word_tag`` and ``flight_tag`` feed only the assertions, so the tag part of ``landing_matches_grant``
+watches registers that synthesis removes. Only the half compare guards logic that is built, and
+``half_swapped`` breaks that.
 
 ``first_short`` and ``wait_held`` pass the bench itself (``BENCH PASS``). Only the assertions show them,
 since both change which words are read when and never which bytes come out. The ``wait_bound`` message
 prints the counter after the cycle in which it was cleared, so it often reads "waited 0 cycles".
 
-The README (section on the checks) and the design review (sections on the string fetch) still name
-``make grant-order-case``. They were not edited here.
+The README (section Building) and the design review (section String placement and offset prefetch) still
+name ``make grant-order-case``. They were not edited here.
 
 Mutants
 -------
@@ -256,8 +262,8 @@ power-up and expects 0.
 
 * ``narrowing`` commits sets from sixteen string columns down to one, each with a batch of three rows.
   A commit writes only its own columns, so the columns past the count keep the string kind of the wider set.
-  Every column is then read once on each side of the count. Mutant 26 reads a wrong first offset word and
-  hangs or sends wrong bytes.
+  Every column is then read once on each side of the count. Mutant 26 of draw 1 skips or adds a first
+  offset word, and the run hangs or sends wrong bytes.
 * ``ring_margin`` holds the egress and puts three batches of one string column in half 0: A's strings
   leave the 24 words below its first word, and the next batch's one beat of bytes (words 0 to 7) stays 16
   words clear of A, so it must go in while A is unread. The run then expects every beat of that batch and
