@@ -337,6 +337,29 @@ module tb_string_cases;
     wait_idle(20000);
   endtask
 
+  // Rows of eight binary int32 columns in 256-byte packets with the egress always ready, so the packer
+  // closes a packet every seven rows. The floor of 90 sits 2 points under the 92 that the RTL of f761410
+  // reaches here. It is taken from that RTL, not from the interface, whose 95 holds for 8192-byte packets.
+  task automatic small_packets();
+    column_set settings = new();
+    int low[MAX_COLUMNS];
+    int high[MAX_COLUMNS];
+    int rate;
+    settings.columns = 8;
+    settings.packet_size = 256;
+    for (int c = 0; c < 8; c++) begin
+      settings.kind[c] = KIND_INT32;
+      settings.binary[c] = 1'b1;
+    end
+    commit_set(settings);
+    board.clear_window();
+    for (int b = 0; b < 6; b++) send_batch(string_batch(settings, 40, low, high, b == 5));
+    wait_idle(20000);
+    rate = board.window_percent(4);
+    $display("rate small_packets: %0d", rate);
+    if (rate < 90) fail($sformatf("rows in 256-byte packets at %0d, under the floor of 90", rate));
+  endtask
+
   // MAIN
   initial begin : main
     logic [31:0] errors;
@@ -379,6 +402,7 @@ module tb_string_cases;
       "narrowing": narrowing();
       "mode_changes": mode_changes();
       "ring_margin": ring_margin();
+      "small_packets": small_packets();
       default: fail({"unknown test ", test_name});
     endcase
 
