@@ -328,3 +328,13 @@ Each run has a record in this folder.
      - 0 router markers
      - 128,565 cells (47.99% start, 55.7% routed)
      - first_pass_second_freeze.rst
+   * - checks of the string fetch: damaged copies, mutant draws 1 to 3, coverage
+     - f761410
+     - RTL simulation
+     -
+     -
+     -
+     -
+     -
+     -
+     - checks_string_fetch.rst
