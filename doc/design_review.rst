@@ -262,8 +262,12 @@ U1 is the fault shown, U8 and U11 are cases that the documents leave undecided, 
 cases that hold. The directed cases are the bench runs ``string_ring``, ``string_release`` and ``string_reuse``, which run
 with the errors and string-starts run; ``string_reuse`` failed on the RTL before the fix of U1 (commit
 9eb29aa) and passes after it. For each case that holds, a scratch change of the RTL that breaks the rule was seen to
-fail it. These changes were not kept, except those of U10 and U11, which stand as patches that
-``make grant-order-case`` applies to a copy of the RTL.
+fail it. These changes were not kept, except those of U10 and U11, which stood as patches that
+``make grant-order-case`` applied to a copy of the RTL until the second RTL freeze. The string fetch of
+that freeze has no short-string grants by age and no build-time batch ends, so both cases left with the
+dispatch they tested; ``make string-checks-case`` now applies damaged copies for the new fetch's rules
+(``first_gets_all`` for the bank grants, ``one_release_a_batch`` and ``one_release_a_half`` for the
+release), recorded in runs/checks_string_fetch.rst.
 
 .. list-table::
    :header-rows: 1
@@ -365,7 +369,7 @@ fail it. These changes were not kept, except those of U10 and U11, which stand a
        their ages in the cycle before. Copies that grant in lane order, through the registered order or
        through the grant itself, fail the string rows run on it at 221 ns. Note that short strings have
        the turn while ``word_turn`` is high, the reverse of what its declaration's comment says.
-     - bench ``string_ring``, short strings across the wrap; row-shape runs; ``make grant-order-case``
+     - bench ``string_ring``, short strings across the wrap; row-shape runs; ``make grant-order-case`` (release 1.0)
    * - U11
      - Dispatch releases a half through one bit for each half, so if the last slots of two batches of one
        half were built in one cycle, one release would be lost and the half's next batch that does not
@@ -376,7 +380,7 @@ fail it. These changes were not kept, except those of U10 and U11, which stand a
        releases for each half would remove the hazard. Dispatch asserts that a build ends at most one
        batch of each half (``one_end_a_half``), on the slots that feed the release bits. Every bench run
        passes it, and a copy that marks every row end as a batch end fails it in the random run.
-     - bench ``string_release``; ``make grant-order-case``
+     - bench ``string_release``; ``make grant-order-case`` (release 1.0)
 
 String fetch of the next release
 --------------------------------

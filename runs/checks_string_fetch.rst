@@ -61,6 +61,11 @@ assertion's scope. Any other failure does not count. The case replaces ``make gr
      - string_fetch
      - ``in_flight_lands``
      - idle timeout
+   * - count_neighbour
+     - a queue of one quad (sixteen string columns) counts its neighbour's held words with its own
+     - string_fetch
+     - ``queue_within_depth``
+     - none recorded
    * - free_one_more
      - a deal frees one word more than it passed
      - string_fetch
@@ -391,7 +396,14 @@ Not run
 
 * Draw 2 was not run again with the bench.
 * Draw 3 fails the bar of the mutant check (25 of 30). It is not on the list of open items.
-* ``queue_within_depth`` was not given a damaged copy.
+* ``queue_within_depth`` got its damaged copy (``count_neighbour``) after the runs above, at d1f6514.
+  ``make string-checks-case`` then gave::
+
+     count_neighbour: failed as expected: ERROR: .../dispatch.sv:1285: dispatch queue_within_depth: queue 0
+     string fetch cases: 13 of 13 failed as they should
+
+  The held count comes from the slots' states, so the queue's real depth can't be passed without a
+  damaged count; the case shows that the check reads the count and fires when it passes the depth.
 * Draw 1's 11, 27 and 94, draw 2's 9 and draw 3's 2, 4 and 99 have no answer. The answers to draw 1's 24,
   draw 2's 10, 105 and 107 and draw 3's 6, 11, 92 and 109 rest on reading the RTL, not on a proof.
 * ``mode_changes`` catches mutant 110 only while the lanes' deals fall on the same cycles as now.

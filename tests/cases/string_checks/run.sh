@@ -33,6 +33,9 @@ cases=(
     "half_swapped|+test=string_fetch +seed=1|dispatch landing_matches_grant:"
     "land_early|+test=string_fetch +seed=1|dispatch in_flight_lands:"
 
+    # queue depth: a queue of one quad counts its neighbour's words too, as a queue past its slots would
+    "count_neighbour|+test=string_fetch +seed=1|dispatch queue_within_depth:"
+
     # freeing and release: one word more freed, a release in every cycle after the fill, and fetch's
     # release held high
     "free_one_more|+test=string_fetch +seed=1|dispatch freed_below_head:"

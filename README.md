@@ -171,9 +171,12 @@ ends with the project's own checks of what the sign-off does not measure:
 `make layout-check-cases`, `gatesim-cases`, `clock-report-cases`, `workload-seeds-cases`, `eco-checks-cases`,
 `kit-update-test` and `eco-replace-test` show each of these checks failing on a damaged copy of its input
 (the last one shows the ECO's replacement of banned cells on a copy of the base with banned masters).
-`make grant-order-case` runs the string rows and random runs on copies of the RTL that grant short strings
-in lane order or end several batches of one half in a build, and each must fail through dispatch's own
-assertion for it (`grant_by_age` or `one_end_a_half`), while the RTL passes the same runs. The
+`make string-checks-case` applies thirteen damaged copies of the RTL, one for each assertion of the string
+fetch in dispatch, fetch, ingest and the packet buffers (the first queue's whole grant, the wait bound, a
+grant to a free slot only, a landing that matches its grant and its half, a word in flight that lands, the
+queue depth, the freeing below the head, one release a batch and a half, the string ring, and the packet
+buffers' flags), and each must fail its bench run through the named assertion, while the RTL passes the
+same runs (runs/checks_string_fetch.rst). The
 constraints set no slew limit on clock paths, so no clock-slew measurement of our own is needed; the
 sign-off's clock check holds clock pins to 60 ps at TT. Build results go to `build/`, which can be a link
 to a cache folder. On this machine the base flow to GDS and views, the kit update, the ECO and its views
