@@ -11,7 +11,7 @@ ECO_REPORTS := $(ECO_BUILD)/reports
 ECO_KIT_FILES := $(addprefix $(ECO_PLATFORM)/,setRC.tcl rcx_patterns.rules banned_cells.txt dont_use.txt)
 ECO_SCRIPTS := eco/eco.tcl eco/replace.tcl eco/changes.tcl eco/groups.tcl
 ECO_ENV = BUILD_DIR=$(abspath $(BUILD)) ECO_DIR=$(abspath $(ECO_BUILD)) PLATFORM_DIR=$(abspath $(ECO_PLATFORM)) \
-	THREADS=$(PNR_THREADS)
+	THREADS=$(ECO_THREADS)
 
 .PHONY: eco eco-views eco-replace-test eco-function
 
@@ -25,12 +25,12 @@ $(ECO_REPORTS)/base_rc.rpt: $(FINAL_DEF) eco/timing.tcl eco/groups.tcl
 		|| { tail -20 $(ECO_REPORTS)/base_rc.log; exit 1; }
 
 $(ECO_FINAL_DIR)/inputs.sha256: $(FINAL_DEF) $(ECO_KIT_FILES) FORCE
-	$(call stamp,$(FINAL_DIR)/$(TOP).odb $(ECO_KIT_FILES) $(CONSTRAINTS) flow/config.tcl flow/load.tcl flow/reports.tcl flow/gds.py $(ECO_SCRIPTS) tools/tools.mk tools/eco.mk,"$$($(PNR_VERSION))" "$(ECO_REPAIR_ARGS)" "$(ECO_HOLD_ARGS)")
+	$(call stamp,$(FINAL_DIR)/$(TOP).odb $(ECO_KIT_FILES) $(CONSTRAINTS) flow/config.tcl flow/load.tcl flow/reports.tcl flow/gds.py $(ECO_SCRIPTS) tools/tools.mk tools/eco.mk,"$$($(PNR_VERSION))" "$(ECO_REPAIR_ARGS)" "$(ECO_HOLD_ARGS)" "ECO_THREADS=$(ECO_THREADS)")
 
 $(ECO_FINAL_DEF): $(ECO_FINAL_DIR)/inputs.sha256 $(ECO_REPORTS)/base_rc.rpt
 	@echo "ECO: $(ECO_FINAL_DIR)/eco.log"
 	@start=$$(date +%s); \
-	$(ECO_ENV) $(PNR_RUN) eco/eco.tcl > $(ECO_FINAL_DIR)/eco.log 2>&1 \
+	$(ECO_ENV) $(ECO_PNR_RUN) eco/eco.tcl > $(ECO_FINAL_DIR)/eco.log 2>&1 \
 		|| { tail -20 $(ECO_FINAL_DIR)/eco.log; exit 1; }; \
 	echo "ECO took $$(( $$(date +%s) - start )) s"
 	@cat $(ECO_FINAL_DIR)/summary.rpt
