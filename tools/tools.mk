@@ -17,7 +17,9 @@ export CTS_ARGS = -max_skew 30 -max_slew 60
 # Hold repair alone takes the delay cells of hold_cells (flow/config.tcl), which the layout tool reserves with
 # a command of its own.
 export HOLD_CELLS_HOOK := $(abspath tools/hold_cells.tcl)
-LAYOUT_HOOKS := tools/hold_cells.tcl
+# The effort of each stage that loads the design is set by a command of the layout tool's own.
+export EFFORT_HOOK := $(abspath tools/effort.tcl)
+LAYOUT_HOOKS := tools/hold_cells.tcl tools/effort.tcl
 
 # Routed hold repair pads only the ends under its margin. Without -hold_missed_only the repair also padded
 # ends that met it: 2,516 buffers and 5,797 rerouted nets on the present RTL, against 409 and 879 with it,
