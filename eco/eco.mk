@@ -25,7 +25,7 @@ $(ECO_REPORTS)/base_rc.rpt: $(FINAL_DEF) eco/timing.tcl eco/groups.tcl
 		|| { tail -20 $(ECO_REPORTS)/base_rc.log; exit 1; }
 
 $(ECO_FINAL_DIR)/inputs.sha256: $(FINAL_DEF) $(ECO_KIT_FILES) FORCE
-	$(call stamp,$(FINAL_DIR)/$(TOP).odb $(ECO_KIT_FILES) $(CONSTRAINTS) flow/config.tcl flow/load.tcl flow/reports.tcl flow/gds.py $(ECO_SCRIPTS) tools/tools.mk tools/eco.mk,"$$($(PNR_VERSION))" "$(ECO_REPAIR_ARGS)" "$(ECO_HOLD_ARGS)" "ECO_THREADS=$(ECO_THREADS)")
+	$(call stamp,$(FINAL_DIR)/$(TOP).odb $(ECO_KIT_FILES) $(CONSTRAINTS) flow/config.tcl flow/load.tcl flow/reports.tcl flow/gds.py $(ECO_SCRIPTS) $(LAYOUT_HOOKS) tools/tools.mk tools/eco.mk,"$$($(PNR_VERSION))" "$(ECO_REPAIR_ARGS)" "$(ECO_HOLD_ARGS)" "ECO_THREADS=$(ECO_THREADS)")
 
 $(ECO_FINAL_DEF): $(ECO_FINAL_DIR)/inputs.sha256 $(ECO_REPORTS)/base_rc.rpt
 	@echo "ECO: $(ECO_FINAL_DIR)/eco.log"

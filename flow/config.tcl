@@ -170,6 +170,11 @@ set routed_slew_margin 20             ;# % under the slew limits on extracted wi
 set routed_cap_margin 10              ;# % under the capacitance limits on extracted wires
 set routed_hold_arguments [setting ROUTED_HOLD_ARGS ""]  ;# the tool's own options for that repair
 set setup_repair_passes [setting SETUP_REPAIR_PASSES 10]  ;# caps each repair while the clock is missed
+# Effort of the layout tool in the stages after placement (tree, routing, routed repair, finish) and in the
+# ECO. At the tool's default, setup repair after the tree rebuilt too little of the frozen netlist's
+# dispatch grant logic and left -51.1 ps (TNS -43.2 ns at SS); at high it reached +18.3 ps, and the
+# routed, repaired layout +8.7 ps (runs/first_pass_second_freeze.rst, section Repair effort).
+set layout_effort [setting LAYOUT_EFFORT high]
 
 # ROUTING
 # M6 gets no adjustment: it is the only horizontal layer over the staging columns, whose obstructions

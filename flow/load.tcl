@@ -48,3 +48,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # STAGE REPORTS
 source $flow_dir/reports.tcl
+
+# EFFORT
+# The tool settings' hook sets the layout tool's effort for the stage (layout_effort in config.tcl).
+set effort_hook [setting EFFORT_HOOK ""]
+if {$effort_hook ne ""} {
+  source $effort_hook
+}
