@@ -60,8 +60,12 @@ note "banned cells replaced: [llength [lsearch -all -index 0 $replaced removed]]
 # where slack is short, so that the cells it does not touch stay where they are.
 set repair_arguments [setting ECO_REPAIR_ARGS ""]
 set hold_arguments [setting ECO_HOLD_ARGS ""]
+# Setup is repaired to a margin, because the repair reads estimates of the nets that it changes and those
+# around them, and the routed wires then came out slower: on the base of the high-effort flow the repair
+# reached +0.5 ps on estimates and the routed ECO -12.8 ps at SS.
+set eco_setup_margin 15
 repair_design
-repair_timing -setup -max_passes $setup_repair_passes {*}$repair_arguments
+repair_timing -setup -setup_margin $eco_setup_margin -max_passes $setup_repair_passes {*}$repair_arguments
 repair_timing -hold -hold_margin $hold_margin {*}$repair_arguments {*}$hold_arguments
 note [report_scenes "repaired on estimates"]
 
