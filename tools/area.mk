@@ -11,7 +11,7 @@ AREA_LEFS = $(foreach vt,L R SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef
 
 # The tables name the netlists they come from.
 UNITS_SOURCE ?= the synthesis of the second RTL freeze with the unit borders kept and optimised across
-LAYOUT_SOURCE ?= the stage layouts and routed netlist of the first full pass of the second RTL freeze
+LAYOUT_SOURCE ?= the stage layouts and routed netlist of the second RTL freeze with the layout tool at high effort
 
 .PHONY: units-synth area-tables
 
