@@ -28,14 +28,21 @@ global_route -start_incremental
 # The constraints hold test_mode and scan_en constant in both modes, so the timer sees no transition on
 # their nets and design repair would pass them by, while the sign-off reads their slew: 42 clock-gate
 # enable pins at up to 372 ps against 320. Design repair runs with those constants lifted.
-dict for {mode sdc} $mode_sdc {
-  set_mode $mode
-  unset_case_analysis [get_ports {test_mode scan_en}]
+proc repair_slews {} {
+  dict for {mode sdc} $::mode_sdc {
+    set_mode $mode
+    unset_case_analysis [get_ports {test_mode scan_en}]
+  }
+  repair_design -slew_margin $::routed_slew_margin -cap_margin $::routed_cap_margin
+  read_modes
 }
-repair_design -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin
-read_modes
+repair_slews
 repair_timing -setup -max_passes $setup_repair_passes
 repair_timing -hold -hold_margin $routed_hold_margin {*}$routed_hold_arguments
+# Hold buffers join nets that design repair has already sized. On the high-effort layout two of them sat
+# on long write-data nets of packet buffer 0 and read 396 and 322 ps of slew at SS
+# against 320 in the sign-off, so design repair runs once more over what hold repair added.
+repair_slews
 
 set locked {}
 foreach inst [$block getInsts] {
