@@ -338,3 +338,23 @@ Each run has a record in this folder.
      -
      -
      - checks_string_fetch.rst
+   * - whole sign-off of the first pass, base (rebuilt in a new checkout)
+     - 0b5f304
+     - sign-off: SIGNOFF OPEN, 26 passed, slack and goals open
+     - -38.7
+     - -11.7
+     - +10.0 ps at FF
+     -
+     - DRC, LVS and routing passed
+     - 128,542 cells by the sign-off's count
+     - first_pass_second_freeze.rst
+   * - layout tool at high effort after placement, ECO setup margin, routed slew round
+     - 0440fab to 05e299a
+     - routed, repaired, GDS, views, ECO; sign-off slack and electrical alone
+     - +8.7 routed; -19.4 after the ECO
+     - 0.0; -0.1 after the ECO
+     - +12.0 ps at FF
+     - 1 edge after repair
+     - 0 router markers
+     - 151,489 standard cells routed (55.3%)
+     - first_pass_second_freeze.rst

@@ -119,3 +119,221 @@ Own checks
    banned check: PASS: no banned instance
    frozen check: PASS: build/eco/final/row_encoder.def has the base's die, macros, pins and supply wires
    frozen except: signoff/row_encoder_eco.except.toml matches the ECO's change log
+
+Rebuilt in a new checkout
+-------------------------
+
+The build folder of these runs was lost with its machine. ``make finish`` from an empty build folder at
+commit 255c5b9 (8 threads), then ``make views eco eco-views`` at 0b5f304 (the ECO at 4; the commits between
+only pin the ECO's thread count at the 4 it had run at), gave every figure above again: 128,565
+cells from synthesis, the same three detailed-route calls (856, 66 and 0 markers), setup -45.7 ps and
+hold +12.1 ps routed and repaired, and an ECO that moved the same 13 cells. The own checks above were run again on that build and passed with the same figures. The whole sign-off below ran on it.
+
+Whole sign-off of the first pass
+--------------------------------
+
+``signoff run signoff/row_encoder.toml -D build=build --record -j 6 --out build/signoff`` on the rebuilt
+first pass, started at commit 0b5f304, took 4 hours 4 minutes (14,618 s; the exception audit of func at
+SS alone ran nearly two hours on one core). It wrote the base's figures to ``runs/signoff.csv``:
+
+::
+
+   PASS  lock, size, design, structure, bench (16 of 16), coverage, equiv, crossings, lvs, gatesim, rtl,
+         placement, drc, mutants, electrical, parasitics, corners, power, grid, exceptions, constrained,
+         clocks (16 of 16), sdc, macros, ir, routing
+   OPEN  slack        44 of 45 items passed, 5839 s
+           fail setup/func/SS: -0.038682 ns (at least 0), u_dispatch.slot_mode[1]$_DFFE_PP_/QN to
+           u_dispatch.fill_word[58]$_DFF_P_/D; 1062 of 60320 endpoints miss, by 11.73 ns in all
+   OPEN  goals        4 of 5 items passed, 0 s
+           fail bench_short_strings_pct: 79 (at least 95)
+   figures: bench_throughput_pct=99 bench_string_rows_pct=95 bench_short_strings_pct=79
+   bench_medium_strings_pct=97 bench_long_strings_pct=95 synth_cells=1.2854e+05 die_area_um2=64150
+   core_area_um2=63039 cell_area_um2=23980 wire_length_um=1.5954e+06 power_mw=218.22 period_ns=0.941
+   setup_slack_ns=-0.038682 hold_slack_ns=0.009997
+   SIGNOFF OPEN row_encoder (not signed off): 26 passed; open: slack, goals; not applicable: frozen,
+   antenna, rebuilt, levels, faults, record
+
+Other figures of the run: hold +10.0 ps at FF in func; static drop 1.23% on VDD and 1.26% on VSS at
+218 mW (TT) from the committed bump model; mutants 100% of all modules and 95% of control logic (survivor
+102, a stuck term of ``u_fetch.rw_lane``); coverage 99.7% of lines and 99.5% of branches; DRC on 131 of
+651 windows. The equivalence check passed with a note that 70 of 90,748 compare points (in
+``u_dispatch.next_mode`` and ``next_stop``) rest on 20,000 random cycles rather than a proof.
+
+The whole sign-off of the ECO level was not run on this layout. At the length of the base's run a second
+one would not have ended within the working session, and one whole sign-off runs at a time. The ECO's
+frozen check alone passed on the earlier build of this layout (``--only frozen``, 5 of 5), and the
+project's ECO checks passed on this one (above).
+
+Repair effort
+-------------
+
+After the tree, the worst setup path at SS ran from ``u_dispatch.slot_mode[1]`` to ``u_dispatch.fill_word[19]``
+through 37 cells, all SLVT, and was launched 367.2 ps after the clock edge against a capture at 316.6 ps.
+It is the grant loop of the string fetch: ``fill_word`` takes ``fill_from`` plus the words granted, and the
+grant depends on the slot states that the mode and the fill positions select. In a timing report of the tree
+stage's database written by hand (placement parasitics, not kept), about 1,900 of the 2,100 failing ends
+were dispatch registers: the field groups, the slot expansion, the fill words
+and the ring.
+
+Three changes were tried on the same placed database, each judged after the tree's setup and hold repair
+(placement parasitics, SS for setup and FF for hold). The first two were scratch changes of
+``flow/cts.tcl`` on a branch that was not kept; the third is the flow's setting ``layout_effort``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - after the tree's repair
+     - kept
+   * - none (the first pass)
+     - setup -51.1 ps, TNS -43.2 ns; hold +10.0 ps
+     - 
+   * - the layout tool's own tree repair with 50 ps of useful skew and a 70 ps skew bound, before setup
+       repair
+     - setup -60.8 ps, TNS -40.2 ns; hold +10.0 ps
+     - no
+   * - the same after setup repair, then setup repair again
+     - unchanged: the tool undid its one round (skew 92.3 ps, setup -51.3 ps); the fill words that bind
+       have no slack after them to lend
+     - no
+   * - the layout tool at high effort in every stage that loads the design
+     - setup +18.3 ps, TNS 0; hold +10.1 ps; design area 34,526 um2 against 34,868
+     - yes
+
+The setting ``layout_effort`` (``flow/config.tcl``) sets the layout tool's effort in every stage that loads
+the design, through a hook of the tool settings. At high effort, setup repair after the tree rebuilt 21,859
+cones of logic, and the rest of the flow ran as before. The whole flow from placement to the final
+database took 24 minutes at 8 threads against 18 at the default. The layout of commit 0440fab, built
+from an empty build folder, equals that of the trial run byte for byte (final DEF compared). Stage figures:
+
+::
+
+   after the tree: setup WNS -306.0 ps; after setup repair +18.3 ps, TNS 0 at SS; hold +10.1 ps at FF
+   global route, repaired: setup WNS -45.8 ps, TNS -0.3 ns; 1 gcell edge over the adjusted capacity
+   detailed route call 1: 108 s, 813 violations / call 2: 342 s, 126 / call 3: 409 s, 0
+   routed: setup WNS -26.3 ps, TNS -0.2 ns; hold +6.6 ps
+   routed, repaired: setup WNS +8.7 ps, TNS 0 at SS, hold WNS +12.0 ps in func_fast and shift_fast
+
+The ECO of the kit update on this base then missed by 12.8 ps at SS: its repair reached +0.5 ps on the
+estimates of the nets it changed, and the routed wires were slower. With a setup margin of 15 ps for that
+repair (``eco/eco.tcl``, commit cba71eb) the ECO resized 75 cells, moved 17 and added 2, and holds
++7.9 ps at SS and +12.1 ps of hold after routing. ``signoff/row_encoder_eco.except.toml`` now lists those
+17 cells (``make eco-frozen-except``).
+
+.. list-table:: The two layouts of the frozen netlist
+   :header-rows: 1
+
+   * - figure
+     - first pass (default effort, 0b5f304)
+     - high effort (318d90c)
+   * - setup at SS, routed and repaired (flow)
+     - -45.7 ps, TNS -25.0 ns
+     - +8.7 ps, TNS 0
+   * - hold at FF (flow)
+     - +12.1 ps
+     - +12.0 ps
+   * - setup at SS after the ECO (flow)
+     - -53.8 ps
+     - +7.9 ps with the ECO margin (-19.4 ps on the present flow, below)
+   * - standard cells routed
+     - 156,689
+     - 151,486
+   * - SLVT share
+     - 18.2%
+     - 14.4%
+   * - routed utilization (cells but fill, taps and macros)
+     - 55.7%
+     - 55.3%
+   * - hold buffers
+     - 4,791 (312.4 um2)
+     - 5,640 (370.7 um2)
+   * - setup buffers; logic rebuilt by setup repair
+     - 18,524; 6,010
+     - 12,543; 28,629
+   * - core_clk register skew at SS / FF (``make clock-report``)
+     - 48.0 / 40.1 ps
+     - 69.2 / 54.5 ps
+   * - ECO changes to the base
+     - 13 cells moved, 50 resized
+     - 17 moved, 75 resized, 2 added
+
+The project's own checks on the high-effort layout (``make power-sources-check layout-check clock-report
+scan-sim reset-sim eco-banned-check eco-frozen-check eco-frozen-except-check`` on its build folder) all
+passed: start 47.99%, final 55.3% of the core, 16 scan chains of 29,028 flops shifted, the reset check, no
+banned cell, the frozen layout and its exceptions. The register skew of core_clk at SS rose from 48.0 to
+69.2 ps, under the plan's limit of 75 ps; the registers that arrive late were not traced.
+
+Sign-off checks on the high-effort layout
+-----------------------------------------
+
+``signoff run signoff/row_encoder.toml -D build=BUILD --only slack,clocks,electrical -j 4`` on the
+high-effort base (commit 318d90c, before the slew repair below), while the whole sign-off of the first pass
+ran:
+
+::
+
+   FAIL  electrical   11 of 13 items passed, 2991 s
+           fail slew/func/SS: 2 pins over; worst hold101282/A 0.3963 ns (at most 0.32), hold101285/A 0.3218 ns (at most 0.32)
+           fail slew/shift/SS: 2 pins over; worst hold101282/A 0.3963 ns (at most 0.32), hold101285/A 0.3218 ns (at most 0.32)
+   FAIL  slack        45 of 46 items passed, 2993 s
+           fail pending/*: nothing fails under the pending row row_encoder*:slack: remove the row
+
+Every timing item passed; the one failure of the slack check is the pending row of the first pass's setup
+miss, which then left the list. The clocks check was stopped unfinished 62 minutes into the run, to free memory
+for the whole run, and has not run on this layout.
+
+The two slow pins are the inputs of hold buffers that routed hold repair put on long write-data nets of
+packet buffer 0 (about 220 um from driver to SRAM pin, 68 fF of wire). Design repair before that routing
+saw them within the limit, and a second design repair right after hold repair (commit 59ad727) changed
+nothing: the final DEF was the same. The routed repair stage now extracts the repaired wires and, where a
+pin is over its slew limit, runs design repair on them as a second round, with only its cells placed and
+their nets routed again (commit 05e299a). On the same routed database that round found the 2 pins, added 3
+cells, resized or moved 6 and rerouted 15 nets, and the stage's own slew report then listed none; setup
+stayed at +8.7 ps and hold at +12.0 ps.
+
+The present flow's layout
+-------------------------
+
+``make finish views eco eco-views`` from an empty build folder at commit 05e299a (8 threads, the ECO at
+4) built the layout of the present flow in about 30 minutes. Its routed repair stage equals the trial on
+the copied database byte for byte (repaired DEF compared):
+
+::
+
+   repair: 32 cells added, 26 cells resized or moved, 105 nets rerouted
+   pins over the slew limit after the repair: 2
+   slew repair: 3 cells added, 6 cells resized or moved, 15 nets rerouted
+   routed, repaired: setup WNS 8.7 ps, TNS 0.0 ns at SS, hold WNS 12.0 ps in func_fast and shift_fast
+
+The ECO on this base missed again:
+
+::
+
+   base with updated RC: setup WNS -11.7 ps, TNS -0.1 ns at SS, hold WNS 12.1 ps
+   repaired on estimates: setup WNS 9.7 ps
+   changes against the base: added 0 removed 0 resized 123 moved 27
+   after the ECO: setup WNS -19.4 ps, TNS -0.1 ns at SS, hold WNS 12.1 ps
+
+The margin of 15 ps covered the gap between the repair's estimates and the routed wires on the base
+before the slew round (+7.9 ps) but not on this one, whose ECO rerouted 351 nets in place of 203. The ECO
+needs a second repair round on its extracted wires, as the base's repair stage now has; that is open
+(``tb/pending``), and the figure of +7.9 ps above is not the present flow's.
+
+The project's own checks on this build (``make power-sources-check layout-check clock-report scan-sim
+reset-sim eco-banned-check eco-frozen-check eco-frozen-except-check``) all passed: 55.3% routed, SLVT
+14.4% (21,794 of 151,489 standard cells), core_clk skew 69.2 ps at SS and 54.5 ps at FF, hclk 12.2 and
+23.3 ps, 16 scan chains shifted, the reset check, no banned cell, the frozen layout, and the 27 moved cells
+in ``signoff/row_encoder_eco.except.toml``. Cells the layout adds: 5,640 hold buffers (370.7 um2), 12,543
+setup buffers, 28,629 cells of rebuilt logic, 166 ties (``doc/area_layout.rst``).
+
+``signoff run signoff/row_encoder.toml -D build=BUILD --only slack,electrical -j 4`` on this base, started
+while no whole sign-off ran:
+
+::
+
+   PASS  electrical   13 of 13 items passed, 3110 s
+   PASS  slack        45 of 45 items passed, 3112 s
+   figures: period_ns=0.941 setup_slack_ns=0.019196 hold_slack_ns=0.010875
+
+The sign-off reads setup at +19.2 ps and hold at +10.9 ps, and no pin over its slew limit. The other checks
+of the sign-off, the clocks check among them, have not run on this layout, nor any check of its ECO level.

@@ -12,11 +12,23 @@ A larger picture with the placement density and the SRAMs named is in [doc/layou
 
 **Status: release 1.1 in progress, not signed off.** The RTL with the new string fetch is frozen at commit
 f761410 (the second RTL freeze, below), and its outline is set: die 207.144 x 309.690 um, core 204.984 x
-307.530 um, from 48% starting utilization of the frozen netlist. The first full pass of that netlist runs
-from the committed files to GDS, with the kit-update ECO on its routed database, and routes clean. Its
-timing misses 941 ps by 45.7 ps at SS (53.8 ps after the ECO's updated extraction), because the netlist
-misses the clock from synthesis on. SIGNOFF_RESULT_PLACEHOLDER The open items, each with its figure, are listed in
-`tb/pending`, and the runs in `runs/` (`runs/first_pass_second_freeze.rst` for this pass). Release 1.0
+307.530 um, from 48% starting utilization of the frozen netlist. Two layouts of that netlist were built
+from the committed files, each to GDS with the kit-update ECO on its routed database, and both route clean
+(`runs/first_pass_second_freeze.rst`):
+
+* The first full pass (flow of commit 0b5f304, the layout tool at its default effort) misses 941 ps at SS
+  by 45.7 ps in the flow and by 38.7 ps in the sign-off, 53.8 ps after the ECO's updated extraction.
+  The whole sign-off of its base gave SIGNOFF OPEN: 26 checks passed, and slack (setup -38.7 ps) and
+  the short-strings goal are open. The whole sign-off of its ECO level was not run: the base's run took 4
+  hours, and a second one would not have ended within the working session.
+* The present flow runs the layout tool at high effort after placement, repairs the ECO's setup to a
+  margin and, where a routed pin is over its slew limit, runs design repair again on the extracted wires.
+  Its base meets setup in the flow (+8.7 ps at SS, hold +12.0 ps at FF), and the sign-off's slack and
+  electrical checks, run alone on it, passed (setup +19.2 ps, hold +10.9 ps). Its ECO misses setup by
+  19.4 ps in the flow, since the ECO has one repair round on estimated wires (open in `tb/pending`). The
+  whole sign-off of this layout at both levels is the next step.
+
+The open items, each with its figure, are listed in `tb/pending`, and the runs in `runs/`. Release 1.0
 (below) stays the signed-off base of record.
 
 ## Second RTL freeze
@@ -63,8 +75,9 @@ scratch copy without them), the ring of 16 slot records, the two field groups an
 (plan, section String fetch). Throughput came first: the scheme took medium strings from 64 to 97 and long
 strings from 62 to 95 at seed 1, and narrowing the windows, which the plan asked for, was not done before the
 freeze. Placed timing at SS with scan flops, clock gates, OCV and uncertainty is -293 ps with ideal clocks,
-not the 5% of 941 ps that the freeze asked for, and -51 ps after the clock tree's repair
-(`runs/first_pass_second_freeze.rst`). After this freeze an RTL change needs a reason from a report, a review
+not the 5% of 941 ps that the freeze asked for, and -51 ps after the clock tree's repair at the layout
+tool's default effort; at high effort, which the flow now uses, that repair reaches +18.3 ps
+(`runs/first_pass_second_freeze.rst`, section Repair effort). After this freeze an RTL change needs a reason from a report, a review
 or a failing test, named in its commit.
 
 ## Release 1.0
@@ -94,59 +107,72 @@ Known limits of the design as it stands (second freeze):
   some seeds (above). Fetch reads a word of end offsets that two columns share once for each column, and a
   half is handed over only after ingest has written its last offsets, so the lanes idle for want of fields
   (`runs/string_fetch_rtl.rst`).
-* The netlist misses 941 ps from synthesis on, on dispatch's grant path, so synthesis aims at what is in
-  reach and every unit comes out slower; the routed layout misses by 45.7 ps, and the layout adds twice the
-  setup buffers of release 1.0.
+* The netlist misses 941 ps from synthesis on, on dispatch's grant loop (the fill words and the field
+  groups behind them, some 37 cell levels), so synthesis aims at what is in reach and every unit comes out
+  slower. The layout closes it only by rebuilding logic: at high effort, setup repair after the tree rebuilt
+  21,859 cones and the routed layout holds +8.7 ps at SS in the flow; at the default effort it missed by
+  45.7 ps. Useful skew does not help, since the fill words have no slack after them to lend.
 * The netlist has 128,565 cells, 23,687 over release 1.0 and against the hand-off's estimate of about
   48,000; the specification's size limit of 96,000 cells is a ceiling for the plan (the size check allows
   1.5 times it).
 * The string fetch departs from the reviewed plan: no stream queue for long strings, no head windows, no
   generation count, two grants a cycle, and the queues in dispatch. One column of long strings alone runs
   slower than in release 1.0 (units document, section String reads).
+* A draw of the mutant check at seed 3 caught 25 of 30 mutants of all modules, under the bar of 26, even
+  with the project's string bench; the sign-off's own draw caught 30 of 30 and 19 of 20 of the control
+  logic. The survivors and why no test reaches them are in `runs/checks_string_fetch.rst`.
 * SRAM timing, power and drop rest on the platform's typical-only SRAM views and the plan's SRAM powers, so
   those figures are estimates.
 
 ## Open work
 
-* Close timing: mend dispatch's grant path first, since synthesis relaxes every path while one misses far.
+* Give the ECO a second repair round on its extracted wires, as the base's routed repair has, since its
+  one round misses by 19.4 ps on the present base (`tb/pending`).
+* Run the whole sign-off of both levels on the layout of the present flow; the sign-off's clocks check has
+  not run on it.
+* Close timing in the RTL: cut dispatch's grant loop so that synthesis meets the clock, which would take
+  the layout off its reliance on rebuilt logic.
 * Short strings: keep a shared offset word for the next column and let fetch start a half before ingest's
   last offset word, as the counters in `runs/string_fetch_rtl.rst` point to.
 * Area: narrow or share the lanes' word selection (the plan's head windows) to come back toward 104,878 cells.
-* Run the whole sign-off of the ECO level on this layout (see Status).
 
 ## Targets
 
-Base: the layout of commit ac996ff on the installed kit. ECO: the kit update taken on its routed database.
-Sign-off figures are from the whole runs of one `make signoff` from a clean checkout of commit 156c254,
-recorded in `runs/signoff_string_rows.rst`; the release runs at 6ba3df0 and `make signoff` at f4ce6d8 gave
-the same figures (`runs/release_1_0.rst`, `runs/signoff_row_shapes.rst`).
+Two layouts of the second freeze's netlist. First pass: the flow of commit 0b5f304, whose base had the
+whole sign-off (`signoff run signoff/row_encoder.toml -D build=build --record -j 6`, recorded in
+`runs/signoff.csv`); its ECO level had no whole sign-off. Present flow: the layout tool at high effort
+and the routed slew round (commit 05e299a on); its figures come from the flow's own reports and from the
+sign-off's slack and electrical checks run alone on it. Both are in `runs/first_pass_second_freeze.rst`.
+Throughput figures are of the RTL, the same for every layout.
 
-| target | limit | base | ECO | run |
+| target | limit | first pass, base (whole sign-off) | present flow, base and ECO | run |
 |---|---|---|---|---|
-| setup, every mode and corner | slack >= 0 | +27.5 ps at SS (register to register); the bus reset's 941 ps bound +67.1 ps; shift +644 ps | +19.2 ps at SS (register to register), with the updated extraction | `runs/signoff_string_rows.rst` |
-| hold, every mode and corner | slack >= 0 | +9.4 ps at FF in func and shift | +10.1 ps at FF in func and shift | `runs/signoff_string_rows.rst` |
-| workload throughput | >= 95 | 98 at seed 1, 98 at seeds 1 to 8 (RTL) | same RTL | `runs/string_rows.rst` |
-| rows of four short strings and four int32 columns | >= 95 | 95 at seed 1; 92 to 96 at seeds 2 to 8 (RTL) | same RTL | `runs/string_rows.rst` |
-| rows of eight strings of 0 to 4 bytes | >= 95 (the memories allow 87.0, so 83 is required) | 76 at seed 1; 72 to 76 at seeds 1 to 8 (RTL, open) | same RTL | `runs/row_shapes.rst`, `runs/rate_bounds.rst` |
-| rows of four strings of 9 to 16 bytes | >= 95 | 64 at seed 1; 63 to 66 at seeds 1 to 8 (RTL, open) | same RTL | `runs/row_shapes.rst` |
-| rows of four strings of 17 to 64 bytes | >= 95 | 62 at seed 1; 59 to 82 at seeds 1 to 8 (RTL, open) | same RTL | `runs/row_shapes.rst` |
-| SLVT share | <= 32% of cells | 7.3% of standard cells in the routed layout | the base's cells | `make layout-check` |
-| starting utilization | 48% | 53.1% of the frozen core (open; 48.03% at RTL freeze); 62.1% routed, over the floorplan's 60% (open) | the base's | `runs/closure_string_rows.rst` |
-| die area | 51,170 to 51,190 um2 | 51,180 um2 | 51,180 um2 | `runs/signoff_string_rows.rst` |
-| static IR drop | <= 3% per rail | 1.50% VDD, 1.69% VSS at 210 mW (TT), fed at the bumps | 1.51% VDD, 1.72% VSS at 211 mW (TT) | `runs/signoff_string_rows.rst` |
-| clock skew over each clock's registers | 75 ps core_clk, 30 ps hclk | 24.2 and 7.9 ps at SS, 24.5 and 8.3 ps at FF | the base's tree | `make clock-report` |
-| packer occupancy update | one cycle | asserted in every simulation | same RTL | testbench |
-| last segment to patched header | <= 7 cycles | asserted in every simulation | same RTL | testbench |
-| banned instances after the ECO | 0 | 0 (the base uses no banned cell) | 0 (netlist and DEF) | `make eco-banned-check` |
-| size | about 48,000 cells | 104,878 cells and 25,442 flops at LANES = 4 by the synthesis of the release 1.0 RTL (`make synth` at f617732; 104,855 by the sign-off's count at 156c254) | the base's cells | `runs/area_budget.rst` |
-| coverage | >= 90% of lines and branches | 99.7% of lines, 99.5% of branches | same RTL | `runs/signoff_string_rows.rst` |
+| setup, every mode and corner | slack >= 0 | -38.7 ps at SS, dispatch `slot_mode` to `fill_word`; 1,062 of 60,320 ends miss (open in that run) | flow: +8.7 ps base, -19.4 ps after the ECO at SS (open); sign-off slack alone on the base: passed, +19.2 ps | `runs/first_pass_second_freeze.rst` |
+| hold, every mode and corner | slack >= 0 | +10.0 ps at FF in func | flow: +12.0 ps base, +12.1 ps ECO at FF; sign-off on the base: +10.9 ps | same |
+| slew, capacitance | Liberty and SDC limits | passed (electrical, 13 of 13) | sign-off electrical alone on the base: passed, 13 of 13 | same |
+| workload throughput | >= 95 | 99 at seed 1 (bench 16 of 16); 98 to 99 at seeds 1 to 8 | same RTL | `runs/string_fetch_rtl.rst` |
+| rows of four short strings and four int32 columns | >= 95 | 95 at seed 1; 91 to 95 at seeds 1 to 8 (seeds open) | same RTL | same |
+| rows of eight strings of 0 to 4 bytes | >= 95 (the memories allow 96.0) | 79 at seed 1; 77 to 82 at seeds 1 to 8 (open) | same RTL | same, `runs/rate_bounds.rst` |
+| rows of four strings of 9 to 16 bytes | >= 95 | 97 at seed 1; 96 to 98 at seeds 1 to 8 | same RTL | same |
+| rows of four strings of 17 to 64 bytes | >= 95 | 95 at seed 1; 94 to 95 at seeds 1 to 8 (seeds open) | same RTL | same |
+| coverage | >= 90% of lines and branches | 99.7% of lines, 99.5% of branches | same RTL | sign-off |
+| mutants | the sign-off's bars | 100% of all modules, 95% of control (one survivor in fetch) | same RTL | sign-off |
+| size | 96,000 cells (the size check allows 1.5 times) | 128,565 synthesized cells, 29,032 flops (size passed) | same netlist | `doc/area_units.rst` |
+| starting utilization | 48% | 47.99% | 47.99% | `make layout-check` |
+| routed utilization | at most 60% | 55.7% | 55.3% | `make layout-check` |
+| SLVT share | <= 32% of cells | 18.2% | 14.4% | `make layout-check` |
+| static IR drop | <= 3% per rail | 1.23% VDD, 1.26% VSS at 218 mW (TT), fed at the bumps | not run | sign-off |
+| clock skew over each clock's registers | 75 ps core_clk, 30 ps hclk | 48.0 and 13.4 ps at SS, 40.1 and 24.5 ps at FF | 69.2 and 12.2 ps at SS, 54.5 and 23.3 ps at FF | `make clock-report` |
+| banned instances after the ECO | 0 | 0 | 0 | `make eco-banned-check` |
+| DRC, LVS, routing | clean | DRC (131 of 651 windows), LVS and routing passed | detailed routing ends with 0 markers | sign-off, flow |
 
 ## Building
 
 `make ci` is the test command. It runs the testbench, coverage and mutant checks through the sign-off
 command, then synthesis, the floorplan, placement, the floorplan check, the early sign-off run on the placed
-design and the equivalence proof of the placed netlist against the RTL. From a clean checkout of commit
-9706f9a, through `.ci/run` with an empty HOME, it passed in 12 minutes 55 seconds on this machine.
+design and the equivalence proof of the placed netlist against the RTL. From a clean clone of commit
+5c15adb, through `.ci/run` with an empty HOME, it passed in 17 minutes 8 seconds on this machine; the
+commits after it change only documents and records.
 
 `make signoff` builds both levels from the committed files and signs them off. It runs the base flow to GDS
 and the hand-off views (`make finish views`: GDS, netlist, abstract LEF with the reserved M7 tracks free,
@@ -180,8 +206,8 @@ same runs (runs/checks_string_fetch.rst). The
 constraints set no slew limit on clock paths, so no clock-slew measurement of our own is needed; the
 sign-off's clock check holds clock pins to 60 ps at TT. Build results go to `build/`, which can be a link
 to a cache folder. On this machine the base flow to GDS and views, the kit update, the ECO and its views
-took 26 minutes at 8 threads, the whole sign-off of the base 86 minutes and that of the ECO 78 minutes
-(`make signoff` from a clean checkout of 156c254: 3 hours 13 minutes).
+took about 30 minutes at 8 threads (the ECO at 4) on the present flow. The whole sign-off of the first
+pass's base, at `-j 6`, took 4 hours 4 minutes, nearly two of them in one exception audit on one core; release 1.0's runs, at 105,000 cells, took 86 and 78 minutes.
 
 `make release` builds the same stages and runs the whole sign-off of each level again with the release
 bars (`--release`), under which an open item fails the run. At 6ba3df0 the base's release run took 76
