@@ -171,8 +171,8 @@ Throughput figures are of the RTL, the same for every layout.
 `make ci` is the test command. It runs the testbench, coverage and mutant checks through the sign-off
 command, then synthesis, the floorplan, placement, the floorplan check, the early sign-off run on the placed
 design and the equivalence proof of the placed netlist against the RTL. From a clean clone of commit
-5c15adb, through `.ci/run` with an empty HOME, it passed in 17 minutes 8 seconds on this machine; the
-commits after it change only documents and records.
+3d7a036, through `.ci/run` with an empty HOME, it passed in 14 minutes 31 seconds on this machine (and at
+5c15adb in 17 minutes 8 seconds); the commit after it changes only this paragraph.
 
 `make signoff` builds both levels from the committed files and signs them off. It runs the base flow to GDS
 and the hand-off views (`make finish views`: GDS, netlist, abstract LEF with the reserved M7 tracks free,
