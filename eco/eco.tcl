@@ -69,34 +69,6 @@ repair_timing -setup -setup_margin $eco_setup_margin -max_passes $setup_repair_p
 repair_timing -hold -hold_margin $hold_margin {*}$repair_arguments {*}$hold_arguments
 note [report_scenes "repaired on estimates"]
 
-# PLACEMENT OF NEW AND RESIZED CELLS
-set locked [lock_unchanged $block $base]
-detailed_placement
-unlock $locked
-check_placement
-global_connect
-set placed [snapshot_instances $block]
-set nets [touched_nets $block $base $placed]
-note "[llength $locked] cells held, [llength $nets] nets to reroute"
-
-# INCREMENTAL ROUTE
-foreach net $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-file delete $stage_dir/congestion.rpt
-global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
-set edges 0
-if {[file exists $stage_dir/congestion.rpt]} {
-  set edges [marker_count $stage_dir/congestion.rpt]
-}
-note "incremental global route: $edges gcell edges over the adjusted capacity"
-if {$edges > $adjusted_overflow_limit} {
-  error "global route overflows on $edges gcell edges, see $stage_dir/congestion.rpt"
-}
-
 # The router can stop on a pin without access (DRT-1231) on a net that the ECO did not touch. The wires
 # of the nets it names are then taken out too, and the call is made again.
 proc route_in_detail {report seed} {
@@ -131,13 +103,78 @@ proc route_in_detail {report seed} {
   error "detailed route stopped on pin access three times"
 }
 
-set calls 0
-set violations -1
-while {$violations != 0 && $calls < $route_calls} {
-  route_in_detail $stage_dir/drc_eco.rpt $calls
-  incr calls
-  set violations [marker_count $stage_dir/drc_eco.rpt]
-  note "detailed route call $calls: $violations violations"
+# PLACEMENT AND ROUTE OF A ROUND'S CHANGES
+# The cells that a round did not change are locked, the new and resized ones are legalized among them, and
+# only the nets of the cells that moved, changed or were added are routed again.
+proc place_and_route {label before} {
+  global block stage_dir adjusted_overflow_limit route_calls
+  set locked [lock_unchanged $block $before]
+  detailed_placement
+  unlock $locked
+  check_placement
+  global_connect
+  set placed [snapshot_instances $block]
+  set nets [touched_nets $block $before $placed]
+  note "$label: [llength $locked] cells held, [llength $nets] nets to reroute"
+
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  file delete $stage_dir/congestion.rpt
+  global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
+  set edges 0
+  if {[file exists $stage_dir/congestion.rpt]} {
+    set edges [marker_count $stage_dir/congestion.rpt]
+  }
+  note "$label: incremental global route: $edges gcell edges over the adjusted capacity"
+  if {$edges > $adjusted_overflow_limit} {
+    error "global route overflows on $edges gcell edges, see $stage_dir/congestion.rpt"
+  }
+
+  set calls 0
+  set violations -1
+  while {$violations != 0 && $calls < $route_calls} {
+    route_in_detail $stage_dir/drc_eco.rpt $calls
+    incr calls
+    set violations [marker_count $stage_dir/drc_eco.rpt]
+    note "$label: detailed route call $calls: $violations violations"
+  }
+}
+
+place_and_route "round 1" $base
+
+# REPAIR ON EXTRACTED WIRES
+# The first round repairs on estimates of the nets that it changes, and on the present base those wires
+# came out of the router slower: +9.7 ps on estimates, -19.4 ps routed at SS, on 8 ends. Each further round
+# extracts the routed ECO with the updated rules and repairs setup and hold on those parasitics, so that
+# only the nets that the round itself changes are estimated, and it is placed and routed like the first.
+# Rounds stop when setup and hold are met on the extracted wires, or after eco_rounds in all.
+set eco_rounds 3
+for {set round 1} {1} {incr round} {
+  extract_parasitics -ext_model_file $extraction_rules
+  write_spef $report_dir/round.spef
+  read_spef $report_dir/round.spef
+  read_modes
+  file delete $report_dir/round.spef
+  lassign [worst_slacks] worst_setup worst_hold
+  note [format "routed after round %d: worst setup %.1f ps, worst hold %.1f ps" $round $worst_setup $worst_hold]
+  if {$worst_setup >= 0 && $worst_hold >= 0} {
+    break
+  }
+  if {$round >= $eco_rounds} {
+    note "no further round: $eco_rounds rounds is the limit"
+    break
+  }
+  set next [expr {$round + 1}]
+  set before_round [snapshot_instances $block]
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $eco_setup_margin -max_passes $setup_repair_passes {*}$repair_arguments
+  repair_timing -hold -hold_margin $hold_margin {*}$repair_arguments {*}$hold_arguments
+  note [report_scenes "round $next, repaired on extracted wires"]
+  place_and_route "round $next" $before_round
 }
 
 # FILL
