@@ -1030,7 +1030,10 @@ short-strings run sees it.
        with the chains in gate order, the hold buffers at the tree stage fall from 3,900 ordinary buffers
        (313.6 um2, run D) to 2,475 delay cells (174.0 um2, run C). Run F, on the netlist of 104,648 cells
        that came before the string fetch, routes clean with 3,618 hold buffers (238.7 um2). The figures on
-       this release's netlist are to come from its first full pass, which has not run.
+       this release's netlist: the first full pass routes with 4,791 hold buffers (312.4 um2) and the
+       layout at high effort with 5,640 (370.7 um2), every one a delay cell (``HB1xp67`` to ``HB4xp67``,
+       counted in each final netlist), against release 1.0's 13,901 ordinary buffers (run record First
+       full pass of the second RTL freeze; ``doc/area_layout.rst``).
    * - X3
      - The scan chains were stitched by place alone, so 15,206 of the 25,422 links of release 1.0 crossed
        clock branches. A scan link has no logic, so the skew between two gated branches shows whole in the

@@ -358,3 +358,13 @@ Each run has a record in this folder.
      - 0 router markers
      - 151,489 standard cells routed (55.3%)
      - first_pass_second_freeze.rst
+   * - ECO repair rounds on extracted wires; whole sign-off of the ECO level on the present layout
+     - d2bdd99
+     - ECO, views; sign-off: SIGNOFF OPEN, 28 passed, the short-strings goal open
+     - +8.1 after the ECO in the flow; +19.0 in the sign-off
+     - 0.0
+     - +11.8 ps at FF
+     - 7 edges in the ECO's second round
+     - 0 router markers; DRC, LVS and routing passed
+     - 157 cells resized and 34 moved by the ECO
+     - first_pass_second_freeze.rst

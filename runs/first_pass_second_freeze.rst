@@ -316,8 +316,8 @@ The ECO on this base missed again:
 
 The margin of 15 ps covered the gap between the repair's estimates and the routed wires on the base
 before the slew round (+7.9 ps) but not on this one, whose ECO rerouted 351 nets in place of 203. The ECO
-needs a second repair round on its extracted wires, as the base's repair stage now has; that is open
-(``tb/pending``), and the figure of +7.9 ps above is not the present flow's.
+needed a second repair round on its extracted wires, as the base's repair stage has; that was built next
+(below), and the figure of +7.9 ps above is not the present flow's.
 
 The project's own checks on this build (``make power-sources-check layout-check clock-report scan-sim
 reset-sim eco-banned-check eco-frozen-check eco-frozen-except-check``) all passed: 55.3% routed, SLVT
@@ -337,3 +337,76 @@ while no whole sign-off ran:
 
 The sign-off reads setup at +19.2 ps and hold at +10.9 ps, and no pin over its slew limit. The other checks
 of the sign-off, the clocks check among them, have not run on this layout, nor any check of its ECO level.
+
+ECO repair rounds on the extracted wires
+----------------------------------------
+
+The ECO (``eco/eco.tcl``, commit d2bdd99) now runs its first round as before (repair on estimates, the
+changed cells legalized among the locked ones, their nets routed again), then extracts the routed ECO with
+the updated rules and, while setup or hold is missed at any corner, repairs again on those parasitics and
+places and routes that round's changes the same way, up to three rounds in all. Only the nets that a round
+itself changes are estimated in it.
+
+The build folder of the layout above was kept, but the checkout was new and its stamps named the folder by
+its own path, so ``make finish views eco eco-views`` (8 threads, the ECO at 4) ran again from the
+floorplan in a new build folder at commit d2bdd99, with the synthesized netlist copied. Its final DEF equals
+that of the build above byte for byte, and the base's figures are the same (+8.7 ps, hold +12.0 ps). The
+ECO took 273 s:
+
+::
+
+   base with updated RC: setup WNS -11.7 ps, TNS -0.1 ns at SS, hold WNS 12.1 ps
+   repaired on estimates: setup WNS 9.7 ps
+   round 1: 351 nets to reroute; 3 gcell edges over the adjusted capacity; detailed route 0 violations
+   routed after round 1: worst setup -19.4 ps, worst hold 12.1 ps
+   round 2, repaired on extracted wires: setup WNS 8.9 ps
+   round 2: 116 nets to reroute; 7 gcell edges over the adjusted capacity; detailed route 0 violations
+   routed after round 2: worst setup 8.1 ps, worst hold 12.1 ps
+   routing violations with fill: 0
+   changes against the base: added 0 removed 0 resized 157 moved 34
+   after the ECO: setup WNS 8.1 ps, TNS 0.0 ns at SS, hold WNS 12.1 ps, no banned instance
+
+The second round repaired on extracted wires came within 0.8 ps of its routed result, where the first,
+on estimates, was 29.1 ps off. ``make eco-frozen-except eco-banned-check eco-frozen-check
+eco-frozen-except-check`` then wrote the 34 moved cells into ``signoff/row_encoder_eco.except.toml`` and
+passed. The ECO's setup row left ``tb/pending``.
+
+Whole sign-off of the ECO level on the present layout
+-----------------------------------------------------
+
+``signoff run signoff/row_encoder_eco.toml -D build=build --record -j 6`` on that build folder, started at
+commit d2bdd99, took 3 hours 35 minutes (12,881 s), the exception audit again the longest part. It wrote
+the ECO level's figures to ``runs/signoff.csv``:
+
+::
+
+   PASS  frozen       5 of 5 items passed, 676 s
+           note: placement: frozen.except allows 34 changes
+   PASS  mutants      2 of 2 items passed, 960 s
+   PASS  rtl          7 of 7 items passed, 2380 s
+           note: not a full proof: 104 of 90748 compare points rest on 20000 random cycles
+   PASS  drc          3 of 3 items passed, 2595 s
+           note: the deck ran on 131 of the die's 651 windows; --seed draws others
+   PASS  electrical   13 of 13 items passed, 4905 s
+   PASS  slack        45 of 45 items passed, 4917 s
+   PASS  ir           2 of 2 items passed, 8863 s
+   PASS  exceptions   3 of 3 items passed, 12098 s
+   PASS  clocks       16 of 16 items passed, 12100 s
+   PASS  routing      6 of 6 items passed, 12881 s
+   OPEN  goals        4 of 5 items passed, 0 s
+           fail bench_short_strings_pct: 79 (at least 95) [open: ...]
+   SIGNOFF OPEN row_encoder_eco (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+
+Every check of the layout passed at the ECO level, with the updated rules at every corner. Setup is +19.0 ps
+at SS and hold +11.8 ps at FF (func), static drop 1.23% on VDD and 1.26% on VSS at 218.4 mW, the ECO's 157
+resized and 34 moved cells against the frozen base, and no router or DRC marker in the windows drawn. The
+one open item is the short-strings goal of the RTL, the same as on the base.
+
+Three margins are thin and are listed as weaknesses: the clock pins' slew at TT reads 59.1 ps against 60,
+the core_clk port registers' skew at SS 46.7 ps against 47.05, and the run's clock skew figure 72.8 ps
+against the plan's 75 ps (the project's clock report reads 69.2 ps at SS on the base). The equivalence of the final netlist and the RTL rests 104 of 90,748 compare points on random
+cycles, against 70 on the first pass's base.
+
+The whole sign-off of this layout's base has not run. Its slack and electrical checks passed when run
+alone on the earlier build, whose final DEF this build's equals byte for byte (above), and the checks that read only the RTL and bench are the same for both
+levels.

@@ -21,12 +21,18 @@ from the committed files, each to GDS with the kit-update ECO on its routed data
   The whole sign-off of its base gave SIGNOFF OPEN: 26 checks passed, and slack (setup -38.7 ps) and
   the short-strings goal are open. The whole sign-off of its ECO level was not run: the base's run took 4
   hours, and a second one would not have ended within the working session.
-* The present flow runs the layout tool at high effort after placement, repairs the ECO's setup to a
-  margin and, where a routed pin is over its slew limit, runs design repair again on the extracted wires.
-  Its base meets setup in the flow (+8.7 ps at SS, hold +12.0 ps at FF), and the sign-off's slack and
-  electrical checks, run alone on it, passed (setup +19.2 ps, hold +10.9 ps). Its ECO misses setup by
-  19.4 ps in the flow, since the ECO has one repair round on estimated wires (open in `tb/pending`). The
-  whole sign-off of this layout at both levels is the next step.
+* The present flow runs the layout tool at high effort after placement, runs design repair again on the
+  extracted wires where a routed pin is over its slew limit, and gives the ECO further repair rounds on
+  its extracted wires. Its base meets setup in the flow (+8.7 ps at SS, hold +12.0 ps at FF), and so does
+  its ECO (+8.1 ps, hold +12.1 ps). The whole sign-off of the ECO level on this layout gave SIGNOFF OPEN:
+  28 checks passed, setup +19.0 ps, hold +11.8 ps, and only the short-strings goal is open. The whole
+  sign-off of its base has not run. Its slack and electrical checks, run alone, passed (setup +19.2 ps,
+  hold +10.9 ps).
+* An RTL change after the freeze on the branch `h-short` (not merged) reaches 99 on short strings at seed 1
+  and 96 to 99 at seeds 1 to 8, with the other goals kept, for about 3,400 more cells
+  (`runs/short_strings_study.rst` on that branch). Its layout in the present flow meets setup
+  (+17.5 ps at SS, +13.9 ps after the ECO, in the flow), and the sign-off's slack and electrical checks,
+  run alone on its base, passed (setup +24.1 ps, hold +10.6 ps). It has had no other sign-off check.
 
 The open items, each with its figure, are listed in `tb/pending`, and the runs in `runs/`. Release 1.0
 (below) stays the signed-off base of record.
@@ -115,6 +121,10 @@ Known limits of the design as it stands (second freeze):
 * The netlist has 128,565 cells, 23,687 over release 1.0 and against the hand-off's estimate of about
   48,000; the specification's size limit of 96,000 cells is a ceiling for the plan (the size check allows
   1.5 times it).
+* Three margins of the clock tree are thin in the ECO level's whole sign-off: clock-pin slew 59.1 ps at
+  TT against 60, the skew of core_clk's port registers 46.7 ps at SS against 47.05, and a clock skew of
+  72.8 ps against the plan's 75. The equivalence of the final netlist with the RTL rests 104 of 90,748
+  compare points on random cycles (`runs/first_pass_second_freeze.rst`).
 * The string fetch departs from the reviewed plan: no stream queue for long strings, no head windows, no
   generation count, two grants a cycle, and the queues in dispatch. One column of long strings alone runs
   slower than in release 1.0 (units document, section String reads).
@@ -126,30 +136,28 @@ Known limits of the design as it stands (second freeze):
 
 ## Open work
 
-* Give the ECO a second repair round on its extracted wires, as the base's routed repair has, since its
-  one round misses by 19.4 ps on the present base (`tb/pending`).
-* Run the whole sign-off of both levels on the layout of the present flow; the sign-off's clocks check has
-  not run on it.
+* Run the whole sign-off of the base on the layout of the present flow.
+* Take the short-strings change of `h-short` into the RTL as a third freeze, with better tests for the two
+  mutants that survive in its new fetch code, and sign off its layout at both levels.
 * Close timing in the RTL: cut dispatch's grant loop so that synthesis meets the clock, which would take
   the layout off its reliance on rebuilt logic.
-* Short strings: keep a shared offset word for the next column and let fetch start a half before ingest's
-  last offset word, as the counters in `runs/string_fetch_rtl.rst` point to.
 * Area: narrow or share the lanes' word selection (the plan's head windows) to come back toward 104,878 cells.
 
 ## Targets
 
 Two layouts of the second freeze's netlist. First pass: the flow of commit 0b5f304, whose base had the
 whole sign-off (`signoff run signoff/row_encoder.toml -D build=build --record -j 6`, recorded in
-`runs/signoff.csv`); its ECO level had no whole sign-off. Present flow: the layout tool at high effort
-and the routed slew round (commit 05e299a on); its figures come from the flow's own reports and from the
-sign-off's slack and electrical checks run alone on it. Both are in `runs/first_pass_second_freeze.rst`.
+`runs/signoff.csv`); its ECO level had no whole sign-off. Present flow: the layout tool at high effort,
+the routed slew round and the ECO's rounds on extracted wires (commit d2bdd99); its ECO level had the
+whole sign-off (`signoff run signoff/row_encoder_eco.toml -D build=build --record -j 6`, recorded in
+`runs/signoff.csv`), and its base only the slack and electrical checks run alone. Both are in `runs/first_pass_second_freeze.rst`.
 Throughput figures are of the RTL, the same for every layout.
 
-| target | limit | first pass, base (whole sign-off) | present flow, base and ECO | run |
+| target | limit | first pass, base (whole sign-off) | present flow, ECO level (whole sign-off) and base | run |
 |---|---|---|---|---|
-| setup, every mode and corner | slack >= 0 | -38.7 ps at SS, dispatch `slot_mode` to `fill_word`; 1,062 of 60,320 ends miss (open in that run) | flow: +8.7 ps base, -19.4 ps after the ECO at SS (open); sign-off slack alone on the base: passed, +19.2 ps | `runs/first_pass_second_freeze.rst` |
-| hold, every mode and corner | slack >= 0 | +10.0 ps at FF in func | flow: +12.0 ps base, +12.1 ps ECO at FF; sign-off on the base: +10.9 ps | same |
-| slew, capacitance | Liberty and SDC limits | passed (electrical, 13 of 13) | sign-off electrical alone on the base: passed, 13 of 13 | same |
+| setup, every mode and corner | slack >= 0 | -38.7 ps at SS, dispatch `slot_mode` to `fill_word`; 1,062 of 60,320 ends miss (open in that run) | ECO: +19.0 ps at SS (flow +8.1 ps); base: +19.2 ps (slack alone; flow +8.7 ps) | `runs/first_pass_second_freeze.rst` |
+| hold, every mode and corner | slack >= 0 | +10.0 ps at FF in func | ECO: +11.8 ps at FF; base: +10.9 ps (slack alone) | same |
+| slew, capacitance | Liberty and SDC limits | passed (electrical, 13 of 13) | ECO: passed, 13 of 13; base: passed (electrical alone) | same |
 | workload throughput | >= 95 | 99 at seed 1 (bench 16 of 16); 98 to 99 at seeds 1 to 8 | same RTL | `runs/string_fetch_rtl.rst` |
 | rows of four short strings and four int32 columns | >= 95 | 95 at seed 1; 91 to 95 at seeds 1 to 8 (seeds open) | same RTL | same |
 | rows of eight strings of 0 to 4 bytes | >= 95 (the memories allow 96.0) | 79 at seed 1; 77 to 82 at seeds 1 to 8 (open) | same RTL | same, `runs/rate_bounds.rst` |
@@ -161,10 +169,10 @@ Throughput figures are of the RTL, the same for every layout.
 | starting utilization | 48% | 47.99% | 47.99% | `make layout-check` |
 | routed utilization | at most 60% | 55.7% | 55.3% | `make layout-check` |
 | SLVT share | <= 32% of cells | 18.2% | 14.4% | `make layout-check` |
-| static IR drop | <= 3% per rail | 1.23% VDD, 1.26% VSS at 218 mW (TT), fed at the bumps | not run | sign-off |
+| static IR drop | <= 3% per rail | 1.23% VDD, 1.26% VSS at 218 mW (TT), fed at the bumps | ECO: 1.23% VDD, 1.26% VSS at 218.4 mW | sign-off |
 | clock skew over each clock's registers | 75 ps core_clk, 30 ps hclk | 48.0 and 13.4 ps at SS, 40.1 and 24.5 ps at FF | 69.2 and 12.2 ps at SS, 54.5 and 23.3 ps at FF | `make clock-report` |
 | banned instances after the ECO | 0 | 0 | 0 | `make eco-banned-check` |
-| DRC, LVS, routing | clean | DRC (131 of 651 windows), LVS and routing passed | detailed routing ends with 0 markers | sign-off, flow |
+| DRC, LVS, routing | clean | DRC (131 of 651 windows), LVS and routing passed | ECO: DRC (131 of 651 windows), LVS and routing passed | sign-off, flow |
 
 ## Building
 
@@ -205,9 +213,11 @@ buffers' flags), and each must fail its bench run through the named assertion, w
 same runs (runs/checks_string_fetch.rst). The
 constraints set no slew limit on clock paths, so no clock-slew measurement of our own is needed; the
 sign-off's clock check holds clock pins to 60 ps at TT. Build results go to `build/`, which can be a link
-to a cache folder. On this machine the base flow to GDS and views, the kit update, the ECO and its views
+to a cache folder. Keep `BUILD` at that default: each stage's content stamp names its inputs by path, so a
+build folder given by another path runs every stage again. On this machine the base flow to GDS and views, the kit update, the ECO and its views
 took about 30 minutes at 8 threads (the ECO at 4) on the present flow. The whole sign-off of the first
-pass's base, at `-j 6`, took 4 hours 4 minutes, nearly two of them in one exception audit on one core; release 1.0's runs, at 105,000 cells, took 86 and 78 minutes.
+pass's base, at `-j 6`, took 4 hours 4 minutes, nearly two of them in one exception audit on one core,
+and that of the present flow's ECO level 3 hours 35 minutes; release 1.0's runs, at 105,000 cells, took 86 and 78 minutes.
 
 `make release` builds the same stages and runs the whole sign-off of each level again with the release
 bars (`--release`), under which an open item fails the run. At 6ba3df0 the base's release run took 76
