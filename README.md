@@ -179,8 +179,9 @@ Throughput figures are of the RTL, the same for every layout.
 `make ci` is the test command. It runs the testbench, coverage and mutant checks through the sign-off
 command, then synthesis, the floorplan, placement, the floorplan check, the early sign-off run on the placed
 design and the equivalence proof of the placed netlist against the RTL. From a clean clone of commit
-3d7a036, through `.ci/run` with an empty HOME, it passed in 14 minutes 31 seconds on this machine (and at
-5c15adb in 17 minutes 8 seconds); the commit after it changes only this paragraph.
+c480c4f, through `.ci/run` with an empty HOME, it passed in 16 minutes 27 seconds on this machine, while
+other runs shared it (and at 3d7a036 in 14 minutes 31 seconds); the commit after it changes only this
+paragraph.
 
 `make signoff` builds both levels from the committed files and signs them off. It runs the base flow to GDS
 and the hand-off views (`make finish views`: GDS, netlist, abstract LEF with the reserved M7 tracks free,
