@@ -32,7 +32,9 @@ from the committed files, each to GDS with the kit-update ECO on its routed data
   and 96 to 99 at seeds 1 to 8, with the other goals kept, for about 3,400 more cells
   (`runs/short_strings_study.rst` on that branch). Its layout in the present flow meets setup
   (+17.5 ps at SS, +13.9 ps after the ECO, in the flow), and the sign-off's slack and electrical checks,
-  run alone on its base, passed (setup +24.1 ps, hold +10.6 ps). It has had no other sign-off check.
+  run alone on its base, passed (setup +24.1 ps, hold +10.6 ps). Of the sign-off's other checks only the
+  bench, coverage and mutant checks ran on it; with two new cases in the project's bench the mutant check
+  catches 30 of 30 and 19 of 20 in control, while the locked testbench alone catches 28 of 30.
 
 The open items, each with its figure, are listed in `tb/pending`, and the runs in `runs/`. Release 1.0
 (below) stays the signed-off base of record.
@@ -137,8 +139,8 @@ Known limits of the design as it stands (second freeze):
 ## Open work
 
 * Run the whole sign-off of the base on the layout of the present flow.
-* Take the short-strings change of `h-short` into the RTL as a third freeze, with better tests for the two
-  mutants that survive in its new fetch code, and sign off its layout at both levels.
+* Take the short-strings change of `h-short` into the RTL as a third freeze, with its two new bench cases,
+  and sign off its layout at both levels.
 * Close timing in the RTL: cut dispatch's grant loop so that synthesis meets the clock, which would take
   the layout off its reliance on rebuilt logic.
 * Area: narrow or share the lanes' word selection (the plan's head windows) to come back toward 104,878 cells.
