@@ -182,8 +182,8 @@ Throughput figures are of the RTL, the same for every layout.
 command, then synthesis, the floorplan, placement, the floorplan check, the early sign-off run on the placed
 design and the equivalence proof of the placed netlist against the RTL. From a clean clone of commit
 c480c4f, through `.ci/run` with an empty HOME, it passed in 16 minutes 27 seconds on this machine, while
-other runs shared it (and at 3d7a036 in 14 minutes 31 seconds); the commit after it changes only this
-paragraph.
+other runs shared it (and at 3d7a036 in 14 minutes 31 seconds); the commits after it change only the
+README.
 
 `make signoff` builds both levels from the committed files and signs them off. It runs the base flow to GDS
 and the hand-off views (`make finish views`: GDS, netlist, abstract LEF with the reserved M7 tracks free,
