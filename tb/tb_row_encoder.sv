@@ -17,6 +17,9 @@ module tb_row_encoder;
   localparam int STATUS_QUEUED = 2;
   localparam int STATUS_REFUSED = 4;
 
+  // Throughput runs measure the steady state, so each sends at least this many full packets.
+  localparam int SUSTAINED_PACKETS = 40;
+
   // DUT PORTS
   logic core_clk = 1'b0;
   logic core_rst_n = 1'b1;
@@ -1058,11 +1061,11 @@ module tb_row_encoder;
       gen.string_longest[7] = 8;
       commit_set(settings);
 
-      // at least six full packets
-      while (wire_bytes < 6 * 8192) begin
+      // sustained traffic
+      while (wire_bytes < SUSTAINED_PACKETS * 8192) begin
         batch b = gen.make_batch(settings, gen.rng.range(64, 112), 1'b0);
         for (int r = 0; r < b.rows; r++) wire_bytes += b.row_bytes(r, settings).size();
-        if (wire_bytes >= 6 * 8192) b.end_of_set = 1'b1;
+        if (wire_bytes >= SUSTAINED_PACKETS * 8192) b.end_of_set = 1'b1;
         send_batch(b);
       end
       main_board().clear_window();
@@ -1100,11 +1103,11 @@ module tb_row_encoder;
       for (int c = 0; c < 4; c++) gen.string_longest[c] = 8;
       commit_set(settings);
 
-      // at least four full packets
-      while (wire_bytes < 4 * 8192) begin
+      // sustained traffic
+      while (wire_bytes < SUSTAINED_PACKETS * 8192) begin
         batch b = gen.make_batch(settings, gen.rng.range(32, 64), 1'b0);
         for (int r = 0; r < b.rows; r++) wire_bytes += b.row_bytes(r, settings).size();
-        if (wire_bytes >= 4 * 8192) b.end_of_set = 1'b1;
+        if (wire_bytes >= SUSTAINED_PACKETS * 8192) b.end_of_set = 1'b1;
         send_batch(b);
       end
       main_board().clear_window();
@@ -2346,11 +2349,11 @@ module tb_row_encoder;
       int percent;
       commit_set(settings);
 
-      // at least four full packets
-      while (wire_bytes < 4 * 8192) begin
+      // sustained traffic
+      while (wire_bytes < SUSTAINED_PACKETS * 8192) begin
         batch b = gen.make_batch(settings, gen.rng.range(rows_low, rows_high), 1'b0);
         for (int r = 0; r < b.rows; r++) wire_bytes += b.row_bytes(r, settings).size();
-        if (wire_bytes >= 4 * 8192) b.end_of_set = 1'b1;
+        if (wire_bytes >= SUSTAINED_PACKETS * 8192) b.end_of_set = 1'b1;
         send_batch(b);
       end
       main_board().clear_window();
