@@ -27,7 +27,7 @@ Ports
      - in
      - 1
      - async
-     - core reset, active low, asserted asynchronously, released on ``core_clk``
+     - core reset, active low, asserted and released asynchronously; the block releases it on ``core_clk``
    * - ``hclk``
      - in
      - 1
@@ -192,6 +192,7 @@ descriptor beat holds:
    * - 511:320
      - reserved, ignored
 
+Flags and lengths of columns at and above the column count are ignored.
 When R is 0, the batch is the descriptor beat alone. Otherwise the buffers of columns 0, 1 and so on follow
 in Arrow order, each padded with zeros to a whole number of 64-byte beats:
 
@@ -244,14 +245,15 @@ Its end-of-result-set flag still acts once the descriptor has been read.
 
 After ``arrow_tlast`` arrives early, the next beat is a descriptor. When it is missing on the expected last
 beat, the following beats are accepted and dropped up to and including the next beat with ``arrow_tlast``.
-When the descriptor itself is faulty, the beats up to ``arrow_tlast`` are dropped too.
+When the descriptor itself is faulty, the beats up to ``arrow_tlast`` are dropped too. When R is 0, no
+offsets are sent, so a string column's length is checked only against the staging capacity.
 
 Rate
 ~~~~
 
-A descriptor beat takes three cycles, and a beat of fixed-width values, string bytes or validity takes two
-cycles, or one when it carries at most four words of its buffer, because a staging half is written 256 bits a
-cycle. A beat of offsets takes one cycle, and the offset engine then takes one cycle for each four end
+A descriptor beat takes three cycles, and a beat of fixed-width values or string bytes takes two cycles, or
+one when it carries at most four words of its buffer, because a staging half is written 256 bits a cycle. A
+beat of validity takes one cycle, or two when R is over 64. A beat of offsets takes one cycle, and the offset engine then takes one cycle for each four end
 offsets of the beat (one to five) while the following beats go on. Up to two beats of offsets wait for the
 engine, and a further beat of offsets waits until the engine is free. A skid buffer of two beats sits in
 front of ingest, so ``arrow_tready`` falls one beat after the core stops taking beats. ``arrow_tready`` stays
@@ -416,6 +418,8 @@ Where requests meet:
 * A commit while a result set runs takes effect at the end of that result set.
 * Reads return the registers as they are in the data phase.
 
+The core's own fetch of the commit register after a core reset does not show in ``STATUS``.
+
 Resets
 ------
 
@@ -459,7 +463,8 @@ A reset of the core alone:
 
 A reset of the hclk side alone:
 
-* restores every register to its reset value and ends any queued commit;
+* restores every register to its reset value and ends any queued commit. The three counters read 0 until
+  the core's next update, and then count from the last core reset;
 * leaves the commit register as it is, and the core keeps its configuration and finishes its work;
 * may cut a commit that is under way. The core then either has the new set or the one before, never a
   mixture, and software should commit again.
@@ -477,6 +482,7 @@ Throughput
 ----------
 
 The encoder accepts one field a formatter lane a cycle and sends up to 32 bytes a cycle, whichever binds.
+The figures and goals below are set at LANES = 4. The lane counts 3 and 5 are specified for function alone.
 A string takes one lane slot for its length and first 12 bytes and one for each further 16 bytes.
 
 The string bytes of each string column are read in order, 8 bytes at a time, into a queue of its own of 16,
