@@ -104,6 +104,7 @@ module tb_string_cases;
   // SCOREBOARD
   string test_name = "";
   int failures = 0;
+  logic [31:0] errors_made = '0;             // ERRORS bits that the test raises on purpose
   scoreboard board;
 
   function automatic void fail(string text);
@@ -360,6 +361,51 @@ module tb_string_cases;
     if (rate < 90) fail($sformatf("rows in 256-byte packets at %0d, under the floor of 90", rate));
   endtask
 
+  // A text string column and an int64 column with the egress always ready. A (16 rows) fills half 0, B fills
+  // half 1 and is dropped for its framing, and C ends the set. B ends on the beat where its offset engine
+  // writes its last word but one, so the flush of the last word is due in the cycle after the fault, while
+  // A's end offsets are still unread. The missing case sends 6 rows without arrow_tlast and then a zero beat
+  // with it. The early case sends 16 rows of 48 to 64 string bytes with arrow_tlast on the first values beat.
+  task automatic framing_halves(bit early);
+    column_set settings = new();
+    int low[MAX_COLUMNS];
+    int high[MAX_COLUMNS];
+    batch first;
+    batch faulty;
+    logic [31:0] dropped;
+    settings.columns = 2;
+    settings.packet_size = 8192;
+    settings.kind[0] = KIND_STRING;
+    settings.binary[0] = 1'b0;
+    settings.kind[1] = KIND_INT64;
+    settings.binary[1] = 1'b1;
+    commit_set(settings);
+    low[0] = 1;
+    high[0] = 4;
+    first = string_batch(settings, 16, low, high, 1'b0);
+    if (early) begin
+      low[0] = 3;
+      high[0] = 4;
+      faulty = string_batch(settings, 16, low, high, 1'b0);
+      faulty.early_last_beat = 4;
+    end else begin
+      faulty = string_batch(settings, 6, low, high, 1'b0);
+      faulty.beats_after_missing_last = 1;
+    end
+    send_batch(first);
+    send_batch(faulty);
+    if (!early) ingress[ingress.size() - 1].data = '0;
+    low[0] = 1;
+    high[0] = 4;
+    send_batch(string_batch(settings, 5, low, high, 1'b1));
+    wait_idle(4000);
+
+    errors_made = FAULT_FRAMING;
+    reg_read(ADDR_BATCHES_DROPPED, dropped);
+    if (dropped != 1) fail($sformatf("BATCHES_DROPPED reads %0d, 1 expected", dropped));
+    if (board.rows_out != 21) fail($sformatf("%0d rows out, 21 expected", board.rows_out));
+  endtask
+
   // MAIN
   initial begin : main
     logic [31:0] errors;
@@ -403,12 +449,14 @@ module tb_string_cases;
       "mode_changes": mode_changes();
       "ring_margin": ring_margin();
       "small_packets": small_packets();
+      "framing_missing": framing_halves(1'b0);
+      "framing_early": framing_halves(1'b1);
       default: fail({"unknown test ", test_name});
     endcase
 
     $display("%0d rows in %0d packets by cycle %0d", board.rows_out, board.packets_out, core_cycle);
     reg_read(ADDR_ERRORS, errors);
-    if (errors != 0) fail($sformatf("ERRORS reads %08h", errors));
+    if (errors != errors_made) fail($sformatf("ERRORS reads %08h, %08h expected", errors, errors_made));
     if (failures + board.faults_seen != 0) begin
       $display("BENCH FAIL %s: %0d faults", test_name, failures + board.faults_seen);
     end else begin
