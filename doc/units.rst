@@ -264,6 +264,11 @@ Staging capacity) stays at ceil(R / 4) words for each string column, so the form
 and no error. The batch record gives each string column's first word and entry (``offset_base``,
 ``offset_entry``).
 
+Every staging write goes to the half being filled in the cycle of the write. A batch that ends normally
+keeps its half until the engine has written its last word. A framing fault moves the fill to the other half
+in the next cycle, so the words that the engine, the queue ahead of it and the held register have not yet
+written are dropped with the batch.
+
 Fetch reads the words in the order that the fields use them: row by row, and in each row the string
 columns whose field needs a new word, with every column's first word read in row 0. A word that two columns
 share is read once for each, so a batch of eight string columns takes up to 8R / 5 + 8 reads, and a row

@@ -707,8 +707,10 @@ module ingest
                            : {4'd0, joined[4], joined[3], joined[2], joined[1], joined[0]};
   end
 
+  // A framing fault also cancels a flush due in the next cycle, which would be written after the fill half
+  // has moved on and so land in the other batch's offsets.
   always_ff @(posedge clk) begin
-    if (reset | take) begin
+    if (reset | take | framing_early | framing_missing) begin
       held_count <= '0;
       pack_address <= '0;
       pack_flush <= 1'b0;
@@ -1142,6 +1144,7 @@ module ingest
       assert (!engine_valid | (offset_phase <= offset_phase_last)) else $error("ingest offset engine past its beat");
       assert ((state != STATE_IDLE) | ~engine_valid) else $error("ingest offset engine busy between batches");
       assert ((state != STATE_IDLE) | (queue_count == 2'd0)) else $error("ingest offsets queue busy between batches");
+      assert (!pack_write | (state == STATE_WALK) | (state == STATE_SETTLE)) else $error("ingest wrote an offset word after its batch ended");
       assert (queue_count <= 2'(OFFSET_QUEUE)) else $error("ingest offsets queue overflow");
       assert (descriptors_held <= 2'd2) else $error("ingest holds more descriptors than the buffer");
       assert (!take | (descriptors_held != 2'd0)) else $error("ingest parsed a beat the port did not take as a descriptor");
