@@ -1,4 +1,8 @@
 // Short directed runs of the string fetch, each checked row by row against the model.
+`ifndef LANES
+`define LANES 4
+`endif
+
 module tb_string_cases;
   import row_encoder_model::*;
 
@@ -43,7 +47,7 @@ module tb_string_cases;
   logic         ahb_hresp;
   logic [15:0]  scan_out;
 
-  row_encoder dut (
+  row_encoder #(.LANES(`LANES)) dut (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .hclk          (hclk),
@@ -360,6 +364,32 @@ module tb_string_cases;
     if (rate < 90) fail($sformatf("rows in 256-byte packets at %0d, under the floor of 90", rate));
   endtask
 
+  // Result sets of one to six rows of one int32 column, then rows of an int32 and a string of up to four
+  // slots. The slot ring holds 4 x LANES slots and wraps within the first sets at any lane count.
+  task automatic slot_ring();
+    column_set settings = new();
+    int low[MAX_COLUMNS];
+    int high[MAX_COLUMNS];
+    settings.columns = 1;
+    settings.packet_size = 8192;
+    settings.kind[0] = KIND_INT32;
+    settings.binary[0] = 1'b1;
+    commit_set(settings);
+    for (int rows = 1; rows <= 6; rows++) send_batch(string_batch(settings, rows, low, high, 1'b1));
+    wait_idle(4000);
+
+    settings = new();
+    settings.columns = 2;
+    settings.packet_size = 8192;
+    settings.kind[0] = KIND_INT32;
+    settings.kind[1] = KIND_STRING;
+    settings.binary = '{default: 1'b1};
+    high[1] = 60;
+    commit_set(settings);
+    for (int b = 0; b < 3; b++) send_batch(string_batch(settings, 16, low, high, b == 2));
+    wait_idle(8000);
+  endtask
+
   // MAIN
   initial begin : main
     logic [31:0] errors;
@@ -403,6 +433,7 @@ module tb_string_cases;
       "mode_changes": mode_changes();
       "ring_margin": ring_margin();
       "small_packets": small_packets();
+      "slot_ring": slot_ring();
       default: fail({"unknown test ", test_name});
     endcase
 
