@@ -194,7 +194,8 @@ The builder holds two groups of up to ``LANES`` fields from the length stage. It
 a cycle, from the first field that is not yet cut through and on into the second group, so that a long
 field does not leave lanes empty. A string takes one slot for its length and first 12 bytes and one more
 for each further 16 bytes, and a NULL takes one slot and no bytes. Cut slots wait a cycle in a register and
-then join a ring of 16 slot records (4 x ``LANES``). A string slot carries its place in its queue where a
+then join a ring of 4 x ``LANES`` slot records (16 at four lanes). Its tail and its dealt places both wrap at
+that count, which is a power of two only at four lanes. A string slot carries its place in its queue where a
 fixed-width slot carries its value: the queue, the word and byte offset of its first byte, the last word
 that holds its bytes, and the byte after those it passes. For a string's last slot that byte is the end of
 the string, so the bytes of NULLs and of empty strings are passed as well.

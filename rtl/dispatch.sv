@@ -355,7 +355,8 @@ module dispatch
 
   // SLOT QUEUE
   // Cut fields wait in a register and then join a ring of SLOTS slot records. The places of the first LANES
-  // records are kept decoded in registers, so the dealt window is one level of AND-OR.
+  // records are kept decoded in registers, so the dealt window is one level of AND-OR. SLOTS is a power of
+  // two only at four lanes, so the tail and the write distance wrap at SLOTS, as the places do.
   cut_t [LANES-1:0]             expansion;
   logic [LANES:0]               expansion_count;
   lane_t [SLOTS-1:0]            ring;
@@ -397,7 +398,7 @@ module dispatch
     logic [SLOT_BITS-1:0] distance;
     logic write;
 
-    assign distance = SLOT_BITS'(e) - ring_tail;
+    assign distance = SLOT_BITS'(e) - ring_tail + ((SLOT_BITS'(e) < ring_tail) ? SLOT_BITS'(SLOTS) : '0);
     assign write = append & ((SLOT_BITS+1)'(distance) < (SLOT_BITS+1)'(expansion_count));
 
     clock_gate u_gate (
@@ -432,7 +433,9 @@ module dispatch
     end else begin
       queued_count <= queued_count - (SLOT_BITS+1)'(dealt) + (append ? (SLOT_BITS+1)'(expansion_count) : '0);
       if (append) begin
-        ring_tail <= ring_tail + SLOT_BITS'(expansion_count);
+        logic [SLOT_BITS:0] tail;
+        tail = (SLOT_BITS+1)'(ring_tail) + (SLOT_BITS+1)'(expansion_count);
+        ring_tail <= SLOT_BITS'((tail >= (SLOT_BITS+1)'(SLOTS)) ? tail - (SLOT_BITS+1)'(SLOTS) : tail);
       end
       for (int k = 0; k < LANES; k++) begin
         for (int d = 0; d <= LANES; d++) begin
