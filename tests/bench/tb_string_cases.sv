@@ -338,13 +338,12 @@ module tb_string_cases;
   endtask
 
   // Rows of eight binary int32 columns in 256-byte packets with the egress always ready, so the packer
-  // closes a packet every seven rows. The floor of 90 sits 2 points under the 92 that the RTL of f761410
-  // reaches here. It is taken from that RTL, not from the interface, whose 95 holds for 8192-byte packets.
+  // closes a packet of seven beats every three rows.
   task automatic small_packets();
     column_set settings = new();
     int low[MAX_COLUMNS];
     int high[MAX_COLUMNS];
-    int rate;
+    batch batches[$];
     settings.columns = 8;
     settings.packet_size = 256;
     for (int c = 0; c < 8; c++) begin
@@ -352,12 +351,89 @@ module tb_string_cases;
       settings.binary[c] = 1'b1;
     end
     commit_set(settings);
+    for (int b = 0; b < 6; b++) batches.push_back(string_batch(settings, 40, low, high, b == 5));
+    steady_rate(batches, 0, "small_packets");
+  endtask
+
+  // STEADY RATE
+  // Beats a cycle from the first beat of packet skip + 1 to the last beat, so the start-up is left out.
+  // Every beat counts as one, the partial last beat of a packet too.
+  task automatic steady_rate(batch batches[$], int skip, string name);
+    longint beats;
+    longint cycles;
+    int rate;
     board.clear_window();
-    for (int b = 0; b < 6; b++) send_batch(string_batch(settings, 40, low, high, b == 5));
-    wait_idle(20000);
-    rate = board.window_percent(4);
-    $display("rate small_packets: %0d", rate);
-    if (rate < 90) fail($sformatf("rows in 256-byte packets at %0d, under the floor of 90", rate));
+    foreach (batches[i]) send_batch(batches[i]);
+    while (board.packets_out < skip) begin
+      @(posedge core_clk);
+      #(1ps);
+    end
+    board.clear_window();
+    wait_idle(30000);
+    beats = board.window_beats;
+    cycles = board.window_cycles();
+    rate = (cycles == 0) ? 0 : int'((100 * beats) / cycles);
+    $display("rate %s: %0d beats in %0d cycles over %0d packets, %0d", name, beats, cycles, board.window_packets,
+             rate);
+    if (rate < 95) fail($sformatf("%s at %0d beats in 100 cycles, under 95", name, rate));
+  endtask
+
+  // The plan's workload row in 256-byte packets, in batches of 64 to 112 rows.
+  task automatic small_workload();
+    column_set settings = new();
+    int kinds[8] = '{KIND_INT32, KIND_INT32, KIND_INT16, KIND_INT64, KIND_FLOAT64, KIND_TIMESTAMP, KIND_STRING,
+                     KIND_STRING};
+    bit binary[8] = '{1'b0, 1'b1, 1'b0, 1'b1, 1'b1, 1'b1, 1'b0, 1'b1};
+    int longest[8] = '{0, 0, 0, 0, 0, 0, 32, 8};
+    batch batches[$];
+    settings.columns = 8;
+    settings.packet_size = 256;
+    foreach (kinds[c]) begin
+      settings.kind[c] = kinds[c];
+      settings.binary[c] = binary[c];
+    end
+    commit_set(settings);
+    for (int i = 0; i < 8; i++) begin
+      batch b = new(settings, rng.range(64, 112), i == 7);
+      for (int c = 0; c < 8; c++) begin
+        b.has_validity[c] = 1'b1;
+        for (int r = 0; r < b.rows; r++) begin
+          b.valid[c][r] = !rng.chance(10);
+          if (kinds[c] != KIND_STRING) b.value[c][r] = rng.next64();
+          else if (b.valid[c][r]) b.set_string(c, r, text_of(rng.range(0, longest[c])));
+          else b.set_string(c, r, text_of(0));
+        end
+      end
+      b.seal();
+      if (!b.fits()) fail("a batch of the run does not fit a staging half");
+      batches.push_back(b);
+    end
+    steady_rate(batches, 8, "small_workload");
+  endtask
+
+  // Sixteen binary int64 columns in 256-byte packets, so every row closes a packet of seven beats. Over 29
+  // rows a batch does not fit a staging half.
+  task automatic single_rows();
+    column_set settings = new();
+    batch batches[$];
+    int most;
+    settings.columns = 16;
+    settings.packet_size = 256;
+    for (int c = 0; c < 16; c++) begin
+      settings.kind[c] = KIND_INT64;
+      settings.binary[c] = 1'b1;
+    end
+    commit_set(settings);
+    most = fixed_row_limit(settings);
+    for (int i = 0; i < 12; i++) begin
+      batch b = new(settings, rng.range(20, most), i == 11);
+      for (int c = 0; c < 16; c++) begin
+        for (int r = 0; r < b.rows; r++) b.value[c][r] = rng.next64();
+      end
+      b.seal();
+      batches.push_back(b);
+    end
+    steady_rate(batches, 8, "single_rows");
   endtask
 
   // MAIN
@@ -403,6 +479,8 @@ module tb_string_cases;
       "mode_changes": mode_changes();
       "ring_margin": ring_margin();
       "small_packets": small_packets();
+      "small_workload": small_workload();
+      "single_rows": single_rows();
       default: fail({"unknown test ", test_name});
     endcase
 
