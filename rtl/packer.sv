@@ -19,6 +19,7 @@ module packer
   output logic packet_end_taken,          // a packet's last segment enters the window
   input  logic [1:0] header_free,         // buffer b can take word 0 of a packet
   input  logic [1:0] buffer_free,         // buffer b can take the further words of a packet
+  input  logic [1:0] buffer_free_soon,    // buffer_free of the next cycle, unless a close lowers it
   input  logic close_allow                // a packet's last segment may enter
 );
 
@@ -181,9 +182,9 @@ module packer
   end
 
   // ADVANCE
-  // Advance is set only when the next cycle is sure to place the whole group it holds. The buffer
-  // flags and close_allow only fall at the packer's own word-0 writes and closes, so their present
-  // values are lower bounds for the next cycle. A run stopped by the window leaves at least 42
+  // Advance is set only when the next cycle is sure to place the whole group it holds. The header
+  // flags, buffer_free_soon and close_allow only fall at the packer's own word-0 writes and closes, so
+  // they are lower bounds for the next cycle. A run stopped by the window leaves at least 42
   // bytes, so a word goes out if the buffer is ready, and a run stopped at a packet end can only
   // finish the group with that end's 23 bytes, which fit either way.
   logic [LANES-1:0] held_left;
@@ -266,7 +267,7 @@ module packer
       kind_base = (k == 0) ? occupancy : ((k == 1) ? occupancy - 7'd32 : 7'd8);
       kind_flush = k == 2;
       kind_ready = (k == 2) ? header_free[~fill_buffer]
-                 : ((k == 1 || !first_word) ? buffer_free[fill_buffer] : header_free[fill_buffer]);
+                 : ((k == 1 || !first_word) ? buffer_free_soon[fill_buffer] : header_free[fill_buffer]);
       kind_closing = closing & ~kind_flush;
       kind_allow = close_allow & ~kind_flush;
       total = SUM_BITS'(kind_base) + SUM_BITS'(held_rest);

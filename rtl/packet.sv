@@ -14,6 +14,7 @@ module packet (
   input  logic packet_end_taken,
   output logic [1:0] header_free,
   output logic [1:0] buffer_free,
+  output logic [1:0] buffer_free_soon,    // buffer_free of the next cycle, unless a close lowers it
   output logic close_allow,
 
   // EGRESS
@@ -88,9 +89,10 @@ module packet (
   assign issue_last = issue & (drain_left == 8'd0);
 
   // BUFFER RAMS
-  // Buffer b is two macros side by side. A buffer is written only while it holds no closed packet
-  // and the read stage holds none of its beats, and read only while it holds a closed packet, so its
-  // single port is never asked twice and a write never replaces read data still waiting.
+  // Buffer b is two macros side by side. A buffer is read only while it holds a closed packet, and
+  // written only while it holds none. A write reloads the macro's output, which the queue samples at
+  // the same edge, so a write may come while the read stage holds a beat of its buffer as long as that
+  // beat moves on in the cycle. A beat can only wait in the read stage while the queue is full.
   logic [1:0][1:0][127:0] ram_read_data;
 
   for (genvar b = 0; b < 2; b++) begin : g_buffer
@@ -113,7 +115,7 @@ module packet (
 
     port_shared: assert property (@(posedge clk) disable iff (reset) !(ram_write && ram_read));
 
-    read_unspoiled: assert property (@(posedge clk) disable iff (reset) !(ram_write && reading[b]));
+    read_unspoiled: assert property (@(posedge clk) disable iff (reset) !(ram_write && reading[b] && !push));
 
     // The packer takes a flag that is high now as high in the next cycle too, unless its own
     // word 0 or close lowers it.
@@ -122,6 +124,11 @@ module packet (
 
     buffer_steady: assert property (@(posedge clk) disable iff (reset)
       $past(reset) || !$past(buffer_free[b]) || buffer_free[b] || $past(close && fill_buffer == 1'(b)));
+
+    buffer_soon: assert property (@(posedge clk) disable iff (reset)
+      $past(reset) || !$past(buffer_free_soon[b]) || buffer_free[b] || $past(close && fill_buffer == 1'(b)));
+
+    soon_bound: assert property (@(posedge clk) disable iff (reset) !buffer_free[b] || buffer_free_soon[b]);
   end
 
   // HEADER REGISTERS
@@ -293,6 +300,7 @@ module packet (
   end
 
   // The buffer flags come from flops, because the packer's emission and window enables hang on them.
+  // A full queue is taken to keep the read stage's beat, since row_tready is not known a cycle ahead.
   logic [1:0] reading_next;
   logic [1:0] buffer_free_next;
 
@@ -303,7 +311,27 @@ module packet (
       end else begin
         reading_next[b] = reading[b] & ~push;
       end
-      buffer_free_next[b] = ~closed_next[b] & ~reading_next[b];
+      buffer_free_next[b] = ~closed_next[b] & ~(reading_next[b] & (queue_count_next == 2'd3));
+    end
+  end
+
+  // EARLY BUFFER FLAGS
+  // The packer decides a cycle ahead whether its held group will fit, so it is given a lower bound on
+  // the next cycle's flags, taken from the drain state alone. A push or pop that needs row_tready is
+  // not counted, which keeps the egress port off the packer's advance.
+  logic push_sure;
+  logic queue_may_fill;
+
+  assign push_sure = read_valid & (queue_count != 2'd3);
+  assign queue_may_fill = (queue_count == 2'd3) | ((queue_count == 2'd2) & read_valid);
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      logic closed_stays;
+      logic reading_stays;
+      closed_stays = closed[b] & ~(issue_last & (drain_buffer == 1'(b)));
+      reading_stays = issue ? (drain_beat != 8'd0) & (drain_buffer == 1'(b)) : reading[b] & ~push_sure;
+      buffer_free_soon[b] = ~closed_stays & ~(reading_stays & queue_may_fill);
     end
   end
 
@@ -378,7 +406,8 @@ module packet (
   assign packet_rows = {6'd0, closed_rows};
 
   // CHECKS
-  buffer_flags: assert property (@(posedge clk) disable iff (reset) buffer_free == (~closed & ~reading));
+  buffer_flags: assert property (@(posedge clk) disable iff (reset)
+    buffer_free == (~closed & ~(reading & {2{queue_count == 2'd3}})));
 
   read_kept: assert property (@(posedge clk) disable iff (reset)
     !(issue && read_valid) || push);

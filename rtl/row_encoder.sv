@@ -355,6 +355,7 @@ module row_encoder
   logic         packet_end_taken;
   logic [1:0]   header_free;
   logic [1:0]   buffer_free;
+  logic [1:0]   buffer_free_soon;
   logic         close_allow;
 
   packer #(
@@ -373,6 +374,7 @@ module row_encoder
     .packet_end_taken (packet_end_taken),
     .header_free      (header_free),
     .buffer_free      (buffer_free),
+    .buffer_free_soon (buffer_free_soon),
     .close_allow      (close_allow)
   );
 
@@ -390,6 +392,7 @@ module row_encoder
     .packet_end_taken (packet_end_taken),
     .header_free      (header_free),
     .buffer_free      (buffer_free),
+    .buffer_free_soon (buffer_free_soon),
     .close_allow      (close_allow),
     .row_tvalid       (row_tvalid),
     .row_tready       (row_tready),
