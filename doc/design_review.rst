@@ -117,10 +117,11 @@ the test or run that covers it. "Bench" names a run of the top-level testbench.
      - A buffer that frees only when its drain ends gives 2B beats in 2B + d cycles: 93% at 1 KB and about
        60% at 256 bytes.
      - moderate
-     - A buffer is freed as soon as the read of its last word is issued, and the first word of the packet
-       after next goes to its header register early, so no cycle is lost between frames when the next
-       packet has closed (see S4).
-     - bench small-packet run: 0.99 beats a cycle at 256-byte packets
+     - A buffer takes writes from the cycle after the read of its last word is issued, the packer learns
+       a cycle ahead that it will, and the first word of the packet after next goes to its header register
+       early, so no cycle is lost between frames when the next packet has closed (see S4).
+     - bench small-packet run; the project bench's 256-byte packet runs, each held to 95 beats in 100
+       cycles (see S4)
    * - R16
      - The plan's estimate makes three lanes nearest 48,000 cells, but the workload needs 8.65 slots a row,
        so three lanes give a figure of 94.
@@ -152,9 +153,11 @@ the test or run that covers it. "Bench" names a run of the top-level testbench.
      - With a buffer freed only at the end of its drain, 256-byte packets leave at about 70% of the egress
        rate, below the requirement.
      - serious
-     - As R15. The byte rate at 256-byte packets stays below 32 a cycle only by the partial last beat of
-       each packet, because packets hold whole rows.
-     - bench small-packet run, which reports the egress rate (0.99 beats a cycle)
+     - As R15. The byte rate at 256-byte packets stays below 32 a cycle by the partial last beat of each
+       packet, because packets hold whole rows, and by idle cycles when packet lengths vary, most of them
+       before a packet with more beats than the one ahead of it.
+     - bench small-packet run, which reports the egress rate (0.97 beats a cycle); project bench runs
+       ``small_packets`` (0.99), ``small_workload`` (0.95) and ``single_rows`` (1.00)
 
 Several string starts a cycle
 -----------------------------
