@@ -360,12 +360,68 @@ module tb_string_cases;
     if (rate < 90) fail($sformatf("rows in 256-byte packets at %0d, under the floor of 90", rate));
   endtask
 
+  // The six shapes of the string_fetch run's queue-depth case (design review, V1) with the egress always
+  // ready, each sent until its rows hold 40 full packets' worth of bytes and measured by the same window as
+  // the testbench's throughput runs. The rates are printed and not judged. The run is left out of the
+  // sign-off's plusargs because it is far too long for the mutant check. +shape=NAME runs one shape.
+  task automatic string_shapes();
+    string names[6] = '{"mixed_64", "one_64", "one_4096", "eight_256", "four_1024", "nine_64"};
+    int columns[6] = '{8, 1, 1, 8, 4, 9};
+    int rows[6] = '{16, 64, 1, 2, 1, 16};
+    int first_length[6] = '{64, 64, 4096, 256, 1024, 64};   // column 0
+    int other_shortest[6] = '{0, 0, 0, 256, 1024, 0};       // columns 1 and up
+    int other_longest[6] = '{4, 0, 0, 256, 1024, 0};
+    string only = "";
+    int measured = 0;
+    logic [31:0] info;
+    int lanes;
+    void'($value$plusargs("shape=%s", only));
+    reg_read(12'h000, info);
+    lanes = int'(info[15:8]);
+
+    foreach (names[s]) begin
+      column_set settings;
+      int low[MAX_COLUMNS];
+      int high[MAX_COLUMNS];
+      longint wire_bytes;
+      if (only != "" && only != names[s]) continue;
+
+      // text and binary columns in turn, as in the string_fetch run
+      settings = string_set(columns[s]);
+      for (int c = 0; c < columns[s]; c++) begin
+        settings.binary[c] = c % 2 == 1;
+        low[c] = (c == 0) ? first_length[s] : other_shortest[s];
+        high[c] = (c == 0) ? first_length[s] : other_longest[s];
+      end
+      commit_set(settings);
+
+      // sustained traffic
+      board.clear_window();
+      wire_bytes = 0;
+      while (wire_bytes < 40 * 8192) begin
+        batch b = string_batch(settings, rows[s], low, high, 1'b0);
+        for (int r = 0; r < b.rows; r++) wire_bytes += b.row_bytes(r, settings).size();
+        b.end_of_set = wire_bytes >= 40 * 8192;
+        send_batch(b);
+      end
+      wait_idle(2000000);
+
+      $display("shape %s: %0d packets, %0d bytes, %0d fields in %0d cycles with %0d lanes", names[s],
+               board.window_packets, board.window_bytes, board.window_fields, board.window_cycles(), lanes);
+      $display("FIGURE shape_%s %0d", names[s], board.window_percent(lanes));
+      measured++;
+    end
+    if (measured == 0) fail({"unknown shape ", only});
+  endtask
+
   // MAIN
   initial begin : main
     logic [31:0] errors;
     logic [11:0] counters[3] = '{ADDR_ROWS_SENT, ADDR_PACKETS_SENT, ADDR_BATCHES_DROPPED};
     int seed;
+    int watchdog_us;
     seed = 1;
+    watchdog_us = 40;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period_ns));
@@ -375,10 +431,11 @@ module tb_string_cases;
     $display("test %s, seed %0d, core_clk %0.3f ns", test_name, seed, core_period_ns);
     clocks_running = 1'b1;
 
+    void'($value$plusargs("watchdog_us=%d", watchdog_us));
     fork
       begin
-        #(40us);
-        fail("watchdog: the run passed 40 us");
+        #(watchdog_us * 1us);
+        fail($sformatf("watchdog: the run passed %0d us", watchdog_us));
         $display("BENCH FAIL %s", test_name);
         $finish;
       end
@@ -403,6 +460,7 @@ module tb_string_cases;
       "mode_changes": mode_changes();
       "ring_margin": ring_margin();
       "small_packets": small_packets();
+      "string_shapes": string_shapes();
       default: fail({"unknown test ", test_name});
     endcase
 
