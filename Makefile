@@ -119,7 +119,7 @@ picture-large: $(FINAL_DEF)
 	convert $(PICTURE_DIR)/$(TOP)_large.png -strip -colors 128 doc/layout_large.png
 
 .PHONY: cts route repair finish views layout-check layout-check-cases scan-sim reset-sim gatesim-cases clock-report clock-report-cases \
-	workload-seeds workload-seeds-cases shape-rates string-checks-case
+	workload-seeds workload-seeds-cases shape-rates shape-rates-cases string-checks-case
 
 # CLOCK TREE
 CTS_DIR := $(BUILD)/cts
@@ -289,6 +289,9 @@ shape-rates: $(GATESIM_DIR)/cells.v
 	@BENCH_RUN="$(BENCH_RUN)" $(PYTHON) scripts/shape_rates.py --seeds 8 --jobs $(SEEDS_JOBS) --out $(SHAPES_DIR) \
 		$(GATESIM_MODELS)
 
+shape-rates-cases:
+	tests/cases/shape_rates/run.sh $(BUILD)/shape_rates_cases
+
 # GRANT ORDER CASE
 # The string fetch's assertions in dispatch, fetch, ingest and the packet buffers must fail on copies of
 # the RTL damaged on purpose.
@@ -362,7 +365,7 @@ versions:
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(REPAIR_DIR) $(FINAL_DIR) $(VIEWS_DIR) $(EQUIV_DIR) $(GATESIM_DIR) $(BUILD)/early $(BUILD)/bench $(BUILD)/signoff $(BUILD)/release $(BUILD)/release_eco $(BUILD)/layout_check_cases \
 		$(CLOCK_REPORT_DIR) $(BUILD)/clock_report_cases $(PICTURE_DIR) \
-		$(SEEDS_DIR) $(BUILD)/workload_seeds_cases $(SHAPES_DIR) $(BUILD)/string_checks_case
+		$(SEEDS_DIR) $(BUILD)/workload_seeds_cases $(SHAPES_DIR) $(BUILD)/shape_rates_cases $(BUILD)/string_checks_case
 
 FORCE:
 
