@@ -360,6 +360,150 @@ module tb_string_cases;
     if (rate < 90) fail($sformatf("rows in 256-byte packets at %0d, under the floor of 90", rate));
   endtask
 
+  // Commit status under back-to-back STATUS reads. The bus takes one address phase a cycle, so that every
+  // hclk cycle of a commit is read but the one where COLUMN_0 may be rewritten, right after the COMMIT.
+  // Reads never show COMMIT_QUEUED without COMMIT_BUSY, a COMMIT after a read of COMMIT_BUSY 0 is never
+  // queued, and the rows after the commit show the set of the COMMIT's own cycle. Only a commit still
+  // queued after the rewrite may take the rewritten set.
+  typedef struct {
+    logic [11:0] address;
+    bit          write;
+    logic [31:0] data;
+  } transfer_t;
+
+  task automatic bus_stream(transfer_t transfers[$], output logic [31:0] read_data[$]);
+    read_data.delete();
+    @(posedge hclk);
+    for (int i = 0; i <= transfers.size(); i++) begin
+      #(DRIVE_DELAY);
+      ahb_hsel = i < transfers.size();
+      ahb_htrans = (i < transfers.size()) ? 2'b10 : 2'b00;
+      if (i < transfers.size()) begin
+        ahb_haddr = transfers[i].address;
+        ahb_hwrite = transfers[i].write;
+      end
+      if (i > 0) ahb_hwdata = transfers[i - 1].data;
+      @(posedge hclk);
+      if (i > 0 && !transfers[i - 1].write) read_data.push_back(ahb_hrdata);
+      if (i > 0 && ahb_hresp) fail($sformatf("ERROR response at %03h", transfers[i - 1].address));
+    end
+  endtask
+
+  task automatic write_set(column_set settings);
+    reg_write(ADDR_COLUMNS, 32'(settings.columns));
+    reg_write(ADDR_PACKET_SIZE, 32'(settings.packet_size));
+    for (int c = 0; c < settings.columns; c++) reg_write(ADDR_COLUMN_0 + 12'(4 * c), 32'(settings.column_word(c)));
+  endtask
+
+  function automatic column_set format_set(bit first_binary, bit second_binary);
+    column_set settings = new();
+    settings.columns = 2;
+    settings.packet_size = 8192;
+    settings.binary[0] = first_binary;
+    settings.binary[1] = second_binary;
+    return settings;
+  endfunction
+
+  // The registers hold written when the stream starts. Returns the set that the rows must show.
+  task automatic commit_in_stream(string where, int position, bit rewrite, logic [31:0] status_before,
+                                  column_set written, column_set rewritten, output column_set taken);
+    transfer_t stream[$];
+    logic [31:0] reads[$];
+    logic [31:0] last_before;
+    int phases[$];
+    int phase;
+    int run;
+    string text;
+    for (int i = 0; i < position; i++) stream.push_back('{ADDR_STATUS, 1'b0, 32'h0});
+    stream.push_back('{ADDR_CONTROL, 1'b1, 32'h1});
+    if (rewrite) stream.push_back('{ADDR_COLUMN_0, 1'b1, 32'(rewritten.column_word(0))});
+    for (int i = 0; i < 40; i++) stream.push_back('{ADDR_STATUS, 1'b0, 32'h0});
+    bus_stream(stream, reads);
+
+    // runs of equal reads, C where the COMMIT goes in
+    text = "";
+    run = 0;
+    foreach (reads[i]) begin
+      run++;
+      if (i + 1 == position) text = {text, $sformatf(" %0h*%0d C", reads[i], run)};
+      if (i + 1 == position || i + 1 == reads.size() || reads[i + 1] != reads[i]) begin
+        if (i + 1 != position) text = {text, $sformatf(" %0h*%0d", reads[i], run)};
+        run = 0;
+      end
+    end
+    $display("%s: STATUS%s%s", where, (position == 0) ? " C" : "", text);
+
+    for (int i = 0; i < position; i++) begin
+      if (reads[i] != 32'h1 && reads[i] != 32'h0) fail($sformatf("%s: STATUS %0h before the COMMIT", where, reads[i]));
+    end
+    last_before = (position == 0) ? status_before : reads[position - 1];
+    phases = (last_before == 32'h1) ? '{3, 1, 0} : '{1, 0};
+    phase = 0;
+    for (int i = position; i < reads.size(); i++) begin
+      while (phase < phases.size() && reads[i] != 32'(phases[phase])) phase++;
+      if (phase == phases.size()) begin
+        fail($sformatf("%s: STATUS %0h at read %0d after %0h", where, reads[i], i, last_before));
+        break;
+      end
+    end
+    if (reads[reads.size() - 1] != 32'h0) fail($sformatf("%s: the commit is still busy", where));
+    taken = (rewrite && last_before == 32'h1 && reads[position][1]) ? rewritten : written;
+  endtask
+
+  // A: a commit that waits for the end of a result set, then a second COMMIT at each read of the stream
+  // in which the result set ends. B: a COMMIT at each hclk cycle after a core reset, while the core
+  // fetches the commit register, once with COLUMN_0 rewritten and once without.
+  task automatic commit_status();
+    column_set first = format_set(1'b1, 1'b1);
+    column_set waiting = format_set(1'b0, 1'b0);
+    column_set written = format_set(1'b0, 1'b1);
+    column_set taken;
+    int low[MAX_COLUMNS];
+    int high[MAX_COLUMNS];
+    logic [31:0] status;
+
+    for (int position = 0; position <= 6; position++) begin
+      commit_set(first);
+      send_batch(string_batch(first, 4, low, high, 1'b0));
+      wait (ingress.size() == 0);
+      write_set(waiting);
+      reg_write(ADDR_CONTROL, 32'h1);
+      repeat (20) @(posedge hclk);
+      reg_read(ADDR_STATUS, status);
+      if (status != 32'h1) fail($sformatf("STATUS %0h while the commit waits for the boundary", status));
+      write_set(written);
+      reg_read(ADDR_STATUS, status);
+      send_batch(string_batch(first, 4, low, high, 1'b1));
+      commit_in_stream($sformatf("end of set, COMMIT at read %0d", position), position, 1'b0, status, written,
+                       written, taken);
+      send_batch(string_batch(taken, 4, low, high, 1'b1));
+      wait_idle(1000);
+    end
+
+    for (int run = 0; run < 16; run++) begin
+      int delay = run % 8;
+      bit rewrite = run < 8;
+      column_set next = format_set(run % 2 == 0, 1'b1);
+      column_set other = format_set(run % 2 != 0, 1'b1);
+      commit_set(other);
+      write_set(next);
+      reg_read(ADDR_STATUS, status);
+      if (status != 32'h0) fail($sformatf("STATUS %0h before the core reset", status));
+      @(posedge core_clk);
+      #(DRIVE_DELAY);
+      core_rst_n = 1'b0;
+      board.core_reset();
+      repeat (4) @(posedge core_clk);
+      #(DRIVE_DELAY);
+      core_rst_n = 1'b1;
+      repeat (delay) @(posedge hclk);
+      commit_in_stream($sformatf("core reset, COMMIT %0d cycles after%s", delay, rewrite ? ", rewritten" : ""), 0,
+                       rewrite, status, next, other, taken);
+      send_batch(string_batch(taken, 4, low, high, 1'b1));
+      wait_idle(1000);
+    end
+  endtask
+
   // MAIN
   initial begin : main
     logic [31:0] errors;
@@ -403,6 +547,7 @@ module tb_string_cases;
       "mode_changes": mode_changes();
       "ring_margin": ring_margin();
       "small_packets": small_packets();
+      "commit_status": commit_status();
       default: fail({"unknown test ", test_name});
     endcase
 
