@@ -694,9 +694,9 @@ hold. Bits of generate loops are added up (``g_entry.entry`` is all entries of a
      - 384, 256
      - the two header words being built, and the output register
    * - ahb_regs, config_sync
-     - ``live_settings``, ``commit_settings``, ``settings``
+     - ``live_settings``, ``commit_settings``, ``held_settings``, ``settings``
      - 83 each
-     - the settings three times: live on hclk, committed on hclk, and on core_clk
+     - the settings four times: live, committed and held on hclk, and on core_clk
    * - status_sync
      - ``snapshot`` and six counters
      - 100, 6 x 32
@@ -977,9 +977,12 @@ Configuration crossing
 A commit checks the live registers on hclk and copies a legal set into the commit register, which alone
 crosses. It is held until a four-phase level handshake completes. The core applies it to its shadow
 registers at the boundary between result sets, and each batch record keeps the set it was parsed with, so
-rows in flight keep their formats. Status and counters return by a second level handshake. Level handshakes
-recover from a reset of either side without losing or inventing a transfer, because each side waits for the
-other's level to fall before it starts again.
+rows in flight keep their formats. After a core reset the core fetches the commit register by the same
+handshake, without ``COMMIT_BUSY``. A commit written while that fetch has its request up waits in a holding
+register on hclk and moves into the commit register when the request falls. A queued commit is loaded in
+the cycle where the commit before it ends, so ``COMMIT_BUSY`` stays 1 between them. Status and counters
+return by a second level handshake. Level handshakes recover from a reset of either side without losing or
+inventing a transfer, because each side waits for the other's level to fall before it starts again.
 
 Port budgets
 ------------

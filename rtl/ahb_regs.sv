@@ -25,7 +25,7 @@ module ahb_regs
   // COMMIT
   output config_t     live_settings,      // registers as last written
   output logic        commit_load,        // copy live_settings into the commit register
-  input  logic        commit_ready,       // no configuration handshake under way
+  input  logic        commit_ready,       // a commit may start in this cycle
   input  logic        commit_busy,
 
   // STATUS FROM THE CORE

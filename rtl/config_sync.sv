@@ -10,7 +10,7 @@ module config_sync
   // HCLK SIDE
   input  config_t live_settings,
   input  logic    commit_load,           // copy live_settings and send them
-  output logic    commit_ready,          // no handshake under way, commit_load is taken
+  output logic    commit_ready,          // commit_load is taken: no commit under way, or it ends now
   output logic    commit_busy,           // a loaded set has not yet completed its handshake
 
   // CORE SIDE
@@ -30,6 +30,14 @@ module config_sync
   handshake_t state;
   logic       request;
   config_t    commit_settings;
+  config_t    held_settings;             // a set loaded while the request was high
+  logic       held;
+  logic       unsent;                    // commit_settings holds a loaded set not yet requested
+  logic       carrying;                  // the handshake under way sends a loaded set
+  logic       raise;
+  logic       finish;
+  logic       hold;
+  logic       take_held;
   logic       acknowledge;
   logic       core_resetting;
   logic       acknowledge_seen;
@@ -80,20 +88,24 @@ module config_sync
   end
 
   // HCLK HANDSHAKE
-  // A core without settings asks for the commit register by clearing settings_valid.
+  // A core without settings asks for the commit register by clearing settings_valid. That fetch runs
+  // without commit_busy, so a commit can be loaded in any state. A load in ARM holds the request back a
+  // cycle, so that the commit register settles before the request rises.
+  assign raise = state == ARM && !acknowledge_seen && !commit_load;
+  assign finish = state == RELEASE && !acknowledge_seen;
+
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       state <= IDLE;
       request <= 1'b0;
-      commit_busy <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
-          if (commit_load || !configured_seen || resend)
+          if (commit_load || unsent || !configured_seen || resend)
             state <= ARM;
         end
         ARM: begin
-          if (!acknowledge_seen) begin
+          if (raise) begin
             state <= SEND;
             request <= 1'b1;
           end
@@ -105,26 +117,59 @@ module config_sync
           end
         end
         default: begin
-          if (!acknowledge_seen) begin
+          if (finish)
             state <= IDLE;
-            commit_busy <= 1'b0;
-          end
         end
       endcase
-      if (commit_load)
-        commit_busy <= 1'b1;
     end
   end
 
-  assign commit_ready = state == IDLE;
+  // COMMIT STATUS
+  // A queued commit is loaded in the cycle where the commit before it ends, so commit_busy stays high.
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      held <= 1'b0;
+      unsent <= 1'b0;
+      carrying <= 1'b0;
+    end else begin
+      if (hold)
+        held <= 1'b1;
+      else if (take_held)
+        held <= 1'b0;
+
+      if ((commit_load && !hold) || take_held)
+        unsent <= 1'b1;
+      else if (raise)
+        unsent <= 1'b0;
+
+      if (raise)
+        carrying <= unsent;
+      else if (finish)
+        carrying <= 1'b0;
+    end
+  end
+
+  assign commit_busy = unsent | held | carrying;
+  assign commit_ready = ~commit_busy | (finish & carrying);
 
   // COMMIT REGISTER
-  // Kept through hresetn alone.
+  // Kept through hresetn alone. It changes only while the request is low, so a set loaded while the
+  // request is high waits in held_settings for the request to fall.
+  assign hold = commit_load & (state == SEND);
+  assign take_held = held & (state != SEND);
+
   always_ff @(posedge hclk) begin
     if (restore)
       commit_settings <= CONFIG_DEFAULT;
-    else if (commit_load)
+    else if (commit_load && !hold)
       commit_settings <= live_settings;
+    else if (take_held)
+      commit_settings <= held_settings;
+  end
+
+  always_ff @(posedge hclk) begin
+    if (hold)
+      held_settings <= live_settings;
   end
 
   // CORE SYNCHRONIZERS
@@ -181,7 +226,8 @@ module config_sync
   always_ff @(posedge hclk) begin
     if (hresetn) begin
       assert (request == (state == SEND));
-      assert (!commit_load || state == IDLE);
+      assert (!commit_load || commit_ready);
+      assert (!(held && (carrying || commit_load)));
     end
   end
 
