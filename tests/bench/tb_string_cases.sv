@@ -404,7 +404,7 @@ module tb_string_cases;
     return settings;
   endfunction
 
-  // The registers hold written when the stream starts. Returns the set that the rows must show.
+  // The registers hold the set written when the stream starts. Returns the set that the rows must show.
   task automatic commit_in_stream(string where, int position, bit rewrite, logic [31:0] status_before,
                                   column_set written, column_set rewritten, output column_set taken);
     transfer_t stream[$];
