@@ -17,6 +17,8 @@ gds = "$build/final/row_encoder.gds"
 # workload rows and single rows, batches dropped for a missing or an early arrow_tlast while the offset
 # engine still has a word to write, and result sets that take the slot ring around. Seeds 2 and 5 of the
 # mode changes each leave a different lane waiting alone at a move.
+# The commit status run reads STATUS in every hclk cycle of commits that meet the end of a result set or
+# the core's fetch after a core reset.
 [[extra_bench]]
 top = "tb_string_cases"
 files = ["model/row_encoder_model.sv", "tests/bench/tb_string_cases.sv"]
@@ -24,7 +26,8 @@ timescale = "1ns/1ps"
 plusargs = ["+test=narrowing +seed=1", "+test=mode_changes +seed=2", "+test=mode_changes +seed=5",
             "+test=ring_margin +seed=1", "+test=small_packets +seed=1",
             "+test=small_workload +seed=1", "+test=single_rows +seed=1", "+test=framing_missing +seed=1",
-            "+test=framing_early +seed=1", "+test=slot_ring +seed=1"]
+            "+test=framing_early +seed=1", "+test=slot_ring +seed=1",
+            "+test=commit_status +seed=1"]
 
 # The slot ring at the other lane counts of the plan, whose 12 and 20 slots are no power of two.
 [[extra_bench]]
