@@ -8,6 +8,12 @@ fi
 top=$1
 shift
 
+# BENCH_DEFINES holds NAME=VALUE words for the bench's macros.
+defines=()
+for define in ${BENCH_DEFINES:-}; do
+    defines+=("+define+$define")
+done
+
 # One thread a run, since several runs go side by side.
 exec timeout "${BENCH_TIMEOUT:-600}" poppy sim --timescale 1ns/1ps --threads 1 --build-threads 1 --seed 1 \
-    --top "$top" "$@"
+    "${defines[@]}" --top "$top" "$@"
