@@ -292,6 +292,24 @@ shape-rates: $(GATESIM_DIR)/cells.v
 shape-rates-cases:
 	tests/cases/shape_rates/run.sh $(BUILD)/shape_rates_cases
 
+# LANE COUNTS
+# The slot ring of the project's bench at the plan's other lane counts, whose 12 and 20 slots are no power
+# of two. The mutant check builds the design at four lanes only, so these runs stay out of the sign-off.
+LANE_COUNTS_DIR := $(BUILD)/lane_counts
+
+lane-counts: $(GATESIM_DIR)/cells.v
+	@rm -rf $(LANE_COUNTS_DIR) && mkdir -p $(LANE_COUNTS_DIR)
+	@status=0; for lanes in 3 5; do \
+		log=$(LANE_COUNTS_DIR)/lanes_$$lanes.log; \
+		if BENCH_DEFINES=LANES=$$lanes $(BENCH_RUN) tb_string_cases $(RTL_FILES) model/row_encoder_model.sv \
+			tests/bench/tb_string_cases.sv $(GATESIM_MODELS) +test=slot_ring +seed=1 > $$log 2>&1 \
+			&& grep -q '^BENCH PASS' $$log; then \
+			echo "slot ring at LANES $$lanes: pass"; \
+		else \
+			echo "slot ring at LANES $$lanes: FAIL ($$log)"; status=1; \
+		fi; \
+	done; exit $$status
+
 # GRANT ORDER CASE
 # The string fetch's assertions in dispatch, fetch, ingest and the packet buffers must fail on copies of
 # the RTL damaged on purpose.
@@ -328,6 +346,7 @@ bench:
 ci:
 	$(MAKE) versions
 	$(MAKE) bench
+	$(MAKE) lane-counts
 	$(MAKE) synth
 	$(MAKE) floorplan
 	$(MAKE) place
@@ -337,7 +356,7 @@ ci:
 
 # The whole flow to GDS and the views, then the whole sign-off and the project's own checks of what the
 # sign-off does not measure. Every check runs even when one before it fails.
-OWN_CHECKS := power-sources-check layout-check clock-report scan-sim reset-sim workload-seeds
+OWN_CHECKS := power-sources-check layout-check clock-report scan-sim reset-sim workload-seeds lane-counts
 
 # Both levels are built first: the base to GDS and views, then the ECO of the kit update on the base's
 # routed database. The two sign-off runs follow one after the other.

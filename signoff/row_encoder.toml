@@ -11,14 +11,14 @@ synth = "$build/synth/row_encoder.v"
 def = "$build/final/row_encoder.def"
 gds = "$build/final/row_encoder.gds"
 
-# Directed string runs for the mutant and coverage checks: sets that narrow over left-over string kinds,
-# queue mode changes while the lanes wait on string bytes, a batch whose bytes must go in beside an unread
-# batch that leaves 24 words of the string ring, egress rate floors for 256-byte packets of int32 rows,
-# workload rows and single rows, batches dropped for a missing or an early arrow_tlast while the offset
-# engine still has a word to write, and result sets that take the slot ring around. Seeds 2 and 5 of the
-# mode changes each leave a different lane waiting alone at a move.
-# The commit status run reads STATUS in every hclk cycle of commits that meet the end of a result set or
-# the core's fetch after a core reset.
+# Directed runs for the mutant and coverage checks: sets that narrow over left-over string kinds, queue
+# mode changes while the lanes wait on string bytes, a batch whose bytes must go in beside an unread batch
+# that leaves 24 words of the string ring, egress rate floors for 256-byte packets, batches dropped for a
+# missing or an early arrow_tlast while the offset engine still has a word to write, result sets that take
+# the slot ring around, and STATUS read in every hclk cycle of commits that meet the end of a result set or
+# the core's fetch after a core reset. Seeds 2 and 5 of the mode changes each leave a different lane
+# waiting alone at a move. The mutant check builds the design at four lanes only, so the slot ring at three
+# and five lanes runs in make lane-counts.
 [[extra_bench]]
 top = "tb_string_cases"
 files = ["model/row_encoder_model.sv", "tests/bench/tb_string_cases.sv"]
@@ -29,17 +29,3 @@ plusargs = ["+test=narrowing +seed=1", "+test=mode_changes +seed=2", "+test=mode
             "+test=framing_early +seed=1", "+test=slot_ring +seed=1",
             "+test=commit_status +seed=1"]
 
-# The slot ring at the other lane counts of the plan, whose 12 and 20 slots are no power of two.
-[[extra_bench]]
-top = "tb_string_cases"
-files = ["model/row_encoder_model.sv", "tests/bench/tb_string_cases.sv"]
-timescale = "1ns/1ps"
-defines = ["LANES=3"]
-plusargs = ["+test=slot_ring +seed=1"]
-
-[[extra_bench]]
-top = "tb_string_cases"
-files = ["model/row_encoder_model.sv", "tests/bench/tb_string_cases.sv"]
-timescale = "1ns/1ps"
-defines = ["LANES=5"]
-plusargs = ["+test=slot_ring +seed=1"]

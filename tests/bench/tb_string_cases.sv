@@ -1,7 +1,4 @@
-// Short directed runs of the string fetch, each checked row by row against the model.
-`ifndef LANES
-`define LANES 4
-`endif
+// Short directed runs, each checked row by row against the model.
 
 module tb_string_cases;
   import row_encoder_model::*;
@@ -47,7 +44,12 @@ module tb_string_cases;
   logic         ahb_hresp;
   logic [15:0]  scan_out;
 
+  // The mutant check builds the design without its parameters, so the lane count is passed only when set.
+`ifdef LANES
   row_encoder #(.LANES(`LANES)) dut (
+`else
+  row_encoder dut (
+`endif
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .hclk          (hclk),
