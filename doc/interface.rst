@@ -248,6 +248,10 @@ beat, the following beats are accepted and dropped up to and including the next 
 When the descriptor itself is faulty, the beats up to ``arrow_tlast`` are dropped too. When R is 0, no
 offsets are sent, so a string column's length is checked only against the staging capacity.
 
+A faulty descriptor sets one bit, DESCRIPTOR ahead of CAPACITY ahead of FRAMING, and the beats up to
+``arrow_tlast`` are then dropped unchecked. A batch whose descriptor passes can set both OFFSETS and a later
+FRAMING.
+
 Rate
 ~~~~
 
@@ -387,7 +391,7 @@ read-only register is ignored with an OKAY response. ``ahb_hreadyout`` is 1 duri
 other time except the first cycle of an ERROR response.
 
 The three counters and the ``ERRORS`` bits come from the core through a handshake. They follow the core
-within about 20 core cycles and 4 hclk cycles. A fault sets its ``ERRORS`` bit once that handshake has
+within at most 9 core cycles and 13 hclk cycles. A fault sets its ``ERRORS`` bit once that handshake has
 carried it; writing 1 to the bit clears it, and a fault carried in the same cycle as the write leaves the bit
 set.
 
@@ -457,7 +461,7 @@ A reset of the core alone:
   first beat after the reset is a descriptor;
 * clears the packet sequence number and the three counters;
 * leaves the hclk registers as they are. The core asks the hclk side for the commit register again, and does
-  not accept a descriptor until it has it, about 20 core cycles and 4 hclk cycles after the reset ends. The
+  not accept a descriptor until it has it, at most 5 core cycles and 11 hclk cycles after the reset ends. The
   core then runs on the last set that passed a commit, or on the defaults if none did since the last reset of
   both domains.
 
