@@ -14,10 +14,13 @@ gds = "$build/final/row_encoder.gds"
 # Directed string runs for the mutant and coverage checks: sets that narrow over left-over string kinds,
 # queue mode changes while the lanes wait on string bytes, a batch whose bytes must go in beside an unread
 # batch that leaves 24 words of the string ring, and a rate floor for 256-byte packets. Seeds 2 and 5 of
-# the mode changes each leave a different lane waiting alone at a move.
+# the mode changes each leave a different lane waiting alone at a move. The last four send two batches
+# without rows, dropped or empty, while fetch still holds the half of the first.
 [[extra_bench]]
 top = "tb_string_cases"
 files = ["model/row_encoder_model.sv", "tests/bench/tb_string_cases.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=narrowing +seed=1", "+test=mode_changes +seed=2", "+test=mode_changes +seed=5",
-            "+test=ring_margin +seed=1", "+test=small_packets +seed=1"]
+            "+test=ring_margin +seed=1", "+test=small_packets +seed=1",
+            "+test=dropped_fixed +seed=1", "+test=dropped_strings +seed=1", "+test=empty_fixed +seed=1",
+            "+test=empty_strings +seed=1"]

@@ -360,6 +360,81 @@ module tb_string_cases;
     if (rate < 90) fail($sformatf("rows in 256-byte packets at %0d, under the floor of 90", rate));
   endtask
 
+  // BATCHES WITHOUT ROWS
+  // Two batches without rows follow a good batch A, dropped ones (a descriptor fault, then a framing fault)
+  // or empty ones. The egress is held while the rows of Z and A fill the packet buffers and the stages
+  // before them, so fetch stops with the first batch's marker waiting behind A's last fields. Its half
+  // stays full while the second batch comes in and the string queues take both records. The row counts
+  // and the hold of 104 cycles are set for the present pipeline, which they bring to that state.
+  logic [31:0] errors_expected = '0;                        // bits of the faulty batches sent
+
+  function automatic batch rowless_batch(column_set settings, bit dropped, bit first);
+    int low[MAX_COLUMNS];
+    int high[MAX_COLUMNS];
+    batch b;
+    foreach (low[c]) begin
+      low[c] = 0;
+      high[c] = 10;
+    end
+    if (!dropped) begin
+      b = new(settings, 0, 1'b0);
+      b.seal();
+    end else if (first) begin
+      b = string_batch(settings, 12, low, high, 1'b0);
+      b.rows_field = 220;
+    end else begin
+      b = string_batch(settings, 15, low, high, 1'b0);
+      b.beats_after_missing_last = 1;
+    end
+    errors_expected |= 32'(b.faults());
+    return b;
+  endfunction
+
+  task automatic rowless_batches(bit strings, bit dropped);
+    column_set settings = new();
+    int kinds[6] = '{KIND_INT32, KIND_FLOAT32, KIND_TIMESTAMP, KIND_INT64, KIND_INT16, KIND_FLOAT64};
+    int low[MAX_COLUMNS];
+    int high[MAX_COLUMNS];
+    int none[MAX_COLUMNS];
+    longint mark;
+    logic [31:0] count;
+    settings.columns = strings ? 5 : 6;
+    settings.packet_size = 256;
+    for (int c = 0; c < settings.columns; c++) begin
+      settings.kind[c] = (strings && c % 3 == 1) ? KIND_STRING : kinds[c];
+      settings.binary[c] = c != 0;
+      low[c] = 0;
+      high[c] = 10;
+      none[c] = 0;
+    end
+    commit_set(settings);
+
+    // Z and A, then the batches without rows, with the egress held
+    ready_on = 0;
+    ready_off = 1;
+    send_batch(string_batch(settings, strings ? 23 : 17, low, none, 1'b0));
+    send_batch(string_batch(settings, 4, low, high, 1'b0));
+    send_batch(rowless_batch(settings, dropped, 1'b1));
+    send_batch(rowless_batch(settings, dropped, 1'b0));
+    mark = beats_taken + longint'(ingress.size());
+    send_batch(string_batch(settings, 64, low, high, 1'b0));
+    send_batch(string_batch(settings, 24, low, high, 1'b0));
+    send_batch(rowless_batch(settings, dropped, 1'b1));
+    send_batch(string_batch(settings, 10, low, high, 1'b1));
+    for (int i = 0; i < 400 && beats_taken < mark; i++) @(posedge core_clk);
+    if (beats_taken < mark) fail("the second batch without rows was not taken while the egress was held");
+    repeat (104) @(posedge core_clk);
+    ready_off = 0;
+    wait_idle(6000);
+
+    reg_read(ADDR_BATCHES_DROPPED, count);
+    if (count != 32'(board.batches_dropped)) begin
+      fail($sformatf("BATCHES_DROPPED reads %0d, %0d expected", count, board.batches_dropped));
+    end
+    reg_read(ADDR_ROWS_SENT, count);
+    if (count != 32'(board.rows_out)) fail($sformatf("ROWS_SENT reads %0d, %0d expected", count, board.rows_out));
+  endtask
+
   // MAIN
   initial begin : main
     logic [31:0] errors;
@@ -403,12 +478,16 @@ module tb_string_cases;
       "mode_changes": mode_changes();
       "ring_margin": ring_margin();
       "small_packets": small_packets();
+      "dropped_fixed": rowless_batches(1'b0, 1'b1);
+      "dropped_strings": rowless_batches(1'b1, 1'b1);
+      "empty_fixed": rowless_batches(1'b0, 1'b0);
+      "empty_strings": rowless_batches(1'b1, 1'b0);
       default: fail({"unknown test ", test_name});
     endcase
 
     $display("%0d rows in %0d packets by cycle %0d", board.rows_out, board.packets_out, core_cycle);
     reg_read(ADDR_ERRORS, errors);
-    if (errors != 0) fail($sformatf("ERRORS reads %08h", errors));
+    if (errors != errors_expected) fail($sformatf("ERRORS reads %08h, %08h expected", errors, errors_expected));
     if (failures + board.faults_seen != 0) begin
       $display("BENCH FAIL %s: %0d faults", test_name, failures + board.faults_seen);
     end else begin
