@@ -89,7 +89,7 @@ Streams
 
 * ingest to fetch and dispatch: a ``batch_t`` record for each half, with the half's full flag. Fetch takes
   halves in the order ingest fills them: 0, 1, 0 and so on. The string queues of dispatch take a half's
-  record when they move to its batch, and tell fetch so (``record_taken``).
+  record once, when they move to its batch, and tell fetch so (``record_taken``).
 * fetch to length: ``LANES`` ``field_t`` records a cycle, in row order, each with its own valid bit, packed
   from lane 0 upward. A string field's value holds its string column (the count of string columns before
   it in the row), its start byte and its length. A batch with no rows, or whose rows were dropped, sends one
@@ -156,7 +156,10 @@ The queues work on one batch at a time, in the order that ingest fills the halve
 from the column's first word up to the next string column's first word, or to ``string_stop`` for the batch's
 last string column. The column tables of the next full half are registered from its record, and the queues
 move to that batch once every word of the present one has been granted. Batches with no rows and dropped
-batches are taken in the same way but passed over. The queues run at most one batch ahead of the slot builder.
+batches are taken in the same way but passed over at once, so the queues can come back to a half that fetch
+still holds for a batch they have passed. Each half therefore has a flag that its record is taken, set when
+the queues move to its batch and cleared when fetch releases the half, and the queues look only at a full
+half whose flag is clear. The queues run at most one batch ahead of the slot builder.
 A batch in the same half as the present one, or in another queue mode, waits until the builder has passed
 every batch before it, and a change of mode also waits while the lanes are held with a string slot in their
 registers. Words of two batches therefore share the queues only when they lie in different halves.

@@ -697,6 +697,8 @@ module dispatch
   } record_t;
 
   record_t                 next_batch;                          // the record of fill_next, a cycle late
+  logic [1:0]              record_seen;                         // the half's record is taken
+  logic [1:0]              record_new;                          // full, with its record not yet taken
   logic                    next_loaded;
   logic                    next_full;
   logic                    next_seen;                           // the tables are of fill_next's record
@@ -753,17 +755,37 @@ module dispatch
     next_marker <= next_batch.dropped | (next_batch.rows == 8'd0);
   end
 
+  // A batch without rows is passed over at once, so fetch may still hold its half when the queues come back
+  // to it from the other half. The flag keeps its record from being taken twice. It clears while the half
+  // is empty, which it is between any two of its batches, because fetch releases a half only after the
+  // queues have taken its record.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      record_seen <= '0;
+    end else begin
+      for (int h = 0; h < 2; h++) begin
+        if (!half_full[h]) begin
+          record_seen[h] <= 1'b0;
+        end else if ((move || move_marker) && fill_next == 1'(h)) begin
+          record_seen[h] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  assign record_new = half_full & ~record_seen;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       next_full <= 1'b0;
       next_loaded <= 1'b0;
     end else begin
-      next_loaded <= half_full[fill_next] & ~move & ~move_marker;
-      next_full <= next_loaded & half_full[fill_next] & ~move & ~move_marker;
+      next_loaded <= record_new[fill_next] & ~move & ~move_marker;
+      next_full <= next_loaded & record_new[fill_next] & ~move & ~move_marker;
     end
   end
 
-  assign next_seen = next_full & half_full[fill_next];
+  assign next_seen = next_full & record_new[fill_next];
 
   always_comb begin
     next_wait = (((fill_next == fill_half) | ((next_strings != '0) & (next_mode != mode))) & ~fill_ahead[2]

@@ -1179,10 +1179,14 @@ module fetch
     end
   end
 
-  // A half is released once for each batch that fetch took into it.
+  // A half is released once for each batch that fetch took into it, and the string queues take the
+  // batch's record once.
   for (genvar h = 0; h < 2; h++) begin : g_release_checks
     one_release_a_half: assert property (@(posedge clk) disable iff (reset) fetch_release[h] |-> taken[h])
       else $error("fetch one_release_a_half: half %0d released while not taken", h);
+    one_take_a_record: assert property (@(posedge clk) disable iff (reset)
+                                        record_taken[h] |-> taken[h] && !record_held[h])
+      else $error("fetch one_take_a_record: record of half %0d taken twice", h);
   end
 
   // INVARIANTS
