@@ -185,6 +185,10 @@ set adjusted_overflow_limit 10        ;# gcell edges over the adjusted capacity 
 set route_calls 4
 set route_end_iteration 12            ;# iterations of one router call, so that a marker that keeps coming
                                       ;# back ends the call and the next, with another seed, takes it up
+# The routing stage's last call runs longer, because the router's later iterations raise the cost of the
+# markers that it keeps. On the repaired netlist four calls of 12 left 63 markers over the south packet
+# buffer of half 0, and one call of 40 from those wires cleared them at its 17th iteration.
+set route_last_iteration 40
 
 # FILL AND VIEWS
 set fill_cells {}

@@ -62,14 +62,14 @@ exec python3 $flow_dir/congestion.py $stage_dir/global.def $stage_dir/$design.gu
 file delete $stage_dir/global.def
 
 # DETAILED ROUTE
-# A further call goes on from the wires that stand, with another seed. Markers that these calls leave
-# are taken up again when the final stage reads the database.
+# A further call goes on from the wires that stand, with another seed.
 set started [clock seconds]
 set violations -1
 set calls 0
 while {$calls < $route_calls && $violations != 0} {
+  set iterations [expr {$calls == $route_calls - 1 ? $route_last_iteration : $route_end_iteration}]
   detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-    -droute_end_iter $route_end_iteration -top_routing_layer [lindex [split $signal_layers -] 1] -or_seed $calls
+    -droute_end_iter $iterations -top_routing_layer [lindex [split $signal_layers -] 1] -or_seed $calls
   incr calls
   set violations [marker_count $stage_dir/drc.rpt]
   lappend summary "detailed route call $calls: [expr {[clock seconds] - $started}] s, $violations violations"
