@@ -495,9 +495,14 @@ holds. The four string banks of a half give up to four words a cycle to at most 
 its bytes as soon as they have landed, so several strings of any length can start in a cycle. The bytes that
 a NULL string owns are read with the rest of its column unless the lanes have passed them first, and they are
 never sent. A column's strings pass through its own queue alone, so rows whose long strings lie in one
-column, or in more than eight columns of four queue words each, run below the requirement. At commit b50429e
-the ``string_fetch`` run read 87 for one column of 64-byte strings, 77 for one of 4,096 bytes, 48 for eight
-columns of 256 bytes and 28 for nine columns of 64 bytes (run record String fetch in the RTL).
+column, or in more than eight columns of four queue words each, run below the requirement. Over at least 40
+full packets, with every column a string column and the egress always ready, such rows read 84 for one
+column of 64-byte strings (64 rows a batch), 71 for one column of 4,096-byte strings (one row a batch), 78
+for four columns of 1,024-byte strings (one row a batch), 42 for eight columns of 256-byte strings (two rows
+a batch), 66 to 67 for eight columns with 64-byte strings in column 0 and 0 to 4 bytes in the others (16
+rows a batch), and 22 for nine columns with 64-byte strings in column 0 and the other eight empty (16 rows
+a batch). These are the figures of ``make shape-rates`` at seeds 1 to 8 at commit ad1c6f3 (run record
+Sustained rates of the long-string shapes).
 
 End offsets pass through the offset memory of a half as their low 12 bits, five to a word, once when ingest
 writes them and once when field fetch reads them. Fetch reads a word that two string columns share once for
@@ -509,14 +514,19 @@ than fetch makes, so it is high for the present RTL. The rate required of every 
 four strings of 17 to 64 bytes in batches of 8 to 16 rows have a bound of 96.9, with 2% between the staging
 halves and the egress.
 
-The testbench measures, against four fields or 32 bytes a cycle, at seed 1 (seeds 1 to 8 in parentheses):
-99 for the workload row (98 to 99), 95 for rows of four strings of 0 to 8 bytes and four int32 columns (91
-to 95), 79 for rows of eight strings of 0 to 4 bytes in batches of 16 to 32 rows (77 to 82), 97 for rows of
-four strings of 9 to 16 bytes (96 to 98) and 95 for rows of four strings of 17 to 64 bytes (94 to 95). These
-are the figures at commit ef58162 in the run record String fetch in the RTL, seed 1 from the sign-off's
-bench group and seeds 1 to 8 from ``make workload-seeds``. Short strings stay below the requirement at every
-seed, string rows at six seeds and long strings at four. Short strings lose their cycles ahead of the string
-queues, in the offset reads of fetch and in the hand-over of each half.
+The testbench measures, against four fields or 32 bytes a cycle and over at least 40 full packets, at seed 1
+(seeds 1 to 8 in parentheses): 98 for the workload row in batches of 64 to 112 rows (98 to 99), 93 for rows
+of four strings of 0 to 8 bytes and four int32 columns in batches of 32 to 64 rows (91 to 93), 71 for rows of
+eight strings of 0 to 4 bytes in batches of 16 to 32 rows (71 to 73), 96 for rows of four strings of 9 to 16
+bytes in batches of 32 to 64 rows (95 to 96) and 93 for rows of four strings of 17 to 64 bytes in batches of
+8 to 16 rows (93). These are the figures at commit ad1c6f3, seed 1 from the sign-off's bench group and seeds
+1 to 8 from ``make workload-seeds`` (run record Sustained rates of the long-string shapes). String rows,
+short strings and long strings stay below the requirement at every seed. Short strings lose their cycles
+ahead of the string queues, in the offset reads of fetch and in the hand-over of each half.
+
+At 256-byte packets the project's bench measures, in beats a cycle with each packet's partial last beat
+counted as a beat, 99 for rows of eight int32 columns, 95 for the workload row and 100 for rows of sixteen
+int64 columns of one row a packet, at seed 1 and commit ad1c6f3.
 
 Between packets the egress loses no cycle when the next packet has closed. A packet's header beat leaves at
 most 7 cycles after its last segment enters the packer, when ``row_tready`` is 1.

@@ -111,6 +111,49 @@ Sustained traffic reads 2 to 6 points under the start-up window. Only ``mixed_64
 lengths. The other five shapes have fixed lengths, and the seed then changes only the bytes, so their
 figures are the same at every seed.
 
+Goal shapes and the repaired RTL
+--------------------------------
+
+The testbench's own throughput runs now send at least 40 full packets each. ``make workload-seeds`` at
+seeds 1 to 8, on the RTL of the second freeze (commit 113fc4a) and on the repaired RTL (commit ad1c6f3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - rows a batch
+     - frozen RTL, seeds 1 to 8
+     - repaired RTL, seed 1
+     - repaired RTL, seeds 1 to 8
+   * - workload
+     - 64 to 112
+     - 98
+     - 98
+     - 98 to 99
+   * - string rows
+     - 32 to 64
+     - 91 to 93
+     - 93
+     - 91 to 93
+   * - short strings
+     - 16 to 32
+     - 71 to 73
+     - 71
+     - 71 to 73
+   * - medium strings
+     - 32 to 64
+     - 95 to 96
+     - 96
+     - 95 to 96
+   * - long strings
+     - 8 to 16
+     - 93
+     - 93
+     - 93
+
+String rows, short strings and long strings miss 95 at every seed. ``make shape-rates`` on the repaired RTL
+gave the six long-string figures of the table above at every seed, with ``mixed_64`` at 66 to 67.
+
 Open items
 ----------
 
