@@ -368,3 +368,25 @@ Each run has a record in this folder.
      - 0 router markers; DRC, LVS and routing passed
      - 157 cells resized and 34 moved by the ECO
      - first_pass_second_freeze.rst
+   * - RTL repairs (records taken twice, framing, slot ring at LANES 3 and 5, commit status, small
+       packets); throughput over at least 40 full packets a run
+     - ad1c6f3
+     - RTL: bench, mutants and coverage passed; seeds 1 to 8; long-string shapes
+     - -349 (synthesis, ideal clocks)
+     -
+     -
+     -
+     -
+     - 129,214 cells, 29,119 flops
+     - rtl_repairs_records.rst, rtl_repairs_framing.rst, rtl_repairs_lanes.rst, rtl_repairs_commit.rst,
+       rtl_repairs_packets.rst, sustained_rates.rst
+   * - layout of the repaired netlist, with the routing stage's longer last call
+     - 7c75ad6
+     - final, views, ECO and its views; sign-off slack and electrical checks alone
+     - +7.3 in the flow; +14.2 after the ECO
+     - 0.0
+     - +12.0 ps at FF (ECO +12.1 ps)
+     - 3 edges after repair
+     - 0 router markers (4 calls, the last of 40 iterations)
+     - 152,418 standard cells routed (55.5%)
+     - layout_rtl_repairs.rst

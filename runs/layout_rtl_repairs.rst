@@ -1,0 +1,129 @@
+Layout of the repaired netlist
+==============================
+
+The five RTL repairs change dispatch, ingest, fetch, the packet buffers, the packer and the commit
+crossing, so the repaired netlist was laid out again on the frozen outline (die 207.144 x 309.690 um) with
+the present flow, and the kit-update ECO was taken on its routed database.
+
+Netlist
+-------
+
+One synthesis at commit ad1c6f3 gave 129,214 cells and 29,119 flops, 649 cells and 87 flops more than the
+second freeze (83 of the flops are the commit register's held copy). The equivalence proof of the placed
+netlist against the RTL passed (``make equiv``: EQUIVALENT, exit 0).
+
+Routing
+-------
+
+The clock tree stage ended at +19.3 ps setup at SS and +10.0 ps hold at FF, and global routing at 3 gcell
+edges over the adjusted capacity with +11.5 ps after its repair. Detailed routing then stopped short::
+
+   detailed route call 1: 101 s, 292 violations
+   detailed route call 2: 150 s, 69 violations
+   detailed route call 3: 208 s, 63 violations
+   detailed route call 4: 302 s, 63 violations
+
+All 63 markers (30 shorts, 12 cut spacing, 17 end-of-line and 4 metal spacing, on M6, V5 and V6) lay in
+one patch, x 157 to 174 um and y 51 to 74 um, over the south packet buffer of half 0
+(``u_packet.g_buffer[1].g_half[0]``). The congestion map put M6 at 100% there: the macro lies between the
+packer and the pins of the half-1 buffer east of it, and M6 is the only free horizontal layer over it. The
+repair stage that follows refuses a layout with shorts, so the run stopped there.
+
+We first held back M6 over both half-0 packet buffers in the global router. A quarter left 332 gcell
+edges over capacity and a tenth 144, all on M6 over those macros, so the wires have no other way east and
+the adjustment was dropped. A scratch call of the router from the 63-marker wires, run to 40 iterations
+instead of the flow's 12, cleared every marker at its 17th iteration. The routing stage's last call now
+runs to 40 iterations (commit 7c75ad6)::
+
+   detailed route call 3: 208 s, 63 violations
+   detailed route call 4: 301 s, 0 violations
+   routed: setup WNS 7.3 ps, TNS 0.0 ns at SS, hold WNS 4.3 ps (0 ps TNS) in func_fast
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup at SS (ps)
+     - hold at FF (ps)
+     - markers
+   * - clock tree, repaired
+     - +19.3
+     - +10.0
+     -
+   * - global route, repaired
+     - +11.5
+     - +10.1
+     - 3 edges over the adjusted capacity
+   * - routed
+     - +7.3
+     - +4.3
+     - 0
+   * - repaired on extracted wires (48 cells added, 21 resized or moved)
+     - +7.3
+     - +12.0
+     - 0
+   * - final, with fill
+     - +7.3
+     - +12.0
+     - 0
+
+The final DEF of a full build from a clean clone of commit 7c75ad6 equals this one byte for byte (the
+routing stage and those after it ran here with the clock tree stage held, because only the routing script
+had changed).
+
+ECO of the kit update
+---------------------
+
+The ECO read the base with the updated extraction rules (M1 to M7 capacitance 1.10 times the kit's) and
+repaired it in one round on the extracted wires::
+
+   base with updated RC: setup WNS -6.8 ps, TNS -0.0 ns at SS, hold WNS 12.1 ps (0 ps TNS) in func_fast
+   repaired on estimates: setup WNS 15.0 ps, TNS 0.0 ns at SS
+   round 1: detailed route call 1: 0 violations
+   changes against the base: added 1 removed 0 resized 35 moved 8 fillers 107
+   banned instances after the ECO: 0
+   after the ECO: setup WNS 14.2 ps, TNS 0.0 ns at SS, hold WNS 12.1 ps (0 ps TNS) in func_fast
+
+The eight moved cells of the base are the sign-off's frozen exceptions (``make eco-frozen-except``).
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make layout-check``
+     - all checks passed: start utilization 48.10%, routed 55.5%, SLVT 15.2% of 152,418 cells, 16 scan
+       chains over 29,115 flops
+   * - ``make clock-report``
+     - core_clk 33.8 ps at SS and 28.0 ps at FF over 28,737 registers (limit 75), hclk 8.9 and 6.6 ps
+       (limit 30)
+   * - ``make scan-sim reset-sim``
+     - scan shift passed (16 chains, 29,115 flops, 5,637 bits over 2,172 cycles); control outputs known
+       from reset release on
+   * - ``make power-sources-check``
+     - the bump model matches the floorplan
+   * - ``make eco-banned-check eco-frozen-check eco-frozen-except-check``
+     - 0 banned instances; the base's die, macros, pins and supply wires kept; exceptions match the change
+       log
+   * - ``make equiv`` (placed netlist against the RTL)
+     - EQUIVALENT, exit 0
+
+Sign-off groups run alone
+-------------------------
+
+The whole sign-off of either level did not run: the slack group alone took 100 minutes at each level.
+``signoff run signoff/row_encoder.toml -D build=build --only slack,electrical -j 4`` on the base, and the
+same with ``signoff/row_encoder_eco.toml`` on the ECO level (updated extraction)::
+
+   base  PASS  electrical   13 of 13 items passed, 6108 s
+   base  PASS  slack        45 of 45 items passed, 6111 s
+   base  figures: period_ns=0.941 setup_slack_ns=0.017091 hold_slack_ns=0.009865
+   ECO   PASS  electrical   13 of 13 items passed, 5999 s
+   ECO   PASS  slack        45 of 45 items passed, 6006 s
+   ECO   figures: period_ns=0.941 setup_slack_ns=0.021913 hold_slack_ns=0.011715

@@ -10,34 +10,43 @@ in ASAP7 at 1.0625 GHz (941 ps) with 23 SRAM macros, and the NIC places it twice
 
 A larger picture with the placement density and the SRAMs named is in [doc/layout_large.png](doc/layout_large.png).
 
-**Status: release 1.1 in progress, not signed off.** The RTL with the new string fetch is frozen at commit
-f761410 (the second RTL freeze, below), and its outline is set: die 207.144 x 309.690 um, core 204.984 x
-307.530 um, from 48% starting utilization of the frozen netlist. Two layouts of that netlist were built
-from the committed files, each to GDS with the kit-update ECO on its routed database, and both route clean
-(`runs/first_pass_second_freeze.rst`):
+**Status: release 1.1 in progress, not signed off.** The RTL of the second freeze (commit f761410) has had
+five repairs of faults seen at the ports (section RTL repairs), and the repaired netlist has a new layout on
+the frozen outline (die 207.144 x 309.690 um, core 204.984 x 307.530 um), built to GDS with the kit-update
+ECO on its routed database (`runs/layout_rtl_repairs.rst`). Its base meets setup and hold in the flow
+(+7.3 ps at SS, +12.0 ps at FF) and routes clean, and so does its ECO (+14.2 ps, +12.1 ps). The sign-off's
+slack and electrical checks, run alone, passed at both levels: setup +17.1 ps and hold +9.9 ps on the base,
++21.9 ps and +11.7 ps on the ECO level, with the updated extraction. The whole sign-off of either level has not run on this
+layout: each takes about 4 hours, longer than was left in the working session after the repairs and the
+layout.
 
-* The first full pass (flow of commit 0b5f304, the layout tool at its default effort) misses 941 ps at SS
-  by 45.7 ps in the flow and by 38.7 ps in the sign-off, 53.8 ps after the ECO's updated extraction.
-  The whole sign-off of its base gave SIGNOFF OPEN: 26 checks passed, and slack (setup -38.7 ps) and
-  the short-strings goal are open. The whole sign-off of its ECO level was not run: the base's run took 4
-  hours, and a second one would not have ended within the working session.
-* The present flow runs the layout tool at high effort after placement, runs design repair again on the
-  extracted wires where a routed pin is over its slew limit, and gives the ECO further repair rounds on
-  its extracted wires. Its base meets setup in the flow (+8.7 ps at SS, hold +12.0 ps at FF), and so does
-  its ECO (+8.1 ps, hold +12.1 ps). The whole sign-off of the ECO level on this layout gave SIGNOFF OPEN:
-  28 checks passed, setup +19.0 ps, hold +11.8 ps, and only the short-strings goal is open. The whole
-  sign-off of its base has not run. Its slack and electrical checks, run alone, passed (setup +19.2 ps,
-  hold +10.9 ps).
-* An RTL change after the freeze on the branch `h-short` (not merged) reaches 99 on short strings at seed 1
-  and 96 to 99 at seeds 1 to 8, with the other goals kept, for about 3,400 more cells
-  (`runs/short_strings_study.rst` on that branch). Its layout in the present flow meets setup
-  (+17.5 ps at SS, +13.9 ps after the ECO, in the flow), and the sign-off's slack and electrical checks,
-  run alone on its base, passed (setup +24.1 ps, hold +10.6 ps). Of the sign-off's other checks only the
-  bench, coverage and mutant checks ran on it; with two new cases in the project's bench the mutant check
-  catches 30 of 30 and 19 of 20 in control, while the locked testbench alone catches 28 of 30.
+Throughput is now measured over at least 40 full packets a run. On that measure string rows (93), rows of
+eight short strings (71) and long strings (93) miss the goal of 95 at seed 1 and at every seed 1 to 8
+(section Second RTL freeze). The layouts of the freeze's netlist before the repairs, and the whole
+sign-off of the ECO level on one of them (SIGNOFF OPEN, with only the short-strings goal open on the
+start-up measure of the time), are in `runs/first_pass_second_freeze.rst`.
 
 The open items, each with its figure, are listed in `tb/pending`, and the runs in `runs/`. Release 1.0
 (below) stays the signed-off base of record.
+
+## RTL repairs
+
+Five faults of the second freeze's RTL, each seen at the ports, were mended after the freeze. Each has runs
+in the project's bench (`tests/bench/tb_string_cases.sv`) that fail on the frozen RTL and pass on the
+repaired one, and a run record.
+
+| fault | cause | mend | bench runs | record |
+|---|---|---|---|---|
+| two batches without rows (dropped or R = 0) while fetch still holds the first one's half: dispatch takes a record twice, pairs later records with the wrong half, mixes string bytes of batches or stops | dispatch found the next record by the half's full flag alone | a record-taken flag for each half, cleared while the half is empty; fetch asserts one take a record | `dropped_fixed`, `dropped_strings`, `empty_fixed`, `empty_strings` | `runs/rtl_repairs_records.rst` |
+| a missing or early `arrow_tlast` on the offset engine's last word: that word lands in the other half's offset memory | a framing fault cleared the engine and its queue but not its pending flush | the fault cancels the flush; an assertion holds every offset write to the batch's walk | `framing_missing`, `framing_early` | `runs/rtl_repairs_framing.rst` |
+| LANES 3 and 5 send values of earlier rows | the slot ring's tail and write distance wrapped at a power of two, its reads at 4 x LANES slots | both wrap at 4 x LANES | `slot_ring` (at LANES 3 and 5 in `make lane-counts`) | `runs/rtl_repairs_lanes.rst` |
+| STATUS reads 0x2 (a queued commit with COMMIT_BUSY 0) as one commit hands over to the next, and after a core reset | `commit_busy` fell a cycle before the queued commit started, and the core's own fetch after a core reset ran without it | COMMIT_BUSY covers the handshake and the queued start; a COMMIT during the core's fetch is taken at once with the registers of its cycle | `commit_status` | `runs/rtl_repairs_commit.rst` |
+| 256-byte packets leave the egress idle: 0.90 beats a cycle on workload rows | a packet buffer opened to writes a cycle late, and the packer judged the next cycle by the present buffer flags | a buffer opens in the cycle after its last read issue, and the packer reads the next cycle's flags | `small_packets` (now held to 95 beats in 100 cycles), `small_workload`, `single_rows` | `runs/rtl_repairs_packets.rst` |
+
+At 256-byte packets the three small-packet runs went from 93, 90 and 93 beats in 100 cycles to 99, 95 and
+100 at seed 1 (95 to 96 and 100 at seeds 2 to 7). No throughput figure of the locked testbench fell. The
+repaired netlist has 129,214 cells and 29,119 flops in one synthesis (commit ad1c6f3), 649 cells and 87 flops
+more than the freeze, most of them the commit register's held copy.
 
 ## Second RTL freeze
 
@@ -46,20 +55,34 @@ string column in dispatch, fed by bank reads granted by need, with end offsets h
 word, halves released by fetch after their last field, and a string ring in which only the tail of a batch
 that overlaps the unread strings of the batch before it waits (units document, section String reads; plan,
 section String fetch). The packet buffers' SRAM read registers and the packer's second copy of the lane
-bytes are gone (`runs/registers_given_back.rst`). Every run of the locked testbench passes on it.
+bytes are gone (`runs/registers_given_back.rst`).
 
-| figure (RTL, locked testbench) | goal | seed 1 | seeds 1 to 8 | release 1.0, seed 1 |
+The throughput runs of the locked testbench send at least 40 full packets each, so that the figures are of
+sustained traffic. On the repaired RTL (commit ad1c6f3):
+
+| figure (RTL, locked testbench) | rows a batch | goal | seed 1 | seeds 1 to 8 |
 |---|---|---|---|---|
-| workload | 95 | 99 | 98 to 99 | 98 |
-| rows of four short strings and four int32 columns | 95 | 95 | 91 to 95 | 95 |
-| rows of eight strings of 0 to 4 bytes | 95 | 79 | 77 to 82 | 76 |
-| rows of four strings of 9 to 16 bytes | 95 | 97 | 96 to 98 | 64 |
-| rows of four strings of 17 to 64 bytes | 95 | 95 | 94 to 95 | 62 |
+| workload | 64 to 112 | 95 | 98 | 98 to 99 |
+| rows of four strings of 0 to 8 bytes and four int32 columns | 32 to 64 | 95 | 93 | 91 to 93 |
+| rows of eight strings of 0 to 4 bytes | 16 to 32 | 95 | 71 | 71 to 73 |
+| rows of four strings of 9 to 16 bytes | 32 to 64 | 95 | 96 | 95 to 96 |
+| rows of four strings of 17 to 64 bytes | 8 to 16 | 95 | 93 | 93 |
 
-Seed 1 is the sign-off's bench, seeds 1 to 8 `make workload-seeds` (`runs/string_fetch_rtl.rst`). Short
-strings miss by 16 points: fetch waits for end-offset words and for the next half while ingest finishes each
-batch's offsets, although the staging memories allow 96.0 (plan, section Rates of the specified memories).
-String rows miss at five seeds and long strings at four, by 1 to 4 points.
+Seed 1 is the sign-off's bench, seeds 1 to 8 `make workload-seeds`. The repairs moved none of these
+figures: the frozen RTL gave the same at seed 1, and the same ranges but for the workload's 98 at every
+seed. String rows, short strings and long strings miss the goal at every seed. Short strings miss by 24
+points: fetch waits for end-offset words and for the next half while ingest finishes each batch's offsets,
+although the staging memories allow 96.0 (plan, section Rates of the specified memories). Rows whose long
+strings lie in few columns run slower still (`make shape-rates`, `runs/sustained_rates.rst`):
+
+| shape (all string columns, egress always ready) | rows a batch | seed 1 | seeds 1 to 8 |
+|---|---|---|---|
+| one column of 64-byte strings | 64 | 84 | 84 |
+| one column of 4,096-byte strings | 1 | 71 | 71 |
+| four columns of 1,024-byte strings | 1 | 78 | 78 |
+| eight columns of 256-byte strings | 2 | 42 | 42 |
+| eight columns, 64-byte strings in column 0 and 0 to 4 bytes in the others | 16 | 67 | 66 to 67 |
+| nine columns, 64-byte strings in column 0 and the other eight empty | 16 | 22 | 22 |
 
 Synthesis by unit against the budget of release 1.0's 104,878 cells (`doc/area_units.rst`, `make
 units-synth area-tables` at the freeze):
@@ -109,24 +132,32 @@ the three row-shape goals), and the utilization of the frozen core at the start 
 this entry, the `make release` target and the wording of the frozen item's pending row. The work since then
 is described above.
 
-Known limits of the design as it stands (second freeze):
+Known limits of the design as it stands (second freeze with the RTL repairs):
 
-* Rows of eight short strings reach 79, under the goal of 95, and string rows and long strings miss 95 at
-  some seeds (above). Fetch reads a word of end offsets that two columns share once for each column, and a
-  half is handed over only after ingest has written its last offsets, so the lanes idle for want of fields
-  (`runs/string_fetch_rtl.rst`).
+* Over at least 40 full packets, string rows read 93 (91 to 93 at seeds 1 to 8), rows of eight short
+  strings 71 (71 to 73) and long strings 93 (93 at every seed), under the goal of 95 (section Second RTL
+  freeze). Fetch reads a word of end offsets that two columns share once for each column, and a half is
+  handed over only after ingest has written its last offsets, so the lanes idle for want of fields
+  (`runs/string_fetch_rtl.rst`). Where long strings lose their cycles was not traced. Rows whose long
+  strings lie in few columns read 22 to 84 (`runs/sustained_rates.rst`).
+* At 256-byte packets the workload row reads 95 to 96 beats in 100 cycles at seeds 1 to 7, with no point to
+  spare. A packet that ends inside a lane group still waits for the flush of the group's rest, so the
+  locked testbench's own small-packet run reads 0.97 beats a cycle (`runs/rtl_repairs_packets.rst`).
+* The goals are set at four lanes. At LANES 3 the workload reads 91 to 92 at seeds 1 to 3, under the 94 to
+  95 that the plan estimated (section Sizing parameter), and the lane counts 3 and 5 are specified for
+  function alone (`runs/rtl_repairs_lanes.rst`).
+* Two of the new bench runs hit their hazard only at today's stage depths: the framing runs need the
+  faulty batch's last beat on the offset engine's last word, and the runs of batches without rows need
+  the egress held for 104 cycles. A change of timing can make them pass without reaching the hazard.
+  The assertions added with the repairs (no offset write outside a batch's walk, one take a record) still
+  catch it, but the mutant check runs without assertions.
 * The netlist misses 941 ps from synthesis on, on dispatch's grant loop (the fill words and the field
   groups behind them, some 37 cell levels), so synthesis aims at what is in reach and every unit comes out
-  slower. The layout closes it only by rebuilding logic: at high effort, setup repair after the tree rebuilt
-  21,859 cones and the routed layout holds +8.7 ps at SS in the flow; at the default effort it missed by
-  45.7 ps. Useful skew does not help, since the fill words have no slack after them to lend.
-* The netlist has 128,565 cells, 23,687 over release 1.0 and against the hand-off's estimate of about
+  slower. The layout closes it only by rebuilding logic at the layout tool's high effort. Useful skew does
+  not help, since the fill words have no slack after them to lend.
+* The netlist has 129,214 cells, 24,336 over release 1.0 and against the hand-off's estimate of about
   48,000; the specification's size limit of 96,000 cells is a ceiling for the plan (the size check allows
   1.5 times it).
-* Three margins of the clock tree are thin in the ECO level's whole sign-off: clock-pin slew 59.1 ps at
-  TT against 60, the skew of core_clk's port registers 46.7 ps at SS against 47.05, and a clock skew of
-  72.8 ps against the plan's 75. The equivalence of the final netlist with the RTL rests 104 of 90,748
-  compare points on random cycles (`runs/first_pass_second_freeze.rst`).
 * The string fetch departs from the reviewed plan: no stream queue for long strings, no head windows, no
   generation count, two grants a cycle, and the queues in dispatch. One column of long strings alone runs
   slower than in release 1.0 (units document, section String reads).
@@ -138,52 +169,55 @@ Known limits of the design as it stands (second freeze):
 
 ## Open work
 
-* Run the whole sign-off of the base on the layout of the present flow.
-* Take the short-strings change of `h-short` into the RTL as a third freeze, with its two new bench cases,
-  and sign off its layout at both levels.
+* Run the whole sign-off of both levels on the layout of the repaired netlist (about 4 hours each).
+* Short strings, string rows and long strings over sustained traffic. A study on an unmerged branch
+  (ingest's offset engine at eight offsets a step, rows without string reads skipped in fetch, a half
+  handed back before ingest's last offsets) reached 96 to 99 on short strings over the start-up window; the
+  branch was lost with the build machine it was on, so it must be done again and measured over 40 packets.
 * Close timing in the RTL: cut dispatch's grant loop so that synthesis meets the clock, which would take
   the layout off its reliance on rebuilt logic.
 * Area: narrow or share the lanes' word selection (the plan's head windows) to come back toward 104,878 cells.
 
 ## Targets
 
-Two layouts of the second freeze's netlist. First pass: the flow of commit 0b5f304, whose base had the
-whole sign-off (`signoff run signoff/row_encoder.toml -D build=build --record -j 6`, recorded in
-`runs/signoff.csv`); its ECO level had no whole sign-off. Present flow: the layout tool at high effort,
-the routed slew round and the ECO's rounds on extracted wires (commit d2bdd99); its ECO level had the
-whole sign-off (`signoff run signoff/row_encoder_eco.toml -D build=build --record -j 6`, recorded in
-`runs/signoff.csv`), and its base only the slack and electrical checks run alone. Both are in `runs/first_pass_second_freeze.rst`.
-Throughput figures are of the RTL, the same for every layout.
+The layout of the repaired netlist (commits ad1c6f3 and 7c75ad6). Neither level has had the whole sign-off:
+the table gives the flow's figures, the sign-off's slack and electrical checks run alone
+(`signoff run ... --only slack,electrical`) and the project's own checks. Throughput figures are of the RTL,
+over at least 40 full packets a run. The figures of the layouts before the repairs, among them the whole
+sign-off of one ECO level, are in `runs/first_pass_second_freeze.rst`.
 
-| target | limit | first pass, base (whole sign-off) | present flow, ECO level (whole sign-off) and base | run |
+| target | limit | base | ECO level | run |
 |---|---|---|---|---|
-| setup, every mode and corner | slack >= 0 | -38.7 ps at SS, dispatch `slot_mode` to `fill_word`; 1,062 of 60,320 ends miss (open in that run) | ECO: +19.0 ps at SS (flow +8.1 ps); base: +19.2 ps (slack alone; flow +8.7 ps) | `runs/first_pass_second_freeze.rst` |
-| hold, every mode and corner | slack >= 0 | +10.0 ps at FF in func | ECO: +11.8 ps at FF; base: +10.9 ps (slack alone) | same |
-| slew, capacitance | Liberty and SDC limits | passed (electrical, 13 of 13) | ECO: passed, 13 of 13; base: passed (electrical alone) | same |
-| workload throughput | >= 95 | 99 at seed 1 (bench 16 of 16); 98 to 99 at seeds 1 to 8 | same RTL | `runs/string_fetch_rtl.rst` |
-| rows of four short strings and four int32 columns | >= 95 | 95 at seed 1; 91 to 95 at seeds 1 to 8 (seeds open) | same RTL | same |
-| rows of eight strings of 0 to 4 bytes | >= 95 (the memories allow 96.0) | 79 at seed 1; 77 to 82 at seeds 1 to 8 (open) | same RTL | same, `runs/rate_bounds.rst` |
-| rows of four strings of 9 to 16 bytes | >= 95 | 97 at seed 1; 96 to 98 at seeds 1 to 8 | same RTL | same |
-| rows of four strings of 17 to 64 bytes | >= 95 | 95 at seed 1; 94 to 95 at seeds 1 to 8 (seeds open) | same RTL | same |
-| coverage | >= 90% of lines and branches | 99.7% of lines, 99.5% of branches | same RTL | sign-off |
-| mutants | the sign-off's bars | 100% of all modules, 95% of control (one survivor in fetch) | same RTL | sign-off |
-| size | 96,000 cells (the size check allows 1.5 times) | 128,565 synthesized cells, 29,032 flops (size passed) | same netlist | `doc/area_units.rst` |
-| starting utilization | 48% | 47.99% | 47.99% | `make layout-check` |
-| routed utilization | at most 60% | 55.7% | 55.3% | `make layout-check` |
-| SLVT share | <= 32% of cells | 18.2% | 14.4% | `make layout-check` |
-| static IR drop | <= 3% per rail | 1.23% VDD, 1.26% VSS at 218 mW (TT), fed at the bumps | ECO: 1.23% VDD, 1.26% VSS at 218.4 mW | sign-off |
-| clock skew over each clock's registers | 75 ps core_clk, 30 ps hclk | 48.0 and 13.4 ps at SS, 40.1 and 24.5 ps at FF | 69.2 and 12.2 ps at SS, 54.5 and 23.3 ps at FF | `make clock-report` |
-| banned instances after the ECO | 0 | 0 | 0 | `make eco-banned-check` |
-| DRC, LVS, routing | clean | DRC (131 of 651 windows), LVS and routing passed | ECO: DRC (131 of 651 windows), LVS and routing passed | sign-off, flow |
+| setup, every mode and corner | slack >= 0 | flow +7.3 ps at SS; sign-off +17.1 ps (slack alone, 45 of 45) | flow +14.2 ps at SS; sign-off +21.9 ps (slack alone, 45 of 45) | `runs/layout_rtl_repairs.rst` |
+| hold, every mode and corner | slack >= 0 | flow +12.0 ps at FF; sign-off +9.9 ps (slack alone) | flow +12.1 ps at FF; sign-off +11.7 ps (slack alone) | same |
+| slew, capacitance | Liberty and SDC limits | passed, 13 of 13 (electrical alone) | passed, 13 of 13 (electrical alone) | same |
+| workload throughput | >= 95 | 98 at seed 1; 98 to 99 at seeds 1 to 8 | same RTL | `make workload-seeds`, `runs/sustained_rates.rst` |
+| rows of four strings of 0 to 8 bytes and four int32 columns | >= 95 | 93 at seed 1; 91 to 93 at seeds 1 to 8 (open) | same RTL | same |
+| rows of eight strings of 0 to 4 bytes | >= 95 (the memories allow 96.0) | 71 at seed 1; 71 to 73 at seeds 1 to 8 (open) | same RTL | same, `runs/rate_bounds.rst` |
+| rows of four strings of 9 to 16 bytes | >= 95 | 96 at seed 1; 95 to 96 at seeds 1 to 8 | same RTL | same |
+| rows of four strings of 17 to 64 bytes | >= 95 | 93 at every seed 1 to 8 (open) | same RTL | same |
+| beats a cycle at 256-byte packets | >= 95 in 100 cycles | 99, 95 and 100 in the three small-packet runs at seed 1 | same RTL | project's bench, `runs/rtl_repairs_packets.rst` |
+| coverage | >= 90% of lines and branches | 99.4% of lines, 99.1% of branches by the design's own bench | same RTL | sign-off (lock, design, bench, mutants, coverage at ad1c6f3) |
+| mutants | the sign-off's bars | 100% of all modules, 95% of control (one survivor in fetch) | same RTL | same |
+| size | 96,000 cells (the size check allows 1.5 times) | 129,214 synthesized cells, 29,119 flops | same netlist | `runs/layout_rtl_repairs.rst` |
+| starting utilization | 48% | 48.10% | same outline | `make layout-check` |
+| routed utilization | at most 60% | 55.5% | not measured | `make layout-check` |
+| SLVT share | <= 32% of cells | 15.2% | not measured | `make layout-check` |
+| clock skew over each clock's registers | 75 ps core_clk, 30 ps hclk | 33.8 and 8.9 ps at SS, 28.0 and 6.6 ps at FF | flow: 39.8 and 7.6 ps at SS | `make clock-report`, ECO log |
+| banned instances after the ECO | 0 | | 0 | `make eco-banned-check` |
+| ECO against the frozen base | same die, macros, pins and supply wires; exceptions match the change log | | passed; 8 cells moved, all excepted | `make eco-frozen-check eco-frozen-except-check` |
+| scan shift, power-up reset of the routed netlist | pass | passed (16 chains, 29,115 flops) | not run | `make scan-sim reset-sim` |
+| routing | 0 router markers | 0 | 0 | flow |
+| DRC, LVS, static IR drop | clean, <= 3% per rail | not run on this layout | not run | whole sign-off |
 
 ## Building
 
 `make ci` is the test command. It runs the testbench, coverage and mutant checks through the sign-off
-command, then synthesis, the floorplan, placement, the floorplan check, the early sign-off run on the placed
-design and the equivalence proof of the placed netlist against the RTL. From a clean clone of commit
-c480c4f, through `.ci/run` with an empty HOME, it passed in 16 minutes 27 seconds on this machine, while
-other runs shared it (and at 3d7a036 in 14 minutes 31 seconds); the commits after it change only the
-README.
+command, the slot ring at LANES 3 and 5 (`make lane-counts`), then synthesis, the floorplan, placement, the
+floorplan check, the early sign-off run on the placed design and the equivalence proof of the placed
+netlist against the RTL. From a clean clone of commit c43e4eb, through `.ci/run` with an empty HOME, it
+passed in 23 minutes 32 seconds on this machine while other runs shared it. A full build from a clean
+clone of commit 7c75ad6 gave a final DEF equal byte for byte to the one in `runs/layout_rtl_repairs.rst`.
 
 `make signoff` builds both levels from the committed files and signs them off. It runs the base flow to GDS
 and the hand-off views (`make finish views`: GDS, netlist, abstract LEF with the reserved M7 tracks free,
@@ -201,6 +235,7 @@ ends with the project's own checks of what the sign-off does not measure:
 | four-state power-up reset of the routed netlist | no control output unknown after reset | `reset-sim` |
 | bump model | the committed feed points match the floorplan | `power-sources-check` |
 | workload, string rows and the three row shapes at seeds 1 to 8 on the RTL | every figure of every seed at least its sign-off goal | `workload-seeds` |
+| the slot ring of the project's bench at LANES 3 and 5 | every row as the model gives it | `lane-counts` |
 | banned cells in the ECO | no xp33 or 333-family instance in the ECO's netlist and DEF | `eco-banned-check` |
 | ECO against the frozen base | same die, macros, pins and supply wires | `eco-frozen-check` |
 | ECO's frozen exceptions | the committed `[frozen]` exceptions match the ECO's change log | `eco-frozen-except-check` |
@@ -208,6 +243,8 @@ ends with the project's own checks of what the sign-off does not measure:
 `make layout-check-cases`, `gatesim-cases`, `clock-report-cases`, `workload-seeds-cases`, `eco-checks-cases`,
 `kit-update-test` and `eco-replace-test` show each of these checks failing on a damaged copy of its input
 (the last one shows the ECO's replacement of banned cells on a copy of the base with banned masters).
+`make shape-rates` measures the six long-string shapes at seeds 1 to 8 over at least 40 full packets and
+judges no figure; it fails only when a run fails or leaves a figure out (`make shape-rates-cases`).
 `make string-checks-case` applies thirteen damaged copies of the RTL, one for each assertion of the string
 fetch in dispatch, fetch, ingest and the packet buffers (the first queue's whole grant, the wait bound, a
 grant to a free slot only, a landing that matches its grant and its half, a word in flight that lands, the
