@@ -127,3 +127,24 @@ same with ``signoff/row_encoder_eco.toml`` on the ECO level (updated extraction)
    ECO   PASS  electrical   13 of 13 items passed, 5999 s
    ECO   PASS  slack        45 of 45 items passed, 6006 s
    ECO   figures: period_ns=0.941 setup_slack_ns=0.021913 hold_slack_ns=0.011715
+
+Further groups of the base's sign-off were run alone (``--only crossings,rtl,gatesim,size,structure,
+placement,macros,grid,routing,antenna,power,ir,drc,lvs,clocks,sdc,constrained,rebuilt,levels,faults -j 4``)
+beside the slack runs, and stopped after 2 hours 35 minutes so that the session could end::
+
+   PASS  size         2 of 2 items passed, 83 s
+   PASS  structure    7 of 7 items passed, 114 s
+   PASS  crossings    7 of 7 items passed, 611 s
+   PASS  placement    4 of 4 items passed, 755 s
+   PASS  gatesim      24 of 24 items passed, 2072 s
+   PASS  rtl          7 of 7 items passed, 2678 s
+           note: not a full proof: 99 of 91009 compare points rest on 20000 random cycles
+   PASS  grid         7 of 7 items passed, 3022 s
+   PASS  lvs          7 of 7 items passed, 7554 s
+   PASS  power        4 of 4 items passed, 7858 s
+
+When it was stopped, DRC had finished 79 windows, the drop analysis had written its VDD result (1.24% in
+the analysis log, not yet judged by the check) and was at VSS, and macros, routing, clocks, sdc, constrained,
+levels and faults had not reported. These groups, the exception audits and every group of the ECO level
+but slack and electrical are unchecked on this layout. rebuilt and antenna had nothing to judge (no
+rebuilt view is listed; the kit has no antenna rules).

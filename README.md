@@ -208,7 +208,7 @@ sign-off of one ECO level, are in `runs/first_pass_second_freeze.rst`.
 | ECO against the frozen base | same die, macros, pins and supply wires; exceptions match the change log | | passed; 8 cells moved, all excepted | `make eco-frozen-check eco-frozen-except-check` |
 | scan shift, power-up reset of the routed netlist | pass | passed (16 chains, 29,115 flops) | not run | `make scan-sim reset-sim` |
 | routing | 0 router markers | 0 | 0 | flow |
-| DRC, LVS, static IR drop | clean, <= 3% per rail | not run on this layout | not run | whole sign-off |
+| other sign-off groups run alone on the base | pass | size, structure, crossings, placement, gatesim, rtl, grid, LVS and power passed; DRC, drop, macros, routing, clocks, SDC, constrained, levels, faults and the exception audits not finished or not run | not run | `runs/layout_rtl_repairs.rst` |
 
 ## Building
 
@@ -258,6 +258,7 @@ build folder given by another path runs every stage again. On this machine the b
 took about 30 minutes at 8 threads (the ECO at 4) on the present flow. The whole sign-off of the first
 pass's base, at `-j 6`, took 4 hours 4 minutes, nearly two of them in one exception audit on one core,
 and that of the present flow's ECO level 3 hours 35 minutes; release 1.0's runs, at 105,000 cells, took 86 and 78 minutes.
+On the repaired layout the slack and electrical groups alone, at `-j 4`, took 100 minutes at each level.
 
 `make release` builds the same stages and runs the whole sign-off of each level again with the release
 bars (`--release`), under which an open item fails the run. At 6ba3df0 the base's release run took 76
