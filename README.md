@@ -16,7 +16,9 @@ the frozen outline (die 207.144 x 309.690 um, core 204.984 x 307.530 um), built 
 ECO on its routed database (`runs/layout_rtl_repairs.rst`). Its base meets setup and hold in the flow
 (+7.3 ps at SS, +12.0 ps at FF) and routes clean, and so does its ECO (+14.2 ps, +12.1 ps). The sign-off's
 slack and electrical checks, run alone, passed at both levels: setup +17.1 ps and hold +9.9 ps on the base,
-+21.9 ps and +11.7 ps on the ECO level, with the updated extraction. The whole sign-off of either level has not run on this
++21.9 ps and +11.7 ps on the ECO level, with the updated extraction. Nine more groups of the base's
+sign-off, LVS and gate-level simulation among them, passed when run alone; DRC and the drop analysis had not
+finished when that run was stopped. The whole sign-off of either level has not run on this
 layout: each takes about 4 hours, longer than was left in the working session after the repairs and the
 layout.
 
