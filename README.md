@@ -218,7 +218,8 @@ sign-off of one ECO level, are in `runs/first_pass_second_freeze.rst`.
 command, the slot ring at LANES 3 and 5 (`make lane-counts`), then synthesis, the floorplan, placement, the
 floorplan check, the early sign-off run on the placed design and the equivalence proof of the placed
 netlist against the RTL. From a clean clone of commit c43e4eb, through `.ci/run` with an empty HOME, it
-passed in 23 minutes 32 seconds on this machine while other runs shared it. A full build from a clean
+passed in 23 minutes 32 seconds on this machine while other runs shared it; the commits after it change
+only documents. A full build from a clean
 clone of commit 7c75ad6 gave a final DEF equal byte for byte to the one in `runs/layout_rtl_repairs.rst`.
 
 `make signoff` builds both levels from the committed files and signs them off. It runs the base flow to GDS
