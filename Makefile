@@ -343,10 +343,28 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/bench
 
 # CI
+# MUTANT PROOFS
+# Survivors of the mutant check that no test can catch, proven to change nothing at the unit's ports and
+# registers (scripts/mutant_proofs.toml); the case target gives the proof a damaged copy that must differ.
+MUTANT_PROOF_DIR := $(BUILD)/mutant_proof
+MUTANT_PROOF_JOBS ?= 4
+
+.PHONY: mutant-proof mutant-proof-case
+mutant-proof:
+	@rm -rf $(MUTANT_PROOF_DIR)/equal
+	@$(PYTHON) scripts/mutant_proof.py scripts/mutant_proofs.toml --expect equal --jobs $(MUTANT_PROOF_JOBS) \
+		--out $(MUTANT_PROOF_DIR)/equal
+
+mutant-proof-case:
+	@rm -rf $(MUTANT_PROOF_DIR)/differ
+	@$(PYTHON) scripts/mutant_proof.py scripts/mutant_proofs.toml --expect differ --jobs $(MUTANT_PROOF_JOBS) \
+		--out $(MUTANT_PROOF_DIR)/differ
+
 ci:
 	$(MAKE) versions
 	$(MAKE) bench
 	$(MAKE) lane-counts
+	$(MAKE) mutant-proof
 	$(MAKE) synth
 	$(MAKE) floorplan
 	$(MAKE) place
@@ -356,7 +374,8 @@ ci:
 
 # The whole flow to GDS and the views, then the whole sign-off and the project's own checks of what the
 # sign-off does not measure. Every check runs even when one before it fails.
-OWN_CHECKS := power-sources-check layout-check clock-report scan-sim reset-sim workload-seeds lane-counts
+OWN_CHECKS := power-sources-check layout-check clock-report scan-sim reset-sim workload-seeds lane-counts \
+	mutant-proof
 
 # Both levels are built first: the base to GDS and views, then the ECO of the kit update on the base's
 # routed database. The two sign-off runs follow one after the other.
@@ -380,6 +399,7 @@ release: finish views eco eco-views
 
 versions:
 	@$(TOOL_VERSIONS)
+	@yosys -V
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(REPAIR_DIR) $(FINAL_DIR) $(VIEWS_DIR) $(EQUIV_DIR) $(GATESIM_DIR) $(BUILD)/early $(BUILD)/bench $(BUILD)/signoff $(BUILD)/release $(BUILD)/release_eco $(BUILD)/layout_check_cases \

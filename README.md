@@ -200,7 +200,7 @@ sign-off of one ECO level, are in `runs/first_pass_second_freeze.rst`.
 | rows of four strings of 17 to 64 bytes | >= 95 | 93 at every seed 1 to 8 (open) | same RTL | same |
 | beats a cycle at 256-byte packets | >= 95 in 100 cycles | 99, 95 and 100 in the three small-packet runs at seed 1 | same RTL | project's bench, `runs/rtl_repairs_packets.rst` |
 | coverage | >= 90% of lines and branches | 99.4% of lines, 99.1% of branches by the design's own bench | same RTL | sign-off (lock, design, bench, mutants, coverage at ad1c6f3) |
-| mutants | the sign-off's bars | 100% of all modules, 95% of control (one survivor in fetch) | same RTL | same |
+| mutants | the sign-off's bars | 100% of all modules, 95% of control (one survivor in fetch, proven to change nothing at fetch's ports and registers) | same RTL | same; `make mutant-proof`, `runs/mutant_fetch_fresh.rst` |
 | size | 96,000 cells (the size check allows 1.5 times) | 129,214 synthesized cells, 29,119 flops | same netlist | `runs/layout_rtl_repairs.rst` |
 | starting utilization | 48% | 48.10% | same outline | `make layout-check` |
 | routed utilization | at most 60% | 55.5% | not measured | `make layout-check` |
@@ -215,7 +215,8 @@ sign-off of one ECO level, are in `runs/first_pass_second_freeze.rst`.
 ## Building
 
 `make ci` is the test command. It runs the testbench, coverage and mutant checks through the sign-off
-command, the slot ring at LANES 3 and 5 (`make lane-counts`), then synthesis, the floorplan, placement, the
+command, the slot ring at LANES 3 and 5 (`make lane-counts`), the proof of the mutant check's survivor
+(`make mutant-proof`), then synthesis, the floorplan, placement, the
 floorplan check, the early sign-off run on the placed design and the equivalence proof of the placed
 netlist against the RTL. From a clean clone of commit c43e4eb, through `.ci/run` with an empty HOME, it
 passed in 23 minutes 32 seconds on this machine while other runs shared it; the commits after it change
@@ -239,12 +240,13 @@ ends with the project's own checks of what the sign-off does not measure:
 | bump model | the committed feed points match the floorplan | `power-sources-check` |
 | workload, string rows and the three row shapes at seeds 1 to 8 on the RTL | every figure of every seed at least its sign-off goal | `workload-seeds` |
 | the slot ring of the project's bench at LANES 3 and 5 | every row as the model gives it | `lane-counts` |
+| the mutant check's survivor in fetch, on the RTL | the mutated copy proven equal to fetch at every output and register, at each lane and at all four | `mutant-proof` |
 | banned cells in the ECO | no xp33 or 333-family instance in the ECO's netlist and DEF | `eco-banned-check` |
 | ECO against the frozen base | same die, macros, pins and supply wires | `eco-frozen-check` |
 | ECO's frozen exceptions | the committed `[frozen]` exceptions match the ECO's change log | `eco-frozen-except-check` |
 
 `make layout-check-cases`, `gatesim-cases`, `clock-report-cases`, `workload-seeds-cases`, `eco-checks-cases`,
-`kit-update-test` and `eco-replace-test` show each of these checks failing on a damaged copy of its input
+`mutant-proof-case`, `kit-update-test` and `eco-replace-test` show each of these checks failing on a damaged copy of its input
 (the last one shows the ECO's replacement of banned cells on a copy of the base with banned masters).
 `make shape-rates` measures the six long-string shapes at seeds 1 to 8 over at least 40 full packets and
 judges no figure; it fails only when a run fails or leaves a figure out (`make shape-rates-cases`).
