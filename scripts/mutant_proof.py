@@ -1,12 +1,4 @@
 #!/usr/bin/env python3
-"""Proves that a mutant of one function call leaves a unit unchanged at its ports and registers.
-
-The mutant check names a survivor by its source line and the signal whose logic it changed. This script
-writes a copy of the unit in which one call of the function (all lanes, or one lane of a loop over i)
-goes to a mutated copy of that function, and compares the copy with the unit in Yosys: registers are
-paired by name, and every output and register input must be proven equal. Exit 0 only when the proof
-closes (or, with --expect differ, only when it ends with unproven points); any other end fails.
-"""
 import argparse
 import concurrent.futures
 import json
@@ -55,10 +47,8 @@ GATE_BOX = f"(* blackbox *)\nmodule {GATE_CELL}(output GCLK, input CLK, input EN
 
 
 def ungate(source, target, top):
-    """Turns every flop behind a clock gate into an enable flop on the gate's clock.
-
-    The gate's latch passes ENA | SE as it is just before the rising edge, which an enable flop samples
-    at the same edge, so the two act alike at cycle level."""
+    # A gated flop becomes an enable flop on the gate's clock. The gate's latch passes ENA | SE as it is
+    # just before the rising edge, which is what the enable flop samples there.
     with open(source) as handle:
         design = json.load(handle)
     module = design["modules"][top]
