@@ -117,7 +117,7 @@ Checks
 Sign-off groups run alone
 -------------------------
 
-The whole sign-off of either level did not run: the slack group alone took 100 minutes at each level.
+Before the whole run of the base (next section), the slack group alone took 100 minutes at each level.
 ``signoff run signoff/row_encoder.toml -D build=build --only slack,electrical -j 4`` on the base, and the
 same with ``signoff/row_encoder_eco.toml`` on the ECO level (updated extraction)::
 
@@ -148,3 +148,47 @@ the analysis log, not yet judged by the check) and was at VSS, and macros, routi
 levels and faults had not reported. These groups, the exception audits and every group of the ECO level
 but slack and electrical are unchecked on this layout. rebuilt and antenna had nothing to judge (no
 rebuilt view is listed; the kit has no antenna rules).
+
+Whole sign-off of the base, stopped
+-----------------------------------
+
+``signoff run signoff/row_encoder.toml -D build=build --record -j 10 --out build/signoff`` was started on
+2026-12-28 at commit 0c8a3e6 (the layout above, the final DEF unchanged) and stopped after 5 hours 33
+minutes, so that the session could end. Every group that reported had passed::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 109 s
+   PASS  size         2 of 2 items passed, 141 s
+   PASS  structure    7 of 7 items passed, 216 s
+   PASS  bench        16 of 16 items passed, 218 s
+   PASS  coverage     5 of 5 items passed, 467 s
+   PASS  equiv        6 of 6 items passed, 729 s
+   PASS  placement    4 of 4 items passed, 743 s
+   PASS  crossings    7 of 7 items passed, 1289 s
+   PASS  lvs          7 of 7 items passed, 1561 s
+   PASS  gatesim      24 of 24 items passed, 1719 s
+   PASS  mutants      2 of 2 items passed, 2527 s
+           note: survivor 104 (control): rtl/fetch.sv:123: '(lane.entry == 3'd0) | (lane.row == 8'd0)' stuck at 0, in the logic of u_fetch.rw_lane
+   PASS  drc          3 of 3 items passed, 3049 s
+           note: the deck ran on 131 of the die's 651 windows; --seed draws others
+   PASS  rtl          7 of 7 items passed, 3482 s
+           note: not a full proof: 99 of 91009 compare points rest on 20000 random cycles
+   PASS  grid         7 of 7 items passed, 5649 s
+   PASS  power        4 of 4 items passed, 7932 s
+   PASS  electrical   13 of 13 items passed, 10246 s
+   PASS  parasitics   3 of 3 items passed, 10260 s
+   PASS  slack        45 of 45 items passed, 10272 s
+   PASS  corners      11 of 11 items passed, 10273 s
+   PASS  macros       15 of 15 items passed, 18115 s
+
+The drop analysis had written its VDD result (worst drop 8.66 mV, 1.24%, in its log) and had not run VSS.
+The routing, drop, clocks, sdc, constrained, levels, faults and goals groups had not reported, and no
+verdict was written. The survivor of the mutant check is proven to change nothing in fetch
+(``runs/mutant_fetch_fresh.rst``).
+
+Where the time goes: the groups up to corners ended within 2 hours 52 minutes, and from then on one
+process ran at a time. The exception audit of the functional mode at SS took 2 hours 8 minutes on one core
+(04:31 to 06:39 UTC), most of it in the before-and-after timing of the ports (907 in the audit's listing),
+and macros reported as it ended. The same audit of the shift mode started then and had reached about the
+same point after 21 minutes. At that rate the whole base run
+takes about 7 hours 30 minutes on this machine, longer than a working session allows after the build.

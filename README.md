@@ -16,11 +16,12 @@ the frozen outline (die 207.144 x 309.690 um, core 204.984 x 307.530 um), built 
 ECO on its routed database (`runs/layout_rtl_repairs.rst`). Its base meets setup and hold in the flow
 (+7.3 ps at SS, +12.0 ps at FF) and routes clean, and so does its ECO (+14.2 ps, +12.1 ps). The sign-off's
 slack and electrical checks, run alone, passed at both levels: setup +17.1 ps and hold +9.9 ps on the base,
-+21.9 ps and +11.7 ps on the ECO level, with the updated extraction. Nine more groups of the base's
-sign-off, LVS and gate-level simulation among them, passed when run alone; DRC and the drop analysis had not
-finished when that run was stopped. The whole sign-off of either level has not run on this
-layout: each takes about 4 hours, longer than was left in the working session after the repairs and the
-layout.
++21.9 ps and +11.7 ps on the ECO level, with the updated extraction. A whole sign-off run of the base was
+stopped after 5 hours 33 minutes with 21 groups passed and none failed (LVS, DRC, gate-level simulation,
+slack, electrical, power and macros among them), while the exception audits ran on one core. Routing, the
+drop analysis, clocks, SDC, constrained, levels, faults and goals had not reported. At that rate a whole
+run takes about 7 hours 30 minutes, so neither level has a verdict on this layout, and the ECO level has
+had only its slack and electrical checks.
 
 Throughput is now measured over at least 40 full packets a run. On that measure string rows (93), rows of
 eight short strings (71) and long strings (93) miss the goal of 95 at seed 1 and at every seed 1 to 8
@@ -171,18 +172,22 @@ Known limits of the design as it stands (second freeze with the RTL repairs):
 
 ## Open work
 
-* Run the whole sign-off of both levels on the layout of the repaired netlist (about 4 hours each).
-* Short strings, string rows and long strings over sustained traffic. A study on an unmerged branch
-  (ingest's offset engine at eight offsets a step, rows without string reads skipped in fetch, a half
-  handed back before ingest's last offsets) reached 96 to 99 on short strings over the start-up window; the
-  branch was lost with the build machine it was on, so it must be done again and measured over 40 packets.
+* Run the whole sign-off of both levels on the layout of the repaired netlist. The base's takes about 7 hours
+  30 minutes, two hours of it in each mode's single-core exception audit, so each level needs a session of
+  its own that starts with the run.
+* Short strings, string rows and long strings over sustained traffic. A study on the unmerged branch
+  study-short-strings (ingest's offset engine at eight offsets a step and a word a cycle, fetch handing a
+  half back once its reads are done and skipping rows without reads, staging's flags a cycle earlier)
+  measured over 40 packets at seeds 1 to 8: short strings 89 to 91, string rows 95 to 96, long strings 93,
+  workload 98 to 99, medium strings 97, in 131,366 synthesized cells (its record
+  `runs/study_short_strings.rst` lists what it left unchecked). Short and long strings still miss 95.
 * Close timing in the RTL: cut dispatch's grant loop so that synthesis meets the clock, which would take
   the layout off its reliance on rebuilt logic.
 * Area: narrow or share the lanes' word selection (the plan's head windows) to come back toward 104,878 cells.
 
 ## Targets
 
-The layout of the repaired netlist (commits ad1c6f3 and 7c75ad6). Neither level has had the whole sign-off:
+The layout of the repaired netlist (commits ad1c6f3 and 7c75ad6). Neither level has a whole sign-off verdict:
 the table gives the flow's figures, the sign-off's slack and electrical checks run alone
 (`signoff run ... --only slack,electrical`) and the project's own checks. Throughput figures are of the RTL,
 over at least 40 full packets a run. The figures of the layouts before the repairs, among them the whole
@@ -210,7 +215,7 @@ sign-off of one ECO level, are in `runs/first_pass_second_freeze.rst`.
 | ECO against the frozen base | same die, macros, pins and supply wires; exceptions match the change log | | passed; 8 cells moved, all excepted | `make eco-frozen-check eco-frozen-except-check` |
 | scan shift, power-up reset of the routed netlist | pass | passed (16 chains, 29,115 flops) | not run | `make scan-sim reset-sim` |
 | routing | 0 router markers | 0 | 0 | flow |
-| other sign-off groups run alone on the base | pass | size, structure, crossings, placement, gatesim, rtl, grid, LVS and power passed; DRC, drop, macros, routing, clocks, SDC, constrained, levels, faults and the exception audits not finished or not run | not run | `runs/layout_rtl_repairs.rst` |
+| other sign-off groups on the base | pass | whole run stopped at 5 h 33 min: lock, design, size, structure, bench, coverage, equiv, placement, crossings, LVS, gatesim, mutants, DRC, rtl, grid, power, electrical, parasitics, slack, corners and macros passed; routing, drop, clocks, SDC, constrained, levels, faults and goals not reported | not run | `runs/layout_rtl_repairs.rst` |
 
 ## Building
 
@@ -218,9 +223,9 @@ sign-off of one ECO level, are in `runs/first_pass_second_freeze.rst`.
 command, the slot ring at LANES 3 and 5 (`make lane-counts`), the proof of the mutant check's survivor
 (`make mutant-proof`), then synthesis, the floorplan, placement, the
 floorplan check, the early sign-off run on the placed design and the equivalence proof of the placed
-netlist against the RTL. From a clean clone of commit c43e4eb, through `.ci/run` with an empty HOME, it
-passed in 23 minutes 32 seconds on this machine while other runs shared it; the commits after it change
-only documents. A full build from a clean
+netlist against the RTL. From a clean clone of commit 3d9716e, through `.ci/run` with an empty HOME, it
+passed in 28 minutes 54 seconds on this machine while the sign-off shared it; the commits after it change
+only documents and the mutant proof script's comments. A full build from a clean
 clone of commit 7c75ad6 gave a final DEF equal byte for byte to the one in `runs/layout_rtl_repairs.rst`.
 
 `make signoff` builds both levels from the committed files and signs them off. It runs the base flow to GDS
