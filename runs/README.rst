@@ -390,3 +390,23 @@ Each run has a record in this folder.
      - 0 router markers (4 calls, the last of 40 iterations)
      - 152,418 standard cells routed (55.5%)
      - layout_rtl_repairs.rst
+   * - whole sign-off of the repaired base, stopped at 5 h 33 min in the exception audits
+     - 0c8a3e6 (layout of 7c75ad6)
+     - sign-off: 21 groups passed, none failed, 8 not reported, no verdict
+     - slack passed (45 of 45)
+     -
+     - passed
+     -
+     - passed on 131 of 651 windows
+     - same layout
+     - layout_rtl_repairs.rst
+   * - proof of the mutant check's survivor in fetch
+     - 0c8a3e6
+     - RTL: 5 of 5 proofs equal, 2 of 2 damaged copies found different
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutant_fetch_fresh.rst
