@@ -20,7 +20,7 @@ proc snapshot_instances {block} {
 }
 
 proc is_filler {master_name} {
-  return [string match FILLER* $master_name]
+  return [expr {[string match FILLER* $master_name] || [string match DECAP* $master_name]}]
 }
 
 # Instances that differ between two snapshots, one {kind name old_master new_master} each. Kinds are added,

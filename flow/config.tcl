@@ -191,9 +191,15 @@ set route_end_iteration 12            ;# iterations of one router call, so that 
 set route_last_iteration 40
 
 # FILL AND VIEWS
+# Decap cells first, widest first, then plain fillers for the gaps under three sites. About 40% of the
+# core's rows are free; plain fillers of one and two sites took 950,000 instances there, against 200,000
+# with decap cells of up to 22 sites, and the decap cells add capacitance between the rails. The placer
+# keeps each gap's threshold flavour.
 set fill_cells {}
 foreach flavor {L R SL} {
-  lappend fill_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavor
+  }
 }
 set view_corners {SS TT FF}
 set gds_files {}

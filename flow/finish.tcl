@@ -23,8 +23,8 @@ while {$violations != 0 && $calls < $route_calls} {
 }
 
 # FILL
-# Plain fillers only: decap cells carry M1 shapes, which can break spacing to the router's M1 patches
-# once the wires are in.
+# Decap cells carry M1 shapes inside their outline, so the router's call after the fill checks them
+# against the pin patches of the cells beside them and takes up any marker.
 filler_placement $fill_cells
 global_connect
 check_placement

@@ -71,7 +71,7 @@ def rail_dropped(section, line):
 
 
 def cell_moved(section, line):
-    if section == "COMPONENTS" and re.search(r"_ASAP7_75t_\w+ \+ PLACED ", line) and "FILLER" not in line:
+    if section == "COMPONENTS" and re.search(r"_ASAP7_75t_\w+ \+ PLACED ", line) and not re.search(r" (FILLER|DECAP)", line):
         return shifted(line, 54)
     return None
 
