@@ -65,9 +65,13 @@ Results
      - +7.3
      - +12.0
      - 0
-   * - final, with fill
+   * - final, with plain fillers (commit 7c75ad6)
      - +7.3
      - +12.0
+     - 0
+   * - final, with decap fill (commit 988c43b, section Decap fill)
+     - +7.0
+     - +12.1
      - 0
 
 The final DEF of a full build from a clean clone of commit 7c75ad6 equals this one byte for byte (the
@@ -87,7 +91,17 @@ repaired it in one round on the extracted wires::
    banned instances after the ECO: 0
    after the ECO: setup WNS 14.2 ps, TNS 0.0 ns at SS, hold WNS 12.1 ps (0 ps TNS) in func_fast
 
-The eight moved cells of the base are the sign-off's frozen exceptions (``make eco-frozen-except``).
+The eight moved cells of the base are the sign-off's frozen exceptions (``make eco-frozen-except``). On
+the base with decap fill (section Decap fill) the same ECO gave::
+
+   base with updated RC: setup WNS -7.2 ps, TNS -0.0 ns at SS, hold WNS 12.1 ps (0 ps TNS) in func_fast
+   repaired on estimates: setup WNS 15.1 ps, TNS 0.0 ns at SS
+   round 1: detailed route call 1: 0 violations
+   changes against the base: added 1 removed 0 resized 40 moved 7 fillers 74
+   banned instances after the ECO: 0
+   after the ECO: setup WNS 15.1 ps, TNS 0.0 ns at SS, hold WNS 12.1 ps (0 ps TNS) in func_fast
+
+and its seven moved cells are the frozen exceptions now.
 
 Checks
 ------
@@ -192,3 +206,50 @@ process ran at a time. The exception audit of the functional mode at SS took 2 h
 and macros reported as it ended. The same audit of the shift mode started then and had reached about the
 same point after 21 minutes. At that rate the whole base run
 takes about 7 hours 30 minutes on this machine, longer than a working session allows after the build.
+
+Decap fill
+----------
+
+Plain fillers of one and two sites took 950,337 of the final layout's 1,113,293 instances, since about
+40% of the core's rows are free. The sign-off command sizes the memory of each timing session by the
+database that it reads from the DEF (402 MB here), and on this machine (47 GB) that let one session run at
+a time. The fill now puts decap cells first, widest first (DECAPx10 to DECAPx1, 22 to 4 sites), and plain
+fillers only into the gaps left (commit 988c43b); the placer keeps each gap's threshold flavour. The fill
+is then 197,436 instances (360,398 in all), and the decap cells add capacitance between the rails. The
+kit's Liberty has no model of the decap cells, so they add no leakage to the power analysis.
+
+``make finish views eco eco-views PNR_THREADS=8`` rebuilt every stage, since the fill list is in the
+layout's settings: the floorplan, placement, tree, routing and repair DEFs came out byte for byte as
+before, and the routed netlist is unchanged. The router's call after the fill found no marker next to the
+decap cells' M1 shapes::
+
+   cleanup call 1: 0 violations
+   routing violations with fill: 0
+   final: setup WNS 7.0 ps, TNS 0.0 ns at SS, hold WNS 12.1 ps (0 ps TNS) in func_fast
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - plain fillers (7c75ad6)
+     - decap fill (988c43b)
+   * - fill instances
+     - 950,337
+     - 197,436
+   * - final DEF
+     - 283 MB
+     - 219 MB
+   * - database read from the DEF by the sign-off command
+     - 402 MB
+     - 236 MB
+   * - GDS
+     - 302 MB
+     - 249 MB
+
+The sign-off's DRC group alone (``--only drc -j 6``) passed on the same layout built in a scratch folder,
+in 1805 s, on the same 131 of 651 windows, with the same 92,196 unjudged markers in the 13 rules that stock
+blocks break. ``make layout-check``, ``clock-report`` (33.8 and 28.0 ps on core_clk, 8.9 and 6.6 ps on
+hclk, as before), ``eco-banned-check``, ``eco-frozen-check``, ``eco-frozen-except-check`` and
+``eco-checks-cases`` passed on the rebuilt layouts; ``scan-sim``, ``reset-sim`` and ``equiv`` read netlists
+that did not change and were not run again.
+
