@@ -400,6 +400,26 @@ Each run has a record in this folder.
      - passed on 131 of 651 windows
      - same layout
      - layout_rtl_repairs.rst
+   * - decap fill, widest first, then plain fillers; every stage rebuilt
+     - 988c43b
+     - final, views, ECO and its views; sign-off DRC alone
+     - +7.0 in the flow; +15.1 after the ECO
+     - 0.0
+     - +12.1 ps at FF (ECO +12.1 ps)
+     - 3 edges after repair
+     - 0 router markers; DRC alone passed on 131 of 651 windows
+     - 360,398 instances, 197,436 of them fill (was 1,113,293 and 950,337)
+     - layout_rtl_repairs.rst
+   * - whole sign-off of the base with decap fill
+     - 988c43b
+     - sign-off: SIGNOFF OPEN, 27 passed, the goals of string rows, short strings and long strings open, in 2 h 12 min
+     - +17.1 in the sign-off (45 of 45)
+     - 0.0
+     - +9.9 ps at FF
+     -
+     - DRC, LVS and routing passed
+     - 129,191 cells by the sign-off's count
+     - layout_rtl_repairs.rst
    * - proof of the mutant check's survivor in fetch
      - 0c8a3e6
      - RTL: 5 of 5 proofs equal, 2 of 2 damaged copies found different

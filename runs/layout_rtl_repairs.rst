@@ -253,3 +253,59 @@ hclk, as before), ``eco-banned-check``, ``eco-frozen-check``, ``eco-frozen-excep
 ``eco-checks-cases`` passed on the rebuilt layouts; ``scan-sim``, ``reset-sim`` and ``equiv`` read netlists
 that did not change and were not run again.
 
+
+Whole sign-off of the base with decap fill
+------------------------------------------
+
+``signoff run signoff/row_encoder.toml -D build=build --record -j 14 --out build/signoff`` ran on
+2026-12-28 from 09:34 to 11:46 UTC at commit 988c43b (the layout of the section Decap fill) and ended with
+a verdict::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  size         2 of 2 items passed, 102 s
+   PASS  design       14 of 14 items passed, 136 s
+   PASS  placement    4 of 4 items passed, 173 s
+   PASS  bench        16 of 16 items passed, 181 s
+   PASS  structure    7 of 7 items passed, 184 s
+   PASS  grid         7 of 7 items passed, 258 s
+   PASS  coverage     5 of 5 items passed, 416 s
+   PASS  crossings    7 of 7 items passed, 511 s
+   PASS  equiv        6 of 6 items passed, 615 s
+   PASS  lvs          7 of 7 items passed, 1399 s
+   PASS  macros       15 of 15 items passed, 1672 s
+   PASS  gatesim      24 of 24 items passed, 1682 s
+   PASS  electrical   13 of 13 items passed, 2120 s
+   PASS  parasitics   3 of 3 items passed, 2138 s
+   PASS  slack        45 of 45 items passed, 2150 s
+   PASS  corners      11 of 11 items passed, 2153 s
+   PASS  drc          3 of 3 items passed, 2309 s
+   PASS  mutants      2 of 2 items passed, 2408 s
+   PASS  power        4 of 4 items passed, 2644 s
+   PASS  rtl          7 of 7 items passed, 2698 s
+   PASS  ir           2 of 2 items passed, 3040 s
+   PASS  routing      6 of 6 items passed, 3104 s
+   PASS  exceptions   3 of 3 items passed, 7897 s
+   PASS  constrained  19 of 19 items passed, 7898 s
+   PASS  clocks       16 of 16 items passed, 7898 s
+   PASS  sdc          23 of 23 items passed, 7899 s
+   OPEN  goals        2 of 5 items passed, 0 s
+   SIGNOFF OPEN row_encoder (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The goals open are the three throughput rows listed in ``tb/pending`` (string rows 93, short strings 71,
+long strings 93, each against 95); workload (98) and medium strings (96) passed. frozen, antenna, rebuilt,
+levels and faults had nothing to judge on this configuration, and record wrote its 18 figures to
+``runs/signoff.csv``. Some lines of the reports::
+
+   slack      setup +17.1 ps (func, SS), hold +9.9 ps (func, FF)
+   ir         VDD 1.24% (8.65 mV), VSS 1.27% (8.92 mV), at most 3%
+   power      229.6 mW on the run test=workload,seed=1, mode func, corner TT (171.5 mW of it in the SRAMs)
+   clocks     slew 42.0 ps at TT (at most 60); port skew 15.1 ps on core_clk at SS (at most 47.05)
+   mutants    all 30 of 30 caught; control 19 of 20 (survivor 104 in fetch)
+   drc        0 judged markers on 131 of 651 windows; 92,196 markers in 13 rules that stock blocks break
+   rtl        not a full proof: 99 of 91009 compare points rest on 20000 random cycles
+
+The survivor of the mutant check is proven to change nothing in fetch (``runs/mutant_fetch_fresh.rst``).
+The power analysis gives the decap cells no power: its table by instance sums to 182.65 mW in this run,
+exactly as in the stopped run on plain fillers. With the smaller database the groups up
+to routing ended in 52 minutes, and the two exception audits ran side by side from about 10:10 and ended
+together at 2 hours 12 minutes, against 5 hours 33 minutes without a verdict before the fill.
