@@ -265,14 +265,14 @@ gatesim-cases: $(FINAL_DEF)
 	GATESIM_RUN="$(GATESIM_RUN)" tests/cases/gatesim/run.sh $(FINAL_NETLIST) $(GATESIM_DIR)/cases
 
 # WORKLOAD SEEDS
-# The workload, string-rows and row-shape runs at seeds 1 to 8 on the RTL, each figure held to its
+# The workload, string-rows and row-shape runs at seeds 1 to 64 on the RTL, each figure held to its
 # sign-off goal.
 SEEDS_DIR := $(BUILD)/workload_seeds
 SEEDS_JOBS ?= 6
 
 workload-seeds: $(GATESIM_DIR)/cells.v
 	@rm -rf $(SEEDS_DIR)
-	@BENCH_RUN="$(BENCH_RUN)" $(PYTHON) scripts/workload_seeds.py --seeds 8 --jobs $(SEEDS_JOBS) --out $(SEEDS_DIR) \
+	@BENCH_RUN="$(BENCH_RUN)" $(PYTHON) scripts/workload_seeds.py --seeds 64 --jobs $(SEEDS_JOBS) --out $(SEEDS_DIR) \
 		$(GATESIM_MODELS)
 
 # The check must fail on each kind of bad run.

@@ -515,13 +515,14 @@ four strings of 17 to 64 bytes in batches of 8 to 16 rows have a bound of 96.9, 
 halves and the egress.
 
 The testbench measures, against four fields or 32 bytes a cycle and over at least 40 full packets, at seed 1
-(seeds 1 to 8 in parentheses): 98 for the workload row in batches of 64 to 112 rows (98 to 99), 93 for rows
+(seeds 1 to 64 in parentheses): 98 for the workload row in batches of 64 to 112 rows (97 to 99), 93 for rows
 of four strings of 0 to 8 bytes and four int32 columns in batches of 32 to 64 rows (91 to 93), 71 for rows of
-eight strings of 0 to 4 bytes in batches of 16 to 32 rows (71 to 73), 96 for rows of four strings of 9 to 16
-bytes in batches of 32 to 64 rows (95 to 96) and 93 for rows of four strings of 17 to 64 bytes in batches of
-8 to 16 rows (93). These are the figures at commit ad1c6f3, seed 1 from the sign-off's bench group and seeds
-1 to 8 from ``make workload-seeds`` (run record Sustained rates of the long-string shapes). String rows,
-short strings and long strings stay below the requirement at every seed. Short strings lose their cycles
+eight strings of 0 to 4 bytes in batches of 16 to 32 rows (71 to 74), 96 for rows of four strings of 9 to 16
+bytes in batches of 32 to 64 rows (94 to 96) and 93 for rows of four strings of 17 to 64 bytes in batches of
+8 to 16 rows (91 to 93). These are the figures of the RTL of commit ad1c6f3, seed 1 from the sign-off's
+bench group and seeds 1 to 64 from ``make workload-seeds`` (run record Sustained rates of the long-string
+shapes, section Seeds 1 to 64). String rows, short strings and long strings stay below the requirement at
+every seed, and medium strings at seed 14. Short strings lose their cycles
 ahead of the string queues, in the offset reads of fetch and in the hand-over of each half.
 
 At 256-byte packets the project's bench measures, in beats a cycle with each packet's partial last beat

@@ -356,10 +356,11 @@ of the egress on average: the ingest and fetch of one batch, with the release, m
 egress of that batch and the one before it. Section Rates of the specified memories gives what this allows
 for each row shape. With end offsets five to a word every shape's bound is at or above the requirement.
 
-At seed 1 the bench reads 97 for medium strings and 95 for long strings at commit ef58162, against 64 and 62
-on release 1.0, but short strings rise only from 76 to 79. They lose their cycles ahead of the queues, in
-fetch's offset reads and in the hand-over of each half, and long strings still read 94 at four of the
-seeds 1 to 8 (run record String fetch in the RTL).
+Over at least 40 full packets the RTL reads 94 to 96 for medium strings, 91 to 93 for long strings and 71
+to 74 for short strings at seeds 1 to 64 (interface, section Throughput; run record Sustained rates of the
+long-string shapes). Release 1.0 read 64, 62 and 76 over the shorter window of its time. Short strings
+lose their cycles ahead of the queues, in fetch's offset reads and in the hand-over of each half (run
+record String fetch in the RTL).
 
 Registers and size
 ~~~~~~~~~~~~~~~~~~

@@ -170,3 +170,120 @@ Open items
   ``+watchdog_us``.
 * Each simulation keeps two threads busy although the wrapper asks for one, so ``SEEDS_JOBS=2`` used about
   3.3 cores on average over the 96 s of the eight seeds.
+
+Seeds 1 to 64
+-------------
+
+Beyond seed 8 two figures fall under what seeds 1 to 8 gave, so the seeds check now runs seeds 1 to 64
+(``make workload-seeds``, commit of this section). Run on 2026-12-28 on the RTL of commit ad1c6f3 (the RTL
+of the layout in ``layout_rtl_repairs.rst``), three simulations at a time, in 6 minutes 40 seconds. Every
+run ended with BENCH PASS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - goal
+     - seed 1
+     - seeds 1 to 8
+     - seeds 1 to 64
+     - seeds under the range of seeds 1 to 8
+   * - workload
+     - 95
+     - 98
+     - 98 to 99
+     - 97 to 99
+     - 59 (97)
+   * - string rows
+     - 95
+     - 93
+     - 91 to 93
+     - 91 to 93
+     - none
+   * - short strings
+     - 95
+     - 71
+     - 71 to 73
+     - 71 to 74
+     - none
+   * - medium strings
+     - 95
+     - 96
+     - 95 to 96
+     - 94 to 96
+     - 14 (94)
+   * - long strings
+     - 95
+     - 93
+     - 93
+     - 91 to 93
+     - 11, 12, 21, 28, 42, 56, 60 (92); 36, 59 (91)
+
+::
+
+   seed 14: throughput_pct 98, string_rows_pct 91, short_strings_pct 73, medium_strings_pct 94, long_strings_pct 93: FAIL (string_rows_pct under 95, short_strings_pct under 95, medium_strings_pct under 95, long_strings_pct under 95)
+   seed 59: throughput_pct 97, string_rows_pct 91, short_strings_pct 72, medium_strings_pct 96, long_strings_pct 91: FAIL (string_rows_pct under 95, short_strings_pct under 95, long_strings_pct under 95)
+   workload seeds: medium_strings_pct 94 to 96 over 64 of 64 seeds, goal 95
+   workload seeds: long_strings_pct 91 to 93 over 64 of 64 seeds, goal 95
+   workload seeds: FAIL, 64 of 64 seeds
+
+Medium strings miss the goal at seed 14 alone, and the sign-off's bench (seed 1) reads 96, so the miss is
+listed with the seeds check's open item. String rows, short strings and long strings miss at every seed,
+as before. No RTL was changed for these figures.
+
+Where the cycles go
+~~~~~~~~~~~~~~~~~~~
+
+We traced the two low draws with a temporary probe in a scratch copy of the top level (not committed) that
+logged the egress, packer, lanes, dispatch, length, fetch and ingest each cycle. The probed runs gave the
+same figures as plain runs (medium strings 96 and 94, long strings 93 and 91). Lost cycles are the window's
+cycles less bytes / 32, and each idle egress wait was shared over the packer's stalls during that packet's
+fill and traced back through the lanes to dispatch and fetch. That sharing is an attribution, not a
+proof.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lost cycles
+     - medium, seed 1
+     - medium, seed 14
+     - long, seed 1
+     - long, seed 36
+   * - fetch waits for the next half, its refill and its first end offsets
+     - 108
+     - 293
+     - 0
+     - 20
+   * - string queue word not landed when the slot is dealt
+     - 137
+     - 138
+     - 596
+     - 589
+   * - window opens on a short packet
+     - 0
+     - 0
+     - 0
+     - 207
+   * - packet boundaries and batch ends
+     - 112
+     - 114
+     - 126
+     - 131
+   * - total (window cycles)
+     - 356 (10,715)
+     - 545 (10,826)
+     - 722 (11,004)
+     - 946 (11,260)
+
+* Medium strings at seed 14 read 94.97. Of the 189 cycles more than at seed 1, 185 are at batch
+  hand-overs: fetch has no half to read while ingest is still writing the next batch's string bytes, and
+  then row 0 waits for its end-offset words and the length and dispatch pipelines refill. The draw has 23
+  batches of more than 1.3 times the rows of the batch before (17 at seed 1), and every wait over 3 cycles
+  follows a batch of 32 to 47 rows with one of 51 to 64 rows.
+* Long strings at seed 36 start with a batch of 8 rows and fetch takes the next batch 97 cycles later, so
+  length closes the first packet early at 49 words (``force_close`` after its 64-cycle grace). The window
+  opens on that short packet and the egress then waits about 230 cycles for the second one. Without this
+  start the seed loses about 740 cycles against 722 at seed 1. At both seeds the steady loss is string
+  queue words that land after their slot is dealt, while 80% of the string banks' read slots are used.
+  The unused slots fall mostly where a queue is held from grants while the lanes sit on one of its slots,
+  or where a grant run ends early; that these cause the late words was inferred and not shown.

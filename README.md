@@ -23,9 +23,9 @@ drop analysis, clocks, SDC, constrained, levels, faults and goals had not report
 run takes about 7 hours 30 minutes, so neither level has a verdict on this layout, and the ECO level has
 had only its slack and electrical checks.
 
-Throughput is now measured over at least 40 full packets a run. On that measure string rows (93), rows of
-eight short strings (71) and long strings (93) miss the goal of 95 at seed 1 and at every seed 1 to 8
-(section Second RTL freeze). The layouts of the freeze's netlist before the repairs, and the whole
+Throughput is now measured over at least 40 full packets a run. On that measure string rows (91 to 93 at
+seeds 1 to 64), rows of eight short strings (71 to 74) and long strings (91 to 93) miss the goal of 95 at
+every seed, and medium strings (94 to 96) miss it at seed 14 (section Second RTL freeze). The layouts of the freeze's netlist before the repairs, and the whole
 sign-off of the ECO level on one of them (SIGNOFF OPEN, with only the short-strings goal open on the
 start-up measure of the time), are in `runs/first_pass_second_freeze.rst`.
 
@@ -63,17 +63,18 @@ bytes are gone (`runs/registers_given_back.rst`).
 The throughput runs of the locked testbench send at least 40 full packets each, so that the figures are of
 sustained traffic. On the repaired RTL (commit ad1c6f3):
 
-| figure (RTL, locked testbench) | rows a batch | goal | seed 1 | seeds 1 to 8 |
+| figure (RTL, locked testbench) | rows a batch | goal | seed 1 | seeds 1 to 64 |
 |---|---|---|---|---|
-| workload | 64 to 112 | 95 | 98 | 98 to 99 |
+| workload | 64 to 112 | 95 | 98 | 97 to 99 |
 | rows of four strings of 0 to 8 bytes and four int32 columns | 32 to 64 | 95 | 93 | 91 to 93 |
-| rows of eight strings of 0 to 4 bytes | 16 to 32 | 95 | 71 | 71 to 73 |
-| rows of four strings of 9 to 16 bytes | 32 to 64 | 95 | 96 | 95 to 96 |
-| rows of four strings of 17 to 64 bytes | 8 to 16 | 95 | 93 | 93 |
+| rows of eight strings of 0 to 4 bytes | 16 to 32 | 95 | 71 | 71 to 74 |
+| rows of four strings of 9 to 16 bytes | 32 to 64 | 95 | 96 | 94 to 96 |
+| rows of four strings of 17 to 64 bytes | 8 to 16 | 95 | 93 | 91 to 93 |
 
-Seed 1 is the sign-off's bench, seeds 1 to 8 `make workload-seeds`. The repairs moved none of these
-figures: the frozen RTL gave the same at seed 1, and the same ranges but for the workload's 98 at every
-seed. String rows, short strings and long strings miss the goal at every seed. Short strings miss by 24
+Seed 1 is the sign-off's bench, seeds 1 to 64 `make workload-seeds` (`runs/sustained_rates.rst`). The
+repairs moved none of the figures at seed 1 or their ranges over seeds 1 to 8, but for the workload's 98
+at every seed on the frozen RTL. String rows, short strings and long strings miss the goal at every seed,
+and medium strings miss it at seed 14 alone (94). Short strings miss by 24
 points: fetch waits for end-offset words and for the next half while ingest finishes each batch's offsets,
 although the staging memories allow 96.0 (plan, section Rates of the specified memories). Rows whose long
 strings lie in few columns run slower still (`make shape-rates`, `runs/sustained_rates.rst`):
@@ -107,7 +108,7 @@ The freeze is 23,687 cells over the budget, all of it in dispatch. There the cel
 and each lane's selection of three words from 16 groups with its byte alignment (about 18,800 cells on a
 scratch copy without them), the ring of 16 slot records, the two field groups and the queue control
 (plan, section String fetch). Throughput came first: the scheme took medium strings from 64 to 97 and long
-strings from 62 to 95 at seed 1, and narrowing the windows, which the plan asked for, was not done before the
+strings from 62 to 95 at seed 1 on the start-up window of the time, and narrowing the windows, which the plan asked for, was not done before the
 freeze. Placed timing at SS with scan flops, clock gates, OCV and uncertainty is -293 ps with ideal clocks,
 not the 5% of 941 ps that the freeze asked for, and -51 ps after the clock tree's repair at the layout
 tool's default effort; at high effort, which the flow now uses, that repair reaches +18.3 ps
@@ -137,11 +138,14 @@ is described above.
 
 Known limits of the design as it stands (second freeze with the RTL repairs):
 
-* Over at least 40 full packets, string rows read 93 (91 to 93 at seeds 1 to 8), rows of eight short
-  strings 71 (71 to 73) and long strings 93 (93 at every seed), under the goal of 95 (section Second RTL
-  freeze). Fetch reads a word of end offsets that two columns share once for each column, and a half is
-  handed over only after ingest has written its last offsets, so the lanes idle for want of fields
-  (`runs/string_fetch_rtl.rst`). Where long strings lose their cycles was not traced. Rows whose long
+* Over at least 40 full packets, string rows read 93 (91 to 93 at seeds 1 to 64), rows of eight short
+  strings 71 (71 to 74) and long strings 93 (91 to 93), under the goal of 95 at every seed, and medium
+  strings 96 (94 to 96), under the goal at seed 14 (section Second RTL freeze). Fetch reads a word of
+  end offsets that two columns share once for each column, and a half is handed over only after ingest
+  has written its last offsets, so the lanes idle for want of fields (`runs/string_fetch_rtl.rst`).
+  Medium strings lose their extra cycles at seed 14 in the same hand-over, after short batches followed
+  by long ones. Long strings lose most of theirs to string queue words that land after their slot is
+  dealt, and at seed 36 (91) the window also opens on a packet closed early. Rows whose long
   strings lie in few columns read 22 to 84 (`runs/sustained_rates.rst`).
 * At 256-byte packets the workload row reads 95 to 96 beats in 100 cycles at seeds 1 to 7, with no point to
   spare. A packet that ends inside a lane group still waits for the flush of the group's rest, so the
@@ -198,11 +202,11 @@ sign-off of one ECO level, are in `runs/first_pass_second_freeze.rst`.
 | setup, every mode and corner | slack >= 0 | flow +7.3 ps at SS; sign-off +17.1 ps (slack alone, 45 of 45) | flow +14.2 ps at SS; sign-off +21.9 ps (slack alone, 45 of 45) | `runs/layout_rtl_repairs.rst` |
 | hold, every mode and corner | slack >= 0 | flow +12.0 ps at FF; sign-off +9.9 ps (slack alone) | flow +12.1 ps at FF; sign-off +11.7 ps (slack alone) | same |
 | slew, capacitance | Liberty and SDC limits | passed, 13 of 13 (electrical alone) | passed, 13 of 13 (electrical alone) | same |
-| workload throughput | >= 95 | 98 at seed 1; 98 to 99 at seeds 1 to 8 | same RTL | `make workload-seeds`, `runs/sustained_rates.rst` |
-| rows of four strings of 0 to 8 bytes and four int32 columns | >= 95 | 93 at seed 1; 91 to 93 at seeds 1 to 8 (open) | same RTL | same |
-| rows of eight strings of 0 to 4 bytes | >= 95 (the memories allow 96.0) | 71 at seed 1; 71 to 73 at seeds 1 to 8 (open) | same RTL | same, `runs/rate_bounds.rst` |
-| rows of four strings of 9 to 16 bytes | >= 95 | 96 at seed 1; 95 to 96 at seeds 1 to 8 | same RTL | same |
-| rows of four strings of 17 to 64 bytes | >= 95 | 93 at every seed 1 to 8 (open) | same RTL | same |
+| workload throughput | >= 95 | 98 at seed 1; 97 to 99 at seeds 1 to 64 | same RTL | `make workload-seeds`, `runs/sustained_rates.rst` |
+| rows of four strings of 0 to 8 bytes and four int32 columns | >= 95 | 93 at seed 1; 91 to 93 at seeds 1 to 64 (open) | same RTL | same |
+| rows of eight strings of 0 to 4 bytes | >= 95 (the memories allow 96.0) | 71 at seed 1; 71 to 74 at seeds 1 to 64 (open) | same RTL | same, `runs/rate_bounds.rst` |
+| rows of four strings of 9 to 16 bytes | >= 95 | 96 at seed 1; 94 to 96 at seeds 1 to 64 (open at seed 14) | same RTL | same |
+| rows of four strings of 17 to 64 bytes | >= 95 | 93 at seed 1; 91 to 93 at seeds 1 to 64 (open) | same RTL | same |
 | beats a cycle at 256-byte packets | >= 95 in 100 cycles | 99, 95 and 100 in the three small-packet runs at seed 1 | same RTL | project's bench, `runs/rtl_repairs_packets.rst` |
 | coverage | >= 90% of lines and branches | 99.4% of lines, 99.1% of branches by the design's own bench | same RTL | sign-off (lock, design, bench, mutants, coverage at ad1c6f3) |
 | mutants | the sign-off's bars | 100% of all modules, 95% of control (one survivor in fetch, proven to change nothing at fetch's ports and registers) | same RTL | same; `make mutant-proof`, `runs/mutant_fetch_fresh.rst` |
@@ -243,7 +247,7 @@ ends with the project's own checks of what the sign-off does not measure:
 | scan shift simulation of the routed netlist | a pattern flushed through all 16 chains | `scan-sim` |
 | four-state power-up reset of the routed netlist | no control output unknown after reset | `reset-sim` |
 | bump model | the committed feed points match the floorplan | `power-sources-check` |
-| workload, string rows and the three row shapes at seeds 1 to 8 on the RTL | every figure of every seed at least its sign-off goal | `workload-seeds` |
+| workload, string rows and the three row shapes at seeds 1 to 64 on the RTL | every figure of every seed at least its sign-off goal | `workload-seeds` |
 | the slot ring of the project's bench at LANES 3 and 5 | every row as the model gives it | `lane-counts` |
 | the mutant check's survivor in fetch, on the RTL | the mutated copy proven equal to fetch at every output and register, at each lane and at all four | `mutant-proof` |
 | banned cells in the ECO | no xp33 or 333-family instance in the ECO's netlist and DEF | `eco-banned-check` |
