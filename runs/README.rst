@@ -420,6 +420,16 @@ Each run has a record in this folder.
      - DRC, LVS and routing passed
      - 129,191 cells by the sign-off's count
      - layout_rtl_repairs.rst
+   * - whole sign-off of the ECO level on the base with decap fill
+     - fdbcd9c (layout of 988c43b)
+     - sign-off: SIGNOFF OPEN, 28 passed, the same three goals open, in 2 h 43 min
+     - +22.1 in the sign-off (45 of 45)
+     - 0.0
+     - +11.7 ps at FF
+     -
+     - DRC, LVS, routing and frozen passed
+     - 7 cells moved, all excepted
+     - layout_rtl_repairs.rst
    * - proof of the mutant check's survivor in fetch
      - 0c8a3e6
      - RTL: 5 of 5 proofs equal, 2 of 2 damaged copies found different

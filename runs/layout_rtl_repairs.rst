@@ -309,3 +309,56 @@ The power analysis gives the decap cells no power: its table by instance sums to
 exactly as in the stopped run on plain fillers. With the smaller database the groups up
 to routing ended in 52 minutes, and the two exception audits ran side by side from about 10:10 and ended
 together at 2 hours 12 minutes, against 5 hours 33 minutes without a verdict before the fill.
+
+Whole sign-off of the ECO level
+-------------------------------
+
+``signoff run signoff/row_encoder_eco.toml -D build=build --record -j 14 --out build/signoff_eco`` ran on
+2026-12-28 from 15:00 to 17:43 UTC on the same build (the ECO of section ECO of the kit update on the base
+with decap fill; the checkout at commit fdbcd9c, whose layout inputs are those of 988c43b). Every corner
+extracts with the updated rules, and the ``[frozen]`` table holds the ECO to the base::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 187 s
+   PASS  design       14 of 14 items passed, 190 s
+   PASS  placement    4 of 4 items passed, 202 s
+   PASS  structure    7 of 7 items passed, 229 s
+   PASS  bench        16 of 16 items passed, 238 s
+   PASS  grid         7 of 7 items passed, 292 s
+   PASS  coverage     5 of 5 items passed, 422 s
+   PASS  crossings    7 of 7 items passed, 624 s
+   PASS  equiv        6 of 6 items passed, 828 s
+   PASS  mutants      2 of 2 items passed, 959 s
+   PASS  frozen       5 of 5 items passed, 1115 s
+           note: placement: frozen.except allows 7 changes
+   PASS  lvs          7 of 7 items passed, 1690 s
+   PASS  macros       15 of 15 items passed, 2118 s
+   PASS  gatesim      24 of 24 items passed, 2145 s
+   PASS  electrical   13 of 13 items passed, 2564 s
+   PASS  parasitics   3 of 3 items passed, 2580 s
+   PASS  slack        45 of 45 items passed, 2598 s
+   PASS  corners      14 of 14 items passed, 2603 s
+   PASS  drc          3 of 3 items passed, 2787 s
+   PASS  power        4 of 4 items passed, 3136 s
+   PASS  rtl          7 of 7 items passed, 3461 s
+   PASS  ir           2 of 2 items passed, 3804 s
+   PASS  routing      6 of 6 items passed, 4520 s
+   PASS  exceptions   3 of 3 items passed, 9750 s
+   PASS  constrained  19 of 19 items passed, 9752 s
+   PASS  clocks       16 of 16 items passed, 9752 s
+   PASS  sdc          23 of 23 items passed, 9753 s
+   OPEN  goals        2 of 5 items passed, 0 s
+   SIGNOFF OPEN row_encoder_eco (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+
+The open goals are the same three throughput rows as on the base (the RTL is the same). The frozen group
+found no change of pins, pin order or outline, and the placement changes are the seven moved cells that the
+exceptions list. Some lines of the reports::
+
+   slack      setup +22.1 ps (func, SS), hold +11.7 ps (func, FF), with the updated extraction
+   ir         VDD 1.24% (8.66 mV), VSS 1.28% (8.93 mV), at most 3%
+   power      231 mW on the run test=workload,seed=1, mode func, corner TT
+   drc        0 judged markers on 131 of 651 windows; 92,192 markers in 13 rules that stock blocks break
+
+The two exception audits ran side by side from 15:42 to 17:43, about 2 hours of the run's 2 hours 43
+minutes. Both levels now have a whole sign-off verdict on this layout, SIGNOFF OPEN with only the listed
+throughput goals open, so neither is signed off.
