@@ -12,16 +12,13 @@ A larger picture with the placement density and the SRAMs named is in [doc/layou
 
 **Status: release 1.1 in progress, not signed off.** The RTL of the second freeze (commit f761410) has had
 five repairs of faults seen at the ports (section RTL repairs), and the repaired netlist has a new layout on
-the frozen outline (die 207.144 x 309.690 um, core 204.984 x 307.530 um), built to GDS with the kit-update
-ECO on its routed database (`runs/layout_rtl_repairs.rst`). Its base meets setup and hold in the flow
-(+7.3 ps at SS, +12.0 ps at FF) and routes clean, and so does its ECO (+14.2 ps, +12.1 ps). The sign-off's
-slack and electrical checks, run alone, passed at both levels: setup +17.1 ps and hold +9.9 ps on the base,
-+21.9 ps and +11.7 ps on the ECO level, with the updated extraction. A whole sign-off run of the base was
-stopped after 5 hours 33 minutes with 21 groups passed and none failed (LVS, DRC, gate-level simulation,
-slack, electrical, power and macros among them), while the exception audits ran on one core. Routing, the
-drop analysis, clocks, SDC, constrained, levels, faults and goals had not reported. At that rate a whole
-run takes about 7 hours 30 minutes, so neither level has a verdict on this layout, and the ECO level has
-had only its slack and electrical checks.
+the frozen outline (die 207.144 x 309.690 um, core 204.984 x 307.530 um), with decap cells in the fill,
+built to GDS with the kit-update ECO on its routed database (`runs/layout_rtl_repairs.rst`). Its base meets
+setup and hold in the flow (+7.0 ps at SS, +12.1 ps at FF) and routes clean, and so does its ECO (+15.1 ps,
++12.1 ps). The whole sign-off ran to a verdict at both levels, SIGNOFF OPEN: on the base 27 groups passed
+(setup +17.1 ps, hold +9.9 ps), on the ECO level 28 with the frozen check (setup +22.1 ps, hold +11.7 ps,
+with the updated extraction), and at both only the goals of string rows, short strings and long strings
+are open, as listed in `tb/pending`. Neither level is signed off while those goals miss.
 
 Throughput is now measured over at least 40 full packets a run. On that measure string rows (91 to 93 at
 seeds 1 to 64), rows of eight short strings (71 to 74) and long strings (91 to 93) miss the goal of 95 at
@@ -176,9 +173,6 @@ Known limits of the design as it stands (second freeze with the RTL repairs):
 
 ## Open work
 
-* Run the whole sign-off of both levels on the layout of the repaired netlist. The base's takes about 7 hours
-  30 minutes, two hours of it in each mode's single-core exception audit, so each level needs a session of
-  its own that starts with the run.
 * Short strings, string rows and long strings over sustained traffic. A study on the unmerged branch
   study-short-strings (ingest's offset engine at eight offsets a step and a word a cycle, fetch handing a
   half back once its reads are done and skipping rows without reads, staging's flags a cycle earlier)
@@ -191,17 +185,17 @@ Known limits of the design as it stands (second freeze with the RTL repairs):
 
 ## Targets
 
-The layout of the repaired netlist (commits ad1c6f3 and 7c75ad6). Neither level has a whole sign-off verdict:
-the table gives the flow's figures, the sign-off's slack and electrical checks run alone
-(`signoff run ... --only slack,electrical`) and the project's own checks. Throughput figures are of the RTL,
-over at least 40 full packets a run. The figures of the layouts before the repairs, among them the whole
+The layout of the repaired netlist with decap fill (commits ad1c6f3 and 988c43b), with the flow's figures,
+the whole sign-off of each level (SIGNOFF OPEN at both, only the three listed throughput goals open) and the
+project's own checks. Throughput figures are of the RTL, over at least 40 full packets a run. The figures of the layouts before the repairs, among them the whole
 sign-off of one ECO level, are in `runs/first_pass_second_freeze.rst`.
 
 | target | limit | base | ECO level | run |
 |---|---|---|---|---|
-| setup, every mode and corner | slack >= 0 | flow +7.3 ps at SS; sign-off +17.1 ps (slack alone, 45 of 45) | flow +14.2 ps at SS; sign-off +21.9 ps (slack alone, 45 of 45) | `runs/layout_rtl_repairs.rst` |
-| hold, every mode and corner | slack >= 0 | flow +12.0 ps at FF; sign-off +9.9 ps (slack alone) | flow +12.1 ps at FF; sign-off +11.7 ps (slack alone) | same |
-| slew, capacitance | Liberty and SDC limits | passed, 13 of 13 (electrical alone) | passed, 13 of 13 (electrical alone) | same |
+| setup, every mode and corner | slack >= 0 | flow +7.0 ps at SS; sign-off +17.1 ps (45 of 45) | flow +15.1 ps at SS; sign-off +22.1 ps (45 of 45) | `runs/layout_rtl_repairs.rst` |
+| hold, every mode and corner | slack >= 0 | flow +12.1 ps at FF; sign-off +9.9 ps | flow +12.1 ps at FF; sign-off +11.7 ps | same |
+| slew, capacitance | Liberty and SDC limits | passed, 13 of 13 | passed, 13 of 13 | same |
+| supply drop | at most 3% | 1.24% VDD, 1.27% VSS at 229.6 mW | 1.24% VDD, 1.28% VSS at 231 mW | same |
 | workload throughput | >= 95 | 98 at seed 1; 97 to 99 at seeds 1 to 64 | same RTL | `make workload-seeds`, `runs/sustained_rates.rst` |
 | rows of four strings of 0 to 8 bytes and four int32 columns | >= 95 | 93 at seed 1; 91 to 93 at seeds 1 to 64 (open) | same RTL | same |
 | rows of eight strings of 0 to 4 bytes | >= 95 (the memories allow 96.0) | 71 at seed 1; 71 to 74 at seeds 1 to 64 (open) | same RTL | same, `runs/rate_bounds.rst` |
@@ -212,14 +206,14 @@ sign-off of one ECO level, are in `runs/first_pass_second_freeze.rst`.
 | mutants | the sign-off's bars | 100% of all modules, 95% of control (one survivor in fetch, proven to change nothing at fetch's ports and registers) | same RTL | same; `make mutant-proof`, `runs/mutant_fetch_fresh.rst` |
 | size | 96,000 cells (the size check allows 1.5 times) | 129,214 synthesized cells, 29,119 flops | same netlist | `runs/layout_rtl_repairs.rst` |
 | starting utilization | 48% | 48.10% | same outline | `make layout-check` |
-| routed utilization | at most 60% | 55.5% | not measured | `make layout-check` |
+| routed utilization | at most 60% | 55.5% | 55.5% by the sign-off's count | `make layout-check`, sign-off |
 | SLVT share | <= 32% of cells | 15.2% | not measured | `make layout-check` |
-| clock skew over each clock's registers | 75 ps core_clk, 30 ps hclk | 33.8 and 8.9 ps at SS, 28.0 and 6.6 ps at FF | flow: 39.8 and 7.6 ps at SS | `make clock-report`, ECO log |
+| clock skew over each clock's registers | 75 ps core_clk, 30 ps hclk | 33.8 and 8.9 ps at SS, 28.0 and 6.6 ps at FF | not measured over every register; the sign-off's clock group passed (17.1 ps over core_clk's port registers at SS) | `make clock-report`, sign-off |
 | banned instances after the ECO | 0 | | 0 | `make eco-banned-check` |
-| ECO against the frozen base | same die, macros, pins and supply wires; exceptions match the change log | | passed; 8 cells moved, all excepted | `make eco-frozen-check eco-frozen-except-check` |
+| ECO against the frozen base | same die, macros, pins and supply wires; exceptions match the change log | | passed; 7 cells moved, all excepted; the sign-off's frozen group passed | `make eco-frozen-check eco-frozen-except-check`, sign-off |
 | scan shift, power-up reset of the routed netlist | pass | passed (16 chains, 29,115 flops) | not run | `make scan-sim reset-sim` |
 | routing | 0 router markers | 0 | 0 | flow |
-| other sign-off groups on the base | pass | whole run stopped at 5 h 33 min: lock, design, size, structure, bench, coverage, equiv, placement, crossings, LVS, gatesim, mutants, DRC, rtl, grid, power, electrical, parasitics, slack, corners and macros passed; routing, drop, clocks, SDC, constrained, levels, faults and goals not reported | not run | `runs/layout_rtl_repairs.rst` |
+| whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 groups passed (DRC, LVS, routing, gatesim, equivalence, exceptions among them), goals open | SIGNOFF OPEN: 28 groups passed, goals open | `runs/layout_rtl_repairs.rst` |
 
 ## Building
 
@@ -227,10 +221,11 @@ sign-off of one ECO level, are in `runs/first_pass_second_freeze.rst`.
 command, the slot ring at LANES 3 and 5 (`make lane-counts`), the proof of the mutant check's survivor
 (`make mutant-proof`), then synthesis, the floorplan, placement, the
 floorplan check, the early sign-off run on the placed design and the equivalence proof of the placed
-netlist against the RTL. From a clean clone of commit 3d9716e, through `.ci/run` with an empty HOME, it
-passed in 28 minutes 54 seconds on this machine while the sign-off shared it; the commits after it change
-only documents and the mutant proof script's comments. A full build from a clean
-clone of commit 7c75ad6 gave a final DEF equal byte for byte to the one in `runs/layout_rtl_repairs.rst`.
+netlist against the RTL. From a clean clone of commit f0825e7, through `.ci/run` with an empty HOME, it
+passed in 28 minutes 4 seconds on this machine while the sign-off shared it; the commits after it change
+only documents, run records and the open items. A full build from a clean
+clone of commit 7c75ad6 repeated that commit's final DEF byte for byte, and the decap fill's rebuild
+repeated every stage before the fill byte for byte (`runs/layout_rtl_repairs.rst`).
 
 `make signoff` builds both levels from the committed files and signs them off. It runs the base flow to GDS
 and the hand-off views (`make finish views`: GDS, netlist, abstract LEF with the reserved M7 tracks free,
@@ -269,10 +264,10 @@ constraints set no slew limit on clock paths, so no clock-slew measurement of ou
 sign-off's clock check holds clock pins to 60 ps at TT. Build results go to `build/`, which can be a link
 to a cache folder. Keep `BUILD` at that default: each stage's content stamp names its inputs by path, so a
 build folder given by another path runs every stage again. On this machine the base flow to GDS and views, the kit update, the ECO and its views
-took about 30 minutes at 8 threads (the ECO at 4) on the present flow. The whole sign-off of the first
-pass's base, at `-j 6`, took 4 hours 4 minutes, nearly two of them in one exception audit on one core,
-and that of the present flow's ECO level 3 hours 35 minutes; release 1.0's runs, at 105,000 cells, took 86 and 78 minutes.
-On the repaired layout the slack and electrical groups alone, at `-j 4`, took 100 minutes at each level.
+took 42 minutes at 8 threads (the ECO at 4) on the present flow (`make finish views eco eco-views`, from
+the floorplan on). At `-j 14` the whole sign-off of the base took 2 hours 12 minutes and that of the ECO
+level 2 hours 43 minutes, about two hours of each in the two modes' exception audits, which run side by
+side on one core each. Release 1.0's runs, at 105,000 cells, took 86 and 78 minutes.
 
 `make release` builds the same stages and runs the whole sign-off of each level again with the release
 bars (`--release`), under which an open item fails the run. At 6ba3df0 the base's release run took 76
