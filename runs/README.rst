@@ -441,7 +441,7 @@ Each run has a record in this folder.
      -
      - mutant_fetch_fresh.rst
    * - seeds check at seeds 1 to 64; trace of medium strings at seed 14 and long strings at seed 36
-     - RTL of ad1c6f3 (check at the commit of this row)
+     - f0825e7 (RTL of ad1c6f3)
      - RTL simulation: every run BENCH PASS; workload 97 to 99, string rows 91 to 93, short strings 71 to 74,
        medium strings 94 to 96, long strings 91 to 93
      -
